@@ -1,0 +1,143 @@
+===================================
+Fronthaul compression: interfaces
+===================================
+
+Chip top
+========
+
+The chip top ``fhc_chip_top`` sees every link as its geared word. The FPGA top
+``fhc_fpga_top`` adds the pins, PLLs, edge clocks, DDR gearing cells, input delays and
+LVDS buffers, and drives one asynchronous reset request per domain.
+
+==================  =====  =========  ==============================================
+Port                Width  Direction  Description
+==================  =====  =========  ==============================================
+clk_core            1      in         49.152 MHz
+clk_sdram           1      in         98.304 MHz, phase-aligned with clk_core
+clk_radio_rx        1      in         150 MHz from the radio RX forwarded clock
+clk_radio_tx        1      in         150 MHz
+clk_fh_rx           1      in         150 MHz from the fronthaul RX forwarded clock
+clk_fh_tx           1      in         150 MHz
+clk_eth_tx          1      in         125 MHz
+clk_eth_rx          1      in         125 MHz from RGMII RXC
+clk_mgmt_fpga       1      in         62.5 MHz from the FPGA PLL (FPGA build only)
+por_n               1      in         power-on reset, asynchronous
+rst_core_req_n      1      in         reset request per domain, asynchronous
+rst_sdram_req_n     1      in
+rst_radio_rx_req_n  1      in
+rst_radio_tx_req_n  1      in
+rst_fh_rx_req_n     1      in
+rst_fh_tx_req_n     1      in
+rst_eth_tx_req_n    1      in
+rst_eth_rx_req_n    1      in
+rst_mgmt_req_n      1      in
+core_pll_locked     1      in         lock of the core and sdram PLL, asynchronous
+radio_rx_word       44     in         clk_radio_rx, lane ``l`` in ``[4l+3:4l]``, bit ``4l+3`` first
+radio_tx_word       44     out        clk_radio_tx, same mapping
+fh_rx_word          24     in         clk_fh_rx
+fh_tx_word          24     out        clk_fh_tx
+reg_req             1      in         clk_mgmt, register access request, held until reg_ack
+reg_write           1      in         clk_mgmt
+reg_addr            12     in         clk_mgmt, byte address, bits [1:0] ignored
+reg_wdata           32     in         clk_mgmt
+reg_ack             1      out        clk_mgmt, one-cycle pulse ending the access
+reg_error           1      out        clk_mgmt, with reg_ack
+reg_rdata           32     out        clk_mgmt, with reg_ack
+alarm               4      out        clk_mgmt, see ALARM register bits 3:0
+clk_mgmt_out        1      out        the management clock the chip uses
+==================  =====  =========  ==============================================
+
+In the ASIC build the management clock is ``clk_eth_tx`` divided by two inside the chip,
+and the divider is reset only by ``por_n``. In the FPGA build the divider wrapper selects
+``clk_mgmt_fpga``, a second PLL output with the same phase, so both builds see the same
+edges. ``clk_mgmt_out`` returns the selected clock so that logic outside the chip top on
+the register bus runs on exactly that clock.
+
+The management MAC and the trace capture are not built yet. Their FPGA pins are
+constrained and their outputs held at safe levels (SDRAM ``CS#`` and ``CKE`` inactive,
+RGMII TX data and control low, MDC low, MDIO released).
+
+Register access
+===============
+
+The register bus is in the mgmt domain. A master raises ``reg_req`` with the address, the
+write flag and the data, and holds them until ``reg_ack``. Exactly one access is
+outstanding at a time. An access ends with ``reg_error`` when the core domain is in reset,
+when the core PLL is unlocked, or when the core domain is reset while the access is in
+flight. The mgmt side tracks the outstanding access itself, so such an access always ends
+exactly once, and an acknowledge that arrives after the error is dropped. Unmapped
+addresses read as zero and ignore writes, without an error.
+
+Register map
+============
+
+All registers are 32 bits in the core domain. Counters are 32 bits, saturate at all ones,
+and are cleared by any write.
+
+=======  ======================  ====  ==============================================
+Offset   Name                    Type  Description
+=======  ======================  ====  ==============================================
+0x000    ID                      RO    ``0x46484301``
+0x004    CONTROL                 RW    bit 0: ratio select (0 for ratio 2, 1 for ratio 4)
+0x008    LAUNCH_OFFSET           RW    bits 9:0, default 32 core cycles
+0x00C    PLAYOUT_OFFSET          RW    bits 11:0, default 384 core cycles
+0x010    AXC_STEP_OFFSET0..7     RW    register ``i`` at ``0x010 + 4i`` holds AxC ``8i+m`` in bits ``[3m+2:3m]``, two's complement, default 0
+0x030    MAC_DST_HI              RW    bits 15:0, destination MAC bytes 0-1, default ``0x0200``
+0x034    MAC_DST_LO              RW    destination MAC bytes 2-5, default ``0x00000002``
+0x038    MAC_SRC_HI              RW    default ``0x0200``
+0x03C    MAC_SRC_LO              RW    default ``0x00000001``
+0x040    LINK_STATUS             RO    bit 0 radio RX up, 1 fronthaul RX up, 2 uplink acquired, 3 downlink acquired, 4 core PLL locked
+0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked, 3 any overflow or slip
+0x048    LATENCY_CLEAR           WO    any write restarts minimum and maximum
+0x050    UL_LATENCY_MIN          RO    core cycles, all ones before the first frame
+0x054    UL_LATENCY_MAX          RO
+0x058    UL_LATENCY_LAST         RO
+0x05C    DL_LATENCY_MIN          RO
+0x060    DL_LATENCY_MAX          RO
+0x064    DL_LATENCY_LAST         RO
+0x080    SMOOTH_OVERFLOW0..7     CNT   capped windows of engine ``e`` at ``0x080 + 4e``
+0x0A0    SEGMENT_BITS0..7        RO    segment bits of engine ``e`` in the last 256 windows
+0x100    RADIO_RX_OVERFLOW       CNT   RX FIFO full on write
+0x104    RADIO_RX_BF_SLIP        CNT   uplink BF phase out of tolerance
+0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle nor marker outside a BF, or bad marker CRC
+0x10C    RADIO_RX_ALIGN_ERROR    CNT   alignment lost and restarted
+0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events
+0x114    RADIO_TX_UNDERRUN       CNT   FIFO empty inside a BF
+0x118    RADIO_TX_DROP           CNT   BFs dropped while the TX link is held or full
+0x120    FH_RX_OVERFLOW          CNT
+0x124    FH_RX_ALIGN_ERROR       CNT
+0x128    FH_RX_LOST_CLOCK        CNT
+0x130    FH_TX_UNDERRUN          CNT
+0x134    FH_TX_DROP              CNT   frames dropped while the TX link is held or full
+0x140    FCS_ERROR               CNT
+0x144    HEADER_ERROR            CNT   header CRC failed or frame malformed
+0x148    SEQUENCE_GAP            CNT
+0x14C    LATE_FRAME              CNT
+0x150    DL_BF_SLIP              CNT
+0x154    MISSING_WINDOW          CNT   playout without a committed window
+0x158    FRAMES_RX               CNT   frames committed
+0x15C    FRAMES_TX               CNT   frames launched
+=======  ======================  ====  ==============================================
+
+``SEGMENT_BITS`` gives the measured ratio of engine ``e`` as ``256 x 2 x 1920 / SEGMENT_BITS``.
+
+Where requests meet
+===================
+
+==============================================  =============================================
+Case                                            Outcome
+==============================================  =============================================
+Counter increment and write in the same cycle   the counter becomes the increment (0 or 1)
+Two increments of one counter in one cycle      both count
+ALARM set and write-one-to-clear together       the alarm stays set
+Latency sample and LATENCY_CLEAR together       minimum, maximum and last take the sample
+CONTROL written mid-symbol                      ratio takes effect at the next symbol start
+AXC_STEP_OFFSET written mid-symbol              takes effect at the next symbol start
+LAUNCH_OFFSET written                           applies from the next window that closes
+PLAYOUT_OFFSET written                          applies at the next downlink acquisition
+Register access while core is in reset          ends with ``reg_error``
+Core reset during an access                     the access ends once with ``reg_error``
+Deframer and playout on one window slot         the deframer writes only slots not being played
+Smoothing RAM write and framer read             on different slots, the ring keeps them apart
+Sample buffer write and read on one bank        never in the same cycle on one address, by the read phase
+==============================================  =============================================

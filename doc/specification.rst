@@ -1,0 +1,701 @@
+==========================================
+Fronthaul compression subsystem: specification
+==========================================
+
+Design
+======
+
+The subsystem compresses uplink IQ from the radio board into Ethernet frames on the
+fronthaul link and decompresses downlink frames back into basic frames (BFs) toward the
+radio board. Eight compressor engines and eight decompressor engines each serve eight
+antenna-carriers (AxCs). Engine ``e`` serves AxC ``8e`` to ``8e+7``.
+
+The prototype runs at a tenth of silicon speed. The core clock is 49.152 MHz, so one BF
+(260.41 ns at silicon speed) lasts 128 core cycles and every engine handles exactly one
+component (I or Q of one AxC) per core cycle. The bit-exact model in ``model/fhc`` defines
+correct output. Every rule in this document is implemented there, and the RTL must match
+the model bit for bit at the pins.
+
+Numbers used below come from ``model/fhc/params.py``. The RTL reads the same values from
+``rtl/common/fhc_pkg.sv``, which is generated from that file.
+
+Time base and BF numbering
+==========================
+
+A BF carries 8 samples per AxC (30.72 MHz / 3.84 MHz). BFs are numbered 0 to 38,399 within
+a 10 ms radio frame. A slot is 1,920 BFs. Slot ``s`` covers BF numbers ``1920s`` to
+``1920s+1919``. Each slot holds seven OFDM symbols. Symbol 0 has a 160-sample cyclic
+prefix and lasts 276 BFs, and symbols 1 to 6 have a 144-sample prefix and last 274 BFs.
+Symbols therefore start at slot offsets 0, 276, 550, 824, 1098, 1372 and 1646.
+
+A window is two consecutive BFs, always starting on an even BF number. Both symbol
+lengths are even, so windows tile every symbol and never cross a symbol boundary.
+
+Radio link
+==========
+
+Link word
+---------
+
+The radio link carries 11 LVDS data lanes at 600 Mb/s and a forwarded clock. The chip sees
+the link as a 44-bit word per 150 MHz word clock. Lane ``l`` carries word bits
+``[4l+3:4l]``, and bit ``4l+3`` is the first bit on the wire.
+
+Every 128 core cycles the transmitter sends one BF as a marker word followed by 350
+payload words. Idle words fill the rest of the 390.625-word BF period, so the number of
+idle words between BFs varies with the link clock offset.
+
+Marker word
+-----------
+
+=========  ======  ===========================================================
+Bits       Width   Field
+=========  ======  ===========================================================
+[43:32]    12      sync pattern ``0xB4D``
+[31:16]    16      BF number
+[15]       1       symbol start (first BF of an OFDM symbol)
+[14]       1       slot start (first BF of a slot, also a symbol start)
+[13]       1       mute (radio TX only: the payload is zero because data was lost)
+[12:8]     5       reserved, sent as zero, ignored
+[7:0]      8       CRC-8 over bits [43:8], polynomial 0x07, initial value 0, MSB first
+=========  ======  ===========================================================
+
+A receiver accepts a word as a marker only if the sync pattern and the CRC match.
+
+Payload
+-------
+
+The 15,360 AxC bits of a BF are taken as one bit vector ``P``. AxC ``a`` holds bits
+``240a`` to ``240a+239``. Within it, sample ``n`` (0 to 7) holds bits ``240a+30n`` to
+``240a+30n+29``, with I in the lower 15 bits and Q in the upper 15 bits, both two's
+complement with the LSB at the lower bit index. This follows the container layout of the
+reference document ("FPGA-Based Testbed for Fronthaul Signal Compression", section
+2.1.1): AxCs in ascending order, samples in chronological order from LSB to MSB, I and Q
+interleaved.
+
+Payload word ``w`` (0 to 349) carries ``P[44w+43:44w]`` with ``P[44w]`` at word bit 0.
+The last word carries 40 zero bits above ``P[15359:15356]``.
+
+Idle words and alignment
+------------------------
+
+The transmitter keeps a 2-bit counter that advances on every word it sends, idle or not.
+An idle word has every lane nibble at ``0xF`` when the counter is 0 and ``0x0`` otherwise.
+After its own reset a transmitter sends at least 256 idle words before the first marker.
+
+A receiver aligns each lane on its own. It tries the four bit rotations of the lane's
+nibble stream and locks on the rotation in which the pattern ``F,0,0,0`` repeats four
+times in a row (16 words). It then delays each lane by 0 to 3 words so that the ``F``
+nibbles of all lanes fall in the same word, choosing the smallest delays. Lane skew must
+stay below two words. Once aligned, the receiver checks every word that it classifies as
+idle. Eight consecutive idle words with a wrong pattern count an alignment error and
+restart alignment.
+
+Outside a BF (marker plus 350 payload words), a receiver classifies each word as idle,
+marker or error. An error word is counted and ignored.
+
+Fronthaul link
+==============
+
+Link word
+---------
+
+The fronthaul link carries 6 LVDS data lanes at 600 Mb/s and a forwarded clock, seen by
+the chip as a 24-bit word per 150 MHz word clock with the lane mapping of the radio link.
+Idle words and alignment follow the radio link rules with 6 lanes.
+
+Frames are byte-striped. Byte ``i`` of a frame, counted from the first preamble byte,
+goes to word ``floor(i/3)`` bits ``[23-8(i mod 3) -: 8]``, so the first byte occupies the
+upper bits. A frame starts on a word boundary. Unused bytes of its last word are zero. At
+least two idle words separate frames.
+
+Frame layout
+------------
+
+===================  =======  =======================================================
+Field                Bytes    Content
+===================  =======  =======================================================
+Preamble, SFD        8        ``0x55`` seven times, then ``0xD5``
+Destination MAC      6        register ``MAC_DST`` (default ``02:00:00:00:00:02``)
+Source MAC           6        register ``MAC_SRC`` (default ``02:00:00:00:00:01``)
+EtherType            2        ``0x88B5``
+Metadata header      20       see below
+Engine segments      varies   segment ``e`` for engines 0 to 7, each padded to whole bytes
+FCS                  4        Ethernet CRC-32 from the destination MAC to the last segment
+===================  =======  =======================================================
+
+All multi-byte fields are big-endian. The FCS is the IEEE 802.3 CRC-32 (reflected
+polynomial 0xEDB88320, initial value and final XOR 0xFFFFFFFF), sent least significant
+byte first as in Ethernet. This link is point to point, so the 64-byte minimum frame size
+is not applied.
+
+Metadata header
+---------------
+
+=======  =====  ==============================================================
+Bytes    Bits   Field
+=======  =====  ==============================================================
+0-1      16     sequence number, one more than the previous frame, wrapping
+2-3      16     BF number of the first BF of the window
+4        8      BF count, always 2
+5        8      bit 0: ratio in effect (0 for ratio 2, 1 for ratio 4), others 0
+6-17     96     eight 12-bit segment lengths in bits, engine 0 first, packed MSB first
+18-19    16     header CRC, CRC-16/CCITT-FALSE (polynomial 0x1021, initial 0xFFFF) over bytes 0-17
+=======  =====  ==============================================================
+
+The receiver needs the segment lengths to know where the frame ends, because the link
+has no end-of-frame marker. A header whose CRC fails is dropped together with all words
+up to the next two idle words, and counted.
+
+Frame budget and segment cap
+----------------------------
+
+A window lasts 256 core cycles, which is 781.25 fronthaul words at nominal rates. With the
+link clock up to 100 ppm slow against the core, it is 781.17 words, so we budget 781 whole
+words per window. Two of them are the minimum idle gap, which leaves 2,337 bytes for a
+frame. The frame overhead is 46 bytes, so 2,291 bytes remain for eight segments. Each
+segment is capped at 286 bytes, which is a cap of 2,288 bits per engine per window (1.19
+times the ratio-2 target of 1,920 bits per window).
+
+A frame at the cap is 2,334 bytes or 778 words, so frames never back up on the link, even
+with the link 100 ppm slow.
+
+Engine bitstream
+================
+
+Segment structure
+-----------------
+
+An engine segment holds the bitstream of one window. Bits are appended in the order
+below, each field MSB first, and packed into bytes MSB first. The segment length in the
+metadata header counts the bits actually emitted, before padding.
+
+Each BF starts with a header, followed by one code for each of its 128 engine cycles in
+cycle order. Engine cycle ``t`` (0 to 127 within a BF) handles component ``c = t mod 16``
+of sample ``n = t div 16``. Component ``c`` is AxC ``8e + (c div 2)``, I when ``c`` is even
+and Q when odd.
+
+BF header
+---------
+
+The header uses the enable flag and command flags of the reference document (section
+3.2.1, table 3.2): one enable bit, then three command bits when the enable bit is set.
+
+================  ======================================  ==================================
+BF kind           Header bits                             Then
+================  ======================================  ==================================
+normal            ``0``, step index (5)                    128 codes
+symbol start      ``1``, ``111``, step index (5), eight    6 x 16 raw samples, then 32 codes
+                  AxC step offsets (3 each, AxC 0 first)
+slot start        as symbol start with command ``110``     as symbol start
+discard           ``1``, ``100``                           nothing
+================  ======================================  ==================================
+
+A header is 6 bits for a normal BF, 33 bits for a symbol or slot start and 4 bits for a
+discard BF. Command ``000`` (uncompressed samples) and the other codes are reserved. A
+decoder that meets a reserved command treats the rest of the window as lost.
+
+A raw sample is the 15-bit two's complement input sample. The first BF of a symbol
+carries 96 raw samples, which is 1,440 bits.
+
+Golomb-Rice code
+----------------
+
+The quantized residual ``q`` is mapped to ``u = 2q`` when ``q >= 0`` and ``u = -2q-1``
+otherwise, so ``u`` fits 16 bits. With parameter ``k``, let ``m = u >> k``.
+
+* If ``m < 12``, the code is ``m`` one bits, a zero bit, then the low ``k`` bits of ``u``.
+* Otherwise the code is twelve one bits followed by ``u`` in 16 bits (escape).
+
+A code is at most 28 bits long.
+
+The parameter adapts per component from a running sum ``S`` (20 bits, unsigned):
+``k = bitlen(S >> 5)``, where ``bitlen(0) = 0`` and ``bitlen(v)`` is the position of the
+highest set bit plus one. ``S`` then becomes ``S + u - (S >> 4)``. ``S`` never exceeds
+``16 x 65534``, so ``k`` never exceeds 15.
+
+Segment cap rule
+----------------
+
+Before appending any item (a header or a code) of ``L`` bits to a segment that holds
+``B`` bits, the engine checks ``B + L <= 2288``. If the check fails, the engine is capped
+for the rest of the window. It emits nothing more in that window, not even the next BF's
+header, and it counts one smoothing overflow. Every remaining sample of the window is
+processed as ``q = 0``.
+
+A decoder reads an item only while its bit pointer is below the segment length. At the
+segment length it is capped in the same way and takes ``q = 0`` for the rest of the
+window. A capped BF whose header was not sent is decoded as a normal BF. The first items
+of a symbol's first window (33 + 1,440 bits) always fit, so a symbol start is never lost
+to the cap.
+
+Engine arithmetic
+=================
+
+State
+-----
+
+Each component has six taps. Tap ``j`` holds an 18-bit signed coefficient ``w[j]`` with 14
+fraction bits (range -8 to 8) and a 16-bit signed history word ``h[j]``, the reconstructed
+sample from ``j+1`` samples ago. Each component also has a Rice sum ``S``. The step index
+``s`` and the eight AxC step offsets ``o[a]`` (3-bit signed) are per engine.
+
+Symbol restart
+--------------
+
+At the first BF of every symbol, every component is reset: ``w`` takes the values
+``W_INIT`` of ``params.py``, ``h`` is zero and ``S`` is 4,096. The AxC step offsets are
+loaded from the ``AXC_STEP_OFFSET`` registers (compressor) or from the header (decompressor)
+and hold for the symbol.
+
+Samples 0 to 5 of that BF are sent raw. For a raw sample the reconstruction is the input
+itself, the history shifts it in, and ``w`` and ``S`` are not updated.
+
+Coded sample
+------------
+
+For every other sample ``x`` (15-bit signed) of component ``c``, in this order:
+
+1. Prediction. ``acc = sum(w[j] * h[j])`` exactly (each product is 34 bits, the sum 37
+   bits). ``p = sat15((acc + 2^13) >>> 14)``, where ``>>>`` is an arithmetic shift and
+   ``sat15`` clamps to -16,384 to 16,383.
+2. Residual. ``r = x - p`` (17 bits).
+3. Step. ``d = STEP_TABLE[clamp(s + o[c div 2], 0, 31)]``. Every table entry has at most
+   two set bits.
+4. Quantization. ``q = sign(r) * floor((|r| + floor(d/2)) / d)``. The RTL computes the
+   quotient with a reciprocal multiply and one correction step, and must produce exactly
+   this value for every ``|r| <= 32767`` and every table entry.
+5. Reconstruction. ``y = sat15(p + q * d)``. ``q * d`` is formed by shifts and one add.
+6. Code. ``u`` and ``k`` as above, with ``S`` as left by the previous sample of this
+   component.
+7. Update. For every tap, ``w[j] = sat18(w[j] + 8 * sign(q) * sign(h[j]))``, with
+   ``sign(0) = 0`` and ``sat18`` clamping to -131,072 to 131,071. Then
+   ``S = S + u - (S >> 4)``, and the history shifts: ``h[j] = h[j-1]`` for ``j`` from 5
+   down to 1, and ``h[0] = y``.
+
+When the engine is capped, ``q = 0``, so ``y = p``, ``u = 0`` and no coefficient moves.
+
+Pipeline constraint
+-------------------
+
+A component is revisited every 16 core cycles. Its state must be read, carried through
+steps 1 to 7 and written back within that interval, so the pipeline from state read to
+write-back is at most 15 stages and needs no forwarding. The Rice sum ``S`` follows the
+same rule.
+
+Rate control
+============
+
+Each engine has a rate controller that sets the step index of every BF. The target ``T``
+is 960 bits per BF at ratio 2 and 480 at ratio 4.
+
+The controller keeps a signed bucket ``D``. At the start of BF ``b`` it updates
+
+``D = clamp(D + U[b-2] - T + R[b], DMIN, DMAX)``
+
+and sets ``s[b] = S_NOM + (D >>> 7)``, where:
+
+* ``U[b-2]`` is the number of bits the engine emitted for BF ``b-2`` (header and codes),
+  not counting raw samples. The lag of two BFs lets the count finish in the pipeline.
+  After a reset or ratio change, ``U`` of BFs before it count as ``T``.
+* ``R[b]`` is 1,440 when BF ``b`` is the first BF of a symbol and 0 otherwise. The raw
+  bits of a symbol are charged at once, so the coded samples of the first window of a
+  symbol (which lie in the cyclic prefix) get a coarser step and the following BFs pay
+  back the rest.
+* ``S_NOM`` is 6 at ratio 2 and 14 at ratio 4.
+* ``DMIN = -128 * S_NOM`` and ``DMAX = 128 * (31 - S_NOM) + 127``, so ``s`` always lies
+  in 0 to 31 and the bucket never winds up beyond the table.
+
+The ratio select register is sampled at the first BF of every symbol. When it changes,
+``D`` restarts from ``R[b]`` with the new target, and the previous two counts are taken as
+``T``.
+
+A discard BF has ``U = 4`` and moves the bucket as any other BF.
+
+The smoothing overflow counter of an engine counts windows in which the cap was hit.
+
+Uplink data path
+================
+
+Radio RX bridge
+---------------
+
+The link half aligns and deskews the lanes, classifies words, and writes groups of up to
+four non-idle words into an asynchronous FIFO (LUT RAM, 16 entries of four 44-bit words).
+The core half checks markers, counts BF slips and error words, and turns the 350 payload
+words into 128 beats of eight 15-bit values in container order (beat ``i`` holds AxC
+``i div 2``, samples ``4(i mod 2)`` to ``4(i mod 2)+3``, each sample I then Q, value ``v``
+at bits ``[15v+14:15v]``).
+
+Uplink timing
+-------------
+
+The uplink BF phase and number come from the radio RX markers. The first marker after
+the link is aligned starts the acquisition: its BF number and the core cycle of its first
+beat define the uplink BF counter. The engines start at the next symbol start. Every
+later BF must start writing within 8 cycles of the predicted cycle. Otherwise a BF slip is
+counted, the engines emit discard BFs, and the counter is acquired again from the next
+marker. A reset of the core domain or a lost radio RX clock also forces acquisition.
+
+Sample buffer
+-------------
+
+Each direction has a sample buffer of eight banks of 256 x 15 bits, holding two BFs. The
+value of engine ``e``, sample ``n``, part ``iq`` (0 for I) of AxC-in-engine ``j`` lives in
+bank ``(e + 2 (n mod 4) + iq) mod 8`` at address ``128 (bfn mod 2) + 16 n + 2 j + iq``.
+A write beat in container order and a read beat in engine order each touch all eight banks
+once.
+
+The uplink read of a BF starts 128 cycles after its write starts. A read at cycle ``t``
+after the read start needs the value written at beat ``16e + 2j + (n div 4)``, so reads must
+start at least 113 cycles after the write start. The write of the BF two later reuses the
+address at beat ``256 + 16e + 2j + (n div 4)``, so reads must start at most 143 cycles after
+the write start. The chosen 128 leaves 15 cycles of margin each way for crossing jitter.
+
+Compressor and framer
+---------------------
+
+The compressor writes its segment into its smoothing RAM, a ring of four window slots
+of 64 words of 36 bits striped over two RAMs (72 bits per core cycle). At the end of each
+window the engine reports the segment length and whether it was capped.
+
+The framer launches frame ``k`` at ``LAUNCH_OFFSET`` cycles after window ``k`` closes
+(default 32). It reads the segments at 72 bits per cycle into its staging buffer, which
+starts at window close, so it stays ahead of the 73.24 bits per cycle that the link
+drains. Frame ``k`` is still being sent for up to 256 cycles after launch while the engine
+writes window ``k+1`` and starts ``k+2``, so the ring needs at least three slots.
+
+Downlink data path
+==================
+
+Deframer
+--------
+
+The deframer takes aligned words from the fronthaul RX bridge, finds the preamble and SFD,
+checks the header CRC, and writes each segment into the input window buffer of its
+decompressor as the bytes arrive. At the FCS it commits the window if the FCS is good,
+and discards it otherwise. The input window buffer holds four windows.
+
+Each committed window is checked against the downlink timing:
+
+* Sequence gap. A sequence number other than the previous one plus one is counted. The
+  frame is still used.
+* Late frame. A window committed after its playout point minus 8 cycles is discarded and
+  counted.
+* Missing window. A window whose playout point arrives without a committed window mutes
+  its decompressors until the next symbol start.
+
+Downlink timing
+---------------
+
+The downlink BF phase and number come from the first good frame after a reset of the core
+domain, a lost fronthaul RX clock or a BF slip. Its SFD arrival cycle plus
+``PLAYOUT_OFFSET`` (default 384) becomes the playout point of its first BF, and later BFs
+follow every 128 cycles. The radio TX BF with that number starts a fixed number of cycles
+later. Playout starts at the next symbol start after acquisition.
+
+If a frame's SFD arrives more than 64 cycles away from the point predicted by the downlink
+counter, a BF slip is counted and the counter is acquired again, so a peer that is not
+syntonized costs one symbol.
+
+Decompressor
+------------
+
+The decompressor reads its window from the input buffer at the playout point and decodes
+one component per cycle with the arithmetic above, advancing its bit pointer once per
+cycle. A discard BF, a missing window, a reserved command or a decoder error (a code that
+runs past the segment length) mutes the engine: it outputs zero and flags the BF as muted
+until the next symbol start, where it resumes bit-exactly.
+
+Radio TX bridge
+---------------
+
+The core half reads the downlink sample buffer in container order and hands BFs to the
+link half, which sends the marker word, the 350 payload words and idle words. A muted BF
+is sent with the mute flag and zero payload.
+
+Latency
+=======
+
+Latency is measured per frame in core cycles:
+
+* Uplink, from the first word of a window's first BF at the radio RX pins to the SFD of its
+  frame at the fronthaul TX pins.
+* Downlink, from the SFD of a frame at the fronthaul RX pins to the first word of its first
+  BF at the radio TX pins.
+
+Inside the chip, the measurement runs from the core cycle in which the first word leaves
+the RX FIFO to the cycle in which the word is written into the TX FIFO, plus the fixed
+crossing delays that the specification of each bridge states. Registers hold the minimum,
+maximum and last values per direction. The requirement is at most 9,830 cycles, constant
+to within one BF, which we check as maximum minus minimum at most 128 cycles over a whole
+run.
+
+==========================================  ================  =================
+Uplink stage                                Cycles            Note
+==========================================  ================  =================
+RX link half and FIFO                       about 8
+Write of first BF to read start             128               ``UL_READ_PHASE``
+Engine window (2 BF) and pipeline           256 + about 16
+Launch offset                               32                register
+Preamble to SFD and TX FIFO                 about 8
+Total                                       about 450         limit 9,830
+==========================================  ================  =================
+
+==========================================  ================  =================
+Downlink stage                              Cycles            Note
+==========================================  ================  =================
+SFD to playout point                        384               ``PLAYOUT_OFFSET``
+Decoder pipeline                            about 16
+Sample buffer write to read                 128
+TX FIFO and link half                       about 8
+Total                                       about 540         limit 9,830
+==========================================  ================  =================
+
+Clocks
+======
+
+======================  ===========  ========================================  ==============
+Domain                  Frequency    Source                                    OOC target
+======================  ===========  ========================================  ==============
+core                    49.152 MHz   PLL from the 30.72 MHz reference           65.5 MHz
+sdram                   98.304 MHz   same PLL, phase-aligned with core          131 MHz
+radio_rx                150 MHz      radio RX forwarded clock / 2              200 MHz
+radio_tx                150 MHz      PLL from 25 MHz                           200 MHz
+fh_rx                   150 MHz      fronthaul RX forwarded clock / 2          200 MHz
+fh_tx                   150 MHz      PLL from 25 MHz                           200 MHz
+eth_tx                  125 MHz      PLL from 25 MHz                           167 MHz
+eth_rx                  125 MHz      RGMII RXC                                 167 MHz
+mgmt                    62.5 MHz     eth_tx / 2                                83 MHz
+======================  ===========  ========================================  ==============
+
+The management divider is reset only at power-on, so a reset of eth_tx alone leaves mgmt
+running.
+
+Clock crossings
+---------------
+
+Every crossing is one of the three kinds below. The flow checks the routed delay of every
+crossing path against the bound in the last column.
+
+=====================  ==================  ==============================  ==================
+From                   To                  Kind                            Max routed delay
+=====================  ==================  ==============================  ==================
+radio_rx               core                Gray-coded FIFO, 4 x 44 x 16    one radio_rx period
+core                   radio_tx            Gray-coded FIFO, 4 x 44 x 16    one radio_tx period
+fh_rx                  core                Gray-coded FIFO, 4 x 24 x 16    one fh_rx period
+core                   fh_tx               Gray-coded FIFO, 4 x 24 x 16    one fh_tx period
+radio_rx, fh_rx        core                toggle monitor, two-flop sync   one core period
+core                   link domains        reset request, two-flop sync    one link period
+mgmt                   core                request and acknowledge         one core period
+core                   mgmt                acknowledge and read data       one mgmt period
+mgmt                   core, sdram         PLL lock, reset, two-flop sync  one core period
+core                   mgmt                alarms, two-flop sync           one mgmt period
+=====================  ==================  ==============================  ==================
+
+FIFO pointers are Gray-coded and cross through two flops. The data words of a FIFO are
+written in the source domain and read in the destination domain after their pointer has
+crossed, so they need no synchronizer. The bound of one destination period on those data
+paths is what makes that safe.
+
+Resets
+======
+
+Every domain has its own asynchronous reset request, synchronized inside the chip so
+that it is asserted at once and released on the domain's clock. A reset lasts at least two
+cycles of the slowest clock of every crossing it touches.
+
+==========  ============================================================================
+Domain      What a reset of this domain alone does
+==========  ============================================================================
+core        Clears engines, rate controllers, framer, deframer, sample buffers, timing
+            and counters. Both halves of every FIFO and handshake to core are held. The
+            uplink and downlink timing are acquired again, and traffic resumes at the next
+            symbol start. A register access in flight ends with an error.
+radio_rx    Clears the RX alignment. The RX FIFO is held on both sides. The core half sees
+            the link as lost, mutes the uplink engines and reacquires after alignment.
+radio_tx    Clears the TX link half and FIFO on both sides. The core drops BFs for that
+            link until the FIFO is released, and the link restarts with training idles.
+fh_rx       As radio_rx, for the downlink. Decompressors mute until the next symbol start
+            after the downlink is acquired again.
+fh_tx       As radio_tx. Frames launched while it is held are dropped and counted.
+mgmt        Clears the register bus master. A core-side acknowledge for an access that no
+            longer exists is dropped.
+sdram       Trace capture only (not built yet).
+==========  ============================================================================
+
+A reset of either side of a crossing resets both halves of every FIFO and handshake on
+that crossing. The reset is carried into the other domain through its own synchronizer,
+and both sides stay held until both synchronized resets have ended, so both pointers are
+zero when traffic restarts. No port accepts a transfer while the logic behind it is held.
+
+Outstanding register accesses are tracked in the mgmt domain, outside the handshake reset.
+When the core domain is reset while an access is in flight, that access completes once
+with an error, and any late acknowledge is discarded.
+
+Buffers
+=======
+
+==========================  ==============  ========================  ===================
+Buffer                      Size            Capacity need             Port need
+==========================  ==============  ========================  ===================
+Engine state, per tap       16 x 36         16 components             1 read, 1 write
+Smoothing ring, per engine  2 x 128 x 36    3 windows of 2,288 bits   72 bits per cycle
+Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
+Radio FIFO                  16 x 176        see below                 176 > 134.3 bits
+Fronthaul FIFO              16 x 96         see below                 96 > 73.2 bits
+Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle
+==========================  ==============  ========================  ===================
+
+The radio RX FIFO fills while the 350 payload words arrive at 6.6 Gb/s and the core
+writes 120 bits per cycle (5.9 Gb/s). The excess over one BF is about 1,630 bits, or ten
+entries, which fits the 16 entries with the FIFO's own latency.
+
+Unit boundaries
+===============
+
+These are the core-domain interfaces between units. Signals are active high, and a
+pulse lasts one core cycle.
+
+Radio RX bridge to uplink sample buffer and timing
+--------------------------------------------------
+
+====================  =====  ===========================================================
+Signal                Width  Meaning
+====================  =====  ===========================================================
+ul_marker             1      the marker word of a BF left the RX FIFO (latency start)
+ul_beat_valid         1      a payload beat, at most one per cycle, gaps allowed
+ul_beat_first         1      first beat of a BF, with ``ul_beat_valid``
+ul_beat_data          120    value ``v`` at ``[15v+14:15v]``, container order
+ul_bf_number          16     BF number from the marker, held from the marker to the next
+ul_bf_symbol_start    1      marker flag, held as ``ul_bf_number``
+ul_bf_slot_start      1      marker flag, held as ``ul_bf_number``
+ul_link_up            1      lanes aligned and clock present
+====================  =====  ===========================================================
+
+A BF delivers exactly 128 beats. A BF cut short by link loss is dropped by the bridge
+and counted.
+
+Uplink sample buffer to compressors
+-----------------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+eng_in_valid            1      engine cycle valid, 128 consecutive cycles per BF
+eng_in_cycle            7      engine cycle ``t`` within the BF
+eng_in_sample           120    sample of engine ``e`` at ``[15e+14:15e]``
+eng_in_bf_number        16     BF number, held for the BF
+eng_in_symbol_start     1      held for the BF
+eng_in_slot_start       1      held for the BF
+eng_in_discard          1      held for the BF: the engines emit discard BFs
+======================  =====  =========================================================
+
+Once the uplink is acquired, BFs follow each other without gaps. Before acquisition and
+while the uplink is lost, ``eng_in_valid`` still runs on the free-running counter with
+``eng_in_discard`` set, so the frame schedule never stops.
+
+Compressor to framer
+--------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+win_done                1      pulse, all bits of a window are in the smoothing RAM
+win_slot                2      ring slot, ``(first BF number >> 1) mod 4``
+win_length              12     segment length in bits
+win_capped              1      the cap was hit in this window
+win_bf_number           16     first BF number of the window
+win_ratio               1      ratio in effect (1 for ratio 4)
+smooth_rd_en            1      framer read request
+smooth_rd_addr          8      ``{slot, word}``, word of 72 bits
+smooth_rd_data          72     one cycle after the request, the first bit in bit 71
+======================  =====  =========================================================
+
+``win_done`` of every engine comes in the same cycle, a fixed number of cycles after the
+last engine cycle of the window.
+
+Framer to fronthaul TX bridge
+-----------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+fh_tx_valid             1      an entry of 1 to 4 words
+fh_tx_ready             1      the FIFO accepts the entry
+fh_tx_count             3      number of words
+fh_tx_words             96     first word in ``[95:72]``
+fh_tx_frame_start       1      the entry starts a frame (preamble)
+fh_tx_frame_end         1      the entry ends a frame
+======================  =====  =========================================================
+
+The TX link halves start sending a BF or a frame only when 12 entries of it, or all of
+it, are queued, because the core side fills the FIFO slightly slower than the link drains
+it. After a frame the link half sends at least two idle words. An underrun inside a BF or
+frame is counted.
+
+Fronthaul RX bridge to deframer
+-------------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+fh_rx_valid             1      an entry of 1 to 4 non-idle words
+fh_rx_count             3      number of words
+fh_rx_words             96     first word in ``[95:72]``
+fh_rx_start             1      the first word follows at least one idle word
+fh_rx_link_up           1      lanes aligned and clock present
+======================  =====  =========================================================
+
+Deframer to decompressors
+-------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+dfr_wr_en               1      write one word of 72 bits
+dfr_wr_engine           3      target engine
+dfr_wr_addr             8      ``{slot, word}``, slot ``(first BF number >> 1) mod 4``
+dfr_wr_data             72     the first bit in bit 71
+dfr_commit              1      pulse, the window in ``dfr_commit_slot`` passed its FCS
+dfr_commit_slot         2
+dfr_commit_bf_number    16
+dfr_commit_length       96     eight 12-bit segment lengths, engine 0 in ``[11:0]``
+======================  =====  =========================================================
+
+Playout comes from the downlink timing as ``dl_bf_start`` (pulse at engine cycle 0),
+``dl_bf_number`` and the symbol and slot flags computed from the BF number.
+
+Decompressors to downlink sample buffer
+---------------------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+eng_out_valid           1      128 consecutive cycles per BF
+eng_out_cycle           7
+eng_out_sample          120    engine ``e`` at ``[15e+14:15e]``
+eng_out_bf_number       16
+eng_out_symbol_start    1
+eng_out_slot_start      1
+eng_out_mute            8      engine ``e`` muted for this BF
+======================  =====  =========================================================
+
+Downlink sample buffer to radio TX bridge
+-----------------------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+dl_beat_valid           1      128 beats per BF, container order
+dl_beat_first           1
+dl_beat_data            120
+dl_bf_number            16
+dl_bf_symbol_start      1
+dl_bf_slot_start        1
+dl_bf_mute              1      any engine muted
+dl_marker               1      pulse from the bridge: the marker was written to the FIFO
+======================  =====  =========================================================
+
+Each bridge also reports its counters as increment pulses (overflow, underrun, BF slip,
+error word, alignment error, lost clock) and its ``link_up`` state to the register block.
