@@ -1,0 +1,28 @@
+// Integrated clock gate with a latch on the enable.
+module fhc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+`ifdef FHC_FPGA
+  // FPGA build: a marker cell that the gated-clock synthesis step removes, moving every
+  // flop and RAM port behind it onto clk with the enable as clock enable.
+  FHC_CLOCK_GATE_MARKER marker (
+    .CLK(clk),
+    .EN(enable | test_enable),
+    .GCLK(gated_clk)
+  );
+`else
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk)
+      enable_latched = enable | test_enable;
+  end
+
+  assign gated_clk = clk & enable_latched;
+`endif
+
+endmodule

@@ -1,0 +1,36 @@
+// Synchronous one-read one-write SRAM wrapper with registered read data.
+module fhc_sram_1r1w #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 16,
+  localparam int AW = (DEPTH > 1) ? $clog2(DEPTH) : 1
+) (
+  input  logic             clk,
+  input  logic             write_enable,
+  input  logic [AW-1:0]    write_address,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             read_enable,
+  input  logic [AW-1:0]    read_address,
+  output logic [WIDTH-1:0] read_data
+);
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      memory[write_address] <= write_data;
+  end
+
+  // A read of the address written in the same cycle returns unknown data, as the
+  // compiled SRAM does. Callers keep the two apart.
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+`ifdef FHC_SRAM_COLLISION_X
+      if (write_enable && write_address == read_address)
+        read_data <= 'x;
+      else
+`endif
+        read_data <= memory[read_address];
+    end
+  end
+
+endmodule
