@@ -1,0 +1,54 @@
+PYTHON ?= python3
+BUILD  ?= build
+
+.PHONY: test test-quick pkg-check lint primitives pins model-tests unit-tests top-short synth pack \
+        full evm model clean
+
+# CI entry point
+test: pkg-check lint primitives pins model-tests unit-tests top-short synth pack
+	@echo "make test: all checks passed"
+
+pkg-check:
+	$(PYTHON) model/gen_pkg.py --check
+
+lint:
+	tools/lint.sh
+
+primitives:
+	$(PYTHON) tools/check_primitives.py
+	$(PYTHON) -m pytest -q tests/flow
+
+pins:
+	$(PYTHON) tools/pinplan/check_pins.py
+	$(PYTHON) -m pytest -q tests/pinplan
+
+model-tests:
+	cd model && $(PYTHON) -m pytest -q tests
+
+unit-tests:
+	tb/unit/compressor/run.sh
+	tb/unit/decompressor/run.sh
+	tb/unit/core/run.sh
+	tb/unit/link/run.sh
+
+top-short:
+	tb/top/run.sh short
+
+synth:
+	flow/synth.sh
+
+pack:
+	flow/pnr.sh --pack-only
+
+# Outside CI
+full:
+	flow/full.sh
+
+evm:
+	cd model && $(PYTHON) run_evm.py
+
+model:
+	formal/run_murphi.sh
+
+clean:
+	rm -rf $(BUILD)/*
