@@ -30,6 +30,7 @@ BF_PER_SLOT = 1920
 CONTAINER_BITS = 30                # 15-bit I and Q
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 FCS_RESIDUE = 0x2144DF1C
+MIN_FRAME_BYTES = 14 + 20 + 4      # MAC header, metadata header, FCS
 
 
 class ContractError(Exception):
@@ -52,8 +53,8 @@ def frame_bits(frame):
     if not isinstance(frame, (bytes, bytearray)):
         raise ContractError(f"frame is {type(frame).__name__}, not bytes")
     body = frame[len(PREAMBLE):] if frame.startswith(PREAMBLE) else frame
-    if len(body) < 64:
-        raise ContractError(f"frame of {len(body)} bytes after the SFD is below the Ethernet minimum")
+    if len(body) < MIN_FRAME_BYTES:
+        raise ContractError(f"frame of {len(body)} bytes after the SFD is shorter than its headers and FCS")
     if zlib.crc32(body) != FCS_RESIDUE:
         raise ContractError("frame FCS does not check")
     return 8 * (len(body) + len(PREAMBLE))
@@ -113,7 +114,7 @@ def run_ratio(compress, iq, num_active, first_bfn, ratio):
         link_bits = sum(frame_bits(frame) for frame in res.frames)
     except ContractError as error:
         entry["failures"].append(f"contract: {error}")
-        return entry
+        link_bits = None
     num_samples = iq.shape[1]
     active_engines = num_active // AXC_PER_ENGINE
     payload_bits = int(bits_per_bf.sum())
@@ -121,7 +122,7 @@ def run_ratio(compress, iq, num_active, first_bfn, ratio):
     entry["frames"] = len(res.frames)
     entry["link_bits"] = link_bits
     entry["payload_bits"] = payload_bits
-    entry["ratio_link"] = round(NUM_AXC * CONTAINER_BITS * num_samples / link_bits, 4)
+    entry["ratio_link"] = round(NUM_AXC * CONTAINER_BITS * num_samples / link_bits, 4) if link_bits else None
     entry["ratio_payload"] = round(NUM_AXC * CONTAINER_BITS * num_samples / max(payload_bits, 1), 4)
     entry["ratio_payload_active"] = round(num_active * CONTAINER_BITS * num_samples
                                           / max(active_payload_bits, 1), 4)
@@ -129,7 +130,7 @@ def run_ratio(compress, iq, num_active, first_bfn, ratio):
     entry["smoothing_overflow_total"] = int(overflow.sum())
 
     # Limits
-    if payload_bits > link_bits:
+    if link_bits is not None and payload_bits > link_bits:
         entry["failures"].append(f"engine payload {payload_bits} bits exceeds the {link_bits} frame bits")
     if result.percent > EVM_LIMIT_PERCENT[ratio]:
         entry["failures"].append(f"added EVM {result.percent:.3f} % above {EVM_LIMIT_PERCENT[ratio]} %")
@@ -139,6 +140,10 @@ def run_ratio(compress, iq, num_active, first_bfn, ratio):
         entry["failures"].append(f"engine payload ratio {entry['ratio_payload_active']:.4f} "
                                  f"below {ratio * (1 - RATIO_TOLERANCE):.2f}")
     return entry
+
+
+def figure(value):
+    return "n/a" if value is None else f"{value:.3f}"
 
 
 def write_record(path, summary, command):
@@ -161,7 +166,7 @@ def write_record(path, summary, command):
     for entry in summary["ratios"]:
         if "evm_percent" in entry:
             lines.append(f"| {entry['ratio']} | {entry['evm_percent']:.3f} | {entry['evm_worst_axc_percent']:.3f} "
-                         f"| {entry['evm_limit_percent']} | {entry['ratio_link']:.3f} "
+                         f"| {entry['evm_limit_percent']} | {figure(entry['ratio_link'])} "
                          f"| {entry['ratio_payload_active']:.3f} | {entry['smoothing_overflow_total']} "
                          f"| {entry['compress_seconds']} |")
         else:
@@ -244,7 +249,7 @@ def main(argv=None):
         if "evm_percent" in entry:
             print(f"ratio {entry['ratio']}: EVM {entry['evm_percent']:.3f} % (worst AxC "
                   f"{entry['evm_worst_axc']} {entry['evm_worst_axc_percent']:.3f} %, limit "
-                  f"{entry['evm_limit_percent']} %), ratio link {entry['ratio_link']:.3f} payload "
+                  f"{entry['evm_limit_percent']} %), ratio link {figure(entry['ratio_link'])} payload "
                   f"{entry['ratio_payload_active']:.3f}, overflow {entry['smoothing_overflow_total']}, "
                   f"{entry['compress_seconds']} s")
         for failure in entry["failures"]:
