@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Place and route of the synthesized FPGA top on the LFE5U-85F-8 CABGA756.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+top=${TOP:-fhc_fpga_top}
+synth=${SYNTH:-$root/build/synth}
+seed=${SEED:-$(cat "$root/flow/seed")}
+out=${OUT:-$root/build/pnr/seed$seed}
+lpf=${LPF:-$root/constraints/fhc_top.lpf}
+mkdir -p "$out"
+
+for file in "$synth/$top.json" "$lpf"; do
+  [ -f "$file" ] || { echo "pnr: FAIL: missing $file" >&2; exit 1; }
+done
+
+mode=()
+if [ "${1:-}" = "--pack-only" ]; then
+  mode=(--pack-only)
+fi
+
+# PLACE AND ROUTE
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+  --json "$synth/$top.json" --lpf "$lpf" \
+  --placer static --seed "$seed" \
+  --pre-place "$root/flow/floorplan.py" \
+  --report "$out/report.json" --detailed-timing-report \
+  --textcfg "$out/$top.config" \
+  ${PNR_EXTRA:-} "${mode[@]}" \
+  -l "$out/nextpnr.log"
+
+if [ "${#mode[@]}" -ne 0 ]; then
+  grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW|TRELLIS_IO|EHXPLLL)" "$out/nextpnr.log" || true
+  echo "pnr: pack-only done"
+  exit 0
+fi
+
+# BITSTREAM
+ecppack --compress "$out/$top.config" "$out/$top.bit"
+python3 "$root/flow/timing_report.py" "$out/report.json" | tee "$out/timing.txt"
