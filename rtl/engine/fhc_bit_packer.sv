@@ -1,0 +1,158 @@
+// Bit packer that fills 72-bit words of the smoothing ring, one item per cycle.
+module fhc_bit_packer (
+  input  logic        clk,
+  input  logic        gate_enable,
+  input  logic        ring_clk,
+  input  logic        rst_n,
+
+  input  logic        item_valid,
+  input  logic [47:0] item_value,      // right-aligned, first bit at item_length-1
+  input  logic [5:0]  item_length,
+  input  logic        item_window_first,
+  input  logic        item_window_last,
+  input  logic [1:0]  item_slot,
+
+  output logic        window_written,  // pulse, every word of the window is in the ring
+
+  input  logic        rd_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  rd_addr,         // word bit 5 unused, a slot holds 32 words
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [71:0] rd_data
+);
+
+  // BIT POSITION
+  logic [6:0] position, position_base, position_sum;
+  logic [4:0] word, word_base;
+  logic       wrap;
+
+  assign position_base = item_window_first ? 7'd0 : position;
+  assign word_base     = item_window_first ? 5'd0 : word;
+  assign position_sum  = position_base + 7'(item_length);
+  assign wrap          = (position_sum >= 7'd72);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      position <= '0;
+      word     <= '0;
+    end else if (item_valid) begin
+      position <= wrap ? position_sum - 7'd72 : position_sum;
+      word     <= word_base + 5'(wrap);
+    end
+
+  // ALIGNMENT
+  logic        valid_1, wrap_1, first_1, last_1;
+  logic [47:0] value_1;
+  logic [6:0]  shift_1;
+  logic [4:0]  word_1;
+  logic [1:0]  slot_1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid_1 <= 1'b0;
+    else
+      valid_1 <= item_valid;
+
+  always_ff @(posedge clk) begin
+    value_1 <= item_value;
+    shift_1 <= 7'd120 - position_sum;
+    wrap_1  <= wrap;
+    first_1 <= item_window_first;
+    last_1  <= item_window_last;
+    word_1  <= word_base;
+    slot_1  <= item_slot;
+  end
+
+  logic        valid_2, wrap_2, first_2, last_2;
+  logic [119:0] aligned_2;
+  logic [4:0]  word_2;
+  logic [1:0]  slot_2;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid_2 <= 1'b0;
+    else
+      valid_2 <= valid_1;
+
+  always_ff @(posedge clk) begin
+    aligned_2 <= {72'd0, value_1} << shift_1;
+    wrap_2    <= wrap_1;
+    first_2   <= first_1;
+    last_2    <= last_1;
+    word_2    <= word_1;
+    slot_2    <= slot_1;
+  end
+
+  // WORD ASSEMBLY
+  logic [71:0] partial, merged;
+  logic        write_enable;
+  logic [6:0]  write_address;
+  logic [71:0] write_data;
+  logic        flush_pending, done_pending;
+  logic [71:0] flush_data;
+  logic [6:0]  flush_address;
+
+  assign merged = (first_2 ? 72'd0 : partial) | aligned_2[119:48];
+
+  always_ff @(posedge clk)
+    if (valid_2)
+      partial <= wrap_2 ? {aligned_2[47:0], 24'd0} : merged;
+
+  // The remainder of a last item that crossed a word goes out one cycle later. The
+  // next window's first item cannot complete a word, so the write port is free then.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      flush_pending  <= 1'b0;
+      done_pending   <= 1'b0;
+      window_written <= 1'b0;
+    end else begin
+      flush_pending  <= valid_2 && last_2 && wrap_2;
+      done_pending   <= valid_2 && last_2;
+      window_written <= done_pending;
+    end
+
+  always_ff @(posedge clk) begin
+    flush_data    <= {aligned_2[47:0], 24'd0};
+    flush_address <= {slot_2, word_2 + 5'd1};
+  end
+
+  always_comb begin
+    write_enable  = 1'b0;
+    write_address = {slot_2, word_2};
+    write_data    = merged;
+    if (flush_pending) begin
+      write_enable  = 1'b1;
+      write_address = flush_address;
+      write_data    = flush_data;
+    end else if (valid_2 && (wrap_2 || last_2))
+      write_enable = 1'b1;
+  end
+
+  // SMOOTHING RING
+  // Both halves run on the ungated clock for the framer's reads, so the write enable
+  // carries the gate enable to keep the write port behind the gate.
+  logic [6:0] ring_read_address;
+
+  assign ring_read_address = {rd_addr[7:6], rd_addr[4:0]};
+
+  fhc_sram_1r1w #(.WIDTH(36), .DEPTH(128)) ring_high (
+    .clk           (ring_clk),
+    .write_enable  (write_enable && gate_enable),
+    .write_address (write_address),
+    .write_data    (write_data[71:36]),
+    .read_enable   (rd_en),
+    .read_address  (ring_read_address),
+    .read_data     (rd_data[71:36])
+  );
+
+  fhc_sram_1r1w #(.WIDTH(36), .DEPTH(128)) ring_low (
+    .clk           (ring_clk),
+    .write_enable  (write_enable && gate_enable),
+    .write_address (write_address),
+    .write_data    (write_data[35:0]),
+    .read_enable   (rd_en),
+    .read_address  (ring_read_address),
+    .read_data     (rd_data[35:0])
+  );
+
+endmodule

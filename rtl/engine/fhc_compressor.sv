@@ -1,0 +1,620 @@
+// Uplink compressor engine for the sixteen components of eight AxCs.
+module fhc_compressor
+  import fhc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        gate_enable,
+
+  // SAMPLES
+  input  logic        eng_in_valid,
+  input  logic [6:0]  eng_in_cycle,
+  input  logic [14:0] eng_in_sample,
+  input  logic [15:0] eng_in_bf_number,
+  input  logic        eng_in_symbol_start,
+  input  logic        eng_in_slot_start,
+  input  logic        eng_in_discard,
+
+  // REGISTERS
+  input  logic        ratio_select,
+  input  logic [23:0] axc_step_offset,
+
+  // FRAMER
+  output logic        win_done,
+  output logic [1:0]  win_slot,
+  output logic [11:0] win_length,
+  output logic        win_capped,
+  output logic [15:0] win_bf_number,
+  output logic        win_ratio,
+  output logic        smooth_overflow,
+  input  logic        smooth_rd_en,
+  input  logic [7:0]  smooth_rd_addr,
+  output logic [71:0] smooth_rd_data,
+
+  // VERIFICATION
+  output logic        recon_valid,
+  output logic [14:0] recon_sample,
+  output logic        bf_report_valid,
+  output logic [4:0]  bf_report_step,
+  output logic [11:0] bf_report_used,
+  output logic signed [13:0] bf_report_bucket
+);
+
+  localparam int CAP = SEGMENT_CAP_BITS;
+
+  typedef enum logic [1:0] {
+    KIND_NORMAL  = 2'd0,
+    KIND_SYMBOL  = 2'd1,
+    KIND_SLOT    = 2'd2,
+    KIND_DISCARD = 2'd3
+  } kind_t;
+
+  typedef struct packed {
+    logic [3:0]  component;
+    logic        bf_first;       // engine cycle 0
+    logic        bf_last;        // engine cycle 127
+    logic        window_first;
+    logic        window_last;
+    kind_t       kind;
+    logic        raw;
+    logic        restart;        // first sample of a symbol
+    logic [14:0] sample;
+  } control_t;
+
+  // CLOCK GATE
+  logic engine_clk;
+
+  fhc_clock_gate gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (1'b0),
+    .gated_clk   (engine_clk)
+  );
+
+  // INPUT STAGE
+  /* verilator lint_off UNUSEDSIGNAL */
+  control_t c1, c2, c3, c4, c5, c6, c7, c8, c9, c10, c11, c12;   // late stages use few fields
+  /* verilator lint_on UNUSEDSIGNAL */
+  control_t c0;
+  kind_t    kind_in;
+  logic     bf_start;
+
+  assign bf_start = eng_in_valid && (eng_in_cycle == 7'd0);
+
+  always_comb begin
+    if (eng_in_discard)
+      kind_in = KIND_DISCARD;
+    else if (eng_in_slot_start)
+      kind_in = KIND_SLOT;
+    else if (eng_in_symbol_start)
+      kind_in = KIND_SYMBOL;
+    else
+      kind_in = KIND_NORMAL;
+  end
+
+  assign c0.component    = eng_in_cycle[3:0];
+  assign c0.bf_first     = (eng_in_cycle == 7'd0);
+  assign c0.bf_last      = (eng_in_cycle == 7'd127);
+  assign c0.window_first = !eng_in_bf_number[0] && c0.bf_first;
+  assign c0.window_last  = eng_in_bf_number[0] && c0.bf_last;
+  assign c0.kind         = kind_in;
+  assign c0.raw          = (kind_in == KIND_SYMBOL || kind_in == KIND_SLOT)
+                           && (eng_in_cycle[6:4] < 3'(RAW_SAMPLES));
+  assign c0.restart      = (kind_in == KIND_SYMBOL || kind_in == KIND_SLOT)
+                           && (eng_in_cycle[6:4] == 3'd0);
+  assign c0.sample       = eng_in_sample;
+
+  logic v1, v2, v3, v4, v5, v6, v7, v8, v9, v10, v11, v12, v13;
+  logic [3:0] component_13;
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n)
+      {v1, v2, v3, v4, v5, v6, v7, v8, v9, v10, v11, v12, v13} <= '0;
+    else
+      {v1, v2, v3, v4, v5, v6, v7, v8, v9, v10, v11, v12, v13}
+        <= {eng_in_valid, v1, v2, v3, v4, v5, v6, v7, v8, v9, v10, v11, v12};
+
+  // The control fields need no reset, because every use is qualified by valid.
+  always_ff @(posedge engine_clk) begin
+    c1  <= c0;  c2  <= c1;  c3  <= c2;  c4  <= c3;  c5  <= c4;  c6  <= c5;
+    c7  <= c6;  c8  <= c7;  c9  <= c8;  c10 <= c9;  c11 <= c10; c12 <= c11;
+    component_13 <= c12.component;
+  end
+
+  // RATE CONTROL
+  logic [4:0]        step_index;
+  logic              ratio;
+  logic signed [13:0] bucket;
+  logic              used_valid;
+  logic [11:0]       used_bits;
+
+  fhc_rate_ctrl rate (
+    .clk             (engine_clk),
+    .rst_n           (rst_n),
+    .bf_start        (bf_start),
+    .bf_symbol_start (eng_in_symbol_start || eng_in_slot_start),
+    .bf_discard      (eng_in_discard),
+    .ratio_select    (ratio_select),
+    .used_valid      (used_valid),
+    .used_bits       (used_bits),
+    .step_index      (step_index),
+    .ratio           (ratio),
+    .bucket          (bucket)
+  );
+
+  // AxC step offsets hold for a symbol.
+  logic [23:0] offsets;
+  logic [15:1] bf_number_in;
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n) begin
+      offsets      <= '0;
+      bf_number_in <= '0;
+    end else if (bf_start) begin
+      bf_number_in <= eng_in_bf_number[15:1];
+      if (kind_in == KIND_SYMBOL || kind_in == KIND_SLOT)
+        offsets <= axc_step_offset;
+    end
+
+  // STATE READ
+  logic [35:0]       state_read [TAPS];
+  logic              state_write_enable;
+  logic [3:0]        state_write_address;
+  logic [35:0]       state_write_data [TAPS];
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_state
+    fhc_sram_1r1w #(.WIDTH(36), .DEPTH(COMPONENTS)) state (
+      .clk           (engine_clk),
+      .write_enable  (state_write_enable),
+      .write_address (state_write_address),
+      .write_data    (state_write_data[j]),
+      .read_enable   (eng_in_valid),
+      .read_address  (c0.component),
+      .read_data     (state_read[j])
+    );
+  end
+
+  // Components not written since reset start from the restart values, as the model does.
+  logic [COMPONENTS-1:0] fresh;
+  logic                  initial_1;
+
+  assign initial_1 = c1.restart || fresh[c1.component];
+
+  // STEP SIZE AND TAP OPERANDS
+  logic signed [17:0] coefficient_2 [TAPS];
+  logic signed [15:0] history_2 [TAPS];
+  logic               initial_2;
+  logic [4:0]         step_2;
+  logic signed [6:0]  offset_sum;
+  logic signed [2:0]  axc_offset;
+
+  assign axc_offset = offsets[3*c1.component[3:1] +: 3];
+  assign offset_sum = 7'(step_index) + 7'(axc_offset);
+
+  always_ff @(posedge engine_clk) begin
+    for (int j = 0; j < TAPS; j++) begin
+      coefficient_2[j] <= initial_1 ? W_INIT[j] : state_read[j][33:16];
+      history_2[j]     <= initial_1 ? 16'sd0 : state_read[j][15:0];
+    end
+    initial_2 <= initial_1;
+    if (offset_sum < 0)
+      step_2 <= 5'd0;
+    else if (offset_sum > 7'sd31)
+      step_2 <= 5'd31;
+    else
+      step_2 <= offset_sum[4:0];
+  end
+
+  // PREDICTION
+  logic signed [14:0] prediction_6;
+
+  fhc_comp_predictor predictor (
+    .clk         (engine_clk),
+    .coefficient (coefficient_2),
+    .history     (history_2),
+    .prediction  (prediction_6)
+  );
+
+  // Taps ride along until write-back.
+  logic signed [17:0] coefficient_d [3:12][TAPS];
+  logic signed [15:0] history_d [3:12][TAPS];
+  logic               initial_d [3:9];
+  logic [4:0]         step_d [3:6];
+
+  always_ff @(posedge engine_clk) begin
+    coefficient_d[3] <= coefficient_2;
+    history_d[3]     <= history_2;
+    initial_d[3]     <= initial_2;
+    step_d[3]        <= step_2;
+    for (int s = 4; s <= 12; s++) begin
+      coefficient_d[s] <= coefficient_d[s-1];
+      history_d[s]     <= history_d[s-1];
+    end
+    for (int s = 4; s <= 9; s++)
+      initial_d[s] <= initial_d[s-1];
+    for (int s = 4; s <= 6; s++)
+      step_d[s] <= step_d[s-1];
+  end
+
+  // QUANTIZATION
+  logic signed [16:0] residual;
+  logic               negative_10;
+  logic [15:0]        magnitude_10, product_10;
+
+  assign residual = 17'(c6.sample) - 17'(prediction_6);
+
+  fhc_comp_quantizer quantizer (
+    .clk        (engine_clk),
+    .residual   (residual),
+    .step_index (step_d[6]),
+    .negative   (negative_10),
+    .magnitude  (magnitude_10),
+    .product    (product_10)
+  );
+
+  logic signed [14:0] prediction_d [7:12];
+
+  always_ff @(posedge engine_clk) begin
+    prediction_d[7] <= prediction_6;
+    for (int s = 8; s <= 12; s++)
+      prediction_d[s] <= prediction_d[s-1];
+  end
+
+  // RICE SUM
+  logic [19:0] rice_read, rice_9, rice_write;
+  logic [3:0]  rice_k_10;
+  logic [19:0] rice_10, rice_11, rice_12;
+  logic        rice_write_enable;
+  logic [3:0]  rice_write_address;
+
+  fhc_sram_1r1w #(.WIDTH(RICE_SUM_BITS), .DEPTH(COMPONENTS)) rice_sum (
+    .clk           (engine_clk),
+    .write_enable  (rice_write_enable),
+    .write_address (rice_write_address),
+    .write_data    (rice_write),
+    .read_enable   (v8),
+    .read_address  (c8.component),
+    .read_data     (rice_read)
+  );
+
+  assign rice_9 = initial_d[9] ? 20'(RICE_SUM_INIT) : rice_read;
+
+  function automatic logic [3:0] bit_length(logic [14:0] value);
+    bit_length = 4'd0;
+    for (int i = 0; i < 15; i++)
+      if (value[i]) bit_length = 4'(i + 1);
+  endfunction
+
+  always_ff @(posedge engine_clk) begin
+    rice_k_10 <= bit_length(rice_9[19:RICE_K_SHIFT]);
+    rice_10   <= rice_9;
+    rice_11   <= rice_10;
+    rice_12   <= rice_11;
+  end
+
+  // CODE AND HEADER
+  logic [15:0] mapped_10;
+  logic [27:0] code_10;
+  logic [4:0]  code_length_10;
+
+  assign mapped_10 = (magnitude_10 == 16'd0) ? 16'd0
+                   : negative_10 ? {magnitude_10[14:0] - 15'd1, 1'b1}
+                   : {magnitude_10[14:0], 1'b0};
+
+  fhc_comp_rice rice (
+    .mapped      (mapped_10),
+    .parameter_k (rice_k_10),
+    .code        (code_10),
+    .length      (code_length_10)
+  );
+
+  logic [32:0] header_value;
+  logic [5:0]  header_length;
+  logic [2:0]  command;
+  logic [47:0] item_value_10;
+  logic [5:0]  item_length_10, header_length_10;
+  logic        has_body_10;
+
+  always_comb begin
+    command = (c10.kind == KIND_SLOT) ? 3'(CMD_SLOT)
+            : (c10.kind == KIND_SYMBOL) ? 3'(CMD_SYMBOL) : 3'(CMD_DISCARD);
+    case (c10.kind)
+      KIND_NORMAL: begin
+        header_value  = {27'd0, 1'b0, step_index};
+        header_length = 6'd6;
+      end
+      KIND_DISCARD: begin
+        header_value  = {29'd0, 1'b1, command};
+        header_length = 6'd4;
+      end
+      default: begin
+        header_value  = {1'b1, command, step_index, offsets[2:0], offsets[5:3],
+                         offsets[8:6], offsets[11:9], offsets[14:12], offsets[17:15],
+                         offsets[20:18], offsets[23:21]};
+        header_length = 6'd33;
+      end
+    endcase
+
+    has_body_10 = (c10.kind != KIND_DISCARD);
+    if (!c10.bf_first)
+      header_length_10 = 6'd0;
+    else
+      header_length_10 = header_length;
+
+    if (c10.raw) begin
+      item_value_10  = {c10.bf_first ? header_value : 33'd0, c10.sample};
+      item_length_10 = header_length_10 + 6'd15;
+    end else if (c10.kind == KIND_DISCARD) begin
+      item_value_10  = {15'd0, c10.bf_first ? header_value : 33'd0};
+      item_length_10 = header_length_10;
+    end else begin
+      item_value_10  = 48'(code_10)
+                     | (c10.bf_first ? (48'(header_value[5:0]) << code_length_10) : 48'd0);
+      item_length_10 = header_length_10 + 6'(code_length_10);
+    end
+  end
+
+  logic [47:0] item_value_11, header_value_11;
+  logic [5:0]  item_length_11, header_length_11;
+  logic        has_body_11, negative_11, negative_12;
+  logic [15:0] mapped_11, mapped_12, magnitude_11, magnitude_12, product_11, product_12;
+
+  always_ff @(posedge engine_clk) begin
+    item_value_11    <= item_value_10;
+    header_value_11  <= 48'(header_value);
+    item_length_11   <= item_length_10;
+    header_length_11 <= header_length_10;
+    has_body_11      <= has_body_10;
+    mapped_11        <= mapped_10;
+    negative_11      <= negative_10;
+    magnitude_11     <= magnitude_10;
+    product_11       <= product_10;
+    mapped_12        <= mapped_11;
+    negative_12      <= negative_11;
+    magnitude_12     <= magnitude_11;
+    product_12       <= product_11;
+  end
+
+  // SEGMENT CAP
+  // The segment length is a one-cycle loop: every item checks what all earlier items
+  // of the window left.
+  logic [11:0] segment_bits, segment_base, header_end, item_end;
+  logic        capped, capped_base, header_fits, item_fits;
+  logic        send_header, send_body, capped_next;
+  logic [11:0] segment_next, bf_used, bf_used_base;
+
+  assign segment_base = c11.window_first ? 12'd0 : segment_bits;
+  assign capped_base  = c11.window_first ? 1'b0 : capped;
+  assign header_end   = segment_base + 12'(header_length_11);
+  assign item_end     = segment_base + 12'(item_length_11);
+  assign header_fits  = !capped_base && (header_end <= 12'(CAP));
+  assign item_fits    = !capped_base && (item_end <= 12'(CAP));
+
+  always_comb begin
+    send_header  = (header_length_11 != 6'd0) && header_fits;
+    send_body    = has_body_11 && item_fits;
+    capped_next  = capped_base || !header_fits || (has_body_11 && !item_fits);
+    segment_next = send_body ? item_end : send_header ? header_end : segment_base;
+  end
+
+  assign bf_used_base = c11.bf_first ? 12'd0 : bf_used;
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n) begin
+      segment_bits <= '0;
+      capped       <= 1'b0;
+      bf_used      <= '0;
+    end else if (v11) begin
+      segment_bits <= segment_next;
+      capped       <= capped_next;
+      bf_used      <= segment_next - segment_base - (c11.raw ? 12'd15 : 12'd0) + bf_used_base;
+    end
+
+  // A discard BF whose header went out is muted, and its components keep their state.
+  // One whose header hit the cap is decoded as a normal BF with zero residuals.
+  logic muted_11, bf_muted, muted_12, muted_13;
+  logic zero_12, body_sent_12;
+
+  assign muted_11 = c11.bf_first ? (c11.kind == KIND_DISCARD && send_header) : bf_muted;
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n)
+      bf_muted <= 1'b0;
+    else if (v11 && c11.bf_first)
+      bf_muted <= muted_11;
+
+  always_ff @(posedge engine_clk) begin
+    muted_12     <= muted_11;
+    body_sent_12 <= send_body;
+    muted_13     <= muted_12;
+  end
+
+  assign zero_12 = !body_sent_12 || (magnitude_12 == 16'd0);
+
+  // PACKER
+  logic [47:0] pack_value;
+  logic [5:0]  pack_length;
+  logic        window_written;
+  logic [1:0]  slot_11;
+  logic [15:1] bf_number_11;
+
+  assign slot_11 = bf_number_11[2:1];
+
+  always_ff @(posedge engine_clk) begin
+    pack_value  <= send_body ? item_value_11
+                 : send_header ? header_value_11 : 48'd0;
+    pack_length <= send_body ? item_length_11
+                 : send_header ? header_length_11 : 6'd0;
+  end
+
+  logic pack_valid, pack_window_first, pack_window_last;
+  logic [1:0] pack_slot;
+
+  always_ff @(posedge engine_clk) begin
+    pack_window_first <= c11.window_first;
+    pack_window_last  <= c11.window_last;
+    pack_slot         <= c11.bf_first ? bf_number_in[2:1] : slot_11;
+  end
+
+  assign pack_valid = v12;
+
+  fhc_bit_packer packer (
+    .clk               (engine_clk),
+    .gate_enable       (gate_enable),
+    .ring_clk          (clk),
+    .rst_n             (rst_n),
+    .item_valid        (pack_valid),
+    .item_value        (pack_value),
+    .item_length       (pack_length),
+    .item_window_first (pack_window_first),
+    .item_window_last  (pack_window_last),
+    .item_slot         (pack_slot),
+    .window_written    (window_written),
+    .rd_en             (smooth_rd_en),
+    .rd_addr           (smooth_rd_addr),
+    .rd_data           (smooth_rd_data)
+  );
+
+  // BF AND WINDOW REPORTS
+  // The rate controller outputs for a BF hold from its engine cycle 1 to the next BF
+  // start, so the first item of the BF picks them up at stage 11.
+  logic [4:0]         step_11;
+  logic signed [13:0] bucket_11;
+  logic               ratio_11;
+  logic               window_report;
+  logic [11:0]        window_length;
+  logic               window_capped;
+  logic [15:0]        window_bf_number;
+  logic               window_ratio;
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n) begin
+      bf_number_11 <= '0;
+      step_11      <= '0;
+      bucket_11    <= '0;
+      ratio_11     <= 1'b0;
+    end else if (v11 && c11.bf_first) begin
+      bf_number_11 <= bf_number_in;
+      step_11      <= step_index;
+      bucket_11    <= bucket;
+      ratio_11     <= ratio;
+    end
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n) begin
+      used_valid       <= 1'b0;
+      used_bits        <= '0;
+      window_length    <= '0;
+      window_capped    <= 1'b0;
+      window_bf_number <= '0;
+      window_ratio     <= 1'b0;
+    end else begin
+      used_valid <= v11 && c11.bf_last;
+      if (v11 && c11.bf_last)
+        used_bits <= segment_next - segment_base - (c11.raw ? 12'd15 : 12'd0) + bf_used_base;
+      if (v11 && c11.window_last) begin
+        window_length    <= segment_next;
+        window_capped    <= capped_next;
+        window_bf_number <= {bf_number_11, 1'b0};
+        window_ratio     <= ratio_11;
+      end
+    end
+
+  assign window_report = window_written;
+
+  // Pulses leave the gated domain qualified by the enable, so a consumer on the core
+  // clock sees each one once even when the gate closes behind it.
+  assign win_done        = window_report && gate_enable;
+  assign smooth_overflow = window_report && window_capped && gate_enable;
+  assign win_slot        = window_bf_number[2:1];
+  assign win_length      = window_length;
+  assign win_capped      = window_capped;
+  assign win_bf_number   = window_bf_number;
+  assign win_ratio       = window_ratio;
+
+  assign bf_report_valid  = used_valid && gate_enable;
+  assign bf_report_used   = used_bits;
+
+  always_ff @(posedge engine_clk) begin
+    if (v11 && c11.bf_last) begin
+      bf_report_step   <= step_11;
+      bf_report_bucket <= bucket_11;
+    end
+  end
+
+  // RECONSTRUCTION AND UPDATE
+  logic signed [17:0] recon_wide;
+  logic signed [14:0] recon_12;
+  logic signed [1:0]  quotient_sign;
+  logic signed [17:0] coefficient_next [TAPS];
+  logic [19:0]        rice_next;
+
+  assign recon_wide = 18'(prediction_d[12])
+                    + (zero_12 ? 18'sd0 : negative_12 ? -18'(product_12) : 18'(product_12));
+  assign quotient_sign = (zero_12 || c12.raw) ? 2'sd0 : negative_12 ? -2'sd1 : 2'sd1;
+
+  always_comb begin
+    if (c12.raw)
+      recon_12 = c12.sample;
+    else if (recon_wide > 18'sd16383)
+      recon_12 = 15'sd16383;
+    else if (recon_wide < -18'sd16384)
+      recon_12 = -15'sd16384;
+    else
+      recon_12 = recon_wide[14:0];
+  end
+
+  function automatic logic signed [17:0] lms_step(logic signed [17:0] coefficient,
+                                                  logic signed [15:0] history,
+                                                  logic signed [1:0] direction);
+    logic signed [19:0] moved;
+    logic signed [1:0]  history_sign;
+    history_sign = (history == 16'sd0) ? 2'sd0 : history[15] ? -2'sd1 : 2'sd1;
+    moved = 20'(coefficient) + 20'(direction * history_sign) * 20'sd8;
+    if (moved > 20'sd131071)
+      return 18'sd131071;
+    if (moved < -20'sd131072)
+      return -18'sd131072;
+    return moved[17:0];
+  endfunction
+
+  always_comb
+    for (int j = 0; j < TAPS; j++)
+      coefficient_next[j] = lms_step(coefficient_d[12][j], history_d[12][j], quotient_sign);
+
+  assign rice_next = c12.raw ? rice_12
+                   : rice_12 + (zero_12 ? 20'd0 : 20'(mapped_12)) - (rice_12 >> RICE_SUM_SHIFT);
+
+  // WRITE-BACK
+  logic signed [17:0] coefficient_13 [TAPS];
+  logic signed [15:0] history_13 [TAPS];
+  logic [19:0]        rice_13;
+
+  always_ff @(posedge engine_clk) begin
+    coefficient_13 <= coefficient_next;
+    history_13[0]  <= 16'(recon_12);
+    for (int j = 1; j < TAPS; j++)
+      history_13[j] <= history_d[12][j-1];
+    rice_13      <= rice_next;
+    recon_sample <= muted_12 ? 15'd0 : recon_12;
+  end
+
+  assign state_write_enable  = v13 && !muted_13;
+  assign state_write_address = component_13;
+  assign rice_write_enable   = state_write_enable;
+  assign rice_write_address  = component_13;
+  assign rice_write          = rice_13;
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_write
+    assign state_write_data[j] = {2'b00, coefficient_13[j], history_13[j]};
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n)
+      fresh <= '1;
+    else if (state_write_enable)
+      fresh[state_write_address] <= 1'b0;
+
+  assign recon_valid = v13 && gate_enable;
+
+endmodule

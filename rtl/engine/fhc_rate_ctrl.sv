@@ -1,0 +1,99 @@
+// Per-engine rate controller that sets the step index of every BF from a bit bucket.
+module fhc_rate_ctrl
+  import fhc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              bf_start,         // engine cycle 0 of a BF
+  input  logic              bf_symbol_start,
+  input  logic              bf_discard,
+  input  logic              ratio_select,
+
+  input  logic              used_valid,       // bit count of one BF complete
+  input  logic [11:0]       used_bits,
+
+  output logic [4:0]        step_index,       // from the cycle after bf_start
+  output logic              ratio,            // 1 for ratio 4
+  output logic signed [13:0] bucket
+);
+
+  localparam int BUCKET_BITS = RC_BUCKET_BITS;
+
+  function automatic logic signed [BUCKET_BITS-1:0] target_bits(logic ratio_four);
+    return ratio_four ? BUCKET_BITS'(TARGET_BITS_R4) : BUCKET_BITS'(TARGET_BITS_R2);
+  endfunction
+
+  function automatic logic [4:0] nominal_step(logic ratio_four);
+    return ratio_four ? 5'(RC_STEP_NOMINAL_R4) : 5'(RC_STEP_NOMINAL_R2);
+  endfunction
+
+  // RESTART DECISION
+  // The controller restarts at the first symbol start after a reset or a discard BF, and
+  // at a symbol start that changes the ratio. Counts from before a restart read as T.
+  logic restart_pending, count_override;
+  logic restart, ratio_next;
+
+  assign restart    = bf_start && bf_symbol_start && !bf_discard
+                      && (restart_pending || ratio_select != ratio);
+  assign ratio_next = restart ? ratio_select : ratio;
+
+  // BUCKET UPDATE
+  logic signed [BUCKET_BITS-1:0] used_last, target_next, used_term, charge;
+  logic signed [BUCKET_BITS-1:0] bucket_low, bucket_high, bucket_base;
+  logic signed [BUCKET_BITS+1:0] bucket_sum;
+  logic signed [BUCKET_BITS-1:0] bucket_next;
+
+  assign target_next = target_bits(ratio_next);
+  assign used_term   = restart ? target_next : used_last;
+  assign bucket_base = restart ? '0 : bucket;
+  assign charge      = (bf_symbol_start && !bf_discard) ? BUCKET_BITS'(RAW_CHARGE) : '0;
+  assign bucket_low  = -BUCKET_BITS'(128 * int'(nominal_step(ratio_next)));
+  assign bucket_high = BUCKET_BITS'(128 * (31 - int'(nominal_step(ratio_next))) + 127);
+  assign bucket_sum  = (BUCKET_BITS+2)'(bucket_base) + (BUCKET_BITS+2)'(used_term)
+                     - (BUCKET_BITS+2)'(target_next) + (BUCKET_BITS+2)'(charge);
+
+  always_comb
+    if (bucket_sum < (BUCKET_BITS+2)'(bucket_low))
+      bucket_next = bucket_low;
+    else if (bucket_sum > (BUCKET_BITS+2)'(bucket_high))
+      bucket_next = bucket_high;
+    else
+      bucket_next = bucket_sum[BUCKET_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bucket          <= '0;
+      ratio           <= 1'b0;
+      step_index      <= 5'(RC_STEP_NOMINAL_R2);
+      restart_pending <= 1'b1;
+    end else if (bf_start) begin
+      bucket          <= bucket_next;
+      ratio           <= ratio_next;
+      step_index      <= nominal_step(ratio_next) + 5'(bucket_next >>> RC_GAIN_SHIFT);
+      restart_pending <= bf_discard || (restart_pending && !restart);
+    end
+
+  // BIT COUNTS
+  // The count of BF b-1 arrives during BF b, after the update of BF b has used the
+  // count of BF b-2. A restart replaces the count still in flight by the new target.
+  logic count_in_flight;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      used_last       <= BUCKET_BITS'(TARGET_BITS_R2);
+      count_override  <= 1'b0;
+      count_in_flight <= 1'b0;
+    end else begin
+      if (used_valid) begin
+        used_last       <= count_override ? target_bits(ratio) : BUCKET_BITS'(used_bits);
+        count_override  <= 1'b0;
+        count_in_flight <= 1'b0;
+      end
+      if (bf_start)
+        count_in_flight <= 1'b1;
+      if (restart)
+        count_override <= count_in_flight;
+    end
+
+endmodule
