@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from fhc import links, lte, params as p  # noqa: E402
+from fhc.downlink import decompress  # noqa: E402
+from fhc.timing import bf_flags, bf_numbers  # noqa: E402
+from fhc.uplink import compress, to_engine_order  # noqa: E402
+
+SAMPLE_MASK = (1 << p.SAMPLE_BITS) - 1
+FULL_SCALE = 1 << (p.SAMPLE_BITS - 1)
+
+
+# SOURCES
+
+def lte_source(source, first_bfn, num_samples):
+    num_axc = source.get("num_axc", p.NUM_AXC)
+    offset = (first_bfn % p.BF_PER_SLOT) * p.SAMPLES_PER_BF
+    num_slots = -(-(offset + num_samples) // (p.BF_PER_SLOT * p.SAMPLES_PER_BF))
+    waveform = lte.generate(num_axc, num_slots, source["seed"], source.get("backoff_db", lte.DEFAULT_BACKOFF_DB),
+                            source.get("qam_order", lte.DEFAULT_MODULATION))
+    iq = np.zeros((p.NUM_AXC, num_samples, 2), dtype=np.int64)
+    iq[:num_axc] = waveform[:, offset:offset + num_samples]
+    return iq
+
+
+def noise(seed, shape):
+    return np.random.default_rng(seed).integers(-FULL_SCALE, FULL_SCALE, size=shape)
+
+
+def make_source(source, first_bfn, num_bf):
+    num_samples = num_bf * p.SAMPLES_PER_BF
+    shape = (p.NUM_AXC, num_samples, 2)
+    kind = source["kind"]
+    if kind == "lte":
+        return lte_source(source, first_bfn, num_samples)
+    if kind == "zeros":
+        return np.zeros(shape, dtype=np.int64)
+    if kind == "ramp":
+        position = np.arange(num_samples)[np.newaxis, :] * source.get("slope", 37) \
+            + 977 * np.arange(p.NUM_AXC)[:, np.newaxis]
+        ramp = (position + FULL_SCALE) % (2 * FULL_SCALE) - FULL_SCALE
+        return np.stack([ramp, -1 - ramp], axis=-1)
+    if kind == "noise":
+        return noise(source.get("seed", 1), shape)
+    if kind == "step":
+        # Silence, then full-scale noise on every AxC from a symbol start
+        at = source["at_bf"]
+        if not bf_flags(bf_numbers(first_bfn + at, 1))[0][0]:
+            raise ValueError(f"step at BF index {at} is not a symbol start")
+        iq = noise(source.get("seed", 1), shape)
+        iq[:, :at * p.SAMPLES_PER_BF] = 0
+        return iq
+    raise ValueError(f"unknown source kind {kind!r}")
+
+
+def per_bf_ratio(case, num_bf):
+    ratio = np.full(num_bf, case.get("ratio", 2))
+    for index, value in case.get("ratio_changes", []):
+        ratio[index:] = value
+    return ratio
+
+
+def per_bf_discard(case, num_bf):
+    discard = np.zeros(num_bf, dtype=bool)
+    for first, last in case.get("discard", []):
+        discard[first:last + 1] = True
+    return discard
+
+
+# WRITERS
+
+def hexes(values, digits):
+    return " ".join(f"{int(v) & ((1 << (4 * digits)) - 1):0{digits}x}" for v in values)
+
+
+def write_lines(path, lines):
+    path.write_text("\n".join(lines) + "\n")
+
+
+def engine_cycles(x):
+    """(num_bf, engine, sample, component) to (num_bf, cycle, engine)."""
+    return x.transpose(0, 2, 3, 1).reshape(x.shape[0], p.CORE_CYCLES_PER_BF, p.NUM_ENGINES)
+
+
+def offset_registers(offsets):
+    registers = []
+    for engine in range(p.NUM_ENGINES):
+        value = 0
+        for m in range(p.AXC_PER_ENGINE):
+            value |= (int(offsets[p.AXC_PER_ENGINE * engine + m]) & 7) << (3 * m)
+        registers.append(value)
+    return registers
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write RTL testbench vectors for one case")
+    parser.add_argument("--case", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--check-reference", action="store_true",
+                        help="also run the reference paths and fail if they disagree")
+    args = parser.parse_args(argv)
+
+    case = json.loads(args.case.read_text())
+    first_bfn = case.get("first_bfn", 0)
+    num_bf = case["num_bf"]
+    iq = make_source(case["source"], first_bfn, num_bf)
+    ratio = per_bf_ratio(case, num_bf)
+    discard = per_bf_discard(case, num_bf)
+    offsets = np.array(case.get("offsets", [0] * p.NUM_AXC))
+    bfn = bf_numbers(first_bfn, num_bf)
+    symbol_start, slot_start = bf_flags(bfn)
+
+    ul = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard)
+
+    lost = set(case.get("dl_lost", []))
+    corrupt = set(case.get("dl_corrupt", []))
+    dl_frames = []
+    for index, frame in enumerate(ul.frames):
+        if index in corrupt:
+            frame = frame[:-1] + bytes([frame[-1] ^ 0xFF])
+        dl_frames.append(frame)
+    dl = decompress(dl_frames, first_bfn, num_bf, lost=lost)
+
+    if args.check_reference:
+        ul_ref = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, path="reference")
+        dl_ref = decompress(dl_frames, first_bfn, num_bf, lost=lost, path="reference")
+        checks = {
+            "recon": np.array_equal(ul.recon, ul_ref.recon),
+            "bits": np.array_equal(ul.bits_per_bf, ul_ref.bits_per_bf),
+            "steps": np.array_equal(ul.steps, ul_ref.steps),
+            "capped": np.array_equal(ul.capped, ul_ref.capped),
+            "frames": ul.frames == ul_ref.frames,
+            "downlink": np.array_equal(dl.samples, dl_ref.samples) and np.array_equal(dl.mute_start, dl_ref.mute_start),
+        }
+        failed = [name for name, good in checks.items() if not good]
+        if failed:
+            print(f"error: fast and reference paths differ in {', '.join(failed)}", file=sys.stderr)
+            return 1
+
+    out = args.out
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Configuration
+    config = [int(ratio[0] == 4)] + offset_registers(offsets)
+    write_lines(out / "config.txt", [f"{config[0]:01x} {hexes(config[1:], 8)} {p.LAUNCH_OFFSET_DEFAULT:03x} "
+                                     f"{p.PLAYOUT_OFFSET_DEFAULT:03x} {num_bf:04x} {len(ul.frames):04x}"])
+
+    # Uplink engines
+    x_cycles = engine_cycles(to_engine_order(iq))
+    recon_cycles = engine_cycles(to_engine_order(ul.recon.astype(np.int64)))
+    engine_in, recon_lines = [], []
+    for b in range(num_bf):
+        flags = f"{int(symbol_start[b]):x} {int(slot_start[b]):x} {int(discard[b]):x} {int(ratio[b] == 4):x}"
+        for t in range(p.CORE_CYCLES_PER_BF):
+            engine_in.append(f"{bfn[b]:04x} {t:02x} {flags} {hexes(x_cycles[b, t], 4)}")
+            recon_lines.append(f"{bfn[b]:04x} {t:02x} {hexes(recon_cycles[b, t], 4)}")
+    write_lines(out / "ul_engine_in.txt", engine_in)
+    write_lines(out / "ul_recon.txt", recon_lines)
+
+    write_lines(out / "ul_steps.txt", [
+        f"{bfn[b]:04x} {int(ul.ratio[b] == 4):x} {int(ul.discard[b]):x} {hexes(ul.steps[b], 2)} "
+        f"{hexes(ul.used_bits[b], 3)} {hexes(ul.buckets[b] & ((1 << p.RC_BUCKET_BITS) - 1), 4)}"
+        for b in range(num_bf)])
+
+    write_lines(out / "ul_segments.txt", [
+        f"{s.bf_number:04x} {s.engine:x} {s.length:03x} {int(s.capped):x}" + "".join(f" {v:02x}" for v in s.data)
+        for window in ul.segments for s in window])
+    write_lines(out / "ul_frames.txt", [f"{len(f):04x} " + " ".join(f"{v:02x}" for v in f) for f in ul.frames])
+    write_lines(out / "ul_overflow.txt", [hexes(ul.smoothing_overflow, 8)])
+    write_lines(out / "fh_words.txt", [f"{int(w):06x}" for w in links.fronthaul_words(ul.frames)])
+    write_lines(out / "radio_rx_words.txt", [f"{int(w):011x}" for w in links.radio_words(iq, first_bfn)])
+
+    # Downlink
+    dl_in = [None if i in lost else f for i, f in enumerate(dl_frames)]
+    write_lines(out / "fh_rx_words.txt", [f"{int(w):06x}" for w in links.fronthaul_words(dl_in)])
+    out_cycles = engine_cycles(to_engine_order(dl.samples.astype(np.int64)))
+    dl_lines = []
+    for b in range(num_bf):
+        for t in range(p.CORE_CYCLES_PER_BF):
+            mute = sum(1 << e for e in range(p.NUM_ENGINES) if dl.mute_start[b, e] <= t)
+            dl_lines.append(f"{bfn[b]:04x} {t:02x} {int(symbol_start[b]):x} {int(slot_start[b]):x} {mute:02x} "
+                            f"{hexes(out_cycles[b, t], 4)}")
+    write_lines(out / "dl_engine_out.txt", dl_lines)
+    tx_words = links.radio_bf_words(dl.samples, bfn, dl.mute)
+    write_lines(out / "radio_tx_bfs.txt", [f"{int(w):011x}" for w in tx_words.ravel()])
+    write_lines(out / "dl_counters.txt", [hexes([dl.frames_rx, dl.fcs_error, dl.header_error, dl.sequence_gap,
+                                                 dl.missing_window], 8)])
+
+    print(f"{args.case.name}: {num_bf} BFs from {first_bfn}, {len(ul.frames)} frames, overflow "
+          f"{ul.smoothing_overflow.tolist()}, downlink muted BFs {int(dl.mute.sum())}, written to {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
