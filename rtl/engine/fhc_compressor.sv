@@ -241,7 +241,7 @@ module fhc_compressor
   logic               negative_10;
   logic [15:0]        magnitude_10, product_10;
 
-  assign residual = 17'(c6.sample) - 17'(prediction_6);
+  assign residual = 17'($signed(c6.sample)) - 17'(prediction_6);
 
   fhc_comp_quantizer quantizer (
     .clk        (engine_clk),
