@@ -196,14 +196,15 @@ class Compressor:
         self.counts = {}
         self.started = False
 
-    def encode_window(self, bfn0, samples, ratio, offsets):
-        """samples(bfn, axc, n, iq) gives the input sample; returns (bits, recon, capped)."""
+    def encode_window(self, bfn0, samples, ratios, offsets, discards=(False, False)):
+        """samples(bfn, axc, n, iq) gives the input sample. ratios and discards hold the ratio
+        register and the discard input of both BFs. Returns (bits, recon, capped)."""
         bits = []
         length = 0
         capped = False
         recon = {}
 
-        def put(item, counted):
+        def put(item):
             nonlocal length, capped
             if capped:
                 return False
@@ -215,53 +216,53 @@ class Compressor:
             length += len(item)
             return True
 
-        for bfn in (bfn0, bfn0 + 1):
-            step = self.rate.step(bfn, ratio)
+        for half, bfn in enumerate((bfn0, bfn0 + 1)):
+            start = symbol_start(bfn)
+            if discards[half]:
+                self.started = False
+            restart = start and not discards[half] and not self.started
+            if restart:
+                self.started = True
+                # The controller restarts when the engines start, as on a ratio change
+                self.rate.ratio = None
+            step = self.rate.step(bfn, ratios[half])
             self.steps[bfn] = step
             used = 0
-            start = symbol_start(bfn)
-            if start:
-                self.started = True
-                self.offsets = list(offsets[8 * self.engine: 8 * self.engine + 8])
-                for comp in self.components:
-                    comp.restart()
             if not self.started:
-                header = "1100"
-                if put(header, True):
-                    used += len(header)
+                if put("1100"):
+                    used += 4
                 self.rate.emitted(bfn, used)
                 self.counts[bfn] = used
                 for t in range(128):
                     c, n, axc, iq = cycle_component(self.engine, t)
-                    recon[(bfn, axc, n, iq)] = None
+                    recon[(bfn, axc, n, iq)] = 0
                 continue
             if start:
+                self.offsets = list(offsets[8 * self.engine: 8 * self.engine + 8])
+                for comp in self.components:
+                    comp.restart()
                 header = "1" + ("110" if slot_start(bfn) else "111") + twos(step, 5)
                 header += "".join(twos(o, 3) for o in self.offsets)
             else:
                 header = "0" + twos(step, 5)
-            if put(header, True):
+            if put(header):
                 used += len(header)
             for t in range(128):
                 c, n, axc, iq = cycle_component(self.engine, t)
                 comp = self.components[c]
                 x = samples(bfn, axc, n, iq)
                 if start and n < 6:
-                    put(twos(x, 15), False)
+                    put(twos(x, 15))
                     comp.shift_in(x)
                     recon[(bfn, axc, n, iq)] = x
                     continue
                 p = comp.predict()
-                r = x - p
                 d = STEP_TABLE[clamp(step + self.offsets[c // 2], 0, 31)]
-                q = quantize(r, d)
-                k = rice_k(comp.total)
-                if not capped:
-                    code = rice_code(zigzag(q), k)
-                    if put(code, True):
-                        used += len(code)
-                if capped:
+                q = quantize(x - p, d)
+                if capped or not put(rice_code(zigzag(q), rice_k(comp.total))):
                     q = 0
+                else:
+                    used += len(rice_code(zigzag(q), rice_k(comp.total)))
                 y = sat15(p + q * d)
                 comp.update(q, zigzag(q), y)
                 recon[(bfn, axc, n, iq)] = y
