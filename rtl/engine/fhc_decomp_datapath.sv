@@ -1,0 +1,233 @@
+// Dequantizer, six-tap predictor and sign-LMS update of one decompressor engine.
+module fhc_decomp_datapath
+  import fhc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Stage R: state read
+  input  logic        read_valid,
+  input  logic [6:0]  read_cycle,
+  input  logic        read_symbol,
+
+  // Stage E2: decoded item
+  input  logic        item_valid,
+  input  logic [3:0]  item_cycle,        // component
+  input  logic        item_raw,
+  input  logic        item_mute,
+  input  logic [14:0] item_raw_sample,
+  input  logic signed [18:0] item_q,
+  input  logic [4:0]  item_step,
+
+  // Stage E5: reconstruction
+  output logic        out_valid,
+  output logic [14:0] out_sample,
+  output logic        out_mute
+);
+
+  localparam int STATE_BITS = 36;
+
+  typedef logic signed [COEF_BITS-1:0] coef_t;
+  typedef logic signed [HIST_BITS-1:0] hist_t;
+
+  function automatic logic signed [14:0] saturate15(input logic signed [47:0] value);
+    if (value > 48'sd16383)
+      return 15'sd16383;
+    else if (value < -48'sd16384)
+      return -15'sd16384;
+    else
+      return 15'(value);
+  endfunction
+
+  function automatic coef_t saturate18(input logic signed [19:0] value);
+    if (value > 20'sd131071)
+      return 18'sd131071;
+    else if (value < -20'sd131072)
+      return -18'sd131072;
+    else
+      return 18'(value);
+  endfunction
+
+  function automatic logic [1:0] sign_of(input logic signed [47:0] value);
+    return value == 0 ? 2'b00 : value < 0 ? 2'b11 : 2'b01;
+  endfunction
+
+  // Step table entries as one or two shifts
+  function automatic logic [3:0] high_shift(input logic [4:0] index);
+    int value;
+    value = int'(STEP_TABLE[index]);
+    for (int b = 0; b < 12; b++)
+      if (value >= (1 << b))
+        high_shift = 4'(b);
+  endfunction
+
+  function automatic logic [4:0] low_shift(input logic [4:0] index);
+    int value, rest;
+    value = int'(STEP_TABLE[index]);
+    rest  = value - (1 << int'(high_shift(index)));
+    low_shift = 5'b10000;                  // bit 4: no second term
+    for (int b = 0; b < 12; b++)
+      if (rest == (1 << b))
+        low_shift = 5'(b);
+  endfunction
+
+  logic [8:0] shift_table [32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_shift
+    assign shift_table[i] = {low_shift(5'(i)), high_shift(5'(i))};
+  end
+
+  // STATE RAMS
+  logic             state_write;
+  logic [3:0]       state_write_address;
+  logic [STATE_BITS-1:0] state_write_data [TAPS];
+  logic [STATE_BITS-1:0] state_read_data  [TAPS];
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_state
+    fhc_sram_1r1w #(.WIDTH(STATE_BITS), .DEPTH(COMPONENTS)) state_ram (
+      .clk          (clk),
+      .write_enable (state_write),
+      .write_address(state_write_address),
+      .write_data   (state_write_data[j]),
+      .read_enable  (read_valid),
+      .read_address (read_cycle[3:0]),
+      .read_data    (state_read_data[j])
+    );
+  end
+
+  // STAGE D: STATE IN, RESTART
+  logic  d_restart;
+  coef_t w_d [TAPS];
+  hist_t h_d [TAPS];
+
+  always_ff @(posedge clk)
+    d_restart <= read_symbol && read_cycle < 7'(COMPONENTS);
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < TAPS; j++) begin
+      w_d[j] <= d_restart ? W_INIT[j] : coef_t'(state_read_data[j][35:18]);
+      h_d[j] <= d_restart ? '0 : hist_t'(state_read_data[j][17:2]);
+    end
+
+  // STAGE E1: PRODUCTS
+  logic signed [33:0] product [TAPS];
+  coef_t w_e1 [TAPS], w_e2 [TAPS], w_e3 [TAPS];
+  hist_t h_e1 [TAPS], h_e2 [TAPS], h_e3 [TAPS];
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < TAPS; j++)
+      product[j] <= w_d[j] * h_d[j];
+
+  always_ff @(posedge clk) begin
+    w_e1 <= w_d;  h_e1 <= h_d;
+    w_e2 <= w_e1; h_e2 <= h_e1;
+    w_e3 <= w_e2; h_e3 <= h_e2;
+  end
+
+  // STAGE E2: PAIR SUMS
+  logic signed [35:0] pair [3];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      pair[i] <= 36'(product[2 * i]) + 36'(product[2 * i + 1]);
+
+  // Quantized residual and step come in at E2
+  logic signed [18:0] q_e3;
+  logic [3:0]  shift_high;
+  logic [4:0]  shift_low;
+  logic        raw_e3, mute_e3, valid_e3;
+  logic [3:0]  cycle_e3;
+  logic [14:0] raw_sample_e3;
+
+  always_ff @(posedge clk) begin
+    q_e3          <= item_q;
+    shift_high    <= shift_table[item_step][3:0];
+    shift_low     <= shift_table[item_step][8:4];
+    raw_e3        <= item_raw;
+    mute_e3       <= item_mute;
+    cycle_e3      <= item_cycle[3:0];
+    raw_sample_e3 <= item_raw_sample;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid_e3 <= 1'b0;
+    else
+      valid_e3 <= item_valid;
+
+  // STAGE E3: PREDICTION, DEQUANTIZATION
+  logic signed [36:0] accumulator;
+  logic signed [14:0] prediction;
+  logic signed [30:0] scaled_q;
+  logic signed [30:0] q_times_step;
+
+  assign accumulator = 37'(pair[0]) + 37'(pair[1]) + 37'(pair[2]) + 37'sd8192;
+
+  assign scaled_q = (31'(q_e3) <<< shift_high)
+                    + (shift_low[4] ? 31'sd0 : 31'(q_e3) <<< shift_low[3:0]);
+
+  always_ff @(posedge clk) begin
+    prediction   <= saturate15(48'(accumulator >>> COEF_FRAC));
+    q_times_step <= scaled_q;
+  end
+
+  logic signed [18:0] q_e4;
+  logic        raw_e4, mute_e4, valid_e4;
+  logic [3:0]  cycle_e4;
+  logic [14:0] raw_sample_e4;
+
+  always_ff @(posedge clk) begin
+    q_e4          <= q_e3;
+    raw_e4        <= raw_e3;
+    mute_e4       <= mute_e3;
+    cycle_e4      <= cycle_e3;
+    raw_sample_e4 <= raw_sample_e3;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      valid_e4 <= 1'b0;
+    else
+      valid_e4 <= valid_e3;
+
+  // STAGE E4: RECONSTRUCTION, UPDATE
+  logic signed [14:0] reconstruction;
+  logic [1:0]         q_sign;
+  coef_t              w_next [TAPS];
+
+  assign reconstruction = raw_e4 ? 15'(raw_sample_e4)
+                                 : saturate15(48'(prediction) + 48'(q_times_step));
+  assign q_sign = raw_e4 ? 2'b00 : sign_of(48'(q_e4));
+
+  // Sign-LMS step of MU towards sign(q) x sign(h)
+  logic [1:0] h_sign [TAPS];
+
+  always_comb
+    for (int j = 0; j < TAPS; j++) begin
+      h_sign[j] = sign_of(48'(h_e3[j]));
+      if (q_sign == 2'b00 || h_sign[j] == 2'b00)
+        w_next[j] = w_e3[j];
+      else if (q_sign == h_sign[j])
+        w_next[j] = saturate18(20'(w_e3[j]) + 20'(MU));
+      else
+        w_next[j] = saturate18(20'(w_e3[j]) - 20'(MU));
+    end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < TAPS; j++)
+      state_write_data[j] <= {w_next[j], j == 0 ? 16'(reconstruction) : h_e3[j - 1], 2'b00};
+    state_write_address <= cycle_e4;
+    out_sample          <= mute_e4 ? 15'd0 : reconstruction;
+    out_mute            <= mute_e4;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state_write <= 1'b0;
+      out_valid   <= 1'b0;
+    end else begin
+      state_write <= valid_e4;
+      out_valid   <= valid_e4;
+    end
+
+endmodule

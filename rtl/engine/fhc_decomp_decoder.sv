@@ -1,0 +1,496 @@
+// Golomb-Rice decoder of one decompressor engine, one item per core cycle.
+module fhc_decomp_decoder
+  import fhc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Playout check, held from one BF start to the next
+  input  logic        check_pulse,        // cycle after dl_bf_start
+  input  logic        check_even,
+  input  logic        check_play,         // committed window with this BF number, engine not held
+  input  logic [1:0]  check_slot,
+  input  logic [11:0] check_length,
+  input  logic        check_symbol,
+
+  // Input window buffer read port
+  output logic        buffer_read_enable,
+  output logic [6:0]  buffer_read_address,
+  input  logic [71:0] buffer_read_data,
+
+  // Items toward the datapath, stage E2
+  output logic        item_valid,
+  output logic [3:0]  item_cycle,         // component
+  output logic        item_raw,
+  output logic        item_mute,
+  output logic [14:0] item_raw_sample,
+  output logic signed [18:0] item_q,
+  output logic [4:0]  item_step,          // clamped step index of this component
+
+  // Stage R, for the state RAM read
+  output logic        read_valid,
+  output logic [6:0]  read_cycle,
+  output logic        read_symbol,
+
+  output logic        decode_error
+);
+
+  localparam int WORD = 72;
+  localparam int QUEUE = 5;
+  localparam int VIEW = 48;
+  localparam int RAW_CYCLES = RAW_SAMPLES * COMPONENTS;
+
+  typedef enum logic [2:0] {
+    ITEM_MUTE,
+    ITEM_CODE,
+    ITEM_HEADER_CODE,
+    ITEM_HEADER_CAPPED,
+    ITEM_CAPPED,
+    ITEM_RAW,
+    ITEM_HEADER_RAW
+  } item_kind_t;
+
+  function automatic logic [3:0] leading_ones(input logic [11:0] bits);
+    logic [3:0] count;
+    count = 4'd12;
+    for (int i = 0; i < 12; i++)
+      if (!bits[11 - i] && count == 4'd12)
+        count = 4'(i);
+    return count;
+  endfunction
+
+  function automatic logic [3:0] rice_parameter(input logic [14:0] scaled);
+    logic [3:0] length;
+    length = 4'd0;
+    for (int i = 0; i < 15; i++)
+      if (scaled[i])
+        length = 4'(i + 1);
+    return length;
+  endfunction
+
+  // TIMING FROM THE PLAYOUT CHECK
+  logic [2:0] check_delay;                 // check_pulse delayed by 1 to 3
+  logic       head_start;
+  logic       head_valid;
+  logic [6:0] head_cycle;
+  logic       head_symbol, head_even, head_play;
+  logic [1:0] head_slot;
+  logic [11:0] head_length;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      check_delay <= '0;
+    else
+      check_delay <= {check_delay[1:0], check_pulse};
+
+  assign head_start = check_delay[2];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_cycle <= '0;
+    end else if (head_start) begin
+      head_valid <= 1'b1;
+      head_cycle <= '0;
+    end else if (head_valid) begin
+      head_valid <= head_cycle != 7'd127;
+      head_cycle <= head_cycle + 7'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (head_start) begin
+      head_symbol <= check_symbol;
+      head_even   <= check_even;
+      head_play   <= check_play;
+      head_slot   <= check_slot;
+      head_length <= check_length;
+    end
+
+  // RICE SUMS
+  logic        sum_write;
+  logic [3:0]  sum_write_address;
+  logic [19:0] sum_write_data;
+  logic [19:0] sum_read_data;
+
+  fhc_sram_1r1w #(.WIDTH(RICE_SUM_BITS), .DEPTH(COMPONENTS)) rice_sums (
+    .clk          (clk),
+    .write_enable (sum_write),
+    .write_address(sum_write_address),
+    .write_data   (sum_write_data),
+    .read_enable  (head_valid),
+    .read_address (head_cycle[3:0]),
+    .read_data    (sum_read_data)
+  );
+
+  // STAGE R
+  logic        r_valid;
+  logic [6:0]  r_cycle;
+  logic        r_symbol, r_switch, r_play;
+  logic [1:0]  r_slot;
+  logic [11:0] r_length;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      r_valid <= 1'b0;
+    else
+      r_valid <= head_valid;
+
+  always_ff @(posedge clk) begin
+    r_cycle  <= head_cycle;
+    r_symbol <= head_symbol;
+    r_switch <= head_valid && head_cycle == 7'd0 && head_even;
+    r_play   <= head_play;
+    r_slot   <= head_slot;
+    r_length <= head_length;
+  end
+
+  assign read_valid  = r_valid;
+  assign read_cycle  = r_cycle;
+  assign read_symbol = r_symbol;
+
+  // WORD QUEUE
+  logic [WORD-1:0] queue [QUEUE];
+  logic [2:0]      queue_count;
+  logic [WORD-1:0] next_window [3];          // first words of the next window
+  logic [4:0]      read_word;
+  logic [1:0]      window_slot;
+  logic            queue_pending;             // queue read issued last cycle
+  logic [2:0]      preload_pending;
+  logic            preload_active;
+  logic            preload_issue;
+  logic [1:0]      preload_word;
+  logic            queue_read;
+
+  logic [6:0]      pointer;                   // 0 to 119 within queue[0:2]
+  logic            word_done;
+  logic [2:0]      queue_after_shift;
+
+  assign word_done         = pointer >= 7'(WORD) && queue_count != 3'd0;
+  assign queue_after_shift = queue_count - {2'b0, word_done} + {2'b0, queue_pending};
+
+  // Preload the first three words of the next window, then hold the queue until the switch
+  assign preload_issue = (check_pulse || check_delay[0] || check_delay[1]) && check_even && check_play;
+  assign preload_word  = check_pulse ? 2'd0 : check_delay[0] ? 2'd1 : 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      preload_active <= 1'b0;
+    else if (check_pulse && check_even)
+      preload_active <= 1'b1;
+    else if (r_switch)
+      preload_active <= 1'b0;
+
+  assign queue_read = !preload_active && !(check_pulse && check_even) && queue_after_shift < 3'(QUEUE);
+
+  assign buffer_read_enable  = preload_issue || queue_read;
+  assign buffer_read_address = preload_issue ? {check_slot, 3'b000, preload_word} : {window_slot, read_word};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      preload_pending <= '0;
+      queue_pending   <= 1'b0;
+    end else begin
+      preload_pending <= {preload_issue && preload_word == 2'd2,
+                          preload_issue && preload_word == 2'd1,
+                          preload_issue && preload_word == 2'd0};
+      queue_pending   <= queue_read;
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      if (preload_pending[i])
+        next_window[i] <= buffer_read_data;
+
+  // POINTER LOOP STATE
+  logic        muted;
+  logic signed [12:0] remaining;              // segment length less the bits read
+  logic        d_valid;
+  logic [6:0]  d_cycle;
+  logic        d_symbol;
+  logic [3:0]  d_k;
+  logic [4:0]  d_k1;
+  logic [19:0] d_sum;
+
+  logic [6:0]  pointer_next;
+  logic signed [12:0] remaining_next;
+  logic        error_now;
+  item_kind_t  kind;
+  logic [VIEW-1:0] view;
+  logic [3:0]  run_code, run_header;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      d_valid <= 1'b0;
+    else
+      d_valid <= r_valid;
+
+  always_ff @(posedge clk) begin
+    d_cycle  <= r_cycle;
+    d_symbol <= r_symbol;
+    d_sum    <= sum_read_data;
+    d_k      <= rice_parameter(sum_read_data[19:RICE_K_SHIFT]);
+    d_k1     <= 5'(rice_parameter(sum_read_data[19:RICE_K_SHIFT])) + 5'd1;
+  end
+
+  // Window switch and queue
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_count <= '0;
+      pointer     <= '0;
+      muted       <= 1'b1;
+      remaining   <= '0;
+      read_word   <= '0;
+      window_slot <= '0;
+    end else if (r_switch) begin
+      queue_count <= 3'd3;
+      pointer     <= '0;
+      muted       <= !r_play || (!r_symbol && (muted || error_now));
+      remaining   <= 13'(r_length);
+      read_word   <= 5'd3;
+      window_slot <= r_slot;
+    end else begin
+      queue_count <= queue_after_shift;
+      pointer     <= pointer_next;
+      muted       <= muted || error_now;
+      remaining   <= remaining_next;
+      if (queue_read)
+        read_word <= read_word + 5'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (r_switch) begin
+      queue[0] <= next_window[0];
+      queue[1] <= next_window[1];
+      queue[2] <= next_window[2];
+    end else begin
+      if (word_done)
+        for (int i = 0; i < QUEUE - 1; i++)
+          queue[i] <= queue[i + 1];
+      if (queue_pending)
+        queue[queue_count - {2'b0, word_done}] <= buffer_read_data;
+    end
+
+  // POINTER LOOP
+  // This is the one single-cycle loop of the engine. The view shifter is the deepest part,
+  // so every sum that does not depend on the view is formed beside it.
+  logic [215:0] stream;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [215:0] stream_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]   base;
+  logic         capped;
+  logic         raw_cycle;
+  logic         header_normal, header_symbol;
+  logic         code_after_header;
+
+  assign stream         = {queue[0], queue[1], queue[2]};
+  assign stream_shifted = stream << pointer;
+  assign view           = stream_shifted[215 -: VIEW];
+  assign run_code       = leading_ones(view[47:36]);
+  assign run_header     = leading_ones(view[41:30]);
+  assign base           = word_done ? pointer - 7'(WORD) : pointer;
+  assign capped         = remaining == 13'sd0;
+  assign raw_cycle      = d_symbol && d_cycle < 7'(RAW_CYCLES);
+  assign header_normal  = !view[47];
+  assign header_symbol  = view[47] && (view[46:44] == 3'(CMD_SYMBOL) || view[46:44] == 3'(CMD_SLOT));
+  assign code_after_header = remaining > 13'sd6;
+
+  logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;
+  logic signed [12:0] remaining_k1, remaining_k7, remaining_6, remaining_15;
+  logic signed [12:0] remaining_28, remaining_34, remaining_48;
+
+  always_comb begin
+    base_k1 = base + 7'(d_k1);
+    base_k7 = base + 7'(d_k1) + 7'd6;
+    base_6  = base + 7'd6;
+    base_15 = base + 7'd15;
+    base_28 = base + 7'd28;
+    base_34 = base + 7'd34;
+    base_48 = base + 7'd48;
+    remaining_k1 = remaining - 13'(d_k1);
+    remaining_k7 = remaining - 13'(d_k1) - 13'sd6;
+    remaining_6  = remaining - 13'sd6;
+    remaining_15 = remaining - 13'sd15;
+    remaining_28 = remaining - 13'sd28;
+    remaining_34 = remaining - 13'sd34;
+    remaining_48 = remaining - 13'sd48;
+  end
+
+  always_comb begin
+    kind           = ITEM_MUTE;
+    pointer_next   = base;
+    remaining_next = remaining;
+    error_now      = 1'b0;
+    if (d_valid && !muted) begin
+      if (d_cycle == 7'd0 && !capped) begin
+        if (header_normal) begin
+          error_now = d_symbol;
+          if (code_after_header) begin
+            kind = ITEM_HEADER_CODE;
+            if (run_header == 4'd12) begin
+              pointer_next   = base_34;
+              remaining_next = remaining_34;
+            end else begin
+              pointer_next   = base_k7 + 7'(run_header);
+              remaining_next = remaining_k7 - 13'(run_header);
+            end
+          end else begin
+            kind           = ITEM_HEADER_CAPPED;
+            pointer_next   = base_6;
+            remaining_next = remaining_6;
+          end
+        end else if (header_symbol) begin
+          error_now      = !d_symbol;
+          kind           = ITEM_HEADER_RAW;
+          pointer_next   = base_48;
+          remaining_next = remaining_48;
+        end else
+          error_now = 1'b1;
+      end else if (raw_cycle) begin
+        error_now      = capped;
+        kind           = ITEM_RAW;
+        pointer_next   = base_15;
+        remaining_next = remaining_15;
+      end else if (capped) begin
+        error_now = d_cycle == 7'd0 && d_symbol;
+        kind      = ITEM_CAPPED;
+      end else begin
+        kind = ITEM_CODE;
+        if (run_code == 4'd12) begin
+          pointer_next   = base_28;
+          remaining_next = remaining_28;
+        end else begin
+          pointer_next   = base_k1 + 7'(run_code);
+          remaining_next = remaining_k1 - 13'(run_code);
+        end
+      end
+      if (remaining_next < 13'sd0)
+        error_now = 1'b1;
+      if (error_now)
+        kind = ITEM_MUTE;
+    end
+  end
+
+  assign decode_error = error_now;
+
+`ifndef SYNTHESIS
+  // The queue must hold every bit that an item may read within the segment.
+  always_ff @(posedge clk)
+    if (d_valid && kind != ITEM_MUTE && kind != ITEM_CAPPED
+        && 32'(pointer) + 32'(VIEW) > 32'(WORD) * 32'(queue_count)
+        && 32'(remaining) + 32'(pointer) > 32'(WORD) * 32'(queue_count))
+      $error("decompressor bit queue underrun: pointer %0d, words %0d", pointer, queue_count);
+`endif
+
+  // STAGE E1: EXTRACTION
+  logic        e1_valid;
+  logic [3:0]  e1_cycle;
+  item_kind_t  e1_kind;
+  logic [VIEW-1:0] e1_view;
+  logic [3:0]  e1_run, e1_k;
+  logic [19:0] e1_sum;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      e1_valid <= 1'b0;
+    else
+      e1_valid <= d_valid;
+
+  always_ff @(posedge clk) begin
+    e1_cycle  <= d_cycle[3:0];
+    e1_kind   <= d_valid ? kind : ITEM_MUTE;
+    e1_view   <= view;
+    e1_run    <= kind == ITEM_HEADER_CODE ? run_header : run_code;
+    e1_k      <= d_k;
+    e1_sum    <= d_sum;
+  end
+
+  logic [5:0]      code_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [VIEW-1:0] code_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [18:0]     u;
+  logic [14:0]     remainder;
+  logic [14:0]     raw_sample;
+  logic [19:0]     sum_next;
+  logic            escape;
+
+  always_comb begin
+    escape      = e1_run == 4'd12;
+    code_offset = (e1_kind == ITEM_HEADER_CODE ? 6'd6 : 6'd0) + 6'(e1_run) + (escape ? 6'd0 : 6'd1);
+    code_bits   = e1_view << code_offset;
+    remainder   = code_bits[47:33] >> (5'd15 - 5'(e1_k));
+    if (escape)
+      u = 19'(code_bits[47:32]);
+    else if (e1_k == 4'd0)
+      u = 19'(e1_run);
+    else
+      u = (19'(e1_run) << e1_k) | 19'(remainder);
+    if (e1_kind == ITEM_CAPPED || e1_kind == ITEM_HEADER_CAPPED)
+      u = '0;
+    raw_sample = e1_kind == ITEM_HEADER_RAW ? e1_view[14:0] : e1_view[47:33];
+    sum_next = e1_sum + 20'(u) - (e1_sum >> RICE_SUM_SHIFT);
+    if (e1_kind == ITEM_RAW || e1_kind == ITEM_HEADER_RAW)
+      sum_next = 20'(RICE_SUM_INIT);
+    else if (e1_kind == ITEM_MUTE)
+      sum_next = e1_sum;
+  end
+
+  // STAGE E2
+  logic        e2_valid;
+  logic [3:0]  e2_cycle;
+  item_kind_t  e2_kind;
+  logic [18:0] e2_u;
+  logic [14:0] e2_raw;
+  logic [4:0]  e2_header_step;
+  logic [23:0] e2_header_offsets;
+  logic [4:0]  step_index;
+  logic [2:0]  axc_offset [AXC_PER_ENGINE];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      e2_valid <= 1'b0;
+    else
+      e2_valid <= e1_valid;
+
+  always_ff @(posedge clk) begin
+    e2_cycle          <= e1_cycle;
+    e2_kind           <= e1_kind;
+    e2_u              <= u;
+    e2_raw            <= raw_sample;
+    e2_header_step    <= e1_kind == ITEM_HEADER_RAW ? e1_view[43:39] : e1_view[46:42];
+    e2_header_offsets <= e1_view[38:15];
+  end
+
+  assign sum_write         = e2_valid;
+  assign sum_write_address = e2_cycle;
+  always_ff @(posedge clk)
+    sum_write_data <= sum_next;
+
+  // Step of this item, with the header's step taking effect at its own cycle
+  logic       e2_has_header;
+  logic [4:0] step_now;
+  logic signed [6:0] step_sum;
+
+  assign e2_has_header = e2_kind == ITEM_HEADER_CODE || e2_kind == ITEM_HEADER_CAPPED
+                         || e2_kind == ITEM_HEADER_RAW;
+  assign step_now = e2_has_header ? e2_header_step : step_index;
+  assign step_sum = $signed({2'b00, step_now}) + 7'($signed(axc_offset[e2_cycle[3:1]]));
+
+  always_ff @(posedge clk)
+    if (e2_valid && e2_has_header) begin
+      step_index <= e2_header_step;
+      if (e2_kind == ITEM_HEADER_RAW)
+        for (int a = 0; a < AXC_PER_ENGINE; a++)
+          axc_offset[a] <= e2_header_offsets[23 - 3 * a -: 3];
+    end
+
+  assign item_valid      = e2_valid;
+  assign item_cycle      = e2_cycle;
+  assign item_raw        = e2_kind == ITEM_RAW || e2_kind == ITEM_HEADER_RAW;
+  assign item_mute       = e2_kind == ITEM_MUTE;
+  assign item_raw_sample = e2_raw;
+  assign item_q          = e2_u[0] ? -$signed(19'((e2_u + 19'd1) >> 1)) : $signed(19'(e2_u >> 1));
+  assign item_step       = step_sum < 7'sd0 ? 5'd0 : step_sum > 7'sd31 ? 5'd31 : 5'(step_sum);
+
+endmodule
