@@ -6,7 +6,7 @@ from fhc import params as p
 from fhc.bits import BitReader
 from fhc.engine import (COMMAND, SAMPLE_MAX, SAMPLE_MIN, Component, clamp, rice_parameter, rice_unmap,
                         step_size)
-from fhc.fast import LockstepEngines
+from fhc.fast import LockstepEngines, clamp as clamp_array
 from fhc.framing import FrameError, parse_frame
 from fhc.timing import bf_flags, bf_numbers
 from fhc.uplink import from_engine_order
@@ -184,7 +184,7 @@ def _lockstep_bf(lockstep, parsed_engines):
     d = lockstep.step_sizes(steps)
     for n in range(first_coded, p.SAMPLES_PER_BF):
         q = values[:, n]
-        y = np.clip(lockstep.predict() + q * d, SAMPLE_MIN, SAMPLE_MAX)
+        y = clamp_array(lockstep.predict() + q * d, SAMPLE_MIN, SAMPLE_MAX)
         lockstep.advance(q, np.where(q >= 0, 2 * q, -2 * q - 1), y)
         recon[:, n] = y
     mute_start = np.array([bf.mute_start for bf in parsed_engines])

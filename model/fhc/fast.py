@@ -1,7 +1,6 @@
 import numpy as np
 
 from fhc import params as p
-from fhc.bits import bitlen
 from fhc.engine import COEF_MAX, COEF_MIN, COMMAND, HEADER_BITS, SAMPLE_MAX, SAMPLE_MIN
 
 STEP_TABLE = np.array(p.STEP_TABLE, dtype=np.int64)
@@ -9,6 +8,17 @@ ITEMS_PER_BF = 1 + p.CORE_CYCLES_PER_BF          # header, then one item per eng
 SAMPLE_MASK = (1 << p.SAMPLE_BITS) - 1
 ESCAPE_LENGTH = p.RICE_ESCAPE_ONES + p.RICE_ESCAPE_BITS
 ESCAPE_PREFIX = ((1 << p.RICE_ESCAPE_ONES) - 1) << p.RICE_ESCAPE_BITS
+RICE_SUM_LIMIT = 16 * ((1 << p.RICE_ESCAPE_BITS) - 1)
+# Coefficients restart every symbol and move by MU per coded sample, so they can only
+# saturate when this bound is not met. The clamp is then skipped for speed.
+COEF_CLAMP_NEEDED = max(abs(v) for v in p.W_INIT) + p.MU * p.SAMPLES_PER_BF * max(p.SYMBOL_BF) > COEF_MAX
+BIT_LENGTH = np.array([v.bit_length() for v in range((RICE_SUM_LIMIT >> p.RICE_K_SHIFT) + 1)], dtype=np.int64)
+
+
+def clamp(values, low, high):
+    np.maximum(values, low, out=values)
+    np.minimum(values, high, out=values)
+    return values
 
 
 def rice_codes(u, k):
@@ -59,12 +69,13 @@ class LockstepEngines:
         self.offsets[:] = offsets
 
     def predict(self):
-        acc = np.einsum("ecj,ecj->ec", self.w, self.h)
-        return np.clip((acc + (1 << (p.COEF_FRAC - 1))) >> p.COEF_FRAC, SAMPLE_MIN, SAMPLE_MAX)
+        acc = np.vecdot(self.w, self.h)
+        return clamp((acc + (1 << (p.COEF_FRAC - 1))) >> p.COEF_FRAC, SAMPLE_MIN, SAMPLE_MAX)
 
     def advance(self, q, u, y):
-        sq = np.sign(q)[..., np.newaxis]
-        np.clip(self.w + p.MU * sq * np.sign(self.h), COEF_MIN, COEF_MAX, out=self.w)
+        self.w += (p.MU * np.sign(q))[..., np.newaxis] * np.sign(self.h)
+        if COEF_CLAMP_NEEDED:
+            clamp(self.w, COEF_MIN, COEF_MAX)
         self.rice_sum += u - (self.rice_sum >> p.RICE_SUM_SHIFT)
         self.h[..., 1:] = self.h[..., :-1]
         self.h[..., 0] = y
@@ -118,30 +129,46 @@ class LockstepEngines:
         # Coded samples
         d = self.step_sizes(steps)
         half = d >> 1
-        blocked = (self.capped | silent)[:, np.newaxis]
+        any_blocked = bool((self.capped | silent).any())
+        codes_u = np.zeros((e_count, p.SAMPLES_PER_BF, p.COMPONENTS), dtype=np.int64)
+        codes_k = np.zeros_like(codes_u)
+        codes_length = np.zeros_like(codes_u)
         for n in range(first_coded, p.SAMPLES_PER_BF):
             prediction = self.predict()
             r = x[:, n] - prediction
-            q = np.sign(r) * ((np.abs(r) + half) // d)
-            u = np.where(q >= 0, 2 * q, -2 * q - 1)
-            k = bitlen(self.rice_sum >> p.RICE_K_SHIFT)
-            code, code_length = rice_codes(u, k)
+            magnitude = (np.abs(r) + half) // d
+            negative = (r < 0) & (magnitude > 0)
+            q = np.where(negative, -magnitude, magnitude)
+            u = 2 * magnitude - negative
+            k = BIT_LENGTH[self.rice_sum >> p.RICE_K_SHIFT]
+            m = u >> k
+            code_length = np.where(m < p.RICE_ESCAPE_ONES, m + 1 + k, ESCAPE_LENGTH)
+            total = self.length + code_length.sum(axis=1)
 
-            # The cumulative length in cycle order decides which codes still fit.
-            fits = (self.length[:, np.newaxis] + np.cumsum(code_length, axis=1) <= p.SEGMENT_CAP_BITS) & ~blocked
-            self.capped |= ~blocked[:, 0] & ~fits[:, -1]
-            blocked = (self.capped | silent)[:, np.newaxis]
-            q = np.where(fits, q, 0)
-            u = np.where(fits, u, 0)
-            emitted = np.where(fits, code_length, 0)
-            self.length += emitted.sum(axis=1)
+            # Most sample times fit whole. Otherwise the cumulative length in cycle order
+            # decides which codes still fit, and everything after the first miss is capped.
+            if any_blocked or total.max() > p.SEGMENT_CAP_BITS:
+                blocked = (self.capped | silent)[:, np.newaxis]
+                fits = (self.length[:, np.newaxis] + np.cumsum(code_length, axis=1) <= p.SEGMENT_CAP_BITS) & ~blocked
+                self.capped |= ~blocked[:, 0] & ~fits[:, -1]
+                any_blocked = bool((self.capped | silent).any())
+                q = np.where(fits, q, 0)
+                u = np.where(fits, u, 0)
+                code_length = np.where(fits, code_length, 0)
+                total = self.length + code_length.sum(axis=1)
+            self.length = total
 
-            y = np.clip(prediction + q * d, SAMPLE_MIN, SAMPLE_MAX)
+            y = clamp(prediction + q * d, SAMPLE_MIN, SAMPLE_MAX)
             self.advance(q, u, y)
             recon[:, n] = y
-            items = slice(1 + n * p.COMPONENTS, 1 + (n + 1) * p.COMPONENTS)
-            values[:, items] = np.where(fits, code, 0)
-            lengths[:, items] = emitted
+            codes_u[:, n] = u
+            codes_k[:, n] = k
+            codes_length[:, n] = code_length
+
+        coded = slice(1 + first_coded * p.COMPONENTS, ITEMS_PER_BF)
+        code_values, _ = rice_codes(codes_u[:, first_coded:], codes_k[:, first_coded:])
+        values[:, coded] = np.where(codes_length[:, first_coded:] > 0, code_values, 0).reshape(e_count, -1)
+        lengths[:, coded] = codes_length[:, first_coded:].reshape(e_count, -1)
 
         if silent.any():
             self.w[silent], self.h[silent], self.rice_sum[silent] = (a[silent] for a in saved)
