@@ -1,0 +1,50 @@
+// CRC helpers for the fronthaul frames.
+package fhc_crc_pkg;
+
+  // Ethernet CRC-32, reflected, one byte.
+  function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] data);
+    logic [31:0] next;
+    next = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      next = next[0] ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
+    return next;
+  endfunction
+
+  // Bytes in stream order, first byte in the top bits.
+  function automatic logic [31:0] crc32_word32(logic [31:0] crc, logic [31:0] data);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 4; i++)
+      next = crc32_byte(next, data[31-8*i -: 8]);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] crc32_word96(logic [31:0] crc, logic [95:0] data);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 12; i++)
+      next = crc32_byte(next, data[95-8*i -: 8]);
+    return next;
+  endfunction
+
+  // The first count bytes of data, count from 0 to 4.
+  function automatic logic [31:0] crc32_partial32(logic [31:0] crc, logic [31:0] data,
+                                                  logic [2:0] count);
+    logic [31:0] next;
+    next = crc;
+    for (int i = 0; i < 4; i++)
+      if (i < int'(count))
+        next = crc32_byte(next, data[31-8*i -: 8]);
+    return next;
+  endfunction
+
+  // CRC-16/CCITT-FALSE over the 18 metadata bytes before the header CRC.
+  function automatic logic [15:0] crc16_meta(logic [143:0] data);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 143; i >= 0; i--)
+      crc = (crc[15] ^ data[i]) ? {crc[14:0], 1'b0} ^ 16'h1021 : {crc[14:0], 1'b0};
+    return crc;
+  endfunction
+
+endpackage

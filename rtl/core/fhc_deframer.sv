@@ -1,0 +1,711 @@
+// Downlink deframer: frame checks and segment writes into the decompressor input buffers.
+module fhc_deframer
+  import fhc_pkg::*;
+  import fhc_crc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [15:0]  core_time,
+
+  // FRONTHAUL RX BRIDGE
+  input  logic         fh_rx_valid,
+  input  logic [2:0]   fh_rx_count,
+  input  logic [95:0]  fh_rx_words,
+  input  logic         fh_rx_start,
+  input  logic         fh_rx_link_up,
+
+  // DECOMPRESSORS
+  output logic         dfr_wr_en,
+  output logic [2:0]   dfr_wr_engine,
+  output logic [7:0]   dfr_wr_addr,
+  output logic [71:0]  dfr_wr_data,
+  output logic         dfr_commit,
+  output logic [1:0]   dfr_commit_slot,
+  output logic [15:0]  dfr_commit_bf_number,
+  output logic [95:0]  dfr_commit_length,
+
+  // DOWNLINK TIMING
+  input  logic         dl_acquired,
+  input  logic [15:0]  dl_next_bf_number,
+  input  logic [15:0]  dl_cycles_to_next,
+  output logic         good_frame,
+  output logic [15:0]  good_frame_sfd_time,
+  output logic [15:0]  good_frame_bf_number,
+
+  // COUNTER EVENTS
+  output logic         fcs_error,
+  output logic         header_error,
+  output logic         sequence_gap,
+  output logic         late_frame,
+  output logic         frame_received,
+  output logic         buffer_overflow
+);
+
+  localparam int HEADER_END = PREAMBLE_BYTES + MAC_HEADER_BYTES + META_BYTES;   // 42
+  localparam int CAP_BITS = SEGMENT_CAP_BITS;
+
+  // Cycles from now until the playout point of a BF, from the downlink counter.
+  function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
+    logic signed [17:0] delta;
+    delta = 18'(signed'({2'b00, bf_number})) - 18'(signed'({2'b00, dl_next_bf_number}));
+    if (delta > 18'sd19200)
+      delta = delta - 18'sd38400;
+    else if (delta < -18'sd19200)
+      delta = delta + 18'sd38400;
+    return 25'(signed'({9'd0, dl_cycles_to_next})) + 25'(delta) * 25'sd128;
+  endfunction
+
+  // WORD REPACKING
+  // Entries leave in groups of four words from the first word of a frame, so entry E
+  // holds frame bytes 12E to 12E+11. The last entry of a frame is released once the
+  // header has given the frame length.
+  logic [167:0] pack_words;             // seven words, oldest at the top
+  logic [2:0]   pack_count;
+  logic         pack_active;
+  logic [9:0]   pack_received;          // words taken into the frame
+  logic [9:0]   pack_emitted;
+  logic         total_known;
+  logic [9:0]   total_words;
+  logic         frame_drop;
+
+  logic         entry_valid;
+  logic [95:0]  entry_words;
+  logic         entry_first;
+  logic         entry_abort;
+  logic [15:0]  frame_sfd_time;
+
+  logic         emit_full, emit_last, frame_complete;
+
+  assign frame_complete = total_known && pack_emitted >= total_words;
+  assign emit_full = pack_active && pack_count >= 3'd4 &&
+                     !(total_known && pack_emitted + 10'd4 > total_words);
+  assign emit_last = pack_active && total_known && pack_count != 3'd0 &&
+                     pack_emitted + 10'(pack_count) >= total_words && !emit_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_count <= '0;
+      pack_active <= 1'b0;
+      pack_received <= '0;
+      pack_emitted <= '0;
+      entry_valid <= 1'b0;
+      entry_first <= 1'b0;
+      entry_abort <= 1'b0;
+    end else begin
+      logic [2:0]   kept;
+      logic [167:0] shifted;
+      entry_valid <= 1'b0;
+      entry_first <= 1'b0;
+      entry_abort <= 1'b0;
+
+      kept = pack_count;
+      shifted = pack_words;
+      if (emit_full || emit_last) begin
+        entry_valid <= 1'b1;
+        entry_first <= pack_emitted == 10'd0;
+        pack_emitted <= pack_emitted + (emit_full ? 10'd4 : 10'(pack_count));
+        kept = emit_full ? pack_count - 3'd4 : 3'd0;
+        shifted = pack_words << 96;
+      end
+
+      if ((fh_rx_valid && fh_rx_start) || !fh_rx_link_up) begin
+        // a frame cut short by a new start or by the link is given up
+        if (pack_active && pack_emitted != 10'd0 && !(total_known && pack_emitted +
+            ((emit_full || emit_last) ? (emit_full ? 10'd4 : 10'(pack_count)) : 10'd0) >= total_words))
+          entry_abort <= 1'b1;
+        pack_active <= fh_rx_link_up;
+        pack_count <= fh_rx_link_up ? fh_rx_count : 3'd0;
+        pack_words <= {fh_rx_words, 72'd0};
+        pack_received <= 10'(fh_rx_count);
+        pack_emitted <= '0;
+      end else if (frame_drop || frame_complete) begin
+        pack_active <= 1'b0;
+        pack_count <= '0;
+      end else if (fh_rx_valid && pack_active) begin
+        pack_words <= shifted | ({fh_rx_words, 72'd0} >> (24 * kept));
+        pack_count <= kept + fh_rx_count;
+        pack_received <= pack_received + 10'(fh_rx_count);
+      end else begin
+        pack_words <= shifted;
+        pack_count <= kept;
+      end
+    end
+  end
+
+  // The SFD is byte 7, in word 2 of the frame.
+  always_ff @(posedge clk) begin
+    if (fh_rx_valid && fh_rx_start)
+      frame_sfd_time <= core_time + ((fh_rx_count > 3'd2) ? 16'd0 : 16'd1);
+    else if (fh_rx_valid && pack_received <= 10'd2 && pack_received + 10'(fh_rx_count) > 10'd2)
+      frame_sfd_time <= core_time;
+  end
+
+  always_ff @(posedge clk) begin
+    entry_words <= pack_words[167:72];
+  end
+
+  // HEADER CAPTURE
+  logic [7:0]   entry_index;
+  logic         preamble_ok;
+  logic [95:0]  entry1_words, entry2_words;
+  logic         raw_valid;
+  logic [175:0] raw_header;             // frame bytes 20 to 41
+  logic [15:0]  context_sfd_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_index <= '0;
+      raw_valid <= 1'b0;
+      preamble_ok <= 1'b0;
+    end else begin
+      raw_valid <= 1'b0;
+      if (entry_valid) begin
+        entry_index <= entry_first ? 8'd1 : entry_index + 8'd1;
+        if (entry_first)
+          preamble_ok <= entry_words[95:32] == {{7{8'h55}}, 8'hD5};
+        if (!entry_first && entry_index == 8'd3)
+          raw_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid && entry_first)
+      context_sfd_time <= frame_sfd_time;
+    if (entry_valid && !entry_first && entry_index == 8'd1)
+      entry1_words <= entry_words;
+    if (entry_valid && !entry_first && entry_index == 8'd2)
+      entry2_words <= entry_words;
+    if (entry_valid && !entry_first && entry_index == 8'd3)
+      raw_header <= {entry1_words[31:0], entry2_words, entry_words[95:48]};
+  end
+
+  // HEADER CHECK
+  logic        check_valid;
+  logic        check_ok;
+  logic [15:0] check_sequence;
+  logic [15:0] check_bf_number;
+  logic [95:0] check_length;            // engine 0 at [11:0]
+  logic [8:0]  check_bytes [8];
+  logic [11:0] check_frame_bytes;
+  logic [15:0] check_sfd_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_valid <= 1'b0;
+    else
+      check_valid <= raw_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid) begin
+      logic        ok;
+      logic [11:0] frame_bytes;
+      logic [15:0] bf_number;
+      ok = preamble_ok;
+      ok &= raw_header[175:160] == 16'(ETHERTYPE);
+      ok &= raw_header[127:120] == 8'd2;
+      ok &= raw_header[119:113] == 7'd0;
+      ok &= crc16_meta(raw_header[159:16]) == raw_header[15:0];
+      bf_number = raw_header[143:128];
+      ok &= !bf_number[0] && bf_number < 16'(BF_PER_RADIO_FRAME);
+      frame_bytes = 12'(HEADER_END + FCS_BYTES);
+      for (int e = 0; e < 8; e++) begin
+        logic [11:0] length;
+        length = raw_header[112-12*e -: 12];
+        ok &= length <= 12'(CAP_BITS);
+        check_length[12*e +: 12] <= length;
+        check_bytes[e] <= 9'((length + 12'd7) >> 3);
+        frame_bytes = frame_bytes + ((length + 12'd7) >> 3);
+      end
+      check_ok <= ok;
+      check_sequence <= raw_header[159:144];
+      check_bf_number <= bf_number;
+      check_frame_bytes <= frame_bytes;
+      check_sfd_time <= context_sfd_time;
+    end
+  end
+
+  // Entries reach the CRC stage three cycles after capture, when the check of entry 3 is
+  // in the frame registers.
+  logic        delay_valid [3];
+  logic        delay_first [3];
+  logic        delay_abort [3];
+  logic [95:0] delay_words [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        delay_valid[i] <= 1'b0;
+        delay_abort[i] <= 1'b0;
+      end
+    end else begin
+      delay_valid[0] <= entry_valid;
+      delay_abort[0] <= entry_abort;
+      for (int i = 1; i < 3; i++) begin
+        delay_valid[i] <= delay_valid[i-1];
+        delay_abort[i] <= delay_abort[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_first[0] <= entry_first;
+    delay_words[0] <= entry_words;
+    for (int i = 1; i < 3; i++) begin
+      delay_first[i] <= delay_first[i-1];
+      delay_words[i] <= delay_words[i-1];
+    end
+  end
+
+  // FRAME CHECK STAGE
+  logic        stage_valid, stage_first, stage_abort;
+  logic [95:0] stage_words;
+  logic [7:0]  stage_count;             // entries seen in this frame
+  logic [7:0]  stage_index;
+
+  assign stage_valid = delay_valid[2];
+  assign stage_first = delay_first[2];
+  assign stage_abort = delay_abort[2];
+  assign stage_words = delay_words[2];
+  assign stage_index = stage_first ? 8'd0 : stage_count;
+
+  logic        frame_open;              // header good, FCS not reached
+  logic        frame_header_done;
+  logic [15:0] frame_sequence;
+  logic [15:0] frame_bf_number;
+  logic [95:0] frame_length;
+  logic [15:0] frame_sfd;
+  logic [7:0]  fcs_entry;               // entry holding the first FCS byte
+  logic [3:0]  fcs_offset;
+  logic [7:0]  last_entry;
+  logic [7:0]  last_segment_entry;
+  logic        has_segments;
+  logic [31:0] crc;
+  logic [95:0] previous_words;
+
+  // checksum tail, four bytes per cycle, and the frame waiting for it
+  logic        tail_busy;
+  logic [1:0]  tail_step;
+  logic [3:0]  tail_count;
+  logic [95:0] tail_words;
+  logic [31:0] tail_crc;
+  logic        pending;
+  logic [31:0] pending_fcs;
+
+  // Writes to the slot of a window are allowed only from 8 cycles before its playout
+  // point back to three windows ahead, so a slot being played is never written.
+  logic signed [24:0] header_lead;
+  assign header_lead = playout_lead(check_bf_number);
+
+  logic [7:0]  check_fcs_entry;
+  logic [11:0] check_fcs_byte;
+  assign check_fcs_byte = check_frame_bytes - 12'd4;
+  assign check_fcs_entry = 8'((28'(check_fcs_byte) * 28'd2731) >> 15);    // div 12
+
+  logic         descriptor_push;
+  logic [75:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
+  logic         segment_push;
+  logic [97:0]  segment_data;           // abort, last, entry
+
+  logic         verdict_push;
+  logic         verdict_good;
+  logic         verdict_aborted;
+  logic [15:0]  verdict_sequence, verdict_bf_number, verdict_sfd;
+  logic [95:0]  verdict_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+      frame_open <= 1'b0;
+      frame_header_done <= 1'b0;
+      frame_drop <= 1'b0;
+      total_known <= 1'b0;
+      tail_busy <= 1'b0;
+      pending <= 1'b0;
+      crc <= '1;
+      header_error <= 1'b0;
+      descriptor_push <= 1'b0;
+      segment_push <= 1'b0;
+      verdict_push <= 1'b0;
+    end else begin
+      header_error <= 1'b0;
+      descriptor_push <= 1'b0;
+      segment_push <= 1'b0;
+      verdict_push <= 1'b0;
+      frame_drop <= 1'b0;
+
+      if (fh_rx_valid && fh_rx_start)
+        total_known <= 1'b0;
+
+      // header verdict
+      if (check_valid) begin
+        frame_header_done <= 1'b1;
+        if (check_ok) begin
+          frame_open <= 1'b1;
+          total_known <= 1'b1;
+          total_words <= 10'((28'(check_frame_bytes + 12'd2) * 28'd43691) >> 17);   // div 3
+          frame_sequence <= check_sequence;
+          frame_bf_number <= check_bf_number;
+          frame_length <= check_length;
+          frame_sfd <= check_sfd_time;
+          fcs_entry <= check_fcs_entry;
+          fcs_offset <= 4'(check_fcs_byte - 12'(12 * int'(check_fcs_entry)));
+          last_entry <= 8'((28'(check_frame_bytes - 12'd1) * 28'd2731) >> 15);
+          last_segment_entry <= 8'((28'(check_frame_bytes - 12'd5) * 28'd2731) >> 15);
+          has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
+          descriptor_push <= 1'b1;
+          descriptor_data <= {!(dl_acquired && (header_lead < 25'sd8 || header_lead > 25'sd768)),
+                              check_bf_number[2:1],
+                              check_frame_bytes > 12'(HEADER_END + FCS_BYTES),
+                              check_bytes[7], check_bytes[6], check_bytes[5], check_bytes[4],
+                              check_bytes[3], check_bytes[2], check_bytes[1], check_bytes[0]};
+        end else begin
+          header_error <= 1'b1;
+          frame_drop <= 1'b1;
+        end
+      end
+
+      // a frame cut short releases the aligner and fails
+      if (stage_abort) begin
+        if (frame_open) begin
+          frame_open <= 1'b0;
+          if (has_segments && stage_count <= last_segment_entry) begin
+            segment_push <= 1'b1;
+            segment_data <= {2'b11, 96'd0};
+          end
+          verdict_push <= 1'b1;
+          verdict_good <= 1'b0;
+          verdict_aborted <= 1'b1;
+          verdict_sequence <= frame_sequence;
+          verdict_bf_number <= frame_bf_number;
+          verdict_sfd <= frame_sfd;
+          verdict_length <= frame_length;
+          header_error <= 1'b1;
+        end else if (!frame_header_done) begin
+          header_error <= 1'b1;
+        end
+      end
+
+      if (stage_valid) begin
+        stage_count <= stage_index + 8'd1;
+        previous_words <= stage_words;
+
+        // running checksum from byte 8
+        if (stage_first) begin
+          crc <= crc32_word32(32'hFFFFFFFF, stage_words[31:0]);
+          frame_header_done <= 1'b0;
+          frame_open <= 1'b0;
+        end else if (stage_index < 8'd3 || (frame_open && stage_index < fcs_entry)) begin
+          crc <= crc32_word96(crc, stage_words);
+        end
+
+        if (!stage_first && frame_open && stage_index == fcs_entry) begin
+          tail_busy <= 1'b1;
+          tail_step <= '0;
+          tail_count <= fcs_offset;
+          tail_words <= stage_words;
+          tail_crc <= crc;
+        end
+
+        if (!stage_first && frame_open && has_segments && stage_index >= 8'd3 &&
+            stage_index <= last_segment_entry) begin
+          segment_push <= 1'b1;
+          segment_data <= {1'b0, stage_index == last_segment_entry, stage_words};
+        end
+
+        if (!stage_first && frame_open && stage_index == last_entry) begin
+          logic [191:0] pair;
+          pair = (last_entry == fcs_entry) ? {stage_words, 96'd0} : {previous_words, stage_words};
+          pair = pair << (8 * fcs_offset);
+          pending <= 1'b1;
+          pending_fcs <= {pair[167:160], pair[175:168], pair[183:176], pair[191:184]};
+          frame_open <= 1'b0;
+          verdict_aborted <= 1'b0;
+          verdict_sequence <= frame_sequence;
+          verdict_bf_number <= frame_bf_number;
+          verdict_sfd <= frame_sfd;
+          verdict_length <= frame_length;
+        end
+      end
+
+      if (tail_busy) begin
+        tail_crc <= crc32_partial32(tail_crc, tail_words[95-32*tail_step -: 32],
+                                    (tail_count >= 4'(4 * tail_step + 4)) ? 3'd4 :
+                                    (tail_count > 4'(4 * tail_step)) ? 3'(tail_count - 4'(4 * tail_step)) :
+                                    3'd0);
+        tail_step <= tail_step + 2'd1;
+        if (tail_step == 2'd2)
+          tail_busy <= 1'b0;
+      end
+
+      if (pending && !tail_busy) begin
+        pending <= 1'b0;
+        verdict_push <= 1'b1;
+        verdict_good <= ~tail_crc == pending_fcs;
+      end
+    end
+  end
+
+  // QUEUES
+  logic        segment_head_valid;
+  logic [97:0] segment_head;
+  logic        segment_pop;
+
+  fhc_core_fifo #(.WIDTH(98), .DEPTH(32)) segment_queue (
+    .clk, .rst_n,
+    .push     (segment_push),
+    .push_data(segment_data),
+    .pop      (segment_pop),
+    .head_valid(segment_head_valid),
+    .head_data(segment_head),
+    .overflow (buffer_overflow)
+  );
+
+  logic [75:0]  descriptor_queue [4];
+  logic [1:0]   descriptor_head, descriptor_tail;
+  logic [2:0]   descriptor_used;
+  logic         descriptor_pop;
+
+  logic [145:0] verdict_queue [4];      // good, aborted, sequence, BF number, SFD time, lengths
+  logic [1:0]   verdict_head, verdict_tail;
+  logic [2:0]   verdict_used;
+  logic         verdict_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_head <= '0;
+      descriptor_tail <= '0;
+      descriptor_used <= '0;
+      verdict_head <= '0;
+      verdict_tail <= '0;
+      verdict_used <= '0;
+    end else begin
+      if (descriptor_push)
+        descriptor_tail <= descriptor_tail + 2'd1;
+      if (descriptor_pop)
+        descriptor_head <= descriptor_head + 2'd1;
+      descriptor_used <= descriptor_used + 3'(descriptor_push) - 3'(descriptor_pop);
+      if (verdict_push)
+        verdict_tail <= verdict_tail + 2'd1;
+      if (verdict_pop)
+        verdict_head <= verdict_head + 2'd1;
+      verdict_used <= verdict_used + 3'(verdict_push) - 3'(verdict_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_push)
+      descriptor_queue[descriptor_tail] <= descriptor_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_push)
+      verdict_queue[verdict_tail] <= {verdict_good, verdict_aborted, verdict_sequence,
+                                      verdict_bf_number, verdict_sfd, verdict_length};
+  end
+
+  // ALIGNER
+  // Segment bytes start at frame byte 42, which is byte 6 of entry 3. Each write carries
+  // nine bytes of one segment, the last one fewer and zero filled.
+  logic        align_busy;
+  logic        align_write_ok;
+  logic        align_has_segments;
+  logic [1:0]  align_slot;
+  logic [8:0]  align_bytes [8];
+  logic [2:0]  align_engine;
+  logic [5:0]  align_word;
+  logic [3:0]  align_offset;
+  logic [95:0] window_words [2];
+  logic        window_valid [2];
+  logic        window_last [2];
+  logic        window_abort [2];
+  logic [2:0]  frames_written;
+
+  logic [8:0]  align_remaining;
+  logic [3:0]  align_take;
+  logic        align_have;
+  logic        align_segment_end;
+  logic        align_frame_end;
+  logic        align_abort;
+  logic [191:0] window_pair;
+
+  assign align_remaining = align_bytes[align_engine] - 9'(9 * int'(align_word));
+  assign align_take = (align_remaining > 9'd9) ? 4'd9 : 4'(align_remaining);
+  assign align_have = window_valid[0] &&
+                      (5'(align_offset) + 5'(align_take) <= 5'd12 || window_valid[1]);
+  assign align_abort = (window_valid[0] && window_abort[0]) || (window_valid[1] && window_abort[1]);
+  assign align_segment_end = align_take == 4'(align_remaining);
+  assign align_frame_end = align_engine == 3'd7 &&
+                           (align_bytes[7] == 9'd0 || (align_have && align_segment_end));
+  assign window_pair = {window_words[0], window_words[1]};
+
+  logic align_step;
+  assign align_step = align_busy && !align_abort && align_bytes[align_engine] != 9'd0 && align_have;
+
+  always_comb begin
+    logic [191:0] shifted;
+    shifted = window_pair << (8 * align_offset);
+    dfr_wr_data = shifted[191:120] & ~({72{1'b1}} >> (8 * align_take));
+  end
+
+  assign dfr_wr_en = align_step && align_write_ok;
+  assign dfr_wr_engine = align_engine;
+  assign dfr_wr_addr = {align_slot, align_word};
+
+  // window refill, one entry per cycle
+  logic window_shift;
+  logic refill_into [2];
+  logic window_stop;
+
+  assign window_shift = align_step && (5'(align_offset) + 5'(align_take) >= 5'd12);
+  assign window_stop = (window_valid[0] && window_last[0]) || (window_valid[1] && window_last[1]) ||
+                       align_abort;
+
+  always_comb begin
+    logic valid0_after, valid1_after;
+    valid0_after = window_shift ? window_valid[1] : window_valid[0];
+    valid1_after = window_shift ? 1'b0 : window_valid[1];
+    refill_into[0] = 1'b0;
+    refill_into[1] = 1'b0;
+    if (align_busy && align_has_segments && segment_head_valid && !window_stop) begin
+      if (!valid0_after)
+        refill_into[0] = 1'b1;
+      else if (!valid1_after)
+        refill_into[1] = 1'b1;
+    end
+  end
+
+  assign segment_pop = refill_into[0] || refill_into[1];
+  assign descriptor_pop = !align_busy && descriptor_used != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_busy <= 1'b0;
+      window_valid[0] <= 1'b0;
+      window_valid[1] <= 1'b0;
+      frames_written <= '0;
+    end else begin
+      if (descriptor_pop) begin
+        align_busy <= 1'b1;
+        {align_write_ok, align_slot, align_has_segments} <= descriptor_queue[descriptor_head][75:72];
+        for (int e = 0; e < 8; e++)
+          align_bytes[e] <= descriptor_queue[descriptor_head][9*e +: 9];
+        align_engine <= '0;
+        align_word <= '0;
+        align_offset <= 4'(HEADER_END - 36);
+      end else if (align_busy) begin
+        if (align_abort || align_frame_end) begin
+          align_busy <= 1'b0;
+          window_valid[0] <= 1'b0;
+          window_valid[1] <= 1'b0;
+          frames_written <= frames_written + 3'd1;
+        end else begin
+          if (align_bytes[align_engine] == 9'd0 || (align_step && align_segment_end)) begin
+            align_engine <= align_engine + 3'd1;
+            align_word <= '0;
+          end else if (align_step) begin
+            align_word <= align_word + 6'd1;
+          end
+          if (align_step)
+            align_offset <= (5'(align_offset) + 5'(align_take) >= 5'd12) ?
+                            align_offset + align_take - 4'd12 : align_offset + align_take;
+
+          if (window_shift) begin
+            window_valid[0] <= window_valid[1];
+            window_valid[1] <= 1'b0;
+            window_words[0] <= window_words[1];
+            window_last[0] <= window_last[1];
+            window_abort[0] <= window_abort[1];
+          end
+          if (refill_into[0]) begin
+            window_valid[0] <= 1'b1;
+            {window_abort[0], window_last[0], window_words[0]} <= segment_head;
+          end
+          if (refill_into[1]) begin
+            window_valid[1] <= 1'b1;
+            {window_abort[1], window_last[1], window_words[1]} <= segment_head;
+          end
+        end
+      end
+    end
+  end
+
+  // COMMIT
+  logic [2:0]   frames_committed;
+  logic [145:0] verdict;
+  logic         verdict_late;
+  logic         verdict_write_ok_seen;
+  logic         have_sequence;
+  logic [15:0]  last_sequence;
+
+  assign verdict = verdict_queue[verdict_head];
+  assign verdict_pop = verdict_used != 3'd0 && frames_committed != frames_written;
+  assign verdict_late = dl_acquired && playout_lead(verdict[127:112]) < 25'sd8;
+
+  // the write permission of the frame at the head, kept from its descriptor
+  logic [3:0] write_ok_history;         // by frame number modulo 4
+  logic [1:0] frames_described;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frames_described <= '0;
+    else if (descriptor_pop)
+      frames_described <= frames_described + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_pop)
+      write_ok_history[frames_described] <= descriptor_queue[descriptor_head][75];
+  end
+
+  assign verdict_write_ok_seen = write_ok_history[frames_committed[1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_committed <= '0;
+      dfr_commit <= 1'b0;
+      good_frame <= 1'b0;
+      fcs_error <= 1'b0;
+      sequence_gap <= 1'b0;
+      late_frame <= 1'b0;
+      frame_received <= 1'b0;
+      have_sequence <= 1'b0;
+    end else begin
+      dfr_commit <= 1'b0;
+      good_frame <= 1'b0;
+      fcs_error <= 1'b0;
+      sequence_gap <= 1'b0;
+      late_frame <= 1'b0;
+      frame_received <= 1'b0;
+      if (verdict_pop) begin
+        frames_committed <= frames_committed + 3'd1;
+        if (verdict[145]) begin
+          good_frame <= 1'b1;
+          have_sequence <= 1'b1;
+          last_sequence <= verdict[143:128];
+          sequence_gap <= have_sequence && verdict[143:128] != last_sequence + 16'd1;
+          if (verdict_late)
+            late_frame <= 1'b1;
+          else if (verdict_write_ok_seen) begin
+            dfr_commit <= 1'b1;
+            frame_received <= 1'b1;
+          end
+        end else if (!verdict[144]) begin
+          fcs_error <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_pop) begin
+      dfr_commit_slot <= verdict[115:114];
+      dfr_commit_bf_number <= verdict[127:112];
+      dfr_commit_length <= verdict[95:0];
+      good_frame_sfd_time <= verdict[111:96];
+      good_frame_bf_number <= verdict[127:112];
+    end
+  end
+
+endmodule

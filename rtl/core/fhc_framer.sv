@@ -1,0 +1,623 @@
+// Uplink framer: one Ethernet frame per window from the eight smoothing rings.
+module fhc_framer
+  import fhc_pkg::*;
+  import fhc_crc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // COMPRESSORS
+  input  logic         win_done,
+  input  logic [1:0]   win_slot,
+  input  logic [95:0]  win_length,       // engine e at [12e+11:12e]
+  input  logic [15:0]  win_bf_number,
+  input  logic         win_ratio,
+  output logic [7:0]   smooth_rd_en,
+  output logic [63:0]  smooth_rd_addr,   // engine e at [8e+7:8e]
+  input  logic [575:0] smooth_rd_data,   // engine e at [72e+71:72e]
+
+  // REGISTERS
+  input  logic [9:0]   launch_offset,
+  input  logic [47:0]  mac_dst,
+  input  logic [47:0]  mac_src,
+
+  // FRONTHAUL TX BRIDGE
+  output logic         fh_tx_valid,
+  input  logic         fh_tx_ready,
+  output logic [2:0]   fh_tx_count,
+  output logic [95:0]  fh_tx_words,
+  output logic         fh_tx_frame_start,
+  output logic         fh_tx_frame_end,
+
+  // STATUS
+  output logic         frame_launched,
+  output logic         frame_start_accepted,
+  output logic [15:0]  frame_bf_number
+);
+
+  localparam int CAP_BYTES = SEGMENT_CAP_BYTES;
+  localparam int PAIRS_PER_ENGINE = 16;   // 18-byte staging words per segment slot
+
+  logic [15:0] now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      now <= '0;
+    else
+      now <= now + 16'd1;
+  end
+
+  // WINDOW CAPTURE
+  logic        capture_valid;
+  logic [95:0] capture_length;
+  logic [15:0] capture_bf_number;
+  logic        capture_ratio;
+  logic [1:0]  capture_slot;
+  logic [15:0] capture_launch;
+  logic [15:0] sequence_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      capture_valid <= 1'b0;
+    else
+      capture_valid <= win_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_done) begin
+      for (int e = 0; e < 8; e++)
+        capture_length[12*e +: 12] <= (win_length[12*e +: 12] > 12'(8 * CAP_BYTES)) ?
+                                      12'(8 * CAP_BYTES) : win_length[12*e +: 12];
+      capture_bf_number <= win_bf_number;
+      capture_ratio <= win_ratio;
+      capture_slot <= win_slot;
+      capture_launch <= now + 16'(launch_offset);
+    end
+  end
+
+  // FRAME DESCRIPTORS
+  // Two descriptors, one frame being sent while the next is copied.
+  logic [95:0] desc_length [2];
+  logic [15:0] desc_sequence [2];
+  logic [15:0] desc_bf_number [2];
+  logic        desc_ratio [2];
+  logic [15:0] desc_header_crc [2];
+  logic [11:0] desc_frame_bytes [2];
+  logic [15:0] desc_launch [2];
+  logic [1:0]  desc_region [2];
+  logic [2:0]  frames_ready;            // descriptors written, modulo 8
+  logic [2:0]  frames_sent;
+
+  logic [8:0]  capture_bytes [8];
+  logic [11:0] capture_frame_bytes;
+  logic [95:0] capture_length_packed;
+
+  always_comb begin
+    capture_frame_bytes = 12'(PREAMBLE_BYTES + MAC_HEADER_BYTES + META_BYTES + FCS_BYTES);
+    for (int e = 0; e < 8; e++) begin
+      capture_bytes[e] = 9'((capture_length[12*e +: 12] + 12'd7) >> 3);
+      capture_frame_bytes = capture_frame_bytes + 12'(capture_bytes[e]);
+      capture_length_packed[95-12*e -: 12] = capture_length[12*e +: 12];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_ready <= '0;
+      sequence_number <= '0;
+    end else if (capture_valid) begin
+      frames_ready <= frames_ready + 3'd1;
+      sequence_number <= sequence_number + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      desc_length[frames_ready[0]] <= capture_length;
+      desc_sequence[frames_ready[0]] <= sequence_number;
+      desc_bf_number[frames_ready[0]] <= capture_bf_number;
+      desc_ratio[frames_ready[0]] <= capture_ratio;
+      desc_header_crc[frames_ready[0]] <= crc16_meta({sequence_number, capture_bf_number, 8'd2,
+                                                      7'd0, capture_ratio, capture_length_packed});
+      desc_frame_bytes[frames_ready[0]] <= capture_frame_bytes;
+      desc_launch[frames_ready[0]] <= capture_launch;
+      desc_region[frames_ready[0]] <= frames_ready[1:0];
+    end
+  end
+
+  // SEGMENT COPY
+  // Two streams copy engines 0-3 and 4-7 into 144-bit staging words, two ring words per
+  // staging word, so the sender can read 18 bytes per cycle. Stream 1 starts one cycle
+  // after stream 0 and every engine takes an even number of cycles, so the two streams
+  // write the staging RAM on alternate cycles.
+  logic [4:0]  copy_pairs [8];
+  logic [1:0]  copy_slot;
+  logic [1:0]  copy_region;
+  logic        copy_parity;
+  logic [95:0] copy_length;
+  logic        copy_start [2];
+  logic        copy_busy [2];
+  logic [1:0]  copy_engine [2];
+  logic [5:0]  copy_word [2];
+  logic [7:0]  copied [2];              // per descriptor, engine copied
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      for (int e = 0; e < 8; e++) begin
+        logic [5:0] words;
+        words = 6'((18'(capture_bytes[e] + 9'd8) * 18'd57) >> 9);   // ceil(bytes / 9)
+        copy_pairs[e] <= 5'((words + 6'd1) >> 1);
+      end
+      copy_slot <= capture_slot;
+      copy_region <= frames_ready[1:0];
+      copy_parity <= frames_ready[0];
+      copy_length <= capture_length;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_start[0] <= 1'b0;
+      copy_start[1] <= 1'b0;
+    end else begin
+      copy_start[0] <= capture_valid;
+      copy_start[1] <= copy_start[0];
+    end
+  end
+
+  logic       read_issue [2];
+  logic [2:0] read_engine [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    logic [4:0] pairs;
+    assign pairs = copy_pairs[{s[0], copy_engine[s]}];
+    assign read_issue[s] = copy_busy[s];
+    assign read_engine[s] = {s[0], copy_engine[s]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_busy[s] <= 1'b0;
+        copy_engine[s] <= '0;
+        copy_word[s] <= '0;
+      end else if (copy_start[s]) begin
+        copy_busy[s] <= 1'b1;
+        copy_engine[s] <= '0;
+        copy_word[s] <= '0;
+      end else if (copy_busy[s]) begin
+        if (copy_word[s][0] && (copy_word[s][5:1] + 5'd1 >= pairs)) begin
+          copy_word[s] <= '0;
+          copy_engine[s] <= copy_engine[s] + 2'd1;
+          if (copy_engine[s] == 2'd3)
+            copy_busy[s] <= 1'b0;
+        end else begin
+          copy_word[s] <= copy_word[s] + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    smooth_rd_en = '0;
+    smooth_rd_addr = '0;
+    for (int s = 0; s < 2; s++) begin
+      smooth_rd_en[read_engine[s]] = read_issue[s];
+      smooth_rd_addr[8*read_engine[s] +: 8] = {copy_slot, copy_word[s]};
+    end
+  end
+
+  // Ring data arrives one cycle after the request. Bits at and beyond the segment
+  // length are cleared, which also zeroes the padding of the last byte.
+  logic       arrive_valid [2];
+  logic [2:0] arrive_engine [2];
+  logic [5:0] arrive_word [2];
+  logic       arrive_last [2];
+  logic [71:0] even_word [2];
+
+  logic         stage_write;
+  logic [8:0]   stage_write_address;
+  logic [143:0] stage_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_valid[0] <= 1'b0;
+      arrive_valid[1] <= 1'b0;
+      stage_write <= 1'b0;
+      copied[0] <= '0;
+      copied[1] <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        arrive_valid[s] <= read_issue[s];
+        arrive_last[s] <= copy_word[s][0] && (copy_word[s][5:1] + 5'd1 >= copy_pairs[read_engine[s]]);
+      end
+      stage_write <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (arrive_valid[s] && arrive_word[s][0] && copy_pairs[arrive_engine[s]] != 5'd0)
+          stage_write <= 1'b1;
+        if (arrive_valid[s] && arrive_last[s])
+          copied[copy_parity][arrive_engine[s]] <= 1'b1;
+      end
+      if (capture_valid)
+        copied[frames_ready[0]] <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      arrive_engine[s] <= read_engine[s];
+      arrive_word[s] <= copy_word[s];
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (arrive_valid[s]) begin
+        logic [71:0] word;
+        logic [12:0] valid_bits;
+        valid_bits = 13'(copy_length[12*arrive_engine[s] +: 12]) - 13'(72 * int'(arrive_word[s]));
+        word = smooth_rd_data[72*arrive_engine[s] +: 72];
+        if (valid_bits[12])
+          word = '0;
+        else if (valid_bits < 13'd72)
+          word = word & ~({72{1'b1}} >> valid_bits);
+        if (!arrive_word[s][0]) begin
+          even_word[s] <= word;
+        end else begin
+          stage_write_address <= {copy_region, arrive_engine[s], arrive_word[s][4:1]};
+          stage_write_data <= {even_word[s], word};
+        end
+      end
+    end
+  end
+
+  // STAGING
+  logic         stage_read;
+  logic [8:0]   stage_read_address;
+  logic [143:0] stage_read_data;
+
+  fhc_sram_1r1w #(.WIDTH(144), .DEPTH(4 * 8 * PAIRS_PER_ENGINE)) staging (
+    .clk          (clk),
+    .write_enable (stage_write),
+    .write_address(stage_write_address),
+    .write_data   (stage_write_data),
+    .read_enable  (stage_read),
+    .read_address (stage_read_address),
+    .read_data    (stage_read_data)
+  );
+
+  // SENDER ITEM SEQUENCE
+  // Items are the header in three pieces, the staging words of each segment, then the FCS.
+  typedef enum logic [2:0] {
+    SEND_IDLE, SEND_HEADER, SEND_SEGMENT, SEND_DRAIN, SEND_TAIL, SEND_FCS, SEND_FLUSH
+  } send_state_t;
+
+  send_state_t send_state;
+  logic        send_parity;
+  logic [1:0]  header_piece;
+  logic [2:0]  send_engine;
+  logic [4:0]  send_pair;
+  logic [8:0]  send_engine_bytes;
+  logic [8:0]  send_pair_offset;
+
+  logic [335:0] header_bytes;
+
+  always_comb begin
+    logic [95:0] lengths;
+    for (int e = 0; e < 8; e++)
+      lengths[95-12*e -: 12] = desc_length[send_parity][12*e +: 12];
+    header_bytes = {{7{8'h55}}, 8'hD5, mac_dst, mac_src, 16'(ETHERTYPE),
+                    desc_sequence[send_parity], desc_bf_number[send_parity], 8'd2,
+                    7'd0, desc_ratio[send_parity], lengths, desc_header_crc[send_parity]};
+  end
+
+  assign send_engine_bytes = 9'((desc_length[send_parity][12*send_engine +: 12] + 12'd7) >> 3);
+  assign send_pair_offset = 9'(18 * int'(send_pair));
+
+  // Item pipeline: request, then data one cycle later, with one hold register.
+  logic         item_request;
+  logic         item_is_segment;
+  logic [4:0]   item_count;
+  logic [143:0] item_header;
+
+  logic         data_valid;
+  logic         data_is_segment;
+  logic [4:0]   data_count;
+  logic [143:0] data_header;
+
+  logic         hold_valid;
+  logic [143:0] hold_data;
+  logic [4:0]   hold_count;
+
+  logic         pack_accept;
+  logic         pack_can_take;
+  logic         item_space;
+
+  assign item_space = !hold_valid && (!data_valid || pack_can_take);
+
+  function automatic logic now_before(logic [15:0] time_point);
+    logic [15:0] difference;
+    difference = now - time_point;
+    return difference[15];
+  endfunction
+
+  logic launch_due;
+  assign launch_due = frames_ready != frames_sent && !now_before(desc_launch[frames_sent[0]]);
+
+  logic segment_ready;
+  assign segment_ready = copied[send_parity][send_engine];
+
+  always_comb begin
+    item_request = 1'b0;
+    item_is_segment = 1'b0;
+    item_count = '0;
+    item_header = '0;
+    case (send_state)
+      SEND_HEADER: begin
+        item_request = item_space;
+        case (header_piece)
+          2'd0: begin item_header = header_bytes[335:192]; item_count = 5'd18; end
+          2'd1: begin item_header = header_bytes[191:48]; item_count = 5'd18; end
+          default: begin item_header = {header_bytes[47:0], 96'd0}; item_count = 5'd6; end
+        endcase
+      end
+      SEND_SEGMENT: begin
+        if (send_engine_bytes != 9'd0) begin
+          item_request = item_space && segment_ready;
+          item_is_segment = 1'b1;
+          item_count = (send_engine_bytes - send_pair_offset > 9'd18) ? 5'd18 :
+                       5'(send_engine_bytes - send_pair_offset);
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  logic segment_item_last;
+  assign segment_item_last = send_pair_offset + 9'd18 >= send_engine_bytes;
+
+  assign stage_read = item_request && item_is_segment;
+  assign stage_read_address = {desc_region[send_parity], send_engine, send_pair[3:0]};
+
+  // PACKER
+  // Up to 29 bytes: fewer than 12 left over plus one item of up to 18.
+  logic [231:0] pack_bytes;
+  logic [4:0]   pack_fill;
+  logic [7:0]   pack_entry;             // entries emitted in this frame
+  logic [7:0]   frame_entries;
+  logic [9:0]   frame_words;
+  logic         pack_final;             // the FCS has gone in
+
+  logic         in_valid;
+  logic [143:0] in_data;
+  logic [4:0]   in_count;
+
+  always_comb begin
+    in_valid = hold_valid || data_valid;
+    in_data = hold_valid ? hold_data : (data_is_segment ? stage_read_data : data_header);
+    in_count = hold_valid ? hold_count : data_count;
+  end
+
+  logic        out_room;
+  logic [4:0]  merged_fill;
+  logic [231:0] merged_bytes;
+  logic        emit;
+  logic        emit_flush;
+  logic        fcs_insert;
+  logic [31:0] crc;
+  logic [31:0] fcs;
+
+  assign fcs = ~crc;
+  assign pack_can_take = pack_fill < 5'd12 && out_room;
+  assign pack_accept = in_valid && pack_can_take;
+
+  always_comb begin
+    logic [231:0] addition;
+    addition = '0;
+    merged_fill = pack_fill;
+    if (pack_accept) begin
+      addition = {in_data, 88'd0} >> (8 * pack_fill);
+      merged_fill = pack_fill + in_count;
+    end else if (fcs_insert) begin
+      addition = {fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24], 200'd0} >> (8 * pack_fill);
+      merged_fill = pack_fill + 5'd4;
+    end
+    merged_bytes = pack_bytes | addition;
+    emit_flush = send_state == SEND_FLUSH && pack_fill != 5'd0 && merged_fill < 5'd12;
+    emit = out_room && (merged_fill >= 5'd12 || emit_flush);
+  end
+
+  // OUTPUT QUEUE
+  logic [95:0] queue_words [4];
+  logic [2:0]  queue_count [4];
+  logic        queue_start [4];
+  logic        queue_end [4];
+  logic [15:0] queue_bf_number [4];
+  logic [1:0]  queue_head, queue_tail;
+  logic [2:0]  queue_used;
+  logic        queue_pop;
+
+  assign out_room = queue_used <= 3'd2;
+  assign queue_pop = queue_used != 3'd0 && fh_tx_ready;
+
+  assign fh_tx_valid = queue_used != 3'd0;
+  assign fh_tx_words = queue_words[queue_head];
+  assign fh_tx_count = queue_count[queue_head];
+  assign fh_tx_frame_start = queue_start[queue_head];
+  assign fh_tx_frame_end = queue_end[queue_head];
+  assign frame_start_accepted = queue_pop && queue_start[queue_head];
+  assign frame_bf_number = queue_bf_number[queue_head];
+
+  logic emit_last;
+  assign emit_last = pack_entry == frame_entries - 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_used <= '0;
+    end else begin
+      if (emit)
+        queue_tail <= queue_tail + 2'd1;
+      if (queue_pop)
+        queue_head <= queue_head + 2'd1;
+      queue_used <= queue_used + 3'(emit) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      queue_words[queue_tail] <= merged_bytes[231:136];
+      queue_count[queue_tail] <= emit_last ? 3'(frame_words - {pack_entry[7:0], 2'b00}) : 3'd4;
+      queue_start[queue_tail] <= pack_entry == 8'd0;
+      queue_end[queue_tail] <= emit_last;
+      queue_bf_number[queue_tail] <= desc_bf_number[send_parity];
+    end
+  end
+
+  // CRC
+  // Entries are checksummed one cycle after they leave the packer. Entry 0 holds the
+  // preamble, so only its last four bytes count.
+  logic        crc_valid;
+  logic        crc_first;
+  logic [95:0] crc_entry;
+  logic        tail_step_valid;
+  logic [1:0]  tail_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_valid <= 1'b0;
+      crc <= '1;
+    end else begin
+      crc_valid <= emit && !pack_final && !fcs_insert;
+      if (crc_valid)
+        crc <= crc_first ? crc32_word32(32'hFFFFFFFF, crc_entry[31:0]) : crc32_word96(crc, crc_entry);
+      else if (tail_step_valid)
+        crc <= crc32_partial32(crc, pack_bytes[231-32*tail_step -: 32],
+                               (pack_fill > 5'(4 * tail_step + 4)) ? 3'd4 :
+                               3'(pack_fill - 5'(4 * tail_step)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_first <= pack_entry == 8'd0;
+    crc_entry <= merged_bytes[231:136];
+  end
+
+  // SENDER CONTROL
+  logic [2:0] tail_steps;
+  assign tail_steps = 3'((pack_fill + 5'd3) >> 2);
+  assign tail_step_valid = send_state == SEND_TAIL && 3'(tail_step) < tail_steps;
+  assign fcs_insert = send_state == SEND_FCS && out_room && !pack_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_state <= SEND_IDLE;
+      send_parity <= 1'b0;
+      frames_sent <= '0;
+      header_piece <= '0;
+      send_engine <= '0;
+      send_pair <= '0;
+      tail_step <= '0;
+      data_valid <= 1'b0;
+      hold_valid <= 1'b0;
+      pack_bytes <= '0;
+      pack_fill <= '0;
+      pack_entry <= '0;
+      pack_final <= 1'b0;
+      frame_launched <= 1'b0;
+    end else begin
+      frame_launched <= 1'b0;
+
+      // item pipeline
+      data_valid <= item_request;
+      if (data_valid && !pack_can_take && !hold_valid)
+        hold_valid <= 1'b1;
+      else if (hold_valid && pack_can_take)
+        hold_valid <= 1'b0;
+
+      // packer
+      if (emit) begin
+        pack_bytes <= merged_bytes << 96;
+        pack_fill <= merged_fill - (emit_flush ? merged_fill : 5'd12);
+        pack_entry <= pack_entry + 8'd1;
+      end else begin
+        pack_bytes <= merged_bytes;
+        pack_fill <= merged_fill;
+      end
+
+      case (send_state)
+        SEND_IDLE: begin
+          if (launch_due) begin
+            send_state <= SEND_HEADER;
+            send_parity <= frames_sent[0];
+            header_piece <= '0;
+            pack_entry <= '0;
+            pack_final <= 1'b0;
+            frame_launched <= 1'b1;
+          end
+        end
+        SEND_HEADER: begin
+          if (item_request) begin
+            header_piece <= header_piece + 2'd1;
+            if (header_piece == 2'd2) begin
+              send_state <= SEND_SEGMENT;
+              send_engine <= '0;
+              send_pair <= '0;
+            end
+          end
+        end
+        SEND_SEGMENT: begin
+          if (send_engine_bytes == 9'd0 || (item_request && segment_item_last)) begin
+            send_pair <= '0;
+            send_engine <= send_engine + 3'd1;
+            if (send_engine == 3'd7)
+              send_state <= SEND_DRAIN;
+          end else if (item_request) begin
+            send_pair <= send_pair + 5'd1;
+          end
+        end
+        SEND_DRAIN: begin
+          // every item packed, every full entry checksummed
+          if (!data_valid && !hold_valid && !item_request && pack_fill < 5'd12 &&
+              !emit && !crc_valid) begin
+            send_state <= SEND_TAIL;
+            tail_step <= '0;
+          end
+        end
+        SEND_TAIL: begin
+          if (tail_step_valid)
+            tail_step <= tail_step + 2'd1;
+          else
+            send_state <= SEND_FCS;
+        end
+        SEND_FCS: begin
+          if (fcs_insert) begin
+            pack_final <= 1'b1;
+            send_state <= SEND_FLUSH;
+          end
+        end
+        SEND_FLUSH: begin
+          if (pack_fill == 5'd0 || emit_flush && emit) begin
+            send_state <= SEND_IDLE;
+            frames_sent <= frames_sent + 3'd1;
+          end
+        end
+        default: send_state <= SEND_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_is_segment <= item_is_segment;
+    data_count <= item_count;
+    data_header <= item_header;
+    if (data_valid && !pack_can_take && !hold_valid) begin
+      hold_data <= data_is_segment ? stage_read_data : data_header;
+      hold_count <= data_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_state == SEND_IDLE && launch_due) begin
+      frame_words <= 10'((28'(desc_frame_bytes[frames_sent[0]] + 12'd2) * 28'd43691) >> 17);
+      frame_entries <= 8'((28'(desc_frame_bytes[frames_sent[0]] + 12'd11) * 28'd2731) >> 15);
+    end
+  end
+
+endmodule
