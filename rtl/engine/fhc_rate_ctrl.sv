@@ -77,23 +77,27 @@ module fhc_rate_ctrl
   // BIT COUNTS
   // The count of BF b-1 arrives during BF b, after the update of BF b has used the
   // count of BF b-2. A restart replaces the count still in flight by the new target.
-  logic count_in_flight;
+  logic [1:0] counts_pending;    // BFs started whose count has not arrived
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      counts_pending <= '0;
+    else
+      counts_pending <= counts_pending + 2'(bf_start) - 2'(used_valid);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      used_last       <= BUCKET_BITS'(TARGET_BITS_R2);
-      count_override  <= 1'b0;
-      count_in_flight <= 1'b0;
+      used_last      <= BUCKET_BITS'(TARGET_BITS_R2);
+      count_override <= 1'b0;
     end else begin
       if (used_valid) begin
-        used_last       <= count_override ? target_bits(ratio) : BUCKET_BITS'(used_bits);
-        count_override  <= 1'b0;
-        count_in_flight <= 1'b0;
+        used_last      <= count_override ? target_bits(ratio) : BUCKET_BITS'(used_bits);
+        count_override <= 1'b0;
       end
-      if (bf_start)
-        count_in_flight <= 1'b1;
-      if (restart)
-        count_override <= count_in_flight;
+      if (restart) begin
+        used_last      <= target_next;
+        count_override <= (counts_pending != 2'd0);
+      end
     end
 
 endmodule
