@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Usage: tb/top/run.sh [case] [iverilog|verilator]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+name=${1:-short}
+simulator=${2:-${SIMULATOR:-verilator}}
+case_file="$root/tests/cases/top/$name.json"
+out="$root/build/tb/$name"
+mkdir -p "$out"
+
+# Vectors
+python3 "$root/model/make_vectors.py" --case "$case_file" --out "$out/vectors"
+
+# Plusargs from the case
+plusargs=$(python3 - "$case_file" "$out/vectors" <<'EOF'
+import json, sys
+case = json.load(open(sys.argv[1]))
+bench = dict(case.get("testbench", {}))
+first = case.get("first_bfn", 0)
+args = [f"+vectors={sys.argv[2]}"]
+for index in case.get("dl_lost", [])[:1]:
+    if bench.get("scenario") != "scripted":
+        args.append(f"+lost_bfn={(first + 2 * index) % 38400}")
+for index in case.get("dl_corrupt", [])[:1]:
+    args.append(f"+corrupt_bfn={(first + 2 * index) % 38400}")
+args += [f"+{key}={value}" for key, value in bench.items()]
+print(" ".join(args))
+EOF
+)
+
+# Compile
+mapfile -t rtl < <(python3 "$root/tools/chip_files.py" "$root")
+tb="$root/tb/top"
+sources=("$tb/tb_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
+         "$tb/tb_reg_master.sv" "$tb/tb_dut_chip.sv" "$tb/tb_top.sv")
+if [ "$simulator" = iverilog ]; then
+  iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" \
+    2>&1 | tee "$out/compile.log"
+  run=(vvp -n "$out/tb_top.vvp")
+else
+  verilator --binary --timing -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module tb_top \
+    --Mdir "$out/obj" -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
+    || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
+  run=("$out/obj/Vtb_top")
+fi
+
+# Run
+set +e
+# shellcheck disable=SC2086
+timeout "${TB_TIMEOUT:-3600}" "${run[@]}" $plusargs > "$out/run.log" 2>&1
+status=$?
+set -e
+grep -v "^%Warning" "$out/run.log" | tail -20
+if [ "$status" -ne 0 ] || ! grep -q "TESTBENCH PASSED" "$out/run.log" || grep -q "ERROR" "$out/run.log"; then
+  echo "top $name: FAIL" >&2
+  exit 1
+fi
+echo "top $name: pass"

@@ -1,0 +1,437 @@
+// Fronthaul peer model: frame checker on fh TX, loopback or scripted frames on fh RX.
+`timescale 1ns / 1fs
+module tb_fh_peer #(
+  parameter int MAX_FRAMES = 1100
+) (
+  // FRONTHAUL TX LINK (FROM THE CHIP)
+  input  logic        tx_clk,
+  input  logic [23:0] tx_word,
+
+  // FRONTHAUL RX LINK (TOWARD THE CHIP)
+  output logic        link_clk,
+  output logic [23:0] link_word,
+
+  input  logic        start,
+  input  realtime     first_frame_time,   // scripted mode: reference time of frame 0
+  input  logic        stop_clock
+);
+  import tb_pkg::*;
+
+  // SETTINGS
+  real     ppm = 0.0;
+  real     ppm_limit = 100.0;
+  bit      scripted = 0;
+  int      lost_bfn = -1;          // loopback drops the frame of this window
+  int      corrupt_bfn = -1;       // loopback inverts the last FCS byte of this window
+  int      lead_in_frames = 2;     // scripted mode: discard frames before frame 0
+  int      compare_count = MAX_FRAMES;
+
+  // EXPECTED UPLINK FRAMES
+  logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
+  int         expected_length [MAX_FRAMES];
+  int         expected_frames = 0;
+  int         first_bfn = -1;
+
+  // RESULTS
+  int         frames_seen = 0;
+  int         frames_checked = 0;
+  int         frames_skipped = 0;
+  int         tx_error_words = 0;
+  int         sequence_base = 0;
+  bit         ul_done = 0;
+  bit         started = 0;
+  realtime    tx_sfd_time [BF_PER_RADIO_FRAME];
+  bit         tx_sfd_seen [BF_PER_RADIO_FRAME];
+  realtime    rx_sfd_time [BF_PER_RADIO_FRAME];
+  int         last_tx_bfn = -1;
+  int         capped_segments = 0;
+  int         max_segment = 0;
+  int         discard_frames = 0;
+  int         short_gaps = 0;
+  realtime    last_start_time = 0;
+  realtime    min_spacing = 1.0e12;
+  realtime    max_spacing = 0;
+  int         spacing_count = 0;
+
+  task automatic load_expected(input string path);
+    int fd, length;
+    logic [7:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    expected_frames = 0;
+    while ($fscanf(fd, "%h", length) == 1) begin
+      if (length > MAX_FRAME_BYTES || expected_frames == MAX_FRAMES) begin
+        fail($sformatf("ul_frames.txt: frame %0d of %0d bytes does not fit", expected_frames, length));
+        break;
+      end
+      for (int i = 0; i < length; i++) begin
+        if ($fscanf(fd, "%h", value) != 1) fail("ul_frames.txt: short line");
+        expected[expected_frames][i] = value;
+      end
+      expected_length[expected_frames] = length;
+      expected_frames++;
+    end
+    $fclose(fd);
+    if (expected_frames == 0) fail("ul_frames.txt: no frames");
+    else first_bfn = {expected[0][24], expected[0][25]};
+  endtask
+
+  // RECEIVE FH TX
+  logic        restart = 0;
+  logic        aligned;
+  logic [23:0] rx_word;
+  logic [1:0]  rx_counter;
+  int          alignments;
+  int          bad_idles = 0;
+  int          idle_run = 0;
+  bit          in_frame = 0;
+  int          frame_bytes = 0;
+  int          frame_total = 0;
+  logic [7:0]  frame [MAX_FRAME_BYTES];
+  realtime     frame_time;
+  realtime     spacing;
+
+  // Frames waiting for loopback, as words
+  logic [23:0] queue_words [64][800];
+  int          queue_count [64];
+  int          queue_bytes [64];
+  int          queue_head = 0;
+  int          queue_tail = 0;
+
+  tb_link_rx #(.LANES(FH_LANES)) receiver (
+    .clk(tx_clk), .restart(restart), .word(tx_word), .aligned(aligned),
+    .aligned_word(rx_word), .counter(rx_counter), .alignments(alignments)
+  );
+
+  function automatic int segment_bytes(input int engine);
+    logic [95:0] packed_lengths;
+    for (int i = 0; i < 12; i++) packed_lengths[95 - 8*i -: 8] = frame[28 + i];
+    return (packed_lengths[95 - 12*engine -: 12] + 7) / 8;
+  endfunction
+
+  function automatic int segment_length(input int engine);
+    logic [95:0] packed_lengths;
+    for (int i = 0; i < 12; i++) packed_lengths[95 - 8*i -: 8] = frame[28 + i];
+    return packed_lengths[95 - 12*engine -: 12];
+  endfunction
+
+  task automatic check_frame();
+    logic [15:0] header_crc;
+    logic [31:0] fcs;
+    int bfn, sequence_number, index, length;
+    bit discard, matched;
+    header_crc = 16'hFFFF;
+    fcs = 32'hFFFFFFFF;
+    discard = 1;
+    matched = 1;
+
+    for (int i = 0; i < 7; i++) if (frame[i] != 8'h55) fail("fh TX preamble");
+    if (frame[7] != 8'hD5) fail("fh TX SFD");
+    for (int i = 22; i < 40; i++) header_crc = crc16_byte(header_crc, frame[i]);
+    if (header_crc != {frame[40], frame[41]}) fail($sformatf("fh TX header CRC %h", {frame[40], frame[41]}));
+    for (int i = 8; i < frame_total - 4; i++) fcs = crc32_byte(fcs, frame[i]);
+    fcs ^= 32'hFFFFFFFF;
+    if (fcs != {frame[frame_total-1], frame[frame_total-2], frame[frame_total-3], frame[frame_total-4]})
+      fail("fh TX FCS");
+    if (frame[26] != 8'd2) fail("fh TX BF count");
+    if (frame[27] & 8'hFE) fail("fh TX reserved ratio bits");
+
+    bfn = {frame[24], frame[25]};
+    sequence_number = {frame[22], frame[23]};
+    tx_sfd_time[bfn] = frame_time;
+    tx_sfd_seen[bfn] = 1;
+    last_tx_bfn = bfn;
+    frames_seen++;
+
+    index = 42;
+    for (int e = 0; e < 8; e++) begin
+      length = segment_length(e);
+      if (length > SEGMENT_CAP_BITS) fail($sformatf("fh TX BF %0d engine %0d segment of %0d bits", bfn, e, length));
+      if (length > max_segment) max_segment = length;
+      if (length + 28 > SEGMENT_CAP_BITS) capped_segments++;
+      if (length != 8 || frame[index] != 8'hCC) discard = 0;
+      index += segment_bytes(e);
+    end
+    if (discard) discard_frames++;
+
+    if (!started && first_bfn >= 0 && bfn == first_bfn) begin
+      started = 1;
+      sequence_base = sequence_number;
+    end
+    if (!started) begin
+      frames_skipped++;
+      if (!discard) fail($sformatf("fh TX frame of BF %0d before the case is not a discard window", bfn));
+      return;
+    end
+    if (frames_checked >= expected_frames || frames_checked >= compare_count) return;
+
+    if (frame_total != expected_length[frames_checked]) begin
+      fail($sformatf("fh TX frame %0d (BF %0d): %0d bytes, expected %0d", frames_checked, bfn,
+                     frame_total, expected_length[frames_checked]));
+      matched = 0;
+    end
+    if (sequence_number != ((sequence_base + frames_checked) & 16'hFFFF))
+      fail($sformatf("fh TX frame %0d: sequence number %0d, expected %0d", frames_checked,
+                     sequence_number, (sequence_base + frames_checked) & 16'hFFFF));
+    // Sequence, header CRC and FCS depend on where the case starts in the chip's own
+    // sequence, so they are checked above against the frame itself.
+    for (int i = 0; matched && i < frame_total - 4; i++) begin
+      if (i == 22 || i == 23 || i == 40 || i == 41) continue;
+      if (frame[i] != expected[frames_checked][i]) begin
+        fail($sformatf("fh TX frame %0d (BF %0d) byte %0d: got %h, expected %h", frames_checked,
+                       bfn, i, frame[i], expected[frames_checked][i]));
+        matched = 0;
+      end
+    end
+    frames_checked++;
+    if (frames_checked == expected_frames) ul_done = 1;
+  endtask
+
+  always @(posedge tx_clk) begin
+    restart <= 0;
+    if (aligned && !restart) begin
+      if (in_frame) begin
+        for (int b = 0; b < 3; b++) begin
+          if (frame_bytes < frame_total) frame[frame_bytes] = rx_word[23 - 8*b -: 8];
+          else if (rx_word[23 - 8*b -: 8] != 0) fail("fh TX bytes after the FCS are not zero");
+          frame_bytes++;
+        end
+        if (queue_count[queue_tail % 64] < 800)
+          queue_words[queue_tail % 64][queue_count[queue_tail % 64]] = rx_word;
+        queue_count[queue_tail % 64]++;
+        if (frame_bytes == 9) frame_time = $realtime - (3 + receiver.delay[0]) * LINK_PERIOD;
+        if (frame_bytes == 42) begin
+          frame_total = 46;
+          for (int e = 0; e < 8; e++) frame_total += segment_bytes(e);
+        end
+        if (frame_bytes >= frame_total) begin
+          in_frame = 0;
+          check_frame();
+          queue_bytes[queue_tail % 64] = frame_total;
+          if (scripted) queue_tail = queue_head;
+          else if (queue_tail - queue_head < 63) queue_tail++;
+          else fail("fh peer loopback queue full");
+        end
+      end else if (rx_word == ((rx_counter == 0) ? 24'hFFFFFF : 24'h0)) begin
+        bad_idles = 0;
+        idle_run++;
+      end else if (rx_word == 24'h555555) begin
+        if (frames_seen > 0 && idle_run < 2) begin
+          short_gaps++;
+          fail($sformatf("fh TX frame starts %0d idle words after the previous one", idle_run));
+        end
+        if (frames_seen > 0) begin
+          spacing = $realtime - last_start_time;
+          if (spacing < min_spacing) min_spacing = spacing;
+          if (spacing > max_spacing) max_spacing = spacing;
+          spacing_count++;
+        end
+        last_start_time = $realtime;
+        idle_run = 0;
+        bad_idles = 0;
+        in_frame = 1;
+        frame_bytes = 3;
+        frame_total = MAX_FRAME_BYTES;
+        frame[0] = 8'h55; frame[1] = 8'h55; frame[2] = 8'h55;
+        queue_count[queue_tail % 64] = 0;
+        queue_words[queue_tail % 64][0] = rx_word;
+        queue_count[queue_tail % 64] = 1;
+      end else begin
+        tx_error_words++;
+        bad_idles++;
+        idle_run = 0;
+        if (bad_idles == 8) begin
+          restart <= 1;
+          bad_idles = 0;
+        end
+      end
+    end
+  end
+
+  // LINK CLOCK
+  initial begin
+    realtime half;
+    real now_ppm;
+    link_clk = 0;
+    forever begin
+      now_ppm = ppm;
+      if (now_ppm > ppm_limit) now_ppm = ppm_limit;
+      if (now_ppm < -ppm_limit) now_ppm = -ppm_limit;
+      half = LINK_PERIOD / 2.0 / (1.0 + now_ppm * 1.0e-6);
+      #(half);
+      if (stop_clock) link_clk = 0;
+      else link_clk = !link_clk;
+    end
+  end
+
+  // SCRIPTED FRAMES
+  // fh_rx_words.txt puts frame k at word 256 + floor(3125 k / 4). Each frame is taken out
+  // by that position and its header lengths, and sent at the reference time of its window,
+  // so the peer stays syntonized with the chip whatever its link clock.
+  logic [23:0] script_words [MAX_FRAMES][800];
+  int          script_count [MAX_FRAMES];
+  int          script_frames = 0;
+
+  function automatic int words_of_frame(input logic [23:0] words [800]);
+    logic [7:0] bytes [42];
+    logic [95:0] lengths;
+    int total = 46;
+    for (int i = 0; i < 42; i++) bytes[i] = words[i / 3][23 - 8 * (i % 3) -: 8];
+    for (int i = 0; i < 12; i++) lengths[95 - 8*i -: 8] = bytes[28 + i];
+    for (int e = 0; e < 8; e++) total += (lengths[95 - 12*e -: 12] + 7) / 8;
+    return (total + 2) / 3;
+  endfunction
+
+  task automatic load_script(input string path);
+    int fd, i, k, next_start, lead;
+    logic [23:0] value;
+    logic [23:0] idle;
+    logic [23:0] words [800];
+    int count;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    lead = lead_in_frames;
+    i = 0;
+    k = -1;
+    count = 0;
+    next_start = 256;
+    while ($fscanf(fd, "%h\n", value) == 1) begin
+      idle = (i % 4 == 0) ? 24'hFFFFFF : 24'h0;
+      if (i == next_start) begin
+        if (k >= 0) script_count[lead + k] = count ? words_of_frame(words) : 0;
+        k++;
+        count = 0;
+        next_start = 256 + (3125 * (k + 1)) / 4;
+      end
+      if (k < 0 || lead + k >= MAX_FRAMES) begin
+        if (value != idle) fail($sformatf("fh_rx_words.txt: word %0d is outside every frame slot", i));
+      end else if (count > 0 || value != idle) begin
+        if (count == 0 && value != 24'h555555)
+          fail($sformatf("fh_rx_words.txt: slot %0d starts with %h", k, value));
+        if (count < 800) begin
+          words[count] = value;
+          script_words[lead + k][count] = value;
+        end
+        count++;
+      end
+      i++;
+    end
+    if (k >= 0) script_count[lead + k] = count ? words_of_frame(words) : 0;
+    $fclose(fd);
+    script_frames = lead + k + 1;
+    for (int f = 0; f < lead; f++)
+      build_discard(f, bf_add(first_bfn, 2 * (f - lead)), (65536 + f - lead) % 65536);
+  endtask
+
+  // Lead-in discard frame: eight 8-bit segments of two discard headers, 54 bytes in 18 words
+  task automatic build_discard(input int slot, input int bfn, input int sequence_number);
+    logic [7:0] bytes [54];
+    logic [15:0] header_crc;
+    logic [31:0] fcs;
+    logic [95:0] lengths;
+    header_crc = 16'hFFFF;
+    fcs = 32'hFFFFFFFF;
+    lengths = {8{12'd8}};
+    for (int i = 0; i < 7; i++) bytes[i] = 8'h55;
+    bytes[7] = 8'hD5;
+    for (int i = 0; i < 6; i++) begin
+      bytes[8 + i] = (i == 0) ? 8'h02 : (i == 5) ? 8'h02 : 8'h00;
+      bytes[14 + i] = (i == 0) ? 8'h02 : (i == 5) ? 8'h01 : 8'h00;
+    end
+    bytes[20] = 8'h88;
+    bytes[21] = 8'hB5;
+    bytes[22] = 8'(sequence_number >> 8);
+    bytes[23] = 8'(sequence_number);
+    bytes[24] = 8'(bfn >> 8);
+    bytes[25] = 8'(bfn);
+    bytes[26] = 8'd2;
+    bytes[27] = 8'd0;
+    for (int i = 0; i < 12; i++) bytes[28 + i] = lengths[95 - 8*i -: 8];
+    for (int i = 22; i < 40; i++) header_crc = crc16_byte(header_crc, bytes[i]);
+    bytes[40] = header_crc[15:8];
+    bytes[41] = header_crc[7:0];
+    for (int i = 42; i < 50; i++) bytes[i] = 8'hCC;
+    for (int i = 8; i < 50; i++) fcs = crc32_byte(fcs, bytes[i]);
+    fcs ^= 32'hFFFFFFFF;
+    bytes[50] = fcs[7:0];
+    bytes[51] = fcs[15:8];
+    bytes[52] = fcs[23:16];
+    bytes[53] = fcs[31:24];
+    for (int w = 0; w < 18; w++) script_words[slot][w] = {bytes[3*w], bytes[3*w+1], bytes[3*w+2]};
+    script_count[slot] = 18;
+  endtask
+
+  // TRANSMIT FH RX
+  // Loopback forwards each checked frame once it is complete, so a peer clock faster than
+  // the chip's TX clock cannot underrun inside a frame.
+  logic [1:0]  counter = 0;
+  int          training = 0;
+  int          word_index = -1;
+  int          sending = -1;
+  int          idle_after = 2;
+  bit          running = 0;
+  int          script_next = 0;
+  int          frames_sent = 0;
+  int          frames_dropped = 0;
+  int          frames_corrupted = 0;
+  int          send_bfn;
+  int          send_count;
+  int          send_total;
+  logic [23:0] next;
+
+  always @(posedge link_clk) begin
+    next = (counter == 0) ? 24'hFFFFFF : 24'h0;
+    if (start && !running) running = 1;
+    if (running && training < 256) begin
+      training++;
+    end else if (running && sending < 0 && idle_after >= 2) begin
+      if (!scripted && queue_head < queue_tail) begin
+        sending = queue_head % 64;
+        send_count = queue_count[sending];
+        send_total = queue_bytes[sending];
+        send_bfn = int'(queue_words[sending][8][23:8]);
+        word_index = 0;
+        if (send_bfn == lost_bfn) begin
+          frames_dropped++;
+          queue_head++;
+          sending = -1;
+        end
+      end else if (scripted && script_next < script_frames
+                   && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD) begin
+        sending = script_next;
+        send_count = script_count[sending];
+        send_total = 3 * send_count;
+        send_bfn = int'(script_words[sending][8][23:8]);
+        word_index = 0;
+        script_next++;
+        if (send_count == 0) sending = -1;
+      end
+    end
+    if (sending >= 0) begin
+      next = scripted ? script_words[sending][word_index] : queue_words[sending][word_index];
+      if (!scripted && send_bfn == corrupt_bfn && word_index == (send_total - 1) / 3) begin
+        next[23 - 8 * ((send_total - 1) % 3) -: 8] = ~next[23 - 8 * ((send_total - 1) % 3) -: 8];
+        frames_corrupted++;
+      end
+      if (word_index == 2) rx_sfd_time[send_bfn] = $realtime;
+      word_index++;
+      if (word_index == send_count) begin
+        if (!scripted) queue_head++;
+        sending = -1;
+        idle_after = 0;
+        frames_sent++;
+      end
+    end else begin
+      idle_after++;
+    end
+    counter <= counter + 1;
+    link_word <= next;
+  end
+
+endmodule

@@ -1,0 +1,269 @@
+// Radio board model: uplink BF source on its own link clock and radio TX checker.
+`timescale 1ns / 1fs
+module tb_radio_board #(
+  parameter int MAX_BF = 2000
+) (
+  // RADIO RX LINK (TOWARD THE CHIP)
+  output logic        link_clk,
+  output logic [43:0] link_word,
+
+  // RADIO TX LINK (FROM THE CHIP)
+  input  logic        tx_clk,
+  input  logic [43:0] tx_word,
+
+  input  logic        start,           // begin training and the BF schedule
+  input  realtime     first_bf_time,   // reference time of the first lead-in BF
+  input  logic        stop_clock
+);
+  import tb_pkg::*;
+
+  // SETTINGS
+  real     ppm = 0.0;
+  real     drift_ppm_per_ms = 0.0;
+  int      rotation [RADIO_LANES];
+  int      skew [RADIO_LANES];
+  int      lead_in = 4;
+  int      first_bfn;
+  int      num_bf = 0;
+  bit      check_tx = 1;
+  int      compare_count = MAX_BF;
+  bit      tx_done = 0;
+
+  // BF SOURCE
+  logic [43:0] source [MAX_BF][BF_WORDS];
+  realtime     marker_time [BF_PER_RADIO_FRAME];   // pin time of each marker, by BF number
+  int          sent_bfs = 0;       // BFs sent, counting the lead-in
+
+  // RADIO TX EXPECTATION
+  logic [43:0] expected [MAX_BF][BF_WORDS];
+  int          expected_bfs = 0;
+  realtime     tx_marker_time [BF_PER_RADIO_FRAME];
+  bit          tx_marker_seen [BF_PER_RADIO_FRAME];
+  int          last_tx_bfn = -1;
+  int          checked_bfs = 0;
+  int          muted_bfs = 0;
+  int          tx_error_words = 0;
+  int          skipped_bfs = 0;
+
+  initial begin
+    for (int l = 0; l < RADIO_LANES; l++) begin
+      rotation[l] = 0;
+      skew[l] = 0;
+    end
+    link_clk = 0;
+    link_word = '0;
+  end
+
+  // FILES
+  // radio_rx_words.txt holds the uplink stream at nominal timing. The BFs are taken out of
+  // it by their markers and sent again on the schedule of the shared reference, because a
+  // radio board paces its BFs from that reference and not from its link clock.
+  task automatic load_source(input string path);
+    int fd, count, w;
+    logic [43:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    num_bf = 0;
+    w = -1;
+    while ($fscanf(fd, "%h\n", value) == 1) begin
+      if (w < 0 && is_marker(value)) begin
+        if (num_bf == 0) first_bfn = int'(value[31:16]);
+        else if (int'(value[31:16]) != bf_add(first_bfn, num_bf))
+          fail($sformatf("radio_rx_words.txt: BF %0d follows BF %0d", value[31:16], bf_add(first_bfn, num_bf - 1)));
+        w = 0;
+      end
+      if (w >= 0) begin
+        if (num_bf < MAX_BF) source[num_bf][w] = value;
+        w++;
+        if (w == BF_WORDS) begin
+          num_bf++;
+          w = -1;
+        end
+      end else if (value != '0 && value != {44{1'b1}}) begin
+        fail($sformatf("radio_rx_words.txt: word %h is neither idle nor a marker", value));
+      end
+    end
+    $fclose(fd);
+    if (num_bf == 0 || num_bf > MAX_BF) fail($sformatf("radio_rx_words.txt: %0d BFs", num_bf));
+  endtask
+
+  task automatic load_expected(input string path);
+    int fd, w;
+    logic [43:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    expected_bfs = 0;
+    w = 0;
+    while ($fscanf(fd, "%h\n", value) == 1) begin
+      if (expected_bfs < MAX_BF) expected[expected_bfs][w] = value;
+      w++;
+      if (w == BF_WORDS) begin
+        if (!is_marker(expected[expected_bfs][0]))
+          fail($sformatf("radio_tx_bfs.txt: BF %0d does not start with a marker", expected_bfs));
+        expected_bfs++;
+        w = 0;
+      end
+    end
+    $fclose(fd);
+    if (w != 0) fail("radio_tx_bfs.txt: last BF is incomplete");
+  endtask
+
+  // LINK CLOCK
+  // The period follows ppm plus a linear drift, clamped to 100 ppm unless the case asks
+  // for more, and the clock holds low while stop_clock is set.
+  real ppm_limit = 100.0;
+
+  initial begin
+    realtime half;
+    real now_ppm;
+    forever begin
+      now_ppm = ppm + drift_ppm_per_ms * ($realtime / 1.0e6);
+      if (now_ppm > ppm_limit) now_ppm = ppm_limit;
+      if (now_ppm < -ppm_limit) now_ppm = -ppm_limit;
+      half = LINK_PERIOD / 2.0 / (1.0 + now_ppm * 1.0e-6);
+      #(half);
+      if (stop_clock) link_clk = 0;
+      else link_clk = !link_clk;
+    end
+  end
+
+  // TRANSMIT
+  // Lane l is rotated by rotation[l] bits (the lane's serial stream is late by that many
+  // bits) and delayed by skew[l] words.
+  logic [1:0]  counter = 0;
+  logic [3:0]  last_nibble [RADIO_LANES];
+  logic [3:0]  skew_line [RADIO_LANES][2];
+  int          word_in_bf = -1;
+  int          bf_index = 0;
+  int          training = 0;
+  bit          running = 0;
+
+  function automatic logic [43:0] filler_word(input int k, input int w);
+    int bfn;
+    bfn = bf_add(first_bfn, k - lead_in);
+    if (w == 0) return marker_word(bfn, symbol_start(bfn), bfn % 1920 == 0, 0);
+    return '0;
+  endfunction
+
+  always @(posedge link_clk) begin
+    logic [43:0] next;
+    logic [43:0] sent;
+    logic [7:0] pair;
+    logic [3:0] rotated;
+
+    if (start && !running) begin
+      running = 1;
+      training = 0;
+    end
+
+    next = (counter == 0) ? {44{1'b1}} : '0;
+    if (running) begin
+      if (training < 256) begin
+        training++;
+      end else if (word_in_bf < 0 && $realtime >= first_bf_time + bf_index * BF_PERIOD) begin
+        word_in_bf = 0;
+        marker_time[bf_add(first_bfn, bf_index - lead_in)] = $realtime;
+      end
+      if (word_in_bf >= 0) begin
+        // zero BFs before and after the case keep the uplink acquired
+        next = (bf_index < lead_in || bf_index >= lead_in + num_bf) ? filler_word(bf_index, word_in_bf)
+                                                                    : source[bf_index - lead_in][word_in_bf];
+        word_in_bf++;
+        if (word_in_bf == BF_WORDS) begin
+          word_in_bf = -1;
+          bf_index++;
+          sent_bfs = bf_index;
+        end
+      end
+    end
+    counter <= counter + 1;
+
+    for (int l = 0; l < RADIO_LANES; l++) begin
+      pair = {last_nibble[l], next[4*l +: 4]};
+      rotated = pair[3 + rotation[l] -: 4];
+      last_nibble[l] = next[4*l +: 4];
+      skew_line[l][1] = skew_line[l][0];
+      skew_line[l][0] = rotated;
+      sent[4*l +: 4] = skew[l] ? skew_line[l][1] : rotated;
+    end
+    link_word <= sent;
+  end
+
+  // RECEIVE AND CHECK RADIO TX
+  logic        restart = 0;
+  logic        aligned;
+  logic [43:0] rx_word;
+  logic [1:0]  rx_counter;
+  int          alignments;
+  int          bad_idles = 0;
+  int          rx_position = -1;
+  int          rx_index = 0;       // next expected BF of the file
+  int          rx_bfn;
+  bit          rx_compare;
+  bit          rx_started = 0;
+
+  tb_link_rx #(.LANES(RADIO_LANES)) receiver (
+    .clk(tx_clk), .restart(restart), .word(tx_word), .aligned(aligned),
+    .aligned_word(rx_word), .counter(rx_counter), .alignments(alignments)
+  );
+
+  always @(posedge tx_clk) begin
+    restart <= 0;
+    if (aligned && !restart) begin
+      if (rx_position >= 0) begin
+        if (rx_compare && rx_word !== expected[rx_index][rx_position]) begin
+          fail($sformatf("radio TX BF %0d word %0d: got %h, expected %h", rx_bfn, rx_position,
+                         rx_word, expected[rx_index][rx_position]));
+          rx_compare = 0;
+        end
+        rx_position++;
+        if (rx_position == BF_WORDS) begin
+          rx_position = -1;
+          if (rx_compare) begin
+            checked_bfs++;
+            rx_index++;
+            if (rx_index == expected_bfs) tx_done = 1;
+          end
+        end
+      end else if (rx_word == ((rx_counter == 0) ? {44{1'b1}} : 44'h0)) begin
+        bad_idles = 0;
+      end else if (is_marker(rx_word)) begin
+        bad_idles = 0;
+        rx_bfn = int'(rx_word[31:16]);
+        if (rx_word[13]) muted_bfs++;
+        rx_position = 1;
+        if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]))
+          rx_started = 1;
+        rx_compare = check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
+        if (rx_compare) begin
+          // aligned output is two words plus the lane delay behind the pins
+          tx_marker_time[rx_bfn] = $realtime - (2 + receiver.delay[0]) * LINK_PERIOD;
+          tx_marker_seen[rx_bfn] = 1;
+          last_tx_bfn = rx_bfn;
+          if (rx_word !== expected[rx_index][0]) begin
+            fail($sformatf("radio TX marker of BF %0d (flags %b): got %h, expected %h for BF %0d",
+                           rx_bfn, rx_word[15:13], rx_word, expected[rx_index][0],
+                           expected[rx_index][0][31:16]));
+            rx_compare = 0;
+          end
+        end else if (!rx_started) begin
+          skipped_bfs++;
+        end
+      end else begin
+        tx_error_words++;
+        bad_idles++;
+        if (bad_idles == 8) begin
+          restart <= 1;
+          bad_idles = 0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,602 @@
+// Top-level testbench: radio board, fronthaul peer and register master around the chip.
+`timescale 1ns / 1fs
+
+module tb_top;
+  import tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_LAUNCH_OFFSET = 12'h008;
+  localparam logic [11:0] REG_PLAYOUT_OFFSET = 12'h00C;
+  localparam logic [11:0] REG_AXC_STEP_OFFSET = 12'h010;
+  localparam logic [11:0] REG_LINK_STATUS = 12'h040;
+  localparam logic [11:0] REG_ALARM = 12'h044;
+  localparam logic [11:0] REG_LATENCY_CLEAR = 12'h048;
+  localparam logic [11:0] REG_UL_LATENCY_MIN = 12'h050;
+  localparam logic [11:0] REG_UL_LATENCY_MAX = 12'h054;
+  localparam logic [11:0] REG_UL_LATENCY_LAST = 12'h058;
+  localparam logic [11:0] REG_DL_LATENCY_MIN = 12'h05C;
+  localparam logic [11:0] REG_DL_LATENCY_MAX = 12'h060;
+  localparam logic [11:0] REG_DL_LATENCY_LAST = 12'h064;
+  localparam logic [11:0] REG_SMOOTH_OVERFLOW = 12'h080;
+  localparam logic [11:0] REG_RADIO_RX_OVERFLOW = 12'h100;
+  localparam logic [11:0] REG_RADIO_RX_BF_SLIP = 12'h104;
+  localparam logic [11:0] REG_RADIO_RX_LOST_CLOCK = 12'h110;
+  localparam logic [11:0] REG_RADIO_TX_UNDERRUN = 12'h114;
+  localparam logic [11:0] REG_RADIO_TX_DROP = 12'h118;
+  localparam logic [11:0] REG_FH_RX_OVERFLOW = 12'h120;
+  localparam logic [11:0] REG_FH_TX_UNDERRUN = 12'h130;
+  localparam logic [11:0] REG_FH_TX_DROP = 12'h134;
+  localparam logic [11:0] REG_FCS_ERROR = 12'h140;
+  localparam logic [11:0] REG_HEADER_ERROR = 12'h144;
+  localparam logic [11:0] REG_SEQUENCE_GAP = 12'h148;
+  localparam logic [11:0] REG_LATE_FRAME = 12'h14C;
+  localparam logic [11:0] REG_DL_BF_SLIP = 12'h150;
+  localparam logic [11:0] REG_MISSING_WINDOW = 12'h154;
+  localparam logic [11:0] REG_FRAMES_RX = 12'h158;
+  localparam logic [11:0] REG_FRAMES_TX = 12'h15C;
+
+  localparam int CHIP_ID = 32'h46484301;
+  localparam int LATENCY_LIMIT = 9830;
+  localparam int LATENCY_SPREAD = 128;
+  // The chip measures between FIFO boundaries and adds fixed crossing delays, and the
+  // Gray-coded crossings move by up to two core cycles from frame to frame.
+  localparam int LATENCY_TOLERANCE = 4;
+  localparam int MAX_BF = 2000;
+
+  // CLOCKS AND RESETS
+  logic       clk_core = 0;
+  logic       clk_sdram = 0;
+  logic       clk_radio_tx = 0;
+  logic       clk_fh_tx = 0;
+  logic       clk_eth_tx = 0;
+  logic       clk_eth_rx = 0;
+  logic       clk_mgmt_fpga = 0;
+  logic       por_n = 0;
+  logic [8:0] reset_request_n = '0;
+  logic       core_pll_locked = 1;
+  int         radio_tx_ppb = 0;
+  int         fh_tx_ppb = 0;
+  bit         core_stopped = 0;
+
+  initial forever begin
+    #(CORE_PERIOD / 4.0);
+    if (!core_stopped) clk_sdram = !clk_sdram;
+    #(CORE_PERIOD / 4.0);
+    if (!core_stopped) begin
+      clk_sdram = !clk_sdram;
+      clk_core = !clk_core;
+    end
+  end
+
+  initial forever begin
+    #(LINK_PERIOD / 2.0 / (1.0 + radio_tx_ppb * 1.0e-9));
+    clk_radio_tx = !clk_radio_tx;
+  end
+
+  initial forever begin
+    #(LINK_PERIOD / 2.0 / (1.0 + fh_tx_ppb * 1.0e-9));
+    clk_fh_tx = !clk_fh_tx;
+  end
+
+  initial forever begin
+    #(ETH_PERIOD / 2.0);
+    clk_eth_tx = !clk_eth_tx;
+    if (clk_eth_tx) clk_mgmt_fpga = !clk_mgmt_fpga;
+  end
+
+  initial forever begin
+    #(ETH_PERIOD / 2.0 * 1.00003);
+    clk_eth_rx = !clk_eth_rx;
+  end
+
+  // PIN-LEVEL SIGNALS
+  logic        radio_rx_clk, radio_tx_clk, fh_rx_clk, fh_tx_clk, clk_mgmt;
+  logic [43:0] radio_rx_word, radio_tx_word;
+  logic [23:0] fh_rx_word, fh_tx_word;
+  logic        reg_req, reg_write, reg_ack, reg_error;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata, reg_rdata;
+  logic [3:0]  alarm;
+  logic        radio_start = 0, peer_start = 0, radio_stop_clock = 0, peer_stop_clock = 0;
+  realtime     first_bf_time = 0, first_frame_time = 0;
+
+  tb_dut_chip dut (
+    .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_radio_tx(clk_radio_tx), .clk_fh_tx(clk_fh_tx),
+    .clk_eth_tx(clk_eth_tx), .clk_eth_rx(clk_eth_rx), .clk_mgmt_fpga(clk_mgmt_fpga), .por_n(por_n),
+    .reset_request_n(reset_request_n), .core_pll_locked(core_pll_locked),
+    .radio_rx_clk(radio_rx_clk), .radio_rx_word(radio_rx_word),
+    .radio_tx_clk(radio_tx_clk), .radio_tx_word(radio_tx_word),
+    .fh_rx_clk(fh_rx_clk), .fh_rx_word(fh_rx_word), .fh_tx_clk(fh_tx_clk), .fh_tx_word(fh_tx_word),
+    .clk_mgmt(clk_mgmt), .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_error(reg_error), .reg_rdata(reg_rdata),
+    .alarm(alarm)
+  );
+
+  tb_radio_board #(.MAX_BF(MAX_BF)) radio (
+    .link_clk(radio_rx_clk), .link_word(radio_rx_word), .tx_clk(radio_tx_clk), .tx_word(radio_tx_word),
+    .start(radio_start), .first_bf_time(first_bf_time), .stop_clock(radio_stop_clock)
+  );
+
+  tb_fh_peer peer (
+    .tx_clk(fh_tx_clk), .tx_word(fh_tx_word), .link_clk(fh_rx_clk), .link_word(fh_rx_word),
+    .start(peer_start), .first_frame_time(first_frame_time), .stop_clock(peer_stop_clock)
+  );
+
+  tb_reg_master regs (
+    .clk(clk_mgmt), .req(reg_req), .write(reg_write), .addr(reg_addr), .wdata(reg_wdata),
+    .ack(reg_ack), .error(reg_error), .rdata(reg_rdata)
+  );
+
+  // CASE SETTINGS
+  string   vectors = "build/tb/short";
+  string   scenario = "normal";
+  int      config_ratio, launch_offset, playout_offset, num_bf, num_frames;
+  logic [31:0] config_offsets [8];
+  int      ratio_of_bf [MAX_BF];
+  int      expected_overflow [8];
+  int      expected_dl [5];          // committed, FCS errors, header errors, gaps, missing
+  int      timeout_bf = 0;
+  int      compare_limit_bfn = -1;   // scenarios that disturb traffic stop comparing here
+
+  task automatic read_config();
+    int fd, count, bfn, cycle, flags [4];
+    int samples [8];
+    fd = $fopen({vectors, "/config.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", vectors, "/config.txt"});
+      return;
+    end
+    count = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h", config_ratio, config_offsets[0],
+                    config_offsets[1], config_offsets[2], config_offsets[3], config_offsets[4],
+                    config_offsets[5], config_offsets[6], config_offsets[7], launch_offset,
+                    playout_offset, num_bf, num_frames);
+    $fclose(fd);
+    if (count != 13) fail($sformatf("config.txt has %0d fields", count));
+
+    fd = $fopen({vectors, "/ul_engine_in.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", vectors, "/ul_engine_in.txt"});
+      return;
+    end
+    for (int b = 0; b < num_bf && b < MAX_BF; b++)
+      for (int c = 0; c < 128; c++) begin
+        count = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", bfn, cycle, flags[0], flags[1],
+                        flags[2], flags[3], samples[0], samples[1], samples[2], samples[3],
+                        samples[4], samples[5], samples[6], samples[7]);
+        if (count != 14) begin
+          fail($sformatf("ul_engine_in.txt: BF %0d cycle %0d has %0d fields", b, c, count));
+          b = num_bf;
+          break;
+        end
+        if (c == 0) ratio_of_bf[b] = flags[3];
+      end
+    $fclose(fd);
+
+    fd = $fopen({vectors, "/ul_overflow.txt"}, "r");
+    if (fd == 0 || $fscanf(fd, "%h %h %h %h %h %h %h %h", expected_overflow[0], expected_overflow[1],
+                           expected_overflow[2], expected_overflow[3], expected_overflow[4],
+                           expected_overflow[5], expected_overflow[6], expected_overflow[7]) != 8)
+      fail("cannot read ul_overflow.txt");
+    if (fd) $fclose(fd);
+
+    fd = $fopen({vectors, "/dl_counters.txt"}, "r");
+    if (fd == 0 || $fscanf(fd, "%h %h %h %h %h", expected_dl[0], expected_dl[1], expected_dl[2],
+                           expected_dl[3], expected_dl[4]) != 5)
+      fail("cannot read dl_counters.txt");
+    if (fd) $fclose(fd);
+  endtask
+
+  task automatic read_plusargs();
+    int value;
+    string text;
+    void'($value$plusargs("vectors=%s", vectors));
+    void'($value$plusargs("scenario=%s", scenario));
+    if ($value$plusargs("radio_ppb=%d", value)) radio.ppm = value / 1000.0;
+    if ($value$plusargs("radio_drift_ppb_per_ms=%d", value)) radio.drift_ppm_per_ms = value / 1000.0;
+    if ($value$plusargs("peer_ppb=%d", value)) peer.ppm = value / 1000.0;
+    if ($value$plusargs("radio_tx_ppb=%d", value)) radio_tx_ppb = value;
+    if ($value$plusargs("fh_tx_ppb=%d", value)) fh_tx_ppb = value;
+    if ($value$plusargs("lead_in=%d", value)) radio.lead_in = value;
+    if ($value$plusargs("lost_bfn=%d", value)) peer.lost_bfn = value;
+    if ($value$plusargs("corrupt_bfn=%d", value)) peer.corrupt_bfn = value;
+    if ($value$plusargs("timeout_bf=%d", value)) timeout_bf = value;
+    if ($value$plusargs("radio_rotation=%s", text))
+      for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
+    if ($value$plusargs("radio_skew=%s", text))
+      for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
+    peer.scripted = scenario == "scripted";
+  endtask
+
+  // REGISTER ACCESS
+  // Monitors and scenarios share the bus, one access at a time.
+  bit reg_lock = 0;
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] value);
+    while (reg_lock) @(posedge clk_mgmt);
+    reg_lock = 1;
+    regs.read(address, value);
+    reg_lock = 0;
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] value);
+    while (reg_lock) @(posedge clk_mgmt);
+    reg_lock = 1;
+    regs.write_register(address, value);
+    reg_lock = 0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+    logic [31:0] got;
+    bus_read(address, got);
+    if (got !== value) fail($sformatf("%s reads %0d, expected %0d", name, got, value));
+  endtask
+
+  // LATENCY
+  // Uplink from the marker of a window's first BF at the radio RX pins to the SFD of its
+  // frame at the fronthaul TX pins, downlink from the SFD at the fronthaul RX pins to the
+  // marker of the window's first BF at the radio TX pins, in core cycles.
+  real ul_min = 1.0e9, ul_max = -1.0e9, dl_min = 1.0e9, dl_max = -1.0e9;
+  int  ul_count = 0, dl_count = 0;
+  bit  latency_compare = 1;
+
+  function automatic bit in_case(input int bfn);
+    return ((bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME) < num_bf;
+  endfunction
+
+  function automatic bit comparing(input int bfn);
+    if (compare_limit_bfn < 0) return 1;
+    return ((bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME)
+           < ((compare_limit_bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME);
+  endfunction
+
+  initial begin : uplink_latency
+    int seen = -1;
+    int bfn;
+    real cycles;
+    logic [31:0] value;
+    wait (peer_start);
+    forever begin
+      @(posedge clk_core);
+      if (peer.frames_seen == seen) continue;
+      seen = peer.frames_seen;
+      bfn = peer.last_tx_bfn;
+      if (!in_case(bfn) || !comparing(bfn) || radio.marker_time[bfn] == 0) continue;
+      cycles = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD;
+      ul_count++;
+      if (cycles < ul_min) ul_min = cycles;
+      if (cycles > ul_max) ul_max = cycles;
+      if (cycles > LATENCY_LIMIT) fail($sformatf("uplink latency of BF %0d is %.1f cycles", bfn, cycles));
+      if (latency_compare) begin
+        bus_read(REG_UL_LATENCY_LAST, value);
+        if (peer.last_tx_bfn == bfn && (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles))
+          fail($sformatf("UL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
+      end
+    end
+  end
+
+  initial begin : downlink_latency
+    int seen = -1;
+    int bfn;
+    real cycles;
+    logic [31:0] value;
+    wait (peer_start);
+    forever begin
+      @(posedge clk_core);
+      if (radio.checked_bfs == seen) continue;
+      seen = radio.checked_bfs;
+      bfn = radio.last_tx_bfn;
+      if (bfn < 0 || bfn % 2 != 0 || !in_case(bfn) || !comparing(bfn) || peer.rx_sfd_time[bfn] == 0) continue;
+      cycles = (radio.tx_marker_time[bfn] - peer.rx_sfd_time[bfn]) / CORE_PERIOD;
+      dl_count++;
+      if (cycles < dl_min) dl_min = cycles;
+      if (cycles > dl_max) dl_max = cycles;
+      if (cycles > LATENCY_LIMIT) fail($sformatf("downlink latency of BF %0d is %.1f cycles", bfn, cycles));
+      if (latency_compare) begin
+        bus_read(REG_DL_LATENCY_LAST, value);
+        if (radio.last_tx_bfn < bfn + 2 && (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles))
+          fail($sformatf("DL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
+      end
+    end
+  end
+
+  // RATIO CHANGES
+  // CONTROL follows the ratio column of the case while the BF with the change is on the
+  // radio RX link, so the controllers see it at the next symbol start.
+  initial begin : ratio_changes
+    int current;
+    wait (radio_start);
+    current = config_ratio;
+    for (int b = 0; b < num_bf; b++) begin
+      if (ratio_of_bf[b] != current) begin
+        wait (radio.sent_bfs > radio.lead_in + b);
+        bus_write(REG_CONTROL, ratio_of_bf[b]);
+        current = ratio_of_bf[b];
+      end
+    end
+  end
+
+  // STOP ON FIRST ERROR
+  initial begin
+    if ($test$plusargs("continue_on_error")) wait (0);
+    wait (errors > 0);
+    #(100 * CORE_PERIOD);
+    finish_run();
+  end
+
+  // SCENARIOS
+
+  task automatic wait_bf(input int case_index);
+    wait (radio.sent_bfs > radio.lead_in + case_index);
+  endtask
+
+  // Data after a disturbance depends on where the chip reacquires, so only the BFs and
+  // frames before it are compared with the model
+  task automatic limit_compare(input int case_index);
+    compare_limit_bfn = bf_add(radio.first_bfn, case_index);
+    radio.compare_count = case_index;
+    peer.compare_count = case_index / 2;
+  endtask
+
+  // A stopped radio RX clock mutes the uplink, raises the alarm and recovers without reset
+  task automatic radio_clock_stop();
+    logic [31:0] value;
+    int stop_index = 300;
+    int discard_before;
+    limit_compare(stop_index);
+    wait_bf(stop_index);
+    discard_before = peer.discard_frames;
+    radio_stop_clock = 1;
+    #(4 * BF_PERIOD);
+    if (alarm[0] !== 1'b1) fail("alarm[0] not raised while the radio RX clock is stopped");
+    bus_read(REG_LINK_STATUS, value);
+    if (value[0] !== 1'b0) fail("LINK_STATUS shows radio RX up with its clock stopped");
+    radio_stop_clock = 0;
+    #(8 * BF_PERIOD);
+    bus_read(REG_RADIO_RX_LOST_CLOCK, value);
+    if (value == 0) fail("RADIO_RX_LOST_CLOCK did not count the stopped clock");
+    bus_read(REG_ALARM, value);
+    if (value[0] !== 1'b1) fail("ALARM bit 0 not set after the radio RX clock stopped");
+    bus_write(REG_ALARM, 32'h1);
+    bus_read(REG_LINK_STATUS, value);
+    if (value[0] !== 1'b1 || value[2] !== 1'b1) fail($sformatf("radio RX not reacquired: LINK_STATUS %h", value));
+    if (peer.discard_frames == discard_before) fail("no discard window while the radio RX clock was stopped");
+    if (radio.muted_bfs == 0) fail("no muted radio TX BF after the radio RX clock stopped");
+    // Recovery at the next symbol start (slot offset 550) and beyond
+    wait_bf(560);
+    discard_before = peer.discard_frames;
+    wait_bf(600);
+    if (peer.discard_frames != discard_before) fail("uplink still sends discard windows after recovery");
+    bus_read(REG_ALARM, value);
+    if (value[0] !== 1'b0) fail("ALARM bit 0 set again after recovery");
+  endtask
+
+  // Every domain reset alone in mid-traffic, with a register access in its first cycle
+  task automatic domain_resets();
+    string names [9] = '{"core", "sdram", "radio_rx", "radio_tx", "fh_rx", "fh_tx", "eth_tx", "eth_rx", "mgmt"};
+    int order [9] = '{2, 3, 4, 5, 1, 7, 8, 6, 0};
+    logic [31:0] value;
+    bit failed, timed_out;
+    int index = 100;
+    limit_compare(index);
+    latency_compare = 0;
+    foreach (order[i]) begin
+      int d = order[i];
+      wait_bf(index);
+      while (reg_lock) @(posedge clk_mgmt);
+      reg_lock = 1;
+      @(posedge clk_core);
+      reset_request_n[d] = 0;
+      #(5 * CORE_PERIOD);
+      @(posedge clk_mgmt);
+      reset_request_n[d] = 1;
+      regs.access(0, REG_ID, '0, value, failed, timed_out);
+      if (timed_out) fail($sformatf("access after the %s reset never ended", names[d]));
+      else if (!failed && value !== CHIP_ID) fail($sformatf("ID reads %h right after the %s reset", value, names[d]));
+      else if (failed && d != 0) fail($sformatf("access right after the %s reset ended with an error", names[d]));
+      regs.access(0, REG_ID, '0, value, failed, timed_out);
+      if (failed || timed_out || value !== CHIP_ID)
+        fail($sformatf("second access after the %s reset: %h error %0d", names[d], value, failed));
+      reg_lock = 0;
+      index += 20;
+      wait_bf(index);
+      bus_read(REG_LINK_STATUS, value);
+      if (value[4:0] !== 5'h1F) fail($sformatf("LINK_STATUS %h 20 BFs after the %s reset", value, names[d]));
+      index += 4;
+    end
+    // Traffic must be back at the next symbol start
+    wait_bf(index + 280);
+    if (peer.last_tx_bfn < 0 || peer.discard_frames > 0 && !traffic_resumed()) fail("uplink did not resume after the resets");
+  endtask
+
+  function automatic bit traffic_resumed();
+    return peer.frames_seen > 0;
+  endfunction
+
+  // A core reset at every cycle offset of one register access
+  task automatic reg_reset_sweep();
+    logic [31:0] value;
+    bit failed, timed_out;
+    limit_compare(0);
+    latency_compare = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      while (reg_lock) @(posedge clk_mgmt);
+      reg_lock = 1;
+      fork
+        regs.access(0, REG_ID, '0, value, failed, timed_out);
+        begin
+          repeat (offset) @(posedge clk_mgmt);
+          reset_request_n[0] = 0;
+          #(3 * CORE_PERIOD);
+          reset_request_n[0] = 1;
+        end
+      join
+      if (timed_out) fail($sformatf("access with a core reset at cycle %0d never ended", offset));
+      if (!failed && value !== CHIP_ID) fail($sformatf("access with a core reset at cycle %0d read %h", offset, value));
+      repeat (20) @(posedge clk_mgmt);
+      regs.access(0, REG_ID, '0, value, failed, timed_out);
+      if (failed || value !== CHIP_ID) fail($sformatf("access after a core reset at cycle %0d read %h, error %0d", offset, value, failed));
+      reg_lock = 0;
+    end
+  endtask
+
+  // Uplink latency must move by exactly the LAUNCH_OFFSET change
+  task automatic launch_offset_step();
+    real latency_before, latency_after;
+    int bfn;
+    wait_bf(200);
+    bfn = peer.last_tx_bfn;
+    latency_before = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD;
+    bus_write(REG_LAUNCH_OFFSET, launch_offset + 40);
+    wait_bf(220);
+    bfn = peer.last_tx_bfn;
+    latency_after = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD;
+    if (latency_after - latency_before > 42 || latency_after - latency_before < 38)
+      fail($sformatf("LAUNCH_OFFSET +40 moved the uplink latency by %.1f cycles", latency_after - latency_before));
+  endtask
+
+  // FINAL CHECKS
+  bit finishing = 0;
+
+  task automatic final_checks();
+    logic [31:0] value, low, high;
+    bit disturbed = compare_limit_bfn >= 0;
+    latency_compare = 0;
+
+    if (!disturbed) begin
+      if (peer.frames_checked != peer.expected_frames)
+        fail($sformatf("checked %0d of %0d uplink frames", peer.frames_checked, peer.expected_frames));
+      if (radio.checked_bfs != radio.expected_bfs)
+        fail($sformatf("checked %0d of %0d radio TX BFs", radio.checked_bfs, radio.expected_bfs));
+      for (int e = 0; e < 8; e++)
+        expect_register(REG_SMOOTH_OVERFLOW + 4 * e, expected_overflow[e], $sformatf("SMOOTH_OVERFLOW%0d", e));
+      expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR");
+      expect_register(REG_HEADER_ERROR, expected_dl[2], "HEADER_ERROR");
+      expect_register(REG_SEQUENCE_GAP, expected_dl[3], "SEQUENCE_GAP");
+      expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
+      bus_read(REG_FRAMES_RX, value);
+      if (value < expected_dl[0]) fail($sformatf("FRAMES_RX %0d below the %0d committed frames", value, expected_dl[0]));
+      bus_read(REG_FRAMES_TX, value);
+      if (value < peer.frames_seen) fail($sformatf("FRAMES_TX %0d below the %0d frames seen", value, peer.frames_seen));
+      expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW");
+      expect_register(REG_RADIO_RX_BF_SLIP, 0, "RADIO_RX_BF_SLIP");
+      expect_register(REG_RADIO_TX_UNDERRUN, 0, "RADIO_TX_UNDERRUN");
+      expect_register(REG_RADIO_TX_DROP, 0, "RADIO_TX_DROP");
+      expect_register(REG_FH_RX_OVERFLOW, 0, "FH_RX_OVERFLOW");
+      expect_register(REG_FH_TX_UNDERRUN, 0, "FH_TX_UNDERRUN");
+      expect_register(REG_FH_TX_DROP, 0, "FH_TX_DROP");
+      expect_register(REG_LATE_FRAME, 0, "LATE_FRAME");
+      expect_register(REG_DL_BF_SLIP, 0, "DL_BF_SLIP");
+      expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS");
+      bus_read(REG_ALARM, value);
+      if (value[3:0] !== 4'h0) fail($sformatf("ALARM %h at the end of an undisturbed case", value));
+      if (ul_count == 0 || dl_count == 0) fail("no frame latency measured at the pins");
+    end
+
+    // Latency spread and registers
+    if (ul_count > 0 && ul_max - ul_min > LATENCY_SPREAD)
+      fail($sformatf("uplink latency spans %.1f to %.1f cycles at the pins", ul_min, ul_max));
+    if (dl_count > 0 && dl_max - dl_min > LATENCY_SPREAD)
+      fail($sformatf("downlink latency spans %.1f to %.1f cycles at the pins", dl_min, dl_max));
+    bus_read(REG_UL_LATENCY_MIN, low);
+    bus_read(REG_UL_LATENCY_MAX, high);
+    if (ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < ul_min
+                         || high > ul_max + LATENCY_SPREAD))
+      fail($sformatf("UL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, ul_min, ul_max));
+    bus_read(REG_DL_LATENCY_MIN, low);
+    bus_read(REG_DL_LATENCY_MAX, high);
+    if (dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < dl_min
+                         || high > dl_max + LATENCY_SPREAD))
+      fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_min, dl_max));
+
+    // Launch schedule: one frame per window at a constant offset
+    if (peer.spacing_count > 0 && !disturbed
+        && (peer.max_spacing - 2 * BF_PERIOD > 2 * CORE_PERIOD || 2 * BF_PERIOD - peer.min_spacing > 2 * CORE_PERIOD))
+      fail($sformatf("frame starts spaced %.1f to %.1f cycles, not 256", peer.min_spacing / CORE_PERIOD,
+                     peer.max_spacing / CORE_PERIOD));
+    if (regs.extra_acks > 0) fail("reg_ack seen without an access");
+  endtask
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1;
+    $display("radio TX: %0d BFs checked, %0d skipped, %0d muted, %0d error words",
+             radio.checked_bfs, radio.skipped_bfs, radio.muted_bfs, radio.tx_error_words);
+    $display("fh TX: %0d frames seen, %0d checked, %0d skipped, %0d discard, largest segment %0d bits",
+             peer.frames_seen, peer.frames_checked, peer.frames_skipped, peer.discard_frames, peer.max_segment);
+    $display("fh peer: %0d frames sent, %0d dropped, %0d corrupted", peer.frames_sent, peer.frames_dropped,
+             peer.frames_corrupted);
+    $display("latency at the pins: uplink %.1f to %.1f (%0d frames), downlink %.1f to %.1f (%0d windows)",
+             ul_min, ul_max, ul_count, dl_min, dl_max, dl_count);
+    if (errors == 0) $display("TESTBENCH PASSED: %s", scenario);
+    else $display("TESTBENCH FAILED: %s, %0d errors", scenario, errors);
+    $finish;
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    logic [31:0] value;
+    realtime limit;
+
+    read_plusargs();
+    read_config();
+    radio.load_source({vectors, "/radio_rx_words.txt"});
+    radio.load_expected({vectors, "/radio_tx_bfs.txt"});
+    peer.load_expected({vectors, "/ul_frames.txt"});
+    if (peer.scripted) peer.load_script({vectors, "/fh_rx_words.txt"});
+    if (radio.num_bf != num_bf) fail($sformatf("radio_rx_words.txt has %0d BFs, config.txt %0d", radio.num_bf, num_bf));
+    if (peer.expected_frames != num_frames) fail($sformatf("ul_frames.txt has %0d frames, config.txt %0d",
+                                                           peer.expected_frames, num_frames));
+    if (errors > 0) finish_run();
+
+    // Power-on and domain resets
+    #(20 * CORE_PERIOD);
+    por_n = 1;
+    #(4 * CORE_PERIOD);
+    reset_request_n = '1;
+    #(20 * CORE_PERIOD);
+
+    // Registers before traffic
+    bus_read(REG_ID, value);
+    if (value !== CHIP_ID) fail($sformatf("ID reads %h", value));
+    bus_write(REG_CONTROL, config_ratio);
+    for (int i = 0; i < 8; i++) bus_write(REG_AXC_STEP_OFFSET + 4 * i, config_offsets[i]);
+    bus_write(REG_LAUNCH_OFFSET, launch_offset);
+    bus_write(REG_PLAYOUT_OFFSET, playout_offset);
+    bus_read(REG_LAUNCH_OFFSET, value);
+    if (value !== launch_offset) fail($sformatf("LAUNCH_OFFSET reads back %h", value));
+
+    // Traffic: training idles, then the lead-in BFs on the reference schedule
+    @(posedge clk_core);
+    first_bf_time = $realtime + 4 * BF_PERIOD;
+    first_frame_time = first_bf_time + (radio.lead_in + 2) * BF_PERIOD + 600 * CORE_PERIOD;
+    radio_start = 1;
+    peer_start = 1;
+
+    if (timeout_bf == 0) timeout_bf = radio.lead_in + num_bf + 24;
+    limit = first_bf_time + timeout_bf * BF_PERIOD;
+    fork
+      begin
+        case (scenario)
+          "normal", "scripted": ;
+          "radio_clock_stop": radio_clock_stop();
+          "domain_resets": domain_resets();
+          "reg_reset_sweep": reg_reset_sweep();
+          "launch_offset": launch_offset_step();
+          default: fail({"unknown scenario ", scenario});
+        endcase
+        if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
+      end
+      begin
+        wait ($realtime > limit);
+        fail($sformatf("time-out after %0d BFs: %0d of %0d frames and %0d of %0d radio TX BFs checked",
+                       timeout_bf, peer.frames_checked, peer.expected_frames, radio.checked_bfs,
+                       radio.expected_bfs));
+      end
+    join_any
+    final_checks();
+    finish_run();
+  end
+
+endmodule
