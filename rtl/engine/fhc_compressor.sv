@@ -567,13 +567,16 @@ module fhc_compressor
   function automatic logic signed [17:0] lms_step(logic signed [17:0] coefficient,
                                                   logic signed [15:0] history,
                                                   logic signed [1:0] direction);
-    logic signed [19:0] moved;
-    logic signed [1:0]  history_sign;
-    history_sign = (history == 16'sd0) ? 2'sd0 : history[15] ? -2'sd1 : 2'sd1;
-    moved = 20'(coefficient) + 20'(direction * history_sign) * 20'sd8;
-    if (moved > 20'sd131071)
+    logic signed [18:0] moved;
+    logic               down;
+    down = direction[1] ^ history[15];
+    if (direction == 2'sd0 || history == 16'sd0)
+      moved = 19'(coefficient);
+    else
+      moved = 19'(coefficient) + (down ? -19'(MU) : 19'(MU));
+    if (moved > 19'sd131071)
       return 18'sd131071;
-    if (moved < -20'sd131072)
+    if (moved < -19'sd131072)
       return -18'sd131072;
     return moved[17:0];
   endfunction
