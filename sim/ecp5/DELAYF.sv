@@ -42,15 +42,14 @@ module DELAYF #(
 
     // TRANSPORT DELAY
     // Every edge is kept, so a pulse shorter than the delay still comes through.
-    real delay_ns;
-
-    always @(*)
+    function automatic real delay_ns();
         delay_ns = tap * `ECP5_DELAY_STEP_PS / 1000.0;
+    endfunction
 
 `ifdef VERILATOR
     always @(A) begin
         automatic logic value = A;
-        automatic real wait_ns = delay_ns;
+        automatic real wait_ns = delay_ns();
         fork
             begin
                 #(wait_ns);
@@ -60,7 +59,7 @@ module DELAYF #(
     end
 `else
     always @(A)
-        Z <= #(delay_ns) A;
+        Z <= #(delay_ns()) A;
 `endif
 
 endmodule
