@@ -55,6 +55,21 @@ first BF is ``first_bfn``, which must be even. ``ratio`` is 2 or 4, or an array 
 value per BF that the controllers sample at every symbol start. ``offsets`` holds the 64
 AxC step offsets (-4 to 3).
 
+The uplink result also carries ``used_bits`` (the count ``U`` of the rate controller),
+``buckets``, the ratio in effect and the discard flag per BF, the capped flag per window
+and engine, and ``muted`` (BFs that the decoder outputs as zero). ``compress`` takes
+``discard``, one flag per BF, to model ``eng_in_discard``. The downlink result carries
+``mute_start``, the first muted engine cycle of each BF and engine (128 when the BF is
+not muted), and the deframer counters.
+
+Speed
+-----
+
+The lockstep path codes one radio frame of 64 AxCs (38,400 BFs) in about 50 s per
+ratio, and the reference path is about six times slower. ``decompress`` parses the bits
+in plain Python and runs the arithmetic in lockstep, which takes about twice the time of
+``compress``.
+
 Vector files
 ============
 
@@ -187,3 +202,144 @@ testbench skips any BF the chip sends before that BF number. Idle words are not 
 ``dl_counters.txt`` has one line with the deframer counts at the end of the case (8
 digits each): frames committed, FCS errors, header errors, sequence gaps and missing
 windows.
+
+Cases and commands
+------------------
+
+A case in ``tests/cases/model`` is a JSON object with the keys below.
+
+==================  ===================================================================
+Key                 Meaning
+==================  ===================================================================
+``num_bf``          BFs in the case
+``first_bfn``       first BF number, even (default 0)
+``ratio``           2 or 4 at the first BF
+``ratio_changes``   list of ``[bf_index, ratio]`` register writes
+``source``          ``{"kind": ...}``, see below
+``offsets``         64 AxC step offsets (default all 0)
+``discard``         list of ``[first, last]`` BF indexes with ``eng_in_discard`` set
+``dl_lost``         frame indexes that never reach the downlink
+``dl_corrupt``      frame indexes whose last FCS byte is inverted on the downlink
+==================  ===================================================================
+
+The source kinds are ``lte`` (``num_axc``, ``seed``, ``backoff_db``, ``qam_order``, passed
+to ``fhc.lte.generate``, with the remaining AxCs at zero), ``zeros``, ``ramp`` (a wrapping
+ramp with ``slope`` per sample and a different phase per AxC, Q the inverse of I),
+``noise`` (full-scale uniform noise from ``seed``) and ``step`` (silence, then full-scale
+noise on every AxC from BF index ``at_bf``, which must be a symbol start).
+
+==========================  ==========  ==========================================================
+Case                        BFs         Purpose
+==========================  ==========  ==========================================================
+``ci_lte_r2.json``          552         one 276-BF and one 274-BF symbol from a slot start, ratio 2
+``ci_lte_r4.json``          552         the same at ratio 4
+``dr2_step.json``           552         silence, then full scale at the second symbol start
+``cap_noise.json``          64          full-scale noise on every AxC, every window capped
+``ramp_zeros.json``         64          ramps across a symbol start, ratio 4
+``zeros.json``              552         silence
+``loss_ratio_change.json``  600         starts 6 BFs before a symbol, discard BFs mid-symbol,
+                                        AxC step offsets, a ratio change, a lost and a corrupted
+                                        frame, 256-QAM
+==========================  ==========  ==========================================================
+
+The vectors are written with::
+
+    python3 model/make_vectors.py --case tests/cases/model/ci_lte_r2.json --out build/vectors/ci_lte_r2
+
+``--check-reference`` also runs both reference paths and fails if any output differs
+from the lockstep path. A 552-BF case is 70,656 core cycles, which the engine-level
+testbenches simulate in seconds. The chip-level testbench adds the link domains at about
+three link words per core cycle, and for it the 64-BF cases are the short ones.
+
+Tuning
+======
+
+We measured added EVM with ``model/run_evm.py`` on 64 AxCs of 64-QAM at 13 dB back-off
+(seed 20480), first over one slot and then over the full radio frame. The structure of
+the algorithm is unchanged, only the constants in ``params.py`` moved.
+
+=====================================  ===========  ===========  ==============  ==============
+Constants                              EVM ratio 2  EVM ratio 4  Overflow r2/r4  Payload ratio 4
+=====================================  ===========  ===========  ==============  ==============
+``RICE_SUM_INIT`` 4096, ``S_NOM`` 6/14  0.177 %      2.995 %      59 / 56         3.948
+``RICE_SUM_INIT`` 128, ``S_NOM`` 6/14   0.177 %      2.948 %      16 / 0          3.983
+``RICE_SUM_INIT`` 128, ``S_NOM`` 12/24  0.177 %      2.947 %      0 / 0           3.986
+``RICE_SUM_INIT`` 128, ``S_NOM`` 14/26  0.177 %      2.947 %      0 / 0           3.987
+=====================================  ===========  ===========  ==============  ==============
+
+The first row overflows in the first window of nearly every symbol. A Rice sum of 4,096
+starts every component at ``k = 8``, so the 160 codes of that window cost about 1,360
+bits against the 809 bits left after the headers and the raw samples, whatever the step.
+A start of 128 (``k = 3``) removes these, and ``S`` follows the data within a few
+samples anyway.
+
+The remaining ratio-2 overflows came from the start of the run. After a restart the
+bucket sits near zero once the raw charge is paid, so the step falls to ``S_NOM``, while
+the carrier settles near step 12 at ratio 2 and 24 at ratio 4. A nominal step of 6 is far
+too fine, the first windows overspend and two of them hit the cap. We checked nominal
+steps of 10/20, 12/24 and 14/26 over one slot at 8, 10, 13, 16 and 20 dB back-off. Only
+14/26 had no overflow at every back-off (10/20 had 16 at 8 dB and 3 at 10 dB, 12/24 had
+one at 8 dB), and EVM did not change in the third decimal, so we took it. A nominal step
+above the settled one costs only a slightly coarser first symbol, while one below it
+costs overflows.
+
+Rules settled in the model
+==========================
+
+The specification leaves the points below open. The model implements them as written
+here.
+
+Engines
+-------
+
+* A capped sample runs every step with ``q = 0``. Its reconstruction is the prediction,
+  no coefficient moves, the Rice sum still decays (``S = S - (S >> 4)``) and the history
+  shifts the prediction in. This includes the sample whose code failed the cap check.
+* Raw samples are items for the cap check. They are always in the first BF of a window
+  after a 33-bit header, so they always fit.
+* The engines start at the first symbol start whose BF has ``eng_in_discard`` low, after a
+  reset or after any discard BF. From a BF with ``eng_in_discard`` set to that symbol
+  start, every BF is a discard BF, even when ``eng_in_discard`` falls mid-symbol.
+* A discard BF whose 4-bit header no longer fits is processed as a capped normal BF (the
+  output is the prediction and the BF is not muted), because that is what the decoder
+  sees. A discard BF with its header sent is muted with zero output.
+
+Rate control
+------------
+
+* After a reset the bucket is 0, both previous counts are ``T`` and the ratio is the
+  register value at the first BF.
+* At the symbol start where the engines start, the controller restarts exactly as on a
+  ratio change: ``D`` from ``R[b]``, both previous counts ``T``. Discard BFs before it
+  therefore leave no trace, and their step and bucket are never observable.
+* ``U`` of a discard BF is the number of bits it emitted (4, or 0 when capped).
+
+Decoder
+-------
+
+* The decoder expects the header that its own timing predicts: command ``110`` at a slot
+  start, ``111`` at any other symbol start and enable ``0`` elsewhere. Any other header is
+  handled as a reserved command, so the engine is muted from that BF to the next symbol
+  start. A discard header mutes it in the same way.
+* A symbol start BF without a header (a segment of length 0) is a decoder error.
+* On a decoder error in the middle of a BF, the samples decoded before the error cycle
+  are output, and the engine outputs zero from that cycle on. ``eng_out_mute`` is asserted
+  from that cycle, and the BF counts as muted.
+* Muting is per engine. The marker mute flag of a BF at the radio TX is set when any
+  engine is muted in it, and the AxCs of the other engines still carry their samples.
+* An escape value of 65,535, which no compressor sends, decodes to ``q = -32768`` by the
+  usual mapping.
+
+Framing
+-------
+
+* The first frame after a reset has sequence number 0. Every window, including discard
+  windows, has a frame.
+* The deframer checks each sequence number against the last committed frame. The first
+  committed frame after a reset is not checked.
+* A frame is malformed, counted as a header error and dropped when its EtherType is not
+  ``0x88B5``, its BF count is not 2, a reserved bit of byte 5 is set, its BF number is odd
+  or beyond 38,399, or a segment length exceeds 2,288. MAC addresses are not checked,
+  because the link is point to point.
+* When two committed frames carry the same window, the later one is played.
+* The idle counter of a transmitter is 0 on its first word after reset.

@@ -79,6 +79,10 @@ def hexes(values, digits):
     return " ".join(f"{int(v) & ((1 << (4 * digits)) - 1):0{digits}x}" for v in values)
 
 
+def sample_hexes(values):
+    return " ".join(f"{int(v) & SAMPLE_MASK:04x}" for v in values)
+
+
 def write_lines(path, lines):
     path.write_text("\n".join(lines) + "\n")
 
@@ -158,8 +162,8 @@ def main(argv=None):
     for b in range(num_bf):
         flags = f"{int(symbol_start[b]):x} {int(slot_start[b]):x} {int(discard[b]):x} {int(ratio[b] == 4):x}"
         for t in range(p.CORE_CYCLES_PER_BF):
-            engine_in.append(f"{bfn[b]:04x} {t:02x} {flags} {hexes(x_cycles[b, t], 4)}")
-            recon_lines.append(f"{bfn[b]:04x} {t:02x} {hexes(recon_cycles[b, t], 4)}")
+            engine_in.append(f"{bfn[b]:04x} {t:02x} {flags} {sample_hexes(x_cycles[b, t])}")
+            recon_lines.append(f"{bfn[b]:04x} {t:02x} {sample_hexes(recon_cycles[b, t])}")
     write_lines(out / "ul_engine_in.txt", engine_in)
     write_lines(out / "ul_recon.txt", recon_lines)
 
@@ -185,7 +189,7 @@ def main(argv=None):
         for t in range(p.CORE_CYCLES_PER_BF):
             mute = sum(1 << e for e in range(p.NUM_ENGINES) if dl.mute_start[b, e] <= t)
             dl_lines.append(f"{bfn[b]:04x} {t:02x} {int(symbol_start[b]):x} {int(slot_start[b]):x} {mute:02x} "
-                            f"{hexes(out_cycles[b, t], 4)}")
+                            f"{sample_hexes(out_cycles[b, t])}")
     write_lines(out / "dl_engine_out.txt", dl_lines)
     tx_words = links.radio_bf_words(dl.samples, bfn, dl.mute)
     write_lines(out / "radio_tx_bfs.txt", [f"{int(w):011x}" for w in tx_words.ravel()])
