@@ -81,8 +81,22 @@ module fhc_compressor
 
   assign bf_start = eng_in_valid && (eng_in_cycle == 7'd0);
 
+  // An engine runs from a symbol start until a discard BF, and emits discard BFs
+  // otherwise. The decision is taken at engine cycle 0 and held for the BF.
+  logic started, started_next, bf_discard, engine_start;
+
+  assign started_next = !eng_in_discard && (started || eng_in_symbol_start || eng_in_slot_start);
+  assign engine_start = bf_start && started_next && !started;
+  assign bf_discard   = bf_start ? !started_next : !started;
+
+  always_ff @(posedge engine_clk or negedge rst_n)
+    if (!rst_n)
+      started <= 1'b0;
+    else if (bf_start)
+      started <= started_next;
+
   always_comb begin
-    if (eng_in_discard)
+    if (bf_discard)
       kind_in = KIND_DISCARD;
     else if (eng_in_slot_start)
       kind_in = KIND_SLOT;
@@ -133,7 +147,7 @@ module fhc_compressor
     .rst_n           (rst_n),
     .bf_start        (bf_start),
     .bf_symbol_start (eng_in_symbol_start || eng_in_slot_start),
-    .bf_discard      (eng_in_discard),
+    .engine_start    (engine_start),
     .ratio_select    (ratio_select),
     .used_valid      (used_valid),
     .used_bits       (used_bits),

@@ -7,7 +7,7 @@ module fhc_rate_ctrl
 
   input  logic              bf_start,         // engine cycle 0 of a BF
   input  logic              bf_symbol_start,
-  input  logic              bf_discard,
+  input  logic              engine_start,     // the engine leaves discard at this BF
   input  logic              ratio_select,
 
   input  logic              used_valid,       // bit count of one BF complete
@@ -29,13 +29,14 @@ module fhc_rate_ctrl
   endfunction
 
   // RESTART DECISION
-  // The controller restarts at the first symbol start after a reset or a discard BF, and
-  // at a symbol start that changes the ratio. Counts from before a restart read as T.
-  logic restart_pending, count_override;
+  // The first BF after reset loads the ratio as a restart does. Later the controller
+  // restarts at a symbol start where the engine starts or the ratio select changes.
+  // Counts from before a restart read as T.
+  logic first_bf, count_override;
   logic restart, ratio_next;
 
-  assign restart    = bf_start && bf_symbol_start && !bf_discard
-                      && (restart_pending || ratio_select != ratio);
+  assign restart    = bf_start && (first_bf || (bf_symbol_start
+                      && (engine_start || ratio_select != ratio)));
   assign ratio_next = restart ? ratio_select : ratio;
 
   // BUCKET UPDATE
@@ -47,7 +48,7 @@ module fhc_rate_ctrl
   assign target_next = target_bits(ratio_next);
   assign used_term   = restart ? target_next : used_last;
   assign bucket_base = restart ? '0 : bucket;
-  assign charge      = (bf_symbol_start && !bf_discard) ? BUCKET_BITS'(RAW_CHARGE) : '0;
+  assign charge      = bf_symbol_start ? BUCKET_BITS'(RAW_CHARGE) : '0;
   assign bucket_low  = -BUCKET_BITS'(128 * int'(nominal_step(ratio_next)));
   assign bucket_high = BUCKET_BITS'(128 * (31 - int'(nominal_step(ratio_next))) + 127);
   assign bucket_sum  = (BUCKET_BITS+2)'(bucket_base) + (BUCKET_BITS+2)'(used_term)
@@ -66,12 +67,12 @@ module fhc_rate_ctrl
       bucket          <= '0;
       ratio           <= 1'b0;
       step_index      <= 5'(RC_STEP_NOMINAL_R2);
-      restart_pending <= 1'b1;
+      first_bf        <= 1'b1;
     end else if (bf_start) begin
       bucket          <= bucket_next;
       ratio           <= ratio_next;
       step_index      <= nominal_step(ratio_next) + 5'(bucket_next >>> RC_GAIN_SHIFT);
-      restart_pending <= bf_discard || (restart_pending && !restart);
+      first_bf        <= 1'b0;
     end
 
   // BIT COUNTS

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Builds the compressor unit tests, writes model vectors for the uplink cases and runs them.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/compressor"
+cases=("$@")
+if [ ${#cases[@]} -eq 0 ]; then
+  cases=(cap_noise ramp_zeros zeros ci_lte_r2 ci_lte_r4 dr2_step loss_ratio_change)
+fi
+
+rtl=(
+  "$root/rtl/common/fhc_pkg.sv"
+  "$root/rtl/common/fhc_sram_1r1w.sv"
+  "$root/rtl/common/fhc_clock_gate.sv"
+  "$root/rtl/engine/fhc_comp_predictor.sv"
+  "$root/rtl/engine/fhc_comp_quantizer.sv"
+  "$root/rtl/engine/fhc_comp_rice.sv"
+  "$root/rtl/engine/fhc_bit_packer.sv"
+  "$root/rtl/engine/fhc_rate_ctrl.sv"
+  "$root/rtl/engine/fhc_compressor.sv"
+)
+verilator_flags=(--binary --timing -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-DECLFILENAME
+                 -Wno-TIMESCALEMOD -Wno-INITIALDLY -I"$root/rtl/common" -j 4)
+
+# QUANTIZER, EXHAUSTIVE
+mkdir -p "$out/quantizer"
+verilator "${verilator_flags[@]}" --top-module quantizer_tb -Mdir "$out/quantizer" -o quantizer_tb \
+  "$root/rtl/common/fhc_pkg.sv" "$root/rtl/engine/fhc_comp_quantizer.sv" \
+  "$root/tb/unit/compressor/quantizer_tb.sv" > "$out/quantizer/build.log" 2>&1
+"$out/quantizer/quantizer_tb" | tee "$out/quantizer/run.log"
+grep -q "^PASS quantizer" "$out/quantizer/run.log"
+
+# ENGINES ON MODEL VECTORS
+mkdir -p "$out/engine"
+verilator "${verilator_flags[@]}" --top-module compressor_tb -Mdir "$out/engine" -o compressor_tb \
+  "${rtl[@]}" "$root/tb/unit/compressor/compressor_tb.sv" > "$out/engine/build.log" 2>&1
+
+failed=0
+for name in "${cases[@]}"; do
+  vectors="$out/vectors/$name"
+  python3 "$root/model/make_vectors.py" --case "$root/tests/cases/model/$name.json" --out "$vectors" \
+    > "$out/engine/$name.model.log"
+  if "$out/engine/compressor_tb" +vectors="$vectors" > "$out/engine/$name.log" 2>&1 \
+     && grep -q "^PASS compressor" "$out/engine/$name.log"; then
+    echo "$name: $(grep '^PASS' "$out/engine/$name.log")"
+  else
+    echo "$name: $(grep -m1 'FAIL' "$out/engine/$name.log" || tail -1 "$out/engine/$name.log")"
+    failed=1
+  fi
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "compressor unit test: FAIL" >&2
+  exit 1
+fi
+echo "compressor unit test: PASS"
