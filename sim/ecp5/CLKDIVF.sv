@@ -1,5 +1,8 @@
 // Behavioral model of the ECP5 edge clock divider, divide by two only.
 `timescale 1ns/1ps
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off UNUSEDPARAM */
 
 module CLKDIVF #(
     parameter GSR = "DISABLED",
@@ -35,3 +38,7 @@ module CLKDIVF #(
     assign CDIVX = divided;
 
 endmodule
+
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on UNUSEDPARAM */

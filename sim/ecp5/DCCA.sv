@@ -1,5 +1,7 @@
 // Behavioral model of the ECP5 primary clock buffer with enable.
 `timescale 1ns/1ps
+/* verilator lint_off LATCH */
+/* verilator lint_off PROCASSINIT */
 
 module DCCA (
     input  wire CLKI,
@@ -17,3 +19,6 @@ module DCCA (
     assign CLKO = CLKI & enable_latched;
 
 endmodule
+
+/* verilator lint_on LATCH */
+/* verilator lint_on PROCASSINIT */

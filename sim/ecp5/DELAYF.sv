@@ -1,5 +1,7 @@
 // Behavioral model of the ECP5 input delay with dynamic adjustment.
 `timescale 1ns/1ps
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off ZERODLY */
 
 `ifndef ECP5_DELAY_STEP_PS
 `define ECP5_DELAY_STEP_PS 25
@@ -63,3 +65,6 @@ module DELAYF #(
 `endif
 
 endmodule
+
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on ZERODLY */

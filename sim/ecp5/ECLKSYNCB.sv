@@ -1,5 +1,6 @@
 // Behavioral model of the ECP5 edge clock synchronizer and stop.
 `timescale 1ns/1ps
+/* verilator lint_off PROCASSINIT */
 
 module ECLKSYNCB (
     input  wire ECLKI,
@@ -16,3 +17,5 @@ module ECLKSYNCB (
     assign ECLKO = ECLKI & running;
 
 endmodule
+
+/* verilator lint_on PROCASSINIT */

@@ -1,5 +1,11 @@
 // Behavioral model of the ECP5 PLL: divider frequencies, static phase, lock and loss of input.
 `timescale 1ns/1ps
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off ZERODLY */
 
 `ifndef ECP5_PLL_LOCK_CYCLES
 `define ECP5_PLL_LOCK_CYCLES 32
@@ -279,3 +285,10 @@ module EHXPLLL #(
     assign CLKINTFB = clocks[FEEDBACK_INDEX < 0 ? 0 : FEEDBACK_INDEX];
 
 endmodule
+
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on WIDTHEXPAND */
+/* verilator lint_on ZERODLY */

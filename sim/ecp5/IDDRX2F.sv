@@ -1,5 +1,8 @@
 // Behavioral model of the ECP5 4:1 input gearing cell (ECLK = 2 x SCLK).
 `timescale 1ns/1ps
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off SYNCASYNCNET */
+/* verilator lint_off UNUSEDPARAM */
 
 module IDDRX2F #(
     parameter GSR = "ENABLED"
@@ -46,3 +49,7 @@ module IDDRX2F #(
             $error("IDDRX2F %m: ALIGNWD is not modeled, tie it low");
 
 endmodule
+
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on SYNCASYNCNET */
+/* verilator lint_on UNUSEDPARAM */

@@ -1,5 +1,7 @@
 // Behavioral model of the ECP5 4:1 output gearing cell (ECLK = 2 x SCLK).
 `timescale 1ns/1ps
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off UNUSEDPARAM */
 
 module ODDRX2F #(
     parameter GSR = "ENABLED"
@@ -49,3 +51,6 @@ module ODDRX2F #(
     end
 
 endmodule
+
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on UNUSEDPARAM */
