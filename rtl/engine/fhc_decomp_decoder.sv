@@ -12,6 +12,7 @@ module fhc_decomp_decoder
   input  logic [1:0]  check_slot,
   input  logic [11:0] check_length,
   input  logic        check_symbol,
+  input  logic        check_slot_start,
 
   // Input window buffer read port
   output logic        buffer_read_enable,
@@ -73,7 +74,7 @@ module fhc_decomp_decoder
   logic       head_start;
   logic       head_valid;
   logic [6:0] head_cycle;
-  logic       head_symbol, head_even, head_play;
+  logic       head_symbol, head_slot_start, head_even, head_play;
   logic [1:0] head_slot;
   logic [11:0] head_length;
 
@@ -100,6 +101,7 @@ module fhc_decomp_decoder
   always_ff @(posedge clk)
     if (head_start) begin
       head_symbol <= check_symbol;
+      head_slot_start <= check_slot_start;
       head_even   <= check_even;
       head_play   <= check_play;
       head_slot   <= check_slot;
@@ -125,7 +127,7 @@ module fhc_decomp_decoder
   // STAGE R
   logic        r_valid;
   logic [6:0]  r_cycle;
-  logic        r_symbol, r_switch, r_play;
+  logic        r_symbol, r_slot_start, r_switch, r_play;
   logic [1:0]  r_slot;
   logic [11:0] r_length;
 
@@ -138,6 +140,7 @@ module fhc_decomp_decoder
   always_ff @(posedge clk) begin
     r_cycle  <= head_cycle;
     r_symbol <= head_symbol;
+    r_slot_start <= head_slot_start;
     r_switch <= head_valid && head_cycle == 7'd0 && head_even;
     r_play   <= head_play;
     r_slot   <= head_slot;
@@ -207,6 +210,7 @@ module fhc_decomp_decoder
   logic        d_valid;
   logic [6:0]  d_cycle;
   logic        d_symbol;
+  logic        d_slot_start;
   logic [3:0]  d_k;
   logic [4:0]  d_k1;
   logic [19:0] d_sum;
@@ -227,6 +231,7 @@ module fhc_decomp_decoder
   always_ff @(posedge clk) begin
     d_cycle  <= r_cycle;
     d_symbol <= r_symbol;
+    d_slot_start <= r_slot_start;
     d_sum    <= sum_read_data;
     d_k      <= rice_parameter(sum_read_data[19:RICE_K_SHIFT]);
     d_k1     <= 5'(rice_parameter(sum_read_data[19:RICE_K_SHIFT])) + 5'd1;
@@ -292,7 +297,7 @@ module fhc_decomp_decoder
   assign capped         = remaining == 13'sd0;
   assign raw_cycle      = d_symbol && d_cycle < 7'(RAW_CYCLES);
   assign header_normal  = !view[47];
-  assign header_symbol  = view[47] && (view[46:44] == 3'(CMD_SYMBOL) || view[46:44] == 3'(CMD_SLOT));
+  assign header_symbol  = view[47] && view[46:44] == (d_slot_start ? 3'(CMD_SLOT) : 3'(CMD_SYMBOL));
   assign code_after_header = remaining > 13'sd6;
 
   logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;

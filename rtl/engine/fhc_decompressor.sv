@@ -166,6 +166,7 @@ module fhc_decompressor
     .check_slot         (check_slot),
     .check_length       (check_length),
     .check_symbol       (check_symbol),
+    .check_slot_start   (check_slot_start),
     .buffer_read_enable (buffer_read_enable),
     .buffer_read_address(buffer_read_address),
     .buffer_read_data   (buffer_read_data),

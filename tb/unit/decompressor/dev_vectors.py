@@ -163,9 +163,9 @@ def decode(bf_numbers, segments, commits):
     output = {}
     bits, length, ptr, capped = "", 0, 0, False
     for b in bf_numbers:
-        symbol_start, _ = symbol_flags(b)
+        symbol_start, slot_start = symbol_flags(b)
         if b % 2 == 0:
-            present = commits.get(b, False)
+            present = commits.get(b, False) is True
             if not present:
                 missing += 1
                 muted = True
@@ -192,7 +192,8 @@ def decode(bf_numbers, segments, commits):
                         ptr += 6
                 else:
                     command = int(bits[ptr + 1:ptr + 4], 2) if ptr + 4 <= length else -1
-                    if command in (params.CMD_SYMBOL, params.CMD_SLOT) and symbol_start and ptr + 33 <= length:
+                    expected = params.CMD_SLOT if slot_start else params.CMD_SYMBOL
+                    if command == expected and symbol_start and ptr + 33 <= length:
                         state.step = int(bits[ptr + 4:ptr + 9], 2)
                         offsets = [int(bits[ptr + 9 + 3 * a:ptr + 12 + 3 * a], 2) for a in range(8)]
                         state.restart([o - 8 if o >= 4 else o for o in offsets])
@@ -274,7 +275,7 @@ def build(seed):
     rng = random.Random(seed)
     first = params.BF_PER_SLOT - 4
     starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS]
-    last = starts[5] + 20
+    last = starts[6] + 20
     bf_numbers = list(range(first, last))
     bursts = set(range(starts[0] + 30, starts[0] + 34)) | set(range(starts[1], starts[1] + 2)) \
         | set(range(starts[4] + 100, starts[4] + 104))
@@ -296,6 +297,8 @@ def build(seed):
     # Discard from a window in symbol 3 to its end
     for b in range(starts[3] + 250, starts[4]):
         plan[b]["kind"] = "discard"
+    # Symbol command at a slot start position
+    plan[starts[6]]["kind"] = "slot"
     # Reserved command in BF1 of a window in symbol 2
     plan[starts[2] + 241]["kind"] = "reserved"
     windows, recon, boundaries = encode(bf_numbers, samples, plan, seed + 1)
@@ -309,13 +312,13 @@ def build(seed):
     marks = boundaries[overrun]
     cut = next(m for prev, m in zip(marks, marks[1:]) if m > length // 2 and m - prev >= 3) - 1
     segments[overrun] = (bits, cut)
-    # Written but never committed, in the last symbol
-    commits[starts[5] + 8] = False
+    # Committed under the BF number of the window four slots earlier, so it is stale
+    commits[starts[5] + 260] = "stale"
 
     output, missing = decode(bf_numbers, segments, commits)
 
     # The decoder mirrors the encoder wherever nothing was lost
-    lost = {starts[1] + 230, overrun, starts[2] + 240, starts[3] + 250, starts[5] + 8}
+    lost = {starts[1] + 230, overrun, starts[2] + 240, starts[3] + 250, starts[5] + 260, starts[6]}
     checked = 0
     for b in bf_numbers:
         symbol = max(s for s in [first] + starts if s <= b)
@@ -341,7 +344,8 @@ def main(argv=None):
             if b % 2 or b not in segments:
                 continue
             bits, length = segments[b]
-            f.write(f"{b} {int(commits[b])} {length}\n")
+            commit = 2 if commits[b] == "stale" else int(commits[b])
+            f.write(f"{b} {commit} {length}\n")
             for word in words_of(bits):
                 f.write(f"{word:018x}\n")
     with open(args.outdir / "schedule.txt", "w") as f:

@@ -70,7 +70,7 @@ module tb_decompressor;
   bit          bf_symbol   [MAX_BF];
   bit          bf_slot     [MAX_BF];
   bit          win_present [MAX_BF];
-  bit          win_commit  [MAX_BF];
+  int          win_commit  [MAX_BF];      // 0 none, 1 own BF number, 2 stale BF number
   int          win_length  [MAX_BF];
   logic [71:0] win_words   [MAX_BF][SLOT_WORDS];
   int          expected_missing;
@@ -103,7 +103,7 @@ module tb_decompressor;
       $fatal(1, "FAIL: cannot open %s/windows.txt", vector_dir);
     while ($fscanf(file, "%d %d %d", b, commit, length) == 3) begin
       win_present[b - first] = 1'b1;
-      win_commit[b - first]  = commit[0];
+      win_commit[b - first]  = commit;
       win_length[b - first]  = length;
       for (int w = 0; w < SLOT_WORDS; w++) begin
         count = $fscanf(file, "%h", word);
@@ -138,11 +138,11 @@ module tb_decompressor;
     end
     @(posedge clk);
     dfr_wr_en <= 1'b0;
-    if (win_commit[index]) begin
+    if (win_commit[index] != 0) begin
       @(posedge clk);
       dfr_commit           <= 1'b1;
       dfr_commit_slot      <= 2'((b >> 1) % 4);
-      dfr_commit_bf_number <= 16'(b);
+      dfr_commit_bf_number <= 16'(win_commit[index] == 2 ? b - 8 : b);
       dfr_commit_length    <= {8{12'hABC}};
       dfr_commit_length[12 * ENGINE +: 12] <= 12'(win_length[index]);
       @(posedge clk);
