@@ -1,0 +1,293 @@
+==============
+Protocol models
+==============
+
+Two Murphi models check the protocols whose ordering and replay rules are a main job of
+their block: the link bridge crossing and the deframer with its playout. Both are checked
+with Rumur by ``make model`` (``formal/run_murphi.sh``), outside CI. Each model is written
+at the smallest size at which requests collide, and idle fields are undefined so that
+states that differ only in dead data are merged. A run longer than five minutes counts as
+a failure.
+
+Every protocol rule that the models depend on is a constant at the top of the model. The
+run script flips each one in a copy of the model and expects the checker to fail with a
+named assertion, so the script fails if a planted bug passes.
+
+Bridge model
+============
+
+What it represents
+------------------
+
+``formal/bridge.m`` is one Gray-pointer FIFO between a link-domain writer and a
+core-domain reader, as in the radio RX and fronthaul RX bridges. The two clocks are
+independent rules, so every interleaving of link and core edges is explored. Each rule is
+one clock edge, and every flop of that domain takes its next value from the values before
+the edge.
+
+* The writer offers an item on any link edge. When the FIFO is full the item is dropped
+  and the overflow counter is incremented.
+* Each pointer crosses through two flops. When the pointer moved since the last sample,
+  the first flop may capture the old or the new value. Gray coding is what makes those the
+  only two values, so the model keeps binary pointers.
+* A reset request of either domain (``link_req``, ``core_req``) can be asserted or released
+  at any time, including mid-traffic at a non-zero pointer and for less than one cycle of
+  either clock.
+* The link clock can stop and return at any time. The core flags a lost clock after
+  ``LOSS_TICKS`` core cycles without a link edge, mutes, and asserts the link-side reset.
+  It releases that reset after ``BACK_TICKS`` core cycles with link edges, and traffic then
+  resumes without any other reset.
+
+The design rules that the model implements are the ones below. They are the DR-6 rule of
+the specification made exact.
+
+* A reset request of either side clears both FIFO halves at once, asynchronously, and is
+  released in each domain through two flops of that domain's clock.
+* After its own release, each side stays held until it sees, through two flops, that the
+  other side is released. Both pointers are zero at that point.
+* No item is written or read while either half is held.
+
+Checks
+------
+
+Items carry a sequence number, the overflow count at the time they were written, and a
+ghost valid bit per entry. Every item still in the FIFO when a reset or clock loss is
+asserted is discarded and accounted to that event.
+
+==========================================  ==================================================
+Check                                       How
+==========================================  ==================================================
+Ownership                                   the writer never writes an entry that is not yet
+                                            read, and the reader reads only written entries
+Never stale, never duplicated               an entry discarded by a reset, or already read,
+                                            is never read
+Never reordered, every loss counted         each delivered sequence number equals the previous
+                                            one plus one plus the overflows counted between
+                                            their writes
+No transfer while held                      no write while the core half is held, no read
+                                            while the link half is held
+Traffic resumes                             cover points for a delivery after an idle and a
+                                            loaded reset of each side and after a clock loss
+Deadlock                                    two liveness properties: from every reachable state
+                                            another delivery can still happen
+==========================================  ==================================================
+
+Sizes
+-----
+
+=================  =========  =================================================================
+Parameter          Value      Reason
+=================  =========  =================================================================
+Depth              2          the smallest depth at which full and empty differ only in the
+                              wrap bit and the pointers wrap every four writes
+Sequence numbers   modulo 4   at most two items are in flight and at most two are dropped
+                              between deliveries, so the comparison modulo 4 is exact
+Overflow count     modulo 4   as the sequence numbers
+Drops per gap      2          the source stops offering after two drops until the next
+                              delivery or reset
+LOSS_TICKS         3          detection after more than one synchronizer delay
+BACK_TICKS         2
+=================  =========  =================================================================
+
+The data-independence argument for the bounded sequence numbers is that the FIFO never
+inspects an item. More drops in a row change nothing but the counter value, which the
+model keeps modulo 4.
+
+What it leaves out
+------------------
+
+* The data width, the four words per entry, word alignment, markers and BF assembly.
+* Clock rates. The only rate assumption is that a running link clock has at least one
+  edge between two core edges (150 MHz against 49.152 MHz).
+* The toggle monitor's own sampling. It is modelled as an edge flag that the core clears
+  on each of its cycles, so aliasing of the toggle against the core clock is left to the
+  testbench.
+* The minimum reset length of the specification. The model allows shorter pulses, which
+  only adds behaviour.
+* The TX bridges, where the core writes and the link reads. The reset rules are
+  symmetric, and their clocks come from local PLLs, so they have no clock-loss path.
+* That recovery after a clock loss needs no other reset is shown as a reachable path (a
+  cover point), not for every path.
+
+Deframer model
+==============
+
+What it represents
+------------------
+
+``formal/deframer.m`` is the deframer, the window-slot table of the decompressor input
+buffer and the playout timing, cycle by cycle at a scale of one tick per 64 core cycles.
+A window is four ticks and a symbol two windows. The fronthaul peer is free: in every tick
+it can start a frame for any window number, good, with a sequence gap, with a bad FCS, or
+with a bad header, three or four ticks long (192 or 256 cycles), as soon as the previous
+frame has ended. Lost, early, late and out-of-schedule frames are all among these choices.
+A core reset can happen in any tick.
+
+The deframer reads the BF number at the header, checks the frame against the downlink
+timing, writes its slot for the rest of the frame and commits or discards it at the FCS.
+At each playout point the playout checks the slot's tag and either reads the window for
+the four ticks of that window or mutes until the next symbol start.
+
+Checks
+------
+
+==========================================  ==================================================
+Check                                       How
+==========================================  ==================================================
+Data                                        a played window is complete, carries the window
+                                            number being played and was committed after the
+                                            previous playout point of its slot
+Ownership                                   the deframer never writes the slot being played
+Every loss counted                          a window that was committed in time is never
+                                            muted while playing, and every mute follows a
+                                            counted missing window, slip or reset
+Correct again from the next symbol start    cover point for a symbol start played after a
+                                            loss, and a liveness property: from every state
+                                            a symbol start can be played again
+Deadlock                                    the same liveness property
+==========================================  ==================================================
+
+Sizes
+-----
+
+=================  =========  =================================================================
+Parameter          Value      Reason
+=================  =========  =================================================================
+Window             4 ticks    64 cycles resolve the 64-cycle SFD tolerance
+Symbol             2 windows  the smallest with a window that is not a symbol start
+Slots              3          the fewest at which the frame being written and the window being
+                              played can fall into neighbouring slots (2 collide every window)
+Window numbers     modulo 6   a multiple of both the slot count and the symbol length, small
+                              enough that a kept tag aliases within the run
+PLAYOUT_OFFSET     5 ticks    320 cycles, the smallest setting at which the late-frame rule
+                              can act (see below)
+=================  =========  =================================================================
+
+A second run uses the specification's own sizes (4 slots, 3-window symbols, window numbers
+modulo 12 and a 384-cycle offset). It passes every check, and its late-frame cover point is
+removed because that case cannot happen at this offset.
+
+What it leaves out
+------------------
+
+* Bytes, segments and the eight engines. A slot is complete, partial or junk.
+* Sequence numbers. A gap is a frame kind that is counted and then used, since the
+  sequence number never changes what is written or played.
+* The 8-cycle late margin, rounded to one tick. A commit in the last tick before the
+  playout point counts as late. Removing the late check therefore shows no wrong output in
+  the model, only a missed cover point, and the margin is left to the testbench.
+* The lost fronthaul clock, which takes the same path as a core reset for the deframer.
+* Changes to ``PLAYOUT_OFFSET`` while acquired.
+
+Rules decided for the specification
+===================================
+
+The models needed the rules below, where the specification is silent or loose.
+
+Bridge
+------
+
+* A reset request of either side is asserted in both halves asynchronously and released
+  in each domain through two flops. This includes the core's reset request toward a link
+  domain, whose clock may be stopped.
+* Each side stays held after its own release until it has seen the other side released
+  through two flops.
+* Everything in the FIFO when a reset or clock loss is asserted is discarded, and no item
+  written before the assertion is delivered after it. Such items are accounted to the reset
+  or to the lost-clock counter, never to the overflow counter.
+* The flop that toggles on the link clock for the core's monitor is not cleared by the
+  link-domain reset or by the loss reset.
+* The loss reset is held while the clock is lost and released after two core cycles that
+  each saw a link edge. A core reset clears the monitor.
+
+Deframer
+--------
+
+* A frame invalidates its slot's tag at its header, before its first segment write. The
+  tag takes the BF number and becomes valid only at a good FCS.
+* The playout point of a window invalidates its slot, whether it plays the window or
+  mutes.
+* The on-schedule test at the SFD (within 64 cycles of the point predicted from the
+  frame's own BF number) is also the condition for writing. A frame outside it is a slip.
+  Playout mutes at once, every slot is invalidated, and the frame is then treated as one
+  that arrives unacquired, so it acquires the downlink if its FCS is good.
+* The acquiring frame is committed. Playout starts at the first symbol-start window whose
+  playout point follows the acquisition, which can be the acquiring window itself.
+* The input buffer needs at least three slots at both offsets, so the specified four
+  leave one window of margin.
+* With ``PLAYOUT_OFFSET`` at its default of 384, a frame inside the SFD tolerance (at most
+  256 cycles long, at most 64 cycles late) commits at least 64 cycles before its playout
+  point, so ``LATE_FRAME`` can only count when the offset is below 328 cycles.
+
+Counterexamples and directed tests
+==================================
+
+Each failure below was found by the checker on a variant of the model. The run script
+keeps every variant as an expected failure. Each one must also become a directed test.
+
+=========================  ===================================================================
+Variant                    Scenario found, and the directed test
+=========================  ===================================================================
+bridge_reset_one_side      Planted bug (DR-6): a reset clears only its own half. A core reset
+                           leaves the link half writing into a FIFO whose core half is held.
+                           With that check taken out, a clock loss that clears only the link
+                           half lets the core read the entry that the loss discarded. Test:
+                           stop ``radio_rx`` mid-BF at a non-zero pointer and check that no
+                           beat from before the loss reaches the engines, that
+                           ``RADIO_RX_LOST_CLOCK`` counts once, and that BFs resume at the next
+                           symbol start with no other reset.
+bridge_synchronous_assert  The peer half sees a reset only through two flops. After a core
+                           reset the link half still writes up to two entries into the cleared
+                           FIFO. Fix in the model: asynchronous assertion in both halves. Test:
+                           assert the core reset while the link half writes, and check that no
+                           write is accepted from that cycle and that the first BF after release
+                           has a BF number from after the reset.
+bridge_no_peer_hold        Each side runs as soon as its own reset ends. The link half writes
+                           while the core half is still held. Test: a 2-cycle link reset inside
+                           a 10-cycle core reset, no write accepted until both are released, and
+                           an access in the first cycle after that is delivered.
+bridge_monitor_edge_held   The link edge flop is cleared by the loss reset, so the monitor never
+                           sees the clock return and the link stays muted. Test: stop the
+                           ``fh_rx`` clock until the alarm, restart it, and check that
+                           ``fh_rx_link_up`` returns and the downlink plays at the next symbol
+                           start without any reset.
+deframer_commit_before_fcs Planted bug: the tag is made valid at the header. A bad-FCS frame is
+                           played. Test: one frame with a corrupted FCS, which must count
+                           ``FCS_ERROR`` and ``MISSING_WINDOW`` and mute to the symbol end.
+deframer_tag_kept          The playout point does not invalidate its slot. After a loss, the
+                           window number wraps and a window committed one wrap earlier is
+                           played. In the chip this takes 19,200 windows with no frame for the
+                           slot. Test: commit a window, send idle words only for one 10 ms radio
+                           frame of BF numbers, and check that the window with the same number
+                           is muted and counted missing.
+deframer_tag_kept_on_write A second frame for a committed window overwrites the slot and is then
+                           discarded (late or bad FCS), while the old tag stays valid, so a
+                           half-written window is played. Test: send a window twice, the second
+                           copy with a bad FCS, and check that the window is muted and counted,
+                           never played.
+deframer_two_slots         With two slots the frame of window k+2 is written while window k is
+                           played. Test: an assertion in the testbench that the slot of
+                           ``dfr_wr_addr`` is never the slot being played, over the
+                           ``peer_drift`` case at offsets 320 and 384.
+=========================  ===================================================================
+
+The late-frame rule, removed from the model, shows no wrong output at the tick scale. It is
+covered by a test instead: with ``PLAYOUT_OFFSET`` at 320, a 256-cycle frame whose SFD is 64
+cycles late must count ``LATE_FRAME``, mute to the symbol end and leave the next symbol
+bit-exact.
+
+Results
+=======
+
+Run on 15 cores with Rumur v2025.02.02 (``make model``, about 2.5 minutes in all).
+
+=========================  ==========  ============  ========  =================================
+Model                      States      Rules fired   Time      Result
+=========================  ==========  ============  ========  =================================
+bridge                     7,542,852   63,574,004    93 s      pass, 8 cover points hit
+deframer                   2,630       45,148        under 1 s pass, 9 cover points hit
+deframer at spec sizes     6,543       220,254       1 s       pass, 8 cover points hit
+=========================  ==========  ============  ========  =================================
+
+Most of the bridge time is the liveness proof that follows the state search. Every
+expected failure in the table above is reported with its assertion in the same run.
