@@ -139,8 +139,9 @@ Data                                        a played window is complete, carries
                                             previous playout point of its slot
 Ownership                                   the deframer never writes the slot being played
 Every loss counted                          a window that was committed in time is never
-                                            muted while playing, and every mute follows a
-                                            counted missing window, slip or reset
+                                            muted while playing. Muting starts only at a
+                                            missing window, which is counted there, so this
+                                            part holds by construction
 Correct again from the next symbol start    cover point for a symbol start played after a
                                             loss, and a liveness property: from every state
                                             a symbol start can be played again
