@@ -89,7 +89,6 @@ module fhc_bit_packer (
   logic [6:0]  write_address;
   logic [71:0] write_data;
   logic        flush_pending, done_pending;
-  logic [71:0] flush_data;
   logic [6:0]  flush_address;
 
   assign merged = (first_2 ? 72'd0 : partial) | aligned_2[119:48];
@@ -111,10 +110,9 @@ module fhc_bit_packer (
       window_written <= done_pending;
     end
 
-  always_ff @(posedge clk) begin
-    flush_data    <= {aligned_2[47:0], 24'd0};
+  // The remainder is what the partial word holds after the last item.
+  always_ff @(posedge clk)
     flush_address <= {slot_2, word_2 + 5'd1};
-  end
 
   always_comb begin
     write_enable  = 1'b0;
@@ -123,7 +121,7 @@ module fhc_bit_packer (
     if (flush_pending) begin
       write_enable  = 1'b1;
       write_address = flush_address;
-      write_data    = flush_data;
+      write_data    = partial;
     end else if (valid_2 && (wrap_2 || last_2))
       write_enable = 1'b1;
   end

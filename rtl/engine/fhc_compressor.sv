@@ -195,21 +195,23 @@ module fhc_compressor
   assign initial_1 = c1.restart || fresh[c1.component];
 
   // STEP SIZE AND TAP OPERANDS
-  logic signed [17:0] coefficient_2 [TAPS];
-  logic signed [15:0] history_2 [TAPS];
+  logic signed [17:0] coefficient_1 [TAPS];
+  logic signed [15:0] history_1 [TAPS];
   logic               initial_2;
   logic [4:0]         step_2;
   logic signed [6:0]  offset_sum;
   logic signed [2:0]  axc_offset;
 
+  always_comb
+    for (int j = 0; j < TAPS; j++) begin
+      coefficient_1[j] = initial_1 ? W_INIT[j] : state_read[j][33:16];
+      history_1[j]     = initial_1 ? 16'sd0 : state_read[j][15:0];
+    end
+
   assign axc_offset = offsets[3*c1.component[3:1] +: 3];
   assign offset_sum = 7'(step_index) + 7'(axc_offset);
 
   always_ff @(posedge engine_clk) begin
-    for (int j = 0; j < TAPS; j++) begin
-      coefficient_2[j] <= initial_1 ? W_INIT[j] : state_read[j][33:16];
-      history_2[j]     <= initial_1 ? 16'sd0 : state_read[j][15:0];
-    end
     initial_2 <= initial_1;
     if (offset_sum < 0)
       step_2 <= 5'd0;
@@ -220,30 +222,61 @@ module fhc_compressor
   end
 
   // PREDICTION
-  logic signed [14:0] prediction_6;
+  logic signed [14:0] prediction_5, prediction_6;
 
   fhc_comp_predictor predictor (
     .clk         (engine_clk),
-    .coefficient (coefficient_2),
-    .history     (history_2),
-    .prediction  (prediction_6)
+    .coefficient (coefficient_1),
+    .history     (history_1),
+    .prediction  (prediction_5)
   );
 
-  // Taps ride along until write-back.
-  logic signed [17:0] coefficient_d [3:12][TAPS];
-  logic signed [15:0] history_d [3:12][TAPS];
-  logic               initial_d [3:9];
-  logic [4:0]         step_d [3:6];
+  always_ff @(posedge engine_clk)
+    prediction_6 <= prediction_5;
+
+  // TAP DELAY
+  // The taps wait for write-back in a 16-entry RAM instead of ten pipeline stages. An
+  // item writes it at stage 1 and reads it at stage 11, ten cycles apart, so the two
+  // ports never meet on one component. Only the sign of the oldest history word is kept.
+  localparam int DELAY_BITS = TAPS * 18 + (TAPS - 1) * 16 + 2;
+
+  logic [DELAY_BITS-1:0] delay_write, delay_read;
+  logic signed [17:0]    coefficient_12 [TAPS];
+  logic signed [15:0]    history_12 [TAPS];
+  logic                  initial_d [3:9];
+  logic [4:0]            step_d [3:6];
+
+  always_comb begin
+    for (int j = 0; j < TAPS; j++)
+      delay_write[18*j +: 18] = coefficient_1[j];
+    for (int j = 0; j < TAPS - 1; j++)
+      delay_write[18*TAPS + 16*j +: 16] = history_1[j];
+    delay_write[DELAY_BITS-2] = history_1[TAPS-1][15];
+    delay_write[DELAY_BITS-1] = (history_1[TAPS-1] != 16'sd0);
+  end
+
+  fhc_sram_1r1w #(.WIDTH(DELAY_BITS), .DEPTH(COMPONENTS)) tap_delay (
+    .clk           (engine_clk),
+    .write_enable  (v1),
+    .write_address (c1.component),
+    .write_data    (delay_write),
+    .read_enable   (v11),
+    .read_address  (c11.component),
+    .read_data     (delay_read)
+  );
+
+  always_comb begin
+    for (int j = 0; j < TAPS; j++)
+      coefficient_12[j] = delay_read[18*j +: 18];
+    for (int j = 0; j < TAPS - 1; j++)
+      history_12[j] = delay_read[18*TAPS + 16*j +: 16];
+    history_12[TAPS-1] = delay_read[DELAY_BITS-2] ? -16'sd1
+                       : delay_read[DELAY_BITS-1] ? 16'sd1 : 16'sd0;
+  end
 
   always_ff @(posedge engine_clk) begin
-    coefficient_d[3] <= coefficient_2;
-    history_d[3]     <= history_2;
-    initial_d[3]     <= initial_2;
-    step_d[3]        <= step_2;
-    for (int s = 4; s <= 12; s++) begin
-      coefficient_d[s] <= coefficient_d[s-1];
-      history_d[s]     <= history_d[s-1];
-    end
+    initial_d[3] <= initial_2;
+    step_d[3]    <= step_2;
     for (int s = 4; s <= 9; s++)
       initial_d[s] <= initial_d[s-1];
     for (int s = 4; s <= 6; s++)
@@ -597,7 +630,7 @@ module fhc_compressor
 
   always_comb
     for (int j = 0; j < TAPS; j++)
-      coefficient_next[j] = lms_step(coefficient_d[12][j], history_d[12][j], quotient_sign);
+      coefficient_next[j] = lms_step(coefficient_12[j], history_12[j], quotient_sign);
 
   assign rice_next = c12.raw ? rice_12
                    : rice_12 + (zero_12 ? 20'd0 : 20'(mapped_12)) - (rice_12 >> RICE_SUM_SHIFT);
@@ -611,7 +644,7 @@ module fhc_compressor
     coefficient_13 <= coefficient_next;
     history_13[0]  <= 16'(recon_12);
     for (int j = 1; j < TAPS; j++)
-      history_13[j] <= history_d[12][j-1];
+      history_13[j] <= history_12[j-1];
     rice_13      <= rice_next;
     recon_sample <= muted_12 ? 15'd0 : recon_12;
   end
