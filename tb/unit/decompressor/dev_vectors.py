@@ -357,6 +357,9 @@ def main(argv=None):
         for b in bf_numbers:
             for t, (value, mute) in enumerate(output[b]):
                 f.write(f"{b} {t} {value & 0x7FFF:04x} {mute}\n")
+    # The engine clock is gated off in symbol 0 and must come back at symbol 1
+    starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS]
+    (args.outdir / "gate.txt").write_text(f"{starts[0] + 150} {starts[1]}\n")
     muted = sum(m for b in bf_numbers for v, m in output[b])
     print(f"{len(bf_numbers)} BFs, {checked} checked against the encoder, "
           f"{muted} muted cycles, {missing} missing windows")

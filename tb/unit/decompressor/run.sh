@@ -7,6 +7,8 @@ build=${BUILD_DIR:-$repo/build/decompressor/tb}
 rtl=${RTL_DIR:-$repo/rtl}
 here=$repo/tb/unit/decompressor
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
+rtl=$(cd "$rtl" && pwd)
 
 # BUILD
 # Verilator, because Icarus does not take the package's unpacked array parameters
@@ -41,14 +43,18 @@ simulate "$build/dev" "$build/dev.log" || status=1
 if [ $# -eq 0 ]; then
   set -- "$repo"/tests/cases/model/*.json
 fi
+cases=()
 for case in "$@"; do
+  cases+=("$(realpath "$case")")
+done
+for case in "${cases[@]}"; do
   name=$(basename "$case" .json)
   (cd "$repo/model" && python3 make_vectors.py --case "$case" --out "$build/model/$name" > "$build/model.$name.log" 2>&1) &
 done
 for job in $(jobs -p); do
   wait "$job" || { echo "FAIL: model/make_vectors.py"; status=1; }
 done
-for case in "$@"; do
+for case in "${cases[@]}"; do
   name=$(basename "$case" .json)
   for engine in 0 1 2 3 4 5 6 7; do
     vectors=$build/model/$name.engine$engine

@@ -74,6 +74,8 @@ module tb_decompressor;
   int          win_length  [MAX_BF];
   logic [71:0] win_words   [MAX_BF][SLOT_WORDS];
   int          expected_missing;
+  int          gate_bf = -1;               // gate_enable low from this BF start
+  int          gate_resume = -1;           // symbol start where output is exact again
   int          expected_file;
   string       vector_dir;
 
@@ -113,6 +115,13 @@ module tb_decompressor;
       end
     end
     $fclose(file);
+
+    file = $fopen({vector_dir, "/gate.txt"}, "r");
+    if (file != 0) begin
+      if ($fscanf(file, "%d %d", gate_bf, gate_resume) != 2)
+        $fatal(1, "FAIL: bad gate.txt");
+      $fclose(file);
+    end
 
     expected_file = $fopen({vector_dir, "/expected.txt"}, "r");
     if (expected_file == 0)
@@ -155,6 +164,7 @@ module tb_decompressor;
   int muted_seen = 0;
   int missing_seen = 0;
   int errors_seen = 0;
+  bit gate_muted = 1'b0;
   bit done = 1'b0;
 
   always @(posedge clk) begin
@@ -173,11 +183,19 @@ module tb_decompressor;
       if (eng_out_bf_number != 16'(b) || eng_out_cycle != 7'(t))
         $fatal(1, "FAIL: output at BF %0d cycle %0d, expected BF %0d cycle %0d",
                eng_out_bf_number, eng_out_cycle, b, t);
-      if (eng_out_sample !== sample || eng_out_mute !== mute[0])
+      // Around a gated interval the engine may mute early, but never unmutes before the resume
+      if (gate_bf >= 0 && b >= gate_bf - 1 && b < gate_resume) begin
+        if (eng_out_mute)
+          gate_muted = 1'b1;
+        if ((b >= gate_bf || gate_muted) && !(eng_out_mute === 1'b1 && eng_out_sample === '0))
+          $fatal(1, "FAIL: BF %0d cycle %0d: engine not muted after its clock was gated", b, t);
+        if (!eng_out_mute && (eng_out_sample !== sample || mute[0]))
+          $fatal(1, "FAIL: BF %0d cycle %0d: sample %h, expected %h mute %0d", b, t, eng_out_sample, sample, mute);
+      end else if (eng_out_sample !== sample || eng_out_mute !== mute[0])
         $fatal(1, "FAIL: BF %0d cycle %0d: sample %h mute %b, expected %h mute %0d",
                b, t, eng_out_sample, eng_out_mute, sample, mute);
       checked++;
-      muted_seen += mute;
+      muted_seen += int'(eng_out_mute);
     end
 
   initial begin
@@ -199,6 +217,10 @@ module tb_decompressor;
       dl_bf_slot_start   <= bf_slot[k];
       @(posedge clk);
       dl_bf_start <= 1'b0;
+      if (bf_number[k] == gate_bf)
+        gate_enable <= 1'b0;
+      if (bf_number[k] == gate_bf + 1)
+        gate_enable <= 1'b1;
       fork
         begin
           repeat (8) @(posedge clk);
