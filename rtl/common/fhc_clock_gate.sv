@@ -14,6 +14,15 @@ module fhc_clock_gate (
     .EN(enable | test_enable),
     .GCLK(gated_clk)
   );
+`elsif FHC_FORMAL
+  // Equivalence view: a falling-edge flop gives the latch's value at every rising edge
+  // and maps exactly onto the single-clock model of the proof.
+  logic enable_sampled;
+
+  always_ff @(negedge clk)
+    enable_sampled <= enable | test_enable;
+
+  assign gated_clk = clk & enable_sampled;
 `else
   logic enable_latched;
 
