@@ -275,11 +275,11 @@ module tb_fh_peer #(
   int          script_count [MAX_FRAMES];
   int          script_frames = 0;
 
-  function automatic int words_of_frame(input logic [23:0] words [800]);
+  function automatic int words_of_frame(input int slot);
     logic [7:0] bytes [42];
     logic [95:0] lengths;
     int total = 46;
-    for (int i = 0; i < 42; i++) bytes[i] = words[i / 3][23 - 8 * (i % 3) -: 8];
+    for (int i = 0; i < 42; i++) bytes[i] = script_words[slot][i / 3][23 - 8 * (i % 3) -: 8];
     for (int i = 0; i < 12; i++) lengths[95 - 8*i -: 8] = bytes[28 + i];
     for (int e = 0; e < 8; e++) total += (lengths[95 - 12*e -: 12] + 7) / 8;
     return (total + 2) / 3;
@@ -289,7 +289,6 @@ module tb_fh_peer #(
     int fd, i, k, next_start, lead;
     logic [23:0] value;
     logic [23:0] idle;
-    logic [23:0] words [800];
     int count;
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -304,7 +303,7 @@ module tb_fh_peer #(
     while ($fscanf(fd, "%h\n", value) == 1) begin
       idle = (i % 4 == 0) ? 24'hFFFFFF : 24'h0;
       if (i == next_start) begin
-        if (k >= 0) script_count[lead + k] = count ? words_of_frame(words) : 0;
+        if (k >= 0) script_count[lead + k] = count ? words_of_frame(lead + k) : 0;
         k++;
         count = 0;
         next_start = 256 + (3125 * (k + 1)) / 4;
@@ -314,15 +313,12 @@ module tb_fh_peer #(
       end else if (count > 0 || value != idle) begin
         if (count == 0 && value != 24'h555555)
           fail($sformatf("fh_rx_words.txt: slot %0d starts with %h", k, value));
-        if (count < 800) begin
-          words[count] = value;
-          script_words[lead + k][count] = value;
-        end
+        if (count < 800) script_words[lead + k][count] = value;
         count++;
       end
       i++;
     end
-    if (k >= 0) script_count[lead + k] = count ? words_of_frame(words) : 0;
+    if (k >= 0) script_count[lead + k] = count ? words_of_frame(lead + k) : 0;
     $fclose(fd);
     script_frames = lead + k + 1;
     for (int f = 0; f < lead; f++)

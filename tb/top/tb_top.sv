@@ -252,10 +252,11 @@ module tb_top;
   endfunction
 
   initial begin : uplink_latency
-    int seen = -1;
+    int seen;
     int bfn;
     real cycles;
     logic [31:0] value;
+    seen = -1;
     wait (peer_start);
     forever begin
       @(posedge clk_core);
@@ -277,10 +278,11 @@ module tb_top;
   end
 
   initial begin : downlink_latency
-    int seen = -1;
+    int seen;
     int bfn;
     real cycles;
     logic [31:0] value;
+    seen = -1;
     wait (peer_start);
     forever begin
       @(posedge clk_core);
@@ -317,10 +319,22 @@ module tb_top;
     end
   end
 
+  // TIME-OUT
+  initial begin
+    wait (radio_start);
+    #(first_bf_time - $realtime + timeout_bf * BF_PERIOD);
+    fail($sformatf("time-out after %0d BFs: %0d of %0d frames and %0d of %0d radio TX BFs checked",
+                   timeout_bf, peer.frames_checked, peer.expected_frames, radio.checked_bfs,
+                   radio.expected_bfs));
+    final_checks();
+    finish_run();
+  end
+
   // STOP ON FIRST ERROR
   initial begin
-    if ($test$plusargs("continue_on_error")) wait (0);
-    wait (errors > 0);
+    bit keep_going;
+    keep_going = $test$plusargs("continue_on_error");
+    wait (errors > 0 && !keep_going);
     #(100 * CORE_PERIOD);
     finish_run();
   end
@@ -537,7 +551,6 @@ module tb_top;
   // MAIN SEQUENCE
   initial begin
     logic [31:0] value;
-    realtime limit;
 
     read_plusargs();
     read_config();
@@ -568,33 +581,22 @@ module tb_top;
     if (value !== launch_offset) fail($sformatf("LAUNCH_OFFSET reads back %h", value));
 
     // Traffic: training idles, then the lead-in BFs on the reference schedule
+    if (timeout_bf == 0) timeout_bf = radio.lead_in + num_bf + 24;
     @(posedge clk_core);
     first_bf_time = $realtime + 4 * BF_PERIOD;
     first_frame_time = first_bf_time + (radio.lead_in + 2) * BF_PERIOD + 600 * CORE_PERIOD;
     radio_start = 1;
     peer_start = 1;
 
-    if (timeout_bf == 0) timeout_bf = radio.lead_in + num_bf + 24;
-    limit = first_bf_time + timeout_bf * BF_PERIOD;
-    fork
-      begin
-        case (scenario)
-          "normal", "scripted": ;
-          "radio_clock_stop": radio_clock_stop();
-          "domain_resets": domain_resets();
-          "reg_reset_sweep": reg_reset_sweep();
-          "launch_offset": launch_offset_step();
-          default: fail({"unknown scenario ", scenario});
-        endcase
-        if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
-      end
-      begin
-        wait ($realtime > limit);
-        fail($sformatf("time-out after %0d BFs: %0d of %0d frames and %0d of %0d radio TX BFs checked",
-                       timeout_bf, peer.frames_checked, peer.expected_frames, radio.checked_bfs,
-                       radio.expected_bfs));
-      end
-    join_any
+    case (scenario)
+      "normal", "scripted": ;
+      "radio_clock_stop": radio_clock_stop();
+      "domain_resets": domain_resets();
+      "reg_reset_sweep": reg_reset_sweep();
+      "launch_offset": launch_offset_step();
+      default: fail({"unknown scenario ", scenario});
+    endcase
+    if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
     final_checks();
     finish_run();
   end
