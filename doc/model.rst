@@ -15,10 +15,10 @@ Module                 Content
 =====================  =================================================================
 ``fhc.params``         shared constants, also written to ``rtl/common/fhc_pkg.sv``
 ``fhc.bits``           bit writer and reader, CRC-8, CRC-16/CCITT-FALSE, CRC-32
-``fhc.engine``         reference engines, one sample at a time, writing real bits
+``fhc.timing``         BF numbers, symbol and slot starts
+``fhc.engine``         reference engine, one sample at a time, and the rate controller
 ``fhc.fast``           the same engines for 8 engines x 16 components in lockstep
-``fhc.ratecontrol``    rate controller
-``fhc.framing``        frame assembly and the deframer
+``fhc.framing``        frame assembly and the frame checks of the deframer
 ``fhc.uplink``         ``compress()``: compressors, rate control and framer
 ``fhc.downlink``       ``decompress()``: deframer, playout and decompressors
 ``fhc.links``          radio and fronthaul link words and their parsers
@@ -65,10 +65,11 @@ not muted), and the deframer counters.
 Speed
 -----
 
-The lockstep path codes one radio frame of 64 AxCs (38,400 BFs) in about 50 s per
-ratio, and the reference path is about six times slower. ``decompress`` parses the bits
-in plain Python and runs the arithmetic in lockstep, which takes about twice the time of
-``compress``.
+The lockstep path codes one radio frame of 64 AxCs (38,400 BFs) in 60 to 90 s per
+ratio on a shared 15-core machine, so the full-size EVM run of both ratios takes about
+three minutes. The reference path is about eight times slower. ``decompress`` parses
+the bits in plain Python and runs the arithmetic in lockstep, which takes about two and
+a half times as long as ``compress``.
 
 Vector files
 ============
@@ -233,8 +234,11 @@ Case                        BFs         Purpose
 ==========================  ==========  ==========================================================
 ``ci_lte_r2.json``          552         one 276-BF and one 274-BF symbol from a slot start, ratio 2
 ``ci_lte_r4.json``          552         the same at ratio 4
-``dr2_step.json``           552         silence, then full scale at the second symbol start
-``cap_noise.json``          64          full-scale noise on every AxC, every window capped
+``dr2_step.json``           552         silence, then full-scale noise from the second symbol
+                                        start, the first nine windows of it capped, ratio 2
+``dr2_step_r4.json``        552         the same at ratio 4
+``cap_noise.json``          64          full-scale noise on every AxC from a slot start, the
+                                        first two windows capped
 ``ramp_zeros.json``         64          ramps across a symbol start, ratio 4
 ``zeros.json``              552         silence
 ``loss_ratio_change.json``  600         starts 6 BFs before a symbol, discard BFs mid-symbol,
@@ -250,6 +254,9 @@ The vectors are written with::
 from the lockstep path. A 552-BF case is 70,656 core cycles, which the engine-level
 testbenches simulate in seconds. The chip-level testbench adds the link domains at about
 three link words per core cycle, and for it the 64-BF cases are the short ones.
+
+Every case keeps its first frame, because the chip acquires the downlink timing from the
+first good frame and would otherwise not play the first BFs of the case at all.
 
 Tuning
 ======
