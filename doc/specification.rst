@@ -376,6 +376,13 @@ checks the header CRC, and writes each segment into the input window buffer of i
 decompressor as the bytes arrive. At the FCS it commits the window if the FCS is good,
 and discards it otherwise. The input window buffer holds four windows.
 
+A window slot has a tag (valid flag and BF number). A frame clears its slot's tag when its
+header is accepted, and the tag becomes valid with the window's BF number only at a good
+FCS. Every playout point clears the tag of its slot, whether the window plays or mutes.
+These rules, settled with the deframer model (``formal/deframer.m``), keep a stale or
+half-written window from ever being played, also after the BF number wraps. Three slots
+are the minimum at both playout offsets, so four leave one window of margin.
+
 Each committed window is checked against the downlink timing:
 
 * Sequence gap. A sequence number other than the previous one plus one is counted. The
@@ -396,7 +403,15 @@ later. Playout starts at the next symbol start after acquisition.
 
 If a frame's SFD arrives more than 64 cycles away from the point predicted by the downlink
 counter, a BF slip is counted and the counter is acquired again, so a peer that is not
-syntonized costs one symbol.
+syntonized costs one symbol. The same window of 64 cycles decides whether a frame may be
+written at all. A frame outside it mutes playout at once and clears every slot tag, and it
+can itself acquire the downlink if its FCS is good. The acquiring frame is committed, and
+playout starts at the first symbol-start window whose playout point comes after
+acquisition, which can be the acquiring window itself.
+
+At the default offset of 384 cycles a frame inside the SFD window commits at least 64
+cycles before its playout point, so ``LATE_FRAME`` can only count with offsets below 328
+cycles.
 
 Decompressor
 ------------
@@ -486,7 +501,7 @@ core                   radio_tx            Gray-coded FIFO, 4 x 44 x 16    one r
 fh_rx                  core                Gray-coded FIFO, 4 x 24 x 16    one fh_rx period
 core                   fh_tx               Gray-coded FIFO, 4 x 24 x 16    one fh_tx period
 radio_rx, fh_rx        core                toggle monitor, two-flop sync   one core period
-core                   link domains        reset request, two-flop sync    one link period
+core                   link domains        reset, async assert, sync release  one link period
 mgmt                   core                request and acknowledge         one core period
 core                   mgmt                acknowledge and read data       one mgmt period
 mgmt                   core, sdram         PLL lock, reset, two-flop sync  one core period
@@ -525,9 +540,21 @@ sdram       Trace capture only (not built yet).
 ==========  ============================================================================
 
 A reset of either side of a crossing resets both halves of every FIFO and handshake on
-that crossing. The reset is carried into the other domain through its own synchronizer,
-and both sides stay held until both synchronized resets have ended, so both pointers are
-zero when traffic restarts. No port accepts a transfer while the logic behind it is held.
+that crossing. The rules below were settled with the bridge model (``formal/bridge.m``):
+
+* A reset of either side asserts in both halves at once, asynchronously, and is released
+  in each domain through two flops of that domain's clock. This holds for the core's
+  reset request toward a link domain too, which must work while that link clock is
+  stopped.
+* After its own release, each side stays held until it has seen, through two flops, that
+  the other side is released. Both pointers are then zero.
+* Whatever is in the FIFO when a reset or a clock loss asserts is discarded and accounted
+  to that event (the lost-clock or BF-slip counter), never to the overflow counter.
+* The toggle flop that the clock monitor watches is not cleared by the link reset or by
+  the loss reset. The loss reset stays asserted while the clock is lost and is released
+  after two core cycles that each saw a link edge. A core reset clears the monitor.
+
+No port accepts a transfer while the logic behind it is held.
 
 Outstanding register accesses are tracked in the mgmt domain, outside the handshake reset.
 When the core domain is reset while an access is in flight, that access completes once
