@@ -501,7 +501,7 @@ core                   radio_tx            Gray-coded FIFO, 4 x 44 x 16    one r
 fh_rx                  core                Gray-coded FIFO, 4 x 24 x 16    one fh_rx period
 core                   fh_tx               Gray-coded FIFO, 4 x 24 x 16    one fh_tx period
 radio_rx, fh_rx        core                toggle monitor, two-flop sync   one core period
-core                   link domains        reset, async assert, sync release  one link period
+core                   link domains        reset, async set, sync clear    one link period
 mgmt                   core                request and acknowledge         one core period
 core                   mgmt                acknowledge and read data       one mgmt period
 mgmt                   core, sdram         PLL lock, reset, two-flop sync  one core period
