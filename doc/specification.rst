@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Fronthaul compression subsystem: specification
-==========================================
+==============================================
 
 Design
 ======
