@@ -274,6 +274,13 @@ Constants                              EVM ratio 2  EVM ratio 4  Overflow r2/r4 
 ``RICE_SUM_INIT`` 128, ``S_NOM`` 14/26  0.177 %      2.947 %      0 / 0           3.987
 =====================================  ===========  ===========  ==============  ==============
 
+Over the full radio frame (20 slots) the final constants give an added EVM of 0.177 %
+at ratio 2 and 2.948 % at ratio 4 (worst AxC 2.956 %), with no smoothing overflow. The
+payload ratios are 2.000 and 3.986, and the ratios on the link, with frame overhead and
+the minimum idle gap, are 1.950 and 3.792. The full-size run is::
+
+    cd model && python3 run_evm.py
+
 The first row overflows in the first window of nearly every symbol. A Rice sum of 4,096
 starts every component at ``k = 8``, so the 160 codes of that window cost about 1,360
 bits against the 809 bits left after the headers and the raw samples, whatever the step.

@@ -1,7 +1,5 @@
 import zlib
 
-import numpy as np
-
 
 class BitWriter:
     def __init__(self):
@@ -84,7 +82,3 @@ def crc16_ccitt_false(data):
 def crc32(data):
     return zlib.crc32(bytes(data)) & 0xFFFFFFFF
 
-
-def bitlen(values):
-    """bit_length of non-negative int64 values below 2**52, element-wise."""
-    return np.frexp(values.astype(np.float64))[1].astype(np.int64)

@@ -15,6 +15,3 @@ def bf_flags(bfn):
     symbol = np.isin(offset, SYMBOL_OFFSETS)
     return symbol, offset == 0
 
-
-def is_symbol_start(bfn):
-    return (bfn % p.BF_PER_SLOT) in SYMBOL_OFFSETS
