@@ -4,7 +4,7 @@ module compressor_tb;
   import fhc_pkg::*;
 
   localparam int ENGINES = NUM_ENGINES;
-  localparam int DRAIN_CYCLES = 64;
+  localparam int DRAIN_CYCLES = 200;
 
   string vector_dir;
 
@@ -13,6 +13,21 @@ module compressor_tb;
   logic gate_enable = 1'b1;
 
   always #10 clk = ~clk;
+
+  // CLOCK GATE PATTERN
+  // With +gate_percent=P the gate closes on about P percent of the cycles. The whole
+  // uplink stalls with it: stimulus holds its item until a cycle with the gate open.
+  int gate_percent = 0;
+  int gate_seed = 1;
+
+  int gated_cycles = 0;
+
+  always @(posedge clk)
+    if (!gate_enable) gated_cycles++;
+
+  always @(posedge clk)
+    if (rst_n && gate_percent > 0)
+      gate_enable <= ($unsigned($random(gate_seed)) % 100) >= gate_percent;
 
   // STIMULUS SIGNALS
   logic        eng_in_valid = 1'b0;
@@ -153,9 +168,16 @@ module compressor_tb;
     for (int e = 0; e < ENGINES; e++) overflow_count[e] = 0;
   end
 
+  int done_count [ENGINES];
+
+  initial
+    for (int e = 0; e < ENGINES; e++) done_count[e] = 0;
+
   always @(posedge clk)
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < ENGINES; e++) begin
       if (smooth_overflow[e]) overflow_count[e]++;
+      if (win_done[e]) done_count[e]++;
+    end
 
   initial begin : segment_reader
     logic [71:0] words [ENGINES][32];
@@ -211,6 +233,8 @@ module compressor_tb;
     int bf, cycle, symbol, slot, discard, ratio_now, value;
     int overflow_fd, expected_overflow;
 
+    if ($value$plusargs("gate_percent=%d", gate_percent))
+      gate_seed = gate_percent;
     if (!$value$plusargs("vectors=%s", vector_dir)) begin
       $display("FAIL: +vectors=<dir> not given");
       $fatal(1, "compressor_tb: no vectors");
@@ -253,7 +277,7 @@ module compressor_tb;
         code = $fscanf(input_fd, "%h", value);
         eng_in_sample[e] <= 15'(value);
       end
-      @(posedge clk);
+      do @(posedge clk); while (!gate_enable);
     end
     eng_in_valid <= 1'b0;
     repeat (DRAIN_CYCLES) @(posedge clk);
@@ -265,12 +289,16 @@ module compressor_tb;
     if (windows != num_bf / 2)
       fail($sformatf("%0d windows checked, expected %0d", windows, num_bf / 2));
     for (int e = 0; e < ENGINES; e++) begin
+      if (done_count[e] != num_bf / 2)
+        fail($sformatf("engine %0d: %0d win_done pulses, expected %0d", e, done_count[e],
+                       num_bf / 2));
       code = $fscanf(overflow_fd, "%h", expected_overflow);
       if (overflow_count[e] != expected_overflow)
         fail($sformatf("engine %0d: %0d overflow pulses, expected %0d", e, overflow_count[e],
                        expected_overflow));
     end
-    $display("PASS compressor: %0d BFs, %0d windows, %0d engines", num_bf, windows, ENGINES);
+    $display("PASS compressor: %0d BFs, %0d windows, %0d engines, %0d gated cycles", num_bf,
+             windows, ENGINES, gated_cycles);
     $finish;
   end
 
