@@ -2,10 +2,10 @@ PYTHON ?= python3
 BUILD  ?= build
 
 .PHONY: test test-quick pkg-check lint primitives pins model-tests unit-tests top-short synth pack \
-        full evm model clean
+        full evm model equiv mutants clean
 
 # CI entry point
-test: pkg-check lint primitives pins model-tests unit-tests top-short synth pack
+test: pkg-check lint primitives pins model-tests unit-tests top-short synth pack mutants
 	@echo "make test: all checks passed"
 
 pkg-check:
@@ -40,7 +40,13 @@ synth:
 pack:
 	flow/pnr.sh --pack-only
 
+mutants:
+	$(PYTHON) tools/mutate.py run
+
 # Outside CI
+equiv:
+	$(PYTHON) flow/equiv_gated_clock.py --top fhc_compressor
+
 full:
 	flow/full.sh
 
