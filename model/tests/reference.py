@@ -228,16 +228,11 @@ class Compressor:
             step = self.rate.step(bfn, ratios[half])
             self.steps[bfn] = step
             used = 0
+            # A discard header that no longer fits leaves a capped normal BF, which is what
+            # the decoder sees
             if not self.started:
-                if put("1100"):
-                    used += 4
-                self.rate.emitted(bfn, used)
-                self.counts[bfn] = used
-                for t in range(128):
-                    c, n, axc, iq = cycle_component(self.engine, t)
-                    recon[(bfn, axc, n, iq)] = 0
-                continue
-            if start:
+                header = "1100"
+            elif start:
                 self.offsets = list(offsets[8 * self.engine: 8 * self.engine + 8])
                 for comp in self.components:
                     comp.restart()
@@ -247,11 +242,18 @@ class Compressor:
                 header = "0" + twos(step, 5)
             if put(header):
                 used += len(header)
+                if not self.started:
+                    self.rate.emitted(bfn, used)
+                    self.counts[bfn] = used
+                    for t in range(128):
+                        c, n, axc, iq = cycle_component(self.engine, t)
+                        recon[(bfn, axc, n, iq)] = 0
+                    continue
             for t in range(128):
                 c, n, axc, iq = cycle_component(self.engine, t)
                 comp = self.components[c]
                 x = samples(bfn, axc, n, iq)
-                if start and n < 6:
+                if self.started and start and n < 6:
                     put(twos(x, 15))
                     comp.shift_in(x)
                     recon[(bfn, axc, n, iq)] = x

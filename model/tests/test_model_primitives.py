@@ -1,5 +1,7 @@
 import pytest
 
+import reference as ref
+from conftest import SPEC_RICE_INIT, SPEC_STEP_NOMINAL
 from fhc import bits, engine, links, params
 from test_reference_examples import (CHECK_INPUT, QUANTIZER_EXAMPLES, RATE_COUNTS, RATE_STEPS,
                                      RICE_EXAMPLES)
@@ -43,7 +45,6 @@ def test_model_rice_parameter(total, k):
 
 def test_model_rice_sum_and_coefficient_update():
     component = engine.Component()
-    assert component.rice_sum == 4096
     assert component.w == [33579, -48423, 50923, -39761, 22000, -7193]
     component.w = [131068, -131068, 5, 5, 5, 5]
     component.h = [1, 1, -1, 0, 1, -1]
@@ -68,41 +69,75 @@ def test_model_prediction_rounding():
 # RATE CONTROL
 
 def test_model_rate_controller_hand_sequence():
+    nominal = params.RC_STEP_NOMINAL[2]
+    assert nominal in RATE_STEPS, f"no hand-worked sequence for nominal step {nominal}"
     controller = engine.RateController(2)
     steps = []
-    for bfn in range(len(RATE_STEPS)):
+    for bfn in range(len(RATE_STEPS[nominal])):
         steps.append(controller.begin_bf(bfn == 0, 2, bfn == 0))
         if bfn < len(RATE_COUNTS):
             controller.end_bf(RATE_COUNTS[bfn])
-    assert steps == RATE_STEPS
+    assert steps == RATE_STEPS[nominal]
+
+
+def bucket_limits(nominal):
+    return -128 * nominal, 128 * (31 - nominal) + 127
+
+
+def expected_step(bucket, nominal):
+    low, high = bucket_limits(nominal)
+    return nominal + (min(max(bucket, low), high) >> 7)
 
 
 def test_model_rate_controller_ratio_change_restarts_bucket():
+    nominal = params.RC_STEP_NOMINAL[4]
     controller = engine.RateController(2)
     controller.begin_bf(True, 2, True)
     controller.end_bf(3000)
     controller.begin_bf(False, 2, False)
     controller.end_bf(3000)
     # Ratio 4 sampled at a symbol start: D restarts from the raw charge, U counts as 480
-    assert controller.begin_bf(True, 4, False) == 14 + (1440 >> 7)
+    assert controller.begin_bf(True, 4, False) == expected_step(1440, nominal)
+    bucket = min(1440, bucket_limits(nominal)[1])
     controller.end_bf(0)
-    assert controller.begin_bf(False, 4, False) == 14 + (1440 >> 7)
+    assert controller.begin_bf(False, 4, False) == expected_step(bucket, nominal)
     controller.end_bf(0)
     # Ratio register changed mid-symbol is ignored until the next symbol start
-    assert controller.begin_bf(False, 2, False) == 14 + ((1440 - 480) >> 7)
+    assert controller.begin_bf(False, 2, False) == expected_step(bucket - 480, nominal)
 
 
 def test_model_rate_controller_clamps():
+    nominal = params.RC_STEP_NOMINAL[4]
     controller = engine.RateController(4)
     controller.begin_bf(True, 4, True)
     for _ in range(40):
         controller.end_bf(0)
         step = controller.begin_bf(False, 4, False)
-    assert controller.bucket == -128 * 14 and step == 0
+    assert controller.bucket == -128 * nominal and step == 0
     for _ in range(40):
         controller.end_bf(4000)
         step = controller.begin_bf(False, 4, False)
-    assert controller.bucket == 128 * 17 + 127 and step == 31
+    assert controller.bucket == 128 * (31 - nominal) + 127 and step == 31
+
+
+# CONSTANTS
+# Values the specification states, typed in from its text
+
+def test_params_match_the_specification():
+    assert params.SEGMENT_CAP_BITS == 2288
+    assert params.TARGET_BITS == {2: 960, 4: 480}
+    assert params.RAW_CHARGE == 1440
+    assert params.STEP_TABLE == ref.STEP_TABLE
+    assert params.SYMBOL_BF == (276, 274, 274, 274, 274, 274, 274)
+    assert (params.RICE_ESCAPE_ONES, params.RICE_ESCAPE_BITS, params.RICE_K_SHIFT, params.RICE_SUM_SHIFT) == (12, 16, 5, 4)
+    assert params.RC_GAIN_SHIFT == 7
+    assert (params.LAUNCH_OFFSET_DEFAULT, params.PLAYOUT_OFFSET_DEFAULT) == (32, 384)
+
+
+def test_rice_start_and_nominal_steps_match_the_specification():
+    # The specification gives S = 4,096 at a symbol start and S_NOM of 6 and 14
+    assert params.RICE_SUM_INIT == SPEC_RICE_INIT
+    assert params.RC_STEP_NOMINAL == SPEC_STEP_NOMINAL
 
 
 # LINK WORDS

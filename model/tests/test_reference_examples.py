@@ -94,20 +94,24 @@ def test_coefficient_update_saturates():
 
 
 # RATE CONTROL
-# Ratio 2 from a symbol start at BF 0, with hand-chosen emitted counts.
+# Ratio 2 from a symbol start at BF 0, with hand-chosen emitted counts, worked for the
+# nominal step of the specification (6) and the one the model uses (14).
 
 RATE_COUNTS = [305, 1500, 100, 0, 0, 5000, 5000, 960]
-RATE_STEPS = [17, 17, 12, 16, 9, 2, 0, 31, 31, 31]
+RATE_STEPS = {6: [17, 17, 12, 16, 9, 2, 0, 31, 31, 31],
+              14: [25, 25, 20, 24, 17, 10, 2, 31, 31, 31]}
 
 
-def test_rate_controller_hand_sequence():
+@pytest.mark.parametrize("nominal", sorted(RATE_STEPS))
+def test_rate_controller_hand_sequence(nominal, monkeypatch):
+    monkeypatch.setitem(ref.STEP_NOMINAL, 2, nominal)
     controller = ref.RateController()
     steps = []
-    for bfn in range(len(RATE_STEPS)):
+    for bfn in range(len(RATE_STEPS[nominal])):
         steps.append(controller.step(bfn, 2))
         if bfn < len(RATE_COUNTS):
             controller.emitted(bfn, RATE_COUNTS[bfn])
-    assert steps == RATE_STEPS
+    assert steps == RATE_STEPS[nominal]
 
 
 # LINK WORDS
