@@ -68,8 +68,8 @@ Speed
 The lockstep path codes one radio frame of 64 AxCs (38,400 BFs) in 60 to 90 s per
 ratio on a shared 15-core machine, so the full-size EVM run of both ratios takes about
 three minutes. The reference path is about eight times slower. ``decompress`` parses
-the bits in plain Python and runs the arithmetic in lockstep, which takes about two and
-a half times as long as ``compress``.
+the bits in plain Python and runs the arithmetic in lockstep, which takes about twice as
+long as ``compress``.
 
 Vector files
 ============

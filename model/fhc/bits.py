@@ -19,7 +19,7 @@ class BitReader:
     """Reads MSB first from a segment and refuses to read past its length."""
 
     def __init__(self, data, length):
-        self.bits = "".join(f"{byte:08b}" for byte in data)[:length]
+        self.bits = format(int.from_bytes(data, "big"), f"0{8 * len(data)}b")[:length] if data else ""
         self.length = length
         self.pointer = 0
 
@@ -32,19 +32,6 @@ class BitReader:
         chunk = self.bits[self.pointer:self.pointer + width]
         self.pointer += width
         return int(chunk, 2) if width else 0
-
-    def ones_run(self, limit):
-        """Count one bits up to limit, consuming the terminating zero when there is one."""
-        end = min(self.pointer + limit, self.length)
-        zero = self.bits.find("0", self.pointer, end)
-        if zero < 0:
-            if end - self.pointer < limit:
-                raise ValueError("unary run past segment length")
-            self.pointer = end
-            return limit
-        run = zero - self.pointer
-        self.pointer = zero + 1
-        return run
 
 
 # CRCS

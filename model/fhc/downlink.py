@@ -4,8 +4,7 @@ import numpy as np
 
 from fhc import params as p
 from fhc.bits import BitReader
-from fhc.engine import (COMMAND, SAMPLE_MAX, SAMPLE_MIN, Component, clamp, rice_parameter, rice_unmap,
-                        step_size)
+from fhc.engine import COMMAND, SAMPLE_MAX, SAMPLE_MIN, Component, clamp, step_size
 from fhc.fast import LockstepEngines, clamp as clamp_array
 from fhc.framing import FrameError, parse_frame
 from fhc.timing import bf_flags, bf_numbers
@@ -121,23 +120,36 @@ class BitParser:
                 except ValueError as error:
                     raise DecodeError(str(error))
 
-        # Codes
+        # Codes, with the bit reader inlined because this loop sets the decoder's speed
+        bits, pointer, length = reader.bits, reader.pointer, reader.length
+        rice_sum, values = self.rice_sum, parsed.values
+        escape_ones, escape_bits = p.RICE_ESCAPE_ONES, p.RICE_ESCAPE_BITS
+        escape_end = length - escape_ones
         for t in range(first_coded, p.CORE_CYCLES_PER_BF):
-            self.cycle = t
             c = t % p.COMPONENTS
+            total = rice_sum[c]
             u = 0
-            if reader.remaining() > 0:
-                k = rice_parameter(self.rice_sum[c])
-                try:
-                    ones = reader.ones_run(p.RICE_ESCAPE_ONES)
-                    if ones < p.RICE_ESCAPE_ONES:
-                        u = (ones << k) | reader.read(k)
-                    else:
-                        u = reader.read(p.RICE_ESCAPE_BITS)
-                except ValueError as error:
-                    raise DecodeError(str(error))
-            self.rice_sum[c] += u - (self.rice_sum[c] >> p.RICE_SUM_SHIFT)
-            parsed.values[t] = rice_unmap(u)
+            if pointer < length:
+                k = (total >> p.RICE_K_SHIFT).bit_length()
+                zero = bits.find("0", pointer, pointer + escape_ones if pointer <= escape_end else length)
+                if zero < 0:
+                    start = pointer + escape_ones
+                    if start + escape_bits > length:
+                        self.cycle = t
+                        raise DecodeError("code past segment length")
+                    u = int(bits[start:start + escape_bits], 2)
+                    pointer = start + escape_bits
+                else:
+                    ones = zero - pointer
+                    pointer = zero + 1
+                    if pointer + k > length:
+                        self.cycle = t
+                        raise DecodeError("code past segment length")
+                    u = (ones << k) | (int(bits[pointer:pointer + k], 2) if k else 0)
+                    pointer += k
+            rice_sum[c] = total + u - (total >> p.RICE_SUM_SHIFT)
+            values[t] = u >> 1 if u % 2 == 0 else -((u + 1) >> 1)
+        reader.pointer = pointer
 
 
 # ARITHMETIC
