@@ -188,31 +188,26 @@ module fhc_compressor
     );
   end
 
-  // Components not written since reset start from the restart values, as the model does.
-  logic [COMPONENTS-1:0] fresh;
-  logic                  initial_1;
-
-  assign initial_1 = c1.restart || fresh[c1.component];
-
   // STEP SIZE AND TAP OPERANDS
   logic signed [17:0] coefficient_1 [TAPS];
   logic signed [15:0] history_1 [TAPS];
-  logic               initial_2;
   logic [4:0]         step_2;
   logic signed [6:0]  offset_sum;
   logic signed [2:0]  axc_offset;
 
+  // A symbol restart is applied at write-back of sample 0. Raw samples never use the
+  // prediction, and a component is only coded after its restart, so the state read for
+  // samples 0 to 5 needs no override.
   always_comb
     for (int j = 0; j < TAPS; j++) begin
-      coefficient_1[j] = initial_1 ? W_INIT[j] : state_read[j][33:16];
-      history_1[j]     = initial_1 ? 16'sd0 : state_read[j][15:0];
+      coefficient_1[j] = state_read[j][33:16];
+      history_1[j]     = state_read[j][15:0];
     end
 
   assign axc_offset = offsets[3*c1.component[3:1] +: 3];
   assign offset_sum = 7'(step_index) + 7'(axc_offset);
 
   always_ff @(posedge engine_clk) begin
-    initial_2 <= initial_1;
     if (offset_sum < 0)
       step_2 <= 5'd0;
     else if (offset_sum > 7'sd31)
@@ -243,7 +238,6 @@ module fhc_compressor
   logic [DELAY_BITS-1:0] delay_write, delay_read;
   logic signed [17:0]    coefficient_12 [TAPS];
   logic signed [15:0]    history_12 [TAPS];
-  logic                  initial_d [3:9];
   logic [4:0]            step_d [3:6];
 
   always_comb begin
@@ -275,10 +269,7 @@ module fhc_compressor
   end
 
   always_ff @(posedge engine_clk) begin
-    initial_d[3] <= initial_2;
     step_d[3]    <= step_2;
-    for (int s = 4; s <= 9; s++)
-      initial_d[s] <= initial_d[s-1];
     for (int s = 4; s <= 6; s++)
       step_d[s] <= step_d[s-1];
   end
@@ -324,7 +315,7 @@ module fhc_compressor
     .read_data     (rice_read)
   );
 
-  assign rice_9 = initial_d[9] ? 20'(RICE_SUM_INIT) : rice_read;
+  assign rice_9 = rice_read;
 
   function automatic logic [3:0] bit_length(logic [14:0] value);
     bit_length = 4'd0;
@@ -630,9 +621,11 @@ module fhc_compressor
 
   always_comb
     for (int j = 0; j < TAPS; j++)
-      coefficient_next[j] = lms_step(coefficient_12[j], history_12[j], quotient_sign);
+      coefficient_next[j] = c12.restart ? W_INIT[j]
+                          : lms_step(coefficient_12[j], history_12[j], quotient_sign);
 
-  assign rice_next = c12.raw ? rice_12
+  assign rice_next = c12.restart ? 20'(RICE_SUM_INIT)
+                   : c12.raw ? rice_12
                    : rice_12 + (zero_12 ? 20'd0 : 20'(mapped_12)) - (rice_12 >> RICE_SUM_SHIFT);
 
   // WRITE-BACK
@@ -644,7 +637,7 @@ module fhc_compressor
     coefficient_13 <= coefficient_next;
     history_13[0]  <= 16'(recon_12);
     for (int j = 1; j < TAPS; j++)
-      history_13[j] <= history_12[j-1];
+      history_13[j] <= c12.restart ? 16'sd0 : history_12[j-1];
     rice_13      <= rice_next;
     recon_sample <= muted_12 ? 15'd0 : recon_12;
   end
@@ -658,12 +651,6 @@ module fhc_compressor
   for (genvar j = 0; j < TAPS; j++) begin : g_write
     assign state_write_data[j] = {2'b00, coefficient_13[j], history_13[j]};
   end
-
-  always_ff @(posedge engine_clk or negedge rst_n)
-    if (!rst_n)
-      fresh <= '1;
-    else if (state_write_enable)
-      fresh[state_write_address] <= 1'b0;
 
   assign recon_valid = v13 && gate_enable;
 
