@@ -25,6 +25,7 @@ module tb_fh_peer #(
   int      corrupt_bfn = -1;       // loopback inverts the last FCS byte of this window
   int      lead_in_frames = 2;     // scripted mode: discard frames before frame 0
   int      compare_count = MAX_FRAMES;
+  real     timing_ppm = 0.0;       // scripted mode: frame timing offset of a peer that is not syntonized
 
   // EXPECTED UPLINK FRAMES
   logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
@@ -202,7 +203,7 @@ module tb_fh_peer #(
         if (queue_count[queue_tail % 64] < 800)
           queue_words[queue_tail % 64][queue_count[queue_tail % 64]] = rx_word;
         queue_count[queue_tail % 64]++;
-        if (frame_bytes == 9) frame_time = $realtime - (3 + receiver.delay[0]) * LINK_PERIOD;
+        if (frame_bytes == 9) frame_time = $realtime - (2 + receiver.delay[0]) * LINK_PERIOD;
         if (frame_bytes == 42) begin
           frame_total = 46;
           for (int e = 0; e < 8; e++) frame_total += segment_bytes(e);
@@ -399,7 +400,7 @@ module tb_fh_peer #(
           sending = -1;
         end
       end else if (scripted && script_next < script_frames
-                   && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD) begin
+                   && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)) begin
         sending = script_next;
         send_count = script_count[sending];
         send_total = 3 * send_count;

@@ -27,6 +27,9 @@ module tb_radio_board #(
   int      num_bf = 0;
   bit      check_tx = 1;
   int      compare_count = MAX_BF;
+  int      muted_symbols_allowed = 0;  // symbols that may be muted although the model plays them
+  int      muted_symbols = 0;
+  int      last_muted_symbol = -1;
   bit      tx_done = 0;
 
   // BF SOURCE
@@ -207,6 +210,15 @@ module tb_radio_board #(
   int          rx_bfn;
   bit          rx_compare;
   bit          rx_started = 0;
+  bit          zero_payload = 0;
+
+  // Symbols counted from BF 0 of the radio frame
+  function automatic int symbol_index(input int bfn);
+    int offset = bfn % 1920;
+    int index = 7 * (bfn / 1920);
+    if (offset >= 276) index += 1 + (offset - 276) / 274;
+    return index;
+  endfunction
 
   tb_link_rx #(.LANES(RADIO_LANES)) receiver (
     .clk(tx_clk), .restart(restart), .word(tx_word), .aligned(aligned),
@@ -217,6 +229,10 @@ module tb_radio_board #(
     restart <= 0;
     if (aligned && !restart) begin
       if (rx_position >= 0) begin
+        if (zero_payload && rx_word !== '0) begin
+          fail($sformatf("muted radio TX BF %0d word %0d is %h", rx_bfn, rx_position, rx_word));
+          zero_payload = 0;
+        end
         if (rx_compare && rx_word !== expected[rx_index][rx_position]) begin
           fail($sformatf("radio TX BF %0d word %0d: got %h, expected %h", rx_bfn, rx_position,
                          rx_word, expected[rx_index][rx_position]));
@@ -225,6 +241,7 @@ module tb_radio_board #(
         rx_position++;
         if (rx_position == BF_WORDS) begin
           rx_position = -1;
+          zero_payload = 0;
           if (rx_compare) begin
             checked_bfs++;
             rx_index++;
@@ -241,6 +258,20 @@ module tb_radio_board #(
         if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]))
           rx_started = 1;
         rx_compare = check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
+        if (rx_compare && rx_word[13] && !expected[rx_index][0][13] && muted_symbols_allowed > 0
+            && rx_word[43:14] == expected[rx_index][0][43:14]) begin
+          // muted instead of played: the payload must be zero
+          if (symbol_index(rx_bfn) != last_muted_symbol) begin
+            muted_symbols++;
+            last_muted_symbol = symbol_index(rx_bfn);
+            if (muted_symbols > muted_symbols_allowed)
+              fail($sformatf("radio TX BF %0d muted in symbol %0d, %0d symbols muted", rx_bfn, last_muted_symbol, muted_symbols));
+          end
+          zero_payload = 1;
+          rx_compare = 0;
+          rx_index++;
+          if (rx_index == expected_bfs) tx_done = 1;
+        end
         if (rx_compare) begin
           // aligned output is two words plus the lane delay behind the pins
           tx_marker_time[rx_bfn] = $realtime - (2 + receiver.delay[0]) * LINK_PERIOD;

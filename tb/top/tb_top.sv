@@ -199,6 +199,7 @@ module tb_top;
     if ($value$plusargs("radio_tx_ppb=%d", value)) radio_tx_ppb = value;
     if ($value$plusargs("fh_tx_ppb=%d", value)) fh_tx_ppb = value;
     if ($value$plusargs("lead_in=%d", value)) radio.lead_in = value;
+    if ($value$plusargs("peer_timing_ppb=%d", value)) peer.timing_ppm = value / 1000.0;
     if ($value$plusargs("lost_bfn=%d", value)) peer.lost_bfn = value;
     if ($value$plusargs("corrupt_bfn=%d", value)) peer.corrupt_bfn = value;
     if ($value$plusargs("timeout_bf=%d", value)) timeout_bf = value;
@@ -206,7 +207,7 @@ module tb_top;
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
-    peer.scripted = scenario == "scripted";
+    peer.scripted = scenario == "scripted" || scenario == "peer_drift";
   endtask
 
   // REGISTER ACCESS
@@ -455,6 +456,60 @@ module tb_top;
     end
   endtask
 
+  // Loss of the core PLL: alarm, register errors, core held in reset, recovery after relock
+  task automatic pll_loss();
+    logic [31:0] value;
+    bit failed, timed_out;
+    int discard_before;
+    limit_compare(200);
+    latency_compare = 0;
+    wait_bf(200);
+    core_pll_locked = 0;
+    core_stopped = 1;
+    #(3 * BF_PERIOD);
+    if (alarm[2] !== 1'b1) fail("alarm[2] not raised with the core PLL unlocked");
+    while (reg_lock) @(posedge clk_mgmt);
+    reg_lock = 1;
+    regs.access(0, REG_ID, '0, value, failed, timed_out);
+    reg_lock = 0;
+    if (timed_out || !failed) fail("register access with the core PLL unlocked did not end with reg_error");
+    core_stopped = 0;
+    #(2 * CORE_PERIOD);
+    core_pll_locked = 1;
+    #(8 * BF_PERIOD);
+    bus_read(REG_ALARM, value);
+    if (value[2] !== 1'b1) fail("ALARM bit 2 not set after the core PLL unlocked");
+    bus_write(REG_ALARM, 32'h4);
+    bus_read(REG_LINK_STATUS, value);
+    if (value[4] !== 1'b1) fail($sformatf("LINK_STATUS %h after relock", value));
+    // Traffic resumes at the symbol start at slot offset 276, after the core reset
+    wait_bf(290);
+    discard_before = peer.discard_frames;
+    wait_bf(330);
+    if (peer.discard_frames != discard_before) fail("uplink still sends discard windows after relock");
+    if (radio.muted_bfs == 0) fail("no radio TX BF was muted across the core PLL loss");
+  endtask
+
+  // A radio board restart moves its markers by 60 cycles: slip, discard, reacquire
+  task automatic radio_restart();
+    logic [31:0] value;
+    int discard_before;
+    limit_compare(200);
+    latency_compare = 0;
+    wait_bf(200);
+    first_bf_time = first_bf_time + 60 * CORE_PERIOD;
+    wait_bf(210);
+    bus_read(REG_RADIO_RX_BF_SLIP, value);
+    if (value == 0) fail("RADIO_RX_BF_SLIP did not count a marker moved by 60 cycles");
+    if (peer.discard_frames == 0) fail("no discard window after the uplink slipped");
+    wait_bf(290);
+    discard_before = peer.discard_frames;
+    wait_bf(330);
+    if (peer.discard_frames != discard_before) fail("uplink still sends discard windows after reacquisition");
+    bus_read(REG_LINK_STATUS, value);
+    if (value[2] !== 1'b1) fail($sformatf("uplink not acquired again: LINK_STATUS %h", value));
+  endtask
+
   // Uplink latency must move by exactly the LAUNCH_OFFSET change
   task automatic launch_offset_step();
     real latency_before, latency_after;
@@ -470,12 +525,24 @@ module tb_top;
       fail($sformatf("LAUNCH_OFFSET +40 moved the uplink latency by %.1f cycles", latency_after - latency_before));
   endtask
 
+  // A peer that is not syntonized: the deframer slips one BF, counts it and loses one symbol
+  task automatic peer_drift();
+    logic [31:0] value;
+    latency_compare = 0;
+    radio.muted_symbols_allowed = 1;
+    wait (peer.ul_done && radio.tx_done);
+    bus_read(REG_DL_BF_SLIP, value);
+    if (value == 0) fail("DL_BF_SLIP did not count the drifting peer");
+    if (radio.muted_symbols == 0) fail("no symbol was lost to the downlink slip");
+  endtask
+
   // FINAL CHECKS
   bit finishing = 0;
 
   task automatic final_checks();
     logic [31:0] value, low, high;
     bit disturbed = compare_limit_bfn >= 0;
+    bit drifting = scenario == "peer_drift";
     latency_compare = 0;
 
     if (!disturbed) begin
@@ -488,7 +555,7 @@ module tb_top;
       expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR");
       expect_register(REG_HEADER_ERROR, expected_dl[2], "HEADER_ERROR");
       expect_register(REG_SEQUENCE_GAP, expected_dl[3], "SEQUENCE_GAP");
-      expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
+      if (!drifting) expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
       bus_read(REG_FRAMES_RX, value);
       if (value < expected_dl[0]) fail($sformatf("FRAMES_RX %0d below the %0d committed frames", value, expected_dl[0]));
       bus_read(REG_FRAMES_TX, value);
@@ -594,6 +661,9 @@ module tb_top;
       "domain_resets": domain_resets();
       "reg_reset_sweep": reg_reset_sweep();
       "launch_offset": launch_offset_step();
+      "pll_loss": pll_loss();
+      "radio_restart": radio_restart();
+      "peer_drift": peer_drift();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
