@@ -143,6 +143,22 @@ output depends on them.
 reconstructed samples (4 each), in the order of ``ul_engine_in.txt``. These are the samples
 the decompressors will output. A muted (discard) BF has zero samples.
 
+``ul_trace.txt`` helps to find the first wrong step when a reconstruction differs. It
+has 128 lines per BF: ``bf_number`` (4), ``cycle`` (2) and then four fields for each
+engine, engine 0 first.
+
+=====================  ======  ==========================================================
+Field                  Digits  Content
+=====================  ======  ==========================================================
+prediction             4       ``p``, 15-bit two's complement
+q                      5       quantized residual after the cap, 17-bit two's complement
+k                      1       Rice parameter
+code_length            2       bits of the code appended, 0 when none was
+=====================  ======  ==========================================================
+
+Raw samples, capped samples and muted discard BFs have all four fields zero, except that
+a capped sample keeps its prediction and ``k``.
+
 ``ul_segments.txt`` has eight lines per window, engine 0 first.
 
 =====================  ======  ==========================================================

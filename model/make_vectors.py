@@ -120,7 +120,7 @@ def main(argv=None):
     bfn = bf_numbers(first_bfn, num_bf)
     symbol_start, slot_start = bf_flags(bfn)
 
-    ul = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard)
+    ul = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, trace=True)
 
     lost = set(case.get("dl_lost", []))
     corrupt = set(case.get("dl_corrupt", []))
@@ -166,6 +166,15 @@ def main(argv=None):
             recon_lines.append(f"{bfn[b]:04x} {t:02x} {sample_hexes(recon_cycles[b, t])}")
     write_lines(out / "ul_engine_in.txt", engine_in)
     write_lines(out / "ul_recon.txt", recon_lines)
+
+    prediction, quantized, rice_k, code_length = (engine_cycles(a) for a in ul.trace)
+    trace_lines = []
+    for b in range(num_bf):
+        for t in range(p.CORE_CYCLES_PER_BF):
+            fields = [f"{int(prediction[b, t, e]) & SAMPLE_MASK:04x} {int(quantized[b, t, e]) & 0x1FFFF:05x} "
+                      f"{int(rice_k[b, t, e]):x} {int(code_length[b, t, e]):02x}" for e in range(p.NUM_ENGINES)]
+            trace_lines.append(f"{bfn[b]:04x} {t:02x} " + " ".join(fields))
+    write_lines(out / "ul_trace.txt", trace_lines)
 
     write_lines(out / "ul_steps.txt", [
         f"{bfn[b]:04x} {int(ul.ratio[b] == 4):x} {int(ul.discard[b]):x} {hexes(ul.steps[b], 2)} "

@@ -57,6 +57,7 @@ class LockstepEngines:
         self.offsets = np.zeros((num_engines, p.AXC_PER_ENGINE), dtype=np.int64)
         self.length = np.zeros(num_engines, dtype=np.int64)
         self.capped = np.zeros(num_engines, dtype=bool)
+        self.trace = None                  # list to collect (prediction, q, k, code length) per BF
 
     def begin_window(self):
         self.length[:] = 0
@@ -105,6 +106,8 @@ class LockstepEngines:
         if kind == "discard":
             silent = sent
             if silent.all():
+                if self.trace is not None:
+                    self.trace.append(tuple(np.zeros_like(recon) for _ in range(4)))
                 return recon, self.length - start, np.zeros(e_count, dtype=np.int64), silent, values, lengths
             saved = (self.w.copy(), self.h.copy(), self.rice_sum.copy())
 
@@ -133,6 +136,8 @@ class LockstepEngines:
         codes_u = np.zeros((e_count, p.SAMPLES_PER_BF, p.COMPONENTS), dtype=np.int64)
         codes_k = np.zeros_like(codes_u)
         codes_length = np.zeros_like(codes_u)
+        predictions = np.zeros_like(codes_u)
+        quantized = np.zeros_like(codes_u)
         for n in range(first_coded, p.SAMPLES_PER_BF):
             prediction = self.predict()
             r = x[:, n] - prediction
@@ -161,6 +166,8 @@ class LockstepEngines:
             y = clamp(prediction + q * d, SAMPLE_MIN, SAMPLE_MAX)
             self.advance(q, u, y)
             recon[:, n] = y
+            predictions[:, n] = prediction
+            quantized[:, n] = q
             codes_u[:, n] = u
             codes_k[:, n] = k
             codes_length[:, n] = code_length
@@ -173,6 +180,11 @@ class LockstepEngines:
         if silent.any():
             self.w[silent], self.h[silent], self.rice_sum[silent] = (a[silent] for a in saved)
             recon[silent] = 0
+        if self.trace is not None:
+            trace = (predictions, quantized, codes_k, codes_length)
+            for array in trace:
+                array[silent] = 0
+            self.trace.append(trace)
         return recon, self.length - start, raw_bits, silent, values, lengths
 
 

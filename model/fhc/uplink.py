@@ -35,6 +35,7 @@ class UplinkResult(NamedTuple):
     window_bfn: np.ndarray         # (num_windows,) first BF number
     segments: list                 # per window, eight Segment, or None without a bitstream
     frames: list                   # bytes from preamble to FCS
+    trace: tuple = None            # prediction, q, k and code length, (num_bf, engine, sample, component)
 
 
 # ENGINE ORDER
@@ -81,7 +82,7 @@ def _check(iq, first_bfn, ratio, offsets, discard):
 
 
 def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bitstream=True,
-             mac_dst=MAC_DST_DEFAULT, mac_src=MAC_SRC_DEFAULT):
+             mac_dst=MAC_DST_DEFAULT, mac_src=MAC_SRC_DEFAULT, trace=False):
     """Compress 64 AxCs. ratio and discard may hold one value per BF (register and
     eng_in_discard), offsets the 64 AxC step offsets."""
     iq, num_bf, ratio_register, offsets, discard_in = _check(iq, first_bfn, ratio, offsets, discard)
@@ -110,6 +111,8 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
         segment_data = np.empty((num_windows, p.NUM_ENGINES), dtype=object)
     else:
         lockstep = LockstepEngines()
+        if trace:
+            lockstep.trace = []
         items = np.zeros((num_windows, p.NUM_ENGINES, p.BF_PER_WINDOW * ITEMS_PER_BF), dtype=np.int64)
         item_lengths = np.zeros_like(items) if bitstream else None
         if not bitstream:
@@ -192,4 +195,5 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
         smoothing_overflow=capped.sum(axis=0).astype(np.int64),
         bits_per_bf=bits, used_bits=used, steps=steps, buckets=buckets, ratio=ratio_used,
         discard=discard_out, muted=muted, capped=capped, window_bfn=window_bfn,
-        segments=segments, frames=frames)
+        segments=segments, frames=frames,
+        trace=tuple(np.stack(part) for part in zip(*lockstep.trace)) if trace and not reference else None)
