@@ -36,19 +36,23 @@ slow one for that comparison.
 Interfaces for other tools
 ==========================
 
-============================================================  ==================================
-Call                                                          Result
-============================================================  ==================================
-``fhc.uplink.compress(iq, first_bfn, ratio, offsets=None)``   ``recon``, ``smoothing_overflow``,
-                                                              ``bits_per_bf``, ``steps``,
-                                                              ``frames``, ``segments``
-``fhc.downlink.decompress(frames, first_bfn, num_bf,          ``samples``, ``mute``,
-lost=set())``                                                 ``engine_mute``, counters
-``fhc.links.radio_words(iq, first_bfn)``                      44-bit radio link words
-``fhc.links.parse_radio_words(words)``                        BF numbers, flags and samples
-``fhc.links.fronthaul_words(frames)``                         24-bit fronthaul link words
-``fhc.links.parse_fronthaul_words(words)``                    frames
-============================================================  ==================================
+=================  =====================================================  ======================
+Module             Call                                                   Result
+=================  =====================================================  ======================
+``fhc.uplink``     ``compress(iq, first_bfn, ratio, offsets=None)``       ``recon``,
+                                                                          ``smoothing_overflow``,
+                                                                          ``bits_per_bf``,
+                                                                          ``steps``, ``frames``,
+                                                                          ``segments``
+``fhc.downlink``   ``decompress(frames, first_bfn, num_bf, lost=set())``  ``samples``, ``mute``,
+                                                                          ``engine_mute``,
+                                                                          counters
+``fhc.links``      ``radio_words(iq, first_bfn)``                         44-bit radio words
+``fhc.links``      ``parse_radio_words(words)``                           BF numbers, flags,
+                                                                          samples
+``fhc.links``      ``fronthaul_words(frames)``                            24-bit fronthaul words
+``fhc.links``      ``parse_fronthaul_words(words)``                       frames
+=================  =====================================================  ======================
 
 ``iq`` is int16 of shape (64, n, 2) with I and Q last, and ``n`` is a multiple of 8. The
 first BF is ``first_bfn``, which must be even. ``ratio`` is 2 or 4, or an array with one
@@ -255,7 +259,7 @@ Case                        BFs         Purpose
 ``dr2_step_r4.json``        552         the same at ratio 4
 ``cap_noise.json``          64          full-scale noise on every AxC from a slot start, the
                                         first two windows capped
-``ramp_zeros.json``         64          ramps across a symbol start, ratio 4
+``ramp_zeros.json``         64          wrapping ramps from a symbol start, ratio 4
 ``zeros.json``              552         silence
 ``loss_ratio_change.json``  600         starts 6 BFs before a symbol, discard BFs mid-symbol,
                                         AxC step offsets, a ratio change, a lost and a corrupted
@@ -281,14 +285,14 @@ We measured added EVM with ``model/run_evm.py`` on 64 AxCs of 64-QAM at 13 dB ba
 (seed 20480), first over one slot and then over the full radio frame. The structure of
 the algorithm is unchanged, only the constants in ``params.py`` moved.
 
-=====================================  ===========  ===========  ==============  ==============
-Constants                              EVM ratio 2  EVM ratio 4  Overflow r2/r4  Payload ratio 4
-=====================================  ===========  ===========  ==============  ==============
-``RICE_SUM_INIT`` 4096, ``S_NOM`` 6/14  0.177 %      2.995 %      59 / 56         3.948
-``RICE_SUM_INIT`` 128, ``S_NOM`` 6/14   0.177 %      2.948 %      16 / 0          3.983
-``RICE_SUM_INIT`` 128, ``S_NOM`` 12/24  0.177 %      2.947 %      0 / 0           3.986
-``RICE_SUM_INIT`` 128, ``S_NOM`` 14/26  0.177 %      2.947 %      0 / 0           3.987
-=====================================  ===========  ===========  ==============  ==============
+========================================  ===========  ===========  ==============  ===============
+Constants                                 EVM ratio 2  EVM ratio 4  Overflow r2/r4  Payload ratio 4
+========================================  ===========  ===========  ==============  ===============
+``RICE_SUM_INIT`` 4096, ``S_NOM`` 6/14    0.177 %      2.995 %      59 / 56         3.948
+``RICE_SUM_INIT`` 128, ``S_NOM`` 6/14     0.177 %      2.948 %      16 / 0          3.983
+``RICE_SUM_INIT`` 128, ``S_NOM`` 12/24    0.177 %      2.947 %      0 / 0           3.986
+``RICE_SUM_INIT`` 128, ``S_NOM`` 14/26    0.177 %      2.947 %      0 / 0           3.987
+========================================  ===========  ===========  ==============  ===============
 
 Over the full radio frame (20 slots) the final constants give an added EVM of 0.177 %
 at ratio 2 and 2.948 % at ratio 4 (worst AxC 2.956 %), with no smoothing overflow. The
