@@ -27,7 +27,6 @@ module fhc_comp_quantizer
   endfunction
 
   logic [11:0] table_step [32];
-  logic [10:0] table_half [32];
   logic [16:0] table_recip [32];
   logic [3:0]  table_high [32];
   logic [3:0]  table_low [32];
@@ -36,7 +35,6 @@ module fhc_comp_quantizer
   for (genvar i = 0; i < 32; i++) begin : g_table
     localparam int unsigned STEP = int'(STEP_TABLE[i]);
     assign table_step[i]  = 12'(STEP);
-    assign table_half[i]  = 11'(STEP / 2);
     assign table_recip[i] = 17'(65536 / STEP);
     assign table_high[i]  = 4'(high_bit(STEP));
     assign table_low[i]   = 4'(low_bit(STEP));
@@ -57,7 +55,7 @@ module fhc_comp_quantizer
   assign r_magnitude = r_negative ? 16'(-residual) : residual[15:0];
 
   always_ff @(posedge clk) begin
-    numerator_1 <= r_magnitude + 16'(table_half[step_index]);
+    numerator_1 <= r_magnitude + 16'(table_step[step_index] >> 1);
     negative_1  <= r_negative;
     recip_1     <= table_recip[step_index];
     step_1      <= table_step[step_index];

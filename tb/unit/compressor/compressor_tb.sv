@@ -170,6 +170,21 @@ module compressor_tb;
 
   int done_count [ENGINES];
 
+  // win_done follows engine cycle 127 of the window's second BF by a fixed latency,
+  // checked when the gate stays open.
+  localparam int WIN_DONE_LATENCY = 16;
+  int since_window_end = -1;
+
+  always @(posedge clk) begin
+    if (eng_in_valid && eng_in_cycle == 7'd127 && eng_in_bf_number[0])
+      since_window_end <= 1;
+    else if (since_window_end >= 0)
+      since_window_end <= since_window_end + 1;
+    if (win_done[0] && gate_percent == 0 && since_window_end != WIN_DONE_LATENCY)
+      fail($sformatf("win_done %0d cycles after the window end, expected %0d",
+                     since_window_end, WIN_DONE_LATENCY));
+  end
+
   initial
     for (int e = 0; e < ENGINES; e++) done_count[e] = 0;
 
