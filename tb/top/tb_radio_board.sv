@@ -211,6 +211,7 @@ module tb_radio_board #(
   bit          rx_compare;
   bit          rx_started = 0;
   bit          zero_payload = 0;
+  bit          rx_active = 0;
 
   // Symbols counted from BF 0 of the radio frame
   function automatic int symbol_index(input int bfn);
@@ -242,7 +243,7 @@ module tb_radio_board #(
         if (rx_position == BF_WORDS) begin
           rx_position = -1;
           zero_payload = 0;
-          if (rx_compare) begin
+          if (rx_active) begin
             checked_bfs++;
             rx_index++;
             if (rx_index == expected_bfs) tx_done = 1;
@@ -258,6 +259,7 @@ module tb_radio_board #(
         if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]))
           rx_started = 1;
         rx_compare = check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
+        rx_active = rx_compare;
         if (rx_compare && rx_word[13] && !expected[rx_index][0][13] && muted_symbols_allowed > 0
             && rx_word[43:14] == expected[rx_index][0][43:14]) begin
           // muted instead of played: the payload must be zero
@@ -269,8 +271,6 @@ module tb_radio_board #(
           end
           zero_payload = 1;
           rx_compare = 0;
-          rx_index++;
-          if (rx_index == expected_bfs) tx_done = 1;
         end
         if (rx_compare) begin
           // aligned output is two words plus the lane delay behind the pins
