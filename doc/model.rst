@@ -57,7 +57,8 @@ Module             Call                                                   Result
 ``iq`` is int16 of shape (64, n, 2) with I and Q last, and ``n`` is a multiple of 8. The
 first BF is ``first_bfn``, which must be even. ``ratio`` is 2 or 4, or an array with one
 value per BF that the controllers sample at every symbol start. ``offsets`` holds the 64
-AxC step offsets (-4 to 3).
+AxC step offsets (-4 to 3), either once or as an array of shape (num_bf, 64) with the
+register values during each BF, which the engines load at every symbol start.
 
 The uplink result also carries ``used_bits`` (the count ``U`` of the rate controller),
 ``buckets``, the ratio in effect and the discard flag per BF, the capped flag per window
@@ -176,8 +177,11 @@ bytes                  2 each  ``ceil(length / 8)`` segment bytes, zero-padded
 =====================  ======  ==========================================================
 
 ``ul_frames.txt`` has one line per frame: the frame length in bytes (4 digits, preamble
-to FCS inclusive), then every byte (2 digits each). Sequence numbers start at 0 with the
-first frame of the case.
+to FCS inclusive), then every byte (2 digits each). Sequence numbers start with the
+first frame of the case at ``first_sequence`` (0 unless the case or ``--first-sequence``
+says otherwise). A chip-level testbench in which the chip sends discard frames before
+the first window of the case sets it to the number of those frames, so that the header
+CRC and FCS match as well.
 
 ``ul_overflow.txt`` has one line with the smoothing overflow count of each engine (8
 digits each) at the end of the case.
@@ -241,6 +245,7 @@ Key                 Meaning
 ``discard``         list of ``[first, last]`` BF indexes with ``eng_in_discard`` set
 ``dl_lost``         frame indexes that never reach the downlink
 ``dl_corrupt``      frame indexes whose last FCS byte is inverted on the downlink
+``first_sequence``  sequence number of the first frame (default 0)
 ==================  ===================================================================
 
 The source kinds are ``lte`` (``num_axc``, ``seed``, ``backoff_db``, ``qam_order``, passed

@@ -106,6 +106,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write RTL testbench vectors for one case")
     parser.add_argument("--case", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--first-sequence", type=int,
+                        help="sequence number of the first frame (default from the case, else 0)")
     parser.add_argument("--check-reference", action="store_true",
                         help="also run the reference paths and fail if they disagree")
     args = parser.parse_args(argv)
@@ -120,7 +122,8 @@ def main(argv=None):
     bfn = bf_numbers(first_bfn, num_bf)
     symbol_start, slot_start = bf_flags(bfn)
 
-    ul = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, trace=True)
+    first_sequence = args.first_sequence if args.first_sequence is not None else case.get("first_sequence", 0)
+    ul = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, trace=True, first_sequence=first_sequence)
 
     lost = set(case.get("dl_lost", []))
     corrupt = set(case.get("dl_corrupt", []))
@@ -132,7 +135,8 @@ def main(argv=None):
     dl = decompress(dl_frames, first_bfn, num_bf, lost=lost)
 
     if args.check_reference:
-        ul_ref = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, path="reference")
+        ul_ref = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, path="reference",
+                          first_sequence=first_sequence)
         dl_ref = decompress(dl_frames, first_bfn, num_bf, lost=lost, path="reference")
         checks = {
             "recon": np.array_equal(ul.recon, ul_ref.recon),

@@ -75,16 +75,19 @@ def _check(iq, first_bfn, ratio, offsets, discard):
     if not np.isin(ratio, list(p.TARGET_BITS)).all():
         raise ValueError("ratio must be 2 or 4")
     offsets = np.zeros(p.NUM_AXC, dtype=np.int64) if offsets is None else np.asarray(offsets, dtype=np.int64)
-    if offsets.shape != (p.NUM_AXC,) or offsets.min() < -4 or offsets.max() > 3:
-        raise ValueError("offsets must hold 64 values from -4 to 3")
+    if offsets.shape == (p.NUM_AXC,):
+        offsets = np.broadcast_to(offsets, (num_bf, p.NUM_AXC))
+    if offsets.shape != (num_bf, p.NUM_AXC) or offsets.min() < -4 or offsets.max() > 3:
+        raise ValueError("offsets must hold 64 values from -4 to 3, once or for every BF")
     discard = _per_bf(False if discard is None else discard, num_bf, "discard").astype(bool)
-    return iq.astype(np.int64), num_bf, ratio, offsets.reshape(p.NUM_ENGINES, p.AXC_PER_ENGINE), discard
+    return iq.astype(np.int64), num_bf, ratio, offsets.reshape(num_bf, p.NUM_ENGINES, p.AXC_PER_ENGINE), discard
 
 
 def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bitstream=True,
-             mac_dst=MAC_DST_DEFAULT, mac_src=MAC_SRC_DEFAULT, trace=False):
+             mac_dst=MAC_DST_DEFAULT, mac_src=MAC_SRC_DEFAULT, trace=False, first_sequence=0):
     """Compress 64 AxCs. ratio and discard may hold one value per BF (register and
-    eng_in_discard), offsets the 64 AxC step offsets."""
+    eng_in_discard). offsets holds the 64 AxC step offsets, or one set per BF as the
+    registers read, which the engines load at every symbol start."""
     iq, num_bf, ratio_register, offsets, discard_in = _check(iq, first_bfn, ratio, offsets, discard)
     x = to_engine_order(iq)
     bfn = bf_numbers(first_bfn, num_bf)
@@ -144,7 +147,7 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
                     engine.begin_window()
                 out, used[b, e], raw_bits, muted[b, e] = engine.run_bf(
                     kind, int(steps[b, e]), [int(v) for v in x[b, e].ravel()],
-                    [int(v) for v in offsets[e]])
+                    [int(v) for v in offsets[b, e]])
                 recon[b, e] = np.array(out).reshape(p.SAMPLES_PER_BF, p.COMPONENTS)
                 bits[b, e] = used[b, e] + raw_bits
                 capped[window, e] |= engine.capped
@@ -154,7 +157,7 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
             if half == 0:
                 lockstep.begin_window()
             recon[b], bits[b], raw_bits, muted[b], values, item_length = lockstep.run_bf(
-                kind, steps[b], x[b], offsets)
+                kind, steps[b], x[b], offsets[b])
             used[b] = bits[b] - raw_bits
             capped[window] |= lockstep.capped
             lengths[window] = lockstep.length
@@ -186,7 +189,7 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
                 window_segments = [Segment(int(window_bfn[w]), e, int(lengths[w, e]), bool(capped[w, e]),
                                            packed[i * p.NUM_ENGINES + e]) for e in range(p.NUM_ENGINES)]
                 segments.append(window_segments)
-                frames.append(build_frame(w, int(window_bfn[w]), int(window_ratio[w] == 4),
+                frames.append(build_frame(first_sequence + w, int(window_bfn[w]), int(window_ratio[w] == 4),
                                           [s.data for s in window_segments],
                                           [s.length for s in window_segments], mac_dst, mac_src))
 
