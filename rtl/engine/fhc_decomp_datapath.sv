@@ -52,29 +52,29 @@ module fhc_decomp_datapath
     return value == 0 ? 2'b00 : value < 0 ? 2'b11 : 2'b01;
   endfunction
 
-  // Step table entries as one or two shifts
-  function automatic logic [3:0] high_shift(input logic [4:0] index);
-    int value;
+  // Every step is 2^a or 2^a x (1 + 2^c), so q x d is one add and one shift
+  function automatic logic [6:0] step_form(input logic [4:0] index);
+    int value, scale, rest;
     value = int'(STEP_TABLE[index]);
-    for (int b = 0; b < 12; b++)
-      if (value >= (1 << b))
-        high_shift = 4'(b);
+    scale = 0;
+    while (value % 2 == 0) begin
+      value = value / 2;
+      scale++;
+    end
+    rest = value - 1;
+    if (rest == 0)
+      return {3'b000, 4'(scale)};
+    for (int c = 1; c < 4; c++)
+      if (rest == (1 << c))
+        return {1'b1, 2'(c), 4'(scale)};
+    $error("step table entry %0d is not 2^a x (1 + 2^c) with c below 4", STEP_TABLE[index]);
+    return '0;
   endfunction
 
-  function automatic logic [4:0] low_shift(input logic [4:0] index);
-    int value, rest;
-    value = int'(STEP_TABLE[index]);
-    rest  = value - (1 << int'(high_shift(index)));
-    low_shift = 5'b10000;                  // bit 4: no second term
-    for (int b = 0; b < 12; b++)
-      if (rest == (1 << b))
-        low_shift = 5'(b);
-  endfunction
+  logic [6:0] step_table [32];
 
-  logic [8:0] shift_table [32];
-
-  for (genvar i = 0; i < 32; i++) begin : g_shift
-    assign shift_table[i] = {low_shift(5'(i)), high_shift(5'(i))};
+  for (genvar i = 0; i < 32; i++) begin : g_step
+    assign step_table[i] = step_form(5'(i));
   end
 
   // STATE RAMS
@@ -133,16 +133,18 @@ module fhc_decomp_datapath
 
   // Quantized residual and step come in at E2
   logic signed [18:0] q_e3;
-  logic [3:0]  shift_high;
-  logic [4:0]  shift_low;
+  logic [3:0]  step_scale;
+  logic        step_has_term;
+  logic [1:0]  step_term;
   logic        raw_e3, mute_e3, valid_e3;
   logic [3:0]  cycle_e3;
   logic [14:0] raw_sample_e3;
 
   always_ff @(posedge clk) begin
     q_e3          <= item_q;
-    shift_high    <= shift_table[item_step][3:0];
-    shift_low     <= shift_table[item_step][8:4];
+    step_scale    <= step_table[item_step][3:0];
+    step_term     <= step_table[item_step][5:4];
+    step_has_term <= step_table[item_step][6];
     raw_e3        <= item_raw;
     mute_e3       <= item_mute;
     cycle_e3      <= item_cycle[3:0];
@@ -158,13 +160,14 @@ module fhc_decomp_datapath
   // STAGE E3: PREDICTION, DEQUANTIZATION
   logic signed [36:0] accumulator;
   logic signed [14:0] prediction;
+  logic signed [21:0] multiple_q;
   logic signed [30:0] scaled_q;
   logic signed [30:0] q_times_step;
 
   assign accumulator = 37'(pair[0]) + 37'(pair[1]) + 37'(pair[2]) + 37'sd8192;
 
-  assign scaled_q = (31'(q_e3) <<< shift_high)
-                    + (shift_low[4] ? 31'sd0 : 31'(q_e3) <<< shift_low[3:0]);
+  assign multiple_q = 22'(q_e3) + (step_has_term ? 22'(q_e3) <<< step_term : 22'sd0);
+  assign scaled_q   = 31'(multiple_q) <<< step_scale;
 
   always_ff @(posedge clk) begin
     prediction   <= saturate15(48'(accumulator >>> COEF_FRAC));
@@ -201,16 +204,18 @@ module fhc_decomp_datapath
 
   // Sign-LMS step of MU towards sign(q) x sign(h)
   logic [1:0] h_sign [TAPS];
+  logic signed [19:0] w_step [TAPS];
 
   always_comb
     for (int j = 0; j < TAPS; j++) begin
       h_sign[j] = sign_of(48'(h_e3[j]));
       if (q_sign == 2'b00 || h_sign[j] == 2'b00)
-        w_next[j] = w_e3[j];
+        w_step[j] = 20'sd0;
       else if (q_sign == h_sign[j])
-        w_next[j] = saturate18(20'(w_e3[j]) + 20'(MU));
+        w_step[j] = 20'(MU);
       else
-        w_next[j] = saturate18(20'(w_e3[j]) - 20'(MU));
+        w_step[j] = -20'(MU);
+      w_next[j] = saturate18(20'(w_e3[j]) + w_step[j]);
     end
 
   always_ff @(posedge clk) begin

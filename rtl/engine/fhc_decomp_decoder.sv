@@ -271,26 +271,40 @@ module fhc_decomp_decoder
       if (word_done)
         for (int i = 0; i < QUEUE - 1; i++)
           queue[i] <= queue[i + 1];
-      if (queue_pending)
-        queue[queue_count - {2'b0, word_done}] <= buffer_read_data;
+      if (queue_pending && queue_count - {2'b0, word_done} == 3'd3)
+        queue[3] <= buffer_read_data;
+      else if (queue_pending)
+        queue[4] <= buffer_read_data;
     end
 
   // POINTER LOOP
   // This is the one single-cycle loop of the engine. The view shifter is the deepest part,
   // so every sum that does not depend on the view is formed beside it.
-  logic [215:0] stream;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [215:0] stream_shifted;
+  logic [215:0] stream;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [110:0] shift_64;
+  logic [78:0]  shift_32;
+  logic [62:0]  shift_16;
+  logic [54:0]  shift_8;
+  logic [50:0]  shift_4;
+  logic [48:0]  shift_2;
   logic [6:0]   base;
   logic         capped;
   logic         raw_cycle;
   logic         header_normal, header_symbol;
   logic         code_after_header;
 
-  assign stream         = {queue[0], queue[1], queue[2]};
-  assign stream_shifted = stream << pointer;
-  assign view           = stream_shifted[215 -: VIEW];
+  assign stream = {queue[0], queue[1], queue[2]};
+
+  // View shifter with the widest step first, so every stage keeps only the bits it needs
+  assign shift_64 = pointer[6] ? stream[151 -: 111]   : stream[215 -: 111];
+  assign shift_32 = pointer[5] ? shift_64[78 -: 79]   : shift_64[110 -: 79];
+  assign shift_16 = pointer[4] ? shift_32[62 -: 63]   : shift_32[78 -: 63];
+  assign shift_8  = pointer[3] ? shift_16[54 -: 55]   : shift_16[62 -: 55];
+  assign shift_4  = pointer[2] ? shift_8[50 -: 51]    : shift_8[54 -: 51];
+  assign shift_2  = pointer[1] ? shift_4[48 -: 49]    : shift_4[50 -: 49];
+  assign view     = pointer[0] ? shift_2[47 -: VIEW]  : shift_2[48 -: VIEW];
   assign run_code       = leading_ones(view[47:36]);
   assign run_header     = leading_ones(view[41:30]);
   assign base           = word_done ? pointer - 7'(WORD) : pointer;
@@ -379,6 +393,11 @@ module fhc_decomp_decoder
   assign decode_error = error_now;
 
 `ifndef SYNTHESIS
+  // Read words land only in the top two entries, which holds from the fourth cycle of a window on.
+  always_ff @(posedge clk)
+    if (!muted && queue_pending && !r_switch && queue_count - {2'b0, word_done} < 3'd3)
+      $error("decompressor bit queue written below entry 3");
+
   // The queue must hold every bit that an item may read within the segment.
   always_ff @(posedge clk)
     if (d_valid && kind != ITEM_MUTE && kind != ITEM_CAPPED
@@ -410,27 +429,27 @@ module fhc_decomp_decoder
     e1_sum    <= d_sum;
   end
 
-  logic [5:0]      code_offset;
+  logic [5:0]      code_end;                  // view bit after the code
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [VIEW-1:0] code_bits;
+  logic [VIEW-1:0] code_tail;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]     remainder_mask;
   logic [18:0]     u;
-  logic [14:0]     remainder;
   logic [14:0]     raw_sample;
   logic [19:0]     sum_next;
   logic            escape;
 
+  // The remainder or escape value always ends at the code end, so one right shift finds it
   always_comb begin
-    escape      = e1_run == 4'd12;
-    code_offset = (e1_kind == ITEM_HEADER_CODE ? 6'd6 : 6'd0) + 6'(e1_run) + (escape ? 6'd0 : 6'd1);
-    code_bits   = e1_view << code_offset;
-    remainder   = code_bits[47:33] >> (5'd15 - 5'(e1_k));
+    escape         = e1_run == 4'd12;
+    code_end       = (e1_kind == ITEM_HEADER_CODE ? 6'd6 : 6'd0)
+                     + (escape ? 6'(RICE_ESCAPE_ONES + RICE_ESCAPE_BITS) : 6'(e1_run) + 6'(e1_k) + 6'd1);
+    code_tail      = e1_view >> (6'(VIEW) - code_end);
+    remainder_mask = ~(16'hFFFF << e1_k);
     if (escape)
-      u = 19'(code_bits[47:32]);
-    else if (e1_k == 4'd0)
-      u = 19'(e1_run);
+      u = 19'(code_tail[15:0]);
     else
-      u = (19'(e1_run) << e1_k) | 19'(remainder);
+      u = (19'(e1_run) << e1_k) | 19'(code_tail[15:0] & remainder_mask);
     if (e1_kind == ITEM_CAPPED || e1_kind == ITEM_HEADER_CAPPED)
       u = '0;
     raw_sample = e1_kind == ITEM_HEADER_RAW ? e1_view[14:0] : e1_view[47:33];

@@ -271,11 +271,13 @@ def words_of(bits):
 
 # SCENARIO
 def build(seed):
-    """Slot 1 from the last BFs of slot 0: clean, capped, lost, reserved, overrun and discard windows."""
+    """Slot 1 from the last BFs of slot 0 into slot 2: clean, capped, lost, stale, reserved, overrun,
+    discard and mismatched-command windows."""
     rng = random.Random(seed)
     first = params.BF_PER_SLOT - 4
     starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS]
-    last = starts[6] + 20
+    starts += [2 * params.BF_PER_SLOT, 2 * params.BF_PER_SLOT + params.SYMBOL_BF[0]]
+    last = starts[8] + 20
     bf_numbers = list(range(first, last))
     bursts = set(range(starts[0] + 30, starts[0] + 34)) | set(range(starts[1], starts[1] + 2)) \
         | set(range(starts[4] + 100, starts[4] + 104))
@@ -297,8 +299,8 @@ def build(seed):
     # Discard from a window in symbol 3 to its end
     for b in range(starts[3] + 250, starts[4]):
         plan[b]["kind"] = "discard"
-    # Symbol command at a slot start position
-    plan[starts[6]]["kind"] = "slot"
+    # Slot command at a symbol start
+    plan[starts[8]]["kind"] = "slot"
     # Reserved command in BF1 of a window in symbol 2
     plan[starts[2] + 241]["kind"] = "reserved"
     windows, recon, boundaries = encode(bf_numbers, samples, plan, seed + 1)
@@ -318,7 +320,7 @@ def build(seed):
     output, missing = decode(bf_numbers, segments, commits)
 
     # The decoder mirrors the encoder wherever nothing was lost
-    lost = {starts[1] + 230, overrun, starts[2] + 240, starts[3] + 250, starts[5] + 260, starts[6]}
+    lost = {starts[1] + 230, overrun, starts[2] + 240, starts[3] + 250, starts[5] + 260, starts[8]}
     checked = 0
     for b in bf_numbers:
         symbol = max(s for s in [first] + starts if s <= b)
@@ -358,8 +360,10 @@ def main(argv=None):
             for t, (value, mute) in enumerate(output[b]):
                 f.write(f"{b} {t} {value & 0x7FFF:04x} {mute}\n")
     # The engine clock is gated off in symbol 0 and must come back at symbol 1
-    starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS]
+    starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS] + [2 * params.BF_PER_SLOT]
     (args.outdir / "gate.txt").write_text(f"{starts[0] + 150} {starts[1]}\n")
+    # A reset two BFs before the slot start
+    (args.outdir / "reset.txt").write_text(f"{starts[7] - 2}\n")
     muted = sum(m for b in bf_numbers for v, m in output[b])
     print(f"{len(bf_numbers)} BFs, {checked} checked against the encoder, "
           f"{muted} muted cycles, {missing} missing windows")

@@ -76,6 +76,7 @@ module tb_decompressor;
   int          expected_missing;
   int          gate_bf = -1;               // gate_enable low from this BF start
   int          gate_resume = -1;           // symbol start where output is exact again
+  int          reset_bf = -1;              // rst_n pulsed in this BF, two BFs before a symbol start
   int          expected_file;
   string       vector_dir;
 
@@ -123,6 +124,13 @@ module tb_decompressor;
       $fclose(file);
     end
 
+    file = $fopen({vector_dir, "/reset.txt"}, "r");
+    if (file != 0) begin
+      if ($fscanf(file, "%d", reset_bf) != 1)
+        $fatal(1, "FAIL: bad reset.txt");
+      $fclose(file);
+    end
+
     expected_file = $fopen({vector_dir, "/expected.txt"}, "r");
     if (expected_file == 0)
       $fatal(1, "FAIL: cannot open %s/expected.txt", vector_dir);
@@ -164,7 +172,8 @@ module tb_decompressor;
   int muted_seen = 0;
   int missing_seen = 0;
   int errors_seen = 0;
-  bit gate_muted = 1'b0;
+  int skipped = 0;
+  bit relaxed_muted = 1'b0;
   bit done = 1'b0;
 
   always @(posedge clk) begin
@@ -174,29 +183,63 @@ module tb_decompressor;
       errors_seen++;
   end
 
+  // Around a gated clock or a reset the engine may mute early, must mute from must_mute,
+  // and is exact again from the resume BF, which is a symbol start.
+  function automatic bit relaxed(input int b, output int must_mute);
+    must_mute = 0;
+    if (gate_bf >= 0 && b >= gate_bf - 1 && b < gate_resume) begin
+      must_mute = gate_bf;
+      return 1'b1;
+    end
+    if (reset_bf >= 0 && b >= reset_bf && b < reset_bf + 2) begin
+      must_mute = reset_bf + 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clk)
     if (rst_n && eng_out_valid) begin
-      int b, t, mute;
+      int b, t, mute, must_mute;
       logic [14:0] sample;
       if ($fscanf(expected_file, "%d %d %h %d", b, t, sample, mute) != 4)
         $fatal(1, "FAIL: output beyond the expected vectors at BF %0d cycle %0d", eng_out_bf_number, eng_out_cycle);
+      // The reset cuts the BF it falls in short
+      while (relaxed(b, must_mute) && b == reset_bf && eng_out_bf_number != 16'(b)) begin
+        skipped++;
+        if ($fscanf(expected_file, "%d %d %h %d", b, t, sample, mute) != 4)
+          $fatal(1, "FAIL: output beyond the expected vectors at BF %0d", eng_out_bf_number);
+      end
       if (eng_out_bf_number != 16'(b) || eng_out_cycle != 7'(t))
         $fatal(1, "FAIL: output at BF %0d cycle %0d, expected BF %0d cycle %0d",
                eng_out_bf_number, eng_out_cycle, b, t);
-      // Around a gated interval the engine may mute early, but never unmutes before the resume
-      if (gate_bf >= 0 && b >= gate_bf - 1 && b < gate_resume) begin
+      if (relaxed(b, must_mute)) begin
         if (eng_out_mute)
-          gate_muted = 1'b1;
-        if ((b >= gate_bf || gate_muted) && !(eng_out_mute === 1'b1 && eng_out_sample === '0))
-          $fatal(1, "FAIL: BF %0d cycle %0d: engine not muted after its clock was gated", b, t);
+          relaxed_muted = 1'b1;
+        if ((b >= must_mute || relaxed_muted) && !(eng_out_mute === 1'b1 && eng_out_sample === '0))
+          $fatal(1, "FAIL: BF %0d cycle %0d: engine not muted after its clock was gated or reset", b, t);
         if (!eng_out_mute && (eng_out_sample !== sample || mute[0]))
           $fatal(1, "FAIL: BF %0d cycle %0d: sample %h, expected %h mute %0d", b, t, eng_out_sample, sample, mute);
-      end else if (eng_out_sample !== sample || eng_out_mute !== mute[0])
-        $fatal(1, "FAIL: BF %0d cycle %0d: sample %h mute %b, expected %h mute %0d",
-               b, t, eng_out_sample, eng_out_mute, sample, mute);
+      end else begin
+        relaxed_muted = 1'b0;
+        if (eng_out_sample !== sample || eng_out_mute !== mute[0])
+          $fatal(1, "FAIL: BF %0d cycle %0d: sample %h mute %b, expected %h mute %0d",
+                 b, t, eng_out_sample, eng_out_mute, sample, mute);
+      end
       checked++;
       muted_seen += int'(eng_out_mute);
     end
+
+  // Mid-traffic reset, then the deframer writes and commits again from the first cycle after it
+  initial begin
+    wait (reset_bf >= 0 && rst_n);
+    wait (dl_bf_start && dl_bf_number == 16'(reset_bf));
+    repeat (100) @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    write_window(reset_bf + 2 - bf_number[0]);
+  end
 
   initial begin
     int start_cycle;
@@ -232,12 +275,13 @@ module tb_decompressor;
     end
     repeat (3 * BF_CYCLES) @(posedge clk);
 
-    if (checked != num_bf * BF_CYCLES)
-      $fatal(1, "FAIL: %0d outputs checked, expected %0d", checked, num_bf * BF_CYCLES);
+    if (checked + skipped != num_bf * BF_CYCLES || skipped > BF_CYCLES)
+      $fatal(1, "FAIL: %0d outputs checked and %0d cut by the reset, expected %0d in all",
+             checked, skipped, num_bf * BF_CYCLES);
     if (missing_seen != expected_missing)
       $fatal(1, "FAIL: %0d missing-window pulses, expected %0d", missing_seen, expected_missing);
-    $display("PASS: %0d BFs, %0d samples bit-exact, %0d muted, %0d missing windows, %0d decode errors",
-             num_bf, checked, muted_seen, missing_seen, errors_seen);
+    $display("PASS: %0d BFs, %0d samples checked, %0d muted, %0d cut by reset, %0d missing windows, %0d decode errors",
+             num_bf, checked, muted_seen, skipped, missing_seen, errors_seen);
     $finish;
   end
 
