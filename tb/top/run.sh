@@ -34,11 +34,12 @@ tb="$root/tb/top"
 sources=("$tb/tb_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
          "$tb/tb_reg_master.sv" "$tb/tb_dut_chip.sv" "$tb/tb_top.sv")
 if [ "$simulator" = iverilog ]; then
-  iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" \
+  iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${sources[@]}" "${rtl[@]}" \
     2>&1 | tee "$out/compile.log"
   run=(vvp -n "$out/tb_top.vvp")
 else
-  verilator --binary --timing -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --top-module tb_top \
+  verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+    --top-module tb_top \
     --Mdir "$out/obj" -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
   run=("$out/obj/Vtb_top")

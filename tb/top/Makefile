@@ -1,0 +1,15 @@
+DIRECTED := step cap_slow_link frame_loss scripted launch_offset radio_clock_stop domain_resets \
+            reg_reset_sweep pll_loss radio_restart peer_drift
+
+.PHONY: short slot directed $(DIRECTED)
+
+short:
+	./run.sh short
+
+slot:
+	./run.sh slot
+
+directed: $(DIRECTED)
+
+$(DIRECTED):
+	./run.sh $@
