@@ -293,7 +293,9 @@ PLL    Output  DIV  CPHASE  FPHASE  Frequency    Phase      Use
 ULC    CLKOP   12   11      0       49.152 MHz   0          core, feedback
 ULC    CLKOS   6    5       0       98.304 MHz   0          sdram
 LLC    CLKOP   2    1       0       300 MHz      0          radio TX ECLK, feedback
+LLC    CLKOS   4    3       0       150 MHz      0          radio TX SCLK (radio_tx)
 URC    CLKOP   2    1       0       300 MHz      0          fronthaul TX ECLK, feedback
+URC    CLKOS   4    3       0       150 MHz      0          fronthaul TX SCLK (fh_tx)
 LRC    CLKOP   4    3       0       125 MHz      0          eth_tx, feedback
 LRC    CLKOS   4    4       0       125 MHz      90 degree  RGMII TXC
 LRC    CLKOS2  8    7       0       62.5 MHz     0          mgmt (``clk_mgmt_fpga``)
@@ -305,9 +307,9 @@ Notes on the settings:
   (16 and 8). We take 589.824 MHz, which keeps a wide margin to both VCO limits. Core
   and sdram count the same VCO edges, so every core rising edge is also an sdram
   rising edge.
-- The 150 MHz word clocks of radio TX and fronthaul TX come from CLKDIVF on the 300 MHz
-  edge clock, not from a PLL output, because the gearing cells need SCLK derived from
-  their own ECLK.
+- The 150 MHz word clocks of radio TX and fronthaul TX come from CLKOS of the same
+  PLL, not from CLKDIVF, for the reason given under link clocking. Both outputs count
+  the same VCO edges, so every SCLK rising edge is an ECLK rising edge.
 - At 500 MHz one VCO period is 2 ns, which is exactly 90 degrees of 125 MHz, so TXC
   needs one CPHASE step and no FPHASE.
 - mgmt rises on every second eth_tx rising edge, which is the phase of the chip's
@@ -324,11 +326,20 @@ Link clocking
 
 Every link bank has its own edge clock at 300 MHz and word clock at 150 MHz:
 
-- TX (banks 6 and 2): PLL CLKOP, ECLKSYNCB, bank ECLK, CLKDIVF (``DIV="2.0"``) to SCLK.
-  Every data lane and the clock lane use ODDRX2F. The clock lane sends D0 to D3 =
-  1, 0, 1, 0, so the forwarded clock is edge-aligned with the data.
-- RX (banks 7 and 3): forwarded clock pin, ECLKSYNCB, bank ECLK, CLKDIVF to SCLK.
-  Every data lane passes a DELAYF and then an IDDRX2F.
+- TX (banks 6 and 2): PLL CLKOP, ECLKSYNCB and the bank ECLK, with SCLK from PLL
+  CLKOS. Every data lane and the clock lane use ODDRX2F. The clock lane sends D0 to D3
+  = 1, 0, 1, 0, so the forwarded clock is edge-aligned with the data.
+- RX (banks 7 and 3): forwarded clock pin, ECLKSYNCB, bank ECLK, CLKDIVF
+  (``DIV="2.0"``) to SCLK. Every data lane passes a DELAYF and then an IDDRX2F.
+
+Each side of the device has two CLKDIVF, and CLKDIVn can take only ECLKn of either
+bank (the ``ECLK_L`` and ``ECLK_R`` tile data). nextpnr promotes the first edge clock of
+every bank to ECLK0 and then places CLKDIVF by that index, so a TX and an RX CLKDIVF on
+one side both ask for CLKDIV0 and packing fails (``failed to route bank 7 ECLK0 to
+X0/Y46/CLKDIV0.CLKI``). We therefore keep CLKDIVF for RX, where no PLL is available,
+and take the TX word clock from the PLL. The phase between TX SCLK and ECLK at the
+gearing cells is not checked by nextpnr. If it needs trimming, CLKOS FPHASE moves SCLK
+in steps of 208 ps (one eighth of the 600 MHz VCO period).
 
 ODDRX2F sends D0 first and IDDRX2F delivers the first received bit on Q0. The chip word
 carries the first bit of lane ``l`` in bit ``4l+3`` (``doc/interface.rst``), so the top
@@ -375,9 +386,10 @@ DCCA       glitch-free gate, CE taken while CLKI is low
 The lock time (``ECP5_PLL_LOCK_CYCLES``) and the tap size (``ECP5_DELAY_STEP_PS``) are
 macros, so a testbench can change them. Real lock takes far longer than 32 PFD periods.
 
-The models follow one rule that the top must keep: SCLK of a gearing cell is the
-CLKDIVF output of the same ECLK. CLKDIVF updates its output with a blocking assignment,
-so flops on ECLK and on SCLK see a common edge in the same time step, and the gearing
+The models follow one rule that the top must keep: SCLK of a gearing cell rises
+together with its ECLK, which holds for the CLKDIVF output of that ECLK and for a PLL
+output from the same VCO. CLKDIVF updates its output with a blocking assignment, so
+flops on ECLK and on SCLK see a common edge in the same time step, and the gearing
 models sample SCLK only half an ECLK period away from its edges.
 
 Running the checks
@@ -389,8 +401,10 @@ Command                                                                What it d
 ``python3 tools/pinplan/gen_lpf.py --output constraints/fhc_top.lpf``  regenerates the LPF
 ``python3 tools/pinplan/gen_lpf.py --rst``                             prints the pin tables of this document
 ``python3 tools/pinplan/check_pins.py``                                checks the LPF (also ``make pins``)
-``python3 -m pytest -q tests/pinplan``                                 tests of the check, with planted faults
-                                                                       and a nextpnr placement
+``python3 -m pytest -q tests/pinplan``                                 tests of the check with planted faults,
+                                                                       a nextpnr placement of the LPF, and a
+                                                                       routed stand-in top with the PLLs and
+                                                                       gearing cells on the planned pins
 ``sim/ecp5/tests/run.sh``                                              primitive testbenches in both simulators
                                                                        and four mutated models
 =====================================================================  ==========================================

@@ -195,3 +195,31 @@ def test_nextpnr_places_every_port(tmp_path):
     assert len(re.findall(r"pin '.*\$tr_io' constrained to Bel", log)) == len(plan.ports())
     config = (tmp_path / "pin_top.config").read_text()
     assert config.count("OUTPUT_LVDS") == 2 * 19
+
+
+def test_nextpnr_routes_gearing_on_the_planned_pins(tmp_path):
+    for tool in ("yosys", "nextpnr-ecp5"):
+        assert shutil.which(tool), f"{tool} not found"
+    (tmp_path / "gearing_top.v").write_text(make_pin_top.gearing_verilog())
+    synth = subprocess.run(["yosys", "-q", "-p", "read_verilog gearing_top.v; synth_ecp5 -top gearing_top -json gearing_top.json"],
+                           cwd=tmp_path, capture_output=True, text=True, timeout=300)
+    assert synth.returncode == 0, synth.stderr
+    route = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--seed", "1",
+                            "--json", "gearing_top.json", "--lpf", str(LPF)],
+                           cwd=tmp_path, capture_output=True, text=True, timeout=900)
+    log = route.stderr + route.stdout
+    assert route.returncode == 0, log[-3000:]
+
+    # Each PLL at the corner of its dedicated input pin
+    for pll, bel in (("pll_ulc", "EHXPLL_UL"), ("pll_llc", "EHXPLL_LL"),
+                     ("pll_urc", "EHXPLL_UR"), ("pll_lrc", "EHXPLL_LR")):
+        assert re.search(rf"placed PLL '{pll}' at bel 'X\d+/Y\d+/{bel}'", log), pll
+
+    # Every link on an edge clock of its own bank, none through fabric routing
+    for net, bank in (("radio_rx_eclk", 7), ("radio_tx_eclk", 6), ("fh_tx_eclk", 2), ("fh_rx_eclk", 3)):
+        assert re.search(rf"Promoted '{net}' to bank {bank} ECLK\d", log), net
+    assert "fabric" not in log.lower()
+
+    results = re.findall(r"Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((PASS|FAIL)", log)
+    assert len({name for name, _ in results}) >= 8
+    assert all(verdict == "PASS" for _, verdict in results), results

@@ -44,7 +44,7 @@ run() {
     fi
 }
 
-gearing=("$models/ECLKSYNCB.sv" "$models/CLKDIVF.sv" "$models/ODDRX2F.sv" "$models/IDDRX2F.sv" "$models/DELAYF.sv")
+gearing=("$models/EHXPLLL.sv" "$models/ECLKSYNCB.sv" "$models/CLKDIVF.sv" "$models/ODDRX2F.sv" "$models/IDDRX2F.sv" "$models/DELAYF.sv")
 
 # TESTBENCHES
 for simulator in icarus verilator; do
@@ -78,7 +78,7 @@ mutate() {
 }
 
 swapped=$(mutate bit_order IDDRX2F.sv 's/Q0 <= history\[4\]/Q0 <= history[1]/; s/Q3 <= history\[1\]/Q3 <= history[4]/')
-run "mutant_bit_order.icarus" tb_gearing fail "" "$models/ECLKSYNCB.sv" "$models/CLKDIVF.sv" \
+run "mutant_bit_order.icarus" tb_gearing fail "" "$models/EHXPLLL.sv" "$models/ECLKSYNCB.sv" "$models/CLKDIVF.sv" \
     "$models/ODDRX2F.sv" "$swapped" "$models/DELAYF.sv" "$here/tb_gearing.sv"
 
 late_loss=$(mutate late_loss EHXPLLL.sv 's/> 1.5 \* input_period/> 15.0 * input_period/')

@@ -1,4 +1,4 @@
-// Self-checking testbench of the 4:1 gearing path: ODDRX2F, DELAYF, IDDRX2F, ECLKSYNCB, CLKDIVF.
+// Self-checking testbench of the 4:1 gearing path from a TX PLL through ODDRX2F, DELAYF and IDDRX2F.
 `timescale 1ns/1ps
 
 module tb_gearing;
@@ -8,15 +8,27 @@ module tb_gearing;
     integer errors = 0;
 
     // TRANSMIT CLOCKS
-    reg source_eclk = 1'b0;
+    // As in the FPGA top: ECLK from PLL CLKOP through ECLKSYNCB, SCLK from CLKOS.
+    reg osc = 1'b0;
     reg tx_stop = 1'b0;
-    reg tx_divider_reset = 1'b1;
-    wire tx_eclk, tx_sclk;
+    reg tx_reset = 1'b1;
+    wire tx_fast, tx_eclk, tx_sclk, tx_lock;
 
-    always #1.667 source_eclk = !source_eclk;
+    always #20.0 osc = !osc;
 
-    ECLKSYNCB tx_sync (.ECLKI(source_eclk), .STOP(tx_stop), .ECLKO(tx_eclk));
-    CLKDIVF #(.DIV("2.0")) tx_divider (.CLKI(tx_eclk), .RST(tx_divider_reset), .ALIGNWD(1'b0), .CDIVX(tx_sclk));
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(12), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3)
+    ) tx_pll (
+        .CLKI(osc), .CLKFB(tx_fast), .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(tx_fast), .CLKOS(tx_sclk), .CLKOS2(), .CLKOS3(), .LOCK(tx_lock),
+        .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    ECLKSYNCB tx_sync (.ECLKI(tx_fast), .STOP(tx_stop), .ECLKO(tx_eclk));
 
     // TRANSMIT WORDS
     // A PRBS15 gives four new bits per word, so a bit offset between streams is unambiguous.
@@ -34,17 +46,19 @@ module tb_gearing;
     endfunction
 
     always @(posedge tx_sclk) begin
-        prbs <= prbs_step4(prbs);
-        tx_word <= prbs[3:0];
-        sent[sent_count % 4096] <= prbs[3:0];
-        sent_count <= sent_count + 1;
+        if (!tx_reset) begin
+            prbs <= prbs_step4(prbs);
+            tx_word <= prbs[3:0];
+            sent[sent_count % 4096] <= prbs[3:0];
+            sent_count <= sent_count + 1;
+        end
     end
 
     wire data_pin, clock_pin;
 
-    ODDRX2F data_out (.SCLK(tx_sclk), .ECLK(tx_eclk), .RST(tx_divider_reset),
+    ODDRX2F data_out (.SCLK(tx_sclk), .ECLK(tx_eclk), .RST(tx_reset),
                       .D0(tx_word[0]), .D1(tx_word[1]), .D2(tx_word[2]), .D3(tx_word[3]), .Q(data_pin));
-    ODDRX2F clock_out (.SCLK(tx_sclk), .ECLK(tx_eclk), .RST(tx_divider_reset),
+    ODDRX2F clock_out (.SCLK(tx_sclk), .ECLK(tx_eclk), .RST(tx_reset),
                        .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(clock_pin));
 
     // PIN STREAM
@@ -55,6 +69,8 @@ module tb_gearing;
 
     always @(tx_eclk) begin
         #0.8;
+        if (tx_reset)
+            pin_count = 0;
         pin_bits[pin_count % 16384] = data_pin;
         clock_bits[pin_count % 16384] = clock_pin;
         pin_count = pin_count + 1;
@@ -128,8 +144,8 @@ module tb_gearing;
     integer offset_before, offset_after, offset_pin, edges_before, clock_faults;
 
     initial begin
-        #20.0;
-        tx_divider_reset = 1'b0;
+        wait (tx_lock);
+        tx_reset = 1'b0;
         #30.0;
         rx_divider_reset = 1'b0;
         wait (received_count == WORDS);
@@ -208,7 +224,7 @@ module tb_gearing;
     end
 
     initial begin
-        #100000.0;
+        #200000.0;
         $display("TB_GEARING FAIL time-out");
         $fatal(1, "tb_gearing timed out");
     end
