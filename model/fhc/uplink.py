@@ -116,10 +116,32 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
         lockstep = LockstepEngines()
         if trace:
             lockstep.trace = []
-        items = np.zeros((num_windows, p.NUM_ENGINES, p.BF_PER_WINDOW * ITEMS_PER_BF), dtype=np.int64)
-        item_lengths = np.zeros_like(items) if bitstream else None
-        if not bitstream:
-            items = None
+        # Items of the windows not yet packed, a block of PACK_WINDOWS at a time
+        items = np.zeros((PACK_WINDOWS, p.NUM_ENGINES, p.BF_PER_WINDOW * ITEMS_PER_BF), dtype=np.int64)
+        item_lengths = np.zeros_like(items)
+    window_bfn = bfn[::p.BF_PER_WINDOW]
+    segments = [] if reference or bitstream else None
+    frames = []
+
+    def close_block(stop):
+        first = len(frames)
+        if reference:
+            packed = [segment_data[w, e] for w in range(first, stop) for e in range(p.NUM_ENGINES)]
+        else:
+            rows = stop - first
+            packed, packed_bits = pack_segments(items[:rows].reshape(-1, items.shape[2]),
+                                                item_lengths[:rows].reshape(-1, items.shape[2]))
+            assert (packed_bits.reshape(-1, p.NUM_ENGINES) == lengths[first:stop]).all()
+            items[:] = 0
+            item_lengths[:] = 0
+        for i, w in enumerate(range(first, stop)):
+            window_segments = [Segment(int(window_bfn[w]), e, int(lengths[w, e]), bool(capped[w, e]),
+                                       packed[i * p.NUM_ENGINES + e]) for e in range(p.NUM_ENGINES)]
+            segments.append(window_segments)
+            frames.append(build_frame(first_sequence + w, int(window_bfn[w]),
+                                      int(ratio_used[w * p.BF_PER_WINDOW] == 4),
+                                      [s.data for s in window_segments],
+                                      [s.length for s in window_segments], mac_dst, mac_src))
 
     started = False
     for b in range(num_bf):
@@ -163,35 +185,16 @@ def compress(iq, first_bfn, ratio, offsets=None, discard=None, path="fast", bits
             lengths[window] = lockstep.length
             if bitstream:
                 cols = slice(half * ITEMS_PER_BF, (half + 1) * ITEMS_PER_BF)
-                items[window, :, cols] = values
-                item_lengths[window, :, cols] = item_length
+                items[window % PACK_WINDOWS, :, cols] = values
+                item_lengths[window % PACK_WINDOWS, :, cols] = item_length
 
         for e, controller in enumerate(controllers):
             controller.end_bf(int(used[b, e]))
 
-    window_bfn = bfn[::p.BF_PER_WINDOW]
-    window_ratio = ratio_used[::p.BF_PER_WINDOW]
-
-    # Segments and frames
-    segments, frames = None, []
-    if reference or bitstream:
-        segments = []
-        for first in range(0, num_windows, PACK_WINDOWS):
-            block = range(first, min(first + PACK_WINDOWS, num_windows))
-            if reference:
-                packed = [segment_data[w, e] for w in block for e in range(p.NUM_ENGINES)]
-            else:
-                rows = slice(block.start, block.stop)
-                packed, packed_bits = pack_segments(items[rows].reshape(-1, items.shape[2]),
-                                                    item_lengths[rows].reshape(-1, items.shape[2]))
-                assert (packed_bits.reshape(-1, p.NUM_ENGINES) == lengths[rows]).all()
-            for i, w in enumerate(block):
-                window_segments = [Segment(int(window_bfn[w]), e, int(lengths[w, e]), bool(capped[w, e]),
-                                           packed[i * p.NUM_ENGINES + e]) for e in range(p.NUM_ENGINES)]
-                segments.append(window_segments)
-                frames.append(build_frame(first_sequence + w, int(window_bfn[w]), int(window_ratio[w] == 4),
-                                          [s.data for s in window_segments],
-                                          [s.length for s in window_segments], mac_dst, mac_src))
+        # Segments and frames
+        window_closed = half == p.BF_PER_WINDOW - 1 or b == num_bf - 1
+        if segments is not None and window_closed and ((window + 1) % PACK_WINDOWS == 0 or b == num_bf - 1):
+            close_block(window + 1)
 
     return UplinkResult(
         recon=from_engine_order(recon).astype(np.int16),
