@@ -382,3 +382,11 @@ Framing
   because the link is point to point.
 * When two committed frames carry the same window, the later one is played.
 * The idle counter of a transmitter is 0 on its first word after reset.
+
+Not modelled
+============
+
+The model has no notion of core cycles outside a BF, so late frames, BF slips, latency
+and the acquisition of the uplink and downlink timing are left to the testbenches. The
+link parsers take words that are already aligned and deskewed. ``decompress`` matches
+windows to BFs by the BF number in their header, as if every frame arrived in time.
