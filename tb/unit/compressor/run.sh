@@ -41,13 +41,16 @@ for name in "${cases[@]}"; do
   vectors="$out/vectors/$name"
   python3 "$root/model/make_vectors.py" --case "$root/tests/cases/model/$name.json" --out "$vectors" \
     > "$out/engine/$name.model.log"
-  if "$out/engine/compressor_tb" +vectors="$vectors" > "$out/engine/$name.log" 2>&1 \
-     && grep -q "^PASS compressor" "$out/engine/$name.log"; then
-    echo "$name: $(grep '^PASS' "$out/engine/$name.log")"
-  else
-    echo "$name: $(grep -m1 'FAIL' "$out/engine/$name.log" || tail -1 "$out/engine/$name.log")"
-    failed=1
-  fi
+  for gate in 0 30; do
+    log="$out/engine/$name.gate$gate.log"
+    if "$out/engine/compressor_tb" +vectors="$vectors" +gate_percent=$gate > "$log" 2>&1 \
+       && grep -q "^PASS compressor" "$log"; then
+      echo "$name, gate closed ${gate}%: $(grep '^PASS' "$log")"
+    else
+      echo "$name, gate closed ${gate}%: $(grep -m1 'FAIL' "$log" || tail -1 "$log")"
+      failed=1
+    fi
+  done
 done
 
 if [ "$failed" -ne 0 ]; then
