@@ -25,6 +25,9 @@ module tb_fh_peer #(
   int      corrupt_bfn = -1;       // loopback inverts the last FCS byte of this window
   int      lead_in_frames = 2;     // scripted mode: discard frames before frame 0
   int      compare_count = MAX_FRAMES;
+  realtime case_start_time = 0;    // frames before it belong to no case BF
+  int      forward_first_bfn = -1;  // loopback forwards windows from this BF number
+  int      forward_windows = 0;
   real     timing_ppm = 0.0;       // scripted mode: frame timing offset of a peer that is not syntonized
 
   // EXPECTED UPLINK FRAMES
@@ -107,6 +110,11 @@ module tb_fh_peer #(
     .aligned_word(rx_word), .counter(rx_counter), .alignments(alignments)
   );
 
+  function automatic bit forwarded(input int bfn);
+    return forward_first_bfn >= 0 && frame_time > case_start_time - 8 * BF_PERIOD
+           && (bfn - forward_first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME < 2 * forward_windows;
+  endfunction
+
   function automatic int segment_bytes(input int engine);
     logic [95:0] packed_lengths;
     for (int i = 0; i < 12; i++) packed_lengths[95 - 8*i -: 8] = frame[28 + i];
@@ -158,7 +166,7 @@ module tb_fh_peer #(
     end
     if (discard) discard_frames++;
 
-    if (!started && first_bfn >= 0 && bfn == first_bfn) begin
+    if (!started && first_bfn >= 0 && bfn == first_bfn && frame_time > case_start_time) begin
       started = 1;
       sequence_base = sequence_number;
     end
@@ -212,7 +220,9 @@ module tb_fh_peer #(
           in_frame = 0;
           check_frame();
           queue_bytes[queue_tail % 64] = frame_total;
-          if (scripted) queue_tail = queue_head;
+          // Frames from before the uplink was acquired carry no BF of the case and are
+          // not looped back, as by a peer that is not up yet
+          if (scripted || !forwarded(last_tx_bfn)) queue_tail = queue_head;
           else if (queue_tail - queue_head < 63) queue_tail++;
           else fail("fh peer loopback queue full");
         end

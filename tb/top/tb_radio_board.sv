@@ -27,6 +27,7 @@ module tb_radio_board #(
   int      num_bf = 0;
   bit      check_tx = 1;
   int      compare_count = MAX_BF;
+  realtime case_start_time = 0;
   int      muted_symbols_allowed = 0;  // symbols that may be muted although the model plays them
   int      muted_symbols = 0;
   int      last_muted_symbol = -1;
@@ -256,7 +257,7 @@ module tb_radio_board #(
         rx_bfn = int'(rx_word[31:16]);
         if (rx_word[13]) muted_bfs++;
         rx_position = 1;
-        if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]))
+        if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]) && $realtime > case_start_time)
           rx_started = 1;
         rx_compare = check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
         rx_active = rx_compare;

@@ -652,6 +652,10 @@ module tb_top;
     @(posedge clk_core);
     first_bf_time = $realtime + 4 * BF_PERIOD;
     first_frame_time = first_bf_time + (radio.lead_in + 2) * BF_PERIOD + 600 * CORE_PERIOD;
+    radio.case_start_time = first_bf_time + radio.lead_in * BF_PERIOD - BF_PERIOD / 2;
+    peer.case_start_time = radio.case_start_time;
+    peer.forward_first_bfn = bf_add(radio.first_bfn, -2 * ((radio.lead_in + 1) / 2));
+    peer.forward_windows = 19000;
     radio_start = 1;
     peer_start = 1;
 
