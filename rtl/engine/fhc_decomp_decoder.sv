@@ -163,6 +163,7 @@ module fhc_decomp_decoder
   logic            preload_issue;
   logic [1:0]      preload_word;
   logic            queue_read;
+  logic            muted;
 
   logic [6:0]      pointer;                   // 0 to 119 within queue[0:2]
   logic            word_done;
@@ -183,7 +184,8 @@ module fhc_decomp_decoder
     else if (r_switch)
       preload_active <= 1'b0;
 
-  assign queue_read = !preload_active && !(check_pulse && check_even) && queue_after_shift < 3'(QUEUE);
+  assign queue_read = !muted && !preload_active && !(check_pulse && check_even)
+                      && queue_after_shift < 3'(QUEUE);
 
   assign buffer_read_enable  = preload_issue || queue_read;
   assign buffer_read_address = preload_issue ? {check_slot, 3'b000, preload_word} : {window_slot, read_word};
@@ -205,7 +207,6 @@ module fhc_decomp_decoder
         next_window[i] <= buffer_read_data;
 
   // POINTER LOOP STATE
-  logic        muted;
   logic signed [12:0] remaining;              // segment length less the bits read
   logic        d_valid;
   logic [6:0]  d_cycle;

@@ -167,6 +167,21 @@ module tb_decompressor;
     end
   endtask
 
+  // Output cycle 0 comes a fixed 12 cycles after dl_bf_start
+  localparam int OUTPUT_DELAY = 12;
+  logic [OUTPUT_DELAY-1:0] start_history = '0;
+
+  always @(posedge clk) begin
+    start_history <= {start_history[OUTPUT_DELAY-2:0], dl_bf_start};
+    if (rst_n && eng_out_valid && eng_out_cycle == 7'd0 && !start_history[OUTPUT_DELAY-1])
+      $fatal(1, "FAIL: output BF %0d does not start %0d cycles after dl_bf_start", eng_out_bf_number, OUTPUT_DELAY);
+  end
+
+  // The deframer never writes the word the engine reads in the same cycle
+  always @(posedge clk)
+    if (dut.buffer_write && dut.buffer_read_enable && dut.buffer_write_address == dut.buffer_read_address)
+      $fatal(1, "FAIL: window buffer write and read on address %h in one cycle", dut.buffer_read_address);
+
   // PLAYOUT AND COMPARISON
   int checked = 0;
   int muted_seen = 0;
