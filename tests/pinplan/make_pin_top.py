@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write a Verilog top with exactly the plan's ports, to place the LPF with nextpnr."""
-
 import re
 import sys
 from pathlib import Path

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Check the LPF against the pin plan and the Trellis database of the device."""
-
 import argparse
 import re
 import sys
@@ -155,7 +153,7 @@ def check(text, device):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Check the LPF against the pin plan and the Trellis database.")
     parser.add_argument("lpf", nargs="?", default=str(Path(__file__).resolve().parents[2] / "constraints" / "fhc_top.lpf"))
     parser.add_argument("--database", default=str(DEFAULT_DATABASE))
     args = parser.parse_args(argv)

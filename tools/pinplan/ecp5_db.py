@@ -1,5 +1,3 @@
-"""Package pins of an ECP5 device and their capabilities, read from the Trellis database."""
-
 import json
 import os
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Assign the FPGA top's ports to package pins and write the LPF."""
-
 import argparse
 import sys
 from pathlib import Path
@@ -136,7 +134,7 @@ def rst_tables(device, placed):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Assign the FPGA top ports to pins and write the LPF.")
     parser.add_argument("--database", default=str(DEFAULT_DATABASE))
     parser.add_argument("--output", help="LPF to write (default: standard output)")
     parser.add_argument("--rst", action="store_true", help="print the pin tables for doc/pin_plan.rst instead")

@@ -1,5 +1,3 @@
-"""Port list and bank plan of the FPGA top on the LFE5U-85F CABGA756."""
-
 from dataclasses import dataclass, field
 
 DEVICE = "LFE5U-85F"

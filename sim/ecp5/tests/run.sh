@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every primitive testbench in Icarus and Verilator, then checks that mutated models fail.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
