@@ -108,7 +108,8 @@ def main():
         "read_json ungated.json\n" + half + "rename proof_wrapper gate\ndesign -stash gate\n"
         "design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n"
         "setundef -zero -init\nclk2fflogic\n"
-        "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter\nhierarchy -top miter\n\n"
+        "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter\nhierarchy -top miter\n"
+        "setundef -zero\n\n"
         f"[files]\n{out}/gated.json\n{out}/ungated.json\n{out}/marker_view.v\n{out}/wrapper.v\n")
     try:
         code = subprocess.run(["sby", "-f", "equiv.sby"], cwd=out, capture_output=True, text=True,
