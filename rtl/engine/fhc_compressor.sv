@@ -299,7 +299,7 @@ module fhc_compressor
   end
 
   // RICE SUM
-  logic [19:0] rice_read, rice_9, rice_write;
+  logic [19:0] rice_read, rice_write;
   logic [3:0]  rice_k_10;
   logic [19:0] rice_10, rice_11, rice_12;
   logic        rice_write_enable;
@@ -315,8 +315,6 @@ module fhc_compressor
     .read_data     (rice_read)
   );
 
-  assign rice_9 = rice_read;
-
   function automatic logic [3:0] bit_length(logic [14:0] value);
     bit_length = 4'd0;
     for (int i = 0; i < 15; i++)
@@ -324,8 +322,8 @@ module fhc_compressor
   endfunction
 
   always_ff @(posedge engine_clk) begin
-    rice_k_10 <= bit_length(rice_9[19:RICE_K_SHIFT]);
-    rice_10   <= rice_9;
+    rice_k_10 <= bit_length(rice_read[19:RICE_K_SHIFT]);
+    rice_10   <= rice_read;
     rice_11   <= rice_10;
     rice_12   <= rice_11;
   end
@@ -519,7 +517,6 @@ module fhc_compressor
   logic [4:0]         step_11;
   logic signed [13:0] bucket_11;
   logic               ratio_11;
-  logic               window_report;
   logic [11:0]        window_length;
   logic               window_capped;
   logic [15:0]        window_bf_number;
@@ -558,12 +555,10 @@ module fhc_compressor
       end
     end
 
-  assign window_report = window_written;
-
   // Pulses leave the gated domain qualified by the enable, so a consumer on the core
   // clock sees each one once even when the gate closes behind it.
-  assign win_done        = window_report && gate_enable;
-  assign smooth_overflow = window_report && window_capped && gate_enable;
+  assign win_done        = window_written && gate_enable;
+  assign smooth_overflow = window_written && window_capped && gate_enable;
   assign win_slot        = window_bf_number[2:1];
   assign win_length      = window_length;
   assign win_capped      = window_capped;

@@ -133,6 +133,7 @@ module compressor_tb;
 
   // RATE CONTROL CHECK
   int steps_fd, steps_lines = 0;
+  int ratio_of_bf [int];
 
   always @(posedge clk) begin
     if (bf_report_valid[0]) begin : steps_check
@@ -144,6 +145,7 @@ module compressor_tb;
       for (int e = 0; e < ENGINES; e++) code = $fscanf(steps_fd, "%h", step[e]);
       for (int e = 0; e < ENGINES; e++) code = $fscanf(steps_fd, "%h", used[e]);
       for (int e = 0; e < ENGINES; e++) code = $fscanf(steps_fd, "%h", bucket[e]);
+      ratio_of_bf[bf] = ratio_bit;
       for (int e = 0; e < ENGINES; e++) begin
         if (bf_report_used[e] !== 12'(used[e]))
           fail($sformatf("used bits BF %0d engine %0d: got %0d expected %0d",
@@ -222,6 +224,8 @@ module compressor_tb;
           if (engine != e || win_bf_number[e] !== 16'(bf) || win_slot[e] !== 2'(bf >> 1))
             fail($sformatf("window BF %0d engine %0d: got BF %0d slot %0d", bf, e,
                            win_bf_number[e], win_slot[e]));
+          if (!ratio_of_bf.exists(bf) || win_ratio[e] !== 1'(ratio_of_bf[bf]))
+            fail($sformatf("window BF %0d engine %0d: win_ratio %0d", bf, e, win_ratio[e]));
           if (win_length[e] !== 12'(length) || win_capped[e] !== 1'(capped))
             fail($sformatf("window BF %0d engine %0d: got length %0d capped %0d, expected %0d %0d",
                            bf, e, win_length[e], win_capped[e], length, capped));
