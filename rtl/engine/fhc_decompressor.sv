@@ -105,7 +105,11 @@ module fhc_decompressor
     end
 
   // PLAYOUT CHECK
-  // A gated engine has stale state, so it stays muted until a symbol start with the gate on.
+  // A gated engine has stale state, and a BF start out of step breaks the window pairing, so
+  // either holds the engine muted until a symbol start.
+  logic [7:0]  bf_phase;                 // cycles since dl_bf_start, saturating
+  logic [15:0] bf_number_next;
+  logic        bf_in_step;
   logic        hold;
   logic        hold_next;
   logic        window_found;
@@ -120,7 +124,18 @@ module fhc_decompressor
   logic        check_hold;
 
   assign window_found = slot_committed[play_slot] && slot_bf_number[play_slot] == dl_bf_number;
-  assign hold_next    = !gate_enable || (hold && !(dl_bf_start && dl_bf_symbol_start));
+  assign bf_number_next = check_bf_number == 16'(BF_PER_RADIO_FRAME - 1) ? 16'd0 : check_bf_number + 16'd1;
+  assign bf_in_step     = bf_phase == 8'd127 && dl_bf_number == bf_number_next;
+  assign hold_next      = !gate_enable
+                          || (dl_bf_start ? !dl_bf_symbol_start && (hold || !bf_in_step) : hold);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      bf_phase <= '1;
+    else if (dl_bf_start)
+      bf_phase <= '0;
+    else if (bf_phase != '1)
+      bf_phase <= bf_phase + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -362,6 +362,8 @@ def main(argv=None):
     # The engine clock is gated off in symbol 0 and must come back at symbol 1
     starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS] + [2 * params.BF_PER_SLOT]
     (args.outdir / "gate.txt").write_text(f"{starts[0] + 150} {starts[1]}\n")
+    # One BF start a cycle late in symbol 2
+    (args.outdir / "slip.txt").write_text(f"{starts[2] + 100} {starts[3]}\n")
     # A reset two BFs before the slot start
     (args.outdir / "reset.txt").write_text(f"{starts[7] - 2}\n")
     muted = sum(m for b in bf_numbers for v, m in output[b])

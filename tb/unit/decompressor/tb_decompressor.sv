@@ -77,6 +77,8 @@ module tb_decompressor;
   int          gate_bf = -1;               // gate_enable low from this BF start
   int          gate_resume = -1;           // symbol start where output is exact again
   int          reset_bf = -1;              // rst_n pulsed in this BF, two BFs before a symbol start
+  int          slip_bf = -1;               // this BF starts one cycle late
+  int          slip_resume = -1;
   int          expected_file;
   string       vector_dir;
 
@@ -124,6 +126,13 @@ module tb_decompressor;
       $fclose(file);
     end
 
+    file = $fopen({vector_dir, "/slip.txt"}, "r");
+    if (file != 0) begin
+      if ($fscanf(file, "%d %d", slip_bf, slip_resume) != 2)
+        $fatal(1, "FAIL: bad slip.txt");
+      $fclose(file);
+    end
+
     file = $fopen({vector_dir, "/reset.txt"}, "r");
     if (file != 0) begin
       if ($fscanf(file, "%d", reset_bf) != 1)
@@ -167,7 +176,7 @@ module tb_decompressor;
     end
   endtask
 
-  // Output cycle 0 comes a fixed 12 cycles after dl_bf_start
+  // Output cycle 0 comes a fixed 12 cycles after dl_bf_start, so a slipped BF shifts the output with it
   localparam int OUTPUT_DELAY = 12;
   logic [OUTPUT_DELAY-1:0] start_history = '0;
 
@@ -198,12 +207,16 @@ module tb_decompressor;
       errors_seen++;
   end
 
-  // Around a gated clock or a reset the engine may mute early, must mute from must_mute,
+  // Around a gated clock, a reset or a BF start out of step the engine may mute early, must mute from must_mute,
   // and is exact again from the resume BF, which is a symbol start.
   function automatic bit relaxed(input int b, output int must_mute);
     must_mute = 0;
     if (gate_bf >= 0 && b >= gate_bf - 1 && b < gate_resume) begin
       must_mute = gate_bf;
+      return 1'b1;
+    end
+    if (slip_bf >= 0 && b >= slip_bf - 1 && b < slip_resume) begin
+      must_mute = slip_bf;
       return 1'b1;
     end
     if (reset_bf >= 0 && b >= reset_bf && b < reset_bf + 2) begin
@@ -232,7 +245,7 @@ module tb_decompressor;
         if (eng_out_mute)
           relaxed_muted = 1'b1;
         if ((b >= must_mute || relaxed_muted) && !(eng_out_mute === 1'b1 && eng_out_sample === '0))
-          $fatal(1, "FAIL: BF %0d cycle %0d: engine not muted after its clock was gated or reset", b, t);
+          $fatal(1, "FAIL: BF %0d cycle %0d: engine not muted after a gated clock, reset or slip", b, t);
         if (!eng_out_mute && (eng_out_sample !== sample || mute[0]))
           $fatal(1, "FAIL: BF %0d cycle %0d: sample %h, expected %h mute %0d", b, t, eng_out_sample, sample, mute);
       end else begin
@@ -268,6 +281,8 @@ module tb_decompressor;
       write_window(0);
 
     for (int k = 0; k < num_bf; k++) begin
+      if (bf_number[k] == slip_bf)
+        @(posedge clk);
       @(posedge clk);
       dl_bf_start        <= 1'b1;
       dl_bf_number       <= 16'(bf_number[k]);
