@@ -1,0 +1,252 @@
+// Radio RX core half: marker check and unpacking of payload words into container beats.
+//
+// Reset: rst_n clears the BF in progress, the marker fields and the pending counts. A BF
+// in progress when the FIFO becomes held, or cut short by an abort, marker or error entry,
+// is dropped and counted on count_bf_drop.
+module fhc_radio_rx_core
+  import fhc_pkg::*;
+  import fhc_link_pkg::*;
+#(
+  localparam int WORD  = RADIO_WORD_BITS,
+  localparam int ENTRY = 4 * WORD + 9,
+  localparam int BEAT  = 8 * SAMPLE_BITS
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             fifo_valid,
+  input  logic [ENTRY-1:0] fifo_data,
+  output logic             fifo_read,
+  input  logic             fifo_held,
+  input  logic             link_aligned,
+  input  logic             clock_lost,
+
+  output logic             ul_marker,
+  output logic             ul_beat_valid,
+  output logic             ul_beat_first,
+  output logic [BEAT-1:0]  ul_beat_data,
+  output logic [15:0]      ul_bf_number,
+  output logic             ul_bf_symbol_start,
+  output logic             ul_bf_slot_start,
+  output logic             ul_link_up,
+
+  output logic             count_overflow,
+  output logic             count_error_word,
+  output logic             count_bf_drop
+);
+
+  localparam int ENTRY_BITS    = 4 * WORD;
+  localparam int ENTRIES_PER_BF = (RADIO_PAYLOAD_WORDS + 3) / 4;
+  localparam int BEATS_PER_BF  = CORE_CYCLES_PER_BF;
+
+  // ENTRY FIELDS
+  logic [ENTRY_BITS-1:0] entry_words;
+  logic [1:0]            entry_kind;
+  logic                  entry_abort;
+  logic [3:0]            entry_dropped;
+  logic [WORD-1:0]       marker;
+  logic                  marker_good;
+
+  assign entry_words   = fifo_data[ENTRY_BITS-1:0];
+  assign entry_kind    = fifo_data[ENTRY_BITS +: 2];
+  assign entry_abort   = fifo_data[ENTRY_BITS + 4];
+  assign entry_dropped = fifo_data[ENTRY_BITS + 5 +: 4];
+  assign marker        = entry_words[WORD-1:0];
+  assign marker_good   = marker[WORD-1 -: 12] == 12'(RADIO_SYNC)
+                      && crc8_36(marker[WORD-1:8]) == marker[7:0];
+
+  // BF STATE
+  // The marker of the next BF is taken while the last beats of the current BF still come
+  // from the window, and its first entry enters the window on the last beat, so that
+  // back-to-back BFs give back-to-back beats. The BF rate equals the core rate, so any
+  // bubble there would build up in the FIFO.
+  logic                  loading;           // payload entries of a good BF are due
+  logic                  skipping;          // payload entries of a bad marker are due
+  logic [6:0]            entries_left;
+  logic [1:0]            bf_queued;         // good BFs taken and not yet fully sent
+  logic [ENTRY_BITS-1:0] slot_data [3];
+  logic [2:0]            slot_valid;
+  logic [4:0]            offset;            // beat start in slot 0, in bytes
+  logic [6:0]            beat_index;
+  logic [15:0]           next_number;
+  logic [1:0]            next_flags;
+  logic [5:0]            overflow_pending;
+  logic [1:0]            drop_pending;
+
+  // BEAT EXTRACTION
+  logic                    beat_fire;
+  logic                    bf_done;
+  logic                    retire;
+  logic [2*ENTRY_BITS-1:0] window;
+  logic [BEAT-1:0]         beat;
+
+  // Offsets are multiples of eight bits (120 i mod 176), so the shifter works on bytes.
+  assign window    = {slot_data[1], slot_data[0]};
+  assign beat      = BEAT'(window >> {offset, 3'b000});
+  assign beat_fire = bf_queued != 0 && slot_valid[0] && (offset <= 5'd7 || slot_valid[1]);
+  assign bf_done   = beat_fire && beat_index == 7'(BEATS_PER_BF - 1);
+  assign retire    = beat_fire && offset >= 5'd7;
+
+  // The last beat always finishes with entries 86 and 87 in slots 0 and 1.
+  logic [2:0] valid_shifted;
+  logic [1:0] shift;
+
+  assign shift         = bf_done ? 2'd2 : retire ? 2'd1 : 2'd0;
+  assign valid_shifted = slot_valid >> shift;
+
+  // HEAD OF FIFO
+  logic control_entry;
+  logic take_payload;
+  logic cut;
+
+  assign control_entry = entry_abort || entry_kind != KIND_PAYLOAD;
+  assign take_payload  = fifo_valid && !fifo_held && !control_entry && loading
+                      && !(&valid_shifted);
+
+  always_comb begin
+    fifo_read   = 1'b0;
+    cut         = 1'b0;
+    if (fifo_held) begin
+      cut = bf_queued != 0;
+    end else if (fifo_valid) begin
+      if (control_entry) begin
+        // A new marker waits until the current BF is loaded and one BF at most is queued.
+        fifo_read = loading || skipping || bf_queued != 2'd2;
+        cut       = loading;
+      end else begin
+        fifo_read = loading ? take_payload : 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loading            <= 1'b0;
+      skipping           <= 1'b0;
+      entries_left       <= '0;
+      bf_queued          <= '0;
+      slot_valid         <= '0;
+      offset             <= '0;
+      beat_index         <= '0;
+      next_number        <= '0;
+      next_flags         <= '0;
+      overflow_pending   <= '0;
+      drop_pending       <= '0;
+      ul_marker          <= 1'b0;
+      ul_beat_valid      <= 1'b0;
+      ul_beat_first      <= 1'b0;
+      ul_bf_number       <= '0;
+      ul_bf_symbol_start <= 1'b0;
+      ul_bf_slot_start   <= 1'b0;
+      ul_link_up         <= 1'b0;
+      count_overflow     <= 1'b0;
+      count_error_word   <= 1'b0;
+      count_bf_drop      <= 1'b0;
+    end else begin
+      logic [1:0] queued;
+      logic [2:0] valid;
+      logic [1:0] free_slot;
+
+      ul_marker        <= 1'b0;
+      ul_beat_valid    <= beat_fire && !cut;
+      ul_beat_first    <= beat_index == 0;
+      count_error_word <= 1'b0;
+      ul_link_up       <= link_aligned && !clock_lost && !fifo_held;
+
+      // Beats
+      queued = bf_queued;
+      valid  = valid_shifted;
+      if (beat_fire) begin
+        beat_index <= bf_done ? 7'd0 : beat_index + 1'b1;
+        offset     <= bf_done ? 5'd0 : retire ? offset - 5'd7 : offset + 5'd15;
+        if (beat_index == 0) begin
+          ul_bf_number       <= next_number;
+          ul_bf_symbol_start <= next_flags[0];
+          ul_bf_slot_start   <= next_flags[1];
+        end
+      end
+      if (bf_done)
+        queued = queued - 1'b1;
+      if (shift == 2'd1) begin
+        slot_data[0] <= slot_data[1];
+        slot_data[1] <= slot_data[2];
+      end else if (shift == 2'd2) begin
+        slot_data[0] <= slot_data[2];
+      end
+
+      // Payload entries
+      if (take_payload) begin
+        free_slot = !valid[0] ? 2'd0 : !valid[1] ? 2'd1 : 2'd2;
+        slot_data[free_slot] <= entry_words;
+        valid[free_slot] = 1'b1;
+        entries_left <= entries_left - 1'b1;
+        if (entries_left == 1)
+          loading <= 1'b0;
+      end
+
+      // A cut drops every BF in flight, including one that is only finishing its beats.
+      if (cut) begin
+        loading    <= 1'b0;
+        beat_index <= '0;
+        offset     <= '0;
+        queued     = '0;
+        valid      = '0;
+      end
+
+      // Entries outside a good BF
+      if (fifo_read && !take_payload) begin
+        if (control_entry)
+          skipping <= 1'b0;
+        if (entry_kind == KIND_MARKER) begin
+          entries_left <= 7'(ENTRIES_PER_BF);
+          if (marker_good) begin
+            ul_marker   <= 1'b1;
+            next_number <= marker[31:16];
+            next_flags  <= {marker[14], marker[15]};
+            loading     <= 1'b1;
+            queued      = queued + 1'b1;
+          end else begin
+            count_error_word <= 1'b1;
+            skipping         <= 1'b1;
+          end
+        end else if (entry_kind == KIND_ERROR) begin
+          count_error_word <= 1'b1;
+        end else if (skipping && !entry_abort) begin
+          entries_left <= entries_left - 1'b1;
+          if (entries_left == 1)
+            skipping <= 1'b0;
+        end else if (!entry_abort) begin
+          // Payload outside any BF cannot come from the link half, and is counted if it does.
+          count_error_word <= 1'b1;
+        end
+      end
+
+      if (fifo_held) begin
+        loading  <= 1'b0;
+        skipping <= 1'b0;
+      end
+
+      bf_queued  <= queued;
+      slot_valid <= valid;
+
+      // Counts that can come several at once are sent one per cycle.
+      if (fifo_read && entry_dropped != 0)
+        overflow_pending <= overflow_pending + 6'(entry_dropped) - 6'(overflow_pending != 0);
+      else if (overflow_pending != 0)
+        overflow_pending <= overflow_pending - 1'b1;
+      count_overflow <= overflow_pending != 0;
+
+      if (cut)
+        drop_pending <= drop_pending + bf_queued - 2'(drop_pending != 0);
+      else if (drop_pending != 0)
+        drop_pending <= drop_pending - 1'b1;
+      count_bf_drop <= drop_pending != 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fire)
+      ul_beat_data <= beat;
+  end
+
+endmodule
