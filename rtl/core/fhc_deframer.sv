@@ -55,6 +55,63 @@ module fhc_deframer
     return 25'(signed'({9'd0, dl_cycles_to_next})) + 25'(delta) * 25'sd128;
   endfunction
 
+  // INPUT QUEUE
+  // A frame start waits here for one cycle when the previous frame still has two entries
+  // to send.
+  logic [99:0] input_queue [4];         // start, count, words
+  logic [1:0]  input_head, input_tail;
+  logic [2:0]  input_used;
+  logic        input_pop;
+  logic        input_overflow;
+  logic        head_start;
+  logic [2:0]  head_count;
+  logic [95:0] head_words;
+
+  assign {head_start, head_count, head_words} = input_queue[input_head];
+  assign input_overflow = fh_rx_valid && fh_rx_link_up && input_used == 3'd4 && !input_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_head <= '0;
+      input_tail <= '0;
+      input_used <= '0;
+    end else if (!fh_rx_link_up) begin
+      input_head <= '0;
+      input_tail <= '0;
+      input_used <= '0;
+    end else begin
+      logic push;
+      push = fh_rx_valid && (input_used != 3'd4 || input_pop);
+      if (push)
+        input_tail <= input_tail + 2'd1;
+      if (input_pop)
+        input_head <= input_head + 2'd1;
+      input_used <= input_used + 3'(push) - 3'(input_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fh_rx_valid)
+      input_queue[input_tail] <= {fh_rx_start, fh_rx_count, fh_rx_words};
+  end
+
+  // The SFD is byte 7, in word 2 of the frame, timed as it leaves the RX FIFO.
+  logic [9:0]  arrival_words;
+  logic [15:0] arrival_sfd_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      arrival_words <= '0;
+    else if (fh_rx_valid)
+      arrival_words <= (fh_rx_start ? 10'd0 : arrival_words) + 10'(fh_rx_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (fh_rx_valid && (fh_rx_start ? 10'd0 : arrival_words) <= 10'd2 &&
+        (fh_rx_start ? 10'd0 : arrival_words) + 10'(fh_rx_count) > 10'd2)
+      arrival_sfd_time <= core_time;
+  end
+
   // WORD REPACKING
   // Entries leave in groups of four words from the first word of a frame, so entry E
   // holds frame bytes 12E to 12E+11. The last entry of a frame is released once the
@@ -75,12 +132,18 @@ module fhc_deframer
   logic [15:0]  frame_sfd_time;
 
   logic         emit_full, emit_last, frame_complete;
+  logic [2:0]   emit_size;
+  logic         flush_pending;
 
   assign frame_complete = total_known && pack_emitted >= total_words;
   assign emit_full = pack_active && pack_count >= 3'd4 &&
                      !(total_known && pack_emitted + 10'd4 > total_words);
   assign emit_last = pack_active && total_known && pack_count != 3'd0 &&
                      pack_emitted + 10'(pack_count) >= total_words && !emit_full;
+  assign emit_size = emit_full ? 3'd4 : (emit_last ? pack_count : 3'd0);
+  assign flush_pending = pack_active && total_known && pack_received >= total_words &&
+                         pack_count > emit_size;
+  assign input_pop = input_used != 3'd0 && !(head_start && flush_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,33 +161,33 @@ module fhc_deframer
       entry_first <= 1'b0;
       entry_abort <= 1'b0;
 
-      kept = pack_count;
-      shifted = pack_words;
-      if (emit_full || emit_last) begin
+      kept = pack_count - emit_size;
+      shifted = (emit_size != 3'd0) ? pack_words << 96 : pack_words;
+      if (emit_size != 3'd0) begin
         entry_valid <= 1'b1;
         entry_first <= pack_emitted == 10'd0;
-        pack_emitted <= pack_emitted + (emit_full ? 10'd4 : 10'(pack_count));
-        kept = emit_full ? pack_count - 3'd4 : 3'd0;
-        shifted = pack_words << 96;
+        pack_emitted <= pack_emitted + 10'(emit_size);
       end
 
-      if ((fh_rx_valid && fh_rx_start) || !fh_rx_link_up) begin
+      if (!fh_rx_link_up || (input_pop && head_start)) begin
         // a frame cut short by a new start or by the link is given up
-        if (pack_active && pack_emitted != 10'd0 && !(total_known && pack_emitted +
-            ((emit_full || emit_last) ? (emit_full ? 10'd4 : 10'(pack_count)) : 10'd0) >= total_words))
+        if (pack_active && pack_emitted != 10'd0 &&
+            !(total_known && pack_emitted + 10'(emit_size) >= total_words)) begin
           entry_abort <= 1'b1;
+          entry_valid <= 1'b0;
+        end
         pack_active <= fh_rx_link_up;
-        pack_count <= fh_rx_link_up ? fh_rx_count : 3'd0;
-        pack_words <= {fh_rx_words, 72'd0};
-        pack_received <= 10'(fh_rx_count);
+        pack_count <= fh_rx_link_up ? head_count : 3'd0;
+        pack_words <= {head_words, 72'd0};
+        pack_received <= 10'(head_count);
         pack_emitted <= '0;
       end else if (frame_drop || frame_complete) begin
         pack_active <= 1'b0;
         pack_count <= '0;
-      end else if (fh_rx_valid && pack_active) begin
-        pack_words <= shifted | ({fh_rx_words, 72'd0} >> (24 * kept));
-        pack_count <= kept + fh_rx_count;
-        pack_received <= pack_received + 10'(fh_rx_count);
+      end else if (input_pop && pack_active) begin
+        pack_words <= shifted | ({head_words, 72'd0} >> (24 * kept));
+        pack_count <= kept + head_count;
+        pack_received <= pack_received + 10'(head_count);
       end else begin
         pack_words <= shifted;
         pack_count <= kept;
@@ -132,12 +195,9 @@ module fhc_deframer
     end
   end
 
-  // The SFD is byte 7, in word 2 of the frame.
   always_ff @(posedge clk) begin
-    if (fh_rx_valid && fh_rx_start)
-      frame_sfd_time <= core_time + ((fh_rx_count > 3'd2) ? 16'd0 : 16'd1);
-    else if (fh_rx_valid && pack_received <= 10'd2 && pack_received + 10'(fh_rx_count) > 10'd2)
-      frame_sfd_time <= core_time;
+    if (input_pop && head_start)
+      frame_sfd_time <= arrival_sfd_time;
   end
 
   always_ff @(posedge clk) begin
@@ -212,7 +272,7 @@ module fhc_deframer
       frame_bytes = 12'(HEADER_END + FCS_BYTES);
       for (int e = 0; e < 8; e++) begin
         logic [11:0] length;
-        length = raw_header[112-12*e -: 12];
+        length = raw_header[111-12*e -: 12];
         ok &= length <= 12'(CAP_BITS);
         check_length[12*e +: 12] <= length;
         check_bytes[e] <= 9'((length + 12'd7) >> 3);
@@ -335,7 +395,7 @@ module fhc_deframer
       verdict_push <= 1'b0;
       frame_drop <= 1'b0;
 
-      if (fh_rx_valid && fh_rx_start)
+      if ((input_pop && head_start) || !fh_rx_link_up)
         total_known <= 1'b0;
 
       // header verdict
@@ -448,6 +508,10 @@ module fhc_deframer
   end
 
   // QUEUES
+  logic        segment_overflow;
+
+  assign buffer_overflow = segment_overflow || input_overflow;
+
   logic        segment_head_valid;
   logic [97:0] segment_head;
   logic        segment_pop;
@@ -459,7 +523,7 @@ module fhc_deframer
     .pop      (segment_pop),
     .head_valid(segment_head_valid),
     .head_data(segment_head),
-    .overflow (buffer_overflow)
+    .overflow (segment_overflow)
   );
 
   logic [75:0]  descriptor_queue [4];
@@ -535,7 +599,7 @@ module fhc_deframer
   assign align_have = window_valid[0] &&
                       (5'(align_offset) + 5'(align_take) <= 5'd12 || window_valid[1]);
   assign align_abort = (window_valid[0] && window_abort[0]) || (window_valid[1] && window_abort[1]);
-  assign align_segment_end = align_take == 4'(align_remaining);
+  assign align_segment_end = align_remaining <= 9'd9;
   assign align_frame_end = align_engine == 3'd7 &&
                            (align_bytes[7] == 9'd0 || (align_have && align_segment_end));
   assign window_pair = {window_words[0], window_words[1]};
@@ -700,7 +764,7 @@ module fhc_deframer
 
   always_ff @(posedge clk) begin
     if (verdict_pop) begin
-      dfr_commit_slot <= verdict[115:114];
+      dfr_commit_slot <= verdict[114:113];
       dfr_commit_bf_number <= verdict[127:112];
       dfr_commit_length <= verdict[95:0];
       good_frame_sfd_time <= verdict[111:96];

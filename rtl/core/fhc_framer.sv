@@ -328,7 +328,8 @@ module fhc_framer
   logic         pack_can_take;
   logic         item_space;
 
-  assign item_space = !hold_valid && (!data_valid || pack_can_take);
+  // A request is made when the hold register will be free as its data arrives.
+  assign item_space = hold_valid ? (pack_can_take && !data_valid) : (!data_valid || pack_can_take);
 
   function automatic logic now_before(logic [15:0] time_point);
     logic [15:0] difference;
