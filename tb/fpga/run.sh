@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Usage: tb/fpga/run.sh [--no-mutants]
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+tb="$root/tb/fpga"
+work=${FPGA_TB_BUILD:-$root/build/fpga/tb}
+mkdir -p "$work"
+
+for tool in iverilog vvp verilator; do
+  command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+
+# Chip top: the real one once it exists, otherwise the stand-in
+if [ -f "$root/rtl/fhc_chip_top.sv" ]; then
+  mapfile -t chip < <(python3 "$root/tools/chip_files.py" "$root")
+  chip+=("$tb/FHC_CLOCK_GATE_MARKER.sv")
+  echo "chip top: rtl/fhc_chip_top.sv"
+else
+  chip=("$tb/fhc_chip_top_stub.sv")
+  echo "chip top: stand-in tb/fpga/fhc_chip_top_stub.sv (rtl/fhc_chip_top.sv does not exist)"
+fi
+
+models=("$root"/sim/ecp5/{EHXPLLL,ECLKSYNCB,CLKDIVF,DELAYF,DELAYG,IDDRX2F,ODDRX2F}.sv "$tb/ODDRX1F.sv")
+bench=("$tb/tb_link_driver.sv" "$tb/tb_link_monitors.sv" "$tb/tb_fpga_top.sv")
+failures=0
+
+# run NAME EXPECT FPGA_FILES...  (EXPECT is pass or fail)
+run() {
+  local name=$1 expect=$2 result=fail
+  shift 2
+  local log="$work/$name.log"
+  iverilog -g2012 -DFHC_FPGA -s tb_fpga_top -I"$root/rtl/common" -o "$work/$name.vvp" \
+      "${models[@]}" "${chip[@]}" "$@" "${bench[@]}" > "$log" 2>&1 \
+    && timeout "${TB_TIMEOUT:-1200}" vvp -n "$work/$name.vvp" >> "$log" 2>&1 \
+    && grep -q "TB_FPGA_TOP PASS" "$log" && result=pass
+  if [ "$result" = "$expect" ]; then
+    echo "ok   $name ($result as expected)"
+  else
+    echo "FAIL $name: $result, expected $expect (log $log)"
+    failures=$((failures + 1))
+  fi
+}
+
+fpga=("$root"/rtl/fpga/*.sv)
+
+# LINT
+# Warnings of the models and the chip tree are left to their own checks.
+verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINMISSING -Wno-TIMESCALEMOD -Wno-fatal --top-module fhc_fpga_top \
+    -I"$root/rtl/common" "${fpga[@]}" "${chip[@]}" "${models[@]}" > "$work/lint.log" 2>&1
+if grep -q "^%Error" "$work/lint.log" || grep "^%Warning" "$work/lint.log" | grep -q "rtl/fpga/"; then
+  grep -E "^%(Error|Warning).*(rtl/fpga/|Error)" "$work/lint.log" | head -20
+  echo "FAIL lint of rtl/fpga (log $work/lint.log)"
+  failures=$((failures + 1))
+else
+  echo "ok   lint of rtl/fpga"
+fi
+
+# SMOKE RUN
+run fpga_top pass "${fpga[@]}"
+grep -E "^(ok|FAIL) " "$work/fpga_top.log"
+
+# MUTATED FPGA TOP
+# mutate NAME FILE SED_EXPRESSION: the FPGA sources with one change, which must differ
+mutate() {
+  local name=$1 file=$2 expression=$3 dir="$work/mutants/$1"
+  mkdir -p "$dir"
+  cp "$root"/rtl/fpga/*.sv "$dir/"
+  sed -i "$expression" "$dir/$file"
+  if cmp -s "$root/rtl/fpga/$file" "$dir/$file"; then
+    echo "FAIL mutant $name does not change $file"
+    failures=$((failures + 1))
+  fi
+}
+
+if [ "${1:-}" != "--no-mutants" ]; then
+  mutate rx_bit_order fhc_fpga_link_rx.sv 's/\.Q0(word\[4\*lane+3\]), \.Q1(word\[4\*lane+2\]), \.Q2(word\[4\*lane+1\]), \.Q3(word\[4\*lane\])/.Q0(word[4*lane]), .Q1(word[4*lane+1]), .Q2(word[4*lane+2]), .Q3(word[4*lane+3])/'
+  run mutant_rx_bit_order fail "$work"/mutants/rx_bit_order/*.sv
+
+  mutate tx_bit_order fhc_fpga_link_tx.sv 's/\.D0(word\[4\*lane+3\]), \.D1(word\[4\*lane+2\]), \.D2(word\[4\*lane+1\]), \.D3(word\[4\*lane\])/.D0(word[4*lane]), .D1(word[4*lane+1]), .D2(word[4*lane+2]), .D3(word[4*lane+3])/'
+  run mutant_tx_bit_order fail "$work"/mutants/tx_bit_order/*.sv
+
+  mutate forwarded_clock fhc_fpga_link_tx.sv 's/\.D0(1.b1), \.D1(1.b0), \.D2(1.b1), \.D3(1.b0)/.D0(1'"'"'b1), .D1(1'"'"'b1), .D2(1'"'"'b0), .D3(1'"'"'b0)/'
+  run mutant_forwarded_clock fail "$work"/mutants/forwarded_clock/*.sv
+
+  mutate sdram_divider fhc_fpga_top.sv 's/\.CLKOS_DIV(6), \.CLKOS_CPHASE(5)/.CLKOS_DIV(5), .CLKOS_CPHASE(4)/'
+  run mutant_sdram_divider fail "$work"/mutants/sdram_divider/*.sv
+
+  mutate lock_gate fhc_fpga_top.sv 's/assign rst_radio_tx_req_n = board_rst_n \& radio_tx_locked;/assign rst_radio_tx_req_n = board_rst_n;/'
+  run mutant_lock_gate fail "$work"/mutants/lock_gate/*.sv
+
+  mutate txc_phase fhc_fpga_top.sv 's/\.CLKOS_DIV(4), \.CLKOS_CPHASE(4)/.CLKOS_DIV(4), .CLKOS_CPHASE(3)/'
+  run mutant_txc_phase fail "$work"/mutants/txc_phase/*.sv
+fi
+
+if ((failures)); then
+  echo "FPGA TOP SMOKE FAIL ($failures)"
+  exit 1
+fi
+echo "FPGA TOP SMOKE PASS"
