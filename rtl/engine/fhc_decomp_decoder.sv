@@ -100,12 +100,12 @@ module fhc_decomp_decoder
 
   always_ff @(posedge clk)
     if (head_start) begin
-      head_symbol <= check_symbol;
+      head_symbol     <= check_symbol;
       head_slot_start <= check_slot_start;
-      head_even   <= check_even;
-      head_play   <= check_play;
-      head_slot   <= check_slot;
-      head_length <= check_length;
+      head_even       <= check_even;
+      head_play       <= check_play;
+      head_slot       <= check_slot;
+      head_length     <= check_length;
     end
 
   // RICE SUMS
@@ -138,13 +138,13 @@ module fhc_decomp_decoder
       r_valid <= head_valid;
 
   always_ff @(posedge clk) begin
-    r_cycle  <= head_cycle;
-    r_symbol <= head_symbol;
+    r_cycle      <= head_cycle;
+    r_symbol     <= head_symbol;
     r_slot_start <= head_slot_start;
-    r_switch <= head_valid && head_cycle == 7'd0 && head_even;
-    r_play   <= head_play;
-    r_slot   <= head_slot;
-    r_length <= head_length;
+    r_switch     <= head_valid && head_cycle == 7'd0 && head_even;
+    r_play       <= head_play;
+    r_slot       <= head_slot;
+    r_length     <= head_length;
   end
 
   assign read_valid  = r_valid;
@@ -230,12 +230,12 @@ module fhc_decomp_decoder
       d_valid <= r_valid;
 
   always_ff @(posedge clk) begin
-    d_cycle  <= r_cycle;
-    d_symbol <= r_symbol;
+    d_cycle      <= r_cycle;
+    d_symbol     <= r_symbol;
     d_slot_start <= r_slot_start;
-    d_sum    <= sum_read_data;
-    d_k      <= rice_parameter(sum_read_data[19:RICE_K_SHIFT]);
-    d_k1     <= 5'(rice_parameter(sum_read_data[19:RICE_K_SHIFT])) + 5'd1;
+    d_sum        <= sum_read_data;
+    d_k          <= rice_parameter(sum_read_data[19:RICE_K_SHIFT]);
+    d_k1         <= 5'(rice_parameter(sum_read_data[19:RICE_K_SHIFT])) + 5'd1;
   end
 
   // Window switch and queue
@@ -306,13 +306,15 @@ module fhc_decomp_decoder
   assign shift_4  = pointer[2] ? shift_8[50 -: 51]    : shift_8[54 -: 51];
   assign shift_2  = pointer[1] ? shift_4[48 -: 49]    : shift_4[50 -: 49];
   assign view     = pointer[0] ? shift_2[47 -: VIEW]  : shift_2[48 -: VIEW];
-  assign run_code       = leading_ones(view[47:36]);
-  assign run_header     = leading_ones(view[41:30]);
-  assign base           = word_done ? pointer - 7'(WORD) : pointer;
-  assign capped         = remaining == 13'sd0;
-  assign raw_cycle      = d_symbol && d_cycle < 7'(RAW_CYCLES);
-  assign header_normal  = !view[47];
-  assign header_symbol  = view[47] && view[46:44] == (d_slot_start ? 3'(CMD_SLOT) : 3'(CMD_SYMBOL));
+
+  // Item length terms
+  assign run_code          = leading_ones(view[47:36]);
+  assign run_header        = leading_ones(view[41:30]);
+  assign base              = word_done ? pointer - 7'(WORD) : pointer;
+  assign capped            = remaining == 13'sd0;
+  assign raw_cycle         = d_symbol && d_cycle < 7'(RAW_CYCLES);
+  assign header_normal     = !view[47];
+  assign header_symbol     = view[47] && view[46:44] == (d_slot_start ? 3'(CMD_SLOT) : 3'(CMD_SYMBOL));
   assign code_after_header = remaining > 13'sd6;
 
   logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;
