@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Usage: tb/top/run.sh [case] [iverilog|verilator]
+# Usage: tb/top/run.sh [case] [iverilog|verilator] [chip|fpga]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 name=${1:-short}
 simulator=${2:-${SIMULATOR:-verilator}}
+level=${3:-${TOP_LEVEL:-chip}}
 case_file="$root/tests/cases/top/$name.json"
-out="$root/build/tb/$name"
+out="$root/build/tb/$name-$level"
 mkdir -p "$out"
 
 # Vectors
@@ -31,8 +32,13 @@ EOF
 # Compile
 mapfile -t rtl < <(python3 "$root/tools/chip_files.py" "$root")
 tb="$root/tb/top"
-sources=("$tb/tb_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
-         "$tb/tb_reg_master.sv" "$tb/tb_dut_chip.sv" "$tb/tb_top.sv")
+sources=("$tb/tb_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_lvds.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
+         "$tb/tb_reg_master.sv" "$tb/tb_top.sv")
+if [ "$level" = fpga ]; then
+  sources+=("$tb/tb_dut_fpga.sv" "$root"/rtl/fpga/*.sv "$root"/sim/ecp5/*.sv)
+else
+  sources+=("$tb/tb_dut_chip.sv")
+fi
 if [ "$simulator" = iverilog ]; then
   iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${sources[@]}" "${rtl[@]}" \
     2>&1 | tee "$out/compile.log"

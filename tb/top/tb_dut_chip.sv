@@ -1,6 +1,6 @@
 // Chip top seen through the testbench's pin-level signal set, until the FPGA top is wired.
 `timescale 1ns / 1fs
-module tb_dut_chip (
+module tb_dut (
   input  logic        clk_core,
   input  logic        clk_sdram,
   input  logic        clk_radio_tx,

@@ -102,7 +102,7 @@ module tb_top;
   logic        radio_start = 0, peer_start = 0, radio_stop_clock = 0, peer_stop_clock = 0;
   realtime     first_bf_time = 0, first_frame_time = 0;
 
-  tb_dut_chip dut (
+  tb_dut dut (
     .clk_core(clk_core), .clk_sdram(clk_sdram), .clk_radio_tx(clk_radio_tx), .clk_fh_tx(clk_fh_tx),
     .clk_eth_tx(clk_eth_tx), .clk_eth_rx(clk_eth_rx), .clk_mgmt_fpga(clk_mgmt_fpga), .por_n(por_n),
     .reset_request_n(reset_request_n), .core_pll_locked(core_pll_locked),
