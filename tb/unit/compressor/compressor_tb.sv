@@ -114,7 +114,7 @@ module compressor_tb;
   int recon_fd, recon_lines = 0;
 
   always @(posedge clk) begin
-    if (recon_valid[0]) begin : recon_check
+    if (rst_n && recon_valid[0]) begin : recon_check
       int bf, cycle, value, code;
       code = $fscanf(recon_fd, "%h %h", bf, cycle);
       if (code != 2)
@@ -136,7 +136,7 @@ module compressor_tb;
   int ratio_of_bf [int];
 
   always @(posedge clk) begin
-    if (bf_report_valid[0]) begin : steps_check
+    if (rst_n && bf_report_valid[0]) begin : steps_check
       int bf, ratio_bit, discard_bit, code;
       int step [ENGINES], used [ENGINES], bucket [ENGINES];
       code = $fscanf(steps_fd, "%h %h %h", bf, ratio_bit, discard_bit);
@@ -182,7 +182,7 @@ module compressor_tb;
       since_window_end <= 1;
     else if (since_window_end >= 0)
       since_window_end <= since_window_end + 1;
-    if (win_done[0] && gate_percent == 0 && since_window_end != WIN_DONE_LATENCY)
+    if (rst_n && win_done[0] && gate_percent == 0 && since_window_end != WIN_DONE_LATENCY)
       fail($sformatf("win_done %0d cycles after the window end, expected %0d",
                      since_window_end, WIN_DONE_LATENCY));
   end
@@ -191,7 +191,7 @@ module compressor_tb;
     for (int e = 0; e < ENGINES; e++) done_count[e] = 0;
 
   always @(posedge clk)
-    for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < ENGINES; e++) if (rst_n) begin
       if (smooth_overflow[e]) overflow_count[e]++;
       if (win_done[e]) done_count[e]++;
     end

@@ -32,22 +32,32 @@ verilator "${verilator_flags[@]}" --top-module quantizer_tb -Mdir "$out/quantize
 grep -q "^PASS quantizer" "$out/quantizer/run.log"
 
 # ENGINES ON MODEL VECTORS
-mkdir -p "$out/engine"
+# The second build returns random data on a same-address RAM read and write and starts
+# every flop and RAM from random values, so a port collision or a use of state before
+# its restart shows up as a mismatch.
+mkdir -p "$out/engine" "$out/engine_random"
 verilator "${verilator_flags[@]}" --top-module compressor_tb -Mdir "$out/engine" -o compressor_tb \
   "${rtl[@]}" "$root/tb/unit/compressor/compressor_tb.sv" > "$out/engine/build.log" 2>&1
+verilator "${verilator_flags[@]}" -DFHC_SRAM_COLLISION_X --x-assign unique --x-initial unique \
+  --top-module compressor_tb -Mdir "$out/engine_random" -o compressor_tb \
+  "${rtl[@]}" "$root/tb/unit/compressor/compressor_tb.sv" > "$out/engine_random/build.log" 2>&1
 
 failed=0
 for name in "${cases[@]}"; do
   vectors="$out/vectors/$name"
   python3 "$root/model/make_vectors.py" --case "$root/tests/cases/model/$name.json" --out "$vectors" \
     > "$out/engine/$name.model.log"
-  for gate in 0 30; do
-    log="$out/engine/$name.gate$gate.log"
-    if "$out/engine/compressor_tb" +vectors="$vectors" +gate_percent=$gate > "$log" 2>&1 \
-       && grep -q "^PASS compressor" "$log"; then
-      echo "$name, gate closed ${gate}%: $(grep '^PASS' "$log")"
+  for run in gate0 gate30 random; do
+    log="$out/engine/$name.$run.log"
+    case $run in
+      gate0)  args=(+gate_percent=0);  binary="$out/engine/compressor_tb" ;;
+      gate30) args=(+gate_percent=30); binary="$out/engine/compressor_tb" ;;
+      random) args=(+verilator+seed+7 +verilator+rand+reset+2); binary="$out/engine_random/compressor_tb" ;;
+    esac
+    if "$binary" +vectors="$vectors" "${args[@]}" > "$log" 2>&1 && grep -q "^PASS compressor" "$log"; then
+      echo "$name, $run: $(grep '^PASS' "$log")"
     else
-      echo "$name, gate closed ${gate}%: $(grep -m1 'FAIL' "$log" || tail -1 "$log")"
+      echo "$name, $run: $(grep -m1 'FAIL' "$log" || tail -1 "$log")"
       failed=1
     fi
   done
