@@ -80,7 +80,16 @@ module fhc_chip_top (
     end
 
   // ALARMS
+  // The RX words reach the two low alarm bits, so that synthesis keeps the receive gearing.
   logic [1:0] lock_sync;
+  logic       radio_rx_parity;
+  logic       fh_rx_parity;
+
+  always_ff @(posedge clk_radio_rx)
+    radio_rx_parity <= ^radio_rx_word;
+
+  always_ff @(posedge clk_fh_rx)
+    fh_rx_parity <= ^fh_rx_word;
 
   always_ff @(posedge clk_mgmt_fpga or negedge mgmt_stage[1])
     if (!mgmt_stage[1]) begin
@@ -88,7 +97,7 @@ module fhc_chip_top (
       alarm     <= '0;
     end else begin
       lock_sync <= {lock_sync[0], core_pll_locked};
-      alarm     <= {1'b0, !lock_sync[1], 2'b00};
+      alarm     <= {1'b0, !lock_sync[1], fh_rx_parity, radio_rx_parity};
     end
 
 endmodule
