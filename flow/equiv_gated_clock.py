@@ -100,7 +100,7 @@ def main():
 
     # PROOF
     half = ("read_verilog -sv wrapper.v\nhierarchy -top proof_wrapper\nproc\nflatten\n"
-            "memory_map\nopt_clean\n")
+            "memory_map\nopt_clean\ntechmap\nopt -fast\nsetundef -zero\n")
     (out / "equiv.sby").write_text(
         "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n"
         "read_json gated.json\nread_verilog marker_view.v\n" + half + "rename proof_wrapper gold\n"
@@ -109,7 +109,7 @@ def main():
         "design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n"
         "setundef -zero -init\nclk2fflogic\n"
         "miter -equiv -flatten -make_assert -ignore_gold_x gold gate miter\nhierarchy -top miter\n"
-        "setundef -zero\n\n"
+        "\n"
         f"[files]\n{out}/gated.json\n{out}/ungated.json\n{out}/marker_view.v\n{out}/wrapper.v\n")
     try:
         code = subprocess.run(["sby", "-f", "equiv.sby"], cwd=out, capture_output=True, text=True,
