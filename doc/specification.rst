@@ -79,7 +79,8 @@ The last word carries 40 zero bits above ``P[15359:15356]``.
 Idle words and alignment
 ------------------------
 
-The transmitter keeps a 2-bit counter that advances on every word it sends, idle or not.
+The transmitter keeps a 2-bit counter that advances on every word it sends, idle or not,
+and is 0 on its first word after reset.
 An idle word has every lane nibble at ``0xF`` when the counter is 0 and ``0x0`` otherwise.
 After its own reset a transmitter sends at least 256 idle words before the first marker.
 
@@ -244,7 +245,7 @@ Symbol restart
 --------------
 
 At the first BF of every symbol, every component is reset: ``w`` takes the values
-``W_INIT`` of ``params.py``, ``h`` is zero and ``S`` is 4,096. The AxC step offsets are
+``W_INIT`` of ``params.py``, ``h`` is zero and ``S`` is 128. The AxC step offsets are
 loaded from the ``AXC_STEP_OFFSET`` registers (compressor) or from the header (decompressor)
 and hold for the symbol.
 
@@ -274,6 +275,27 @@ For every other sample ``x`` (15-bit signed) of component ``c``, in this order:
    down to 1, and ``h[0] = y``.
 
 When the engine is capped, ``q = 0``, so ``y = p``, ``u = 0`` and no coefficient moves.
+Every other step still runs: ``S`` decays and the history shifts. This includes the sample
+whose code failed the cap check. Raw samples count as items for the cap check.
+
+Engine start
+------------
+
+After a reset, and after any discard BF, an engine emits discard BFs until the first
+symbol start whose ``eng_in_discard`` is low. It starts there, and its rate controller
+restarts there as on a ratio change. A discard BF whose header does not fit under the cap
+is processed as a capped normal BF, because that is what the decoder sees.
+
+Decoder checks
+--------------
+
+The decoder expects command ``110`` at a slot start, ``111`` at any other symbol start,
+and the enable bit clear everywhere else. Any other header is treated as a reserved
+command. A discard header mutes the engine until the next symbol start, and so does a
+symbol start whose segment is empty. A decoder error in the middle of a BF keeps the
+samples before it and mutes from that cycle. Muting is per engine. The radio TX marker's
+mute flag is set when any engine is muted, and the AxCs of the other engines carry their
+samples.
 
 Pipeline constraint
 -------------------
@@ -302,7 +324,8 @@ and sets ``s[b] = S_NOM + (D >>> 7)``, where:
   bits of a symbol are charged at once, so the coded samples of the first window of a
   symbol (which lie in the cyclic prefix) get a coarser step and the following BFs pay
   back the rest.
-* ``S_NOM`` is 6 at ratio 2 and 14 at ratio 4.
+* ``S_NOM`` is 14 at ratio 2 and 26 at ratio 4. These values start each symbol near the
+  settled step, so the first windows do not overspend.
 * ``DMIN = -128 * S_NOM`` and ``DMAX = 128 * (31 - S_NOM) + 127``, so ``s`` always lies
   in 0 to 31 and the bucket never winds up beyond the table.
 
@@ -310,7 +333,9 @@ The ratio select register is sampled at the first BF of every symbol. When it ch
 ``D`` restarts from ``R[b]`` with the new target, and the previous two counts are taken as
 ``T``.
 
-A discard BF has ``U = 4`` and moves the bucket as any other BF.
+A discard BF counts the bits it actually emitted (4, or 0 when capped). After a reset
+``D`` is 0, both previous counts are ``T``, and the ratio is the register value at the
+first BF.
 
 The smoothing overflow counter of an engine counts windows in which the cap was hit.
 
@@ -385,8 +410,14 @@ are the minimum at both playout offsets, so four leave one window of margin.
 
 Each committed window is checked against the downlink timing:
 
-* Sequence gap. A sequence number other than the previous one plus one is counted. The
-  frame is still used.
+* Sequence gap. A sequence number other than the last committed one plus one is counted.
+  The frame is still used. The first committed frame after a reset is not checked. The
+  framer sends sequence 0 first after its reset, and every window gets a frame, including
+  windows of discard BFs.
+* Malformed frame. An EtherType other than ``0x88B5``, a BF count other than 2, reserved
+  ratio bits set, an odd BF number or one of 38,400 or more, or a segment length over
+  2,288 counts as a header error. MAC addresses are not checked.
+* Duplicate window. If a window is committed twice, the later frame is played.
 * Late frame. A window committed after its playout point minus 8 cycles is discarded and
   counted.
 * Missing window. A window whose playout point arrives without a committed window mutes
