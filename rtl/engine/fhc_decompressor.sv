@@ -62,7 +62,8 @@ module fhc_decompressor
   logic [6:0]  buffer_read_address;
   logic [71:0] buffer_read_data;
 
-  assign buffer_write         = dfr_wr_en && dfr_wr_engine == 3'(ENGINE) && !dfr_wr_addr[5];
+  // The buffer has no reset of its own, so writes are refused while the engine is held in reset.
+  assign buffer_write         = rst_n && dfr_wr_en && dfr_wr_engine == 3'(ENGINE) && !dfr_wr_addr[5];
   assign buffer_write_address = {dfr_wr_addr[7:6], dfr_wr_addr[4:0]};
 
   for (genvar half = 0; half < 2; half++) begin : g_buffer

@@ -148,10 +148,10 @@ module tb_decompressor;
   end
 
   // DEFRAMER
-  task automatic write_window(input int index);
+  task automatic write_window(input int index, input int first_word = 0);
     int b;
     b = bf_number[index];
-    for (int w = 0; w < SLOT_WORDS; w++) begin
+    for (int w = first_word; w < SLOT_WORDS; w++) begin
       @(posedge clk);
       dfr_wr_en     <= 1'b1;
       dfr_wr_engine <= 3'(ENGINE);
@@ -264,9 +264,18 @@ module tb_decompressor;
     wait (dl_bf_start && dl_bf_number == 16'(reset_bf));
     repeat (100) @(posedge clk);
     rst_n <= 1'b0;
-    repeat (3) @(posedge clk);
+
+    // A write while held must not land, so word 0 keeps what was written before the reset
+    @(posedge clk);
+    dfr_wr_en     <= 1'b1;
+    dfr_wr_engine <= 3'(ENGINE);
+    dfr_wr_addr   <= {2'(((reset_bf + 2) >> 1) % 4), 6'd0};
+    dfr_wr_data   <= ~win_words[reset_bf + 2 - bf_number[0]][0];
+    @(posedge clk);
+    dfr_wr_en <= 1'b0;
+    @(posedge clk);
     rst_n <= 1'b1;
-    write_window(reset_bf + 2 - bf_number[0]);
+    write_window(reset_bf + 2 - bf_number[0], 1);
   end
 
   initial begin
