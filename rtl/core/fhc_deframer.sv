@@ -207,7 +207,8 @@ module fhc_deframer
   // HEADER CAPTURE
   logic [7:0]   entry_index;
   logic         preamble_ok;
-  logic [95:0]  entry1_words, entry2_words;
+  logic [31:0]  entry1_tail;             // frame bytes 20 to 23
+  logic [95:0]  entry2_words;
   logic         raw_valid;
   logic [175:0] raw_header;             // frame bytes 20 to 41
   logic [15:0]  context_sfd_time;
@@ -233,11 +234,11 @@ module fhc_deframer
     if (entry_valid && entry_first)
       context_sfd_time <= frame_sfd_time;
     if (entry_valid && !entry_first && entry_index == 8'd1)
-      entry1_words <= entry_words;
+      entry1_tail <= entry_words[31:0];
     if (entry_valid && !entry_first && entry_index == 8'd2)
       entry2_words <= entry_words;
     if (entry_valid && !entry_first && entry_index == 8'd3)
-      raw_header <= {entry1_words[31:0], entry2_words, entry_words[95:48]};
+      raw_header <= {entry1_tail, entry2_words, entry_words[95:48]};
   end
 
   // HEADER CHECK
@@ -607,11 +608,9 @@ module fhc_deframer
   logic align_step;
   assign align_step = align_busy && !align_abort && align_bytes[align_engine] != 9'd0 && align_have;
 
-  always_comb begin
-    logic [191:0] shifted;
-    shifted = window_pair << (8 * align_offset);
-    dfr_wr_data = shifted[191:120] & ~({72{1'b1}} >> (8 * align_take));
-  end
+  logic [71:0] window_bytes;
+  assign window_bytes = 72'(window_pair >> (120 - 8 * int'(align_offset)));
+  assign dfr_wr_data = window_bytes & ~({72{1'b1}} >> (8 * align_take));
 
   assign dfr_wr_en = align_step && align_write_ok;
   assign dfr_wr_engine = align_engine;

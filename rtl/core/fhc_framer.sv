@@ -332,9 +332,7 @@ module fhc_framer
   assign item_space = hold_valid ? (pack_can_take && !data_valid) : (!data_valid || pack_can_take);
 
   function automatic logic now_before(logic [15:0] time_point);
-    logic [15:0] difference;
-    difference = now - time_point;
-    return difference[15];
+    return (now - time_point) >= 16'h8000;
   endfunction
 
   logic launch_due;

@@ -1,0 +1,249 @@
+// Core-domain register block.
+module fhc_core_regs
+  import fhc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // ACCESS FROM THE HANDSHAKE
+  input  logic         access_valid,     // pulse
+  input  logic         access_write,
+  input  logic [9:0]   access_address,   // word address, byte address bits 11:2
+  input  logic [31:0]  access_wdata,
+  output logic         access_done,      // pulse, one cycle later
+  output logic [31:0]  access_rdata,
+
+  // CONTROL
+  output logic         ratio_select,
+  output logic [9:0]   launch_offset,
+  output logic [11:0]  playout_offset,
+  output logic [191:0] axc_step_offset,  // AxC a at [3a+2:3a]
+  output logic [47:0]  mac_dst,
+  output logic [47:0]  mac_src,
+
+  // STATUS
+  input  logic [4:0]   link_status,
+  input  logic         radio_rx_clock_lost,
+  input  logic         fh_rx_clock_lost,
+  output logic [3:0]   alarm,
+
+  // MEASUREMENTS
+  input  logic         ul_latency_valid,
+  input  logic [31:0]  ul_latency,
+  input  logic         dl_latency_valid,
+  input  logic [31:0]  dl_latency,
+  input  logic         win_done,
+  input  logic [95:0]  win_length,       // engine e at [12e+11:12e]
+
+  // COUNTER INCREMENTS, see counter_index
+  input  logic [1:0]   count_increment [28]
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h46484301;
+  localparam int NUM_COUNTERS = 28;
+
+  // Counter 0-7 are SMOOTH_OVERFLOW0..7 at 0x080, 8 onward the link and frame counters.
+  function automatic int counter_index(logic [9:0] word_address);
+    logic [11:0] word;
+    word = {word_address, 2'b00};
+    if (word >= 12'h080 && word < 12'h0A0)
+      return int'(word[4:2]);
+    case (word)
+      12'h100: return 8;    // RADIO_RX_OVERFLOW
+      12'h104: return 9;    // RADIO_RX_BF_SLIP
+      12'h108: return 10;   // RADIO_RX_ERROR_WORD
+      12'h10C: return 11;   // RADIO_RX_ALIGN_ERROR
+      12'h110: return 12;   // RADIO_RX_LOST_CLOCK
+      12'h114: return 13;   // RADIO_TX_UNDERRUN
+      12'h118: return 14;   // RADIO_TX_DROP
+      12'h120: return 15;   // FH_RX_OVERFLOW
+      12'h124: return 16;   // FH_RX_ALIGN_ERROR
+      12'h128: return 17;   // FH_RX_LOST_CLOCK
+      12'h130: return 18;   // FH_TX_UNDERRUN
+      12'h134: return 19;   // FH_TX_DROP
+      12'h140: return 20;   // FCS_ERROR
+      12'h144: return 21;   // HEADER_ERROR
+      12'h148: return 22;   // SEQUENCE_GAP
+      12'h14C: return 23;   // LATE_FRAME
+      12'h150: return 24;   // DL_BF_SLIP
+      12'h154: return 25;   // MISSING_WINDOW
+      12'h158: return 26;   // FRAMES_RX
+      12'h15C: return 27;   // FRAMES_TX
+      default: return -1;
+    endcase
+  endfunction
+
+  logic        write_strobe;
+  logic [11:0] write_word;
+  assign write_strobe = access_valid && access_write;
+  assign write_word = {access_address, 2'b00};
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_select <= 1'b0;
+      launch_offset <= 10'(LAUNCH_OFFSET_DEFAULT);
+      playout_offset <= 12'(PLAYOUT_OFFSET_DEFAULT);
+      axc_step_offset <= '0;
+      mac_dst <= 48'h020000000002;
+      mac_src <= 48'h020000000001;
+    end else if (write_strobe) begin
+      case (write_word)
+        12'h004: ratio_select <= access_wdata[0];
+        12'h008: launch_offset <= access_wdata[9:0];
+        12'h00C: playout_offset <= access_wdata[11:0];
+        12'h030: mac_dst[47:32] <= access_wdata[15:0];
+        12'h034: mac_dst[31:0] <= access_wdata;
+        12'h038: mac_src[47:32] <= access_wdata[15:0];
+        12'h03C: mac_src[31:0] <= access_wdata;
+        default: begin
+          if (write_word >= 12'h010 && write_word < 12'h030)
+            axc_step_offset[24*write_word[4:2] +: 24] <= access_wdata[23:0];
+        end
+      endcase
+    end
+  end
+
+  // COUNTERS
+  // An increment in the cycle of a clearing write survives, and two increments both count.
+  logic [31:0] counter [NUM_COUNTERS];
+  int          write_counter;
+  assign write_counter = counter_index(access_address);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < NUM_COUNTERS; i++)
+        counter[i] <= '0;
+    end else begin
+      for (int i = 0; i < NUM_COUNTERS; i++) begin
+        logic [32:0] sum;
+        sum = (write_strobe && write_counter == i) ? 33'(count_increment[i]) :
+              33'(counter[i]) + 33'(count_increment[i]);
+        counter[i] <= sum[32] ? '1 : sum[31:0];
+      end
+    end
+  end
+
+  // ALARMS
+  logic [3:0] alarm_set;
+  logic       any_event;
+
+  always_comb begin
+    any_event = 1'b0;
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      if (i != 26 && i != 27 && count_increment[i] != 2'd0)
+        any_event = 1'b1;
+    alarm_set = {any_event, 1'b0, fh_rx_clock_lost, radio_rx_clock_lost};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      alarm <= '0;
+    else
+      alarm <= ((write_strobe && write_word == 12'h044) ? alarm & ~access_wdata[3:0] : alarm) |
+               alarm_set;
+  end
+
+  // LATENCY
+  logic [31:0] ul_min, ul_max, ul_last, dl_min, dl_max, dl_last;
+  logic        latency_clear;
+  assign latency_clear = write_strobe && write_word == 12'h048;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ul_min <= '1;
+      ul_max <= '0;
+      ul_last <= '0;
+      dl_min <= '1;
+      dl_max <= '0;
+      dl_last <= '0;
+    end else begin
+      if (ul_latency_valid) begin
+        ul_last <= ul_latency;
+        ul_min <= (latency_clear || ul_latency < ul_min) ? ul_latency : ul_min;
+        ul_max <= (latency_clear || ul_latency > ul_max) ? ul_latency : ul_max;
+      end else if (latency_clear) begin
+        ul_min <= '1;
+        ul_max <= '0;
+      end
+      if (dl_latency_valid) begin
+        dl_last <= dl_latency;
+        dl_min <= (latency_clear || dl_latency < dl_min) ? dl_latency : dl_min;
+        dl_max <= (latency_clear || dl_latency > dl_max) ? dl_latency : dl_max;
+      end else if (latency_clear) begin
+        dl_min <= '1;
+        dl_max <= '0;
+      end
+    end
+  end
+
+  // SEGMENT BITS
+  // Each register shows the total of the last complete block of 256 windows.
+  logic [7:0]  window_count;
+  logic [19:0] segment_sum [8];
+  logic [19:0] segment_bits [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+      for (int e = 0; e < 8; e++) begin
+        segment_sum[e] <= '0;
+        segment_bits[e] <= '0;
+      end
+    end else if (win_done) begin
+      window_count <= window_count + 8'd1;
+      for (int e = 0; e < 8; e++) begin
+        if (window_count == 8'd255) begin
+          segment_bits[e] <= segment_sum[e] + 20'(win_length[12*e +: 12]);
+          segment_sum[e] <= '0;
+        end else begin
+          segment_sum[e] <= segment_sum[e] + 20'(win_length[12*e +: 12]);
+        end
+      end
+    end
+  end
+
+  // READ
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_done <= 1'b0;
+      access_rdata <= '0;
+    end else begin
+      access_done <= access_valid;
+      if (access_valid) begin
+        logic [11:0] word;
+        logic [31:0] value;
+        word = {access_address, 2'b00};
+        value = '0;
+        case (word)
+          12'h000: value = ID_VALUE;
+          12'h004: value = {31'd0, ratio_select};
+          12'h008: value = {22'd0, launch_offset};
+          12'h00C: value = {20'd0, playout_offset};
+          12'h030: value = {16'd0, mac_dst[47:32]};
+          12'h034: value = mac_dst[31:0];
+          12'h038: value = {16'd0, mac_src[47:32]};
+          12'h03C: value = mac_src[31:0];
+          12'h040: value = {27'd0, link_status};
+          12'h044: value = {28'd0, alarm};
+          12'h050: value = ul_min;
+          12'h054: value = ul_max;
+          12'h058: value = ul_last;
+          12'h05C: value = dl_min;
+          12'h060: value = dl_max;
+          12'h064: value = dl_last;
+          default: begin
+            if (word >= 12'h010 && word < 12'h030)
+              value = {8'd0, axc_step_offset[24*word[4:2] +: 24]};
+            else if (word >= 12'h0A0 && word < 12'h0C0)
+              value = {12'd0, segment_bits[word[4:2]]};
+            else if (counter_index(word[11:2]) >= 0)
+              value = counter[counter_index(word[11:2])];
+          end
+        endcase
+        access_rdata <= value;
+      end
+    end
+  end
+
+endmodule

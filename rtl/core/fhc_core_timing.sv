@@ -1,0 +1,403 @@
+// Uplink and downlink BF counters, playout schedule, gate enables and latency measurement.
+module fhc_core_timing
+  import fhc_pkg::*;
+#(
+  parameter int UL_CROSSING_DELAY = 0,  // radio RX pins to FIFO exit plus TX FIFO to pins
+  parameter int DL_CROSSING_DELAY = 0   // fronthaul RX pins to FIFO exit plus TX to pins
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [15:0] core_time,
+
+  // RADIO RX BRIDGE
+  input  logic        ul_marker,
+  input  logic        ul_beat_valid,
+  input  logic        ul_beat_first,
+  input  logic [15:0] ul_bf_number,
+  input  logic        ul_link_up,
+
+  // UPLINK READ SCHEDULE
+  output logic        read_valid,
+  output logic [6:0]  read_cycle,
+  output logic [15:0] read_bf_number,
+  output logic        read_symbol_start,
+  output logic        read_slot_start,
+  output logic        read_discard,
+  output logic        ul_acquired,
+  output logic        ul_slip,
+
+  // FRAMER
+  input  logic        frame_start_accepted,
+  input  logic [15:0] frame_bf_number,
+
+  // DEFRAMER
+  input  logic        good_frame,
+  input  logic [15:0] good_frame_sfd_time,
+  input  logic [15:0] good_frame_bf_number,
+  input  logic        dfr_commit,
+  input  logic [15:0] dfr_commit_bf_number,
+  input  logic [11:0] playout_offset,
+  output logic        dl_acquired,
+  output logic        dl_playing,
+  output logic [15:0] dl_next_bf_number,
+  output logic [15:0] dl_cycles_to_next,
+  output logic        dl_slip,
+
+  // PLAYOUT
+  output logic        dl_bf_start,
+  output logic [15:0] dl_bf_number,
+  output logic        dl_bf_symbol_start,
+  output logic        dl_bf_slot_start,
+
+  // RADIO TX BRIDGE
+  input  logic        dl_marker,
+  input  logic [15:0] dl_marker_bf_number,
+
+  // GATES AND LATENCY
+  output logic [7:0]  compressor_gate_enable,
+  output logic [7:0]  decompressor_gate_enable,
+  output logic        ul_latency_valid,
+  output logic [31:0] ul_latency,
+  output logic        dl_latency_valid,
+  output logic [31:0] dl_latency
+);
+
+  localparam int SLIP_TOLERANCE = 8;
+  localparam int DL_SLIP_TOLERANCE = 64;
+
+  // BF NUMBER HELPERS
+  function automatic logic [15:0] next_bf(logic [15:0] bf);
+    return (bf >= 16'(BF_PER_RADIO_FRAME - 1)) ? 16'd0 : bf + 16'd1;
+  endfunction
+
+  // Position of a BF within its slot, by restoring subtraction.
+  function automatic logic [10:0] slot_offset(logic [15:0] bf);
+    logic [15:0] rest;
+    rest = bf;
+    for (int i = 5; i >= 0; i--)
+      if (rest >= 16'(BF_PER_SLOT << i))
+        rest = rest - 16'(BF_PER_SLOT << i);
+    return 11'(rest);
+  endfunction
+
+  function automatic logic symbol_start_at(logic [10:0] offset);
+    int start;
+    start = 0;
+    symbol_start_at = 1'b0;
+    for (int s = 0; s < 7; s++) begin
+      if (offset == 11'(start))
+        symbol_start_at = 1'b1;
+      start += SYMBOL_BF[s];
+    end
+  endfunction
+
+  function automatic logic [10:0] next_offset(logic [10:0] offset);
+    return (offset == 11'(BF_PER_SLOT - 1)) ? 11'd0 : offset + 11'd1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      core_time <= '0;
+    else
+      core_time <= core_time + 16'd1;
+  end
+
+  // UPLINK COUNTER
+  // The read of a BF starts UL_READ_PHASE cycles after its first beat reaches the sample
+  // buffer RAM, one cycle after the beat. At acquisition the BF being read is finished
+  // and the schedule then pauses until the new phase.
+  logic        ul_running;
+  logic [10:0] ul_offset;
+  logic        ul_pending;
+  logic [7:0]  ul_timer;
+  logic [15:0] ul_pending_bf;
+  logic        ul_started;              // a symbol start was reached after acquisition
+  logic [6:0]  expect_phase;
+  logic [15:0] expect_bf;
+  logic        expect_seen;
+
+  logic write_start;
+  assign write_start = ul_beat_valid && ul_beat_first;
+
+  logic ul_launch;
+  assign ul_launch = ul_pending && ul_timer == 8'd0;
+
+  logic [15:0] ul_start_bf;
+  logic [10:0] ul_start_offset;
+  assign ul_start_bf = ul_launch ? ul_pending_bf : next_bf(read_bf_number);
+  assign ul_start_offset = ul_launch ? slot_offset(ul_pending_bf) : next_offset(ul_offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ul_running <= 1'b1;
+      read_cycle <= '0;
+      read_bf_number <= '0;
+      ul_offset <= '0;
+      read_discard <= 1'b1;
+      ul_pending <= 1'b0;
+      ul_timer <= '0;
+      ul_pending_bf <= '0;
+      ul_acquired <= 1'b0;
+      ul_started <= 1'b0;
+      ul_slip <= 1'b0;
+      expect_phase <= '0;
+      expect_bf <= '0;
+      expect_seen <= 1'b0;
+    end else begin
+      ul_slip <= 1'b0;
+
+      // acquisition and prediction
+      if (ul_pending && ul_timer != 8'd0)
+        ul_timer <= ul_timer - 8'd1;
+      expect_phase <= expect_phase + 7'd1;
+      if (expect_phase == 7'(SLIP_TOLERANCE + 1))
+        expect_seen <= 1'b0;
+
+      if (!ul_link_up) begin
+        ul_acquired <= 1'b0;
+        ul_started <= 1'b0;
+        ul_pending <= 1'b0;
+      end else if (!ul_acquired) begin
+        if (write_start) begin
+          ul_acquired <= 1'b1;
+          ul_started <= 1'b0;
+          ul_pending <= 1'b1;
+          ul_timer <= 8'(UL_READ_PHASE - 1);
+          ul_pending_bf <= ul_bf_number;
+          expect_phase <= 7'd1;
+          expect_bf <= next_bf(ul_bf_number);
+          expect_seen <= 1'b1;
+        end
+      end else begin
+        logic signed [7:0] deviation;
+        deviation = 8'({1'b0, expect_phase});
+        if (expect_phase >= 7'd64)
+          deviation = deviation - 8'sd128;
+        if (write_start) begin
+          if (deviation > 8'sd8 || deviation < -8'sd8 || ul_bf_number != expect_bf || expect_seen) begin
+            ul_slip <= 1'b1;
+            ul_acquired <= 1'b0;
+            ul_started <= 1'b0;
+          end else begin
+            expect_bf <= next_bf(expect_bf);
+            expect_seen <= 1'b1;
+          end
+        end else if (expect_phase == 7'(SLIP_TOLERANCE + 1) && !expect_seen) begin
+          // the BF due in this window never started
+          ul_slip <= 1'b1;
+          ul_acquired <= 1'b0;
+          ul_started <= 1'b0;
+        end
+      end
+
+      // read schedule
+      if (ul_launch || (ul_running && read_cycle == 7'd127 && !ul_pending)) begin
+        logic discard;
+        ul_running <= 1'b1;
+        ul_pending <= ul_pending && !ul_launch;
+        read_cycle <= '0;
+        read_bf_number <= ul_start_bf;
+        ul_offset <= ul_start_offset;
+        discard = !(ul_acquired && (ul_started || symbol_start_at(ul_start_offset)));
+        read_discard <= discard;
+        if (!discard)
+          ul_started <= 1'b1;
+      end else if (ul_running && read_cycle == 7'd127) begin
+        ul_running <= 1'b0;
+      end else if (ul_running) begin
+        read_cycle <= read_cycle + 7'd1;
+      end
+    end
+  end
+
+  assign read_valid = ul_running;
+  assign read_symbol_start = symbol_start_at(ul_offset);
+  assign read_slot_start = ul_offset == 11'd0;
+
+  // DOWNLINK COUNTER
+  logic        dl_running;
+  logic [6:0]  dl_cycle;
+  logic [10:0] dl_offset;
+  logic        dl_pending;
+  logic [15:0] dl_timer;
+  logic [15:0] dl_pending_bf;
+
+  logic signed [24:0] frame_lead;       // cycles from now to the playout point of the frame
+  logic signed [17:0] bf_delta;
+
+  always_comb begin
+    bf_delta = 18'(signed'({2'b00, good_frame_bf_number})) - 18'(signed'({2'b00, dl_next_bf_number}));
+    if (bf_delta > 18'sd19200)
+      bf_delta = bf_delta - 18'sd38400;
+    else if (bf_delta < -18'sd19200)
+      bf_delta = bf_delta + 18'sd38400;
+    frame_lead = 25'(signed'({9'd0, dl_cycles_to_next})) + 25'(bf_delta) * 25'sd128;
+  end
+
+  // Predicted SFD against the actual one: the SFD is sfd_age cycles old.
+  logic signed [24:0] sfd_error;
+  logic [15:0]        sfd_age;
+  assign sfd_age = core_time - good_frame_sfd_time;
+  assign sfd_error = 25'(signed'({13'd0, playout_offset})) - 25'(signed'({9'd0, sfd_age})) - frame_lead;
+
+  logic dl_acquire;
+  assign dl_acquire = good_frame && (!dl_acquired || sfd_error > 25'sd64 || sfd_error < -25'sd64);
+
+  // First playout point at least 128 cycles ahead, so the BF being played finishes.
+  logic signed [17:0] acquire_timer;
+  logic [15:0]        acquire_bf;
+  always_comb begin
+    acquire_timer = 18'(signed'({6'd0, playout_offset})) - 18'(signed'({2'b00, sfd_age}));
+    acquire_bf = good_frame_bf_number;
+    for (int i = 0; i < 8; i++) begin
+      if (acquire_timer < 18'sd128) begin
+        acquire_timer = acquire_timer + 18'sd128;
+        acquire_bf = next_bf(acquire_bf);
+      end
+    end
+  end
+
+  logic dl_launch;
+  assign dl_launch = dl_pending && dl_timer == 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_running <= 1'b1;
+      dl_cycle <= '0;
+      dl_bf_number <= '0;
+      dl_offset <= '0;
+      dl_pending <= 1'b0;
+      dl_timer <= '0;
+      dl_pending_bf <= '0;
+      dl_acquired <= 1'b0;
+      dl_playing <= 1'b0;
+      dl_slip <= 1'b0;
+    end else begin
+      dl_slip <= 1'b0;
+      if (dl_pending && dl_timer != 16'd0)
+        dl_timer <= dl_timer - 16'd1;
+
+      if (dl_acquire) begin
+        dl_slip <= dl_acquired;
+        dl_acquired <= 1'b1;
+        dl_playing <= 1'b0;
+        dl_pending <= 1'b1;
+        dl_timer <= 16'(acquire_timer - 18'sd2);
+        dl_pending_bf <= acquire_bf;
+      end
+
+      if (dl_launch || (dl_running && dl_cycle == 7'd127 && !dl_pending)) begin
+        logic [15:0] bf;
+        logic [10:0] offset;
+        bf = dl_launch ? dl_pending_bf : next_bf(dl_bf_number);
+        offset = dl_launch ? slot_offset(dl_pending_bf) : next_offset(dl_offset);
+        dl_running <= 1'b1;
+        if (dl_launch && !dl_acquire)
+          dl_pending <= 1'b0;
+        dl_cycle <= '0;
+        dl_bf_number <= bf;
+        dl_offset <= offset;
+        if (dl_acquired && !dl_pending && symbol_start_at(offset))
+          dl_playing <= 1'b1;
+      end else if (dl_running && dl_cycle == 7'd127) begin
+        dl_running <= 1'b0;
+      end else if (dl_running) begin
+        dl_cycle <= dl_cycle + 7'd1;
+      end
+    end
+  end
+
+  assign dl_bf_start = dl_running && dl_cycle == 7'd0;
+  assign dl_bf_symbol_start = symbol_start_at(dl_offset);
+  assign dl_bf_slot_start = dl_offset == 11'd0;
+
+  always_comb begin
+    if (dl_pending) begin
+      dl_next_bf_number = dl_pending_bf;
+      dl_cycles_to_next = dl_timer + 16'd1;
+    end else begin
+      dl_next_bf_number = next_bf(dl_bf_number);
+      dl_cycles_to_next = 16'd128 - 16'(dl_cycle);
+    end
+  end
+
+  // GATE ENABLES
+  // The engines run every cycle once the core is out of reset, because discard and muted
+  // BFs keep their schedules going.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compressor_gate_enable <= '0;
+      decompressor_gate_enable <= '0;
+    end else begin
+      compressor_gate_enable <= '1;
+      decompressor_gate_enable <= '1;
+    end
+  end
+
+  // UPLINK LATENCY
+  // A window's first BF is stamped at its marker and matched with its frame start.
+  logic [15:0] ul_stamp_bf [4];
+  logic [15:0] ul_stamp_time [4];
+  logic [3:0]  ul_stamp_valid;
+  logic        marker_delayed;
+  logic [15:0] marker_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_delayed <= 1'b0;
+      ul_stamp_valid <= '0;
+      ul_latency_valid <= 1'b0;
+    end else begin
+      marker_delayed <= ul_marker;
+      ul_latency_valid <= 1'b0;
+      if (marker_delayed && !ul_bf_number[0])
+        ul_stamp_valid[ul_bf_number[2:1]] <= 1'b1;
+      if (frame_start_accepted && ul_stamp_valid[frame_bf_number[2:1]] &&
+          ul_stamp_bf[frame_bf_number[2:1]] == frame_bf_number) begin
+        ul_latency_valid <= 1'b1;
+        ul_stamp_valid[frame_bf_number[2:1]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ul_marker)
+      marker_time <= core_time;
+    // the BF number is taken one cycle after the marker, when it is surely held
+    if (marker_delayed && !ul_bf_number[0]) begin
+      ul_stamp_bf[ul_bf_number[2:1]] <= ul_bf_number;
+      ul_stamp_time[ul_bf_number[2:1]] <= marker_time;
+    end
+    ul_latency <= 32'(16'(core_time - ul_stamp_time[frame_bf_number[2:1]])) + 32'(UL_CROSSING_DELAY);
+  end
+
+  // DOWNLINK LATENCY
+  logic [15:0] dl_stamp_bf [4];
+  logic [15:0] dl_stamp_time [4];
+  logic [3:0]  dl_stamp_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_stamp_valid <= '0;
+      dl_latency_valid <= 1'b0;
+    end else begin
+      dl_latency_valid <= 1'b0;
+      if (dfr_commit)
+        dl_stamp_valid[dfr_commit_bf_number[2:1]] <= 1'b1;
+      if (dl_marker && !dl_marker_bf_number[0] && dl_stamp_valid[dl_marker_bf_number[2:1]] &&
+          dl_stamp_bf[dl_marker_bf_number[2:1]] == dl_marker_bf_number) begin
+        dl_latency_valid <= 1'b1;
+        dl_stamp_valid[dl_marker_bf_number[2:1]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dfr_commit) begin
+      dl_stamp_bf[dfr_commit_bf_number[2:1]] <= dfr_commit_bf_number;
+      dl_stamp_time[dfr_commit_bf_number[2:1]] <= good_frame_sfd_time;
+    end
+    dl_latency <= 32'(16'(core_time - dl_stamp_time[dl_marker_bf_number[2:1]])) + 32'(DL_CROSSING_DELAY);
+  end
+
+endmodule

@@ -1,0 +1,626 @@
+// Fronthaul compression subsystem as it will tape out.
+module fhc_chip_top
+  import fhc_pkg::*;
+(
+  // CLOCKS
+  input  logic        clk_core,
+  input  logic        clk_sdram,
+  input  logic        clk_radio_rx,
+  input  logic        clk_radio_tx,
+  input  logic        clk_fh_rx,
+  input  logic        clk_fh_tx,
+  input  logic        clk_eth_tx,
+  input  logic        clk_eth_rx,
+  input  logic        clk_mgmt_fpga,
+
+  // RESETS
+  input  logic        por_n,
+  input  logic        rst_core_req_n,
+  input  logic        rst_sdram_req_n,
+  input  logic        rst_radio_rx_req_n,
+  input  logic        rst_radio_tx_req_n,
+  input  logic        rst_fh_rx_req_n,
+  input  logic        rst_fh_tx_req_n,
+  input  logic        rst_eth_tx_req_n,
+  input  logic        rst_eth_rx_req_n,
+  input  logic        rst_mgmt_req_n,
+  input  logic        core_pll_locked,
+
+  // LINKS
+  input  logic [43:0] radio_rx_word,
+  output logic [43:0] radio_tx_word,
+  input  logic [23:0] fh_rx_word,
+  output logic [23:0] fh_tx_word,
+
+  // REGISTER BUS
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+  output logic [3:0]  alarm,
+  output logic        clk_mgmt_out
+);
+
+  localparam int UL_CROSSING_DELAY = 0;
+  localparam int DL_CROSSING_DELAY = 0;
+
+  // MANAGEMENT CLOCK
+  logic clk_mgmt;
+
+  fhc_clock_div2 mgmt_divider (
+    .clk        (clk_eth_tx),
+    .por_n      (por_n),
+    .fpga_clk   (clk_mgmt_fpga),
+    .divided_clk(clk_mgmt)
+  );
+
+  assign clk_mgmt_out = clk_mgmt;
+
+  // RESET SYNCHRONIZERS
+  // Loss of the core PLL lock holds the core and sdram domains in reset.
+  logic rst_core_n, rst_sdram_n, rst_radio_rx_n, rst_radio_tx_n;
+  logic rst_fh_rx_n, rst_fh_tx_n, rst_eth_tx_n, rst_eth_rx_n, rst_mgmt_n;
+
+  fhc_reset_sync core_reset_sync (
+    .clk(clk_core), .rst_req_n(por_n & rst_core_req_n & core_pll_locked), .rst_n(rst_core_n)
+  );
+  fhc_reset_sync sdram_reset_sync (
+    .clk(clk_sdram), .rst_req_n(por_n & rst_sdram_req_n & core_pll_locked), .rst_n(rst_sdram_n)
+  );
+  fhc_reset_sync radio_rx_reset_sync (
+    .clk(clk_radio_rx), .rst_req_n(por_n & rst_radio_rx_req_n), .rst_n(rst_radio_rx_n)
+  );
+  fhc_reset_sync radio_tx_reset_sync (
+    .clk(clk_radio_tx), .rst_req_n(por_n & rst_radio_tx_req_n), .rst_n(rst_radio_tx_n)
+  );
+  fhc_reset_sync fh_rx_reset_sync (
+    .clk(clk_fh_rx), .rst_req_n(por_n & rst_fh_rx_req_n), .rst_n(rst_fh_rx_n)
+  );
+  fhc_reset_sync fh_tx_reset_sync (
+    .clk(clk_fh_tx), .rst_req_n(por_n & rst_fh_tx_req_n), .rst_n(rst_fh_tx_n)
+  );
+  fhc_reset_sync eth_tx_reset_sync (
+    .clk(clk_eth_tx), .rst_req_n(por_n & rst_eth_tx_req_n), .rst_n(rst_eth_tx_n)
+  );
+  fhc_reset_sync eth_rx_reset_sync (
+    .clk(clk_eth_rx), .rst_req_n(por_n & rst_eth_rx_req_n), .rst_n(rst_eth_rx_n)
+  );
+  fhc_reset_sync mgmt_reset_sync (
+    .clk(clk_mgmt), .rst_req_n(por_n & rst_mgmt_req_n), .rst_n(rst_mgmt_n)
+  );
+
+  // The management MAC and trace capture are not built, so their domains are idle.
+  logic unused_domains;
+  assign unused_domains = rst_sdram_n ^ rst_eth_tx_n ^ rst_eth_rx_n;
+
+  // RADIO RX BRIDGE
+  logic         ul_marker, ul_beat_valid, ul_beat_first;
+  logic [119:0] ul_beat_data;
+  logic [15:0]  ul_bf_number;
+  logic         ul_bf_symbol_start, ul_bf_slot_start, ul_link_up;
+  logic         radio_rx_clock_lost;
+  logic         rrx_overflow, rrx_error_word, rrx_align_error, rrx_lost_clock, rrx_bf_drop;
+
+  fhc_radio_rx_bridge radio_rx_bridge (
+    .clk_radio_rx      (clk_radio_rx),
+    .rst_radio_rx_n    (rst_radio_rx_n),
+    .radio_rx_word     (radio_rx_word),
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
+    .ul_marker         (ul_marker),
+    .ul_beat_valid     (ul_beat_valid),
+    .ul_beat_first     (ul_beat_first),
+    .ul_beat_data      (ul_beat_data),
+    .ul_bf_number      (ul_bf_number),
+    .ul_bf_symbol_start(ul_bf_symbol_start),
+    .ul_bf_slot_start  (ul_bf_slot_start),
+    .ul_link_up        (ul_link_up),
+    .clock_lost        (radio_rx_clock_lost),
+    .count_overflow    (rrx_overflow),
+    .count_error_word  (rrx_error_word),
+    .count_align_error (rrx_align_error),
+    .count_lost_clock  (rrx_lost_clock),
+    .count_bf_drop     (rrx_bf_drop)
+  );
+
+  // The symbol and slot flags come from the BF number inside the core.
+  logic unused_marker_flags;
+  assign unused_marker_flags = ul_bf_symbol_start ^ ul_bf_slot_start;
+
+  // TIMING AND CONTROL
+  logic [15:0] core_time;
+  logic        read_valid;
+  logic [6:0]  read_cycle;
+  logic [15:0] read_bf_number;
+  logic        read_symbol_start, read_slot_start, read_discard;
+  logic        ul_acquired, ul_slip;
+  logic        frame_start_accepted;
+  logic [15:0] frame_bf_number;
+  logic        good_frame;
+  logic [15:0] good_frame_sfd_time, good_frame_bf_number;
+  logic        dfr_commit;
+  logic [1:0]  dfr_commit_slot;
+  logic [15:0] dfr_commit_bf_number;
+  logic [95:0] dfr_commit_length;
+  logic [11:0] playout_offset;
+  logic        dl_acquired, dl_playing, dl_slip;
+  logic [15:0] dl_next_bf_number, dl_cycles_to_next;
+  logic        dl_bf_start;
+  logic [15:0] dl_play_bf_number;
+  logic        dl_play_symbol_start, dl_play_slot_start;
+  logic        dl_marker;
+  logic [15:0] dl_bf_number;
+  logic [7:0]  compressor_gate_enable, decompressor_gate_enable;
+  logic        ul_latency_valid, dl_latency_valid;
+  logic [31:0] ul_latency, dl_latency;
+
+  fhc_core_timing #(
+    .UL_CROSSING_DELAY(UL_CROSSING_DELAY),
+    .DL_CROSSING_DELAY(DL_CROSSING_DELAY)
+  ) timing (
+    .clk                     (clk_core),
+    .rst_n                   (rst_core_n),
+    .core_time               (core_time),
+    .ul_marker               (ul_marker),
+    .ul_beat_valid           (ul_beat_valid),
+    .ul_beat_first           (ul_beat_first),
+    .ul_bf_number            (ul_bf_number),
+    .ul_link_up              (ul_link_up),
+    .read_valid              (read_valid),
+    .read_cycle              (read_cycle),
+    .read_bf_number          (read_bf_number),
+    .read_symbol_start       (read_symbol_start),
+    .read_slot_start         (read_slot_start),
+    .read_discard            (read_discard),
+    .ul_acquired             (ul_acquired),
+    .ul_slip                 (ul_slip),
+    .frame_start_accepted    (frame_start_accepted),
+    .frame_bf_number         (frame_bf_number),
+    .good_frame              (good_frame),
+    .good_frame_sfd_time     (good_frame_sfd_time),
+    .good_frame_bf_number    (good_frame_bf_number),
+    .dfr_commit              (dfr_commit),
+    .dfr_commit_bf_number    (dfr_commit_bf_number),
+    .playout_offset          (playout_offset),
+    .dl_acquired             (dl_acquired),
+    .dl_playing              (dl_playing),
+    .dl_next_bf_number       (dl_next_bf_number),
+    .dl_cycles_to_next       (dl_cycles_to_next),
+    .dl_slip                 (dl_slip),
+    .dl_bf_start             (dl_bf_start),
+    .dl_bf_number            (dl_play_bf_number),
+    .dl_bf_symbol_start      (dl_play_symbol_start),
+    .dl_bf_slot_start        (dl_play_slot_start),
+    .dl_marker               (dl_marker),
+    .dl_marker_bf_number     (dl_bf_number),
+    .compressor_gate_enable  (compressor_gate_enable),
+    .decompressor_gate_enable(decompressor_gate_enable),
+    .ul_latency_valid        (ul_latency_valid),
+    .ul_latency              (ul_latency),
+    .dl_latency_valid        (dl_latency_valid),
+    .dl_latency              (dl_latency)
+  );
+
+  // UPLINK SAMPLE BUFFER
+  logic         eng_in_valid;
+  logic [6:0]   eng_in_cycle;
+  logic [119:0] eng_in_sample;
+  logic [15:0]  eng_in_bf_number;
+  logic         eng_in_symbol_start, eng_in_slot_start, eng_in_discard;
+
+  fhc_ul_sample_buffer ul_sample_buffer (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .ul_beat_valid      (ul_beat_valid),
+    .ul_beat_first      (ul_beat_first),
+    .ul_beat_data       (ul_beat_data),
+    .ul_bf_parity       (ul_bf_number[0]),
+    .read_valid         (read_valid),
+    .read_cycle         (read_cycle),
+    .read_bf_number     (read_bf_number),
+    .read_symbol_start  (read_symbol_start),
+    .read_slot_start    (read_slot_start),
+    .read_discard       (read_discard),
+    .eng_in_valid       (eng_in_valid),
+    .eng_in_cycle       (eng_in_cycle),
+    .eng_in_sample      (eng_in_sample),
+    .eng_in_bf_number   (eng_in_bf_number),
+    .eng_in_symbol_start(eng_in_symbol_start),
+    .eng_in_slot_start  (eng_in_slot_start),
+    .eng_in_discard     (eng_in_discard)
+  );
+
+  // REGISTERS
+  logic         ratio_select;
+  logic [9:0]   launch_offset;
+  logic [191:0] axc_step_offset;
+  logic [47:0]  mac_dst, mac_src;
+  logic [3:0]   core_alarm;
+  logic [1:0]   count_increment [28];
+
+  // COMPRESSORS
+  logic [7:0]   win_done, win_capped, win_ratio, smooth_overflow;
+  logic [1:0]   win_slot [8];
+  logic [95:0]  win_length;
+  logic [15:0]  win_bf_number [8];
+  logic [7:0]   smooth_rd_en;
+  logic [63:0]  smooth_rd_addr;
+  logic [575:0] smooth_rd_data;
+
+  for (genvar e = 0; e < 8; e++) begin : g_compressor
+    logic        recon_valid, bf_report_valid;
+    logic [14:0] recon_sample;
+    logic [4:0]  bf_report_step;
+    logic [11:0] bf_report_used;
+    logic signed [13:0] bf_report_bucket;
+
+    fhc_compressor compressor (
+      .clk                (clk_core),
+      .rst_n              (rst_core_n),
+      .gate_enable        (compressor_gate_enable[e]),
+      .eng_in_valid       (eng_in_valid),
+      .eng_in_cycle       (eng_in_cycle),
+      .eng_in_sample      (eng_in_sample[15*e +: 15]),
+      .eng_in_bf_number   (eng_in_bf_number),
+      .eng_in_symbol_start(eng_in_symbol_start),
+      .eng_in_slot_start  (eng_in_slot_start),
+      .eng_in_discard     (eng_in_discard),
+      .ratio_select       (ratio_select),
+      .axc_step_offset    (axc_step_offset[24*e +: 24]),
+      .win_done           (win_done[e]),
+      .win_slot           (win_slot[e]),
+      .win_length         (win_length[12*e +: 12]),
+      .win_capped         (win_capped[e]),
+      .win_bf_number      (win_bf_number[e]),
+      .win_ratio          (win_ratio[e]),
+      .smooth_overflow    (smooth_overflow[e]),
+      .smooth_rd_en       (smooth_rd_en[e]),
+      .smooth_rd_addr     (smooth_rd_addr[8*e +: 8]),
+      .smooth_rd_data     (smooth_rd_data[72*e +: 72]),
+      .recon_valid        (recon_valid),
+      .recon_sample       (recon_sample),
+      .bf_report_valid    (bf_report_valid),
+      .bf_report_step     (bf_report_step),
+      .bf_report_used     (bf_report_used),
+      .bf_report_bucket   (bf_report_bucket)
+    );
+
+    // reconstruction and rate reports are for trace capture, not built yet
+    logic unused_reports;
+    assign unused_reports = ^{recon_valid, recon_sample, bf_report_valid, bf_report_step,
+                              bf_report_used, bf_report_bucket};
+  end
+
+  // Every engine reports a window in the same cycle, so engine 0 speaks for all.
+  logic unused_window;
+  assign unused_window = ^{win_done[7:1], win_capped, win_ratio[7:1], win_slot[1], win_slot[2],
+                           win_slot[3], win_slot[4], win_slot[5], win_slot[6], win_slot[7],
+                           win_bf_number[1], win_bf_number[2], win_bf_number[3],
+                           win_bf_number[4], win_bf_number[5], win_bf_number[6],
+                           win_bf_number[7]};
+
+  // FRAMER
+  logic        fh_tx_valid, fh_tx_ready, fh_tx_frame_start, fh_tx_frame_end;
+  logic [2:0]  fh_tx_count;
+  logic [95:0] fh_tx_words;
+  logic        frame_launched;
+
+  fhc_framer framer (
+    .clk                 (clk_core),
+    .rst_n               (rst_core_n),
+    .win_done            (win_done[0]),
+    .win_slot            (win_slot[0]),
+    .win_length          (win_length),
+    .win_bf_number       (win_bf_number[0]),
+    .win_ratio           (win_ratio[0]),
+    .smooth_rd_en        (smooth_rd_en),
+    .smooth_rd_addr      (smooth_rd_addr),
+    .smooth_rd_data      (smooth_rd_data),
+    .launch_offset       (launch_offset),
+    .mac_dst             (mac_dst),
+    .mac_src             (mac_src),
+    .fh_tx_valid         (fh_tx_valid),
+    .fh_tx_ready         (fh_tx_ready),
+    .fh_tx_count         (fh_tx_count),
+    .fh_tx_words         (fh_tx_words),
+    .fh_tx_frame_start   (fh_tx_frame_start),
+    .fh_tx_frame_end     (fh_tx_frame_end),
+    .frame_launched      (frame_launched),
+    .frame_start_accepted(frame_start_accepted),
+    .frame_bf_number     (frame_bf_number)
+  );
+
+  // FRONTHAUL TX BRIDGE
+  logic ftx_drop, ftx_underrun;
+
+  fhc_fh_tx_bridge fh_tx_bridge (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .fh_tx_valid      (fh_tx_valid),
+    .fh_tx_ready      (fh_tx_ready),
+    .fh_tx_count      (fh_tx_count),
+    .fh_tx_words      (fh_tx_words),
+    .fh_tx_frame_start(fh_tx_frame_start),
+    .fh_tx_frame_end  (fh_tx_frame_end),
+    .count_drop       (ftx_drop),
+    .count_underrun   (ftx_underrun),
+    .clk_fh_tx        (clk_fh_tx),
+    .rst_fh_tx_n      (rst_fh_tx_n),
+    .fh_tx_word       (fh_tx_word)
+  );
+
+  // FRONTHAUL RX BRIDGE
+  logic        fh_rx_valid, fh_rx_start, fh_rx_link_up;
+  logic [2:0]  fh_rx_count;
+  logic [95:0] fh_rx_words;
+  logic        fh_rx_clock_lost;
+  logic        frx_overflow, frx_align_error, frx_lost_clock;
+
+  fhc_fh_rx_bridge fh_rx_bridge (
+    .clk_fh_rx        (clk_fh_rx),
+    .rst_fh_rx_n      (rst_fh_rx_n),
+    .fh_rx_word       (fh_rx_word),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .fh_rx_valid      (fh_rx_valid),
+    .fh_rx_count      (fh_rx_count),
+    .fh_rx_words      (fh_rx_words),
+    .fh_rx_start      (fh_rx_start),
+    .fh_rx_link_up    (fh_rx_link_up),
+    .clock_lost       (fh_rx_clock_lost),
+    .count_overflow   (frx_overflow),
+    .count_align_error(frx_align_error),
+    .count_lost_clock (frx_lost_clock)
+  );
+
+  // DEFRAMER
+  logic        dfr_wr_en;
+  logic [2:0]  dfr_wr_engine;
+  logic [7:0]  dfr_wr_addr;
+  logic [71:0] dfr_wr_data;
+  logic        fcs_error, header_error, sequence_gap, late_frame, frame_received;
+  logic        deframer_overflow;
+
+  fhc_deframer deframer (
+    .clk                 (clk_core),
+    .rst_n               (rst_core_n),
+    .core_time           (core_time),
+    .fh_rx_valid         (fh_rx_valid),
+    .fh_rx_count         (fh_rx_count),
+    .fh_rx_words         (fh_rx_words),
+    .fh_rx_start         (fh_rx_start),
+    .fh_rx_link_up       (fh_rx_link_up),
+    .dfr_wr_en           (dfr_wr_en),
+    .dfr_wr_engine       (dfr_wr_engine),
+    .dfr_wr_addr         (dfr_wr_addr),
+    .dfr_wr_data         (dfr_wr_data),
+    .dfr_commit          (dfr_commit),
+    .dfr_commit_slot     (dfr_commit_slot),
+    .dfr_commit_bf_number(dfr_commit_bf_number),
+    .dfr_commit_length   (dfr_commit_length),
+    .dl_acquired         (dl_acquired),
+    .dl_next_bf_number   (dl_next_bf_number),
+    .dl_cycles_to_next   (dl_cycles_to_next),
+    .good_frame          (good_frame),
+    .good_frame_sfd_time (good_frame_sfd_time),
+    .good_frame_bf_number(good_frame_bf_number),
+    .fcs_error           (fcs_error),
+    .header_error        (header_error),
+    .sequence_gap        (sequence_gap),
+    .late_frame          (late_frame),
+    .frame_received      (frame_received),
+    .buffer_overflow     (deframer_overflow)
+  );
+
+  // DECOMPRESSORS
+  logic [7:0]   eng_out_valid_all, eng_out_mute, missing_window, decode_error;
+  logic [6:0]   eng_out_cycle [8];
+  logic [119:0] eng_out_sample;
+  logic [15:0]  eng_out_bf_number [8];
+  logic [7:0]   eng_out_symbol_start, eng_out_slot_start;
+
+  for (genvar e = 0; e < 8; e++) begin : g_decompressor
+    fhc_decompressor #(.ENGINE(e)) decompressor (
+      .clk                 (clk_core),
+      .rst_n               (rst_core_n),
+      .gate_enable         (decompressor_gate_enable[e]),
+      .test_enable         (1'b0),
+      .dfr_wr_en           (dfr_wr_en),
+      .dfr_wr_engine       (dfr_wr_engine),
+      .dfr_wr_addr         (dfr_wr_addr),
+      .dfr_wr_data         (dfr_wr_data),
+      .dfr_commit          (dfr_commit),
+      .dfr_commit_slot     (dfr_commit_slot),
+      .dfr_commit_bf_number(dfr_commit_bf_number),
+      .dfr_commit_length   (dfr_commit_length),
+      .dl_bf_start         (dl_bf_start),
+      .dl_bf_number        (dl_play_bf_number),
+      .dl_bf_symbol_start  (dl_play_symbol_start),
+      .dl_bf_slot_start    (dl_play_slot_start),
+      .eng_out_valid       (eng_out_valid_all[e]),
+      .eng_out_cycle       (eng_out_cycle[e]),
+      .eng_out_sample      (eng_out_sample[15*e +: 15]),
+      .eng_out_bf_number   (eng_out_bf_number[e]),
+      .eng_out_symbol_start(eng_out_symbol_start[e]),
+      .eng_out_slot_start  (eng_out_slot_start[e]),
+      .eng_out_mute        (eng_out_mute[e]),
+      .missing_window      (missing_window[e]),
+      .decode_error        (decode_error[e])
+    );
+  end
+
+  logic unused_engine_outputs;
+  assign unused_engine_outputs = ^{eng_out_valid_all[7:1], eng_out_cycle[1], eng_out_cycle[2],
+                                   eng_out_cycle[3], eng_out_cycle[4], eng_out_cycle[5],
+                                   eng_out_cycle[6], eng_out_cycle[7], eng_out_bf_number[1],
+                                   eng_out_bf_number[2], eng_out_bf_number[3],
+                                   eng_out_bf_number[4], eng_out_bf_number[5],
+                                   eng_out_bf_number[6], eng_out_bf_number[7],
+                                   eng_out_symbol_start[7:1], eng_out_slot_start[7:1],
+                                   missing_window[7:1], decode_error, dfr_commit_slot,
+                                   access_request[33:32]};
+
+  // DOWNLINK SAMPLE BUFFER
+  logic         dl_beat_valid, dl_beat_first;
+  logic [119:0] dl_beat_data;
+  logic         dl_bf_symbol_start, dl_bf_slot_start, dl_bf_mute;
+
+  fhc_dl_sample_buffer dl_sample_buffer (
+    .clk                 (clk_core),
+    .rst_n               (rst_core_n),
+    .eng_out_valid       (eng_out_valid_all[0]),
+    .eng_out_cycle       (eng_out_cycle[0]),
+    .eng_out_sample      (eng_out_sample),
+    .eng_out_bf_number   (eng_out_bf_number[0]),
+    .eng_out_symbol_start(eng_out_symbol_start[0]),
+    .eng_out_slot_start  (eng_out_slot_start[0]),
+    .eng_out_mute        (eng_out_mute),
+    .dl_beat_valid       (dl_beat_valid),
+    .dl_beat_first       (dl_beat_first),
+    .dl_beat_data        (dl_beat_data),
+    .dl_bf_number        (dl_bf_number),
+    .dl_bf_symbol_start  (dl_bf_symbol_start),
+    .dl_bf_slot_start    (dl_bf_slot_start),
+    .dl_bf_mute          (dl_bf_mute)
+  );
+
+  // RADIO TX BRIDGE
+  logic rtx_drop, rtx_underrun;
+
+  fhc_radio_tx_bridge radio_tx_bridge (
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
+    .dl_beat_valid     (dl_beat_valid),
+    .dl_beat_first     (dl_beat_first),
+    .dl_beat_data      (dl_beat_data),
+    .dl_bf_number      (dl_bf_number),
+    .dl_bf_symbol_start(dl_bf_symbol_start),
+    .dl_bf_slot_start  (dl_bf_slot_start),
+    .dl_bf_mute        (dl_bf_mute),
+    .dl_marker         (dl_marker),
+    .count_drop        (rtx_drop),
+    .count_underrun    (rtx_underrun),
+    .clk_radio_tx      (clk_radio_tx),
+    .rst_radio_tx_n    (rst_radio_tx_n),
+    .radio_tx_word     (radio_tx_word)
+  );
+
+  // COUNTER EVENTS
+  always_comb begin
+    for (int e = 0; e < 8; e++)
+      count_increment[e] = {1'b0, smooth_overflow[e]};
+    count_increment[8]  = {1'b0, rrx_overflow};
+    count_increment[9]  = 2'(ul_slip) + 2'(rrx_bf_drop);
+    count_increment[10] = {1'b0, rrx_error_word};
+    count_increment[11] = {1'b0, rrx_align_error};
+    count_increment[12] = {1'b0, rrx_lost_clock};
+    count_increment[13] = {1'b0, rtx_underrun};
+    count_increment[14] = {1'b0, rtx_drop};
+    count_increment[15] = 2'(frx_overflow) + 2'(deframer_overflow);
+    count_increment[16] = {1'b0, frx_align_error};
+    count_increment[17] = {1'b0, frx_lost_clock};
+    count_increment[18] = {1'b0, ftx_underrun};
+    count_increment[19] = {1'b0, ftx_drop};
+    count_increment[20] = {1'b0, fcs_error};
+    count_increment[21] = {1'b0, header_error};
+    count_increment[22] = {1'b0, sequence_gap};
+    count_increment[23] = {1'b0, late_frame};
+    count_increment[24] = {1'b0, dl_slip};
+    count_increment[25] = {1'b0, missing_window[0] && dl_playing};
+    count_increment[26] = {1'b0, frame_received};
+    count_increment[27] = {1'b0, frame_launched};
+  end
+
+  // REGISTER BLOCK
+  logic        access_valid, access_done;
+  logic [44:0] access_request;
+  logic [31:0] access_rdata;
+
+  fhc_core_regs registers (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .access_valid       (access_valid),
+    .access_write       (access_request[44]),
+    .access_address     (access_request[43:34]),
+    .access_wdata       (access_request[31:0]),
+    .access_done        (access_done),
+    .access_rdata       (access_rdata),
+    .ratio_select       (ratio_select),
+    .launch_offset      (launch_offset),
+    .playout_offset     (playout_offset),
+    .axc_step_offset    (axc_step_offset),
+    .mac_dst            (mac_dst),
+    .mac_src            (mac_src),
+    .link_status        ({1'b1, dl_acquired, ul_acquired, fh_rx_link_up, ul_link_up}),
+    .radio_rx_clock_lost(radio_rx_clock_lost),
+    .fh_rx_clock_lost   (fh_rx_clock_lost),
+    .alarm              (core_alarm),
+    .ul_latency_valid   (ul_latency_valid),
+    .ul_latency         (ul_latency),
+    .dl_latency_valid   (dl_latency_valid),
+    .dl_latency         (dl_latency),
+    .win_done           (win_done[0]),
+    .win_length         (win_length),
+    .count_increment    (count_increment)
+  );
+
+  // REGISTER BUS CROSSING
+  // The handshake tracks the access in mgmt and ends it with an error when the core
+  // domain is held, which includes a PLL that lost lock.
+  logic        bus_ack, bus_error;
+  logic [31:0] bus_rdata;
+
+  fhc_handshake #(.REQUEST_WIDTH(45), .RESPONSE_WIDTH(32)) register_handshake (
+    .source_clk               (clk_mgmt),
+    .source_rst_n             (rst_mgmt_n),
+    .source_request           (reg_req),
+    .source_request_data      ({reg_write, reg_addr, reg_wdata}),
+    .source_ack               (bus_ack),
+    .source_error             (bus_error),
+    .source_response_data     (bus_rdata),
+    .destination_clk          (clk_core),
+    .destination_rst_n        (rst_core_n),
+    .destination_valid        (access_valid),
+    .destination_request_data (access_request),
+    .destination_done         (access_done),
+    .destination_response_data(access_rdata)
+  );
+
+  // PLL LOCK AND ALARMS IN MGMT
+  // The core registers are held in reset while the PLL is unlocked, so the sticky
+  // unlock alarm lives here and is merged into reads of ALARM bit 2.
+  logic       pll_locked_mgmt;
+  logic       pll_unlock_seen;
+  logic [3:0] core_alarm_mgmt;
+  logic       alarm_address;
+
+  fhc_sync_2ff pll_lock_sync (
+    .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(core_pll_locked), .q(pll_locked_mgmt)
+  );
+
+  fhc_sync_2ff #(.WIDTH(4)) alarm_sync (
+    .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(core_alarm), .q(core_alarm_mgmt)
+  );
+
+  assign alarm_address = reg_addr[11:2] == 10'h011;
+
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n) begin
+    if (!rst_mgmt_n)
+      pll_unlock_seen <= 1'b0;
+    else if (!pll_locked_mgmt)
+      pll_unlock_seen <= 1'b1;
+    else if (bus_ack && !bus_error && reg_write && alarm_address && reg_wdata[2])
+      pll_unlock_seen <= 1'b0;
+  end
+
+  assign reg_ack = bus_ack;
+  assign reg_error = bus_error;
+  assign reg_rdata = bus_rdata |
+                     ((alarm_address && !reg_write && !bus_error) ? {29'd0, pll_unlock_seen, 2'd0} : 32'd0);
+  assign alarm = {core_alarm_mgmt[3], core_alarm_mgmt[2] | pll_unlock_seen | !pll_locked_mgmt,
+                  core_alarm_mgmt[1:0]};
+
+endmodule
