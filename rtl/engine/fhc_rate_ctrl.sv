@@ -49,8 +49,8 @@ module fhc_rate_ctrl
   assign used_term   = restart ? target_next : used_last;
   assign bucket_base = restart ? '0 : bucket;
   assign charge      = bf_symbol_start ? BUCKET_BITS'(RAW_CHARGE) : '0;
-  assign bucket_low  = -BUCKET_BITS'(128 * int'(nominal_step(ratio_next)));
-  assign bucket_high = BUCKET_BITS'(128 * (31 - int'(nominal_step(ratio_next))) + 127);
+  assign bucket_low  = -BUCKET_BITS'((1 << RC_GAIN_SHIFT) * int'(nominal_step(ratio_next)));
+  assign bucket_high = BUCKET_BITS'((1 << RC_GAIN_SHIFT) * (32 - int'(nominal_step(ratio_next))) - 1);
   assign bucket_sum  = (BUCKET_BITS+2)'(bucket_base) + (BUCKET_BITS+2)'(used_term)
                      - (BUCKET_BITS+2)'(target_next) + (BUCKET_BITS+2)'(charge);
 
