@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the compressor unit tests, writes model vectors for the uplink cases and runs them.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
