@@ -27,15 +27,25 @@ package fhc_crc_pkg;
     return next;
   endfunction
 
-  // The first count bytes of data, count from 0 to 4.
-  function automatic logic [31:0] crc32_partial32(logic [31:0] crc, logic [31:0] data,
-                                                  logic [2:0] count);
+  function automatic logic [31:0] crc32_bytes(logic [31:0] crc, logic [31:0] data, int count);
     logic [31:0] next;
     next = crc;
-    for (int i = 0; i < 4; i++)
-      if (i < int'(count))
-        next = crc32_byte(next, data[31-8*i -: 8]);
+    for (int i = 0; i < count; i++)
+      next = crc32_byte(next, data[31-8*i -: 8]);
     return next;
+  endfunction
+
+  // The first count bytes of data, count from 0 to 4. Each length is its own XOR tree
+  // and the count only selects, which keeps the byte steps out of a mux chain.
+  function automatic logic [31:0] crc32_partial32(logic [31:0] crc, logic [31:0] data,
+                                                  logic [2:0] count);
+    case (count)
+      3'd0: return crc;
+      3'd1: return crc32_bytes(crc, data, 1);
+      3'd2: return crc32_bytes(crc, data, 2);
+      3'd3: return crc32_bytes(crc, data, 3);
+      default: return crc32_bytes(crc, data, 4);
+    endcase
   endfunction
 
   // CRC-16/CCITT-FALSE over the 18 metadata bytes before the header CRC.

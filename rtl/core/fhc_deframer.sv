@@ -52,7 +52,7 @@ module fhc_deframer
       delta = delta - 18'sd38400;
     else if (delta < -18'sd19200)
       delta = delta + 18'sd38400;
-    return 25'(signed'({9'd0, dl_cycles_to_next})) + 25'(delta) * 25'sd128;
+    return 25'(signed'({9'd0, dl_cycles_to_next})) + (25'(delta) <<< 7);
   endfunction
 
   // INPUT QUEUE
@@ -360,9 +360,20 @@ module fhc_deframer
   assign header_lead = playout_lead(check_bf_number);
 
   logic [7:0]  check_fcs_entry;
-  logic [11:0] check_fcs_byte;
-  assign check_fcs_byte = check_frame_bytes - 12'd4;
-  assign check_fcs_entry = 8'((28'(check_fcs_byte) * 28'd2731) >> 15);    // div 12
+  // Entry of the last frame byte by shifts and adds, (L - 1) div 12 = ((L - 1) div 4) * 683
+  // div 2048, exact below 4096. The other frame positions follow from it.
+  logic [9:0]  last_quarter;
+  logic [20:0] last_product;
+  logic [7:0]  check_last_entry;
+  logic [3:0]  check_last_offset;       // (L - 1) mod 12
+  assign last_quarter = 10'((check_frame_bytes - 12'd1) >> 2);
+  assign last_product = (21'(last_quarter) << 9) + (21'(last_quarter) << 7) +
+                        (21'(last_quarter) << 5) + (21'(last_quarter) << 3) +
+                        (21'(last_quarter) << 1) + 21'(last_quarter);
+  assign check_last_entry = 8'(last_product >> 11);
+  assign check_last_offset = 4'(check_frame_bytes - 12'd1 -
+                                ((12'(check_last_entry) << 3) + (12'(check_last_entry) << 2)));
+  assign check_fcs_entry = (check_last_offset >= 4'd3) ? check_last_entry : check_last_entry - 8'd1;
 
   logic         descriptor_push;
   logic [75:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
@@ -405,15 +416,17 @@ module fhc_deframer
         if (check_ok) begin
           frame_open <= 1'b1;
           total_known <= 1'b1;
-          total_words <= 10'((28'(check_frame_bytes + 12'd2) * 28'd43691) >> 17);   // div 3
+          total_words <= {check_last_entry, 2'b00} +
+                         ((check_last_offset >= 4'd9) ? 10'd4 : (check_last_offset >= 4'd6) ? 10'd3 :
+                          (check_last_offset >= 4'd3) ? 10'd2 : 10'd1);
           frame_sequence <= check_sequence;
           frame_bf_number <= check_bf_number;
           frame_length <= check_length;
           frame_sfd <= check_sfd_time;
           fcs_entry <= check_fcs_entry;
-          fcs_offset <= 4'(check_fcs_byte - 12'(12 * int'(check_fcs_entry)));
-          last_entry <= 8'((28'(check_frame_bytes - 12'd1) * 28'd2731) >> 15);
-          last_segment_entry <= 8'((28'(check_frame_bytes - 12'd5) * 28'd2731) >> 15);
+          fcs_offset <= (check_last_offset >= 4'd3) ? check_last_offset - 4'd3 : check_last_offset + 4'd9;
+          last_entry <= check_last_entry;
+          last_segment_entry <= (check_last_offset >= 4'd4) ? check_last_entry : check_last_entry - 8'd1;
           has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
           descriptor_push <= 1'b1;
           descriptor_data <= {!(dl_acquired && (header_lead < 25'sd8 || header_lead > 25'sd768)),
@@ -595,7 +608,7 @@ module fhc_deframer
   logic        align_abort;
   logic [191:0] window_pair;
 
-  assign align_remaining = align_bytes[align_engine] - 9'(9 * int'(align_word));
+  assign align_remaining = align_bytes[align_engine] - ({3'd0, align_word} << 3) - {3'd0, align_word};
   assign align_take = (align_remaining > 9'd9) ? 4'd9 : 4'(align_remaining);
   assign align_have = window_valid[0] &&
                       (5'(align_offset) + 5'(align_take) <= 5'd12 || window_valid[1]);

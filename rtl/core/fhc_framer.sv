@@ -82,23 +82,16 @@ module fhc_framer
   logic [15:0] desc_bf_number [2];
   logic        desc_ratio [2];
   logic [15:0] desc_header_crc [2];
-  logic [11:0] desc_frame_bytes [2];
   logic [15:0] desc_launch [2];
   logic [1:0]  desc_region [2];
   logic [2:0]  frames_ready;            // descriptors written, modulo 8
   logic [2:0]  frames_sent;
 
-  logic [8:0]  capture_bytes [8];
-  logic [11:0] capture_frame_bytes;
   logic [95:0] capture_length_packed;
 
   always_comb begin
-    capture_frame_bytes = 12'(PREAMBLE_BYTES + MAC_HEADER_BYTES + META_BYTES + FCS_BYTES);
-    for (int e = 0; e < 8; e++) begin
-      capture_bytes[e] = 9'((capture_length[12*e +: 12] + 12'd7) >> 3);
-      capture_frame_bytes = capture_frame_bytes + 12'(capture_bytes[e]);
+    for (int e = 0; e < 8; e++)
       capture_length_packed[95-12*e -: 12] = capture_length[12*e +: 12];
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,7 +112,6 @@ module fhc_framer
       desc_ratio[frames_ready[0]] <= capture_ratio;
       desc_header_crc[frames_ready[0]] <= crc16_meta({sequence_number, capture_bf_number, 8'd2,
                                                       7'd0, capture_ratio, capture_length_packed});
-      desc_frame_bytes[frames_ready[0]] <= capture_frame_bytes;
       desc_launch[frames_ready[0]] <= capture_launch;
       desc_region[frames_ready[0]] <= frames_ready[1:0];
     end
@@ -143,10 +135,14 @@ module fhc_framer
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
+      // ceil(length / 144), one staging word per 18 bytes
       for (int e = 0; e < 8; e++) begin
-        logic [5:0] words;
-        words = 6'((18'(capture_bytes[e] + 9'd8) * 18'd57) >> 9);   // ceil(bytes / 9)
-        copy_pairs[e] <= 5'((words + 6'd1) >> 1);
+        logic [4:0] pairs;
+        pairs = '0;
+        for (int k = 0; k < PAIRS_PER_ENGINE; k++)
+          if (capture_length[12*e +: 12] > 12'(144 * k))
+            pairs = pairs + 5'd1;
+        copy_pairs[e] <= pairs;
       end
       copy_slot <= capture_slot;
       copy_region <= frames_ready[1:0];
@@ -250,7 +246,8 @@ module fhc_framer
       if (arrive_valid[s]) begin
         logic [71:0] word;
         logic [12:0] valid_bits;
-        valid_bits = 13'(copy_length[12*arrive_engine[s] +: 12]) - 13'(72 * int'(arrive_word[s]));
+        valid_bits = 13'(copy_length[12*arrive_engine[s] +: 12]) -
+                     ((13'(arrive_word[s]) << 6) + (13'(arrive_word[s]) << 3));
         word = smooth_rd_data[72*arrive_engine[s] +: 72];
         if (valid_bits[12])
           word = '0;
@@ -307,29 +304,29 @@ module fhc_framer
   end
 
   assign send_engine_bytes = 9'((desc_length[send_parity][12*send_engine +: 12] + 12'd7) >> 3);
-  assign send_pair_offset = 9'(18 * int'(send_pair));
+  assign send_pair_offset = (9'(send_pair) << 4) + (9'(send_pair) << 1);
 
-  // Item pipeline: request, then data one cycle later, with one hold register.
+  // Item pipeline: request, RAM data one cycle later into a two-entry queue, so the packer
+  // works from registers and not from the RAM output.
   logic         item_request;
   logic         item_is_segment;
   logic [4:0]   item_count;
   logic [143:0] item_header;
 
-  logic         data_valid;
-  logic         data_is_segment;
-  logic [4:0]   data_count;
-  logic [143:0] data_header;
+  logic         fetch_valid;
+  logic         fetch_is_segment;
+  logic [4:0]   fetch_count;
+  logic [143:0] fetch_header;
 
-  logic         hold_valid;
-  logic [143:0] hold_data;
-  logic [4:0]   hold_count;
+  logic [143:0] queue_data [2];
+  logic [4:0]   queue_bytes [2];
+  logic [1:0]   queue_fill;
 
   logic         pack_accept;
   logic         pack_can_take;
   logic         item_space;
 
-  // A request is made when the hold register will be free as its data arrives.
-  assign item_space = hold_valid ? (pack_can_take && !data_valid) : (!data_valid || pack_can_take);
+  assign item_space = 32'(queue_fill) + 32'(fetch_valid) - 32'(pack_accept) <= 1;
 
   function automatic logic now_before(logic [15:0] time_point);
     return (now - time_point) >= 16'h8000;
@@ -377,20 +374,16 @@ module fhc_framer
   // Up to 29 bytes: fewer than 12 left over plus one item of up to 18.
   logic [231:0] pack_bytes;
   logic [4:0]   pack_fill;
-  logic [7:0]   pack_entry;             // entries emitted in this frame
-  logic [7:0]   frame_entries;
-  logic [9:0]   frame_words;
+  logic         pack_first;             // the next entry starts the frame
   logic         pack_final;             // the FCS has gone in
 
   logic         in_valid;
   logic [143:0] in_data;
   logic [4:0]   in_count;
 
-  always_comb begin
-    in_valid = hold_valid || data_valid;
-    in_data = hold_valid ? hold_data : (data_is_segment ? stage_read_data : data_header);
-    in_count = hold_valid ? hold_count : data_count;
-  end
+  assign in_valid = queue_fill != 2'd0;
+  assign in_data = queue_data[0];
+  assign in_count = queue_bytes[0];
 
   logic        out_room;
   logic [4:0]  merged_fill;
@@ -442,8 +435,12 @@ module fhc_framer
   assign frame_start_accepted = queue_pop && queue_start[queue_head];
   assign frame_bf_number = queue_bf_number[queue_head];
 
-  logic emit_last;
-  assign emit_last = pack_entry == frame_entries - 8'd1;
+  // The frame ends with the entry that holds the last FCS byte.
+  logic       emit_last;
+  logic [2:0] emit_words;
+  assign emit_last = emit_flush || (fcs_insert && merged_fill == 5'd12);
+  assign emit_words = !emit_flush ? 3'd4 : (merged_fill > 5'd9) ? 3'd4 : (merged_fill > 5'd6) ? 3'd3 :
+                      (merged_fill > 5'd3) ? 3'd2 : 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,8 +459,8 @@ module fhc_framer
   always_ff @(posedge clk) begin
     if (emit) begin
       queue_words[queue_tail] <= merged_bytes[231:136];
-      queue_count[queue_tail] <= emit_last ? 3'(frame_words - {pack_entry[7:0], 2'b00}) : 3'd4;
-      queue_start[queue_tail] <= pack_entry == 8'd0;
+      queue_count[queue_tail] <= emit_words;
+      queue_start[queue_tail] <= pack_first;
       queue_end[queue_tail] <= emit_last;
       queue_bf_number[queue_tail] <= desc_bf_number[send_parity];
     end
@@ -494,7 +491,7 @@ module fhc_framer
   end
 
   always_ff @(posedge clk) begin
-    crc_first <= pack_entry == 8'd0;
+    crc_first <= pack_first;
     crc_entry <= merged_bytes[231:136];
   end
 
@@ -513,28 +510,25 @@ module fhc_framer
       send_engine <= '0;
       send_pair <= '0;
       tail_step <= '0;
-      data_valid <= 1'b0;
-      hold_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      queue_fill <= '0;
       pack_bytes <= '0;
       pack_fill <= '0;
-      pack_entry <= '0;
+      pack_first <= 1'b1;
       pack_final <= 1'b0;
       frame_launched <= 1'b0;
     end else begin
       frame_launched <= 1'b0;
 
       // item pipeline
-      data_valid <= item_request;
-      if (data_valid && !pack_can_take && !hold_valid)
-        hold_valid <= 1'b1;
-      else if (hold_valid && pack_can_take)
-        hold_valid <= 1'b0;
+      fetch_valid <= item_request;
+      queue_fill <= queue_fill + 2'(fetch_valid) - 2'(pack_accept);
 
       // packer
       if (emit) begin
         pack_bytes <= merged_bytes << 96;
         pack_fill <= merged_fill - (emit_flush ? merged_fill : 5'd12);
-        pack_entry <= pack_entry + 8'd1;
+        pack_first <= 1'b0;
       end else begin
         pack_bytes <= merged_bytes;
         pack_fill <= merged_fill;
@@ -546,7 +540,7 @@ module fhc_framer
             send_state <= SEND_HEADER;
             send_parity <= frames_sent[0];
             header_piece <= '0;
-            pack_entry <= '0;
+            pack_first <= 1'b1;
             pack_final <= 1'b0;
             frame_launched <= 1'b1;
           end
@@ -573,7 +567,7 @@ module fhc_framer
         end
         SEND_DRAIN: begin
           // every item packed, every full entry checksummed
-          if (!data_valid && !hold_valid && !item_request && pack_fill < 5'd12 &&
+          if (!fetch_valid && queue_fill == 2'd0 && !item_request && pack_fill < 5'd12 &&
               !emit && !crc_valid) begin
             send_state <= SEND_TAIL;
             tail_step <= '0;
@@ -603,19 +597,18 @@ module fhc_framer
   end
 
   always_ff @(posedge clk) begin
-    data_is_segment <= item_is_segment;
-    data_count <= item_count;
-    data_header <= item_header;
-    if (data_valid && !pack_can_take && !hold_valid) begin
-      hold_data <= data_is_segment ? stage_read_data : data_header;
-      hold_count <= data_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send_state == SEND_IDLE && launch_due) begin
-      frame_words <= 10'((28'(desc_frame_bytes[frames_sent[0]] + 12'd2) * 28'd43691) >> 17);
-      frame_entries <= 8'((28'(desc_frame_bytes[frames_sent[0]] + 12'd11) * 28'd2731) >> 15);
+    fetch_is_segment <= item_is_segment;
+    fetch_count <= item_count;
+    fetch_header <= item_header;
+    if (pack_accept)
+      queue_data[0] <= queue_data[1];
+    if (pack_accept)
+      queue_bytes[0] <= queue_bytes[1];
+    if (fetch_valid) begin
+      logic position;
+      position = (queue_fill == 2'd0 || (queue_fill == 2'd1 && pack_accept)) ? 1'b0 : 1'b1;
+      queue_data[position] <= fetch_is_segment ? stage_read_data : fetch_header;
+      queue_bytes[position] <= fetch_count;
     end
   end
 
