@@ -5,7 +5,13 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/compressor"
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(cap_noise ramp_zeros zeros ci_lte_r2 ci_lte_r4 dr2_step loss_ratio_change)
+  for path in "$root"/tests/cases/model/*.json; do
+    cases+=("$(basename "$path" .json)")
+  done
+fi
+if [ ${#cases[@]} -eq 0 ]; then
+  echo "no cases in tests/cases/model" >&2
+  exit 1
 fi
 
 rtl=(
