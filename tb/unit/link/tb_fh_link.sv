@@ -1,0 +1,441 @@
+// Fronthaul TX bridge driving the fronthaul RX bridge through a lane model, with faults.
+`timescale 1ps/1ps
+module tb_fh_link;
+
+  localparam int  MAX_FRAMES  = 700;
+  localparam int  MAX_WORDS   = 320;
+  localparam real CORE_PERIOD = 20345.0;
+  localparam real LINK_PERIOD = 6666.667;
+
+  // CLOCKS
+  logic clk_tx_core = 0;
+  logic clk_rx_core = 0;
+  logic clk_link = 0;
+  logic rx_clock_run = 1;
+  logic rx_gate = 1;
+  logic clk_rx_link;
+  real  rx_core_period = CORE_PERIOD;
+  real  link_ppm = 0.0;
+  real  ppm_phase = 0.0;
+  int   seed = 1;
+
+  always #(CORE_PERIOD / 2) clk_tx_core = ~clk_tx_core;
+  always #(rx_core_period / 2) clk_rx_core = ~clk_rx_core;
+  initial forever #(LINK_PERIOD * (1.0 + link_ppm * 1.0e-6) / 2.0) clk_link = ~clk_link;
+  always @(posedge clk_link) begin
+    ppm_phase = ppm_phase + 0.00002;
+    link_ppm  = 100.0 * $sin(ppm_phase);
+  end
+  always @(negedge clk_link) rx_gate <= rx_clock_run;
+  assign clk_rx_link = clk_link & rx_gate;
+
+  // RESETS
+  logic rst_tx_core_n = 0;
+  logic rst_rx_core_n = 0;
+  logic rst_tx_link_n = 0;
+  logic rst_rx_link_n = 0;
+
+  // DUT
+  logic        fh_tx_valid = 0;
+  logic        fh_tx_ready;
+  logic [2:0]  fh_tx_count = 0;
+  logic [95:0] fh_tx_words = 0;
+  logic        fh_tx_frame_start = 0;
+  logic        fh_tx_frame_end = 0;
+  logic        tx_count_drop;
+  logic        tx_count_underrun;
+  logic [23:0] fh_tx_word;
+  logic [23:0] fh_rx_word;
+  logic        fh_rx_valid;
+  logic [2:0]  fh_rx_count;
+  logic [95:0] fh_rx_words;
+  logic        fh_rx_start;
+  logic        fh_rx_link_up;
+  logic        clock_lost;
+  logic        rx_count_overflow;
+  logic        rx_count_align_error;
+  logic        rx_count_lost_clock;
+
+  fhc_fh_tx_bridge tx (
+    .clk_core(clk_tx_core), .rst_core_n(rst_tx_core_n),
+    .fh_tx_valid(fh_tx_valid), .fh_tx_ready(fh_tx_ready), .fh_tx_count(fh_tx_count),
+    .fh_tx_words(fh_tx_words), .fh_tx_frame_start(fh_tx_frame_start),
+    .fh_tx_frame_end(fh_tx_frame_end), .count_drop(tx_count_drop),
+    .count_underrun(tx_count_underrun),
+    .clk_fh_tx(clk_link), .rst_fh_tx_n(rst_tx_link_n), .fh_tx_word(fh_tx_word)
+  );
+
+  fhc_fh_rx_bridge rx (
+    .clk_fh_rx(clk_rx_link), .rst_fh_rx_n(rst_rx_link_n), .fh_rx_word(fh_rx_word),
+    .clk_core(clk_rx_core), .rst_core_n(rst_rx_core_n),
+    .fh_rx_valid(fh_rx_valid), .fh_rx_count(fh_rx_count), .fh_rx_words(fh_rx_words),
+    .fh_rx_start(fh_rx_start), .fh_rx_link_up(fh_rx_link_up), .clock_lost(clock_lost),
+    .count_overflow(rx_count_overflow), .count_align_error(rx_count_align_error),
+    .count_lost_clock(rx_count_lost_clock)
+  );
+
+  // LANE MODEL
+  int          lane_delay [6];
+  logic [15:0] lane_history [6];
+  int          max_lane_words;
+
+  always @(posedge clk_link) begin
+    for (int l = 0; l < 6; l++) begin
+      logic [15:0] history;
+      history = {lane_history[l][11:0], fh_tx_word[4*l +: 4]};
+      lane_history[l] <= history;
+      fh_rx_word[4*l +: 4] <= history[lane_delay[l] +: 4];
+    end
+  end
+
+  // SOURCE
+  // Frames carry their index in the first word. Their data holds zero words, runs of up
+  // to three of them, and isolated all-ones words, which look like idle words.
+  logic [23:0] frame_word [MAX_FRAMES][MAX_WORDS];
+  int          frame_length [MAX_FRAMES];
+  int          frame_count = 0;
+  logic        source_on = 0;
+  int          source_word = 0;
+  int          source_gap = 0;
+
+  // Frames that reach the pins inside a fault window may be lost without a count, since
+  // the link is down or in reset then.
+  logic        fault_window = 0;
+  logic        excused [MAX_FRAMES];
+
+  function automatic logic [23:0] data_word(input int index, input logic [23:0] previous);
+    int pick;
+    pick = $urandom % 100;
+    if (pick < 12)
+      return 24'h000000;
+    else if (pick < 13 && previous != 24'h000000)
+      return 24'hFFFFFF;
+    else
+      return 24'h100000 | 24'($urandom % 24'h0FFFFE);
+  endfunction
+
+  task automatic make_frame(input int index);
+    int zero_run;
+    frame_length[index] = 5 + $urandom % (MAX_WORDS - 5);
+    frame_word[index][0] = {8'hA5, 16'(index)};
+    for (int w = 1; w < frame_length[index]; w++)
+      frame_word[index][w] = data_word(w, frame_word[index][w-1]);
+    // One run of three zero words and no all-ones word next to a zero word
+    zero_run = 1 + $urandom % (frame_length[index] - 4);
+    for (int w = zero_run; w < zero_run + 3; w++)
+      frame_word[index][w] = 24'h000000;
+    for (int w = 1; w < frame_length[index]; w++)
+      if (frame_word[index][w] == 24'hFFFFFF
+          && (frame_word[index][w-1] == 0
+              || (w + 1 < frame_length[index] && frame_word[index][w+1] == 0)))
+        frame_word[index][w] = 24'h123456;
+  endtask
+
+  always @(posedge clk_tx_core) begin
+    if (fh_tx_valid && !fh_tx_ready) begin
+      // hold the entry
+    end else if (source_on && frame_count < MAX_FRAMES && source_gap == 0) begin
+      int left;
+      if (source_word == 0)
+        make_frame(frame_count);
+      left = frame_length[frame_count] - source_word;
+      fh_tx_valid       <= 1'b1;
+      fh_tx_count       <= left >= 4 ? 3'd4 : 3'(left);
+      fh_tx_frame_start <= source_word == 0;
+      fh_tx_frame_end   <= left <= 4;
+      for (int k = 0; k < 4; k++)
+        fh_tx_words[95 - 24*k -: 24] <= k < left ? frame_word[frame_count][source_word + k] : 24'h0;
+      if (left <= 4) begin
+        source_word = 0;
+        frame_count++;
+        source_gap = $urandom % 3 == 0 ? $urandom % 40 : 0;
+      end else begin
+        source_word += 4;
+      end
+    end else begin
+      fh_tx_valid <= 1'b0;
+      if (source_gap != 0)
+        source_gap--;
+    end
+  end
+
+  // DEFRAMER MODEL AND SCOREBOARD
+  // Like the deframer, it knows each frame's length from its first word and ignores
+  // start flags framing a frame.
+  int   errors = 0;
+  int   next_expected = 0;
+  int   delivered = 0;
+  int   missing = 0;
+  int   damaged = 0;
+  int   excused_missing = 0;
+  int   good_frames = 0;
+  int   counted = 0;
+  logic framing = 0;
+  int   current = 0;
+  int   position = 0;
+  logic current_bad = 0;
+  realtime last_delivery = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t: %s", $realtime, message);
+  endtask
+
+  task automatic take_word(input logic [23:0] word, input logic start);
+    if (!framing) begin
+      if (!start)
+        return;
+      // A start inside the data of a cut frame is skipped, as the header check would.
+      if (word[23:16] != 8'hA5)
+        return;
+      if (int'(word[15:0]) > frame_count || int'(word[15:0]) < next_expected) begin
+        fail($sformatf("frame %0d out of order", word[15:0]));
+        return;
+      end
+      current     = word[15:0];
+      for (int f = next_expected; f < current; f++)
+        if (excused[f])
+          excused_missing++;
+        else begin
+          missing++;
+          if ($test$plusargs("verbose"))
+            $display("%0t frame %0d missing (length %0d), next seen %0d", $realtime, f, frame_length[f], current);
+        end
+      next_expected = current + 1;
+      framing      = 1;
+      position    = 0;
+      current_bad = 0;
+    end
+    if (word !== frame_word[current][position])
+      current_bad = 1;
+    position++;
+    if (position == frame_length[current]) begin
+      framing = 0;
+      delivered++;
+      last_delivery = $realtime;
+      if (!current_bad)
+        good_frames++;
+      if (current_bad && excused[current])
+        excused_missing++;
+      else if (current_bad) begin
+        damaged++;
+        if ($test$plusargs("verbose"))
+          $display("%0t frame %0d damaged", $realtime, current);
+      end
+    end
+  endtask
+
+  always @(posedge clk_rx_core) begin
+    counted <= counted + tx_count_drop + tx_count_underrun + rx_count_overflow
+             + rx_count_align_error + rx_count_lost_clock;
+    // A frame cut by a link loss ends there, as the deframer drops it.
+    if (!rst_rx_core_n || !fh_rx_link_up)
+      framing = 0;
+    if (fh_rx_valid)
+      for (int k = 0; k < fh_rx_count; k++)
+        take_word(fh_rx_words[95 - 24*k -: 24], fh_rx_start && k == 0);
+  end
+
+  // CROSSING DELAYS
+  // TX: the start entry written into the FIFO to the first word at the TX pins, for
+  // frames of twelve entries or more. RX: the first word at the RX pins to fh_rx_valid.
+  realtime tx_write_time [MAX_FRAMES];
+  realtime rx_pin_time [MAX_FRAMES];
+  real     tx_delay_min = 1.0e9, tx_delay_max = 0.0;
+  real     rx_delay_min = 1.0e9, rx_delay_max = 0.0;
+  logic    measure = 0;
+
+  always @(posedge clk_tx_core)
+    if (tx.write_valid && tx.write_ready && fh_tx_frame_start)
+      tx_write_time[fh_tx_words[79:72]] = $realtime;
+
+  always @(posedge clk_link) begin
+    if (fh_tx_word[23:16] == 8'hA5 && fh_tx_word[15:0] < MAX_FRAMES) begin
+      int index;
+      index = fh_tx_word[15:0];
+      excused[index] = excused[index] | fault_window;
+      rx_pin_time[index] = $realtime + (1 + max_lane_words) * LINK_PERIOD;
+      if (measure && frame_length[index] >= 48 && tx_write_time[index] > 0) begin
+        real cycles;
+        cycles = ($realtime - tx_write_time[index]) / CORE_PERIOD;
+        if (cycles < tx_delay_min) tx_delay_min = cycles;
+        if (cycles > tx_delay_max) tx_delay_max = cycles;
+      end
+    end
+  end
+
+  always @(posedge clk_rx_core) begin
+    if (measure && fh_rx_valid && fh_rx_start && fh_rx_words[95:88] == 8'hA5
+        && fh_rx_words[87:72] < MAX_FRAMES && rx_pin_time[fh_rx_words[87:72]] > 0) begin
+      real cycles;
+      cycles = ($realtime - rx_pin_time[fh_rx_words[87:72]]) / CORE_PERIOD;
+      if (cycles < rx_delay_min) rx_delay_min = cycles;
+      if (cycles > rx_delay_max) rx_delay_max = cycles;
+    end
+  end
+
+  // PHASES
+  int phase_missing;
+  int phase_counted;
+  int phase_damaged;
+
+  task automatic mark_phase();
+    phase_missing = missing;
+    phase_counted = counted;
+    phase_damaged = damaged;
+  endtask
+
+  task automatic run_cycles(input int count);
+    repeat (count) @(posedge clk_tx_core);
+  endtask
+
+  task automatic expect_clean(input string name, input int cycles);
+    int start_delivered;
+    mark_phase();
+    start_delivered = delivered;
+    run_cycles(cycles);
+    if (missing != phase_missing || damaged != phase_damaged || counted != phase_counted)
+      fail($sformatf("%s: %0d missing, %0d damaged, %0d counts in clean traffic", name,
+                     missing - phase_missing, damaged - phase_damaged, counted - phase_counted));
+    if (delivered - start_delivered < cycles / 200)
+      fail($sformatf("%s: only %0d frames delivered", name, delivered - start_delivered));
+    if (!fh_rx_link_up)
+      fail($sformatf("%s: link not up", name));
+    $display("%s: %0d frames delivered", name, delivered - start_delivered);
+  endtask
+
+  task automatic expect_recovery(input string name);
+    realtime fault_end;
+    fault_end = $realtime;
+    wait (fh_rx_link_up && tx.link.trained);
+    good_frames = 0;
+    wait (good_frames != 0);
+    fault_window = 0;
+    run_cycles(2000);
+    if (last_delivery < fault_end)
+      fail($sformatf("%s: no frame delivered after the fault", name));
+    if ((missing - phase_missing) + (damaged - phase_damaged) > (counted - phase_counted))
+      fail($sformatf("%s: %0d frames missing and %0d damaged against %0d counts",
+                     name, missing - phase_missing, damaged - phase_damaged,
+                     counted - phase_counted));
+    $display("%s: %0d missing, %0d damaged, %0d counts", name, missing - phase_missing,
+             damaged - phase_damaged, counted - phase_counted);
+    measure = 1;
+    expect_clean({name, " recovered"}, 2000);
+  endtask
+
+  task automatic wait_fifo_busy(input bit rx_side);
+    do @(posedge clk_tx_core);
+    while (rx_side ? (rx.fifo.write_binary[3:0] == 0 || !framing)
+                   : (tx.fifo.write_binary[3:0] == 0 || tx.fifo.write_level == 0 || !tx.link.sending));
+  endtask
+
+  task automatic excuse_in_flight();
+    for (int f = (next_expected > 0 ? next_expected - 1 : 0); f <= frame_count && f < MAX_FRAMES; f++)
+      excused[f] = 1;
+  endtask
+
+  task automatic pulse_reset(input int which);
+    excuse_in_flight();
+    case (which)
+      0: begin @(posedge clk_rx_link); #1 rst_rx_link_n = 0; @(posedge clk_rx_link); #1 rst_rx_link_n = 1;
+               @(posedge clk_rx_link); #1;
+               if (rx.fifo.write_ready) fail("fronthaul RX FIFO accepts in the first link cycle after reset");
+         end
+      1: begin @(posedge clk_rx_core); #1 rst_rx_core_n = 0; @(posedge clk_rx_core); #1 rst_rx_core_n = 1;
+               @(posedge clk_rx_core); #1;
+               if (rx.fifo.read_valid) fail("fronthaul RX FIFO offers data in the first core cycle after reset");
+         end
+      2: begin @(posedge clk_tx_core); #1 rst_tx_core_n = 0; @(posedge clk_tx_core); #1 rst_tx_core_n = 1;
+               @(posedge clk_tx_core); #1;
+               if (tx.fifo.write_ready) fail("fronthaul TX FIFO accepts in the first core cycle after reset");
+         end
+      default: begin @(posedge clk_link); #1 rst_tx_link_n = 0; @(posedge clk_link); #1 rst_tx_link_n = 1;
+               @(posedge clk_link); #1;
+               if (tx.fifo.read_valid) fail("fronthaul TX FIFO offers data in the first link cycle after reset");
+         end
+    endcase
+  endtask
+
+  initial begin
+    for (int f = 0; f < MAX_FRAMES; f++)
+      excused[f] = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    ppm_phase = real'($urandom % 1000) / 100.0;
+    max_lane_words = 0;
+    $write("seed %0d, lane delays in bits:", seed);
+    for (int l = 0; l < 6; l++) begin
+      lane_delay[l]   = 4 * ($urandom % 2) + $urandom % 4;
+      lane_history[l] = '0;
+      if (lane_delay[l] >= 4)
+        max_lane_words = 1;
+      $write(" %0d", lane_delay[l]);
+    end
+    $display("");
+
+    #(100ns);
+    rst_tx_core_n = 1; rst_rx_core_n = 1; rst_tx_link_n = 1; rst_rx_link_n = 1;
+    source_on = 1;
+    run_cycles(800);
+    if (!fh_rx_link_up) fail("link not up after training");
+    measure = 1;
+    expect_clean("steady traffic", 6000);
+
+    mark_phase();
+    measure = 0;
+    fault_window = 1;
+    wait_fifo_busy(1);
+    excuse_in_flight();
+    @(negedge clk_link) rx_clock_run = 0;
+    repeat (20) @(posedge clk_rx_core);
+    if (!clock_lost) fail("clock loss not detected within 20 core cycles");
+    if (fh_rx_link_up) fail("link still up with the clock stopped");
+    repeat (150) @(posedge clk_rx_core);
+    @(negedge clk_link) rx_clock_run = 1;
+    repeat (30) @(posedge clk_rx_core);
+    if (clock_lost) fail("clock loss not cleared after the clock returned");
+    expect_recovery("lost clock");
+
+    for (int which = 0; which < 4; which++) begin
+      mark_phase();
+      measure = 0;
+      fault_window = 1;
+      wait_fifo_busy(which < 2);
+      pulse_reset(which);
+      expect_recovery(which == 0 ? "fh_rx reset" : which == 1 ? "RX core reset"
+                      : which == 2 ? "TX core reset" : "fh_tx reset");
+    end
+
+    // Overflow: the RX core clock runs too slow for the link
+    mark_phase();
+    measure = 0;
+    fault_window = 1;
+    fault_window = 0;
+    rx_core_period = 60000.0;
+    run_cycles(1500);
+    rx_core_period = CORE_PERIOD;
+    if (counted == phase_counted) fail("no overflow counted with a slow RX core clock");
+    expect_recovery("RX FIFO overflow");
+
+    $display("crossing delay fronthaul RX pins to fh_rx_valid: %0.2f to %0.2f core cycles",
+             rx_delay_min, rx_delay_max);
+    $display("crossing delay start entry write to fronthaul TX pins: %0.2f to %0.2f core cycles",
+             tx_delay_min, tx_delay_max);
+    $display("frames sent %0d, delivered %0d, missing %0d, damaged %0d, lost in fault windows %0d, counter increments %0d",
+             frame_count, delivered, missing, damaged, excused_missing, counted);
+    if (errors == 0)
+      $display("PASS tb_fh_link");
+    else
+      $display("FAIL tb_fh_link: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(5ms);
+    $display("FAIL tb_fh_link: timeout");
+    $finish;
+  end
+
+endmodule
