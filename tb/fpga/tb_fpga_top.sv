@@ -37,7 +37,8 @@ module tb_fpga_top;
   // DUT
   logic        links_on = 1'b0;
   logic        rx_record = 1'b0;
-  logic        tx_record = 1'b0;
+  logic        radio_tx_record = 1'b0;
+  logic        fh_tx_record = 1'b0;
   logic        measure = 1'b0;
   wire         radio_rx_clk;
   wire  [10:0] radio_rx_data;
@@ -91,14 +92,14 @@ module tb_fpga_top;
     .LANES(11)
   ) radio_tx (
     .clk_pin(radio_tx_clk), .data_pin(radio_tx_data),
-    .word_clk(dut.chip.clk_radio_tx), .word(dut.radio_tx_word), .record(tx_record)
+    .word_clk(dut.chip.clk_radio_tx), .word(dut.radio_tx.word), .record(radio_tx_record)
   );
 
   tb_tx_link #(
     .LANES(6)
   ) fh_tx (
     .clk_pin(fh_tx_clk), .data_pin(fh_tx_data),
-    .word_clk(dut.chip.clk_fh_tx), .word(dut.fh_tx_word), .record(tx_record)
+    .word_clk(dut.chip.clk_fh_tx), .word(dut.fh_tx.word), .record(fh_tx_record)
   );
 
   // CLOCK METERS
@@ -170,11 +171,21 @@ module tb_fpga_top;
     return value;
   endfunction
 
-  always @(posedge dut.clk_radio_tx) radio_prbs <= prbs_step(radio_prbs);
-  always @(posedge dut.clk_fh_tx) fh_prbs <= prbs_step(fh_prbs);
+  // The force is issued again on every word, because Icarus and Verilator both evaluate
+  // the right-hand side of a force only once.
+  logic forcing = 1'b0;
 
-  wire [43:0] radio_forced = radio_prbs[43:0];
-  wire [23:0] fh_forced = fh_prbs[23:0];
+  always @(posedge dut.clk_radio_tx)
+    if (forcing) begin
+      radio_prbs = prbs_step(radio_prbs);
+      force dut.radio_tx.word = radio_prbs[43:0];
+    end
+
+  always @(posedge dut.clk_fh_tx)
+    if (forcing) begin
+      fh_prbs = prbs_step(fh_prbs);
+      force dut.fh_tx.word = fh_prbs[23:0];
+    end
 
   // CHECKS
   int count;
@@ -198,6 +209,25 @@ module tb_fpga_top;
         && dut.chip.rst_eth_tx_req_n === level && dut.chip.rst_eth_rx_req_n === level
         && dut.chip.rst_mgmt_req_n === level;
   endfunction
+
+  // TX TRAINING
+  // After its reset a TX link half sends 256 idle words before anything else, so the
+  // idle check records 160 words from the release of the reset request.
+  initial begin
+    @(posedge dut.chip.rst_radio_tx_req_n);
+    radio_tx_record = 1'b1;
+    #(160 * 6.67);
+    radio_tx_record = 1'b0;
+    check_tx_idle("radio TX", radio_tx.idle_faults(2, 150), radio_tx.fitting_offsets(32, 500), radio_tx.misaligned);
+  end
+
+  initial begin
+    @(posedge dut.chip.rst_fh_tx_req_n);
+    fh_tx_record = 1'b1;
+    #(160 * 6.67);
+    fh_tx_record = 1'b0;
+    check_tx_idle("fronthaul TX", fh_tx.idle_faults(2, 150), fh_tx.fitting_offsets(32, 500), fh_tx.misaligned);
+  end
 
   initial begin
     // Board reset and lock
@@ -244,28 +274,24 @@ module tb_fpga_top;
 
     // RX gearing
     rx_record = 1'b1;
-    tx_record = 1'b1;
     #(160 * 6.67);
     rx_record = 1'b0;
-    tx_record = 1'b0;
     count = radio_rx.fitting_offsets(8, 140);
     check_rx("radio RX", count, radio_rx.offset_found);
     count = fh_rx.fitting_offsets(8, 140);
     check_rx("fronthaul RX", count, fh_rx.offset_found);
 
-    // TX idle words
-    check_tx_idle("radio TX", radio_tx.idle_faults(2, 150), radio_tx.fitting_offsets(32, 500), radio_tx.misaligned);
-    check_tx_idle("fronthaul TX", fh_tx.idle_faults(2, 150), fh_tx.fitting_offsets(32, 500), fh_tx.misaligned);
-
     // TX bit order
-    force dut.radio_tx_word = radio_forced;
-    force dut.fh_tx_word = fh_forced;
+    forcing = 1'b1;
     #20.0;
-    tx_record = 1'b1;
+    radio_tx_record = 1'b1;
+    fh_tx_record = 1'b1;
     #(160 * 6.67);
-    tx_record = 1'b0;
-    release dut.radio_tx_word;
-    release dut.fh_tx_word;
+    radio_tx_record = 1'b0;
+    fh_tx_record = 1'b0;
+    forcing = 1'b0;
+    release dut.radio_tx.word;
+    release dut.fh_tx.word;
     count = radio_tx.fitting_offsets(32, 500);
     check(count == 1, $sformatf("radio TX: chip word bit 4l+3 leaves first on lane l (%0d offsets fit, offset %0d)",
                                 count, radio_tx.offset_found));
@@ -294,9 +320,9 @@ module tb_fpga_top;
     wait (dut.radio_tx_locked);
     #10.0;
     check(dut.chip.rst_radio_tx_req_n === 1'b1, "radio_tx reset released after relock");
-    tx_record = 1'b1;
+    radio_tx_record = 1'b1;
     #(160 * 6.67);
-    tx_record = 1'b0;
+    radio_tx_record = 1'b0;
     check_tx_idle("radio TX after relock", radio_tx.idle_faults(2, 150), radio_tx.fitting_offsets(32, 500),
                   radio_tx.misaligned);
 

@@ -156,8 +156,11 @@ module tb_tx_link #(
     if (phase < 0)
       return count;
     for (int index = first; index < first + count; index++)
-      if (words[index % DEPTH] !== ((index % 4 == phase) ? {WORD{1'b1}} : {WORD{1'b0}}))
+      if (words[index % DEPTH] !== ((index % 4 == phase) ? {WORD{1'b1}} : {WORD{1'b0}})) begin
+        if (faults < 4)
+          $display("     %m: word %0d is %h", index, words[index % DEPTH]);
         faults++;
+      end
     return faults;
   endfunction
 
