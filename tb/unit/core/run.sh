@@ -8,45 +8,70 @@ status=0
 
 # Icarus cannot elaborate the package's array constants, so tests that need the package
 # run in Verilator and the others in Icarus, where SRAM collisions read as unknown.
-run_test() {
+compile() {
   simulator=$1
   name=$2
   shift 2
-  log="$build/$name.log"
+  log="$build/$name.compile.log"
   if [ "$simulator" = icarus ]; then
     iverilog -g2012 -DFHC_SRAM_COLLISION_X -o "$build/$name.vvp" "$@" >"$log" 2>&1
-    compiled=$?
-    command="vvp -n $build/$name.vvp"
   else
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
       -Mdir "$build/$name.obj" -o "$name" "$@" >"$log" 2>&1
-    compiled=$?
-    command="$build/$name.obj/$name"
   fi
-  if [ $compiled -ne 0 ]; then
-    echo "FAIL $name (compile)"
+  if [ $? -ne 0 ]; then
+    echo "FAIL $name (compile, see $log)"
     status=1
-    return
+    return 1
   fi
-  if ! timeout 600 $command >>"$log" 2>&1; then
-    echo "FAIL $name (simulation)"
-    status=1
-    return
-  fi
-  if grep -q "^PASS $name" "$log" && ! grep -q "^FAIL" "$log"; then
-    echo "PASS $name"
+  return 0
+}
+
+# run name label [plusargs]
+run() {
+  name=$1
+  label=$2
+  shift 2
+  log="$build/$label.log"
+  if [ -f "$build/$name.vvp" ]; then
+    timeout 600 vvp -n "$build/$name.vvp" "$@" >"$log" 2>&1
   else
-    grep "^FAIL" "$log" | head -5
-    echo "FAIL $name (see $log)"
+    timeout 600 "$build/$name.obj/$name" "$@" >"$log" 2>&1
+  fi
+  code=$?
+  if [ $code -eq 0 ] && grep -q "^PASS $name" "$log" && ! grep -q "^FAIL" "$log"; then
+    echo "PASS $label"
+  else
+    grep "^FAIL" "$log" | head -3
+    echo "FAIL $label (exit $code, see $log)"
     status=1
   fi
 }
 
 cd "$root"
-common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv"
+common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv rtl/core/fhc_crc_pkg.sv rtl/core/fhc_core_fifo.sv"
 
-run_test icarus tb_ul_sample_buffer rtl/common/fhc_sram_1r1w.sv rtl/core/fhc_ul_sample_buffer.sv tb/unit/core/tb_ul_sample_buffer.sv
-run_test verilator tb_frame_loopback $common rtl/core/fhc_crc_pkg.sv rtl/core/fhc_core_fifo.sv \
-  rtl/core/fhc_framer.sv rtl/core/fhc_deframer.sv tb/unit/core/tb_frame_loopback.sv
+# SAMPLE BUFFER
+rm -f "$build/tb_ul_sample_buffer.vvp"
+compile icarus tb_ul_sample_buffer rtl/common/fhc_sram_1r1w.sv rtl/core/fhc_ul_sample_buffer.sv \
+  tb/unit/core/tb_ul_sample_buffer.sv && run tb_ul_sample_buffer tb_ul_sample_buffer
+
+# FRAMER AND DEFRAMER LOOPBACK
+compile verilator tb_frame_loopback $common rtl/core/fhc_framer.sv rtl/core/fhc_deframer.sv \
+  tb/unit/core/tb_frame_loopback.sv && run tb_frame_loopback tb_frame_loopback
+
+# FRAMER AGAINST MODEL FRAMES
+vectors="$root/build/core/vectors"
+if compile verilator tb_framer_vectors $common rtl/core/fhc_framer.sv tb/unit/core/tb_framer_vectors.sv; then
+  for case in cap_noise ci_lte_r2 loss_ratio_change; do
+    if python3 model/make_vectors.py --case "tests/cases/model/$case.json" --out "$vectors/$case" \
+        >"$build/vectors_$case.log" 2>&1; then
+      run tb_framer_vectors "tb_framer_vectors_$case" "+vectors=$vectors/$case"
+    else
+      echo "FAIL tb_framer_vectors_$case (vector generation, see $build/vectors_$case.log)"
+      status=1
+    fi
+  done
+fi
 
 exit $status

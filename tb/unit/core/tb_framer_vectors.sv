@@ -1,0 +1,168 @@
+// Framer against the model's frames, byte for byte, from its segment vectors.
+module tb_framer_vectors;
+  import fhc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  localparam int MAX_WINDOWS = 4096;
+
+  // VECTORS
+  string       vectors;
+  int          num_windows;
+  logic [15:0] window_bf [MAX_WINDOWS];
+  logic [11:0] window_length [MAX_WINDOWS][8];
+  logic [7:0]  window_byte [MAX_WINDOWS][8][288];
+  logic        bf_ratio [int];
+
+  task automatic load_vectors();
+    int file, code, bf, engine, length, capped, value, ratio, discard;
+    string line;
+    file = $fopen({vectors, "/ul_segments.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open %s/ul_segments.txt", vectors);
+    num_windows = 0;
+    while (!$feof(file)) begin
+      code = $fscanf(file, "%h %h %h %h", bf, engine, length, capped);
+      if (code != 4) break;
+      if (engine == 0) begin
+        num_windows++;
+        window_bf[num_windows - 1] = 16'(bf);
+      end
+      window_length[num_windows - 1][engine] = 12'(length);
+      for (int i = 0; i < (length + 7) / 8; i++) begin
+        code = $fscanf(file, "%h", value);
+        window_byte[num_windows - 1][engine][i] = 8'(value);
+      end
+    end
+    $fclose(file);
+    file = $fopen({vectors, "/ul_steps.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open %s/ul_steps.txt", vectors);
+    while ($fgets(line, file) != 0) begin
+      code = $sscanf(line, "%h %h %h", bf, ratio, discard);
+      if (code == 3)
+        bf_ratio[bf] = 1'(ratio);
+    end
+    $fclose(file);
+  endtask
+
+  // SMOOTHING RINGS
+  logic         win_done;
+  logic [1:0]   win_slot;
+  logic [95:0]  win_length;
+  logic [15:0]  win_bf_number;
+  logic         win_ratio;
+  logic [7:0]   smooth_rd_en;
+  logic [63:0]  smooth_rd_addr;
+  logic [575:0] smooth_rd_data;
+  logic [71:0]  ring [8][4][32];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++)
+      if (smooth_rd_en[e])
+        smooth_rd_data[72*e +: 72] <= ring[e][smooth_rd_addr[8*e+7 -: 2]][smooth_rd_addr[8*e +: 5]];
+  end
+
+  int cycle = 0;
+  int window_index = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    win_done <= 1'b0;
+    if (rst_n && cycle % 256 == 200 && window_index < num_windows) begin
+      int w;
+      w = window_index;
+      for (int e = 0; e < 8; e++)
+        for (int word = 0; word < 32; word++)
+          for (int b = 0; b < 9; b++)
+            ring[e][(window_bf[w] >> 1) % 4][word][71-8*b -: 8] =
+              (9 * word + b < (int'(window_length[w][e]) + 7) / 8) ? window_byte[w][e][9*word + b] : 8'h5A;
+      win_done <= 1'b1;
+      win_slot <= 2'((window_bf[w] >> 1) % 4);
+      win_bf_number <= window_bf[w];
+      win_ratio <= bf_ratio.exists(int'(window_bf[w])) ? bf_ratio[int'(window_bf[w])] : 1'b0;
+      for (int e = 0; e < 8; e++)
+        win_length[12*e +: 12] <= window_length[w][e];
+      window_index <= window_index + 1;
+    end
+  end
+
+  // DUT
+  logic        fh_tx_valid, fh_tx_ready, fh_tx_frame_start, fh_tx_frame_end;
+  logic [2:0]  fh_tx_count;
+  logic [95:0] fh_tx_words;
+  logic        frame_launched, frame_start_accepted;
+  logic [15:0] frame_bf_number;
+
+  fhc_framer framer (
+    .clk, .rst_n,
+    .win_done, .win_slot, .win_length, .win_bf_number, .win_ratio,
+    .smooth_rd_en, .smooth_rd_addr, .smooth_rd_data,
+    .launch_offset(10'd32),
+    .mac_dst(48'h020000000002), .mac_src(48'h020000000001),
+    .fh_tx_valid, .fh_tx_ready, .fh_tx_count, .fh_tx_words, .fh_tx_frame_start, .fh_tx_frame_end,
+    .frame_launched, .frame_start_accepted, .frame_bf_number
+  );
+
+  always @(posedge clk)
+    fh_tx_ready <= ($urandom % 5) != 0;
+
+  // COMPARE
+  int   frames_checked = 0;
+  int   mismatches = 0;
+  int   expected_file;
+  logic [7:0] frame [$];
+
+  always @(posedge clk) begin
+    if (rst_n && fh_tx_valid && fh_tx_ready) begin
+      if (fh_tx_frame_start)
+        frame = {};
+      for (int i = 0; i < int'(fh_tx_count); i++)
+        for (int b = 0; b < 3; b++)
+          frame.push_back(fh_tx_words[95-24*i-8*b -: 8]);
+      if (fh_tx_frame_end) begin
+        int length, code, value;
+        code = $fscanf(expected_file, "%h", length);
+        if (code != 1) begin
+          $display("frame %0d: no model frame left", frames_checked);
+          mismatches++;
+        end else begin
+          for (int i = 0; i < length; i++) begin
+            code = $fscanf(expected_file, "%h", value);
+            if (i >= frame.size() || frame[i] !== 8'(value)) begin
+              if (mismatches < 10)
+                $display("frame %0d byte %0d: %h, model %h", frames_checked, i,
+                         i < frame.size() ? frame[i] : 8'hxx, value);
+              mismatches++;
+            end
+          end
+          // padding of the last word only
+          if (frame.size() != 3 * ((length + 2) / 3)) begin
+            $display("frame %0d: %0d bytes on the link, model %0d", frames_checked, frame.size(), length);
+            mismatches++;
+          end
+        end
+        frames_checked++;
+      end
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors))
+      $fatal(1, "no +vectors= directory");
+    load_vectors();
+    expected_file = $fopen({vectors, "/ul_frames.txt"}, "r");
+    if (expected_file == 0) $fatal(1, "cannot open %s/ul_frames.txt", vectors);
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (256 * (num_windows + 4)) @(posedge clk);
+    $display("%s: %0d windows, %0d frames compared, %0d mismatches", vectors, num_windows,
+             frames_checked, mismatches);
+    if (num_windows != 0 && frames_checked == num_windows && mismatches == 0)
+      $display("PASS tb_framer_vectors");
+    else
+      $display("FAIL tb_framer_vectors");
+    $finish;
+  end
+
+endmodule
