@@ -164,6 +164,10 @@ module fhc_decomp_decoder
   logic [1:0]      preload_word;
   logic            queue_read;
   logic            muted;
+  logic            error_held;                // error of the last item, not yet in muted
+  logic            muted_now;
+
+  assign muted_now = muted || error_held;
 
   logic [6:0]      pointer;                   // 0 to 119 within queue[0:2]
   logic            word_done;
@@ -184,7 +188,7 @@ module fhc_decomp_decoder
     else if (r_switch)
       preload_active <= 1'b0;
 
-  assign queue_read = !muted && !preload_active && !(check_pulse && check_even)
+  assign queue_read = !muted_now && !preload_active && !(check_pulse && check_even)
                       && queue_after_shift < 3'(QUEUE);
 
   assign buffer_read_enable  = preload_issue || queue_read;
@@ -239,25 +243,30 @@ module fhc_decomp_decoder
   end
 
   // Window switch and queue
+  // An error reaches muted through error_held one cycle later, which keeps the mute logic
+  // off the end of the pointer loop. A symbol start switch drops an error of the last window.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_count <= '0;
       pointer     <= '0;
       muted       <= 1'b1;
+      error_held  <= 1'b0;
       remaining   <= '0;
       read_word   <= '0;
       window_slot <= '0;
     end else if (r_switch) begin
       queue_count <= 3'd3;
       pointer     <= '0;
-      muted       <= !r_play || (!r_symbol && (muted || error_now));
+      muted       <= !r_play || (!r_symbol && muted_now);
+      error_held  <= error_now && !(r_play && r_symbol);
       remaining   <= 13'(r_length);
       read_word   <= 5'd3;
       window_slot <= r_slot;
     end else begin
       queue_count <= queue_after_shift;
       pointer     <= pointer_next;
-      muted       <= muted || error_now;
+      muted       <= muted_now;
+      error_held  <= error_now;
       remaining   <= remaining_next;
       if (queue_read)
         read_word <= read_word + 5'd1;
@@ -343,7 +352,7 @@ module fhc_decomp_decoder
     pointer_next   = base;
     remaining_next = remaining;
     error_now      = 1'b0;
-    if (d_valid && !muted) begin
+    if (d_valid && !muted_now) begin
       if (d_cycle == 7'd0 && !capped) begin
         if (header_normal) begin
           error_now = d_symbol;
@@ -388,22 +397,24 @@ module fhc_decomp_decoder
       end
       if (remaining_next < 13'sd0)
         error_now = 1'b1;
-      if (error_now)
-        kind = ITEM_MUTE;
     end
   end
 
-  assign decode_error = error_now;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      decode_error <= 1'b0;
+    else
+      decode_error <= error_now;
 
 `ifndef SYNTHESIS
   // Read words land only in the top two entries, which holds from the fourth cycle of a window on.
   always_ff @(posedge clk)
-    if (!muted && queue_pending && !r_switch && queue_count - {2'b0, word_done} < 3'd3)
+    if (!muted_now && queue_pending && !r_switch && queue_count - {2'b0, word_done} < 3'd3)
       $error("decompressor bit queue written below entry 3");
 
   // The queue must hold every bit that an item may read within the segment.
   always_ff @(posedge clk)
-    if (d_valid && kind != ITEM_MUTE && kind != ITEM_CAPPED
+    if (d_valid && !error_now && kind != ITEM_MUTE && kind != ITEM_CAPPED
         && 32'(pointer) + 32'(VIEW) > 32'(WORD) * 32'(queue_count)
         && 32'(remaining) + 32'(pointer) > 32'(WORD) * 32'(queue_count))
       $error("decompressor bit queue underrun: pointer %0d, words %0d", pointer, queue_count);
@@ -413,6 +424,8 @@ module fhc_decomp_decoder
   logic        e1_valid;
   logic [3:0]  e1_cycle;
   item_kind_t  e1_kind;
+  logic        e1_error;
+  item_kind_t  e1_item;                       // kind with the loop's error applied
   logic [VIEW-1:0] e1_view;
   logic [3:0]  e1_run, e1_k;
   logic [19:0] e1_sum;
@@ -426,11 +439,14 @@ module fhc_decomp_decoder
   always_ff @(posedge clk) begin
     e1_cycle  <= d_cycle[3:0];
     e1_kind   <= d_valid ? kind : ITEM_MUTE;
+    e1_error  <= error_now;
     e1_view   <= view;
     e1_run    <= kind == ITEM_HEADER_CODE ? run_header : run_code;
     e1_k      <= d_k;
     e1_sum    <= d_sum;
   end
+
+  assign e1_item = e1_error ? ITEM_MUTE : e1_kind;
 
   logic [5:0]      code_end;                  // view bit after the code
   /* verilator lint_off UNUSEDSIGNAL */
@@ -445,7 +461,7 @@ module fhc_decomp_decoder
   // The remainder or escape value always ends at the code end, so one right shift finds it
   always_comb begin
     escape         = e1_run == 4'd12;
-    code_end       = (e1_kind == ITEM_HEADER_CODE ? 6'd6 : 6'd0)
+    code_end       = (e1_item == ITEM_HEADER_CODE ? 6'd6 : 6'd0)
                      + (escape ? 6'(RICE_ESCAPE_ONES + RICE_ESCAPE_BITS) : 6'(e1_run) + 6'(e1_k) + 6'd1);
     code_tail      = e1_view >> (6'(VIEW) - code_end);
     remainder_mask = ~(16'hFFFF << e1_k);
@@ -453,13 +469,13 @@ module fhc_decomp_decoder
       u = 19'(code_tail[15:0]);
     else
       u = (19'(e1_run) << e1_k) | 19'(code_tail[15:0] & remainder_mask);
-    if (e1_kind == ITEM_CAPPED || e1_kind == ITEM_HEADER_CAPPED)
+    if (e1_item == ITEM_CAPPED || e1_item == ITEM_HEADER_CAPPED)
       u = '0;
-    raw_sample = e1_kind == ITEM_HEADER_RAW ? e1_view[14:0] : e1_view[47:33];
+    raw_sample = e1_item == ITEM_HEADER_RAW ? e1_view[14:0] : e1_view[47:33];
     sum_next = e1_sum + 20'(u) - (e1_sum >> RICE_SUM_SHIFT);
-    if (e1_kind == ITEM_RAW || e1_kind == ITEM_HEADER_RAW)
+    if (e1_item == ITEM_RAW || e1_item == ITEM_HEADER_RAW)
       sum_next = 20'(RICE_SUM_INIT);
-    else if (e1_kind == ITEM_MUTE)
+    else if (e1_item == ITEM_MUTE)
       sum_next = e1_sum;
   end
 
@@ -482,10 +498,10 @@ module fhc_decomp_decoder
 
   always_ff @(posedge clk) begin
     e2_cycle          <= e1_cycle;
-    e2_kind           <= e1_kind;
+    e2_kind           <= e1_item;
     e2_u              <= u;
     e2_raw            <= raw_sample;
-    e2_header_step    <= e1_kind == ITEM_HEADER_RAW ? e1_view[43:39] : e1_view[46:42];
+    e2_header_step    <= e1_item == ITEM_HEADER_RAW ? e1_view[43:39] : e1_view[46:42];
     e2_header_offsets <= e1_view[38:15];
   end
 

@@ -43,7 +43,8 @@ yosys -q -l "$out/synth.log" -p "
 
 # PLACE AND ROUTE
 # Out of context the ports have no pins, so they are left unconstrained.
-echo "FREQUENCY PORT \"clk\" 65.5 MHz;" > "$out/ooc.lpf"
+frequency=${FREQUENCY:-65.5}
+echo "FREQUENCY PORT \"clk\" $frequency MHz;" > "$out/ooc.lpf"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
   --json "$out/fhc_decompressor.json" --lpf "$out/ooc.lpf" \
   --placer static --seed "$seed" --lpf-allow-unconstrained \
