@@ -28,6 +28,7 @@ module tb_fh_peer #(
   realtime case_start_time = 0;    // frames before it belong to no case BF
   int      forward_first_bfn = -1;  // loopback forwards windows from this BF number
   int      forward_windows = 0;
+  realtime forward_after_time = 0;
   real     timing_ppm = 0.0;       // scripted mode: frame timing offset of a peer that is not syntonized
 
   // EXPECTED UPLINK FRAMES
@@ -102,8 +103,13 @@ module tb_fh_peer #(
   logic [23:0] queue_words [64][800];
   int          queue_count [64];
   int          queue_bytes [64];
+  bit          queue_decided [64];
+  bit          queue_forward [64];
+  bit          queue_complete [64];
   int          queue_head = 0;
   int          queue_tail = 0;
+  int          rx_slot = 0;
+  realtime     last_frame_time = 0;
 
   tb_link_rx #(.LANES(FH_LANES)) receiver (
     .clk(tx_clk), .restart(restart), .word(tx_word), .aligned(aligned),
@@ -111,7 +117,7 @@ module tb_fh_peer #(
   );
 
   function automatic bit forwarded(input int bfn);
-    return forward_first_bfn >= 0 && frame_time > case_start_time - 8 * BF_PERIOD
+    return forward_first_bfn >= 0 && frame_time > forward_after_time
            && (bfn - forward_first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME < 2 * forward_windows;
   endfunction
 
@@ -176,6 +182,13 @@ module tb_fh_peer #(
       return;
     end
     if (frames_checked >= expected_frames || frames_checked >= compare_count) return;
+    if (frames_checked > 0) begin
+      spacing = frame_time - last_frame_time;
+      if (spacing < min_spacing) min_spacing = spacing;
+      if (spacing > max_spacing) max_spacing = spacing;
+      spacing_count++;
+    end
+    last_frame_time = frame_time;
 
     if (frame_total != expected_length[frames_checked]) begin
       fail($sformatf("fh TX frame %0d (BF %0d): %0d bytes, expected %0d", frames_checked, bfn,
@@ -208,23 +221,22 @@ module tb_fh_peer #(
           else if (rx_word[23 - 8*b -: 8] != 0) fail("fh TX bytes after the FCS are not zero");
           frame_bytes++;
         end
-        if (queue_count[queue_tail % 64] < 800)
-          queue_words[queue_tail % 64][queue_count[queue_tail % 64]] = rx_word;
-        queue_count[queue_tail % 64]++;
+        if (queue_count[rx_slot] < 800) queue_words[rx_slot][queue_count[rx_slot]] = rx_word;
+        queue_count[rx_slot]++;
         if (frame_bytes == 9) frame_time = $realtime - (2 + receiver.delay[0]) * LINK_PERIOD;
         if (frame_bytes == 42) begin
           frame_total = 46;
           for (int e = 0; e < 8; e++) frame_total += segment_bytes(e);
+          // Frames from before the uplink was acquired carry no BF of the case and are
+          // not looped back, as by a peer that is not up yet
+          queue_bytes[rx_slot] = frame_total;
+          queue_forward[rx_slot] = !scripted && forwarded({frame[24], frame[25]});
+          queue_decided[rx_slot] = 1;
         end
         if (frame_bytes >= frame_total) begin
           in_frame = 0;
+          queue_complete[rx_slot] = 1;
           check_frame();
-          queue_bytes[queue_tail % 64] = frame_total;
-          // Frames from before the uplink was acquired carry no BF of the case and are
-          // not looped back, as by a peer that is not up yet
-          if (scripted || !forwarded(last_tx_bfn)) queue_tail = queue_head;
-          else if (queue_tail - queue_head < 63) queue_tail++;
-          else fail("fh peer loopback queue full");
         end
       end else if (rx_word == ((rx_counter == 0) ? 24'hFFFFFF : 24'h0)) begin
         bad_idles = 0;
@@ -234,12 +246,6 @@ module tb_fh_peer #(
           short_gaps++;
           fail($sformatf("fh TX frame starts %0d idle words after the previous one", idle_run));
         end
-        if (frames_seen > 0) begin
-          spacing = $realtime - last_start_time;
-          if (spacing < min_spacing) min_spacing = spacing;
-          if (spacing > max_spacing) max_spacing = spacing;
-          spacing_count++;
-        end
         last_start_time = $realtime;
         idle_run = 0;
         bad_idles = 0;
@@ -247,9 +253,13 @@ module tb_fh_peer #(
         frame_bytes = 3;
         frame_total = MAX_FRAME_BYTES;
         frame[0] = 8'h55; frame[1] = 8'h55; frame[2] = 8'h55;
-        queue_count[queue_tail % 64] = 0;
-        queue_words[queue_tail % 64][0] = rx_word;
-        queue_count[queue_tail % 64] = 1;
+        if (queue_tail - queue_head >= 63) fail("fh peer loopback queue full");
+        rx_slot = queue_tail % 64;
+        queue_tail++;
+        queue_words[rx_slot][0] = rx_word;
+        queue_count[rx_slot] = 1;
+        queue_decided[rx_slot] = 0;
+        queue_complete[rx_slot] = 0;
       end else begin
         tx_error_words++;
         bad_idles++;
@@ -398,15 +408,22 @@ module tb_fh_peer #(
     if (running && training < 256) begin
       training++;
     end else if (running && sending < 0 && idle_after >= 2) begin
-      if (!scripted && queue_head < queue_tail) begin
+      if (!scripted && queue_head < queue_tail && queue_decided[queue_head % 64]) begin
+        // A frame is forwarded once 32 of its words are in, which covers 200 ppm between
+        // the two link clocks over a whole frame
         sending = queue_head % 64;
-        send_count = queue_count[sending];
         send_total = queue_bytes[sending];
+        send_count = (send_total + 2) / 3;
         send_bfn = int'(queue_words[sending][8][23:8]);
         word_index = 0;
-        if (send_bfn == lost_bfn) begin
+        if (!queue_forward[sending]) begin
+          queue_head++;
+          sending = -1;
+        end else if (send_bfn == lost_bfn) begin
           frames_dropped++;
           queue_head++;
+          sending = -1;
+        end else if (queue_count[sending] < 32 && !queue_complete[sending]) begin
           sending = -1;
         end
       end else if (scripted && script_next < script_frames
@@ -421,6 +438,7 @@ module tb_fh_peer #(
       end
     end
     if (sending >= 0) begin
+      if (!scripted && word_index >= queue_count[sending]) fail("fh peer loopback ran out of frame words");
       next = scripted ? script_words[sending][word_index] : queue_words[sending][word_index];
       if (!scripted && send_bfn == corrupt_bfn && word_index == (send_total - 1) / 3) begin
         next[23 - 8 * ((send_total - 1) % 3) -: 8] = ~next[23 - 8 * ((send_total - 1) % 3) -: 8];

@@ -655,7 +655,8 @@ module tb_top;
     radio.case_start_time = first_bf_time + radio.lead_in * BF_PERIOD - BF_PERIOD / 2;
     peer.case_start_time = radio.case_start_time;
     peer.forward_first_bfn = bf_add(radio.first_bfn, -2 * ((radio.lead_in + 1) / 2));
-    peer.forward_windows = 19000;
+    peer.forward_windows = (radio.lead_in + 1) / 2 + num_frames + 400;
+    peer.forward_after_time = first_bf_time;
     radio_start = 1;
     peer_start = 1;
 
