@@ -271,13 +271,14 @@ def words_of(bits):
 
 # SCENARIO
 def build(seed):
-    """Slot 1 from the last BFs of slot 0 into slot 2: clean, capped, lost, stale, reserved, overrun,
-    discard and mismatched-command windows."""
+    """Slot 1 from the last BFs of slot 0 into slot 2, one event per symbol:
+    caps and a gated clock, a lost window, a reserved command, discard BFs, an overrun, a stale
+    commit, a reset, an overrun on the last code of a symbol, a late BF start and a wrong command."""
     rng = random.Random(seed)
     first = params.BF_PER_SLOT - 4
     starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS]
-    starts += [2 * params.BF_PER_SLOT, 2 * params.BF_PER_SLOT + params.SYMBOL_BF[0]]
-    last = starts[8] + 20
+    starts += [2 * params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS[:3]]
+    last = starts[9] + 20
     bf_numbers = list(range(first, last))
     bursts = set(range(starts[0] + 30, starts[0] + 34)) | set(range(starts[1], starts[1] + 2)) \
         | set(range(starts[4] + 100, starts[4] + 104))
@@ -296,31 +297,37 @@ def build(seed):
     plan[starts[0] + 30]["step"] = 0            # bursts at a fine step reach the cap and escapes
     plan[starts[0] + 31]["step"] = 0
     plan[starts[0]]["step"] = 0
+    # Reserved command in BF1 of a window in symbol 2
+    plan[starts[2] + 241]["kind"] = "reserved"
     # Discard from a window in symbol 3 to its end
     for b in range(starts[3] + 250, starts[4]):
         plan[b]["kind"] = "discard"
     # Slot command at a symbol start
-    plan[starts[8]]["kind"] = "slot"
-    # Reserved command in BF1 of a window in symbol 2
-    plan[starts[2] + 241]["kind"] = "reserved"
+    plan[starts[9]]["kind"] = "slot"
     windows, recon, boundaries = encode(bf_numbers, samples, plan, seed + 1)
 
     segments = {b: (bits, len(bits)) for b, bits in windows.items()}
     commits = {b: b >= params.BF_PER_SLOT for b in windows}
-    # Lost window in symbol 1, overrun in symbol 4
+    # Lost window in symbol 1
     commits[starts[1] + 230] = False
+    # Overrun inside a code in symbol 4, and on the last code before symbol 8
     overrun = starts[4] + 240
     bits, length = segments[overrun]
     marks = boundaries[overrun]
     cut = next(m for prev, m in zip(marks, marks[1:]) if m > length // 2 and m - prev >= 3) - 1
     segments[overrun] = (bits, cut)
+    last_code = starts[8] - 2
+    bits, length = segments[last_code]
+    if boundaries[last_code][-1] - boundaries[last_code][-2] < 2:
+        raise SystemExit("last code of the window is a single bit")
+    segments[last_code] = (bits, length - 1)
     # Committed under the BF number of the window four slots earlier, so it is stale
     commits[starts[5] + 260] = "stale"
 
     output, missing = decode(bf_numbers, segments, commits)
 
     # The decoder mirrors the encoder wherever nothing was lost
-    lost = {starts[1] + 230, overrun, starts[2] + 240, starts[3] + 250, starts[5] + 260, starts[8]}
+    lost = {starts[1] + 230, starts[2] + 240, starts[3] + 250, overrun, starts[5] + 260, last_code, starts[9]}
     checked = 0
     for b in bf_numbers:
         symbol = max(s for s in [first] + starts if s <= b)
@@ -330,7 +337,16 @@ def build(seed):
         if got != recon[b] or any(m for v, m in output[b]):
             raise SystemExit(f"reference decoder differs from encoder at BF {b}")
         checked += 1
-    return bf_numbers, segments, commits, output, missing, checked
+    if output[last_code + 1][-1] != (0, 1) or output[last_code + 1][-2][1] or output[starts[8]][0][1]:
+        raise SystemExit("the last-code overrun is not where it was planted")
+
+    # Testbench events that the reference decoder does not model
+    events = {
+        "gate.txt": f"{starts[0] + 150} {starts[1]}",
+        "reset.txt": f"{starts[7] - 2}",
+        "slip.txt": f"{starts[8] + 100} {starts[9]}",
+    }
+    return bf_numbers, segments, commits, output, missing, checked, events
 
 
 def main(argv=None):
@@ -338,7 +354,7 @@ def main(argv=None):
     parser.add_argument("outdir", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
-    bf_numbers, segments, commits, output, missing, checked = build(args.seed)
+    bf_numbers, segments, commits, output, missing, checked, events = build(args.seed)
     args.outdir.mkdir(parents=True, exist_ok=True)
 
     with open(args.outdir / "windows.txt", "w") as f:
@@ -359,13 +375,8 @@ def main(argv=None):
         for b in bf_numbers:
             for t, (value, mute) in enumerate(output[b]):
                 f.write(f"{b} {t} {value & 0x7FFF:04x} {mute}\n")
-    # The engine clock is gated off in symbol 0 and must come back at symbol 1
-    starts = [params.BF_PER_SLOT + o for o in SYMBOL_OFFSETS] + [2 * params.BF_PER_SLOT]
-    (args.outdir / "gate.txt").write_text(f"{starts[0] + 150} {starts[1]}\n")
-    # One BF start a cycle late in symbol 2
-    (args.outdir / "slip.txt").write_text(f"{starts[2] + 100} {starts[3]}\n")
-    # A reset two BFs before the slot start
-    (args.outdir / "reset.txt").write_text(f"{starts[7] - 2}\n")
+    for name, line in events.items():
+        (args.outdir / name).write_text(line + "\n")
     muted = sum(m for b in bf_numbers for v, m in output[b])
     print(f"{len(bf_numbers)} BFs, {checked} checked against the encoder, "
           f"{muted} muted cycles, {missing} missing windows")
