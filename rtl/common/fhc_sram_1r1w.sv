@@ -2,6 +2,7 @@
 module fhc_sram_1r1w #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 16,
+  parameter bit BLOCK = 1'b0,        // FPGA: block RAM even when small
   localparam int AW = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
   input  logic             clk,
@@ -13,24 +14,46 @@ module fhc_sram_1r1w #(
   output logic [WIDTH-1:0] read_data
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  logic [WIDTH-1:0] read_word;
 
-  always_ff @(posedge clk) begin
-    if (write_enable)
-      memory[write_address] <= write_data;
+  if (BLOCK) begin : g_block
+    (* ram_style = "block" *)
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (write_enable)
+        memory[write_address] <= write_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_enable)
+        read_word <= memory[read_address];
+    end
+  end else begin : g_auto
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (write_enable)
+        memory[write_address] <= write_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_enable)
+        read_word <= memory[read_address];
+    end
   end
 
   // A read of the address written in the same cycle returns unknown data, as the
   // compiled SRAM does. Callers keep the two apart.
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
 `ifdef FHC_SRAM_COLLISION_X
-      if (write_enable && write_address == read_address)
-        read_data <= 'x;
-      else
+  logic collision;
+
+  always_ff @(posedge clk)
+    collision <= read_enable && write_enable && write_address == read_address;
+
+  assign read_data = collision ? 'x : read_word;
+`else
+  assign read_data = read_word;
 `endif
-        read_data <= memory[read_address];
-    end
-  end
 
 endmodule

@@ -177,7 +177,7 @@ module fhc_compressor
   logic [35:0]       state_write_data [TAPS];
 
   for (genvar j = 0; j < TAPS; j++) begin : g_state
-    fhc_sram_1r1w #(.WIDTH(36), .DEPTH(COMPONENTS)) state (
+    fhc_sram_1r1w #(.WIDTH(36), .DEPTH(COMPONENTS), .BLOCK(1)) state (
       .clk           (engine_clk),
       .write_enable  (state_write_enable),
       .write_address (state_write_address),
