@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tb/top/run.sh [case] [iverilog|verilator] [chip|fpga]
+# TB_PLUSARGS=+continue_on_error reports every error of a run instead of stopping at the first.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 name=${1:-short}
@@ -54,7 +55,7 @@ fi
 # Run
 set +e
 # shellcheck disable=SC2086
-timeout "${TB_TIMEOUT:-3600}" "${run[@]}" $plusargs > "$out/run.log" 2>&1
+timeout "${TB_TIMEOUT:-3600}" "${run[@]}" $plusargs ${TB_PLUSARGS:-} > "$out/run.log" 2>&1
 status=$?
 set -e
 grep -v "^%Warning" "$out/run.log" | tail -20

@@ -253,9 +253,9 @@ module tb_fh_peer #(
         frame_bytes = 3;
         frame_total = MAX_FRAME_BYTES;
         frame[0] = 8'h55; frame[1] = 8'h55; frame[2] = 8'h55;
-        if (queue_tail - queue_head >= 63) fail("fh peer loopback queue full");
+        if (!scripted && queue_tail - queue_head >= 63) fail("fh peer loopback queue full");
         rx_slot = queue_tail % 64;
-        queue_tail++;
+        if (!scripted) queue_tail++;
         queue_words[rx_slot][0] = rx_word;
         queue_count[rx_slot] = 1;
         queue_decided[rx_slot] = 0;
