@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Development vectors for the decompressor testbench, built from the specification's engine rules."""
 import argparse
 import random
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Turn the model's vector files into the decompressor testbench's files for one engine."""
 import argparse
 import json
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis and place and route of one decompressor engine at 65.5 MHz.
 set -euo pipefail
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$repo/build/decompressor/ooc}

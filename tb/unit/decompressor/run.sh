@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: run.sh [case.json ...]   (default: every case in tests/cases/model)
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)

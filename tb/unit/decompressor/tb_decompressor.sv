@@ -1,4 +1,3 @@
-// Unit testbench of one decompressor engine against reference vectors.
 module tb_decompressor;
 
   localparam int ENGINE     = 3;
