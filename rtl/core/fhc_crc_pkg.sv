@@ -48,13 +48,18 @@ package fhc_crc_pkg;
     endcase
   endfunction
 
-  // CRC-16/CCITT-FALSE over the 18 metadata bytes before the header CRC.
+  // CRC-16/CCITT-FALSE over the top bits of data, continuing from crc.
+  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [143:0] data, int bits);
+    logic [15:0] next;
+    next = crc;
+    for (int i = 143; i > 143 - bits; i--)
+      next = (next[15] ^ data[i]) ? {next[14:0], 1'b0} ^ 16'h1021 : {next[14:0], 1'b0};
+    return next;
+  endfunction
+
+  // The 18 metadata bytes before the header CRC.
   function automatic logic [15:0] crc16_meta(logic [143:0] data);
-    logic [15:0] crc;
-    crc = 16'hFFFF;
-    for (int i = 143; i >= 0; i--)
-      crc = (crc[15] ^ data[i]) ? {crc[14:0], 1'b0} ^ 16'h1021 : {crc[14:0], 1'b0};
-    return crc;
+    return crc16_step(16'hFFFF, data, 144);
   endfunction
 
 endpackage

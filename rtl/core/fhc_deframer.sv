@@ -185,7 +185,7 @@ module fhc_deframer
         pack_active <= 1'b0;
         pack_count <= '0;
       end else if (input_pop && pack_active) begin
-        pack_words <= shifted | ({head_words, 72'd0} >> (24 * kept));
+        pack_words <= shifted | ({head_words, 72'd0} >> ((8'(kept) << 4) + (8'(kept) << 3)));
         pack_count <= kept + head_count;
         pack_received <= pack_received + 10'(head_count);
       end else begin
@@ -209,6 +209,7 @@ module fhc_deframer
   logic         preamble_ok;
   logic [31:0]  entry1_tail;             // frame bytes 20 to 23
   logic [95:0]  entry2_words;
+  logic [15:0]  header_crc_partial;     // over frame bytes 22 to 35
   logic         raw_valid;
   logic [175:0] raw_header;             // frame bytes 20 to 41
   logic [15:0]  context_sfd_time;
@@ -235,8 +236,10 @@ module fhc_deframer
       context_sfd_time <= frame_sfd_time;
     if (entry_valid && !entry_first && entry_index == 8'd1)
       entry1_tail <= entry_words[31:0];
-    if (entry_valid && !entry_first && entry_index == 8'd2)
+    if (entry_valid && !entry_first && entry_index == 8'd2) begin
       entry2_words <= entry_words;
+      header_crc_partial <= crc16_step(16'hFFFF, {entry1_tail[15:0], entry_words, 32'd0}, 112);
+    end
     if (entry_valid && !entry_first && entry_index == 8'd3)
       raw_header <= {entry1_tail, entry2_words, entry_words[95:48]};
   end
@@ -267,7 +270,7 @@ module fhc_deframer
       ok &= raw_header[175:160] == 16'(ETHERTYPE);
       ok &= raw_header[127:120] == 8'd2;
       ok &= raw_header[119:113] == 7'd0;
-      ok &= crc16_meta(raw_header[159:16]) == raw_header[15:0];
+      ok &= crc16_step(header_crc_partial, {raw_header[47:16], 112'd0}, 32) == raw_header[15:0];
       bf_number = raw_header[143:128];
       ok &= !bf_number[0] && bf_number < 16'(BF_PER_RADIO_FRAME);
       frame_bytes = 12'(HEADER_END + FCS_BYTES);

@@ -293,6 +293,10 @@ module fhc_framer
   logic [8:0]  send_pair_offset;
 
   logic [335:0] header_bytes;
+  logic [31:0]  crc;
+  logic [31:0]  fcs;
+
+  assign fcs = ~crc;
 
   always_comb begin
     logic [95:0] lengths;
@@ -360,6 +364,11 @@ module fhc_framer
                        5'(send_engine_bytes - send_pair_offset);
         end
       end
+      SEND_FCS: begin
+        item_request = item_space;
+        item_header = {fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24], 112'd0};
+        item_count = 5'd4;
+      end
       default: ;
     endcase
   end
@@ -375,7 +384,7 @@ module fhc_framer
   logic [231:0] pack_bytes;
   logic [4:0]   pack_fill;
   logic         pack_first;             // the next entry starts the frame
-  logic         pack_final;             // the FCS has gone in
+  logic         fcs_packed;             // the FCS item has gone in
 
   logic         in_valid;
   logic [143:0] in_data;
@@ -390,11 +399,7 @@ module fhc_framer
   logic [231:0] merged_bytes;
   logic        emit;
   logic        emit_flush;
-  logic        fcs_insert;
-  logic [31:0] crc;
-  logic [31:0] fcs;
 
-  assign fcs = ~crc;
   assign pack_can_take = pack_fill < 5'd12 && out_room;
   assign pack_accept = in_valid && pack_can_take;
 
@@ -405,12 +410,9 @@ module fhc_framer
     if (pack_accept) begin
       addition = {in_data, 88'd0} >> (8 * pack_fill);
       merged_fill = pack_fill + in_count;
-    end else if (fcs_insert) begin
-      addition = {fcs[7:0], fcs[15:8], fcs[23:16], fcs[31:24], 200'd0} >> (8 * pack_fill);
-      merged_fill = pack_fill + 5'd4;
     end
     merged_bytes = pack_bytes | addition;
-    emit_flush = send_state == SEND_FLUSH && pack_fill != 5'd0 && merged_fill < 5'd12;
+    emit_flush = send_state == SEND_FLUSH && fcs_packed && pack_fill != 5'd0;
     emit = out_room && (merged_fill >= 5'd12 || emit_flush);
   end
 
@@ -438,7 +440,7 @@ module fhc_framer
   // The frame ends with the entry that holds the last FCS byte.
   logic       emit_last;
   logic [2:0] emit_words;
-  assign emit_last = emit_flush || (fcs_insert && merged_fill == 5'd12);
+  assign emit_last = emit_flush || (send_state == SEND_FLUSH && pack_accept && merged_fill == 5'd12);
   assign emit_words = !emit_flush ? 3'd4 : (merged_fill > 5'd9) ? 3'd4 : (merged_fill > 5'd6) ? 3'd3 :
                       (merged_fill > 5'd3) ? 3'd2 : 3'd1;
 
@@ -480,7 +482,8 @@ module fhc_framer
       crc_valid <= 1'b0;
       crc <= '1;
     end else begin
-      crc_valid <= emit && !pack_final && !fcs_insert;
+      crc_valid <= emit && (send_state == SEND_HEADER || send_state == SEND_SEGMENT ||
+                            send_state == SEND_DRAIN);
       if (crc_valid)
         crc <= crc_first ? crc32_word32(32'hFFFFFFFF, crc_entry[31:0]) : crc32_word96(crc, crc_entry);
       else if (tail_step_valid)
@@ -499,7 +502,6 @@ module fhc_framer
   logic [2:0] tail_steps;
   assign tail_steps = 3'((pack_fill + 5'd3) >> 2);
   assign tail_step_valid = send_state == SEND_TAIL && 3'(tail_step) < tail_steps;
-  assign fcs_insert = send_state == SEND_FCS && out_room && !pack_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -515,7 +517,7 @@ module fhc_framer
       pack_bytes <= '0;
       pack_fill <= '0;
       pack_first <= 1'b1;
-      pack_final <= 1'b0;
+      fcs_packed <= 1'b0;
       frame_launched <= 1'b0;
     end else begin
       frame_launched <= 1'b0;
@@ -541,7 +543,7 @@ module fhc_framer
             send_parity <= frames_sent[0];
             header_piece <= '0;
             pack_first <= 1'b1;
-            pack_final <= 1'b0;
+            fcs_packed <= 1'b0;
             frame_launched <= 1'b1;
           end
         end
@@ -580,13 +582,13 @@ module fhc_framer
             send_state <= SEND_FCS;
         end
         SEND_FCS: begin
-          if (fcs_insert) begin
-            pack_final <= 1'b1;
+          if (item_request)
             send_state <= SEND_FLUSH;
-          end
         end
         SEND_FLUSH: begin
-          if (pack_fill == 5'd0 || emit_flush && emit) begin
+          if (pack_accept)
+            fcs_packed <= 1'b1;
+          if (fcs_packed && (pack_fill == 5'd0 || emit)) begin
             send_state <= SEND_IDLE;
             frames_sent <= frames_sent + 3'd1;
           end
