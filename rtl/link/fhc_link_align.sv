@@ -93,35 +93,42 @@ module fhc_link_align
   end
 
   // DESKEW
+  // The common position is chosen over two pipeline stages. All lanes are locked and
+  // advance together meanwhile, so the choice is applied two words later.
   logic [1:0] delay [LANES];
   logic       deskewed;
   logic [3:0] present;
+  logic       choose;
   logic [1:0] target;
-
-  always_comb begin
-    present = '0;
-    for (int l = 0; l < LANES; l++)
-      present[next_pos[l]] = 1'b1;
-    target = deskew_target(present);
-  end
+  logic       apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deskewed <= 1'b0;
       aligned  <= 1'b0;
       position <= '0;
+      present  <= '0;
+      choose   <= 1'b0;
+      target   <= '0;
+      apply    <= 1'b0;
       for (int l = 0; l < LANES; l++)
         delay[l] <= '0;
     end else begin
+      present <= '0;
+      for (int l = 0; l < LANES; l++)
+        present[next_pos[l]] <= 1'b1;
+      choose   <= &locked && !deskewed && !choose && !apply && !restart;
+      target   <= deskew_target(present);
+      apply    <= choose && !restart;
       position <= position + 1'b1;
       aligned  <= deskewed && !restart;
       if (restart) begin
         deskewed <= 1'b0;
-      end else if (&locked && !deskewed) begin
+      end else if (apply) begin
         deskewed <= 1'b1;
-        position <= target;
+        position <= target + 2'd2;
         for (int l = 0; l < LANES; l++)
-          delay[l] <= next_pos[l] - target;
+          delay[l] <= next_pos[l] - target - 2'd2;
       end
     end
   end

@@ -21,25 +21,16 @@ package fhc_link_pkg;
     return crc;
   endfunction
 
-  // Choose the common idle position that gives the smallest lane delays, from the set of
-  // positions in which the lanes see their next word.
+  // Common idle position that gives the smallest lane delays, from the set of positions
+  // in which the lanes see their current word (bit p set for position p). Each entry
+  // minimizes the largest (p - target) mod 4, the lower target on a tie.
   function automatic logic [1:0] deskew_target(input logic [3:0] present);
-    logic [1:0] best;
-    int         best_cost;
-    int         cost;
-    best      = 2'd0;
-    best_cost = 4;
-    for (int target = 0; target < 4; target++) begin
-      cost = 0;
-      for (int position = 0; position < 4; position++)
-        if (present[position] && ((position - target) & 3) > cost)
-          cost = (position - target) & 3;
-      if (cost < best_cost) begin
-        best_cost = cost;
-        best      = 2'(target);
-      end
-    end
-    return best;
+    case (present)
+      4'b0010, 4'b0110, 4'b1010, 4'b1110: return 2'd1;
+      4'b0100, 4'b1100, 4'b1101:          return 2'd2;
+      4'b1000, 4'b1001, 4'b1011:          return 2'd3;
+      default:                            return 2'd0;
+    endcase
   endfunction
 
 endpackage

@@ -62,6 +62,7 @@ module fhc_radio_rx_link
   logic                       in_bf;
   logic                       skip;
   logic [WORDS_LEFT_BITS-1:0] words_left;
+  logic                       last_word;      // words_left is 1, kept as a flop for timing
   logic [1:0]                 slot;
   logic [WORD-1:0]            entry_word [4];
   logic                       pending;
@@ -85,6 +86,7 @@ module fhc_radio_rx_link
       in_bf        <= 1'b0;
       skip         <= 1'b0;
       words_left   <= '0;
+      last_word    <= 1'b0;
       slot         <= '0;
       pending      <= 1'b0;
       pending_kind <= KIND_PAYLOAD;
@@ -120,17 +122,17 @@ module fhc_radio_rx_link
         in_bf     <= 1'b0;
         wrong_run <= '0;
       end else if (in_bf) begin
-        if (!skip && !(pending && !fifo_ready)) begin
-          entry_word[slot] <= word;
-          if (slot == 2'd3 || words_left == 1) begin
-            pending      <= 1'b1;
-            pending_kind <= KIND_PAYLOAD;
-            pending_last <= slot;
-          end
+        // Entry words load unconditionally to keep the FIFO flags off their enables.
+        entry_word[slot] <= word;
+        if (!skip && !(pending && !fifo_ready) && (slot == 2'd3 || last_word)) begin
+          pending      <= 1'b1;
+          pending_kind <= KIND_PAYLOAD;
+          pending_last <= slot;
         end
         slot       <= slot + 1'b1;
         words_left <= words_left - 1'b1;
-        if (words_left == 1)
+        last_word  <= words_left == 2;
+        if (last_word)
           in_bf <= 1'b0;
       end else begin
         if (sync_match) begin
@@ -142,6 +144,7 @@ module fhc_radio_rx_link
           skip          <= 1'b0;
           slot          <= '0;
           words_left    <= WORDS_LEFT_BITS'(RADIO_PAYLOAD_WORDS);
+          last_word     <= 1'b0;
         end else if (!right_idle) begin
           entry_word[0] <= word;
           pending       <= 1'b1;

@@ -82,8 +82,16 @@ module fhc_async_fifo #(
     .clk(write_clk), .rst_n(write_reset_n), .d(read_gray), .q(read_gray_sync)
   );
 
-  assign full         = write_gray == {~read_gray_sync[AW:AW-1], read_gray_sync[AW-2:0]};
-  assign write_ready  = read_side_up && !full;
+  // Full is registered from both possible next pointers, so the write enable sees only
+  // one gate. It can only be pessimistic for a cycle, since the read pointer only advances.
+  logic [AW:0] full_pattern;
+  logic        full_if_hold;
+  logic        full_if_write;
+
+  assign full_pattern  = {~read_gray_sync[AW:AW-1], read_gray_sync[AW-2:0]};
+  assign full_if_hold  = write_gray == full_pattern;
+  assign full_if_write = to_gray(write_binary + 1'b1) == full_pattern;
+  assign write_ready   = read_side_up && !full;
   assign write_accept = write_valid && write_ready;
   assign write_level  = write_binary - from_gray(read_gray_sync);
   assign write_address = write_binary[AW-1:0];
@@ -92,9 +100,13 @@ module fhc_async_fifo #(
     if (!write_reset_n) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (write_accept) begin
-      write_binary <= write_binary + 1'b1;
-      write_gray   <= to_gray(write_binary + 1'b1);
+      full         <= 1'b0;
+    end else begin
+      full <= write_accept ? full_if_write : full_if_hold;
+      if (write_accept) begin
+        write_binary <= write_binary + 1'b1;
+        write_gray   <= to_gray(write_binary + 1'b1);
+      end
     end
   end
 
