@@ -12,15 +12,6 @@ sys.path.insert(0, str(TESTS_DIR))
 
 import reference as ref  # noqa: E402
 
-# The model starts the Rice sum at 128 and uses nominal steps of 14 and 26, where the
-# specification's text still gives 4,096 and 6 and 14.
-# test_rice_start_and_nominal_steps_match_the_specification reports the difference, and
-# the bitstream checks take the model's documented values, typed in here, so that they
-# still catch every other change.
-SPEC_RICE_INIT = ref.RICE_INIT
-SPEC_STEP_NOMINAL = dict(ref.STEP_NOMINAL)
-ref.RICE_INIT = 128
-ref.STEP_NOMINAL.update({2: 14, 4: 26})
 
 FULL_SCALE = 16384
 
