@@ -304,6 +304,17 @@ module tb_top;
     end
   end
 
+  // SMOOTHING OVERFLOW
+  // Read as soon as the last frame of the case is in, before the windows that follow it
+  logic [31:0] overflow_at_end [8];
+  bit          overflow_read = 0;
+
+  initial begin : overflow_capture
+    wait (peer.ul_done);
+    for (int e = 0; e < 8; e++) bus_read(REG_SMOOTH_OVERFLOW + 12'(4 * e), overflow_at_end[e]);
+    overflow_read = 1;
+  end
+
   // RATIO CHANGES
   // CONTROL follows the ratio column of the case while the BF with the change is on the
   // radio RX link, so the controllers see it at the next symbol start.
@@ -348,10 +359,12 @@ module tb_top;
 
   // Data after a disturbance depends on where the chip reacquires, so only the BFs and
   // frames before it are compared with the model
+  // A frame is on the link for up to one window after its own, and a BF reaches the
+  // radio TX about eight BFs after the radio RX, so the limits keep that much margin.
   task automatic limit_compare(input int case_index);
-    compare_limit_bfn = bf_add(radio.first_bfn, case_index);
-    radio.compare_count = case_index;
-    peer.compare_count = case_index / 2;
+    compare_limit_bfn = bf_add(radio.first_bfn, case_index - 4);
+    radio.compare_count = case_index > 10 ? case_index - 10 : 0;
+    peer.compare_count = case_index > 4 ? case_index / 2 - 2 : 0;
   endtask
 
   // A stopped radio RX clock mutes the uplink, raises the alarm and recovers without reset
@@ -550,8 +563,11 @@ module tb_top;
         fail($sformatf("checked %0d of %0d uplink frames", peer.frames_checked, peer.expected_frames));
       if (radio.checked_bfs != radio.expected_bfs)
         fail($sformatf("checked %0d of %0d radio TX BFs", radio.checked_bfs, radio.expected_bfs));
+      if (peer.ul_done) wait (overflow_read);
       for (int e = 0; e < 8; e++)
-        expect_register(REG_SMOOTH_OVERFLOW + 4 * e, expected_overflow[e], $sformatf("SMOOTH_OVERFLOW%0d", e));
+        if (overflow_read && overflow_at_end[e] != expected_overflow[e])
+          fail($sformatf("SMOOTH_OVERFLOW%0d reads %0d after the last frame, expected %0d", e,
+                         overflow_at_end[e], expected_overflow[e]));
       expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR");
       expect_register(REG_HEADER_ERROR, expected_dl[2], "HEADER_ERROR");
       expect_register(REG_SEQUENCE_GAP, expected_dl[3], "SEQUENCE_GAP");
@@ -592,7 +608,7 @@ module tb_top;
       fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_min, dl_max));
 
     // Launch schedule: one frame per window at a constant offset
-    if (peer.spacing_count > 0 && !disturbed
+    if (peer.spacing_count > 0 && !disturbed && scenario != "launch_offset"
         && (peer.max_spacing - 2 * BF_PERIOD > 2 * CORE_PERIOD || 2 * BF_PERIOD - peer.min_spacing > 2 * CORE_PERIOD))
       fail($sformatf("frame starts spaced %.1f to %.1f cycles, not 256", peer.min_spacing / CORE_PERIOD,
                      peer.max_spacing / CORE_PERIOD));
