@@ -216,8 +216,8 @@ module fhc_fpga_top (
   assign sdram_dq    = 'z;
 
   // RGMII AND MDIO
-  // TXC runs at 125 MHz and 90 degrees from the first lock on, with TX_CTL low the PHY
-  // sees an idle line. MDIO is left to its pull-up.
+  // TXC toggles at 125 MHz and 90 degrees, and the PHY reads the line as idle while
+  // TX_CTL is low. MDIO is left to its pull-up.
   ODDRX1F txc_out (
     .SCLK(eth_txc_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
   );
