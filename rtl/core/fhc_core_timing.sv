@@ -243,14 +243,17 @@ module fhc_core_timing
   logic dl_acquire;
   assign dl_acquire = good_frame && (!dl_acquired || sfd_error > 25'sd64 || sfd_error < -25'sd64);
 
-  // First playout point at least 128 cycles ahead, so the BF being played finishes.
+  // First playout point after the end of the BF being played.
   logic signed [17:0] acquire_timer;
   logic [15:0]        acquire_bf;
+  logic signed [17:0] playing_left;
+  assign playing_left = dl_running ? 18'sd128 - 18'(dl_cycle) : 18'sd0;
+
   always_comb begin
     acquire_timer = 18'(signed'({6'd0, playout_offset})) - 18'(signed'({2'b00, sfd_age}));
     acquire_bf = good_frame_bf_number;
     for (int i = 0; i < 8; i++) begin
-      if (acquire_timer < 18'sd128) begin
+      if (acquire_timer < playing_left + 18'sd2) begin
         acquire_timer = acquire_timer + 18'sd128;
         acquire_bf = next_bf(acquire_bf);
       end

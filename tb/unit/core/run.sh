@@ -60,6 +60,10 @@ compile icarus tb_ul_sample_buffer rtl/common/fhc_sram_1r1w.sv rtl/core/fhc_ul_s
 compile verilator tb_frame_loopback $common rtl/core/fhc_framer.sv rtl/core/fhc_deframer.sv \
   tb/unit/core/tb_frame_loopback.sv && run tb_frame_loopback tb_frame_loopback
 
+# TIMING, REGISTERS AND LATENCY
+compile verilator tb_core_timing rtl/common/fhc_pkg.sv rtl/core/fhc_core_timing.sv rtl/core/fhc_core_regs.sv \
+  tb/unit/core/tb_core_timing.sv && run tb_core_timing tb_core_timing
+
 # FRAMER AGAINST MODEL FRAMES
 vectors="$root/build/core/vectors"
 if compile verilator tb_framer_vectors $common rtl/core/fhc_framer.sv tb/unit/core/tb_framer_vectors.sv; then

@@ -1,0 +1,382 @@
+// Timing and control with the register block: acquisition, slips, playout and latency.
+module tb_core_timing;
+  import fhc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  localparam int UL_CROSSING = 11;
+  localparam int DL_CROSSING = 7;
+
+  // STIMULUS SIGNALS
+  logic        ul_marker = 1'b0, ul_beat_valid = 1'b0, ul_beat_first = 1'b0, ul_link_up = 1'b0;
+  logic [15:0] ul_bf_number = '0;
+  logic        frame_start_accepted = 1'b0;
+  logic [15:0] frame_bf_number = '0;
+  logic        good_frame = 1'b0, dfr_commit = 1'b0;
+  logic [15:0] good_frame_sfd_time = '0, good_frame_bf_number = '0, dfr_commit_bf_number = '0;
+  logic        dl_marker = 1'b0;
+  logic [15:0] dl_marker_bf_number = '0;
+
+  logic        access_valid = 1'b0, access_write = 1'b0;
+  logic [9:0]  access_address = '0;
+  logic [31:0] access_wdata = '0;
+  logic [1:0]  count_increment [28];
+
+  // DUT
+  logic [15:0] core_time;
+  logic        read_valid, read_symbol_start, read_slot_start, read_discard, ul_acquired, ul_slip;
+  logic [6:0]  read_cycle;
+  logic [15:0] read_bf_number;
+  logic        dl_acquired, dl_playing, dl_slip, dl_bf_start, dl_bf_symbol_start, dl_bf_slot_start;
+  logic [15:0] dl_next_bf_number, dl_cycles_to_next, dl_bf_number;
+  logic [7:0]  compressor_gate_enable, decompressor_gate_enable;
+  logic        ul_latency_valid, dl_latency_valid;
+  logic [31:0] ul_latency, dl_latency;
+  logic [11:0] playout_offset;
+
+  fhc_core_timing #(.UL_CROSSING_DELAY(UL_CROSSING), .DL_CROSSING_DELAY(DL_CROSSING)) timing (
+    .clk, .rst_n, .core_time,
+    .ul_marker, .ul_beat_valid, .ul_beat_first, .ul_bf_number, .ul_link_up,
+    .read_valid, .read_cycle, .read_bf_number, .read_symbol_start, .read_slot_start, .read_discard,
+    .ul_acquired, .ul_slip, .frame_start_accepted, .frame_bf_number,
+    .good_frame, .good_frame_sfd_time, .good_frame_bf_number, .dfr_commit, .dfr_commit_bf_number,
+    .playout_offset, .dl_acquired, .dl_playing, .dl_next_bf_number, .dl_cycles_to_next, .dl_slip,
+    .dl_bf_start, .dl_bf_number, .dl_bf_symbol_start, .dl_bf_slot_start,
+    .dl_marker, .dl_marker_bf_number, .compressor_gate_enable, .decompressor_gate_enable,
+    .ul_latency_valid, .ul_latency, .dl_latency_valid, .dl_latency
+  );
+
+  logic        access_done;
+  logic [31:0] access_rdata;
+  logic        ratio_select;
+  logic [9:0]  launch_offset;
+  logic [191:0] axc_step_offset;
+  logic [47:0] mac_dst, mac_src;
+  logic [3:0]  alarm;
+  logic        radio_rx_clock_lost = 1'b0;
+
+  fhc_core_regs registers (
+    .clk, .rst_n,
+    .access_valid, .access_write, .access_address, .access_wdata, .access_done, .access_rdata,
+    .ratio_select, .launch_offset, .playout_offset, .axc_step_offset, .mac_dst, .mac_src,
+    .link_status({1'b1, dl_acquired, ul_acquired, 1'b0, ul_link_up}),
+    .radio_rx_clock_lost, .fh_rx_clock_lost(1'b0), .alarm,
+    .ul_latency_valid, .ul_latency, .dl_latency_valid, .dl_latency,
+    .win_done(1'b0), .win_length('0), .count_increment
+  );
+
+  always_comb begin
+    for (int i = 0; i < 28; i++)
+      count_increment[i] = 2'd0;
+    count_increment[9] = 2'(ul_slip);
+    count_increment[24] = 2'(dl_slip);
+    count_increment[20] = extra_increment;
+  end
+
+  logic [1:0] extra_increment = 2'd0;
+
+  // CHECKS
+  int failures = 0;
+
+  task automatic expect_equal(string what, longint got, longint want);
+    if (got != want) begin
+      $display("%s: %0d, expected %0d", what, got, want);
+      failures++;
+    end
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] value);
+    @(negedge clk);
+    access_valid = 1'b1;
+    access_write = 1'b0;
+    access_address = address[11:2];
+    @(negedge clk);
+    access_valid = 1'b0;
+    value = access_rdata;
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] value);
+    @(negedge clk);
+    access_valid = 1'b1;
+    access_write = 1'b1;
+    access_address = address[11:2];
+    access_wdata = value;
+    @(negedge clk);
+    access_valid = 1'b0;
+    access_write = 1'b0;
+  endtask
+
+  task automatic check_register(string what, logic [11:0] address, logic [31:0] want);
+    logic [31:0] value;
+    register_read(address, value);
+    expect_equal(what, value, want);
+  endtask
+
+  // UPLINK BF WRITES
+  // BF k of the radio link starts writing at base + 128 k + jitter[k].
+  int  ul_base = 100;
+  int  ul_jitter [64];
+  int  ul_first_bf = 1918;              // two BFs before a slot start
+  int  cycle = 0;
+  bit  ul_running = 0;
+  int  write_cycles [64];
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (ul_running) begin
+      ul_beat_valid = 1'b0;
+      ul_beat_first = 1'b0;
+      ul_marker = 1'b0;
+      for (int k = 0; k < 40; k++) begin
+        int start;
+        start = ul_base + 128 * k + ul_jitter[k];
+        if (cycle == start - 2) begin
+          ul_marker = 1'b1;
+          ul_bf_number = 16'((ul_first_bf + k) % BF_PER_RADIO_FRAME);
+        end
+        if (cycle == start) begin
+          ul_beat_valid = 1'b1;
+          ul_beat_first = 1'b1;
+          write_cycles[k] = cycle;
+        end
+      end
+    end
+  end
+
+  // record every read start and its discard flag
+  int read_start_cycle [int];
+  bit read_start_discard [int];
+  int ul_slips = 0;
+
+  always @(posedge clk) begin
+    if (read_valid && read_cycle == 7'd0) begin
+      read_start_cycle[int'(read_bf_number)] = cycle;
+      read_start_discard[int'(read_bf_number)] = read_discard;
+    end
+    ul_slips += int'(ul_slip);
+  end
+
+  // DOWNLINK PLAYOUT RECORD
+  int dl_start_cycle [int];
+  int dl_slips = 0;
+
+  always @(posedge clk) begin
+    if (dl_bf_start && dl_acquired)
+      dl_start_cycle[int'(dl_bf_number)] = cycle;
+    dl_slips += int'(dl_slip);
+  end
+
+  // LATENCY EVENTS
+  task automatic ul_frame_start(int bf);
+    @(negedge clk);
+    frame_start_accepted = 1'b1;
+    frame_bf_number = 16'(bf);
+    @(negedge clk);
+    frame_start_accepted = 1'b0;
+  endtask
+
+  task automatic dl_commit(int bf, int sfd_cycle);
+    @(negedge clk);
+    dfr_commit = 1'b1;
+    dfr_commit_bf_number = 16'(bf);
+    good_frame_sfd_time = 16'(sfd_cycle);
+    @(negedge clk);
+    dfr_commit = 1'b0;
+  endtask
+
+  task automatic dl_radio_marker(int bf);
+    @(negedge clk);
+    dl_marker = 1'b1;
+    dl_marker_bf_number = 16'(bf);
+    @(negedge clk);
+    dl_marker = 1'b0;
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    int jitter_ok [6] = '{0, 8, -8, 3, -5, 0};
+
+    for (int k = 0; k < 64; k++)
+      ul_jitter[k] = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    // UPLINK ACQUISITION, TOLERANCE AND SLIP
+    // BFs 0-5 on time or within 8 cycles, BF 6 nine cycles late.
+    for (int k = 0; k < 6; k++)
+      ul_jitter[k + 1] = jitter_ok[k];
+    ul_jitter[7] = 9;
+    ul_link_up = 1'b1;
+    ul_running = 1;
+    wait_until(ul_base + 128 * 6 + 100);
+    expect_equal("read of the acquired BF, cycles after its first beat",
+                 read_start_cycle[ul_first_bf] - write_cycles[0], 1 + UL_READ_PHASE);
+    expect_equal("BF before the slot start is discarded", read_start_discard[ul_first_bf + 1], 1);
+    expect_equal("slot start BF is not discarded", read_start_discard[1920], 0);
+    expect_equal("slot start BF read phase against the counter",
+                 read_start_cycle[1920] - (write_cycles[0] + 256), 1 + UL_READ_PHASE);
+    expect_equal("slips within tolerance", ul_slips, 0);
+    wait_until(ul_base + 128 * 7 + 20);
+    expect_equal("slip at 9 cycles", ul_slips, 1);
+    expect_equal("uplink lost after the slip", ul_acquired, 1'b0);
+    wait_until(ul_base + 128 * 8 + 20);
+    expect_equal("uplink acquired again from the next BF", ul_acquired, 1'b1);
+    check_register("RADIO_RX_BF_SLIP", 12'h104, 1);
+    wait_until(ul_base + 128 * 10);
+    ul_running = 0;
+
+    // UPLINK LATENCY: markers of BFs 2, 4, 6 stamped, frame starts at varying delays
+    begin
+      int marker_cycle [3];
+      int delay [3] = '{450, 470, 455};
+      for (int i = 0; i < 3; i++) begin
+        @(negedge clk);
+        ul_marker = 1'b1;
+        ul_bf_number = 16'(2 + 2 * i);
+        marker_cycle[i] = cycle;
+        @(negedge clk);
+        ul_marker = 1'b0;
+        repeat (18) @(negedge clk);
+      end
+      for (int i = 0; i < 3; i++) begin
+        wait_until(marker_cycle[i] + delay[i]);
+        ul_frame_start(2 + 2 * i);
+      end
+      // a frame whose first BF was never stamped gives no sample
+      ul_frame_start(20);
+      repeat (4) @(negedge clk);
+      // each frame start reaches the DUT one cycle after its wait
+      check_register("UL_LATENCY_MIN", 12'h050, 451 + UL_CROSSING);
+      check_register("UL_LATENCY_MAX", 12'h054, 471 + UL_CROSSING);
+      check_register("UL_LATENCY_LAST", 12'h058, 456 + UL_CROSSING);
+    end
+
+    // LATENCY_CLEAR alone, then together with a sample
+    register_write(12'h048, 0);
+    check_register("UL_LATENCY_MIN after clear", 12'h050, 32'hFFFFFFFF);
+    check_register("UL_LATENCY_MAX after clear", 12'h054, 0);
+    check_register("UL_LATENCY_LAST after clear", 12'h058, 456 + UL_CROSSING);
+    begin
+      int marker_at;
+      @(negedge clk);
+      ul_marker = 1'b1;
+      ul_bf_number = 16'd8;
+      marker_at = cycle;
+      @(negedge clk);
+      ul_marker = 1'b0;
+      check_register("UL_LATENCY_MIN unchanged", 12'h050, 32'hFFFFFFFF);
+      wait_until(marker_at + 500);
+      // The sample is registered one cycle after the accepted frame start, so the clear
+      // goes in that cycle.
+      @(negedge clk);
+      frame_start_accepted = 1'b1;
+      frame_bf_number = 16'd8;
+      @(negedge clk);
+      frame_start_accepted = 1'b0;
+      access_valid = 1'b1;
+      access_write = 1'b1;
+      access_address = 10'h012;
+      @(negedge clk);
+      access_valid = 1'b0;
+      access_write = 1'b0;
+      check_register("UL_LATENCY_MIN with clear", 12'h050, 501 + UL_CROSSING);
+      check_register("UL_LATENCY_MAX with clear", 12'h054, 501 + UL_CROSSING);
+    end
+
+    // DOWNLINK ACQUISITION AND PLAYOUT
+    begin
+      int sfd, sfd_time;
+      sfd = cycle;
+      sfd_time = int'(core_time);
+      repeat (100) @(negedge clk);
+      @(negedge clk);
+      good_frame = 1'b1;
+      good_frame_bf_number = 16'd100;
+      good_frame_sfd_time = 16'(sfd_time);
+      @(negedge clk);
+      good_frame = 1'b0;
+      wait_until(sfd + PLAYOUT_OFFSET_DEFAULT + 600);
+      expect_equal("playout of the acquiring BF", dl_start_cycle[100] - sfd, PLAYOUT_OFFSET_DEFAULT);
+      expect_equal("next BF 128 cycles later", dl_start_cycle[101] - dl_start_cycle[100], 128);
+      expect_equal("downlink acquired", dl_acquired, 1'b1);
+
+      // a frame 60 cycles off its prediction keeps the counter, 70 cycles off slips it
+      @(negedge clk);
+      good_frame = 1'b1;
+      good_frame_bf_number = 16'd106;
+      good_frame_sfd_time = 16'(sfd_time + 6 * 128 + 60);
+      @(negedge clk);
+      good_frame = 1'b0;
+      expect_equal("no slip at 60 cycles", dl_slips, 0);
+      @(negedge clk);
+      good_frame = 1'b1;
+      good_frame_bf_number = 16'd106;
+      good_frame_sfd_time = 16'(sfd_time + 6 * 128 + 70);
+      @(negedge clk);
+      good_frame = 1'b0;
+      repeat (2) @(negedge clk);
+      expect_equal("slip at 70 cycles", dl_slips, 1);
+      check_register("DL_BF_SLIP", 12'h150, 1);
+    end
+
+    // DOWNLINK LATENCY
+    begin
+      int sfd;
+      sfd = cycle;
+      dl_commit(200, int'(core_time));
+      wait_until(sfd + 530);
+      dl_radio_marker(201);             // odd BF, not a window start
+      dl_radio_marker(200);
+      repeat (3) @(negedge clk);
+      // the radio marker of BF 200 comes three cycles after the wait
+      check_register("DL_LATENCY_LAST", 12'h064, 533 + DL_CROSSING);
+      check_register("DL_LATENCY_MIN", 12'h05C, 533 + DL_CROSSING);
+    end
+
+    // COUNTERS AND ALARMS WHERE REQUESTS MEET
+    @(negedge clk);
+    extra_increment = 2'd2;
+    @(negedge clk);
+    extra_increment = 2'd0;
+    check_register("two increments in one cycle", 12'h140, 2);
+    @(negedge clk);
+    extra_increment = 2'd1;
+    access_valid = 1'b1;
+    access_write = 1'b1;
+    access_address = 10'h050;           // FCS_ERROR at 0x140
+    @(negedge clk);
+    extra_increment = 2'd0;
+    access_valid = 1'b0;
+    access_write = 1'b0;
+    check_register("increment with clearing write", 12'h140, 1);
+    radio_rx_clock_lost = 1'b1;
+    @(negedge clk);
+    access_valid = 1'b1;
+    access_write = 1'b1;
+    access_address = 10'h011;
+    access_wdata = 32'hF;
+    @(negedge clk);
+    access_valid = 1'b0;
+    access_write = 1'b0;
+    radio_rx_clock_lost = 1'b0;
+    check_register("alarm set with its clear", 12'h044, 32'h1);
+    register_write(12'h044, 32'h1);
+    check_register("alarm cleared", 12'h044, 0);
+    check_register("ID", 12'h000, 32'h46484301);
+    check_register("unmapped", 12'h3FC, 0);
+
+    if (failures == 0)
+      $display("PASS tb_core_timing");
+    else
+      $display("FAIL tb_core_timing: %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
