@@ -238,9 +238,19 @@ module tb_fh_peer #(
           queue_complete[rx_slot] = 1;
           check_frame();
         end
-      end else if (rx_word == ((rx_counter == 0) ? 24'hFFFFFF : 24'h0)) begin
-        bad_idles = 0;
+      end else if (rx_word == 24'hFFFFFF || rx_word == 24'h0) begin
+        // An idle word in the wrong phase still separates frames, and eight of them in a
+        // row restart the alignment, as after a reset of the chip's TX link half
         idle_run++;
+        if (rx_word == ((rx_counter == 0) ? 24'hFFFFFF : 24'h0)) begin
+          bad_idles = 0;
+        end else begin
+          bad_idles++;
+          if (bad_idles == 8) begin
+            restart <= 1;
+            bad_idles = 0;
+          end
+        end
       end else if (rx_word == 24'h555555) begin
         if (frames_seen > 0 && idle_run < 2) begin
           short_gaps++;

@@ -250,8 +250,16 @@ module tb_radio_board #(
             if (rx_index == expected_bfs) tx_done = 1;
           end
         end
-      end else if (rx_word == ((rx_counter == 0) ? {44{1'b1}} : 44'h0)) begin
-        bad_idles = 0;
+      end else if (rx_word == {44{1'b1}} || rx_word == 44'h0) begin
+        if (rx_word == ((rx_counter == 0) ? {44{1'b1}} : 44'h0)) begin
+          bad_idles = 0;
+        end else begin
+          bad_idles++;
+          if (bad_idles == 8) begin
+            restart <= 1;
+            bad_idles = 0;
+          end
+        end
       end else if (is_marker(rx_word)) begin
         bad_idles = 0;
         rx_bfn = int'(rx_word[31:16]);
