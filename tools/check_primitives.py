@@ -49,9 +49,10 @@ def elaborate(files, top, names):
             "flatten\n"
             f"write_json {netlist}\n"
         )
-        run = subprocess.run(["yosys", "-q", "-s", str(script)], capture_output=True, text=True)
+        run = subprocess.run(["yosys", "-s", str(script)], capture_output=True, text=True)
         if run.returncode != 0 or not netlist.exists():
-            return [f"elaboration failed:\n{run.stdout[-3000:]}{run.stderr[-3000:]}"]
+            errors = [line for line in run.stdout.splitlines() if "error" in line.lower()]
+            return ["elaboration failed:\n" + "\n".join(errors[-20:]) + run.stderr[-2000:]]
         modules = json.loads(netlist.read_text())["modules"]
         if top not in modules:
             return [f"top {top} missing from the elaborated netlist"]

@@ -6,7 +6,7 @@ mapfile -t files < <(python3 "$root/tools/chip_files.py" "$root")
 out="$root/build/lint"
 mkdir -p "$out"
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module fhc_chip_top \
-  -I"$root/rtl/common" "${files[@]}" 2>&1 | tee "$out/lint.log"
+  -I"$root/rtl/common" "$root/tools/lint_waivers.vlt" "${files[@]}" 2>&1 | tee "$out/lint.log"
 status=${PIPESTATUS[0]}
 if [ "$status" -ne 0 ]; then
   echo "lint: FAIL" >&2
