@@ -38,12 +38,15 @@ module fhc_fh_rx_link
   logic            all_ones;
   logic            all_zeros;
   logic            half_ones;
-  int              ones_lanes;
+  logic [FH_LANES:0] at_least;      // at_least[k]: k or more lanes at all ones
 
+  // Counted with gates rather than an adder, which would map to a slow carry chain.
   always_comb begin
-    ones_lanes = 0;
+    at_least    = '0;
+    at_least[0] = 1'b1;
     for (int l = 0; l < FH_LANES; l++)
-      ones_lanes += int'(&aligned_word[4*l +: 4]);
+      for (int k = FH_LANES; k >= 1; k--)
+        at_least[k] = at_least[k] | (at_least[k-1] & (&aligned_word[4*l +: 4]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +61,7 @@ module fhc_fh_rx_link
     position  <= aligned_position;
     all_ones  <= &aligned_word;
     all_zeros <= ~|aligned_word;
-    half_ones <= 2 * ones_lanes >= FH_LANES;
+    half_ones <= at_least[(FH_LANES + 1) / 2];
   end
 
   // PACKING

@@ -47,13 +47,25 @@ module fhc_fh_tx_link
   logic [15:0] visible;
   logic [WORD-1:0] next_word;
 
-  assign entry_word = fifo_data[4*WORD - 1 - WORD*word_index -: WORD];
+  always_comb begin
+    case (word_index)
+      2'd0:    entry_word = fifo_data[4*WORD-1 -: WORD];
+      2'd1:    entry_word = fifo_data[3*WORD-1 -: WORD];
+      2'd2:    entry_word = fifo_data[2*WORD-1 -: WORD];
+      default: entry_word = fifo_data[WORD-1:0];
+    endcase
+  end
 
   // Entries from the head up to the level are visible. Their end flags were written
-  // before their pointer crossed, as the entries themselves.
+  // before their pointer crossed, as the entries themselves. Head and level are
+  // registered together, and a result counts only while the head has not moved since.
+  logic [3:0] address_q;
+  logic [4:0] level_q;
+  logic       popped_q;
+
   always_comb begin
     for (int i = 0; i < 16; i++)
-      visible[i] = 5'(4'(i - int'(fifo_address))) < fifo_level;
+      visible[i] = 5'(4'(i - int'(address_q))) < level_q;
   end
 
   always_comb begin
@@ -79,14 +91,20 @@ module fhc_fh_tx_link
       sending       <= 1'b0;
       level_reached <= 1'b0;
       end_visible   <= 1'b0;
+      address_q     <= '0;
+      level_q       <= '0;
+      popped_q      <= 1'b0;
       underrun      <= 1'b0;
       link_word     <= '0;
     end else begin
       link_word     <= next_word;
       idle_counter  <= idle_counter + 1'b1;
       underrun      <= 1'b0;
-      level_reached <= fifo_level >= 5'(START_LEVEL);
-      end_visible   <= fifo_valid && entry_start && !fifo_read && |(frame_end_flags & visible);
+      address_q     <= fifo_address;
+      level_q       <= fifo_level;
+      popped_q      <= fifo_read;
+      level_reached <= level_q >= 5'(START_LEVEL) && !popped_q && !fifo_read;
+      end_visible   <= |(frame_end_flags & visible) && !popped_q && !fifo_read;
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -112,7 +130,7 @@ module fhc_fh_tx_link
       end else begin
         if (gap != 2'd2)
           gap <= gap + 1'b1;
-        // Level and end flag seen one cycle earlier still hold, as the head has not moved.
+        // Level and end flag seen two cycles earlier still hold, as the head has not moved.
         if (trained && gap != 0 && fifo_valid && entry_start && (level_reached || end_visible)) begin
           sending    <= 1'b1;
           word_index <= '0;

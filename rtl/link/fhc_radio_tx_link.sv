@@ -43,9 +43,18 @@ module fhc_radio_tx_link
   logic       padding;
   logic [8:0] words_sent;
   logic       level_reached;
+  logic [4:0] level_q;
+  logic       popped_q;
   logic [WORD-1:0] next_word;
 
-  assign entry_word = fifo_data[WORD*word_index +: WORD];
+  always_comb begin
+    case (word_index)
+      2'd0:    entry_word = fifo_data[WORD-1:0];
+      2'd1:    entry_word = fifo_data[2*WORD-1 -: WORD];
+      2'd2:    entry_word = fifo_data[3*WORD-1 -: WORD];
+      default: entry_word = fifo_data[4*WORD-1 -: WORD];
+    endcase
+  end
 
   always_comb begin
     fifo_read = 1'b0;
@@ -74,13 +83,17 @@ module fhc_radio_tx_link
       padding       <= 1'b0;
       words_sent    <= '0;
       level_reached <= 1'b0;
+      level_q       <= '0;
+      popped_q      <= 1'b0;
       underrun      <= 1'b0;
       link_word     <= '0;
     end else begin
       link_word     <= next_word;
       idle_counter  <= idle_counter + 1'b1;
       underrun      <= 1'b0;
-      level_reached <= fifo_level >= 5'(START_LEVEL);
+      level_q       <= fifo_level;
+      popped_q      <= fifo_read;
+      level_reached <= level_q >= 5'(START_LEVEL) && !popped_q && !fifo_read;
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -105,7 +118,8 @@ module fhc_radio_tx_link
         if (words_sent == 9'(BF_WORDS - 1))
           padding <= 1'b0;
       end else if (trained && fifo_valid && entry_first && level_reached) begin
-        // The level seen one cycle earlier can only have grown since.
+        // The level seen two cycles earlier can only have grown since, as the head has
+        // not moved.
         sending    <= 1'b1;
         words_sent <= '0;
         word_index <= '0;

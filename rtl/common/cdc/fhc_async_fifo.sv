@@ -91,7 +91,7 @@ module fhc_async_fifo #(
   assign full_pattern  = {~read_gray_sync[AW:AW-1], read_gray_sync[AW-2:0]};
   assign full_if_hold  = write_gray == full_pattern;
   assign full_if_write = to_gray(write_binary + 1'b1) == full_pattern;
-  assign write_ready   = read_side_up && !full;
+  assign write_ready   = !full;
   assign write_accept = write_valid && write_ready;
   assign write_level  = write_binary - from_gray(read_gray_sync);
   assign write_address = write_binary[AW-1:0];
@@ -100,9 +100,10 @@ module fhc_async_fifo #(
     if (!write_reset_n) begin
       write_binary <= '0;
       write_gray   <= '0;
-      full         <= 1'b0;
+      full         <= 1'b1;
     end else begin
-      full <= write_accept ? full_if_write : full_if_hold;
+      // Full also covers the held state, one cycle after the read half comes up.
+      full <= !read_side_up || (write_accept ? full_if_write : full_if_hold);
       if (write_accept) begin
         write_binary <= write_binary + 1'b1;
         write_gray   <= to_gray(write_binary + 1'b1);
@@ -125,7 +126,13 @@ module fhc_async_fifo #(
     .clk(read_clk), .rst_n(read_reset_n), .d(write_gray), .q(write_gray_sync)
   );
 
-  assign read_valid   = write_side_up && (read_gray != write_gray_sync);
+  // Empty is registered like full and also covers the held state, so a new entry shows
+  // one read cycle later.
+  logic read_pop;
+  logic empty;
+
+  assign read_pop     = read_enable && read_valid;
+  assign read_valid   = !empty;
   assign read_level   = from_gray(write_gray_sync) - read_binary;
   assign read_address = read_binary[AW-1:0];
 
@@ -133,9 +140,14 @@ module fhc_async_fifo #(
     if (!read_reset_n) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else if (read_enable && read_valid) begin
-      read_binary <= read_binary + 1'b1;
-      read_gray   <= to_gray(read_binary + 1'b1);
+      empty       <= 1'b1;
+    end else begin
+      empty <= !write_side_up || (read_pop ? to_gray(read_binary + 1'b1) == write_gray_sync
+                                           : read_gray == write_gray_sync);
+      if (read_pop) begin
+        read_binary <= read_binary + 1'b1;
+        read_gray   <= to_gray(read_binary + 1'b1);
+      end
     end
   end
 
