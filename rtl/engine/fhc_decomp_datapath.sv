@@ -84,7 +84,7 @@ module fhc_decomp_datapath
   logic [STATE_BITS-1:0] state_read_data  [TAPS];
 
   for (genvar j = 0; j < TAPS; j++) begin : g_state
-    fhc_sram_1r1w #(.WIDTH(STATE_BITS), .DEPTH(COMPONENTS)) state_ram (
+    fhc_sram_1r1w #(.WIDTH(STATE_BITS), .DEPTH(COMPONENTS), .BLOCK(1'b1)) state_ram (
       .clk          (clk),
       .write_enable (state_write),
       .write_address(state_write_address),
