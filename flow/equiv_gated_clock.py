@@ -73,7 +73,7 @@ def main():
     script.write_text(
         f"read_verilog -lib {ROOT}/flow/fhc_clock_gate_marker.v\n"
         f"read_slang -D FHC_FPGA -D SYNTHESIS {' '.join(sources)} --top {args.top}\n"
-        f"hierarchy -check -top {args.top}\nproc\nflatten\nopt_clean\nmemory -nomap\ndffunmap\n"
+        f"hierarchy -check -top {args.top}\nproc\nflatten\nopt_clean\nmemory -nomap\nopt -full\ndffunmap\n"
         f"write_json {out}/gated.json\n")
     if run(["yosys", "-q", "-s", str(script)], out / "elaborate.log"):
         print(f"equiv: FAIL: elaboration, see {out}/elaborate.log")
@@ -99,11 +99,14 @@ def main():
     (out / "wrapper.v").write_text(wrapper(design["modules"][args.top], args.top, args.clock))
 
     # PROOF
+    # Every flop is exposed and compared, so equal state is the inductive invariant and
+    # the proof does not have to discover it.
     half = ("read_verilog -sv wrapper.v\nhierarchy -top proof_wrapper\nproc\nflatten\n"
-            "memory_map\nopt_clean\ntechmap\nopt -fast\nsetundef -zero\n")
+            "memory_map\nopt_clean\nexpose -dff\ntechmap\nopt -fast\nsetundef -zero\n")
     (out / "equiv.sby").write_text(
         "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n"
-        "read_json gated.json\nread_verilog marker_view.v\n" + half + "rename proof_wrapper gold\n"
+        "read_json gated.json\nread_verilog marker_view.v\n" + half
+        + "delete -port o:*enable_sampled*\nrename proof_wrapper gold\n"
         "design -stash gold\n"
         "read_json ungated.json\n" + half + "rename proof_wrapper gate\ndesign -stash gate\n"
         "design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n"

@@ -19,6 +19,7 @@ class Netlist:
         self.cells = module["cells"]
         self.next_bit = 1 + max(self._all_bits(), default=1)
         self.added = 0
+        self.gated = {}
 
     def _all_bits(self):
         for cell in self.module["cells"].values():
@@ -33,6 +34,20 @@ class Netlist:
         bits = list(range(self.next_bit, self.next_bit + width))
         self.next_bit += width
         return bits
+
+    def gate_bits(self, bits, enable, name):
+        # One AND per distinct net, shared by every user, so that a RAM whose write-enable
+        # bits are one net keeps a single enable and is not split into per-bit lanes.
+        result = []
+        for bit in bits:
+            if bit == "0":
+                result.append("0")
+                continue
+            key = (bit, enable)
+            if key not in self.gated:
+                self.gated[key] = self.and_gate([bit], [enable], name)[0]
+            result.append(self.gated[key])
+        return result
 
     def and_gate(self, left, right, name):
         width = len(left)
@@ -69,7 +84,7 @@ def move_cell(net, name, cell, gated, source, enable):
         else:
             if param_int(cell["parameters"].get("EN_POLARITY", "1")) != 1:
                 raise GateError(f"{name}: active-low enable behind a gate is not supported")
-            conn["EN"] = net.and_gate(conn["EN"], [enable], name)
+            conn["EN"] = net.gate_bits(conn["EN"], enable, name)
         if param_int(cell["parameters"].get("CLK_POLARITY", "1")) != 1:
             raise GateError(f"{name}: falling-edge flop behind a gate")
         return 1
@@ -82,13 +97,13 @@ def move_cell(net, name, cell, gated, source, enable):
                 if not (param_int(params["RD_CLK_ENABLE"]) >> port) & 1:
                     raise GateError(f"{name}: asynchronous read port on a gated clock")
                 conn["RD_CLK"][port] = source
-                conn["RD_EN"][port] = net.and_gate([conn["RD_EN"][port]], [enable], name)[0]
+                conn["RD_EN"][port] = net.gate_bits([conn["RD_EN"][port]], enable, name)[0]
                 moved += 1
         for port in range(param_int(params["WR_PORTS"])):
             if conn["WR_CLK"][port] == gated:
                 conn["WR_CLK"][port] = source
                 span = slice(port * width, (port + 1) * width)
-                conn["WR_EN"][span] = net.and_gate(conn["WR_EN"][span], [enable] * width, name)
+                conn["WR_EN"][span] = net.gate_bits(conn["WR_EN"][span], enable, name)
                 moved += 1
         leftover = [p for p, bits in conn.items() if gated in bits and p not in ("RD_CLK", "WR_CLK")]
         if leftover:

@@ -13,7 +13,8 @@ for file in "$synth/$top.json" "$lpf"; do
   [ -f "$file" ] || { echo "pnr: FAIL: missing $file" >&2; exit 1; }
 done
 
-mode=()
+# nextpnr aborts when asked for a bitstream config after packing only.
+mode=(--textcfg "$out/$top.config")
 if [ "${1:-}" = "--pack-only" ]; then
   mode=(--pack-only)
 fi
@@ -24,11 +25,10 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --placer static --seed "$seed" \
   --pre-place "$root/flow/floorplan.py" \
   --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/$top.config" \
   ${PNR_EXTRA:-} "${mode[@]}" \
   -l "$out/nextpnr.log"
 
-if [ "${#mode[@]}" -ne 0 ]; then
+if [ "${mode[0]}" = --pack-only ]; then
   grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW|TRELLIS_IO|EHXPLLL)" "$out/nextpnr.log" || true
   echo "pnr: pack-only done"
   exit 0

@@ -15,16 +15,20 @@ if [ "${#fpga[@]}" -eq 0 ] && [ "$top" = fhc_fpga_top ]; then
 fi
 
 # ELABORATE
+# The ECP5 cell library goes to read_slang as a library file so that the FPGA top's
+# primitive parameters resolve. opt -full folds constant-select write enables into one
+# net before the gated-clock step, which would otherwise split RAMs into per-bit lanes.
 yosys -q -l "$out/elaborate.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
   read_verilog -lib $root/flow/fhc_clock_gate_marker.v
-  read_slang -D FHC_FPGA -D SYNTHESIS ${chip[*]} ${fpga[*]} --top $top
+  read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v ${SLANG_FLAGS:-} -D FHC_FPGA -D SYNTHESIS ${chip[*]} ${fpga[*]} --top $top
   hierarchy -check -top $top
   proc
   flatten
   opt_clean
   memory -nomap
+  opt -full
   dffunmap
+  delete =A:blackbox
   write_json $out/elaborated.json
 "
 
@@ -33,9 +37,10 @@ python3 "$root/flow/gated_clock.py" "$out/elaborated.json" "$out/ungated.json" \
   --top "$top" --report "$out/gated_clock.rpt"
 
 # MAP
+# Buffers of 128 words or more go to EBR, as the memory plan has them.
 yosys -q -l "$out/synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
   read_json $out/ungated.json
+  setattr -set ram_style \"block\" t:\$mem_v2 r:SIZE>=128
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/utilization.rpt stat
 "

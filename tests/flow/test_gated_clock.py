@@ -12,7 +12,7 @@ def elaborate(tmp_path, source, top):
     netlist = tmp_path / "gated.json"
     script = (f"read_verilog -lib {ROOT}/flow/fhc_clock_gate_marker.v\n"
               f"read_slang -D FHC_FPGA {source} {' '.join(COMMON)} --top {top}\n"
-              f"hierarchy -top {top}\nproc\nflatten\nopt_clean\nmemory -nomap\ndffunmap\n"
+              f"hierarchy -top {top}\nproc\nflatten\nopt_clean\nmemory -nomap\nopt -full\ndffunmap\n"
               f"write_json {netlist}\n")
     subprocess.run(["yosys", "-q", "-p", script], check=True)
     return netlist
