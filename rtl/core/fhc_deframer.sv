@@ -588,7 +588,9 @@ module fhc_deframer
 
   // ALIGNER
   // Segment bytes start at frame byte 42, which is byte 6 of entry 3. Each write carries
-  // nine bytes of one segment, the last one fewer and zero filled.
+  // nine bytes of one segment, the last one fewer and zero filled. The window keeps up to
+  // three entries and refills from registered state, so the queue read does not wait for
+  // this cycle's write decision.
   logic        align_busy;
   logic        align_write_ok;
   logic        align_has_segments;
@@ -597,72 +599,50 @@ module fhc_deframer
   logic [2:0]  align_engine;
   logic [5:0]  align_word;
   logic [3:0]  align_offset;
-  logic [95:0] window_words [2];
-  logic        window_valid [2];
-  logic        window_last [2];
-  logic        window_abort [2];
+  logic [8:0]  align_remaining;         // bytes of the current segment not yet written
+  logic [95:0] window_words [3];
+  logic [2:0]  window_valid;
+  logic [2:0]  window_last;
+  logic [2:0]  window_abort;
+  logic [1:0]  window_count;
   logic [2:0]  frames_written;
 
-  logic [8:0]  align_remaining;
   logic [3:0]  align_take;
   logic        align_have;
-  logic        align_segment_end;
-  logic        align_frame_end;
   logic        align_abort;
-  logic [191:0] window_pair;
+  logic        align_step;
+  logic        align_segment_done;
+  logic        align_frame_end;
+  logic        window_shift;
+  logic        window_stop;
 
-  assign align_remaining = align_bytes[align_engine] - ({3'd0, align_word} << 3) - {3'd0, align_word};
-  assign align_take = (align_remaining > 9'd9) ? 4'd9 : 4'(align_remaining);
+  assign align_take = (align_remaining > 9'd9) ? 4'd9 : align_remaining[3:0];
   assign align_have = window_valid[0] &&
                       (5'(align_offset) + 5'(align_take) <= 5'd12 || window_valid[1]);
-  assign align_abort = (window_valid[0] && window_abort[0]) || (window_valid[1] && window_abort[1]);
-  assign align_segment_end = align_remaining <= 9'd9;
-  assign align_frame_end = align_engine == 3'd7 &&
-                           (align_bytes[7] == 9'd0 || (align_have && align_segment_end));
-  assign window_pair = {window_words[0], window_words[1]};
-
-  logic align_step;
-  assign align_step = align_busy && !align_abort && align_bytes[align_engine] != 9'd0 && align_have;
+  assign align_abort = |(window_valid & window_abort);
+  assign align_step = align_busy && !align_abort && align_remaining != 9'd0 && align_have;
+  assign align_segment_done = align_remaining == 9'd0 || (align_step && align_remaining <= 9'd9);
+  assign align_frame_end = align_engine == 3'd7 && align_segment_done;
+  assign window_shift = align_step && (5'(align_offset) + 5'(align_take) >= 5'd12);
+  assign window_stop = |(window_valid & (window_last | window_abort));
 
   logic [71:0] window_bytes;
-  assign window_bytes = 72'(window_pair >> (120 - 8 * int'(align_offset)));
+  assign window_bytes = 72'({window_words[0], window_words[1]} >> (120 - 8 * int'(align_offset)));
   assign dfr_wr_data = window_bytes & ~({72{1'b1}} >> (8 * align_take));
 
   assign dfr_wr_en = align_step && align_write_ok;
   assign dfr_wr_engine = align_engine;
   assign dfr_wr_addr = {align_slot, align_word};
 
-  // window refill, one entry per cycle
-  logic window_shift;
-  logic refill_into [2];
-  logic window_stop;
-
-  assign window_shift = align_step && (5'(align_offset) + 5'(align_take) >= 5'd12);
-  assign window_stop = (window_valid[0] && window_last[0]) || (window_valid[1] && window_last[1]) ||
-                       align_abort;
-
-  always_comb begin
-    logic valid0_after, valid1_after;
-    valid0_after = window_shift ? window_valid[1] : window_valid[0];
-    valid1_after = window_shift ? 1'b0 : window_valid[1];
-    refill_into[0] = 1'b0;
-    refill_into[1] = 1'b0;
-    if (align_busy && align_has_segments && segment_head_valid && !window_stop) begin
-      if (!valid0_after)
-        refill_into[0] = 1'b1;
-      else if (!valid1_after)
-        refill_into[1] = 1'b1;
-    end
-  end
-
-  assign segment_pop = refill_into[0] || refill_into[1];
+  assign segment_pop = align_busy && align_has_segments && segment_head_valid && !window_stop &&
+                       window_count != 2'd3;
   assign descriptor_pop = !align_busy && descriptor_used != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_busy <= 1'b0;
-      window_valid[0] <= 1'b0;
-      window_valid[1] <= 1'b0;
+      window_valid <= '0;
+      window_count <= '0;
       frames_written <= '0;
     end else begin
       if (descriptor_pop) begin
@@ -670,41 +650,47 @@ module fhc_deframer
         {align_write_ok, align_slot, align_has_segments} <= descriptor_queue[descriptor_head][75:72];
         for (int e = 0; e < 8; e++)
           align_bytes[e] <= descriptor_queue[descriptor_head][9*e +: 9];
+        align_remaining <= descriptor_queue[descriptor_head][8:0];
         align_engine <= '0;
         align_word <= '0;
         align_offset <= 4'(HEADER_END - 36);
       end else if (align_busy) begin
         if (align_abort || align_frame_end) begin
           align_busy <= 1'b0;
-          window_valid[0] <= 1'b0;
-          window_valid[1] <= 1'b0;
+          window_valid <= '0;
+          window_count <= '0;
           frames_written <= frames_written + 3'd1;
         end else begin
-          if (align_bytes[align_engine] == 9'd0 || (align_step && align_segment_end)) begin
+          logic [1:0] place;
+
+          if (align_segment_done) begin
             align_engine <= align_engine + 3'd1;
             align_word <= '0;
+            align_remaining <= align_bytes[align_engine + 3'd1];
           end else if (align_step) begin
             align_word <= align_word + 6'd1;
+            align_remaining <= align_remaining - 9'(align_take);
           end
           if (align_step)
             align_offset <= (5'(align_offset) + 5'(align_take) >= 5'd12) ?
                             align_offset + align_take - 4'd12 : align_offset + align_take;
 
+          // shift out the used entry, then append the queue head
           if (window_shift) begin
-            window_valid[0] <= window_valid[1];
-            window_valid[1] <= 1'b0;
             window_words[0] <= window_words[1];
-            window_last[0] <= window_last[1];
-            window_abort[0] <= window_abort[1];
+            window_words[1] <= window_words[2];
+            window_valid <= {1'b0, window_valid[2:1]};
+            window_last <= {1'b0, window_last[2:1]};
+            window_abort <= {1'b0, window_abort[2:1]};
           end
-          if (refill_into[0]) begin
-            window_valid[0] <= 1'b1;
-            {window_abort[0], window_last[0], window_words[0]} <= segment_head;
+          place = window_count - 2'(window_shift);
+          if (segment_pop) begin
+            window_words[place] <= segment_head[95:0];
+            window_valid[place] <= 1'b1;
+            window_last[place] <= segment_head[96];
+            window_abort[place] <= segment_head[97];
           end
-          if (refill_into[1]) begin
-            window_valid[1] <= 1'b1;
-            {window_abort[1], window_last[1], window_words[1]} <= segment_head;
-          end
+          window_count <= window_count - 2'(window_shift) + 2'(segment_pop);
         end
       end
     end

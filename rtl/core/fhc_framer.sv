@@ -289,8 +289,7 @@ module fhc_framer
   logic [1:0]  header_piece;
   logic [2:0]  send_engine;
   logic [4:0]  send_pair;
-  logic [8:0]  send_engine_bytes;
-  logic [8:0]  send_pair_offset;
+  logic [8:0]  send_remaining;          // bytes of the current segment not yet requested
 
   logic [335:0] header_bytes;
   logic [31:0]  crc;
@@ -307,8 +306,9 @@ module fhc_framer
                     7'd0, desc_ratio[send_parity], lengths, desc_header_crc[send_parity]};
   end
 
-  assign send_engine_bytes = 9'((desc_length[send_parity][12*send_engine +: 12] + 12'd7) >> 3);
-  assign send_pair_offset = (9'(send_pair) << 4) + (9'(send_pair) << 1);
+  function automatic logic [8:0] segment_bytes(logic parity, logic [2:0] engine);
+    return 9'((desc_length[parity][12*engine +: 12] + 12'd7) >> 3);
+  endfunction
 
   // Item pipeline: request, RAM data one cycle later into a two-entry queue, so the packer
   // works from registers and not from the RAM output.
@@ -357,11 +357,10 @@ module fhc_framer
         endcase
       end
       SEND_SEGMENT: begin
-        if (send_engine_bytes != 9'd0) begin
+        if (send_remaining != 9'd0) begin
           item_request = item_space && segment_ready;
           item_is_segment = 1'b1;
-          item_count = (send_engine_bytes - send_pair_offset > 9'd18) ? 5'd18 :
-                       5'(send_engine_bytes - send_pair_offset);
+          item_count = (send_remaining > 9'd18) ? 5'd18 : 5'(send_remaining);
         end
       end
       SEND_FCS: begin
@@ -374,7 +373,7 @@ module fhc_framer
   end
 
   logic segment_item_last;
-  assign segment_item_last = send_pair_offset + 9'd18 >= send_engine_bytes;
+  assign segment_item_last = send_remaining <= 9'd18;
 
   assign stage_read = item_request && item_is_segment;
   assign stage_read_address = {desc_region[send_parity], send_engine, send_pair[3:0]};
@@ -511,6 +510,7 @@ module fhc_framer
       header_piece <= '0;
       send_engine <= '0;
       send_pair <= '0;
+      send_remaining <= '0;
       tail_step <= '0;
       fetch_valid <= 1'b0;
       queue_fill <= '0;
@@ -554,17 +554,20 @@ module fhc_framer
               send_state <= SEND_SEGMENT;
               send_engine <= '0;
               send_pair <= '0;
+              send_remaining <= segment_bytes(send_parity, 3'd0);
             end
           end
         end
         SEND_SEGMENT: begin
-          if (send_engine_bytes == 9'd0 || (item_request && segment_item_last)) begin
+          if (send_remaining == 9'd0 || (item_request && segment_item_last)) begin
             send_pair <= '0;
             send_engine <= send_engine + 3'd1;
+            send_remaining <= segment_bytes(send_parity, send_engine + 3'd1);
             if (send_engine == 3'd7)
               send_state <= SEND_DRAIN;
           end else if (item_request) begin
             send_pair <= send_pair + 5'd1;
+            send_remaining <= send_remaining - 9'd18;
           end
         end
         SEND_DRAIN: begin
