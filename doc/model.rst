@@ -84,7 +84,8 @@ testbenches. Every file is plain text with one record per line. Fields are lower
 hexadecimal without prefix, separated by one space, with the fixed number of digits given
 in each table, so ``$fscanf(fd, "%h %h ...")`` reads them in Icarus and Verilator. There
 are no comment or header lines. Samples are 15-bit two's complement in four digits
-(``0000`` to ``7fff``).
+(``0000`` to ``7fff``), except in ``dl_engine_out.txt``, which holds them as 16-bit two's
+complement.
 
 The BFs of a case are numbered ``first_bfn`` to ``first_bfn + num_bf - 1`` (modulo 38,400).
 The uplink and downlink files cover the same BFs, because the downlink input of every case

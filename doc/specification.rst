@@ -381,8 +381,17 @@ Compressor and framer
 ---------------------
 
 The compressor writes its segment into its smoothing RAM, a ring of four window slots
-of 64 words of 36 bits striped over two RAMs (72 bits per core cycle). At the end of each
-window the engine reports the segment length and whether it was capped.
+striped over two RAMs of 128 x 36 bits, so a slot is 32 words of 72 bits (2,304 bits, which
+holds the 2,288-bit cap) and the ring moves 72 bits per core cycle. At the end of each
+window the engine reports the segment length and whether it was capped. ``win_done``
+comes exactly 16 cycles after engine cycle 127 of the window's second BF, and the
+reconstruction port follows its input by 13 cycles.
+
+The engine datapath runs on its gated clock and updates only in cycles where
+``gate_enable`` is high. Timing and control keeps the gate open while ``eng_in_valid`` is
+high and for at least 20 cycles after the last valid cycle, and drives ``gate_enable``
+straight from a flop. The smoothing ring runs on the free clock so that the framer can
+read it, with ``gate_enable`` in its write enable.
 
 The framer launches frame ``k`` at ``LAUNCH_OFFSET`` cycles after window ``k`` closes
 (default 32). It reads the segments at 72 bits per cycle into its staging buffer, which
@@ -449,9 +458,30 @@ Decompressor
 
 The decompressor reads its window from the input buffer at the playout point and decodes
 one component per cycle with the arithmetic above, advancing its bit pointer once per
-cycle. A discard BF, a missing window, a reserved command or a decoder error (a code that
-runs past the segment length) mutes the engine: it outputs zero and flags the BF as muted
-until the next symbol start, where it resumes bit-exactly.
+cycle. Its output for engine cycle 0 comes exactly 12 cycles after ``dl_bf_start``.
+
+The input buffer is two RAMs of 128 x 36 bits on the free clock, four slots of 32 words of
+72 bits, with a table per slot (committed, BF number, length). Writes to word 32 or above,
+for another engine, or during reset are dropped. At ``dl_bf_start`` of the window's first
+BF the engine checks that the slot holds a committed window with that BF number and
+consumes the entry, so a window is never played twice. A commit must come at least one
+cycle before that ``dl_bf_start``. The engine reads the slot from the cycle after it until
+the next window's ``dl_bf_start``, and the deframer must not write the slot in that span.
+
+The engine mutes, outputs zero and flags its samples from the failing cycle to the end of
+the BF, and stays muted until the next symbol start, where it resumes bit-exactly, when it
+meets any of these:
+
+* a missing window (``missing_window`` pulses once per window, also when already muted);
+* a discard or reserved command, a normal header at a symbol start or a restart header
+  elsewhere, command ``111`` at a slot start or ``110`` at another symbol start;
+* an item that ends past the segment length, or the segment ending inside the raw
+  samples;
+* a ``dl_bf_start`` that is not 128 cycles after the previous one or whose BF number is
+  not the previous plus one;
+* ``gate_enable`` low, which also mutes at once.
+
+After a core reset the slot table is empty and the engine is muted until a symbol start.
 
 Radio TX bridge
 ---------------
@@ -598,7 +628,7 @@ Buffers
 Buffer                      Size            Capacity need             Port need
 ==========================  ==============  ========================  ===================
 Engine state, per tap       16 x 36         16 components             1 read, 1 write
-Smoothing ring, per engine  2 x 128 x 36    3 windows of 2,288 bits   72 bits per cycle
+Smoothing ring, per engine  2 x 128 x 36    3 of 4 slots of 2,304     72 bits per cycle
 Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
 Radio FIFO                  16 x 176        see below                 176 > 134.3 bits
 Fronthaul FIFO              16 x 96         see below                 96 > 73.2 bits
@@ -666,7 +696,7 @@ win_capped              1      the cap was hit in this window
 win_bf_number           16     first BF number of the window
 win_ratio               1      ratio in effect (1 for ratio 4)
 smooth_rd_en            1      framer read request
-smooth_rd_addr          8      ``{slot, word}``, word of 72 bits
+smooth_rd_addr          8      ``{slot, word}``, word 0 to 31 of 72 bits, bit 5 unused
 smooth_rd_data          72     one cycle after the request, the first bit in bit 71
 ======================  =====  =========================================================
 
@@ -713,7 +743,7 @@ Signal                  Width  Meaning
 ======================  =====  =========================================================
 dfr_wr_en               1      write one word of 72 bits
 dfr_wr_engine           3      target engine
-dfr_wr_addr             8      ``{slot, word}``, slot ``(first BF number >> 1) mod 4``
+dfr_wr_addr             8      ``{slot, word}``, word 0 to 31, slot as ``win_slot``
 dfr_wr_data             72     the first bit in bit 71
 dfr_commit              1      pulse, the window in ``dfr_commit_slot`` passed its FCS
 dfr_commit_slot         2
