@@ -62,6 +62,10 @@ module fhc_fh_tx_link
   logic [3:0] address_q;
   logic [4:0] level_q;
   logic       popped_q;
+  logic       popped_before;
+  logic       head_still;      // no pop in the last two cycles
+
+  assign head_still = !popped_q && !popped_before;
 
   always_comb begin
     for (int i = 0; i < 16; i++)
@@ -94,6 +98,7 @@ module fhc_fh_tx_link
       address_q     <= '0;
       level_q       <= '0;
       popped_q      <= 1'b0;
+      popped_before <= 1'b0;
       underrun      <= 1'b0;
       link_word     <= '0;
     end else begin
@@ -103,8 +108,9 @@ module fhc_fh_tx_link
       address_q     <= fifo_address;
       level_q       <= fifo_level;
       popped_q      <= fifo_read;
-      level_reached <= level_q >= 5'(START_LEVEL) && !popped_q && !fifo_read;
-      end_visible   <= |(frame_end_flags & visible) && !popped_q && !fifo_read;
+      level_reached <= level_q >= 5'(START_LEVEL);
+      popped_before <= popped_q;
+      end_visible   <= |(frame_end_flags & visible);
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -131,7 +137,8 @@ module fhc_fh_tx_link
         if (gap != 2'd2)
           gap <= gap + 1'b1;
         // Level and end flag seen two cycles earlier still hold, as the head has not moved.
-        if (trained && gap != 0 && fifo_valid && entry_start && (level_reached || end_visible)) begin
+        if (trained && gap != 0 && fifo_valid && entry_start && head_still
+            && (level_reached || end_visible)) begin
           sending    <= 1'b1;
           word_index <= '0;
         end

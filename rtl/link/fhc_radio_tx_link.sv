@@ -45,6 +45,10 @@ module fhc_radio_tx_link
   logic       level_reached;
   logic [4:0] level_q;
   logic       popped_q;
+  logic       popped_before;
+  logic       head_still;      // no pop in the last two cycles
+
+  assign head_still = !popped_q && !popped_before;
   logic [WORD-1:0] next_word;
 
   always_comb begin
@@ -85,6 +89,7 @@ module fhc_radio_tx_link
       level_reached <= 1'b0;
       level_q       <= '0;
       popped_q      <= 1'b0;
+      popped_before <= 1'b0;
       underrun      <= 1'b0;
       link_word     <= '0;
     end else begin
@@ -93,7 +98,8 @@ module fhc_radio_tx_link
       underrun      <= 1'b0;
       level_q       <= fifo_level;
       popped_q      <= fifo_read;
-      level_reached <= level_q >= 5'(START_LEVEL) && !popped_q && !fifo_read;
+      level_reached <= level_q >= 5'(START_LEVEL);
+      popped_before <= popped_q;
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -117,7 +123,7 @@ module fhc_radio_tx_link
         words_sent <= words_sent + 1'b1;
         if (words_sent == 9'(BF_WORDS - 1))
           padding <= 1'b0;
-      end else if (trained && fifo_valid && entry_first && level_reached) begin
+      end else if (trained && fifo_valid && entry_first && level_reached && head_still) begin
         // The level seen two cycles earlier can only have grown since, as the head has
         // not moved.
         sending    <= 1'b1;

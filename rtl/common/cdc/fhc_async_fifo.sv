@@ -71,11 +71,13 @@ module fhc_async_fifo #(
   // WRITE SIDE
   logic [AW:0] write_binary;
   logic [AW:0] write_gray;
+  logic [AW:0] write_gray_next;   // pointer after one more write, kept for timing
   logic [AW:0] read_gray_sync;
   logic        full;
   logic        write_accept;
   logic [AW:0] read_binary;
   logic [AW:0] read_gray;
+  logic [AW:0] read_gray_next;
   logic [AW:0] write_gray_sync;
 
   fhc_sync_2ff #(.WIDTH(AW + 1)) read_pointer_sync (
@@ -90,7 +92,7 @@ module fhc_async_fifo #(
 
   assign full_pattern  = {~read_gray_sync[AW:AW-1], read_gray_sync[AW-2:0]};
   assign full_if_hold  = write_gray == full_pattern;
-  assign full_if_write = to_gray(write_binary + 1'b1) == full_pattern;
+  assign full_if_write = write_gray_next == full_pattern;
   assign write_ready   = !full;
   assign write_accept = write_valid && write_ready;
   assign write_level  = write_binary - from_gray(read_gray_sync);
@@ -98,15 +100,17 @@ module fhc_async_fifo #(
 
   always_ff @(posedge write_clk or negedge write_reset_n) begin
     if (!write_reset_n) begin
-      write_binary <= '0;
-      write_gray   <= '0;
-      full         <= 1'b1;
+      write_binary    <= '0;
+      write_gray      <= '0;
+      write_gray_next <= to_gray(1);
+      full            <= 1'b1;
     end else begin
       // Full also covers the held state, one cycle after the read half comes up.
       full <= !read_side_up || (write_accept ? full_if_write : full_if_hold);
       if (write_accept) begin
-        write_binary <= write_binary + 1'b1;
-        write_gray   <= to_gray(write_binary + 1'b1);
+        write_binary    <= write_binary + 1'b1;
+        write_gray      <= write_gray_next;
+        write_gray_next <= to_gray(write_binary + (AW+1)'(2));
       end
     end
   end
@@ -138,15 +142,17 @@ module fhc_async_fifo #(
 
   always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      read_binary <= '0;
-      read_gray   <= '0;
-      empty       <= 1'b1;
+      read_binary    <= '0;
+      read_gray      <= '0;
+      read_gray_next <= to_gray(1);
+      empty          <= 1'b1;
     end else begin
-      empty <= !write_side_up || (read_pop ? to_gray(read_binary + 1'b1) == write_gray_sync
+      empty <= !write_side_up || (read_pop ? read_gray_next == write_gray_sync
                                            : read_gray == write_gray_sync);
       if (read_pop) begin
-        read_binary <= read_binary + 1'b1;
-        read_gray   <= to_gray(read_binary + 1'b1);
+        read_binary    <= read_binary + 1'b1;
+        read_gray      <= read_gray_next;
+        read_gray_next <= to_gray(read_binary + (AW+1)'(2));
       end
     end
   end
