@@ -78,4 +78,16 @@ if compile verilator tb_framer_vectors $common rtl/core/fhc_framer.sv tb/unit/co
   done
 fi
 
+# DEFRAMER AGAINST MODEL COUNTERS
+if compile verilator tb_deframer_vectors $common rtl/core/fhc_deframer.sv tb/unit/core/tb_deframer_vectors.sv; then
+  for case in cap_noise ci_lte_r2 loss_ratio_change; do
+    if [ -f "$vectors/$case/fh_rx_words.txt" ]; then
+      run tb_deframer_vectors "tb_deframer_vectors_$case" "+vectors=$vectors/$case"
+    else
+      echo "FAIL tb_deframer_vectors_$case (no vectors)"
+      status=1
+    fi
+  done
+fi
+
 exit $status

@@ -1,0 +1,172 @@
+// Deframer on the model's fronthaul RX words, checked against its counters and the frames.
+module tb_deframer_vectors;
+  import fhc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  // VECTORS
+  // Frames are found by their length fields. Idle words sit between them.
+  string vectors;
+  int    frame_start_word [$];
+  int    frame_words [$];
+  logic [23:0] words [$];
+
+  task automatic load_vectors();
+    int file, code;
+    logic [23:0] word;
+    int i;
+    file = $fopen({vectors, "/fh_rx_words.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open %s/fh_rx_words.txt", vectors);
+    while ($fscanf(file, "%h", word) == 1)
+      words.push_back(word);
+    $fclose(file);
+    i = 0;
+    while (i < words.size()) begin
+      if (words[i] == 24'h555555 && i + 14 <= words.size()) begin
+        logic [7:0] header [42];
+        int length;
+        for (int b = 0; b < 42; b++)
+          header[b] = words[i + b / 3][23 - 8 * (b % 3) -: 8];
+        length = 46;
+        for (int e = 0; e < 8; e++) begin
+          logic [95:0] field;
+          for (int b = 0; b < 12; b++)
+            field[95 - 8 * b -: 8] = header[28 + b];
+          length += (int'(field[95 - 12 * e -: 12]) + 7) / 8;
+        end
+        frame_start_word.push_back(i);
+        frame_words.push_back((length + 2) / 3);
+        i += (length + 2) / 3;
+      end else begin
+        i++;
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] frame_byte(int frame, int index);
+    return words[frame_start_word[frame] + index / 3][23 - 8 * (index % 3) -: 8];
+  endfunction
+
+  // DRIVE
+  // Frame f enters at the core cycle of its first word, in entries of one to four words.
+  logic        fh_rx_valid = 1'b0, fh_rx_start = 1'b0;
+  logic [2:0]  fh_rx_count = '0;
+  logic [95:0] fh_rx_words = '0;
+  int          cycle = 0;
+  logic [15:0] core_time;
+
+  assign core_time = 16'(cycle);
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors))
+      $fatal(1, "no +vectors= directory");
+    load_vectors();
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    for (int f = 0; f < frame_start_word.size(); f++) begin
+      int sent, start_cycle;
+      start_cycle = 100 + (frame_start_word[f] * 256) / 781;
+      while (cycle < start_cycle) @(negedge clk);
+      sent = 0;
+      while (sent < frame_words[f]) begin
+        int take;
+        take = ($urandom % 4 == 0) ? 1 + $urandom % 4 : 4;
+        if (take > frame_words[f] - sent) take = frame_words[f] - sent;
+        fh_rx_valid = 1'b1;
+        fh_rx_start = sent == 0;
+        fh_rx_count = 3'(take);
+        fh_rx_words = '0;
+        for (int k = 0; k < take; k++)
+          fh_rx_words[95 - 24 * k -: 24] = words[frame_start_word[f] + sent + k];
+        sent += take;
+        @(negedge clk);
+        fh_rx_valid = 1'b0;
+        fh_rx_start = 1'b0;
+        if ($urandom % 16 == 0) @(negedge clk);
+      end
+    end
+    repeat (600) @(negedge clk);
+    finish_run();
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT
+  logic        dfr_wr_en, dfr_commit;
+  logic [2:0]  dfr_wr_engine;
+  logic [7:0]  dfr_wr_addr;
+  logic [71:0] dfr_wr_data;
+  logic [1:0]  dfr_commit_slot;
+  logic [15:0] dfr_commit_bf_number;
+  logic [95:0] dfr_commit_length;
+  logic        good_frame;
+  logic [15:0] good_frame_sfd_time, good_frame_bf_number;
+  logic        fcs_error, header_error, sequence_gap, late_frame, frame_received, buffer_overflow;
+
+  fhc_deframer deframer (
+    .clk, .rst_n, .core_time,
+    .fh_rx_valid, .fh_rx_count, .fh_rx_words, .fh_rx_start, .fh_rx_link_up(1'b1),
+    .dfr_wr_en, .dfr_wr_engine, .dfr_wr_addr, .dfr_wr_data,
+    .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length,
+    .dl_acquired(1'b0), .dl_next_bf_number(16'd0), .dl_cycles_to_next(16'd0),
+    .good_frame, .good_frame_sfd_time, .good_frame_bf_number,
+    .fcs_error, .header_error, .sequence_gap, .late_frame, .frame_received, .buffer_overflow
+  );
+
+  // CHECK
+  logic [71:0] buffer [8][4][64];
+  int commits = 0, fcs = 0, headers = 0, gaps = 0, overflows = 0, content_errors = 0;
+  int frame_of_bf [int];
+
+  initial begin
+    wait (rst_n);
+    for (int f = 0; f < frame_start_word.size(); f++)
+      frame_of_bf[{frame_byte(f, 24), frame_byte(f, 25)}] = f;
+  end
+
+  always @(posedge clk) begin
+    if (dfr_wr_en)
+      buffer[dfr_wr_engine][dfr_wr_addr[7:6]][dfr_wr_addr[5:0]] <= dfr_wr_data;
+    fcs += int'(fcs_error);
+    headers += int'(header_error);
+    gaps += int'(sequence_gap);
+    overflows += int'(buffer_overflow);
+    if (dfr_commit) begin
+      int f, position;
+      commits++;
+      f = frame_of_bf[int'(dfr_commit_bf_number)];
+      position = 42;
+      for (int e = 0; e < 8; e++) begin
+        int length;
+        length = (int'(dfr_commit_length[12 * e +: 12]) + 7) / 8;
+        for (int i = 0; i < length; i++)
+          if (buffer[e][dfr_commit_slot][i / 9][71 - 8 * (i % 9) -: 8] !== frame_byte(f, position + i)) begin
+            if (content_errors < 5)
+              $display("BF %0d engine %0d byte %0d differs", dfr_commit_bf_number, e, i);
+            content_errors++;
+          end
+        position += length;
+      end
+    end
+  end
+
+  task automatic finish_run();
+    int file, want_commits, want_fcs, want_headers, want_gaps, want_missing;
+    file = $fopen({vectors, "/dl_counters.txt"}, "r");
+    if (file == 0 || $fscanf(file, "%h %h %h %h %h", want_commits, want_fcs, want_headers,
+                             want_gaps, want_missing) != 5)
+      $fatal(1, "cannot read %s/dl_counters.txt", vectors);
+    $display("%s: %0d frames, commits %0d/%0d, fcs %0d/%0d, header %0d/%0d, gaps %0d/%0d, content errors %0d, overflow %0d",
+             vectors, frame_start_word.size(), commits, want_commits, fcs, want_fcs, headers,
+             want_headers, gaps, want_gaps, content_errors, overflows);
+    if (commits == want_commits && fcs == want_fcs && headers == want_headers && gaps == want_gaps &&
+        content_errors == 0 && overflows == 0 && commits != 0)
+      $display("PASS tb_deframer_vectors");
+    else
+      $display("FAIL tb_deframer_vectors");
+    $finish;
+  endtask
+
+endmodule
