@@ -29,9 +29,14 @@ module fhc_fh_tx_bridge
   logic [ENTRY-1:0] write_data;
   logic             write_ready;
   logic             write_held;
-  logic [3:0]       write_address;
   logic             trained_sync;
-  logic [15:0]      frame_end_flags;
+  logic [3:0]       ends_binary;
+  logic [3:0]       ends_gray;
+  logic [3:0]       ends_sync;
+  logic [3:0]       ends_late;
+  logic [3:0]       ends_sent;
+  logic             end_sent;
+  logic             end_queued;
 
   fhc_fh_tx_core core (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -42,17 +47,11 @@ module fhc_fh_tx_bridge
     .fifo_held(write_held), .link_trained(trained_sync), .count_drop(count_drop)
   );
 
-  always_ff @(posedge clk_core) begin
-    if (write_valid && write_ready)
-      frame_end_flags[write_address] <= fh_tx_frame_end;
-  end
-
   // CROSSING
   logic             read_valid;
   logic [ENTRY-1:0] read_data;
   logic             read_enable;
   logic [4:0]       read_level;
-  logic [3:0]       read_address;
   logic             write_reset_n;
   logic             read_reset_n;
   logic             link_trained;
@@ -62,14 +61,44 @@ module fhc_fh_tx_bridge
   fhc_async_fifo #(.WIDTH(ENTRY), .DEPTH(16)) fifo (
     .write_clk(clk_core), .write_rst_n(rst_core_n),
     .write_valid(write_valid), .write_data(write_data), .write_ready(write_ready),
-    .write_held(write_held), .write_level(), .write_address(write_address),
+    .write_held(write_held), .write_level(), .write_address(),
     .write_reset_n(write_reset_n),
     .read_clk(clk_fh_tx), .read_rst_n(rst_fh_tx_n),
     .read_valid(read_valid), .read_data(read_data), .read_enable(read_enable),
-    .read_held(), .read_level(read_level), .read_address(read_address),
+    .read_held(), .read_level(read_level), .read_address(),
     .read_reset_n(read_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Frame ends written, in Gray code, in the crossing reset of the FIFO
+  always_ff @(posedge clk_core or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      ends_binary <= '0;
+      ends_gray   <= '0;
+    end else if (write_valid && write_ready && fh_tx_frame_end) begin
+      ends_binary <= ends_binary + 1'b1;
+      ends_gray   <= (ends_binary + 1'b1) ^ ((ends_binary + 1'b1) >> 1);
+    end
+  end
+
+  // One flop more than the write pointer, so that a counted end is already visible.
+  fhc_sync_2ff #(.WIDTH(4)) ends_count_sync (
+    .clk(clk_fh_tx), .rst_n(read_reset_n), .d(ends_gray), .q(ends_sync)
+  );
+
+  always_ff @(posedge clk_fh_tx or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      ends_late <= '0;
+      ends_sent <= '0;
+    end else begin
+      ends_late <= ends_sync;
+      if (end_sent)
+        ends_sent <= ends_sent + 1'b1;
+    end
+  end
+
+  assign end_queued = {ends_late[3], ^ends_late[3:2], ^ends_late[3:1], ^ends_late[3:0]}
+                   != ends_sent;
 
   fhc_sync_2ff trained_level_sync (
     .clk(clk_core), .rst_n(write_reset_n), .d(link_trained), .q(trained_sync)
@@ -85,7 +114,7 @@ module fhc_fh_tx_bridge
   fhc_fh_tx_link link (
     .clk(clk_fh_tx), .rst_n(rst_fh_tx_n),
     .fifo_valid(read_valid), .fifo_data(read_data), .fifo_read(read_enable),
-    .fifo_level(read_level), .fifo_address(read_address), .frame_end_flags(frame_end_flags),
+    .fifo_level(read_level), .end_queued(end_queued), .end_sent(end_sent),
     .link_word(fh_tx_word), .trained(link_trained), .underrun(link_underrun)
   );
 

@@ -16,8 +16,8 @@ module fhc_fh_tx_link
   input  logic [ENTRY-1:0] fifo_data,
   output logic             fifo_read,
   input  logic [4:0]       fifo_level,
-  input  logic [3:0]       fifo_address,
-  input  logic [15:0]      frame_end_flags,   // written with each entry in the core domain
+  input  logic             end_queued,        // more frame ends written than sent
+  output logic             end_sent,          // a frame end left the head
 
   output logic [WORD-1:0]  link_word,
   output logic             trained,
@@ -27,90 +27,107 @@ module fhc_fh_tx_link
   localparam int TRAINING_WORDS = 256;
   localparam int START_LEVEL    = 12;
 
-  logic [1:0]      entry_count;
-  logic            entry_start;
-  logic            entry_end;
-  logic [WORD-1:0] entry_word;
+  // HEAD ENTRY
+  // The head entry is taken out of the FIFO into a register, so the word multiplexer
+  // does not follow the LUT RAM read.
+  logic [ENTRY-1:0] head;
+  logic             head_valid;
+  logic             head_done;
+  logic [1:0]       head_count;
+  logic             head_start;
+  logic             head_end;
+  logic [WORD-1:0]  head_word;
+  logic             head_at_last;     // word_index is at the last word of the head
 
-  assign entry_count = fifo_data[4*WORD +: 2];
-  assign entry_start = fifo_data[4*WORD + 2];
-  assign entry_end   = fifo_data[4*WORD + 3];
+  assign head_count = head[4*WORD +: 2];
+  assign head_start = head[4*WORD + 2];
+  assign head_end   = head[4*WORD + 3];
+  assign fifo_read  = fifo_valid && (!head_valid || head_done);
 
   // STATE
-  logic [8:0] training_left;
-  logic [1:0] idle_counter;
-  logic [1:0] word_index;
-  logic [1:0] gap;
-  logic       sending;
-  logic       level_reached;
-  logic       end_visible;
-  logic [15:0] visible;
+  logic [8:0]      training_left;
+  logic [1:0]      idle_counter;
+  logic [1:0]      word_index;
+  logic [1:0]      gap;
+  logic            sending;
   logic [WORD-1:0] next_word;
 
   always_comb begin
     case (word_index)
-      2'd0:    entry_word = fifo_data[4*WORD-1 -: WORD];
-      2'd1:    entry_word = fifo_data[3*WORD-1 -: WORD];
-      2'd2:    entry_word = fifo_data[2*WORD-1 -: WORD];
-      default: entry_word = fifo_data[WORD-1:0];
+      2'd0:    head_word = head[4*WORD-1 -: WORD];
+      2'd1:    head_word = head[3*WORD-1 -: WORD];
+      2'd2:    head_word = head[2*WORD-1 -: WORD];
+      default: head_word = head[WORD-1:0];
     endcase
   end
 
-  // Entries from the head up to the level are visible. Their end flags were written
-  // before their pointer crossed, as the entries themselves. Head and level are
-  // registered together, and a result counts only while the head has not moved since.
-  logic [3:0] address_q;
-  logic [4:0] level_q;
-  logic       popped_q;
-  logic       popped_before;
-  logic       head_still;      // no pop in the last two cycles
-
-  assign head_still = !popped_q && !popped_before;
-
   always_comb begin
-    for (int i = 0; i < 16; i++)
-      visible[i] = 5'(4'(i - int'(address_q))) < level_q;
-  end
-
-  always_comb begin
-    fifo_read = 1'b0;
+    head_done = 1'b0;
     next_word = idle_counter == 0 ? '1 : '0;
     if (sending) begin
-      if (fifo_valid) begin
-        next_word = entry_word;
-        fifo_read = word_index == entry_count;
+      if (head_valid) begin
+        next_word = head_word;
+        head_done = head_at_last;
       end
-    end else if (trained && fifo_valid && !entry_start) begin
-      fifo_read = 1'b1;
+    end else if (trained && head_valid && !head_start) begin
+      head_done = 1'b1;
     end
+  end
+
+  // START CONDITIONS
+  // The level seen two cycles earlier counts entries behind the head then, and all of
+  // them are still queued unless an entry was discarded since, so a frame may wait for
+  // one entry more than twelve. The waiting frame is queued whole when its end is the
+  // head or a frame end is queued behind it.
+  logic [4:0] level_q;
+  logic       level_reached;
+  logic       discarded_q;
+  logic       discarded_before;
+  logic       whole_frame;
+
+  assign whole_frame = head_end || end_queued;
+  assign end_sent    = head_done && head_end;
+
+  always_ff @(posedge clk) begin
+    if (fifo_read)
+      head <= fifo_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_at_last <= 1'b0;
+    else if (fifo_read)
+      head_at_last <= fifo_data[4*WORD +: 2] == 2'd0;
+    else if (sending && head_valid && !head_done)
+      head_at_last <= word_index + 1'b1 == head_count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      training_left <= 9'(TRAINING_WORDS);
-      trained       <= 1'b0;
-      idle_counter  <= '0;
-      word_index    <= '0;
-      gap           <= '0;
-      sending       <= 1'b0;
-      level_reached <= 1'b0;
-      end_visible   <= 1'b0;
-      address_q     <= '0;
-      level_q       <= '0;
-      popped_q      <= 1'b0;
-      popped_before <= 1'b0;
-      underrun      <= 1'b0;
-      link_word     <= '0;
+      head_valid       <= 1'b0;
+      training_left    <= 9'(TRAINING_WORDS);
+      trained          <= 1'b0;
+      idle_counter     <= '0;
+      word_index       <= '0;
+      gap              <= '0;
+      sending          <= 1'b0;
+      level_q          <= '0;
+      level_reached    <= 1'b0;
+      discarded_q      <= 1'b0;
+      discarded_before <= 1'b0;
+      underrun         <= 1'b0;
+      link_word        <= '0;
     end else begin
-      link_word     <= next_word;
-      idle_counter  <= idle_counter + 1'b1;
-      underrun      <= 1'b0;
-      address_q     <= fifo_address;
-      level_q       <= fifo_level;
-      popped_q      <= fifo_read;
-      level_reached <= level_q >= 5'(START_LEVEL);
-      popped_before <= popped_q;
-      end_visible   <= |(frame_end_flags & visible);
+      link_word    <= next_word;
+      idle_counter <= idle_counter + 1'b1;
+      underrun     <= 1'b0;
+      head_valid   <= fifo_read || (head_valid && !head_done);
+
+      level_q          <= fifo_level;
+      level_reached    <= level_q >= 5'(START_LEVEL);
+      discarded_q      <= head_done && !sending;
+
+      discarded_before <= discarded_q;
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -121,9 +138,9 @@ module fhc_fh_tx_link
       end
 
       if (sending) begin
-        if (fifo_valid) begin
-          word_index <= fifo_read ? 2'd0 : word_index + 1'b1;
-          if (fifo_read && entry_end) begin
+        if (head_valid) begin
+          word_index <= head_done ? 2'd0 : word_index + 1'b1;
+          if (head_done && head_end) begin
             sending <= 1'b0;
             gap     <= '0;
           end
@@ -136,9 +153,8 @@ module fhc_fh_tx_link
       end else begin
         if (gap != 2'd2)
           gap <= gap + 1'b1;
-        // Level and end flag seen two cycles earlier still hold, as the head has not moved.
-        if (trained && gap != 0 && fifo_valid && entry_start && head_still
-            && (level_reached || end_visible)) begin
+        if (trained && gap != 0 && head_valid && head_start && !discarded_q && !discarded_before
+            && (level_reached || whole_frame)) begin
           sending    <= 1'b1;
           word_index <= '0;
         end

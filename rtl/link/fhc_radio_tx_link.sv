@@ -26,80 +26,105 @@ module fhc_radio_tx_link
   localparam int BF_WORDS       = RADIO_PAYLOAD_WORDS + 1;
   localparam int START_LEVEL    = 12;
 
-  logic [1:0] entry_count;
-  logic       entry_first;
-  logic       entry_last;
-  logic [WORD-1:0] entry_word;
+  // HEAD ENTRY
+  // The head entry is taken out of the FIFO into a register, so the word multiplexer
+  // does not follow the LUT RAM read.
+  logic [ENTRY-1:0] head;
+  logic             head_valid;
+  logic             head_done;
+  logic [1:0]       head_count;
+  logic             head_first;
+  logic             head_last;
+  logic [WORD-1:0]  head_word;
+  logic             head_at_last;     // word_index is at the last word of the head
 
-  assign entry_count = fifo_data[4*WORD +: 2];
-  assign entry_first = fifo_data[4*WORD + 2];
-  assign entry_last  = fifo_data[4*WORD + 3];
+  assign head_count = head[4*WORD +: 2];
+  assign head_first = head[4*WORD + 2];
+  assign head_last  = head[4*WORD + 3];
+  assign fifo_read  = fifo_valid && (!head_valid || head_done);
 
   // STATE
-  logic [8:0] training_left;
-  logic [1:0] idle_counter;
-  logic [1:0] word_index;
-  logic       sending;
-  logic       padding;
-  logic [8:0] words_sent;
-  logic       level_reached;
-  logic [4:0] level_q;
-  logic       popped_q;
-  logic       popped_before;
-  logic       head_still;      // no pop in the last two cycles
-
-  assign head_still = !popped_q && !popped_before;
+  logic [8:0]      training_left;
+  logic [1:0]      idle_counter;
+  logic [1:0]      word_index;
+  logic            sending;
+  logic            padding;
+  logic [8:0]      words_sent;
+  logic [4:0]      level_q;
+  logic            level_reached;
+  logic            discarded_q;
+  logic            discarded_before;
   logic [WORD-1:0] next_word;
 
   always_comb begin
     case (word_index)
-      2'd0:    entry_word = fifo_data[WORD-1:0];
-      2'd1:    entry_word = fifo_data[2*WORD-1 -: WORD];
-      2'd2:    entry_word = fifo_data[3*WORD-1 -: WORD];
-      default: entry_word = fifo_data[4*WORD-1 -: WORD];
+      2'd0:    head_word = head[WORD-1:0];
+      2'd1:    head_word = head[2*WORD-1 -: WORD];
+      2'd2:    head_word = head[3*WORD-1 -: WORD];
+      default: head_word = head[4*WORD-1 -: WORD];
     endcase
   end
 
   always_comb begin
-    fifo_read = 1'b0;
+    head_done = 1'b0;
     next_word = idle_counter == 0 ? '1 : '0;
     if (sending) begin
-      if (fifo_valid) begin
-        next_word = entry_word;
-        fifo_read = word_index == entry_count;
+      if (head_valid) begin
+        next_word = head_word;
+        head_done = head_at_last;
       end else begin
         next_word = '0;
       end
     end else if (padding) begin
       next_word = '0;
-    end else if (trained && fifo_valid && !entry_first) begin
-      fifo_read = 1'b1;
+    end else if (trained && head_valid && !head_first) begin
+      head_done = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_read)
+      head <= fifo_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_at_last <= 1'b0;
+    else if (fifo_read)
+      head_at_last <= fifo_data[4*WORD +: 2] == 2'd0;
+    else if (sending && head_valid && !head_done)
+      head_at_last <= word_index + 1'b1 == head_count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      training_left <= 9'(TRAINING_WORDS);
-      trained       <= 1'b0;
-      idle_counter  <= '0;
-      word_index    <= '0;
-      sending       <= 1'b0;
-      padding       <= 1'b0;
-      words_sent    <= '0;
-      level_reached <= 1'b0;
-      level_q       <= '0;
-      popped_q      <= 1'b0;
-      popped_before <= 1'b0;
-      underrun      <= 1'b0;
-      link_word     <= '0;
+      head_valid       <= 1'b0;
+      training_left    <= 9'(TRAINING_WORDS);
+      trained          <= 1'b0;
+      idle_counter     <= '0;
+      word_index       <= '0;
+      sending          <= 1'b0;
+      padding          <= 1'b0;
+      words_sent       <= '0;
+      level_q          <= '0;
+      level_reached    <= 1'b0;
+      discarded_q      <= 1'b0;
+      discarded_before <= 1'b0;
+      underrun         <= 1'b0;
+      link_word        <= '0;
     end else begin
-      link_word     <= next_word;
-      idle_counter  <= idle_counter + 1'b1;
-      underrun      <= 1'b0;
-      level_q       <= fifo_level;
-      popped_q      <= fifo_read;
-      level_reached <= level_q >= 5'(START_LEVEL);
-      popped_before <= popped_q;
+      link_word    <= next_word;
+      idle_counter <= idle_counter + 1'b1;
+      underrun     <= 1'b0;
+      head_valid   <= fifo_read || (head_valid && !head_done);
+
+      // The FIFO level seen two cycles earlier counts only entries behind the head then,
+      // and all of them are still queued unless an entry was discarded since. The head
+      // adds one, so a BF may wait for one entry more than twelve.
+      level_q          <= fifo_level;
+      level_reached    <= level_q >= 5'(START_LEVEL);
+      discarded_q      <= head_done && !sending;
+      discarded_before <= discarded_q;
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -109,9 +134,9 @@ module fhc_radio_tx_link
 
       if (sending) begin
         words_sent <= words_sent + 1'b1;
-        if (fifo_valid) begin
-          word_index <= fifo_read ? 2'd0 : word_index + 1'b1;
-          if (fifo_read && entry_last)
+        if (head_valid) begin
+          word_index <= head_done ? 2'd0 : word_index + 1'b1;
+          if (head_done && head_last)
             sending <= 1'b0;
         end else begin
           underrun   <= 1'b1;
@@ -123,9 +148,8 @@ module fhc_radio_tx_link
         words_sent <= words_sent + 1'b1;
         if (words_sent == 9'(BF_WORDS - 1))
           padding <= 1'b0;
-      end else if (trained && fifo_valid && entry_first && level_reached && head_still) begin
-        // The level seen two cycles earlier can only have grown since, as the head has
-        // not moved.
+      end else if (trained && head_valid && head_first && level_reached
+                   && !discarded_q && !discarded_before) begin
         sending    <= 1'b1;
         words_sent <= '0;
         word_index <= '0;
