@@ -1,60 +1,124 @@
 // CRC helpers for the fronthaul frames.
 package fhc_crc_pkg;
 
-  // Ethernet CRC-32, reflected, one byte.
-  function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] data);
-    logic [31:0] next;
-    next = crc ^ {24'd0, data};
-    for (int i = 0; i < 8; i++)
-      next = next[0] ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
-    return next;
-  endfunction
+  // BIT-SERIAL REFERENCE
+  // These define the codes. The hardware uses the XOR matrices derived from them below,
+  // because a synthesized bit-serial loop leaves a chain about twenty LUTs deep.
 
-  // Bytes in stream order, first byte in the top bits.
-  function automatic logic [31:0] crc32_word32(logic [31:0] crc, logic [31:0] data);
+  // Ethernet CRC-32, reflected, bytes from the top of data.
+  function automatic logic [31:0] crc32_serial(logic [31:0] crc, logic [95:0] data, int bytes);
     logic [31:0] next;
     next = crc;
-    for (int i = 0; i < 4; i++)
-      next = crc32_byte(next, data[31-8*i -: 8]);
+    for (int i = 0; i < bytes; i++) begin
+      next = next ^ {24'd0, data[95-8*i -: 8]};
+      for (int b = 0; b < 8; b++)
+        next = next[0] ? (next >> 1) ^ 32'hEDB88320 : next >> 1;
+    end
     return next;
   endfunction
 
-  function automatic logic [31:0] crc32_word96(logic [31:0] crc, logic [95:0] data);
-    logic [31:0] next;
-    next = crc;
-    for (int i = 0; i < 12; i++)
-      next = crc32_byte(next, data[95-8*i -: 8]);
-    return next;
-  endfunction
-
-  function automatic logic [31:0] crc32_bytes(logic [31:0] crc, logic [31:0] data, int count);
-    logic [31:0] next;
-    next = crc;
-    for (int i = 0; i < count; i++)
-      next = crc32_byte(next, data[31-8*i -: 8]);
-    return next;
-  endfunction
-
-  // The first count bytes of data, count from 0 to 4. Each length is its own XOR tree
-  // and the count only selects, which keeps the byte steps out of a mux chain.
-  function automatic logic [31:0] crc32_partial32(logic [31:0] crc, logic [31:0] data,
-                                                  logic [2:0] count);
-    case (count)
-      3'd0: return crc;
-      3'd1: return crc32_bytes(crc, data, 1);
-      3'd2: return crc32_bytes(crc, data, 2);
-      3'd3: return crc32_bytes(crc, data, 3);
-      default: return crc32_bytes(crc, data, 4);
-    endcase
-  endfunction
-
-  // CRC-16/CCITT-FALSE over the top bits of data, continuing from crc.
-  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [143:0] data, int bits);
+  // CRC-16/CCITT-FALSE, bits from the top of data.
+  function automatic logic [15:0] crc16_serial(logic [15:0] crc, logic [143:0] data, int bits);
     logic [15:0] next;
     next = crc;
     for (int i = 143; i > 143 - bits; i--)
       next = (next[15] ^ data[i]) ? {next[14:0], 1'b0} ^ 16'h1021 : {next[14:0], 1'b0};
     return next;
+  endfunction
+
+  // XOR MATRICES
+  // Row i selects the state and data bits whose XOR gives output bit i.
+  typedef logic [127:0] crc32_matrix_t [32];   // state in [127:96], data in [95:0]
+  typedef logic [159:0] crc16_matrix_t [16];   // state in [159:144], data in [143:0]
+
+  function automatic crc32_matrix_t crc32_matrix(int bytes);
+    crc32_matrix_t rows;
+    for (int i = 0; i < 32; i++)
+      rows[i] = '0;
+    for (int j = 0; j < 128; j++) begin
+      logic [31:0] column;
+      if (j >= 96)
+        column = crc32_serial(32'd1 << (j - 96), 96'd0, bytes);
+      else
+        column = crc32_serial(32'd0, 96'd1 << j, bytes);
+      for (int i = 0; i < 32; i++)
+        rows[i] = rows[i] | (128'(column[i]) << j);
+    end
+    return rows;
+  endfunction
+
+  function automatic crc16_matrix_t crc16_matrix(int bits);
+    crc16_matrix_t rows;
+    for (int i = 0; i < 16; i++)
+      rows[i] = '0;
+    for (int j = 0; j < 160; j++) begin
+      logic [15:0] column;
+      if (j >= 144)
+        column = crc16_serial(16'd1 << (j - 144), 144'd0, bits);
+      else
+        column = crc16_serial(16'd0, 144'd1 << j, bits);
+      for (int i = 0; i < 16; i++)
+        rows[i] = rows[i] | (160'(column[i]) << j);
+    end
+    return rows;
+  endfunction
+
+  localparam crc32_matrix_t CRC32_BYTES1 = crc32_matrix(1);
+  localparam crc32_matrix_t CRC32_BYTES2 = crc32_matrix(2);
+  localparam crc32_matrix_t CRC32_BYTES3 = crc32_matrix(3);
+  localparam crc32_matrix_t CRC32_BYTES4 = crc32_matrix(4);
+  localparam crc32_matrix_t CRC32_BYTES12 = crc32_matrix(12);
+  localparam crc16_matrix_t CRC16_BITS32 = crc16_matrix(32);
+  localparam crc16_matrix_t CRC16_BITS112 = crc16_matrix(112);
+  localparam crc16_matrix_t CRC16_BITS144 = crc16_matrix(144);
+
+  function automatic logic [31:0] crc32_apply(crc32_matrix_t rows, logic [31:0] crc, logic [95:0] data);
+    logic [31:0] next;
+    for (int i = 0; i < 32; i++)
+      next[i] = ^({crc, data} & rows[i]);
+    return next;
+  endfunction
+
+  function automatic logic [15:0] crc16_apply(crc16_matrix_t rows, logic [15:0] crc, logic [143:0] data);
+    logic [15:0] next;
+    for (int i = 0; i < 16; i++)
+      next[i] = ^({crc, data} & rows[i]);
+    return next;
+  endfunction
+
+  // STREAM STEPS
+  // Bytes in stream order, first byte in the top bits.
+  function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] data);
+    return crc32_apply(CRC32_BYTES1, crc, {data, 88'd0});
+  endfunction
+
+  function automatic logic [31:0] crc32_word32(logic [31:0] crc, logic [31:0] data);
+    return crc32_apply(CRC32_BYTES4, crc, {data, 64'd0});
+  endfunction
+
+  function automatic logic [31:0] crc32_word96(logic [31:0] crc, logic [95:0] data);
+    return crc32_apply(CRC32_BYTES12, crc, data);
+  endfunction
+
+  // The first count bytes of data, count from 0 to 4.
+  function automatic logic [31:0] crc32_partial32(logic [31:0] crc, logic [31:0] data,
+                                                  logic [2:0] count);
+    case (count)
+      3'd0: return crc;
+      3'd1: return crc32_apply(CRC32_BYTES1, crc, {data, 64'd0});
+      3'd2: return crc32_apply(CRC32_BYTES2, crc, {data, 64'd0});
+      3'd3: return crc32_apply(CRC32_BYTES3, crc, {data, 64'd0});
+      default: return crc32_apply(CRC32_BYTES4, crc, {data, 64'd0});
+    endcase
+  endfunction
+
+  // CRC-16 over the top 32, 112 or 144 bits of data, continuing from crc.
+  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [143:0] data, int bits);
+    case (bits)
+      32: return crc16_apply(CRC16_BITS32, crc, data);
+      112: return crc16_apply(CRC16_BITS112, crc, data);
+      default: return crc16_apply(CRC16_BITS144, crc, data);
+    endcase
   endfunction
 
   // The 18 metadata bytes before the header CRC.
