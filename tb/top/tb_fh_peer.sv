@@ -49,6 +49,7 @@ module tb_fh_peer #(
   bit         tx_sfd_seen [BF_PER_RADIO_FRAME];
   realtime    rx_sfd_time [BF_PER_RADIO_FRAME];
   int         last_tx_bfn = -1;
+  int         header_bfn = -1;      // BF number of the latest frame header on fh TX
   int         capped_segments = 0;
   int         max_segment = 0;
   int         discard_frames = 0;
@@ -232,6 +233,7 @@ module tb_fh_peer #(
           queue_bytes[rx_slot] = frame_total;
           queue_forward[rx_slot] = !scripted && forwarded({frame[24], frame[25]});
           queue_decided[rx_slot] = 1;
+          header_bfn = {frame[24], frame[25]};
         end
         if (frame_bytes >= frame_total) begin
           in_frame = 0;

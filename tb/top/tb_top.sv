@@ -305,12 +305,14 @@ module tb_top;
   end
 
   // SMOOTHING OVERFLOW
-  // Read as soon as the last frame of the case is in, before the windows that follow it
+  // Read as soon as the header of the last frame of the case is out, before the next
+  // window closes, because the samples that follow the case can trip the cap.
   logic [31:0] overflow_at_end [8];
   bit          overflow_read = 0;
 
   initial begin : overflow_capture
-    wait (peer.ul_done);
+    wait (radio_start);
+    wait (peer.started && peer.header_bfn == bf_add(radio.first_bfn, 2 * (num_frames - 1)));
     for (int e = 0; e < 8; e++) bus_read(REG_SMOOTH_OVERFLOW + 12'(4 * e), overflow_at_end[e]);
     overflow_read = 1;
   end
