@@ -70,6 +70,7 @@ module fhc_fh_rx_link
   // positions 1 to 3). A longer run is a gap. A frame word after two or more idle-looking
   // words opens an entry with the start flag.
   logic            idle_like;
+  logic            new_entry;
   logic            in_frame;
   logic [1:0]      run;
   logic [1:0]      slot;
@@ -85,6 +86,14 @@ module fhc_fh_rx_link
   logic            before_zeros;      // the word before that was all zeros
 
   assign idle_like  = position == 0 ? all_ones : all_zeros;
+  assign new_entry  = !idle_like && (!in_frame || run >= 2'd2);
+
+  // Every word is written into the slot it would take, kept or not, which keeps the
+  // slot enables short. A word that is not kept leaves the slot free.
+  always_ff @(posedge clk) begin
+    if (valid)
+      entry_word[new_entry ? 2'd0 : slot] <= word;
+  end
   assign fifo_valid = pending;
   assign fifo_data  = {dropped, pending_start, pending_last,
                        entry_word[0], entry_word[1], entry_word[2], entry_word[3]};
@@ -148,8 +157,7 @@ module fhc_fh_rx_link
           if (run != 2'd3)
             run <= run + 1'b1;
           if (in_frame) begin
-            entry_word[slot] <= word;
-            slot             <= slot + 1'b1;
+            slot <= slot + 1'b1;
             if (run != 0 || slot == 2'd3) begin
               pending       <= 1'b1;
               pending_last  <= slot;
@@ -162,14 +170,12 @@ module fhc_fh_rx_link
           end
         end else begin
           run <= '0;
-          if (!in_frame || run >= 2'd2) begin
-            entry_word[0] <= word;
+          if (new_entry) begin
             slot          <= 2'd1;
             entry_start   <= 1'b1;
             in_frame      <= 1'b1;
           end else begin
-            entry_word[slot] <= word;
-            slot             <= slot + 1'b1;
+            slot <= slot + 1'b1;
             if (slot == 2'd3) begin
               pending       <= 1'b1;
               pending_last  <= slot;

@@ -38,6 +38,7 @@ module fhc_fh_tx_link
   logic             head_end;
   logic [WORD-1:0]  head_word;
   logic             head_at_last;     // word_index is at the last word of the head
+  logic             discard;          // the head is the rest of a cut BF or frame
 
   assign head_count = head[4*WORD +: 2];
   assign head_start = head[4*WORD + 2];
@@ -69,7 +70,7 @@ module fhc_fh_tx_link
         next_word = head_word;
         head_done = head_at_last;
       end
-    end else if (trained && head_valid && !head_start) begin
+    end else if (discard) begin
       head_done = 1'b1;
     end
   end
@@ -91,6 +92,15 @@ module fhc_fh_tx_link
   always_ff @(posedge clk) begin
     if (fifo_read)
       head <= fifo_data;
+  end
+
+  // Orphan entries are dropped one cycle after they reach the head, which keeps the
+  // pop enable short.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      discard <= 1'b0;
+    else
+      discard <= trained && head_valid && !head_start && !sending && !discard;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -37,6 +37,7 @@ module fhc_radio_tx_link
   logic             head_last;
   logic [WORD-1:0]  head_word;
   logic             head_at_last;     // word_index is at the last word of the head
+  logic             discard;          // the head is the rest of a cut BF or frame
 
   assign head_count = head[4*WORD +: 2];
   assign head_first = head[4*WORD + 2];
@@ -77,7 +78,7 @@ module fhc_radio_tx_link
       end
     end else if (padding) begin
       next_word = '0;
-    end else if (trained && head_valid && !head_first) begin
+    end else if (discard) begin
       head_done = 1'b1;
     end
   end
@@ -85,6 +86,15 @@ module fhc_radio_tx_link
   always_ff @(posedge clk) begin
     if (fifo_read)
       head <= fifo_data;
+  end
+
+  // Orphan entries are dropped one cycle after they reach the head, which keeps the
+  // pop enable short.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      discard <= 1'b0;
+    else
+      discard <= trained && head_valid && !head_first && !sending && !padding && !discard;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
