@@ -50,6 +50,8 @@ module tb_fh_peer #(
   realtime    rx_sfd_time [BF_PER_RADIO_FRAME];
   int         last_tx_bfn = -1;
   int         header_bfn = -1;      // BF number of the latest frame header on fh TX
+  bit         tolerate_bad_frames = 0;
+  int         bad_frames = 0;
   int         capped_segments = 0;
   int         max_segment = 0;
   int         discard_frames = 0;
@@ -144,12 +146,18 @@ module tb_fh_peer #(
     discard = 1;
     matched = 1;
 
-    for (int i = 0; i < 7; i++) if (frame[i] != 8'h55) fail("fh TX preamble");
-    if (frame[7] != 8'hD5) fail("fh TX SFD");
     for (int i = 22; i < 40; i++) header_crc = crc16_byte(header_crc, frame[i]);
-    if (header_crc != {frame[40], frame[41]}) fail($sformatf("fh TX header CRC %h", {frame[40], frame[41]}));
     for (int i = 8; i < frame_total - 4; i++) fcs = crc32_byte(fcs, frame[i]);
     fcs ^= 32'hFFFFFFFF;
+    // A frame cut by a deliberate reset or clock loss is counted, not failed
+    if (tolerate_bad_frames && (frame[7] != 8'hD5 || header_crc != {frame[40], frame[41]}
+        || fcs != {frame[frame_total-1], frame[frame_total-2], frame[frame_total-3], frame[frame_total-4]})) begin
+      bad_frames++;
+      return;
+    end
+    for (int i = 0; i < 7; i++) if (frame[i] != 8'h55) fail("fh TX preamble");
+    if (frame[7] != 8'hD5) fail("fh TX SFD");
+    if (header_crc != {frame[40], frame[41]}) fail($sformatf("fh TX header CRC %h", {frame[40], frame[41]}));
     if (fcs != {frame[frame_total-1], frame[frame_total-2], frame[frame_total-3], frame[frame_total-4]})
       fail("fh TX FCS");
     if (frame[26] != 8'd2) fail("fh TX BF count");

@@ -37,6 +37,7 @@ module tb_radio_board #(
   logic [43:0] source [MAX_BF][BF_WORDS];
   realtime     marker_time [BF_PER_RADIO_FRAME];   // pin time of each marker, by BF number
   int          sent_bfs = 0;       // BFs sent, counting the lead-in
+  int          missed_bfs = 0;
 
   // RADIO TX EXPECTATION
   logic [43:0] expected [MAX_BF][BF_WORDS];
@@ -171,6 +172,11 @@ module tb_radio_board #(
       if (training < 256) begin
         training++;
       end else if (word_in_bf < 0 && $realtime >= first_bf_time + bf_index * BF_PERIOD) begin
+        // BFs whose time passed while the link clock was stopped are lost, as on a board
+        while ($realtime >= first_bf_time + (bf_index + 1) * BF_PERIOD) begin
+          bf_index++;
+          missed_bfs++;
+        end
         word_in_bf = 0;
         marker_time[bf_add(first_bfn, bf_index - lead_in)] = $realtime;
       end

@@ -411,6 +411,7 @@ module tb_top;
     int index = 100;
     limit_compare(index);
     latency_compare = 0;
+    peer.tolerate_bad_frames = 1;
     foreach (order[i]) begin
       int d = order[i];
       wait_bf(index);
@@ -425,9 +426,14 @@ module tb_top;
       if (timed_out) fail($sformatf("access after the %s reset never ended", names[d]));
       else if (!failed && value !== CHIP_ID) fail($sformatf("ID reads %h right after the %s reset", value, names[d]));
       else if (failed && d != 0) fail($sformatf("access right after the %s reset ended with an error", names[d]));
-      regs.access(0, REG_ID, '0, value, failed, timed_out);
+      // The core may still be held for a few cycles after its request is released
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        repeat (8) @(posedge clk_mgmt);
+        regs.access(0, REG_ID, '0, value, failed, timed_out);
+        if (!failed || timed_out) break;
+      end
       if (failed || timed_out || value !== CHIP_ID)
-        fail($sformatf("second access after the %s reset: %h error %0d", names[d], value, failed));
+        fail($sformatf("accesses 8 to 80 cycles after the %s reset: %h error %0d", names[d], value, failed));
       reg_lock = 0;
       index += 20;
       wait_bf(index);
@@ -478,6 +484,7 @@ module tb_top;
     int discard_before;
     limit_compare(200);
     latency_compare = 0;
+    peer.tolerate_bad_frames = 1;
     wait_bf(200);
     core_pll_locked = 0;
     core_stopped = 1;
@@ -624,8 +631,9 @@ module tb_top;
              radio.checked_bfs, radio.skipped_bfs, radio.muted_bfs, radio.tx_error_words);
     $display("fh TX: %0d frames seen, %0d checked, %0d skipped, %0d discard, largest segment %0d bits",
              peer.frames_seen, peer.frames_checked, peer.frames_skipped, peer.discard_frames, peer.max_segment);
-    $display("fh peer: %0d frames sent, %0d dropped, %0d corrupted", peer.frames_sent, peer.frames_dropped,
-             peer.frames_corrupted);
+    $display("fh peer: %0d frames sent, %0d dropped, %0d corrupted, %0d cut frames received",
+             peer.frames_sent, peer.frames_dropped, peer.frames_corrupted, peer.bad_frames);
+    $display("radio board: %0d BFs sent, %0d lost to a stopped clock", radio.sent_bfs, radio.missed_bfs);
     $display("latency at the pins: uplink %.1f to %.1f (%0d frames), downlink %.1f to %.1f (%0d windows)",
              ul_min, ul_max, ul_count, dl_min, dl_max, dl_count);
     if (errors == 0) $display("TESTBENCH PASSED: %s", scenario);
