@@ -2,7 +2,7 @@
 # Core-domain unit tests. Exits non-zero if any test fails or cannot run.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/core/unit"
+build="${CORE_BUILD:-$root/build/core/unit}"
 mkdir -p "$build"
 status=0
 
@@ -49,24 +49,25 @@ run() {
 }
 
 cd "$root"
-common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv rtl/core/fhc_crc_pkg.sv rtl/core/fhc_core_fifo.sv"
+core=${CORE_RTL:-rtl/core}
+common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv $core/fhc_crc_pkg.sv $core/fhc_core_fifo.sv"
 
 # SAMPLE BUFFER
 rm -f "$build/tb_ul_sample_buffer.vvp"
-compile icarus tb_ul_sample_buffer rtl/common/fhc_sram_1r1w.sv rtl/core/fhc_ul_sample_buffer.sv \
+compile icarus tb_ul_sample_buffer rtl/common/fhc_sram_1r1w.sv $core/fhc_ul_sample_buffer.sv \
   tb/unit/core/tb_ul_sample_buffer.sv && run tb_ul_sample_buffer tb_ul_sample_buffer
 
 # FRAMER AND DEFRAMER LOOPBACK
-compile verilator tb_frame_loopback $common rtl/core/fhc_framer.sv rtl/core/fhc_deframer.sv \
+compile verilator tb_frame_loopback $common $core/fhc_framer.sv $core/fhc_deframer.sv \
   tb/unit/core/tb_frame_loopback.sv && run tb_frame_loopback tb_frame_loopback
 
 # TIMING, REGISTERS AND LATENCY
-compile verilator tb_core_timing rtl/common/fhc_pkg.sv rtl/core/fhc_core_timing.sv rtl/core/fhc_core_regs.sv \
+compile verilator tb_core_timing rtl/common/fhc_pkg.sv $core/fhc_core_timing.sv $core/fhc_core_regs.sv \
   tb/unit/core/tb_core_timing.sv && run tb_core_timing tb_core_timing
 
 # FRAMER AGAINST MODEL FRAMES
 vectors="$root/build/core/vectors"
-if compile verilator tb_framer_vectors $common rtl/core/fhc_framer.sv tb/unit/core/tb_framer_vectors.sv; then
+if compile verilator tb_framer_vectors $common $core/fhc_framer.sv tb/unit/core/tb_framer_vectors.sv; then
   for case in cap_noise ci_lte_r2 loss_ratio_change; do
     if python3 model/make_vectors.py --case "tests/cases/model/$case.json" --out "$vectors/$case" \
         >"$build/vectors_$case.log" 2>&1; then
@@ -79,7 +80,7 @@ if compile verilator tb_framer_vectors $common rtl/core/fhc_framer.sv tb/unit/co
 fi
 
 # DEFRAMER AGAINST MODEL COUNTERS
-if compile verilator tb_deframer_vectors $common rtl/core/fhc_deframer.sv tb/unit/core/tb_deframer_vectors.sv; then
+if compile verilator tb_deframer_vectors $common $core/fhc_deframer.sv tb/unit/core/tb_deframer_vectors.sv; then
   for case in cap_noise ci_lte_r2 loss_ratio_change; do
     if [ -f "$vectors/$case/fh_rx_words.txt" ]; then
       run tb_deframer_vectors "tb_deframer_vectors_$case" "+vectors=$vectors/$case"

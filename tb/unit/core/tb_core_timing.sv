@@ -258,11 +258,7 @@ module tb_core_timing;
       check_register("UL_LATENCY_LAST", 12'h058, 456 + UL_CROSSING);
     end
 
-    // LATENCY_CLEAR alone, then together with a sample
-    register_write(12'h048, 0);
-    check_register("UL_LATENCY_MIN after clear", 12'h050, 32'hFFFFFFFF);
-    check_register("UL_LATENCY_MAX after clear", 12'h054, 0);
-    check_register("UL_LATENCY_LAST after clear", 12'h058, 456 + UL_CROSSING);
+    // LATENCY_CLEAR together with a sample, then alone
     begin
       int marker_at;
       @(negedge clk);
@@ -271,7 +267,6 @@ module tb_core_timing;
       marker_at = cycle;
       @(negedge clk);
       ul_marker = 1'b0;
-      check_register("UL_LATENCY_MIN unchanged", 12'h050, 32'hFFFFFFFF);
       wait_until(marker_at + 500);
       // The sample is registered one cycle after the accepted frame start, so the clear
       // goes in that cycle.
@@ -288,7 +283,12 @@ module tb_core_timing;
       access_write = 1'b0;
       check_register("UL_LATENCY_MIN with clear", 12'h050, 501 + UL_CROSSING);
       check_register("UL_LATENCY_MAX with clear", 12'h054, 501 + UL_CROSSING);
+      check_register("UL_LATENCY_LAST with clear", 12'h058, 501 + UL_CROSSING);
     end
+    register_write(12'h048, 0);
+    check_register("UL_LATENCY_MIN after clear", 12'h050, 32'hFFFFFFFF);
+    check_register("UL_LATENCY_MAX after clear", 12'h054, 0);
+    check_register("UL_LATENCY_LAST after clear", 12'h058, 501 + UL_CROSSING);
 
     // DOWNLINK ACQUISITION AND PLAYOUT
     begin
