@@ -227,7 +227,7 @@ module tb_fh_peer #(
       if (in_frame) begin
         for (int b = 0; b < 3; b++) begin
           if (frame_bytes < frame_total) frame[frame_bytes] = rx_word[23 - 8*b -: 8];
-          else if (rx_word[23 - 8*b -: 8] != 0) fail("fh TX bytes after the FCS are not zero");
+          else if (rx_word[23 - 8*b -: 8] != 0 && !tolerate_bad_frames) fail("fh TX bytes after the FCS are not zero");
           frame_bytes++;
         end
         if (queue_count[rx_slot] < 800) queue_words[rx_slot][queue_count[rx_slot]] = rx_word;

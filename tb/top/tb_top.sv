@@ -374,6 +374,7 @@ module tb_top;
     logic [31:0] value;
     int stop_index = 300;
     int discard_before;
+    int recovered;
     limit_compare(stop_index);
     wait_bf(stop_index);
     discard_before = peer.discard_frames;
@@ -389,8 +390,17 @@ module tb_top;
     bus_read(REG_ALARM, value);
     if (value[0] !== 1'b1) fail("ALARM bit 0 not set after the radio RX clock stopped");
     bus_write(REG_ALARM, 32'h1);
-    bus_read(REG_LINK_STATUS, value);
-    if (value[0] !== 1'b1 || value[2] !== 1'b1) fail($sformatf("radio RX not reacquired: LINK_STATUS %h", value));
+    // The link must be up and acquired before the next symbol start (slot offset 550)
+    recovered = -1;
+    for (int k = 0; k < 240 && recovered < 0; k++) begin
+      bus_read(REG_LINK_STATUS, value);
+      if (value[0] === 1'b1 && value[2] === 1'b1) recovered = k;
+      else #(BF_PERIOD);
+    end
+    if (recovered < 0 || radio.sent_bfs >= radio.lead_in + 548)
+      fail($sformatf("radio RX not reacquired before the next symbol start: LINK_STATUS %h", value));
+    else
+      $display("radio RX up and acquired %0d BFs after its clock returned", recovered + 8);
     if (peer.discard_frames == discard_before) fail("no discard window while the radio RX clock was stopped");
     if (radio.muted_bfs == 0) fail("no muted radio TX BF after the radio RX clock stopped");
     // Recovery at the next symbol start (slot offset 550) and beyond
