@@ -460,8 +460,7 @@ module fhc_chip_top
                                    eng_out_bf_number[4], eng_out_bf_number[5],
                                    eng_out_bf_number[6], eng_out_bf_number[7],
                                    eng_out_symbol_start[7:1], eng_out_slot_start[7:1],
-                                   missing_window[7:1], decode_error, dfr_commit_slot,
-                                   access_request[33:32]};
+                                   missing_window[7:1], decode_error, dfr_commit_slot};
 
   // DOWNLINK SAMPLE BUFFER
   logic         dl_beat_valid, dl_beat_first;
@@ -538,6 +537,10 @@ module fhc_chip_top
   logic        access_valid, access_done;
   logic [44:0] access_request;
   logic [31:0] access_rdata;
+
+  // the register block decodes word addresses
+  logic unused_byte_address;
+  assign unused_byte_address = ^access_request[33:32];
 
   fhc_core_regs registers (
     .clk                (clk_core),
