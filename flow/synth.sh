@@ -40,7 +40,7 @@ python3 "$root/flow/gated_clock.py" "$out/elaborated.json" "$out/ungated.json" \
 # Buffers of 128 words or more go to EBR, as the memory plan has them.
 yosys -q -l "$out/synth.log" -p "
   read_json $out/ungated.json
-  setattr -set ram_style \"block\" t:\$mem_v2 r:SIZE>=128
+  setattr -set ram_style \"block\" t:\$mem_v2 r:SIZE>=128 %i r:WR_PORTS>=1 %i
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/utilization.rpt stat
 "
