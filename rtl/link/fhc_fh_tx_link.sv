@@ -33,6 +33,7 @@ module fhc_fh_tx_link
   logic [ENTRY-1:0] head;
   logic             head_valid;
   logic             head_done;
+  logic             head_free;
   logic [1:0]       head_count;
   logic             head_start;
   logic             head_end;
@@ -43,7 +44,8 @@ module fhc_fh_tx_link
   assign head_count = head[4*WORD +: 2];
   assign head_start = head[4*WORD + 2];
   assign head_end   = head[4*WORD + 3];
-  assign fifo_read  = fifo_valid && (!head_valid || head_done);
+  assign head_free  = !head_valid || head_done;
+  assign fifo_read  = fifo_valid && head_free;
 
   // STATE
   logic [8:0]      training_left;
@@ -89,8 +91,10 @@ module fhc_fh_tx_link
   assign whole_frame = head_end || end_queued;
   assign end_sent    = head_done && head_end;
 
+  // The head loads whenever it is free, valid or not, to keep the FIFO flag off the
+  // enable of its wide register.
   always_ff @(posedge clk) begin
-    if (fifo_read)
+    if (head_free)
       head <= fifo_data;
   end
 

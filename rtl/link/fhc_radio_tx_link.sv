@@ -32,6 +32,7 @@ module fhc_radio_tx_link
   logic [ENTRY-1:0] head;
   logic             head_valid;
   logic             head_done;
+  logic             head_free;
   logic [1:0]       head_count;
   logic             head_first;
   logic             head_last;
@@ -42,7 +43,8 @@ module fhc_radio_tx_link
   assign head_count = head[4*WORD +: 2];
   assign head_first = head[4*WORD + 2];
   assign head_last  = head[4*WORD + 3];
-  assign fifo_read  = fifo_valid && (!head_valid || head_done);
+  assign head_free  = !head_valid || head_done;
+  assign fifo_read  = fifo_valid && head_free;
 
   // STATE
   logic [8:0]      training_left;
@@ -83,8 +85,10 @@ module fhc_radio_tx_link
     end
   end
 
+  // The head loads whenever it is free, valid or not, to keep the FIFO flag off the
+  // enable of its wide register.
   always_ff @(posedge clk) begin
-    if (fifo_read)
+    if (head_free)
       head <= fifo_data;
   end
 
