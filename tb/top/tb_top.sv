@@ -602,11 +602,14 @@ module tb_top;
       expect_register(REG_FH_RX_OVERFLOW, 0, "FH_RX_OVERFLOW");
       expect_register(REG_FH_TX_UNDERRUN, 0, "FH_TX_UNDERRUN");
       expect_register(REG_FH_TX_DROP, 0, "FH_TX_DROP");
-      expect_register(REG_LATE_FRAME, 0, "LATE_FRAME");
-      expect_register(REG_DL_BF_SLIP, 0, "DL_BF_SLIP");
+      if (!drifting) begin
+        expect_register(REG_LATE_FRAME, 0, "LATE_FRAME");
+        expect_register(REG_DL_BF_SLIP, 0, "DL_BF_SLIP");
+      end
       expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS");
       bus_read(REG_ALARM, value);
-      if (value[3:0] !== 4'h0) fail($sformatf("ALARM %h at the end of an undisturbed case", value));
+      if (value[2:0] !== 3'h0 || value[3] !== drifting)
+        fail($sformatf("ALARM %h at the end of the case", value));
       if (ul_count == 0 || dl_count == 0) fail("no frame latency measured at the pins");
     end
 
