@@ -1,10 +1,6 @@
-"""Independent reading of the specification, used to check the model.
-
-Nothing here imports the model: every constant is typed in from the specification so that
-a wrong value in params.py cannot cancel itself out.
-"""
-
 # CONSTANTS
+# Typed in from the specification and never imported from the model, so that a wrong value
+# in params.py cannot cancel itself out.
 
 BF_PER_SLOT = 1920
 SYMBOL_STARTS = (0, 276, 550, 824, 1098, 1372, 1646)

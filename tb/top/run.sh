@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tb/top/run.sh [case] [iverilog|verilator] [chip|fpga]
-# TB_PLUSARGS=+continue_on_error reports every error of a run instead of stopping at the first.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 name=${1:-short}
