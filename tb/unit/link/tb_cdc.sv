@@ -207,6 +207,7 @@ module tb_cdc;
     int seed;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    $display("seed %0d", seed);
     void'($urandom(seed));
 
     // FIFO

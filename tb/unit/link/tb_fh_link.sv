@@ -362,10 +362,11 @@ module tb_fh_link;
       excused[f] = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    $display("seed %0d", seed);
     void'($urandom(seed));
     ppm_phase = real'($urandom % 1000) / 100.0;
     max_lane_words = 0;
-    $write("seed %0d, lane delays in bits:", seed);
+    $write("lane delays in bits:");
     for (int l = 0; l < 6; l++) begin
       lane_delay[l]   = 4 * ($urandom % 2) + $urandom % 4;
       lane_history[l] = '0;

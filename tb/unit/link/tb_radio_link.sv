@@ -218,8 +218,13 @@ module tb_radio_link;
 
   // A word is at the RX pins once its most delayed lane has arrived: one link cycle for
   // the model's register and one more word when a lane is delayed by four bits or more.
+  // Payload words can carry the sync pattern, so a marker is taken only as the first word
+  // of a BF leaving the TX link half.
+  logic tx_marker_out;
+  assign tx_marker_out = radio_tx_word[43:32] == 12'hB4D && tx.link.sending && tx.link.words_sent == 1;
+
   always @(posedge clk_link)
-    if (radio_tx_word[43:32] == 12'hB4D)
+    if (tx_marker_out)
       rx_pin_time[radio_tx_word[25:16]] = $realtime + (1 + max_lane_words) * LINK_PERIOD;
 
   always @(posedge clk_rx_core) begin
@@ -236,7 +241,7 @@ module tb_radio_link;
       tx_write_time[dl_bf_number[9:0]] = $realtime;
 
   always @(posedge clk_link) begin
-    if (radio_tx_word[43:32] == 12'hB4D && measure && tx_write_time[radio_tx_word[25:16]] > 0) begin
+    if (tx_marker_out && measure && tx_write_time[radio_tx_word[25:16]] > 0) begin
       real cycles;
       cycles = ($realtime - tx_write_time[radio_tx_word[25:16]]) / CORE_PERIOD;
       if (cycles < tx_delay_min) tx_delay_min = cycles;
@@ -327,6 +332,7 @@ module tb_radio_link;
     int drops_before;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    $display("seed %0d", seed);
     void'($urandom(seed));
     ppm_phase = real'($urandom % 1000) / 100.0;
     for (int l = 0; l < 11; l++)
@@ -337,7 +343,7 @@ module tb_radio_link;
       if (lane_delay[l] >= 4)
         max_lane_words = 1;
     end
-    $write("seed %0d, lane delays in bits:", seed);
+    $write("lane delays in bits:");
     for (int l = 0; l < 11; l++)
       $write(" %0d", lane_delay[l]);
     $display("");
