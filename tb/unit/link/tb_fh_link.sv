@@ -390,8 +390,12 @@ module tb_fh_link;
     wait_fifo_busy(1);
     excuse_in_flight();
     @(negedge clk_link) rx_clock_run = 0;
-    repeat (20) @(posedge clk_rx_core);
-    if (!clock_lost) fail("clock loss not detected within 20 core cycles");
+    // 16 silent cycles after the last toggle edge, which can come up to three cycles
+    // before the stop, plus two for the synchronizer
+    repeat (22) @(posedge clk_rx_core);
+    if (!clock_lost) fail("clock loss not detected within 22 core cycles");
+    // The link-up flag is registered one cycle after the loss.
+    repeat (2) @(posedge clk_rx_core);
     if (fh_rx_link_up) fail("link still up with the clock stopped");
     repeat (150) @(posedge clk_rx_core);
     @(negedge clk_link) rx_clock_run = 1;
