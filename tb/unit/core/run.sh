@@ -56,6 +56,9 @@ common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv $core/fhc_crc_pkg.sv $
 rm -f "$build/tb_ul_sample_buffer.vvp"
 compile icarus tb_ul_sample_buffer rtl/common/fhc_sram_1r1w.sv $core/fhc_ul_sample_buffer.sv \
   tb/unit/core/tb_ul_sample_buffer.sv && run tb_ul_sample_buffer tb_ul_sample_buffer
+rm -f "$build/tb_dl_sample_buffer.vvp"
+compile icarus tb_dl_sample_buffer rtl/common/fhc_sram_1r1w.sv $core/fhc_dl_sample_buffer.sv \
+  tb/unit/core/tb_dl_sample_buffer.sv && run tb_dl_sample_buffer tb_dl_sample_buffer
 
 # FRAMER AND DEFRAMER LOOPBACK
 compile verilator tb_frame_loopback $common $core/fhc_framer.sv $core/fhc_deframer.sv \
