@@ -101,7 +101,8 @@ Offset   Name                    Type  Description
 0x104    RADIO_RX_BF_SLIP        CNT   uplink BF phase out of tolerance
 0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle nor marker outside a BF, or bad marker CRC
 0x10C    RADIO_RX_ALIGN_ERROR    CNT   alignment lost and restarted
-0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events
+0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events, including a link-domain reset longer than 16 core cycles
+0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost entry, a cut or a hold
 0x114    RADIO_TX_UNDERRUN       CNT   FIFO empty inside a BF
 0x118    RADIO_TX_DROP           CNT   BFs dropped while the TX link is held or full
 0x120    FH_RX_OVERFLOW          CNT

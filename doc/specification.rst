@@ -93,7 +93,15 @@ idle. Eight consecutive idle words with a wrong pattern count an alignment error
 restart alignment.
 
 Outside a BF (marker plus 350 payload words), a receiver classifies each word as idle,
-marker or error. An error word is counted and ignored.
+marker or error. An error word is counted and ignored. The radio RX link half recognizes
+a marker by its sync pattern, and the core half checks its CRC. A marker with a bad CRC
+counts one error word, and its 350 payload words are dropped as that BF.
+
+The alignment monitor of the radio RX link counts a wrong idle word outside a BF when a
+word at counter position 0 is not all ones (and not a marker) or a word at another
+position is all ones. Eight wrong words without a correct position-0 idle between them
+restart alignment. Each lane tries one rotation at a time, skipping one word after each
+change, and deskew picks the common position with the smallest maximum delay.
 
 Fronthaul link
 ==============
@@ -104,6 +112,14 @@ Link word
 The fronthaul link carries 6 LVDS data lanes at 600 Mb/s and a forwarded clock, seen by
 the chip as a 24-bit word per 150 MHz word clock with the lane mapping of the radio link.
 Idle words and alignment follow the radio link rules with 6 lanes.
+
+Frame data can contain words that look exactly like idle words (a zero word at counter
+positions 1 to 3), so the fronthaul RX link half cannot drop every idle-looking word. It
+delivers up to three idle-looking words after frame data as words and treats a longer run
+as a gap. A frame word after two or more idle-looking words opens a new entry with
+``fh_rx_start``, and the deframer ignores ``fh_rx_start`` inside a frame because it knows
+the length from the header. An all-ones data word at position 0 between zero words can
+still form a run longer than three and lose words, which the frame's FCS then catches.
 
 Frames are byte-striped. Byte ``i`` of a frame, counted from the first preamble byte,
 goes to word ``floor(i/3)`` bits ``[23-8(i mod 3) -: 8]``, so the first byte occupies the
@@ -346,7 +362,13 @@ Radio RX bridge
 ---------------
 
 The link half aligns and deskews the lanes, classifies words, and writes groups of up to
-four non-idle words into an asynchronous FIFO (LUT RAM, 16 entries of four 44-bit words).
+four non-idle words into an asynchronous FIFO (LUT RAM, 16 entries of four 44-bit words
+and their flags, 185 bits). The BF rate equals the core rate, so the core half takes the
+next marker while the last beats of the previous BF are still leaving, and any bubble
+between BFs would pile up in the FIFO. ``ul_marker`` can come up to two beats before the
+previous BF's last beat, and ``ul_bf_number`` and the flags change with ``ul_beat_first``.
+Overflow is counted per entry that found the FIFO full, and a BF that lost an entry, or
+was cut by a marker, an error word or a hold, is dropped whole and counted as a BF drop.
 The core half checks markers, counts BF slips and error words, and turns the 350 payload
 words into 128 beats of eight 15-bit values in container order (beat ``i`` holds AxC
 ``i div 2``, samples ``4(i mod 2)`` to ``4(i mod 2)+3``, each sample I then Q, value ``v``
@@ -488,7 +510,11 @@ Radio TX bridge
 
 The core half reads the downlink sample buffer in container order and hands BFs to the
 link half, which sends the marker word, the 350 payload words and idle words. A muted BF
-is sent with the mute flag and zero payload.
+is sent with the mute flag and zero payload. A BF is taken at its first beat only if the
+FIFO is not held, the link half is trained and at most 8 entries are queued. Otherwise
+the whole BF is dropped and counted once. Entry 0 holds the marker and three payload
+words. On an underrun the BF is padded with zero words to 351 words, so that the receiver
+keeps its framing, and counted.
 
 Latency
 =======
