@@ -747,14 +747,15 @@ module fhc_deframer
         frames_committed <= frames_committed + 3'd1;
         if (verdict[145]) begin
           good_frame <= 1'b1;
-          have_sequence <= 1'b1;
-          last_sequence <= verdict[143:128];
-          sequence_gap <= have_sequence && verdict[143:128] != last_sequence + 16'd1;
           if (verdict_late)
             late_frame <= 1'b1;
           else if (verdict_write_ok_seen) begin
+            // the sequence is checked against the last committed frame only
             dfr_commit <= 1'b1;
             frame_received <= 1'b1;
+            have_sequence <= 1'b1;
+            last_sequence <= verdict[143:128];
+            sequence_gap <= have_sequence && verdict[143:128] != last_sequence + 16'd1;
           end
         end else if (!verdict[144]) begin
           fcs_error <= 1'b1;

@@ -432,7 +432,7 @@ module tb_frame_loopback;
     if (commit_errors != 0) failures++;
     if (count_fcs != 1) failures++;
     if (count_header != 2) failures++;
-    if (count_gap != 4) failures++;
+    if (count_gap != 5) failures++;     // after each lost, corrupt, late or cut frame
     if (count_late != 1) failures++;
     if (count_overflow != 0) failures++;
     if (failures == 0)
