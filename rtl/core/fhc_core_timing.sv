@@ -338,22 +338,20 @@ module fhc_core_timing
   end
 
   // UPLINK LATENCY
-  // A window's first BF is stamped at its marker and matched with its frame start.
+  // The marker time is kept until the BF's first beat, where the bridge presents its BF
+  // number, and a window's first BF is then matched with its frame start.
   logic [15:0] ul_stamp_bf [4];
   logic [15:0] ul_stamp_time [4];
   logic [3:0]  ul_stamp_valid;
-  logic        marker_delayed;
   logic [15:0] marker_time;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marker_delayed <= 1'b0;
       ul_stamp_valid <= '0;
       ul_latency_valid <= 1'b0;
     end else begin
-      marker_delayed <= ul_marker;
       ul_latency_valid <= 1'b0;
-      if (marker_delayed && !ul_bf_number[0])
+      if (write_start && !ul_bf_number[0])
         ul_stamp_valid[ul_bf_number[2:1]] <= 1'b1;
       if (frame_start_accepted && ul_stamp_valid[frame_bf_number[2:1]] &&
           ul_stamp_bf[frame_bf_number[2:1]] == frame_bf_number) begin
@@ -366,8 +364,7 @@ module fhc_core_timing
   always_ff @(posedge clk) begin
     if (ul_marker)
       marker_time <= core_time;
-    // the BF number is taken one cycle after the marker, when it is surely held
-    if (marker_delayed && !ul_bf_number[0]) begin
+    if (write_start && !ul_bf_number[0]) begin
       ul_stamp_bf[ul_bf_number[2:1]] <= ul_bf_number;
       ul_stamp_time[ul_bf_number[2:1]] <= marker_time;
     end

@@ -170,6 +170,21 @@ module tb_core_timing;
   end
 
   // LATENCY EVENTS
+  // The bridge presents the BF number with the first beat, two cycles after the marker.
+  task automatic ul_marker_and_beat(int bf);
+    @(negedge clk);
+    ul_marker = 1'b1;
+    @(negedge clk);
+    ul_marker = 1'b0;
+    @(negedge clk);
+    ul_beat_valid = 1'b1;
+    ul_beat_first = 1'b1;
+    ul_bf_number = 16'(bf);
+    @(negedge clk);
+    ul_beat_valid = 1'b0;
+    ul_beat_first = 1'b0;
+  endtask
+
   task automatic ul_frame_start(int bf);
     @(negedge clk);
     frame_start_accepted = 1'b1;
@@ -237,13 +252,9 @@ module tb_core_timing;
       int marker_cycle [3];
       int delay [3] = '{450, 470, 455};
       for (int i = 0; i < 3; i++) begin
-        @(negedge clk);
-        ul_marker = 1'b1;
-        ul_bf_number = 16'(2 + 2 * i);
-        marker_cycle[i] = cycle;
-        @(negedge clk);
-        ul_marker = 1'b0;
-        repeat (18) @(negedge clk);
+        ul_marker_and_beat(2 + 2 * i);
+        marker_cycle[i] = cycle - 3;
+        repeat (16) @(negedge clk);
       end
       for (int i = 0; i < 3; i++) begin
         wait_until(marker_cycle[i] + delay[i]);
@@ -261,12 +272,8 @@ module tb_core_timing;
     // LATENCY_CLEAR together with a sample, then alone
     begin
       int marker_at;
-      @(negedge clk);
-      ul_marker = 1'b1;
-      ul_bf_number = 16'd8;
-      marker_at = cycle;
-      @(negedge clk);
-      ul_marker = 1'b0;
+      ul_marker_and_beat(8);
+      marker_at = cycle - 3;
       wait_until(marker_at + 500);
       // The sample is registered one cycle after the accepted frame start, so the clear
       // goes in that cycle.
