@@ -2,11 +2,13 @@ PYTHON ?= python3
 BUILD  ?= build
 
 .PHONY: test test-quick pkg-check lint primitives pins model-tests unit-tests top-short synth pack \
-        full evm model equiv mutants clean
+        full evm model equiv mutants top-slot top-directed clean
 
-# CI entry point
-test: pkg-check lint primitives pins model-tests unit-tests top-short synth pack mutants
-	@echo "make test: all checks passed"
+# CI entry point: every check side by side, logs in build/ci
+test:
+	$(PYTHON) tools/run_checks.py
+
+# Single checks
 
 pkg-check:
 	$(PYTHON) model/gen_pkg.py --check
@@ -30,9 +32,17 @@ unit-tests:
 	tb/unit/decompressor/run.sh
 	tb/unit/core/run.sh
 	tb/unit/link/run.sh
+	sim/ecp5/tests/run.sh
+	tb/fpga/run.sh
 
 top-short:
 	tb/top/run.sh short
+
+top-slot:
+	tb/top/run.sh slot
+
+top-directed:
+	$(MAKE) -C tb/top directed
 
 synth:
 	flow/synth.sh
