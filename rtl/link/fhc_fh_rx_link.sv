@@ -37,17 +37,6 @@ module fhc_fh_rx_link
   logic            valid;
   logic            all_ones;
   logic            all_zeros;
-  logic            half_ones;
-  logic [FH_LANES:0] at_least;      // at_least[k]: k or more lanes at all ones
-
-  // Counted with gates rather than an adder, which would map to a slow carry chain.
-  always_comb begin
-    at_least    = '0;
-    at_least[0] = 1'b1;
-    for (int l = 0; l < FH_LANES; l++)
-      for (int k = FH_LANES; k >= 1; k--)
-        at_least[k] = at_least[k] | (at_least[k-1] & (&aligned_word[4*l +: 4]));
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -61,7 +50,6 @@ module fhc_fh_rx_link
     position  <= aligned_position;
     all_ones  <= &aligned_word;
     all_zeros <= ~|aligned_word;
-    half_ones <= at_least[(FH_LANES + 1) / 2];
   end
 
   // PACKING
@@ -81,6 +69,7 @@ module fhc_fh_rx_link
   logic            pending_start;
   logic [3:0]      dropped;
   logic [2:0]      wrong_run;
+  logic [11:0]     idle_age;          // words since the last position-0 idle
   logic            previous_ones;     // the word before was all ones out of position 0
   logic            previous_zeros;
   logic            before_zeros;      // the word before that was all zeros
@@ -109,6 +98,7 @@ module fhc_fh_rx_link
       pending_start <= 1'b0;
       dropped       <= '0;
       wrong_run     <= '0;
+      idle_age      <= '0;
       previous_ones <= 1'b0;
       before_zeros  <= 1'b0;
       previous_zeros <= 1'b0;
@@ -135,22 +125,27 @@ module fhc_fh_rx_link
         run       <= '0;
         slot      <= '0;
         wrong_run <= '0;
+        idle_age  <= '0;
       end else begin
         // Alignment monitor
-        // Frame data may hold any word, so a word counts as a wrong idle only in two
-        // shapes that idles take after a slip: half or more lanes at the idle nibble in
-        // position 0, or an all-ones word between two zero words elsewhere.
+        // Frame data often has half its lanes at all ones in position 0, so only an
+        // all-ones word between two zero words out of position 0 counts as a wrong idle,
+        // which catches a shifted counter. A lane slip shows no such word, but a good link
+        // has a position-0 idle at least once in two capped frames (1,564 words), so 4,096
+        // words without one also restart alignment.
         if (position == 0 && all_ones) begin
           wrong_run <= '0;
-        end else if ((position == 0 && half_ones && !all_ones)
-                     || (all_zeros && previous_ones && before_zeros)) begin
-          if (wrong_run == 3'd7) begin
-            wrong_run   <= '0;
-            restart     <= 1'b1;
-            align_error <= 1'b1;
-          end else begin
+          idle_age  <= '0;
+        end else if (idle_age == 12'hFFF
+                     || (all_zeros && previous_ones && before_zeros && wrong_run == 3'd7)) begin
+          wrong_run   <= '0;
+          idle_age    <= '0;
+          restart     <= 1'b1;
+          align_error <= 1'b1;
+        end else begin
+          idle_age <= idle_age + 1'b1;
+          if (all_zeros && previous_ones && before_zeros)
             wrong_run <= wrong_run + 1'b1;
-          end
         end
 
         if (idle_like) begin

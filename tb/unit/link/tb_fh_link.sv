@@ -90,7 +90,8 @@ module tb_fh_link;
 
   // SOURCE
   // Frames carry their index in the first word. Their data holds zero words, runs of up
-  // to three of them, and isolated all-ones words, which look like idle words.
+  // to three of them, and isolated all-ones words, which look like idle words, and words
+  // with half their lanes at all ones, which look like idles after a lane slip.
   logic [23:0] frame_word [MAX_FRAMES][MAX_WORDS];
   int          frame_length [MAX_FRAMES];
   int          frame_count = 0;
@@ -110,6 +111,8 @@ module tb_fh_link;
       return 24'h000000;
     else if (pick < 13 && previous != 24'h000000)
       return 24'hFFFFFF;
+    else if (pick < 33)
+      return {12'hFFF, 12'($urandom % 12'hFFF)};
     else
       return 24'h100000 | 24'($urandom % 24'h0FFFFE);
   endfunction
