@@ -57,17 +57,18 @@ module fhc_deframer
 
   // INPUT QUEUE
   // A frame start waits here for one cycle when the previous frame still has two entries
-  // to send.
-  logic [99:0] input_queue [4];         // start, count, words
+  // to send. Each entry keeps its arrival time for the SFD stamp.
+  logic [115:0] input_queue [4];        // arrival time, start, count, words
   logic [1:0]  input_head, input_tail;
   logic [2:0]  input_used;
   logic        input_pop;
   logic        input_overflow;
+  logic [15:0] head_time;
   logic        head_start;
   logic [2:0]  head_count;
   logic [95:0] head_words;
 
-  assign {head_start, head_count, head_words} = input_queue[input_head];
+  assign {head_time, head_start, head_count, head_words} = input_queue[input_head];
   assign input_overflow = fh_rx_valid && fh_rx_link_up && input_used == 3'd4 && !input_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,24 +93,7 @@ module fhc_deframer
 
   always_ff @(posedge clk) begin
     if (fh_rx_valid)
-      input_queue[input_tail] <= {fh_rx_start, fh_rx_count, fh_rx_words};
-  end
-
-  // The SFD is byte 7, in word 2 of the frame, timed as it leaves the RX FIFO.
-  logic [9:0]  arrival_words;
-  logic [15:0] arrival_sfd_time;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      arrival_words <= '0;
-    else if (fh_rx_valid)
-      arrival_words <= (fh_rx_start ? 10'd0 : arrival_words) + 10'(fh_rx_count);
-  end
-
-  always_ff @(posedge clk) begin
-    if (fh_rx_valid && (fh_rx_start ? 10'd0 : arrival_words) <= 10'd2 &&
-        (fh_rx_start ? 10'd0 : arrival_words) + 10'(fh_rx_count) > 10'd2)
-      arrival_sfd_time <= core_time;
+      input_queue[input_tail] <= {core_time, fh_rx_start, fh_rx_count, fh_rx_words};
   end
 
   // WORD REPACKING
@@ -124,6 +108,9 @@ module fhc_deframer
   logic         total_known;
   logic [9:0]   total_words;
   logic         frame_drop;
+  logic         pack_preamble;          // the frame opened with a preamble word
+  logic         frame_receiving;
+  logic         frame_begin;
 
   logic         entry_valid;
   logic [95:0]  entry_words;
@@ -144,6 +131,12 @@ module fhc_deframer
   assign flush_pending = pack_active && total_known && pack_received >= total_words &&
                          pack_count > emit_size;
   assign input_pop = input_used != 3'd0 && !(head_start && flush_pending);
+
+  // A start flag inside a frame follows zero words in the frame data and is ignored until
+  // the header has given the length and that many words are in. Only link loss cuts a
+  // frame. A frame that did not open with a preamble word is cut by any start.
+  assign frame_receiving = pack_active && pack_preamble && !(total_known && pack_received >= total_words);
+  assign frame_begin = input_pop && head_start && !frame_receiving;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,8 +162,8 @@ module fhc_deframer
         pack_emitted <= pack_emitted + 10'(emit_size);
       end
 
-      if (!fh_rx_link_up || (input_pop && head_start)) begin
-        // a frame cut short by a new start or by the link is given up
+      if (!fh_rx_link_up || frame_begin) begin
+        // a frame cut short by the link, or a stray one cut by a start, is given up
         if (pack_active && pack_emitted != 10'd0 &&
             !(total_known && pack_emitted + 10'(emit_size) >= total_words)) begin
           entry_abort <= 1'b1;
@@ -195,9 +188,16 @@ module fhc_deframer
     end
   end
 
+  // The SFD is byte 7, in word 2 of the frame, timed as its entry left the RX FIFO.
   always_ff @(posedge clk) begin
-    if (input_pop && head_start)
-      frame_sfd_time <= arrival_sfd_time;
+    if (frame_begin) begin
+      pack_preamble <= head_words[95:72] == 24'h555555;
+      if (head_count > 3'd2)
+        frame_sfd_time <= head_time;
+    end else if (input_pop && pack_active && pack_received <= 10'd2 &&
+                 pack_received + 10'(head_count) > 10'd2) begin
+      frame_sfd_time <= head_time;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -410,7 +410,7 @@ module fhc_deframer
       verdict_push <= 1'b0;
       frame_drop <= 1'b0;
 
-      if ((input_pop && head_start) || !fh_rx_link_up)
+      if (frame_begin || !fh_rx_link_up)
         total_known <= 1'b0;
 
       // header verdict
