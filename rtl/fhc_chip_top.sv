@@ -44,8 +44,17 @@ module fhc_chip_top
   output logic        clk_mgmt_out
 );
 
-  localparam int UL_CROSSING_DELAY = 0;
-  localparam int DL_CROSSING_DELAY = 0;
+  // Crossing delays in core cycles, added to the internal latency counts. The uplink count
+  // runs from ul_marker to the write of the frame's start entry, and the pins from the
+  // marker word to the SFD word (frame word 2). Radio RX pins to ul_marker take 6.0 to 6.9,
+  // the start entry to the first fronthaul TX word 13.97 to 19.9, and the SFD follows it
+  // by two link words (0.66), so 20.6 to 27.5 with the middle at 24. The downlink count
+  // runs from the fh_rx_valid of the SFD word to dl_marker. The first frame word at the RX
+  // pins to fh_rx_valid takes 6.8 to 9.0, less 0.66 because the SFD word shares that entry,
+  // and dl_marker to the marker word at the radio TX pins 18.0 to 18.3, so 24.2 to 26.6
+  // with the middle at 25.
+  localparam int UL_CROSSING_DELAY = 24;
+  localparam int DL_CROSSING_DELAY = 25;
 
   // MANAGEMENT CLOCK
   logic clk_mgmt;
