@@ -248,7 +248,7 @@ module fhc_chip_top
   logic [191:0] axc_step_offset;
   logic [47:0]  mac_dst, mac_src;
   logic [3:0]   core_alarm;
-  logic [1:0]   count_increment [28];
+  logic [1:0]   count_increment [29];
 
   // COMPRESSORS
   logic [7:0]   win_done, win_capped, win_ratio, smooth_overflow;
@@ -521,7 +521,7 @@ module fhc_chip_top
     for (int e = 0; e < 8; e++)
       count_increment[e] = {1'b0, smooth_overflow[e]};
     count_increment[8]  = {1'b0, rrx_overflow};
-    count_increment[9]  = 2'(ul_slip) + 2'(rrx_bf_drop);
+    count_increment[9]  = {1'b0, ul_slip};
     count_increment[10] = {1'b0, rrx_error_word};
     count_increment[11] = {1'b0, rrx_align_error};
     count_increment[12] = {1'b0, rrx_lost_clock};
@@ -540,6 +540,7 @@ module fhc_chip_top
     count_increment[25] = {1'b0, missing_window[0] && dl_playing};
     count_increment[26] = {1'b0, frame_received};
     count_increment[27] = {1'b0, frame_launched};
+    count_increment[28] = {1'b0, rrx_bf_drop};
   end
 
   // REGISTER BLOCK

@@ -22,7 +22,7 @@ module tb_core_timing;
   logic        access_valid = 1'b0, access_write = 1'b0;
   logic [9:0]  access_address = '0;
   logic [31:0] access_wdata = '0;
-  logic [1:0]  count_increment [28];
+  logic [1:0]  count_increment [29];
 
   // DUT
   logic [15:0] core_time;
@@ -68,14 +68,18 @@ module tb_core_timing;
   );
 
   always_comb begin
-    for (int i = 0; i < 28; i++)
+    for (int i = 0; i < 29; i++)
       count_increment[i] = 2'd0;
     count_increment[9] = 2'(ul_slip);
     count_increment[24] = 2'(dl_slip);
     count_increment[20] = extra_increment;
+    count_increment[28] = bf_drop_increment;
+    count_increment[15] = overflow_increment;
   end
 
   logic [1:0] extra_increment = 2'd0;
+  logic [1:0] bf_drop_increment = 2'd0;
+  logic [1:0] overflow_increment = 2'd0;
 
   // CHECKS
   int failures = 0;
@@ -363,6 +367,16 @@ module tb_core_timing;
     access_valid = 1'b0;
     access_write = 1'b0;
     check_register("increment with clearing write", 12'h140, 1);
+    begin
+      logic [31:0] slips;
+      register_read(12'h104, slips);
+      @(negedge clk);
+      bf_drop_increment = 2'd1;
+      @(negedge clk);
+      bf_drop_increment = 2'd0;
+      check_register("RADIO_RX_BF_DROP", 12'h11C, 1);
+      check_register("RADIO_RX_BF_SLIP without the drop", 12'h104, slips);
+    end
     radio_rx_clock_lost = 1'b1;
     @(negedge clk);
     access_valid = 1'b1;
