@@ -606,6 +606,7 @@ module fhc_chip_top
   // The core registers are held in reset while the PLL is unlocked, so the sticky
   // unlock alarm lives here and is merged into reads of ALARM bit 2.
   logic       pll_locked_mgmt;
+  logic       pll_locked_once;          // no unlock alarm before the first lock
   logic       pll_unlock_seen;
   logic [3:0] core_alarm_mgmt;
   logic       alarm_address;
@@ -622,8 +623,15 @@ module fhc_chip_top
 
   always_ff @(posedge clk_mgmt or negedge rst_mgmt_n) begin
     if (!rst_mgmt_n)
+      pll_locked_once <= 1'b0;
+    else if (pll_locked_mgmt)
+      pll_locked_once <= 1'b1;
+  end
+
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n) begin
+    if (!rst_mgmt_n)
       pll_unlock_seen <= 1'b0;
-    else if (!pll_locked_mgmt)
+    else if (pll_locked_once && !pll_locked_mgmt)
       pll_unlock_seen <= 1'b1;
     else if (bus_ack && !bus_error && reg_write && alarm_address && reg_wdata[2])
       pll_unlock_seen <= 1'b0;
@@ -633,7 +641,8 @@ module fhc_chip_top
   assign reg_error = bus_error;
   assign reg_rdata = bus_rdata |
                      ((alarm_address && !reg_write && !bus_error) ? {29'd0, pll_unlock_seen, 2'd0} : 32'd0);
-  assign alarm = {core_alarm_mgmt[3], core_alarm_mgmt[2] | pll_unlock_seen | !pll_locked_mgmt,
+  assign alarm = {core_alarm_mgmt[3],
+                  core_alarm_mgmt[2] | pll_unlock_seen | (pll_locked_once && !pll_locked_mgmt),
                   core_alarm_mgmt[1:0]};
 
 endmodule

@@ -16,7 +16,7 @@ module tb_chip_registers;
   always #4001 clk_eth_rx = ~clk_eth_rx;
 
   // DUT
-  logic        por_n = 1'b0, rst_core_req_n = 1'b1, core_pll_locked = 1'b1;
+  logic        por_n = 1'b0, rst_core_req_n = 1'b1, rst_mgmt_req_n = 1'b1, core_pll_locked = 1'b0;
   logic        reg_req = 1'b0, reg_write = 1'b0;
   logic [11:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
@@ -32,7 +32,7 @@ module tb_chip_registers;
     .clk_eth_tx, .clk_eth_rx, .clk_mgmt_fpga(1'b0),
     .por_n, .rst_core_req_n, .rst_sdram_req_n(1'b1), .rst_radio_rx_req_n(1'b1),
     .rst_radio_tx_req_n(1'b1), .rst_fh_rx_req_n(1'b1), .rst_fh_tx_req_n(1'b1),
-    .rst_eth_tx_req_n(1'b1), .rst_eth_rx_req_n(1'b1), .rst_mgmt_req_n(1'b1),
+    .rst_eth_tx_req_n(1'b1), .rst_eth_rx_req_n(1'b1), .rst_mgmt_req_n,
     .core_pll_locked,
     .radio_rx_word(44'd0), .radio_tx_word, .fh_rx_word(24'd0), .fh_tx_word,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_error, .reg_rdata,
@@ -95,8 +95,13 @@ module tb_chip_registers;
     logic [31:0] value;
     int acks_before;
 
+    // POWER-UP BEFORE THE FIRST LOCK
     #100000 por_n = 1'b1;
+    repeat (20) @(posedge clk_mgmt);
+    expect_equal("PLL alarm output before the first lock", alarm[2], 0);
+    core_pll_locked = 1'b1;
     repeat (20) @(posedge clk_core);
+    read_expect("ALARM after the first lock", 12'h044, 32'h0);
 
     // NORMAL ACCESS
     read_expect("ID", 12'h000, 32'h46484301);
