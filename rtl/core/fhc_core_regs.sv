@@ -126,15 +126,15 @@ module fhc_core_regs
   end
 
   // ALARMS
+  // Bit 3 takes the bridge and deframer overflows and the BF slips only. Capped windows,
+  // frame errors and missing windows have their own counters and leave it clear.
   logic [3:0] alarm_set;
-  logic       any_event;
+  logic       overflow_or_slip;
 
   always_comb begin
-    any_event = 1'b0;
-    for (int i = 0; i < NUM_COUNTERS; i++)
-      if (i != 26 && i != 27 && count_increment[i] != 2'd0)
-        any_event = 1'b1;
-    alarm_set = {any_event, 1'b0, fh_rx_clock_lost, radio_rx_clock_lost};
+    overflow_or_slip = count_increment[8] != 2'd0 || count_increment[9] != 2'd0 ||
+                       count_increment[15] != 2'd0 || count_increment[24] != 2'd0;
+    alarm_set = {overflow_or_slip, 1'b0, fh_rx_clock_lost, radio_rx_clock_lost};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -390,6 +390,20 @@ module tb_core_timing;
     check_register("alarm set with its clear", 12'h044, 32'h1);
     register_write(12'h044, 32'h1);
     check_register("alarm cleared", 12'h044, 0);
+
+    // frame errors and BF drops leave bit 3 clear, an overflow sets it
+    @(negedge clk);
+    extra_increment = 2'd1;
+    bf_drop_increment = 2'd1;
+    @(negedge clk);
+    extra_increment = 2'd0;
+    bf_drop_increment = 2'd0;
+    check_register("alarm after an FCS error and a BF drop", 12'h044, 0);
+    @(negedge clk);
+    overflow_increment = 2'd1;
+    @(negedge clk);
+    overflow_increment = 2'd0;
+    check_register("alarm after an overflow", 12'h044, 32'h8);
     check_register("ID", 12'h000, 32'h46484301);
     check_register("unmapped", 12'h3FC, 0);
 
