@@ -241,7 +241,8 @@ module fhc_core_timing
   assign sfd_error = 25'(signed'({13'd0, playout_offset})) - 25'(signed'({9'd0, sfd_age})) - frame_lead;
 
   logic dl_acquire;
-  assign dl_acquire = good_frame && (!dl_acquired || sfd_error > 25'sd64 || sfd_error < -25'sd64);
+  assign dl_acquire = good_frame && (!dl_acquired || sfd_error > 25'(DL_SLIP_TOLERANCE) ||
+                                     sfd_error < -25'(DL_SLIP_TOLERANCE));
 
   // First playout point after the end of the BF being played.
   logic signed [17:0] acquire_timer;
