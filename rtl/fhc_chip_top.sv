@@ -585,11 +585,30 @@ module fhc_chip_top
   // domain is held, which includes a PLL that lost lock.
   logic        bus_ack, bus_error;
   logic [31:0] bus_rdata;
+  logic        core_up_mgmt;
+  logic [3:0]  bus_settle;
+  logic        bus_request;
+
+  fhc_sync_2ff core_up_sync (
+    .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(rst_core_n), .q(core_up_mgmt)
+  );
+
+  // The handshake leaves its joint reset about six mgmt cycles after a mgmt reset ends
+  // (two mgmt, two core and two mgmt flops). A request waits out fifteen cycles unless the
+  // core is seen held, so the first access after a mgmt reset is served and not refused.
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n) begin
+    if (!rst_mgmt_n)
+      bus_settle <= '0;
+    else if (bus_settle != 4'hF)
+      bus_settle <= bus_settle + 1'b1;
+  end
+
+  assign bus_request = reg_req && (bus_settle == 4'hF || (bus_settle >= 4'd2 && !core_up_mgmt));
 
   fhc_handshake #(.REQUEST_WIDTH(45), .RESPONSE_WIDTH(32)) register_handshake (
     .source_clk               (clk_mgmt),
     .source_rst_n             (rst_mgmt_n),
-    .source_request           (reg_req),
+    .source_request           (bus_request),
     .source_request_data      ({reg_write, reg_addr, reg_wdata}),
     .source_ack               (bus_ack),
     .source_error             (bus_error),

@@ -1,4 +1,4 @@
-// Register bus through the chip top: reads, writes, errors around core resets and PLL loss.
+// Register bus through the chip top: reads, writes, errors around resets and PLL loss.
 `timescale 1ps / 1ps
 module tb_chip_registers;
 
@@ -148,6 +148,15 @@ module tb_chip_registers;
     expect_equal("one acknowledge for the access cut by a core reset", acks - acks_before, 1);
     expect_equal("access cut by a core reset", error, 1);
     read_expect("ID after the cut access", 12'h000, 32'h46484301);
+
+    // FIRST ACCESS AFTER A MGMT RESET
+    // The request is raised in the first mgmt cycle after the reset request ends and must
+    // be served, since the core is running.
+    @(negedge clk_mgmt);
+    rst_mgmt_req_n = 1'b0;
+    repeat (3) @(negedge clk_mgmt);
+    rst_mgmt_req_n = 1'b1;
+    read_expect("ID right after a mgmt reset", 12'h000, 32'h46484301);
 
     // PLL LOSS
     core_pll_locked = 1'b0;
