@@ -14,7 +14,7 @@ for file in "$synth/$top.json" "$lpf"; do
 done
 
 # nextpnr aborts when asked for a bitstream config after packing only.
-mode=(--textcfg "$out/$top.config")
+mode=(--textcfg "$out/$top.config" --write "$out/routed.json")
 if [ "${1:-}" = "--pack-only" ]; then
   mode=(--pack-only)
 fi

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Full build outside CI: synthesis, place and route on the given seeds, timing, bitstream.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+seeds=${SEEDS:-$(cat "$root/flow/seed")}
+start=$(date +%s)
+
+"$root/flow/synth.sh"
+
+# One nextpnr per seed, side by side, because each uses one core.
+pids=()
+for seed in $seeds; do
+  SEED=$seed "$root/flow/pnr.sh" > "$root/build/pnr_seed$seed.log" 2>&1 &
+  pids+=($!)
+done
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+
+for seed in $seeds; do
+  out="$root/build/pnr/seed$seed"
+  echo "== seed $seed"
+  tail -n 15 "$root/build/pnr_seed$seed.log"
+  if [ -f "$out/routed.json" ]; then
+    python3 "$root/flow/placement_png.py" "$out/routed.json" "$out/placement.png"
+  fi
+done
+echo "full: $(( $(date +%s) - start )) s"
+exit $status
