@@ -416,19 +416,21 @@ module fhc_framer
   end
 
   // OUTPUT QUEUE
-  logic [95:0] queue_words [4];
-  logic [2:0]  queue_count [4];
-  logic        queue_start [4];
-  logic        queue_end [4];
-  logic [15:0] queue_bf_number [4];
-  logic [1:0]  queue_head, queue_tail;
-  logic [2:0]  queue_used;
+  // Sixteen entries let the sender finish a capped frame and launch the next on time while
+  // the TX FIFO still holds the tail of the frame before.
+  logic [95:0] queue_words [16];
+  logic [2:0]  queue_count [16];
+  logic        queue_start [16];
+  logic        queue_end [16];
+  logic [15:0] queue_bf_number [16];
+  logic [3:0]  queue_head, queue_tail;
+  logic [4:0]  queue_used;
   logic        queue_pop;
 
-  assign out_room = queue_used <= 3'd2;
-  assign queue_pop = queue_used != 3'd0 && fh_tx_ready;
+  assign out_room = queue_used <= 5'd14;
+  assign queue_pop = queue_used != 5'd0 && fh_tx_ready;
 
-  assign fh_tx_valid = queue_used != 3'd0;
+  assign fh_tx_valid = queue_used != 5'd0;
   assign fh_tx_words = queue_words[queue_head];
   assign fh_tx_count = queue_count[queue_head];
   assign fh_tx_frame_start = queue_start[queue_head];
@@ -450,10 +452,10 @@ module fhc_framer
       queue_used <= '0;
     end else begin
       if (emit)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 4'd1;
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
-      queue_used <= queue_used + 3'(emit) - 3'(queue_pop);
+        queue_head <= queue_head + 4'd1;
+      queue_used <= queue_used + 5'(emit) - 5'(queue_pop);
     end
   end
 
