@@ -91,9 +91,12 @@ module fhc_deframer
     end
   end
 
+  // Words past the count are stale in the bridge and are cleared here, because the
+  // repacking below merges entries with an OR.
   always_ff @(posedge clk) begin
     if (fh_rx_valid)
-      input_queue[input_tail] <= {core_time, fh_rx_start, fh_rx_count, fh_rx_words};
+      input_queue[input_tail] <= {core_time, fh_rx_start, fh_rx_count,
+                                  fh_rx_words & ~({96{1'b1}} >> (8'(fh_rx_count) * 8'd24))};
   end
 
   // WORD REPACKING

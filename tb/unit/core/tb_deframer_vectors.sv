@@ -77,7 +77,7 @@ module tb_deframer_vectors;
         fh_rx_valid = 1'b1;
         fh_rx_start = sent == 0;
         fh_rx_count = 3'(take);
-        fh_rx_words = '0;
+        fh_rx_words = {$urandom, $urandom, $urandom};     // stale words past the count
         for (int k = 0; k < take; k++)
           fh_rx_words[95 - 24 * k -: 24] = words[frame_start_word[f] + sent + k];
         sent += take;

@@ -270,7 +270,7 @@ module tb_frame_loopback;
       logic start, inner;
       want = ($urandom % 4 == 0) ? 1 + $urandom % 4 : 4;
       taken = 0;
-      words = '0;
+      words = {$urandom, $urandom, $urandom};   // stale words past the count
       start = 1'b0;
       while (taken < want && rx_queue.size() != 0) begin
         int unsigned word;
