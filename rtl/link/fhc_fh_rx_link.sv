@@ -57,14 +57,21 @@ module fhc_fh_rx_link
   // because frame data can hold up to three such words in a row (zero words in counter
   // positions 1 to 3). A longer run is a gap. A frame word after two or more idle-looking
   // words opens an entry with the start flag.
+  // Entries alternate between two buffers, so the word that opens an entry can close the
+  // one before in the same cycle. Closing it one word earlier, at the second idle-looking
+  // word, gave two entries per four words in zero-filled frame data, which is more than
+  // the core half reads, and overflowed the FIFO.
   logic            idle_like;
   logic            new_entry;
   logic            in_frame;
   logic [1:0]      run;
   logic [1:0]      slot;
-  logic [WORD-1:0] entry_word [4];
+  logic            buffer;            // the buffer being filled
+  logic            write_buffer;
+  logic [WORD-1:0] entry_word [2][4];
   logic            entry_start;
   logic            pending;
+  logic            pending_buffer;
   logic [1:0]      pending_last;
   logic            pending_start;
   logic [3:0]      dropped;
@@ -79,21 +86,26 @@ module fhc_fh_rx_link
 
   // Every word is written into the slot it would take, kept or not, which keeps the
   // slot enables short. A word that is not kept leaves the slot free.
+  assign write_buffer = (new_entry && slot != 2'd0) ? !buffer : buffer;
+
   always_ff @(posedge clk) begin
     if (valid)
-      entry_word[new_entry ? 2'd0 : slot] <= word;
+      entry_word[write_buffer][new_entry ? 2'd0 : slot] <= word;
   end
   assign fifo_valid = pending;
   assign fifo_data  = {dropped, pending_start, pending_last,
-                       entry_word[0], entry_word[1], entry_word[2], entry_word[3]};
+                       entry_word[pending_buffer][0], entry_word[pending_buffer][1],
+                       entry_word[pending_buffer][2], entry_word[pending_buffer][3]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame      <= 1'b0;
       run           <= '0;
       slot          <= '0;
+      buffer        <= 1'b0;
       entry_start   <= 1'b0;
       pending       <= 1'b0;
+      pending_buffer <= 1'b0;
       pending_last  <= '0;
       pending_start <= 1'b0;
       dropped       <= '0;
@@ -153,12 +165,14 @@ module fhc_fh_rx_link
             run <= run + 1'b1;
           if (in_frame) begin
             slot <= slot + 1'b1;
-            if (run != 0 || slot == 2'd3) begin
-              pending       <= 1'b1;
-              pending_last  <= slot;
-              pending_start <= entry_start;
-              entry_start   <= 1'b0;
-              slot          <= '0;
+            if (run == 2'd2 || slot == 2'd3) begin
+              pending        <= 1'b1;
+              pending_buffer <= buffer;
+              pending_last   <= slot;
+              pending_start  <= entry_start;
+              entry_start    <= 1'b0;
+              buffer         <= !buffer;
+              slot           <= '0;
             end
             if (run == 2'd2)
               in_frame <= 1'b0;
@@ -166,17 +180,26 @@ module fhc_fh_rx_link
         end else begin
           run <= '0;
           if (new_entry) begin
+            if (slot != 2'd0) begin
+              pending        <= 1'b1;
+              pending_buffer <= buffer;
+              pending_last   <= slot - 1'b1;
+              pending_start  <= entry_start;
+              buffer         <= !buffer;
+            end
             slot          <= 2'd1;
             entry_start   <= 1'b1;
             in_frame      <= 1'b1;
           end else begin
             slot <= slot + 1'b1;
             if (slot == 2'd3) begin
-              pending       <= 1'b1;
-              pending_last  <= slot;
-              pending_start <= entry_start;
-              entry_start   <= 1'b0;
-              slot          <= '0;
+              pending        <= 1'b1;
+              pending_buffer <= buffer;
+              pending_last   <= slot;
+              pending_start  <= entry_start;
+              entry_start    <= 1'b0;
+              buffer         <= !buffer;
+              slot           <= '0;
             end
           end
         end

@@ -91,7 +91,8 @@ module tb_fh_link;
   // SOURCE
   // Frames carry their index in the first word. Their data holds zero words, runs of up
   // to three of them, and isolated all-ones words, which look like idle words, and words
-  // with half their lanes at all ones, which look like idles after a lane slip.
+  // with half their lanes at all ones, which look like idles after a lane slip. Some frames
+  // are mostly zero words.
   logic [23:0] frame_word [MAX_FRAMES][MAX_WORDS];
   int          frame_length [MAX_FRAMES];
   int          frame_count = 0;
@@ -123,6 +124,11 @@ module tb_fh_link;
     frame_word[index][0] = {8'hA5, 16'(index)};
     for (int w = 1; w < frame_length[index]; w++)
       frame_word[index][w] = data_word(w, frame_word[index][w-1]);
+    // Every eighth frame is zero-filled but for every fourth word, which must still pack
+    // into full entries.
+    if (index % 8 == 5)
+      for (int w = 1; w < frame_length[index]; w++)
+        frame_word[index][w] = (w % 4 == 0) ? {8'h10, 16'(w)} : 24'h000000;
     // One run of three zero words and no all-ones word next to a zero word
     zero_run = 1 + $urandom % (frame_length[index] - 4);
     for (int w = zero_run; w < zero_run + 3; w++)
