@@ -70,14 +70,21 @@ module fhc_core_timing
     return (bf >= 16'(BF_PER_RADIO_FRAME - 1)) ? 16'd0 : bf + 16'd1;
   endfunction
 
-  // Position of a BF within its slot, by restoring subtraction.
+  // Position of a BF within its slot. A slot is 15 x 128 BFs, and 16 is 1 modulo 15, so the
+  // BF number above bit 7 is reduced by summing its hexadecimal digits.
   function automatic logic [10:0] slot_offset(logic [15:0] bf);
-    logic [15:0] rest;
-    rest = bf;
-    for (int i = 5; i >= 0; i--)
-      if (rest >= 16'(BF_PER_SLOT << i))
-        rest = rest - 16'(BF_PER_SLOT << i);
-    return 11'(rest);
+    logic [5:0] digits;
+    logic [3:0] rest;
+    digits = 6'(bf[15]) + 6'(bf[14:11]) + 6'(bf[10:7]);
+    if (digits >= 6'd45)
+      rest = 4'(digits - 6'd45);
+    else if (digits >= 6'd30)
+      rest = 4'(digits - 6'd30);
+    else if (digits >= 6'd15)
+      rest = 4'(digits - 6'd15);
+    else
+      rest = 4'(digits);
+    return {rest, bf[6:0]};
   endfunction
 
   function automatic logic symbol_start_at(logic [10:0] offset);
@@ -221,47 +228,124 @@ module fhc_core_timing
   logic        dl_pending;
   logic [15:0] dl_timer;
   logic [15:0] dl_pending_bf;
+  logic [10:0] dl_pending_offset;
+  logic        dl_launch;
 
-  logic signed [24:0] frame_lead;       // cycles from now to the playout point of the frame
-  logic signed [17:0] bf_delta;
-
-  always_comb begin
-    bf_delta = 18'(signed'({2'b00, good_frame_bf_number})) - 18'(signed'({2'b00, dl_next_bf_number}));
-    if (bf_delta > 18'sd19200)
-      bf_delta = bf_delta - 18'sd38400;
-    else if (bf_delta < -18'sd19200)
-      bf_delta = bf_delta + 18'sd38400;
-    frame_lead = 25'(signed'({9'd0, dl_cycles_to_next})) + 25'(bf_delta) * 25'sd128;
-  end
-
-  // Predicted SFD against the actual one: the SFD is sfd_age cycles old.
-  logic signed [24:0] sfd_error;
-  logic [15:0]        sfd_age;
-  assign sfd_age = core_time - good_frame_sfd_time;
-  assign sfd_error = 25'(signed'({13'd0, playout_offset})) - 25'(signed'({9'd0, sfd_age})) - frame_lead;
+  // ACQUISITION CHECK PIPELINE
+  // A good frame is sampled with the counter state in the cycle it arrives and decided three
+  // cycles later. The SFD error does not change while the counter runs on, so the sampled
+  // state stays valid until an acquisition reloads the counter. A frame still in the
+  // pipeline at an acquisition is dropped from the check because its sample is stale.
+  localparam int CHECK_DELAY = 3;
 
   logic dl_acquire;
-  assign dl_acquire = good_frame && (!dl_acquired || sfd_error > 25'(DL_SLIP_TOLERANCE) ||
-                                     sfd_error < -25'(DL_SLIP_TOLERANCE));
 
-  // First playout point after the end of the BF being played.
-  logic signed [17:0] acquire_timer;
-  logic [15:0]        acquire_bf;
-  logic signed [17:0] playing_left;
-  assign playing_left = dl_running ? 18'sd128 - 18'(dl_cycle) : 18'sd0;
+  logic        sample_valid;
+  logic [15:0] sample_bf;
+  logic [15:0] sample_age;              // SFD age in the arrival cycle
+  logic [15:0] sample_next_bf;
+  logic [15:0] sample_to_next;
 
-  always_comb begin
-    acquire_timer = 18'(signed'({6'd0, playout_offset})) - 18'(signed'({2'b00, sfd_age}));
-    acquire_bf = good_frame_bf_number;
-    for (int i = 0; i < 8; i++) begin
-      if (acquire_timer < playing_left + 18'sd2) begin
-        acquire_timer = acquire_timer + 18'sd128;
-        acquire_bf = next_bf(acquire_bf);
-      end
-    end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_valid <= 1'b0;
+    else
+      sample_valid <= good_frame && !dl_acquire;
   end
 
-  logic dl_launch;
+  always_ff @(posedge clk) begin
+    sample_bf <= good_frame_bf_number;
+    sample_age <= core_time - good_frame_sfd_time;
+    sample_next_bf <= dl_next_bf_number;
+    sample_to_next <= dl_cycles_to_next;
+  end
+
+  // bf_delta and the SFD error terms
+  logic               error_valid;
+  logic [15:0]        error_bf;
+  logic signed [17:0] bf_delta;
+  logic signed [24:0] error_base;       // SFD error without the BF term
+  logic signed [17:0] acquire_start;    // cycles from the decision cycle to the frame's playout point
+  logic signed [17:0] step_bias;
+  logic [10:0]        error_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      error_valid <= 1'b0;
+    else
+      error_valid <= sample_valid && !dl_acquire;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [17:0] delta;
+    logic signed [17:0] start;
+    delta = 18'(signed'({2'b00, sample_bf})) - 18'(signed'({2'b00, sample_next_bf}));
+    if (delta > 18'sd19200)
+      delta = delta - 18'sd38400;
+    else if (delta < -18'sd19200)
+      delta = delta + 18'sd38400;
+    bf_delta <= delta;
+    error_base <= 25'(signed'({13'd0, playout_offset})) - 25'(signed'({9'd0, sample_age})) -
+                  25'(signed'({9'd0, sample_to_next}));
+    start = 18'(signed'({6'd0, playout_offset})) - 18'(signed'({2'b00, sample_age})) - 18'(CHECK_DELAY);
+    acquire_start <= start;
+    step_bias <= 18'sd129 - start;
+    error_bf <= sample_bf;
+    error_offset <= slot_offset(sample_bf);
+  end
+
+  // Cycles left in the BF being played in the decision cycle. A valid frame there means no
+  // acquisition in the cycle before, so the counter simply runs on.
+  logic signed [17:0] playing_left;
+
+  always_comb begin
+    playing_left = 18'sd0;
+    if (dl_launch || (dl_running && dl_cycle == 7'd127 && !dl_pending))
+      playing_left = 18'sd128;
+    else if (dl_running && dl_cycle != 7'd127)
+      playing_left = 18'sd127 - 18'(dl_cycle);
+  end
+
+  // First playout point after the end of the BF being played, in 128-cycle steps of at
+  // most 8.
+  logic               decide_valid;
+  logic               decide_far;
+  logic [15:0]        acquire_timer;
+  logic [15:0]        acquire_bf;
+  logic [10:0]        acquire_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      decide_valid <= 1'b0;
+    else
+      decide_valid <= error_valid && !dl_acquire;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [24:0] sfd_error;
+    logic signed [17:0] steps_scaled;
+    logic [3:0]         steps;
+    logic [15:0]        bf;
+    logic [11:0]        offset;
+    sfd_error = error_base - (25'(bf_delta) <<< 7);
+    decide_far <= sfd_error > 25'(DL_SLIP_TOLERANCE) || sfd_error < -25'(DL_SLIP_TOLERANCE);
+
+    steps_scaled = playing_left + step_bias;
+    if (steps_scaled < 18'sd0)
+      steps = 4'd0;
+    else if (steps_scaled >= 18'sd1024)
+      steps = 4'd8;
+    else
+      steps = 4'(steps_scaled[17:7]);
+    acquire_timer <= 16'(acquire_start + (18'(steps) <<< 7) - 18'sd2);
+    bf = error_bf + 16'(steps);
+    acquire_bf <= (bf >= 16'(BF_PER_RADIO_FRAME)) ? bf - 16'(BF_PER_RADIO_FRAME) : bf;
+    offset = 12'(error_offset) + 12'(steps);
+    acquire_offset <= (offset >= 12'(BF_PER_SLOT)) ? 11'(offset - 12'(BF_PER_SLOT)) : 11'(offset);
+  end
+
+  assign dl_acquire = decide_valid && (!dl_acquired || decide_far);
+
   assign dl_launch = dl_pending && dl_timer == 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -273,6 +357,7 @@ module fhc_core_timing
       dl_pending <= 1'b0;
       dl_timer <= '0;
       dl_pending_bf <= '0;
+      dl_pending_offset <= '0;
       dl_acquired <= 1'b0;
       dl_playing <= 1'b0;
       dl_slip <= 1'b0;
@@ -286,15 +371,16 @@ module fhc_core_timing
         dl_acquired <= 1'b1;
         dl_playing <= 1'b0;
         dl_pending <= 1'b1;
-        dl_timer <= 16'(acquire_timer - 18'sd2);
+        dl_timer <= acquire_timer;
         dl_pending_bf <= acquire_bf;
+        dl_pending_offset <= acquire_offset;
       end
 
       if (dl_launch || (dl_running && dl_cycle == 7'd127 && !dl_pending)) begin
         logic [15:0] bf;
         logic [10:0] offset;
         bf = dl_launch ? dl_pending_bf : next_bf(dl_bf_number);
-        offset = dl_launch ? slot_offset(dl_pending_bf) : next_offset(dl_offset);
+        offset = dl_launch ? dl_pending_offset : next_offset(dl_offset);
         dl_running <= 1'b1;
         if (dl_launch && !dl_acquire)
           dl_pending <= 1'b0;

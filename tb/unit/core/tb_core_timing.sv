@@ -332,9 +332,40 @@ module tb_core_timing;
       good_frame_sfd_time = 16'(sfd_time + 6 * 128 + 70);
       @(negedge clk);
       good_frame = 1'b0;
-      repeat (2) @(negedge clk);
+      // the decision comes three cycles after the frame
+      repeat (4) @(negedge clk);
       expect_equal("slip at 70 cycles", dl_slips, 1);
       check_register("DL_BF_SLIP", 12'h150, 1);
+    end
+
+    // ACQUISITION WHILE A BF PLAYS
+    // The frame arrives 300 cycles after its SFD, early in a BF, so its own BF would play
+    // before the current one ends and the counter starts one BF later on the frame's grid.
+    begin
+      int sfd, sfd_time;
+      sfd = cycle;
+      sfd_time = int'(core_time);
+      repeat (100) @(negedge clk);
+      good_frame = 1'b1;
+      good_frame_bf_number = 16'd400;
+      good_frame_sfd_time = 16'(sfd_time);
+      @(negedge clk);
+      good_frame = 1'b0;
+      wait_until(sfd + PLAYOUT_OFFSET_DEFAULT + 256 + 20);
+      expect_equal("playout of BF 400 after a stopped counter", dl_start_cycle[400] - sfd, PLAYOUT_OFFSET_DEFAULT);
+      expect_equal("BF 402 on the same grid", dl_start_cycle[402] - sfd, PLAYOUT_OFFSET_DEFAULT + 256);
+      sfd = cycle - 300;
+      sfd_time = int'(core_time) - 300;
+      good_frame = 1'b1;
+      good_frame_bf_number = 16'd500;
+      good_frame_sfd_time = 16'(sfd_time);
+      @(negedge clk);
+      good_frame = 1'b0;
+      wait_until(sfd + PLAYOUT_OFFSET_DEFAULT + 128 * 3);
+      expect_equal("BF 500 skipped", dl_start_cycle.exists(500), 0);
+      expect_equal("playout of BF 501 on the frame's grid", dl_start_cycle[501] - sfd, PLAYOUT_OFFSET_DEFAULT + 128);
+      expect_equal("BF 402 played whole", dl_start_cycle[501] - dl_start_cycle[402] >= 128, 1);
+      expect_equal("slips after the two acquisitions", dl_slips, 3);
     end
 
     // DOWNLINK LATENCY
