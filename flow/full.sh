@@ -5,12 +5,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 seeds=${SEEDS:-$(cat "$root/flow/seed")}
 start=$(date +%s)
 
-"$root/flow/synth.sh"
+full=${FULL:-$root/build/full}
+OUT=$full/synth "$root/flow/synth.sh"
 
 # One nextpnr per seed, side by side, because each uses one core.
 pids=()
 for seed in $seeds; do
-  SEED=$seed "$root/flow/pnr.sh" > "$root/build/pnr_seed$seed.log" 2>&1 &
+  SEED=$seed SYNTH=$full/synth OUT=$full/pnr/seed$seed "$root/flow/pnr.sh" > "$full/pnr_seed$seed.log" 2>&1 &
   pids+=($!)
 done
 status=0
@@ -19,9 +20,9 @@ for pid in "${pids[@]}"; do
 done
 
 for seed in $seeds; do
-  out="$root/build/pnr/seed$seed"
+  out="$full/pnr/seed$seed"
   echo "== seed $seed"
-  tail -n 15 "$root/build/pnr_seed$seed.log"
+  tail -n 15 "$full/pnr_seed$seed.log"
   if [ -f "$out/routed.json" ]; then
     python3 "$root/flow/placement_png.py" "$out/routed.json" "$out/placement.png"
   fi
