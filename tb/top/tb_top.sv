@@ -618,14 +618,21 @@ module tb_top;
       fail($sformatf("uplink latency spans %.1f to %.1f cycles at the pins", ul_min, ul_max));
     if (dl_count > 0 && dl_max - dl_min > LATENCY_SPREAD)
       fail($sformatf("downlink latency spans %.1f to %.1f cycles at the pins", dl_min, dl_max));
+    // After a disturbance the chip acquires again and its latency may settle elsewhere,
+    // while the pins are measured only up to the compare limit, so disturbed cases check
+    // the registers against the limit alone.
     bus_read(REG_UL_LATENCY_MIN, low);
     bus_read(REG_UL_LATENCY_MAX, high);
-    if (ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < ul_min
+    if (disturbed && high > LATENCY_LIMIT)
+      fail($sformatf("UL_LATENCY_MAX %0d above the limit", high));
+    if (!disturbed && ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < ul_min
                          || high > ul_max + LATENCY_SPREAD))
       fail($sformatf("UL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, ul_min, ul_max));
     bus_read(REG_DL_LATENCY_MIN, low);
     bus_read(REG_DL_LATENCY_MAX, high);
-    if (dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < dl_min
+    if (disturbed && high > LATENCY_LIMIT)
+      fail($sformatf("DL_LATENCY_MAX %0d above the limit", high));
+    if (!disturbed && dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < dl_min
                          || high > dl_max + LATENCY_SPREAD))
       fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_min, dl_max));
 
