@@ -68,6 +68,11 @@ flight. The mgmt side tracks the outstanding access itself, so such an access al
 exactly once, and an acknowledge that arrives after the error is dropped. Unmapped
 addresses read as zero and ignore writes, without an error.
 
+After a mgmt reset ends, a request waits 15 mgmt cycles for the handshake to leave its
+own reset and then goes through. If the core is seen held, it ends at once with an error.
+The PLL alarm arms at the first lock seen after a mgmt reset, so a PLL that never locks
+raises no alarm, although accesses still end with an error.
+
 Register map
 ============
 
@@ -87,7 +92,7 @@ Offset   Name                    Type  Description
 0x038    MAC_SRC_HI              RW    default ``0x0200``
 0x03C    MAC_SRC_LO              RW    default ``0x00000001``
 0x040    LINK_STATUS             RO    bit 0 radio RX up, 1 fronthaul RX up, 2 uplink acquired, 3 downlink acquired, 4 core PLL locked
-0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked, 3 any overflow or slip
+0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked after its first lock, 3 radio RX or fronthaul RX overflow, uplink or downlink BF slip
 0x048    LATENCY_CLEAR           WO    any write restarts minimum and maximum
 0x050    UL_LATENCY_MIN          RO    core cycles, all ones before the first frame
 0x054    UL_LATENCY_MAX          RO

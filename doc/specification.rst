@@ -113,6 +113,14 @@ The fronthaul link carries 6 LVDS data lanes at 600 Mb/s and a forwarded clock, 
 the chip as a 24-bit word per 150 MHz word clock with the lane mapping of the radio link.
 Idle words and alignment follow the radio link rules with 6 lanes.
 
+The fronthaul RX alignment monitor counts a wrong idle only for an all-ones word between
+two zero words away from counter position 0. Eight of them without a correct position-0
+idle restart alignment, and so do 4,096 words without any position-0 idle, which a good
+link shows at least every 1,564 words. Position-0 words with some lanes at all ones are
+common in frame data and are not counted. An RX entry closes when it is full, at the third
+idle-looking word, or at the frame word that opens the next entry, and words past
+``fh_rx_count`` are undefined.
+
 Frame data can contain words that look exactly like idle words (a zero word at counter
 positions 1 to 3), so the fronthaul RX link half cannot drop every idle-looking word. It
 delivers up to three idle-looking words after frame data as words and treats a longer run
@@ -452,7 +460,16 @@ Each committed window is checked against the downlink timing:
 * Late frame. A window committed after its playout point minus 8 cycles is discarded and
   counted.
 * Missing window. A window whose playout point arrives without a committed window mutes
-  its decompressors until the next symbol start.
+  its decompressors until the next symbol start. ``MISSING_WINDOW`` counts at the
+  playout point, once per window while the downlink plays, including a window that
+  follows the last frame a peer sent.
+
+The deframer opens a frame at ``fh_rx_start`` only when no frame that began with a
+preamble is open, or when all words of the open frame are in. A frame that did not begin
+with a preamble and SFD in bytes 0 to 7 of its first entry is cut by any start and counted
+as a header error, and so is a frame cut by link loss. A frame cut without link loss fails
+its FCS and takes the next frame with it, as in the model. The SFD arrival is stamped with
+the cycle in which the entry holding frame word 2 leaves the RX FIFO.
 
 Downlink timing
 ---------------
@@ -474,6 +491,18 @@ acquisition, which can be the acquiring window itself.
 At the default offset of 384 cycles a frame inside the SFD window commits at least 64
 cycles before its playout point, so ``LATE_FRAME`` can only count with offsets below 328
 cycles.
+
+The acquisition decision is pipelined and comes exactly 3 cycles after the good frame is
+reported. The SFD age grows with the delay while the counter runs on, so the error is
+exact. A good frame within 3 cycles after an acquiring one is not checked, which real
+frame spacing never produces.
+
+Two parts of these rules are not implemented yet. The deframer lets a frame write while
+its lead at the header is between 8 and 768 cycles rather than applying the 64-cycle
+window, so an early or late frame does not clear the slot tags. A slip to earlier timing
+can start the next BF less than 256 cycles after the previous one, which overwrites it in
+the downlink sample buffer. What the radio TX shows across such a slip (skipped BF numbers
+or muted BFs with one stretched interval) is still open.
 
 Decompressor
 ------------
@@ -656,8 +685,9 @@ Buffer                      Size            Capacity need             Port need
 Engine state, per tap       16 x 36         16 components             1 read, 1 write
 Smoothing ring, per engine  2 x 128 x 36    3 of 4 slots of 2,304     72 bits per cycle
 Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
-Radio FIFO                  16 x 176        see below                 176 > 134.3 bits
-Fronthaul FIFO              16 x 96         see below                 96 > 73.2 bits
+Radio FIFO                  16 x 185        see below                 176 > 134.3 bits
+Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
+Fronthaul FIFO              16 x 103        see below                 96 > 73.2 bits
 Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle
 ==========================  ==============  ========================  ===================
 
