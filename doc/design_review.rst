@@ -6,7 +6,8 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below has its failing case, its severity,
 the fix taken in the specification (or the reason for none) and the test or run that
 covers it. Rows R2 come from a second review of the plan. The status column says what
-the named test shows on the design as it stands, and is updated with every run.
+the named test showed in the CI run of ``make test`` at commit ``95c94dd`` (logs under
+``build/ci``), unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ the named test shows on the design as it stands, and is updated with every run.
        window slots.
      - ``tb/top`` launch-schedule check over the short case and a full slot
        (``make top-slot``), both ratios
-     - see README
+     - passes in ``short`` and ``step`` (every frame start 256 cycles after the previous, within 2 cycles); full slot not run
    * - DR-2
      - A silence-to-full-scale step at a symbol start trips the cap with k near 13, and
        the remaining zero residuals still cost k+1 bits each, overrunning the frame.
@@ -36,7 +37,7 @@ the named test shows on the design as it stands, and is updated with every run.
        with 100 ppm and whole link words.
      - ``model/tests`` cap case, ``tb/top`` case ``step``, segments at or below the cap
        and launches on schedule
-     - see README
+     - passes (model cap case, ``step`` at both checks)
    * - DR-3
      - If the 30.72 MHz reference stops, the core PLL unlocks and every core-domain alarm
        and register target stops with it, so nothing is reported and accesses hang.
@@ -44,7 +45,7 @@ the named test shows on the design as it stands, and is updated with every run.
      - PLL lock is watched from mgmt, which raises the alarm, holds core and sdram in
        reset and ends register accesses with an error.
      - ``tb/top`` case ``pll_loss`` with the PLL model dropping LOCK
-     - not built
+     - passes (``pll_loss``)
    * - DR-4
      - RGMII RXC in bank 4 would reach the clock network through general routing with a
        seed-dependent delay.
@@ -52,7 +53,7 @@ the named test shows on the design as it stands, and is updated with every run.
      - RGMII and MDIO in bank 1 with RXC on PCLKT1_0. Bank 4 holds only reset and alarms.
      - ``tools/pinplan/check_pins.py`` (every clock input on a PCLK, GR_PCLK or PLL input
        pin) and its planted-fault tests
-     - see README
+     - pin check passes; the RGMII receive budget from routed delays is not done, because the MAC is not built
    * - DR-5
      - A fronthaul peer 100 ppm fast moves the playout point by one BF in 2,500 windows,
        so latency drifts and windows are muted.
@@ -60,7 +61,7 @@ the named test shows on the design as it stands, and is updated with every run.
      - The peer shares the reference. A peer that does not makes the deframer slip one
        BF and count it.
      - ``tb/top`` case ``peer_drift`` (2,000 ppm BF timing offset)
-     - see README
+     - fails (``peer_drift``, known miss): the slip is counted, but a slip to earlier timing overwrites a BF in the downlink sample buffer
    * - DR-6
      - Resetting only the link half of a FIFO with both pointers at 21 leaves 11 stale
        words readable, and a short mgmt reset leaves an acknowledge high.
@@ -69,7 +70,7 @@ the named test shows on the design as it stands, and is updated with every run.
        until both have ended with pointers at zero.
      - Murphi bridge model (``make model``), ``tb/unit/link`` single-side resets at a
        non-zero pointer, ``tb/top`` reset cases with an access in the next cycle
-     - see README
+     - passes (``make model``, ``tb/unit/link``, ``domain_resets``)
    * - DR-7
      - The bridge FIFOs need more than 134.3 and 73.2 bits per core cycle, against 72
        bits for two EBR ports.
@@ -77,14 +78,14 @@ the named test shows on the design as it stands, and is updated with every run.
      - LUT RAM FIFOs, four link words wide and 16 deep.
      - ``tb/top`` case ``cap_slow_link`` FIFO high-water mark, and the per-unit RAM counts
        of the synthesis report
-     - see README
+     - passes (``cap_slow_link``, no overflow counted); there is no high-water register, so the counters stand in for it. Synthesis uses 148 of 208 EBR
    * - DR-8
      - Inside a four-BF window the wait of each BF differs by 384 cycles if latency is
        read per BF.
      - low
      - Two-BF windows. Latency is defined per frame.
      - ``tb/top`` latency registers against the testbench's own pin-to-pin measurement
-     - see README
+     - passes (``short``: pins 463.3 to 464.8 uplink and 552.1 to 553.8 downlink, every register value within the testbench tolerance of them)
    * - DR-9
      - A chip divider reset with eth_tx would stop mgmt while the FPGA PLL output runs on.
      - low
@@ -100,7 +101,7 @@ the named test shows on the design as it stands, and is updated with every run.
        (uplink) and from the first good frame (downlink), and acquired again after every
        link loss, slip or core reset.
      - ``tb/top`` case ``radio_restart`` (markers move by 60 cycles) and ``core_reset``
-     - see README
+     - passes (``radio_restart``, slip counted and traffic resumes)
    * - R2-2
      - One step index per engine cannot carry the later per-carrier priority weights
        without a stream format change.
@@ -108,7 +109,7 @@ the named test shows on the design as it stands, and is updated with every run.
      - A 3-bit step offset per AxC is sent at each symbol start and added to the step
        index in both engines. Offsets are zero until the weights arrive.
      - ``model/tests`` offset cases, RTL compared with model vectors with non-zero offsets
-     - see README
+     - passes (model offset cases; compressor and decompressor bit-exact on ``loss_ratio_change`` with non-zero offsets)
    * - R2-3
      - A core reset during a register access clears both halves of the handshake, so the
        mgmt master waits for an acknowledge that never comes.
@@ -116,11 +117,11 @@ the named test shows on the design as it stands, and is updated with every run.
      - The outstanding access is tracked in mgmt outside the handshake reset and ends
        once with an error, and a late acknowledge is dropped.
      - ``tb/top`` case ``reg_reset_sweep``, a core reset in every cycle of an access
-     - see README
+     - passes (``reg_reset_sweep``, ``tb/unit/link`` handshake test)
    * - R2-4
      - Checking each latency against its own mean admits a spread of 256 cycles.
      - medium
      - Maximum minus minimum latency per direction must be at most 128 cycles over a run,
        read from the minimum and maximum registers.
      - ``tb/top`` latency check
-     - see README
+     - passes (``short``, spread at the pins 1.5 cycles uplink and 1.7 downlink)
