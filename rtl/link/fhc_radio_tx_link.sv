@@ -32,7 +32,8 @@ module fhc_radio_tx_link
   logic [ENTRY-1:0] head;
   logic             head_valid;
   logic             head_done;
-  logic             head_free;
+  logic             head_free;        // registered !head_valid || head_done
+  logic             head_free_next;
   logic [1:0]       head_count;
   logic             head_first;
   logic             head_last;
@@ -43,7 +44,6 @@ module fhc_radio_tx_link
   assign head_count = head[4*WORD +: 2];
   assign head_first = head[4*WORD + 2];
   assign head_last  = head[4*WORD + 3];
-  assign head_free  = !head_valid || head_done;
   assign fifo_read  = fifo_valid && head_free;
 
   // STATE
@@ -83,6 +83,30 @@ module fhc_radio_tx_link
     end else if (discard) begin
       head_done = 1'b1;
     end
+  end
+
+  // POP DECISION
+  // Whether the head is free is decided a cycle ahead, so the FIFO pop and read pointer
+  // follow a register instead of the word counters. A head that reloads is free again at
+  // once only for a single-word entry that continues a BF. A held head is freed by its
+  // last word, by a discard or by the start of a single-word BF.
+  always_comb begin
+    if (head_free)
+      head_free_next = !fifo_valid
+                       || (sending && head_valid && !head_last && fifo_data[4*WORD +: 2] == 2'd0);
+    else if (sending)
+      head_free_next = word_index + 1'b1 == head_count;
+    else
+      head_free_next = trained && !padding
+                       && (!head_first || (level_reached && !discarded_q && !discarded_before
+                                           && head_at_last));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_free <= 1'b1;
+    else
+      head_free <= head_free_next;
   end
 
   // The head loads whenever it is free, valid or not, to keep the FIFO flag off the
