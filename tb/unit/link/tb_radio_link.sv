@@ -206,6 +206,14 @@ module tb_radio_link;
     end
   end
 
+  // TX POP PREDICTION
+  // The TX link half registers whether its head is free a cycle ahead, and the FIFO pops on
+  // that register, so it must always match the head state it predicts.
+  always @(negedge clk_link)
+    if (rst_tx_link_n && tx.link.head_free !== (!tx.link.head_valid || tx.link.head_done))
+      fail($sformatf("TX head free %b with head valid %b and done %b", tx.link.head_free,
+                     tx.link.head_valid, tx.link.head_done));
+
   // CROSSING DELAYS
   // Radio RX: marker word at the RX pins to ul_marker. Radio TX: dl_marker to the marker
   // word at the TX pins. Both in core cycles, paired by BF number.
