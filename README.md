@@ -66,7 +66,7 @@ at commit `95c94dd`, whose RTL is that of commit `9b5d3e5`.
 | Bridges never reorder or drop silently, count every overflow | met in the link unit tests and the bridge model | CI run, `runs/formal/model_check.md` |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met except the radio TX link half (162.1 MHz against 200) | `runs/ooc/ooc_20261220_9b5d3e5.md` |
+| Each unit a third faster than its clock out of context | met for every unit, the radio TX link half after commit `54f19f7` (214.6 to 245.2 MHz on four seeds) | `runs/ooc/ooc_20261220_9b5d3e5.md` |
 | Whole design placed and routed, every clock met | PNR_STATUS | PNR_RUN |
 | Management MAC, register bus on the FPGA, trace capture with SDRAM controller | not built | |
 
@@ -81,46 +81,44 @@ Each item says why it is open.
    deframer by about 7 times. The register bus is tied off in the FPGA top, so logic that
    only the registers read may be trimmed, and the real figure is higher. The later
    growth of the rate controller and framer (under a tenth each) does not fit.
-2. **Radio TX link half timing.** 162.1, 138.4 and 170.7 MHz out of context on seeds 1
-   to 3 against 200 MHz, through the head-of-BF state into the FIFO pop in one cycle.
-3. **Full place and route.** PNR_ISSUE
-4. **Management MAC, register access over RGMII and trace capture are not built.** Their
+2. **Full place and route.** PNR_ISSUE
+3. **Management MAC, register access over RGMII and trace capture are not built.** Their
    pins are constrained and held at safe levels. The FPGA top ties the register bus off,
    so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) has no
    test for the same reason.
-5. **`top-peer_drift` fails (DR-5).** A downlink slip to earlier timing starts the next BF
+4. **`top-peer_drift` fails (DR-5).** A downlink slip to earlier timing starts the next BF
    191 cycles after the previous one, which overwrites it in the downlink sample buffer.
    The specification does not yet say what the radio TX shows across such a slip, and the
    deframer does not apply the 64-cycle write window with tag clearing yet.
-6. **`top-scripted` fails.** The scripted peer stops after the case, so the next window's
+5. **`top-scripted` fails.** The scripted peer stops after the case, so the next window's
    playout point counts one MISSING_WINDOW before the testbench reads the counter. The
    count follows the specification; the testbench expectation is wrong and not fixed.
-7. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
+6. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On one compressor, four
    methods gave no decision: k-induction with Yices (the induction step fails at depth 6), ABC PDR
    with every flop compared (undecided after 2,900 s), ABC `dsec` (no result in 900 s)
    and `equiv_simple`/`equiv_induct` (no result in 1,800 s). The duplicated multipliers
    make each equality check hard.
-8. **Icarus cannot compile the chip RTL.** The generated package uses unpacked array
+7. **Icarus cannot compile the chip RTL.** The generated package uses unpacked array
    parameters and Icarus 13 supports neither unpacked nor packed array parameters, and
    `fhc_link_align.sv` has a construct Icarus rejects. Every chip simulation runs in
    Verilator, so the four-state run that shows no unknown control output after reset is
    not done.
-9. **Deframer write port at the cap.** With every segment at the cap the deframer needs
+8. **Deframer write port at the cap.** With every segment at the cap the deframer needs
    256 writes of 72 bits in each 256-cycle window. `step` and `cap_slow_link` pass with no
    overflow, but there is no margin. A second write stream would give it.
-10. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
+9. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
     between zero words can form an idle-looking run longer than three words and lose
     words. The frame's FCS catches it, and the frame is counted.
-11. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
+10. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-12. **Not yet run or built for a release:** the full slot (`make top-slot`), line coverage
+11. **Not yet run or built for a release:** the full slot (`make top-slot`), line coverage
     of the testbench, the netlist smoke test, the routed-delay check of every clock
     crossing (nextpnr's `set_false_path` does nothing, so the bound needs its own script),
     timing budgets of the external interfaces, a FIFO high-water register (DR-7 reads the
     overflow counters instead) and the RGMII receive budget of DR-4.
-13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+12. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
 

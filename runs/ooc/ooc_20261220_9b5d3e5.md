@@ -36,6 +36,13 @@ cycles and replacing the loop with one add and a shift brought it to 76.6 MHz.
 | Unit | Before | After |
 | --- | --- | --- |
 | timing and control | 35.8 MHz | 76.6 MHz (77.9 and 76.8 on seeds 2 and 3) |
+| radio TX link half, commit `54f19f7` | 162.1, 138.4, 170.7 MHz (seeds 1 to 3) | 228.4, 214.6, 245.2, 222.6 MHz (seeds 1 to 4) |
+
+The radio TX link half now registers its head-free decision one cycle ahead, so the FIFO
+pop is the AND of two flops. Its slowest path (seed 2) is now the FIFO's read-level
+calculation. The core half stays at 93.2 to 99.5 MHz, and the link's word stream is
+unchanged cycle for cycle (checked against the old version in a side-by-side bench over
+400,000 cycles on three seeds, not committed).
 
 Every unit is above its LUT estimate. The engines carry about 1.6 times theirs, and the
 framer and deframer about 7 times, mostly in the 96-bit CRC trees, byte shifters and
