@@ -37,3 +37,4 @@ fi
 # BITSTREAM
 ecppack --compress "$out/$top.config" "$out/$top.bit"
 python3 "$root/flow/timing_report.py" "$out/report.json" | tee "$out/timing.txt"
+python3 "$root/flow/crossing_check.py" "$out/nextpnr.log" | tee "$out/crossings.txt"
