@@ -22,8 +22,8 @@ fi
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$synth/$top.json" --lpf "$lpf" \
-  --placer static --seed "$seed" \
-  --pre-place "$root/flow/floorplan.py" \
+  --placer "${PLACER:-static}" --seed "$seed" \
+  ${FLOORPLAN:---pre-place $root/flow/floorplan.py} \
   --report "$out/report.json" --detailed-timing-report \
   ${PNR_EXTRA:-} "${mode[@]}" \
   -l "$out/nextpnr.log"
