@@ -20,10 +20,13 @@ if [ "${1:-}" = "--pack-only" ]; then
 fi
 
 # PLACE AND ROUTE
+# flow/floorplan.py is left out by default: at 93 % of the logic cells its edge regions
+# leave the strict legaliser without a legal site for some bridge cells, so placement
+# stalls. FLOORPLAN=flow/floorplan.py puts it back.
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$synth/$top.json" --lpf "$lpf" \
   --placer "${PLACER:-static}" --seed "$seed" \
-  ${FLOORPLAN:---pre-place $root/flow/floorplan.py} \
+  ${FLOORPLAN:+--pre-place $FLOORPLAN} \
   --report "$out/report.json" --detailed-timing-report \
   ${PNR_EXTRA:-} "${mode[@]}" \
   -l "$out/nextpnr.log"
