@@ -113,12 +113,19 @@ Each item says why it is open.
 10. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-11. **Not yet run or built for a release:** the full slot (`make top-slot`), line coverage
-    of the testbench, the netlist smoke test, the routed-delay check of every clock
-    crossing (nextpnr's `set_false_path` does nothing, so the bound needs its own script),
-    timing budgets of the external interfaces, a FIFO high-water register (DR-7 reads the
-    overflow counters instead) and the RGMII receive budget of DR-4.
-12. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+11. **Edge floorplan left out.** `flow/floorplan.py` holds the radio bridges at the left
+    edge and the fronthaul bridges at the right edge. At 93 % of the logic cells these
+    regions leave nextpnr's strict legaliser without a legal site for some bridge cells:
+    the static placer spun for over 50 minutes on four seeds, and the analytical placer
+    gave up on a radio RX FIFO cell. Place and route runs without it (`FLOORPLAN` puts it
+    back), so the bridges are placed where the placer puts them.
+12. **Not yet run or built for a release:** the full slot (`make top-slot`), line coverage
+    of the testbench, the netlist smoke test, hold timing (nextpnr-ecp5 reports no hold
+    analysis), timing budgets of the external interfaces, a FIFO high-water register
+    (DR-7 reads the overflow counters instead) and the RGMII receive budget of DR-4. The
+    routed-delay check of the clock crossings (`flow/crossing_check.py`) has run on the
+    full build only, not yet on a release checkout.
+13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
 
