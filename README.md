@@ -52,14 +52,15 @@ Outside CI:
 
 ## Status
 
-Figures below come from the runs named with them. The CI figures are from `make test`
-at commit `95c94dd`, whose RTL is that of commit `9b5d3e5`.
+Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
+on a clean clone of commit `9343cbf` with an empty HOME (24 checks passed, 2 known
+misses, about 20 minutes); its RTL is the RTL of this landing.
 
 | Target | State | Evidence |
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines) and at the chip top in `short` (552 BFs, both symbol lengths, ratios 2 and 4 in separate cases) and 8 directed cases | CI run |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines) and at the chip top in `short` (552 BFs from a slot start, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) and 9 directed cases | CI run |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 463.3 to 464.8, downlink 552.1 to 553.8 cycles at the pins | CI run |
 | Lost frame damages only its symbol | met in `frame_loss` and the model tests | CI run |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`) and in the link unit test for both RX links | CI run |
@@ -67,7 +68,7 @@ at commit `95c94dd`, whose RTL is that of commit `9b5d3e5`.
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
 | Each unit a third faster than its clock out of context | met for every unit, the radio TX link half after commit `54f19f7` (214.6 to 245.2 MHz on four seeds) | `runs/ooc/ooc_20261220_9b5d3e5.md` |
-| Whole design placed and routed, every clock met | PNR_STATUS | PNR_RUN |
+| Whole design placed and routed, every clock met | open: the committed design (`cf52bc2`) is placed on four seeds and its placement estimate meets core on every seed and every clock on seed 4, but routing had not finished when this landed. An earlier working-tree netlist routed fully, with core failing at 37.16 MHz, since fixed | `runs/pnr/pnr_20261220_cf52bc2.md`, `runs/pnr/pnr_20261220_trial_worktree.md` |
 | Management MAC, register bus on the FPGA, trace capture with SDRAM controller | not built | |
 
 
@@ -81,7 +82,12 @@ Each item says why it is open.
    deframer by about 7 times. The register bus is tied off in the FPGA top, so logic that
    only the registers read may be trimmed, and the real figure is higher. The later
    growth of the rate controller and framer (under a tenth each) does not fit.
-2. **Full place and route.** PNR_ISSUE
+2. **Full place and route not finished on a committed state.** At 93 % of the logic cells
+   router2 stalls at 11,000 to 17,000 overused wires on the committed netlist, and
+   router1, which routed the earlier working-tree netlist in 70 minutes, was still
+   running when this landed. The placement estimate of seed 4 meets every clock, and the
+   RX link halves are the weak clocks on the other seeds because, without the floorplan,
+   nothing keeps them next to their pins. Hold is not analysed by nextpnr-ecp5.
 3. **Management MAC, register access over RGMII and trace capture are not built.** Their
    pins are constrained and held at safe levels. The FPGA top ties the register bus off,
    so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) has no
