@@ -48,4 +48,20 @@ to their gearing cells at the pins.
 
 ## Routing
 
-ROUTING_STATUS
+Router2 did not converge on this netlist. On seed 1 the overused wires fell from 111,652
+to 10,413 in 13 iterations and then rose again to 15,520 by iteration 21. Seeds 2 and 4
+stood at 13,516 and 16,888 after 9 iterations and seed 3 at 36,978 after 4, about an hour
+after the start of each run.
+
+```
+Info:     iter=13 overused=10413
+Info:     iter=21 wires=1601446 overused=15520 overuse=15692 archfail=NA
+```
+
+Router1, which routed the first netlist in 70 minutes, was started on seed 1 of this one
+(`build/full2/pnr/seed1_router1`) and was still placing when this record was written. No
+routed timing, bitstream or placement picture of this commit exists yet, so the routed
+delays of the crossings were not checked on it. The cause of the congestion is the 93 %
+logic fill, so the fix is to cut logic (framer and deframer first, see
+`runs/ooc/ooc_20261220_9b5d3e5.md`) or to bring back a floorplan with regions that the
+legaliser can fill.
