@@ -80,8 +80,9 @@ Each item says why it is open.
    against the requirements' estimate of 52,400 LUTs. Every unit is above its estimate
    (`runs/ooc/ooc_20261220_9b5d3e5.md`): the engines by about 1.6 times and the framer and
    deframer by about 7 times. The register bus is tied off in the FPGA top, so logic that
-   only the registers read may be trimmed, and the real figure is higher. The later
-   growth of the rate controller and framer (under a tenth each) does not fit.
+   only the registers read may be trimmed, and the real figure is higher. This leaves
+   no room for the later growth of the rate controller and the framer (under a tenth
+   each).
 2. **Full place and route not finished on a committed state.** At 93 % of the logic cells
    router2 stalls at 11,000 to 17,000 overused wires on the committed netlist, and
    router1, which routed the earlier working-tree netlist in 70 minutes, was still
@@ -101,10 +102,10 @@ Each item says why it is open.
    count follows the specification; the testbench expectation is wrong and not fixed.
 6. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On one compressor, four
-   methods gave no decision: k-induction with Yices (the induction step fails at depth 6), ABC PDR
-   with every flop compared (undecided after 2,900 s), ABC `dsec` (no result in 900 s)
-   and `equiv_simple`/`equiv_induct` (no result in 1,800 s). The duplicated multipliers
-   make each equality check hard.
+   methods gave no decision: k-induction with Yices (the induction step fails at depth
+   6), ABC PDR with every flop compared (undecided after 2,900 s), ABC `dsec` (no result
+   in 900 s) and `equiv_simple` with `equiv_induct` (no result in 1,800 s). The
+   duplicated multipliers make each equality check hard.
 7. **Icarus cannot compile the chip RTL.** The generated package uses unpacked array
    parameters and Icarus 13 supports neither unpacked nor packed array parameters, and
    `fhc_link_align.sv` has a construct Icarus rejects. Every chip simulation runs in
@@ -129,8 +130,8 @@ Each item says why it is open.
     of the testbench, the netlist smoke test, hold timing (nextpnr-ecp5 reports no hold
     analysis), timing budgets of the external interfaces, a FIFO high-water register
     (DR-7 reads the overflow counters instead) and the RGMII receive budget of DR-4. The
-    routed-delay check of the clock crossings (`flow/crossing_check.py`) has run on the
-    full build only, not yet on a release checkout.
+    routed-delay check of the clock crossings (`flow/crossing_check.py`) has run only on
+    the first, working-tree full build, where all nine crossings were within bound.
 13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
