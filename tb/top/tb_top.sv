@@ -568,6 +568,27 @@ module tb_top;
     if (radio.muted_symbols == 0) fail("no symbol was lost to the downlink slip");
   endtask
 
+  // The scripted peer stops after its last frame, and the playout point of the next window
+  // then counts a missing window, so MISSING_WINDOW is read between the two playout points.
+  logic [31:0] scripted_missing;
+  bit          scripted_missing_read = 0;
+
+  task automatic scripted_case();
+    int      last_window;
+    realtime read_time;
+    last_window = bf_add(radio.first_bfn, num_bf - 2);
+    wait (peer.script_frames > 0 && peer.script_next == peer.script_frames);
+    if (peer.rx_sfd_time[last_window] == 0) begin
+      fail($sformatf("the scripted frame of window %0d was not sent", last_window));
+      return;
+    end
+    read_time = peer.rx_sfd_time[last_window] + (playout_offset + 64) * CORE_PERIOD;
+    if (read_time > $realtime) #(read_time - $realtime);
+    else fail("the scripted case ended too late to read MISSING_WINDOW between playout points");
+    bus_read(REG_MISSING_WINDOW, scripted_missing);
+    scripted_missing_read = 1;
+  endtask
+
   // FINAL CHECKS
   bit finishing = 0;
 
@@ -590,7 +611,12 @@ module tb_top;
       expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR");
       expect_register(REG_HEADER_ERROR, expected_dl[2], "HEADER_ERROR");
       expect_register(REG_SEQUENCE_GAP, expected_dl[3], "SEQUENCE_GAP");
-      if (!drifting) expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
+      if (scenario == "scripted") begin
+        if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
+        else if (scripted_missing != expected_dl[4])
+          fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
+                         scripted_missing, expected_dl[4]));
+      end else if (!drifting) expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
       bus_read(REG_FRAMES_RX, value);
       if (value < expected_dl[0]) fail($sformatf("FRAMES_RX %0d below the %0d committed frames", value, expected_dl[0]));
       bus_read(REG_FRAMES_TX, value);
@@ -707,7 +733,8 @@ module tb_top;
     peer_start = 1;
 
     case (scenario)
-      "normal", "scripted": ;
+      "normal": ;
+      "scripted": scripted_case();
       "radio_clock_stop": radio_clock_stop();
       "domain_resets": domain_resets();
       "reg_reset_sweep": reg_reset_sweep();
