@@ -53,9 +53,8 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `9343cbf` with an empty HOME (24 checks passed, 2 known
-misses, about 20 minutes); its RTL is the RTL of this landing. The scripted case was
-made to read its counter in time afterwards and passes on its own (`tb/top/run.sh scripted`).
+on a clean clone of commit `916c769` with an empty HOME: 25 checks passed and 1 known
+miss, in about 17 minutes while other runs shared the machine.
 
 | Target | State | Evidence |
 | --- | --- | --- |
