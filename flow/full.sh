@@ -6,6 +6,10 @@ seeds=${SEEDS:-$(cat "$root/flow/seed")}
 start=$(date +%s)
 
 full=${FULL:-$root/build/full}
+mkdir -p "$full"
+# Record which commit the results come from; a dirty tree is marked as such.
+git -C "$root" describe --always --dirty --abbrev=7 > "$full/commit.txt" 2>/dev/null || echo unknown > "$full/commit.txt"
+echo "full: commit $(cat "$full/commit.txt"), seeds $seeds, PNR_EXTRA=${PNR_EXTRA:-}"
 OUT=$full/synth "$root/flow/synth.sh"
 
 # One nextpnr per seed, side by side, because each uses one core.
