@@ -39,5 +39,7 @@ fi
 
 # BITSTREAM
 ecppack --compress "$out/$top.config" "$out/$top.bit"
-python3 "$root/flow/timing_report.py" "$out/report.json" | tee "$out/timing.txt"
-python3 "$root/flow/crossing_check.py" "$out/nextpnr.log" | tee "$out/crossings.txt"
+status=0
+python3 "$root/flow/timing_report.py" "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt" || status=1
+python3 "$root/flow/crossing_check.py" "$out/nextpnr.log" | tee "$out/crossings.txt" || status=1
+exit $status
