@@ -41,6 +41,9 @@ top-short:
 top-slot:
 	tb/top/run.sh slot
 
+coverage:
+	$(PYTHON) tools/coverage.py
+
 top-directed:
 	$(MAKE) -C tb/top directed
 

@@ -5,7 +5,7 @@ name=${1:-short}
 simulator=${2:-${SIMULATOR:-verilator}}
 level=${3:-${TOP_LEVEL:-chip}}
 case_file="$root/tests/cases/top/$name.json"
-out="$root/build/tb/$name-$level"
+out="$root/build/tb/$name-$level${TB_TAG:-}"
 mkdir -p "$out"
 
 # Vectors
@@ -43,8 +43,9 @@ if [ "$simulator" = iverilog ]; then
     2>&1 | tee "$out/compile.log"
   run=(vvp -n "$out/tb_top.vvp")
 else
+  # shellcheck disable=SC2086
   verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    --top-module tb_top \
+    --top-module tb_top ${VERILATOR_EXTRA:-} \
     --Mdir "$out/obj" -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
   run=("$out/obj/Vtb_top")

@@ -37,6 +37,7 @@ Outside CI:
 | `make full` | synthesis, gated-clock step, place and route on the committed seed, timing, bitstream |
 | `make equiv` | equivalence proof of the gated-clock step on one compressor |
 | `make top-slot`, `make top-directed` | full-slot and directed top-level cases |
+| `make coverage` | line coverage of the chip RTL over every top-level case (`build/coverage/summary.txt`) |
 
 ## Documents
 
