@@ -27,7 +27,7 @@ it names another run.
        window slots.
      - ``tb/top`` launch-schedule check over the short case and a full slot
        (``make top-slot``), both ratios
-     - passes in ``short`` and ``step`` (every frame start 256 cycles after the previous, within 2 cycles); full slot not run
+     - passes in ``short``, ``step`` and the full slot (every frame start 256 cycles after the previous, within 2 cycles; ``runs/top/top_slot_20261220_871dae0.md``)
    * - DR-2
      - A silence-to-full-scale step at a symbol start trips the cap with k near 13, and
        the remaining zero residuals still cost k+1 bits each, overrunning the frame.
