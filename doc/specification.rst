@@ -397,7 +397,9 @@ Sample buffer
 
 Each direction has a sample buffer of eight banks of 256 x 15 bits, holding two BFs. The
 value of engine ``e``, sample ``n``, part ``iq`` (0 for I) of AxC-in-engine ``j`` lives in
-bank ``(e + 2 (n mod 4) + iq) mod 8`` at address ``128 (bfn mod 2) + 16 n + 2 j + iq``.
+bank ``(e + 2 (n mod 4) + iq) mod 8`` at address ``128 h + 16 n + 2 j + iq``. The half ``h``
+is ``bfn mod 2`` in the uplink. In the downlink it alternates with every BF written,
+starting at 0 after reset.
 A write beat in container order and a read beat in engine order each touch all eight banks
 once.
 
@@ -497,12 +499,17 @@ reported. The SFD age grows with the delay while the counter runs on, so the err
 exact. A good frame within 3 cycles after an acquiring one is not checked, which real
 frame spacing never produces.
 
-Two parts of these rules are not implemented yet. The deframer lets a frame write while
+After a slip the counter starts again at the first playout point after the end of the
+BF being played, so two BF starts are never less than 128 cycles apart. A slip to earlier
+timing therefore skips one BF number, and the radio TX shows one stretched interval
+without that number. The decompressors mute from the slip to the next symbol start,
+because the BF number or the 128-cycle spacing breaks their checks. The downlink sample
+buffer alternates its halves with every BF written, so a skipped number cannot land on
+the half that is still being read.
+
+One part of these rules is not implemented yet. The deframer lets a frame write while
 its lead at the header is between 8 and 768 cycles rather than applying the 64-cycle
-window, so an early or late frame does not clear the slot tags. A slip to earlier timing
-can start the next BF less than 256 cycles after the previous one, which overwrites it in
-the downlink sample buffer. What the radio TX shows across such a slip (skipped BF numbers
-or muted BFs with one stretched interval) is still open.
+window, so an early or late frame does not clear the slot tags.
 
 Decompressor
 ------------

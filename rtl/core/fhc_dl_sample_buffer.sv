@@ -26,20 +26,31 @@ module fhc_dl_sample_buffer
 );
 
   // WRITE MAPPING
-  // Engine e at cycle t goes to bank (e + 2 (n mod 4) + iq) mod 8, address {bf, t}.
+  // Engine e at cycle t goes to bank (e + 2 (n mod 4) + iq) mod 8, address {half, t}.
+  // The half alternates with every BF written rather than following the BF number, because
+  // a downlink slip can skip a number and must not land on the half still being read.
   logic        write_enable;
   logic [7:0]  write_address;
   logic [14:0] write_data [8];
+  logic        write_start;
+  logic        last_half;
+  logic        write_half;
+
+  assign write_start = eng_out_valid && eng_out_cycle == 7'd0;
+  assign write_half = write_start ? !last_half : last_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       write_enable <= 1'b0;
-    else
+      last_half <= 1'b1;
+    end else begin
       write_enable <= eng_out_valid;
+      last_half <= write_half;
+    end
   end
 
   always_ff @(posedge clk) begin
-    write_address <= {eng_out_bf_number[0], eng_out_cycle};
+    write_address <= {write_half, eng_out_cycle};
     for (int bank = 0; bank < 8; bank++) begin
       logic [2:0] engine;
       engine = 3'(bank) - {eng_out_cycle[5:4], eng_out_cycle[0]};
@@ -53,9 +64,6 @@ module fhc_dl_sample_buffer
   logic        held_slot_start [2];
   logic        held_mute [2];
   logic        mute_seen;
-  logic        write_start;
-
-  assign write_start = eng_out_valid && eng_out_cycle == 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -66,12 +74,12 @@ module fhc_dl_sample_buffer
 
   always_ff @(posedge clk) begin
     if (write_start) begin
-      held_bf_number[eng_out_bf_number[0]] <= eng_out_bf_number;
-      held_symbol_start[eng_out_bf_number[0]] <= eng_out_symbol_start;
-      held_slot_start[eng_out_bf_number[0]] <= eng_out_slot_start;
+      held_bf_number[write_half] <= eng_out_bf_number;
+      held_symbol_start[write_half] <= eng_out_symbol_start;
+      held_slot_start[write_half] <= eng_out_slot_start;
     end
     if (eng_out_valid && eng_out_cycle == 7'd127)
-      held_mute[eng_out_bf_number[0]] <= mute_seen | (|eng_out_mute);
+      held_mute[write_half] <= mute_seen | (|eng_out_mute);
   end
 
   // READ SCHEDULE
@@ -103,7 +111,7 @@ module fhc_dl_sample_buffer
       if (write_start) begin
         read_pending <= 1'b1;
         read_timer <= 8'(READ_PHASE - 2);
-        read_parity_pending <= eng_out_bf_number[0];
+        read_parity_pending <= write_half;
       end
 
       if (read_launch) begin
