@@ -30,28 +30,6 @@ module fhc_decomp_datapath
   typedef logic signed [COEF_BITS-1:0] coef_t;
   typedef logic signed [HIST_BITS-1:0] hist_t;
 
-  function automatic logic signed [14:0] saturate15(input logic signed [47:0] value);
-    if (value > 48'sd16383)
-      return 15'sd16383;
-    else if (value < -48'sd16384)
-      return -15'sd16384;
-    else
-      return 15'(value);
-  endfunction
-
-  function automatic coef_t saturate18(input logic signed [19:0] value);
-    if (value > 20'sd131071)
-      return 18'sd131071;
-    else if (value < -20'sd131072)
-      return -18'sd131072;
-    else
-      return 18'(value);
-  endfunction
-
-  function automatic logic [1:0] sign_of(input logic signed [47:0] value);
-    return value == 0 ? 2'b00 : value < 0 ? 2'b11 : 2'b01;
-  endfunction
-
   // Every step is 2^a or 2^a x (1 + 2^c), so q x d is one add and one shift
   function automatic logic [6:0] step_form(input logic [4:0] index);
     int value, scale, rest;
@@ -158,29 +136,52 @@ module fhc_decomp_datapath
       valid_e3 <= item_valid;
 
   // STAGE E3: PREDICTION, DEQUANTIZATION
-  logic signed [36:0] accumulator;
+  // The reconstruction saturates to 15 bits, so q x d only matters inside 17 bits. It is
+  // clamped there, which keeps the shifter and the final add narrow.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [36:0] accumulator;       // bits below COEF_FRAC only carry
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [14:0] prediction;
+  logic               prediction_over;
   logic signed [21:0] multiple_q;
-  logic signed [30:0] scaled_q;
-  logic signed [30:0] q_times_step;
+  logic               multiple_over;
+  logic signed [16:0] multiple_short;
+  logic signed [16:0] shifted_q;
+  logic               shifted_over;
+  logic signed [16:0] q_times_step;
 
-  assign accumulator = 37'(pair[0]) + 37'(pair[1]) + 37'(pair[2]) + 37'sd8192;
+  assign accumulator     = 37'(pair[0]) + 37'(pair[1]) + 37'(pair[2]) + 37'sd8192;
+  assign prediction_over = accumulator[36:28] != {9{accumulator[36]}};
 
-  assign multiple_q = 22'(q_e3) + (step_has_term ? 22'(q_e3) <<< step_term : 22'sd0);
-  assign scaled_q   = 31'(multiple_q) <<< step_scale;
+  assign multiple_q     = 22'(q_e3) + (step_has_term ? 22'(q_e3) <<< step_term : 22'sd0);
+  assign multiple_over  = multiple_q[21:16] != {6{multiple_q[21]}};
+  assign multiple_short = multiple_q[16:0];
 
-  always_ff @(posedge clk) begin
-    prediction   <= saturate15(48'(accumulator >>> COEF_FRAC));
-    q_times_step <= scaled_q;
+  // Shift by the scale one stage at a time, and flag any stage that pushes out a bit other than the sign
+  always_comb begin
+    shifted_q    = multiple_short;
+    shifted_over = multiple_over;
+    for (int stage = 0; stage < 4; stage++)
+      if (step_scale[stage]) begin
+        if ((shifted_q <<< (1 << stage)) >>> (1 << stage) != shifted_q)
+          shifted_over = 1'b1;
+        shifted_q = shifted_q <<< (1 << stage);
+      end
   end
 
-  logic signed [18:0] q_e4;
+  always_ff @(posedge clk) begin
+    prediction   <= prediction_over ? {accumulator[36], {14{!accumulator[36]}}} : accumulator[28:14];
+    q_times_step <= shifted_over ? {q_e3[18], {16{!q_e3[18]}}} : shifted_q;
+  end
+
+  logic        q_zero_e4, q_negative_e4;
   logic        raw_e4, mute_e4, valid_e4;
   logic [3:0]  cycle_e4;
   logic [14:0] raw_sample_e4;
 
   always_ff @(posedge clk) begin
-    q_e4          <= q_e3;
+    q_zero_e4     <= q_e3 == '0;
+    q_negative_e4 <= q_e3[18];
     raw_e4        <= raw_e3;
     mute_e4       <= mute_e3;
     cycle_e4      <= cycle_e3;
@@ -194,28 +195,41 @@ module fhc_decomp_datapath
       valid_e4 <= valid_e3;
 
   // STAGE E4: RECONSTRUCTION, UPDATE
+  logic signed [17:0] reconstruction_sum;
   logic signed [14:0] reconstruction;
-  logic [1:0]         q_sign;
-  coef_t              w_next [TAPS];
 
-  assign reconstruction = raw_e4 ? 15'(raw_sample_e4)
-                                 : saturate15(48'(prediction) + 48'(q_times_step));
-  assign q_sign = raw_e4 ? 2'b00 : sign_of(48'(q_e4));
+  assign reconstruction_sum = 18'(prediction) + 18'(q_times_step);
+  assign reconstruction     = raw_e4 ? 15'(raw_sample_e4)
+                            : reconstruction_sum[17:14] != {4{reconstruction_sum[17]}}
+                              ? {reconstruction_sum[17], {14{!reconstruction_sum[17]}}}
+                              : reconstruction_sum[14:0];
 
   // Sign-LMS step of MU towards sign(q) x sign(h)
-  logic [1:0] h_sign [TAPS];
-  logic signed [19:0] w_step [TAPS];
+  // MU is a power of two, so the step moves only the bits above it. A coefficient at a limit
+  // that would step past it takes the limit instead.
+  localparam int MU_SHIFT = $clog2(MU);
+
+  logic coef_up   [TAPS];
+  logic coef_down [TAPS];
+  logic coef_top  [TAPS];
+  logic coef_bottom [TAPS];
+  logic coef_increment [TAPS];
+  logic coef_decrement [TAPS];
+  coef_t w_next [TAPS];
 
   always_comb
     for (int j = 0; j < TAPS; j++) begin
-      h_sign[j] = sign_of(48'(h_e3[j]));
-      if (q_sign == 2'b00 || h_sign[j] == 2'b00)
-        w_step[j] = 20'sd0;
-      else if (q_sign == h_sign[j])
-        w_step[j] = 20'(MU);
-      else
-        w_step[j] = -20'(MU);
-      w_next[j] = saturate18(20'(w_e3[j]) + w_step[j]);
+      coef_up[j]        = !raw_e4 && !q_zero_e4 && h_e3[j] != '0 && q_negative_e4 == h_e3[j][HIST_BITS-1];
+      coef_down[j]      = !raw_e4 && !q_zero_e4 && h_e3[j] != '0 && q_negative_e4 != h_e3[j][HIST_BITS-1];
+      coef_top[j]       = w_e3[j][COEF_BITS-1:MU_SHIFT] == {1'b0, {(COEF_BITS-MU_SHIFT-1){1'b1}}};
+      coef_bottom[j]    = w_e3[j][COEF_BITS-1:MU_SHIFT] == {1'b1, {(COEF_BITS-MU_SHIFT-1){1'b0}}};
+      coef_increment[j] = coef_up[j] && !coef_top[j];
+      coef_decrement[j] = coef_down[j] && !coef_bottom[j];
+      w_next[j][COEF_BITS-1:MU_SHIFT] = w_e3[j][COEF_BITS-1:MU_SHIFT]
+                                        + {{(COEF_BITS-MU_SHIFT-1){coef_decrement[j]}},
+                                           coef_increment[j] || coef_decrement[j]};
+      w_next[j][MU_SHIFT-1:0] = coef_up[j] && coef_top[j] ? '1
+                              : coef_down[j] && coef_bottom[j] ? '0 : w_e3[j][MU_SHIFT-1:0];
     end
 
   always_ff @(posedge clk) begin
