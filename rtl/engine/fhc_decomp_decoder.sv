@@ -218,7 +218,7 @@ module fhc_decomp_decoder
   logic        d_slot_start;
   logic [3:0]  d_k;
   logic [4:0]  d_k1;
-  logic [19:0] d_sum;
+  logic [19:0] d_sum;                        // Rice sum less its decay
 
   logic [6:0]  pointer_next;
   logic signed [12:0] remaining_next;
@@ -237,7 +237,7 @@ module fhc_decomp_decoder
     d_cycle      <= r_cycle;
     d_symbol     <= r_symbol;
     d_slot_start <= r_slot_start;
-    d_sum        <= sum_read_data;
+    d_sum        <= sum_read_data - (sum_read_data >> RICE_SUM_SHIFT);
     d_k          <= rice_parameter(sum_read_data[19:RICE_K_SHIFT]);
     d_k1         <= 5'(rice_parameter(sum_read_data[19:RICE_K_SHIFT])) + 5'd1;
   end
@@ -327,8 +327,8 @@ module fhc_decomp_decoder
   assign code_after_header = remaining > 13'sd6;
 
   logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;
-  logic signed [12:0] remaining_k1, remaining_k7, remaining_6, remaining_15;
-  logic signed [12:0] remaining_28, remaining_34, remaining_48;
+  logic [5:0] advance_code, advance_header, advance;
+  logic       remaining_short;               // below 64, so an item of up to 48 bits can overrun it
 
   always_comb begin
     base_k1 = base + 7'(d_k1);
@@ -338,67 +338,57 @@ module fhc_decomp_decoder
     base_28 = base + 7'd28;
     base_34 = base + 7'd34;
     base_48 = base + 7'd48;
-    remaining_k1 = remaining - 13'(d_k1);
-    remaining_k7 = remaining - 13'(d_k1) - 13'sd6;
-    remaining_6  = remaining - 13'sd6;
-    remaining_15 = remaining - 13'sd15;
-    remaining_28 = remaining - 13'sd28;
-    remaining_34 = remaining - 13'sd34;
-    remaining_48 = remaining - 13'sd48;
+    advance_code   = run_code == 4'd12 ? 6'd28 : 6'(d_k1) + 6'(run_code);
+    advance_header = run_header == 4'd12 ? 6'd34 : 6'(d_k1) + 6'd6 + 6'(run_header);
   end
 
+  // Pointer and kind
   always_comb begin
-    kind           = ITEM_MUTE;
-    pointer_next   = base;
-    remaining_next = remaining;
-    error_now      = 1'b0;
+    kind         = ITEM_MUTE;
+    pointer_next = base;
+    advance      = 6'd0;
+    error_now    = 1'b0;
     if (d_valid && !muted_now) begin
       if (d_cycle == 7'd0 && !capped) begin
         if (header_normal) begin
           error_now = d_symbol;
           if (code_after_header) begin
-            kind = ITEM_HEADER_CODE;
-            if (run_header == 4'd12) begin
-              pointer_next   = base_34;
-              remaining_next = remaining_34;
-            end else begin
-              pointer_next   = base_k7 + 7'(run_header);
-              remaining_next = remaining_k7 - 13'(run_header);
-            end
+            kind    = ITEM_HEADER_CODE;
+            advance = advance_header;
+            pointer_next = run_header == 4'd12 ? base_34 : base_k7 + 7'(run_header);
           end else begin
-            kind           = ITEM_HEADER_CAPPED;
-            pointer_next   = base_6;
-            remaining_next = remaining_6;
+            kind         = ITEM_HEADER_CAPPED;
+            advance      = 6'd6;
+            pointer_next = base_6;
           end
         end else if (header_symbol) begin
-          error_now      = !d_symbol;
-          kind           = ITEM_HEADER_RAW;
-          pointer_next   = base_48;
-          remaining_next = remaining_48;
+          error_now    = !d_symbol;
+          kind         = ITEM_HEADER_RAW;
+          advance      = 6'd48;
+          pointer_next = base_48;
         end else
           error_now = 1'b1;
       end else if (raw_cycle) begin
-        error_now      = capped;
-        kind           = ITEM_RAW;
-        pointer_next   = base_15;
-        remaining_next = remaining_15;
+        error_now    = capped;
+        kind         = ITEM_RAW;
+        advance      = 6'd15;
+        pointer_next = base_15;
       end else if (capped) begin
         error_now = d_cycle == 7'd0 && d_symbol;
         kind      = ITEM_CAPPED;
       end else begin
-        kind = ITEM_CODE;
-        if (run_code == 4'd12) begin
-          pointer_next   = base_28;
-          remaining_next = remaining_28;
-        end else begin
-          pointer_next   = base_k1 + 7'(run_code);
-          remaining_next = remaining_k1 - 13'(run_code);
-        end
+        kind    = ITEM_CODE;
+        advance = advance_code;
+        pointer_next = run_code == 4'd12 ? base_28 : base_k1 + 7'(run_code);
       end
-      if (remaining_next < 13'sd0)
+      if (remaining_short && advance > remaining[5:0])
         error_now = 1'b1;
     end
   end
+
+  // The remaining count is never negative while the engine decodes, so only its low bits can be overrun
+  assign remaining_short = remaining[12:6] == '0;
+  assign remaining_next  = remaining - 13'(advance);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -428,6 +418,7 @@ module fhc_decomp_decoder
   item_kind_t  e1_item;                       // kind with the loop's error applied
   logic [VIEW-1:0] e1_view;
   logic [3:0]  e1_run, e1_k;
+  logic [5:0]  e1_code_end;                   // view bit after the code
   logic [19:0] e1_sum;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -442,13 +433,13 @@ module fhc_decomp_decoder
     e1_error  <= error_now;
     e1_view   <= view;
     e1_run    <= kind == ITEM_HEADER_CODE ? run_header : run_code;
-    e1_k      <= d_k;
-    e1_sum    <= d_sum;
+    e1_k        <= d_k;
+    e1_code_end <= advance;
+    e1_sum      <= d_sum;
   end
 
   assign e1_item = e1_error ? ITEM_MUTE : e1_kind;
 
-  logic [5:0]      code_end;                  // view bit after the code
   /* verilator lint_off UNUSEDSIGNAL */
   logic [VIEW-1:0] code_tail;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -458,12 +449,11 @@ module fhc_decomp_decoder
   logic [19:0]     sum_next;
   logic            escape;
 
-  // The remainder or escape value always ends at the code end, so one right shift finds it
+  // The remainder or escape value always ends at the code end, so one right shift finds it.
+  // A muted item leaves a Rice sum that the raw samples of the next symbol start overwrite.
   always_comb begin
     escape         = e1_run == 4'd12;
-    code_end       = (e1_item == ITEM_HEADER_CODE ? 6'd6 : 6'd0)
-                     + (escape ? 6'(RICE_ESCAPE_ONES + RICE_ESCAPE_BITS) : 6'(e1_run) + 6'(e1_k) + 6'd1);
-    code_tail      = e1_view >> (6'(VIEW) - code_end);
+    code_tail      = e1_view >> (6'(VIEW) - e1_code_end);
     remainder_mask = ~(16'hFFFF << e1_k);
     if (escape)
       u = 19'(code_tail[15:0]);
@@ -472,11 +462,7 @@ module fhc_decomp_decoder
     if (e1_item == ITEM_CAPPED || e1_item == ITEM_HEADER_CAPPED)
       u = '0;
     raw_sample = e1_item == ITEM_HEADER_RAW ? e1_view[14:0] : e1_view[47:33];
-    sum_next = e1_sum + 20'(u) - (e1_sum >> RICE_SUM_SHIFT);
-    if (e1_item == ITEM_RAW || e1_item == ITEM_HEADER_RAW)
-      sum_next = 20'(RICE_SUM_INIT);
-    else if (e1_item == ITEM_MUTE)
-      sum_next = e1_sum;
+    sum_next = e1_item == ITEM_RAW || e1_item == ITEM_HEADER_RAW ? 20'(RICE_SUM_INIT) : e1_sum + 20'(u);
   end
 
   // STAGE E2
