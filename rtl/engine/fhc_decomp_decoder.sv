@@ -38,7 +38,8 @@ module fhc_decomp_decoder
 
   localparam int WORD = 72;
   localparam int QUEUE = 5;
-  localparam int VIEW = 48;
+  localparam int VIEW = 34;                  // longest item read through the shifter, a header and a code
+  localparam int STREAM = VIEW + 127;         // stream bits a 7-bit pointer can reach
   localparam int RAW_CYCLES = RAW_SAMPLES * COMPONENTS;
 
   typedef enum logic [2:0] {
@@ -225,6 +226,7 @@ module fhc_decomp_decoder
   logic        error_now;
   item_kind_t  kind;
   logic [VIEW-1:0] view;
+  logic [14:0] first_raw_sample;
   logic [3:0]  run_code, run_header;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -291,39 +293,43 @@ module fhc_decomp_decoder
   // This is the one single-cycle loop of the engine. The view shifter is the deepest part,
   // so every sum that does not depend on the view is formed beside it.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [215:0] stream;
+  logic [STREAM-1:0] stream;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [110:0] shift_64;
-  logic [78:0]  shift_32;
-  logic [62:0]  shift_16;
-  logic [54:0]  shift_8;
-  logic [50:0]  shift_4;
-  logic [48:0]  shift_2;
+  logic [VIEW+62:0] shift_64;
+  logic [VIEW+30:0] shift_32;
+  logic [VIEW+14:0] shift_16;
+  logic [VIEW+6:0]  shift_8;
+  logic [VIEW+2:0]  shift_4;
+  logic [VIEW:0]    shift_2;
   logic [6:0]   base;
   logic         capped;
   logic         raw_cycle;
   logic         header_normal, header_symbol;
   logic         code_after_header;
 
-  assign stream = {queue[0], queue[1], queue[2]};
+  assign stream = {queue[0], queue[1], queue[2][WORD-1 -: STREAM-2*WORD]};
 
   // View shifter with the widest step first, so every stage keeps only the bits it needs
-  assign shift_64 = pointer[6] ? stream[151 -: 111]   : stream[215 -: 111];
-  assign shift_32 = pointer[5] ? shift_64[78 -: 79]   : shift_64[110 -: 79];
-  assign shift_16 = pointer[4] ? shift_32[62 -: 63]   : shift_32[78 -: 63];
-  assign shift_8  = pointer[3] ? shift_16[54 -: 55]   : shift_16[62 -: 55];
-  assign shift_4  = pointer[2] ? shift_8[50 -: 51]    : shift_8[54 -: 51];
-  assign shift_2  = pointer[1] ? shift_4[48 -: 49]    : shift_4[50 -: 49];
-  assign view     = pointer[0] ? shift_2[47 -: VIEW]  : shift_2[48 -: VIEW];
+  assign shift_64 = pointer[6] ? stream[STREAM-65 -: VIEW+63]  : stream[STREAM-1 -: VIEW+63];
+  assign shift_32 = pointer[5] ? shift_64[VIEW+30 -: VIEW+31]  : shift_64[VIEW+62 -: VIEW+31];
+  assign shift_16 = pointer[4] ? shift_32[VIEW+14 -: VIEW+15]  : shift_32[VIEW+30 -: VIEW+15];
+  assign shift_8  = pointer[3] ? shift_16[VIEW+6 -: VIEW+7]    : shift_16[VIEW+14 -: VIEW+7];
+  assign shift_4  = pointer[2] ? shift_8[VIEW+2 -: VIEW+3]     : shift_8[VIEW+6 -: VIEW+3];
+  assign shift_2  = pointer[1] ? shift_4[VIEW:0]               : shift_4[VIEW+2 -: VIEW+1];
+  assign view     = pointer[0] ? shift_2[VIEW-1:0]             : shift_2[VIEW -: VIEW];
+
+  // A symbol start header comes only first in a window, at pointer 0 of a fresh queue, so the
+  // raw sample after it is taken straight from the first word rather than through the shifter.
+  assign first_raw_sample = queue[0][WORD-34 -: SAMPLE_BITS];
 
   // Item length terms
-  assign run_code          = leading_ones(view[47:36]);
-  assign run_header        = leading_ones(view[41:30]);
+  assign run_code          = leading_ones(view[VIEW-1 -: 12]);
+  assign run_header        = leading_ones(view[VIEW-7 -: 12]);
   assign base              = word_done ? pointer - 7'(WORD) : pointer;
   assign capped            = remaining == 13'sd0;
   assign raw_cycle         = d_symbol && d_cycle < 7'(RAW_CYCLES);
-  assign header_normal     = !view[47];
-  assign header_symbol     = view[47] && view[46:44] == (d_slot_start ? 3'(CMD_SLOT) : 3'(CMD_SYMBOL));
+  assign header_normal     = !view[VIEW-1];
+  assign header_symbol     = view[VIEW-1] && view[VIEW-2 -: 3] == (d_slot_start ? 3'(CMD_SLOT) : 3'(CMD_SYMBOL));
   assign code_after_header = remaining > 13'sd6;
 
   logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;
@@ -405,7 +411,7 @@ module fhc_decomp_decoder
   // The queue must hold every bit that an item may read within the segment.
   always_ff @(posedge clk)
     if (d_valid && !error_now && kind != ITEM_MUTE && kind != ITEM_CAPPED
-        && 32'(pointer) + 32'(VIEW) > 32'(WORD) * 32'(queue_count)
+        && 32'(pointer) + (kind == ITEM_HEADER_RAW ? 32'd48 : 32'(VIEW)) > 32'(WORD) * 32'(queue_count)
         && 32'(remaining) + 32'(pointer) > 32'(WORD) * 32'(queue_count))
       $error("decompressor bit queue underrun: pointer %0d, words %0d", pointer, queue_count);
 `endif
@@ -417,6 +423,7 @@ module fhc_decomp_decoder
   logic        e1_error;
   item_kind_t  e1_item;                       // kind with the loop's error applied
   logic [VIEW-1:0] e1_view;
+  logic [14:0] e1_first_raw;
   logic [3:0]  e1_run, e1_k;
   logic [5:0]  e1_code_end;                   // view bit after the code
   logic [19:0] e1_sum;
@@ -432,6 +439,7 @@ module fhc_decomp_decoder
     e1_kind   <= d_valid ? kind : ITEM_MUTE;
     e1_error  <= error_now;
     e1_view   <= view;
+    e1_first_raw <= first_raw_sample;
     e1_run    <= kind == ITEM_HEADER_CODE ? run_header : run_code;
     e1_k        <= d_k;
     e1_code_end <= advance;
@@ -461,7 +469,7 @@ module fhc_decomp_decoder
       u = (19'(e1_run) << e1_k) | 19'(code_tail[15:0] & remainder_mask);
     if (e1_item == ITEM_CAPPED || e1_item == ITEM_HEADER_CAPPED)
       u = '0;
-    raw_sample = e1_item == ITEM_HEADER_RAW ? e1_view[14:0] : e1_view[47:33];
+    raw_sample = e1_item == ITEM_HEADER_RAW ? e1_first_raw : e1_view[VIEW-1 -: SAMPLE_BITS];
     sum_next = e1_item == ITEM_RAW || e1_item == ITEM_HEADER_RAW ? 20'(RICE_SUM_INIT) : e1_sum + 20'(u);
   end
 
@@ -487,8 +495,8 @@ module fhc_decomp_decoder
     e2_kind           <= e1_item;
     e2_u              <= u;
     e2_raw            <= raw_sample;
-    e2_header_step    <= e1_item == ITEM_HEADER_RAW ? e1_view[43:39] : e1_view[46:42];
-    e2_header_offsets <= e1_view[38:15];
+    e2_header_step    <= e1_item == ITEM_HEADER_RAW ? e1_view[VIEW-5 -: 5] : e1_view[VIEW-2 -: 5];
+    e2_header_offsets <= e1_view[VIEW-10 -: 24];
   end
 
   assign sum_write         = e2_valid;
