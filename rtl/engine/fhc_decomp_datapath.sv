@@ -30,31 +30,6 @@ module fhc_decomp_datapath
   typedef logic signed [COEF_BITS-1:0] coef_t;
   typedef logic signed [HIST_BITS-1:0] hist_t;
 
-  // Every step is 2^a or 2^a x (1 + 2^c), so q x d is one add and one shift
-  function automatic logic [6:0] step_form(input logic [4:0] index);
-    int value, scale, rest;
-    value = int'(STEP_TABLE[index]);
-    scale = 0;
-    while (value % 2 == 0) begin
-      value = value / 2;
-      scale++;
-    end
-    rest = value - 1;
-    if (rest == 0)
-      return {3'b000, 4'(scale)};
-    for (int c = 1; c < 4; c++)
-      if (rest == (1 << c))
-        return {1'b1, 2'(c), 4'(scale)};
-    $error("step table entry %0d is not 2^a x (1 + 2^c) with c below 4", STEP_TABLE[index]);
-    return '0;
-  endfunction
-
-  logic [6:0] step_table [32];
-
-  for (genvar i = 0; i < 32; i++) begin : g_step
-    assign step_table[i] = step_form(5'(i));
-  end
-
   // STATE RAMS
   logic             state_write;
   logic [3:0]       state_write_address;
@@ -111,18 +86,14 @@ module fhc_decomp_datapath
 
   // Quantized residual and step come in at E2
   logic signed [18:0] q_e3;
-  logic [3:0]  step_scale;
-  logic        step_has_term;
-  logic [1:0]  step_term;
+  logic [11:0] step_e3;
   logic        raw_e3, mute_e3, valid_e3;
   logic [3:0]  cycle_e3;
   logic [14:0] raw_sample_e3;
 
   always_ff @(posedge clk) begin
     q_e3          <= item_q;
-    step_scale    <= step_table[item_step][3:0];
-    step_term     <= step_table[item_step][5:4];
-    step_has_term <= step_table[item_step][6];
+    step_e3       <= STEP_TABLE[item_step];
     raw_e3        <= item_raw;
     mute_e3       <= item_mute;
     cycle_e3      <= item_cycle[3:0];
@@ -136,42 +107,26 @@ module fhc_decomp_datapath
       valid_e3 <= item_valid;
 
   // STAGE E3: PREDICTION, DEQUANTIZATION
-  // The reconstruction saturates to 15 bits, so q x d only matters inside 17 bits. It is
-  // clamped there, which keeps the shifter and the final add narrow.
+  // The reconstruction saturates to 15 bits, so q x d only matters inside 17 bits. Outside
+  // them it is clamped, and a q beyond 18 bits is clamped before it reaches the multiplier.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] accumulator;       // bits below COEF_FRAC only carry
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [14:0] prediction;
   logic               prediction_over;
-  logic signed [21:0] multiple_q;
-  logic               multiple_over;
-  logic signed [16:0] multiple_short;
-  logic signed [16:0] shifted_q;
-  logic               shifted_over;
+  logic signed [30:0] product_q;
+  logic               product_over;
   logic signed [16:0] q_times_step;
 
   assign accumulator     = 37'(pair[0]) + 37'(pair[1]) + 37'(pair[2]) + 37'sd8192;
   assign prediction_over = accumulator[36:28] != {9{accumulator[36]}};
 
-  assign multiple_q     = 22'(q_e3) + (step_has_term ? 22'(q_e3) <<< step_term : 22'sd0);
-  assign multiple_over  = multiple_q[21:16] != {6{multiple_q[21]}};
-  assign multiple_short = multiple_q[16:0];
-
-  // Shift by the scale one stage at a time, and flag any stage that pushes out a bit other than the sign
-  always_comb begin
-    shifted_q    = multiple_short;
-    shifted_over = multiple_over;
-    for (int stage = 0; stage < 4; stage++)
-      if (step_scale[stage]) begin
-        if ((shifted_q <<< (1 << stage)) >>> (1 << stage) != shifted_q)
-          shifted_over = 1'b1;
-        shifted_q = shifted_q <<< (1 << stage);
-      end
-  end
+  assign product_q    = 31'($signed(q_e3[17:0]) * $signed({1'b0, step_e3}));
+  assign product_over = q_e3[18] != q_e3[17] || product_q[30:16] != {15{product_q[30]}};
 
   always_ff @(posedge clk) begin
     prediction   <= prediction_over ? {accumulator[36], {14{!accumulator[36]}}} : accumulator[28:14];
-    q_times_step <= shifted_over ? {q_e3[18], {16{!q_e3[18]}}} : shifted_q;
+    q_times_step <= product_over ? {q_e3[18], {16{!q_e3[18]}}} : product_q[16:0];
   end
 
   logic        q_zero_e4, q_negative_e4;
