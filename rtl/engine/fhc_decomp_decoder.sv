@@ -213,6 +213,10 @@ module fhc_decomp_decoder
 
   // POINTER LOOP STATE
   logic signed [12:0] remaining;              // segment length less the bits read
+  logic signed [12:0] remaining_base;         // remaining before the last item
+  logic [5:0]  consumed;                      // length of the last item
+  logic [5:0]  advance;                       // length of this item
+  logic [5:0]  advance_code, advance_header;
   logic        d_valid;
   logic [6:0]  d_cycle;
   logic        d_symbol;
@@ -222,7 +226,6 @@ module fhc_decomp_decoder
   logic [19:0] d_sum;                        // Rice sum less its decay
 
   logic [6:0]  pointer_next;
-  logic signed [12:0] remaining_next;
   logic        error_now;
   item_kind_t  kind;
   logic [VIEW-1:0] view;
@@ -247,13 +250,16 @@ module fhc_decomp_decoder
   // Window switch and queue
   // An error reaches muted through error_held one cycle later, which keeps the mute logic
   // off the end of the pointer loop. A symbol start switch drops an error of the last window.
+  // The item length is subtracted from the remaining count in the next cycle, beside the
+  // view shifter, for the same reason.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_count <= '0;
       pointer     <= '0;
       muted       <= 1'b1;
       error_held  <= 1'b0;
-      remaining   <= '0;
+      remaining_base <= '0;
+      consumed    <= '0;
       read_word   <= '0;
       window_slot <= '0;
     end else if (r_switch) begin
@@ -261,7 +267,8 @@ module fhc_decomp_decoder
       pointer     <= '0;
       muted       <= !r_play || (!r_symbol && muted_now);
       error_held  <= error_now && !(r_play && r_symbol);
-      remaining   <= 13'(r_length);
+      remaining_base <= 13'(r_length);
+      consumed    <= '0;
       read_word   <= 5'd3;
       window_slot <= r_slot;
     end else begin
@@ -269,7 +276,8 @@ module fhc_decomp_decoder
       pointer     <= pointer_next;
       muted       <= muted_now;
       error_held  <= error_now;
-      remaining   <= remaining_next;
+      remaining_base <= remaining;
+      consumed    <= advance;
       if (queue_read)
         read_word <= read_word + 5'd1;
     end
@@ -326,6 +334,7 @@ module fhc_decomp_decoder
   assign run_code          = leading_ones(view[VIEW-1 -: 12]);
   assign run_header        = leading_ones(view[VIEW-7 -: 12]);
   assign base              = word_done ? pointer - 7'(WORD) : pointer;
+  assign remaining         = remaining_base - 13'(consumed);
   assign capped            = remaining == 13'sd0;
   assign raw_cycle         = d_symbol && d_cycle < 7'(RAW_CYCLES);
   assign header_normal     = !view[VIEW-1];
@@ -333,8 +342,6 @@ module fhc_decomp_decoder
   assign code_after_header = remaining > 13'sd6;
 
   logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;
-  logic [5:0] advance_code, advance_header, advance;
-  logic       remaining_short;               // below 64, so an item of up to 48 bits can overrun it
 
   always_comb begin
     base_k1 = base + 7'(d_k1);
@@ -348,6 +355,31 @@ module fhc_decomp_decoder
     advance_header = run_header == 4'd12 ? 6'd34 : 6'(d_k1) + 6'd6 + 6'(run_header);
   end
 
+  // Overrun of each item length
+  // The remaining count is never negative while the engine decodes, and no item is longer
+  // than 48 bits, so only a count below 64 can be overrun. The run lengths are compared
+  // against limits formed from registers, which keeps the adders off the error path.
+  logic              remaining_short;
+  logic [5:0]        remaining_low;
+  logic signed [7:0] limit_code, limit_header;
+  logic              over_6, over_15, over_28, over_34, over_48, over_code, over_header;
+
+  always_comb begin
+    remaining_short = remaining[12:6] == '0;
+    remaining_low   = remaining[5:0];
+    limit_code      = 8'(remaining_low) - 8'(d_k1);
+    limit_header    = 8'(remaining_low) - 8'(d_k1) - 8'sd6;
+    over_6          = remaining_short && remaining_low < 6'd6;
+    over_15         = remaining_short && remaining_low < 6'd15;
+    over_28         = remaining_short && remaining_low < 6'd28;
+    over_34         = remaining_short && remaining_low < 6'd34;
+    over_48         = remaining_short && remaining_low < 6'd48;
+    over_code       = run_code == 4'd12 ? over_28
+                    : remaining_short && $signed({4'b0, run_code}) > limit_code;
+    over_header     = run_header == 4'd12 ? over_34
+                    : remaining_short && $signed({4'b0, run_header}) > limit_header;
+  end
+
   // Pointer and kind
   always_comb begin
     kind         = ITEM_MUTE;
@@ -357,44 +389,40 @@ module fhc_decomp_decoder
     if (d_valid && !muted_now) begin
       if (d_cycle == 7'd0 && !capped) begin
         if (header_normal) begin
-          error_now = d_symbol;
           if (code_after_header) begin
-            kind    = ITEM_HEADER_CODE;
-            advance = advance_header;
+            kind         = ITEM_HEADER_CODE;
+            advance      = advance_header;
             pointer_next = run_header == 4'd12 ? base_34 : base_k7 + 7'(run_header);
+            error_now    = d_symbol || over_header;
           end else begin
             kind         = ITEM_HEADER_CAPPED;
             advance      = 6'd6;
             pointer_next = base_6;
+            error_now    = d_symbol || over_6;
           end
         end else if (header_symbol) begin
-          error_now    = !d_symbol;
           kind         = ITEM_HEADER_RAW;
           advance      = 6'd48;
           pointer_next = base_48;
+          error_now    = !d_symbol || over_48;
         end else
           error_now = 1'b1;
       end else if (raw_cycle) begin
-        error_now    = capped;
         kind         = ITEM_RAW;
         advance      = 6'd15;
         pointer_next = base_15;
+        error_now    = capped || over_15;
       end else if (capped) begin
-        error_now = d_cycle == 7'd0 && d_symbol;
         kind      = ITEM_CAPPED;
+        error_now = d_cycle == 7'd0 && d_symbol;
       end else begin
-        kind    = ITEM_CODE;
-        advance = advance_code;
+        kind         = ITEM_CODE;
+        advance      = advance_code;
         pointer_next = run_code == 4'd12 ? base_28 : base_k1 + 7'(run_code);
+        error_now    = over_code;
       end
-      if (remaining_short && advance > remaining[5:0])
-        error_now = 1'b1;
     end
   end
-
-  // The remaining count is never negative while the engine decodes, so only its low bits can be overrun
-  assign remaining_short = remaining[12:6] == '0;
-  assign remaining_next  = remaining - 13'(advance);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -527,7 +555,7 @@ module fhc_decomp_decoder
   assign item_raw        = e2_kind == ITEM_RAW || e2_kind == ITEM_HEADER_RAW;
   assign item_mute       = e2_kind == ITEM_MUTE;
   assign item_raw_sample = e2_raw;
-  assign item_q          = e2_u[0] ? -$signed(19'((e2_u + 19'd1) >> 1)) : $signed(19'(e2_u >> 1));
+  assign item_q          = $signed(19'(e2_u >> 1) ^ {19{e2_u[0]}});   // -(u + 1) / 2 for odd u
   assign item_step       = step_sum < 7'sd0 ? 5'd0 : step_sum > 7'sd31 ? 5'd31 : 5'(step_sum);
 
 endmodule
