@@ -52,6 +52,7 @@ module fhc_decomp_datapath
   logic  d_restart;
   coef_t w_d [TAPS];
   hist_t h_d [TAPS];
+  logic  h_zero_d [TAPS];
 
   always_ff @(posedge clk)
     d_restart <= read_symbol && read_cycle < 7'(COMPONENTS);
@@ -60,12 +61,14 @@ module fhc_decomp_datapath
     for (int j = 0; j < TAPS; j++) begin
       w_d[j] <= d_restart ? W_INIT[j] : coef_t'(state_read_data[j][35:18]);
       h_d[j] <= d_restart ? '0 : hist_t'(state_read_data[j][17:2]);
+      h_zero_d[j] <= d_restart || state_read_data[j][1];
     end
 
   // STAGE E1: PRODUCTS
   logic signed [33:0] product [TAPS];
   coef_t w_e1 [TAPS], w_e2 [TAPS], w_e3 [TAPS];
   hist_t h_e1 [TAPS], h_e2 [TAPS], h_e3 [TAPS];
+  logic  h_zero_e1 [TAPS], h_zero_e2 [TAPS], h_zero_e3 [TAPS];
 
   always_ff @(posedge clk)
     for (int j = 0; j < TAPS; j++)
@@ -75,6 +78,9 @@ module fhc_decomp_datapath
     w_e1 <= w_d;  h_e1 <= h_d;
     w_e2 <= w_e1; h_e2 <= h_e1;
     w_e3 <= w_e2; h_e3 <= h_e2;
+    h_zero_e1 <= h_zero_d;
+    h_zero_e2 <= h_zero_e1;
+    h_zero_e3 <= h_zero_e2;
   end
 
   // STAGE E2: PAIR SUMS
@@ -174,8 +180,8 @@ module fhc_decomp_datapath
 
   always_comb
     for (int j = 0; j < TAPS; j++) begin
-      coef_up[j]        = !raw_e4 && !q_zero_e4 && h_e3[j] != '0 && q_negative_e4 == h_e3[j][HIST_BITS-1];
-      coef_down[j]      = !raw_e4 && !q_zero_e4 && h_e3[j] != '0 && q_negative_e4 != h_e3[j][HIST_BITS-1];
+      coef_up[j]        = !raw_e4 && !q_zero_e4 && !h_zero_e3[j] && q_negative_e4 == h_e3[j][HIST_BITS-1];
+      coef_down[j]      = !raw_e4 && !q_zero_e4 && !h_zero_e3[j] && q_negative_e4 != h_e3[j][HIST_BITS-1];
       coef_top[j]       = w_e3[j][COEF_BITS-1:MU_SHIFT] == {1'b0, {(COEF_BITS-MU_SHIFT-1){1'b1}}};
       coef_bottom[j]    = w_e3[j][COEF_BITS-1:MU_SHIFT] == {1'b1, {(COEF_BITS-MU_SHIFT-1){1'b0}}};
       coef_increment[j] = coef_up[j] && !coef_top[j];
@@ -187,11 +193,13 @@ module fhc_decomp_datapath
                               : coef_down[j] && coef_bottom[j] ? '0 : w_e3[j][MU_SHIFT-1:0];
     end
 
+  // Each history word is stored with a zero flag, so the update tests one bit per tap
   always_ff @(posedge clk) begin
-    for (int j = 0; j < TAPS; j++)
-      state_write_data[j] <= {w_next[j], j == 0 ? 16'(reconstruction) : h_e3[j - 1], 2'b00};
+    state_write_data[0] <= {w_next[0], 16'(reconstruction), reconstruction == '0, 1'b0};
+    for (int j = 1; j < TAPS; j++)
+      state_write_data[j] <= {w_next[j], h_e3[j - 1], h_zero_e3[j - 1], 1'b0};
     state_write_address <= cycle_e4;
-    out_sample          <= mute_e4 ? 15'd0 : reconstruction;
+    out_sample          <= reconstruction;
     out_mute            <= mute_e4;
   end
 
