@@ -341,16 +341,19 @@ module fhc_decomp_decoder
   assign header_symbol     = view[VIEW-1] && view[VIEW-2 -: 3] == (d_slot_start ? 3'(CMD_SLOT) : 3'(CMD_SYMBOL));
   assign code_after_header = remaining > 13'sd6;
 
-  logic [6:0] base_k1, base_k7, base_6, base_15, base_28, base_34, base_48;
+  logic [6:0] base_k1, base_k7, base_fixed;
+  logic [5:0] fixed_length;                  // length of the item when it does not hang on a run
 
   always_comb begin
-    base_k1 = base + 7'(d_k1);
-    base_k7 = base + 7'(d_k1) + 7'd6;
-    base_6  = base + 7'd6;
-    base_15 = base + 7'd15;
-    base_28 = base + 7'd28;
-    base_34 = base + 7'd34;
-    base_48 = base + 7'd48;
+    if (d_cycle == 7'd0 && !capped)
+      fixed_length = !header_normal ? 6'd48 : code_after_header ? 6'd34 : 6'd6;
+    else if (raw_cycle)
+      fixed_length = 6'd15;
+    else
+      fixed_length = 6'd28;
+    base_k1    = base + 7'(d_k1);
+    base_k7    = base + 7'(d_k1) + 7'd6;
+    base_fixed = base + 7'(fixed_length);
     advance_code   = run_code == 4'd12 ? 6'd28 : 6'(d_k1) + 6'(run_code);
     advance_header = run_header == 4'd12 ? 6'd34 : 6'(d_k1) + 6'd6 + 6'(run_header);
   end
@@ -392,25 +395,25 @@ module fhc_decomp_decoder
           if (code_after_header) begin
             kind         = ITEM_HEADER_CODE;
             advance      = advance_header;
-            pointer_next = run_header == 4'd12 ? base_34 : base_k7 + 7'(run_header);
+            pointer_next = run_header == 4'd12 ? base_fixed : base_k7 + 7'(run_header);
             error_now    = d_symbol || over_header;
           end else begin
             kind         = ITEM_HEADER_CAPPED;
             advance      = 6'd6;
-            pointer_next = base_6;
+            pointer_next = base_fixed;
             error_now    = d_symbol || over_6;
           end
         end else if (header_symbol) begin
           kind         = ITEM_HEADER_RAW;
           advance      = 6'd48;
-          pointer_next = base_48;
+          pointer_next = base_fixed;
           error_now    = !d_symbol || over_48;
         end else
           error_now = 1'b1;
       end else if (raw_cycle) begin
         kind         = ITEM_RAW;
         advance      = 6'd15;
-        pointer_next = base_15;
+        pointer_next = base_fixed;
         error_now    = capped || over_15;
       end else if (capped) begin
         kind      = ITEM_CAPPED;
@@ -418,7 +421,7 @@ module fhc_decomp_decoder
       end else begin
         kind         = ITEM_CODE;
         advance      = advance_code;
-        pointer_next = run_code == 4'd12 ? base_28 : base_k1 + 7'(run_code);
+        pointer_next = run_code == 4'd12 ? base_fixed : base_k1 + 7'(run_code);
         error_now    = over_code;
       end
     end
