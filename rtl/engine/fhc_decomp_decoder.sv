@@ -214,9 +214,9 @@ module fhc_decomp_decoder
   // POINTER LOOP STATE
   logic signed [12:0] remaining;              // segment length less the bits read
   logic signed [12:0] remaining_base;         // remaining before the last item
-  logic [5:0]  consumed;                      // length of the last item
-  logic [5:0]  advance;                       // length of this item
-  logic [5:0]  advance_code, advance_header;
+  logic [6:0]  base;                          // pointer less any word shifted out
+  logic [6:0]  base_last;                     // base of the last item
+  logic [6:0]  consumed;                      // length of the last item
   logic        d_valid;
   logic [6:0]  d_cycle;
   logic        d_symbol;
@@ -259,7 +259,7 @@ module fhc_decomp_decoder
       muted       <= 1'b1;
       error_held  <= 1'b0;
       remaining_base <= '0;
-      consumed    <= '0;
+      base_last   <= '0;
       read_word   <= '0;
       window_slot <= '0;
     end else if (r_switch) begin
@@ -268,7 +268,7 @@ module fhc_decomp_decoder
       muted       <= !r_play || (!r_symbol && muted_now);
       error_held  <= error_now && !(r_play && r_symbol);
       remaining_base <= 13'(r_length);
-      consumed    <= '0;
+      base_last   <= '0;
       read_word   <= 5'd3;
       window_slot <= r_slot;
     end else begin
@@ -277,7 +277,7 @@ module fhc_decomp_decoder
       muted       <= muted_now;
       error_held  <= error_now;
       remaining_base <= remaining;
-      consumed    <= advance;
+      base_last   <= base;
       if (queue_read)
         read_word <= read_word + 5'd1;
     end
@@ -309,7 +309,6 @@ module fhc_decomp_decoder
   logic [VIEW+6:0]  shift_8;
   logic [VIEW+2:0]  shift_4;
   logic [VIEW:0]    shift_2;
-  logic [6:0]   base;
   logic         capped;
   logic         raw_cycle;
   logic         header_normal, header_symbol;
@@ -334,6 +333,7 @@ module fhc_decomp_decoder
   assign run_code          = leading_ones(view[VIEW-1 -: 12]);
   assign run_header        = leading_ones(view[VIEW-7 -: 12]);
   assign base              = word_done ? pointer - 7'(WORD) : pointer;
+  assign consumed          = pointer - base_last;
   assign remaining         = remaining_base - 13'(consumed);
   assign capped            = remaining == 13'sd0;
   assign raw_cycle         = d_symbol && d_cycle < 7'(RAW_CYCLES);
@@ -354,8 +354,6 @@ module fhc_decomp_decoder
     base_k1    = base + 7'(d_k1);
     base_k7    = base + 7'(d_k1) + 7'd6;
     base_fixed = base + 7'(fixed_length);
-    advance_code   = run_code == 4'd12 ? 6'd28 : 6'(d_k1) + 6'(run_code);
-    advance_header = run_header == 4'd12 ? 6'd34 : 6'(d_k1) + 6'd6 + 6'(run_header);
   end
 
   // Overrun of each item length
@@ -387,32 +385,27 @@ module fhc_decomp_decoder
   always_comb begin
     kind         = ITEM_MUTE;
     pointer_next = base;
-    advance      = 6'd0;
     error_now    = 1'b0;
     if (d_valid && !muted_now) begin
       if (d_cycle == 7'd0 && !capped) begin
         if (header_normal) begin
           if (code_after_header) begin
             kind         = ITEM_HEADER_CODE;
-            advance      = advance_header;
             pointer_next = run_header == 4'd12 ? base_fixed : base_k7 + 7'(run_header);
             error_now    = d_symbol || over_header;
           end else begin
             kind         = ITEM_HEADER_CAPPED;
-            advance      = 6'd6;
             pointer_next = base_fixed;
             error_now    = d_symbol || over_6;
           end
         end else if (header_symbol) begin
           kind         = ITEM_HEADER_RAW;
-          advance      = 6'd48;
           pointer_next = base_fixed;
           error_now    = !d_symbol || over_48;
         end else
           error_now = 1'b1;
       end else if (raw_cycle) begin
         kind         = ITEM_RAW;
-        advance      = 6'd15;
         pointer_next = base_fixed;
         error_now    = capped || over_15;
       end else if (capped) begin
@@ -420,7 +413,6 @@ module fhc_decomp_decoder
         error_now = d_cycle == 7'd0 && d_symbol;
       end else begin
         kind         = ITEM_CODE;
-        advance      = advance_code;
         pointer_next = run_code == 4'd12 ? base_fixed : base_k1 + 7'(run_code);
         error_now    = over_code;
       end
@@ -456,7 +448,8 @@ module fhc_decomp_decoder
   logic [VIEW-1:0] e1_view;
   logic [14:0] e1_first_raw;
   logic [3:0]  e1_run, e1_k;
-  logic [5:0]  e1_code_end;                   // view bit after the code
+  logic        e1_header;                     // code after a normal header
+  logic [5:0]  code_shift;                    // view bits after the code
   logic [19:0] e1_sum;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -473,7 +466,7 @@ module fhc_decomp_decoder
     e1_first_raw <= first_raw_sample;
     e1_run    <= kind == ITEM_HEADER_CODE ? run_header : run_code;
     e1_k        <= d_k;
-    e1_code_end <= advance;
+    e1_header   <= kind == ITEM_HEADER_CODE;
     e1_sum      <= d_sum;
   end
 
@@ -492,7 +485,9 @@ module fhc_decomp_decoder
   // A muted item leaves a Rice sum that the raw samples of the next symbol start overwrite.
   always_comb begin
     escape         = e1_run == 4'd12;
-    code_tail      = e1_view >> (6'(VIEW) - e1_code_end);
+    code_shift     = escape ? (e1_header ? 6'd0 : 6'd6)
+                   : (e1_header ? 6'(VIEW - 7) : 6'(VIEW - 1)) - 6'(e1_run) - 6'(e1_k);
+    code_tail      = e1_view >> code_shift;
     remainder_mask = ~(16'hFFFF << e1_k);
     if (escape)
       u = 19'(code_tail[15:0]);
