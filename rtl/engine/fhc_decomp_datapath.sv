@@ -113,8 +113,9 @@ module fhc_decomp_datapath
       valid_e3 <= item_valid;
 
   // STAGE E3: PREDICTION, DEQUANTIZATION
-  // The reconstruction saturates to 15 bits, so q x d only matters inside 17 bits. Outside
-  // them it is clamped, and a q beyond 18 bits is clamped before it reaches the multiplier.
+  // The reconstruction saturates to 15 bits, so q x d only matters inside 17 bits and is
+  // clamped outside them. A q beyond 18 bits always clamps, so the multiplier takes only its
+  // low 18 bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] accumulator;       // bits below COEF_FRAC only carry
   /* verilator lint_on UNUSEDSIGNAL */
@@ -169,6 +170,10 @@ module fhc_decomp_datapath
   // MU is a power of two, so the step moves only the bits above it. A coefficient at a limit
   // that would step past it takes the limit instead.
   localparam int MU_SHIFT = $clog2(MU);
+
+  if (MU != 1 << MU_SHIFT) begin : g_mu_check
+    $error("MU of %0d is not a power of two", MU);
+  end
 
   logic coef_up   [TAPS];
   logic coef_down [TAPS];
