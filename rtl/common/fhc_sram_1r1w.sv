@@ -16,8 +16,10 @@ module fhc_sram_1r1w #(
 
   logic [WIDTH-1:0] read_word;
 
+  // Callers never read the address written in the same cycle (FHC_SRAM_COLLISION_CHECK
+  // stops a simulation that does), so synthesis is told to leave out the bypass logic.
   if (BLOCK) begin : g_block
-    (* ram_style = "block" *)
+    (* ram_style = "block", no_rw_check *)
     logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge clk) begin
@@ -30,6 +32,7 @@ module fhc_sram_1r1w #(
         read_word <= memory[read_address];
     end
   end else begin : g_auto
+    (* no_rw_check *)
     logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge clk) begin
@@ -54,6 +57,12 @@ module fhc_sram_1r1w #(
   assign read_data = collision ? 'x : read_word;
 `else
   assign read_data = read_word;
+`endif
+
+`ifdef FHC_SRAM_COLLISION_CHECK
+  always_ff @(posedge clk)
+    if (read_enable && write_enable && write_address == read_address)
+      $error("SRAM collision at address %0d in %m", read_address);
 `endif
 
 endmodule
