@@ -122,7 +122,6 @@ module fhc_framer
   // staging word, so the sender can read 18 bytes per cycle. Stream 1 starts one cycle
   // after stream 0 and every engine takes an even number of cycles, so the two streams
   // write the staging RAM on alternate cycles.
-  logic [4:0]  copy_pairs [8];
   logic [1:0]  copy_slot;
   logic [1:0]  copy_region;
   logic        copy_parity;
@@ -135,15 +134,6 @@ module fhc_framer
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      // ceil(length / 144), one staging word per 18 bytes
-      for (int e = 0; e < 8; e++) begin
-        logic [4:0] pairs;
-        pairs = '0;
-        for (int k = 0; k < PAIRS_PER_ENGINE; k++)
-          if (capture_length[12*e +: 12] > 12'(144 * k))
-            pairs = pairs + 5'd1;
-        copy_pairs[e] <= pairs;
-      end
       copy_slot <= capture_slot;
       copy_region <= frames_ready[1:0];
       copy_parity <= frames_ready[0];
@@ -163,10 +153,17 @@ module fhc_framer
 
   logic       read_issue [2];
   logic [2:0] read_engine [2];
+  logic       read_last [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
-    logic [4:0] pairs;
-    assign pairs = copy_pairs[{s[0], copy_engine[s]}];
+    logic [11:0] length;
+    logic [4:0]  pairs_done;
+
+    // An engine ends on the odd word of the first pair that reaches its length, so an
+    // empty segment still takes one pair.
+    assign length = copy_length[12*read_engine[s] +: 12];
+    assign pairs_done = copy_word[s][5:1] + 5'd1;
+    assign read_last[s] = copy_word[s][0] && length <= {pairs_done, 7'd0} + {3'd0, pairs_done, 4'd0};
     assign read_issue[s] = copy_busy[s];
     assign read_engine[s] = {s[0], copy_engine[s]};
 
@@ -180,7 +177,7 @@ module fhc_framer
         copy_engine[s] <= '0;
         copy_word[s] <= '0;
       end else if (copy_busy[s]) begin
-        if (copy_word[s][0] && (copy_word[s][5:1] + 5'd1 >= pairs)) begin
+        if (read_last[s]) begin
           copy_word[s] <= '0;
           copy_engine[s] <= copy_engine[s] + 2'd1;
           if (copy_engine[s] == 2'd3)
@@ -223,11 +220,11 @@ module fhc_framer
     end else begin
       for (int s = 0; s < 2; s++) begin
         arrive_valid[s] <= read_issue[s];
-        arrive_last[s] <= copy_word[s][0] && (copy_word[s][5:1] + 5'd1 >= copy_pairs[read_engine[s]]);
+        arrive_last[s] <= read_last[s];
       end
       stage_write <= 1'b0;
       for (int s = 0; s < 2; s++) begin
-        if (arrive_valid[s] && arrive_word[s][0] && copy_pairs[arrive_engine[s]] != 5'd0)
+        if (arrive_valid[s] && arrive_word[s][0] && copy_length[12*arrive_engine[s] +: 12] != 12'd0)
           stage_write <= 1'b1;
         if (arrive_valid[s] && arrive_last[s])
           copied[copy_parity][arrive_engine[s]] <= 1'b1;
