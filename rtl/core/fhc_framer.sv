@@ -467,13 +467,50 @@ module fhc_framer
   end
 
   // CRC
-  // Entries are checksummed one cycle after they leave the packer. Entry 0 holds the
-  // preamble, so only its last four bytes count.
+  // Entries are checksummed one cycle after they leave the packer, all through the one
+  // 12-byte matrix. Entry 0 starts from the state that its eight preamble bytes turn into
+  // all ones. A tail step of k bytes folds the running CRC into them and runs from zero,
+  // which needs the leftover CRC bits shifted down by k bytes added afterwards.
+  function automatic logic [31:0] crc32_unwind(logic [31:0] crc, logic [63:0] data);
+    logic [31:0] state;
+    state = crc;
+    for (int i = 0; i < 8; i++) begin
+      for (int b = 0; b < 8; b++)
+        state = state[31] ? {state[30:0] ^ 31'h6DB88320, 1'b1} : {state[30:0], 1'b0};
+      state = state ^ {24'd0, data[8*i +: 8]};
+    end
+    return state;
+  endfunction
+
+  localparam logic [31:0] CRC_BEFORE_PREAMBLE = crc32_unwind(32'hFFFFFFFF, 64'h55555555555555D5);
+
   logic        crc_valid;
   logic        crc_first;
   logic [95:0] crc_entry;
   logic        tail_step_valid;
   logic [1:0]  tail_step;
+  logic [2:0]  tail_count;
+  logic [31:0] crc_state_in;
+  logic [95:0] crc_data_in;
+  logic [31:0] crc_carry;
+  logic [31:0] crc_next;
+
+  assign tail_count = (pack_fill > 5'(4 * tail_step + 4)) ? 3'd4 : 3'(pack_fill - 5'(4 * tail_step));
+
+  always_comb begin
+    logic [31:0] folded;
+    folded = crc_entry[95-32*tail_step -: 32] ^ {crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
+    if (crc_valid) begin
+      crc_state_in = crc_first ? CRC_BEFORE_PREAMBLE : crc;
+      crc_data_in = crc_first ? {64'h55555555555555D5, crc_entry[31:0]} : crc_entry;
+      crc_carry = '0;
+    end else begin
+      crc_state_in = '0;
+      crc_data_in = {64'd0, folded >> (6'd32 - 6'(8 * tail_count))};
+      crc_carry = crc >> (6'(8 * tail_count));
+    end
+    crc_next = crc32_word96(crc_state_in, crc_data_in) ^ crc_carry;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,12 +519,8 @@ module fhc_framer
     end else begin
       crc_valid <= emit && (send_state == SEND_HEADER || send_state == SEND_SEGMENT ||
                             send_state == SEND_DRAIN);
-      if (crc_valid)
-        crc <= crc_first ? crc32_word32(32'hFFFFFFFF, crc_entry[31:0]) : crc32_word96(crc, crc_entry);
-      else if (tail_step_valid)
-        crc <= crc32_partial32(crc, pack_bytes[231-32*tail_step -: 32],
-                               (pack_fill > 5'(4 * tail_step + 4)) ? 3'd4 :
-                               3'(pack_fill - 5'(4 * tail_step)));
+      if (crc_valid || tail_step_valid)
+        crc <= crc_next;
     end
   end
 
