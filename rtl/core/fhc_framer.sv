@@ -190,11 +190,11 @@ module fhc_framer
   end
 
   always_comb begin
-    smooth_rd_en = '0;
-    smooth_rd_addr = '0;
-    for (int s = 0; s < 2; s++) begin
-      smooth_rd_en[read_engine[s]] = read_issue[s];
-      smooth_rd_addr[8*read_engine[s] +: 8] = {copy_slot, copy_word[s]};
+    for (int e = 0; e < 8; e++) begin
+      logic selected;
+      selected = copy_engine[e / 4] == 2'(e);
+      smooth_rd_en[e] = selected && read_issue[e / 4];
+      smooth_rd_addr[8*e +: 8] = selected ? {copy_slot, copy_word[e / 4]} : 8'd0;
     end
   end
 
@@ -304,7 +304,20 @@ module fhc_framer
   end
 
   function automatic logic [8:0] segment_bytes(logic parity, logic [2:0] engine);
-    return 9'((desc_length[parity][12*engine +: 12] + 12'd7) >> 3);
+    logic [95:0] lengths;
+    logic [11:0] length;
+    lengths = desc_length[parity];
+    case (engine)
+      3'd0: length = lengths[11:0];
+      3'd1: length = lengths[23:12];
+      3'd2: length = lengths[35:24];
+      3'd3: length = lengths[47:36];
+      3'd4: length = lengths[59:48];
+      3'd5: length = lengths[71:60];
+      3'd6: length = lengths[83:72];
+      default: length = lengths[95:84];
+    endcase
+    return 9'((length + 12'd7) >> 3);
   endfunction
 
   // Item pipeline: request, RAM data one cycle later into a two-entry queue, so the packer
@@ -327,7 +340,7 @@ module fhc_framer
   logic         pack_can_take;
   logic         item_space;
 
-  assign item_space = 32'(queue_fill) + 32'(fetch_valid) - 32'(pack_accept) <= 1;
+  assign item_space = 3'(queue_fill) + 3'(fetch_valid) <= 3'(pack_accept) + 3'd1;
 
   function automatic logic now_before(logic [15:0] time_point);
     return (now - time_point) >= 16'h8000;
@@ -404,7 +417,7 @@ module fhc_framer
     addition = '0;
     merged_fill = pack_fill;
     if (pack_accept) begin
-      addition = {in_data, 88'd0} >> (8 * pack_fill);
+      addition = {in_data, 88'd0} >> {pack_fill[3:0], 3'd0};
       merged_fill = pack_fill + in_count;
     end
     merged_bytes = pack_bytes | addition;
