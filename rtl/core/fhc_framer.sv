@@ -481,12 +481,13 @@ module fhc_framer
 
   // CRC
   // Entries are checksummed one cycle after they leave the packer, all through the one
-  // 12-byte matrix. Entry 0 starts from the state that its eight preamble bytes turn into
-  // all ones. A tail step of k bytes folds the running CRC into them and runs from zero,
-  // which needs the leftover CRC bits shifted down by k bytes added afterwards.
-  function automatic logic [31:0] crc32_unwind(logic [31:0] crc, logic [63:0] data);
+  // 12-byte matrix. Only the last four bytes of entry 0 count, so its first eight go in as
+  // the preamble from the state that the preamble turns into all ones. A tail step of k
+  // bytes folds the CRC into them and starts from zero, then adds the CRC shifted down by
+  // k bytes, which is what a k-byte step leaves of the old state.
+  function automatic logic [31:0] crc32_unwind(logic [31:0] final_state, logic [63:0] data);
     logic [31:0] state;
-    state = crc;
+    state = final_state;
     for (int i = 0; i < 8; i++) begin
       for (int b = 0; b < 8; b++)
         state = state[31] ? {state[30:0] ^ 31'h6DB88320, 1'b1} : {state[30:0], 1'b0};
