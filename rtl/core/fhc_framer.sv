@@ -63,11 +63,27 @@ module fhc_framer
       capture_valid <= win_done;
   end
 
+  // Compared bit by bit from the top so that the constant folds into plain logic and not
+  // into a carry chain per engine.
+  function automatic logic above_cap(logic [11:0] length);
+    logic [11:0] cap;
+    logic        greater;
+    logic        equal;
+    cap = 12'(8 * CAP_BYTES);
+    greater = 1'b0;
+    equal = 1'b1;
+    for (int i = 11; i >= 0; i--) begin
+      greater = greater || (equal && length[i] && !cap[i]);
+      equal = equal && length[i] == cap[i];
+    end
+    return greater;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (win_done) begin
       for (int e = 0; e < 8; e++)
-        capture_length[12*e +: 12] <= (win_length[12*e +: 12] > 12'(8 * CAP_BYTES)) ?
-                                      12'(8 * CAP_BYTES) : win_length[12*e +: 12];
+        capture_length[12*e +: 12] <= above_cap(win_length[12*e +: 12]) ? 12'(8 * CAP_BYTES) :
+                                      win_length[12*e +: 12];
       capture_bf_number <= win_bf_number;
       capture_ratio <= win_ratio;
       capture_slot <= win_slot;
