@@ -214,17 +214,40 @@ module fhc_framer
     end
   end
 
-  // Ring data arrives one cycle after the request. Bits at and beyond the segment
-  // length are cleared, which also zeroes the padding of the last byte.
+  // Ring data arrives one cycle after the request. Words are kept as read, together with
+  // their number of valid bits, and the bits at and beyond the segment length are cleared
+  // on the way into the staging RAM, which also zeroes the padding of the last byte.
   logic       arrive_valid [2];
   logic [2:0] arrive_engine [2];
   logic [5:0] arrive_word [2];
   logic       arrive_last [2];
   logic [71:0] even_word [2];
+  logic [6:0]  even_bits [2];
 
   logic         stage_write;
   logic [8:0]   stage_write_address;
   logic [143:0] stage_write_data;
+  logic [13:0]  stage_write_bits;       // valid bits of each half, 0 to 72
+
+  // Valid bits of a ring word, clipped to 0 and 72.
+  function automatic logic [6:0] word_bits(logic [11:0] length, logic [5:0] word);
+    logic [12:0] remaining;
+    remaining = 13'(length) - ((13'(word) << 6) + (13'(word) << 3));
+    if (remaining[12])
+      return 7'd0;
+    else if (remaining[11:7] != 5'd0 || (remaining[6] && remaining[5:3] != 3'd0))
+      return 7'd72;
+    else
+      return remaining[6:0];
+  endfunction
+
+  function automatic logic [71:0] clear_beyond(logic [71:0] word, logic [6:0] bits);
+    logic [71:0] kept;
+    for (int b = 0; b < 9; b++)
+      for (int j = 0; j < 8; j++)
+        kept[71-8*b-j] = word[71-8*b-j] && (bits[6:3] > 4'(b) || (bits[6:3] == 4'(b) && bits[2:0] > 3'(j)));
+    return kept;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,19 +281,16 @@ module fhc_framer
     for (int s = 0; s < 2; s++) begin
       if (arrive_valid[s]) begin
         logic [71:0] word;
-        logic [12:0] valid_bits;
-        valid_bits = 13'(copy_length[12*arrive_engine[s] +: 12]) -
-                     ((13'(arrive_word[s]) << 6) + (13'(arrive_word[s]) << 3));
+        logic [6:0]  bits;
         word = smooth_rd_data[72*arrive_engine[s] +: 72];
-        if (valid_bits[12])
-          word = '0;
-        else if (valid_bits < 13'd72)
-          word = word & ~({72{1'b1}} >> valid_bits);
+        bits = word_bits(copy_length[12*arrive_engine[s] +: 12], arrive_word[s]);
         if (!arrive_word[s][0]) begin
           even_word[s] <= word;
+          even_bits[s] <= bits;
         end else begin
           stage_write_address <= {copy_region, arrive_engine[s], arrive_word[s][4:1]};
           stage_write_data <= {even_word[s], word};
+          stage_write_bits <= {even_bits[s], bits};
         end
       end
     end
@@ -285,7 +305,8 @@ module fhc_framer
     .clk          (clk),
     .write_enable (stage_write),
     .write_address(stage_write_address),
-    .write_data   (stage_write_data),
+    .write_data   ({clear_beyond(stage_write_data[143:72], stage_write_bits[13:7]),
+                    clear_beyond(stage_write_data[71:0], stage_write_bits[6:0])}),
     .read_enable  (stage_read),
     .read_address (stage_read_address),
     .read_data    (stage_read_data)
