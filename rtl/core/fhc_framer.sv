@@ -426,8 +426,11 @@ module fhc_framer
   assign stage_read_address = {desc_region[send_parity], send_engine, send_pair[3:0]};
 
   // PACKER
-  // Up to 29 bytes: fewer than 12 left over plus one item of up to 18.
+  // Up to 29 bytes: fewer than 12 left over plus one item of up to 18. An emitted entry
+  // stays in the top of pack_bytes and is shifted out on the next read, which keeps the
+  // shift off the register input.
   logic [231:0] pack_bytes;
+  logic         pack_emitted;           // the top 12 bytes of pack_bytes have left
   logic [4:0]   pack_fill;
   logic         pack_first;             // the next entry starts the frame
   logic         fcs_packed;             // the FCS item has gone in
@@ -457,7 +460,7 @@ module fhc_framer
       addition = {in_data, 88'd0} >> {pack_fill[3:0], 3'd0};
       merged_fill = pack_fill + in_count;
     end
-    merged_bytes = pack_bytes | addition;
+    merged_bytes = (pack_emitted ? pack_bytes << 96 : pack_bytes) | addition;
     emit_flush = send_state == SEND_FLUSH && fcs_packed && pack_fill != 5'd0;
     emit = out_room && (merged_fill >= 5'd12 || emit_flush);
   end
@@ -598,6 +601,7 @@ module fhc_framer
       fetch_valid <= 1'b0;
       queue_fill <= '0;
       pack_bytes <= '0;
+      pack_emitted <= 1'b0;
       pack_fill <= '0;
       pack_first <= 1'b1;
       fcs_packed <= 1'b0;
@@ -610,12 +614,12 @@ module fhc_framer
       queue_fill <= queue_fill + 2'(fetch_valid) - 2'(pack_accept);
 
       // packer
+      pack_bytes <= merged_bytes;
+      pack_emitted <= emit;
       if (emit) begin
-        pack_bytes <= merged_bytes << 96;
         pack_fill <= merged_fill - (emit_flush ? merged_fill : 5'd12);
         pack_first <= 1'b0;
       end else begin
-        pack_bytes <= merged_bytes;
         pack_fill <= merged_fill;
       end
 
