@@ -84,7 +84,7 @@ Offset   Name                    Type  Description
 =======  ======================  ====  ==============================================
 0x000    ID                      RO    ``0x46484301``
 0x004    CONTROL                 RW    bit 0: ratio select (0 for ratio 2, 1 for ratio 4)
-0x008    LAUNCH_OFFSET           RW    bits 9:0, default 32 core cycles
+0x008    LAUNCH_OFFSET           RW    bits 9:0, default 32 core cycles, supported range 3 to 200
 0x00C    PLAYOUT_OFFSET          RW    bits 11:0, default 384 core cycles
 0x010    AXC_STEP_OFFSET0..7     RW    register ``i`` at ``0x010 + 4i`` holds AxC ``8i+m`` in bits ``[3m+2:3m]``, two's complement, default 0
 0x030    MAC_DST_HI              RW    bits 15:0, destination MAC bytes 0-1, default ``0x0200``
@@ -146,4 +146,5 @@ Core reset during an access                     the access ends once with ``reg_
 Deframer and playout on one window slot         the deframer writes only slots not being played
 Smoothing RAM write and framer read             on different slots, the ring keeps them apart
 Sample buffer write and read on one bank        never in the same cycle on one address, by the read phase
+Framer staging write and send read              apart for LAUNCH_OFFSET of 3 or more; at 0 to 2 the read can meet the write
 ==============================================  =============================================

@@ -431,6 +431,11 @@ starts at window close, so it stays ahead of the 73.24 bits per cycle that the l
 drains. Frame ``k`` is still being sent for up to 256 cycles after launch while the engine
 writes window ``k+1`` and starts ``k+2``, so the ring needs at least three slots.
 
+``LAUNCH_OFFSET`` is supported from 3 to 200 cycles, and the register does not clamp it.
+Below 3 the send can read a staging word in the cycle the copy writes it, which the SRAM
+leaves undefined. Above about 250 cycles, or after long link stalls, the descriptor of
+frame ``k+2`` overwrites that of frame ``k`` before it is sent.
+
 Downlink data path
 ==================
 
