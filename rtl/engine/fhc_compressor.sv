@@ -171,10 +171,23 @@ module fhc_compressor
     end
 
   // STATE READ
+  // The state RAMs hold each component's taps as they were used for its last sample. The
+  // outcome of that sample (reconstruction, quotient sign, restart) waits in a small
+  // pending RAM and is applied when the component is read again, so the taps never have
+  // to travel down the pipeline to a late write-back.
+  typedef struct packed {
+    logic        valid;          // clear after a muted sample
+    logic [1:0]  direction;      // 2'b10 up, 2'b11 down, 2'b01 restart, 2'b00 hold
+    logic [14:0] recon;
+  } pending_t;
+
   logic [35:0]       state_read [TAPS];
   logic              state_write_enable;
   logic [3:0]        state_write_address;
   logic [35:0]       state_write_data [TAPS];
+  pending_t          pending_read, pending_write;
+  logic              pending_write_enable;
+  logic [3:0]        pending_write_address;
 
   for (genvar j = 0; j < TAPS; j++) begin : g_state
     fhc_sram_1r1w #(.WIDTH(36), .DEPTH(COMPONENTS), .BLOCK(1)) state (
@@ -188,21 +201,20 @@ module fhc_compressor
     );
   end
 
-  // STEP SIZE AND TAP OPERANDS
-  logic signed [17:0] coefficient_1 [TAPS];
-  logic signed [15:0] history_1 [TAPS];
+  fhc_sram_1r1w #(.WIDTH($bits(pending_t)), .DEPTH(COMPONENTS)) pending (
+    .clk           (engine_clk),
+    .write_enable  (pending_write_enable),
+    .write_address (pending_write_address),
+    .write_data    (pending_write),
+    .read_enable   (eng_in_valid),
+    .read_address  (c0.component),
+    .read_data     (pending_read)
+  );
+
+  // STEP SIZE
   logic [4:0]         step_2;
   logic signed [6:0]  offset_sum;
   logic signed [2:0]  axc_offset;
-
-  // A symbol restart is applied at write-back of sample 0. Raw samples never use the
-  // prediction, and a component is only coded after its restart, so the state read for
-  // samples 0 to 5 needs no override.
-  always_comb
-    for (int j = 0; j < TAPS; j++) begin
-      coefficient_1[j] = state_read[j][33:16];
-      history_1[j]     = state_read[j][15:0];
-    end
 
   assign axc_offset = offsets[3*c1.component[3:1] +: 3];
   assign offset_sum = 7'(step_index) + 7'(axc_offset);
@@ -216,60 +228,71 @@ module fhc_compressor
       step_2 <= offset_sum[4:0];
   end
 
-  // PREDICTION
-  logic signed [14:0] prediction_5, prediction_6;
+  // TAP UPDATE
+  // A restart reaches the taps at the second sample of a symbol. Raw samples never use
+  // the prediction, so the taps read for sample 0 need no override. A muted sample leaves
+  // an invalid entry, and the taps and history then stay as they are.
+  logic signed [17:0] coefficient_1 [TAPS], coefficient_2 [TAPS];
+  logic signed [15:0] history_1 [TAPS], history_2 [TAPS];
+  logic               shift_1, restart_1;
 
-  fhc_comp_predictor predictor (
-    .clk         (engine_clk),
-    .coefficient (coefficient_1),
-    .history     (history_1),
-    .prediction  (prediction_5)
-  );
+  always_comb
+    for (int j = 0; j < TAPS; j++) begin
+      coefficient_1[j] = state_read[j][33:16];
+      history_1[j]     = state_read[j][15:0];
+    end
 
-  always_ff @(posedge engine_clk)
-    prediction_6 <= prediction_5;
+  assign shift_1   = pending_read.valid;
+  assign restart_1 = pending_read.valid && pending_read.direction == 2'b01;
 
-  // TAP DELAY
-  // The taps wait for write-back in a 16-entry RAM instead of ten pipeline stages. An
-  // item writes it at stage 1 and reads it at stage 11, ten cycles apart, so the two
-  // ports never meet on one component. Only the sign of the oldest history word is kept.
-  localparam int DELAY_BITS = TAPS * 18 + (TAPS - 1) * 16 + 2;
+  // Sign-LMS moves a coefficient by MU = 8. Bits 17:3 count up or down by one, and at the
+  // clamp they stay where they are while bits 2:0 go to all ones or all zeros.
+  for (genvar j = 0; j < TAPS; j++) begin : g_update
+    localparam logic [17:0] INIT = W_INIT[j];
 
-  logic [DELAY_BITS-1:0] delay_write, delay_read;
-  logic signed [17:0]    coefficient_12 [TAPS];
-  logic signed [15:0]    history_12 [TAPS];
-  logic [4:0]            step_d [3:6];
+    logic move, down, at_end, count;
 
-  always_comb begin
-    for (int j = 0; j < TAPS; j++)
-      delay_write[18*j +: 18] = coefficient_1[j];
-    for (int j = 0; j < TAPS - 1; j++)
-      delay_write[18*TAPS + 16*j +: 16] = history_1[j];
-    delay_write[DELAY_BITS-2] = history_1[TAPS-1][15];
-    delay_write[DELAY_BITS-1] = (history_1[TAPS-1] != 16'sd0);
-  end
+    assign down   = pending_read.direction[0] ^ history_1[j][15];
+    assign move   = pending_read.valid && pending_read.direction[1] && (history_1[j] != 16'sd0);
+    assign at_end = down ? (coefficient_1[j][17] && !(|coefficient_1[j][16:3]))
+                         : (!coefficient_1[j][17] && (&coefficient_1[j][16:3]));
+    assign count  = move && !at_end;
 
-  fhc_sram_1r1w #(.WIDTH(DELAY_BITS), .DEPTH(COMPONENTS)) tap_delay (
-    .clk           (engine_clk),
-    .write_enable  (v1),
-    .write_address (c1.component),
-    .write_data    (delay_write),
-    .read_enable   (v11),
-    .read_address  (c11.component),
-    .read_data     (delay_read)
-  );
-
-  always_comb begin
-    for (int j = 0; j < TAPS; j++)
-      coefficient_12[j] = delay_read[18*j +: 18];
-    for (int j = 0; j < TAPS - 1; j++)
-      history_12[j] = delay_read[18*TAPS + 16*j +: 16];
-    history_12[TAPS-1] = delay_read[DELAY_BITS-2] ? -16'sd1
-                       : delay_read[DELAY_BITS-1] ? 16'sd1 : 16'sd0;
+    always_ff @(posedge engine_clk) begin
+      coefficient_2[j][17:3] <= restart_1 ? INIT[17:3]
+                              : coefficient_1[j][17:3] + (count ? (down ? 15'h7fff : 15'h0001) : 15'h0000);
+      coefficient_2[j][2:0]  <= restart_1 ? INIT[2:0]
+                              : (move && at_end) ? {3{!down}} : coefficient_1[j][2:0];
+    end
   end
 
   always_ff @(posedge engine_clk) begin
-    step_d[3]    <= step_2;
+    history_2[0] <= shift_1 ? 16'($signed(pending_read.recon)) : history_1[0];
+    for (int j = 1; j < TAPS; j++)
+      history_2[j] <= restart_1 ? 16'sd0 : shift_1 ? history_1[j-1] : history_1[j];
+  end
+
+  assign state_write_enable  = v2;
+  assign state_write_address = c2.component;
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_write
+    assign state_write_data[j] = {2'b00, coefficient_2[j], history_2[j]};
+  end
+
+  // PREDICTION
+  logic signed [14:0] prediction_6;
+
+  fhc_comp_predictor predictor (
+    .clk         (engine_clk),
+    .coefficient (coefficient_2),
+    .history     (history_2),
+    .prediction  (prediction_6)
+  );
+
+  logic [4:0] step_d [3:6];
+
+  always_ff @(posedge engine_clk) begin
+    step_d[3] <= step_2;
     for (int s = 4; s <= 6; s++)
       step_d[s] <= step_d[s-1];
   end
@@ -578,13 +601,11 @@ module fhc_compressor
   // RECONSTRUCTION AND UPDATE
   logic signed [17:0] recon_wide;
   logic signed [14:0] recon_12;
-  logic signed [1:0]  quotient_sign;
-  logic signed [17:0] coefficient_next [TAPS];
+  logic [1:0]         direction_12;
   logic [19:0]        rice_next;
 
   assign recon_wide = 18'(prediction_d[12])
                     + (zero_12 ? 18'sd0 : negative_12 ? -18'(product_12) : 18'(product_12));
-  assign quotient_sign = (zero_12 || c12.raw) ? 2'sd0 : negative_12 ? -2'sd1 : 2'sd1;
 
   always_comb begin
     if (c12.raw)
@@ -597,55 +618,34 @@ module fhc_compressor
       recon_12 = recon_wide[14:0];
   end
 
-  function automatic logic signed [17:0] lms_step(logic signed [17:0] coefficient,
-                                                  logic signed [15:0] history,
-                                                  logic signed [1:0] direction);
-    logic signed [18:0] moved;
-    logic               down;
-    down = direction[1] ^ history[15];
-    if (direction == 2'sd0 || history == 16'sd0)
-      moved = 19'(coefficient);
-    else
-      moved = 19'(coefficient) + (down ? -19'(MU) : 19'(MU));
-    if (moved > 19'sd131071)
-      return 18'sd131071;
-    if (moved < -19'sd131072)
-      return -18'sd131072;
-    return moved[17:0];
-  endfunction
-
   always_comb
-    for (int j = 0; j < TAPS; j++)
-      coefficient_next[j] = c12.restart ? W_INIT[j]
-                          : lms_step(coefficient_12[j], history_12[j], quotient_sign);
+    if (c12.restart)
+      direction_12 = 2'b01;
+    else if (zero_12 || c12.raw)
+      direction_12 = 2'b00;
+    else
+      direction_12 = {1'b1, negative_12};
 
   assign rice_next = c12.restart ? 20'(RICE_SUM_INIT)
                    : c12.raw ? rice_12
                    : rice_12 + (zero_12 ? 20'd0 : 20'(mapped_12)) - (rice_12 >> RICE_SUM_SHIFT);
 
   // WRITE-BACK
-  logic signed [17:0] coefficient_13 [TAPS];
-  logic signed [15:0] history_13 [TAPS];
-  logic [19:0]        rice_13;
+  logic [19:0] rice_13;
 
   always_ff @(posedge engine_clk) begin
-    coefficient_13 <= coefficient_next;
-    history_13[0]  <= 16'(recon_12);
-    for (int j = 1; j < TAPS; j++)
-      history_13[j] <= c12.restart ? 16'sd0 : history_12[j-1];
-    rice_13      <= rice_next;
-    recon_sample <= muted_12 ? 15'd0 : recon_12;
+    pending_write <= '{valid: !muted_12, direction: direction_12, recon: recon_12};
+    rice_13       <= rice_next;
+    recon_sample  <= muted_12 ? 15'd0 : recon_12;
   end
 
-  assign state_write_enable  = v13 && !muted_13;
-  assign state_write_address = component_13;
-  assign rice_write_enable   = state_write_enable;
-  assign rice_write_address  = component_13;
-  assign rice_write          = rice_13;
-
-  for (genvar j = 0; j < TAPS; j++) begin : g_write
-    assign state_write_data[j] = {2'b00, coefficient_13[j], history_13[j]};
-  end
+  // A muted sample still writes its pending entry, cleared, because the state RAM
+  // already holds the taps with the previous outcome applied.
+  assign pending_write_enable  = v13;
+  assign pending_write_address = component_13;
+  assign rice_write_enable     = v13 && !muted_13;
+  assign rice_write_address    = component_13;
+  assign rice_write            = rice_13;
 
   assign recon_valid = v13 && gate_enable;
 
