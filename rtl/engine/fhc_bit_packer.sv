@@ -74,8 +74,11 @@ module fhc_bit_packer (
     else
       valid_2 <= valid_1;
 
+  // Only the first item of a symbol (its 33-bit header and a raw sample) is wider than
+  // 34 bits, and it always opens a window, so its shift is 72 and its top 14 bits go
+  // straight to the top of the aligned word. The shifter is 34 bits wide.
   always_ff @(posedge clk) begin
-    aligned_2 <= {72'd0, value_1} << shift_1;
+    aligned_2 <= ({86'd0, value_1[33:0]} << shift_1) | {value_1[47:34], 106'd0};
     wrap_2    <= wrap_1;
     first_2   <= first_1;
     last_2    <= last_1;
