@@ -1,4 +1,4 @@
-// Residual quantizer by reciprocal multiply and one correction step.
+// Residual quantizer by a power-of-two shift and an exact reciprocal multiply.
 module fhc_comp_quantizer
   import fhc_pkg::*;
 (
@@ -11,34 +11,34 @@ module fhc_comp_quantizer
 );
 
   // STEP TABLE
-  // Every entry is 2^high or 2^high + 2^low, so d * q needs one add. The reciprocal
-  // floor(2^16 / d) undershoots by less than one quotient step for numerators below
-  // 2^16, so one correction upward is enough.
-  function automatic int unsigned high_bit(int unsigned value);
-    high_bit = 0;
-    for (int i = 0; i < 32; i++)
-      if (value[i]) high_bit = i;
-  endfunction
+  // Every entry is c * 2^n with an odd part c of 1, 3 or 5. Because
+  // floor(floor(x / 2^n) / c) = floor(x / d), the quotient is the numerator shifted down
+  // by n and divided by c. For numerators below 2^16, multiplying by ceil(2^18 / c) and
+  // dropping 18 bits gives floor(y / c) exactly, so no correction step is needed.
+  localparam int RECIP_SHIFT = 18;
 
-  function automatic int unsigned low_bit(int unsigned value);
-    low_bit = 0;
+  function automatic int unsigned trailing_zeros(int unsigned value);
+    trailing_zeros = 0;
     for (int i = 31; i >= 0; i--)
-      if (value[i]) low_bit = i;
+      if (value[i]) trailing_zeros = i;
   endfunction
 
-  logic [11:0] table_step [32];
-  logic [16:0] table_recip [32];
-  logic [3:0]  table_high [32];
-  logic [3:0]  table_low [32];
-  logic        table_two [32];
+  logic [3:0]  table_shift [32];
+  logic [1:0]  table_odd [32];       // 0 for c = 1, 1 for c = 3, 2 for c = 5
+  logic [10:0] table_half [32];
 
   for (genvar i = 0; i < 32; i++) begin : g_table
     localparam int unsigned STEP = int'(STEP_TABLE[i]);
-    assign table_step[i]  = 12'(STEP);
-    assign table_recip[i] = 17'(65536 / STEP);
-    assign table_high[i]  = 4'(high_bit(STEP));
-    assign table_low[i]   = 4'(low_bit(STEP));
-    assign table_two[i]   = (STEP != (1 << high_bit(STEP)));
+    localparam int unsigned SHIFT = trailing_zeros(STEP);
+    localparam int unsigned ODD = STEP >> SHIFT;
+
+    if (ODD != 1 && ODD != 3 && ODD != 5) begin : g_bad
+      $error("STEP_TABLE[%0d] = %0d has an odd part other than 1, 3 or 5", i, STEP);
+    end
+
+    assign table_shift[i] = 4'(SHIFT);
+    assign table_odd[i]   = (ODD == 1) ? 2'd0 : (ODD == 3) ? 2'd1 : 2'd2;
+    assign table_half[i]  = 11'(STEP >> 1);
   end
 
   // NUMERATOR
@@ -46,67 +46,64 @@ module fhc_comp_quantizer
   logic [15:0] r_magnitude;
   logic [15:0] numerator_1;
   logic        negative_1;
-  logic [16:0] recip_1;
-  logic [11:0] step_1;
-  logic [3:0]  high_1, low_1;
-  logic        two_1;
+  logic [3:0]  shift_1;
+  logic [1:0]  odd_1;
 
   assign r_negative  = residual[16];
   assign r_magnitude = r_negative ? 16'(-residual) : residual[15:0];
 
   always_ff @(posedge clk) begin
-    numerator_1 <= r_magnitude + 16'(table_step[step_index] >> 1);
+    numerator_1 <= r_magnitude + 16'(table_half[step_index]);
     negative_1  <= r_negative;
-    recip_1     <= table_recip[step_index];
-    step_1      <= table_step[step_index];
-    high_1      <= table_high[step_index];
-    low_1       <= table_low[step_index];
-    two_1       <= table_two[step_index];
+    shift_1     <= table_shift[step_index];
+    odd_1       <= table_odd[step_index];
   end
 
-  // RECIPROCAL MULTIPLY
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] estimate_full;     // below 2^32 because the numerator is below 2^16
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] estimate_2, numerator_2;
+  // POWER-OF-TWO PART
+  logic [15:0] scaled_2;
   logic        negative_2;
-  logic [11:0] step_2;
-  logic [3:0]  high_2, low_2;
-  logic        two_2;
-
-  assign estimate_full = 32'(numerator_1 * recip_1);
+  logic [3:0]  shift_2;
+  logic [1:0]  odd_2;
 
   always_ff @(posedge clk) begin
-    estimate_2  <= estimate_full[31:16];
-    numerator_2 <= numerator_1;
-    negative_2  <= negative_1;
-    step_2      <= step_1;
-    high_2      <= high_1;
-    low_2       <= low_1;
-    two_2       <= two_1;
+    scaled_2   <= numerator_1 >> shift_1;
+    negative_2 <= negative_1;
+    shift_2    <= shift_1;
+    odd_2      <= odd_1;
   end
 
-  // CORRECTION
-  logic [15:0] estimate_product, remainder;
-  logic [15:0] estimate_3, estimate_product_3;
-  logic        raise_3, negative_3;
-  logic [11:0] step_3;
+  // ODD PART
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] estimate_full;     // quotient bits end well below bit 33
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] recip_2;
+  logic [15:0] quotient_3, scaled_3;
+  logic        negative_3;
+  logic [3:0]  shift_3;
+  logic [1:0]  odd_3;
 
-  assign estimate_product = (estimate_2 << high_2) + (two_2 ? (estimate_2 << low_2) : 16'd0);
-  assign remainder        = numerator_2 - estimate_product;
+  assign recip_2       = (odd_2 == 2'd1) ? 17'((2 ** RECIP_SHIFT + 2) / 3)
+                                         : 17'((2 ** RECIP_SHIFT + 4) / 5);
+  assign estimate_full = 34'(scaled_2) * 34'(recip_2);
 
   always_ff @(posedge clk) begin
-    estimate_3         <= estimate_2;
-    estimate_product_3 <= estimate_product;
-    raise_3            <= (remainder >= 16'(step_2));
-    negative_3         <= negative_2;
-    step_3             <= step_2;
+    quotient_3 <= estimate_full[RECIP_SHIFT +: 16];
+    scaled_3   <= scaled_2;
+    negative_3 <= negative_2;
+    shift_3    <= shift_2;
+    odd_3      <= odd_2;
   end
 
   // RESULT
+  logic [15:0] quotient, multiple;
+
+  assign quotient = (odd_3 == 2'd0) ? scaled_3 : quotient_3;
+  assign multiple = quotient + ((odd_3 == 2'd1) ? (quotient << 1)
+                              : (odd_3 == 2'd2) ? (quotient << 2) : 16'd0);
+
   always_ff @(posedge clk) begin
-    magnitude <= estimate_3 + 16'(raise_3);
-    product   <= estimate_product_3 + (raise_3 ? 16'(step_3) : 16'd0);
+    magnitude <= quotient;
+    product   <= multiple << shift_3;
     negative  <= negative_3;
   end
 
