@@ -40,19 +40,20 @@ module fhc_rate_ctrl
   assign ratio_next = restart ? ratio_select : ratio;
 
   // BUCKET UPDATE
-  logic signed [BUCKET_BITS-1:0] used_last, target_next, used_term, charge;
-  logic signed [BUCKET_BITS-1:0] bucket_low, bucket_high, bucket_base;
-  logic signed [BUCKET_BITS+1:0] bucket_sum;
+  // A restart takes T for the count and starts from zero, so its sum is the raw charge
+  // alone. Otherwise the target and the charge fold into one constant.
+  logic signed [BUCKET_BITS-1:0] used_last, target_next;
+  logic signed [BUCKET_BITS-1:0] bucket_low, bucket_high;
+  logic signed [BUCKET_BITS+1:0] bucket_sum, charge, offset;
   logic signed [BUCKET_BITS-1:0] bucket_next;
 
   assign target_next = target_bits(ratio_next);
-  assign used_term   = restart ? target_next : used_last;
-  assign bucket_base = restart ? '0 : bucket;
-  assign charge      = bf_symbol_start ? BUCKET_BITS'(RAW_CHARGE) : '0;
+  assign charge      = bf_symbol_start ? (BUCKET_BITS+2)'(RAW_CHARGE) : '0;
+  assign offset      = charge - (BUCKET_BITS+2)'(target_bits(ratio));
   assign bucket_low  = -BUCKET_BITS'((1 << RC_GAIN_SHIFT) * int'(nominal_step(ratio_next)));
   assign bucket_high = BUCKET_BITS'((1 << RC_GAIN_SHIFT) * (32 - int'(nominal_step(ratio_next))) - 1);
-  assign bucket_sum  = (BUCKET_BITS+2)'(bucket_base) + (BUCKET_BITS+2)'(used_term)
-                     - (BUCKET_BITS+2)'(target_next) + (BUCKET_BITS+2)'(charge);
+  assign bucket_sum  = restart ? charge
+                     : (BUCKET_BITS+2)'(bucket) + (BUCKET_BITS+2)'(used_last) + offset;
 
   always_comb
     if (bucket_sum < (BUCKET_BITS+2)'(bucket_low))
