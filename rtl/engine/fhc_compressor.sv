@@ -178,6 +178,7 @@ module fhc_compressor
   typedef struct packed {
     logic        valid;          // clear after a muted sample
     logic [1:0]  direction;      // 2'b10 up, 2'b11 down, 2'b01 restart, 2'b00 hold
+    logic        nonzero;
     logic [14:0] recon;
   } pending_t;
 
@@ -185,7 +186,7 @@ module fhc_compressor
   logic              state_write_enable;
   logic [3:0]        state_write_address;
   logic [35:0]       state_write_data [TAPS];
-  pending_t          pending_read, pending_write;
+  pending_t          pending_read, pending_13, pending_write;
   logic              pending_write_enable;
   logic [3:0]        pending_write_address;
 
@@ -232,14 +233,18 @@ module fhc_compressor
   // A restart reaches the taps at the second sample of a symbol. Raw samples never use
   // the prediction, so the taps read for sample 0 need no override. A muted sample leaves
   // an invalid entry, and the taps and history then stay as they are.
+  // Bit 34 of a state word flags a nonzero history word, so the update needs no wide
+  // zero test.
   logic signed [17:0] coefficient_1 [TAPS], coefficient_2 [TAPS];
   logic signed [15:0] history_1 [TAPS], history_2 [TAPS];
+  logic [TAPS-1:0]    nonzero_1, nonzero_2;
   logic               shift_1, restart_1;
 
   always_comb
     for (int j = 0; j < TAPS; j++) begin
       coefficient_1[j] = state_read[j][33:16];
       history_1[j]     = state_read[j][15:0];
+      nonzero_1[j]     = state_read[j][34];
     end
 
   assign shift_1   = pending_read.valid;
@@ -253,7 +258,7 @@ module fhc_compressor
     logic move, down, at_end, count;
 
     assign down   = pending_read.direction[0] ^ history_1[j][15];
-    assign move   = pending_read.valid && pending_read.direction[1] && (history_1[j] != 16'sd0);
+    assign move   = pending_read.valid && pending_read.direction[1] && nonzero_1[j];
     assign at_end = down ? (coefficient_1[j][17] && !(|coefficient_1[j][16:3]))
                          : (!coefficient_1[j][17] && (&coefficient_1[j][16:3]));
     assign count  = move && !at_end;
@@ -268,15 +273,18 @@ module fhc_compressor
 
   always_ff @(posedge engine_clk) begin
     history_2[0] <= shift_1 ? 16'($signed(pending_read.recon)) : history_1[0];
-    for (int j = 1; j < TAPS; j++)
+    nonzero_2[0] <= shift_1 ? pending_read.nonzero : nonzero_1[0];
+    for (int j = 1; j < TAPS; j++) begin
       history_2[j] <= restart_1 ? 16'sd0 : shift_1 ? history_1[j-1] : history_1[j];
+      nonzero_2[j] <= restart_1 ? 1'b0 : shift_1 ? nonzero_1[j-1] : nonzero_1[j];
+    end
   end
 
   assign state_write_enable  = v2;
   assign state_write_address = c2.component;
 
   for (genvar j = 0; j < TAPS; j++) begin : g_write
-    assign state_write_data[j] = {2'b00, coefficient_2[j], history_2[j]};
+    assign state_write_data[j] = {1'b0, nonzero_2[j], coefficient_2[j], history_2[j]};
   end
 
   // PREDICTION
@@ -370,9 +378,8 @@ module fhc_compressor
   logic [32:0] header_value;
   logic [5:0]  header_length;
   logic [2:0]  command;
-  logic [47:0] item_value_10;
   logic [5:0]  item_length_10, header_length_10;
-  logic        has_body_10;
+  logic        has_body_10, coded_10;
 
   always_comb begin
     command = (c10.kind == KIND_SLOT) ? 3'(CMD_SLOT)
@@ -400,79 +407,89 @@ module fhc_compressor
     else
       header_length_10 = header_length;
 
-    if (c10.raw) begin
-      item_value_10  = {c10.bf_first ? header_value : 33'd0, c10.sample};
+    coded_10 = !c10.raw && (c10.kind != KIND_DISCARD);
+    if (c10.raw)
       item_length_10 = header_length_10 + 6'd15;
-    end else if (c10.kind == KIND_DISCARD) begin
-      item_value_10  = {15'd0, c10.bf_first ? header_value : 33'd0};
+    else if (c10.kind == KIND_DISCARD)
       item_length_10 = header_length_10;
-    end else begin
-      item_value_10  = 48'(code_10)
-                     | (c10.bf_first ? (48'(header_value[5:0]) << code_length_10) : 48'd0);
+    else
       item_length_10 = header_length_10 + 6'(code_length_10);
-    end
   end
 
-  logic [47:0] item_value_11, header_value_11;
-  logic [5:0]  item_length_11, header_length_11;
+  // The parts of an item are registered apart, each cleared when it does not apply, and
+  // merged by an OR at the cap check. A header sent without its body is a normal or a
+  // discard header, because a symbol start always opens its window below the cap.
+  logic [14:0] sample_11;
+  logic [27:0] code_11;
+  logic [33:0] code_header_11;
+  logic [32:0] symbol_header_11;
+  logic [3:0]  discard_header_11;
+  logic [5:0]  header_value_11, item_length_11, header_length_11;
   logic        has_body_11, negative_11, negative_12;
-  logic [15:0] mapped_11, mapped_12, magnitude_11, magnitude_12, product_11, product_12;
+  logic [15:0] mapped_11, mapped_12, magnitude_11, product_11, product_12;
 
   always_ff @(posedge engine_clk) begin
-    item_value_11    <= item_value_10;
-    header_value_11  <= 48'(header_value);
-    item_length_11   <= item_length_10;
+    sample_11         <= c10.raw ? c10.sample : 15'd0;
+    code_11           <= coded_10 ? code_10 : 28'd0;
+    code_header_11    <= (coded_10 && c10.bf_first) ? 34'(header_value[5:0]) << code_length_10 : 34'd0;
+    symbol_header_11  <= (c10.raw && c10.bf_first) ? header_value : 33'd0;
+    discard_header_11 <= (c10.kind == KIND_DISCARD && c10.bf_first) ? header_value[3:0] : 4'd0;
+    header_value_11   <= header_value[5:0];
+    item_length_11    <= item_length_10;
     header_length_11 <= header_length_10;
     has_body_11      <= has_body_10;
     mapped_11        <= mapped_10;
     negative_11      <= negative_10;
     magnitude_11     <= magnitude_10;
     product_11       <= product_10;
-    mapped_12        <= mapped_11;
     negative_12      <= negative_11;
-    magnitude_12     <= magnitude_11;
-    product_12       <= product_11;
   end
 
   // SEGMENT CAP
-  // The segment length is a one-cycle loop: every item checks what all earlier items
-  // of the window left.
-  logic [11:0] segment_bits, segment_base, header_end, item_end;
+  // The room left under the cap is a one-cycle loop: every item checks what all earlier
+  // items of the window left.
+  logic [11:0] room, room_base, room_next;
   logic        capped, capped_base, header_fits, item_fits;
   logic        send_header, send_body, capped_next;
-  logic [11:0] segment_next, bf_used, bf_used_base;
+  logic [5:0]  sent_length;
+  logic signed [6:0] used_step;
+  logic [11:0] segment_next, bf_used, bf_used_base, bf_used_next;
 
-  assign segment_base = c11.window_first ? 12'd0 : segment_bits;
-  assign capped_base  = c11.window_first ? 1'b0 : capped;
-  assign header_end   = segment_base + 12'(header_length_11);
-  assign item_end     = segment_base + 12'(item_length_11);
-  assign header_fits  = !capped_base && (header_end <= 12'(CAP));
-  assign item_fits    = !capped_base && (item_end <= 12'(CAP));
+  assign room_base   = c11.window_first ? 12'(CAP) : room;
+  assign capped_base = c11.window_first ? 1'b0 : capped;
+  assign header_fits = !capped_base && (room_base >= 12'(header_length_11));
+  assign item_fits   = !capped_base && (room_base >= 12'(item_length_11));
 
   always_comb begin
     send_header  = (header_length_11 != 6'd0) && header_fits;
     send_body    = has_body_11 && item_fits;
     capped_next  = capped_base || !header_fits || (has_body_11 && !item_fits);
-    segment_next = send_body ? item_end : send_header ? header_end : segment_base;
+    sent_length  = send_body ? item_length_11 : send_header ? header_length_11 : 6'd0;
   end
 
+  assign room_next    = room_base - 12'(sent_length);
+  assign segment_next = 12'(CAP) - room_next;
+
+  // Raw samples do not count toward the rate controller's bits.
+  assign used_step    = 7'(sent_length) - (c11.raw ? 7'sd15 : 7'sd0);
   assign bf_used_base = c11.bf_first ? 12'd0 : bf_used;
+  assign bf_used_next = bf_used_base + 12'(used_step);
 
   always_ff @(posedge engine_clk or negedge rst_n)
     if (!rst_n) begin
-      segment_bits <= '0;
-      capped       <= 1'b0;
-      bf_used      <= '0;
+      room    <= 12'(CAP);
+      capped  <= 1'b0;
+      bf_used <= '0;
     end else if (v11) begin
-      segment_bits <= segment_next;
-      capped       <= capped_next;
-      bf_used      <= segment_next - segment_base - (c11.raw ? 12'd15 : 12'd0) + bf_used_base;
+      room    <= room_next;
+      capped  <= capped_next;
+      bf_used <= bf_used_next;
     end
 
   // A discard BF whose header went out is muted, and its components keep their state.
   // One whose header hit the cap is decoded as a normal BF with zero residuals.
   logic muted_11, bf_muted, muted_12, muted_13;
-  logic zero_12, body_sent_12;
+  logic zero_12, nonzero_12;
 
   assign muted_11 = c11.bf_first ? (c11.kind == KIND_DISCARD && send_header) : bf_muted;
 
@@ -482,13 +499,16 @@ module fhc_compressor
     else if (v11 && c11.bf_first)
       bf_muted <= muted_11;
 
+  // A code that was not sent counts as q = 0, so its residual is cleared here.
   always_ff @(posedge engine_clk) begin
     muted_12     <= muted_11;
-    body_sent_12 <= send_body;
+    nonzero_12 <= send_body && (magnitude_11 != 16'd0);
     muted_13     <= muted_12;
+    mapped_12    <= send_body ? mapped_11 : 16'd0;
+    product_12   <= send_body ? product_11 : 16'd0;
   end
 
-  assign zero_12 = !body_sent_12 || (magnitude_12 == 16'd0);
+  assign zero_12 = !nonzero_12;
 
   // PACKER
   logic [47:0] pack_value;
@@ -499,11 +519,15 @@ module fhc_compressor
 
   assign slot_11 = bf_number_11[2:1];
 
+  logic [47:0] item_value_11;
+
+  assign item_value_11 = {symbol_header_11, sample_11}
+                       | 48'(code_11) | 48'(code_header_11) | 48'(discard_header_11);
+
   always_ff @(posedge engine_clk) begin
     pack_value  <= send_body ? item_value_11
-                 : send_header ? header_value_11 : 48'd0;
-    pack_length <= send_body ? item_length_11
-                 : send_header ? header_length_11 : 6'd0;
+                 : send_header ? 48'(header_value_11) : 48'd0;
+    pack_length <= sent_length;
   end
 
   logic pack_valid, pack_window_first, pack_window_last;
@@ -569,7 +593,7 @@ module fhc_compressor
     end else begin
       used_valid <= v11 && c11.bf_last;
       if (v11 && c11.bf_last)
-        used_bits <= segment_next - segment_base - (c11.raw ? 12'd15 : 12'd0) + bf_used_base;
+        used_bits <= bf_used_next;
       if (v11 && c11.window_last) begin
         window_length    <= segment_next;
         window_capped    <= capped_next;
@@ -599,20 +623,25 @@ module fhc_compressor
   end
 
   // RECONSTRUCTION AND UPDATE
-  logic signed [17:0] recon_wide;
+  logic signed [16:0] recon_wide;
   logic signed [14:0] recon_12;
   logic [1:0]         direction_12;
   logic [19:0]        rice_next;
+  logic               above_range, below_range;
 
-  assign recon_wide = 18'(prediction_d[12])
-                    + (zero_12 ? 18'sd0 : negative_12 ? -18'(product_12) : 18'(product_12));
+  // |q| * d never exceeds the numerator |r| + d/2, which is below 2^15 + 2^11, so the
+  // sum fits 17 bits.
+  assign recon_wide  = 17'(prediction_d[12])
+                     + (negative_12 ? ~17'(product_12) : 17'(product_12)) + 17'(negative_12);
+  assign above_range = !recon_wide[16] && (recon_wide[15] || recon_wide[14]);
+  assign below_range = recon_wide[16] && !(recon_wide[15] && recon_wide[14]);
 
   always_comb begin
     if (c12.raw)
       recon_12 = c12.sample;
-    else if (recon_wide > 18'sd16383)
+    else if (above_range)
       recon_12 = 15'sd16383;
-    else if (recon_wide < -18'sd16384)
+    else if (below_range)
       recon_12 = -15'sd16384;
     else
       recon_12 = recon_wide[14:0];
@@ -626,24 +655,42 @@ module fhc_compressor
     else
       direction_12 = {1'b1, negative_12};
 
+  // A raw sample leaves S as it is, so only sample 0 of a symbol writes it.
   assign rice_next = c12.restart ? 20'(RICE_SUM_INIT)
-                   : c12.raw ? rice_12
-                   : rice_12 + (zero_12 ? 20'd0 : 20'(mapped_12)) - (rice_12 >> RICE_SUM_SHIFT);
+                   : rice_12 + 20'(mapped_12) - (rice_12 >> RICE_SUM_SHIFT);
 
   // WRITE-BACK
   logic [19:0] rice_13;
+  logic        rice_hold_13;
 
   always_ff @(posedge engine_clk) begin
-    pending_write <= '{valid: !muted_12, direction: direction_12, recon: recon_12};
+    rice_hold_13  <= c12.raw && !c12.restart;
+    pending_13    <= '{valid: !muted_12, direction: direction_12, nonzero: recon_12 != 15'sd0,
+                       recon: recon_12};
     rice_13       <= rice_next;
     recon_sample  <= muted_12 ? 15'd0 : recon_12;
   end
 
-  // A muted sample still writes its pending entry, cleared, because the state RAM
-  // already holds the taps with the previous outcome applied.
-  assign pending_write_enable  = v13;
+  // Every sample that wrote its taps at stage 2 also writes its pending entry, cleared
+  // when the sample was muted or a reset cut it off, because the state RAM already holds
+  // the taps with the previous outcome applied. The tracking flops have no reset for
+  // that reason.
+  logic [3:13] taps_written;
+
+  always_ff @(posedge engine_clk) begin
+    taps_written[3] <= v2;
+    for (int s = 4; s <= 13; s++)
+      taps_written[s] <= taps_written[s-1];
+  end
+
+  always_comb begin
+    pending_write       = pending_13;
+    pending_write.valid = pending_13.valid && v13;
+  end
+
+  assign pending_write_enable  = taps_written[13];
   assign pending_write_address = component_13;
-  assign rice_write_enable     = v13 && !muted_13;
+  assign rice_write_enable     = v13 && !muted_13 && !rice_hold_13;
   assign rice_write_address    = component_13;
   assign rice_write            = rice_13;
 
