@@ -55,10 +55,23 @@ module fhc_rate_ctrl
   assign bucket_sum  = restart ? charge
                      : (BUCKET_BITS+2)'(bucket) + (BUCKET_BITS+2)'(used_last) + offset;
 
+  // Both limits sit on multiples of 2^RC_GAIN_SHIFT, so the clamp only compares the
+  // step offset D >>> 7, and the step index is that offset clamped to 0 to 31.
+  localparam int OFFSET_BITS = BUCKET_BITS + 2 - RC_GAIN_SHIFT;
+
+  logic signed [OFFSET_BITS-1:0] step_offset, offset_low, offset_high;
+  logic                          below_low, above_high;
+
+  assign step_offset = bucket_sum[BUCKET_BITS+1:RC_GAIN_SHIFT];
+  assign offset_low  = -OFFSET_BITS'(nominal_step(ratio_next));
+  assign offset_high = OFFSET_BITS'(31 - int'(nominal_step(ratio_next)));
+  assign below_low   = (step_offset < offset_low);
+  assign above_high  = (step_offset > offset_high);
+
   always_comb
-    if (bucket_sum < (BUCKET_BITS+2)'(bucket_low))
+    if (below_low)
       bucket_next = bucket_low;
-    else if (bucket_sum > (BUCKET_BITS+2)'(bucket_high))
+    else if (above_high)
       bucket_next = bucket_high;
     else
       bucket_next = bucket_sum[BUCKET_BITS-1:0];
@@ -72,7 +85,8 @@ module fhc_rate_ctrl
     end else if (bf_start) begin
       bucket          <= bucket_next;
       ratio           <= ratio_next;
-      step_index      <= nominal_step(ratio_next) + 5'(bucket_next >>> RC_GAIN_SHIFT);
+      step_index      <= below_low ? 5'd0 : above_high ? 5'd31
+                       : nominal_step(ratio_next) + 5'(step_offset);
       first_bf        <= 1'b0;
     end
 
