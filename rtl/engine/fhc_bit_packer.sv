@@ -87,18 +87,28 @@ module fhc_bit_packer (
   end
 
   // WORD ASSEMBLY
+  // The partial word is cleared while a window's first item waits at stage 1, so no
+  // item has to mask it. The remainder of a window's last item waits in its own register
+  // for the flush write.
   logic [71:0] partial, merged;
+  logic [47:0] remainder;
   logic        write_enable;
   logic [6:0]  write_address;
   logic [71:0] write_data;
   logic        flush_pending, done_pending;
   logic [6:0]  flush_address;
 
-  assign merged = (first_2 ? 72'd0 : partial) | aligned_2[119:48];
+  assign merged = partial | aligned_2[119:48];
 
   always_ff @(posedge clk)
-    if (valid_2)
+    if (valid_1 && first_1)
+      partial <= '0;
+    else if (valid_2)
       partial <= wrap_2 ? {aligned_2[47:0], 24'd0} : merged;
+
+  always_ff @(posedge clk)
+    if (valid_2 && last_2)
+      remainder <= aligned_2[47:0];
 
   // The remainder of a last item that crossed a word goes out one cycle later. The
   // next window's first item cannot complete a word, so the write port is free then.
@@ -113,7 +123,6 @@ module fhc_bit_packer (
       window_written <= done_pending;
     end
 
-  // The remainder is what the partial word holds after the last item.
   always_ff @(posedge clk)
     flush_address <= {slot_2, word_2 + 5'd1};
 
@@ -124,7 +133,7 @@ module fhc_bit_packer (
     if (flush_pending) begin
       write_enable  = 1'b1;
       write_address = flush_address;
-      write_data    = partial;
+      write_data    = {remainder, 24'd0};
     end else if (valid_2 && (wrap_2 || last_2))
       write_enable = 1'b1;
   end
