@@ -63,7 +63,7 @@ module fhc_bit_packer (
     slot_1  <= item_slot;
   end
 
-  logic        valid_2, wrap_2, first_2, last_2;
+  logic        valid_2, wrap_2, last_2;
   logic [119:0] aligned_2;
   logic [4:0]  word_2;
   logic [1:0]  slot_2;
@@ -80,7 +80,6 @@ module fhc_bit_packer (
   always_ff @(posedge clk) begin
     aligned_2 <= ({86'd0, value_1[33:0]} << shift_1) | {value_1[47:34], 106'd0};
     wrap_2    <= wrap_1;
-    first_2   <= first_1;
     last_2    <= last_1;
     word_2    <= word_1;
     slot_2    <= slot_1;

@@ -43,17 +43,17 @@ module fhc_comp_quantizer
 
   // NUMERATOR
   logic        r_negative;
-  logic [15:0] r_magnitude;
   logic [15:0] numerator_1;
   logic        negative_1;
   logic [3:0]  shift_1;
   logic [1:0]  odd_1;
 
-  assign r_negative  = residual[16];
-  assign r_magnitude = r_negative ? 16'(-residual) : residual[15:0];
+  // |r| + d/2 in one adder: the inverted residual plus one is its magnitude.
+  assign r_negative = residual[16];
 
   always_ff @(posedge clk) begin
-    numerator_1 <= r_magnitude + 16'(table_half[step_index]);
+    numerator_1 <= (residual[15:0] ^ {16{r_negative}}) + 16'(table_half[step_index])
+                 + 16'(r_negative);
     negative_1  <= r_negative;
     shift_1     <= table_shift[step_index];
     odd_1       <= table_odd[step_index];

@@ -675,7 +675,7 @@ module fhc_compressor
   // when the sample was muted or a reset cut it off, because the state RAM already holds
   // the taps with the previous outcome applied. The tracking flops have no reset for
   // that reason.
-  logic [3:13] taps_written;
+  logic taps_written [3:13];
 
   always_ff @(posedge engine_clk) begin
     taps_written[3] <= v2;
