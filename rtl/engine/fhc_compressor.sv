@@ -232,9 +232,8 @@ module fhc_compressor
   // TAP UPDATE
   // A restart reaches the taps at the second sample of a symbol. Raw samples never use
   // the prediction, so the taps read for sample 0 need no override. A muted sample leaves
-  // an invalid entry, and the taps and history then stay as they are.
-  // Bit 34 of a state word flags a nonzero history word, so the update needs no wide
-  // zero test.
+  // an invalid entry, and the taps and history then stay as they are. Bit 34 of a state
+  // word flags a nonzero history word, so the update needs no wide zero test.
   logic signed [17:0] coefficient_1 [TAPS], coefficient_2 [TAPS];
   logic signed [15:0] history_1 [TAPS], history_2 [TAPS];
   logic [TAPS-1:0]    nonzero_1, nonzero_2;
@@ -263,9 +262,12 @@ module fhc_compressor
                          : (!coefficient_1[j][17] && (&coefficient_1[j][16:3]));
     assign count  = move && !at_end;
 
+    logic [14:0] delta;
+
+    assign delta = count ? (down ? 15'h7fff : 15'h0001) : 15'h0000;
+
     always_ff @(posedge engine_clk) begin
-      coefficient_2[j][17:3] <= restart_1 ? INIT[17:3]
-                              : coefficient_1[j][17:3] + (count ? (down ? 15'h7fff : 15'h0001) : 15'h0000);
+      coefficient_2[j][17:3] <= restart_1 ? INIT[17:3] : coefficient_1[j][17:3] + delta;
       coefficient_2[j][2:0]  <= restart_1 ? INIT[2:0]
                               : (move && at_end) ? {3{!down}} : coefficient_1[j][2:0];
     end
@@ -431,18 +433,19 @@ module fhc_compressor
   always_ff @(posedge engine_clk) begin
     sample_11         <= c10.raw ? c10.sample : 15'd0;
     code_11           <= coded_10 ? code_10 : 28'd0;
-    code_header_11    <= (coded_10 && c10.bf_first) ? 34'(header_value[5:0]) << code_length_10 : 34'd0;
+    code_header_11    <= (coded_10 && c10.bf_first) ? 34'(header_value[5:0]) << code_length_10
+                                                    : 34'd0;
     symbol_header_11  <= (c10.raw && c10.bf_first) ? header_value : 33'd0;
     discard_header_11 <= (c10.kind == KIND_DISCARD && c10.bf_first) ? header_value[3:0] : 4'd0;
     header_value_11   <= header_value[5:0];
     item_length_11    <= item_length_10;
-    header_length_11 <= header_length_10;
-    has_body_11      <= has_body_10;
-    mapped_11        <= mapped_10;
-    negative_11      <= negative_10;
-    magnitude_11     <= magnitude_10;
-    product_11       <= product_10;
-    negative_12      <= negative_11;
+    header_length_11  <= header_length_10;
+    has_body_11       <= has_body_10;
+    mapped_11         <= mapped_10;
+    negative_11       <= negative_10;
+    magnitude_11      <= magnitude_10;
+    product_11        <= product_10;
+    negative_12       <= negative_11;
   end
 
   // SEGMENT CAP
@@ -501,11 +504,11 @@ module fhc_compressor
 
   // A code that was not sent counts as q = 0, so its residual is cleared here.
   always_ff @(posedge engine_clk) begin
-    muted_12     <= muted_11;
+    muted_12   <= muted_11;
     nonzero_12 <= send_body && (magnitude_11 != 16'd0);
-    muted_13     <= muted_12;
-    mapped_12    <= send_body ? mapped_11 : 16'd0;
-    product_12   <= send_body ? product_11 : 16'd0;
+    muted_13   <= muted_12;
+    mapped_12  <= send_body ? mapped_11 : 16'd0;
+    product_12 <= send_body ? product_11 : 16'd0;
   end
 
   assign zero_12 = !nonzero_12;
