@@ -285,12 +285,14 @@ For every other sample ``x`` (15-bit signed) of component ``c``, in this order:
    bits). ``p = sat15((acc + 2^13) >>> 14)``, where ``>>>`` is an arithmetic shift and
    ``sat15`` clamps to -16,384 to 16,383.
 2. Residual. ``r = x - p`` (17 bits).
-3. Step. ``d = STEP_TABLE[clamp(s + o[c div 2], 0, 31)]``. Every table entry has at most
-   two set bits.
+3. Step. ``d = STEP_TABLE[clamp(s + o[c div 2], 0, 31)]``. Every table entry is 1, 3 or 5
+   times a power of two, and the RTL stops at elaboration otherwise.
 4. Quantization. ``q = sign(r) * floor((|r| + floor(d/2)) / d)``. The RTL computes the
-   quotient with a reciprocal multiply and one correction step, and must produce exactly
-   this value for every ``|r| <= 32767`` and every table entry.
-5. Reconstruction. ``y = sat15(p + q * d)``. ``q * d`` is formed by shifts and one add.
+   quotient by shifting the numerator down by the power of two of ``d`` and multiplying by
+   ``ceil(2^18 / c)`` for the odd factor ``c``, which is exact for every ``|r| <= 32767``
+   and every table entry.
+5. Reconstruction. ``y = sat15(p + q * d)``. The compressor forms ``q * d`` by shifts and
+   one add, and the decompressor by one 18 x 13 multiply clamped to 17 bits.
 6. Code. ``u`` and ``k`` as above, with ``S`` as left by the previous sample of this
    component.
 7. Update. For every tap, ``w[j] = sat18(w[j] + 8 * sign(q) * sign(h[j]))``, with
@@ -328,6 +330,12 @@ A component is revisited every 16 core cycles. Its state must be read, carried t
 steps 1 to 7 and written back within that interval, so the pipeline from state read to
 write-back is at most 15 stages and needs no forwarding. The Rice sum ``S`` follows the
 same rule.
+
+In the compressor the outcome of a sample (reconstruction, update direction, restart
+and nonzero flags) waits in a 16-entry pending RAM written at stage 13, and it is applied
+to the taps when the component is read again. Each history word in the state RAMs carries
+a flag that it is nonzero, in both engines. Every symbol start falls on an even BF
+number, so it always opens a window, and both engines rely on this.
 
 Rate control
 ============
