@@ -44,6 +44,35 @@ module fhc_deframer
   localparam int HEADER_END = PREAMBLE_BYTES + MAC_HEADER_BYTES + META_BYTES;   // 42
   localparam int CAP_BITS = SEGMENT_CAP_BITS;
 
+  // CHECKSUM CONSTANTS
+  // The first entry starts with the preamble and SFD, which a good header has, so the CRC
+  // starts from the state that these eight bytes take to all ones.
+  localparam logic [31:0] CRC32_POLY = 32'hEDB88320;
+  localparam logic [31:0] FCS_GOOD = 32'hDEBB20E3;      // remainder after a frame and its FCS
+
+  function automatic logic [31:0] crc32_back(logic [31:0] crc, logic [63:0] data);
+    logic [31:0] state;
+    state = crc;
+    for (int i = 7; i >= 0; i--) begin
+      for (int b = 0; b < 8; b++)
+        state = state[31] ? ((state ^ CRC32_POLY) << 1) | 32'd1 : state << 1;
+      state = state ^ {24'd0, data[63-8*i -: 8]};
+    end
+    return state;
+  endfunction
+
+  typedef logic [31:0] residue_table_t [16];
+
+  function automatic residue_table_t residue_table();
+    residue_table_t residues;
+    for (int offset = 0; offset < 16; offset++)
+      residues[offset] = (offset < 12) ? crc32_serial(FCS_GOOD, 96'd0, 11 - offset) : 32'd0;
+    return residues;
+  endfunction
+
+  localparam logic [31:0] CRC_PRESET = crc32_back(32'hFFFFFFFF, {{7{8'h55}}, 8'hD5});
+  localparam residue_table_t FCS_RESIDUE = residue_table();
+
   // Cycles from now until the playout point of a BF, from the downlink counter.
   function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
     logic signed [17:0] delta;
@@ -91,19 +120,18 @@ module fhc_deframer
     end
   end
 
-  // Words past the count are stale in the bridge and are cleared here, because the
-  // repacking below merges entries with an OR.
   always_ff @(posedge clk) begin
     if (fh_rx_valid)
-      input_queue[input_tail] <= {core_time, fh_rx_start, fh_rx_count,
-                                  fh_rx_words & ~({96{1'b1}} >> (8'(fh_rx_count) * 8'd24))};
+      input_queue[input_tail] <= {core_time, fh_rx_start, fh_rx_count, fh_rx_words};
   end
 
   // WORD REPACKING
   // Entries leave in groups of four words from the first word of a frame, so entry E
   // holds frame bytes 12E to 12E+11. The last entry of a frame is released once the
-  // header has given the frame length.
-  logic [167:0] pack_words;             // seven words, oldest at the top
+  // header has given the frame length. Up to seven words wait in a ring of eight, and an
+  // entry always leaves from one half of it.
+  logic [23:0]  ring [8];
+  logic         ring_half;              // half holding the oldest word
   logic [2:0]   pack_count;
   logic         pack_active;
   logic [9:0]   pack_received;          // words taken into the frame
@@ -141,6 +169,38 @@ module fhc_deframer
   assign frame_receiving = pack_active && pack_preamble && !(total_known && pack_received >= total_words);
   assign frame_begin = input_pop && head_start && !frame_receiving;
 
+  // Head words are written four at a time behind the kept words. Words past the count
+  // are stale and are masked when the entry leaves.
+  logic       ring_load, ring_merge;
+  logic [2:0] kept;
+  logic       next_half;
+  logic [2:0] ring_base;
+  logic [1:0] ring_rotate;
+  logic [23:0] rotated [4];
+
+  assign kept = pack_count - emit_size;
+  assign next_half = ring_half ^ (emit_size != 3'd0);
+  assign ring_load = !fh_rx_link_up || frame_begin;
+  assign ring_merge = !ring_load && !(frame_drop || frame_complete) && input_pop && pack_active;
+  assign ring_base = ring_load ? 3'd0 : {next_half, 2'b00} + kept;
+  assign ring_rotate = ring_load ? 2'd0 : kept[1:0];
+
+  always_comb begin
+    logic [23:0] head_word [4];
+    for (int j = 0; j < 4; j++)
+      head_word[j] = head_words[95 - 24 * j -: 24];
+    for (int j = 0; j < 4; j++)
+      rotated[j] = head_word[2'(j) - ring_rotate];
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_load || ring_merge) begin
+      for (int s = 0; s < 8; s++)
+        if (3'(s) - ring_base < 3'd4)
+          ring[s] <= rotated[s % 4];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_count <= '0;
@@ -151,21 +211,17 @@ module fhc_deframer
       entry_first <= 1'b0;
       entry_abort <= 1'b0;
     end else begin
-      logic [2:0]   kept;
-      logic [167:0] shifted;
       entry_valid <= 1'b0;
       entry_first <= 1'b0;
       entry_abort <= 1'b0;
 
-      kept = pack_count - emit_size;
-      shifted = (emit_size != 3'd0) ? pack_words << 96 : pack_words;
       if (emit_size != 3'd0) begin
         entry_valid <= 1'b1;
         entry_first <= pack_emitted == 10'd0;
         pack_emitted <= pack_emitted + 10'(emit_size);
       end
 
-      if (!fh_rx_link_up || frame_begin) begin
+      if (ring_load) begin
         // a frame cut short by the link, or a stray one cut by a start, is given up
         if (pack_active && pack_emitted != 10'd0 &&
             !(total_known && pack_emitted + 10'(emit_size) >= total_words)) begin
@@ -174,21 +230,25 @@ module fhc_deframer
         end
         pack_active <= fh_rx_link_up;
         pack_count <= fh_rx_link_up ? head_count : 3'd0;
-        pack_words <= {head_words, 72'd0};
         pack_received <= 10'(head_count);
         pack_emitted <= '0;
       end else if (frame_drop || frame_complete) begin
         pack_active <= 1'b0;
         pack_count <= '0;
       end else if (input_pop && pack_active) begin
-        pack_words <= shifted | ({head_words, 72'd0} >> ((8'(kept) << 4) + (8'(kept) << 3)));
         pack_count <= kept + head_count;
         pack_received <= pack_received + 10'(head_count);
       end else begin
-        pack_words <= shifted;
         pack_count <= kept;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_load)
+      ring_half <= 1'b0;
+    else
+      ring_half <= next_half;
   end
 
   // The SFD is byte 7, in word 2 of the frame, timed as its entry left the RX FIFO.
@@ -204,7 +264,8 @@ module fhc_deframer
   end
 
   always_ff @(posedge clk) begin
-    entry_words <= pack_words[167:72];
+    for (int k = 0; k < 4; k++)
+      entry_words[95 - 24 * k -: 24] <= (pack_count > 3'(k)) ? ring[{ring_half, 2'(k)}] : 24'd0;
   end
 
   // HEADER CAPTURE
@@ -344,21 +405,31 @@ module fhc_deframer
   logic [95:0] frame_length;
   logic [15:0] frame_sfd;
   logic [7:0]  fcs_entry;               // entry holding the first FCS byte
-  logic [3:0]  fcs_offset;
   logic [7:0]  last_entry;
+  logic [11:0] last_keep;               // bytes of the last entry inside the frame
+  logic [31:0] last_residue;
   logic [7:0]  last_segment_entry;
   logic        has_segments;
   logic [31:0] crc;
-  logic [95:0] previous_words;
 
-  // checksum tail, four bytes per cycle, and the frame waiting for it
+  // The checksum runs over the FCS too, and the frame is good when the remainder is the
+  // Ethernet residue advanced over the zero bytes that fill the last entry. The verdict
+  // keeps the timing of a four-byte-per-cycle tail that starts at the FCS entry.
   logic        tail_busy;
   logic [1:0]  tail_step;
-  logic [3:0]  tail_count;
-  logic [95:0] tail_words;
-  logic [31:0] tail_crc;
   logic        pending;
-  logic [31:0] pending_fcs;
+  logic        pending_fresh;
+  logic        pending_good;
+  logic        residue_match;
+  logic [95:0] crc_data;
+  logic [95:0] last_mask;
+
+  assign residue_match = crc == last_residue;
+  for (genvar b = 0; b < 12; b++) begin : g_last_mask
+    assign last_mask[95 - 8 * b -: 8] = {8{last_keep[11 - b]}};
+  end
+  assign crc_data = (!stage_first && frame_open && stage_index == last_entry) ? stage_words & last_mask
+                                                                               : stage_words;
 
   // Writes to the slot of a window are allowed only from 8 cycles before its playout
   // point back to three windows ahead, so a slot being played is never written.
@@ -387,10 +458,18 @@ module fhc_deframer
   logic [97:0]  segment_data;           // abort, last, entry
 
   logic         verdict_push;
+  logic         abort_open, abort_segment, segment_take, last_take, verdict_ready;
   logic         verdict_good;
   logic         verdict_aborted;
   logic [15:0]  verdict_sequence, verdict_bf_number, verdict_sfd;
   logic [95:0]  verdict_length;
+
+  assign abort_open = stage_abort && frame_open;
+  assign abort_segment = abort_open && has_segments && stage_count <= last_segment_entry;
+  assign segment_take = stage_valid && !stage_first && frame_open && has_segments &&
+                        stage_index >= 8'd3 && stage_index <= last_segment_entry;
+  assign last_take = stage_valid && !stage_first && frame_open && stage_index == last_entry;
+  assign verdict_ready = pending && !tail_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -401,6 +480,7 @@ module fhc_deframer
       total_known <= 1'b0;
       tail_busy <= 1'b0;
       pending <= 1'b0;
+      pending_fresh <= 1'b0;
       crc <= '1;
       header_error <= 1'b0;
       descriptor_push <= 1'b0;
@@ -430,8 +510,9 @@ module fhc_deframer
           frame_length <= check_length;
           frame_sfd <= check_sfd_time;
           fcs_entry <= check_fcs_entry;
-          fcs_offset <= (check_last_offset >= 4'd3) ? check_last_offset - 4'd3 : check_last_offset + 4'd9;
           last_entry <= check_last_entry;
+          last_keep <= ~(12'hFFF >> (check_last_offset + 4'd1));
+          last_residue <= FCS_RESIDUE[check_last_offset];
           last_segment_entry <= (check_last_offset >= 4'd4) ? check_last_entry : check_last_entry - 8'd1;
           has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
           descriptor_push <= 1'b1;
@@ -450,17 +531,9 @@ module fhc_deframer
       if (stage_abort) begin
         if (frame_open) begin
           frame_open <= 1'b0;
-          if (has_segments && stage_count <= last_segment_entry) begin
+          if (abort_segment)
             segment_push <= 1'b1;
-            segment_data <= {2'b11, 96'd0};
-          end
           verdict_push <= 1'b1;
-          verdict_good <= 1'b0;
-          verdict_aborted <= 1'b1;
-          verdict_sequence <= frame_sequence;
-          verdict_bf_number <= frame_bf_number;
-          verdict_sfd <= frame_sfd;
-          verdict_length <= frame_length;
           header_error <= 1'b1;
         end else if (!frame_header_done) begin
           header_error <= 1'b1;
@@ -469,62 +542,72 @@ module fhc_deframer
 
       if (stage_valid) begin
         stage_count <= stage_index + 8'd1;
-        previous_words <= stage_words;
 
-        // running checksum from byte 8
+        // running checksum from byte 8, through the FCS
         if (stage_first) begin
-          crc <= crc32_word32(32'hFFFFFFFF, stage_words[31:0]);
+          crc <= crc32_word96(CRC_PRESET, crc_data);
           frame_header_done <= 1'b0;
           frame_open <= 1'b0;
-        end else if (stage_index < 8'd3 || (frame_open && stage_index < fcs_entry)) begin
-          crc <= crc32_word96(crc, stage_words);
+        end else if (stage_index < 8'd3 || (frame_open && stage_index <= last_entry)) begin
+          crc <= crc32_word96(crc, crc_data);
         end
 
         if (!stage_first && frame_open && stage_index == fcs_entry) begin
           tail_busy <= 1'b1;
           tail_step <= '0;
-          tail_count <= fcs_offset;
-          tail_words <= stage_words;
-          tail_crc <= crc;
         end
 
-        if (!stage_first && frame_open && has_segments && stage_index >= 8'd3 &&
-            stage_index <= last_segment_entry) begin
+        if (segment_take)
           segment_push <= 1'b1;
-          segment_data <= {1'b0, stage_index == last_segment_entry, stage_words};
-        end
 
-        if (!stage_first && frame_open && stage_index == last_entry) begin
-          logic [191:0] pair;
-          pair = (last_entry == fcs_entry) ? {stage_words, 96'd0} : {previous_words, stage_words};
-          pair = pair << (8 * fcs_offset);
+        if (last_take) begin
           pending <= 1'b1;
-          pending_fcs <= {pair[167:160], pair[175:168], pair[183:176], pair[191:184]};
+          pending_fresh <= 1'b1;
           frame_open <= 1'b0;
-          verdict_aborted <= 1'b0;
-          verdict_sequence <= frame_sequence;
-          verdict_bf_number <= frame_bf_number;
-          verdict_sfd <= frame_sfd;
-          verdict_length <= frame_length;
         end
       end
 
+      if (pending_fresh) begin
+        pending_fresh <= 1'b0;
+        pending_good <= residue_match;
+      end
+
       if (tail_busy) begin
-        tail_crc <= crc32_partial32(tail_crc, tail_words[95-32*tail_step -: 32],
-                                    (tail_count >= 4'(4 * tail_step + 4)) ? 3'd4 :
-                                    (tail_count > 4'(4 * tail_step)) ? 3'(tail_count - 4'(4 * tail_step)) :
-                                    3'd0);
         tail_step <= tail_step + 2'd1;
         if (tail_step == 2'd2)
           tail_busy <= 1'b0;
       end
 
-      if (pending && !tail_busy) begin
+      if (verdict_ready) begin
         pending <= 1'b0;
         verdict_push <= 1'b1;
-        verdict_good <= ~tail_crc == pending_fcs;
       end
     end
+  end
+
+  // Segment and verdict data are held while the stage is idle, which includes reset.
+  always_ff @(posedge clk) begin
+    if (abort_segment && !segment_take)
+      segment_data <= {2'b11, 96'd0};
+    else if (segment_take)
+      segment_data <= {1'b0, stage_index == last_segment_entry, stage_words};
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_open || last_take) begin
+      verdict_sequence <= frame_sequence;
+      verdict_bf_number <= frame_bf_number;
+      verdict_sfd <= frame_sfd;
+      verdict_length <= frame_length;
+    end
+    if (last_take)
+      verdict_aborted <= 1'b0;
+    else if (abort_open)
+      verdict_aborted <= 1'b1;
+    if (verdict_ready)
+      verdict_good <= pending_fresh ? residue_match : pending_good;
+    else if (abort_open)
+      verdict_good <= 1'b0;
   end
 
   // QUEUES
@@ -536,15 +619,63 @@ module fhc_deframer
   logic [97:0] segment_head;
   logic        segment_pop;
 
-  fhc_core_fifo #(.WIDTH(98), .DEPTH(32)) segment_queue (
-    .clk, .rst_n,
-    .push     (segment_push),
-    .push_data(segment_data),
-    .pop      (segment_pop),
-    .head_valid(segment_head_valid),
-    .head_data(segment_head),
-    .overflow (segment_overflow)
+  // Segment queue, 32 entries in block RAM and two in a show-ahead buffer. In LUT RAM the
+  // 32 entries of 98 bits would cost about 400 LUTs.
+  logic [5:0]  segment_write_pointer, segment_read_pointer;
+  logic        segment_read_inflight;
+  logic [97:0] segment_read_data;
+  logic [97:0] segment_buffer [2];
+  logic [1:0]  segment_buffered;
+  logic        segment_stored;
+  logic        segment_read_issue;
+  logic        segment_full;
+  logic        segment_popped;
+
+  assign segment_stored = segment_write_pointer != segment_read_pointer;
+  assign segment_full = segment_write_pointer - segment_read_pointer == 6'd32;
+  assign segment_popped = segment_pop && segment_buffered != 2'd0;
+  assign segment_read_issue = segment_stored &&
+                              3'(segment_buffered) + 3'(segment_read_inflight) - 3'(segment_popped) < 3'd2;
+  assign segment_overflow = segment_push && segment_full;
+  assign segment_head_valid = segment_buffered != 2'd0;
+  assign segment_head = segment_buffer[0];
+
+  fhc_sram_1r1w #(.WIDTH(98), .DEPTH(32), .BLOCK(1'b1)) segment_ram (
+    .clk          (clk),
+    .write_enable (segment_push && !segment_full),
+    .write_address(segment_write_pointer[4:0]),
+    .write_data   (segment_data),
+    .read_enable  (segment_read_issue),
+    .read_address (segment_read_pointer[4:0]),
+    .read_data    (segment_read_data)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_write_pointer <= '0;
+      segment_read_pointer <= '0;
+      segment_read_inflight <= 1'b0;
+      segment_buffered <= '0;
+    end else begin
+      if (segment_push && !segment_full)
+        segment_write_pointer <= segment_write_pointer + 6'd1;
+      if (segment_read_issue)
+        segment_read_pointer <= segment_read_pointer + 6'd1;
+      segment_read_inflight <= segment_read_issue;
+      segment_buffered <= segment_buffered + 2'(segment_read_inflight) - 2'(segment_popped);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_popped)
+      segment_buffer[0] <= segment_buffer[1];
+    if (segment_read_inflight) begin
+      if (segment_buffered == 2'd0 || (segment_buffered == 2'd1 && segment_popped))
+        segment_buffer[0] <= segment_read_data;
+      else
+        segment_buffer[1] <= segment_read_data;
+    end
+  end
 
   logic [75:0]  descriptor_queue [4];
   logic [1:0]   descriptor_head, descriptor_tail;
@@ -629,9 +760,30 @@ module fhc_deframer
   assign window_shift = align_step && (5'(align_offset) + 5'(align_take) >= 5'd12);
   assign window_stop = |(window_valid & (window_last | window_abort));
 
-  logic [71:0] window_bytes;
-  assign window_bytes = 72'({window_words[0], window_words[1]} >> (120 - 8 * int'(align_offset)));
-  assign dfr_wr_data = window_bytes & ~({72{1'b1}} >> (8 * align_take));
+  // Bytes align_offset to align_offset + 8 of the first two entries, in shifts of 8, 4, 2
+  // and 1 bytes. The offset never exceeds 11.
+  logic [7:0] window_byte [24];
+  logic [7:0] shift8 [16];
+  logic [7:0] shift4 [12];
+  logic [7:0] shift2 [10];
+  logic [7:0] shift1 [9];
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      window_byte[k] = window_words[0][95 - 8 * k -: 8];
+      window_byte[k + 12] = window_words[1][95 - 8 * k -: 8];
+    end
+    for (int k = 0; k < 16; k++)
+      shift8[k] = (align_offset[3] && k < 12) ? window_byte[k + 8] : window_byte[k];
+    for (int k = 0; k < 12; k++)
+      shift4[k] = align_offset[2] ? shift8[k + 4] : shift8[k];
+    for (int k = 0; k < 10; k++)
+      shift2[k] = align_offset[1] ? shift4[k + 2] : shift4[k];
+    for (int k = 0; k < 9; k++) begin
+      shift1[k] = align_offset[0] ? shift2[k + 1] : shift2[k];
+      dfr_wr_data[71 - 8 * k -: 8] = (4'(k) < align_take) ? shift1[k] : 8'd0;
+    end
+  end
 
   assign dfr_wr_en = align_step && align_write_ok;
   assign dfr_wr_engine = align_engine;
