@@ -421,15 +421,9 @@ module fhc_deframer
   logic        pending_fresh;
   logic        pending_good;
   logic        residue_match;
-  logic [95:0] crc_data;
-  logic [95:0] last_mask;
+  logic [95:0] crc_words;               // stage entry, bytes past the frame end cleared
 
   assign residue_match = crc == last_residue;
-  for (genvar b = 0; b < 12; b++) begin : g_last_mask
-    assign last_mask[95 - 8 * b -: 8] = {8{last_keep[11 - b]}};
-  end
-  assign crc_data = (!stage_first && frame_open && stage_index == last_entry) ? stage_words & last_mask
-                                                                               : stage_words;
 
   // Writes to the slot of a window are allowed only from 8 cycles before its playout
   // point back to three windows ahead, so a slot being played is never written.
@@ -471,9 +465,34 @@ module fhc_deframer
   assign last_take = stage_valid && !stage_first && frame_open && stage_index == last_entry;
   assign verdict_ready = pending && !tail_busy;
 
+  // The checksum copy of the stage entry is cleared past the last frame byte as it is
+  // loaded, with the entry index and frame end that the stage will see. The end entry is
+  // never below 3, so entries 1 and 2 are never cleared, even while no frame is open.
+  logic       header_taken;
+  logic [7:0] next_index;
+  logic [7:0] next_last_entry;
+  logic [11:0] next_keep;
+  logic       next_is_last;
+
+  assign header_taken = check_valid && check_ok;
+  assign next_index = delay_first[1] ? 8'd0 : (stage_valid ? stage_index + 8'd1 : stage_count);
+  assign next_last_entry = header_taken ? check_last_entry : last_entry;
+  assign next_keep = header_taken ? ~(12'hFFF >> (check_last_offset + 4'd1)) : last_keep;
+  assign next_is_last = !delay_first[1] && next_index == next_last_entry;
+
+  for (genvar b = 0; b < 12; b++) begin : g_crc_words
+    always_ff @(posedge clk) begin
+      if (next_is_last && !next_keep[11 - b])
+        crc_words[95 - 8 * b -: 8] <= '0;
+      else
+        crc_words[95 - 8 * b -: 8] <= delay_words[1][95 - 8 * b -: 8];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_count <= '0;
+      last_entry <= '0;
       frame_open <= 1'b0;
       frame_header_done <= 1'b0;
       frame_drop <= 1'b0;
@@ -511,7 +530,7 @@ module fhc_deframer
           frame_sfd <= check_sfd_time;
           fcs_entry <= check_fcs_entry;
           last_entry <= check_last_entry;
-          last_keep <= ~(12'hFFF >> (check_last_offset + 4'd1));
+          last_keep <= next_keep;
           last_residue <= FCS_RESIDUE[check_last_offset];
           last_segment_entry <= (check_last_offset >= 4'd4) ? check_last_entry : check_last_entry - 8'd1;
           has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
@@ -545,11 +564,11 @@ module fhc_deframer
 
         // running checksum from byte 8, through the FCS
         if (stage_first) begin
-          crc <= crc32_word96(CRC_PRESET, crc_data);
+          crc <= crc32_word96(CRC_PRESET, crc_words);
           frame_header_done <= 1'b0;
           frame_open <= 1'b0;
         end else if (stage_index < 8'd3 || (frame_open && stage_index <= last_entry)) begin
-          crc <= crc32_word96(crc, crc_data);
+          crc <= crc32_word96(crc, crc_words);
         end
 
         if (!stage_first && frame_open && stage_index == fcs_entry) begin
@@ -619,12 +638,14 @@ module fhc_deframer
   logic [97:0] segment_head;
   logic        segment_pop;
 
-  // Segment queue, 32 entries in block RAM and two in a show-ahead buffer. In LUT RAM the
-  // 32 entries of 98 bits would cost about 400 LUTs.
+  // SEGMENT QUEUE
+  // The bookkeeping is that of 32 entries in RAM behind a two-entry show-ahead buffer. The
+  // buffer holds no data, because the head is read into the RAM output register one cycle
+  // ahead. The RAM has 64 words so that a buffered entry is never overwritten.
   logic [5:0]  segment_write_pointer, segment_read_pointer;
+  logic [5:0]  segment_head_pointer;    // entries popped
+  logic [5:0]  segment_head_next;
   logic        segment_read_inflight;
-  logic [97:0] segment_read_data;
-  logic [97:0] segment_buffer [2];
   logic [1:0]  segment_buffered;
   logic        segment_stored;
   logic        segment_read_issue;
@@ -638,22 +659,23 @@ module fhc_deframer
                               3'(segment_buffered) + 3'(segment_read_inflight) - 3'(segment_popped) < 3'd2;
   assign segment_overflow = segment_push && segment_full;
   assign segment_head_valid = segment_buffered != 2'd0;
-  assign segment_head = segment_buffer[0];
+  assign segment_head_next = segment_head_pointer + 6'(segment_popped);
 
-  fhc_sram_1r1w #(.WIDTH(98), .DEPTH(32), .BLOCK(1'b1)) segment_ram (
+  fhc_sram_1r1w #(.WIDTH(98), .DEPTH(64), .BLOCK(1'b1)) segment_ram (
     .clk          (clk),
     .write_enable (segment_push && !segment_full),
-    .write_address(segment_write_pointer[4:0]),
+    .write_address(segment_write_pointer),
     .write_data   (segment_data),
-    .read_enable  (segment_read_issue),
-    .read_address (segment_read_pointer[4:0]),
-    .read_data    (segment_read_data)
+    .read_enable  (segment_write_pointer != segment_head_next),
+    .read_address (segment_head_next),
+    .read_data    (segment_head)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_write_pointer <= '0;
       segment_read_pointer <= '0;
+      segment_head_pointer <= '0;
       segment_read_inflight <= 1'b0;
       segment_buffered <= '0;
     end else begin
@@ -661,19 +683,9 @@ module fhc_deframer
         segment_write_pointer <= segment_write_pointer + 6'd1;
       if (segment_read_issue)
         segment_read_pointer <= segment_read_pointer + 6'd1;
+      segment_head_pointer <= segment_head_next;
       segment_read_inflight <= segment_read_issue;
       segment_buffered <= segment_buffered + 2'(segment_read_inflight) - 2'(segment_popped);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (segment_popped)
-      segment_buffer[0] <= segment_buffer[1];
-    if (segment_read_inflight) begin
-      if (segment_buffered == 2'd0 || (segment_buffered == 2'd1 && segment_popped))
-        segment_buffer[0] <= segment_read_data;
-      else
-        segment_buffer[1] <= segment_read_data;
     end
   end
 
