@@ -73,6 +73,10 @@ module fhc_deframer
   localparam logic [31:0] CRC_PRESET = crc32_back(32'hFFFFFFFF, {{7{8'h55}}, 8'hD5});
   localparam residue_table_t FCS_RESIDUE = residue_table();
 
+  function automatic logic [8:0] segment_bytes(logic [9:0] count);
+    return count[8:0] + 9'(count[9]);
+  endfunction
+
   // Cycles from now until the playout point of a BF, from the downlink counter.
   function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
     logic signed [17:0] delta;
@@ -314,7 +318,7 @@ module fhc_deframer
   logic [15:0] check_sequence;
   logic [15:0] check_bf_number;
   logic [95:0] check_length;            // engine 0 at [11:0]
-  logic [8:0]  check_bytes [8];
+  logic [9:0]  check_bytes [8];         // whole bytes, then a partial byte flag
   logic [11:0] check_frame_bytes;
   logic [15:0] check_sfd_time;
 
@@ -329,6 +333,7 @@ module fhc_deframer
     if (raw_valid) begin
       logic        ok;
       logic [11:0] frame_bytes;
+      logic [3:0]  partial_bytes;
       logic [15:0] bf_number;
       ok = preamble_ok;
       ok &= raw_header[175:160] == 16'(ETHERTYPE);
@@ -337,15 +342,19 @@ module fhc_deframer
       ok &= crc16_step(header_crc_partial, {raw_header[47:16], 112'd0}, 32) == raw_header[15:0];
       bf_number = raw_header[143:128];
       ok &= !bf_number[0] && bf_number < 16'(BF_PER_RADIO_FRAME);
+      // The byte count is exact only for lengths within the cap, which is all it is used for.
       frame_bytes = 12'(HEADER_END + FCS_BYTES);
+      partial_bytes = '0;
       for (int e = 0; e < 8; e++) begin
         logic [11:0] length;
         length = raw_header[111-12*e -: 12];
         ok &= length <= 12'(CAP_BITS);
         check_length[12*e +: 12] <= length;
-        check_bytes[e] <= 9'((length + 12'd7) >> 3);
-        frame_bytes = frame_bytes + ((length + 12'd7) >> 3);
+        check_bytes[e] <= {|length[2:0], length[11:3]};
+        frame_bytes = frame_bytes + 12'(length[11:3]);
+        partial_bytes = partial_bytes + 4'(|length[2:0]);
       end
+      frame_bytes = frame_bytes + 12'(partial_bytes);
       check_ok <= ok;
       check_sequence <= raw_header[159:144];
       check_bf_number <= bf_number;
@@ -447,7 +456,7 @@ module fhc_deframer
   assign check_fcs_entry = (check_last_offset >= 4'd3) ? check_last_entry : check_last_entry - 8'd1;
 
   logic         descriptor_push;
-  logic [75:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
+  logic [83:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
   logic         segment_push;
   logic [97:0]  segment_data;           // abort, last, entry
 
@@ -689,7 +698,7 @@ module fhc_deframer
     end
   end
 
-  logic [75:0]  descriptor_queue [4];
+  logic [83:0]  descriptor_queue [4];
   logic [1:0]   descriptor_head, descriptor_tail;
   logic [2:0]   descriptor_used;
   logic         descriptor_pop;
@@ -741,7 +750,7 @@ module fhc_deframer
   logic        align_write_ok;
   logic        align_has_segments;
   logic [1:0]  align_slot;
-  logic [8:0]  align_bytes [8];
+  logic [9:0]  align_bytes [8];
   logic [2:0]  align_engine;
   logic [5:0]  align_word;
   logic [3:0]  align_offset;
@@ -814,10 +823,10 @@ module fhc_deframer
     end else begin
       if (descriptor_pop) begin
         align_busy <= 1'b1;
-        {align_write_ok, align_slot, align_has_segments} <= descriptor_queue[descriptor_head][75:72];
+        {align_write_ok, align_slot, align_has_segments} <= descriptor_queue[descriptor_head][83:80];
         for (int e = 0; e < 8; e++)
-          align_bytes[e] <= descriptor_queue[descriptor_head][9*e +: 9];
-        align_remaining <= descriptor_queue[descriptor_head][8:0];
+          align_bytes[e] <= descriptor_queue[descriptor_head][10*e +: 10];
+        align_remaining <= segment_bytes(descriptor_queue[descriptor_head][9:0]);
         align_engine <= '0;
         align_word <= '0;
         align_offset <= 4'(HEADER_END - 36);
@@ -833,7 +842,7 @@ module fhc_deframer
           if (align_segment_done) begin
             align_engine <= align_engine + 3'd1;
             align_word <= '0;
-            align_remaining <= align_bytes[align_engine + 3'd1];
+            align_remaining <= segment_bytes(align_bytes[align_engine + 3'd1]);
           end else if (align_step) begin
             align_word <= align_word + 6'd1;
             align_remaining <= align_remaining - 9'(align_take);
@@ -888,7 +897,7 @@ module fhc_deframer
 
   always_ff @(posedge clk) begin
     if (descriptor_pop)
-      write_ok_history[frames_described] <= descriptor_queue[descriptor_head][75];
+      write_ok_history[frames_described] <= descriptor_queue[descriptor_head][83];
   end
 
   assign verdict_write_ok_seen = write_ok_history[frames_committed[1:0]];
