@@ -461,7 +461,7 @@ module fhc_deframer
   logic [97:0]  segment_data;           // abort, last, entry
 
   logic         verdict_push;
-  logic         abort_open, abort_segment, segment_take, last_take, verdict_ready;
+  logic         abort_open, abort_segment, segment_take, last_take, verdict_ready, fcs_take;
   logic         verdict_good;
   logic         verdict_aborted;
   logic [15:0]  verdict_sequence, verdict_bf_number, verdict_sfd;
@@ -473,6 +473,7 @@ module fhc_deframer
                         stage_index >= 8'd3 && stage_index <= last_segment_entry;
   assign last_take = stage_valid && !stage_first && frame_open && stage_index == last_entry;
   assign verdict_ready = pending && !tail_busy;
+  assign fcs_take = stage_valid && !stage_first && frame_open && stage_index == fcs_entry;
 
   // The checksum copy of the stage entry is cleared past the last frame byte as it is
   // loaded, with the entry index and frame end that the stage will see. The end entry is
@@ -580,10 +581,8 @@ module fhc_deframer
           crc <= crc32_word96(crc, crc_words);
         end
 
-        if (!stage_first && frame_open && stage_index == fcs_entry) begin
+        if (fcs_take)
           tail_busy <= 1'b1;
-          tail_step <= '0;
-        end
 
         if (segment_take)
           segment_push <= 1'b1;
@@ -595,16 +594,11 @@ module fhc_deframer
         end
       end
 
-      if (pending_fresh) begin
+      if (pending_fresh)
         pending_fresh <= 1'b0;
-        pending_good <= residue_match;
-      end
 
-      if (tail_busy) begin
-        tail_step <= tail_step + 2'd1;
-        if (tail_step == 2'd2)
-          tail_busy <= 1'b0;
-      end
+      if (tail_busy && tail_step == 2'd2)
+        tail_busy <= 1'b0;
 
       if (verdict_ready) begin
         pending <= 1'b0;
@@ -614,6 +608,15 @@ module fhc_deframer
   end
 
   // Segment and verdict data are held while the stage is idle, which includes reset.
+  always_ff @(posedge clk) begin
+    if (tail_busy)
+      tail_step <= tail_step + 2'd1;
+    else if (fcs_take)
+      tail_step <= '0;
+    if (pending_fresh)
+      pending_good <= residue_match;
+  end
+
   always_ff @(posedge clk) begin
     if (abort_segment && !segment_take)
       segment_data <= {2'b11, 96'd0};
