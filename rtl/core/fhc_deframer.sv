@@ -78,14 +78,18 @@ module fhc_deframer
   endfunction
 
   // Cycles from now until the playout point of a BF, from the downlink counter.
-  function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
+  function automatic logic signed [17:0] bf_delta(logic [15:0] bf_number);
     logic signed [17:0] delta;
     delta = 18'(signed'({2'b00, bf_number})) - 18'(signed'({2'b00, dl_next_bf_number}));
     if (delta > 18'sd19200)
       delta = delta - 18'sd38400;
     else if (delta < -18'sd19200)
       delta = delta + 18'sd38400;
-    return 25'(signed'({9'd0, dl_cycles_to_next})) + (25'(delta) <<< 7);
+    return delta;
+  endfunction
+
+  function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
+    return 25'(signed'({9'd0, dl_cycles_to_next})) + (25'(bf_delta(bf_number)) <<< 7);
   endfunction
 
   // INPUT QUEUE
@@ -436,8 +440,16 @@ module fhc_deframer
 
   // Writes to the slot of a window are allowed only from 8 cycles before its playout
   // point back to three windows ahead, so a slot being played is never written.
-  logic signed [24:0] header_lead;
-  assign header_lead = playout_lead(check_bf_number);
+  // The lead is taken apart as 128 whole BFs plus the low counter bits, so both bounds
+  // are checked on the BF count.
+  logic signed [17:0] header_bf_lead;
+  logic [6:0]         header_cycle;
+  logic               header_outside;
+
+  assign header_bf_lead = bf_delta(check_bf_number) + 18'(dl_cycles_to_next[15:7]);
+  assign header_cycle = dl_cycles_to_next[6:0];
+  assign header_outside = header_bf_lead < 18'sd0 || (header_bf_lead == 18'sd0 && header_cycle < 7'd8) ||
+                          header_bf_lead > 18'sd6 || (header_bf_lead == 18'sd6 && header_cycle != 7'd0);
 
   logic [7:0]  check_fcs_entry;
   // Entry of the last frame byte by shifts and adds, (L - 1) div 12 = ((L - 1) div 4) * 683
@@ -545,7 +557,7 @@ module fhc_deframer
           last_segment_entry <= (check_last_offset >= 4'd4) ? check_last_entry : check_last_entry - 8'd1;
           has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
           descriptor_push <= 1'b1;
-          descriptor_data <= {!(dl_acquired && (header_lead < 25'sd8 || header_lead > 25'sd768)),
+          descriptor_data <= {!(dl_acquired && header_outside),
                               check_bf_number[2:1],
                               check_frame_bytes > 12'(HEADER_END + FCS_BYTES),
                               check_bytes[7], check_bytes[6], check_bytes[5], check_bytes[4],
