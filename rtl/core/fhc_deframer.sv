@@ -490,6 +490,9 @@ module fhc_deframer
   // The checksum copy of the stage entry is cleared past the last frame byte as it is
   // loaded, with the entry index and frame end that the stage will see. The end entry is
   // never below 3, so entries 1 and 2 are never cleared, even while no frame is open.
+  // In the cycle of a header check the entry behind the stage is entry 3, which ends only
+  // frames of 48 bytes or fewer. The frame end is taken from the byte count there, to keep
+  // the divider out of this path.
   logic       header_taken;
   logic [7:0] next_index;
   logic [7:0] next_last_entry;
@@ -498,8 +501,9 @@ module fhc_deframer
 
   assign header_taken = check_valid && check_ok;
   assign next_index = delay_first[1] ? 8'd0 : (stage_valid ? stage_index + 8'd1 : stage_count);
-  assign next_last_entry = header_taken ? check_last_entry : last_entry;
-  assign next_keep = header_taken ? ~(12'hFFF >> (check_last_offset + 4'd1)) : last_keep;
+  assign next_last_entry = header_taken ? ((check_frame_bytes <= 12'd48) ? 8'd3 : 8'd4) : last_entry;
+  assign next_keep = header_taken ? {10'h3FF, check_frame_bytes >= 12'd47, check_frame_bytes >= 12'd48}
+                                  : last_keep;
   assign next_is_last = !delay_first[1] && next_index == next_last_entry;
 
   for (genvar b = 0; b < 12; b++) begin : g_crc_words
@@ -552,7 +556,7 @@ module fhc_deframer
           frame_sfd <= check_sfd_time;
           fcs_entry <= check_fcs_entry;
           last_entry <= check_last_entry;
-          last_keep <= next_keep;
+          last_keep <= ~(12'hFFF >> (check_last_offset + 4'd1));
           last_residue <= FCS_RESIDUE[check_last_offset];
           last_segment_entry <= (check_last_offset >= 4'd4) ? check_last_entry : check_last_entry - 8'd1;
           has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
