@@ -73,6 +73,16 @@ module fhc_deframer
   localparam logic [31:0] CRC_PRESET = crc32_back(32'hFFFFFFFF, {{7{8'h55}}, 8'hD5});
   localparam residue_table_t FCS_RESIDUE = residue_table();
 
+  // Unsigned compare with a constant as plain logic. Synthesis would give each of these
+  // short compares a carry chain, which costs more LUTs.
+  function automatic logic at_most(logic [17:0] value, logic [17:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < 18; i++)
+      result = limit[i] ? (!value[i] || result) : (!value[i] && result);
+    return result;
+  endfunction
+
   function automatic logic [8:0] segment_bytes(logic [9:0] count);
     return count[8:0] + 9'(count[9]);
   endfunction
@@ -80,12 +90,15 @@ module fhc_deframer
   // Cycles from now until the playout point of a BF, from the downlink counter.
   function automatic logic signed [17:0] bf_delta(logic [15:0] bf_number);
     logic signed [17:0] delta;
+    logic signed [17:0] adjust;
     delta = 18'(signed'({2'b00, bf_number})) - 18'(signed'({2'b00, dl_next_bf_number}));
-    if (delta > 18'sd19200)
-      delta = delta - 18'sd38400;
-    else if (delta < -18'sd19200)
-      delta = delta + 18'sd38400;
-    return delta;
+    if (!delta[17] && !at_most(delta, 18'd19200))
+      adjust = -18'sd38400;
+    else if (delta[17] && at_most(delta, 18'(-19201)))
+      adjust = 18'sd38400;
+    else
+      adjust = '0;
+    return delta + adjust;
   endfunction
 
   function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
@@ -265,8 +278,8 @@ module fhc_deframer
       pack_preamble <= head_words[95:72] == 24'h555555;
       if (head_count > 3'd2)
         frame_sfd_time <= head_time;
-    end else if (input_pop && pack_active && pack_received <= 10'd2 &&
-                 pack_received + 10'(head_count) > 10'd2) begin
+    end else if (input_pop && pack_active && at_most(18'(pack_received), 18'd2) &&
+                 !at_most(18'(head_count), 18'd2 - 18'(pack_received[1:0]))) begin
       frame_sfd_time <= head_time;
     end
   end
@@ -345,14 +358,14 @@ module fhc_deframer
       ok &= raw_header[119:113] == 7'd0;
       ok &= crc16_step(header_crc_partial, {raw_header[47:16], 112'd0}, 32) == raw_header[15:0];
       bf_number = raw_header[143:128];
-      ok &= !bf_number[0] && bf_number < 16'(BF_PER_RADIO_FRAME);
+      ok &= !bf_number[0] && at_most(18'(bf_number), 18'(BF_PER_RADIO_FRAME - 1));
       // The byte count is exact only for lengths within the cap, which is all it is used for.
       frame_bytes = 12'(HEADER_END + FCS_BYTES);
       partial_bytes = '0;
       for (int e = 0; e < 8; e++) begin
         logic [11:0] length;
         length = raw_header[111-12*e -: 12];
-        ok &= length <= 12'(CAP_BITS);
+        ok &= at_most(18'(length), 18'(CAP_BITS));
         check_length[12*e +: 12] <= length;
         check_bytes[e] <= {|length[2:0], length[11:3]};
         frame_bytes = frame_bytes + 12'(length[11:3]);
@@ -448,8 +461,9 @@ module fhc_deframer
 
   assign header_bf_lead = bf_delta(check_bf_number) + 18'(dl_cycles_to_next[15:7]);
   assign header_cycle = dl_cycles_to_next[6:0];
-  assign header_outside = header_bf_lead < 18'sd0 || (header_bf_lead == 18'sd0 && header_cycle < 7'd8) ||
-                          header_bf_lead > 18'sd6 || (header_bf_lead == 18'sd6 && header_cycle != 7'd0);
+  assign header_outside = header_bf_lead[17] || (header_bf_lead == 18'sd0 && header_cycle < 7'd8) ||
+                          !at_most(header_bf_lead, 18'd6) ||
+                          (header_bf_lead == 18'sd6 && header_cycle != 7'd0);
 
   logic [7:0]  check_fcs_entry;
   // Entry of the last frame byte by shifts and adds, (L - 1) div 12 = ((L - 1) div 4) * 683
@@ -482,7 +496,7 @@ module fhc_deframer
   assign abort_open = stage_abort && frame_open;
   assign abort_segment = abort_open && has_segments && stage_count <= last_segment_entry;
   assign segment_take = stage_valid && !stage_first && frame_open && has_segments &&
-                        stage_index >= 8'd3 && stage_index <= last_segment_entry;
+                        !at_most(18'(stage_index), 18'd2) && stage_index <= last_segment_entry;
   assign last_take = stage_valid && !stage_first && frame_open && stage_index == last_entry;
   assign verdict_ready = pending && !tail_busy;
   assign fcs_take = stage_valid && !stage_first && frame_open && stage_index == fcs_entry;
@@ -494,15 +508,19 @@ module fhc_deframer
   // frames of 48 bytes or fewer. The frame end is taken from the byte count there, to keep
   // the divider out of this path.
   logic       header_taken;
+  logic [7:0] stage_next_count;
   logic [7:0] next_index;
   logic [7:0] next_last_entry;
   logic [11:0] next_keep;
   logic       next_is_last;
 
   assign header_taken = check_valid && check_ok;
-  assign next_index = delay_first[1] ? 8'd0 : (stage_valid ? stage_index + 8'd1 : stage_count);
-  assign next_last_entry = header_taken ? ((check_frame_bytes <= 12'd48) ? 8'd3 : 8'd4) : last_entry;
-  assign next_keep = header_taken ? {10'h3FF, check_frame_bytes >= 12'd47, check_frame_bytes >= 12'd48}
+  assign stage_next_count = stage_valid ? stage_index + 8'd1 : stage_count;
+  assign next_index = delay_first[1] ? 8'd0 : stage_next_count;
+  assign next_last_entry = header_taken ? (at_most(18'(check_frame_bytes), 18'd48) ? 8'd3 : 8'd4)
+                                         : last_entry;
+  assign next_keep = header_taken ? {10'h3FF, !at_most(18'(check_frame_bytes), 18'd46),
+                                     !at_most(18'(check_frame_bytes), 18'd47)}
                                   : last_keep;
   assign next_is_last = !delay_first[1] && next_index == next_last_entry;
 
@@ -586,7 +604,7 @@ module fhc_deframer
       end
 
       if (stage_valid) begin
-        stage_count <= stage_index + 8'd1;
+        stage_count <= stage_next_count;
 
         // running checksum from byte 8, through the FCS
         if (stage_first) begin
@@ -681,7 +699,7 @@ module fhc_deframer
   logic        segment_popped;
 
   assign segment_stored = segment_write_pointer != segment_read_pointer;
-  assign segment_full = segment_write_pointer - segment_read_pointer == 6'd32;
+  assign segment_full = segment_write_pointer == {!segment_read_pointer[5], segment_read_pointer[4:0]};
   assign segment_popped = segment_pop && segment_buffered != 2'd0;
   assign segment_read_issue = segment_stored &&
                               3'(segment_buffered) + 3'(segment_read_inflight) - 3'(segment_popped) < 3'd2;
@@ -795,7 +813,7 @@ module fhc_deframer
                       (5'(align_offset) + 5'(align_take) <= 5'd12 || window_valid[1]);
   assign align_abort = |(window_valid & window_abort);
   assign align_step = align_busy && !align_abort && align_remaining != 9'd0 && align_have;
-  assign align_segment_done = align_remaining == 9'd0 || (align_step && align_remaining <= 9'd9);
+  assign align_segment_done = align_remaining == 9'd0 || (align_step && at_most(18'(align_remaining), 18'd9));
   assign align_frame_end = align_engine == 3'd7 && align_segment_done;
   assign window_shift = align_step && (5'(align_offset) + 5'(align_take) >= 5'd12);
   assign window_stop = |(window_valid & (window_last | window_abort));
