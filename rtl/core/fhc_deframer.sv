@@ -70,6 +70,26 @@ module fhc_deframer
     return residues;
   endfunction
 
+  typedef logic [6:0] thirds_table_t [128];
+
+  function automatic thirds_table_t thirds_table();
+    thirds_table_t thirds;
+    for (int value = 0; value < 128; value++)
+      thirds[value] = {5'(value / 3), 2'(value % 3)};
+    return thirds;
+  endfunction
+
+  typedef logic [8:0] times_21_table_t [16];
+
+  function automatic times_21_table_t times_21_table();
+    times_21_table_t products;
+    for (int value = 0; value < 16; value++)
+      products[value] = 9'(21 * value);
+    return products;
+  endfunction
+
+  localparam thirds_table_t THIRDS = thirds_table();       // quotient and remainder by 3
+  localparam times_21_table_t TIMES_21 = times_21_table();
   localparam logic [31:0] CRC_PRESET = crc32_back(32'hFFFFFFFF, {{7{8'h55}}, 8'hD5});
   localparam residue_table_t FCS_RESIDUE = residue_table();
 
@@ -336,7 +356,7 @@ module fhc_deframer
   logic [15:0] check_bf_number;
   logic [95:0] check_length;            // engine 0 at [11:0]
   logic [9:0]  check_bytes [8];         // whole bytes, then a partial byte flag
-  logic [11:0] check_frame_bytes;
+  logic [11:0] check_last_byte;         // frame bytes less one
   logic [15:0] check_sfd_time;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -360,7 +380,7 @@ module fhc_deframer
       bf_number = raw_header[143:128];
       ok &= !bf_number[0] && at_most(18'(bf_number), 18'(BF_PER_RADIO_FRAME - 1));
       // The byte count is exact only for lengths within the cap, which is all it is used for.
-      frame_bytes = 12'(HEADER_END + FCS_BYTES);
+      frame_bytes = 12'(HEADER_END + FCS_BYTES - 1);
       partial_bytes = '0;
       for (int e = 0; e < 8; e++) begin
         logic [11:0] length;
@@ -375,7 +395,7 @@ module fhc_deframer
       check_ok <= ok;
       check_sequence <= raw_header[159:144];
       check_bf_number <= bf_number;
-      check_frame_bytes <= frame_bytes;
+      check_last_byte <= frame_bytes;
       check_sfd_time <= context_sfd_time;
     end
   end
@@ -466,20 +486,27 @@ module fhc_deframer
                           (header_bf_lead == 18'sd6 && header_cycle != 7'd0);
 
   logic [7:0]  check_fcs_entry;
-  // Entry of the last frame byte by shifts and adds, (L - 1) div 12 = ((L - 1) div 4) * 683
-  // div 2048, exact below 4096. The other frame positions follow from it.
-  logic [9:0]  last_quarter;
-  logic [20:0] last_product;
+  // Entry and byte of the last frame byte, (L - 1) div 12 and mod 12. With (L - 1) div 4
+  // taken as 64a + b = 63a + (a + b), only a + b, which stays below 79, is divided by 3,
+  // through a table.
+  logic [3:0]  quarter_high;
+  logic [5:0]  quarter_low;
+  logic [6:0]  third_sum;
+  logic [4:0]  third_quotient;
+  logic [1:0]  third_remainder;
+  logic [8:0]  high_thirds;
   logic [7:0]  check_last_entry;
-  logic [3:0]  check_last_offset;       // (L - 1) mod 12
-  assign last_quarter = 10'((check_frame_bytes - 12'd1) >> 2);
-  assign last_product = (21'(last_quarter) << 9) + (21'(last_quarter) << 7) +
-                        (21'(last_quarter) << 5) + (21'(last_quarter) << 3) +
-                        (21'(last_quarter) << 1) + 21'(last_quarter);
-  assign check_last_entry = 8'(last_product >> 11);
-  assign check_last_offset = 4'(check_frame_bytes - 12'd1 -
-                                ((12'(check_last_entry) << 3) + (12'(check_last_entry) << 2)));
-  assign check_fcs_entry = (check_last_offset >= 4'd3) ? check_last_entry : check_last_entry - 8'd1;
+  logic [3:0]  check_last_offset;
+
+  assign {quarter_high, quarter_low} = check_last_byte[11:2];
+  assign third_sum = 7'(quarter_high) + 7'(quarter_low);
+
+  assign {third_quotient, third_remainder} = THIRDS[third_sum];
+  assign high_thirds = TIMES_21[quarter_high];
+
+  assign check_last_entry = 8'(high_thirds + 9'(third_quotient));
+  assign check_last_offset = {third_remainder, check_last_byte[1:0]};
+  assign check_fcs_entry = !at_most(18'(check_last_offset), 18'd2) ? check_last_entry : check_last_entry - 8'd1;
 
   logic         descriptor_push;
   logic [83:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
@@ -517,10 +544,10 @@ module fhc_deframer
   assign header_taken = check_valid && check_ok;
   assign stage_next_count = stage_valid ? stage_index + 8'd1 : stage_count;
   assign next_index = delay_first[1] ? 8'd0 : stage_next_count;
-  assign next_last_entry = header_taken ? (at_most(18'(check_frame_bytes), 18'd48) ? 8'd3 : 8'd4)
+  assign next_last_entry = header_taken ? (at_most(18'(check_last_byte), 18'd47) ? 8'd3 : 8'd4)
                                          : last_entry;
-  assign next_keep = header_taken ? {10'h3FF, !at_most(18'(check_frame_bytes), 18'd46),
-                                     !at_most(18'(check_frame_bytes), 18'd47)}
+  assign next_keep = header_taken ? {10'h3FF, !at_most(18'(check_last_byte), 18'd45),
+                                     !at_most(18'(check_last_byte), 18'd46)}
                                   : last_keep;
   assign next_is_last = !delay_first[1] && next_index == next_last_entry;
 
@@ -566,8 +593,9 @@ module fhc_deframer
           frame_open <= 1'b1;
           total_known <= 1'b1;
           total_words <= {check_last_entry, 2'b00} +
-                         ((check_last_offset >= 4'd9) ? 10'd4 : (check_last_offset >= 4'd6) ? 10'd3 :
-                          (check_last_offset >= 4'd3) ? 10'd2 : 10'd1);
+                         (!at_most(18'(check_last_offset), 18'd8) ? 10'd4 :
+                          !at_most(18'(check_last_offset), 18'd5) ? 10'd3 :
+                          !at_most(18'(check_last_offset), 18'd2) ? 10'd2 : 10'd1);
           frame_sequence <= check_sequence;
           frame_bf_number <= check_bf_number;
           frame_length <= check_length;
@@ -576,12 +604,13 @@ module fhc_deframer
           last_entry <= check_last_entry;
           last_keep <= ~(12'hFFF >> (check_last_offset + 4'd1));
           last_residue <= FCS_RESIDUE[check_last_offset];
-          last_segment_entry <= (check_last_offset >= 4'd4) ? check_last_entry : check_last_entry - 8'd1;
-          has_segments <= check_frame_bytes > 12'(HEADER_END + FCS_BYTES);
+          last_segment_entry <= !at_most(18'(check_last_offset), 18'd3) ? check_last_entry
+                                                                          : check_last_entry - 8'd1;
+          has_segments <= !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1));
           descriptor_push <= 1'b1;
           descriptor_data <= {!(dl_acquired && header_outside),
                               check_bf_number[2:1],
-                              check_frame_bytes > 12'(HEADER_END + FCS_BYTES),
+                              !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1)),
                               check_bytes[7], check_bytes[6], check_bytes[5], check_bytes[4],
                               check_bytes[3], check_bytes[2], check_bytes[1], check_bytes[0]};
         end else begin
@@ -611,7 +640,7 @@ module fhc_deframer
           crc <= crc32_word96(CRC_PRESET, crc_words);
           frame_header_done <= 1'b0;
           frame_open <= 1'b0;
-        end else if (stage_index < 8'd3 || (frame_open && stage_index <= last_entry)) begin
+        end else if (at_most(18'(stage_index), 18'd2) || (frame_open && stage_index <= last_entry)) begin
           crc <= crc32_word96(crc, crc_words);
         end
 
@@ -788,6 +817,7 @@ module fhc_deframer
   logic        align_has_segments;
   logic [1:0]  align_slot;
   logic [9:0]  align_bytes [8];
+  logic [9:0]  next_segment;            // byte count the next segment starts from
   logic [2:0]  align_engine;
   logic [5:0]  align_word;
   logic [3:0]  align_offset;
@@ -800,6 +830,7 @@ module fhc_deframer
   logic [2:0]  frames_written;
 
   logic [3:0]  align_take;
+  logic [4:0]  offset_sum;
   logic        align_have;
   logic        align_abort;
   logic        align_step;
@@ -808,14 +839,15 @@ module fhc_deframer
   logic        window_shift;
   logic        window_stop;
 
-  assign align_take = (align_remaining > 9'd9) ? 4'd9 : align_remaining[3:0];
+  assign align_take = !at_most(18'(align_remaining), 18'd9) ? 4'd9 : align_remaining[3:0];
+  assign offset_sum = 5'(align_offset) + 5'(align_take);
   assign align_have = window_valid[0] &&
-                      (5'(align_offset) + 5'(align_take) <= 5'd12 || window_valid[1]);
+                      (at_most(18'(offset_sum), 18'd12) || window_valid[1]);
   assign align_abort = |(window_valid & window_abort);
   assign align_step = align_busy && !align_abort && align_remaining != 9'd0 && align_have;
   assign align_segment_done = align_remaining == 9'd0 || (align_step && at_most(18'(align_remaining), 18'd9));
   assign align_frame_end = align_engine == 3'd7 && align_segment_done;
-  assign window_shift = align_step && (5'(align_offset) + 5'(align_take) >= 5'd12);
+  assign window_shift = align_step && !at_most(18'(offset_sum), 18'd11);
   assign window_stop = |(window_valid & (window_last | window_abort));
 
   // Bytes align_offset to align_offset + 8 of the first two entries, in shifts of 8, 4, 2
@@ -850,6 +882,7 @@ module fhc_deframer
   assign segment_pop = align_busy && align_has_segments && segment_head_valid && !window_stop &&
                        window_count != 2'd3;
   assign descriptor_pop = !align_busy && descriptor_used != 3'd0;
+  assign next_segment = descriptor_pop ? descriptor_queue[descriptor_head][9:0] : align_bytes[align_engine + 3'd1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,7 +896,7 @@ module fhc_deframer
         {align_write_ok, align_slot, align_has_segments} <= descriptor_queue[descriptor_head][83:80];
         for (int e = 0; e < 8; e++)
           align_bytes[e] <= descriptor_queue[descriptor_head][10*e +: 10];
-        align_remaining <= segment_bytes(descriptor_queue[descriptor_head][9:0]);
+        align_remaining <= segment_bytes(next_segment);
         align_engine <= '0;
         align_word <= '0;
         align_offset <= 4'(HEADER_END - 36);
@@ -879,14 +912,13 @@ module fhc_deframer
           if (align_segment_done) begin
             align_engine <= align_engine + 3'd1;
             align_word <= '0;
-            align_remaining <= segment_bytes(align_bytes[align_engine + 3'd1]);
+            align_remaining <= segment_bytes(next_segment);
           end else if (align_step) begin
             align_word <= align_word + 6'd1;
             align_remaining <= align_remaining - 9'(align_take);
           end
           if (align_step)
-            align_offset <= (5'(align_offset) + 5'(align_take) >= 5'd12) ?
-                            align_offset + align_take - 4'd12 : align_offset + align_take;
+            align_offset <= !at_most(18'(offset_sum), 18'd11) ? 4'(offset_sum - 5'd12) : 4'(offset_sum);
 
           // shift out the used entry, then append the queue head
           if (window_shift) begin
