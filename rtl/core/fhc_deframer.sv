@@ -194,20 +194,29 @@ module fhc_deframer
   logic [2:0]   emit_size;
   logic         flush_pending;
 
-  assign frame_complete = total_known && pack_emitted >= total_words;
-  assign emit_full = pack_active && pack_count >= 3'd4 &&
-                     !(total_known && pack_emitted + 10'd4 > total_words);
+  // The frame length is compared as words left to emit and to receive. While the length
+  // is known both counts stay within a few words of it, so the differences never wrap.
+  logic signed [10:0] emit_left, receive_left;
+
+  function automatic logic left_at_most(logic signed [10:0] left, logic [2:0] words);
+    return left[10] || (left[9:3] == 7'd0 && at_most(18'(left[2:0]), 18'(words)));
+  endfunction
+
+  assign emit_left = 11'(total_words) - 11'(pack_emitted);
+  assign receive_left = 11'(total_words) - 11'(pack_received);
+  assign frame_complete = total_known && left_at_most(emit_left, 3'd0);
+  assign emit_full = pack_active && pack_count[2] && !(total_known && left_at_most(emit_left, 3'd3));
   assign emit_last = pack_active && total_known && pack_count != 3'd0 &&
-                     pack_emitted + 10'(pack_count) >= total_words && !emit_full;
+                     left_at_most(emit_left, pack_count) && !emit_full;
   assign emit_size = emit_full ? 3'd4 : (emit_last ? pack_count : 3'd0);
-  assign flush_pending = pack_active && total_known && pack_received >= total_words &&
-                         pack_count > emit_size;
+  assign flush_pending = pack_active && total_known && left_at_most(receive_left, 3'd0) &&
+                         !at_most(18'(pack_count), 18'(emit_size));
   assign input_pop = input_used != 3'd0 && !(head_start && flush_pending);
 
   // A start flag inside a frame follows zero words in the frame data and is ignored until
   // the header has given the length and that many words are in. Only link loss cuts a
   // frame. A frame that did not open with a preamble word is cut by any start.
-  assign frame_receiving = pack_active && pack_preamble && !(total_known && pack_received >= total_words);
+  assign frame_receiving = pack_active && pack_preamble && !(total_known && left_at_most(receive_left, 3'd0));
   assign frame_begin = input_pop && head_start && !frame_receiving;
 
   // Head words are written four at a time behind the kept words. Words past the count
@@ -265,7 +274,7 @@ module fhc_deframer
       if (ring_load) begin
         // a frame cut short by the link, or a stray one cut by a start, is given up
         if (pack_active && pack_emitted != 10'd0 &&
-            !(total_known && pack_emitted + 10'(emit_size) >= total_words)) begin
+            !(total_known && left_at_most(emit_left, emit_size))) begin
           entry_abort <= 1'b1;
           entry_valid <= 1'b0;
         end
