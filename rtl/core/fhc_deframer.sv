@@ -178,7 +178,7 @@ module fhc_deframer
   logic [9:0]   pack_received;          // words taken into the frame
   logic [9:0]   pack_emitted;
   logic         total_known;
-  logic [9:0]   total_words;
+  logic [9:0]   total_less;             // frame words less one
   logic         frame_drop;
   logic         pack_preamble;          // the frame opened with a preamble word
   logic         frame_receiving;
@@ -194,29 +194,30 @@ module fhc_deframer
   logic [2:0]   emit_size;
   logic         flush_pending;
 
-  // The frame length is compared as words left to emit and to receive. While the length
-  // is known both counts stay within a few words of it, so the differences never wrap.
+  // The frame length is compared as words left to emit and to receive, less one. While
+  // the length is known both counts stay within a few words of it, so the differences
+  // never wrap.
   logic signed [10:0] emit_left, receive_left;
 
-  function automatic logic left_at_most(logic signed [10:0] left, logic [2:0] words);
-    return left[10] || (left[9:3] == 7'd0 && at_most(18'(left[2:0]), 18'(words)));
+  function automatic logic left_below(logic signed [10:0] left, logic [2:0] words);
+    return left[10] || (left[9:3] == 7'd0 && !at_most(18'(words), 18'(left[2:0])));
   endfunction
 
-  assign emit_left = 11'(total_words) - 11'(pack_emitted);
-  assign receive_left = 11'(total_words) - 11'(pack_received);
-  assign frame_complete = total_known && left_at_most(emit_left, 3'd0);
-  assign emit_full = pack_active && pack_count[2] && !(total_known && left_at_most(emit_left, 3'd3));
+  assign emit_left = 11'(total_less) - 11'(pack_emitted);
+  assign receive_left = 11'(total_less) - 11'(pack_received);
+  assign frame_complete = total_known && emit_left[10];
+  assign emit_full = pack_active && pack_count[2] && !(total_known && left_below(emit_left, 3'd3));
   assign emit_last = pack_active && total_known && pack_count != 3'd0 &&
-                     left_at_most(emit_left, pack_count) && !emit_full;
+                     left_below(emit_left, pack_count) && !emit_full;
   assign emit_size = emit_full ? 3'd4 : (emit_last ? pack_count : 3'd0);
-  assign flush_pending = pack_active && total_known && left_at_most(receive_left, 3'd0) &&
+  assign flush_pending = pack_active && total_known && receive_left[10] &&
                          !at_most(18'(pack_count), 18'(emit_size));
   assign input_pop = input_used != 3'd0 && !(head_start && flush_pending);
 
   // A start flag inside a frame follows zero words in the frame data and is ignored until
   // the header has given the length and that many words are in. Only link loss cuts a
   // frame. A frame that did not open with a preamble word is cut by any start.
-  assign frame_receiving = pack_active && pack_preamble && !(total_known && left_at_most(receive_left, 3'd0));
+  assign frame_receiving = pack_active && pack_preamble && !(total_known && receive_left[10]);
   assign frame_begin = input_pop && head_start && !frame_receiving;
 
   // Head words are written four at a time behind the kept words. Words past the count
@@ -274,7 +275,7 @@ module fhc_deframer
       if (ring_load) begin
         // a frame cut short by the link, or a stray one cut by a start, is given up
         if (pack_active && pack_emitted != 10'd0 &&
-            !(total_known && left_at_most(emit_left, emit_size))) begin
+            !(total_known && left_below(emit_left, emit_size))) begin
           entry_abort <= 1'b1;
           entry_valid <= 1'b0;
         end
@@ -414,6 +415,7 @@ module fhc_deframer
   logic        delay_valid [3];
   logic        delay_first [3];
   logic        delay_abort [3];
+  logic [7:0]  delay_count [3];         // entries of the frame so far, as at the capture
   logic [95:0] delay_words [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -421,13 +423,16 @@ module fhc_deframer
       for (int i = 0; i < 3; i++) begin
         delay_valid[i] <= 1'b0;
         delay_abort[i] <= 1'b0;
+        delay_count[i] <= '0;
       end
     end else begin
       delay_valid[0] <= entry_valid;
       delay_abort[0] <= entry_abort;
+      delay_count[0] <= entry_index;
       for (int i = 1; i < 3; i++) begin
         delay_valid[i] <= delay_valid[i-1];
         delay_abort[i] <= delay_abort[i-1];
+        delay_count[i] <= delay_count[i-1];
       end
     end
   end
@@ -444,13 +449,14 @@ module fhc_deframer
   // FRAME CHECK STAGE
   logic        stage_valid, stage_first, stage_abort;
   logic [95:0] stage_words;
-  logic [7:0]  stage_count;             // entries seen in this frame
+  logic [7:0]  stage_count;             // entries seen in this frame, the capture count delayed
   logic [7:0]  stage_index;
 
   assign stage_valid = delay_valid[2];
   assign stage_first = delay_first[2];
   assign stage_abort = delay_abort[2];
   assign stage_words = delay_words[2];
+  assign stage_count = delay_count[2];
   assign stage_index = stage_first ? 8'd0 : stage_count;
 
   logic        frame_open;              // header good, FCS not reached
@@ -532,7 +538,7 @@ module fhc_deframer
   assign abort_open = stage_abort && frame_open;
   assign abort_segment = abort_open && has_segments && stage_count <= last_segment_entry;
   assign segment_take = stage_valid && !stage_first && frame_open && has_segments &&
-                        !at_most(18'(stage_index), 18'd2) && stage_index <= last_segment_entry;
+                        !at_most(18'(stage_index), 18'd2) && stage_count <= last_segment_entry;
   assign last_take = stage_valid && !stage_first && frame_open && stage_index == last_entry;
   assign verdict_ready = pending && !tail_busy;
   assign fcs_take = stage_valid && !stage_first && frame_open && stage_index == fcs_entry;
@@ -544,15 +550,13 @@ module fhc_deframer
   // frames of 48 bytes or fewer. The frame end is taken from the byte count there, to keep
   // the divider out of this path.
   logic       header_taken;
-  logic [7:0] stage_next_count;
   logic [7:0] next_index;
   logic [7:0] next_last_entry;
   logic [11:0] next_keep;
   logic       next_is_last;
 
   assign header_taken = check_valid && check_ok;
-  assign stage_next_count = stage_valid ? stage_index + 8'd1 : stage_count;
-  assign next_index = delay_first[1] ? 8'd0 : stage_next_count;
+  assign next_index = delay_first[1] ? 8'd0 : delay_count[1];
   assign next_last_entry = header_taken ? (at_most(18'(check_last_byte), 18'd47) ? 8'd3 : 8'd4)
                                          : last_entry;
   assign next_keep = header_taken ? {10'h3FF, !at_most(18'(check_last_byte), 18'd45),
@@ -571,7 +575,6 @@ module fhc_deframer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_count <= '0;
       last_entry <= '0;
       frame_open <= 1'b0;
       frame_header_done <= 1'b0;
@@ -601,10 +604,7 @@ module fhc_deframer
         if (check_ok) begin
           frame_open <= 1'b1;
           total_known <= 1'b1;
-          total_words <= {check_last_entry, 2'b00} +
-                         (!at_most(18'(check_last_offset), 18'd8) ? 10'd4 :
-                          !at_most(18'(check_last_offset), 18'd5) ? 10'd3 :
-                          !at_most(18'(check_last_offset), 18'd2) ? 10'd2 : 10'd1);
+          total_less <= {check_last_entry, THIRDS[7'(check_last_offset)][3:2]};
           frame_sequence <= check_sequence;
           frame_bf_number <= check_bf_number;
           frame_length <= check_length;
@@ -642,14 +642,13 @@ module fhc_deframer
       end
 
       if (stage_valid) begin
-        stage_count <= stage_next_count;
 
         // running checksum from byte 8, through the FCS
         if (stage_first) begin
           crc <= crc32_word96(CRC_PRESET, crc_words);
           frame_header_done <= 1'b0;
           frame_open <= 1'b0;
-        end else if (at_most(18'(stage_index), 18'd2) || (frame_open && stage_index <= last_entry)) begin
+        end else if (at_most(18'(stage_index), 18'd2) || (frame_open && stage_count <= last_entry)) begin
           crc <= crc32_word96(crc, crc_words);
         end
 
@@ -693,7 +692,7 @@ module fhc_deframer
     if (abort_segment && !segment_take)
       segment_data <= {2'b11, 96'd0};
     else if (segment_take)
-      segment_data <= {1'b0, stage_index == last_segment_entry, stage_words};
+      segment_data <= {1'b0, stage_count == last_segment_entry, stage_words};
   end
 
   always_ff @(posedge clk) begin
