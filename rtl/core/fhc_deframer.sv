@@ -470,7 +470,7 @@ module fhc_deframer
   logic [11:0] last_keep;               // bytes of the last entry inside the frame
   logic [31:0] last_residue;
   logic [7:0]  last_segment_entry;
-  logic        has_segments;
+  logic        has_segments;            // segment entries of the open frame still to come
   logic [31:0] crc;
 
   // The checksum runs over the FCS too, and the frame is good when the remainder is the
@@ -536,9 +536,9 @@ module fhc_deframer
   logic [95:0]  verdict_length;
 
   assign abort_open = stage_abort && frame_open;
-  assign abort_segment = abort_open && has_segments && stage_count <= last_segment_entry;
+  assign abort_segment = abort_open && has_segments;
   assign segment_take = stage_valid && !stage_first && frame_open && has_segments &&
-                        !at_most(18'(stage_index), 18'd2) && stage_count <= last_segment_entry;
+                        !at_most(18'(stage_index), 18'd2);
   assign last_take = stage_valid && !stage_first && frame_open && stage_index == last_entry;
   assign verdict_ready = pending && !tail_busy;
   assign fcs_take = stage_valid && !stage_first && frame_open && stage_index == fcs_entry;
@@ -648,7 +648,7 @@ module fhc_deframer
           crc <= crc32_word96(CRC_PRESET, crc_words);
           frame_header_done <= 1'b0;
           frame_open <= 1'b0;
-        end else if (at_most(18'(stage_index), 18'd2) || (frame_open && stage_count <= last_entry)) begin
+        end else if (at_most(18'(stage_index), 18'd2) || frame_open) begin
           crc <= crc32_word96(crc, crc_words);
         end
 
@@ -657,6 +657,8 @@ module fhc_deframer
 
         if (segment_take)
           segment_push <= 1'b1;
+        if (segment_take && stage_count == last_segment_entry)
+          has_segments <= 1'b0;
 
         if (last_take) begin
           pending <= 1'b1;
