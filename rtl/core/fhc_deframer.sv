@@ -481,10 +481,13 @@ module fhc_deframer
   logic        pending;
   logic        pending_fresh;
   logic        pending_good;
-  logic        residue_match;
+  logic        residue_match;           // of the stage entry, when it ends the frame
+  logic        residue_last;            // of the frame's last entry
+  logic [31:0] crc_next;
   logic [95:0] crc_words;               // stage entry, bytes past the frame end cleared
 
-  assign residue_match = crc == last_residue;
+  assign crc_next = crc32_word96(crc, crc_words);
+  assign residue_match = crc_next == last_residue;
 
   // Writes to the slot of a window are allowed only from 8 cycles before its playout
   // point back to three windows ahead, so a slot being played is never written.
@@ -583,7 +586,6 @@ module fhc_deframer
       tail_busy <= 1'b0;
       pending <= 1'b0;
       pending_fresh <= 1'b0;
-      crc <= '1;
       header_error <= 1'b0;
       descriptor_push <= 1'b0;
       segment_push <= 1'b0;
@@ -643,13 +645,9 @@ module fhc_deframer
 
       if (stage_valid) begin
 
-        // running checksum from byte 8, through the FCS
         if (stage_first) begin
-          crc <= crc32_word96(CRC_PRESET, crc_words);
           frame_header_done <= 1'b0;
           frame_open <= 1'b0;
-        end else if (at_most(18'(stage_index), 18'd2) || frame_open) begin
-          crc <= crc32_word96(crc, crc_words);
         end
 
         if (fcs_take)
@@ -680,6 +678,18 @@ module fhc_deframer
     end
   end
 
+  // RUNNING CHECKSUM
+  // From byte 8 through the FCS. The register takes the preset while a first entry waits
+  // behind the stage, which keeps the preset out of the CRC inputs. The entry at the stage
+  // then loses its update, which is never needed, because the residue of a last entry is
+  // taken from the CRC output in its own cycle.
+  always_ff @(posedge clk) begin
+    if (delay_valid[1] && delay_first[1])
+      crc <= CRC_PRESET;
+    else if (stage_valid && (at_most(18'(stage_index), 18'd2) || frame_open))
+      crc <= crc_next;
+  end
+
   // Segment and verdict data are held while the stage is idle, which includes reset.
   always_ff @(posedge clk) begin
     if (tail_busy)
@@ -687,7 +697,9 @@ module fhc_deframer
     else if (fcs_take)
       tail_step <= '0;
     if (pending_fresh)
-      pending_good <= residue_match;
+      pending_good <= residue_last;
+    if (last_take)
+      residue_last <= residue_match;
   end
 
   always_ff @(posedge clk) begin
@@ -709,7 +721,7 @@ module fhc_deframer
     else if (abort_open)
       verdict_aborted <= 1'b1;
     if (verdict_ready)
-      verdict_good <= pending_fresh ? residue_match : pending_good;
+      verdict_good <= pending_fresh ? residue_last : pending_good;
     else if (abort_open)
       verdict_good <= 1'b0;
   end
