@@ -175,7 +175,6 @@ module fhc_deframer
   logic         ring_half;              // half holding the oldest word
   logic [2:0]   pack_count;
   logic         pack_active;
-  logic [9:0]   pack_received;          // words taken into the frame
   logic [9:0]   pack_emitted;
   logic         total_known;
   logic [9:0]   total_less;             // frame words less one
@@ -194,30 +193,31 @@ module fhc_deframer
   logic [2:0]   emit_size;
   logic         flush_pending;
 
-  // The frame length is compared as words left to emit and to receive, less one. While
-  // the length is known both counts stay within a few words of it, so the differences
-  // never wrap.
-  logic signed [10:0] emit_left, receive_left;
+  // The frame length is compared as words left to emit, less one. While the length is
+  // known the count stays within a few words of it, so the difference never wraps. An
+  // active frame has received exactly the words emitted and those in the pack.
+  logic signed [10:0] emit_left;
+  logic               all_received;
 
   function automatic logic left_below(logic signed [10:0] left, logic [2:0] words);
     return left[10] || (left[9:3] == 7'd0 && !at_most(18'(words), 18'(left[2:0])));
   endfunction
 
   assign emit_left = 11'(total_less) - 11'(pack_emitted);
-  assign receive_left = 11'(total_less) - 11'(pack_received);
+  assign all_received = left_below(emit_left, pack_count);
   assign frame_complete = total_known && emit_left[10];
   assign emit_full = pack_active && pack_count[2] && !(total_known && left_below(emit_left, 3'd3));
   assign emit_last = pack_active && total_known && pack_count != 3'd0 &&
-                     left_below(emit_left, pack_count) && !emit_full;
+                     all_received && !emit_full;
   assign emit_size = emit_full ? 3'd4 : (emit_last ? pack_count : 3'd0);
-  assign flush_pending = pack_active && total_known && receive_left[10] &&
+  assign flush_pending = pack_active && total_known && all_received &&
                          !at_most(18'(pack_count), 18'(emit_size));
   assign input_pop = input_used != 3'd0 && !(head_start && flush_pending);
 
   // A start flag inside a frame follows zero words in the frame data and is ignored until
   // the header has given the length and that many words are in. Only link loss cuts a
   // frame. A frame that did not open with a preamble word is cut by any start.
-  assign frame_receiving = pack_active && pack_preamble && !(total_known && receive_left[10]);
+  assign frame_receiving = pack_active && pack_preamble && !(total_known && all_received);
   assign frame_begin = input_pop && head_start && !frame_receiving;
 
   // Head words are written four at a time behind the kept words. Words past the count
@@ -256,7 +256,6 @@ module fhc_deframer
     if (!rst_n) begin
       pack_count <= '0;
       pack_active <= 1'b0;
-      pack_received <= '0;
       pack_emitted <= '0;
       entry_valid <= 1'b0;
       entry_first <= 1'b0;
@@ -281,14 +280,12 @@ module fhc_deframer
         end
         pack_active <= fh_rx_link_up;
         pack_count <= fh_rx_link_up ? head_count : 3'd0;
-        pack_received <= 10'(head_count);
         pack_emitted <= '0;
       end else if (frame_drop || frame_complete) begin
         pack_active <= 1'b0;
         pack_count <= '0;
       end else if (input_pop && pack_active) begin
         pack_count <= kept + head_count;
-        pack_received <= pack_received + 10'(head_count);
       end else begin
         pack_count <= kept;
       end
@@ -302,14 +299,16 @@ module fhc_deframer
       ring_half <= next_half;
   end
 
-  // The SFD is byte 7, in word 2 of the frame, timed as its entry left the RX FIFO.
+  // The SFD is byte 7, in word 2 of the frame, timed as its entry left the RX FIFO. Up to
+  // word 2 nothing of the frame has left, because the first entry to leave is a full one
+  // (a frame is at least 16 words long), so the pack holds every word received.
   always_ff @(posedge clk) begin
     if (frame_begin) begin
       pack_preamble <= head_words[95:72] == 24'h555555;
       if (head_count > 3'd2)
         frame_sfd_time <= head_time;
-    end else if (input_pop && pack_active && at_most(18'(pack_received), 18'd2) &&
-                 !at_most(18'(head_count), 18'd2 - 18'(pack_received[1:0]))) begin
+    end else if (input_pop && pack_active && pack_emitted == 10'd0 && at_most(18'(pack_count), 18'd2) &&
+                 !at_most(18'(head_count), 18'd2 - 18'(pack_count[1:0]))) begin
       frame_sfd_time <= head_time;
     end
   end
@@ -554,18 +553,16 @@ module fhc_deframer
   // the divider out of this path.
   logic       header_taken;
   logic [7:0] next_index;
-  logic [7:0] next_last_entry;
   logic [11:0] next_keep;
   logic       next_is_last;
 
   assign header_taken = check_valid && check_ok;
   assign next_index = delay_first[1] ? 8'd0 : delay_count[1];
-  assign next_last_entry = header_taken ? (at_most(18'(check_last_byte), 18'd47) ? 8'd3 : 8'd4)
-                                         : last_entry;
   assign next_keep = header_taken ? {10'h3FF, !at_most(18'(check_last_byte), 18'd45),
                                      !at_most(18'(check_last_byte), 18'd46)}
                                   : last_keep;
-  assign next_is_last = !delay_first[1] && next_index == next_last_entry;
+  assign next_is_last = !delay_first[1] && (header_taken ? next_index == 8'd3 && at_most(18'(check_last_byte), 18'd47)
+                                                        : next_index == last_entry);
 
   for (genvar b = 0; b < 12; b++) begin : g_crc_words
     always_ff @(posedge clk) begin
