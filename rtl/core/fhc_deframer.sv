@@ -70,6 +70,7 @@ module fhc_deframer
     return residues;
   endfunction
 
+  // FRAME LENGTH TABLES
   typedef logic [6:0] thirds_table_t [128];
 
   function automatic thirds_table_t thirds_table();
@@ -88,10 +89,12 @@ module fhc_deframer
     return products;
   endfunction
 
-  localparam thirds_table_t THIRDS = thirds_table();       // quotient and remainder by 3
-  localparam times_21_table_t TIMES_21 = times_21_table();
   localparam logic [31:0] CRC_PRESET = crc32_back(32'hFFFFFFFF, {{7{8'h55}}, 8'hD5});
   localparam residue_table_t FCS_RESIDUE = residue_table();
+  localparam thirds_table_t THIRDS = thirds_table();       // quotient and remainder by 3
+  localparam times_21_table_t TIMES_21 = times_21_table();
+
+  // HELPERS
 
   // Unsigned compare with a constant as plain logic. Synthesis would give each of these
   // short compares a carry chain, which costs more LUTs.
@@ -107,7 +110,7 @@ module fhc_deframer
     return count[8:0] + 9'(count[9]);
   endfunction
 
-  // Cycles from now until the playout point of a BF, from the downlink counter.
+  // BFs from the next downlink BF to a BF, wrapped over the radio frame.
   function automatic logic signed [17:0] bf_delta(logic [15:0] bf_number);
     logic signed [17:0] delta;
     logic signed [17:0] adjust;
@@ -121,6 +124,7 @@ module fhc_deframer
     return delta + adjust;
   endfunction
 
+  // Cycles from now until the playout point of a BF, from the downlink counter.
   function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
     return 25'(signed'({9'd0, dl_cycles_to_next})) + (25'(bf_delta(bf_number)) <<< 7);
   endfunction
@@ -299,15 +303,16 @@ module fhc_deframer
       ring_half <= next_half;
   end
 
-  // The SFD is byte 7, in word 2 of the frame, timed as its entry left the RX FIFO. Up to
-  // word 2 nothing of the frame has left, because the first entry to leave is a full one
-  // (a frame is at least 16 words long), so the pack holds every word received.
+  // The SFD is byte 7, in word 2 of the frame, timed as its entry left the RX FIFO. Until
+  // word 2 is in, nothing of the frame has left and the pack holds every word received,
+  // because a known frame length is at least 16 words, so the first entry out is a full one.
   always_ff @(posedge clk) begin
     if (frame_begin) begin
       pack_preamble <= head_words[95:72] == 24'h555555;
       if (head_count > 3'd2)
         frame_sfd_time <= head_time;
-    end else if (input_pop && pack_active && pack_emitted == 10'd0 && at_most(18'(pack_count), 18'd2) &&
+    end else if (input_pop && pack_active && pack_emitted == 10'd0 &&
+                 at_most(18'(pack_count), 18'd2) &&
                  !at_most(18'(head_count), 18'd2 - 18'(pack_count[1:0]))) begin
       frame_sfd_time <= head_time;
     end
@@ -498,7 +503,8 @@ module fhc_deframer
 
   assign header_bf_lead = bf_delta(check_bf_number) + 18'(dl_cycles_to_next[15:7]);
   assign header_cycle = dl_cycles_to_next[6:0];
-  assign header_outside = header_bf_lead[17] || (header_bf_lead == 18'sd0 && header_cycle < 7'd8) ||
+  assign header_outside = header_bf_lead[17] ||
+                          (header_bf_lead == 18'sd0 && header_cycle < 7'd8) ||
                           !at_most(header_bf_lead, 18'd6) ||
                           (header_bf_lead == 18'sd6 && header_cycle != 7'd0);
 
@@ -523,7 +529,8 @@ module fhc_deframer
 
   assign check_last_entry = 8'(high_thirds + 9'(third_quotient));
   assign check_last_offset = {third_remainder, check_last_byte[1:0]};
-  assign check_fcs_entry = !at_most(18'(check_last_offset), 18'd2) ? check_last_entry : check_last_entry - 8'd1;
+  assign check_fcs_entry = !at_most(18'(check_last_offset), 18'd2) ? check_last_entry
+                                                                    : check_last_entry - 8'd1;
 
   logic         descriptor_push;
   logic [83:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
@@ -551,18 +558,19 @@ module fhc_deframer
   // In the cycle of a header check the entry behind the stage is entry 3, which ends only
   // frames of 48 bytes or fewer. The frame end is taken from the byte count there, to keep
   // the divider out of this path.
-  logic       header_taken;
-  logic [7:0] next_index;
+  logic        header_taken;
+  logic [7:0]  next_index;
   logic [11:0] next_keep;
-  logic       next_is_last;
+  logic        next_is_last;
 
   assign header_taken = check_valid && check_ok;
   assign next_index = delay_first[1] ? 8'd0 : delay_count[1];
   assign next_keep = header_taken ? {10'h3FF, !at_most(18'(check_last_byte), 18'd45),
                                      !at_most(18'(check_last_byte), 18'd46)}
                                   : last_keep;
-  assign next_is_last = !delay_first[1] && (header_taken ? next_index == 8'd3 && at_most(18'(check_last_byte), 18'd47)
-                                                        : next_index == last_entry);
+  assign next_is_last = !delay_first[1] &&
+                        (header_taken ? next_index == 8'd3 && at_most(18'(check_last_byte), 18'd47)
+                                      : next_index == last_entry);
 
   for (genvar b = 0; b < 12; b++) begin : g_crc_words
     always_ff @(posedge clk) begin
@@ -747,10 +755,11 @@ module fhc_deframer
   logic        segment_popped;
 
   assign segment_stored = segment_write_pointer != segment_read_pointer;
-  assign segment_full = segment_write_pointer == {!segment_read_pointer[5], segment_read_pointer[4:0]};
+  assign segment_full = segment_write_pointer ==
+                        {!segment_read_pointer[5], segment_read_pointer[4:0]};
   assign segment_popped = segment_pop && segment_buffered != 2'd0;
-  assign segment_read_issue = segment_stored &&
-                              3'(segment_buffered) + 3'(segment_read_inflight) - 3'(segment_popped) < 3'd2;
+  assign segment_read_issue = segment_stored && 3'(segment_buffered) + 3'(segment_read_inflight) -
+                                                3'(segment_popped) < 3'd2;
   assign segment_overflow = segment_push && segment_full;
   assign segment_head_valid = segment_buffered != 2'd0;
   assign segment_head_next = segment_head_pointer + 6'(segment_popped);
@@ -864,7 +873,8 @@ module fhc_deframer
                       (at_most(18'(offset_sum), 18'd12) || window_valid[1]);
   assign align_abort = |(window_valid & window_abort);
   assign align_step = align_busy && !align_abort && align_remaining != 9'd0 && align_have;
-  assign align_segment_done = align_remaining == 9'd0 || (align_step && at_most(18'(align_remaining), 18'd9));
+  assign align_segment_done = align_remaining == 9'd0 ||
+                              (align_step && at_most(18'(align_remaining), 18'd9));
   assign align_frame_end = align_engine == 3'd7 && align_segment_done;
   assign window_shift = align_step && !at_most(18'(offset_sum), 18'd11);
   assign window_stop = |(window_valid & (window_last | window_abort));
@@ -901,7 +911,8 @@ module fhc_deframer
   assign segment_pop = align_busy && align_has_segments && segment_head_valid && !window_stop &&
                        window_count != 2'd3;
   assign descriptor_pop = !align_busy && descriptor_used != 3'd0;
-  assign next_segment = descriptor_pop ? descriptor_queue[descriptor_head][9:0] : align_bytes[align_engine + 3'd1];
+  assign next_segment = descriptor_pop ? descriptor_queue[descriptor_head][9:0]
+                                       : align_bytes[align_engine + 3'd1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -937,7 +948,8 @@ module fhc_deframer
             align_remaining <= align_remaining - 9'(align_take);
           end
           if (align_step)
-            align_offset <= !at_most(18'(offset_sum), 18'd11) ? 4'(offset_sum - 5'd12) : 4'(offset_sum);
+            align_offset <= !at_most(18'(offset_sum), 18'd11) ? 4'(offset_sum - 5'd12)
+                                                               : 4'(offset_sum);
 
           // shift out the used entry, then append the queue head
           if (window_shift) begin
