@@ -50,7 +50,7 @@ run() {
 
 cd "$root"
 core=${CORE_RTL:-rtl/core}
-common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv $core/fhc_crc_pkg.sv $core/fhc_core_fifo.sv"
+common="rtl/common/fhc_pkg.sv rtl/common/fhc_sram_1r1w.sv $core/fhc_crc_pkg.sv"
 
 # SAMPLE BUFFER
 rm -f "$build/tb_ul_sample_buffer.vvp"
