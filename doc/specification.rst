@@ -486,6 +486,11 @@ as a header error, and so is a frame cut by link loss. A frame cut without link 
 its FCS and takes the next frame with it, as in the model. The SFD arrival is stamped with
 the cycle in which the entry holding frame word 2 leaves the RX FIFO.
 
+The deframer relies on two properties of the fronthaul RX bridge. ``fh_rx_count`` is 1 to
+4 whenever ``fh_rx_valid`` is high, and ``fh_rx_link_up`` stays low for at least two core
+cycles once it falls, which the relock (16 good idle words per lane, deskew and the
+synchronizer) guarantees.
+
 Downlink timing
 ---------------
 
