@@ -61,6 +61,42 @@ module tb_fh_peer #(
   realtime    max_spacing = 0;
   int         spacing_count = 0;
 
+  // UPLINK HOLD
+  // From frame hold_from of the file every frame must be a discard window, whatever its
+  // BF number, until the frame of resume_bfn, from which the comparison goes on at that
+  // frame of the file. Sequence numbers must still count up by one.
+  int         hold_from = -1;
+  int         resume_bfn = -1;
+  bit         holding = 0;
+  bit         resumed = 0;
+  int         held_frames = 0;
+  int         last_sequence = -1;
+
+  // MAC ADDRESSES
+  // Frames whose SFD leaves before mac_old_until carry the addresses of the file, frames
+  // after mac_new_from carry mac_new, and frames in between are checked by their FCS only.
+  realtime    mac_old_until = 1.0e18;
+  realtime    mac_new_from = 1.0e18;
+  logic [7:0] mac_new [12];
+  int         mac_new_frames = 0;
+  int         mac_transition_frames = 0;
+
+  // SEGMENT LENGTHS OF EVERY FRAME, AT ITS HEADER
+  int         headers_seen = 0;
+  int         header_lengths [512][8];
+  int         header_sequence [512];
+
+  // FH RX CUT
+  // A link clock that stops for more than four words cuts the frame being sent, and the
+  // frames that began to arrive before the clock returned are dropped, as by a peer whose
+  // link went down.
+  int         delay_bfn = -1;        // loopback holds the frame of this window back
+  int         delay_words = 0;
+  int         delay_count = 0;
+  int         frames_cut = 0;
+  int         cut_bfn = -1;
+  realtime    last_edge_time = 0;
+
   task automatic load_expected(input string path);
     int fd, length;
     logic [7:0] value;
@@ -109,6 +145,7 @@ module tb_fh_peer #(
   bit          queue_decided [64];
   bit          queue_forward [64];
   bit          queue_complete [64];
+  realtime     queue_start_time [64];
   int          queue_head = 0;
   int          queue_tail = 0;
   int          rx_slot = 0;
@@ -190,6 +227,26 @@ module tb_fh_peer #(
       if (!discard) fail($sformatf("fh TX frame of BF %0d before the case is not a discard window", bfn));
       return;
     end
+    if (hold_from >= 0 && last_sequence >= 0 && sequence_number != ((last_sequence + 1) & 16'hFFFF))
+      fail($sformatf("fh TX frame of BF %0d: sequence number %0d after %0d", bfn, sequence_number, last_sequence));
+    last_sequence = sequence_number;
+    if (hold_from >= 0 && !holding && !resumed && frames_checked >= hold_from) holding = 1;
+    if (holding) begin
+      if (bfn != resume_bfn) begin
+        held_frames++;
+        spacing = frame_time - last_frame_time;
+        if (spacing < min_spacing) min_spacing = spacing;
+        if (spacing > max_spacing) max_spacing = spacing;
+        spacing_count++;
+        last_frame_time = frame_time;
+        if (!discard) fail($sformatf("fh TX frame of BF %0d during the hold is not a discard window", bfn));
+        return;
+      end
+      frames_checked = (bfn - first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME / 2;
+      sequence_base = (sequence_number - frames_checked) & 16'hFFFF;
+      holding = 0;
+      resumed = 1;
+    end
     if (frames_checked >= expected_frames || frames_checked >= compare_count) return;
     if (frames_checked > 0) begin
       spacing = frame_time - last_frame_time;
@@ -209,8 +266,20 @@ module tb_fh_peer #(
                      sequence_number, (sequence_base + frames_checked) & 16'hFFFF));
     // Sequence, header CRC and FCS depend on where the case starts in the chip's own
     // sequence, so they are checked above against the frame itself.
+    if (frame_time > mac_new_from) begin
+      mac_new_frames++;
+      for (int i = 0; i < 12; i++)
+        if (frame[8 + i] != mac_new[i]) begin
+          fail($sformatf("fh TX frame %0d (BF %0d) MAC byte %0d: got %h, expected %h from the registers",
+                         frames_checked, bfn, i, frame[8 + i], mac_new[i]));
+          break;
+        end
+    end else if (frame_time > mac_old_until) begin
+      mac_transition_frames++;
+    end
     for (int i = 0; matched && i < frame_total - 4; i++) begin
       if (i == 22 || i == 23 || i == 40 || i == 41) continue;
+      if (i >= 8 && i < 20 && frame_time > mac_old_until) continue;
       if (frame[i] != expected[frames_checked][i]) begin
         fail($sformatf("fh TX frame %0d (BF %0d) byte %0d: got %h, expected %h", frames_checked,
                        bfn, i, frame[i], expected[frames_checked][i]));
@@ -241,6 +310,9 @@ module tb_fh_peer #(
           queue_bytes[rx_slot] = frame_total;
           queue_forward[rx_slot] = !scripted && forwarded({frame[24], frame[25]});
           queue_decided[rx_slot] = 1;
+          for (int e = 0; e < 8; e++) header_lengths[headers_seen % 512][e] = segment_length(e);
+          header_sequence[headers_seen % 512] = {frame[22], frame[23]};
+          headers_seen++;
           header_bfn = {frame[24], frame[25]};
         end
         if (frame_bytes >= frame_total) begin
@@ -277,6 +349,7 @@ module tb_fh_peer #(
         rx_slot = queue_tail % 64;
         if (!scripted) queue_tail++;
         queue_words[rx_slot][0] = rx_word;
+        queue_start_time[rx_slot] = $realtime;
         queue_count[rx_slot] = 1;
         queue_decided[rx_slot] = 0;
         queue_complete[rx_slot] = 0;
@@ -425,6 +498,20 @@ module tb_fh_peer #(
   always @(posedge link_clk) begin
     next = (counter == 0) ? 24'hFFFFFF : 24'h0;
     if (start && !running) running = 1;
+    if (running && !scripted && last_edge_time > 0 && $realtime - last_edge_time > 4 * LINK_PERIOD) begin
+      if (sending >= 0) begin
+        frames_cut++;
+        cut_bfn = send_bfn;
+        queue_head++;
+        sending = -1;
+        idle_after = 0;
+      end
+      while (queue_head < queue_tail && queue_start_time[queue_head % 64] < $realtime) begin
+        frames_dropped++;
+        queue_head++;
+      end
+    end
+    last_edge_time = $realtime;
     if (running && training < 256) begin
       training++;
     end else if (running && sending < 0 && idle_after >= 2) begin
@@ -438,6 +525,9 @@ module tb_fh_peer #(
         word_index = 0;
         if (!queue_forward[sending]) begin
           queue_head++;
+          sending = -1;
+        end else if (send_bfn == delay_bfn && delay_count < delay_words) begin
+          delay_count++;
           sending = -1;
         end else if (send_bfn == lost_bfn) begin
           frames_dropped++;

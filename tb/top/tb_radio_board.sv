@@ -33,6 +33,30 @@ module tb_radio_board #(
   int      last_muted_symbol = -1;
   bit      tx_done = 0;
 
+  // FAULTS ON THE RADIO RX LINK (case BF indexes, -1 for none)
+  int      error_words_before = -1;   // error words in the idle gap before this BF
+  int      error_word_count = 0;
+  int      bad_crc_bf = -1;           // marker CRC inverted in bit 0
+  int      bad_crc_bf2 = -1;
+  int      wrong_idle_after = -1;     // inverted idle pattern after this BF
+  int      wrong_idle_length = 8;
+  int      jump_at = -1;              // from this BF on, send the BF jump_by later
+  int      jump_by = 0;
+  int      index_shift = 0;
+  int      error_words_sent = 0;
+  int      bad_markers_sent = 0;
+  int      wrong_idles_sent = 0;
+
+  // RADIO TX HOLD
+  // From hold_from (case index) the radio TX is not compared until the marker of
+  // resume_bfn, from which the comparison goes on at that BF of the file.
+  int      hold_from = -1;
+  int      resume_bfn = -1;
+  bit      holding = 0;
+  bit      resumed = 0;
+  int      held_bfs = 0;
+  int      skipped_by_hold = 0;
+
   // BF SOURCE
   logic [43:0] source [MAX_BF][BF_WORDS];
   realtime     marker_time [BF_PER_RADIO_FRAME];   // pin time of each marker, by BF number
@@ -148,10 +172,12 @@ module tb_radio_board #(
   int          bf_index = 0;
   int          training = 0;
   bit          running = 0;
+  int          gap_word = 0;         // words since the last BF ended
+  int          last_case_bf = -1;    // case index of the last BF sent
 
   function automatic logic [43:0] filler_word(input int k, input int w);
     int bfn;
-    bfn = bf_add(first_bfn, k - lead_in);
+    bfn = bf_add(first_bfn, k - lead_in + index_shift);
     if (w == 0) return marker_word(bfn, symbol_start(bfn), bfn % 1920 == 0, 0);
     return '0;
   endfunction
@@ -161,6 +187,7 @@ module tb_radio_board #(
     logic [43:0] sent;
     logic [7:0] pair;
     logic [3:0] rotated;
+    int k;
 
     if (start && !running) begin
       running = 1;
@@ -178,18 +205,36 @@ module tb_radio_board #(
           missed_bfs++;
         end
         word_in_bf = 0;
-        marker_time[bf_add(first_bfn, bf_index - lead_in)] = $realtime;
+        if (jump_at >= 0 && bf_index - lead_in + index_shift == jump_at) index_shift += jump_by;
+        marker_time[bf_add(first_bfn, bf_index - lead_in + index_shift)] = $realtime;
       end
       if (word_in_bf >= 0) begin
+        k = bf_index - lead_in + index_shift;
         // zero BFs before and after the case keep the uplink acquired
-        next = (bf_index < lead_in || bf_index >= lead_in + num_bf) ? filler_word(bf_index, word_in_bf)
-                                                                    : source[bf_index - lead_in][word_in_bf];
+        next = (k < 0 || k >= num_bf) ? filler_word(bf_index, word_in_bf) : source[k][word_in_bf];
+        if (word_in_bf == 0 && k >= 0 && (k == bad_crc_bf || k == bad_crc_bf2)) begin
+          next[0] = !next[0];
+          bad_markers_sent++;
+        end
         word_in_bf++;
         if (word_in_bf == BF_WORDS) begin
           word_in_bf = -1;
           bf_index++;
           sent_bfs = bf_index;
+          last_case_bf = k;
+          gap_word = 0;
         end
+      end else if (training >= 256) begin
+        // Idle gap faults: error words away from the gap ends, or the idle pattern
+        // inverted, so that every word of the run is a wrong idle word
+        if (error_words_before > 0 && last_case_bf + 1 == error_words_before && gap_word >= 4 && gap_word < 4 + error_word_count) begin
+          next = 44'hA5A_5A5A_5A5A ^ 44'(gap_word);
+          error_words_sent++;
+        end else if (wrong_idle_after >= 0 && last_case_bf == wrong_idle_after && gap_word >= 1 && gap_word < 1 + wrong_idle_length) begin
+          next = (counter == 0) ? '0 : {44{1'b1}};
+          wrong_idles_sent++;
+        end
+        gap_word++;
       end
     end
     counter <= counter + 1;
@@ -234,6 +279,7 @@ module tb_radio_board #(
   );
 
   always @(posedge tx_clk) begin
+    int resume_index;
     restart <= 0;
     if (aligned && !restart) begin
       if (rx_position >= 0) begin
@@ -273,7 +319,16 @@ module tb_radio_board #(
         rx_position = 1;
         if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]) && $realtime > case_start_time)
           rx_started = 1;
-        rx_compare = check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
+        if (rx_started && hold_from >= 0 && !holding && !resumed && rx_index >= hold_from) holding = 1;
+        if (holding && rx_bfn == resume_bfn) begin
+          resume_index = (resume_bfn - int'(expected[0][0][31:16]) + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME;
+          skipped_by_hold = resume_index - rx_index;
+          rx_index = resume_index;
+          holding = 0;
+          resumed = 1;
+        end
+        if (holding) held_bfs++;
+        rx_compare = !holding && check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
         rx_active = rx_compare;
         if (rx_compare && rx_word[13] && !expected[rx_index][0][13] && muted_symbols_allowed > 0
             && rx_word[43:14] == expected[rx_index][0][43:14]) begin

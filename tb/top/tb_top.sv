@@ -10,6 +10,10 @@ module tb_top;
   localparam logic [11:0] REG_LAUNCH_OFFSET = 12'h008;
   localparam logic [11:0] REG_PLAYOUT_OFFSET = 12'h00C;
   localparam logic [11:0] REG_AXC_STEP_OFFSET = 12'h010;
+  localparam logic [11:0] REG_MAC_DST_HI = 12'h030;
+  localparam logic [11:0] REG_MAC_DST_LO = 12'h034;
+  localparam logic [11:0] REG_MAC_SRC_HI = 12'h038;
+  localparam logic [11:0] REG_MAC_SRC_LO = 12'h03C;
   localparam logic [11:0] REG_LINK_STATUS = 12'h040;
   localparam logic [11:0] REG_ALARM = 12'h044;
   localparam logic [11:0] REG_LATENCY_CLEAR = 12'h048;
@@ -20,12 +24,17 @@ module tb_top;
   localparam logic [11:0] REG_DL_LATENCY_MAX = 12'h060;
   localparam logic [11:0] REG_DL_LATENCY_LAST = 12'h064;
   localparam logic [11:0] REG_SMOOTH_OVERFLOW = 12'h080;
+  localparam logic [11:0] REG_SEGMENT_BITS = 12'h0A0;
   localparam logic [11:0] REG_RADIO_RX_OVERFLOW = 12'h100;
   localparam logic [11:0] REG_RADIO_RX_BF_SLIP = 12'h104;
+  localparam logic [11:0] REG_RADIO_RX_ERROR_WORD = 12'h108;
+  localparam logic [11:0] REG_RADIO_RX_ALIGN_ERROR = 12'h10C;
   localparam logic [11:0] REG_RADIO_RX_LOST_CLOCK = 12'h110;
+  localparam logic [11:0] REG_RADIO_RX_BF_DROP = 12'h11C;
   localparam logic [11:0] REG_RADIO_TX_UNDERRUN = 12'h114;
   localparam logic [11:0] REG_RADIO_TX_DROP = 12'h118;
   localparam logic [11:0] REG_FH_RX_OVERFLOW = 12'h120;
+  localparam logic [11:0] REG_FH_RX_LOST_CLOCK = 12'h128;
   localparam logic [11:0] REG_FH_TX_UNDERRUN = 12'h130;
   localparam logic [11:0] REG_FH_TX_DROP = 12'h134;
   localparam logic [11:0] REG_FCS_ERROR = 12'h140;
@@ -139,6 +148,18 @@ module tb_top;
   int      expected_dl [5];          // committed, FCS errors, header errors, gaps, missing
   int      timeout_bf = 0;
   int      compare_limit_bfn = -1;   // scenarios that disturb traffic stop comparing here
+  int      fault_index = -1;         // case BF or frame index of a scenario's fault
+  int      resume_index = -1;        // case BF index of the symbol start where traffic is compared again
+
+  // Final counter checks that a scenario changes on purpose
+  int      expected_ul_slip = 0;
+  int      expected_dl_slip = 0;     // -1: not fixed by the scenario
+  int      header_error_extra = 0;
+  int      sequence_gap_allowance = 0;
+  int      frames_rx_allowance = 0;
+  bit      check_missing_window = 1;
+  bit      check_frames_rx = 1;
+  bit      check_spacing = 1;
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -203,6 +224,16 @@ module tb_top;
     if ($value$plusargs("lost_bfn=%d", value)) peer.lost_bfn = value;
     if ($value$plusargs("corrupt_bfn=%d", value)) peer.corrupt_bfn = value;
     if ($value$plusargs("timeout_bf=%d", value)) timeout_bf = value;
+    if ($value$plusargs("error_words_before=%d", value)) radio.error_words_before = value;
+    if ($value$plusargs("error_word_count=%d", value)) radio.error_word_count = value;
+    if ($value$plusargs("bad_crc_bf=%d", value)) radio.bad_crc_bf = value;
+    if ($value$plusargs("bad_crc_bf2=%d", value)) radio.bad_crc_bf2 = value;
+    if ($value$plusargs("wrong_idle_after=%d", value)) radio.wrong_idle_after = value;
+    if ($value$plusargs("wrong_idle_length=%d", value)) radio.wrong_idle_length = value;
+    if ($value$plusargs("jump_at=%d", value)) radio.jump_at = value;
+    if ($value$plusargs("jump_by=%d", value)) radio.jump_by = value;
+    if ($value$plusargs("fault_index=%d", value)) fault_index = value;
+    if ($value$plusargs("resume_index=%d", value)) resume_index = value;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -512,6 +543,10 @@ module tb_top;
     bus_read(REG_ALARM, value);
     if (value[2] !== 1'b1) fail("ALARM bit 2 not set after the core PLL unlocked");
     bus_write(REG_ALARM, 32'h4);
+    bus_read(REG_ALARM, value);
+    if (value[2] !== 1'b0) fail($sformatf("ALARM %h after clearing bit 2", value));
+    repeat (4) @(posedge clk_mgmt);
+    if (alarm[2] !== 1'b0) fail("alarm[2] still raised after clearing ALARM bit 2");
     bus_read(REG_LINK_STATUS, value);
     if (value[4] !== 1'b1) fail($sformatf("LINK_STATUS %h after relock", value));
     // Traffic resumes at the symbol start at slot offset 276, after the core reset
@@ -589,6 +624,277 @@ module tb_top;
     scripted_missing_read = 1;
   endtask
 
+  // Read a register and print it, for counts that the case logs without fixing them
+  task automatic show_register(input logic [11:0] address, input string name, output logic [31:0] value);
+    bus_read(address, value);
+    $display("[%0.1f ns] %s = %0d", $realtime, name, value);
+  endtask
+
+  // Waits for LINK_STATUS to show the given bits again, polling once per register access,
+  // and tells whether they were seen low first
+  task automatic link_status_cycle(input logic [4:0] bits, input int limit_bf, output bit seen_low,
+                                   output int back_after_bf);
+    logic [31:0] value;
+    realtime start = $realtime;
+    seen_low = 0;
+    back_after_bf = -1;
+    while ($realtime < start + limit_bf * BF_PERIOD) begin
+      bus_read(REG_LINK_STATUS, value);
+      if ((value[4:0] & bits) != bits) seen_low = 1;
+      else if (seen_low) begin
+        back_after_bf = int'(($realtime - start) / BF_PERIOD);
+        break;
+      end
+    end
+  endtask
+
+  // Radio RX faults: error words between BFs, a bad marker CRC, then a bad marker CRC
+  // followed by a run of wrong idle words that forces realignment. A BF whose marker
+  // fails its CRC never starts writing, so it also counts a BF slip.
+  task automatic radio_rx_errors();
+    logic [31:0] value, error_words;
+    bit seen_low;
+    int back_after;
+    int words = radio.error_word_count;
+    expected_ul_slip = 2;
+    check_spacing = 0;
+
+    wait_bf(radio.error_words_before + 4);
+    if (radio.error_words_sent != words) fail($sformatf("%0d error words sent, not %0d", radio.error_words_sent, words));
+    expect_register(REG_RADIO_RX_ERROR_WORD, words, "RADIO_RX_ERROR_WORD after the error words");
+    expect_register(REG_RADIO_RX_BF_DROP, 0, "RADIO_RX_BF_DROP after the error words");
+    expect_register(REG_RADIO_RX_ALIGN_ERROR, 0, "RADIO_RX_ALIGN_ERROR after the error words");
+    expect_register(REG_RADIO_RX_BF_SLIP, 0, "RADIO_RX_BF_SLIP after the error words");
+
+    wait_bf(radio.bad_crc_bf + 4);
+    if (radio.bad_markers_sent != 1) fail($sformatf("%0d bad markers sent, not 1", radio.bad_markers_sent));
+    expect_register(REG_RADIO_RX_ERROR_WORD, words + 1, "RADIO_RX_ERROR_WORD after the bad marker");
+    expect_register(REG_RADIO_RX_BF_DROP, 0, "RADIO_RX_BF_DROP after the bad marker");
+    expect_register(REG_RADIO_RX_ALIGN_ERROR, 0, "RADIO_RX_ALIGN_ERROR after the bad marker");
+    expect_register(REG_RADIO_RX_BF_SLIP, 1, "RADIO_RX_BF_SLIP after the bad marker");
+    expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the bad marker");
+    bus_read(REG_ALARM, value);
+    if (value[3:0] !== 4'h8) fail($sformatf("ALARM %h after the slip of the bad marker", value));
+    bus_write(REG_ALARM, 32'h8);
+    expect_register(REG_ALARM, 0, "ALARM after clearing bit 3");
+
+    wait_bf(radio.wrong_idle_after);
+    link_status_cycle(5'h05, 40, seen_low, back_after);
+    if (radio.wrong_idles_sent != radio.wrong_idle_length)
+      fail($sformatf("%0d wrong idle words sent, not %0d", radio.wrong_idles_sent, radio.wrong_idle_length));
+    if (!seen_low) fail("LINK_STATUS never showed radio RX down after the wrong idle words");
+    else if (back_after < 0) fail("radio RX not up and acquired 40 BFs after the wrong idle words");
+    else $display("radio RX up and acquired within %0d BFs of the wrong idle words", back_after + 1);
+    expect_register(REG_RADIO_RX_ALIGN_ERROR, 1, "RADIO_RX_ALIGN_ERROR after the wrong idle words");
+    expect_register(REG_RADIO_RX_BF_SLIP, 2, "RADIO_RX_BF_SLIP after the wrong idle words");
+    expect_register(REG_RADIO_RX_BF_DROP, 0, "RADIO_RX_BF_DROP after the wrong idle words");
+    expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW after the wrong idle words");
+    expect_register(REG_RADIO_RX_LOST_CLOCK, 0, "RADIO_RX_LOST_CLOCK after the wrong idle words");
+    // Whether a wrong idle word is also an error word is left open, so only the range is fixed
+    show_register(REG_RADIO_RX_ERROR_WORD, "RADIO_RX_ERROR_WORD after the wrong idle words", error_words);
+    if (error_words < words + 2 || error_words > words + 2 + radio.wrong_idle_length)
+      fail($sformatf("RADIO_RX_ERROR_WORD %0d outside %0d to %0d after the wrong idle words", error_words,
+                     words + 2, words + 2 + radio.wrong_idle_length));
+    bus_read(REG_ALARM, value);
+    if (value[3:0] !== 4'h8) fail($sformatf("ALARM %h after the slip of the second bad marker", value));
+    bus_write(REG_ALARM, 32'h8);
+    expect_register(REG_ALARM, 0, "ALARM after clearing bit 3");
+  endtask
+
+  // Radio RX markers jump ahead by jump_by BFs on the same schedule: one uplink slip,
+  // discard windows, reacquisition and bit-exact windows from the next symbol start
+  task automatic radio_rx_slip();
+    logic [31:0] value;
+    bit seen_low;
+    int back_after;
+    expected_ul_slip = 1;
+    expected_dl_slip = 1;
+    check_spacing = 0;
+    check_missing_window = 0;
+    check_frames_rx = 0;
+    peer.hold_from = radio.jump_at / 2;
+    peer.resume_bfn = bf_add(radio.first_bfn, resume_index);
+    radio.hold_from = radio.jump_at - 4;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
+
+    wait_bf(radio.jump_at - 1);
+    link_status_cycle(5'h04, 24, seen_low, back_after);
+    if (!seen_low) fail("LINK_STATUS never showed the uplink unacquired after the jump");
+    else if (back_after < 0) fail("uplink not acquired again 24 BFs after the jump");
+    else $display("uplink acquired again within %0d BFs of the jump", back_after + 1);
+    wait_bf(radio.jump_at + 12);
+    expect_register(REG_RADIO_RX_BF_SLIP, 1, "RADIO_RX_BF_SLIP after the jump");
+    expect_register(REG_DL_BF_SLIP, 1, "DL_BF_SLIP after the jump");
+    expect_register(REG_RADIO_RX_ERROR_WORD, 0, "RADIO_RX_ERROR_WORD after the jump");
+    expect_register(REG_RADIO_RX_ALIGN_ERROR, 0, "RADIO_RX_ALIGN_ERROR after the jump");
+    bus_read(REG_ALARM, value);
+    if (value[3] !== 1'b1) fail($sformatf("ALARM %h without bit 3 after the slips", value));
+    bus_write(REG_ALARM, 32'h8);
+    bus_read(REG_ALARM, value);
+    if (value[3:0] !== 4'h0) fail($sformatf("ALARM %h after clearing bit 3", value));
+    if (peer.held_frames == 0) fail("no discard window after the jump");
+  endtask
+
+  // Fronthaul RX clock stopped inside a frame: the cut frame counts a header error, its
+  // window is not played, and the downlink plays bit-exactly from the next symbol start
+  task automatic fh_rx_cut();
+    logic [31:0] value;
+    bit seen_low;
+    int back_after;
+    int cut_bfn = bf_add(radio.first_bfn, 2 * fault_index);
+    header_error_extra = 1;
+    sequence_gap_allowance = 1;
+    check_missing_window = 0;
+    radio.hold_from = 2 * fault_index - 6;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
+
+    while (!(peer.sending >= 0 && peer.send_bfn == cut_bfn && peer.word_index >= 100)) @(posedge clk_core);
+    peer_stop_clock = 1;
+    #(150 * CORE_PERIOD);
+    if (alarm[1] !== 1'b1) fail("alarm[1] not raised while the fronthaul RX clock is stopped");
+    bus_read(REG_LINK_STATUS, value);
+    if (value[1] !== 1'b0 || value[3] !== 1'b0)
+      fail($sformatf("LINK_STATUS %h with the fronthaul RX clock stopped", value));
+    #(150 * CORE_PERIOD);
+    peer_stop_clock = 0;
+    link_status_cycle(5'h0A, 20, seen_low, back_after);
+    if (back_after < 0) fail("downlink not up and acquired 20 BFs after the clock returned");
+    else $display("fronthaul RX up and downlink acquired within %0d BFs of the clock return", back_after + 1);
+    if (radio.sent_bfs >= radio.lead_in + resume_index - 4)
+      fail("downlink acquired too late for the next symbol start");
+    if (peer.frames_cut != 1 || peer.cut_bfn != cut_bfn)
+      fail($sformatf("peer cut %0d frames, the last of BF %0d, not the frame of BF %0d", peer.frames_cut,
+                     peer.cut_bfn, cut_bfn));
+    frames_rx_allowance = peer.frames_dropped + peer.frames_cut;
+    expect_register(REG_HEADER_ERROR, expected_dl[2] + 1, "HEADER_ERROR after the cut frame");
+    expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR after the cut frame");
+    expect_register(REG_FH_RX_LOST_CLOCK, 1, "FH_RX_LOST_CLOCK after the cut frame");
+    expect_register(REG_DL_BF_SLIP, 0, "DL_BF_SLIP after the cut frame");
+    show_register(REG_SEQUENCE_GAP, "SEQUENCE_GAP after the cut frame", value);
+    show_register(REG_MISSING_WINDOW, "MISSING_WINDOW after the cut frame", value);
+    bus_read(REG_ALARM, value);
+    if (value[1] !== 1'b1) fail($sformatf("ALARM %h without bit 1 after the fronthaul RX clock stopped", value));
+    bus_write(REG_ALARM, 32'h2);
+    bus_read(REG_ALARM, value);
+    if (value[3:0] !== 4'h0) fail($sformatf("ALARM %h after clearing bit 1", value));
+    repeat (4) @(posedge clk_mgmt);
+    if (alarm !== 4'h0) fail($sformatf("alarm pins %b after clearing bit 1", alarm));
+    while (!(radio.resumed)) @(posedge clk_core);
+    if (radio.held_bfs == 0) fail("no radio TX BF held across the cut");
+  endtask
+
+  // MAC addresses, segment-length registers and LATENCY_CLEAR in normal traffic
+  logic [31:0] mac_values [4] = '{32'h0000_0A1B, 32'h2C3D_4E5F, 32'h0000_0660, 32'h7788_99AA};
+  int          segment_end = -1;
+
+  // SEGMENT_BITS must equal the sum over 256 consecutive frames that ended at most 256
+  // windows ago, and a later read must come from a later span. Frames are counted at
+  // their headers, in the order of their sequence numbers.
+  task automatic segment_bits_check(input int headers);
+    logic [31:0] value [8];
+    int sum [8];
+    int n, match, slot;
+    while (!(peer.headers_seen >= headers)) @(posedge clk_core);
+    n = peer.headers_seen;
+    for (int e = 0; e < 8; e++) bus_read(REG_SEGMENT_BITS + 12'(4 * e), value[e]);
+    for (int h = (n > 512 ? n - 511 : 1); h < n; h++)
+      if (peer.header_sequence[h % 512] != ((peer.header_sequence[(h - 1) % 512] + 1) & 16'hFFFF))
+        fail($sformatf("frame header %0d has sequence %0d after %0d", h, peer.header_sequence[h % 512],
+                       peer.header_sequence[(h - 1) % 512]));
+    match = -1;
+    for (int last = n - 1; last >= n - 257 && last >= 255 && match < 0; last--) begin
+      bit equal = 1;
+      for (int e = 0; e < 8; e++) sum[e] = 0;
+      for (int h = last - 255; h <= last; h++)
+        for (int e = 0; e < 8; e++) sum[e] += peer.header_lengths[h % 512][e];
+      for (int e = 0; e < 8; e++) equal &= value[e] == sum[e];
+      if (equal) match = last;
+    end
+    if (match < 0) begin
+      fail($sformatf("SEGMENT_BITS0 to 7 (%0d ... %0d) match no 256 consecutive frames of the last 512", value[0],
+                     value[7]));
+    end else begin
+      slot = match % 512;
+      $display("SEGMENT_BITS0 to 7 after %0d frames: the 256 frames up to sequence %0d (%0d ... %0d)", n,
+               peer.header_sequence[slot], value[0], value[7]);
+      if (match <= segment_end) fail("SEGMENT_BITS did not move on to a later span of frames");
+      segment_end = match;
+    end
+  endtask
+
+  task automatic registers();
+    logic [31:0] value, low, high, last;
+    int n, marker;
+    realtime cleared;
+    check_spacing = 0;
+
+    // MAC address registers, written in traffic
+    expect_register(REG_MAC_DST_HI, 32'h0200, "MAC_DST_HI default");
+    expect_register(REG_MAC_DST_LO, 32'h0000_0002, "MAC_DST_LO default");
+    expect_register(REG_MAC_SRC_HI, 32'h0200, "MAC_SRC_HI default");
+    expect_register(REG_MAC_SRC_LO, 32'h0000_0001, "MAC_SRC_LO default");
+    wait_bf(40);
+    peer.mac_old_until = $realtime;
+    for (int i = 0; i < 4; i++) bus_write(REG_MAC_DST_HI + 12'(4 * i), mac_values[i]);
+    for (int i = 0; i < 4; i++) expect_register(REG_MAC_DST_HI + 12'(4 * i), mac_values[i], "MAC address register");
+    peer.mac_new = '{mac_values[0][15:8], mac_values[0][7:0], mac_values[1][31:24], mac_values[1][23:16],
+                     mac_values[1][15:8], mac_values[1][7:0], mac_values[2][15:8], mac_values[2][7:0],
+                     mac_values[3][31:24], mac_values[3][23:16], mac_values[3][15:8], mac_values[3][7:0]};
+    peer.mac_new_from = $realtime + 2 * BF_PERIOD;
+
+    // Downlink: one frame forwarded 30 cycles late, then a clear between two windows
+    peer.delay_bfn = bf_add(radio.first_bfn, 200);
+    peer.delay_words = 92;
+    while (!(radio.last_tx_bfn == bf_add(radio.first_bfn, 202))) @(posedge clk_core);
+    if (peer.delay_count != peer.delay_words) fail("the late frame was not held back");
+    bus_read(REG_DL_LATENCY_MIN, low);
+    bus_read(REG_DL_LATENCY_MAX, high);
+    if (high < low + 20) fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d do not show the late frame", low, high));
+    marker = radio.last_tx_bfn;
+    while (!(radio.last_tx_bfn != marker && radio.last_tx_bfn % 2 == 0)) @(posedge clk_core);
+    #(64 * CORE_PERIOD);
+    bus_write(REG_LATENCY_CLEAR, 32'h0);
+    cleared = $realtime;
+    marker = radio.last_tx_bfn;
+    while (!(radio.last_tx_bfn != marker && radio.last_tx_bfn % 2 == 0)) @(posedge clk_core);
+    if ($realtime - cleared > 2 * BF_PERIOD) fail("LATENCY_CLEAR not followed by a downlink window within 256 cycles");
+    bus_read(REG_DL_LATENCY_MIN, value);
+    bus_read(REG_DL_LATENCY_MAX, high);
+    bus_read(REG_DL_LATENCY_LAST, last);
+    if (value != last || high != last || value < low + 20)
+      fail($sformatf("downlink latency after LATENCY_CLEAR and one window: MIN %0d MAX %0d LAST %0d, MIN before %0d",
+                     value, high, last, low));
+    else $display("downlink latency after LATENCY_CLEAR and one window: %0d, minimum before %0d", last, low);
+
+    // Uplink latency moved by 40 cycles, then cleared between two frames
+    while (!(peer.headers_seen >= 150)) @(posedge clk_core);
+    bus_write(REG_LAUNCH_OFFSET, launch_offset + 40);
+    while (!(peer.headers_seen >= 154)) @(posedge clk_core);
+    bus_read(REG_UL_LATENCY_MIN, low);
+    bus_read(REG_UL_LATENCY_MAX, high);
+    if (high < low + 38) fail($sformatf("UL_LATENCY_MIN %0d and MAX %0d do not show the 40-cycle step", low, high));
+    n = peer.headers_seen;
+    while (!(peer.headers_seen > n)) @(posedge clk_core);
+    bus_write(REG_LATENCY_CLEAR, 32'h1);
+    n = peer.headers_seen;
+    while (!(peer.headers_seen > n)) @(posedge clk_core);
+    bus_read(REG_UL_LATENCY_MIN, value);
+    bus_read(REG_UL_LATENCY_MAX, high);
+    bus_read(REG_UL_LATENCY_LAST, last);
+    if (peer.headers_seen != n + 1) fail("the uplink latency reads spanned a frame header");
+    if (value != last || high != last || value < low + 38)
+      fail($sformatf("uplink latency after LATENCY_CLEAR and one frame: MIN %0d MAX %0d LAST %0d, MIN before %0d",
+                     value, high, last, low));
+    else $display("uplink latency after LATENCY_CLEAR and one frame: %0d, minimum before %0d", last, low);
+
+    // Segment lengths, once in each of two spans of 256 windows
+    segment_bits_check(300);
+    segment_bits_check(530);
+    if (peer.mac_new_frames == 0) fail("no frame checked against the new MAC addresses");
+    $display("MAC addresses: %0d frames checked with the new values, %0d in transition", peer.mac_new_frames,
+             peer.mac_transition_frames);
+  endtask
+
   // FINAL CHECKS
   bit finishing = 0;
 
@@ -601,28 +907,34 @@ module tb_top;
     if (!disturbed) begin
       if (peer.frames_checked != peer.expected_frames)
         fail($sformatf("checked %0d of %0d uplink frames", peer.frames_checked, peer.expected_frames));
-      if (radio.checked_bfs != radio.expected_bfs)
-        fail($sformatf("checked %0d of %0d radio TX BFs", radio.checked_bfs, radio.expected_bfs));
+      if (radio.checked_bfs + radio.skipped_by_hold != radio.expected_bfs)
+        fail($sformatf("checked %0d and held %0d of %0d radio TX BFs", radio.checked_bfs, radio.skipped_by_hold,
+                       radio.expected_bfs));
       if (peer.ul_done) wait (overflow_read);
       for (int e = 0; e < 8; e++)
         if (overflow_read && overflow_at_end[e] != expected_overflow[e])
           fail($sformatf("SMOOTH_OVERFLOW%0d reads %0d after the last frame, expected %0d", e,
                          overflow_at_end[e], expected_overflow[e]));
       expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR");
-      expect_register(REG_HEADER_ERROR, expected_dl[2], "HEADER_ERROR");
-      expect_register(REG_SEQUENCE_GAP, expected_dl[3], "SEQUENCE_GAP");
+      expect_register(REG_HEADER_ERROR, expected_dl[2] + header_error_extra, "HEADER_ERROR");
+      bus_read(REG_SEQUENCE_GAP, value);
+      if (value < expected_dl[3] || value > expected_dl[3] + sequence_gap_allowance)
+        fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
+                       expected_dl[3] + sequence_gap_allowance));
       if (scenario == "scripted") begin
         if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
                          scripted_missing, expected_dl[4]));
-      end else if (!drifting) expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
+      end else if (!drifting && check_missing_window) expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
       bus_read(REG_FRAMES_RX, value);
-      if (value < expected_dl[0]) fail($sformatf("FRAMES_RX %0d below the %0d committed frames", value, expected_dl[0]));
+      if (check_frames_rx && value + frames_rx_allowance < expected_dl[0])
+        fail($sformatf("FRAMES_RX %0d below the %0d committed frames less %0d lost", value, expected_dl[0],
+                       frames_rx_allowance));
       bus_read(REG_FRAMES_TX, value);
       if (value < peer.frames_seen) fail($sformatf("FRAMES_TX %0d below the %0d frames seen", value, peer.frames_seen));
       expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW");
-      expect_register(REG_RADIO_RX_BF_SLIP, 0, "RADIO_RX_BF_SLIP");
+      expect_register(REG_RADIO_RX_BF_SLIP, expected_ul_slip, "RADIO_RX_BF_SLIP");
       expect_register(REG_RADIO_TX_UNDERRUN, 0, "RADIO_TX_UNDERRUN");
       expect_register(REG_RADIO_TX_DROP, 0, "RADIO_TX_DROP");
       expect_register(REG_FH_RX_OVERFLOW, 0, "FH_RX_OVERFLOW");
@@ -630,7 +942,7 @@ module tb_top;
       expect_register(REG_FH_TX_DROP, 0, "FH_TX_DROP");
       if (!drifting) begin
         expect_register(REG_LATE_FRAME, 0, "LATE_FRAME");
-        expect_register(REG_DL_BF_SLIP, 0, "DL_BF_SLIP");
+        if (expected_dl_slip >= 0) expect_register(REG_DL_BF_SLIP, expected_dl_slip, "DL_BF_SLIP");
       end
       expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS");
       bus_read(REG_ALARM, value);
@@ -663,7 +975,7 @@ module tb_top;
       fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_min, dl_max));
 
     // Launch schedule: one frame per window at a constant offset
-    if (peer.spacing_count > 0 && !disturbed && scenario != "launch_offset"
+    if (peer.spacing_count > 0 && !disturbed && scenario != "launch_offset" && check_spacing
         && (peer.max_spacing - 2 * BF_PERIOD > 2 * CORE_PERIOD || 2 * BF_PERIOD - peer.min_spacing > 2 * CORE_PERIOD))
       fail($sformatf("frame starts spaced %.1f to %.1f cycles, not 256", peer.min_spacing / CORE_PERIOD,
                      peer.max_spacing / CORE_PERIOD));
@@ -680,6 +992,9 @@ module tb_top;
     $display("fh peer: %0d frames sent, %0d dropped, %0d corrupted, %0d cut frames received",
              peer.frames_sent, peer.frames_dropped, peer.frames_corrupted, peer.bad_frames);
     $display("radio board: %0d BFs sent, %0d lost to a stopped clock", radio.sent_bfs, radio.missed_bfs);
+    if (radio.hold_from >= 0 || peer.hold_from >= 0)
+      $display("held: %0d radio TX BFs (%0d of the file skipped), %0d fh TX frames", radio.held_bfs,
+               radio.skipped_by_hold, peer.held_frames);
     $display("latency at the pins: uplink %.1f to %.1f (%0d frames), downlink %.1f to %.1f (%0d windows)",
              ul_min, ul_max, ul_count, dl_min, dl_max, dl_count);
     if (errors == 0) $display("TESTBENCH PASSED: %s", scenario);
@@ -742,6 +1057,10 @@ module tb_top;
       "pll_loss": pll_loss();
       "radio_restart": radio_restart();
       "peer_drift": peer_drift();
+      "radio_rx_errors": radio_rx_errors();
+      "radio_rx_slip": radio_rx_slip();
+      "fh_rx_cut": fh_rx_cut();
+      "registers": registers();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
