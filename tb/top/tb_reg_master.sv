@@ -51,7 +51,12 @@ module tb_reg_master (
     timed_out = ack !== 1'b1;
     failed = error === 1'b1;
     result = rdata;
+    // The master's clock is the chip's clk_mgmt_out, one delta behind the chip's own flops,
+    // so ack is seen at the edge that raises it and req falls in the ack cycle. The write
+    // flag and data stay for the whole ack cycle, because the ALARM clear in the mgmt
+    // domain samples them with ack.
     req <= 0;
+    @(posedge clk);
     write <= 0;
     @(posedge clk);
     busy = 0;
