@@ -1,6 +1,6 @@
 DIRECTED := step cap_slow_link frame_loss scripted launch_offset radio_clock_stop domain_resets \
             reg_reset_sweep pll_loss radio_restart peer_drift radio_rx_errors radio_rx_slip fh_rx_cut \
-            registers
+            registers radio_rx_error_words
 
 .PHONY: short slot directed $(DIRECTED)
 

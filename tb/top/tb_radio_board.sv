@@ -36,6 +36,7 @@ module tb_radio_board #(
   // FAULTS ON THE RADIO RX LINK (case BF indexes, -1 for none)
   int      error_words_before = -1;   // error words in the idle gap before this BF
   int      error_word_count = 0;
+  int      error_word_gaps = 1;       // the same in this many consecutive gaps
   int      bad_crc_bf = -1;           // marker CRC inverted in bit 0
   int      bad_crc_bf2 = -1;
   int      wrong_idle_after = -1;     // inverted idle pattern after this BF
@@ -227,7 +228,8 @@ module tb_radio_board #(
       end else if (training >= 256) begin
         // Idle gap faults: error words away from the gap ends, or the idle pattern
         // inverted, so that every word of the run is a wrong idle word
-        if (error_words_before > 0 && last_case_bf + 1 == error_words_before && gap_word >= 4 && gap_word < 4 + error_word_count) begin
+        if (error_words_before > 0 && last_case_bf + 1 >= error_words_before
+            && last_case_bf + 1 < error_words_before + error_word_gaps && gap_word >= 4 && gap_word < 4 + error_word_count) begin
           next = 44'hA5A_5A5A_5A5A ^ 44'(gap_word);
           error_words_sent++;
         end else if (wrong_idle_after >= 0 && last_case_bf == wrong_idle_after && gap_word >= 1 && gap_word < 1 + wrong_idle_length) begin

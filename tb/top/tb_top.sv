@@ -226,6 +226,7 @@ module tb_top;
     if ($value$plusargs("timeout_bf=%d", value)) timeout_bf = value;
     if ($value$plusargs("error_words_before=%d", value)) radio.error_words_before = value;
     if ($value$plusargs("error_word_count=%d", value)) radio.error_word_count = value;
+    if ($value$plusargs("error_word_gaps=%d", value)) radio.error_word_gaps = value;
     if ($value$plusargs("bad_crc_bf=%d", value)) radio.bad_crc_bf = value;
     if ($value$plusargs("bad_crc_bf2=%d", value)) radio.bad_crc_bf2 = value;
     if ($value$plusargs("wrong_idle_after=%d", value)) radio.wrong_idle_after = value;
@@ -649,23 +650,26 @@ module tb_top;
   endtask
 
   // Radio RX faults: error words between BFs, a bad marker CRC, then a bad marker CRC
-  // followed by a run of wrong idle words that forces realignment. A BF whose marker
-  // fails its CRC never starts writing, so it also counts a BF slip.
+  // followed by a run of wrong idle words that forces realignment, each step only when
+  // the case sets it. A BF whose marker fails its CRC never starts writing, so it also
+  // counts a BF slip.
   task automatic radio_rx_errors();
     logic [31:0] value, error_words;
     bit seen_low;
     int back_after;
-    int words = radio.error_word_count;
-    expected_ul_slip = 2;
-    check_spacing = 0;
+    int words = radio.error_word_count * radio.error_word_gaps;
+    expected_ul_slip = (radio.bad_crc_bf >= 0) + (radio.bad_crc_bf2 >= 0);
+    check_spacing = radio.bad_crc_bf < 0;
 
-    wait_bf(radio.error_words_before + 4);
+    wait_bf(radio.error_words_before + radio.error_word_gaps + 4);
     if (radio.error_words_sent != words) fail($sformatf("%0d error words sent, not %0d", radio.error_words_sent, words));
     expect_register(REG_RADIO_RX_ERROR_WORD, words, "RADIO_RX_ERROR_WORD after the error words");
     expect_register(REG_RADIO_RX_BF_DROP, 0, "RADIO_RX_BF_DROP after the error words");
     expect_register(REG_RADIO_RX_ALIGN_ERROR, 0, "RADIO_RX_ALIGN_ERROR after the error words");
     expect_register(REG_RADIO_RX_BF_SLIP, 0, "RADIO_RX_BF_SLIP after the error words");
+    expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW after the error words");
 
+    if (radio.bad_crc_bf < 0) return;
     wait_bf(radio.bad_crc_bf + 4);
     if (radio.bad_markers_sent != 1) fail($sformatf("%0d bad markers sent, not 1", radio.bad_markers_sent));
     expect_register(REG_RADIO_RX_ERROR_WORD, words + 1, "RADIO_RX_ERROR_WORD after the bad marker");
@@ -680,6 +684,7 @@ module tb_top;
 
     // The realignment lasts a few core cycles, too short to be seen by polling LINK_STATUS,
     // so ALIGN_ERROR and the data from the next symbol start show it.
+    if (radio.wrong_idle_after < 0) return;
     wait_bf(radio.wrong_idle_after);
     link_status_cycle(5'h05, 40, seen_low, back_after);
     if (radio.wrong_idles_sent != radio.wrong_idle_length)
