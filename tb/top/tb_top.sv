@@ -697,7 +697,7 @@ module tb_top;
     expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW after the wrong idle words");
     expect_register(REG_RADIO_RX_LOST_CLOCK, 0, "RADIO_RX_LOST_CLOCK after the wrong idle words");
     // Whether a wrong idle word is also an error word is left open, so only the range is fixed
-    show_register(REG_RADIO_RX_ERROR_WORD, "RADIO_RX_ERROR_WORD after the wrong idle words", error_words);
+    show_register(REG_RADIO_RX_ERROR_WORD, "radio RX error words after the wrong idle words", error_words);
     if (error_words < words + 2 || error_words > words + 2 + radio.wrong_idle_length)
       fail($sformatf("RADIO_RX_ERROR_WORD %0d outside %0d to %0d after the wrong idle words", error_words,
                      words + 2, words + 2 + radio.wrong_idle_length));
