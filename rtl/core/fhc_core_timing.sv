@@ -127,7 +127,9 @@ module fhc_core_timing
   assign write_start = ul_beat_valid && ul_beat_first;
 
   logic ul_launch;
+  logic ul_acquire;
   assign ul_launch = ul_pending && ul_timer == 8'd0;
+  assign ul_acquire = ul_link_up && !ul_acquired && write_start;
 
   logic [15:0] ul_start_bf;
   logic [10:0] ul_start_offset;
@@ -165,7 +167,7 @@ module fhc_core_timing
         ul_started <= 1'b0;
         ul_pending <= 1'b0;
       end else if (!ul_acquired) begin
-        if (write_start) begin
+        if (ul_acquire) begin
           ul_acquired <= 1'b1;
           ul_started <= 1'b0;
           ul_pending <= 1'b1;
@@ -201,7 +203,8 @@ module fhc_core_timing
       if (ul_launch || (ul_running && read_cycle == 7'd127 && !ul_pending)) begin
         logic discard;
         ul_running <= 1'b1;
-        ul_pending <= ul_pending && !ul_launch;
+        if (ul_launch && !ul_acquire)
+          ul_pending <= 1'b0;
         read_cycle <= '0;
         read_bf_number <= ul_start_bf;
         ul_offset <= ul_start_offset;

@@ -45,7 +45,7 @@ if [ "$simulator" = iverilog ]; then
 else
   # shellcheck disable=SC2086
   verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    --top-module tb_top ${VERILATOR_EXTRA:-} \
+    --top-module tb_top +define+FHC_SRAM_COLLISION_CHECK ${VERILATOR_EXTRA:-} \
     --Mdir "$out/obj" -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
   run=("$out/obj/Vtb_top")
