@@ -415,7 +415,9 @@ The uplink read of a BF starts 128 cycles after its write starts. A read at cycl
 after the read start needs the value written at beat ``16e + 2j + (n div 4)``, so reads must
 start at least 113 cycles after the write start. The write of the BF two later reuses the
 address at beat ``256 + 16e + 2j + (n div 4)``, so reads must start at most 143 cycles after
-the write start. The chosen 128 leaves 15 cycles of margin each way for crossing jitter.
+the write start. The chosen 128 leaves 15 cycles of margin each way for crossing jitter. The
+uplink buffer is not read for discard BFs, because before acquisition the read schedule
+runs free of the writes and could read an address in the cycle it is written.
 
 Compressor and framer
 ---------------------

@@ -156,6 +156,7 @@ module fhc_chip_top
   logic [95:0] dfr_commit_length;
   logic [11:0] playout_offset;
   logic        dl_acquired, dl_playing, dl_slip;
+  logic        fh_rx_link_up;
   logic [15:0] dl_next_bf_number, dl_cycles_to_next;
   logic        dl_bf_start;
   logic [15:0] dl_play_bf_number;
@@ -194,6 +195,7 @@ module fhc_chip_top
     .dfr_commit              (dfr_commit),
     .dfr_commit_bf_number    (dfr_commit_bf_number),
     .playout_offset          (playout_offset),
+    .dl_link_up              (fh_rx_link_up),
     .dl_acquired             (dl_acquired),
     .dl_playing              (dl_playing),
     .dl_next_bf_number       (dl_next_bf_number),
@@ -362,7 +364,7 @@ module fhc_chip_top
   );
 
   // FRONTHAUL RX BRIDGE
-  logic        fh_rx_valid, fh_rx_start, fh_rx_link_up;
+  logic        fh_rx_valid, fh_rx_start;
   logic [2:0]  fh_rx_count;
   logic [95:0] fh_rx_words;
   logic        fh_rx_clock_lost;

@@ -37,6 +37,7 @@ module fhc_core_timing
   input  logic        dfr_commit,
   input  logic [15:0] dfr_commit_bf_number,
   input  logic [11:0] playout_offset,
+  input  logic        dl_link_up,
   output logic        dl_acquired,
   output logic        dl_playing,
   output logic [15:0] dl_next_bf_number,
@@ -396,6 +397,13 @@ module fhc_core_timing
         dl_running <= 1'b0;
       end else if (dl_running) begin
         dl_cycle <= dl_cycle + 7'd1;
+      end
+
+      // A lost fronthaul RX link ends the downlink phase, and the next good frame acquires.
+      if (!dl_link_up) begin
+        dl_acquired <= 1'b0;
+        dl_playing <= 1'b0;
+        dl_pending <= 1'b0;
       end
     end
   end

@@ -75,13 +75,15 @@ module fhc_ul_sample_buffer
 
   assign read_address = {read_bf_number[0], read_cycle};
 
+  // Discard BFs are not read. Before acquisition the read schedule runs free of the
+  // writes and could otherwise read an address in the cycle it is written.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     fhc_sram_1r1w #(.WIDTH(15), .DEPTH(256)) ram (
       .clk          (clk),
       .write_enable (write_enable),
       .write_address(write_address[bank]),
       .write_data   (write_data[bank]),
-      .read_enable  (read_valid),
+      .read_enable  (read_valid && !read_discard),
       .read_address (read_address),
       .read_data    (read_data[bank])
     );

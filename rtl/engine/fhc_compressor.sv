@@ -202,15 +202,37 @@ module fhc_compressor
     );
   end
 
+  // Only a sample cut off by a reset can write its pending entry in the cycle the same
+  // component is read again, and that write clears the entry. The read is skipped then,
+  // and the entry counts as cleared.
+  pending_t pending_stored;
+  logic     pending_collision, pending_cleared;
+
+  assign pending_collision = pending_write_enable && pending_write_address == c0.component;
+
+  always_ff @(posedge engine_clk)
+    pending_cleared <= pending_collision;
+
   fhc_sram_1r1w #(.WIDTH($bits(pending_t)), .DEPTH(COMPONENTS)) pending (
     .clk           (engine_clk),
     .write_enable  (pending_write_enable),
     .write_address (pending_write_address),
     .write_data    (pending_write),
-    .read_enable   (eng_in_valid),
+    .read_enable   (eng_in_valid && !pending_collision),
     .read_address  (c0.component),
-    .read_data     (pending_read)
+    .read_data     (pending_stored)
   );
+
+  always_comb begin
+    pending_read = pending_stored;
+    pending_read.valid = pending_stored.valid && !pending_cleared;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge engine_clk)
+    if (eng_in_valid && pending_collision && pending_write.valid)
+      $error("pending entry of component %0d written valid while it is read", c0.component);
+`endif
 
   // STEP SIZE
   logic [4:0]         step_2;
