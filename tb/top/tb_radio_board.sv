@@ -29,6 +29,8 @@ module tb_radio_board #(
   int      compare_count = MAX_BF;
   realtime case_start_time = 0;
   int      muted_symbols_allowed = 0;  // symbols that may be muted although the model plays them
+  int      skips_allowed = 0;          // BF numbers a downlink slip may skip
+  int      numbers_skipped = 0;
   int      muted_symbols = 0;
   int      last_muted_symbol = -1;
   bit      tx_done = 0;
@@ -331,6 +333,14 @@ module tb_radio_board #(
         end
         if (holding) held_bfs++;
         rx_compare = !holding && check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
+        // a slip to earlier downlink timing skips one BF number, and that BF comes muted
+        if (rx_compare && numbers_skipped < skips_allowed && rx_index + 1 < expected_bfs
+            && rx_bfn == int'(expected[rx_index + 1][0][31:16])) begin
+          numbers_skipped++;
+          $display("[%0.1f ns] radio TX skipped BF %0d", $realtime, int'(expected[rx_index][0][31:16]));
+          rx_index++;
+          if (!rx_word[13]) fail($sformatf("radio TX BF %0d after a skipped number is not muted", rx_bfn));
+        end
         rx_active = rx_compare;
         if (rx_compare && rx_word[13] && !expected[rx_index][0][13] && muted_symbols_allowed > 0
             && rx_word[43:14] == expected[rx_index][0][43:14]) begin

@@ -597,11 +597,19 @@ module tb_top;
   task automatic peer_drift();
     logic [31:0] value;
     latency_compare = 0;
-    radio.muted_symbols_allowed = 1;
+    // At 2,000 ppm the peer gains the 64-cycle window every 250 BFs or so, so the case
+    // slips more than once, and each slip skips one number and mutes one symbol.
+    radio.muted_symbols_allowed = 8;
+    radio.skips_allowed = 8;
     wait (peer.ul_done && radio.tx_done);
     bus_read(REG_DL_BF_SLIP, value);
     if (value == 0) fail("DL_BF_SLIP did not count the drifting peer");
-    if (radio.muted_symbols == 0) fail("no symbol was lost to the downlink slip");
+    if (radio.numbers_skipped != value)
+      fail($sformatf("%0d BF numbers skipped at the radio TX for %0d slips", radio.numbers_skipped, value));
+    if (radio.muted_symbols == 0 || radio.muted_symbols > value)
+      fail($sformatf("%0d symbols muted for %0d slips", radio.muted_symbols, value));
+    $display("peer drift: %0d slips, %0d BF numbers skipped, %0d symbols muted", value,
+             radio.numbers_skipped, radio.muted_symbols);
   endtask
 
   // The scripted peer stops after its last frame, and the playout point of the next window
@@ -917,9 +925,9 @@ module tb_top;
     if (!disturbed) begin
       if (peer.frames_checked != peer.expected_frames)
         fail($sformatf("checked %0d of %0d uplink frames", peer.frames_checked, peer.expected_frames));
-      if (radio.checked_bfs + radio.skipped_by_hold != radio.expected_bfs)
-        fail($sformatf("checked %0d and held %0d of %0d radio TX BFs", radio.checked_bfs, radio.skipped_by_hold,
-                       radio.expected_bfs));
+      if (radio.checked_bfs + radio.skipped_by_hold + radio.numbers_skipped != radio.expected_bfs)
+        fail($sformatf("checked %0d, held %0d and skipped %0d of %0d radio TX BFs", radio.checked_bfs,
+                       radio.skipped_by_hold, radio.numbers_skipped, radio.expected_bfs));
       if (peer.ul_done) wait (overflow_read);
       for (int e = 0; e < 8; e++)
         if (overflow_read && overflow_at_end[e] != expected_overflow[e])
