@@ -6,8 +6,9 @@ module fhc_radio_rx_bridge
   import fhc_pkg::*;
 #(
   localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 4 * WORD + 9,
-  localparam int BEAT  = 8 * SAMPLE_BITS
+  localparam int ENTRY = 26,
+  localparam int BEAT  = 8 * SAMPLE_BITS,
+  localparam int LANES = BEAT / 4
 ) (
   input  logic            clk_radio_rx,
   input  logic            rst_radio_rx_n,
@@ -47,11 +48,17 @@ module fhc_radio_rx_bridge
   logic             write_held;
   logic             link_aligned;
   logic             link_align_error;
+  logic [2*LANES-1:0] beat_write;
+  logic [3:0]         beat_row_low;
+  logic [3:0]         beat_row_high;
+  logic [BEAT-1:0]    beat_write_data;
 
   fhc_radio_rx_link link (
     .clk(clk_radio_rx), .rst_n(link_rst_n), .link_word(radio_rx_word),
     .fifo_valid(write_valid), .fifo_data(write_data), .fifo_ready(write_ready),
-    .fifo_held(write_held), .aligned(link_aligned), .align_error(link_align_error)
+    .fifo_held(write_held), .beat_write(beat_write), .beat_row_low(beat_row_low),
+    .beat_row_high(beat_row_high), .beat_data(beat_write_data),
+    .aligned(link_aligned), .align_error(link_align_error)
   );
 
   // CROSSING
@@ -73,6 +80,28 @@ module fhc_radio_rx_bridge
     .read_held(read_held), .read_level(), .read_address(), .read_reset_n(read_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The payload crosses in a beat RAM of one nibble lane per regfile, each lane with its
+  // own write enable. Like the FIFO words, a row is written before the entries that
+  // cover it cross, and is read only after.
+  logic [3:0]        beat_row;
+  logic [2*BEAT-1:0] beat_row_data;    // rows beat_row and beat_row + 16
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [3:0] address;
+
+    assign address = l < 10 ? beat_row_low : beat_row_high;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      localparam int READ_BIT = BEAT * b + 4 * l;
+
+      fhc_regfile_2clk #(.WIDTH(4), .DEPTH(16)) beat_ram (
+        .write_clk(clk_radio_rx), .write_enable(beat_write[2*l + b]),
+        .write_address(address), .write_data(beat_write_data[4*l +: 4]),
+        .read_address(beat_row), .read_data(beat_row_data[READ_BIT +: 4])
+      );
+    end
+  end
 
   fhc_sync_2ff aligned_level_sync (
     .clk(clk_core), .rst_n(read_reset_n), .d(link_aligned), .q(aligned_sync)
@@ -96,6 +125,7 @@ module fhc_radio_rx_bridge
     .clk(clk_core), .rst_n(rst_core_n),
     .fifo_valid(read_valid), .fifo_data(read_data), .fifo_read(read_enable),
     .fifo_held(read_held), .link_aligned(aligned_sync), .clock_lost(clock_lost),
+    .beat_row(beat_row), .beat_row_data(beat_row_data),
     .ul_marker(ul_marker), .ul_beat_valid(ul_beat_valid), .ul_beat_first(ul_beat_first),
     .ul_beat_data(ul_beat_data), .ul_bf_number(ul_bf_number),
     .ul_bf_symbol_start(ul_bf_symbol_start), .ul_bf_slot_start(ul_bf_slot_start),

@@ -1,4 +1,4 @@
-// Radio RX core half: marker check and unpacking of payload words into container beats.
+// Radio RX core half: BF tracking and container beats read from the beat RAM.
 //
 // Reset: rst_n clears the BF in progress, the marker fields and the pending counts. A BF
 // in progress when the FIFO becomes held, or cut short by an abort, marker or error entry,
@@ -7,8 +7,7 @@ module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
 #(
-  localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 4 * WORD + 9,
+  localparam int ENTRY = 26,
   localparam int BEAT  = 8 * SAMPLE_BITS
 ) (
   input  logic             clk,
@@ -20,6 +19,9 @@ module fhc_radio_rx_core
   input  logic             fifo_held,
   input  logic             link_aligned,
   input  logic             clock_lost,
+
+  output logic [3:0]       beat_row,
+  input  logic [2*BEAT-1:0] beat_row_data,  // rows beat_row and beat_row + 16
 
   output logic             ul_marker,
   output logic             ul_beat_valid,
@@ -35,25 +37,19 @@ module fhc_radio_rx_core
   output logic             count_bf_drop
 );
 
-  localparam int ENTRY_BITS    = 4 * WORD;
   localparam int ENTRIES_PER_BF = (RADIO_PAYLOAD_WORDS + 3) / 4;
   localparam int BEATS_PER_BF  = CORE_CYCLES_PER_BF;
 
   // ENTRY FIELDS
-  logic [ENTRY_BITS-1:0] entry_words;
-  logic [1:0]            entry_kind;
-  logic                  entry_abort;
-  logic [3:0]            entry_dropped;
-  logic [WORD-1:0]       marker;
-  logic                  marker_good;
+  logic [15:0] marker_number;
+  logic [1:0]  marker_flags;        // symbol start, slot start
+  logic        marker_good;
+  logic [1:0]  entry_kind;
+  logic        entry_abort;
+  logic [3:0]  entry_dropped;
 
-  assign entry_words   = fifo_data[ENTRY_BITS-1:0];
-  assign entry_kind    = fifo_data[ENTRY_BITS +: 2];
-  assign entry_abort   = fifo_data[ENTRY_BITS + 4];
-  assign entry_dropped = fifo_data[ENTRY_BITS + 5 +: 4];
-  assign marker        = entry_words[WORD-1:0];
-  assign marker_good   = marker[WORD-1 -: 12] == 12'(RADIO_SYNC)
-                      && crc8_36(marker[WORD-1:8]) == marker[7:0];
+  assign {entry_dropped, entry_abort, entry_kind, marker_good, marker_flags, marker_number}
+    = fifo_data;
 
   // BF STATE
   // The marker of the next BF is taken while the last beats of the current BF still come
@@ -64,7 +60,6 @@ module fhc_radio_rx_core
   logic                  skipping;          // payload entries of a bad marker are due
   logic [6:0]            entries_left;
   logic [1:0]            bf_queued;         // good BFs taken and not yet fully sent
-  logic [ENTRY_BITS-1:0] slot_data [3];
   logic [2:0]            slot_valid;
   logic [4:0]            offset;            // beat start in slot 0, in bytes
   logic [6:0]            beat_index;
@@ -77,12 +72,10 @@ module fhc_radio_rx_core
   logic                    beat_fire;
   logic                    bf_done;
   logic                    retire;
-  logic [2*ENTRY_BITS-1:0] window;
-  logic [BEAT-1:0]         beat;
 
-  // Offsets are multiples of eight bits (120 i mod 176), so the shifter works on bytes.
-  assign window    = {slot_data[1], slot_data[0]};
-  assign beat      = BEAT'(window >> {offset, 3'b000});
+  // The slots track which entries of the BF are in hand (offset counts bytes of slot 0).
+  // The beat itself comes from the beat RAM, whose row i holds beat i mod 32.
+  assign beat_row  = beat_index[3:0];
   assign beat_fire = bf_queued != 0 && slot_valid[0] && (offset <= 5'd7 || slot_valid[1]);
   assign bf_done   = beat_fire && beat_index == 7'(BEATS_PER_BF - 1);
   assign retire    = beat_fire && offset >= 5'd7;
@@ -167,17 +160,10 @@ module fhc_radio_rx_core
       end
       if (bf_done)
         queued = queued - 1'b1;
-      if (shift == 2'd1) begin
-        slot_data[0] <= slot_data[1];
-        slot_data[1] <= slot_data[2];
-      end else if (shift == 2'd2) begin
-        slot_data[0] <= slot_data[2];
-      end
 
       // Payload entries
       if (take_payload) begin
         free_slot = !valid[0] ? 2'd0 : !valid[1] ? 2'd1 : 2'd2;
-        slot_data[free_slot] <= entry_words;
         valid[free_slot] = 1'b1;
         entries_left <= entries_left - 1'b1;
         if (entries_left == 1)
@@ -201,8 +187,8 @@ module fhc_radio_rx_core
           entries_left <= 7'(ENTRIES_PER_BF);
           if (marker_good) begin
             ul_marker   <= 1'b1;
-            next_number <= marker[31:16];
-            next_flags  <= {marker[14], marker[15]};
+            next_number <= marker_number;
+            next_flags  <= {marker_flags[0], marker_flags[1]};
             loading     <= 1'b1;
             queued      = queued + 1'b1;
           end else begin
@@ -246,7 +232,7 @@ module fhc_radio_rx_core
 
   always_ff @(posedge clk) begin
     if (beat_fire)
-      ul_beat_data <= beat;
+      ul_beat_data <= beat_index[4] ? beat_row_data[BEAT +: BEAT] : beat_row_data[BEAT-1:0];
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Radio RX link half: alignment, word classification and packing into FIFO entries.
+// Radio RX link half: alignment, word classification, FIFO entries and beat RAM writes.
 //
 // Reset: rst_n clears alignment, the BF tracking and the entry being packed. While the
 // FIFO is held, entries are dropped without a count and the rest of the BF is skipped.
@@ -7,19 +7,25 @@ module fhc_radio_rx_link
   import fhc_link_pkg::*;
 #(
   localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 4 * WORD + 9
+  localparam int ENTRY = 26,
+  localparam int LANES = 8 * SAMPLE_BITS / 4
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [WORD-1:0]  link_word,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [WORD-1:0]      link_word,
 
-  output logic             fifo_valid,
-  output logic [ENTRY-1:0] fifo_data,
-  input  logic             fifo_ready,
-  input  logic             fifo_held,
+  output logic                 fifo_valid,
+  output logic [ENTRY-1:0]     fifo_data,
+  input  logic                 fifo_ready,
+  input  logic                 fifo_held,
 
-  output logic             aligned,
-  output logic             align_error
+  output logic [2*LANES-1:0]   beat_write,      // bit 2l+b: lane l, rows 16b to 16b+15
+  output logic [3:0]           beat_row_low,    // row of lanes 0 to 9
+  output logic [3:0]           beat_row_high,   // row of lanes 10 and up
+  output logic [4*LANES-1:0]   beat_data,
+
+  output logic                 aligned,
+  output logic                 align_error
 );
 
   // ALIGNMENT
@@ -33,10 +39,26 @@ module fhc_radio_rx_link
   );
 
   // CLASSIFICATION
+  // The marker CRC is taken as a parity matrix (bit b of crc8_36 is the parity of the
+  // data under crc_mask(b)), so that each check bit is a balanced XOR tree.
+  function automatic logic [35:0] crc_mask(input int check_bit);
+    case (check_bit)
+      0:       return 36'hcd0ad51c1;
+      1:       return 36'h571f7f243;
+      2:       return 36'h63342b547;
+      3:       return 36'hc66856a8e;
+      4:       return 36'h8cd0ad51c;
+      5:       return 36'h19a15aa38;
+      6:       return 36'h3342b5470;
+      default: return 36'h66856a8e0;
+    endcase
+  endfunction
+
   logic [WORD-1:0] word;
   logic [1:0]      position;
   logic            valid;
   logic            sync_match;
+  logic [7:0]      crc_syndrome;       // zero for a good marker CRC
   logic            all_ones;
   logic            all_zeros;
 
@@ -52,6 +74,8 @@ module fhc_radio_rx_link
     word       <= aligned_word;
     position   <= aligned_position;
     sync_match <= aligned_word[WORD-1 -: 12] == 12'(RADIO_SYNC);
+    for (int b = 0; b < 8; b++)
+      crc_syndrome[b] <= ^(aligned_word[WORD-1:8] & crc_mask(b)) ^ aligned_word[b];
     all_ones   <= &aligned_word;
     all_zeros  <= ~|aligned_word;
   end
@@ -64,22 +88,31 @@ module fhc_radio_rx_link
   logic [WORDS_LEFT_BITS-1:0] words_left;
   logic                       last_word;      // words_left is 1, kept as a flop for timing
   logic [1:0]                 slot;
-  logic [WORD-1:0]            entry_word [4];
   logic                       pending;
   logic [1:0]                 pending_kind;
-  logic [1:0]                 pending_last;
   logic                       abort_next;
   logic [3:0]                 dropped;
   logic [2:0]                 wrong_run;
   logic                       right_idle;
   logic                       wrong_idle;
+  logic [15:0]                marker_number;
+  logic [1:0]                 marker_flags;
+  logic                       marker_good;
 
   assign right_idle = position == 0 ? all_ones : all_zeros;
   assign wrong_idle = position == 0 ? (!all_ones && !sync_match) : all_ones;
 
   assign fifo_valid = pending;
-  assign fifo_data  = {dropped, abort_next, pending_last, pending_kind,
-                       entry_word[3], entry_word[2], entry_word[1], entry_word[0]};
+  assign fifo_data  = {dropped, abort_next, pending_kind, marker_good, marker_flags,
+                       marker_number};
+
+  // The marker fields load on every word, so they hold the marker while its entry is
+  // pending, one cycle after the marker.
+  always_ff @(posedge clk) begin
+    marker_number <= word[31:16];
+    marker_flags  <= word[15:14];
+    marker_good   <= crc_syndrome == 0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,7 +123,6 @@ module fhc_radio_rx_link
       slot         <= '0;
       pending      <= 1'b0;
       pending_kind <= KIND_PAYLOAD;
-      pending_last <= '0;
       abort_next   <= 1'b0;
       dropped      <= '0;
       wrong_run    <= '0;
@@ -122,12 +154,9 @@ module fhc_radio_rx_link
         in_bf     <= 1'b0;
         wrong_run <= '0;
       end else if (in_bf) begin
-        // Entry words load unconditionally to keep the FIFO flags off their enables.
-        entry_word[slot] <= word;
         if (!skip && !(pending && !fifo_ready) && (slot == 2'd3 || last_word)) begin
           pending      <= 1'b1;
           pending_kind <= KIND_PAYLOAD;
-          pending_last <= slot;
         end
         slot       <= slot + 1'b1;
         words_left <= words_left - 1'b1;
@@ -136,20 +165,16 @@ module fhc_radio_rx_link
           in_bf <= 1'b0;
       end else begin
         if (sync_match) begin
-          entry_word[0] <= word;
           pending       <= 1'b1;
           pending_kind  <= KIND_MARKER;
-          pending_last  <= 2'd0;
           in_bf         <= 1'b1;
           skip          <= 1'b0;
           slot          <= '0;
           words_left    <= WORDS_LEFT_BITS'(RADIO_PAYLOAD_WORDS);
           last_word     <= 1'b0;
         end else if (!right_idle) begin
-          entry_word[0] <= word;
           pending       <= 1'b1;
           pending_kind  <= KIND_ERROR;
-          pending_last  <= 2'd0;
         end
 
         // Alignment monitor
@@ -165,6 +190,103 @@ module fhc_radio_rx_link
           end
         end
       end
+    end
+  end
+
+  // BEAT RAM WRITE
+  // Payload nibble a of a BF goes to lane a mod 30 at row (a div 30) mod 32, so that a
+  // row holds one beat. Word w covers lanes 11w mod 30 onwards and wraps into the next
+  // row on lanes 0 to 9 only. A word is written one cycle after it is classified, which
+  // is no later than the FIFO write of its entry. The words of an entry that failed, and
+  // the rest of its BF, are not written, so the writes never run more than 30 beats
+  // ahead of the core half, which keeps them off rows still to be read.
+  logic [4:0]       lane_start;
+  logic [4:0]       row;
+  logic [4:0]       row_low;         // row of lanes 0 to 9, one more when the word wraps
+  logic             wrap;            // lane_start is 19 or more
+  logic [LANES-1:0] lane_mask;
+  logic             write_word;
+  logic             wrap_next;
+  logic             low_next;
+
+  assign write_word = valid && in_bf && !skip && !(pending && !fifo_ready);
+  assign wrap_next  = !wrap && lane_start >= 5'd8;
+  assign low_next   = !wrap && lane_start >= 5'd9;
+
+  // The counters restart on every word outside a BF, so that the first payload word
+  // finds lane 0 of row 0.
+  always_ff @(posedge clk) begin
+    if (!in_bf) begin
+      lane_start <= '0;
+      row        <= '0;
+      row_low    <= '0;
+      wrap       <= 1'b0;
+      lane_mask  <= LANES'((1 << 11) - 1);
+    end else begin
+      lane_start <= wrap ? lane_start - 5'd19 : lane_start + 5'd11;
+      row        <= row + 5'(wrap);
+      row_low    <= row + 5'(wrap || low_next);
+      wrap       <= wrap_next;
+      lane_mask  <= {lane_mask[LANES-12:0], lane_mask[LANES-1 -: 11]};
+    end
+  end
+
+  // Word rotation, by 1, 2 and 4 nibbles in the first cycle and by 8 and 16 in the
+  // second. Lanes outside the word are left at whatever is cheapest.
+  logic [3:0] nibble [11];
+  logic [3:0] rotate1 [12];
+  logic [3:0] rotate2 [14];
+  logic [3:0] rotate4 [18];
+  logic [3:0] rotated [18];
+  logic [1:0] rotate_high;
+  logic [3:0] rotate8 [26];
+
+  always_comb begin
+    for (int p = 0; p < 11; p++)
+      nibble[p] = word[4*p +: 4];
+    for (int p = 0; p < 12; p++)
+      rotate1[p] = p < 1 ? nibble[p] : p >= 11 ? nibble[p-1]
+                 : lane_start[0] ? nibble[p-1] : nibble[p];
+    for (int p = 0; p < 14; p++)
+      rotate2[p] = p < 2 ? rotate1[p] : p >= 12 ? rotate1[p-2]
+                 : lane_start[1] ? rotate1[p-2] : rotate1[p];
+    for (int p = 0; p < 18; p++)
+      rotate4[p] = p < 4 ? rotate2[p] : p >= 14 ? rotate2[p-4]
+                 : lane_start[2] ? rotate2[p-4] : rotate2[p];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 18; p++)
+      rotated[p] <= rotate4[p];
+    rotate_high   <= lane_start[4:3];
+    beat_row_high <= row[3:0];
+    beat_row_low  <= row_low[3:0];
+  end
+
+  // The write enables clear whenever no word is written, which maps onto the flops' own
+  // reset and leaves no gate per lane. A link reset clears them within a cycle.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!write_word || (l < 10 ? row_low[4] : row[4]) != 1'(b))
+          beat_write[2*l + b] <= 1'b0;
+        else
+          beat_write[2*l + b] <= lane_mask[l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 26; p++)
+      rotate8[p] = p < 8 ? rotated[p] : p >= 18 ? rotated[p-8]
+                 : rotate_high[0] ? rotated[p-8] : rotated[p];
+    for (int l = 0; l < LANES; l++) begin
+      if (l >= 10 && l < 16)
+        beat_data[4*l +: 4] = rotate8[l];
+      else if (l >= 26)
+        beat_data[4*l +: 4] = rotate8[l-16];
+      else
+        beat_data[4*l +: 4] = rotate_high[1] ? rotate8[(l + 14) % 30] : rotate8[l];
     end
   end
 
