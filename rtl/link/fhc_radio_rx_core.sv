@@ -7,7 +7,7 @@ module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
 #(
-  localparam int ENTRY = 26,
+  localparam int ENTRY = 31,
   localparam int BEAT  = 8 * SAMPLE_BITS
 ) (
   input  logic             clk,
@@ -43,13 +43,14 @@ module fhc_radio_rx_core
   // ENTRY FIELDS
   logic [15:0] marker_number;
   logic [1:0]  marker_flags;        // symbol start, slot start
+  logic [4:0]  marker_row;
   logic        marker_good;
   logic [1:0]  entry_kind;
   logic        entry_abort;
   logic [3:0]  entry_dropped;
 
-  assign {entry_dropped, entry_abort, entry_kind, marker_good, marker_flags, marker_number}
-    = fifo_data;
+  assign {entry_dropped, entry_abort, entry_kind, marker_good, marker_row, marker_flags,
+          marker_number} = fifo_data;
 
   // BF STATE
   // The marker of the next BF is taken while the last beats of the current BF still come
@@ -65,6 +66,8 @@ module fhc_radio_rx_core
   logic [6:0]            beat_index;
   logic [15:0]           next_number;
   logic [1:0]            next_flags;
+  logic [4:0]            next_row;          // beat RAM row of beat 0 of the next BF
+  logic [4:0]            bf_row;
   logic [5:0]            overflow_pending;
   logic [1:0]            drop_pending;
 
@@ -74,8 +77,11 @@ module fhc_radio_rx_core
   logic                    retire;
 
   // The slots track which entries of the BF are in hand (offset counts bytes of slot 0).
-  // The beat itself comes from the beat RAM, whose row i holds beat i mod 32.
-  assign beat_row  = beat_index[3:0];
+  // The beat itself comes from the beat RAM, at the BF's first row plus its index.
+  logic [4:0] read_row;
+
+  assign read_row  = (beat_index == 0 ? next_row : bf_row) + beat_index[4:0];
+  assign beat_row  = read_row[3:0];
   assign beat_fire = bf_queued != 0 && slot_valid[0] && (offset <= 5'd7 || slot_valid[1]);
   assign bf_done   = beat_fire && beat_index == 7'(BEATS_PER_BF - 1);
   assign retire    = beat_fire && offset >= 5'd7;
@@ -123,6 +129,8 @@ module fhc_radio_rx_core
       beat_index         <= '0;
       next_number        <= '0;
       next_flags         <= '0;
+      next_row           <= '0;
+      bf_row             <= '0;
       overflow_pending   <= '0;
       drop_pending       <= '0;
       ul_marker          <= 1'b0;
@@ -153,6 +161,7 @@ module fhc_radio_rx_core
         beat_index <= bf_done ? 7'd0 : beat_index + 1'b1;
         offset     <= bf_done ? 5'd0 : retire ? offset - 5'd7 : offset + 5'd15;
         if (beat_index == 0) begin
+          bf_row             <= next_row;
           ul_bf_number       <= next_number;
           ul_bf_symbol_start <= next_flags[0];
           ul_bf_slot_start   <= next_flags[1];
@@ -188,6 +197,7 @@ module fhc_radio_rx_core
           if (marker_good) begin
             ul_marker   <= 1'b1;
             next_number <= marker_number;
+            next_row    <= marker_row;
             next_flags  <= {marker_flags[0], marker_flags[1]};
             loading     <= 1'b1;
             queued      = queued + 1'b1;
@@ -232,7 +242,7 @@ module fhc_radio_rx_core
 
   always_ff @(posedge clk) begin
     if (beat_fire)
-      ul_beat_data <= beat_index[4] ? beat_row_data[BEAT +: BEAT] : beat_row_data[BEAT-1:0];
+      ul_beat_data <= read_row[4] ? beat_row_data[BEAT +: BEAT] : beat_row_data[BEAT-1:0];
   end
 
 endmodule

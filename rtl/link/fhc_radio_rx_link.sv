@@ -7,7 +7,7 @@ module fhc_radio_rx_link
   import fhc_link_pkg::*;
 #(
   localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 26,
+  localparam int ENTRY = 31,
   localparam int LANES = 8 * SAMPLE_BITS / 4
 ) (
   input  logic                 clk,
@@ -98,13 +98,14 @@ module fhc_radio_rx_link
   logic [15:0]                marker_number;
   logic [1:0]                 marker_flags;
   logic                       marker_good;
+  logic [4:0]                 marker_row;     // beat RAM row of beat 0 of the BF
 
   assign right_idle = position == 0 ? all_ones : all_zeros;
   assign wrong_idle = position == 0 ? (!all_ones && !sync_match) : all_ones;
 
   assign fifo_valid = pending;
-  assign fifo_data  = {dropped, abort_next, pending_kind, marker_good, marker_flags,
-                       marker_number};
+  assign fifo_data  = {dropped, abort_next, pending_kind, marker_good, marker_row,
+                       marker_flags, marker_number};
 
   // The marker fields load on every word, so they hold the marker while its entry is
   // pending, one cycle after the marker.
@@ -112,6 +113,7 @@ module fhc_radio_rx_link
     marker_number <= word[31:16];
     marker_flags  <= word[15:14];
     marker_good   <= crc_syndrome == 0;
+    marker_row    <= committed_row_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,12 +196,42 @@ module fhc_radio_rx_link
   end
 
   // BEAT RAM WRITE
-  // Payload nibble a of a BF goes to lane a mod 30 at row (a div 30) mod 32, so that a
-  // row holds one beat. Word w covers lanes 11w mod 30 onwards and wraps into the next
-  // row on lanes 0 to 9 only. A word is written one cycle after it is classified, which
-  // is no later than the FIFO write of its entry. The words of an entry that failed, and
-  // the rest of its BF, are not written, so the writes never run more than 30 beats
-  // ahead of the core half, which keeps them off rows still to be read.
+  // The beat RAM is a ring of 32 rows of 30 nibble lanes, and row r + i holds beat i of a
+  // BF that starts at row r. Payload nibble a of the BF goes to lane a mod 30 of row
+  // r + a div 30, so word w covers lanes 11w mod 30 onwards and wraps into the next row
+  // on lanes 0 to 9 only. A word is written one cycle after it is classified, which is no
+  // later than the FIFO write of its entry. Writes stop at an entry that failed, and the
+  // next BF starts on the first row that its accepted entries do not cover, which is sent
+  // with its marker. The writes therefore never run more than 30 rows ahead of the beat
+  // that the core half is sending, so rows are not overwritten before they are read.
+  logic [4:0] committed_row;      // first row not covered by the accepted entries
+  logic [4:0] committed_lane;
+  logic [4:0] committed_row_next;
+  logic [4:0] committed_lane_next;
+  logic       payload_accepted;
+
+  assign payload_accepted = pending && fifo_ready && pending_kind == KIND_PAYLOAD;
+
+  always_comb begin
+    committed_row_next  = committed_row;
+    committed_lane_next = committed_lane;
+    if (payload_accepted) begin
+      committed_row_next  = committed_row + (committed_lane >= 5'd16 ? 5'd2 : 5'd1);
+      committed_lane_next = committed_lane >= 5'd16 ? committed_lane - 5'd16
+                                                    : committed_lane + 5'd14;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_row  <= '0;
+      committed_lane <= '0;
+    end else begin
+      committed_row  <= committed_row_next;
+      committed_lane <= in_bf ? committed_lane_next : '0;
+    end
+  end
+
   logic [4:0]       lane_start;
   logic [4:0]       row;
   logic [4:0]       row_low;         // row of lanes 0 to 9, one more when the word wraps
@@ -214,12 +246,12 @@ module fhc_radio_rx_link
   assign low_next   = !wrap && lane_start >= 5'd9;
 
   // The counters restart on every word outside a BF, so that the first payload word
-  // finds lane 0 of row 0.
+  // finds lane 0 of the BF's first row.
   always_ff @(posedge clk) begin
     if (!in_bf) begin
       lane_start <= '0;
-      row        <= '0;
-      row_low    <= '0;
+      row        <= committed_row_next;
+      row_low    <= committed_row_next;
       wrap       <= 1'b0;
       lane_mask  <= LANES'((1 << 11) - 1);
     end else begin
