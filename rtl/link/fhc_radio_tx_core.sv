@@ -38,7 +38,8 @@ module fhc_radio_tx_core
   localparam int WORD_NIBBLES = WORD / 4;
   localparam int BEAT_NIBBLES = BEAT / 4;
   localparam int ENTRY_NIBBLES = ENTRY_BITS / 4;
-  localparam int ACCUMULATE  = ENTRY_BITS + BEAT;
+  localparam int ACCUMULATE  = ENTRY_BITS - 4;   // fill stays below an entry
+  localparam int COMBINE     = ACCUMULATE + BEAT;
   localparam int ADMIT_LEVEL = 8;    // entries still queued when a BF may start
 
   // MARKER
@@ -51,7 +52,10 @@ module fhc_radio_tx_core
 
   // PACKER
   // The marker is the first word of the BF stream, so entry 0 holds the marker and three
-  // payload words, and the BF ends with an entry of three words.
+  // payload words, and the BF ends with an entry of three words. The accumulator is zero
+  // above its fill. Every fill from a first beat on is odd (11 plus multiples of 30, less
+  // multiples of 44), and nothing is written before a first beat, so the beat is placed
+  // one nibble up and then shifted by whole bytes only.
   logic [ACCUMULATE-1:0] accumulator;
   logic [5:0]            fill;            // nibbles held in the accumulator
   logic                  sending;
@@ -61,7 +65,7 @@ module fhc_radio_tx_core
 
   logic [ACCUMULATE-1:0] base;
   logic [5:0]            base_fill;
-  logic [ACCUMULATE-1:0] combined;
+  logic [COMBINE-1:0]    combined;
   logic [6:0]            total;
   logic                  entry_complete;
   logic                  admit;
@@ -70,7 +74,7 @@ module fhc_radio_tx_core
 
   assign base      = dl_beat_first ? ACCUMULATE'(marker) : accumulator;
   assign base_fill = dl_beat_first ? 6'(WORD_NIBBLES) : fill;
-  assign combined  = base | (ACCUMULATE'(dl_beat_data) << {base_fill, 2'b00});
+  assign combined  = COMBINE'(base) | (COMBINE'({dl_beat_data, 4'b0000}) << {base_fill[5:1], 3'b000});
   assign total     = 7'(base_fill) + 7'(BEAT_NIBBLES);
   assign entry_complete = dl_beat_valid && total >= 7'(ENTRY_NIBBLES);
   assign last_beat = dl_beat_valid && beat_index == 7'(CORE_CYCLES_PER_BF - 1);
@@ -88,7 +92,7 @@ module fhc_radio_tx_core
     fifo_data = '0;
     if (flush_last) begin
       write_now = 1'b1;
-      fifo_data = {1'b1, 1'b0, last_count, accumulator[ENTRY_BITS-1:0]};
+      fifo_data = {1'b1, 1'b0, last_count, 4'b0000, accumulator};
     end else if (entry_complete && (dl_beat_first ? admit : sending)) begin
       write_now = 1'b1;
       fifo_data = {1'b0, dl_beat_first || first_entry, 2'd3, combined[ENTRY_BITS-1:0]};
@@ -116,10 +120,10 @@ module fhc_radio_tx_core
       if (dl_beat_valid) begin
         beat_index <= dl_beat_first ? 7'd1 : beat_index + 1'b1;
         if (entry_complete) begin
-          accumulator <= combined >> ENTRY_BITS;
+          accumulator <= ACCUMULATE'(combined >> ENTRY_BITS);
           fill        <= 6'(total - 7'(ENTRY_NIBBLES));
         end else begin
-          accumulator <= combined;
+          accumulator <= ACCUMULATE'(combined);
           fill        <= 6'(total);
         end
       end
