@@ -99,6 +99,11 @@ module fhc_radio_rx_link
   logic [1:0]                 marker_flags;
   logic                       marker_good;
   logic [4:0]                 marker_row;     // beat RAM row of beat 0 of the BF
+  logic [4:0]                 committed_row;  // first row not covered by accepted entries
+  logic [4:0]                 committed_lane;
+  logic [4:0]                 committed_row_next;
+  logic [4:0]                 committed_lane_next;
+  logic                       payload_accepted;
 
   assign right_idle = position == 0 ? all_ones : all_zeros;
   assign wrong_idle = position == 0 ? (!all_ones && !sync_match) : all_ones;
@@ -204,21 +209,15 @@ module fhc_radio_rx_link
   // next BF starts on the first row that its accepted entries do not cover, which is sent
   // with its marker. The writes therefore never run more than 30 rows ahead of the beat
   // that the core half is sending, so rows are not overwritten before they are read.
-  logic [4:0] committed_row;      // first row not covered by the accepted entries
-  logic [4:0] committed_lane;
-  logic [4:0] committed_row_next;
-  logic [4:0] committed_lane_next;
-  logic       payload_accepted;
-
   assign payload_accepted = pending && fifo_ready && pending_kind == KIND_PAYLOAD;
 
   always_comb begin
     committed_row_next  = committed_row;
     committed_lane_next = committed_lane;
     if (payload_accepted) begin
-      committed_row_next  = committed_row + (committed_lane >= 5'd16 ? 5'd2 : 5'd1);
-      committed_lane_next = committed_lane >= 5'd16 ? committed_lane - 5'd16
-                                                    : committed_lane + 5'd14;
+      // committed_lane stays below 30, so bit 4 tells 16 and up
+      committed_row_next  = committed_row + (committed_lane[4] ? 5'd2 : 5'd1);
+      committed_lane_next = committed_lane[4] ? committed_lane - 5'd16 : committed_lane + 5'd14;
     end
   end
 
@@ -242,8 +241,12 @@ module fhc_radio_rx_link
   logic             low_next;
 
   assign write_word = valid && in_bf && !skip && !(pending && !fifo_ready);
-  assign wrap_next  = !wrap && lane_start >= 5'd8;
-  assign low_next   = !wrap && lane_start >= 5'd9;
+  // Lane thresholds as tables, which keeps carry chains off the row update.
+  localparam logic [31:0] FROM_LANE_8 = 32'hFFFF_FF00;
+  localparam logic [31:0] FROM_LANE_9 = 32'hFFFF_FE00;
+
+  assign wrap_next  = !wrap && FROM_LANE_8[lane_start];
+  assign low_next   = !wrap && FROM_LANE_9[lane_start];
 
   // The counters restart on every word outside a BF, so that the first payload word
   // finds lane 0 of the BF's first row.
