@@ -6,7 +6,7 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below has its failing case, its severity,
 the fix taken in the specification (or the reason for none) and the test or run that
 covers it. Rows R2 come from a second review of the plan. The status column says what
-the named test showed in ``bash .ci/run`` on a clean clone of commit ``916c769``, unless
+the named test showed in ``bash .ci/run`` on a clean clone of commit ``e1c312d``, unless
 it names another run.
 
 .. list-table::
@@ -61,7 +61,7 @@ it names another run.
      - The peer shares the reference. A peer that does not makes the deframer slip one
        BF and count it.
      - ``tb/top`` case ``peer_drift`` (2,000 ppm BF timing offset)
-     - fails (``peer_drift``, known miss): the slip is counted, but a slip to earlier timing overwrites a BF in the downlink sample buffer
+     - passes (``peer_drift``): two slips at 2,000 ppm, each counted, skipping one BF number at the radio TX and muting one symbol, bit-exact from the next symbol start. The deframer's 64-cycle write window with tag clearing is not built yet
    * - DR-6
      - Resetting only the link half of a FIFO with both pointers at 21 leaves 11 stale
        words readable, and a short mgmt reset leaves an acknowledge high.
@@ -78,14 +78,14 @@ it names another run.
      - LUT RAM FIFOs, four link words wide and 16 deep.
      - ``tb/top`` case ``cap_slow_link`` FIFO high-water mark, and the per-unit RAM counts
        of the synthesis report
-     - passes (``cap_slow_link``, no overflow counted); there is no high-water register, so the counters stand in for it. Synthesis uses 148 of 208 EBR
+     - passes (``cap_slow_link``, no overflow counted); there is no high-water register, so the counters stand in for it. Synthesis uses 151 of 208 EBR (``runs/pnr/pnr_20261220_e1c312d.md``)
    * - DR-8
      - Inside a four-BF window the wait of each BF differs by 384 cycles if latency is
        read per BF.
      - low
      - Two-BF windows. Latency is defined per frame.
      - ``tb/top`` latency registers against the testbench's own pin-to-pin measurement
-     - passes (``short``: pins 463.3 to 464.8 uplink and 552.1 to 553.8 downlink, every register value within the testbench tolerance of them)
+     - passes (``short``: pins 463.3 to 464.7 uplink and 552.2 to 553.7 downlink, every register value within the testbench tolerance of them; ``registers`` checks MIN, MAX and LAST after ``LATENCY_CLEAR``)
    * - DR-9
      - A chip divider reset with eth_tx would stop mgmt while the FPGA PLL output runs on.
      - low
@@ -124,4 +124,4 @@ it names another run.
      - Maximum minus minimum latency per direction must be at most 128 cycles over a run,
        read from the minimum and maximum registers.
      - ``tb/top`` latency check
-     - passes (``short``, spread at the pins 1.5 cycles uplink and 1.7 downlink)
+     - passes (``short``, spread at the pins 1.4 cycles uplink and 1.5 downlink)
