@@ -7,7 +7,7 @@ module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
 #(
-  localparam int ENTRY = 31,
+  localparam int ENTRY = 37,
   localparam int BEAT  = 8 * SAMPLE_BITS
 ) (
   input  logic             clk,
@@ -48,9 +48,10 @@ module fhc_radio_rx_core
   logic [1:0]  entry_kind;
   logic        entry_abort;
   logic [3:0]  entry_dropped;
+  logic [5:0]  entry_errors;        // error words before this entry
 
-  assign {entry_dropped, entry_abort, entry_kind, marker_good, marker_row, marker_flags,
-          marker_number} = fifo_data;
+  assign {entry_errors, entry_dropped, entry_abort, entry_kind, marker_good, marker_row,
+          marker_flags, marker_number} = fifo_data;
 
   // BF STATE
   // The marker of the next BF is taken while the last beats of the current BF still come
@@ -70,6 +71,7 @@ module fhc_radio_rx_core
   logic [4:0]            bf_row;
   logic [5:0]            overflow_pending;
   logic [1:0]            drop_pending;
+  logic [7:0]            error_pending;
 
   // BEAT EXTRACTION
   logic                    beat_fire;
@@ -133,6 +135,7 @@ module fhc_radio_rx_core
       bf_row             <= '0;
       overflow_pending   <= '0;
       drop_pending       <= '0;
+      error_pending      <= '0;
       ul_marker          <= 1'b0;
       ul_beat_valid      <= 1'b0;
       ul_beat_first      <= 1'b0;
@@ -147,11 +150,12 @@ module fhc_radio_rx_core
       logic [1:0] queued;
       logic [2:0] valid;
       logic [1:0] free_slot;
+      logic       error_single;
+      logic [8:0] error_sum;
 
       ul_marker        <= 1'b0;
       ul_beat_valid    <= beat_fire && !cut;
       ul_beat_first    <= beat_index == 0;
-      count_error_word <= 1'b0;
       ul_link_up       <= link_aligned && !clock_lost && !fifo_held;
 
       // Beats
@@ -189,6 +193,7 @@ module fhc_radio_rx_core
       end
 
       // Entries outside a good BF
+      error_single = 1'b0;
       if (fifo_read && !take_payload) begin
         if (control_entry)
           skipping <= 1'b0;
@@ -202,18 +207,18 @@ module fhc_radio_rx_core
             loading     <= 1'b1;
             queued      = queued + 1'b1;
           end else begin
-            count_error_word <= 1'b1;
-            skipping         <= 1'b1;
+            error_single = 1'b1;
+            skipping     <= 1'b1;
           end
-        end else if (entry_kind == KIND_ERROR) begin
-          count_error_word <= 1'b1;
-        end else if (skipping && !entry_abort) begin
-          entries_left <= entries_left - 1'b1;
-          if (entries_left == 1)
-            skipping <= 1'b0;
-        end else if (!entry_abort) begin
-          // Payload outside any BF cannot come from the link half, and is counted if it does.
-          count_error_word <= 1'b1;
+        end else if (entry_kind != KIND_ERROR && !entry_abort) begin
+          if (skipping) begin
+            entries_left <= entries_left - 1'b1;
+            if (entries_left == 1)
+              skipping <= 1'b0;
+          end else begin
+            // Payload outside any BF cannot come from the link half, and is counted if it does.
+            error_single = 1'b1;
+          end
         end
       end
 
@@ -237,6 +242,13 @@ module fhc_radio_rx_core
       else if (drop_pending != 0)
         drop_pending <= drop_pending - 1'b1;
       count_bf_drop <= drop_pending != 0;
+
+      // Every entry brings the error words that came before it. The sum saturates only
+      // under a flood of error entries, far beyond any idle gap.
+      error_sum = 9'(error_pending) - 9'(error_pending != 0) + 9'(error_single)
+                + 9'(fifo_read ? entry_errors : 6'd0);
+      error_pending    <= error_sum[8] ? 8'hFF : error_sum[7:0];
+      count_error_word <= error_pending != 0;
     end
   end
 

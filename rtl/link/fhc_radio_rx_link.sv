@@ -1,13 +1,14 @@
 // Radio RX link half: alignment, word classification, FIFO entries and beat RAM writes.
 //
-// Reset: rst_n clears alignment, the BF tracking and the entry being packed. While the
-// FIFO is held, entries are dropped without a count and the rest of the BF is skipped.
+// Reset: rst_n clears alignment, the BF tracking, the entry being packed and the error
+// words not yet sent. While the FIFO is held, entries are dropped without a count, the
+// rest of the BF is skipped and error words are not counted.
 module fhc_radio_rx_link
   import fhc_pkg::*;
   import fhc_link_pkg::*;
 #(
   localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 31,
+  localparam int ENTRY = 37,
   localparam int LANES = 8 * SAMPLE_BITS / 4
 ) (
   input  logic                 clk,
@@ -93,6 +94,10 @@ module fhc_radio_rx_link
   logic                       abort_next;
   logic [3:0]                 dropped;
   logic [2:0]                 wrong_run;
+  logic                       marker_seen;    // a marker came since the link aligned
+  logic                       error_word;
+  logic [5:0]                 error_count;    // error words not yet sent with an entry
+  logic [5:0]                 error_base;
   logic                       right_idle;
   logic                       wrong_idle;
   logic [15:0]                marker_number;
@@ -109,8 +114,16 @@ module fhc_radio_rx_link
   assign wrong_idle = position == 0 ? (!all_ones && !sync_match) : all_ones;
 
   assign fifo_valid = pending;
-  assign fifo_data  = {dropped, abort_next, pending_kind, marker_good, marker_row,
+  assign fifo_data  = {error_count, dropped, abort_next, pending_kind, marker_good, marker_row,
                        marker_flags, marker_number};
+
+  // Error words are counted here and go with the next entry that the FIFO accepts, which
+  // is normally the next marker, so they take no FIFO entry of their own. Only a count
+  // that reaches 63 before any entry sends an error entry, which a normal idle gap never
+  // needs. Words between alignment and the first marker are not checked, because the lock
+  // may have come on payload that looked like idle words.
+  assign error_word = valid && !in_bf && marker_seen && !sync_match && !right_idle;
+  assign error_base = pending && fifo_ready ? 6'd0 : error_count;
 
   // The marker fields load on every word, so they hold the marker while its entry is
   // pending, one cycle after the marker.
@@ -133,6 +146,8 @@ module fhc_radio_rx_link
       abort_next   <= 1'b0;
       dropped      <= '0;
       wrong_run    <= '0;
+      marker_seen  <= 1'b0;
+      error_count  <= '0;
       restart      <= 1'b0;
       align_error  <= 1'b0;
     end else begin
@@ -155,11 +170,20 @@ module fhc_radio_rx_link
         end
       end
 
+      // Error words, saturating at 63 while entries fail
+      if (fifo_held)
+        error_count <= '0;
+      else if (!(&error_base))
+        error_count <= error_base + 6'(error_word);
+      else
+        error_count <= error_base;
+
       if (!valid) begin
         if (in_bf)
           abort_next <= 1'b1;
-        in_bf     <= 1'b0;
-        wrong_run <= '0;
+        in_bf       <= 1'b0;
+        wrong_run   <= '0;
+        marker_seen <= 1'b0;
       end else if (in_bf) begin
         if (!skip && !(pending && !fifo_ready) && (slot == 2'd3 || last_word)) begin
           pending      <= 1'b1;
@@ -179,7 +203,8 @@ module fhc_radio_rx_link
           slot          <= '0;
           words_left    <= WORDS_LEFT_BITS'(RADIO_PAYLOAD_WORDS);
           last_word     <= 1'b0;
-        end else if (!right_idle) begin
+          marker_seen   <= 1'b1;
+        end else if (error_word && error_base[5:1] == 5'h1F) begin
           pending       <= 1'b1;
           pending_kind  <= KIND_ERROR;
         end
