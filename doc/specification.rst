@@ -93,9 +93,17 @@ idle. Eight consecutive idle words with a wrong pattern count an alignment error
 restart alignment.
 
 Outside a BF (marker plus 350 payload words), a receiver classifies each word as idle,
-marker or error. An error word is counted and ignored. The radio RX link half recognizes
-a marker by its sync pattern, and the core half checks its CRC. A marker with a bad CRC
-counts one error word, and its 350 payload words are dropped as that BF.
+marker or error. A word is idle when it matches the idle pattern of its counter position,
+and every word that is neither idle nor a marker is an error word. This includes a
+wrong-phase idle word (all ones away from counter position 0, or all zeros at position 0).
+An error word is counted and otherwise ignored, and the BF that follows it is received as
+usual.
+
+The radio RX link half recognizes a marker by its sync pattern, and the core half checks
+its CRC. A marker with a bad CRC counts one error word, and its 350 payload words are
+dropped as that BF. Error words are counted only from the first marker after alignment.
+The words before it are still checked by the alignment monitor below, but they are not
+counted, because a lock can come up on payload that happens to look like idle words.
 
 The alignment monitor of the radio RX link counts a wrong idle word outside a BF when a
 word at counter position 0 is not all ones (and not a marker) or a word at another
@@ -377,18 +385,46 @@ Uplink data path
 Radio RX bridge
 ---------------
 
-The link half aligns and deskews the lanes, classifies words, and writes groups of up to
-four non-idle words into an asynchronous FIFO (LUT RAM, 16 entries of four 44-bit words
-and their flags, 185 bits). The BF rate equals the core rate, so the core half takes the
-next marker while the last beats of the previous BF are still leaving, and any bubble
-between BFs would pile up in the FIFO. ``ul_marker`` can come up to two beats before the
-previous BF's last beat, and ``ul_bf_number`` and the flags change with ``ul_beat_first``.
-Overflow is counted per entry that found the FIFO full, and a BF that lost an entry, or
-was cut by a marker, an error word or a hold, is dropped whole and counted as a BF drop.
-The core half checks markers, counts BF slips and error words, and turns the 350 payload
-words into 128 beats of eight 15-bit values in container order (beat ``i`` holds AxC
-``i div 2``, samples ``4(i mod 2)`` to ``4(i mod 2)+3``, each sample I then Q, value ``v``
-at bits ``[15v+14:15v]``).
+The link half aligns and deskews the lanes and classifies words. It writes the payload of
+each BF into a beat RAM of 32 rows of 120 bits (30 nibble lanes of LUT RAM, each with its
+own write enable), used as a ring in which row ``r+i`` holds beat ``i`` of a BF that
+starts at row ``r``. The BF's control crosses in an asynchronous FIFO of 16 entries of 37
+bits:
+
+* one marker entry per BF, with the BF number, the symbol and slot flags, the CRC result
+  and the BF's first row;
+* one payload entry per four payload words (88 per BF), which tells the core half that
+  those words are in the beat RAM.
+
+Every entry also carries the number of entries that found the FIFO full before it (4
+bits) and the number of error words before it (6 bits). The core half checks markers,
+counts BF slips and error words, and reads the beat RAM as 128 beats of eight 15-bit
+values in container order (beat ``i`` holds AxC ``i div 2``, samples ``4(i mod 2)`` to
+``4(i mod 2)+3``, each sample I then Q, value ``v`` at bits ``[15v+14:15v]``).
+
+The BF rate equals the core rate, so the core half takes the next marker while the last
+beats of the previous BF are still leaving. It reads at most one entry per cycle and has
+no spare cycle between the last payload entry of a BF and the next marker, so any other
+entry there would delay every later BF by a cycle and pile up in the FIFO for good.
+``ul_marker`` can come up to two beats before the previous BF's last beat, and
+``ul_bf_number`` and the flags change with ``ul_beat_first``. Overflow is counted per
+entry that found the FIFO full, and a BF that lost an entry, or was cut by a marker or a
+hold, is dropped whole and counted as a BF drop.
+
+Error words therefore take no entry of their own. They are handled as follows:
+
+* The link half counts them, from the first marker after alignment on, and the count goes
+  with the next entry that the FIFO accepts. That entry is normally the marker of the BF
+  that follows, which is delivered as usual.
+* A count that reaches 63 before any entry is accepted is sent in an error entry of its
+  own. An idle gap holds at most 40 words, so only a gap that lost its marker can reach
+  this.
+* The core half adds each count to ``RADIO_RX_ERROR_WORD`` at one word per cycle, so the
+  register shows the error words of a gap once the next marker has crossed. Its backlog
+  saturates at 255 words, which only a flood of error entries reaches.
+* Error words counted before a realignment are kept and go with the first marker after
+  it. Those seen while the FIFO is held are not counted, and those not yet sent when the
+  link half is reset are discarded with the reset.
 
 Uplink timing
 -------------
@@ -639,7 +675,8 @@ crossing path against the bound in the last column.
 =====================  ==================  ==============================  ==================
 From                   To                  Kind                            Max routed delay
 =====================  ==================  ==============================  ==================
-radio_rx               core                Gray-coded FIFO, 4 x 44 x 16    one radio_rx period
+radio_rx               core                Gray-coded FIFO, 37 x 16,       one radio_rx period
+                                           beat RAM 32 x 120
 core                   radio_tx            Gray-coded FIFO, 4 x 44 x 16    one radio_tx period
 fh_rx                  core                Gray-coded FIFO, 4 x 24 x 16    one fh_rx period
 core                   fh_tx               Gray-coded FIFO, 4 x 24 x 16    one fh_tx period
@@ -712,15 +749,21 @@ Buffer                      Size            Capacity need             Port need
 Engine state, per tap       16 x 36         16 components             1 read, 1 write
 Smoothing ring, per engine  2 x 128 x 36    3 of 4 slots of 2,304     72 bits per cycle
 Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
-Radio FIFO                  16 x 185        see below                 176 > 134.3 bits
+Radio RX FIFO               16 x 37         see below                 one entry per cycle
+Radio RX beat RAM           32 x 120        see below                 120 bits per cycle
+Radio TX FIFO               16 x 185        see below                 176 > 134.3 bits
 Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
 Fronthaul FIFO              16 x 103        see below                 96 > 73.2 bits
 Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle
 ==========================  ==============  ========================  ===================
 
 The radio RX FIFO fills while the 350 payload words arrive at 6.6 Gb/s and the core
-writes 120 bits per cycle (5.9 Gb/s). The excess over one BF is about 1,630 bits, or ten
-entries, which fits the 16 entries with the FIFO's own latency.
+reads 120 bits per cycle (5.9 Gb/s). The payload of a BF arrives in 114.7 core cycles and
+leaves in 128, so the excess over one BF is about 1,630 bits, or ten entries. With the
+two entries that the core half reads ahead and the FIFO's own latency this fits the 16
+entries. The link half stops writing a BF into the beat RAM at its first entry that finds
+the FIFO full, and the next BF starts on the first row that the accepted entries do not
+cover, so the writes never run more than 30 rows ahead of the beat being read.
 
 Unit boundaries
 ===============

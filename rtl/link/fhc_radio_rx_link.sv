@@ -97,7 +97,7 @@ module fhc_radio_rx_link
   logic                       marker_seen;    // a marker came since the link aligned
   logic                       error_word;
   logic [5:0]                 error_count;    // error words not yet sent with an entry
-  logic [5:0]                 error_base;
+  logic                       entry_taken;
   logic                       right_idle;
   logic                       wrong_idle;
   logic [15:0]                marker_number;
@@ -117,13 +117,12 @@ module fhc_radio_rx_link
   assign fifo_data  = {error_count, dropped, abort_next, pending_kind, marker_good, marker_row,
                        marker_flags, marker_number};
 
-  // Error words are counted here and go with the next entry that the FIFO accepts, which
-  // is normally the next marker, so they take no FIFO entry of their own. Only a count
-  // that reaches 63 before any entry sends an error entry, which a normal idle gap never
-  // needs. Words between alignment and the first marker are not checked, because the lock
-  // may have come on payload that looked like idle words.
+  // Error words go as a count with the next entry that the FIFO accepts, normally the
+  // next marker, because the core half has no spare read cycle between BFs. Only a count
+  // of 63 sends an entry of its own. Words before the first marker after alignment are not
+  // counted, because the lock may have come on payload that looked like idle words.
   assign error_word = valid && !in_bf && marker_seen && !sync_match && !right_idle;
-  assign error_base = pending && fifo_ready ? 6'd0 : error_count;
+  assign entry_taken = pending && fifo_ready;
 
   // The marker fields load on every word, so they hold the marker while its entry is
   // pending, one cycle after the marker.
@@ -170,13 +169,14 @@ module fhc_radio_rx_link
         end
       end
 
-      // Error words, saturating at 63 while entries fail
+      // Error words, saturating at 63 while entries fail. The FIFO's accept comes last,
+      // because it is the late input.
       if (fifo_held)
         error_count <= '0;
-      else if (!(&error_base))
-        error_count <= error_base + 6'(error_word);
-      else
-        error_count <= error_base;
+      else if (entry_taken)
+        error_count <= 6'(error_word);
+      else if (!(&error_count))
+        error_count <= error_count + 6'(error_word);
 
       if (!valid) begin
         if (in_bf)
@@ -204,7 +204,7 @@ module fhc_radio_rx_link
           words_left    <= WORDS_LEFT_BITS'(RADIO_PAYLOAD_WORDS);
           last_word     <= 1'b0;
           marker_seen   <= 1'b1;
-        end else if (error_word && error_base[5:1] == 5'h1F) begin
+        end else if (error_word && error_count[5:1] == 5'h1F && !entry_taken) begin
           pending       <= 1'b1;
           pending_kind  <= KIND_ERROR;
         end
