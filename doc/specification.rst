@@ -413,9 +413,9 @@ hold, is dropped whole and counted as a BF drop.
 
 Error words therefore take no entry of their own. They are handled as follows:
 
-* The link half counts them, from the first marker after alignment on, and the count goes
-  with the next entry that the FIFO accepts. That entry is normally the marker of the BF
-  that follows, which is delivered as usual.
+* The link half counts them, and the count goes with the next entry that the FIFO
+  accepts. That entry is normally the marker of the BF that follows, which is delivered
+  as usual.
 * A count that reaches 63 before any entry is accepted is sent in an error entry of its
   own. An idle gap holds at most 40 words, so only a gap that lost its marker can reach
   this.
