@@ -104,7 +104,7 @@ Offset   Name                    Type  Description
 0x0A0    SEGMENT_BITS0..7        RO    segment bits of engine ``e`` in the last 256 windows
 0x100    RADIO_RX_OVERFLOW       CNT   RX FIFO full on write
 0x104    RADIO_RX_BF_SLIP        CNT   uplink BF phase out of tolerance
-0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle nor marker outside a BF, or bad marker CRC
+0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle at its counter position nor marker outside a BF, from the first marker after alignment, or bad marker CRC
 0x10C    RADIO_RX_ALIGN_ERROR    CNT   alignment lost and restarted
 0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events, including a link-domain reset longer than 16 core cycles
 0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost entry, a cut or a hold

@@ -751,7 +751,7 @@ Smoothing ring, per engine  2 x 128 x 36    3 of 4 slots of 2,304     72 bits pe
 Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
 Radio RX FIFO               16 x 37         see below                 one entry per cycle
 Radio RX beat RAM           32 x 120        see below                 120 bits per cycle
-Radio TX FIFO               16 x 185        see below                 176 > 134.3 bits
+Radio TX FIFO               16 x 180        see below                 176 > 134.3 bits
 Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
 Fronthaul FIFO              16 x 103        see below                 96 > 73.2 bits
 Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle

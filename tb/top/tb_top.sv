@@ -704,11 +704,11 @@ module tb_top;
     expect_register(REG_RADIO_RX_BF_DROP, 0, "RADIO_RX_BF_DROP after the wrong idle words");
     expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW after the wrong idle words");
     expect_register(REG_RADIO_RX_LOST_CLOCK, 0, "RADIO_RX_LOST_CLOCK after the wrong idle words");
-    // Whether a wrong idle word is also an error word is left open, so only the range is fixed
+    // Wrong-phase idle words are error words too
     show_register(REG_RADIO_RX_ERROR_WORD, "radio RX error words after the wrong idle words", error_words);
-    if (error_words < words + 2 || error_words > words + 2 + radio.wrong_idle_length)
-      fail($sformatf("RADIO_RX_ERROR_WORD %0d outside %0d to %0d after the wrong idle words", error_words,
-                     words + 2, words + 2 + radio.wrong_idle_length));
+    if (error_words != words + 2 + radio.wrong_idle_length)
+      fail($sformatf("RADIO_RX_ERROR_WORD %0d after the wrong idle words, expected %0d", error_words,
+                     words + 2 + radio.wrong_idle_length));
     bus_read(REG_ALARM, value);
     if (value[3:0] !== 4'h8) fail($sformatf("ALARM %h after the slip of the second bad marker", value));
     bus_write(REG_ALARM, 32'h8);
