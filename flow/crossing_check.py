@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Check the routed delay of every clock-to-clock crossing against one destination period."""
+"""Check every routed clock-to-clock arc of a nextpnr-ecp5 report against its bound."""
+import collections
+import json
 import re
 import sys
 
@@ -7,35 +9,72 @@ PERIOD_NS = {"clk_core": 1000 / 49.152, "clk_sdram": 1000 / 98.304, "clk_mgmt": 
              "clk_radio_rx": 1000 / 150, "clk_radio_tx": 1000 / 150, "clk_fh_rx": 1000 / 150,
              "clk_fh_tx": 1000 / 150, "clk_eth_tx": 1000 / 125, "clk_eth_rx": 1000 / 125,
              "eth_txc_clk": 1000 / 125}
-LINE = re.compile(r"Max delay (?:posedge|negedge) \$glbnet\$(\S+)\s+-> (?:posedge|negedge) \$glbnet\$(\S+)\s*: ([\d.]+) ns")
+CLOCK_TO_Q_NS = 0.40                    # TRELLIS_FF at speed grade 8, as nextpnr reports it
+EVENT = re.compile(r"(?:posedge|negedge) (?:\$glbnet\$)?(\S+?)(?:\$TRELLIS_IO_IN)?$")
+
+
+def clock_of(event):
+    match = EVENT.match(event)
+    return match.group(1) if match else None
 
 
 def main():
     if len(sys.argv) != 2:
-        print("usage: crossing_check.py nextpnr.log", file=sys.stderr)
+        print("usage: crossing_check.py report.json", file=sys.stderr)
         return 2
-    text = open(sys.argv[1]).read()
-    if "Routing complete" not in text:
-        print("crossing check: FAIL: the log has no routed timing")
+    with open(sys.argv[1]) as handle:
+        report = json.load(handle)
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        print("crossing check: FAIL: no detailed net timings in the report (--detailed-timing-report)")
         return 1
-    # The estimate before routing is printed too; only the routed figures count.
-    text = text[text.rindex("Routing complete"):]
-    found = LINE.findall(text)
-    if not found:
-        print("crossing check: FAIL: no clock-to-clock delays in the log")
+
+    # CROSSING ARCS
+    # A data crossing must leave a flop and reach the first flop of the other domain within one
+    # destination period, so the synchronizers see a bounded skew. Arcs into LSR are the
+    # asynchronous assertion of a reset synchronizer, whose release is synchronized again.
+    worst = {}
+    resets = collections.Counter()
+    failures = []
+    for net in nets:
+        source = clock_of(net["event"])
+        for endpoint in net["endpoints"]:
+            destination = clock_of(endpoint["event"])
+            if source is None or destination is None or source == destination:
+                continue
+            pair = (source, destination)
+            if endpoint["port"] == "LSR":
+                if "reset" not in endpoint["cell"]:
+                    failures.append(f"{source} -> {destination}: reset arc into {endpoint['cell']}, "
+                                    "not a reset synchronizer")
+                resets[pair] += 1
+                continue
+            if net["port"] != "Q":
+                failures.append(f"{source} -> {destination}: combinational crossing on {net['net']}")
+                continue
+            delay = CLOCK_TO_Q_NS + max(endpoint["delay"])
+            if pair not in worst or delay > worst[pair][0]:
+                worst[pair] = (delay, net["net"])
+    if not worst and not failures:
+        print("crossing check: FAIL: no clock-to-clock arc in the report")
         return 1
-    failed = 0
-    for source, destination, delay in found:
+
+    # BOUNDS
+    for (source, destination), (delay, name) in sorted(worst.items()):
         if destination not in PERIOD_NS:
-            print(f"crossing check: FAIL: no bound for destination {destination}")
-            failed += 1
+            failures.append(f"no bound for destination {destination}")
             continue
         bound = PERIOD_NS[destination]
-        verdict = "ok" if float(delay) <= bound else "FAIL"
-        failed += verdict == "FAIL"
-        print(f"{source:14s} -> {destination:14s} {float(delay):6.2f} ns  bound {bound:6.2f} ns  {verdict}")
-    print(f"crossing check: {len(found)} crossings, {failed} over their bound")
-    return 1 if failed else 0
+        verdict = "ok" if delay <= bound else "FAIL"
+        if verdict == "FAIL":
+            failures.append(f"{source} -> {destination}: {delay:.2f} ns over {bound:.2f} ns on {name}")
+        print(f"{source:14s} -> {destination:14s} {delay:6.2f} ns  bound {bound:6.2f} ns  {verdict}  {name}")
+    for (source, destination), count in sorted(resets.items()):
+        print(f"{source:14s} -> {destination:14s} {count} reset assertion arcs into reset synchronizers")
+    for failure in failures:
+        print(f"crossing check: FAIL: {failure}")
+    print(f"crossing check: {len(worst)} clock pairs with data crossings, {len(failures)} failures")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

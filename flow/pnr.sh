@@ -41,5 +41,5 @@ fi
 ecppack --compress "$out/$top.config" "$out/$top.bit"
 status=0
 python3 "$root/flow/timing_report.py" "$out/report.json" "$out/nextpnr.log" | tee "$out/timing.txt" || status=1
-python3 "$root/flow/crossing_check.py" "$out/nextpnr.log" | tee "$out/crossings.txt" || status=1
+python3 "$root/flow/crossing_check.py" "$out/report.json" | tee "$out/crossings.txt" || status=1
 exit $status
