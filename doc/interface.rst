@@ -61,8 +61,10 @@ Register access
 ===============
 
 The register bus is in the mgmt domain. A master raises ``reg_req`` with the address, the
-write flag and the data, and holds them until ``reg_ack``. Exactly one access is
-outstanding at a time. An access ends with ``reg_error`` when the core domain is in reset,
+write flag and the data, and holds them until ``reg_ack``. It drops ``reg_req`` in the
+cycle in which ``reg_ack`` is high and keeps the write flag and the data valid through that
+cycle, because the mgmt side samples them there and a request still high at the next edge
+starts another access. Exactly one access is outstanding at a time. An access ends with ``reg_error`` when the core domain is in reset,
 when the core PLL is unlocked, or when the core domain is reset while the access is in
 flight. The mgmt side tracks the outstanding access itself, so such an access always ends
 exactly once, and an acknowledge that arrives after the error is dropped. Unmapped
@@ -101,7 +103,7 @@ Offset   Name                    Type  Description
 0x060    DL_LATENCY_MAX          RO
 0x064    DL_LATENCY_LAST         RO
 0x080    SMOOTH_OVERFLOW0..7     CNT   capped windows of engine ``e`` at ``0x080 + 4e``
-0x0A0    SEGMENT_BITS0..7        RO    segment bits of engine ``e`` in the last 256 windows
+0x0A0    SEGMENT_BITS0..7        RO    segment bits of engine ``e`` over the last complete block of 256 windows (sequence numbers 256k to 256k+255)
 0x100    RADIO_RX_OVERFLOW       CNT   RX FIFO full on write
 0x104    RADIO_RX_BF_SLIP        CNT   uplink BF phase out of tolerance
 0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle at its counter position nor marker outside a BF, from the first marker after alignment, or bad marker CRC
