@@ -27,8 +27,8 @@ are real gaps:
 - Deframer (7 lines). An SFD split across two input entries, a header rejected after its
   early checks passed, and `LATE_FRAME`, which cannot count at the default playout
   offset.
-- Fronthaul bridges (6 lines). The RX bridge overflow and drop counters and a discard
+- Fronthaul bridges (5 lines). The RX bridge overflow and drop counters and a discard
   head in the TX link.
 - Single lines: a negative step-offset sum in the compressor, a BF-number difference
   below -19,200 in timing and control, link-alignment output taps 2 and 3, the framer's
-  default state, and a radio TX drop.
+  default state, a radio TX drop and a discard head in the radio TX link.
