@@ -1,6 +1,6 @@
-==============
+===============
 Protocol models
-==============
+===============
 
 Two Murphi models check the protocols whose ordering and replay rules are a main job of
 their block: the link bridge crossing and the deframer with its playout. Both are checked
