@@ -226,51 +226,51 @@ Counterexamples and directed tests
 Each failure below was found by the checker on a variant of the model. The run script
 keeps every variant as an expected failure. Each one must also become a directed test.
 
-=========================  ===================================================================
-Variant                    Scenario found, and the directed test
-=========================  ===================================================================
-bridge_reset_one_side      Planted bug (DR-6): a reset clears only its own half. A core reset
-                           leaves the link half writing into a FIFO whose core half is held.
-                           With that check taken out, a clock loss that clears only the link
-                           half lets the core read the entry that the loss discarded. Test:
-                           stop ``radio_rx`` mid-BF at a non-zero pointer and check that no
-                           beat from before the loss reaches the engines, that
-                           ``RADIO_RX_LOST_CLOCK`` counts once, and that BFs resume at the next
-                           symbol start with no other reset.
-bridge_synchronous_assert  The peer half sees a reset only through two flops. After a core
-                           reset the link half still writes up to two entries into the cleared
-                           FIFO. Fix in the model: asynchronous assertion in both halves. Test:
-                           assert the core reset while the link half writes, and check that no
-                           write is accepted from that cycle and that the first BF after release
-                           has a BF number from after the reset.
-bridge_no_peer_hold        Each side runs as soon as its own reset ends. The link half writes
-                           while the core half is still held. Test: a 2-cycle link reset inside
-                           a 10-cycle core reset, no write accepted until both are released, and
-                           an access in the first cycle after that is delivered.
-bridge_monitor_edge_held   The link edge flop is cleared by the loss reset, so the monitor never
-                           sees the clock return and the link stays muted. Test: stop the
-                           ``fh_rx`` clock until the alarm, restart it, and check that
-                           ``fh_rx_link_up`` returns and the downlink plays at the next symbol
-                           start without any reset.
-deframer_commit_before_fcs Planted bug: the tag is made valid at the header. A bad-FCS frame is
-                           played. Test: one frame with a corrupted FCS, which must count
-                           ``FCS_ERROR`` and ``MISSING_WINDOW`` and mute to the symbol end.
-deframer_tag_kept          The playout point does not invalidate its slot. After a loss, the
-                           window number wraps and a window committed one wrap earlier is
-                           played. In the chip this takes 19,200 windows with no frame for the
-                           slot. Test: commit a window, send idle words only for one 10 ms radio
-                           frame of BF numbers, and check that the window with the same number
-                           is muted and counted missing.
-deframer_tag_kept_on_write A second frame for a committed window overwrites the slot and is then
-                           discarded (late or bad FCS), while the old tag stays valid, so a
-                           half-written window is played. Test: send a window twice, the second
-                           copy with a bad FCS, and check that the window is muted and counted,
-                           never played.
-deframer_two_slots         With two slots the frame of window k+2 is written while window k is
-                           played. Test: an assertion in the testbench that the slot of
-                           ``dfr_wr_addr`` is never the slot being played, over the
-                           ``peer_drift`` case at offsets 320 and 384.
-=========================  ===================================================================
+===========================  ===================================================================
+Variant                      Scenario found, and the directed test
+===========================  ===================================================================
+bridge_reset_one_side        Planted bug (DR-6): a reset clears only its own half. A core reset
+                             leaves the link half writing into a FIFO whose core half is held.
+                             With that check taken out, a clock loss that clears only the link
+                             half lets the core read the entry that the loss discarded. Test:
+                             stop ``radio_rx`` mid-BF at a non-zero pointer and check that no
+                             beat from before the loss reaches the engines, that
+                             ``RADIO_RX_LOST_CLOCK`` counts once, and that BFs resume at the next
+                             symbol start with no other reset.
+bridge_synchronous_assert    The peer half sees a reset only through two flops. After a core
+                             reset the link half still writes up to two entries into the cleared
+                             FIFO. Fix in the model: asynchronous assertion in both halves. Test:
+                             assert the core reset while the link half writes, and check that no
+                             write is accepted from that cycle and that the first BF after release
+                             has a BF number from after the reset.
+bridge_no_peer_hold          Each side runs as soon as its own reset ends. The link half writes
+                             while the core half is still held. Test: a 2-cycle link reset inside
+                             a 10-cycle core reset, no write accepted until both are released, and
+                             an access in the first cycle after that is delivered.
+bridge_monitor_edge_held     The link edge flop is cleared by the loss reset, so the monitor never
+                             sees the clock return and the link stays muted. Test: stop the
+                             ``fh_rx`` clock until the alarm, restart it, and check that
+                             ``fh_rx_link_up`` returns and the downlink plays at the next symbol
+                             start without any reset.
+deframer_commit_before_fcs   Planted bug: the tag is made valid at the header. A bad-FCS frame is
+                             played. Test: one frame with a corrupted FCS, which must count
+                             ``FCS_ERROR`` and ``MISSING_WINDOW`` and mute to the symbol end.
+deframer_tag_kept            The playout point does not invalidate its slot. After a loss, the
+                             window number wraps and a window committed one wrap earlier is
+                             played. In the chip this takes 19,200 windows with no frame for the
+                             slot. Test: commit a window, send idle words only for one 10 ms radio
+                             frame of BF numbers, and check that the window with the same number
+                             is muted and counted missing.
+deframer_tag_kept_on_write   A second frame for a committed window overwrites the slot and is then
+                             discarded (late or bad FCS), while the old tag stays valid, so a
+                             half-written window is played. Test: send a window twice, the second
+                             copy with a bad FCS, and check that the window is muted and counted,
+                             never played.
+deframer_two_slots           With two slots the frame of window k+2 is written while window k is
+                             played. Test: an assertion in the testbench that the slot of
+                             ``dfr_wr_addr`` is never the slot being played, over the
+                             ``peer_drift`` case at offsets 320 and 384.
+===========================  ===================================================================
 
 The late-frame rule, removed from the model, shows no wrong output at the tick scale. It is
 covered by a test instead: with ``PLAYOUT_OFFSET`` at 320, a 256-cycle frame whose SFD is 64
@@ -282,13 +282,13 @@ Results
 
 Run on 15 cores with Rumur v2025.02.02 (``make model``, about 2.5 minutes in all).
 
-=========================  ==========  ============  ========  =================================
-Model                      States      Rules fired   Time      Result
-=========================  ==========  ============  ========  =================================
-bridge                     7,542,852   63,574,004    93 s      pass, 8 cover points hit
-deframer                   2,630       45,148        under 1 s pass, 9 cover points hit
-deframer at spec sizes     6,543       220,254       1 s       pass, 8 cover points hit
-=========================  ==========  ============  ========  =================================
+=========================  ==========  ============  ==========  =================================
+Model                      States      Rules fired   Time        Result
+=========================  ==========  ============  ==========  =================================
+bridge                     7,542,852   63,574,004    93 s        pass, 8 cover points hit
+deframer                   2,630       45,148        under 1 s   pass, 9 cover points hit
+deframer at spec sizes     6,543       220,254       1 s         pass, 8 cover points hit
+=========================  ==========  ============  ==========  =================================
 
 Most of the bridge time is the liveness proof that follows the state search. Every
 expected failure in the table above is reported with its assertion in the same run.
