@@ -54,83 +54,89 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `916c769` with an empty HOME: 25 checks passed and 1 known
-miss, in about 17 minutes while other runs shared the machine.
+on a clean clone of commit `4e28f7a` with an empty HOME: 31 checks passed and none
+failed, in 9 minutes 47 seconds. The commits after it change documents, run records and
+the flow's report scripts only.
 
 | Target | State | Evidence |
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines) and at the chip top in `short` (552 BFs from a slot start, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) and 10 directed cases | CI run |
-| Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 463.3 to 464.8, downlink 552.1 to 553.8 cycles at the pins | CI run |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) and 16 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 463.3 to 464.7, downlink 552.2 to 553.7 cycles at the pins | CI run |
 | Lost frame damages only its symbol | met in `frame_loss` and the model tests | CI run |
-| Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`) and in the link unit test for both RX links | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests and the bridge model | CI run, `runs/formal/model_check.md` |
+| Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`) and fronthaul RX (`fh_rx_cut`, a frame cut by the stop), and in the link unit test | CI run |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model and the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`) | CI run, `runs/formal/model_check.md` |
+| Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift`: two slips, each skipping one BF number and muting one symbol | CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit, the radio TX link half after commit `54f19f7` (214.6 to 245.2 MHz on four seeds) | `runs/ooc/ooc_20261220_9b5d3e5.md` |
-| Whole design placed and routed, every clock met | open: the committed design (`cf52bc2`) is placed on four seeds and its placement estimate meets core on every seed and every clock on seed 4, but routing had not finished when this landed. An earlier working-tree netlist routed fully, with core failing at 37.16 MHz, since fixed | `runs/pnr/pnr_20261220_cf52bc2.md`, `runs/pnr/pnr_20261220_trial_worktree.md` |
+| Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md` |
+| Whole design placed and routed, every clock met | met at commit `e1c312d` on all four seeds (core 64.73 to 67.54 MHz against 49.15, links 185.60 to 249.88 MHz against 150.01), no hold violation, every clock crossing within bound, 54,827 of 83,640 logic cells (66 %), 89 minutes for the whole run | `runs/pnr/pnr_20261220_e1c312d.md`, `runs/pnr/pnr_20261220_871dae0.md` |
+| Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases, remaining gaps listed | `runs/top/coverage_20261220_c63911e.md` |
 | Management MAC, register bus on the FPGA, trace capture with SDRAM controller | not built | |
-
 
 ## Known issues
 
 Each item says why it is open.
 
-1. **Logic size.** The packed design uses 78,120 of 83,640 TRELLIS_COMB cells (93 %),
-   against the requirements' estimate of 52,400 LUTs. Every unit is above its estimate
-   (`runs/ooc/ooc_20261220_9b5d3e5.md`): the engines by about 1.6 times and the framer and
-   deframer by about 7 times. The register bus is tied off in the FPGA top, so logic that
-   only the registers read may be trimmed, and the real figure is higher. This leaves
-   no room for the later growth of the rate controller and the framer (under a tenth
-   each).
-2. **Full place and route not finished on a committed state.** At 93 % of the logic cells
-   router2 stalls at 11,000 to 17,000 overused wires on the committed netlist, and
-   router1, which routed the earlier working-tree netlist in 70 minutes, was still
-   running when this landed. The placement estimate of seed 4 meets every clock, and the
-   RX link halves are the weak clocks on the other seeds because, without the floorplan,
-   nothing keeps them next to their pins. Hold is not analysed by nextpnr-ecp5.
-3. **Management MAC, register access over RGMII and trace capture are not built.** Their
+1. **Logic size against the estimate.** The routed design uses 54,827 logic cells against
+   the requirements' estimate of 52,400 LUTs (`runs/pnr/pnr_20261220_e1c312d.md`). Per
+   unit (`runs/ooc/ooc_20261220_e1c312d.md`) the compressor and decompressor are 12 % and
+   23 % above their estimates, the framer and deframer together 4.3 times theirs (the
+   CRC-32, the ring copy and the byte aligner must each finish a 12-byte entry per cycle)
+   and the radio TX bridge 1.9 times (its packer). The register bus is tied off in the
+   FPGA top, so logic that only the registers read may be trimmed, and the real figure
+   is higher.
+2. **Management MAC, register access over RGMII and trace capture are not built.** Their
    pins are constrained and held at safe levels. The FPGA top ties the register bus off,
-   so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) has no
-   test for the same reason.
-4. **`top-peer_drift` fails (DR-5).** A downlink slip to earlier timing starts the next BF
-   191 cycles after the previous one, which overwrites it in the downlink sample buffer.
-   The specification does not yet say what the radio TX shows across such a slip, and the
-   deframer does not apply the 64-cycle write window with tag clearing yet.
-5. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
-   a test block in CI, and a planted fault fails the proof. On one compressor, four
-   methods gave no decision: k-induction with Yices (the induction step fails at depth
-   6), ABC PDR with every flop compared (undecided after 2,900 s), ABC `dsec` (no result
-   in 900 s) and `equiv_simple` with `equiv_induct` (no result in 1,800 s). The
-   duplicated multipliers make each equality check hard.
-6. **Icarus cannot compile the chip RTL.** The generated package uses unpacked array
-   parameters and Icarus 13 supports neither unpacked nor packed array parameters, and
-   `fhc_link_align.sv` has a construct Icarus rejects. Every chip simulation runs in
-   Verilator, so the four-state run that shows no unknown control output after reset is
-   not done.
-7. **Deframer write port at the cap.** With every segment at the cap the deframer needs
+   so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) and the
+   RGMII receive budget of DR-4 have no test for the same reason.
+3. **Deframer write window.** The specification lets only frames within 64 cycles of the
+   predicted SFD write, and a frame outside it mutes playout and clears every slot tag.
+   The deframer still lets a frame write while its lead is between 8 and 768 cycles.
+   `peer_drift` passes without it, and no case sends a frame far outside the window.
+4. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
+   a test block in CI, and a planted fault fails the proof. On a compressor, k-induction
+   with Yices (the induction step fails at depth 6), ABC PDR (undecided after 2,900 s),
+   ABC `dsec` (no result in 900 s) and `equiv_simple` with `equiv_induct` (no result in
+   1,800 s) gave no decision before the logic cuts, and `flow/equiv_gated_clock.py` on the
+   smaller compressor gave none in 1,500 s.
+5. **Icarus cannot compile the chip RTL.** The generated package and `fhc_crc_pkg.sv` use
+   unpacked array parameters, the deframer builds its tables with functions that return
+   arrays, and the compressor uses a named assignment pattern, none of which Icarus 13
+   accepts. Every chip simulation runs in Verilator, so the four-state run that shows no
+   unknown control output after reset is not done.
+6. **Radio TX bridge hazards.** Three behaviours were kept exactly while the bridge was
+   cut, and no case reaches them: after a TX core reset the link half's head entry is not
+   cleared, so a waiting BF start can be spliced onto the next BF; after a FIFO-full drop
+   inside a BF the link half carries on into the next BF's entries; and a 127-beat BF
+   followed at once by another loses the second BF's first entry, so a payload word is
+   sent as its marker. The sample buffer always delivers 128 beats, so the last needs a
+   fault upstream.
+7. **`LAUNCH_OFFSET` range.** Values below 3 let the framer read a staging word in the
+   cycle it is written, and values above about 250 let a descriptor be overwritten before
+   its frame is sent. The specification limits the register to 3 to 200, but the
+   register does not clamp it.
+8. **Deframer write port at the cap.** With every segment at the cap the deframer needs
    256 writes of 72 bits in each 256-cycle window. `step` and `cap_slow_link` pass with no
-   overflow, but there is no margin. A second write stream would give it.
-8. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
-    between zero words can form an idle-looking run longer than three words and lose
-    words. The frame's FCS catches it, and the frame is counted.
-9. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
+   overflow, but there is no margin.
+9. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
+   between zero words can form an idle-looking run longer than three words and lose
+   words. The frame's FCS catches it, and the frame is counted.
+10. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-10. **Edge floorplan left out.** `flow/floorplan.py` holds the radio bridges at the left
-    edge and the fronthaul bridges at the right edge. At 93 % of the logic cells these
-    regions leave nextpnr's strict legaliser without a legal site for some bridge cells:
-    the static placer spun for over 50 minutes on four seeds, and the analytical placer
-    gave up on a radio RX FIFO cell. Place and route runs without it (`FLOORPLAN` puts it
-    back), so the bridges are placed where the placer puts them.
-11. **Not yet run or built for a release:** the full slot (`make top-slot`), line coverage
-    of the testbench, the netlist smoke test, hold timing (nextpnr-ecp5 reports no hold
-    analysis), timing budgets of the external interfaces, a FIFO high-water register
-    (DR-7 reads the overflow counters instead) and the RGMII receive budget of DR-4. The
-    routed-delay check of the clock crossings (`flow/crossing_check.py`) has run only on
-    the first, working-tree full build, where all nine crossings were within bound.
-12. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+11. **Place and route.** The edge floorplan
+    (`flow/floorplan.py`) stalled nextpnr's legaliser at 93 % fill and is left out; at
+    66 % every clock is met without it, and it was not tried again. Hold was checked only
+    by nextpnr's own analysis, and the timing budgets of the external interfaces are not
+    done.
+12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
+    reads the overflow counters instead), and cases for the coverage gaps listed in
+    `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow, an SFD split across
+    two entries, `LATE_FRAME`). The side-by-side benches that showed each cut unit equal
+    to its earlier version cycle for cycle were run outside the repository and are not
+    committed.
+13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
-

@@ -47,7 +47,8 @@ Info: 4.72 ns logic, 10.53 ns routing
 ```
 
 `flow/crossing_check.py` found every data crossing within one destination period on
-every routed seed. The largest is 2.16 ns from core into fh_tx on seed 4, against 6.67 ns.
+every seed. The closest to its bound is 2.16 ns from core into fh_tx on seed 4, against
+6.67 ns.
 On seed 2:
 
 ```
