@@ -126,11 +126,10 @@ Each item says why it is open.
 10. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-11. **Place and route.** The edge floorplan
-    (`flow/floorplan.py`) stalled nextpnr's legaliser at 93 % fill and is left out; at
-    66 % every clock is met without it, and it was not tried again. Hold was checked only
-    by nextpnr's own analysis, and the timing budgets of the external interfaces are not
-    done.
+11. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
+    legaliser at 93 % fill and is left out. At 66 % every clock is met without it, and it
+    was not tried again. Hold was checked only by nextpnr's own analysis, and the timing
+    budgets of the external interfaces are not done.
 12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
     reads the overflow counters instead), and cases for the coverage gaps listed in
     `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow, an SFD split across
