@@ -65,3 +65,7 @@ delays of the crossings were not checked on it. The cause of the congestion is t
 logic fill, so the fix is to cut logic (framer and deframer first, see
 `runs/ooc/ooc_20261220_9b5d3e5.md`) or to bring back a floorplan with regions that the
 legaliser can fill.
+
+Router1 later routed the same RTL, at commit `871dae0`, on seed 1 with every clock met
+(`pnr_20261220_871dae0.md`), and the design after the logic cuts routed on all four
+seeds (`pnr_20261220_e1c312d.md`).
