@@ -546,6 +546,34 @@ can itself acquire the downlink if its FCS is good. The acquiring frame is commi
 playout starts at the first symbol-start window whose playout point comes after
 acquisition, which can be the acquiring window itself.
 
+The deframer applies the window when a frame's header is accepted while the downlink is
+acquired. Because the counter puts every playout point at the SFD of the acquiring frame
+plus the offset and 128 cycles per BF, the SFD error of a frame with BF number ``b`` and SFD
+time ``t`` is ``t - t0 - 128 (b - b0)``, where ``t0`` and ``b0`` belong to the acquiring frame.
+It is taken modulo 65,536 cycles (512 BFs, which divides 38,400), and the frame is outside
+when the error is below -64 or above 64. A frame outside the window is handled as follows:
+
+* Its header is accepted as usual, and it is written if its header comes 8 to 768 cycles
+  before its playout point by the counter that it slips, as every frame of an acquired
+  downlink is. The decompressors read the slot in play to the end of its window, so a frame
+  outside this range is not written and not committed, although it still acquires the
+  downlink if its FCS is good.
+* Once the verdicts of all frames before it have been given, the deframer commits each of
+  the four slots with BF number 0xFFFF, one per cycle. No playout point carries that
+  number, so every tag is cleared.
+* The downlink timing takes the first of these commits as the slip. It counts
+  ``DL_BF_SLIP``, drops the acquisition and the playing state, and drops any good frame
+  still in its acquisition pipeline. It closes the decompressor gates for the cycle after
+  each clearing commit, which mutes every decompressor at once until the next symbol start
+  and keeps a symbol start from playing a slot that is not yet cleared.
+* The counter runs on without acquisition, so the frame that slipped is not late and
+  acquires at its FCS if the FCS is good.
+
+In the chip the slip comes about 30 cycles after the SFD at the pins. The downlink timing
+also checks every good frame against ``PLAYOUT_OFFSET``. That check agrees with the
+deframer's except after ``PLAYOUT_OFFSET`` is written while acquired, and then the counter
+is acquired again from the good frame without muting or clearing.
+
 At the default offset of 384 cycles a frame inside the SFD window commits at least 64
 cycles before its playout point, so ``LATE_FRAME`` can only count with offsets below 328
 cycles.
@@ -555,17 +583,16 @@ reported. The SFD age grows with the delay while the counter runs on, so the err
 exact. A good frame within 3 cycles after an acquiring one is not checked, which real
 frame spacing never produces.
 
-After a slip the counter starts again at the first playout point after the end of the
-BF being played, so two BF starts are never less than 128 cycles apart. A slip to earlier
-timing therefore skips one BF number, and the radio TX shows one stretched interval
-without that number. The decompressors mute from the slip to the next symbol start,
-because the BF number or the 128-cycle spacing breaks their checks. The downlink sample
-buffer alternates its halves with every BF written, so a skipped number cannot land on
-the half that is still being read.
+After an acquisition the counter starts again at the first playout point after the end of
+the BF being played, so two BF starts are never less than 128 cycles apart. A slip to
+earlier timing therefore skips one BF number, and the radio TX shows one stretched interval
+without that number. The downlink sample buffer alternates its halves with every BF
+written, so a skipped number cannot land on the half that is still being read.
 
-One part of these rules is not implemented yet. The deframer lets a frame write while
-its lead at the header is between 8 and 768 cycles rather than applying the 64-cycle
-window, so an early or late frame does not clear the slot tags.
+A single frame far off its window slips the downlink twice, because the next frame on the
+old schedule is as far off the schedule that the first one acquired. Both frames are
+committed, and playout is bit-exact again from the first symbol start after the second
+acquisition.
 
 Decompressor
 ------------

@@ -242,7 +242,12 @@ module fhc_core_timing
   // pipeline at an acquisition is dropped from the check because its sample is stale.
   localparam int CHECK_DELAY = 3;
 
+  // The deframer reports a slip by clearing every slot tag with BF number 0xFFFF. Frames
+  // still in the check pipeline then belong to the old schedule and are dropped.
   logic dl_acquire;
+  logic tag_clear;
+
+  assign tag_clear = dfr_commit && dfr_commit_bf_number == 16'hFFFF;
 
   logic        sample_valid;
   logic [15:0] sample_bf;
@@ -254,7 +259,7 @@ module fhc_core_timing
     if (!rst_n)
       sample_valid <= 1'b0;
     else
-      sample_valid <= good_frame && !dl_acquire;
+      sample_valid <= good_frame && !dl_acquire && !tag_clear;
   end
 
   always_ff @(posedge clk) begin
@@ -277,7 +282,7 @@ module fhc_core_timing
     if (!rst_n)
       error_valid <= 1'b0;
     else
-      error_valid <= sample_valid && !dl_acquire;
+      error_valid <= sample_valid && !dl_acquire && !tag_clear;
   end
 
   always_ff @(posedge clk) begin
@@ -322,7 +327,7 @@ module fhc_core_timing
     if (!rst_n)
       decide_valid <= 1'b0;
     else
-      decide_valid <= error_valid && !dl_acquire;
+      decide_valid <= error_valid && !dl_acquire && !tag_clear;
   end
 
   always_ff @(posedge clk) begin
@@ -348,7 +353,7 @@ module fhc_core_timing
     acquire_offset <= (offset >= 12'(BF_PER_SLOT)) ? 11'(offset - 12'(BF_PER_SLOT)) : 11'(offset);
   end
 
-  assign dl_acquire = decide_valid && (!dl_acquired || decide_far);
+  assign dl_acquire = decide_valid && !tag_clear && (!dl_acquired || decide_far);
 
   assign dl_launch = dl_pending && dl_timer == 16'd0;
 
@@ -399,6 +404,13 @@ module fhc_core_timing
         dl_cycle <= dl_cycle + 7'd1;
       end
 
+      // A slip at the deframer mutes at once, and the frame that slipped acquires if good
+      if (tag_clear) begin
+        dl_slip <= dl_acquired;
+        dl_acquired <= 1'b0;
+        dl_playing <= 1'b0;
+      end
+
       // A lost fronthaul RX link ends the downlink phase, and the next good frame acquires.
       if (!dl_link_up) begin
         dl_acquired <= 1'b0;
@@ -424,14 +436,16 @@ module fhc_core_timing
 
   // GATE ENABLES
   // The engines run every cycle once the core is out of reset, because discard and muted
-  // BFs keep their schedules going.
+  // BFs keep their schedules going. The decompressor gates close for the cycles after each
+  // tag clear commit, which mutes the decompressors at once until the next symbol start.
+  // That also keeps a symbol start that meets a slot not yet cleared from playing it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compressor_gate_enable <= '0;
       decompressor_gate_enable <= '0;
     end else begin
       compressor_gate_enable <= '1;
-      decompressor_gate_enable <= '1;
+      decompressor_gate_enable <= {8{!tag_clear}};
     end
   end
 

@@ -372,12 +372,37 @@ module fhc_deframer
   logic [9:0]  check_bytes [8];         // whole bytes, then a partial byte flag
   logic [11:0] check_last_byte;         // frame bytes less one
   logic [15:0] check_sfd_time;
+  logic [15:0] check_sfd_error;         // against the acquired schedule, plus 64
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       check_valid <= 1'b0;
     else
       check_valid <= raw_valid;
+  end
+
+  // ACQUIRED SCHEDULE
+  // The downlink counter puts the playout point of every BF at the SFD of the acquiring
+  // frame plus the offset, plus 128 cycles per BF after it, so the SFD error of a frame
+  // needs only that frame's SFD time and BF number. Both are taken modulo 65,536 cycles,
+  // which is 512 BFs and divides the 38,400 BFs of a radio frame, so the BF number wrap
+  // needs no correction.
+  logic        acquired_seen;
+  logic [15:0] schedule_sfd;            // SFD time of the acquiring frame less 64
+  logic [8:0]  schedule_bf;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acquired_seen <= 1'b0;
+    else
+      acquired_seen <= dl_acquired;
+  end
+
+  always_ff @(posedge clk) begin
+    if (dl_acquired && !acquired_seen) begin
+      schedule_sfd <= good_frame_sfd_time - 16'd64;
+      schedule_bf <= good_frame_bf_number[8:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -411,6 +436,7 @@ module fhc_deframer
       check_bf_number <= bf_number;
       check_last_byte <= frame_bytes;
       check_sfd_time <= context_sfd_time;
+      check_sfd_error <= context_sfd_time - schedule_sfd - {bf_number[8:0] - schedule_bf, 7'd0};
     end
   end
 
@@ -494,7 +520,9 @@ module fhc_deframer
   assign residue_match = crc_next == last_residue;
 
   // Writes to the slot of a window are allowed only from 8 cycles before its playout
-  // point back to three windows ahead, so a slot being played is never written.
+  // point back to three windows ahead, so a slot being played is never written. Only a
+  // frame outside the SFD window can fail this, and it is judged by the counter that it
+  // slips, because the decompressors read the slot in play to the end of its window.
   // The lead is taken apart as 128 whole BFs plus the low counter bits, so both bounds
   // are checked on the BF count.
   logic signed [17:0] header_bf_lead;
@@ -533,7 +561,7 @@ module fhc_deframer
                                                                     : check_last_entry - 8'd1;
 
   logic         descriptor_push;
-  logic [83:0]  descriptor_data;        // write allowed, slot, has segments, byte counts
+  logic [84:0]  descriptor_data;        // slip, write allowed, slot, has segments, byte counts
   logic         segment_push;
   logic [97:0]  segment_data;           // abort, last, entry
 
@@ -624,7 +652,8 @@ module fhc_deframer
                                                                           : check_last_entry - 8'd1;
           has_segments <= !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1));
           descriptor_push <= 1'b1;
-          descriptor_data <= {!(dl_acquired && header_outside),
+          descriptor_data <= {dl_acquired && !at_most(18'(check_sfd_error), 18'd128),
+                              !(dl_acquired && header_outside),
                               check_bf_number[2:1],
                               !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1)),
                               check_bytes[7], check_bytes[6], check_bytes[5], check_bytes[4],
@@ -792,7 +821,7 @@ module fhc_deframer
     end
   end
 
-  logic [83:0]  descriptor_queue [4];
+  logic [84:0]  descriptor_queue [4];
   logic [1:0]   descriptor_head, descriptor_tail;
   logic [2:0]   descriptor_used;
   logic         descriptor_pop;
@@ -980,8 +1009,39 @@ module fhc_deframer
   logic         have_sequence;
   logic [15:0]  last_sequence;
 
+  // SLOT TAG CLEAR
+  // A slip clears every slot tag by committing each slot with BF number 0xFFFF, which no
+  // playout point carries, and the downlink timing takes that commit as the slip. The
+  // clear waits for the verdicts of the frames before the slipping one, so no tag of the
+  // old schedule is committed after it.
+  logic       clear_pending;
+  logic [2:0] clear_target;             // frames written before the slipping frame
+  logic [1:0] clear_slot;
+  logic       clear_run;
+
+  assign clear_run = clear_pending && frames_committed == clear_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      clear_slot <= '0;
+    end else if (descriptor_pop && descriptor_queue[descriptor_head][84]) begin
+      clear_pending <= 1'b1;
+      clear_slot <= '0;
+    end else if (clear_run) begin
+      clear_slot <= clear_slot + 2'd1;
+      if (clear_slot == 2'd3)
+        clear_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_pop)
+      clear_target <= frames_written;
+  end
+
   assign verdict = verdict_queue[verdict_head];
-  assign verdict_pop = verdict_used != 3'd0 && frames_committed != frames_written;
+  assign verdict_pop = verdict_used != 3'd0 && frames_committed != frames_written && !clear_run;
   assign verdict_late = dl_acquired && playout_lead(verdict[127:112]) < 25'sd8;
 
   // the write permission of the frame at the head, kept from its descriptor
@@ -1019,6 +1079,8 @@ module fhc_deframer
       sequence_gap <= 1'b0;
       late_frame <= 1'b0;
       frame_received <= 1'b0;
+      if (clear_run)
+        dfr_commit <= 1'b1;
       if (verdict_pop) begin
         frames_committed <= frames_committed + 3'd1;
         if (verdict[145]) begin
@@ -1041,6 +1103,10 @@ module fhc_deframer
   end
 
   always_ff @(posedge clk) begin
+    if (clear_run) begin
+      dfr_commit_slot <= clear_slot;
+      dfr_commit_bf_number <= 16'hFFFF;
+    end
     if (verdict_pop) begin
       dfr_commit_slot <= verdict[114:113];
       dfr_commit_bf_number <= verdict[127:112];

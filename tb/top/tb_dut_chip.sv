@@ -75,4 +75,20 @@ module tb_dut (
     .clk_mgmt_out       (clk_mgmt)
   );
 
+  // PROBES
+  // Downlink slot tags and slip state for the directed cases that check them. Bit 4e + s
+  // is set while slot s of engine e holds a committed window with a real BF number.
+  logic [31:0] probe_real_tags;
+  logic        probe_dl_slip, probe_dl_acquired;
+
+  for (genvar e = 0; e < 8; e++) begin : g_tag_probe
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      assign probe_real_tags[4 * e + s] = chip.g_decompressor[e].decompressor.slot_committed[s]
+                                          && chip.g_decompressor[e].decompressor.slot_bf_number[s] != 16'hFFFF;
+    end
+  end
+
+  assign probe_dl_slip = chip.timing.dl_slip;
+  assign probe_dl_acquired = chip.timing.dl_acquired;
+
 endmodule

@@ -146,4 +146,20 @@ module tb_dut (
   logic unused;
   assign unused = ^{clk_core, clk_sdram, clk_radio_tx, clk_fh_tx, clk_eth_tx, clk_mgmt_fpga, core_pll_locked};
 
+  // PROBES
+  // Downlink slot tags and slip state for the directed cases that check them. Bit 4e + s
+  // is set while slot s of engine e holds a committed window with a real BF number.
+  logic [31:0] probe_real_tags;
+  logic        probe_dl_slip, probe_dl_acquired;
+
+  for (genvar e = 0; e < 8; e++) begin : g_tag_probe
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      assign probe_real_tags[4 * e + s] = fpga.chip.g_decompressor[e].decompressor.slot_committed[s]
+                                          && fpga.chip.g_decompressor[e].decompressor.slot_bf_number[s] != 16'hFFFF;
+    end
+  end
+
+  assign probe_dl_slip = fpga.chip.timing.dl_slip;
+  assign probe_dl_acquired = fpga.chip.timing.dl_acquired;
+
 endmodule

@@ -30,6 +30,9 @@ module tb_fh_peer #(
   int      forward_windows = 0;
   realtime forward_after_time = 0;
   real     timing_ppm = 0.0;       // scripted mode: frame timing offset of a peer that is not syntonized
+  int      early_frame = -1;       // scripted mode: this frame of the case goes early_cycles early,
+  int      early_cycles = 0;       // or right after the previous frame if that ends later
+  realtime early_sfd_time = 0;
 
   // EXPECTED UPLINK FRAMES
   logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
@@ -537,7 +540,8 @@ module tb_fh_peer #(
           sending = -1;
         end
       end else if (scripted && script_next < script_frames
-                   && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)) begin
+                   && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)
+                                   - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)) begin
         sending = script_next;
         send_count = script_count[sending];
         send_total = 3 * send_count;
@@ -554,7 +558,10 @@ module tb_fh_peer #(
         next[23 - 8 * ((send_total - 1) % 3) -: 8] = ~next[23 - 8 * ((send_total - 1) % 3) -: 8];
         frames_corrupted++;
       end
-      if (word_index == 2) rx_sfd_time[send_bfn] = $realtime;
+      if (word_index == 2) begin
+        rx_sfd_time[send_bfn] = $realtime;
+        if (scripted && sending - lead_in_frames == early_frame) early_sfd_time = $realtime;
+      end
       word_index++;
       if (word_index == send_count) begin
         if (!scripted) queue_head++;

@@ -77,6 +77,11 @@ module tb_radio_board #(
   int          tx_error_words = 0;
   int          skipped_bfs = 0;
 
+  // Every marker received, held or compared, in arrival order
+  realtime     marker_log_time [$];
+  int          marker_log_bfn [$];
+  bit          marker_log_mute [$];
+
   initial begin
     for (int l = 0; l < RADIO_LANES; l++) begin
       rotation[l] = 0;
@@ -287,8 +292,11 @@ module tb_radio_board #(
     restart <= 0;
     if (aligned && !restart) begin
       if (rx_position >= 0) begin
-        if (zero_payload && rx_word !== '0) begin
-          fail($sformatf("muted radio TX BF %0d word %0d is %h", rx_bfn, rx_position, rx_word));
+        // A BF muted at once keeps the samples played before the mute, so every bit is
+        // either the expected bit or zero
+        if (zero_payload && (rx_word & ~expected[rx_index][rx_position]) !== '0) begin
+          fail($sformatf("muted radio TX BF %0d word %0d is %h, not the expected %h with bits cleared", rx_bfn,
+                         rx_position, rx_word, expected[rx_index][rx_position]));
           zero_payload = 0;
         end
         if (rx_compare && rx_word !== expected[rx_index][rx_position]) begin
@@ -320,6 +328,9 @@ module tb_radio_board #(
         bad_idles = 0;
         rx_bfn = int'(rx_word[31:16]);
         if (rx_word[13]) muted_bfs++;
+        marker_log_time.push_back($realtime - (2 + receiver.delay[0]) * LINK_PERIOD);
+        marker_log_bfn.push_back(rx_bfn);
+        marker_log_mute.push_back(rx_word[13]);
         rx_position = 1;
         if (!rx_started && expected_bfs > 0 && rx_bfn == int'(expected[0][0][31:16]) && $realtime > case_start_time)
           rx_started = 1;
@@ -344,7 +355,7 @@ module tb_radio_board #(
         rx_active = rx_compare;
         if (rx_compare && rx_word[13] && !expected[rx_index][0][13] && muted_symbols_allowed > 0
             && rx_word[43:14] == expected[rx_index][0][43:14]) begin
-          // muted instead of played: the payload must be zero
+          // muted instead of played: the payload is zero from the mute on
           if (symbol_index(rx_bfn) != last_muted_symbol) begin
             muted_symbols++;
             last_muted_symbol = symbol_index(rx_bfn);

@@ -221,6 +221,8 @@ module tb_top;
     if ($value$plusargs("fh_tx_ppb=%d", value)) fh_tx_ppb = value;
     if ($value$plusargs("lead_in=%d", value)) radio.lead_in = value;
     if ($value$plusargs("peer_timing_ppb=%d", value)) peer.timing_ppm = value / 1000.0;
+    if ($value$plusargs("early_frame=%d", value)) peer.early_frame = value;
+    if ($value$plusargs("early_cycles=%d", value)) peer.early_cycles = value;
     if ($value$plusargs("lost_bfn=%d", value)) peer.lost_bfn = value;
     if ($value$plusargs("corrupt_bfn=%d", value)) peer.corrupt_bfn = value;
     if ($value$plusargs("timeout_bf=%d", value)) timeout_bf = value;
@@ -239,7 +241,7 @@ module tb_top;
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
-    peer.scripted = scenario == "scripted" || scenario == "peer_drift";
+    peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame";
   endtask
 
   // REGISTER ACCESS
@@ -633,6 +635,96 @@ module tb_top;
     scripted_missing_read = 1;
   endtask
 
+  // One frame sent far ahead of its SFD window. The deframer slips at its header, mutes
+  // playout at once and clears every slot tag, and the frame acquires the downlink. The next
+  // frame, still on the old schedule, slips it back, and playout is bit-exact again from
+  // the symbol start at resume_index.
+  task automatic wait_slip(input string name, input realtime sfd, output realtime slip_time);
+    slip_time = 0;
+    while ($realtime < sfd + 300 * CORE_PERIOD && slip_time == 0) begin
+      @(posedge clk_core);
+      if (dut.probe_dl_slip) slip_time = $realtime;
+    end
+    if (slip_time == 0) begin
+      fail($sformatf("no downlink slip within 300 cycles of the SFD of the %s frame", name));
+      return;
+    end
+    $display("[%0.1f ns] downlink slip %.1f cycles after the SFD of the %s frame", $realtime,
+             (slip_time - sfd) / CORE_PERIOD, name);
+    if (slip_time - sfd > 64 * CORE_PERIOD)
+      fail($sformatf("the %s frame slipped %.1f cycles after its SFD, not at its header", name,
+                     (slip_time - sfd) / CORE_PERIOD));
+    repeat (8) @(posedge clk_core);
+    if (dut.probe_real_tags !== '0)
+      fail($sformatf("slot tags %h still hold windows 8 cycles after the slip of the %s frame", dut.probe_real_tags, name));
+  endtask
+
+  task automatic early_frame_case();
+    logic [31:0] value;
+    int      window_bfn = bf_add(radio.first_bfn, 2 * peer.early_frame);
+    int      reference_bfn = bf_add(window_bfn, -12);
+    int      resume_marker, played, muted;
+    realtime early_by, slip_time, mute_from, offset_to_marker, playout, next_sfd;
+    expected_dl_slip = 2;
+    radio.hold_from = 2 * peer.early_frame - 8;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
+
+    // Marker time less SFD time at the pins, less the playout offset, on schedule
+    while (!(radio.tx_marker_seen[reference_bfn] && peer.rx_sfd_time[reference_bfn] > 0)) @(posedge clk_core);
+    offset_to_marker = radio.tx_marker_time[reference_bfn] - peer.rx_sfd_time[reference_bfn]
+                       - playout_offset * CORE_PERIOD;
+
+    // The early frame: the tags of the windows before it are still committed at its SFD
+    while (peer.early_sfd_time == 0) @(posedge clk_core);
+    early_by = peer.rx_sfd_time[bf_add(window_bfn, -2)] + 2 * BF_PERIOD - peer.early_sfd_time;
+    $display("[%0.1f ns] frame of BF %0d sent %.1f cycles ahead of its SFD window", $realtime, window_bfn,
+             early_by / CORE_PERIOD);
+    if (early_by < 96 * CORE_PERIOD)
+      fail($sformatf("the early frame leads by only %.1f cycles", early_by / CORE_PERIOD));
+    if (dut.probe_real_tags === '0) fail("no committed slot tag at the SFD of the early frame");
+    wait_slip("early", peer.early_sfd_time, slip_time);
+    mute_from = peer.early_sfd_time + 64 * CORE_PERIOD;
+
+    // The early frame acquires, then the next frame slips the counter back
+    while (!dut.probe_dl_acquired && peer.rx_sfd_time[bf_add(window_bfn, 2)] == 0) @(posedge clk_core);
+    if (!dut.probe_dl_acquired) fail("the early frame did not acquire the downlink before the next frame");
+    bus_read(REG_DL_BF_SLIP, value);
+    if (value != 1) fail($sformatf("DL_BF_SLIP reads %0d after the early frame, expected 1", value));
+    while (peer.rx_sfd_time[bf_add(window_bfn, 2)] == 0) @(posedge clk_core);
+    next_sfd = peer.rx_sfd_time[bf_add(window_bfn, 2)];
+    wait_slip("next", next_sfd, slip_time);
+    bus_read(REG_DL_BF_SLIP, value);
+    if (value != 2) fail($sformatf("DL_BF_SLIP reads %0d after the next frame, expected 2", value));
+    bus_read(REG_ALARM, value);
+    if (value[3] !== 1'b1) fail($sformatf("ALARM %h without bit 3 after the slips", value));
+    bus_write(REG_ALARM, 32'h8);
+
+    // Radio TX: every BF played to the early SFD, every BF still playing 64 cycles after it
+    // muted up to the symbol start where the comparison resumes
+    while (!radio.resumed) @(posedge clk_core);
+    resume_marker = radio.marker_log_time.size() - 1;
+    if (radio.marker_log_bfn[resume_marker] != radio.resume_bfn)
+      fail($sformatf("radio TX resumed at BF %0d, not %0d", radio.marker_log_bfn[resume_marker], radio.resume_bfn));
+    played = 0;
+    muted = 0;
+    for (int i = 0; i < resume_marker; i++) begin
+      playout = radio.marker_log_time[i] - offset_to_marker;
+      if (playout < peer.early_sfd_time - 8 * BF_PERIOD) continue;
+      if (playout + BF_PERIOD <= peer.early_sfd_time) begin
+        played++;
+        if (radio.marker_log_mute[i]) fail($sformatf("radio TX BF %0d before the early frame is muted", radio.marker_log_bfn[i]));
+      end else if (playout + BF_PERIOD >= mute_from) begin
+        muted++;
+        if (!radio.marker_log_mute[i])
+          fail($sformatf("radio TX BF %0d, playing %.1f cycles after the early SFD, is not muted",
+                         radio.marker_log_bfn[i], (playout - peer.early_sfd_time) / CORE_PERIOD));
+      end
+    end
+    $display("early frame: %0d radio TX BFs played before it, %0d muted from it to the symbol start", played, muted);
+    if (played < 4 || muted < 4) fail("too few radio TX BFs on either side of the early frame");
+    scripted_case();
+  endtask
+
   // Read a register and print it, for counts that the case logs without fixing them
   task automatic show_register(input logic [11:0] address, input string name, output logic [31:0] value);
     bus_read(address, value);
@@ -939,7 +1031,7 @@ module tb_top;
       if (value < expected_dl[3] || value > expected_dl[3] + sequence_gap_allowance)
         fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
                        expected_dl[3] + sequence_gap_allowance));
-      if (scenario == "scripted") begin
+      if (scenario == "scripted" || scenario == "early_frame") begin
         if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
@@ -1075,6 +1167,7 @@ module tb_top;
       "pll_loss": pll_loss();
       "radio_restart": radio_restart();
       "peer_drift": peer_drift();
+      "early_frame": early_frame_case();
       "radio_rx_errors": radio_rx_errors();
       "radio_rx_slip": radio_rx_slip();
       "fh_rx_cut": fh_rx_cut();
