@@ -559,7 +559,7 @@ when the error is below -64 or above 64. A frame outside the window is handled a
   outside this range is not written and not committed, although it still acquires the
   downlink if its FCS is good.
 * Once the verdicts of all frames before it have been given, the deframer commits each of
-  the four slots with BF number 0xFFFF, one per cycle. No playout point carries that
+  the four slots with BF number ``0xFFFF``, one per cycle. No playout point carries that
   number, so every tag is cleared.
 * The downlink timing takes the first of these commits as the slip. It counts
   ``DL_BF_SLIP``, drops the acquisition and the playing state, and drops any good frame
@@ -569,10 +569,12 @@ when the error is below -64 or above 64. A frame outside the window is handled a
 * The counter runs on without acquisition, so the frame that slipped is not late and
   acquires at its FCS if the FCS is good.
 
-In the chip the slip comes about 30 cycles after the SFD at the pins. The downlink timing
-also checks every good frame against ``PLAYOUT_OFFSET``. That check agrees with the
-deframer's except after ``PLAYOUT_OFFSET`` is written while acquired, and then the counter
-is acquired again from the good frame without muting or clearing.
+In the chip the slip comes 20 to 30 cycles after the SFD at the fronthaul RX pins. A BF
+that is playing then is sent with the mute flag, its samples before the slip kept and the
+rest zero. The downlink timing also checks every good frame against ``PLAYOUT_OFFSET``.
+That check agrees with the deframer's except after ``PLAYOUT_OFFSET`` is written while
+acquired. The counter is then acquired again from the good frame without the tag clear,
+and the decompressors mute from the next BF start, whose spacing breaks their checks.
 
 At the default offset of 384 cycles a frame inside the SFD window commits at least 64
 cycles before its playout point, so ``LATE_FRAME`` can only count with offsets below 328
