@@ -816,9 +816,9 @@ module tb_top;
     expected_ul_slip = 1;
     expected_dl_slip = 1;
     check_spacing = 0;
-    // The deframer does not yet write a frame that leads its playout point by more than
-    // 768 cycles, so the frame that acquires the downlink after the jump can be lost and
-    // the next committed frame counts a sequence gap.
+    // The deframer does not write a frame that leads its playout point by more than 768
+    // cycles of the counter it slips, so the frame that acquires the downlink after the
+    // jump can be lost and the next committed frame counts a sequence gap.
     sequence_gap_allowance = 1;
     check_missing_window = 0;
     check_frames_rx = 0;
