@@ -60,8 +60,8 @@ it names another run.
      - medium
      - The peer shares the reference. A peer that does not makes the deframer slip one
        BF and count it.
-     - ``tb/top`` case ``peer_drift`` (2,000 ppm BF timing offset)
-     - passes (``peer_drift``): two slips at 2,000 ppm, each counted, skipping one BF number at the radio TX and muting one symbol, bit-exact from the next symbol start. The deframer's 64-cycle write window with tag clearing is not built yet
+     - ``tb/top`` cases ``peer_drift`` (2,000 ppm BF timing offset) and ``early_frame``
+     - passes (``peer_drift``): two slips at 2,000 ppm, each counted, skipping one BF number at the radio TX and muting one symbol, bit-exact from the next symbol start. ``early_frame``: a frame 145 cycles early slips at once, clears every slot tag and mutes playout
    * - DR-6
      - Resetting only the link half of a FIFO with both pointers at 21 leaves 11 stale
        words readable, and a short mgmt reset leaves an acknowledge high.

@@ -10,7 +10,7 @@ for tool in iverilog vvp verilator python3; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
 
-models=("$root"/sim/ecp5/{EHXPLLL,ECLKSYNCB,CLKDIVF,DELAYF,DELAYG,IDDRX2F,ODDRX2F}.sv "$tb/ODDRX1F.sv")
+models=("$root"/sim/ecp5/{EHXPLLL,ECLKSYNCB,CLKDIVF,DELAYF,DELAYG,IDDRX2F,ODDRX2F,ODDRX1F}.sv)
 bench=("$tb/tb_link_driver.sv" "$tb/tb_link_monitors.sv" "$tb/tb_fpga_top.sv")
 stub=("$tb/fhc_chip_top_stub.sv")
 fpga=("$root"/rtl/fpga/*.sv)

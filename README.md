@@ -62,12 +62,12 @@ the flow's report scripts only.
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) and 16 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) and 17 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 463.3 to 464.7, downlink 552.2 to 553.7 cycles at the pins | CI run |
 | Lost frame damages only its symbol | met in `frame_loss` and the model tests | CI run |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`) and fronthaul RX (`fh_rx_cut`, a frame cut by the stop), and in the link unit test | CI run |
 | Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model and the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`) | CI run, `runs/formal/model_check.md` |
-| Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift`: two slips, each skipping one BF number and muting one symbol | CI run |
+| Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
 | Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md` |
@@ -91,10 +91,12 @@ Each item says why it is open.
    pins are constrained and held at safe levels. The FPGA top ties the register bus off,
    so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) and the
    RGMII receive budget of DR-4 have no test for the same reason.
-3. **Deframer write window.** The specification lets only frames within 64 cycles of the
-   predicted SFD write, and a frame outside it mutes playout and clears every slot tag.
-   The deframer still lets a frame write while its lead is between 8 and 768 cycles.
-   `peer_drift` passes without it, and no case sends a frame far outside the window.
+3. **Slot tag at header acceptance.** The specification says a frame clears its slot's
+   tag when its header is accepted, but the RTL clears tags only at the playout point and
+   on a slip. A duplicate of a committed window that then fails its FCS would leave the
+   old tag valid over a half-written slot. No case sends such a duplicate. The slip clear
+   itself travels to the decompressors as four commits with BF number 0xFFFF, an in-band
+   signal that a dedicated port would replace.
 4. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On a compressor, k-induction
    with Yices (the induction step fails at depth 6), ABC PDR (undecided after 2,900 s),
@@ -130,12 +132,17 @@ Each item says why it is open.
     legaliser at 93 % fill and is left out. At 66 % every clock is met without it, and it
     was not tried again. Hold was checked only by nextpnr's own analysis, and the timing
     budgets of the external interfaces are not done.
-12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
+12. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
+    expected bit or zero), not sample by sample. The FPGA level of the top-level bench
+    (`tb/top/run.sh <case> verilator fpga`) compiles but stops at its first register
+    access, because the FPGA top ties the register bus off (item 2). CI runs the chip
+    level and a separate FPGA-top smoke test.
+13. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
     reads the overflow counters instead), and cases for the coverage gaps listed in
     `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow, an SFD split across
     two entries, `LATE_FRAME`). The side-by-side benches that showed each cut unit equal
     to its earlier version cycle for cycle were run outside the repository and are not
     committed.
-13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+14. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
