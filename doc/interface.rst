@@ -146,6 +146,7 @@ PLAYOUT_OFFSET written                          applies at the next downlink acq
 Register access while core is in reset          ends with ``reg_error``
 Core reset during an access                     the access ends once with ``reg_error``
 Deframer and playout on one window slot         the deframer writes only slots not being played
+Frame outside the 64-cycle SFD window           slip, every slot tag cleared by commits with BF number 0xFFFF, playout muted at once
 Smoothing RAM write and framer read             on different slots, the ring keeps them apart
 Sample buffer write and read on one bank        never in the same cycle on one address, by the read phase
 Framer staging write and send read              apart for LAUNCH_OFFSET of 3 or more; at 0 to 2 the read can meet the write
