@@ -54,9 +54,8 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `4e28f7a` with an empty HOME: 31 checks passed and none
-failed, in 9 minutes 47 seconds. The commits after it change documents, run records and
-the flow's report scripts only.
+on a clean clone of commit `292f355` with an empty HOME: 32 checks passed and none
+failed, in 7 minutes 32 seconds.
 
 | Target | State | Evidence |
 | --- | --- | --- |
