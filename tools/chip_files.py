@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the chip RTL source list in compile order (package first, no FPGA tree)."""
+"""Print the chip RTL source list in compile order (packages first, no FPGA tree)."""
 import pathlib
 import sys
 
@@ -9,8 +9,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 def chip_files(root=ROOT):
     rtl = root / "rtl"
     files = sorted(p for p in rtl.rglob("*.sv") if "fpga" not in p.relative_to(rtl).parts)
+    # Packages go ahead of their users, because Icarus resolves imports in file order.
     package = rtl / "common" / "fhc_pkg.sv"
-    ordered = [package] + [p for p in files if p != package]
+    packages = [package] + [p for p in files if p.name.endswith("_pkg.sv") and p != package]
+    ordered = packages + [p for p in files if p not in packages]
     return [str(p) for p in ordered if p.exists()]
 
 
