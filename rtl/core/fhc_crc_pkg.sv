@@ -27,14 +27,14 @@ package fhc_crc_pkg;
   endfunction
 
   // XOR MATRICES
-  // Row i selects the state and data bits whose XOR gives output bit i.
-  typedef logic [127:0] crc32_matrix_t [32];   // state in [127:96], data in [95:0]
-  typedef logic [159:0] crc16_matrix_t [16];   // state in [159:144], data in [143:0]
+  // Row i selects the state and data bits whose XOR gives output bit i. The rows are
+  // packed into one vector, row i at [W*i +: W], because Icarus takes no array parameter.
+  localparam int CRC32_ROW = 128;   // state in [127:96], data in [95:0]
+  localparam int CRC16_ROW = 160;   // state in [159:144], data in [143:0]
 
-  function automatic crc32_matrix_t crc32_matrix(int bytes);
-    crc32_matrix_t rows;
-    for (int i = 0; i < 32; i++)
-      rows[i] = '0;
+  function automatic logic [32*CRC32_ROW-1:0] crc32_matrix(int bytes);
+    logic [32*CRC32_ROW-1:0] rows;
+    rows = '0;
     for (int j = 0; j < 128; j++) begin
       logic [31:0] column;
       if (j >= 96)
@@ -42,15 +42,14 @@ package fhc_crc_pkg;
       else
         column = crc32_serial(32'd0, 96'd1 << j, bytes);
       for (int i = 0; i < 32; i++)
-        rows[i] = rows[i] | (128'(column[i]) << j);
+        rows[CRC32_ROW*i + j] = column[i];
     end
     return rows;
   endfunction
 
-  function automatic crc16_matrix_t crc16_matrix(int bits);
-    crc16_matrix_t rows;
-    for (int i = 0; i < 16; i++)
-      rows[i] = '0;
+  function automatic logic [16*CRC16_ROW-1:0] crc16_matrix(int bits);
+    logic [16*CRC16_ROW-1:0] rows;
+    rows = '0;
     for (int j = 0; j < 160; j++) begin
       logic [15:0] column;
       if (j >= 144)
@@ -58,31 +57,33 @@ package fhc_crc_pkg;
       else
         column = crc16_serial(16'd0, 144'd1 << j, bits);
       for (int i = 0; i < 16; i++)
-        rows[i] = rows[i] | (160'(column[i]) << j);
+        rows[CRC16_ROW*i + j] = column[i];
     end
     return rows;
   endfunction
 
-  localparam crc32_matrix_t CRC32_BYTES1 = crc32_matrix(1);
-  localparam crc32_matrix_t CRC32_BYTES2 = crc32_matrix(2);
-  localparam crc32_matrix_t CRC32_BYTES3 = crc32_matrix(3);
-  localparam crc32_matrix_t CRC32_BYTES4 = crc32_matrix(4);
-  localparam crc32_matrix_t CRC32_BYTES12 = crc32_matrix(12);
-  localparam crc16_matrix_t CRC16_BITS32 = crc16_matrix(32);
-  localparam crc16_matrix_t CRC16_BITS112 = crc16_matrix(112);
-  localparam crc16_matrix_t CRC16_BITS144 = crc16_matrix(144);
+  localparam logic [32*CRC32_ROW-1:0] CRC32_BYTES1 = crc32_matrix(1);
+  localparam logic [32*CRC32_ROW-1:0] CRC32_BYTES2 = crc32_matrix(2);
+  localparam logic [32*CRC32_ROW-1:0] CRC32_BYTES3 = crc32_matrix(3);
+  localparam logic [32*CRC32_ROW-1:0] CRC32_BYTES4 = crc32_matrix(4);
+  localparam logic [32*CRC32_ROW-1:0] CRC32_BYTES12 = crc32_matrix(12);
+  localparam logic [16*CRC16_ROW-1:0] CRC16_BITS32 = crc16_matrix(32);
+  localparam logic [16*CRC16_ROW-1:0] CRC16_BITS112 = crc16_matrix(112);
+  localparam logic [16*CRC16_ROW-1:0] CRC16_BITS144 = crc16_matrix(144);
 
-  function automatic logic [31:0] crc32_apply(crc32_matrix_t rows, logic [31:0] crc, logic [95:0] data);
+  function automatic logic [31:0] crc32_apply(logic [32*CRC32_ROW-1:0] rows, logic [31:0] crc,
+                                              logic [95:0] data);
     logic [31:0] next;
     for (int i = 0; i < 32; i++)
-      next[i] = ^({crc, data} & rows[i]);
+      next[i] = ^({crc, data} & rows[CRC32_ROW*i +: CRC32_ROW]);
     return next;
   endfunction
 
-  function automatic logic [15:0] crc16_apply(crc16_matrix_t rows, logic [15:0] crc, logic [143:0] data);
+  function automatic logic [15:0] crc16_apply(logic [16*CRC16_ROW-1:0] rows, logic [15:0] crc,
+                                              logic [143:0] data);
     logic [15:0] next;
     for (int i = 0; i < 16; i++)
-      next[i] = ^({crc, data} & rows[i]);
+      next[i] = ^({crc, data} & rows[CRC16_ROW*i +: CRC16_ROW]);
     return next;
   endfunction
 
