@@ -61,38 +61,37 @@ module fhc_deframer
     return state;
   endfunction
 
-  typedef logic [31:0] residue_table_t [16];
-
-  function automatic residue_table_t residue_table();
-    residue_table_t residues;
+  // Each table is one flat vector with entry i at [S*i +: W], because Icarus takes no
+  // array parameter. The stride S is a power of two so that a lookup only shifts.
+  function automatic logic [16*32-1:0] residue_table();
+    logic [16*32-1:0] residues;
     for (int offset = 0; offset < 16; offset++)
-      residues[offset] = (offset < 12) ? crc32_serial(FCS_GOOD, 96'd0, 11 - offset) : 32'd0;
+      residues[32*offset +: 32] = (offset < 12) ? crc32_serial(FCS_GOOD, 96'd0, 11 - offset)
+                                                : 32'd0;
     return residues;
   endfunction
 
   // FRAME LENGTH TABLES
-  typedef logic [6:0] thirds_table_t [128];
-
-  function automatic thirds_table_t thirds_table();
-    thirds_table_t thirds;
+  function automatic logic [128*8-1:0] thirds_table();
+    logic [128*8-1:0] thirds;
+    thirds = '0;
     for (int value = 0; value < 128; value++)
-      thirds[value] = {5'(value / 3), 2'(value % 3)};
+      thirds[8*value +: 7] = {5'(value / 3), 2'(value % 3)};
     return thirds;
   endfunction
 
-  typedef logic [8:0] times_21_table_t [16];
-
-  function automatic times_21_table_t times_21_table();
-    times_21_table_t products;
+  function automatic logic [16*16-1:0] times_21_table();
+    logic [16*16-1:0] products;
+    products = '0;
     for (int value = 0; value < 16; value++)
-      products[value] = 9'(21 * value);
+      products[16*value +: 9] = 9'(21 * value);
     return products;
   endfunction
 
   localparam logic [31:0] CRC_PRESET = crc32_back(32'hFFFFFFFF, {{7{8'h55}}, 8'hD5});
-  localparam residue_table_t FCS_RESIDUE = residue_table();
-  localparam thirds_table_t THIRDS = thirds_table();       // quotient and remainder by 3
-  localparam times_21_table_t TIMES_21 = times_21_table();
+  localparam logic [16*32-1:0] FCS_RESIDUE = residue_table();
+  localparam logic [128*8-1:0] THIRDS = thirds_table();   // quotient and remainder by 3
+  localparam logic [16*16-1:0] TIMES_21 = times_21_table();
 
   // HELPERS
 
@@ -552,8 +551,8 @@ module fhc_deframer
   assign {quarter_high, quarter_low} = check_last_byte[11:2];
   assign third_sum = 7'(quarter_high) + 7'(quarter_low);
 
-  assign {third_quotient, third_remainder} = THIRDS[third_sum];
-  assign high_thirds = TIMES_21[quarter_high];
+  assign {third_quotient, third_remainder} = THIRDS[8*third_sum +: 7];
+  assign high_thirds = TIMES_21[16*quarter_high +: 9];
 
   assign check_last_entry = 8'(high_thirds + 9'(third_quotient));
   assign check_last_offset = {third_remainder, check_last_byte[1:0]};
@@ -639,7 +638,7 @@ module fhc_deframer
         if (check_ok) begin
           frame_open <= 1'b1;
           total_known <= 1'b1;
-          total_less <= {check_last_entry, THIRDS[7'(check_last_offset)][3:2]};
+          total_less <= {check_last_entry, THIRDS[8*check_last_offset + 2 +: 2]};
           frame_sequence <= check_sequence;
           frame_bf_number <= check_bf_number;
           frame_length <= check_length;
@@ -647,7 +646,7 @@ module fhc_deframer
           fcs_entry <= check_fcs_entry;
           last_entry <= check_last_entry;
           last_keep <= ~(12'hFFF >> (check_last_offset + 4'd1));
-          last_residue <= FCS_RESIDUE[check_last_offset];
+          last_residue <= FCS_RESIDUE[32*check_last_offset +: 32];
           last_segment_entry <= !at_most(18'(check_last_offset), 18'd3) ? check_last_entry
                                                                           : check_last_entry - 8'd1;
           has_segments <= !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1));
