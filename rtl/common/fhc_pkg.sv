@@ -56,8 +56,19 @@ package fhc_pkg;
   localparam int RC_STEP_NOMINAL_R2 = 14;
   localparam int RC_STEP_NOMINAL_R4 = 26;
 
-  localparam int SYMBOL_BF [7] = '{276, 274, 274, 274, 274, 274, 274};
-  localparam logic signed [17:0] W_INIT [6] = '{18'sd33579, -18'sd48423, 18'sd50923, -18'sd39761, 18'sd22000, -18'sd7193};
-  localparam logic [11:0] STEP_TABLE [32] = '{12'd1, 12'd2, 12'd3, 12'd4, 12'd5, 12'd6, 12'd8, 12'd10, 12'd12, 12'd16, 12'd20, 12'd24, 12'd32, 12'd40, 12'd48, 12'd64, 12'd80, 12'd96, 12'd128, 12'd160, 12'd192, 12'd256, 12'd320, 12'd384, 12'd512, 12'd640, 12'd768, 12'd1024, 12'd1280, 12'd1536, 12'd2048, 12'd2560};
+  localparam logic [223:0] SYMBOL_BF_FLAT = {32'd274, 32'd274, 32'd274, 32'd274, 32'd274, 32'd274, 32'd276};
+  function automatic int symbol_bf(int index);
+    return SYMBOL_BF_FLAT[32 * index +: 32];
+  endfunction
+
+  localparam logic [191:0] W_INIT_FLAT = {-32'sd7193, 32'd22000, -32'sd39761, 32'd50923, -32'sd48423, 32'd33579};
+  function automatic logic signed [17:0] w_init(int index);
+    return W_INIT_FLAT[32 * index +: 18];
+  endfunction
+
+  localparam logic [511:0] STEP_TABLE_FLAT = {16'd2560, 16'd2048, 16'd1536, 16'd1280, 16'd1024, 16'd768, 16'd640, 16'd512, 16'd384, 16'd320, 16'd256, 16'd192, 16'd160, 16'd128, 16'd96, 16'd80, 16'd64, 16'd48, 16'd40, 16'd32, 16'd24, 16'd20, 16'd16, 16'd12, 16'd10, 16'd8, 16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd1};
+  function automatic logic [11:0] step_table(int index);
+    return STEP_TABLE_FLAT[16 * index +: 12];
+  endfunction
 
 endpackage

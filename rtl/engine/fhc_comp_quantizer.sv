@@ -28,7 +28,7 @@ module fhc_comp_quantizer
   logic [10:0] table_half [32];
 
   for (genvar i = 0; i < 32; i++) begin : g_table
-    localparam int unsigned STEP = int'(STEP_TABLE[i]);
+    localparam int unsigned STEP = int'(step_table(i));
     localparam int unsigned SHIFT = trailing_zeros(STEP);
     localparam int unsigned ODD = STEP >> SHIFT;
 

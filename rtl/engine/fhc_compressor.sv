@@ -274,7 +274,7 @@ module fhc_compressor
   // Sign-LMS moves a coefficient by MU = 8. Bits 17:3 count up or down by one, and at the
   // clamp they stay where they are while bits 2:0 go to all ones or all zeros.
   for (genvar j = 0; j < TAPS; j++) begin : g_update
-    localparam logic [17:0] INIT = W_INIT[j];
+    localparam logic [17:0] INIT = w_init(j);
 
     logic move, down, at_end, count;
 
@@ -690,8 +690,10 @@ module fhc_compressor
 
   always_ff @(posedge engine_clk) begin
     rice_hold_13  <= c12.raw && !c12.restart;
-    pending_13    <= '{valid: !muted_12, direction: direction_12, nonzero: recon_12 != 15'sd0,
-                       recon: recon_12};
+    pending_13.valid     <= !muted_12;
+    pending_13.direction <= direction_12;
+    pending_13.nonzero   <= recon_12 != 15'sd0;
+    pending_13.recon     <= recon_12;
     rice_13       <= rice_next;
     recon_sample  <= muted_12 ? 15'd0 : recon_12;
   end

@@ -59,7 +59,7 @@ module fhc_decomp_datapath
 
   always_ff @(posedge clk)
     for (int j = 0; j < TAPS; j++) begin
-      w_d[j] <= d_restart ? W_INIT[j] : coef_t'(state_read_data[j][35:18]);
+      w_d[j] <= d_restart ? w_init(j) : coef_t'(state_read_data[j][35:18]);
       h_d[j] <= d_restart ? '0 : hist_t'(state_read_data[j][17:2]);
       h_zero_d[j] <= d_restart || state_read_data[j][1];
     end
@@ -74,14 +74,15 @@ module fhc_decomp_datapath
     for (int j = 0; j < TAPS; j++)
       product[j] <= w_d[j] * h_d[j];
 
-  always_ff @(posedge clk) begin
-    w_e1 <= w_d;  h_e1 <= h_d;
-    w_e2 <= w_e1; h_e2 <= h_e1;
-    w_e3 <= w_e2; h_e3 <= h_e2;
-    h_zero_e1 <= h_zero_d;
-    h_zero_e2 <= h_zero_e1;
-    h_zero_e3 <= h_zero_e2;
-  end
+  always_ff @(posedge clk)
+    for (int j = 0; j < TAPS; j++) begin
+      w_e1[j] <= w_d[j];  h_e1[j] <= h_d[j];
+      w_e2[j] <= w_e1[j]; h_e2[j] <= h_e1[j];
+      w_e3[j] <= w_e2[j]; h_e3[j] <= h_e2[j];
+      h_zero_e1[j] <= h_zero_d[j];
+      h_zero_e2[j] <= h_zero_e1[j];
+      h_zero_e3[j] <= h_zero_e2[j];
+    end
 
   // STAGE E2: PAIR SUMS
   logic signed [35:0] pair [3];
@@ -99,7 +100,7 @@ module fhc_decomp_datapath
 
   always_ff @(posedge clk) begin
     q_e3          <= item_q;
-    step_e3       <= STEP_TABLE[item_step];
+    step_e3       <= step_table(int'(item_step));
     raw_e3        <= item_raw;
     mute_e3       <= item_mute;
     cycle_e3      <= item_cycle[3:0];

@@ -460,7 +460,7 @@ module fhc_decomp_decoder
 
   always_ff @(posedge clk) begin
     e1_cycle  <= d_cycle[3:0];
-    e1_kind   <= d_valid ? kind : ITEM_MUTE;
+    e1_kind   <= item_kind_t'(d_valid ? kind : ITEM_MUTE);
     e1_error  <= error_now;
     e1_view   <= view;
     e1_first_raw <= first_raw_sample;
@@ -470,7 +470,7 @@ module fhc_decomp_decoder
     e1_sum      <= d_sum;
   end
 
-  assign e1_item = e1_error ? ITEM_MUTE : e1_kind;
+  assign e1_item = item_kind_t'(e1_error ? ITEM_MUTE : e1_kind);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [VIEW-1:0] code_tail;

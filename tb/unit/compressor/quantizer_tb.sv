@@ -26,7 +26,7 @@ module quantizer_tb;
 
   task automatic check(int r, int index);
     int d, expect_magnitude;
-    d = int'(STEP_TABLE[index]);
+    d = int'(step_table(index));
     expect_magnitude = ((r < 0 ? -r : r) + d / 2) / d;
     if (magnitude != 16'(expect_magnitude) || product != 16'(expect_magnitude * d)
         || negative != (r < 0)) begin
