@@ -379,12 +379,14 @@ module fhc_framer
 
   assign item_space = 3'(queue_fill) + 3'(fetch_valid) <= 3'(pack_accept) + 3'd1;
 
-  function automatic logic now_before(logic [15:0] time_point);
-    return (now - time_point) >= 16'h8000;
+  // The time is an argument because an event-driven simulator re-evaluates a continuous
+  // assignment only when an operand changes, not a signal that a function reads itself.
+  function automatic logic now_before(logic [15:0] current, logic [15:0] time_point);
+    return (current - time_point) >= 16'h8000;
   endfunction
 
   logic launch_due;
-  assign launch_due = frames_ready != frames_sent && !now_before(desc_launch[frames_sent[0]]);
+  assign launch_due = frames_ready != frames_sent && !now_before(now, desc_launch[frames_sent[0]]);
 
   logic segment_ready;
   assign segment_ready = copied[send_parity][send_engine];
