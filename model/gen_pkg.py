@@ -17,11 +17,12 @@ def localparam(name, value, width=None):
 def table(name, accessor, kind, width, values):
     """A table as one flat vector and its accessor function.
 
-    Icarus takes neither unpacked nor packed array parameters, so the tables are flat. Entry
-    i sits at [stride*i +: width] with a power-of-two stride, so that a lookup with a
-    variable index shifts and does not multiply.
+    Icarus takes neither unpacked nor packed array parameters, so each table is a flat
+    vector with entry i at [stride*i +: width]. The accessor unpacks it into a local array,
+    so that a lookup with a variable index elaborates into the same ROM as an array.
     """
     stride = 1 << (width - 1).bit_length()
+    index_bits = max(1, (len(values) - 1).bit_length())
 
     def literal(v):
         if not -(1 << (width - 1)) <= v < (1 << width):
@@ -30,8 +31,11 @@ def table(name, accessor, kind, width, values):
     entries = ", ".join(literal(v) for v in reversed(values))
     return [
         f"  localparam logic [{stride * len(values) - 1}:0] {name}_FLAT = {{{entries}}};",
-        f"  function automatic {kind} {accessor}(int index);",
-        f"    return {name}_FLAT[{stride} * index +: {width}];",
+        f"  function automatic {kind} {accessor}(logic [{index_bits - 1}:0] index);",
+        f"    {kind} entries [{len(values)}];",
+        f"    for (int i = 0; i < {len(values)}; i++)",
+        f"      entries[i] = {name}_FLAT[{stride} * i +: {width}];",
+        "    return entries[index];",
         "  endfunction",
         "",
     ]

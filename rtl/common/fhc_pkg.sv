@@ -57,18 +57,27 @@ package fhc_pkg;
   localparam int RC_STEP_NOMINAL_R4 = 26;
 
   localparam logic [223:0] SYMBOL_BF_FLAT = {32'd274, 32'd274, 32'd274, 32'd274, 32'd274, 32'd274, 32'd276};
-  function automatic int symbol_bf(int index);
-    return SYMBOL_BF_FLAT[32 * index +: 32];
+  function automatic int symbol_bf(logic [2:0] index);
+    int entries [7];
+    for (int i = 0; i < 7; i++)
+      entries[i] = SYMBOL_BF_FLAT[32 * i +: 32];
+    return entries[index];
   endfunction
 
   localparam logic [191:0] W_INIT_FLAT = {-32'sd7193, 32'd22000, -32'sd39761, 32'd50923, -32'sd48423, 32'd33579};
-  function automatic logic signed [17:0] w_init(int index);
-    return W_INIT_FLAT[32 * index +: 18];
+  function automatic logic signed [17:0] w_init(logic [2:0] index);
+    logic signed [17:0] entries [6];
+    for (int i = 0; i < 6; i++)
+      entries[i] = W_INIT_FLAT[32 * i +: 18];
+    return entries[index];
   endfunction
 
   localparam logic [511:0] STEP_TABLE_FLAT = {16'd2560, 16'd2048, 16'd1536, 16'd1280, 16'd1024, 16'd768, 16'd640, 16'd512, 16'd384, 16'd320, 16'd256, 16'd192, 16'd160, 16'd128, 16'd96, 16'd80, 16'd64, 16'd48, 16'd40, 16'd32, 16'd24, 16'd20, 16'd16, 16'd12, 16'd10, 16'd8, 16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd1};
-  function automatic logic [11:0] step_table(int index);
-    return STEP_TABLE_FLAT[16 * index +: 12];
+  function automatic logic [11:0] step_table(logic [4:0] index);
+    logic [11:0] entries [32];
+    for (int i = 0; i < 32; i++)
+      entries[i] = STEP_TABLE_FLAT[16 * i +: 12];
+    return entries[index];
   endfunction
 
 endpackage

@@ -95,7 +95,7 @@ module fhc_core_timing
     for (int s = 0; s < 7; s++) begin
       if (offset == 11'(start))
         symbol_start_at = 1'b1;
-      start += symbol_bf(s);
+      start += symbol_bf(3'(s));
     end
   endfunction
 

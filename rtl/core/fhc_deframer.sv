@@ -62,7 +62,8 @@ module fhc_deframer
   endfunction
 
   // Each table is one flat vector with entry i at [S*i +: W], because Icarus takes no
-  // array parameter. The stride S is a power of two so that a lookup only shifts.
+  // array parameter. A lookup unpacks it into a local array, so that it elaborates into
+  // the same ROM as an array constant.
   function automatic logic [16*32-1:0] residue_table();
     logic [16*32-1:0] residues;
     for (int offset = 0; offset < 16; offset++)
@@ -92,6 +93,27 @@ module fhc_deframer
   localparam logic [16*32-1:0] FCS_RESIDUE = residue_table();
   localparam logic [128*8-1:0] THIRDS = thirds_table();   // quotient and remainder by 3
   localparam logic [16*16-1:0] TIMES_21 = times_21_table();
+
+  function automatic logic [31:0] residue_entry(logic [3:0] offset);
+    logic [31:0] entries [16];
+    for (int i = 0; i < 16; i++)
+      entries[i] = FCS_RESIDUE[32*i +: 32];
+    return entries[offset];
+  endfunction
+
+  function automatic logic [6:0] thirds_entry(logic [6:0] value);
+    logic [6:0] entries [128];
+    for (int i = 0; i < 128; i++)
+      entries[i] = THIRDS[8*i +: 7];
+    return entries[value];
+  endfunction
+
+  function automatic logic [8:0] times_21_entry(logic [3:0] value);
+    logic [8:0] entries [16];
+    for (int i = 0; i < 16; i++)
+      entries[i] = TIMES_21[16*i +: 9];
+    return entries[value];
+  endfunction
 
   // HELPERS
 
@@ -551,8 +573,8 @@ module fhc_deframer
   assign {quarter_high, quarter_low} = check_last_byte[11:2];
   assign third_sum = 7'(quarter_high) + 7'(quarter_low);
 
-  assign {third_quotient, third_remainder} = THIRDS[8*third_sum +: 7];
-  assign high_thirds = TIMES_21[16*quarter_high +: 9];
+  assign {third_quotient, third_remainder} = thirds_entry(third_sum);
+  assign high_thirds = times_21_entry(quarter_high);
 
   assign check_last_entry = 8'(high_thirds + 9'(third_quotient));
   assign check_last_offset = {third_remainder, check_last_byte[1:0]};
@@ -638,7 +660,7 @@ module fhc_deframer
         if (check_ok) begin
           frame_open <= 1'b1;
           total_known <= 1'b1;
-          total_less <= {check_last_entry, THIRDS[8*check_last_offset + 2 +: 2]};
+          total_less <= {check_last_entry, 2'(thirds_entry(7'(check_last_offset)) >> 2)};
           frame_sequence <= check_sequence;
           frame_bf_number <= check_bf_number;
           frame_length <= check_length;
@@ -646,7 +668,7 @@ module fhc_deframer
           fcs_entry <= check_fcs_entry;
           last_entry <= check_last_entry;
           last_keep <= ~(12'hFFF >> (check_last_offset + 4'd1));
-          last_residue <= FCS_RESIDUE[32*check_last_offset +: 32];
+          last_residue <= residue_entry(check_last_offset);
           last_segment_entry <= !at_most(18'(check_last_offset), 18'd3) ? check_last_entry
                                                                           : check_last_entry - 8'd1;
           has_segments <= !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1));

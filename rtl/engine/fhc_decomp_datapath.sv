@@ -59,7 +59,7 @@ module fhc_decomp_datapath
 
   always_ff @(posedge clk)
     for (int j = 0; j < TAPS; j++) begin
-      w_d[j] <= d_restart ? w_init(j) : coef_t'(state_read_data[j][35:18]);
+      w_d[j] <= d_restart ? w_init(3'(j)) : coef_t'(state_read_data[j][35:18]);
       h_d[j] <= d_restart ? '0 : hist_t'(state_read_data[j][17:2]);
       h_zero_d[j] <= d_restart || state_read_data[j][1];
     end
@@ -100,7 +100,7 @@ module fhc_decomp_datapath
 
   always_ff @(posedge clk) begin
     q_e3          <= item_q;
-    step_e3       <= step_table(int'(item_step));
+    step_e3       <= step_table(item_step);
     raw_e3        <= item_raw;
     mute_e3       <= item_mute;
     cycle_e3      <= item_cycle[3:0];
