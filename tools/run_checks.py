@@ -30,6 +30,7 @@ CHECKS = {
     "ecp5-models": "sim/ecp5/tests/run.sh",
     "fpga-smoke": "tb/fpga/run.sh",
     "top-short": "tb/top/run.sh short",
+    "reset-x": "tb/unit/reset/run.sh",
     "synth-pack": "flow/synth.sh && flow/pnr.sh --pack-only",
     "mutants": f"{PY} tools/mutate.py run",
 }

@@ -21,4 +21,14 @@ module fhc_regfile_2clk #(
 
   assign read_data = memory[read_address];
 
+`ifdef FHC_SRAM_FILL
+  // Simulation only, as in fhc_sram_1r1w.
+  initial begin
+    int level;
+    if ($value$plusargs("sram_fill=%d", level))
+      for (int i = 0; i < DEPTH; i++)
+        memory[i] = {WIDTH{level[0]}};
+  end
+`endif
+
 endmodule

@@ -31,6 +31,17 @@ module fhc_sram_1r1w #(
       if (read_enable)
         read_word <= memory[read_address];
     end
+
+`ifdef FHC_SRAM_FILL
+    // Simulation only: +sram_fill=0 or 1 starts every word at that level instead of
+    // unknown, so that a testbench can see whether power-up contents reach an output.
+    initial begin
+      int level;
+      if ($value$plusargs("sram_fill=%d", level))
+        for (int i = 0; i < DEPTH; i++)
+          memory[i] = {WIDTH{level[0]}};
+    end
+`endif
   end else begin : g_auto
     (* no_rw_check *)
     logic [WIDTH-1:0] memory [DEPTH];
@@ -44,6 +55,16 @@ module fhc_sram_1r1w #(
       if (read_enable)
         read_word <= memory[read_address];
     end
+
+`ifdef FHC_SRAM_FILL
+    // Simulation only, as in g_block.
+    initial begin
+      int level;
+      if ($value$plusargs("sram_fill=%d", level))
+        for (int i = 0; i < DEPTH; i++)
+          memory[i] = {WIDTH{level[0]}};
+    end
+`endif
   end
 
   // A read of the address written in the same cycle returns unknown data, as the
