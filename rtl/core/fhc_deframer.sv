@@ -131,11 +131,12 @@ module fhc_deframer
     return count[8:0] + 9'(count[9]);
   endfunction
 
-  // BFs from the next downlink BF to a BF, wrapped over the radio frame.
-  function automatic logic signed [17:0] bf_delta(logic [15:0] bf_number);
+  // BFs from the next downlink BF to a BF, wrapped over the radio frame. The counter state
+  // comes in as arguments so that every simulator re-evaluates the assignments using these.
+  function automatic logic signed [17:0] bf_delta(logic [15:0] bf_number, logic [15:0] next_bf_number);
     logic signed [17:0] delta;
     logic signed [17:0] adjust;
-    delta = 18'(signed'({2'b00, bf_number})) - 18'(signed'({2'b00, dl_next_bf_number}));
+    delta = 18'(signed'({2'b00, bf_number})) - 18'(signed'({2'b00, next_bf_number}));
     if (!delta[17] && !at_most(delta, 18'd19200))
       adjust = -18'sd38400;
     else if (delta[17] && at_most(delta, 18'(-19201)))
@@ -146,8 +147,9 @@ module fhc_deframer
   endfunction
 
   // Cycles from now until the playout point of a BF, from the downlink counter.
-  function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number);
-    return 25'(signed'({9'd0, dl_cycles_to_next})) + (25'(bf_delta(bf_number)) <<< 7);
+  function automatic logic signed [24:0] playout_lead(logic [15:0] bf_number, logic [15:0] next_bf_number,
+                                                      logic [15:0] cycles_to_next);
+    return 25'(signed'({9'd0, cycles_to_next})) + (25'(bf_delta(bf_number, next_bf_number)) <<< 7);
   endfunction
 
   // INPUT QUEUE
@@ -550,7 +552,7 @@ module fhc_deframer
   logic [6:0]         header_cycle;
   logic               header_outside;
 
-  assign header_bf_lead = bf_delta(check_bf_number) + 18'(dl_cycles_to_next[15:7]);
+  assign header_bf_lead = bf_delta(check_bf_number, dl_next_bf_number) + 18'(dl_cycles_to_next[15:7]);
   assign header_cycle = dl_cycles_to_next[6:0];
   assign header_outside = header_bf_lead[17] ||
                           (header_bf_lead == 18'sd0 && header_cycle < 7'd8) ||
@@ -1063,7 +1065,7 @@ module fhc_deframer
 
   assign verdict = verdict_queue[verdict_head];
   assign verdict_pop = verdict_used != 3'd0 && frames_committed != frames_written && !clear_run;
-  assign verdict_late = dl_acquired && playout_lead(verdict[127:112]) < 25'sd8;
+  assign verdict_late = dl_acquired && playout_lead(verdict[127:112], dl_next_bf_number, dl_cycles_to_next) < 25'sd8;
 
   // the write permission of the frame at the head, kept from its descriptor
   logic [3:0] write_ok_history;         // by frame number modulo 4

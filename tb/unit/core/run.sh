@@ -6,8 +6,8 @@ build="${CORE_BUILD:-$root/build/core/unit}"
 mkdir -p "$build"
 status=0
 
-# Icarus cannot elaborate the package's array constants, so tests that need the package
-# run in Verilator and the others in Icarus, where SRAM collisions read as unknown.
+# Tests that need the package run in Verilator, and the others in Icarus, where SRAM
+# collisions read as unknown.
 compile() {
   simulator=$1
   name=$2

@@ -10,7 +10,7 @@ build=$(cd "$build" && pwd)
 rtl=$(cd "$rtl" && pwd)
 
 # BUILD
-# Verilator, because Icarus does not take the package's unpacked array parameters
+# Verilator
 verilator --binary --timing -j 4 -Wno-fatal -Wno-INITIALDLY \
   --top-module tb_decompressor -Mdir "$build/obj" -o tb_decompressor \
   "$rtl/common/fhc_pkg.sv" \

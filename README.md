@@ -102,11 +102,12 @@ Each item says why it is open.
    ABC `dsec` (no result in 900 s) and `equiv_simple` with `equiv_induct` (no result in
    1,800 s) gave no decision before the logic cuts, and `flow/equiv_gated_clock.py` on the
    smaller compressor gave none in 1,500 s.
-5. **Icarus cannot compile the chip RTL.** The generated package and `fhc_crc_pkg.sv` use
-   unpacked array parameters, the deframer builds its tables with functions that return
-   arrays, and the compressor uses a named assignment pattern, none of which Icarus 13
-   accepts. Every chip simulation runs in Verilator, so the four-state run that shows no
-   unknown control output after reset is not done.
+5. **Four-state reset run is short.** The chip RTL now elaborates in Icarus 13, and
+   `reset-x` in CI checks that no chip-top output or core control signal is unknown after
+   reset, with SRAMs filled with zeros and with ones. It runs 4,000 core cycles with idle
+   links only, and Icarus 12 (`/usr/bin/iverilog`) cannot compile the CRC functions, so
+   Icarus 13 must come first on PATH. `fh_tx_ready` is unknown for about 4 cycles after
+   the core reset while `fh_tx_valid` is low, which its only user ignores.
 6. **Radio TX bridge hazards.** Three behaviours were kept exactly while the bridge was
    cut, and no case reaches them: after a TX core reset the link half's head entry is not
    cleared, so a waiting BF start can be spliced onto the next BF; after a FIFO-full drop
