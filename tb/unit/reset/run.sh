@@ -8,6 +8,13 @@ tree="${RESET_ROOT:-$root}"
 mkdir -p "$build"
 cd "$root"
 
+# Icarus 12 cannot compile the CRC functions, so an older iverilog on PATH fails here.
+version=$(iverilog -V 2>/dev/null | sed -n 's/^Icarus Verilog version \([0-9]*\).*/\1/p')
+if [ -z "$version" ] || [ "$version" -lt 13 ]; then
+  echo "FAIL tb_reset_x: needs Icarus Verilog 13 or later, found '${version:-none}' ($(command -v iverilog))"
+  exit 1
+fi
+
 # Icarus warns about constant selects in always_comb sensitivity, which is harmless.
 if ! iverilog -g2012 -DFHC_SRAM_FILL -o "$build/tb_reset_x.vvp" -s tb_reset_x \
     $(python3 tools/chip_files.py "$tree") tb/unit/reset/tb_reset_x.sv >"$build/compile.log" 2>&1; then

@@ -106,7 +106,7 @@ Each item says why it is open.
    `reset-x` in CI checks that no chip-top output or core control signal is unknown after
    reset, with SRAMs filled with zeros and with ones. It runs 4,000 core cycles with idle
    links only, and Icarus 12 (`/usr/bin/iverilog`) cannot compile the CRC functions, so
-   Icarus 13 must come first on PATH. `fh_tx_ready` is unknown for about 4 cycles after
+   the run fails unless Icarus 13 comes first on PATH. `fh_tx_ready` is unknown for about 4 cycles after
    the core reset while `fh_tx_valid` is low, which its only user ignores.
 6. **Radio TX bridge hazards.** Three behaviours were kept exactly while the bridge was
    cut, and no case reaches them: after a TX core reset the link half's head entry is not
