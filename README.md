@@ -23,10 +23,12 @@ make test             # every CI check side by side, logs in build/ci/
 `make test` runs `tools/run_checks.py`: package freshness, Verilator lint, the chip
 primitive check, the pin-plan check, the model tests, a reduced EVM run, the unit
 testbenches (compressor, decompressor, core, link, ECP5 models, FPGA top smoke), the
-top-level testbench (short case and the directed design-review cases), synthesis of the
-whole design with `nextpnr-ecp5 --pack-only`, and the planted-fault table. Checks listed
-in `tests/known_misses.txt` still run, are reported as known misses and do not fail CI;
-each is in the known issues below.
+four-state reset run of the chip top in Icarus, the top-level testbench (short case and
+the directed design-review and fault cases, each stopping on an SRAM read of the address
+being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`, and the
+planted-fault table. Checks listed in `tests/known_misses.txt` still run, are reported as
+known misses and do not fail CI, and each is in the known issues below. The list is empty
+at present.
 
 Outside CI:
 

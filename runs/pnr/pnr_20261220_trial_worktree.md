@@ -34,7 +34,8 @@ stopped during routing once seed 2 had finished.
 
 Synthesis took 12 minutes, placement about 30 (the SA refinement 1,056 s) and routing
 about 70 minutes. All nine clock-to-clock crossings were within one destination period
-(`flow/crossing_check.py`). nextpnr-ecp5 reports no hold analysis.
+(`flow/crossing_check.py`). The log shows no hold violation. nextpnr prints hold paths only
+when they fail, which was not known when this record was first written.
 
 ```
 Warning: Max frequency for clock     '$glbnet$clk_core': 37.16 MHz (FAIL at 49.15 MHz)
