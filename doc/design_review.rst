@@ -6,7 +6,7 @@ The plan was reviewed before design work by reading it against the requirements 
 working concrete cases through it. Each finding below has its failing case, its severity,
 the fix taken in the specification (or the reason for none) and the test or run that
 covers it. Rows R2 come from a second review of the plan. The status column says what
-the named test showed in ``bash .ci/run`` on a clean clone of commit ``e1c312d``, unless
+the named test showed in ``bash .ci/run`` on a clean clone of commit ``1a7a135``, unless
 it names another run.
 
 .. list-table::

@@ -56,8 +56,11 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `292f355` with an empty HOME: 32 checks passed and none
-failed, in 7 minutes 32 seconds.
+on a clean clone of commit `1a7a135` with an empty HOME: 33 checks passed and none
+failed, in 9 minutes 2 seconds. The commits after it change documents only. The place
+and route figures come from commit `e1c312d`. The RTL changes since then (the radio RX
+error-word fix, the deframer's write window and the Icarus rewrites) were not placed
+and routed again.
 
 | Target | State | Evidence |
 | --- | --- | --- |
