@@ -58,9 +58,8 @@ Outside CI:
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
 on a clean clone of commit `1a7a135` with an empty HOME: 33 checks passed and none
 failed, in 9 minutes 2 seconds. The commits after it change documents only. The place
-and route figures come from commit `e1c312d`. The RTL changes since then (the radio RX
-error-word fix, the deframer's write window and the Icarus rewrites) were not placed
-and routed again.
+and route figures come from commit `9148ae5`, whose RTL is that of `1a7a135`, and from
+the four seeds of `e1c312d` before the last RTL changes.
 
 | Target | State | Evidence |
 | --- | --- | --- |
@@ -75,7 +74,7 @@ and routed again.
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
 | Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md` |
-| Whole design placed and routed, every clock met | met at commit `e1c312d` on all four seeds (core 64.73 to 67.54 MHz against 49.15, links 185.60 to 249.88 MHz against 150.01), no hold violation, every clock crossing within bound, 54,827 of 83,640 logic cells (66 %), 89 minutes for the whole run | `runs/pnr/pnr_20261220_e1c312d.md`, `runs/pnr/pnr_20261220_871dae0.md` |
+| Whole design placed and routed, every clock met | met at commit `9148ae5` on seeds 1 and 2 (core 69.13 and 68.89 MHz against 49.15, links 199.16 to 245.76 MHz against 150.01) and at `e1c312d` on all four seeds, no hold violation, every clock crossing within bound, 55,005 of 83,640 logic cells (66 %) | `runs/pnr/pnr_20261221_9148ae5.md`, `runs/pnr/pnr_20261220_e1c312d.md`, `runs/pnr/pnr_20261220_871dae0.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases, remaining gaps listed | `runs/top/coverage_20261220_c63911e.md` |
 | Management MAC, register bus on the FPGA, trace capture with SDRAM controller | not built | |
 
@@ -83,8 +82,8 @@ and routed again.
 
 Each item says why it is open.
 
-1. **Logic size against the estimate.** The routed design uses 54,827 logic cells against
-   the requirements' estimate of 52,400 LUTs (`runs/pnr/pnr_20261220_e1c312d.md`). Per
+1. **Logic size against the estimate.** The routed design uses 55,005 logic cells against
+   the requirements' estimate of 52,400 LUTs (`runs/pnr/pnr_20261221_9148ae5.md`). Per
    unit (`runs/ooc/ooc_20261220_e1c312d.md`) the compressor and decompressor are 12 % and
    23 % above their estimates, the framer and deframer together 4.3 times theirs (the
    CRC-32, the ring copy and the byte aligner must each finish a 12-byte entry per cycle)
