@@ -36,7 +36,26 @@ radio_rx_word       44     in         clk_radio_rx, lane ``l`` in ``[4l+3:4l]``,
 radio_tx_word       44     out        clk_radio_tx, same mapping
 fh_rx_word          24     in         clk_fh_rx
 fh_tx_word          24     out        clk_fh_tx
-reg_req             1      in         clk_mgmt, register access request, held until reg_ack
+eth_rxd             8      in         clk_eth_rx, ``[3:0]`` from the RXC rising edge, ``[7:4]`` from the falling edge
+eth_rx_ctl          2      in         clk_eth_rx, ``[0]`` RX_DV, ``[1]`` RX_DV XOR RX_ER
+eth_txd             8      out        clk_eth_tx, ``[3:0]`` for the TXC rising edge, ``[7:4]`` for the falling edge
+eth_tx_ctl          2      out        clk_eth_tx, ``[0]`` TX_EN, ``[1]`` TX_EN XOR TX_ER
+mdc                 1      out        clk_mgmt, MDIO clock, 1.95 MHz
+mdio_out            1      out        clk_mgmt
+mdio_oe             1      out        clk_mgmt, drive ``mdio_out`` onto MDIO
+mdio_in             1      in         MDIO pin, asynchronous
+sdram_cke           1      out        clk_sdram, SDRAM commands and address
+sdram_cs_n          1      out        clk_sdram
+sdram_ras_n         1      out        clk_sdram
+sdram_cas_n         1      out        clk_sdram
+sdram_we_n          1      out        clk_sdram
+sdram_ba            2      out        clk_sdram
+sdram_addr          12     out        clk_sdram
+sdram_dqm           4      out        clk_sdram
+sdram_dq_out        32     out        clk_sdram, write data
+sdram_dq_oe         1      out        clk_sdram, drive ``sdram_dq_out``
+sdram_dq_in         32     in         clk_sdram, read data as registered by the pad cells
+reg_req             1      in         clk_mgmt, test access port, register access request, held until reg_ack
 reg_write           1      in         clk_mgmt
 reg_addr            12     in         clk_mgmt, byte address, bits [1:0] ignored
 reg_wdata           32     in         clk_mgmt
@@ -53,9 +72,10 @@ and the divider is reset only by ``por_n``. In the FPGA build the divider wrappe
 edges. ``clk_mgmt_out`` returns the selected clock so that logic outside the chip top on
 the register bus runs on exactly that clock.
 
-The management MAC and the trace capture are not built yet. Their FPGA pins are
-constrained and their outputs held at safe levels (SDRAM ``CS#`` and ``CKE`` inactive,
-RGMII TX data and control low, MDC low, MDIO released).
+The register bus has two masters, the management port's access engine and the test
+access port ``reg_*``. The FPGA build ties the test access port off, so there every
+register access comes through RGMII. When both masters request in the same mgmt cycle
+the test access port goes first, and each waits for the other's access to end.
 
 Register access
 ===============
@@ -78,8 +98,9 @@ raises no alarm, although accesses still end with an error.
 Register map
 ============
 
-All registers are 32 bits in the core domain. Counters are 32 bits, saturate at all ones,
-and are cleared by any write.
+All registers are 32 bits. Registers below ``0x300`` are in the core domain, and those
+from ``0x300`` in the mgmt domain. Counters are 32 bits, saturate at all ones, and are
+cleared by any write.
 
 =======  ======================  ====  ==============================================
 Offset   Name                    Type  Description
@@ -94,7 +115,7 @@ Offset   Name                    Type  Description
 0x038    MAC_SRC_HI              RW    default ``0x0200``
 0x03C    MAC_SRC_LO              RW    default ``0x00000001``
 0x040    LINK_STATUS             RO    bit 0 radio RX up, 1 fronthaul RX up, 2 uplink acquired, 3 downlink acquired, 4 core PLL locked
-0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked after its first lock, 3 radio RX or fronthaul RX overflow, uplink or downlink BF slip
+0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked after its first lock, 3 radio RX or fronthaul RX overflow, uplink or downlink BF slip, 4 management RXC lost (mgmt domain, not on the alarm pins)
 0x048    LATENCY_CLEAR           WO    any write restarts minimum and maximum
 0x050    UL_LATENCY_MIN          RO    core cycles, all ones before the first frame
 0x054    UL_LATENCY_MAX          RO
@@ -125,6 +146,28 @@ Offset   Name                    Type  Description
 0x154    MISSING_WINDOW          CNT   playout without a committed window
 0x158    FRAMES_RX               CNT   frames committed
 0x15C    FRAMES_TX               CNT   frames launched
+0x200    TRACE_CONTROL           RW    bit 0 arm, bit 1 stop, bit 2 manual trigger (bits 0 to 2 read as 0), bits 6:4 probe, bits 10:8 engine or lane group, bits 14:12 trigger source
+0x204    TRACE_TRIGGER           RW    bits 15:0 BF number, bits 20:16 alarm mask
+0x208    TRACE_POST_DEPTH        RW    bits 22:0, words written after the trigger word, default 4,194,304
+0x20C    TRACE_STATUS            RO    bits 2:0 state (0 idle, 1 armed, 2 triggered, 3 done, 4 stopped, 5 aborted), bit 3 SDRAM initialized, bit 4 ring wrapped since the arm
+0x210    TRACE_TRIGGER_ADDRESS   RO    bits 22:0, word address of the trigger word
+0x214    TRACE_WORDS             RO    valid words in the ring, up to 8,388,608
+0x218    TRACE_OVERFLOW          CNT   probe words dropped with the trace FIFO full
+0x21C    TRACE_FIFO_HIGH         RO    trace FIFO high-water mark in words, cleared by any write
+0x300    MGMT_MAC_HI             RW    bits 15:0, management port MAC bytes 0-1, default ``0x0200``
+0x304    MGMT_MAC_LO             RW    bytes 2-5, default ``0x00000010``
+0x308    MDIO_COMMAND            WO    bits 15:0 write data, 20:16 register, 25:21 PHY address, bit 26 write; a write starts a frame
+0x30C    MDIO_STATUS             RO    bits 15:0 read data, bits 23:16 commands ignored while busy (saturating), bit 31 busy
+0x310    MAC_RX_FRAMES           CNT   requests queued
+0x314    MAC_RX_FCS_ERROR        CNT
+0x318    MAC_RX_RUNT             CNT   frames shorter than 64 bytes
+0x31C    MAC_RX_OVERSIZE         CNT   frames longer than 1,518 bytes
+0x320    MAC_RX_SYMBOL_ERROR     CNT   RX_ER inside a frame, or RX_DV without an SFD
+0x324    MAC_RX_UNKNOWN_TYPE     CNT   EtherType not ``0x88B6``
+0x328    MAC_RX_DROP             CNT   request queue full
+0x32C    MAC_RX_CLOCK_LOST       CNT   RXC lost for 16 mgmt cycles
+0x330    MAC_TX_FRAMES           CNT   responses sent
+0x334    MAC_TX_DROP             CNT   responses dropped with the response buffer held
 =======  ======================  ====  ==============================================
 
 ``SEGMENT_BITS`` gives the measured ratio of engine ``e`` as ``256 x 2 x 1920 / SEGMENT_BITS``.
@@ -144,6 +187,12 @@ AXC_STEP_OFFSET written mid-symbol              takes effect at the next symbol 
 LAUNCH_OFFSET written                           applies from the next window that closes
 PLAYOUT_OFFSET written                          applies at the next downlink acquisition
 Register access while core is in reset          ends with ``reg_error``
+Test access port and access engine together     test access port first, the engine's access follows
+Trace read during an armed or running capture   status 4, capture undisturbed
+Request arriving during a response              queued, served after it in arrival order
+Third request with two queued                   dropped, ``MAC_RX_DROP``
+Counter read and increment together (mgmt)      the read returns the value before the increment
+MDIO command while busy                         ignored and counted
 Core reset during an access                     the access ends once with ``reg_error``
 Deframer and playout on one window slot         the deframer writes only slots not being played
 Frame outside the 64-cycle SFD window           slip, every slot tag cleared by commits with BF number 0xFFFF, playout muted at once

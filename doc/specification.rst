@@ -675,6 +675,297 @@ TX FIFO and link half                       about 8
 Total                                       about 540         limit 9,830
 ==========================================  ================  =================
 
+Management port
+===============
+
+A host reads and writes the registers and reads the trace memory over the gigabit
+management port. The port is RGMII at 1000 Mb/s toward an external PHY, with an MDIO
+master for the PHY's own registers. The MAC, the register access engine and the MDIO
+master are chip RTL. The FPGA top adds the RGMII DDR cells and the TXC output.
+
+Chip boundary
+-------------
+
+The chip sees RGMII as GMII-like byte lanes. Each RXC or TXC cycle carries one byte,
+the low nibble on the rising edge and the high nibble on the falling edge. The control
+signal carries the data valid on the rising edge and valid XOR error on the falling edge,
+as RGMII defines. The DDR cells and their clocks are outside the chip, so the chip ports
+below are single-edge.
+
+* Receive (eth_rx, 125 MHz from RXC): ``eth_rxd[3:0]`` from the rising edge, ``eth_rxd[7:4]``
+  from the falling edge of the same RXC cycle, ``eth_rx_ctl[0]`` (RX_DV) and
+  ``eth_rx_ctl[1]`` (RX_DV XOR RX_ER). The FPGA top registers both halves so that the chip
+  sees them together on the next rising edge.
+* Transmit (eth_tx, 125 MHz): ``eth_txd[3:0]`` for the rising edge, ``eth_txd[7:4]`` for the
+  falling edge, ``eth_tx_ctl[0]`` (TX_EN) and ``eth_tx_ctl[1]`` (TX_EN XOR TX_ER). The
+  transmitter never asserts TX_ER. TXC is eth_tx shifted by 90 degrees, so the PHY sees
+  data centred on both TXC edges.
+
+MAC receive
+-----------
+
+The receiver looks for the preamble and the SFD (``0xD5``) at the start of RX_DV, then
+collects bytes until RX_DV falls. A frame counts from the destination MAC to the FCS.
+
+==================================  ==========================  ==========================
+Condition                           Action                      Counter
+==================================  ==========================  ==========================
+FCS wrong                           dropped                     ``MAC_RX_FCS_ERROR``
+Shorter than 64 bytes               dropped                     ``MAC_RX_RUNT``
+Longer than 1,518 bytes             dropped at byte 1,519       ``MAC_RX_OVERSIZE``
+RX_ER inside the frame, or no SFD   dropped                     ``MAC_RX_SYMBOL_ERROR``
+Destination not the port's MAC      dropped                     none
+EtherType not ``0x88B6``            dropped                     ``MAC_RX_UNKNOWN_TYPE``
+Request queue full                  dropped                     ``MAC_RX_DROP``
+Otherwise                           queued as a request         ``MAC_RX_FRAMES``
+==================================  ==========================  ==========================
+
+The port's MAC address is ``MGMT_MAC_HI`` and ``MGMT_MAC_LO`` (default
+``02:00:00:00:00:10``). The conditions are checked in the order of the table and each
+dropped frame counts once, in the first row that applies. A frame whose length is only
+known to be bad at its end (runt, FCS) has already been written into the request queue
+and is then released, so a bad frame never reaches the access engine.
+
+The request queue holds two frames of up to 1,518 bytes in one dual-clock RAM of
+4,096 bytes (written in eth_rx, read in mgmt). A frame is committed to the queue only
+after its FCS has passed. A third frame that arrives while two are queued is dropped
+and counted.
+
+Loss of RXC is seen from the mgmt domain by a toggle monitor. After 16 mgmt cycles
+without an RXC edge the ``ALARM`` bit 4 (management RX clock lost) is set and
+``MAC_RX_CLOCK_LOST`` counts once. The receiver resumes on the first frame after RXC
+returns, without any reset. A frame cut by the loss fails its FCS or is a runt.
+
+MAC transmit
+------------
+
+Each response is sent as seven preamble bytes, the SFD, the frame and its FCS, padded
+with zero bytes to 60 bytes before the FCS. At least 12 idle byte times separate two
+frames. The transmit buffer holds one frame of up to 1,518 bytes in a dual-clock RAM
+(written in mgmt, read in eth_tx). The access engine writes the next response only after
+the MAC has finished sending the previous one.
+
+Register access protocol
+------------------------
+
+Every request is one Ethernet frame with EtherType ``0x88B6`` addressed to the port's MAC.
+Every request that passes the MAC checks gets exactly one response frame, sent to the
+request's source MAC from the port's MAC with the same EtherType. Multi-byte fields are
+big-endian. The payload after the EtherType is:
+
+=======  =====  ===============================================================
+Bytes    Bits   Field
+=======  =====  ===============================================================
+0        8      opcode: ``0x01`` register read, ``0x02`` register write, ``0x03`` trace read
+1        8      tag, copied into the response
+2-3      16     count of 32-bit words, 1 to 256
+4-7      32     register byte address (bits 11:0 used, bits 1:0 must be 0) or trace word
+                address (0 to 8,388,607)
+8-       32 n   write data, ``count`` words (register write only)
+=======  =====  ===============================================================
+
+A register read or write accesses ``count`` consecutive registers from the address
+upward, one at a time, in address order. A trace read returns ``count`` words of trace
+memory from the word address upward, wrapping from 8,388,607 to 0. Bytes after the
+expected payload (Ethernet padding) are ignored.
+
+The response payload is:
+
+=======  =====  ===============================================================
+Bytes    Bits   Field
+=======  =====  ===============================================================
+0        8      request opcode OR ``0x80``
+1        8      tag of the request
+2-3      16     count of the request
+4-7      32     address of the request
+8        8      status, see below
+9        8      zero
+10-11    16     words done
+12-      32 n   read data, ``words done`` words (reads only)
+=======  =====  ===============================================================
+
+======  ==================================================================================
+Status  Meaning
+======  ==================================================================================
+0x00    every word done
+0x01    register access ended with ``reg_error`` (core domain in reset, core PLL unlocked),
+        at word ``words done``, and the request stopped there
+0x02    unknown opcode, nothing done
+0x03    count 0 or above 256, address bits 1:0 not zero, or a write shorter than its
+        count, nothing done
+0x04    trace read while a capture is armed or running, nothing done
+0x05    trace read while the sdram domain is in reset or not initialized, nothing done
+======  ==================================================================================
+
+For an error response the count and address fields still echo the request, so that a
+host can always match a response to its request by tag, opcode, count and address.
+
+Requests are served one at a time, in the order in which they were queued. The engine
+keeps no sequence state, so the protocol has no ordering or replay rules of its own:
+
+* A lost request gets no response. A lost response leaves the host without an answer.
+  The host repeats a read freely. It repeats a write only where a second write does no
+  harm, because the engine cannot tell a repeat from a new request. Writes that clear a
+  counter or an alarm bit clear it again, and increments between the two are lost.
+* A duplicated request is served twice and answered twice.
+* Requests that arrive out of order are served in their arrival order.
+* A request that arrives while a response is being sent waits in the queue. A trace read
+  of 256 words takes about 8.5 us on the wire, so a host that keeps at most two requests
+  outstanding never loses one to a full queue.
+
+The engine accesses the core-domain registers through the register bus handshake of the
+chip. Registers at ``0x300`` to ``0x3FF`` are in the mgmt domain and are served by the
+engine without a crossing. A register write to ``0x200`` to ``0x2FF`` goes to the trace
+unit in the core domain through the same handshake.
+
+MDIO master
+-----------
+
+The MDIO master runs clause 22 frames (32 preamble ones, start ``01``, opcode, 5-bit PHY
+address, 5-bit register address, turnaround and 16 data bits) with MDC at 62.5 MHz / 32
+(1.95 MHz). MDIO changes 16 mgmt cycles after a rising MDC edge and is sampled at the
+rising edge. A write to ``MDIO_COMMAND`` starts a frame. ``MDIO_STATUS`` shows the busy
+bit and, after a read, the 16 data bits. A command written while busy is ignored and
+counted in ``MDIO_STATUS`` bits 15:8 (saturating).
+
+Trace capture
+=============
+
+The trace unit writes one 32-bit probe word per core cycle into the 256-Mbit SDR SDRAM,
+which holds 8,388,608 words, or 0.17 s of prototype time. The SDRAM controller runs in the
+sdram domain at twice the core clock. A Gray-coded FIFO carries the probe words from core
+to sdram, and a second one carries read data from sdram to mgmt for the readout.
+
+Probes
+------
+
+``TRACE_CONTROL`` bits 6:4 select the probe and bits 10:8 its engine or lane group
+``g``. The model produces the same words for comparison.
+
+=====  ==================  ===============================================================
+Probe  Name                Word
+=====  ==================  ===============================================================
+0      uplink input        ``[31]`` BF start, ``[30]`` symbol start, ``[29:15]`` the input
+                           component of engine ``g``, ``[14:0]`` that of engine ``g+1 mod 8``,
+                           for the engine cycle of this core cycle
+1      uplink segment      compressed bits of engine ``g`` as written to its smoothing ring,
+                           24 bits per word, see below
+2      downlink output     as probe 0, for the reconstructed decompressor outputs
+3      fronthaul RX lanes  lanes ``2g`` and ``2g+1`` (``g`` 0 to 2) of the fronthaul RX words
+                           as they leave the RX FIFO, see below
+=====  ==================  ===============================================================
+
+Probes 1 and 3 are narrower than their source, so they carry flags with the data:
+
+* Probe 1: each 72-bit smoothing-ring word of engine ``g`` gives three trace words,
+  ``{1'b1, part[1:0], window_start, 4'b0, bits[23:0]}``, part 0 holding ring-word bits
+  71:48. A core cycle without a pending part gives ``32'h0``. The engine writes a ring
+  word at most every fourth cycle, so a queue of two ring words suffices.
+* Probe 3: each RX FIFO entry gives one trace word, ``{1'b1, start, count[2:0],
+  3'b0, lanes[23:0]}``, where ``lanes`` holds the two lanes' nibbles of the entry's four
+  words, first word in bits 23:16 (lane ``2g+1`` above lane ``2g``). A core cycle without
+  an entry gives ``32'h0``.
+
+Trigger and depth
+-----------------
+
+Writing ``TRACE_CONTROL`` bit 0 (arm) starts a capture. The unit writes probe words into
+the SDRAM as a ring from word 0, watches the trigger, and after the trigger writes
+``TRACE_POST_DEPTH`` further words, then stops. The pre-trigger depth is whatever the
+ring still holds, up to ``8,388,608 - TRACE_POST_DEPTH - 1`` words before the trigger
+word. ``TRACE_STATUS`` reports the state, the trigger word address and the number of
+valid words, so the oldest valid word is at ``(trigger address - pre-trigger words) mod
+8,388,608``.
+
+=======  ==============================================================================
+Source   Trigger
+=======  ==============================================================================
+0        at once, in the cycle after the arm write
+1        uplink BF start with the BF number in ``TRACE_TRIGGER`` bits 15:0
+2        uplink symbol start
+3        uplink slot start
+4        a rising edge of any ``ALARM`` bit selected in ``TRACE_TRIGGER`` bits 20:16
+5        a write of ``TRACE_CONTROL`` with bit 2 set (manual trigger)
+=======  ==============================================================================
+
+The trigger word is the probe word of the cycle in which the trigger condition holds.
+Writing bit 1 (stop) ends a capture at once. A full-depth capture sets
+``TRACE_POST_DEPTH`` to 8,388,607 with source 0.
+
+Readout
+-------
+
+A trace read request of the management port reads trace memory only when the capture is
+idle, stopped or done. During an armed or running capture it is answered with status 4
+and no data, and the capture goes on undisturbed. Readout and capture never share the
+SDRAM, so the capture bandwidth below holds without readout.
+
+Overflow
+--------
+
+When the core-to-sdram FIFO is full, the probe word of that cycle is dropped and
+``TRACE_OVERFLOW`` counts it. The capture goes on, so the ring then holds fewer words
+than cycles. ``TRACE_FIFO_HIGH`` keeps the FIFO's high-water mark.
+
+SDRAM controller
+----------------
+
+The SDRAM is a 256-Mbit device of 4 banks x 4,096 rows x 512 columns x 32 bits. Trace
+word address ``a`` maps to column ``a[8:0]``, bank ``a[10:9]`` and row ``a[22:11]``, so a
+sequential stream moves to the next bank at each row end.
+
+The figures below are assumed from a generic 100 MHz-class SDR SDRAM datasheet. They are
+not from a particular part. The controller rounds each up to whole 98.304 MHz cycles
+(10.17 ns).
+
+==========  ========  ===========  ===================================================
+Parameter   Assumed   Cycles used  Meaning
+==========  ========  ===========  ===================================================
+tRCD        20 ns     2            ACTIVE to READ or WRITE
+tRP         20 ns     2            PRECHARGE to ACTIVE
+tRAS        42 ns     5            ACTIVE to PRECHARGE, minimum
+tRC         63 ns     7            ACTIVE to ACTIVE, same bank
+tWR         2 CLK     2            last write data to PRECHARGE
+tRFC        66 ns     7            AUTO REFRESH to any command
+tMRD        2 CLK     2            MODE REGISTER SET to any command
+CL          2         2            READ to data, at up to 100 MHz
+tREF        64 ms     4,096 rows   one AUTO REFRESH at most every 15.625 us
+Power-up    100 us    9,831        stable clock before the first command
+==========  ========  ===========  ===================================================
+
+Initialization: hold CKE high with NOP for the power-up time, then PRECHARGE ALL, two
+AUTO REFRESH commands and MODE REGISTER SET (burst length 8, sequential, CAS latency 2,
+burst write). The controller repeats the whole sequence after every sdram reset, because
+it cannot know the state the device was left in.
+
+Operation:
+
+* Capture writes go in bursts of 8 words from the FIFO, starting only when 8 words are
+  queued. The row stays open while the stream stays in it (open page). At a row end the
+  controller precharges that bank and activates the next one.
+* AUTO REFRESH every 1,500 cycles (15.26 us), after closing the open row, with refresh
+  taking priority over the next burst.
+* Readout activates, reads in bursts of 8 and precharges, in the order of the requested
+  addresses, and only outside a capture.
+
+Bandwidth. A capture needs one word per core cycle, which is one word per two sdram
+cycles, or 1.57 Gb/s against 3.15 Gb/s peak. One row (512 words, 64 bursts) takes 512 data
+cycles plus ACTIVE and tRCD (3), tWR, PRECHARGE and tRP (5), about 520 cycles. A refresh
+every 1,500 cycles costs a precharge of the open row, tRFC and the new ACTIVE, about 14
+cycles. The sustained rate is then ``512 / 520 x (1 - 14 / 1500)`` = 97.5 % of peak, or
+3.07 Gb/s, well above the 2.2 Gb/s that the requirement's 70 % gives, and twice what the
+capture needs.
+
+FIFO depth. The longest time without a burst is a row change and a refresh back to back:
+5 + 7 + 3 + 2 = 17 cycles plus the 8-cycle burst the stall waited for, 25 sdram cycles
+in which about 13 core words arrive. A FIFO of 512 words (one block RAM) covers that
+stall 39 times over, so no overflow is possible at full rate. The overflow counter is
+there for a controller that falls behind through a fault.
+
+Read capture. The FPGA top forwards ``sdram_clk`` and registers the read data in the I/O
+cells. The controller takes read data ``SDRAM_READ_DELAY`` cycles after the READ command
+(CL plus the capture registers, derived in the SDRAM timing budget).
+
 Clocks
 ======
 
@@ -715,6 +1006,19 @@ mgmt                   core                request and acknowledge         one c
 core                   mgmt                acknowledge and read data       one mgmt period
 mgmt                   core, sdram         PLL lock, reset, two-flop sync  one core period
 core                   mgmt                alarms, two-flop sync           one mgmt period
+eth_rx                 mgmt                request queue, dual-clock RAM,  one mgmt period
+                                           Gray-coded frame pointers
+mgmt                   eth_tx              response buffer, dual-clock     one eth_tx period
+                                           RAM, request and acknowledge
+eth_rx                 mgmt                RXC toggle monitor              one mgmt period
+core                   sdram               Gray-coded FIFO, 512 x 33       one sdram period
+sdram                  mgmt                Gray-coded FIFO, 512 x 32       one mgmt period
+mgmt                   sdram               trace read, request and         one sdram period
+                                           acknowledge
+core                   sdram               capture arm and stop,           one sdram period
+                                           two-flop sync
+sdram                  core                initialized flag, two-flop      one core period
+                                           sync
 =====================  ==================  ==============================  ==================
 
 FIFO pointers are Gray-coded and cross through two flops. The data words of a FIFO are
@@ -735,7 +1039,9 @@ Domain      What a reset of this domain alone does
 core        Clears engines, rate controllers, framer, deframer, sample buffers, timing
             and counters. Both halves of every FIFO and handshake to core are held. The
             uplink and downlink timing are acquired again, and traffic resumes at the next
-            symbol start. A register access in flight ends with an error.
+            symbol start. A register access in flight ends with an error. A trace
+            capture in progress ends in the aborted state, and the trace FIFO is held on
+            both sides.
 radio_rx    Clears the RX alignment. The RX FIFO is held on both sides. The core half sees
             the link as lost, mutes the uplink engines and reacquires after alignment.
 radio_tx    Clears the TX link half and FIFO on both sides. The core drops BFs for that
@@ -743,9 +1049,20 @@ radio_tx    Clears the TX link half and FIFO on both sides. The core drops BFs f
 fh_rx       As radio_rx, for the downlink. Decompressors mute until the next symbol start
             after the downlink is acquired again.
 fh_tx       As radio_tx. Frames launched while it is held are dropped and counted.
-mgmt        Clears the register bus master. A core-side acknowledge for an access that no
-            longer exists is dropped.
-sdram       Trace capture only (not built yet).
+mgmt        Clears the register access engine, the MDIO master and the mgmt-domain
+            registers (MAC counters included). The request queue and the response buffer
+            are held on both sides, so queued requests and a response being sent are lost.
+            A core-side acknowledge for an access that no longer exists is dropped.
+eth_rx      Clears the MAC receiver. The request queue is held on both sides and loses
+            its contents. A frame being received is lost without a count.
+eth_tx      Clears the MAC transmitter. The response buffer is held on both sides and a
+            response being sent is cut (the PHY sees TX_EN fall). The access engine
+            waits until the buffer is released, and a response that finds it held is
+            dropped and counted in ``MAC_TX_DROP``. mgmt keeps running, because the
+            divider is reset only at power-on.
+sdram       Stops the controller and runs the initialization again. The core-to-sdram
+            FIFO is held on both sides, a capture in progress ends with the aborted state,
+            and a trace read is answered with status 5 until the initialization is done.
 ==========  ============================================================================
 
 A reset of either side of a crossing resets both halves of every FIFO and handshake on
@@ -784,6 +1101,10 @@ Radio TX FIFO               16 x 180        see below                 176 > 134.
 Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
 Fronthaul FIFO              16 x 103        see below                 96 > 73.2 bits
 Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle
+Management request queue    4,096 x 8       2 frames of 1,518 bytes   1 byte per eth_rx cycle
+Management response buffer  2,048 x 8       1 frame of 1,518 bytes    1 byte per eth_tx cycle
+Trace FIFO                  512 x 33        see SDRAM controller      1 word per core cycle
+Trace readout FIFO          512 x 32        two bursts                1 word per mgmt cycle
 ==========================  ==============  ========================  ===================
 
 The radio RX FIFO fills while the 350 payload words arrive at 6.6 Gb/s and the core
