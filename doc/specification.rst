@@ -1263,3 +1263,26 @@ dl_marker               1      pulse from the bridge: the marker was written to 
 
 Each bridge also reports its counters as increment pulses (overflow, underrun, BF slip,
 error word, alignment error, lost clock) and its ``link_up`` state to the register block.
+
+Management unit to trace unit
+-----------------------------
+
+These signals are in the mgmt domain. The trace unit crosses them to sdram.
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+trace_read_request      1      held until ``trace_read_ack``
+trace_read_address      23     first trace word
+trace_read_count        9      words, 1 to 256
+trace_read_ack          1      pulse, the request is taken or refused
+trace_read_status       3      with the acknowledge, 0 taken, 4 capture busy, 5 sdram not ready
+trace_read_valid        1      a read word is available
+trace_read_data         32     the word, in address order
+trace_read_pop          1      the management unit takes the word
+trace_read_abort        1      pulse, the stream ends early because of an sdram or mgmt reset
+======================  =====  =========================================================
+
+After a taken request the trace unit delivers exactly ``count`` words unless it sends
+``trace_read_abort``, in which case the response reports status 5 and the words received
+before it. A second request waits until the stream of the first has ended.
