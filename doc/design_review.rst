@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. Each finding below has its failing case, its severity,
 the fix taken in the specification (or the reason for none) and the test or run that
-covers it. Rows R2 come from a second review of the plan. The status column says what
+covers it. Rows R2 come from a second review of the plan, and rows R3 from a review of
+the management port and trace capture sections before their RTL. The status column says what
 the named test showed in ``bash .ci/run`` on a clean clone of commit ``1a7a135``, unless
 it names another run.
 
@@ -125,3 +126,81 @@ it names another run.
        read from the minimum and maximum registers.
      - ``tb/top`` latency check
      - passes (``short``, spread at the pins 1.4 cycles uplink and 1.5 downlink)
+   * - R3-1
+     - A capture that ends with fewer than 8 words queued never writes them, and they become the first words of the next capture, shifting its addresses.
+     - high
+     - The probe words cross with first-word and last-word flags. The last part-burst is written with DQM masking, and the capture is done only after it.
+     - trace unit bench, post depths 0 to 9 with every word read back
+     - open
+   * - R3-2
+     - Probe 3 as two lanes of four words needs 32 bits of lane data in 24.
+     - medium
+     - Probe 3 carries one lane (16 bits) with the start and count flags.
+     - top-level capture of probe 3 compared with the model
+     - open
+   * - R3-3
+     - A 28-bit code can make an engine write ring words faster than the probe drains them (3 ring words pending in a model run), so a two-word queue drops words.
+     - medium
+     - Queue of 8 ring words from the 4.5-word bound at the cap, drops counted in ``TRACE_OVERFLOW``.
+     - top-level capture of probe 1 at the cap, compared with the model
+     - open
+   * - R3-4
+     - An arm before the SDRAM is initialized fills the 512-word FIFO in 1,000 cycles and drops about 4,400 words.
+     - medium
+     - An arm is ignored until ``TRACE_STATUS`` bit 3 is set.
+     - trace unit bench, arm during initialization
+     - open
+   * - R3-5
+     - After a stop before the trigger the host cannot place the valid words.
+     - medium
+     - ``TRACE_WRITE_ADDRESS`` gives the next word, so the oldest word is its difference with ``TRACE_WORDS``.
+     - trace unit bench, stop before and after the trigger
+     - open
+   * - R3-6
+     - With the core PLL unlocked every core register read ends in error, so the PLL alarm can be neither read nor cleared over the port.
+     - medium
+     - ``MGMT_STATUS`` and ``MGMT_ALARM`` in the mgmt domain.
+     - top-level case ``pll_loss`` at FPGA level
+     - open
+   * - R3-7
+     - Seven crossings of the MAC and trace units were missing from the list.
+     - medium
+     - Listed with kind and bound, and the SDRAM controller alone decides the trace read status.
+     - crossing check of the routed run
+     - open
+   * - R3-8
+     - Three 1,518-byte frames exceed the 4,096-byte queue, so a third frame overwrites the one in service.
+     - medium
+     - A slot is claimed at the SFD and the frame in service holds its slot. A frame with no slot is not written.
+     - MAC case, back-to-back requests at the minimum gap during a burst readout
+     - open
+   * - R3-9
+     - Commands leave with a 0-degree forwarded clock, at the SDRAM's sampling edge, and the read capture delay was not stated.
+     - medium
+     - ``sdram_clk`` is forwarded at 180 degrees and read data is taken at the third edge, from a budget with assumed figures.
+     - SDRAM model timing checks at FPGA level, and the SDRAM budget
+     - open
+   * - R3-10
+     - A 100 Mb/s link partner makes RXC 25 MHz and the port unusable, with MDIO then unreachable.
+     - medium
+     - The PHY is strapped to 1000BASE-T full duplex only, with its RGMII delay mode stated.
+     - none, a board requirement
+     - open
+   * - R3-11
+     - Resets during a request left open whether it is answered, and an sdram reset mid-read had no status.
+     - medium
+     - Each reset's effect on the request in service and the queued ones is stated, and status 5 covers a cut read.
+     - reset cases of eth_rx, eth_tx, mgmt and sdram in mid-traffic
+     - open
+   * - R3-12
+     - A trace read at an unaligned address returns a wrapped burst.
+     - medium
+     - Bursts start on 8-word boundaries and surplus words are discarded.
+     - trace unit bench, unaligned reads
+     - open
+   * - R3-13
+     - Lows: status 3 rejected unaligned trace addresses, the MDIO ignore count overlapped the read data, symbol errors were counted as FCS errors, fixed priority could starve the engine, a toggle monitor on RXC itself reads constant, and sticky alarm bits give no trigger edge.
+     - low
+     - Each rule is restated in the specification (status 3 for register opcodes only, bits 23:16, symbol errors first, alternating priority, RXC divided by 8, mask of ALARM bits 0, 1 and 3).
+     - MAC cases and the trace unit bench
+     - open

@@ -75,7 +75,8 @@ the register bus runs on exactly that clock.
 The register bus has two masters, the management port's access engine and the test
 access port ``reg_*``. The FPGA build ties the test access port off, so there every
 register access comes through RGMII. When both masters request in the same mgmt cycle
-the test access port goes first, and each waits for the other's access to end.
+the one that did not have the previous access goes first, and each waits for the other's
+access to end. Both reach every register.
 
 Register access
 ===============
@@ -99,7 +100,8 @@ Register map
 ============
 
 All registers are 32 bits. Registers below ``0x300`` are in the core domain, and those
-from ``0x300`` in the mgmt domain. Counters are 32 bits, saturate at all ones, and are
+from ``0x300`` in the mgmt domain. Counters (CNT) are 32 bits, saturate at all ones, and
+are cleared by any write. High-water marks (MAX) hold the largest value seen and are
 cleared by any write.
 
 =======  ======================  ====  ==============================================
@@ -115,7 +117,7 @@ Offset   Name                    Type  Description
 0x038    MAC_SRC_HI              RW    default ``0x0200``
 0x03C    MAC_SRC_LO              RW    default ``0x00000001``
 0x040    LINK_STATUS             RO    bit 0 radio RX up, 1 fronthaul RX up, 2 uplink acquired, 3 downlink acquired, 4 core PLL locked
-0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked after its first lock, 3 radio RX or fronthaul RX overflow, uplink or downlink BF slip, 4 management RXC lost (mgmt domain, not on the alarm pins)
+0x044    ALARM                   W1C   bit 0 radio RX clock lost, 1 fronthaul RX clock lost, 2 core PLL unlocked after its first lock, 3 radio RX or fronthaul RX overflow, uplink or downlink BF slip
 0x048    LATENCY_CLEAR           WO    any write restarts minimum and maximum
 0x050    UL_LATENCY_MIN          RO    core cycles, all ones before the first frame
 0x054    UL_LATENCY_MAX          RO
@@ -147,13 +149,14 @@ Offset   Name                    Type  Description
 0x158    FRAMES_RX               CNT   frames committed
 0x15C    FRAMES_TX               CNT   frames launched
 0x200    TRACE_CONTROL           RW    bit 0 arm, bit 1 stop, bit 2 manual trigger (bits 0 to 2 read as 0), bits 6:4 probe, bits 10:8 engine or lane group, bits 14:12 trigger source
-0x204    TRACE_TRIGGER           RW    bits 15:0 BF number, bits 20:16 alarm mask
+0x204    TRACE_TRIGGER           RW    bits 15:0 BF number, bits 16, 17 and 19 alarm mask for ALARM bits 0, 1 and 3
 0x208    TRACE_POST_DEPTH        RW    bits 22:0, words written after the trigger word, default 4,194,304
 0x20C    TRACE_STATUS            RO    bits 2:0 state (0 idle, 1 armed, 2 triggered, 3 done, 4 stopped, 5 aborted), bit 3 SDRAM initialized, bit 4 ring wrapped since the arm
 0x210    TRACE_TRIGGER_ADDRESS   RO    bits 22:0, word address of the trigger word
 0x214    TRACE_WORDS             RO    valid words in the ring, up to 8,388,608
 0x218    TRACE_OVERFLOW          CNT   probe words dropped with the trace FIFO full
-0x21C    TRACE_FIFO_HIGH         RO    trace FIFO high-water mark in words, cleared by any write
+0x21C    TRACE_FIFO_HIGH         MAX   trace FIFO high-water mark in words
+0x220    TRACE_WRITE_ADDRESS     RO    bits 22:0, next word address of the ring
 0x300    MGMT_MAC_HI             RW    bits 15:0, management port MAC bytes 0-1, default ``0x0200``
 0x304    MGMT_MAC_LO             RW    bytes 2-5, default ``0x00000010``
 0x308    MDIO_COMMAND            WO    bits 15:0 write data, 20:16 register, 25:21 PHY address, bit 26 write; a write starts a frame
@@ -168,6 +171,8 @@ Offset   Name                    Type  Description
 0x32C    MAC_RX_CLOCK_LOST       CNT   RXC lost for 16 mgmt cycles
 0x330    MAC_TX_FRAMES           CNT   responses sent
 0x334    MAC_TX_DROP             CNT   responses dropped with the response buffer held
+0x338    MGMT_STATUS             RO    bit 0 core PLL locked, 1 core domain held, 2 sdram domain held, 3 RXC present
+0x33C    MGMT_ALARM              W1C   bit 0 core PLL unlocked after its first lock (as ``ALARM`` bit 2), 1 management RXC lost
 =======  ======================  ====  ==============================================
 
 ``SEGMENT_BITS`` gives the measured ratio of engine ``e`` as ``256 x 2 x 1920 / SEGMENT_BITS``.
@@ -187,7 +192,7 @@ AXC_STEP_OFFSET written mid-symbol              takes effect at the next symbol 
 LAUNCH_OFFSET written                           applies from the next window that closes
 PLAYOUT_OFFSET written                          applies at the next downlink acquisition
 Register access while core is in reset          ends with ``reg_error``
-Test access port and access engine together     test access port first, the engine's access follows
+Test access port and access engine together     the master that did not have the previous access first
 Trace read during an armed or running capture   status 4, capture undisturbed
 Request arriving during a response              queued, served after it in arrival order
 Third request with two queued                   dropped, ``MAC_RX_DROP``

@@ -710,30 +710,36 @@ collects bytes until RX_DV falls. A frame counts from the destination MAC to the
 ==================================  ==========================  ==========================
 Condition                           Action                      Counter
 ==================================  ==========================  ==========================
+RX_ER inside the frame, or no SFD   dropped                     ``MAC_RX_SYMBOL_ERROR``
+Longer than 1,518 bytes             dropped at byte 1,519       ``MAC_RX_OVERSIZE``
 FCS wrong                           dropped                     ``MAC_RX_FCS_ERROR``
 Shorter than 64 bytes               dropped                     ``MAC_RX_RUNT``
-Longer than 1,518 bytes             dropped at byte 1,519       ``MAC_RX_OVERSIZE``
-RX_ER inside the frame, or no SFD   dropped                     ``MAC_RX_SYMBOL_ERROR``
 Destination not the port's MAC      dropped                     none
 EtherType not ``0x88B6``            dropped                     ``MAC_RX_UNKNOWN_TYPE``
-Request queue full                  dropped                     ``MAC_RX_DROP``
+No free queue slot at the SFD       dropped                     ``MAC_RX_DROP``
 Otherwise                           queued as a request         ``MAC_RX_FRAMES``
 ==================================  ==========================  ==========================
 
 The port's MAC address is ``MGMT_MAC_HI`` and ``MGMT_MAC_LO`` (default
 ``02:00:00:00:00:10``). The conditions are checked in the order of the table and each
-dropped frame counts once, in the first row that applies. A frame whose length is only
-known to be bad at its end (runt, FCS) has already been written into the request queue
-and is then released, so a bad frame never reaches the access engine.
+dropped frame counts once, in the first row that applies.
 
-The request queue holds two frames of up to 1,518 bytes in one dual-clock RAM of
-4,096 bytes (written in eth_rx, read in mgmt). A frame is committed to the queue only
-after its FCS has passed. A third frame that arrives while two are queued is dropped
-and counted.
+The SFD is the first ``0xD5`` byte after RX_DV rises, after zero to seven ``0x55`` bytes.
+Any other byte before it is a symbol error. After a reset, or when RXC returns with
+RX_DV high, the receiver waits for RX_DV to fall before it looks for the next frame.
 
-Loss of RXC is seen from the mgmt domain by a toggle monitor. After 16 mgmt cycles
-without an RXC edge the ``ALARM`` bit 4 (management RX clock lost) is set and
-``MAC_RX_CLOCK_LOST`` counts once. The receiver resumes on the first frame after RXC
+The request queue has two slots of 2,048 bytes in one dual-clock RAM of 4,096 bytes
+(written in eth_rx, read in mgmt). The receiver claims a slot at the SFD and writes the
+frame into it. A frame whose checks fail at its end (runt, FCS) releases its slot, so a
+bad frame never reaches the access engine, and a good frame is committed to the queue.
+The frame in service holds its slot until its response has been written, so it counts
+as queued. A frame whose SFD finds no free slot is not written. It is still checked, and
+it counts in ``MAC_RX_DROP`` only if it passes every other check.
+
+Loss of RXC is seen from the mgmt domain by the toggle monitor of the link bridges,
+which watches RXC divided by 8. After 16 mgmt cycles without a change the
+``MGMT_ALARM`` bit 1 (management RXC lost) is set and ``MAC_RX_CLOCK_LOST`` counts once.
+The bit is cleared by writing a one to it. The receiver resumes on the first frame after RXC
 returns, without any reset. A frame cut by the loss fails its FCS or is a runt.
 
 MAC transmit
@@ -743,7 +749,14 @@ Each response is sent as seven preamble bytes, the SFD, the frame and its FCS, p
 with zero bytes to 60 bytes before the FCS. At least 12 idle byte times separate two
 frames. The transmit buffer holds one frame of up to 1,518 bytes in a dual-clock RAM
 (written in mgmt, read in eth_tx). The access engine writes the next response only after
-the MAC has finished sending the previous one.
+the MAC has finished sending the previous one. A response completed while the buffer is
+held by an eth_tx reset is dropped and counted in ``MAC_TX_DROP``, and the engine goes on
+with the next request.
+
+The PHY must be strapped to advertise 1000BASE-T full duplex only, with the RGMII receive
+delay inside the PHY and its transmit delay off, because the chip sends TXC at 90 degrees
+and takes RXC as it arrives. At 10 or 100 Mb/s the port does not work, and the RXC loss
+alarm can fire at 10 Mb/s.
 
 Register access protocol
 ------------------------
@@ -791,17 +804,23 @@ Status  Meaning
 0x01    register access ended with ``reg_error`` (core domain in reset, core PLL unlocked),
         at word ``words done``, and the request stopped there
 0x02    unknown opcode, nothing done
-0x03    count 0 or above 256, address bits 1:0 not zero, or a write shorter than its
-        count, nothing done
+0x03    count 0 or above 256, a register access with address bits 1:0 not zero or
+        running past ``0xFFC``, a trace address of 8,388,608 or more, or a write shorter
+        than its count, nothing done
 0x04    trace read while a capture is armed or running, nothing done
-0x05    trace read while the sdram domain is in reset or not initialized, nothing done
+0x05    trace read while the sdram domain is in reset or not initialized (nothing
+        done), or cut by an sdram reset (``words done`` words returned)
 ======  ==================================================================================
 
 For an error response the count and address fields still echo the request, so that a
 host can always match a response to its request by tag, opcode, count and address.
 
-Requests are served one at a time, in the order in which they were queued. The engine
-keeps no sequence state, so the protocol has no ordering or replay rules of its own:
+Requests are served one at a time, in the order in which they were queued. Accesses of
+the test access port can fall between the words of a multi-word request, so a request is
+not atomic. A response carries the port's MAC address as it is when the response is
+written, so the answer to a write of ``MGMT_MAC_LO`` already comes from the new address.
+The engine keeps no sequence state, and the host sees the rules below. The queue, engine
+and response buffer with their resets are model-checked (``formal/mgmt_queue.m``).
 
 * A lost request gets no response. A lost response leaves the host without an answer.
   The host repeats a read freely. It repeats a write only where a second write does no
@@ -810,13 +829,20 @@ keeps no sequence state, so the protocol has no ordering or replay rules of its 
 * A duplicated request is served twice and answered twice.
 * Requests that arrive out of order are served in their arrival order.
 * A request that arrives while a response is being sent waits in the queue. A trace read
-  of 256 words takes about 8.5 us on the wire, so a host that keeps at most two requests
+  of 256 words takes about 8.6 us on the wire, so a host that keeps at most two requests
   outstanding never loses one to a full queue.
+* Every request that passes the MAC checks gets exactly one response unless a reset cuts
+  it. A mgmt reset loses the request in service and those queued. An eth_rx reset loses
+  the queued requests not yet in service, while the one in service is finished and
+  answered. An eth_tx reset cuts a response being sent or drops the one that finds the
+  buffer held.
 
 The engine accesses the core-domain registers through the register bus handshake of the
-chip. Registers at ``0x300`` to ``0x3FF`` are in the mgmt domain and are served by the
-engine without a crossing. A register write to ``0x200`` to ``0x2FF`` goes to the trace
-unit in the core domain through the same handshake.
+chip. Registers at ``0x300`` to ``0x3FF`` are in the mgmt domain and are served without a
+crossing, for both bus masters, also while the core domain is in reset. Accesses to
+``0x200`` to ``0x2FF`` go to the trace unit in the core domain through the same handshake.
+When both masters request in the same cycle, the one that did not have the previous
+access goes first.
 
 MDIO master
 -----------
@@ -826,7 +852,8 @@ address, 5-bit register address, turnaround and 16 data bits) with MDC at 62.5 M
 (1.95 MHz). MDIO changes 16 mgmt cycles after a rising MDC edge and is sampled at the
 rising edge. A write to ``MDIO_COMMAND`` starts a frame. ``MDIO_STATUS`` shows the busy
 bit and, after a read, the 16 data bits. A command written while busy is ignored and
-counted in ``MDIO_STATUS`` bits 15:8 (saturating).
+counted in ``MDIO_STATUS`` bits 23:16 (saturating). A read from an absent PHY returns
+``0xFFFF`` through the MDIO pull-up, and there is no error flag.
 
 Trace capture
 =============
@@ -839,8 +866,9 @@ to sdram, and a second one carries read data from sdram to mgmt for the readout.
 Probes
 ------
 
-``TRACE_CONTROL`` bits 6:4 select the probe and bits 10:8 its engine or lane group
-``g``. The model produces the same words for comparison.
+``TRACE_CONTROL`` bits 6:4 select the probe and bits 10:8 its engine or lane ``g``.
+Probes 4 to 7, lanes 6 and 7 of probe 3, and probe 2 outside ``eng_out_valid`` give
+zero words. The model produces the same words for comparison.
 
 =====  ==================  ===============================================================
 Probe  Name                Word
@@ -851,31 +879,48 @@ Probe  Name                Word
 1      uplink segment      compressed bits of engine ``g`` as written to its smoothing ring,
                            24 bits per word, see below
 2      downlink output     as probe 0, for the reconstructed decompressor outputs
-3      fronthaul RX lanes  lanes ``2g`` and ``2g+1`` (``g`` 0 to 2) of the fronthaul RX words
-                           as they leave the RX FIFO, see below
+3      fronthaul RX lane   lane ``g`` (0 to 5) of the fronthaul RX words as they leave the
+                           RX FIFO, see below
 =====  ==================  ===============================================================
 
 Probes 1 and 3 are narrower than their source, so they carry flags with the data:
 
 * Probe 1: each 72-bit smoothing-ring word of engine ``g`` gives three trace words,
   ``{1'b1, part[1:0], window_start, 4'b0, bits[23:0]}``, part 0 holding ring-word bits
-  71:48. A core cycle without a pending part gives ``32'h0``. The engine writes a ring
-  word at most every fourth cycle, so a queue of two ring words suffices.
-* Probe 3: each RX FIFO entry gives one trace word, ``{1'b1, start, count[2:0],
-  3'b0, lanes[23:0]}``, where ``lanes`` holds the two lanes' nibbles of the entry's four
-  words, first word in bits 23:16 (lane ``2g+1`` above lane ``2g``). A core cycle without
-  an entry gives ``32'h0``.
+  71:48. A core cycle without a pending part gives ``32'h0``. A code is at most 28 bits,
+  so an engine can write ring words faster than the three cycles each takes to trace. At
+  the cap, at most 81 cycles at 28 bits exceed the drain of 24 bits per cycle by 324
+  bits (4.5 ring words), so the probe queues 8 ring words. A ring word that finds the
+  queue full is dropped and counted in ``TRACE_OVERFLOW``.
+* Probe 3: each RX FIFO entry gives one trace word, ``{1'b1, start, count[2:0], 11'b0,
+  lane[15:0]}``, where ``lane`` holds lane ``g``'s nibbles of the entry's four words,
+  first word in bits 15:12. A core cycle without an entry gives ``32'h0``.
 
 Trigger and depth
 -----------------
 
-Writing ``TRACE_CONTROL`` bit 0 (arm) starts a capture. The unit writes probe words into
-the SDRAM as a ring from word 0, watches the trigger, and after the trigger writes
-``TRACE_POST_DEPTH`` further words, then stops. The pre-trigger depth is whatever the
-ring still holds, up to ``8,388,608 - TRACE_POST_DEPTH - 1`` words before the trigger
-word. ``TRACE_STATUS`` reports the state, the trigger word address and the number of
-valid words, so the oldest valid word is at ``(trigger address - pre-trigger words) mod
-8,388,608``.
+Writing ``TRACE_CONTROL`` bit 0 (arm) starts a capture, but only once the SDRAM is
+initialized (``TRACE_STATUS`` bit 3), and an arm before that is ignored. Word 0 of the
+ring is the probe word of the cycle after the arm write. The unit writes probe words into
+the SDRAM as a ring, watches the trigger, and after the trigger word offers
+``TRACE_POST_DEPTH`` further words (counted in cycles, dropped words included), then
+stops. The pre-trigger depth is whatever the ring still holds, up to
+``8,388,608 - TRACE_POST_DEPTH - 1`` words before the trigger word.
+``TRACE_WRITE_ADDRESS`` is the next word address and ``TRACE_WORDS`` the number of valid
+words, so the oldest valid word is at ``(TRACE_WRITE_ADDRESS - TRACE_WORDS) mod
+8,388,608`` in every state. A trigger word dropped by an overflow still sets
+``TRACE_TRIGGER_ADDRESS`` to the address it would have had.
+
+The capture is ``done`` only after its last word has been written to the SDRAM. The probe
+words cross to the sdram domain with two flags, the first word of a capture (which
+restarts the ring address in order with the data) and the last word (which makes the
+controller write the final part-burst with the unused words masked by DQM).
+
+An arm during a capture starts a new one. A stop while idle does nothing. The manual
+trigger works only in the armed state and only with source 5. ``TRACE_POST_DEPTH``,
+the probe, the group and the trigger settings are taken at the arm write. A core reset
+clears the trace registers and ends a capture, so its bookkeeping is lost, although
+the SDRAM keeps its contents while the sdram domain runs.
 
 =======  ==============================================================================
 Source   Trigger
@@ -884,8 +929,10 @@ Source   Trigger
 1        uplink BF start with the BF number in ``TRACE_TRIGGER`` bits 15:0
 2        uplink symbol start
 3        uplink slot start
-4        a rising edge of any ``ALARM`` bit selected in ``TRACE_TRIGGER`` bits 20:16
+4        a rising edge of ``ALARM`` bit 0, 1 or 3 selected in ``TRACE_TRIGGER`` bits 16, 17
+         and 19; the bit must be clear at the arm, because it is sticky
 5        a write of ``TRACE_CONTROL`` with bit 2 set (manual trigger)
+6, 7     never
 =======  ==============================================================================
 
 The trigger word is the probe word of the cycle in which the trigger condition holds.
@@ -896,9 +943,12 @@ Readout
 -------
 
 A trace read request of the management port reads trace memory only when the capture is
-idle, stopped or done. During an armed or running capture it is answered with status 4
-and no data, and the capture goes on undisturbed. Readout and capture never share the
-SDRAM, so the capture bandwidth below holds without readout.
+idle, stopped, done or aborted. During an armed or running capture it is answered with
+status 4 and no data, and the capture goes on undisturbed. The SDRAM controller alone
+decides status 4 or 5, from its own view of the capture, and returns it through the
+trace-read handshake, so the decision and the capture cannot cross. Readout and capture
+never share the SDRAM, so the capture bandwidth below holds without readout. The
+contents after an sdram reset or a core PLL loss are undefined, because refresh stops.
 
 Overflow
 --------
@@ -946,7 +996,9 @@ Operation:
 * AUTO REFRESH every 1,500 cycles (15.26 us), after closing the open row, with refresh
   taking priority over the next burst.
 * Readout activates, reads in bursts of 8 and precharges, in the order of the requested
-  addresses, and only outside a capture.
+  addresses, and only outside a capture. A burst always starts at an 8-word boundary,
+  because a sequential burst wraps within its group, and the words before the requested
+  address and after the requested count are discarded.
 
 Bandwidth. A capture needs one word per core cycle, which is one word per two sdram
 cycles, or 1.57 Gb/s against 3.15 Gb/s peak. One row (512 words, 64 bursts) takes 512 data
@@ -959,12 +1011,17 @@ capture needs.
 FIFO depth. The longest time without a burst is a row change and a refresh back to back:
 5 + 7 + 3 + 2 = 17 cycles plus the 8-cycle burst the stall waited for, 25 sdram cycles
 in which about 13 core words arrive. A FIFO of 512 words (one block RAM) covers that
-stall 39 times over, so no overflow is possible at full rate. The overflow counter is
-there for a controller that falls behind through a fault.
+stall 39 times over, so no overflow is possible at full rate once the SDRAM is
+initialized, which is why an arm waits for it. The overflow counter is there for a
+controller that falls behind through a fault.
 
-Read capture. The FPGA top forwards ``sdram_clk`` and registers the read data in the I/O
-cells. The controller takes read data ``SDRAM_READ_DELAY`` cycles after the READ command
-(CL plus the capture registers, derived in the SDRAM timing budget).
+Clock and read capture. The FPGA top forwards ``sdram_clk`` inverted (180 degrees), so
+commands, address and write data, which leave from I/O registers on the rising edge,
+are half a period away from the SDRAM's sampling edge. Read data is registered in the
+I/O cells. With assumed figures (4 ns output delay, tAC 6 ns, tOH 2.5 ns, 1.5 ns board and
+input delay) it is valid from about 27 to 34 ns after the edge that launches READ, so
+the I/O register takes it at the third rising edge (30.5 ns), and the controller uses it
+in the cycle after that. The timing budget in the pin plan gives the figures.
 
 Clocks
 ======
@@ -1011,14 +1068,21 @@ eth_rx                 mgmt                request queue, dual-clock RAM,  one m
 mgmt                   eth_tx              response buffer, dual-clock     one eth_tx period
                                            RAM, request and acknowledge
 eth_rx                 mgmt                RXC toggle monitor              one mgmt period
-core                   sdram               Gray-coded FIFO, 512 x 33       one sdram period
+core                   sdram               Gray-coded FIFO, 512 x 34       one sdram period
 sdram                  mgmt                Gray-coded FIFO, 512 x 32       one mgmt period
 mgmt                   sdram               trace read, request and         one sdram period
                                            acknowledge
 core                   sdram               capture arm and stop,           one sdram period
                                            two-flop sync
-sdram                  core                initialized flag, two-flop      one core period
-                                           sync
+sdram                  core                initialized flag, last word     one core period
+                                           written, two-flop sync
+mgmt                   eth_rx              queue slot release, Gray-coded  one eth_rx period
+mgmt                   eth_rx              port MAC address, static while  one eth_rx period
+                                           held by a two-flop load flag
+eth_rx                 mgmt                MAC counter events, pulse sync  one mgmt period
+eth_tx                 mgmt                response sent, toggle sync      one mgmt period
+sdram                  mgmt                trace read status and abort,    one mgmt period
+                                           request and acknowledge
 =====================  ==================  ==============================  ==================
 
 FIFO pointers are Gray-coded and cross through two flops. The data words of a FIFO are
@@ -1040,8 +1104,8 @@ core        Clears engines, rate controllers, framer, deframer, sample buffers, 
             and counters. Both halves of every FIFO and handshake to core are held. The
             uplink and downlink timing are acquired again, and traffic resumes at the next
             symbol start. A register access in flight ends with an error. A trace
-            capture in progress ends in the aborted state, and the trace FIFO is held on
-            both sides.
+            capture in progress ends, the trace registers are cleared, and the trace
+            FIFO is held on both sides.
 radio_rx    Clears the RX alignment. The RX FIFO is held on both sides. The core half sees
             the link as lost, mutes the uplink engines and reacquires after alignment.
 radio_tx    Clears the TX link half and FIFO on both sides. The core drops BFs for that
@@ -1053,16 +1117,17 @@ mgmt        Clears the register access engine, the MDIO master and the mgmt-doma
             registers (MAC counters included). The request queue and the response buffer
             are held on both sides, so queued requests and a response being sent are lost.
             A core-side acknowledge for an access that no longer exists is dropped.
-eth_rx      Clears the MAC receiver. The request queue is held on both sides and loses
-            its contents. A frame being received is lost without a count.
+eth_rx      Clears the MAC receiver. Frames queued and not yet in service are lost,
+            without a count, and so is a frame being received. The frame in service is
+            finished and answered, because its slot belongs to the mgmt side.
 eth_tx      Clears the MAC transmitter. The response buffer is held on both sides and a
-            response being sent is cut (the PHY sees TX_EN fall). The access engine
-            waits until the buffer is released, and a response that finds it held is
-            dropped and counted in ``MAC_TX_DROP``. mgmt keeps running, because the
-            divider is reset only at power-on.
+            response being sent is cut (the PHY sees TX_EN fall). A response completed
+            while the buffer is held is dropped and counted in ``MAC_TX_DROP``. mgmt
+            keeps running, because the divider is reset only at power-on.
 sdram       Stops the controller and runs the initialization again. The core-to-sdram
-            FIFO is held on both sides, a capture in progress ends with the aborted state,
-            and a trace read is answered with status 5 until the initialization is done.
+            FIFO is held on both sides, a capture in progress ends in the aborted state,
+            a trace read in progress ends with status 5 and the words already returned,
+            and a new one is answered with status 5 until the initialization is done.
 ==========  ============================================================================
 
 A reset of either side of a crossing resets both halves of every FIFO and handshake on
@@ -1103,7 +1168,7 @@ Fronthaul FIFO              16 x 103        see below                 96 > 73.2 
 Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle
 Management request queue    4,096 x 8       2 frames of 1,518 bytes   1 byte per eth_rx cycle
 Management response buffer  2,048 x 8       1 frame of 1,518 bytes    1 byte per eth_tx cycle
-Trace FIFO                  512 x 33        see SDRAM controller      1 word per core cycle
+Trace FIFO                  512 x 34        see SDRAM controller      1 word per core cycle
 Trace readout FIFO          512 x 32        two bursts                1 word per mgmt cycle
 ==========================  ==============  ========================  ===================
 
@@ -1276,7 +1341,8 @@ trace_read_request      1      held until ``trace_read_ack``
 trace_read_address      23     first trace word
 trace_read_count        9      words, 1 to 256
 trace_read_ack          1      pulse, the request is taken or refused
-trace_read_status       3      with the acknowledge, 0 taken, 4 capture busy, 5 sdram not ready
+trace_read_status       3      with the acknowledge, 0 taken, 4 capture busy, 5 sdram not ready;
+                               decided in the sdram domain
 trace_read_valid        1      a read word is available
 trace_read_data         32     the word, in address order
 trace_read_pop          1      the management unit takes the word
