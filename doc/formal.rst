@@ -2,8 +2,9 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocols whose ordering and replay rules are a main job of
-their block: the link bridge crossing and the deframer with its playout. Both are checked
+Three Murphi models check the protocols whose ordering and replay rules are a main job of
+their block: the link bridge crossing, the deframer with its playout, and the management
+port's request queue with its response buffer. Both are checked
 with Rumur by ``make model`` (``formal/run_murphi.sh``), outside CI. Each model is written
 at the smallest size at which requests collide, and idle fields are undefined so that
 states that differ only in dead data are merged. A run longer than five minutes counts as
@@ -180,6 +181,62 @@ What it leaves out
 * The lost fronthaul clock, which takes the same path as a core reset for the deframer.
 * Changes to ``PLAYOUT_OFFSET`` while acquired.
 
+Management queue model
+======================
+
+What it represents
+------------------
+
+``formal/mgmt_queue.m`` is the request queue between the MAC receiver (eth_rx) and the
+access engine (mgmt), and the response buffer between the engine and the MAC transmitter
+(eth_tx), with the three domain resets. Each rule is one edge of one clock, so every
+interleaving of the three clocks is explored. The receiver can in any eth_rx cycle start
+a frame (SFD), end it good or end it bad. The queue pointers are Gray-coded, and the first
+synchronizer stage can catch either the old or the new value. A reset of either side of a
+crossing holds both halves at once and each half is released through two flops, as in
+the bridge.
+
+Frames carry ghost sequence numbers. A frame that passes its checks is committed with
+the next number, and its slot is marked as holding an unreleased frame until the engine
+has written its response.
+
+Checks
+------
+
+==========================================  ==================================================
+Check                                       How
+==========================================  ==================================================
+Ownership                                   the receiver never writes a slot that holds a
+                                            committed frame or the frame in service
+Order, no repeat                            the engine serves committed frames in commit
+                                            order, each once, and frames lost to a reset are
+                                            skipped, never served late
+One response per request                    the transmitter never sends a second response
+                                            for one sequence number
+Buffer exclusion                            the engine never writes the response buffer
+                                            while the transmitter reads it
+No stall                                    the engine's busy flag is set only while a
+                                            response is in flight (an invariant that stands
+                                            in for a liveness property, which made the run
+                                            too long)
+==========================================  ==================================================
+
+What it leaves out
+------------------
+
+* Bytes, the request contents, the register accesses and the trace readout. The engine
+  serves a frame in one or more mgmt cycles.
+* Frame lengths and the MAC checks. A bad frame ends with its slot released.
+* Clock rates, and the minimum reset length.
+* Liveness. Only the invariant above and the checker's deadlock search show progress, so
+  a stall that keeps the busy flag consistent would be missed.
+
+Sizes
+-----
+
+Two slots and sequence numbers modulo 4, because at most three requests are live (two
+slots and one response). A label is reused only when no frame or response carries it.
+
 Rules decided for the specification
 ===================================
 
@@ -219,6 +276,19 @@ Deframer
 * With ``PLAYOUT_OFFSET`` at its default of 384, a frame inside the SFD tolerance (at most
   256 cycles long, at most 64 cycles late) commits at least 64 cycles before its playout
   point, so ``LATE_FRAME`` can only count when the offset is below 328 cycles.
+
+Management queue
+----------------
+
+* A slot is claimed at the SFD. A frame that finds no free slot is not written at all,
+  because deciding at the end of the frame lets a third frame overwrite the one in
+  service.
+* The frame in service keeps its slot until its response has been written.
+* After an eth_rx reset, the mgmt half of the queue crossing leaves reset only once the
+  engine is idle, so the receiver cannot claim the slot of the frame in service, whose
+  pointer the reset has cleared.
+* The reset of the response-buffer crossing also clears the engine's busy flag, because
+  the acknowledge of a cut response never comes.
 
 Counterexamples and directed tests
 ==================================
@@ -270,6 +340,21 @@ deframer_two_slots           With two slots the frame of window k+2 is written w
                              played. Test: an assertion in the testbench that the slot of
                              ``dfr_wr_addr`` is never the slot being played, over the
                              ``peer_drift`` case at offsets 320 and 384.
+mgmt_queue_claim_at_end      The queue-full decision is taken at the end of the frame. With one
+                             frame in service and one queued, a third is written into the slot
+                             in service. Test: a MAC case with three back-to-back requests during
+                             a 256-word readout, all answered or the third counted in
+                             ``MAC_RX_DROP``, with every response checked.
+mgmt_queue_release_at_take   The slot is released when the engine takes the frame, and the next
+                             frame overwrites the request while it is served. Test: as above,
+                             with write requests whose data would show the overwrite.
+mgmt_queue_no_wait_for_      An eth_rx reset during a service clears the queue pointers, and the
+service                      receiver claims the slot in service. Test: an eth_rx reset while a
+                             256-word write request is served, followed by a request in the
+                             first cycle after the reset, both checked.
+mgmt_queue_busy_kept         An eth_tx reset cuts a response, its acknowledge never comes and the
+                             engine waits for ever. Test: an eth_tx reset mid-response, then a
+                             request that must be answered.
 ===========================  ===================================================================
 
 The late-frame rule, removed from the model, shows no wrong output at the tick scale. It is
@@ -280,7 +365,9 @@ bit-exact.
 Results
 =======
 
-Run on 15 cores with Rumur v2025.02.02 (``make model``, about 2.5 minutes in all).
+Run on 15 cores with Rumur v2025.02.02 (``make model``). The bridge and deframer rows
+come from an earlier run of about 2.5 minutes, and the mgmt_queue row from a run of that
+model alone while other jobs shared the machine.
 
 =========================  ==========  ============  ==========  =================================
 Model                      States      Rules fired   Time        Result
@@ -288,6 +375,7 @@ Model                      States      Rules fired   Time        Result
 bridge                     7,542,852   63,574,004    93 s        pass, 8 cover points hit
 deframer                   2,630       45,148        under 1 s   pass, 9 cover points hit
 deframer at spec sizes     6,543       220,254       1 s         pass, 8 cover points hit
+mgmt_queue                 7,529,033   124,498,649   56 s        pass, 2 cover points hit
 =========================  ==========  ============  ==========  =================================
 
 Most of the bridge time is the liveness proof that follows the state search. Every
