@@ -348,8 +348,8 @@ mgmt_queue_claim_at_end      The queue-full decision is taken at the end of the 
 mgmt_queue_release_at_take   The slot is released when the engine takes the frame, and the next
                              frame overwrites the request while it is served. Test: as above,
                              with write requests whose data would show the overwrite.
-mgmt_queue_no_wait_for_      An eth_rx reset during a service clears the queue pointers, and the
-service                      receiver claims the slot in service. Test: an eth_rx reset while a
+mgmt_queue_no_wait           An eth_rx reset during a service clears the queue pointers, and the
+                             receiver claims the slot in service. Test: an eth_rx reset while a
                              256-word write request is served, followed by a request in the
                              first cycle after the reset, both checked.
 mgmt_queue_busy_kept         An eth_tx reset cuts a response, its acknowledge never comes and the

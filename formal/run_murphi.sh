@@ -86,7 +86,7 @@ check mgmt_queue_claim_at_end mgmt_queue.m fail 'frame written over an unrelease
   's/^  CLAIM_AT_SFD : true;/  CLAIM_AT_SFD : false;/'
 check mgmt_queue_release_at_take mgmt_queue.m fail 'frame in service overwritten' \
   's/^  SERVICE_HOLDS_SLOT : true;/  SERVICE_HOLDS_SLOT : false;/'
-check mgmt_queue_no_wait_for_service mgmt_queue.m fail 'frame written over an unreleased frame' \
+check mgmt_queue_no_wait mgmt_queue.m fail 'frame written over an unreleased frame' \
   's/^  QUEUE_WAITS_FOR_SERVICE : true;/  QUEUE_WAITS_FOR_SERVICE : false;/'
 check mgmt_queue_busy_kept mgmt_queue.m fail 'buffer busy only with a response in flight' \
   's/^  BUSY_CLEARED_BY_RESET : true;/  BUSY_CLEARED_BY_RESET : false;/'
