@@ -751,7 +751,8 @@ frames. The transmit buffer holds one frame of up to 1,518 bytes in a dual-clock
 (written in mgmt, read in eth_tx). The access engine writes the next response only after
 the MAC has finished sending the previous one. A response completed while the buffer is
 held by an eth_tx reset is dropped and counted in ``MAC_TX_DROP``, and the engine goes on
-with the next request.
+with the next request. The reset of that crossing also frees the buffer on the mgmt side,
+because the acknowledge of a cut response never comes.
 
 The PHY must be strapped to advertise 1000BASE-T full duplex only, with the RGMII receive
 delay inside the PHY and its transmit delay off, because the chip sends TXC at 90 degrees
@@ -1119,7 +1120,9 @@ mgmt        Clears the register access engine, the MDIO master and the mgmt-doma
             A core-side acknowledge for an access that no longer exists is dropped.
 eth_rx      Clears the MAC receiver. Frames queued and not yet in service are lost,
             without a count, and so is a frame being received. The frame in service is
-            finished and answered, because its slot belongs to the mgmt side.
+            finished and answered, because its slot belongs to the mgmt side. The mgmt
+            half of the queue crossing leaves reset only once the engine is idle, so the
+            receiver cannot claim the slot in service.
 eth_tx      Clears the MAC transmitter. The response buffer is held on both sides and a
             response being sent is cut (the PHY sees TX_EN fall). A response completed
             while the buffer is held is dropped and counted in ``MAC_TX_DROP``. mgmt
