@@ -72,6 +72,12 @@ and the divider is reset only by ``por_n``. In the FPGA build the divider wrappe
 edges. ``clk_mgmt_out`` returns the selected clock so that logic outside the chip top on
 the register bus runs on exactly that clock.
 
+The SDRAM pads register every output on the sdram clock and forward ``sdram_clk``
+inverted. Beat 0 of a READ that the chip puts on its outputs at edge ``e`` is in the input
+register of the pads at edge ``e + 4`` and on ``sdram_dq_in`` from edge ``e + 5``, so the
+controller takes it at edge ``e + 6`` (``READ_LATENCY``). The SDRAM timing budget in the
+pin plan derives the three edges from the pins to the input register.
+
 The register bus has two masters, the management port's access engine and the test
 access port ``reg_*``. The FPGA build ties the test access port off, so there every
 register access comes through RGMII. When both masters request in the same mgmt cycle

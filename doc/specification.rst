@@ -868,8 +868,8 @@ Probes
 ------
 
 ``TRACE_CONTROL`` bits 6:4 select the probe and bits 10:8 its engine or lane ``g``.
-Probes 4 to 7, lanes 6 and 7 of probe 3, and probe 2 outside ``eng_out_valid`` give
-zero words. The model produces the same words for comparison.
+Probes 4 to 7, lanes 6 and 7 of probe 3, probe 0 outside ``eng_in_valid`` and probe 2
+outside ``eng_out_valid`` give zero words. The model produces the same words for comparison.
 
 =====  ==================  ===============================================================
 Probe  Name                Word
@@ -1352,6 +1352,7 @@ trace_read_pop          1      the management unit takes the word
 trace_read_abort        1      pulse, the stream ends early because of an sdram or mgmt reset
 ======================  =====  =========================================================
 
-After a taken request the trace unit delivers exactly ``count`` words unless it sends
+The address and count are held through the acknowledge cycle. After a taken request
+the trace unit delivers exactly ``count`` words unless it sends
 ``trace_read_abort``, in which case the response reports status 5 and the words received
 before it. A second request waits until the stream of the first has ended.
