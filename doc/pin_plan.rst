@@ -392,6 +392,59 @@ output from the same VCO. CLKDIVF updates its output with a blocking assignment,
 flops on ECLK and on SCLK see a common edge in the same time step, and the gearing
 models sample SCLK only half an ECLK period away from its edges.
 
+Interface timing budgets
+========================
+
+The figures marked as assumed come from generic datasheets and typical ECP5 I/O figures,
+not from a particular part or a measured board. The routed design does not yet report
+the I/O cell delays, so these budgets are checked in simulation only, where the
+top-level bench models the same board and I/O delays.
+
+SDRAM
+~~~~~
+
+Every SDRAM output leaves from an ODDRX1F on ``clk_sdram`` (10.17 ns), and ``sdram_clk``
+is forwarded from another ODDRX1F with D0 low and D1 high, so it is ``clk_sdram``
+inverted. Read data is taken by an IDDRX1F on the rising edge.
+
+==========================================  ===========  ===================================
+Item                                        Figure       Source
+==========================================  ===========  ===================================
+I/O register clock to pin, every output     4.0 ns       assumed
+Board trace, each way                       1.0 ns       assumed
+Pin to input register, setup and hold       0.0 ns       assumed, absorbed in the margins
+SDRAM tIS, tIH                              1.5, 0.8 ns  assumed (generic datasheet)
+SDRAM tAC (CL 2), tOH                       6.0, 2.5 ns  assumed (generic datasheet)
+==========================================  ===========  ===================================
+
+Commands, address, DQM and write data leave the pins 5.0 ns after the launching edge and
+the SDRAM clock edge arrives 5.09 + 5.0 ns after it, so setup is 5.09 ns against tIS of
+1.5 ns and hold is 5.08 ns against tIH of 0.8 ns. The margins stay positive for any skew
+between the clock output and the other outputs below 3.5 ns.
+
+With CAS latency 2, beat 0 is valid at the SDRAM tAC after the SDRAM edge that follows the
+one that took READ, and it is held until tOH after the next edge. Measured from the edge
+that launches READ at the pins, the window at the input register is 10.09 + 10.17 + 6.0 +
+2.0 = 28.3 ns to 10.09 + 20.34 + 2.5 + 2.0 = 34.9 ns. The third rising edge after the
+launch (30.5 ns) lies inside it with 2.2 ns of setup and 4.4 ns of hold. Counting the
+output register, the input register and its presentation stage, the controller takes
+beat 0 six clocks after it registers the READ command (``READ_LATENCY``).
+
+RGMII
+~~~~~
+
+TXC is the eth_tx clock shifted by 90 degrees (2.0 ns) on its own PLL output and leaves
+from an ODDRX1F like TXD and TX_CTL, so the PHY sees data 2.0 ns before and after each TXC
+edge, against the RGMII requirement of 1.0 ns setup and 0.8 ns hold with equal output
+delays (skew between the four data pins and TXC of up to 1.0 ns assumed).
+
+On receive the PHY adds its internal delay, so RXD and RX_CTL are centred on RXC edges
+with at least 1.2 ns each side (RGMII-ID, assumed). RXC enters on PCLKT1_0 and drives
+IDDRX1F cells through the primary clock network, whose insertion delay (about 3 to 4 ns,
+assumed) moves the sampling point late against the data pins. The receive budget
+depends on that routed delay, which nextpnr does not report for the I/O cells, so it
+stays open until the routed run gives it.
+
 Running the checks
 ==================
 

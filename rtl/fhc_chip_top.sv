@@ -32,6 +32,19 @@ module fhc_chip_top
   input  logic [23:0] fh_rx_word,
   output logic [23:0] fh_tx_word,
 
+  // SDRAM
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_addr,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in,
+
   // REGISTER BUS
   input  logic        reg_req,
   input  logic        reg_write,
@@ -101,9 +114,9 @@ module fhc_chip_top
     .clk(clk_mgmt), .rst_req_n(por_n & rst_mgmt_req_n), .rst_n(rst_mgmt_n)
   );
 
-  // The management MAC and trace capture are not built, so their domains are idle.
+  // The management MAC is not built, so its two domains are idle.
   logic unused_domains;
-  assign unused_domains = rst_sdram_n ^ rst_eth_tx_n ^ rst_eth_rx_n;
+  assign unused_domains = rst_eth_tx_n ^ rst_eth_rx_n;
 
   // RADIO RX BRIDGE
   logic         ul_marker, ul_beat_valid, ul_beat_first;
@@ -260,6 +273,8 @@ module fhc_chip_top
   logic [7:0]   smooth_rd_en;
   logic [63:0]  smooth_rd_addr;
   logic [575:0] smooth_rd_data;
+  logic [7:0]   ring_write, ring_first;
+  logic [575:0] ring_data;
 
   for (genvar e = 0; e < 8; e++) begin : g_compressor
     logic        recon_valid, bf_report_valid;
@@ -291,6 +306,9 @@ module fhc_chip_top
       .smooth_rd_en       (smooth_rd_en[e]),
       .smooth_rd_addr     (smooth_rd_addr[8*e +: 8]),
       .smooth_rd_data     (smooth_rd_data[72*e +: 72]),
+      .ring_write         (ring_write[e]),
+      .ring_data          (ring_data[72*e +: 72]),
+      .ring_first         (ring_first[e]),
       .recon_valid        (recon_valid),
       .recon_sample       (recon_sample),
       .bf_report_valid    (bf_report_valid),
@@ -548,7 +566,9 @@ module fhc_chip_top
   // REGISTER BLOCK
   logic        access_valid, access_done;
   logic [44:0] access_request;
-  logic [31:0] access_rdata;
+  logic [31:0] access_rdata, core_rdata, trace_rdata;
+
+  assign access_rdata = core_rdata | trace_rdata;
 
   // the register block decodes word addresses
   logic unused_byte_address;
@@ -562,7 +582,7 @@ module fhc_chip_top
     .access_address     (access_request[43:34]),
     .access_wdata       (access_request[31:0]),
     .access_done        (access_done),
-    .access_rdata       (access_rdata),
+    .access_rdata       (core_rdata),
     .ratio_select       (ratio_select),
     .launch_offset      (launch_offset),
     .playout_offset     (playout_offset),
@@ -581,6 +601,75 @@ module fhc_chip_top
     .win_length         (win_length),
     .count_increment    (count_increment)
   );
+
+  // TRACE CAPTURE
+  logic        trace_read_request, trace_read_ack, trace_read_valid, trace_read_pop;
+  logic        trace_read_abort;
+  logic [22:0] trace_read_address;
+  logic [8:0]  trace_read_count;
+  logic [2:0]  trace_read_status;
+  logic [31:0] trace_read_data;
+
+  fhc_trace trace (
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .access_valid        (access_valid),
+    .access_write        (access_request[44]),
+    .access_address      (access_request[43:34]),
+    .access_wdata        (access_request[31:0]),
+    .access_rdata        (trace_rdata),
+    .eng_in_valid        (eng_in_valid),
+    .eng_in_cycle        (eng_in_cycle),
+    .eng_in_sample       (eng_in_sample),
+    .eng_in_bf_number    (eng_in_bf_number),
+    .eng_in_symbol_start (eng_in_symbol_start),
+    .eng_in_slot_start   (eng_in_slot_start),
+    .ring_write          (ring_write),
+    .ring_data           (ring_data),
+    .ring_first          (ring_first),
+    .eng_out_valid       (eng_out_valid_all[0]),
+    .eng_out_cycle       (eng_out_cycle[0]),
+    .eng_out_sample      (eng_out_sample),
+    .eng_out_symbol_start(eng_out_symbol_start[0]),
+    .fh_rx_valid         (fh_rx_valid),
+    .fh_rx_start         (fh_rx_start),
+    .fh_rx_count         (fh_rx_count),
+    .fh_rx_words         (fh_rx_words),
+    .alarm               (core_alarm),
+    .clk_sdram           (clk_sdram),
+    .rst_sdram_n         (rst_sdram_n),
+    .sdram_cke           (sdram_cke),
+    .sdram_cs_n          (sdram_cs_n),
+    .sdram_ras_n         (sdram_ras_n),
+    .sdram_cas_n         (sdram_cas_n),
+    .sdram_we_n          (sdram_we_n),
+    .sdram_ba            (sdram_ba),
+    .sdram_addr          (sdram_addr),
+    .sdram_dqm           (sdram_dqm),
+    .sdram_dq_out        (sdram_dq_out),
+    .sdram_dq_oe         (sdram_dq_oe),
+    .sdram_dq_in         (sdram_dq_in),
+    .clk_mgmt            (clk_mgmt),
+    .rst_mgmt_n          (rst_mgmt_n),
+    .trace_read_request  (trace_read_request),
+    .trace_read_address  (trace_read_address),
+    .trace_read_count    (trace_read_count),
+    .trace_read_ack      (trace_read_ack),
+    .trace_read_status   (trace_read_status),
+    .trace_read_valid    (trace_read_valid),
+    .trace_read_data     (trace_read_data),
+    .trace_read_pop      (trace_read_pop),
+    .trace_read_abort    (trace_read_abort)
+  );
+
+  // The management port that reads the trace is not built yet.
+  assign trace_read_request = 1'b0;
+  assign trace_read_address = '0;
+  assign trace_read_count   = '0;
+  assign trace_read_pop     = 1'b0;
+  logic unused_trace_read;
+  assign unused_trace_read = ^{trace_read_ack, trace_read_valid, trace_read_abort,
+                               trace_read_status, trace_read_data};
 
   // REGISTER BUS CROSSING
   // The handshake tracks the access in mgmt and ends it with an error when the core

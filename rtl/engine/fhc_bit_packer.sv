@@ -18,7 +18,11 @@ module fhc_bit_packer (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  rd_addr,         // word bit 5 unused, a slot holds 32 words
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [71:0] rd_data
+  output logic [71:0] rd_data,
+
+  output logic        trace_write,
+  output logic [71:0] trace_data,
+  output logic        trace_first
 );
 
   // BIT POSITION
@@ -136,6 +140,10 @@ module fhc_bit_packer (
     end else if (valid_2 && (wrap_2 || last_2))
       write_enable = 1'b1;
   end
+
+  assign trace_write = write_enable && gate_enable;
+  assign trace_data  = write_data;
+  assign trace_first = write_address[4:0] == 5'd0;
 
   // SMOOTHING RING
   // Both halves run on the ungated clock for the framer's reads, so the write enable

@@ -32,6 +32,9 @@ module fhc_compressor
   output logic [71:0] smooth_rd_data,
 
   // VERIFICATION
+  output logic        ring_write,       // trace tap: a smoothing-ring word is written
+  output logic [71:0] ring_data,
+  output logic        ring_first,       // the word is word 0 of its window
   output logic        recon_valid,
   output logic [14:0] recon_sample,
   output logic        bf_report_valid,
@@ -580,7 +583,10 @@ module fhc_compressor
     .window_written    (window_written),
     .rd_en             (smooth_rd_en),
     .rd_addr           (smooth_rd_addr),
-    .rd_data           (smooth_rd_data)
+    .rd_data           (smooth_rd_data),
+    .trace_write       (ring_write),
+    .trace_data        (ring_data),
+    .trace_first       (ring_first)
   );
 
   // BF AND WINDOW REPORTS

@@ -162,6 +162,12 @@ module fhc_fpga_top (
 
   // CHIP
   logic        clk_mgmt;
+  logic        chip_sdram_cke, chip_sdram_cs_n, chip_sdram_ras_n, chip_sdram_cas_n;
+  logic        chip_sdram_we_n, chip_sdram_dq_oe;
+  logic [1:0]  chip_sdram_ba;
+  logic [11:0] chip_sdram_addr;
+  logic [3:0]  chip_sdram_dqm;
+  logic [31:0] chip_sdram_dq_out, chip_sdram_dq_in;
   logic        reg_ack;
   logic        reg_error;
   logic [31:0] reg_rdata;
@@ -191,6 +197,17 @@ module fhc_fpga_top (
     .radio_tx_word      (radio_tx_word),
     .fh_rx_word         (fh_rx_word),
     .fh_tx_word         (fh_tx_word),
+    .sdram_cke          (chip_sdram_cke),
+    .sdram_cs_n         (chip_sdram_cs_n),
+    .sdram_ras_n        (chip_sdram_ras_n),
+    .sdram_cas_n        (chip_sdram_cas_n),
+    .sdram_we_n         (chip_sdram_we_n),
+    .sdram_ba           (chip_sdram_ba),
+    .sdram_addr         (chip_sdram_addr),
+    .sdram_dqm          (chip_sdram_dqm),
+    .sdram_dq_out       (chip_sdram_dq_out),
+    .sdram_dq_oe        (chip_sdram_dq_oe),
+    .sdram_dq_in        (chip_sdram_dq_in),
     .reg_req            (1'b0),
     .reg_write          (1'b0),
     .reg_addr           (12'd0),
@@ -203,17 +220,46 @@ module fhc_fpga_top (
   );
 
   // SDRAM
-  // Trace capture is not built, so the device stays deselected with its clock stopped.
-  assign sdram_clk   = 1'b0;
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b0;
-  assign sdram_cas_n = 1'b0;
-  assign sdram_we_n  = 1'b0;
-  assign sdram_ba    = '0;
-  assign sdram_addr  = '0;
-  assign sdram_dqm   = '0;
-  assign sdram_dq    = 'z;
+  // Every output leaves from an I/O register and the clock is forwarded inverted, so the
+  // device samples half a period after the outputs change. Read data is taken by the
+  // input registers three edges after the READ leaves the pins.
+  localparam int SDRAM_OUTPUTS = 23;
+  logic [SDRAM_OUTPUTS-1:0] sdram_command_in, sdram_command_pin;
+
+  assign sdram_command_in = {chip_sdram_cke, chip_sdram_cs_n, chip_sdram_ras_n, chip_sdram_cas_n,
+                             chip_sdram_we_n, chip_sdram_ba, chip_sdram_addr, chip_sdram_dqm};
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr,
+          sdram_dqm} = sdram_command_pin;
+
+  ODDRX1F sdram_clk_out (
+    .SCLK(clk_sdram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk)
+  );
+
+  for (genvar i = 0; i < SDRAM_OUTPUTS; i++) begin : g_sdram_command
+    ODDRX1F out (
+      .SCLK(clk_sdram), .RST(1'b0), .D0(sdram_command_in[i]), .D1(sdram_command_in[i]),
+      .Q(sdram_command_pin[i])
+    );
+  end
+
+  logic sdram_dq_drive;
+
+  always_ff @(posedge clk_sdram)
+    sdram_dq_drive <= chip_sdram_dq_oe;
+
+  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
+    logic data_pin, unused_fall;
+
+    ODDRX1F out (
+      .SCLK(clk_sdram), .RST(1'b0), .D0(chip_sdram_dq_out[i]), .D1(chip_sdram_dq_out[i]),
+      .Q(data_pin)
+    );
+    assign sdram_dq[i] = sdram_dq_drive ? data_pin : 1'bz;
+
+    IDDRX1F in (
+      .D(sdram_dq[i]), .SCLK(clk_sdram), .RST(1'b0), .Q0(chip_sdram_dq_in[i]), .Q1(unused_fall)
+    );
+  end
 
   // RGMII AND MDIO
   // TXC toggles at 125 MHz and 90 degrees, and the PHY reads the line as idle while
@@ -229,6 +275,6 @@ module fhc_fpga_top (
 
   // UNUSED
   logic unused;
-  assign unused = ^{rgmii_rx_ctl, rgmii_rxd, clk_mgmt, reg_ack, reg_error, reg_rdata, eth_mdio, sdram_dq};
+  assign unused = ^{rgmii_rx_ctl, rgmii_rxd, clk_mgmt, reg_ack, reg_error, reg_rdata, eth_mdio};
 
 endmodule

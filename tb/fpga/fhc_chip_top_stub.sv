@@ -24,6 +24,17 @@ module fhc_chip_top (
   output logic [43:0] radio_tx_word,
   input  logic [23:0] fh_rx_word,
   output logic [23:0] fh_tx_word,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_addr,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -36,6 +47,12 @@ module fhc_chip_top (
 );
 
   assign clk_mgmt_out = clk_mgmt_fpga;
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = 5'b01111;
+  assign sdram_ba     = '0;
+  assign sdram_addr   = '0;
+  assign sdram_dqm    = '1;
+  assign sdram_dq_out = '0;
+  assign sdram_dq_oe  = 1'b0;
   assign reg_ack      = 1'b0;
   assign reg_error    = 1'b0;
   assign reg_rdata    = '0;

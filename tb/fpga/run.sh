@@ -10,7 +10,7 @@ for tool in iverilog vvp verilator python3; do
   command -v "$tool" > /dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
 
-models=("$root"/sim/ecp5/{EHXPLLL,ECLKSYNCB,CLKDIVF,DELAYF,DELAYG,IDDRX2F,ODDRX2F,ODDRX1F}.sv)
+models=("$root"/sim/ecp5/{EHXPLLL,ECLKSYNCB,CLKDIVF,DELAYF,DELAYG,IDDRX2F,IDDRX1F,ODDRX2F,ODDRX1F}.sv)
 bench=("$tb/tb_link_driver.sv" "$tb/tb_link_monitors.sv" "$tb/tb_fpga_top.sv")
 stub=("$tb/fhc_chip_top_stub.sv")
 fpga=("$root"/rtl/fpga/*.sv)
@@ -104,7 +104,7 @@ if [ "${1:-}" != "--no-mutants" ]; then
   mutate txc_phase fhc_fpga_top.sv 's/\.CLKOS_DIV(4), \.CLKOS_CPHASE(4)/.CLKOS_DIV(4), .CLKOS_CPHASE(3)/'
   run icarus mutant_txc_phase fail "${stub[@]}" "$work"/mutants/txc_phase/*.sv
 
-  mutate dq_driven fhc_fpga_top.sv "s/assign sdram_dq    = 'z;/assign sdram_dq    = '0;/"
+  mutate dq_driven fhc_fpga_top.sv "s/assign sdram_dq\[i\] = sdram_dq_drive ? data_pin : 1'bz;/assign sdram_dq[i] = data_pin;/"
   run icarus mutant_dq_driven fail "${stub[@]}" "$work"/mutants/dq_driven/*.sv
 
   # The real chip top sends BFs after its 256 training idles once the core runs, so the

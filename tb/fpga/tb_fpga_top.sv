@@ -300,10 +300,14 @@ module tb_fpga_top;
                                 count, fh_tx.offset_found));
 
     // Safe pin levels
-    check(sdram_cs_n === 1'b1 && sdram_cke === 1'b0 && sdram_clk === 1'b0
-          && {sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr, sdram_dqm} === '0,
-          "SDRAM deselected: CS# high, CKE and CLK low, other outputs low");
-    check(sdram_dq === 32'bz, "SDRAM DQ released");
+    @(posedge dut.clk_sdram);
+    #1.0;
+    check(sdram_clk === 1'b0, "SDRAM clock forwarded inverted (low after a clk_sdram rise)");
+    check({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr, sdram_dqm}
+          === {dut.chip_sdram_cke, dut.chip_sdram_cs_n, dut.chip_sdram_ras_n, dut.chip_sdram_cas_n,
+               dut.chip_sdram_we_n, dut.chip_sdram_ba, dut.chip_sdram_addr, dut.chip_sdram_dqm},
+          "SDRAM command pins carry the chip's registered outputs");
+    check(!dut.chip_sdram_dq_oe && sdram_dq === 32'bz, "SDRAM DQ released while the chip does not drive it");
     check(rgmii_tx_ctl === 1'b0 && rgmii_txd === 4'd0 && eth_mdc === 1'b0, "RGMII TX data, TX_CTL and MDC low");
     check(eth_mdio === 1'b1, "MDIO released to its pull-up");
     check((^alarm) !== 1'bx && alarm === dut.chip.alarm, $sformatf("alarm pins carry the chip alarms (%b)", alarm));
