@@ -23,6 +23,8 @@ module tb_sdram_check;
   logic [31:0] dq_out = '0;
   logic        dq_oe = 0;
   bit          show_oe = 1;          // a run can hide the enable to exercise the bus value check
+  realtime     setup_margin = -1.0;  // set pins this long before the edge instead of at the falling edge
+  realtime     release_delay = 1.0;  // back to NOP this long after the edge
   wire  [31:0] dq;
 
   assign dq = dq_oe ? dq_out : 32'bz;
@@ -51,11 +53,12 @@ module tb_sdram_check;
   // Pins change at the falling edge, and the command is taken at the next rising edge.
   task automatic issue(input logic [2:0] command, input logic [1:0] bank, input logic [11:0] address);
     @(negedge clk);
+    if (setup_margin >= 0.0) #(period / 2.0 - setup_margin);
     {cs_n, ras_n, cas_n, we_n} = {1'b0, command};
     ba = bank;
     addr = address;
     @(posedge clk);
-    #1;
+    #(release_delay);
     {cs_n, ras_n, cas_n, we_n} = 4'b0111;
   endtask
 
@@ -444,6 +447,28 @@ module tb_sdram_check;
         dq_out = 32'h0F0F_0F0F;
         dq_oe = 1;
         idle(2);
+      end
+      "setup": begin
+        initialize(MODE_BL8_CL2);
+        setup_margin = 1.0;
+        issue(ACTIVE, 0, 0);
+      end
+      "hold": begin
+        initialize(MODE_BL8_CL2);
+        release_delay = 0.5;
+        issue(ACTIVE, 0, 0);
+      end
+      "data_hold": begin
+        initialize(MODE_BL8_CL2);
+        issue(ACTIVE, 0, 0);
+        idle(1);
+        fork
+          write_burst(0, 0, data, masks, 8, 0);
+          begin
+            idle(3);
+            #0.3 dq_out = ~dq_out;
+          end
+        join
       end
       "tck": begin
         initialize(MODE_BL8_CL2);

@@ -3,7 +3,8 @@
 module tb_sdram #(
   parameter realtime T_AC = 6.0,       // clock to read data valid
   parameter realtime T_OH = 2.5,       // read data hold after the next clock
-  parameter realtime T_HZ = 6.0        // clock to high impedance after the last read data
+  parameter realtime T_HZ = 6.0,       // clock to high impedance after the last read data
+  parameter bit      CHECK_PIN_TIMING = 1  // input setup and hold, off where the pins are ideal flop outputs
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -35,6 +36,8 @@ module tb_sdram #(
   localparam int      REFRESH_ROWS = 4096;
   // Eight refreshes may be postponed, so two refreshes are at most nine intervals apart.
   localparam realtime REFRESH_MAX_GAP = 9 * REFRESH_WINDOW / REFRESH_ROWS;
+  localparam realtime T_IS = 1.5;            // command, address, DQM and write data setup
+  localparam realtime T_IH = 0.8;            // and hold
   localparam realtime CLOCK_STOP = 1_000.0;
   localparam realtime EPSILON = 0.001;
 
@@ -48,8 +51,28 @@ module tb_sdram #(
   typedef enum int {POWER_WAIT, WAIT_PRECHARGE, WAIT_SETUP, READY} init_state_t;
 
   // STORAGE
-  logic [31:0] memory [int unsigned];
+  // One entry per written row (bank and row), so a full-depth capture costs about the
+  // device size rather than a map node per word.
+  typedef logic [31:0] row_words_t [512];
+  typedef bit          row_flags_t [512];
+
+  row_words_t  rows [int unsigned];
+  row_flags_t  row_written [int unsigned];
   bit          contents_lost = 0;
+
+  function automatic bit stored(input int unsigned index);
+    return row_written.exists(index >> 9) && row_written[index >> 9][index[8:0]];
+  endfunction
+
+  function automatic logic [31:0] load(input int unsigned index);
+    if (!stored(index)) return 'x;
+    return rows[index >> 9][index[8:0]];
+  endfunction
+
+  function automatic void store(input int unsigned index, input logic [31:0] value);
+    rows[index >> 9][index[8:0]] = value;
+    row_written[index >> 9][index[8:0]] = 1;
+  endfunction
 
   function automatic int unsigned word_index(input logic [1:0] bank, input logic [11:0] row,
                                              input logic [8:0] column);
@@ -58,17 +81,15 @@ module tb_sdram #(
 
   // Backdoor by trace word address: column a[8:0], bank a[10:9], row a[22:11]
   function automatic logic [31:0] peek(input int unsigned word_address);
-    int unsigned index = word_address & 32'h7F_FFFF;
-    if (memory.exists(index)) return memory[index];
-    return 'x;
+    return load(word_address & 32'h7F_FFFF);
   endfunction
 
   function automatic void poke(input int unsigned word_address, input logic [31:0] value);
-    memory[word_address & 32'h7F_FFFF] = value;
+    store(word_address & 32'h7F_FFFF, value);
   endfunction
 
   function automatic bit written(input int unsigned word_address);
-    return memory.exists(word_address & 32'h7F_FFFF);
+    return stored(word_address & 32'h7F_FFFF);
   endfunction
 
   // STATE
@@ -265,6 +286,43 @@ module tb_sdram #(
     foreach (write_beat[e]) if (e >= edge_count) violation($sformatf("%s during a write burst", what));
   endfunction
 
+  // INPUT SETUP AND HOLD
+  // Command and address pins count only at edges with CS# low, and DQ only at write data
+  // edges. A change in the same time step as the clock edge fails one check or the other.
+  realtime control_change = -1.0;
+  realtime command_change = -1.0;
+  realtime data_change = -1.0;
+  bit      edge_had_command = 0;
+  bit      edge_had_write = 0;
+
+  function automatic void check_hold(input string pins);
+    if (last_edge >= 0.0 && $realtime - last_edge < T_IH - EPSILON)
+      violation($sformatf("%s changed %0.3f ns after the clock edge, hold %0.1f ns", pins, $realtime - last_edge, T_IH));
+  endfunction
+
+  function automatic void check_setup(input string pins, input realtime change);
+    if (change >= 0.0 && $realtime - change < T_IS - EPSILON)
+      violation($sformatf("%s changed %0.3f ns before the clock edge, setup %0.1f ns", pins, $realtime - change, T_IS));
+  endfunction
+
+  always @(cke or cs_n or dqm)
+    if (CHECK_PIN_TIMING) begin
+      check_hold("CKE, CS# or DQM");
+      control_change = $realtime;
+    end
+
+  always @(ras_n or cas_n or we_n or ba or addr)
+    if (CHECK_PIN_TIMING) begin
+      if (edge_had_command) check_hold("command or address");
+      command_change = $realtime;
+    end
+
+  always @(dq)
+    if (CHECK_PIN_TIMING && drive_enable == 0) begin
+      if (edge_had_write) check_hold("write data");
+      data_change = $realtime;
+    end
+
   // COMMAND DECODE
   always @(posedge clk) begin
     realtime     now;
@@ -290,6 +348,13 @@ module tb_sdram #(
                             cas_latency));
     end
     last_edge = now;
+
+    // Input timing
+    if (CHECK_PIN_TIMING) begin
+      check_setup("CKE, CS# or DQM", control_change);
+      if (cs_n === 1'b0) check_setup("command or address", command_change);
+    end
+    edge_had_command = cs_n === 1'b0;
 
     // Pending auto precharges
     for (int b = 0; b < 4; b++)
@@ -334,7 +399,8 @@ module tb_sdram #(
             if (refresh_overdue(reason)) begin
               $display("[%0.3f ns] SDRAM: initialization again after the refresh lapsed (%s), contents lost",
                        now, reason);
-              memory.delete();
+              rows.delete();
+              row_written.delete();
               contents_lost = 1;
               restart_refresh_accounting();
             end
@@ -467,17 +533,19 @@ module tb_sdram #(
     // Write data
     // Unknown write data is stored as X rather than stopped on, because a controller reset
     // in mid-burst leaves the bus undriven for the rest of the burst, as on the board.
+    edge_had_write = write_beat.exists(edge_count);
     if (write_beat.exists(edge_count)) begin
+      if (CHECK_PIN_TIMING) check_setup("write data", data_change);
       beat = write_beat[edge_count];
       index = word_index(beat[10:9], beat[22:11], beat[8:0]);
-      word = memory.exists(index) ? memory[index] : 'x;
+      word = load(index);
       for (int lane = 0; lane < 4; lane++)
         if (dqm[lane] !== 1'b1) begin
           if ($isunknown({dqm[lane], dq[8 * lane +: 8]})) unknown_writes++;
           word[8 * lane +: 8] = dqm[lane] === 1'b0 ? dq[8 * lane +: 8] : 8'hxx;
           last_write_edge[beat[10:9]] = edge_count;
         end
-      memory[index] = word;
+      store(index, word);
       write_beat.delete(edge_count);
       words_written++;
     end
@@ -511,7 +579,7 @@ module tb_sdram #(
       beat = read_beat[data_edge];
       index = word_index(beat[10:9], beat[22:11], beat[8:0]);
       lanes = ~dqm_history[7:4];
-      if (memory.exists(index)) value = memory[index];
+      value = load(index);
       words_read++;
     end
     // Nothing to change on an idle bus, and a fork per clock would slow long runs.
