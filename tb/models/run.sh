@@ -86,7 +86,8 @@ if OPT_FAST=-O2 build sdram tb_sdram_check "$root/tb/top/tb_sdram.sv" "$root/tb/
 fi
 
 # MANAGEMENT HOST AND MDIO PHY
-mgmt=("$root/tb/top/tb_mgmt_pkg.sv" "$root/tb/top/tb_mgmt_host.sv" "$root/tb/top/tb_mdio_phy.sv")
+mgmt=("$root/tb/top/tb_pkg.sv" "$root/tb/top/tb_reg_master.sv" "$root/tb/top/tb_mgmt_pkg.sv"
+      "$root/tb/top/tb_mgmt_host.sv" "$root/tb/top/tb_mdio_phy.sv")
 if build mgmt_rgmii tb_mgmt_check -GRGMII=1 "${mgmt[@]}" "$root/tb/models/tb_mgmt_check.sv"; then
   expect_pass mgmt_rgmii good
   expect_stop mgmt_rgmii unmatched "matches no outstanding request"
@@ -151,14 +152,13 @@ if build mutant_sdram tb_sdram_check "$late_mask" "$root/tb/models/tb_sdram_chec
 fi
 
 error_code=$(mutant rx_error_code tb_mgmt_host.sv 's/rgmii_rx_ctl = symbol\[8\] ^ symbol\[9\];/rgmii_rx_ctl = symbol[8];/')
-if build mutant_mgmt_rgmii tb_mgmt_check -GRGMII=1 "$root/tb/top/tb_mgmt_pkg.sv" "$error_code" \
+if build mutant_mgmt_rgmii tb_mgmt_check -GRGMII=1 "${mgmt[@]:0:3}" "$error_code" \
     "$root/tb/top/tb_mdio_phy.sv" "$root/tb/models/tb_mgmt_check.sv"; then
   expect_fail mutant_mgmt_rgmii good
 fi
 
 bit_order=$(mutant mdio_bit_order tb_mdio_phy.sv 's/drive_after_edge(1, read_data\[15 - bits\])/drive_after_edge(1, read_data[bits])/')
-if build mutant_mdio tb_mgmt_check -GRGMII=0 "$root/tb/top/tb_mgmt_pkg.sv" "$root/tb/top/tb_mgmt_host.sv" \
-    "$bit_order" "$root/tb/models/tb_mgmt_check.sv"; then
+if build mutant_mdio tb_mgmt_check -GRGMII=0 "${mgmt[@]:0:4}" "$bit_order" "$root/tb/models/tb_mgmt_check.sv"; then
   expect_fail mutant_mdio good
 fi
 

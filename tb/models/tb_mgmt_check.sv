@@ -31,11 +31,26 @@ module tb_mgmt_check #(
   logic [7:0] eth_txd = '0;
   logic [1:0] eth_tx_ctl = '0;
 
+  // Register bus master of the top-level testbench, served through the host
+  logic        clk_mgmt = 0;
+  logic        bus_req, bus_write, bus_ack, bus_error;
+  logic [11:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+
+  initial forever #8.0 clk_mgmt = !clk_mgmt;
+
   tb_mgmt_host #(.RGMII(RGMII), .RX_PPM(50.0)) host (
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .clk_eth_rx(clk_eth_rx), .eth_rxd(eth_rxd), .eth_rx_ctl(eth_rx_ctl),
-    .clk_eth_tx(clk_eth_tx), .eth_txd(eth_txd), .eth_tx_ctl(eth_tx_ctl)
+    .clk_eth_tx(clk_eth_tx), .eth_txd(eth_txd), .eth_tx_ctl(eth_tx_ctl),
+    .bus_clk(clk_mgmt), .bus_req(bus_req), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack), .bus_error(bus_error), .bus_rdata(bus_rdata)
+  );
+
+  tb_reg_master regs (
+    .clk(clk_mgmt), .req(bus_req), .write(bus_write), .addr(bus_addr), .wdata(bus_wdata),
+    .ack(bus_ack), .error(bus_error), .rdata(bus_rdata)
   );
 
   // PORT UNDER TEST: RECEIVE
@@ -349,6 +364,7 @@ module tb_mgmt_check #(
     int          id;
     byte_queue_t frame;
     logic [15:0] value;
+    logic [31:0] value32;
     int          drops_before;
 
     // Register write and read back
@@ -382,6 +398,9 @@ module tb_mgmt_check #(
     host.post(8'h07, 1, 32'h000, none, id);
     host.collect(id, status, data);
     expect_words("unknown opcode", status, STATUS_BAD_OPCODE, data, none);
+    host.post(8'h81, 1, 32'h000, none, id);
+    host.collect(id, status, data);
+    expect_words("opcode with bit 7 set", status, STATUS_BAD_OPCODE, data, none);
     host.reg_read(32'h000, 0, data, status);
     expect_words("count 0", status, STATUS_BAD_REQUEST, data, none);
     host.reg_read(32'h102, 1, data, status);
@@ -460,6 +479,16 @@ module tb_mgmt_check #(
     expect_words("read with the new port MAC", status, STATUS_OK, data, {32'h0100_0000});
     check(smallest_gap >= 20, $sformatf("gap of %0d byte times with 20 set", smallest_gap));
     check(host.outstanding() == 0, $sformatf("%0d requests outstanding", host.outstanding()));
+
+    // Register bus master through the host
+    regs.write_register(12'h208, 32'h0000_0123);
+    regs.read(12'h208, value32);
+    check(value32 == 32'h0000_0123, $sformatf("register bus read back %h", value32));
+    regs.read(12'h00C, value32);
+    check(value32 == 32'h0100_0003, $sformatf("register bus read %h", value32));
+    check(tb_pkg::errors == 0 && regs.accesses == 3 && regs.error_acks == 0,
+          $sformatf("register bus: %0d errors, %0d accesses, %0d error acknowledges", tb_pkg::errors, regs.accesses,
+                    regs.error_acks));
 
     // Host RX pins
     if (RGMII) check(smallest_margin > 1.9, $sformatf("RX data only %0.3f ns from an RXC edge", smallest_margin));

@@ -19,7 +19,17 @@ module tb_mgmt_host #(
   output logic [1:0] eth_rx_ctl,
   input  logic       clk_eth_tx,
   input  logic [7:0] eth_txd,
-  input  logic [1:0] eth_tx_ctl
+  input  logic [1:0] eth_tx_ctl,
+
+  // Register bus slave served by requests over the port, tie bus_req low when unused
+  input  logic        bus_clk,
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [11:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic        bus_error,
+  output logic [31:0] bus_rdata
 );
   import tb_mgmt_pkg::*;
 
@@ -252,6 +262,47 @@ module tb_mgmt_host #(
     return pending.size();
   endfunction
 
+  // REGISTER BUS BRIDGE
+  // Each access of a register bus master becomes one request, and its response returns as
+  // an acknowledge with the chip's timing: one cycle, after which the master has dropped
+  // its request. A lost or unanswered request ends with bus_error like a core-side error.
+  initial begin
+    bus_ack = 0;
+    bus_error = 0;
+    bus_rdata = '0;
+  end
+
+  initial forever begin
+    logic [31:0] address, value;
+    logic [7:0]  status;
+    bit          is_write;
+    word_queue_t data;
+    @(posedge bus_clk);
+    if (bus_req === 1'b1) begin
+      address = {20'd0, bus_addr[11:2], 2'b00};
+      is_write = bus_write;
+      value = bus_wdata;
+      if (is_write) begin
+        data = {value};
+        reg_write(address, data, status);
+      end else begin
+        reg_read(address, 1, data, status);
+      end
+      if (status != STATUS_OK && status != STATUS_REG_ERROR && status != STATUS_LOST && status != STATUS_TIMEOUT)
+        violation($sformatf("register bus access to %h answered with status %h", address, status));
+      if (status == STATUS_LOST || status == STATUS_TIMEOUT)
+        $display("[%0.3f ns] management host: bus access to %h got no response, ended with an error", $realtime,
+                 address);
+      @(posedge bus_clk);
+      bus_ack <= 1;
+      bus_error <= status != STATUS_OK;
+      bus_rdata <= !is_write && status == STATUS_OK ? data[0] : 32'd0;
+      @(posedge bus_clk);
+      bus_ack <= 0;
+      bus_error <= 0;
+    end
+  end
+
   // TRANSMIT SIDE OF THE PORT (HOST RECEIVES)
   realtime last_txc_edge = -1.0;
   realtime last_txc_rise = -1.0;
@@ -369,12 +420,11 @@ module tb_mgmt_host #(
     status = frame[22];
     words_done = 16'(field(frame, 24, 2));
     if (opcode[7] !== 1'b1) violation($sformatf("response opcode %h without bit 7", opcode));
-    opcode[7] = 0;
 
     // Matching request. Requests ahead of it were dropped by the port and get no answer.
     match = -1;
     foreach (pending[i])
-      if (match < 0 && pending[i].opcode == opcode && pending[i].tag == tag && pending[i].count == count
+      if (match < 0 && (pending[i].opcode | 8'h80) == opcode && pending[i].tag == tag && pending[i].count == count
           && pending[i].address == address) match = i;
     if (match < 0)
       violation($sformatf("response (opcode %h tag %h count %0d address %h status %h) matches no outstanding request",
@@ -386,6 +436,7 @@ module tb_mgmt_host #(
       requests_lost++;
     end
     request = pending.pop_front();
+    opcode = request.opcode;
 
     if (48'(field(frame, 0, 6)) !== request.reply_mac)
       violation($sformatf("response destination MAC %h, request came from %h", 48'(field(frame, 0, 6)),
