@@ -146,6 +146,17 @@ module tb_sdram_check;
     for (int i = 0; i < 8; i++) rotated[i] = expect_data[(i + 4) % 8];
     read_burst(1, 9'h014, rotated, 8, 2, 0);
 
+    // Read data is valid from tAC after the edge before its own to tOH after its own edge
+    issue(READ, 1, 12'h010);
+    @(posedge clk);
+    #5.9 check(dq !== expect_data[0], "read data valid before tAC");
+    #0.2 check(dq === expect_data[0], "read data not valid at tAC");
+    @(posedge clk);
+    #2.4 check(dq === expect_data[0], "read data not held for tOH");
+    #0.2 check(dq !== expect_data[0] && dq !== expect_data[1], $sformatf("read data %h between tOH and tAC", dq));
+    #3.5 check(dq === expect_data[1], "second beat not valid at tAC");
+    idle(8);
+
     // DQM masks read data two clocks ahead
     fork
       issue(READ, 1, 12'h010);

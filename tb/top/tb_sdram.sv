@@ -589,7 +589,13 @@ module tb_sdram #(
     fork
       begin
         #(T_OH);
+`ifdef VERILATOR
+        // Two-state simulation has no X, so the window between data shows inverted data, which
+        // a capture at the wrong time cannot mistake for the right word.
+        if (generation == drive_generation) drive_value = ~drive_value;
+`else
         if (generation == drive_generation) drive_value = 'x;
+`endif
       end
       begin
         #(T_AC);
