@@ -80,6 +80,7 @@ if OPT_FAST=-O2 build sdram tb_sdram_check "$root/tb/top/tb_sdram.sv" "$root/tb/
   expect_stop sdram turnaround "controller drives DQ while the SDRAM drives read data"
   expect_stop sdram bus_value "another driver on the bus"
   expect_stop sdram tck "below tCK 10.0 ns"
+  expect_stop sdram clock_suspend "CKE low during a read burst"
   expect_stop sdram setup "command or address changed 1.000 ns before the clock edge, setup 1.5 ns"
   expect_stop sdram hold "changed 0.500 ns after the clock edge, hold 0.8 ns"
   expect_stop sdram data_hold "write data changed 0.300 ns after the clock edge, hold 0.8 ns"

@@ -266,8 +266,12 @@ module tb_sdram_check;
     issue(MODE, 0, MODE_BL8_CL2);
     idle(1);
 
-    // Reset of the controller: 100 us of silence and a new initialization keeps the data
+    // Reset of the controller: 100 us of silence with CKE low, and a new initialization keeps the data
+    @(negedge clk);
+    cke = 0;
     idle(9900);
+    @(negedge clk);
+    cke = 1;
     issue(PRECHARGE, 0, 12'h400);
     check(sdram.init_state == sdram.WAIT_SETUP, "PRECHARGE ALL after 100 us of silence does not restart the setup");
     idle(1);
@@ -480,6 +484,15 @@ module tb_sdram_check;
             #0.3 dq_out = ~dq_out;
           end
         join
+      end
+      "clock_suspend": begin
+        initialize(MODE_BL8_CL2);
+        issue(ACTIVE, 0, 0);
+        idle(1);
+        issue(READ, 0, 0);
+        @(negedge clk);
+        cke = 0;
+        idle(2);
       end
       "tck": begin
         initialize(MODE_BL8_CL2);

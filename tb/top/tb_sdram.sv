@@ -48,7 +48,7 @@ module tb_sdram #(
     CMD_DESELECT = 4'b1111
   } command_t;
 
-  typedef enum int {POWER_WAIT, WAIT_PRECHARGE, WAIT_SETUP, READY} init_state_t;
+  typedef enum int {POWER_WAIT, WAIT_SETUP, READY} init_state_t;
 
   // STORAGE
   // One entry per written row (bank and row), so a full-depth capture costs about the
@@ -119,7 +119,7 @@ module tb_sdram #(
   bit          auto_precharge [4];
   longint      auto_precharge_edge [4];
 
-  // Scheduled data beats by clock edge, {bank, row, column}
+  // Scheduled data beats by clock edge, {row, bank, column}
   logic [22:0] read_beat [longint];
   logic [22:0] write_beat [longint];
   int          read_bank_of [longint];
@@ -362,8 +362,11 @@ module tb_sdram #(
 
     // Command
     if ($isunknown(cke) && init_state != POWER_WAIT) violation("CKE unknown");
+    // CKE low with no burst in flight is taken as power-down, which a controller reset can
+    // cause. Clock suspend in a burst is not modeled.
     if (cke !== 1'b1) begin
-      if (init_state != POWER_WAIT) violation("CKE low after the first command (power-down and self refresh are not modeled)");
+      foreach (read_beat[e]) if (e > edge_count) violation("CKE low during a read burst (clock suspend is not modeled)");
+      foreach (write_beat[e]) if (e >= edge_count) violation("CKE low during a write burst (clock suspend is not modeled)");
       command = CMD_DESELECT;
     end else if (cs_n === 1'b1) begin
       command = CMD_DESELECT;
