@@ -70,8 +70,7 @@ module tb_mgmt_host #(
   logic [9:0] symbols [$];
   bit         sending_frame = 0;
 
-  realtime rx_period;
-  initial rx_period = 8.0 / (1.0 + RX_PPM * 1.0e-6);
+  realtime rx_period = 8.0 / (1.0 + RX_PPM * 1.0e-6);
 
   task automatic next_symbol(output logic [9:0] symbol);
     symbol = symbols.size() > 0 ? symbols.pop_front() : 10'h000;
