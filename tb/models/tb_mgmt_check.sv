@@ -366,6 +366,7 @@ module tb_mgmt_check #(
     logic [15:0] value;
     logic [31:0] value32;
     int          drops_before;
+    int          unanswered;
 
     // Register write and read back
     expect_data = {32'h1111_0001, 32'h2222_0002, 32'h3333_0003, 32'h4444_0004};
@@ -479,6 +480,10 @@ module tb_mgmt_check #(
     expect_words("read with the new port MAC", status, STATUS_OK, data, {32'h0100_0000});
     check(smallest_gap >= 20, $sformatf("gap of %0d byte times with 20 set", smallest_gap));
     check(host.outstanding() == 0, $sformatf("%0d requests outstanding", host.outstanding()));
+    host.post(OP_REG_READ, 1, 32'h000, none, ids[0]);
+    host.post(OP_TRACE_READ, 16, 32'h000, none, ids[1]);
+    host.settle(unanswered);
+    check(unanswered == 0 && host.outstanding() == 0, $sformatf("%0d unanswered after settling", unanswered));
 
     // Register bus master through the host
     regs.write_register(12'h208, 32'h0000_0123);

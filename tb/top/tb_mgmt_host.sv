@@ -261,6 +261,18 @@ module tb_mgmt_host #(
     return pending.size();
   endfunction
 
+  // Wait until every outstanding request is answered or has timed out. Unanswered counts
+  // the requests that got no response.
+  task automatic settle(output int unanswered);
+    logic [7:0]  status;
+    word_queue_t data;
+    unanswered = 0;
+    while (pending.size() > 0) begin
+      collect(pending[0].id, status, data);
+      if (status == STATUS_TIMEOUT || status == STATUS_LOST) unanswered++;
+    end
+  endtask
+
   // REGISTER BUS BRIDGE
   // Each access of a register bus master becomes one request, and its response returns as
   // an acknowledge with the chip's timing: one cycle, after which the master has dropped
