@@ -23,6 +23,7 @@ UNITS = {
     "fhc_radio_tx_bridge": {"clk_radio_tx": LINK, "clk_core": CORE},
     "fhc_fh_rx_bridge": {"clk_fh_rx": LINK, "clk_core": CORE},
     "fhc_fh_tx_bridge": {"clk_fh_tx": LINK, "clk_core": CORE},
+    "fhc_trace": {"clk_core": CORE, "clk_sdram": 131.0, "clk_mgmt": 83.0},
 }
 
 

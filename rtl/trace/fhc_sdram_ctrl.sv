@@ -51,6 +51,9 @@ module fhc_sdram_ctrl #(
                          CMD_WRITE = 4'b0100, CMD_PRECHARGE = 4'b0010,
                          CMD_REFRESH = 4'b0001, CMD_MODE = 4'b0000;
 
+  logic [2:0]  beat;                      // write beats still to send after the command
+  logic        burst_buffer;
+
   // WRITE GATHER
   // Two burst buffers fill in turn. A buffer closes when its eighth word arrives, at the
   // capture's last word, or when a first word must restart the ring at address 0.
@@ -140,8 +143,6 @@ module fhc_sdram_ctrl #(
   logic [11:0] open_row;
   logic [10:0] refresh_count;
   logic        refresh_due;
-  logic [2:0]  beat;                      // write beats still to send after the command
-  logic        burst_buffer;
   logic [3:0]  last_delay;
 
   logic        want_read, want_write;
