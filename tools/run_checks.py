@@ -28,6 +28,7 @@ CHECKS = {
     "unit-core": "tb/unit/core/run.sh",
     "unit-link": "tb/unit/link/run.sh",
     "ecp5-models": "sim/ecp5/tests/run.sh",
+    "bench-models": "tb/models/run.sh",
     "fpga-smoke": "tb/fpga/run.sh",
     "top-short": "tb/top/run.sh short",
     "reset-x": "tb/unit/reset/run.sh",
