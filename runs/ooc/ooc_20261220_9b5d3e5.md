@@ -42,7 +42,8 @@ The radio TX link half now registers its head-free decision one cycle ahead, so 
 pop is the AND of two flops. Its slowest path (seed 2) is now the FIFO's read-level
 calculation. The core half stays at 93.2 to 99.5 MHz, and the link's word stream is
 unchanged cycle for cycle (checked against the old version in a side-by-side bench over
-400,000 cycles on three seeds, not committed).
+400,000 cycles on three seeds). That bench was not kept, so the check cannot be run again
+from the repository, and the radio TX link half rests on the unit and top-level benches.
 
 Every unit is above its LUT estimate. The engines carry about 1.6 times theirs, and the
 framer and deframer about 7 times, mostly in the 96-bit CRC trees, byte shifters and

@@ -28,6 +28,10 @@ after the cuts are 8 EBR and 7 MULT18 for each engine (the decompressor now form
 `q * d` on its seventh multiplier, within the budget of 7), 4 EBR for the framer and 3 for
 the deframer's segment queue.
 
+The benches described here were not kept, so this check cannot be run again from the
+repository. What the repository holds for the cut units is the top-level cases (bit-exact
+against the model), the unit benches and the routed runs.
+
 The cuts keep each unit's port behaviour cycle for cycle. Each was checked against a
 copy of the unit at `871dae0` in a side-by-side Verilator bench (not committed) that
 compares every output in every cycle: the compressor over 6.4 million cycles with core
