@@ -67,19 +67,36 @@ module fhc_sdram_ctrl #(
   logic        word_first, word_last;
   logic        close_for_first;
   logic [22:0] place_address;
+  logic        stage_valid, gather_take;
+  logic [33:0] stage_data;
 
-  assign word_last  = word_data[33];
-  assign word_first = word_data[32];
-  assign close_for_first = word_valid && word_first && buffer_mask[gather_select] != 8'd0;
-  assign word_take = word_valid && initialized && !buffer_ready[gather_select] && !close_for_first;
+  // The FIFO's block RAM output is registered here before the gather logic uses it.
+  assign word_take = word_valid && (!stage_valid || gather_take);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else if (word_take)
+      stage_valid <= 1'b1;
+    else if (gather_take)
+      stage_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (word_take)
+      stage_data <= word_data;
+
+  assign word_last  = stage_data[33];
+  assign word_first = stage_data[32];
+  assign close_for_first = stage_valid && word_first && buffer_mask[gather_select] != 8'd0;
+  assign gather_take = stage_valid && initialized && !buffer_ready[gather_select] && !close_for_first;
   assign place_address = word_first ? 23'd0 : write_address;
 
   logic burst_start;                      // the write command of buffer burst_select goes out
   logic burst_release;                    // the last beat of buffer burst_buffer goes out
 
   always_ff @(posedge clk)
-    if (word_take)
-      buffer_data[gather_select][place_address[2:0]] <= word_data[31:0];
+    if (gather_take)
+      buffer_data[gather_select][place_address[2:0]] <= stage_data[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +118,7 @@ module fhc_sdram_ctrl #(
       if (close_for_first && !buffer_ready[gather_select]) begin
         buffer_ready[gather_select] <= 1'b1;
         gather_select <= !gather_select;
-      end else if (word_take) begin
+      end else if (gather_take) begin
         buffer_mask[gather_select][place_address[2:0]] <= 1'b1;
         buffer_group[gather_select] <= place_address[22:3];
         write_address <= place_address + 23'd1;
@@ -145,13 +162,21 @@ module fhc_sdram_ctrl #(
   logic        refresh_due;
   logic [3:0]  last_delay;
 
+  // The next command is planned one cycle ahead in registers. Every command that changes
+  // what the plan reads waits at least one cycle, so the plan is never stale when used.
   logic        want_read, want_write;
   logic [1:0]  target_bank;
   logic [11:0] target_row;
   logic [8:0]  target_column;
   logic        target_open, may_precharge;
+  logic        plan_read, plan_write;
+  logic [1:0]  plan_bank;
+  logic [11:0] plan_row;
+  logic [8:0]  plan_column;
+  logic        plan_open;
+  logic        space_seen;
 
-  assign want_read  = read_active && read_space && !read_held;
+  assign want_read  = read_active && space_seen && !read_held;
   assign want_write = buffer_ready[burst_select] && !(beat != 0 && burst_buffer == burst_select) &&
                       beat_pipe == '0;
 
@@ -167,16 +192,47 @@ module fhc_sdram_ctrl #(
     end
   end
 
-  assign target_open   = open_valid && open_bank == target_bank && open_row == target_row;
+  assign target_open = open_valid && open_bank == target_bank && open_row == target_row;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      space_seen  <= 1'b0;
+      plan_read   <= 1'b0;
+      plan_write  <= 1'b0;
+      plan_bank   <= '0;
+      plan_row    <= '0;
+      plan_column <= '0;
+      plan_open   <= 1'b0;
+    end else begin
+      space_seen  <= read_space;
+      plan_read   <= want_read;
+      plan_write  <= want_write;
+      plan_bank   <= target_bank;
+      plan_row    <= target_row;
+      plan_column <= target_column;
+      plan_open   <= target_open;
+    end
+
   assign may_precharge = ras_elapsed >= 3'(T_RAS) && recovery_elapsed >= 3'(T_WR) && beat == 3'd0;
 
-  // Words of this burst to deliver, from the skip at the start to the remaining count.
-  always_comb begin
-    burst_take = (read_remaining > 9'(8 - 32'(read_skip))) ? 4'(8 - 32'(read_skip))
-                                                           : 4'(read_remaining);
-    for (int i = 0; i < 8; i++)
-      burst_keep[i] = i >= 32'(read_skip) && i < 32'(read_skip) + 32'(burst_take);
-  end
+  // Words of the next burst to deliver, from the skip at the start to the remaining count.
+  // They are registered like the plan, because a READ follows its predecessor or the
+  // request by at least two cycles.
+  logic [3:0] next_take;
+
+  always_comb
+    next_take = (read_remaining > 9'(8 - 32'(read_skip))) ? 4'(8 - 32'(read_skip))
+                                                          : 4'(read_remaining);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      burst_take <= '0;
+      burst_keep <= '0;
+    end else begin
+      burst_take <= next_take;
+      for (int i = 0; i < 8; i++)
+        burst_keep[i] <= i >= 32'(read_skip) && i < 32'(read_skip) + 32'(next_take);
+    end
 
   logic [3:0]  command;
   logic        issue_read;
@@ -289,8 +345,8 @@ module fhc_sdram_ctrl #(
                 refresh_due <= 1'b0;
                 wait_count  <= 4'(T_RFC - 1);
               end
-            end else if (want_read || want_write) begin
-              if (!target_open) begin
+            end else if (plan_read || plan_write) begin
+              if (!plan_open) begin
                 if (open_valid) begin
                   if (may_precharge) begin
                     command    <= CMD_PRECHARGE;
@@ -301,23 +357,23 @@ module fhc_sdram_ctrl #(
                   end
                 end else begin
                   command     <= CMD_ACTIVE;
-                  sdram_ba    <= target_bank;
-                  sdram_addr  <= target_row;
+                  sdram_ba    <= plan_bank;
+                  sdram_addr  <= plan_row;
                   open_valid  <= 1'b1;
-                  open_bank   <= target_bank;
-                  open_row    <= target_row;
+                  open_bank   <= plan_bank;
+                  open_row    <= plan_row;
                   ras_elapsed <= '0;
                   wait_count  <= 4'(T_RCD - 1);
                 end
-              end else if (want_read) begin
+              end else if (plan_read) begin
                 command    <= CMD_READ;
-                sdram_ba   <= target_bank;
-                sdram_addr <= {3'b000, target_column};
+                sdram_ba   <= plan_bank;
+                sdram_addr <= {3'b000, plan_column};
                 wait_count <= 4'(BURST - 1 + STALL_CYCLES);
               end else begin
                 command          <= CMD_WRITE;
-                sdram_ba         <= target_bank;
-                sdram_addr       <= {3'b000, target_column};
+                sdram_ba         <= plan_bank;
+                sdram_addr       <= {3'b000, plan_column};
                 sdram_dq_oe      <= 1'b1;
                 sdram_dqm        <= {4{!buffer_mask[burst_select][0]}};
                 recovery_elapsed <= '0;
@@ -339,12 +395,12 @@ module fhc_sdram_ctrl #(
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
   assign issue_read = phase == RUN && initialized && wait_count == 0 && !refresh_due &&
-                      want_read && target_open;
+                      plan_read && plan_open;
   assign last_written = last_delay == 4'd1;
 
   // A buffer is freed with its last beat, so the gather side never refills it early.
   assign burst_start = phase == RUN && initialized && wait_count == 0 && !refresh_due &&
-                       !want_read && want_write && target_open;
+                       !plan_read && plan_write && plan_open;
   assign burst_release = beat == 3'd1;
 
   // WRITE DATA

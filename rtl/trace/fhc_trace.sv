@@ -225,13 +225,14 @@ module fhc_trace #(
   assign trace_read_status = source_error ? 3'd5 : source_status;
 
   // READOUT FIFO
-  // Two bursts can be in flight behind the space check, so it leaves 24 words free.
+  // Two bursts can be in flight behind the space check, which the controller sees two
+  // cycles late, so it leaves 32 words free.
   logic       fifo_out_valid, fifo_out_held;
   logic [9:0] unused_out_level;
   logic       stream_take;
   logic       read_fifo_ready;
 
-  assign read_space = read_fifo_level <= 10'd488;
+  assign read_space = read_fifo_level <= 10'd480;
 
 `ifndef SYNTHESIS
   // The space check before each READ keeps the FIFO from refusing a word.

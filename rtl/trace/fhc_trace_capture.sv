@@ -165,7 +165,14 @@ module fhc_trace_capture (
   assign out_bf_start = eng_out_valid && eng_out_cycle == 7'd0;
   assign next_group   = run_group + 3'd1;
   assign segment_entry = segment_queue[segment_head];
-  assign segment_bits  = segment_entry[71 - 24*segment_part -: 24];
+
+  always_comb begin
+    case (segment_part)
+      2'd0:    segment_bits = segment_entry[71:48];
+      2'd1:    segment_bits = segment_entry[47:24];
+      default: segment_bits = segment_entry[23:0];
+    endcase
+  end
 
   // Words past the entry's count are undefined on the bus, so they are traced as zero.
   always_comb begin
