@@ -2,6 +2,8 @@
 //
 // Reset: rst_radio_tx_n resets the link half, which retrains. Either domain reset holds
 // the FIFO on both sides until both are released, and the core half drops BFs meanwhile.
+// A core reset alone leaves the link half running, which drops its head entry and pads a
+// BF that it is sending.
 module fhc_radio_tx_bridge
   import fhc_pkg::*;
 #(
@@ -34,6 +36,7 @@ module fhc_radio_tx_bridge
   logic             write_held;
   logic [4:0]       write_level;
   logic             trained_sync;
+  logic             busy_sync;
 
   fhc_radio_tx_core core (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -42,7 +45,7 @@ module fhc_radio_tx_bridge
     .dl_bf_slot_start(dl_bf_slot_start), .dl_bf_mute(dl_bf_mute), .dl_marker(dl_marker),
     .fifo_valid(write_valid), .fifo_data(write_data), .fifo_ready(write_ready),
     .fifo_held(write_held), .fifo_level(write_level), .link_trained(trained_sync),
-    .count_drop(count_drop)
+    .link_busy(busy_sync), .count_drop(count_drop)
   );
 
   // CROSSING
@@ -53,6 +56,7 @@ module fhc_radio_tx_bridge
   logic             write_reset_n;
   logic             read_reset_n;
   logic             link_trained;
+  logic             link_busy;
   logic             link_underrun;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -71,6 +75,10 @@ module fhc_radio_tx_bridge
     .clk(clk_core), .rst_n(write_reset_n), .d(link_trained), .q(trained_sync)
   );
 
+  fhc_sync_2ff busy_level_sync (
+    .clk(clk_core), .rst_n(write_reset_n), .d(link_busy), .q(busy_sync)
+  );
+
   fhc_event_sync underrun_sync (
     .source_clk(clk_radio_tx), .source_rst_n(read_reset_n), .source_event(link_underrun),
     .destination_clk(clk_core), .destination_rst_n(write_reset_n),
@@ -81,8 +89,8 @@ module fhc_radio_tx_bridge
   fhc_radio_tx_link link (
     .clk(clk_radio_tx), .rst_n(rst_radio_tx_n),
     .fifo_valid(read_valid), .fifo_data(read_data), .fifo_read(read_enable),
-    .fifo_level(read_level), .link_word(radio_tx_word), .trained(link_trained),
-    .underrun(link_underrun)
+    .fifo_level(read_level), .fifo_reset_n(read_reset_n), .link_word(radio_tx_word),
+    .trained(link_trained), .busy(link_busy), .underrun(link_underrun)
   );
 
 endmodule

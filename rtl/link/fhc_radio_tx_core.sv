@@ -1,9 +1,9 @@
 // Radio TX core half: marker word and packing of downlink beats into link word entries.
 //
 // Reset: rst_n clears the packer and the BF in progress. A BF that starts while the FIFO
-// is held, the link half is not trained or the FIFO is too full is dropped whole, and a BF
-// that meets a held or full FIFO later drops its remaining entries. Both count once on
-// count_drop.
+// is held, the link half is not trained or busy, or the FIFO is too full is dropped whole
+// and counted once on count_drop. A BF that meets a held or full FIFO later, or that a
+// new first beat cuts short, writes no more entries, and the link half pads and counts it.
 module fhc_radio_tx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
@@ -30,6 +30,7 @@ module fhc_radio_tx_core
   input  logic             fifo_held,
   input  logic [4:0]       fifo_level,
   input  logic             link_trained,
+  input  logic             link_busy,
 
   output logic             count_drop
 );
@@ -77,9 +78,9 @@ module fhc_radio_tx_core
   assign combined  = COMBINE'(base) | (COMBINE'({dl_beat_data, 4'b0000}) << {base_fill[5:1], 3'b000});
   assign total     = 7'(base_fill) + 7'(BEAT_NIBBLES);
   assign entry_complete = dl_beat_valid && total >= 7'(ENTRY_NIBBLES);
-  assign last_beat = dl_beat_valid && beat_index == 7'(CORE_CYCLES_PER_BF - 1);
+  assign last_beat = dl_beat_valid && !dl_beat_first && beat_index == 7'(CORE_CYCLES_PER_BF - 1);
 
-  assign admit = !fifo_held && link_trained && fifo_level <= 5'(ADMIT_LEVEL);
+  assign admit = !fifo_held && link_trained && !link_busy && fifo_level <= 5'(ADMIT_LEVEL);
 
   // FIFO WRITE
   logic write_now;
@@ -139,15 +140,15 @@ module fhc_radio_tx_core
         dl_marker   <= first_entry || dl_beat_first;
       end
 
-      if (write_fail && !flush_last) begin
-        sending    <= 1'b0;
-        count_drop <= 1'b1;
-      end
+      // A BF cut after its first entry reaches the link, where the link half pads it to
+      // full length and counts it, so it is not counted here as well.
+      if (write_fail && !flush_last)
+        sending <= 1'b0;
 
-      if (last_beat && sending && !write_fail)
-        flush_last <= 1'b1;
-      if (flush_last && !fifo_ready)
-        count_drop <= 1'b1;
+      if (last_beat) begin
+        sending    <= 1'b0;
+        flush_last <= sending && !write_fail;
+      end
     end
   end
 

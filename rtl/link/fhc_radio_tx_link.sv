@@ -1,8 +1,9 @@
 // Radio TX link half: training and idle words, and BFs sent word by word from the FIFO.
 //
 // Reset: rst_n clears the link half, which then sends 256 training idles before it
-// reports trained. A BF that runs out of entries is completed with zero words and counted
-// on underrun, and its remaining entries are discarded.
+// reports trained. A crossing reset of the FIFO alone clears the head entry. A BF that
+// runs out of entries, or meets the first entry of the next BF, is completed with zero
+// words and counted on underrun, and its remaining entries are discarded.
 module fhc_radio_tx_link
   import fhc_pkg::*;
 #(
@@ -16,15 +17,18 @@ module fhc_radio_tx_link
   input  logic [ENTRY-1:0] fifo_data,
   output logic             fifo_read,
   input  logic [4:0]       fifo_level,
+  input  logic             fifo_reset_n,     // crossing reset of the FIFO read side
 
   output logic [WORD-1:0]  link_word,
   output logic             trained,
+  output logic             busy,             // more than BUSY_TAIL words of a BF to go
   output logic             underrun
 );
 
   localparam int TRAINING_WORDS = 256;
   localparam int BF_WORDS       = RADIO_PAYLOAD_WORDS + 1;
   localparam int START_LEVEL    = 12;
+  localparam int BUSY_TAIL      = 51;     // the next BF's entries fit in the FIFO meanwhile
 
   // HEAD ENTRY
   // The head entry is taken out of the FIFO into a register, so the word multiplexer
@@ -40,11 +44,21 @@ module fhc_radio_tx_link
   logic [WORD-1:0]  head_word;
   logic             head_at_last;     // word_index is at the last word of the head
   logic             discard;          // the head is the rest of a cut BF or frame
+  logic             head_cut;         // the head starts a BF while another is being sent
+  logic             head_usable;
+  logic             fifo_up;
 
-  assign head_count = head[4*WORD +: 2];
-  assign head_first = head[4*WORD + 2];
-  assign head_last  = head[4*WORD + 3];
-  assign fifo_read  = fifo_valid && head_free;
+  assign head_count  = head[4*WORD +: 2];
+  assign head_first  = head[4*WORD + 2];
+  assign head_last   = head[4*WORD + 3];
+  assign head_usable = head_valid && !head_cut;
+  assign fifo_read   = fifo_valid && head_free && fifo_up;
+
+  // FIFO RESET
+  // A core reset clears the FIFO but not this half. The head is cleared as well, seen
+  // through two flops, so that a BF start held in it is not spliced onto the next BF. The
+  // release comes at least a cycle before the FIFO can show an entry again.
+  fhc_sync_2ff fifo_reset_seen (.clk(clk), .rst_n(rst_n), .d(fifo_reset_n), .q(fifo_up));
 
   // STATE
   logic [8:0]      training_left;
@@ -72,7 +86,7 @@ module fhc_radio_tx_link
     head_done = 1'b0;
     next_word = idle_counter == 0 ? '1 : '0;
     if (sending) begin
-      if (head_valid) begin
+      if (head_usable) begin
         next_word = head_word;
         head_done = head_at_last;
       end else begin
@@ -106,7 +120,7 @@ module fhc_radio_tx_link
     if (!rst_n)
       head_free <= 1'b1;
     else
-      head_free <= head_free_next;
+      head_free <= head_free_next || !fifo_up;
   end
 
   // The head loads whenever it is free, valid or not, to keep the FIFO flag off the
@@ -122,11 +136,24 @@ module fhc_radio_tx_link
     if (!rst_n)
       discard <= 1'b0;
     else
-      discard <= trained && head_valid && !head_first && !sending && !padding && !discard;
+      discard <= fifo_up && trained && head_valid && !head_first && !sending && !padding && !discard;
+  end
+
+  // A first entry that arrives while the BF before it is still short of its last entry
+  // ends that BF, which is padded, and waits as the start of its own BF.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_cut <= 1'b0;
+    else if (fifo_read)
+      head_cut <= fifo_data[4*WORD + 2] && sending && head_valid && !head_last;
+    else if (!sending)
+      head_cut <= 1'b0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
+      head_at_last <= 1'b0;
+    else if (!fifo_up)
       head_at_last <= 1'b0;
     else if (fifo_read)
       head_at_last <= fifo_data[4*WORD +: 2] == 2'd0;
@@ -149,12 +176,14 @@ module fhc_radio_tx_link
       discarded_q      <= 1'b0;
       discarded_before <= 1'b0;
       underrun         <= 1'b0;
+      busy             <= 1'b0;
       link_word        <= '0;
     end else begin
       link_word    <= next_word;
       idle_counter <= idle_counter + 1'b1;
       underrun     <= 1'b0;
-      head_valid   <= fifo_read || (head_valid && !head_done);
+      head_valid   <= fifo_up && (fifo_read || (head_valid && !head_done));
+      busy         <= (sending || padding) && words_sent < 9'(BF_WORDS - BUSY_TAIL);
 
       // The FIFO level seen two cycles earlier counts only entries behind the head then,
       // and all of them are still queued unless an entry was discarded since. The head
@@ -172,7 +201,7 @@ module fhc_radio_tx_link
 
       if (sending) begin
         words_sent <= words_sent + 1'b1;
-        if (head_valid) begin
+        if (head_usable) begin
           word_index <= head_done ? 2'd0 : word_index + 1'b1;
           if (head_done && head_last)
             sending <= 1'b0;

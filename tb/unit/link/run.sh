@@ -74,6 +74,8 @@ run_test tb_cdc "$root/tb/unit/link/tb_cdc.sv"
 # shellcheck disable=SC2086
 run_test tb_radio_link $link "$root/tb/unit/link/tb_radio_link.sv"
 # shellcheck disable=SC2086
+run_test tb_radio_tx $link "$root/tb/unit/link/tb_radio_tx.sv"
+# shellcheck disable=SC2086
 run_test tb_fh_link $link "$root/tb/unit/link/tb_fh_link.sv"
 
 exit $status
