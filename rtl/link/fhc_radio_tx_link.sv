@@ -45,19 +45,21 @@ module fhc_radio_tx_link
   logic             head_at_last;     // word_index is at the last word of the head
   logic             discard;          // the head is the rest of a cut BF or frame
   logic             head_cut;         // the head starts a BF while another is being sent
-  logic             head_usable;
+  logic             head_cut_next;
+  logic             head_valid_next;
+  logic             head_usable;      // registered head_valid && !head_cut
   logic             fifo_up;
 
   assign head_count  = head[4*WORD +: 2];
   assign head_first  = head[4*WORD + 2];
   assign head_last   = head[4*WORD + 3];
-  assign head_usable = head_valid && !head_cut;
-  assign fifo_read   = fifo_valid && head_free && fifo_up;
+  assign fifo_read   = fifo_valid && head_free;
 
   // FIFO RESET
   // A core reset clears the FIFO but not this half. The head is cleared as well, seen
   // through two flops, so that a BF start held in it is not spliced onto the next BF. The
-  // release comes at least a cycle before the FIFO can show an entry again.
+  // FIFO shows no entry from the reset until a cycle after this release, so the pop needs
+  // no gate of its own.
   fhc_sync_2ff fifo_reset_seen (.clk(clk), .rst_n(rst_n), .d(fifo_reset_n), .q(fifo_up));
 
   // STATE
@@ -141,13 +143,18 @@ module fhc_radio_tx_link
 
   // A first entry that arrives while the BF before it is still short of its last entry
   // ends that BF, which is padded, and waits as the start of its own BF.
+  assign head_valid_next = fifo_up && (fifo_read || (head_valid && !head_done));
+  assign head_cut_next   = fifo_read ? fifo_data[4*WORD + 2] && sending && head_valid && !head_last
+                                     : head_cut && sending;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      head_cut <= 1'b0;
-    else if (fifo_read)
-      head_cut <= fifo_data[4*WORD + 2] && sending && head_valid && !head_last;
-    else if (!sending)
-      head_cut <= 1'b0;
+    if (!rst_n) begin
+      head_cut    <= 1'b0;
+      head_usable <= 1'b0;
+    end else begin
+      head_cut    <= head_cut_next;
+      head_usable <= head_valid_next && !head_cut_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -182,7 +189,7 @@ module fhc_radio_tx_link
       link_word    <= next_word;
       idle_counter <= idle_counter + 1'b1;
       underrun     <= 1'b0;
-      head_valid   <= fifo_up && (fifo_read || (head_valid && !head_done));
+      head_valid   <= head_valid_next;
       busy         <= (sending || padding) && words_sent < 9'(BF_WORDS - BUSY_TAIL);
 
       // The FIFO level seen two cycles earlier counts only entries behind the head then,

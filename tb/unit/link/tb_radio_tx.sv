@@ -262,6 +262,8 @@ module tb_radio_tx;
                        sent_number[index], w, received[w], expected[w], mismatch));
         return;
       end
+    $display("BF %0d padded with zero words from word %0d%s", sent_number[index], mismatch,
+             lost_to_reset(index) ? ", lost to a reset" : "");
     if (lost_to_reset(index)) lost_bfs++;
     else padded_bfs++;
   endtask
@@ -309,10 +311,16 @@ module tb_radio_tx;
   // HEAD INVARIANT
   // The link half decides a cycle ahead whether its head is free, and the FIFO pops on
   // that register, so it must match the head state it predicts.
-  always @(negedge clk_link)
+  // The FIFO must show no entry while the link half still clears its head after a core reset.
+  always @(negedge clk_link) begin
     if (rst_link_n && dut.link.head_free !== (!dut.link.head_valid || dut.link.head_done))
       fail($sformatf("head free %b with head valid %b and done %b", dut.link.head_free,
                      dut.link.head_valid, dut.link.head_done));
+    if (rst_link_n && dut.link.fifo_valid && !dut.link.fifo_up)
+      fail("FIFO entry offered while the link half clears its head");
+    if (rst_link_n && dut.link.head_usable !== (dut.link.head_valid && !dut.link.head_cut))
+      fail("registered head_usable differs from head_valid and head_cut");
+  end
 
   // PHASES
   int phase_damaged;
