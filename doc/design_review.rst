@@ -204,3 +204,61 @@ it names another run.
      - Each rule is restated in the specification (status 3 for register opcodes only, bits 23:16, symbol errors first, alternating priority, RXC divided by 8, mask of ALARM bits 0, 1 and 3).
      - MAC cases and the trace unit bench
      - open
+
+Radio TX bridge hazards
+=======================
+
+Three hazards of the radio TX bridge were found after its logic was cut for size, each
+with a case that ends in a spliced BF on the link. The fixes and the counting rules are
+in the specification's radio TX bridge section. The status column gives the runs of
+``tb/unit/link/run.sh`` (seeds 1 and 2) and ``tb/top/run.sh radio_tx_reset`` on the
+fixed RTL. Before the fix the unit testbench showed a spliced BF in each case, and the
+top-level case failed on a spliced BF after the core reset between two BFs and on a
+drop counted for the BF cut by the radio_tx reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - TX-1
+     - A core reset while the link half holds a BF start that waits for 12 entries leaves
+       that entry at its head. The next BF's entries then reach the level, and the stale
+       marker and three words go out with the next BF behind them, 355 words in all.
+     - high
+     - The link half sees the FIFO's crossing reset through two flops and clears its head,
+       so the waiting BF is lost to the reset, and a BF being sent is completed with zero
+       words. Neither is counted, because the reset clears the counters.
+     - ``tb/unit/link/tb_radio_tx.sv`` core resets with a waiting BF start and inside a
+       BF, ``tb/top`` case ``radio_tx_reset`` (core resets inside a BF and 12 words after
+       one, radio_tx reset inside a BF)
+     - passes: the BF at the reset padded or whole, the waiting BF lost, muted BFs to the
+       symbol start and bit-exact from it, both counters 0
+   * - TX-2
+     - The link clock stops inside a BF until the FIFO is full. The core half cuts the BF,
+       the next BF is admitted once 8 entries or fewer are queued, and the link half sends
+       the next BF's marker and entries as payload of the cut BF.
+     - high
+     - A first entry that reaches the head while a BF is short of its last entry ends that
+       BF, which is padded and counted in ``RADIO_TX_UNDERRUN``. A BF is refused and
+       counted in ``RADIO_TX_DROP`` while the link half has more than 51 words of a BF to
+       send, so the padded BF cannot overflow the next one.
+     - ``tb/unit/link/tb_radio_tx.sv`` link clock stops of 40 to 90 core cycles at
+       several words of a BF
+     - passes: each stop pads one BF and drops the next, both counted, and the BF after
+       them is exact
+   * - TX-3
+     - A BF of 127 beats followed at once by the next takes the next BF's first beat as
+       its last beat. The flush writes the new marker as the cut BF's last entry and
+       loses the new BF's entry 0, so payload word 3 is sent as its marker.
+     - medium
+     - The last beat is the 128th beat that is not a first beat. The short BF writes no
+       last entry and is padded from payload word 343 and counted in
+       ``RADIO_TX_UNDERRUN``, and the next BF starts whole.
+     - ``tb/unit/link/tb_radio_tx.sv`` 127-beat BF
+     - passes: padded from payload word 343 and counted once, the next BF exact

@@ -629,13 +629,74 @@ After a core reset the slot table is empty and the engine is muted until a symbo
 Radio TX bridge
 ---------------
 
-The core half reads the downlink sample buffer in container order and hands BFs to the
-link half, which sends the marker word, the 350 payload words and idle words. A muted BF
-is sent with the mute flag and zero payload. A BF is taken at its first beat only if the
-FIFO is not held, the link half is trained and at most 8 entries are queued. Otherwise
-the whole BF is dropped and counted once. Entry 0 holds the marker and three payload
-words. On an underrun the BF is padded with zero words to 351 words, so that the receiver
-keeps its framing, and counted.
+The core half reads the downlink sample buffer in container order and packs each BF into
+FIFO entries of four link words, marked first and last. Entry 0 holds the marker and
+three payload words, and the last of the 88 entries holds three words. The link half
+sends the marker word, the 350 payload words and idle words. A muted BF is sent with the
+mute flag and zero payload.
+
+A BF is taken at its first beat only if all of these hold:
+
+* the FIFO is not held,
+* the link half is trained,
+* the link half is not busy, that is, it is not sending a BF with more than 51 of its
+  words still to go,
+* at most 8 entries are queued.
+
+Otherwise the whole BF is dropped, and ``RADIO_TX_DROP`` counts it in the cycle after its
+first beat. In steady traffic the link half is about 20 words from the end of the
+previous BF when the next first beat arrives. The busy rule keeps a BF that the link half
+is padding, and so not draining the FIFO, from overflowing the FIFO with the next BF.
+
+Once the link half has sent a marker it always completes the BF to 351 words, so the
+radio board keeps its framing. A BF whose entries stop before its last entry is completed
+with zero words and counted once in ``RADIO_TX_UNDERRUN``. The link half sees this either
+as an empty FIFO inside the BF or as the first entry of the next BF, which then starts
+its own BF. Later entries of the padded BF are discarded. The marker has already left, so
+a padded BF does not carry the mute flag. The core half stops writing a BF, without
+counting it, when one of its entries finds the FIFO full or held, or when a first beat
+arrives before the BF's 128th beat. Such a BF reaches the link padded and is counted there.
+
+Every BF whose first beat the core half sees therefore ends in exactly one of these ways:
+
+* sent whole,
+* sent padded with zero words and counted in ``RADIO_TX_UNDERRUN``,
+* not sent at all and counted in ``RADIO_TX_DROP``,
+* lost to a reset and not counted.
+
+A BF is lost to a reset if its first beat came before the reset asserted (before the
+reset ended, for a core reset) and its last word had not left the link by then.
+
+* Core reset. The core half and the FIFO are cleared, but the link half keeps running. It
+  sees the FIFO reset through two flops, drops the entry at its head and completes a BF
+  that it is sending with zero words. Its underrun event comes within four link cycles of
+  the reset, inside the crossing reset of at least two core cycles, so it is not counted,
+  and the reset clears the counters in any case.
+* radio_tx reset. The link half and the FIFO are cleared, and the link restarts with 256
+  training idle words. A BF on the link is cut where the reset asserts. BFs whose first
+  beat comes while the FIFO is held or the link half is training are dropped and counted.
+
+The radio board sees the following.
+
+======================================  ===============================================  ==============
+Case                                    At the radio TX pins                             Counted in
+======================================  ===============================================  ==============
+Core reset with a BF start held at      that BF is missing, idle words in its place,     not counted
+the link half's head                    the next BF whole
+Core reset while a BF is sent           the BF is completed with zero words from two to  not counted
+                                        four link words after the reset asserts
+radio_tx reset                          the BF on the link cut at the reset, zero        ``RADIO_TX_DROP``
+                                        words during the reset, then training idle       for each
+                                        words (the board realigns if their phase         missing BF
+                                        moved), BFs missing until the link is trained    after the cut
+FIFO full inside a BF                   the BF up to the last entry written, then zero   ``RADIO_TX_UNDERRUN``,
+                                        words, and the next BF missing if it starts      ``RADIO_TX_DROP``
+                                        while the link half is still busy with the       for the next
+                                        padded one                                       BF
+BF of 127 beats followed at once by     the short BF whole up to payload word 342, zero  ``RADIO_TX_UNDERRUN``
+the next                                words from word 343, the next BF whole
+FIFO empty inside a BF                  the BF up to the underrun, then zero words       ``RADIO_TX_UNDERRUN``
+======================================  ===============================================  ==============
 
 Latency
 =======
