@@ -82,6 +82,18 @@ module tb_radio_board #(
   int          marker_log_bfn [$];
   bit          marker_log_mute [$];
 
+  // Held BFs by kind: exact, muted (every bit expected or zero, or all zero outside the
+  // file), padded (zero from some word on), cut (only idle-like words from some word on),
+  // other, or not in the file
+  localparam int HELD_EXACT = 0, HELD_MUTED = 1, HELD_PADDED = 2, HELD_CUT = 3, HELD_OTHER = 4,
+                 HELD_UNKNOWN = 5;
+  bit          classify_held = 0;
+  int          held_log_bfn [$];
+  int          held_log_kind [$];
+  realtime     held_log_time [$];
+  logic [43:0] held_words [BF_WORDS];
+  int          held_index = -1;
+
   initial begin
     for (int l = 0; l < RADIO_LANES; l++) begin
       rotation[l] = 0;
@@ -282,6 +294,33 @@ module tb_radio_board #(
     return index;
   endfunction
 
+  function automatic int held_kind(input int index);
+    int first_bad;
+    bit zeros, idle_like, masked;
+    if (index < 0) begin
+      // A BF outside the file must be muted with zero payload
+      masked = held_words[0][13];
+      for (int w = 1; w < BF_WORDS; w++) masked &= held_words[w] == '0;
+      return masked ? HELD_MUTED : HELD_UNKNOWN;
+    end
+    if (held_words[0][13] && !expected[index][0][13] && held_words[0][43:14] == expected[index][0][43:14]) begin
+      masked = 1;
+      for (int w = 1; w < BF_WORDS; w++) masked &= (held_words[w] & ~expected[index][w]) == '0;
+      return masked ? HELD_MUTED : HELD_OTHER;
+    end
+    first_bad = BF_WORDS;
+    for (int w = BF_WORDS - 1; w >= 0; w--) if (held_words[w] !== expected[index][w]) first_bad = w;
+    if (first_bad == BF_WORDS) return HELD_EXACT;
+    if (first_bad == 0) return HELD_OTHER;
+    zeros = 1;
+    idle_like = 1;
+    for (int w = first_bad; w < BF_WORDS; w++) begin
+      zeros &= held_words[w] == '0;
+      idle_like &= held_words[w] == '0 || held_words[w] == {44{1'b1}};
+    end
+    return zeros ? HELD_PADDED : idle_like ? HELD_CUT : HELD_OTHER;
+  endfunction
+
   tb_link_rx #(.LANES(RADIO_LANES)) receiver (
     .clk(tx_clk), .restart(restart), .word(tx_word), .aligned(aligned),
     .aligned_word(rx_word), .counter(rx_counter), .alignments(alignments)
@@ -292,6 +331,7 @@ module tb_radio_board #(
     restart <= 0;
     if (aligned && !restart) begin
       if (rx_position >= 0) begin
+        if (classify_held && holding) held_words[rx_position] = rx_word;
         // A BF muted at once keeps the samples played before the mute, so every bit is
         // either the expected bit or zero
         if (zero_payload && (rx_word & ~expected[rx_index][rx_position]) !== '0) begin
@@ -306,6 +346,11 @@ module tb_radio_board #(
         end
         rx_position++;
         if (rx_position == BF_WORDS) begin
+          if (classify_held && holding) begin
+            held_log_bfn.push_back(rx_bfn);
+            held_log_kind.push_back(held_kind(held_index));
+            held_log_time.push_back(marker_log_time[marker_log_time.size() - 1]);
+          end
           rx_position = -1;
           zero_payload = 0;
           if (rx_active) begin
@@ -343,6 +388,11 @@ module tb_radio_board #(
           resumed = 1;
         end
         if (holding) held_bfs++;
+        if (classify_held && holding) begin
+          held_words[0] = rx_word;
+          held_index = (rx_bfn - int'(expected[0][0][31:16]) + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME;
+          if (held_index >= expected_bfs) held_index = -1;
+        end
         rx_compare = !holding && check_tx && rx_started && rx_index < expected_bfs && rx_index < compare_count;
         // a slip to earlier downlink timing skips one BF number, and that BF comes muted
         if (rx_compare && numbers_skipped < skips_allowed && rx_index + 1 < expected_bfs

@@ -241,7 +241,8 @@ module tb_top;
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
-    peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame";
+    peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame"
+                    || scenario == "radio_tx_reset";
   endtask
 
   // REGISTER ACCESS
@@ -488,6 +489,128 @@ module tb_top;
     // Traffic must be back at the next symbol start
     wait_bf(index + 280);
     if (peer.last_tx_bfn < 0 || peer.discard_frames > 0 && !traffic_resumed()) fail("uplink did not resume after the resets");
+  endtask
+
+  // A radio TX reset of the link side, then one of the core side, each alone inside a BF
+  // at the radio TX pins with a register access in the first cycle after it ends. Every BF
+  // on the link stays whole, the damaged BFs are counted exactly, and the radio TX is
+  // compared bit by bit again from the next symbol start.
+  task automatic radio_tx_reset_step(input int domain, input int case_index, input int word,
+                                     input int words_after, input int resume, output realtime reset_time);
+    logic [31:0] value;
+    bit failed, timed_out;
+    int target = bf_add(radio.first_bfn, case_index);
+    int position;
+    radio.resumed = 0;
+    radio.hold_from = case_index - 2;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume);
+    while (!(radio.rx_bfn == target && radio.rx_position >= word)) @(posedge clk_radio_tx);
+    repeat (words_after) @(posedge clk_radio_tx);
+    while (reg_lock) @(posedge clk_mgmt);
+    reg_lock = 1;
+    @(posedge clk_core);
+    reset_request_n[domain] = 0;
+    reset_time = $realtime;
+    position = radio.rx_position;
+    #(5 * CORE_PERIOD);
+    @(posedge clk_mgmt);
+    reset_request_n[domain] = 1;
+    regs.access(0, REG_ID, '0, value, failed, timed_out);
+    if (timed_out) fail("access right after the radio TX reset never ended");
+    else if (!failed && value !== CHIP_ID) fail($sformatf("ID reads %h right after the radio TX reset", value));
+    else if (failed && domain != 0) fail("access right after the radio_tx reset ended with an error");
+    for (int attempt = 0; attempt < 8 && failed; attempt++) begin
+      repeat (8) @(posedge clk_mgmt);
+      regs.access(0, REG_ID, '0, value, failed, timed_out);
+    end
+    if (failed || timed_out || value !== CHIP_ID) fail("no good access within 80 cycles of the core reset");
+    reg_lock = 0;
+    if (position >= 0)
+      $display("[%0.1f ns] %s reset inside radio TX BF %0d at word %0d", reset_time,
+               domain == 0 ? "core" : "radio_tx", radio.rx_bfn, position);
+    else
+      $display("[%0.1f ns] %s reset between radio TX BFs after BF %0d", reset_time,
+               domain == 0 ? "core" : "radio_tx", radio.rx_bfn);
+    while (!radio.resumed) @(posedge clk_core);
+  endtask
+
+  // Kinds of the BFs held from first_held on, and the BF numbers missing between them
+  task automatic held_summary(input int first_held, input realtime reset_time, output int kinds [6],
+                              output int missing, output int after_kinds [6]);
+    int previous = -1;
+    for (int k = 0; k < 6; k++) begin
+      kinds[k] = 0;
+      after_kinds[k] = 0;
+    end
+    missing = 0;
+    for (int i = first_held; i < radio.held_log_bfn.size(); i++) begin
+      kinds[radio.held_log_kind[i]]++;
+      if (radio.held_log_time[i] > reset_time) after_kinds[radio.held_log_kind[i]]++;
+      if (previous >= 0) missing += (radio.held_log_bfn[i] - previous - 1 + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME;
+      previous = radio.held_log_bfn[i];
+      if (radio.held_log_kind[i] != 0 && radio.held_log_kind[i] != 1)
+        $display("  held radio TX BF %0d: %s", radio.held_log_bfn[i],
+               radio.held_log_kind[i] == 0 ? "exact" : radio.held_log_kind[i] == 1 ? "muted" :
+               radio.held_log_kind[i] == 2 ? "padded" : radio.held_log_kind[i] == 3 ? "cut" :
+               radio.held_log_kind[i] == 4 ? "other" : "not in the file");
+    end
+    if (previous >= 0) missing += (radio.resume_bfn - previous - 1 + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME;
+  endtask
+
+  task automatic radio_tx_reset();
+    int link_index = 100, core_index = 300, end_index = 580;
+    int kinds [6], after_kinds [6];
+    int missing, first_held;
+    realtime reset_time;
+    logic [31:0] drops, underruns;
+    latency_compare = 0;
+    // The core reset restarts the rate controllers, so the uplink frames after it differ
+    // from the model and are not compared. The peer sends the model's downlink frames,
+    // so the radio TX is compared up to the end of the case.
+    compare_limit_bfn = bf_add(radio.first_bfn, core_index - 4);
+    peer.compare_count = core_index / 2 - 2;
+    peer.tolerate_bad_frames = 1;
+    radio.classify_held = 1;
+
+    // Link side: the BF on the link when the reset asserts is cut by it, the BFs that start
+    // while the link half is held or training are dropped and counted, and the rest are exact.
+    first_held = radio.held_log_bfn.size();
+    radio_tx_reset_step(3, link_index, 200, 0, 276, reset_time);
+    held_summary(first_held, reset_time, kinds, missing, after_kinds);
+    bus_read(REG_RADIO_TX_DROP, drops);
+    bus_read(REG_RADIO_TX_UNDERRUN, underruns);
+    $display("radio_tx reset: %0d exact, %0d cut, %0d BF numbers missing, RADIO_TX_DROP %0d, RADIO_TX_UNDERRUN %0d",
+             kinds[0], kinds[3], missing, drops, underruns);
+    if (kinds[3] != 1 || kinds[1] + kinds[2] + kinds[4] + kinds[5] != 0)
+      fail("radio_tx reset: held BFs other than exact ones and the one BF cut by the reset");
+    if (missing == 0 || drops != missing || underruns != 0)
+      fail($sformatf("radio_tx reset: %0d BFs missing at the pins against RADIO_TX_DROP %0d and RADIO_TX_UNDERRUN %0d",
+                     missing, drops, underruns));
+
+    // Core side, inside a BF and just after one, where the link half holds the next BF's
+    // start at its head: the BF on the link is completed, padded from the reset on, and the
+    // waiting one is lost, both to the reset that clears the counters. The reacquired downlink
+    // sends muted BFs up to the symbol start and exact ones from there, with nothing counted.
+    for (int step = 0; step < 2; step++) begin
+      first_held = radio.held_log_bfn.size();
+      radio_tx_reset_step(0, step == 0 ? core_index : end_index, step == 0 ? 150 : 350,
+                          step == 0 ? 0 : 12, step == 0 ? 550 : 824, reset_time);
+      held_summary(first_held, reset_time, kinds, missing, after_kinds);
+      bus_read(REG_RADIO_TX_DROP, drops);
+      bus_read(REG_RADIO_TX_UNDERRUN, underruns);
+      $display("core reset: %0d exact, %0d padded, %0d muted, RADIO_TX_DROP %0d, RADIO_TX_UNDERRUN %0d",
+               kinds[0], kinds[2], kinds[1], drops, underruns);
+      if (after_kinds[0] + after_kinds[2] != 0 || kinds[2] > 1 || (step == 0 && kinds[2] != 1)
+          || kinds[3] + kinds[4] + kinds[5] != 0 || after_kinds[1] == 0)
+        fail("core reset: held BFs other than exact ones before it, one exact or padded BF at it and muted ones after it");
+      if (drops != 0 || underruns != 0)
+        fail($sformatf("core reset: RADIO_TX_DROP %0d and RADIO_TX_UNDERRUN %0d after the reset", drops, underruns));
+    end
+
+    wait (radio.tx_done);
+    if (radio.tx_error_words != 0) fail($sformatf("%0d error words on the radio TX link", radio.tx_error_words));
+    bus_read(REG_LINK_STATUS, drops);
+    if (drops[4:0] !== 5'h1F) fail($sformatf("LINK_STATUS %h at the end", drops));
   endtask
 
   function automatic bit traffic_resumed();
@@ -1162,6 +1285,7 @@ module tb_top;
       "scripted": scripted_case();
       "radio_clock_stop": radio_clock_stop();
       "domain_resets": domain_resets();
+      "radio_tx_reset": radio_tx_reset();
       "reg_reset_sweep": reg_reset_sweep();
       "launch_offset": launch_offset_step();
       "pll_loss": pll_loss();
