@@ -249,7 +249,7 @@ drop counted for the BF cut by the radio_tx reset.
        counted in ``RADIO_TX_DROP`` while the link half has more than 51 words of a BF to
        send, so the padded BF cannot overflow the next one.
      - ``tb/unit/link/tb_radio_tx.sv`` link clock stops of 40 to 90 core cycles at
-       several words of a BF
+       several words of a BF, and the 127-beat BF of TX-3 for the first-entry rule
      - passes: each stop pads one BF and drops the next, both counted, and the BF after
        them is exact
    * - TX-3
