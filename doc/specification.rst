@@ -683,8 +683,8 @@ Case                                    At the radio TX pins                    
 ======================================  ===============================================  ==============
 Core reset with a BF start held at      that BF is missing, idle words in its place,     not counted
 the link half's head                    the next BF whole
-Core reset while a BF is sent           the BF is completed with zero words from two to  not counted
-                                        four link words after the reset asserts
+Core reset while a BF is sent           the BF is completed with zero words from at      not counted
+                                        most four link words after the reset asserts
 radio_tx reset                          the BF on the link cut at the reset, zero        ``RADIO_TX_DROP``
                                         words during the reset, then training idle       for each
                                         words (the board realigns if their phase         missing BF
