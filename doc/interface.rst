@@ -139,8 +139,8 @@ Offset   Name                    Type  Description
 0x10C    RADIO_RX_ALIGN_ERROR    CNT   alignment lost and restarted
 0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events, including a link-domain reset longer than 16 core cycles
 0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost entry, a cut or a hold
-0x114    RADIO_TX_UNDERRUN       CNT   FIFO empty inside a BF
-0x118    RADIO_TX_DROP           CNT   BFs dropped while the TX link is held or full
+0x114    RADIO_TX_UNDERRUN       CNT   BFs sent padded with zero words (FIFO empty inside a BF, or cut by a full FIFO or a short BF)
+0x118    RADIO_TX_DROP           CNT   BFs not sent, refused at their first beat (FIFO held or too full, link half untrained or busy)
 0x120    FH_RX_OVERFLOW          CNT
 0x124    FH_RX_ALIGN_ERROR       CNT
 0x128    FH_RX_LOST_CLOCK        CNT
