@@ -231,7 +231,8 @@ module fhc_sdram_ctrl #(
     end else begin
       burst_take <= next_take;
       for (int i = 0; i < 8; i++)
-        burst_keep[i] <= i >= 32'(read_skip) && i < 32'(read_skip) + 32'(next_take);
+        burst_keep[i] <= 3'(i) >= read_skip &&
+                         (read_remaining[8:3] != 6'd0 || read_remaining[2:0] > 3'(i) - read_skip);
     end
 
   logic [3:0]  command;
