@@ -132,12 +132,21 @@ def main(argv=None):
         if index in corrupt:
             frame = frame[:-1] + bytes([frame[-1] ^ 0xFF])
         dl_frames.append(frame)
-    dl = decompress(dl_frames, first_bfn, num_bf, lost=lost)
+    # A frame of dl_late arrives after its playout point. A frame of dl_duplicate is sent
+    # again right after itself with one byte inverted (a negative index counts from the end).
+    late = set(case.get("dl_late", []))
+    duplicates = {}
+    for index, flip in case.get("dl_duplicate", []):
+        copy = bytearray(dl_frames[index])
+        copy[flip] ^= 0xFF
+        duplicates[index] = bytes(copy)
+    dl = decompress(dl_frames, first_bfn, num_bf, lost=lost, late=late, duplicates=duplicates)
 
     if args.check_reference:
         ul_ref = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, path="reference",
                           first_sequence=first_sequence)
-        dl_ref = decompress(dl_frames, first_bfn, num_bf, lost=lost, path="reference")
+        dl_ref = decompress(dl_frames, first_bfn, num_bf, lost=lost, path="reference", late=late,
+                            duplicates=duplicates)
         checks = {
             "recon": np.array_equal(ul.recon, ul_ref.recon),
             "bits": np.array_equal(ul.bits_per_bf, ul_ref.bits_per_bf),
@@ -156,8 +165,9 @@ def main(argv=None):
 
     # Configuration
     config = [int(ratio[0] == 4)] + offset_registers(offsets)
+    playout_offset = case.get("playout_offset", p.PLAYOUT_OFFSET_DEFAULT)
     write_lines(out / "config.txt", [f"{config[0]:01x} {hexes(config[1:], 8)} {p.LAUNCH_OFFSET_DEFAULT:03x} "
-                                     f"{p.PLAYOUT_OFFSET_DEFAULT:03x} {num_bf:04x} {len(ul.frames):04x}"])
+                                     f"{playout_offset:03x} {num_bf:04x} {len(ul.frames):04x}"])
 
     # Uplink engines
     x_cycles = engine_cycles(to_engine_order(iq))
@@ -207,7 +217,7 @@ def main(argv=None):
     tx_words = links.radio_bf_words(dl.samples, bfn, dl.mute)
     write_lines(out / "radio_tx_bfs.txt", [f"{int(w):011x}" for w in tx_words.ravel()])
     write_lines(out / "dl_counters.txt", [hexes([dl.frames_rx, dl.fcs_error, dl.header_error, dl.sequence_gap,
-                                                 dl.missing_window], 8)])
+                                                 dl.missing_window, dl.late_frame], 8)])
 
     print(f"{args.case.name}: {num_bf} BFs from {first_bfn}, {len(ul.frames)} frames, overflow "
           f"{ul.smoothing_overflow.tolist()}, downlink muted BFs {int(dl.mute.sum())}, written to {out}")

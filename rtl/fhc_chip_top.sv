@@ -167,6 +167,8 @@ module fhc_chip_top
   logic [1:0]  dfr_commit_slot;
   logic [15:0] dfr_commit_bf_number;
   logic [95:0] dfr_commit_length;
+  logic        dfr_clear, dfr_slip;
+  logic [1:0]  dfr_clear_slot;
   logic [11:0] playout_offset;
   logic        dl_acquired, dl_playing, dl_slip;
   logic        fh_rx_link_up;
@@ -207,6 +209,7 @@ module fhc_chip_top
     .good_frame_bf_number    (good_frame_bf_number),
     .dfr_commit              (dfr_commit),
     .dfr_commit_bf_number    (dfr_commit_bf_number),
+    .dfr_slip                (dfr_slip),
     .playout_offset          (playout_offset),
     .dl_link_up              (fh_rx_link_up),
     .dl_acquired             (dl_acquired),
@@ -430,6 +433,9 @@ module fhc_chip_top
     .dfr_commit_slot     (dfr_commit_slot),
     .dfr_commit_bf_number(dfr_commit_bf_number),
     .dfr_commit_length   (dfr_commit_length),
+    .dfr_clear           (dfr_clear),
+    .dfr_clear_slot      (dfr_clear_slot),
+    .dfr_slip            (dfr_slip),
     .dl_acquired         (dl_acquired),
     .dl_next_bf_number   (dl_next_bf_number),
     .dl_cycles_to_next   (dl_cycles_to_next),
@@ -465,6 +471,9 @@ module fhc_chip_top
       .dfr_commit_slot     (dfr_commit_slot),
       .dfr_commit_bf_number(dfr_commit_bf_number),
       .dfr_commit_length   (dfr_commit_length),
+      .dfr_clear           (dfr_clear),
+      .dfr_clear_slot      (dfr_clear_slot),
+      .dfr_slip            (dfr_slip),
       .dl_bf_start         (dl_bf_start),
       .dl_bf_number        (dl_play_bf_number),
       .dl_bf_symbol_start  (dl_play_symbol_start),

@@ -6,7 +6,7 @@ from fhc import params as p
 from fhc.bits import BitReader
 from fhc.engine import COMMAND, SAMPLE_MAX, SAMPLE_MIN, Component, clamp, step_size
 from fhc.fast import LockstepEngines, clamp as clamp_array
-from fhc.framing import FrameError, parse_frame
+from fhc.framing import FrameError, parse_frame, parse_header
 from fhc.timing import bf_flags, bf_numbers
 from fhc.uplink import from_engine_order
 
@@ -38,6 +38,7 @@ class DownlinkResult(NamedTuple):
     fcs_error: int
     header_error: int
     sequence_gap: int
+    late_frame: int
     missing_window: int
 
 
@@ -207,18 +208,34 @@ def _lockstep_bf(lockstep, parsed_engines):
 
 # DEFRAMER AND PLAYOUT
 
-def deframe(frames, lost=frozenset()):
-    """Commit windows by first BF number. Returns (windows, counters)."""
-    windows = {}
-    counters = {"frames_rx": 0, "fcs_error": 0, "header_error": 0, "sequence_gap": 0}
-    previous = None
+def deframe(frames, lost=frozenset(), late=frozenset(), duplicates=None):
+    """Commit windows by first BF number in arrival order. Returns (windows, counters).
+
+    A frame with a good header takes its window's slot back before any segment is written,
+    so a later frame of a committed window that then fails removes the window. Frames in
+    late arrive after their playout point and are counted but not committed. duplicates
+    maps a frame index to a copy that arrives right after that frame."""
+    duplicates = duplicates or {}
+    arrivals = []
     for index, frame in enumerate(frames):
-        if index in lost:
-            continue
+        if index not in lost:
+            arrivals.append((frame, index in late))
+        if index in duplicates:
+            arrivals.append((duplicates[index], False))
+
+    windows = {}
+    counters = {"frames_rx": 0, "fcs_error": 0, "header_error": 0, "sequence_gap": 0, "late_frame": 0}
+    previous = None
+    for frame, arrives_late in arrivals:
         try:
+            _, bf_number, _, _ = parse_header(frame)
+            windows.pop(bf_number, None)
             window = parse_frame(frame)
         except FrameError as error:
             counters[f"{error.kind}_error"] += 1
+            continue
+        if arrives_late:
+            counters["late_frame"] += 1
             continue
         if previous is not None and window.sequence != (previous + 1) & 0xFFFF:
             counters["sequence_gap"] += 1
@@ -228,11 +245,11 @@ def deframe(frames, lost=frozenset()):
     return windows, counters
 
 
-def decompress(frames, first_bfn, num_bf, lost=frozenset(), path="fast"):
+def decompress(frames, first_bfn, num_bf, lost=frozenset(), path="fast", late=frozenset(), duplicates=None):
     """Radio TX output for BFs first_bfn to first_bfn + num_bf - 1 from the received frames."""
     if first_bfn % p.BF_PER_WINDOW:
         raise ValueError("first_bfn must be even")
-    windows, counters = deframe(frames, set(lost))
+    windows, counters = deframe(frames, set(lost), set(late), duplicates)
     bfn = bf_numbers(first_bfn, num_bf)
     symbol_start, slot_start = bf_flags(bfn)
     kinds = np.where(slot_start, "slot", np.where(symbol_start, "symbol", "normal"))

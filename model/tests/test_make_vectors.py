@@ -97,4 +97,4 @@ def test_radio_tx_bfs_decode_from_the_received_frames(vectors):
     # Window 9 is lost and window 11 fails its FCS: both mute to the next symbol start
     assert muted[18:].any(axis=1).all() and not muted[14:18].any()
     counters = [int(v, 16) for v in lines(vectors, "dl_counters.txt")[0]]
-    assert counters == [18, 1, 0, 2, 2]
+    assert counters == [18, 1, 0, 2, 2, 0]

@@ -72,6 +72,37 @@ def test_corrupted_header_counts_and_mutes(model, uplink, clean):
     assert (lossy.fcs_error, lossy.header_error) == (0, 1)
 
 
+def flipped(frame, index):
+    copy = bytearray(frame)
+    copy[index] ^= 0xFF
+    return bytes(copy)
+
+
+def test_duplicate_failing_its_fcs_removes_the_committed_window(model, uplink, clean):
+    frame = uplink.frames[LOST_WINDOW]
+    for index in (-1, 60):                          # the FCS, then a segment byte
+        lossy = model.downlink.decompress(uplink.frames, FIRST_BFN, NUM_BF,
+                                          duplicates={LOST_WINDOW: flipped(frame, index)})
+        check_loss(clean, lossy, 2 * LOST_WINDOW)
+        assert (lossy.frames_rx, lossy.fcs_error, lossy.sequence_gap, lossy.missing_window) \
+            == (NUM_BF // 2, 1, 0, 1)
+
+
+def test_good_duplicate_is_played(model, uplink, clean):
+    lossy = model.downlink.decompress(uplink.frames, FIRST_BFN, NUM_BF,
+                                      duplicates={LOST_WINDOW: uplink.frames[LOST_WINDOW]})
+    np.testing.assert_array_equal(lossy.samples, clean.samples)
+    assert (lossy.frames_rx, lossy.fcs_error, lossy.sequence_gap, lossy.missing_window) \
+        == (NUM_BF // 2 + 1, 0, 1, 0)
+
+
+def test_late_frame_counts_and_mutes(model, uplink, clean):
+    lossy = model.downlink.decompress(uplink.frames, FIRST_BFN, NUM_BF, late={LOST_WINDOW})
+    check_loss(clean, lossy, 2 * LOST_WINDOW)
+    assert (lossy.frames_rx, lossy.late_frame, lossy.sequence_gap, lossy.missing_window) \
+        == (NUM_BF // 2 - 1, 1, 1, 1)
+
+
 def test_reference_decoder_agrees_on_the_lossy_stream(model, uplink):
     lossy = model.downlink.decompress(uplink.frames, FIRST_BFN, NUM_BF, lost={LOST_WINDOW})
     windows = {frame["bfn"]: frame for k, frame in enumerate(parse_all(uplink.frames)) if k != LOST_WINDOW}

@@ -36,6 +36,7 @@ module fhc_core_timing
   input  logic [15:0] good_frame_bf_number,
   input  logic        dfr_commit,
   input  logic [15:0] dfr_commit_bf_number,
+  input  logic        dfr_slip,
   input  logic [11:0] playout_offset,
   input  logic        dl_link_up,
   output logic        dl_acquired,
@@ -242,12 +243,12 @@ module fhc_core_timing
   // pipeline at an acquisition is dropped from the check because its sample is stale.
   localparam int CHECK_DELAY = 3;
 
-  // The deframer reports a slip by clearing every slot tag with BF number 0xFFFF. Frames
-  // still in the check pipeline then belong to the old schedule and are dropped.
+  // A slip at the deframer clears every slot tag. Frames still in the check pipeline then
+  // belong to the old schedule and are dropped.
   logic dl_acquire;
   logic tag_clear;
 
-  assign tag_clear = dfr_commit && dfr_commit_bf_number == 16'hFFFF;
+  assign tag_clear = dfr_slip;
 
   logic        sample_valid;
   logic [15:0] sample_bf;
@@ -436,9 +437,8 @@ module fhc_core_timing
 
   // GATE ENABLES
   // The engines run every cycle once the core is out of reset, because discard and muted
-  // BFs keep their schedules going. The decompressor gates close for the cycles after each
-  // tag clear commit, which mutes the decompressors at once until the next symbol start.
-  // That also keeps a symbol start that meets a slot not yet cleared from playing it.
+  // BFs keep their schedules going. The decompressor gates close for the cycle after a
+  // slip, which mutes the decompressors at once until the next symbol start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compressor_gate_enable <= '0;

@@ -23,6 +23,9 @@ module fhc_deframer
   output logic [1:0]   dfr_commit_slot,
   output logic [15:0]  dfr_commit_bf_number,
   output logic [95:0]  dfr_commit_length,
+  output logic         dfr_clear,
+  output logic [1:0]   dfr_clear_slot,
+  output logic         dfr_slip,
 
   // DOWNLINK TIMING
   input  logic         dl_acquired,
@@ -585,6 +588,10 @@ module fhc_deframer
 
   logic         descriptor_push;
   logic [84:0]  descriptor_data;        // slip, write allowed, slot, has segments, byte counts
+  logic         header_write_ok;
+
+  assign header_write_ok = !(dl_acquired && header_outside);
+
   logic         segment_push;
   logic [97:0]  segment_data;           // abort, last, entry
 
@@ -676,7 +683,7 @@ module fhc_deframer
           has_segments <= !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1));
           descriptor_push <= 1'b1;
           descriptor_data <= {dl_acquired && !at_most(18'(check_sfd_error), 18'd128),
-                              !(dl_acquired && header_outside),
+                              header_write_ok,
                               check_bf_number[2:1],
                               !at_most(18'(check_last_byte), 18'(HEADER_END + FCS_BYTES - 1)),
                               check_bytes[7], check_bytes[6], check_bytes[5], check_bytes[4],
@@ -732,6 +739,34 @@ module fhc_deframer
         pending <= 1'b0;
         verdict_push <= 1'b1;
       end
+    end
+  end
+
+  // SLOT OWNERS
+  // A frame that will be written clears its slot's tag at its header and owns the slot from
+  // then on. A frame before it on the same slot may still be waiting for its verdict, and
+  // its commit must not set the tag again over the new frame's writes, so a commit sets the
+  // tag only while its frame still owns the slot. Frames are numbered modulo 8 in header
+  // order, which is also the order of their verdicts.
+  logic [2:0]   frames_headed;
+  logic [2:0]   slot_owner [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_headed <= '0;
+      dfr_clear <= 1'b0;
+    end else begin
+      dfr_clear <= header_taken && header_write_ok;
+      if (header_taken)
+        frames_headed <= frames_headed + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_taken) begin
+      dfr_clear_slot <= check_bf_number[2:1];
+      if (header_write_ok)
+        slot_owner[check_bf_number[2:1]] <= frames_headed;
     end
   end
 
@@ -1032,14 +1067,13 @@ module fhc_deframer
   logic         have_sequence;
   logic [15:0]  last_sequence;
 
-  // SLOT TAG CLEAR
-  // A slip clears every slot tag by committing each slot with BF number 0xFFFF, which no
-  // playout point carries, and the downlink timing takes that commit as the slip. The
-  // clear waits for the verdicts of the frames before the slipping one, so no tag of the
-  // old schedule is committed after it.
+  // SLIP
+  // A slip clears every slot tag through dfr_slip, and the downlink timing takes the same
+  // pulse as the slip. The pulse waits for the verdicts of the frames before the slipping
+  // one, so no tag of the old schedule is committed after it, and the slipping frame's own
+  // verdict follows it.
   logic       clear_pending;
   logic [2:0] clear_target;             // frames written before the slipping frame
-  logic [1:0] clear_slot;
   logic       clear_run;
 
   assign clear_run = clear_pending && frames_committed == clear_target;
@@ -1047,13 +1081,12 @@ module fhc_deframer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
-      clear_slot <= '0;
-    end else if (descriptor_pop && descriptor_queue[descriptor_head][84]) begin
-      clear_pending <= 1'b1;
-      clear_slot <= '0;
-    end else if (clear_run) begin
-      clear_slot <= clear_slot + 2'd1;
-      if (clear_slot == 2'd3)
+      dfr_slip <= 1'b0;
+    end else begin
+      dfr_slip <= clear_run;
+      if (descriptor_pop && descriptor_queue[descriptor_head][84])
+        clear_pending <= 1'b1;
+      else if (clear_run)
         clear_pending <= 1'b0;
     end
   end
@@ -1102,8 +1135,6 @@ module fhc_deframer
       sequence_gap <= 1'b0;
       late_frame <= 1'b0;
       frame_received <= 1'b0;
-      if (clear_run)
-        dfr_commit <= 1'b1;
       if (verdict_pop) begin
         frames_committed <= frames_committed + 3'd1;
         if (verdict[145]) begin
@@ -1112,7 +1143,7 @@ module fhc_deframer
             late_frame <= 1'b1;
           else if (verdict_write_ok_seen) begin
             // the sequence is checked against the last committed frame only
-            dfr_commit <= 1'b1;
+            dfr_commit <= slot_owner[verdict[114:113]] == frames_committed;
             frame_received <= 1'b1;
             have_sequence <= 1'b1;
             last_sequence <= verdict[143:128];
@@ -1126,10 +1157,6 @@ module fhc_deframer
   end
 
   always_ff @(posedge clk) begin
-    if (clear_run) begin
-      dfr_commit_slot <= clear_slot;
-      dfr_commit_bf_number <= 16'hFFFF;
-    end
     if (verdict_pop) begin
       dfr_commit_slot <= verdict[114:113];
       dfr_commit_bf_number <= verdict[127:112];

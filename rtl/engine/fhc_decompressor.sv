@@ -20,6 +20,9 @@ module fhc_decompressor
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [95:0] dfr_commit_length,   // only this engine's field is used
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        dfr_clear,
+  input  logic [1:0]  dfr_clear_slot,
+  input  logic        dfr_slip,
 
   // Downlink timing
   input  logic        dl_bf_start,
@@ -88,13 +91,16 @@ module fhc_decompressor
   assign play_slot  = dl_bf_number[2:1];
   assign play_check = dl_bf_start && !dl_bf_number[0];
 
+  // A clear in the cycle of a commit to the same slot comes from a later frame, so it wins.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       for (int s = 0; s < 4; s++)
         slot_committed[s] <= 1'b0;
     else
       for (int s = 0; s < 4; s++)
-        if (dfr_commit && dfr_commit_slot == 2'(s))
+        if (dfr_slip || (dfr_clear && dfr_clear_slot == 2'(s)))
+          slot_committed[s] <= 1'b0;
+        else if (dfr_commit && dfr_commit_slot == 2'(s))
           slot_committed[s] <= 1'b1;
         else if (play_check && play_slot == 2'(s))
           slot_committed[s] <= 1'b0;

@@ -498,6 +498,84 @@ module tb_fh_peer #(
   int          send_total;
   logic [23:0] next;
 
+  // DUPLICATE AND LATE FRAMES (SCRIPTED MODE)
+  // A duplicated window goes early by half of its own length and two idle words, and its
+  // copy follows right after it with one byte inverted, so both SFDs stay inside the
+  // deframer's 64-cycle window. A late window goes late_cycles after its reference time.
+  // Neither window is measured for latency at the pins.
+  localparam int DUPLICATE_SLOT = MAX_FRAMES - 1;
+  int      duplicate_bfn [2] = '{-1, -1};
+  int      duplicate_flip [2] = '{-1, -1};   // byte to invert in the copy, negative from the end
+  bit      duplicate_done [2] = '{0, 0};
+  int      duplicates_sent = 0;
+  int      late_bfn = -1;
+  int      late_cycles = 0;
+  realtime late_sfd_time = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("duplicate0_bfn=%d", value)) duplicate_bfn[0] = value;
+    if ($value$plusargs("duplicate0_flip=%d", value)) duplicate_flip[0] = value;
+    if ($value$plusargs("duplicate1_bfn=%d", value)) duplicate_bfn[1] = value;
+    if ($value$plusargs("duplicate1_flip=%d", value)) duplicate_flip[1] = value;
+    if ($value$plusargs("late_bfn=%d", value)) late_bfn = value;
+    if ($value$plusargs("late_cycles=%d", value)) late_cycles = value;
+  end
+
+  function automatic int script_bfn(input int slot);
+    return int'(script_words[slot][8][23:8]);
+  endfunction
+
+  function automatic int script_bytes(input int slot);
+    logic [95:0] lengths;
+    int total = 46;
+    for (int i = 0; i < 12; i++) lengths[95 - 8*i -: 8] = script_words[slot][(28 + i) / 3][23 - 8 * ((28 + i) % 3) -: 8];
+    for (int e = 0; e < 8; e++) total += (lengths[95 - 12*e -: 12] + 7) / 8;
+    return total;
+  endfunction
+
+  function automatic realtime script_shift(input int slot);
+    if (slot >= script_frames) return 0;
+    if (script_bfn(slot) == late_bfn) return late_cycles * CORE_PERIOD;
+    for (int i = 0; i < 2; i++)
+      if (script_bfn(slot) == duplicate_bfn[i]) return -(script_count[slot] + 2) * LINK_PERIOD / 2.0;
+    return 0;
+  endfunction
+
+  function automatic int duplicate_due();
+    for (int i = 0; i < 2; i++)
+      if (!duplicate_done[i] && duplicate_bfn[i] >= 0 && script_next > 0 && script_next <= script_frames
+          && script_bfn(script_next - 1) == duplicate_bfn[i])
+        return i;
+    return -1;
+  endfunction
+
+  task automatic start_duplicate(input int i);
+    int original, flip;
+    original = script_next - 1;
+    script_words[DUPLICATE_SLOT] = script_words[original];
+    script_count[DUPLICATE_SLOT] = script_count[original];
+    flip = duplicate_flip[i] < 0 ? script_bytes(original) + duplicate_flip[i] : duplicate_flip[i];
+    script_words[DUPLICATE_SLOT][flip / 3][23 - 8 * (flip % 3) -: 8] ^= 8'hFF;
+    duplicate_done[i] = 1;
+    duplicates_sent++;
+    sending = DUPLICATE_SLOT;
+    send_count = script_count[sending];
+    send_total = 3 * send_count;
+    send_bfn = script_bfn(sending);
+    word_index = 0;
+  endtask
+
+  always @(negedge link_clk) begin
+    if (scripted && sending >= 0 && word_index > 2) begin
+      if (send_bfn == late_bfn) begin
+        if (late_sfd_time == 0) late_sfd_time = rx_sfd_time[send_bfn];
+        rx_sfd_time[send_bfn] = 0;
+      end
+      if (send_bfn == duplicate_bfn[0] || send_bfn == duplicate_bfn[1]) rx_sfd_time[send_bfn] = 0;
+    end
+  end
+
   always @(posedge link_clk) begin
     next = (counter == 0) ? 24'hFFFFFF : 24'h0;
     if (start && !running) running = 1;
@@ -539,9 +617,12 @@ module tb_fh_peer #(
         end else if (queue_count[sending] < 32 && !queue_complete[sending]) begin
           sending = -1;
         end
+      end else if (scripted && duplicate_due() >= 0) begin
+        start_duplicate(duplicate_due());
       end else if (scripted && script_next < script_frames
                    && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)
-                                   - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)) begin
+                                   - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)
+                                   + script_shift(script_next)) begin
         sending = script_next;
         send_count = script_count[sending];
         send_total = 3 * send_count;

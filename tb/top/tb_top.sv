@@ -145,7 +145,7 @@ module tb_top;
   logic [31:0] config_offsets [8];
   int      ratio_of_bf [MAX_BF];
   int      expected_overflow [8];
-  int      expected_dl [5];          // committed, FCS errors, header errors, gaps, missing
+  int      expected_dl [6];          // committed, FCS errors, header errors, gaps, missing, late
   int      timeout_bf = 0;
   int      compare_limit_bfn = -1;   // scenarios that disturb traffic stop comparing here
   int      fault_index = -1;         // case BF or frame index of a scenario's fault
@@ -203,8 +203,8 @@ module tb_top;
     if (fd) $fclose(fd);
 
     fd = $fopen({vectors, "/dl_counters.txt"}, "r");
-    if (fd == 0 || $fscanf(fd, "%h %h %h %h %h", expected_dl[0], expected_dl[1], expected_dl[2],
-                           expected_dl[3], expected_dl[4]) != 5)
+    if (fd == 0 || $fscanf(fd, "%h %h %h %h %h %h", expected_dl[0], expected_dl[1], expected_dl[2],
+                           expected_dl[3], expected_dl[4], expected_dl[5]) != 6)
       fail("cannot read dl_counters.txt");
     if (fd) $fclose(fd);
   endtask
@@ -1161,6 +1161,10 @@ module tb_top;
                          scripted_missing, expected_dl[4]));
       end else if (!drifting && check_missing_window) expect_register(REG_MISSING_WINDOW, expected_dl[4], "MISSING_WINDOW");
       bus_read(REG_FRAMES_RX, value);
+      // A scripted peer sends nothing but the lead-in and the case, so the count is exact
+      if (scenario == "scripted" && value != expected_dl[0] + peer.lead_in_frames)
+        fail($sformatf("FRAMES_RX %0d, expected %0d committed frames and %0d lead-in frames", value,
+                       expected_dl[0], peer.lead_in_frames));
       if (check_frames_rx && value + frames_rx_allowance < expected_dl[0])
         fail($sformatf("FRAMES_RX %0d below the %0d committed frames less %0d lost", value, expected_dl[0],
                        frames_rx_allowance));
@@ -1174,7 +1178,7 @@ module tb_top;
       expect_register(REG_FH_TX_UNDERRUN, 0, "FH_TX_UNDERRUN");
       expect_register(REG_FH_TX_DROP, 0, "FH_TX_DROP");
       if (!drifting) begin
-        expect_register(REG_LATE_FRAME, 0, "LATE_FRAME");
+        expect_register(REG_LATE_FRAME, expected_dl[5], "LATE_FRAME");
         if (expected_dl_slip >= 0) expect_register(REG_DL_BF_SLIP, expected_dl_slip, "DL_BF_SLIP");
       end
       expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS");

@@ -56,6 +56,7 @@ module tb_deframer_vectors;
   logic [95:0] fh_rx_words = '0;
   int          cycle = 0;
   logic [15:0] core_time;
+  int          last_word_cycle [int];
 
   assign core_time = 16'(cycle);
 
@@ -65,7 +66,9 @@ module tb_deframer_vectors;
     load_vectors();
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    for (int f = 0; f < frame_start_word.size(); f++) begin
+    if ($value$plusargs("paced_ppm=%f", paced_ppm))
+      drive_paced();
+    else for (int f = 0; f < frame_start_word.size(); f++) begin
       int sent, start_cycle;
       start_cycle = 100 + (frame_start_word[f] * 256) / 781;
       while (cycle < start_cycle) @(negedge clk);
@@ -81,6 +84,7 @@ module tb_deframer_vectors;
         for (int k = 0; k < take; k++)
           fh_rx_words[95 - 24 * k -: 24] = words[frame_start_word[f] + sent + k];
         sent += take;
+        if (sent == frame_words[f]) last_word_cycle[f] = cycle;
         @(negedge clk);
         fh_rx_valid = 1'b0;
         fh_rx_start = 1'b0;
@@ -90,6 +94,38 @@ module tb_deframer_vectors;
     repeat (600) @(negedge clk);
     finish_run();
   end
+
+  // With +paced_ppm the words arrive at the link rate, that many ppm fast, and an entry
+  // takes the words that have arrived, up to four, as the RX bridge delivers them.
+  real paced_ppm;
+
+  task automatic drive_paced();
+    real words_per_cycle;
+    words_per_cycle = 781.25 / 256.0 * (1.0 + paced_ppm * 1.0e-6);
+    for (int f = 0; f < frame_start_word.size(); f++) begin
+      int sent;
+      sent = 0;
+      while (sent < frame_words[f]) begin
+        int arrived, take;
+        arrived = int'($floor((cycle - 100) * words_per_cycle)) - frame_start_word[f] - sent;
+        take = arrived > 4 ? 4 : arrived;
+        if (take > frame_words[f] - sent) take = frame_words[f] - sent;
+        if (take > 0) begin
+          fh_rx_valid = 1'b1;
+          fh_rx_start = sent == 0;
+          fh_rx_count = 3'(take);
+          fh_rx_words = {$urandom, $urandom, $urandom};
+          for (int k = 0; k < take; k++)
+            fh_rx_words[95 - 24 * k -: 24] = words[frame_start_word[f] + sent + k];
+          sent += take;
+          if (sent == frame_words[f]) last_word_cycle[f] = cycle;
+        end
+        @(negedge clk);
+        fh_rx_valid = 1'b0;
+        fh_rx_start = 1'b0;
+      end
+    end
+  endtask
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -101,6 +137,8 @@ module tb_deframer_vectors;
   logic [1:0]  dfr_commit_slot;
   logic [15:0] dfr_commit_bf_number;
   logic [95:0] dfr_commit_length;
+  logic        dfr_clear, dfr_slip;
+  logic [1:0]  dfr_clear_slot;
   logic        good_frame;
   logic [15:0] good_frame_sfd_time, good_frame_bf_number;
   logic        fcs_error, header_error, sequence_gap, late_frame, frame_received, buffer_overflow;
@@ -109,7 +147,7 @@ module tb_deframer_vectors;
     .clk, .rst_n, .core_time,
     .fh_rx_valid, .fh_rx_count, .fh_rx_words, .fh_rx_start, .fh_rx_link_up(1'b1),
     .dfr_wr_en, .dfr_wr_engine, .dfr_wr_addr, .dfr_wr_data,
-    .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length,
+    .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length, .dfr_clear, .dfr_clear_slot, .dfr_slip,
     .dl_acquired(1'b0), .dl_next_bf_number(16'd0), .dl_cycles_to_next(16'd0),
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number,
     .fcs_error, .header_error, .sequence_gap, .late_frame, .frame_received, .buffer_overflow
@@ -119,6 +157,9 @@ module tb_deframer_vectors;
   logic [71:0] buffer [8][4][64];
   int commits = 0, fcs = 0, headers = 0, gaps = 0, overflows = 0, content_errors = 0;
   int frame_of_bf [int];
+  int max_queued = 0;                   // segment queue entries
+  int max_lag = 0;                      // cycles from a frame's last word to its commit
+  int lag_limit = 1000000;
 
   initial begin
     wait (rst_n);
@@ -133,10 +174,14 @@ module tb_deframer_vectors;
     headers += int'(header_error);
     gaps += int'(sequence_gap);
     overflows += int'(buffer_overflow);
+    if (deframer.segment_write_pointer - deframer.segment_head_pointer > 6'(max_queued))
+      max_queued = int'(6'(deframer.segment_write_pointer - deframer.segment_head_pointer));
     if (dfr_commit) begin
       int f, position;
       commits++;
       f = frame_of_bf[int'(dfr_commit_bf_number)];
+      if (last_word_cycle.exists(f) && cycle - last_word_cycle[f] > max_lag)
+        max_lag = cycle - last_word_cycle[f];
       position = 42;
       for (int e = 0; e < 8; e++) begin
         int length;
@@ -158,11 +203,14 @@ module tb_deframer_vectors;
     if (file == 0 || $fscanf(file, "%h %h %h %h %h", want_commits, want_fcs, want_headers,
                              want_gaps, want_missing) != 5)
       $fatal(1, "cannot read %s/dl_counters.txt", vectors);
+    void'($value$plusargs("lag_limit=%d", lag_limit));
     $display("%s: %0d frames, commits %0d/%0d, fcs %0d/%0d, header %0d/%0d, gaps %0d/%0d, content errors %0d, overflow %0d",
              vectors, frame_start_word.size(), commits, want_commits, fcs, want_fcs, headers,
              want_headers, gaps, want_gaps, content_errors, overflows);
+    $display("segment queue at most %0d entries, commit at most %0d cycles after the last word (limit %0d)",
+             max_queued, max_lag, lag_limit);
     if (commits == want_commits && fcs == want_fcs && headers == want_headers && gaps == want_gaps &&
-        content_errors == 0 && overflows == 0 && commits != 0)
+        content_errors == 0 && overflows == 0 && commits != 0 && max_lag <= lag_limit)
       $display("PASS tb_deframer_vectors");
     else
       $display("FAIL tb_deframer_vectors");

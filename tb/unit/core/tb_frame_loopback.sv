@@ -352,6 +352,8 @@ module tb_frame_loopback;
   logic [1:0]  dfr_commit_slot;
   logic [15:0] dfr_commit_bf_number;
   logic [95:0] dfr_commit_length;
+  logic        dfr_clear, dfr_slip;
+  logic [1:0]  dfr_clear_slot;
   logic        good_frame;
   logic [15:0] good_frame_sfd_time, good_frame_bf_number;
   logic        fcs_error, header_error, sequence_gap, late_frame, frame_received, buffer_overflow;
@@ -360,7 +362,7 @@ module tb_frame_loopback;
     .clk, .rst_n, .core_time,
     .fh_rx_valid, .fh_rx_count, .fh_rx_words, .fh_rx_start, .fh_rx_link_up(1'b1),
     .dfr_wr_en, .dfr_wr_engine, .dfr_wr_addr, .dfr_wr_data,
-    .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length,
+    .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length, .dfr_clear, .dfr_clear_slot, .dfr_slip,
     .dl_acquired, .dl_next_bf_number, .dl_cycles_to_next,
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number,
     .fcs_error, .header_error, .sequence_gap, .late_frame, .frame_received, .buffer_overflow
