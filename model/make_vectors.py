@@ -7,7 +7,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from fhc import links, lte, params as p  # noqa: E402
+from fhc import links, lte, params as p, uplink  # noqa: E402
 from fhc.downlink import decompress  # noqa: E402
 from fhc.timing import bf_flags, bf_numbers  # noqa: E402
 from fhc.uplink import compress, to_engine_order  # noqa: E402
@@ -102,6 +102,25 @@ def offset_registers(offsets):
     return registers
 
 
+class HeldStep(uplink.RateController):
+    step = 0
+
+    def begin_bf(self, symbol_start, ratio_register, restart):
+        super().begin_bf(symbol_start, ratio_register, restart)
+        return self.step
+
+
+def peer_compress(iq, first_bfn, ratio, offsets, discard, first_sequence, step):
+    HeldStep.step = step
+    controller = uplink.RateController
+    uplink.RateController = HeldStep
+    try:
+        return compress(iq, first_bfn, ratio, offsets=offsets, discard=discard,
+                        first_sequence=first_sequence).frames
+    finally:
+        uplink.RateController = controller
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write RTL testbench vectors for one case")
     parser.add_argument("--case", type=Path, required=True)
@@ -116,6 +135,8 @@ def main(argv=None):
     first_bfn = case.get("first_bfn", 0)
     num_bf = case["num_bf"]
     iq = make_source(case["source"], first_bfn, num_bf)
+    for first, last in case.get("silent_bfs", []):
+        iq[:, first * p.SAMPLES_PER_BF:(last + 1) * p.SAMPLES_PER_BF] = 0
     ratio = per_bf_ratio(case, num_bf)
     discard = per_bf_discard(case, num_bf)
     offsets = np.array(case.get("offsets", [0] * p.NUM_AXC))
@@ -125,10 +146,16 @@ def main(argv=None):
     first_sequence = args.first_sequence if args.first_sequence is not None else case.get("first_sequence", 0)
     ul = compress(iq, first_bfn, ratio, offsets=offsets, discard=discard, trace=True, first_sequence=first_sequence)
 
+    # peer_step: the peer compresses the same source with its step index held at this
+    # value, which caps every segment at a low step, and the downlink carries its frames.
+    peer_frames = ul.frames
+    if "peer_step" in case:
+        peer_frames = peer_compress(iq, first_bfn, ratio, offsets, discard, first_sequence, case["peer_step"])
+
     lost = set(case.get("dl_lost", []))
     corrupt = set(case.get("dl_corrupt", []))
     dl_frames = []
-    for index, frame in enumerate(ul.frames):
+    for index, frame in enumerate(peer_frames):
         if index in corrupt:
             frame = frame[:-1] + bytes([frame[-1] ^ 0xFF])
         dl_frames.append(frame)

@@ -413,6 +413,10 @@ module fhc_chip_top
   logic [2:0]  dfr_wr_engine;
   logic [7:0]  dfr_wr_addr;
   logic [71:0] dfr_wr_data;
+  logic        dfr_wr2_en;
+  logic [2:0]  dfr_wr2_engine;
+  logic [1:0]  dfr_wr2_slot;
+  logic [71:0] dfr_wr2_data;
   logic        fcs_error, header_error, sequence_gap, late_frame, frame_received;
   logic        deframer_overflow;
 
@@ -429,6 +433,10 @@ module fhc_chip_top
     .dfr_wr_engine       (dfr_wr_engine),
     .dfr_wr_addr         (dfr_wr_addr),
     .dfr_wr_data         (dfr_wr_data),
+    .dfr_wr2_en          (dfr_wr2_en),
+    .dfr_wr2_engine      (dfr_wr2_engine),
+    .dfr_wr2_slot        (dfr_wr2_slot),
+    .dfr_wr2_data        (dfr_wr2_data),
     .dfr_commit          (dfr_commit),
     .dfr_commit_slot     (dfr_commit_slot),
     .dfr_commit_bf_number(dfr_commit_bf_number),
@@ -467,6 +475,10 @@ module fhc_chip_top
       .dfr_wr_engine       (dfr_wr_engine),
       .dfr_wr_addr         (dfr_wr_addr),
       .dfr_wr_data         (dfr_wr_data),
+      .dfr_wr2_en          (dfr_wr2_en),
+      .dfr_wr2_engine      (dfr_wr2_engine),
+      .dfr_wr2_slot        (dfr_wr2_slot),
+      .dfr_wr2_data        (dfr_wr2_data),
       .dfr_commit          (dfr_commit),
       .dfr_commit_slot     (dfr_commit_slot),
       .dfr_commit_bf_number(dfr_commit_bf_number),

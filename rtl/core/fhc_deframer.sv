@@ -19,6 +19,10 @@ module fhc_deframer
   output logic [2:0]   dfr_wr_engine,
   output logic [7:0]   dfr_wr_addr,
   output logic [71:0]  dfr_wr_data,
+  output logic         dfr_wr2_en,
+  output logic [2:0]   dfr_wr2_engine,
+  output logic [1:0]   dfr_wr2_slot,
+  output logic [71:0]  dfr_wr2_data,
   output logic         dfr_commit,
   output logic [1:0]   dfr_commit_slot,
   output logic [15:0]  dfr_commit_bf_number,
@@ -927,6 +931,10 @@ module fhc_deframer
   // nine bytes of one segment, the last one fewer and zero filled. The window keeps up to
   // three entries and refills from registered state, so the queue read does not wait for
   // this cycle's write decision.
+  // A frame with every segment at the cap needs 256 writes, and the next frame can follow
+  // 256 cycles later or less. To keep ahead of it, the write of a segment's last word also
+  // writes the first word of the next segment of the frame through the second port, when
+  // that segment is longer than one word and its bytes are in the window.
   logic        align_busy;
   logic        align_write_ok;
   logic        align_has_segments;
@@ -951,8 +959,12 @@ module fhc_deframer
   logic        align_step;
   logic        align_segment_done;
   logic        align_frame_end;
-  logic        window_shift;
   logic        window_stop;
+  logic [9:0]  pair_bytes;              // byte count of the segment after the current one
+  logic [4:0]  pair_offset;             // its first byte in the window
+  logic [5:0]  pair_sum;
+  logic        pair;
+  logic [1:0]  window_shift;            // entries used up in this cycle
 
   assign align_take = !at_most(18'(align_remaining), 18'd9) ? 4'd9 : align_remaining[3:0];
   assign offset_sum = 5'(align_offset) + 5'(align_take);
@@ -963,8 +975,17 @@ module fhc_deframer
   assign align_segment_done = align_remaining == 9'd0 ||
                               (align_step && at_most(18'(align_remaining), 18'd9));
   assign align_frame_end = align_engine == 3'd7 && align_segment_done;
-  assign window_shift = align_step && !at_most(18'(offset_sum), 18'd11);
   assign window_stop = |(window_valid & (window_last | window_abort));
+
+  assign pair_bytes = align_bytes[align_engine + 3'd1];
+  assign pair_offset = offset_sum;
+  assign pair_sum = 6'(offset_sum) + 6'd9;
+  assign pair = align_step && at_most(18'(align_remaining), 18'd9) && align_engine != 3'd7 &&
+                !at_most(18'(segment_bytes(pair_bytes)), 18'd9) &&
+                (at_most(18'(pair_sum), 18'd24) ? window_valid[1] : window_valid[2]);
+  assign window_shift = !align_step ? 2'd0 :
+                        pair ? (!at_most(18'(pair_sum), 18'd23) ? 2'd2 : 2'(!at_most(18'(pair_sum), 18'd11))) :
+                        2'(!at_most(18'(offset_sum), 18'd11));
 
   // Bytes align_offset to align_offset + 8 of the first two entries, in shifts of 8, 4, 2
   // and 1 bytes. The offset never exceeds 11.
@@ -994,6 +1015,36 @@ module fhc_deframer
   assign dfr_wr_en = align_step && align_write_ok;
   assign dfr_wr_engine = align_engine;
   assign dfr_wr_addr = {align_slot, align_word};
+
+  // Bytes pair_offset to pair_offset + 8 of the three entries, in shifts of 16, 8, 4, 2
+  // and 1 bytes. The offset never exceeds 20.
+  logic [7:0] pair_byte [36];
+  logic [7:0] pair16 [24];
+  logic [7:0] pair8 [16];
+  logic [7:0] pair4 [12];
+  logic [7:0] pair2 [10];
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      pair_byte[k] = window_words[0][95 - 8 * k -: 8];
+      pair_byte[k + 12] = window_words[1][95 - 8 * k -: 8];
+      pair_byte[k + 24] = window_words[2][95 - 8 * k -: 8];
+    end
+    for (int k = 0; k < 24; k++)
+      pair16[k] = (pair_offset[4] && k < 20) ? pair_byte[k + 16] : pair_byte[k];
+    for (int k = 0; k < 16; k++)
+      pair8[k] = pair_offset[3] ? pair16[k + 8] : pair16[k];
+    for (int k = 0; k < 12; k++)
+      pair4[k] = pair_offset[2] ? pair8[k + 4] : pair8[k];
+    for (int k = 0; k < 10; k++)
+      pair2[k] = pair_offset[1] ? pair4[k + 2] : pair4[k];
+    for (int k = 0; k < 9; k++)
+      dfr_wr2_data[71 - 8 * k -: 8] = pair_offset[0] ? pair2[k + 1] : pair2[k];
+  end
+
+  assign dfr_wr2_en = pair && align_write_ok;
+  assign dfr_wr2_engine = align_engine + 3'd1;
+  assign dfr_wr2_slot = align_slot;
 
   assign segment_pop = align_busy && align_has_segments && segment_head_valid && !window_stop &&
                        window_count != 2'd3;
@@ -1026,7 +1077,11 @@ module fhc_deframer
         end else begin
           logic [1:0] place;
 
-          if (align_segment_done) begin
+          if (pair) begin
+            align_engine <= align_engine + 3'd1;
+            align_word <= 6'd1;
+            align_remaining <= segment_bytes(next_segment) - 9'd9;
+          end else if (align_segment_done) begin
             align_engine <= align_engine + 3'd1;
             align_word <= '0;
             align_remaining <= segment_bytes(next_segment);
@@ -1034,26 +1089,33 @@ module fhc_deframer
             align_word <= align_word + 6'd1;
             align_remaining <= align_remaining - 9'(align_take);
           end
-          if (align_step)
+          if (pair)
+            align_offset <= 4'(pair_sum - {2'b00, window_shift, 2'b00} - {1'b0, window_shift, 3'b000});
+          else if (align_step)
             align_offset <= !at_most(18'(offset_sum), 18'd11) ? 4'(offset_sum - 5'd12)
                                                                : 4'(offset_sum);
 
-          // shift out the used entry, then append the queue head
-          if (window_shift) begin
+          // shift out the used entries, then append the queue head
+          if (window_shift == 2'd1) begin
             window_words[0] <= window_words[1];
             window_words[1] <= window_words[2];
             window_valid <= {1'b0, window_valid[2:1]};
             window_last <= {1'b0, window_last[2:1]};
             window_abort <= {1'b0, window_abort[2:1]};
+          end else if (window_shift == 2'd2) begin
+            window_words[0] <= window_words[2];
+            window_valid <= {2'b00, window_valid[2]};
+            window_last <= {2'b00, window_last[2]};
+            window_abort <= {2'b00, window_abort[2]};
           end
-          place = window_count - 2'(window_shift);
+          place = window_count - window_shift;
           if (segment_pop) begin
             window_words[place] <= segment_head[95:0];
             window_valid[place] <= 1'b1;
             window_last[place] <= segment_head[96];
             window_abort[place] <= segment_head[97];
           end
-          window_count <= window_count - 2'(window_shift) + 2'(segment_pop);
+          window_count <= window_count - window_shift + 2'(segment_pop);
         end
       end
     end
@@ -1165,5 +1227,15 @@ module fhc_deframer
       good_frame_bf_number <= verdict[127:112];
     end
   end
+
+`ifndef SYNTHESIS
+  // LOST WRITE CHECK
+  // A full queue drops words that the decompressors never receive, and the counter alone
+  // would let a run carry on, so simulation stops here.
+  always @(posedge clk)
+    if (rst_n && (segment_overflow || input_overflow))
+      $fatal(1, "fhc_deframer: %s queue full at time %0d, segment writes lost",
+             segment_overflow ? "segment" : "input", core_time);
+`endif
 
 endmodule

@@ -14,6 +14,10 @@ module fhc_decompressor
   input  logic [2:0]  dfr_wr_engine,
   input  logic [7:0]  dfr_wr_addr,
   input  logic [71:0] dfr_wr_data,
+  input  logic        dfr_wr2_en,          // word 0 of a segment, never for the engine of dfr_wr
+  input  logic [2:0]  dfr_wr2_engine,
+  input  logic [1:0]  dfr_wr2_slot,
+  input  logic [71:0] dfr_wr2_data,
   input  logic        dfr_commit,
   input  logic [1:0]  dfr_commit_slot,
   input  logic [15:0] dfr_commit_bf_number,
@@ -60,21 +64,25 @@ module fhc_decompressor
   // Slot s holds words 0 to 31 at {s, word}. A segment never exceeds 32 words, so writes
   // with word bit 5 set are dropped rather than wrapped onto another slot.
   logic        buffer_write;
+  logic        buffer_write2;
   logic [6:0]  buffer_write_address;
+  logic [71:0] buffer_write_data;
   logic        buffer_read_enable;
   logic [6:0]  buffer_read_address;
   logic [71:0] buffer_read_data;
 
   // The buffer has no reset of its own, so writes are refused while the engine is held in reset.
-  assign buffer_write         = rst_n && dfr_wr_en && dfr_wr_engine == 3'(ENGINE) && !dfr_wr_addr[5];
-  assign buffer_write_address = {dfr_wr_addr[7:6], dfr_wr_addr[4:0]};
+  assign buffer_write2        = rst_n && dfr_wr2_en && dfr_wr2_engine == 3'(ENGINE);
+  assign buffer_write         = buffer_write2 || (rst_n && dfr_wr_en && dfr_wr_engine == 3'(ENGINE) && !dfr_wr_addr[5]);
+  assign buffer_write_address = buffer_write2 ? {dfr_wr2_slot, 5'd0} : {dfr_wr_addr[7:6], dfr_wr_addr[4:0]};
+  assign buffer_write_data    = buffer_write2 ? dfr_wr2_data : dfr_wr_data;
 
   for (genvar half = 0; half < 2; half++) begin : g_buffer
     fhc_sram_1r1w #(.WIDTH(36), .DEPTH(128)) window_ram (
       .clk          (clk),
       .write_enable (buffer_write),
       .write_address(buffer_write_address),
-      .write_data   (dfr_wr_data[71 - 36 * half -: 36]),
+      .write_data   (buffer_write_data[71 - 36 * half -: 36]),
       .read_enable  (buffer_read_enable),
       .read_address (buffer_read_address),
       .read_data    (buffer_read_data[71 - 36 * half -: 36])

@@ -94,6 +94,21 @@ if compile verilator tb_deframer_vectors $common $core/fhc_deframer.sv tb/unit/c
   done
 fi
 
+# DEFRAMER WRITE PORT AT THE CAP
+# Every segment at the cap, the link 100 ppm fast and frames back to back. A frame must
+# commit within 64 cycles of its last word, so the writes never fall behind the link.
+if [ ! -x "$build/tb_deframer_vectors.obj/tb_deframer_vectors" ]; then
+  echo "FAIL tb_deframer_vectors_deframer_write_worst (not compiled)"
+  status=1
+elif python3 model/make_vectors.py --case tests/cases/top/deframer_write_worst.json \
+    --out "$vectors/deframer_write_worst" >"$build/vectors_deframer_write_worst.log" 2>&1; then
+  run tb_deframer_vectors tb_deframer_vectors_deframer_write_worst "+vectors=$vectors/deframer_write_worst" \
+    +paced_ppm=100 +lag_limit=64
+else
+  echo "FAIL tb_deframer_vectors_deframer_write_worst (vector generation, see $build/vectors_deframer_write_worst.log)"
+  status=1
+fi
+
 # REGISTER BUS THROUGH THE CHIP TOP
 chip=$(ls rtl/common/fhc_pkg.sv rtl/link/fhc_link_pkg.sv rtl/common/*.sv rtl/common/cdc/*.sv \
   $core/fhc_crc_pkg.sv $core/*.sv rtl/engine/*.sv rtl/link/*.sv rtl/fhc_chip_top.sv | awk '!seen[$0]++')

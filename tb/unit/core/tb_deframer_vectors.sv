@@ -134,6 +134,10 @@ module tb_deframer_vectors;
   logic [2:0]  dfr_wr_engine;
   logic [7:0]  dfr_wr_addr;
   logic [71:0] dfr_wr_data;
+  logic        dfr_wr2_en;
+  logic [2:0]  dfr_wr2_engine;
+  logic [1:0]  dfr_wr2_slot;
+  logic [71:0] dfr_wr2_data;
   logic [1:0]  dfr_commit_slot;
   logic [15:0] dfr_commit_bf_number;
   logic [95:0] dfr_commit_length;
@@ -147,6 +151,7 @@ module tb_deframer_vectors;
     .clk, .rst_n, .core_time,
     .fh_rx_valid, .fh_rx_count, .fh_rx_words, .fh_rx_start, .fh_rx_link_up(1'b1),
     .dfr_wr_en, .dfr_wr_engine, .dfr_wr_addr, .dfr_wr_data,
+    .dfr_wr2_en, .dfr_wr2_engine, .dfr_wr2_slot, .dfr_wr2_data,
     .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length, .dfr_clear, .dfr_clear_slot, .dfr_slip,
     .dl_acquired(1'b0), .dl_next_bf_number(16'd0), .dl_cycles_to_next(16'd0),
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number,
@@ -170,6 +175,13 @@ module tb_deframer_vectors;
   always @(posedge clk) begin
     if (dfr_wr_en)
       buffer[dfr_wr_engine][dfr_wr_addr[7:6]][dfr_wr_addr[5:0]] <= dfr_wr_data;
+    if (dfr_wr2_en) begin
+      buffer[dfr_wr2_engine][dfr_wr2_slot][0] <= dfr_wr2_data;
+      if (dfr_wr_en && dfr_wr_engine == dfr_wr2_engine) begin
+        $display("FAIL: both write ports on engine %0d in one cycle", dfr_wr_engine);
+        $finish;
+      end
+    end
     fcs += int'(fcs_error);
     headers += int'(header_error);
     gaps += int'(sequence_gap);
