@@ -5,8 +5,9 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. Each finding below has its failing case, its severity,
 the fix taken in the specification (or the reason for none) and the test or run that
-covers it. Rows R2 come from a second review of the plan, and rows R3 from a review of
-the management port and trace capture sections before their RTL. The status column says what
+covers it. Rows R2 come from a second review of the plan, rows R3 from a review of the
+management port and trace capture sections before their RTL, and rows DF, L and V from
+faults that directed cases found in the design. The status column says what
 the named test showed in ``bash .ci/run`` on a clean clone of commit ``1a7a135``, unless
 it names another run.
 
@@ -204,6 +205,62 @@ it names another run.
      - Each rule is restated in the specification (status 3 for register opcodes only, bits 23:16, symbol errors first, alternating priority, RXC divided by 8, mask of ALARM bits 0, 1 and 3).
      - MAC cases and the trace unit bench
      - open
+   * - DF-1
+     - A duplicate of a committed window fails its FCS. The RTL cleared a slot's tag only at
+       the playout point and on a slip, so the old tag stayed valid over a slot that the
+       duplicate had partly rewritten, and the window played from it. The duplicate's
+       header can also come before the first copy's verdict, whose commit would then set
+       the tag again over the duplicate's writes.
+     - high
+     - A frame that will be written clears its slot's tag at its header (``dfr_clear``), and
+       a commit sets the tag only while its frame is the last one whose header cleared the
+       slot. The model removes a window at every good header, so the window mutes to the
+       next symbol start unless the duplicate's own FCS is good.
+     - ``tb/top`` case ``dup_bad_fcs`` (one duplicate with its FCS inverted, one with a segment
+       byte inverted), ``model/tests`` duplicate and late-frame tests
+     - passes (``dup_bad_fcs``: both windows mute to the next symbol start, ``FCS_ERROR`` 2,
+       ``MISSING_WINDOW`` 2, ``FRAMES_RX`` and the other counters exact). The previous RTL
+       plays BF 19400 unmuted. With the owner check removed the duplicate's header comes 2
+       cycles before the first copy's verdict and the case fails the same way
+   * - DF-2
+     - The slip cleared the tags with four commits of BF number 0xFFFF, so any commit with
+       that number was taken for a slip. The header check keeps real BF numbers below
+       38,400, so only a fault upstream reaches it, and the clear took four cycles.
+     - low
+     - ``dfr_slip`` from the deframer to the decompressors and the downlink timing clears
+       every tag in one cycle and is the downlink timing's slip.
+     - ``tb/top`` cases ``peer_drift`` and ``early_frame`` (every tag clear 8 cycles after
+       the slip)
+     - passes (``peer_drift``: slips counted, one BF number skipped and one symbol muted
+       each; ``early_frame``: two slips, tags cleared)
+   * - DF-3
+     - Every segment at the cap, the peer 100 ppm fast on its link and frame timing, frames
+       back to back. A frame takes 256 writes and the aligner stalls 3 cycles at each frame
+       start, 259 cycles against a frame every 255.97 cycles, so the writes fall 3 cycles
+       behind per frame and the 32-entry segment queue overflows after about 14 frames.
+     - high
+     - The last write of each segment also writes word 0 of the next one through a second
+       port (``dfr_wr2``), so a capped frame takes 252 cycles (1.6 % margin). Simulation
+       stops on any write lost to a full queue.
+     - ``tb/top`` case ``deframer_write_worst`` (peer held at step index 0, so every
+       segment of every window is capped), ``tb/unit/core`` ``tb_deframer_vectors`` on the
+       same frames at the link rate, 100 ppm fast
+     - passes (``deframer_write_worst``; ``tb_deframer_vectors`` at the link rate: every
+       commit within 16 cycles of the frame's last word, at most 3 entries queued). With one
+       write port the case stops on a lost write at core time 5,346
+   * - DF-4
+     - A frame inside the SFD window whose last word reaches the deframer after its playout
+       point had no case, so ``LATE_FRAME`` and the mute of that window alone were not
+       shown.
+     - low
+     - No change to the design was needed. The specification states that a late window
+       also counts as missing and the next frame counts a sequence gap.
+     - ``tb/top`` case ``late_frame`` (``PLAYOUT_OFFSET`` 265, the last window of a symbol
+       50 cycles late)
+     - passes (``late_frame``: ``LATE_FRAME`` 1, ``MISSING_WINDOW`` 1, ``SEQUENCE_GAP`` 1,
+       the window's two BFs muted and every other BF bit-exact). With late windows
+       committed in a planted copy of the RTL it fails on ``LATE_FRAME``, ``SEQUENCE_GAP``
+       and ``FRAMES_RX``
 
 Radio TX bridge hazards
 =======================

@@ -205,8 +205,8 @@ Third request with two queued                   dropped, ``MAC_RX_DROP``
 Counter read and increment together (mgmt)      the read returns the value before the increment
 MDIO command while busy                         ignored and counted
 Core reset during an access                     the access ends once with ``reg_error``
-Deframer and playout on one window slot         the deframer writes only slots not being played
-Frame outside the 64-cycle SFD window           slip, every slot tag cleared by commits with BF number 0xFFFF, playout muted at once
+Deframer and playout on one window slot         the deframer writes only slots not being played, and a frame clears its slot's tag at its header, so a duplicate plays only if its own FCS is good
+Frame outside the 64-cycle SFD window           slip, every slot tag cleared at once by ``dfr_slip``, playout muted at once
 Smoothing RAM write and framer read             on different slots, the ring keeps them apart
 Sample buffer write and read on one bank        never in the same cycle on one address, by the read phase
 Framer staging write and send read              apart for LAUNCH_OFFSET of 3 or more; at 0 to 2 the read can meet the write

@@ -226,8 +226,8 @@ when any engine is muted in the BF. The file starts at the first BF of the case,
 testbench skips any BF the chip sends before that BF number. Idle words are not listed.
 
 ``dl_counters.txt`` has one line with the deframer counts at the end of the case (8
-digits each): frames committed, FCS errors, header errors, sequence gaps and missing
-windows.
+digits each): frames committed, FCS errors, header errors, sequence gaps, missing
+windows and late frames.
 
 Cases and commands
 ------------------
@@ -246,6 +246,14 @@ Key                 Meaning
 ``discard``         list of ``[first, last]`` BF indexes with ``eng_in_discard`` set
 ``dl_lost``         frame indexes that never reach the downlink
 ``dl_corrupt``      frame indexes whose last FCS byte is inverted on the downlink
+``dl_duplicate``    list of ``[frame_index, byte]``: the frame arrives again right after
+                    itself with that byte inverted (negative from the end)
+``dl_late``         frame indexes that arrive after their playout point, counted and not
+                    committed
+``peer_step``       the downlink carries frames of the same source compressed with the step
+                    index held at this value
+``silent_bfs``      list of ``[first, last]`` BF indexes whose samples are set to zero
+``playout_offset``  ``PLAYOUT_OFFSET`` written by the testbench (default 384)
 ``first_sequence``  sequence number of the first frame (default 0)
 ==================  ===================================================================
 
@@ -381,13 +389,16 @@ Framing
   ``0x88B5``, its BF count is not 2, a reserved bit of byte 5 is set, its BF number is odd
   or beyond 38,399, or a segment length exceeds 2,288. MAC addresses are not checked,
   because the link is point to point.
-* When two committed frames carry the same window, the later one is played.
+* A frame with a good header takes its window back before its FCS is checked, so when two
+  frames carry the same window the later one is played if its FCS is good, and the window
+  is missing if it is not.
 * The idle counter of a transmitter is 0 on its first word after reset.
 
 Not modelled
 ============
 
-The model has no notion of core cycles outside a BF, so late frames, BF slips, latency
-and the acquisition of the uplink and downlink timing are left to the testbenches. The
+The model has no notion of core cycles outside a BF, so BF slips, latency and the
+acquisition of the uplink and downlink timing are left to the testbenches, and late frames
+are named in the case. The
 link parsers take words that are already aligned and deskewed. ``decompress`` matches
 windows to BFs by the BF number in their header, as if every frame arrived in time.

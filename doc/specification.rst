@@ -493,12 +493,22 @@ checks the header CRC, and writes each segment into the input window buffer of i
 decompressor as the bytes arrive. At the FCS it commits the window if the FCS is good,
 and discards it otherwise. The input window buffer holds four windows.
 
-A window slot has a tag (valid flag and BF number). A frame clears its slot's tag when its
-header is accepted, and the tag becomes valid with the window's BF number only at a good
-FCS. Every playout point clears the tag of its slot, whether the window plays or mutes.
-These rules, settled with the deframer model (``formal/deframer.m``), keep a stale or
-half-written window from ever being played, also after the BF number wraps. Three slots
+A window slot has a tag (valid flag and BF number). A frame that will be written clears its
+slot's tag when its header is accepted (``dfr_clear``), before its first segment write, and
+the tag becomes valid with the window's BF number only at a good FCS. A frame that is not
+written, because its header is outside the write range given under downlink timing, leaves
+every tag alone. Every playout point clears the tag of its slot, whether the window plays
+or mutes. These rules, settled with the deframer model (``formal/deframer.m``), keep a stale
+or half-written window from ever being played, also after the BF number wraps. Three slots
 are the minimum at both playout offsets, so four leave one window of margin.
+
+The header of one frame can be accepted before the verdict of the frame ahead of it, because
+the verdict waits for that frame's last writes. Frames are therefore numbered in header
+order, and a commit sets the tag only while its frame is still the last one whose header
+cleared that slot. A duplicate of a window takes the slot over at its header in this way,
+so the window plays from the duplicate if its FCS is good and mutes until the next symbol
+start if it is not, whether or not the earlier copy has committed by then. The earlier copy
+still counts in ``FRAMES_RX`` and in the sequence check.
 
 Each committed window is checked against the downlink timing:
 
@@ -511,7 +521,9 @@ Each committed window is checked against the downlink timing:
   2,288 counts as a header error. MAC addresses are not checked.
 * Duplicate window. If a window is committed twice, the later frame is played.
 * Late frame. A window committed after its playout point minus 8 cycles is discarded and
-  counted.
+  counted. Its header has cleared the slot, so the window mutes its decompressors until the
+  next symbol start and also counts as a missing window, and the next committed frame counts
+  a sequence gap.
 * Missing window. A window whose playout point arrives without a committed window mutes
   its decompressors until the next symbol start. ``MISSING_WINDOW`` counts at the
   playout point, once per window while the downlink plays, including a window that
@@ -558,14 +570,13 @@ when the error is below -64 or above 64. A frame outside the window is handled a
   downlink is. The decompressors read the slot in play to the end of its window, so a frame
   outside this range is not written and not committed, although it still acquires the
   downlink if its FCS is good.
-* Once the verdicts of all frames before it have been given, the deframer commits each of
-  the four slots with BF number ``0xFFFF``, one per cycle. No playout point carries that
-  number, so every tag is cleared.
-* The downlink timing takes the first of these commits as the slip. It counts
-  ``DL_BF_SLIP``, drops the acquisition and the playing state, and drops any good frame
-  still in its acquisition pipeline. It closes the decompressor gates for the cycle after
-  each clearing commit, which mutes every decompressor at once until the next symbol start
-  and keeps a symbol start from playing a slot that is not yet cleared.
+* Once the verdicts of all frames before it have been given, the deframer pulses
+  ``dfr_slip`` for one cycle, which clears the tags of all four slots at once. Its own
+  verdict follows in a later cycle.
+* The downlink timing takes the same pulse as the slip. It counts ``DL_BF_SLIP``, drops the
+  acquisition and the playing state, and drops any good frame still in its acquisition
+  pipeline. It closes the decompressor gates for the cycle after the pulse, which mutes
+  every decompressor at once until the next symbol start.
 * The counter runs on without acquisition, so the frame that slipped is not late and
   acquires at its FCS if the FCS is good.
 
@@ -604,8 +615,11 @@ one component per cycle with the arithmetic above, advancing its bit pointer onc
 cycle. Its output for engine cycle 0 comes exactly 12 cycles after ``dl_bf_start``.
 
 The input buffer is two RAMs of 128 x 36 bits on the free clock, four slots of 32 words of
-72 bits, with a table per slot (committed, BF number, length). Writes to word 32 or above,
-for another engine, or during reset are dropped. At ``dl_bf_start`` of the window's first
+72 bits, with a table per slot (committed, BF number, length). It takes one write per cycle
+from either deframer port, which never address the same engine in one cycle. Writes to
+word 32 or above, for another engine, or during reset are dropped. A clear of a slot
+(``dfr_clear`` or ``dfr_slip``) in the cycle of a commit to it wins, because the commit can
+only come from an earlier frame. At ``dl_bf_start`` of the window's first
 BF the engine checks that the slot holds a committed window with that BF number and
 consumes the entry, so a window is never played twice. A commit must come at least one
 cycle before that ``dl_bf_start``. The engine reads the slot from the cycle after it until
@@ -1229,7 +1243,8 @@ Radio RX beat RAM           32 x 120        see below                 120 bits p
 Radio TX FIFO               16 x 180        see below                 176 > 134.3 bits
 Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
 Fronthaul FIFO              16 x 103        see below                 96 > 73.2 bits
-Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle
+Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle,
+                                                                      two engines a cycle
 Management request queue    4,096 x 8       2 frames of 1,518 bytes   1 byte per eth_rx cycle
 Management response buffer  2,048 x 8       1 frame of 1,518 bytes    1 byte per eth_tx cycle
 Trace FIFO                  512 x 34        see SDRAM controller      1 word per core cycle
@@ -1243,6 +1258,35 @@ two entries that the core half reads ahead and the FIFO's own latency this fits 
 entries. The link half stops writing a BF into the beat RAM at its first entry that finds
 the FIFO full, and the next BF starts on the first row that the accepted entries do not
 cover, so the writes never run more than 30 rows ahead of the beat being read.
+
+The deframer's write path is sized for the worst case, in which every segment is at the
+cap and the peer sends frames back to back, 100 ppm fast on both its link clock and its
+frame timing:
+
+* A capped segment of 286 bytes takes 32 writes of 9 bytes (the last one 7 bytes), so a
+  frame takes 256 writes.
+* A frame then comes every 256 x (1 - 10^-4) = 255.97 cycles. Its 778 words arrive in
+  254.9 cycles, at 9.16 bytes per cycle, and three idle words separate it from the next.
+* The write path stalls at the start of each frame. The aligner takes the next frame's
+  descriptor in the cycle after the last write of a frame and then loads two entries,
+  because the segments start at byte 6 of entry 3, so 3 cycles carry no write. The window
+  refills by 12 bytes a cycle against the 9 that a write uses, and the input buffers have
+  their own write ports, so no other stall is needed with one port.
+* With one write a cycle a frame needs 259 cycles, so the writes fall behind by 3 cycles a
+  frame, and the 32-entry segment queue (42 cycles of writes) overflows after about 14
+  frames.
+* The deframer therefore writes word 0 of the next segment of the frame through a second
+  port in the cycle that writes the last word of a segment, when the next segment is longer
+  than one word. That saves 7 cycles a frame, so a frame needs 252 cycles and leaves about
+  4 cycles (1.5 %) of margin, and inside a frame the writes move 286 bytes in 31 cycles
+  (9.23 bytes per cycle), ahead of the link.
+* With 276 capped frames fed faster than the link, the aligner took 249 write cycles per
+  frame and waited 2.25 cycles per frame with data queued, at the frame start and now and
+  then for a refill after a paired write, which can use up two entries. At the link rate, 100 ppm fast, every frame committed
+  within 16 cycles of its last word and the segment queue never held more than 3 entries.
+
+A full segment or input queue loses writes. It counts ``FH_RX_OVERFLOW``, and in simulation
+it stops the run.
 
 Unit boundaries
 ===============
@@ -1350,10 +1394,19 @@ dfr_wr_en               1      write one word of 72 bits
 dfr_wr_engine           3      target engine
 dfr_wr_addr             8      ``{slot, word}``, word 0 to 31, slot as ``win_slot``
 dfr_wr_data             72     the first bit in bit 71
-dfr_commit              1      pulse, the window in ``dfr_commit_slot`` passed its FCS
+dfr_wr2_en              1      write word 0 of ``dfr_wr2_slot`` for engine ``dfr_wr2_engine``,
+                               only in a cycle of ``dfr_wr_en`` for another engine
+dfr_wr2_engine          3      target engine, the engine of ``dfr_wr_engine`` plus one
+dfr_wr2_slot            2
+dfr_wr2_data            72     the first bit in bit 71
+dfr_commit              1      pulse, the window in ``dfr_commit_slot`` passed its FCS, and no
+                               later frame has cleared the slot
 dfr_commit_slot         2
 dfr_commit_bf_number    16
 dfr_commit_length       96     eight 12-bit segment lengths, engine 0 in ``[11:0]``
+dfr_clear               1      pulse, a frame that will write ``dfr_clear_slot`` was accepted
+dfr_clear_slot          2      slot whose tag is cleared
+dfr_slip                1      pulse, the downlink slipped, every slot tag is cleared
 ======================  =====  =========================================================
 
 Playout comes from the downlink timing as ``dl_bf_start`` (pulse at engine cycle 0),
