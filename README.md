@@ -94,59 +94,55 @@ Each item says why it is open.
    pins are constrained and held at safe levels. The FPGA top ties the register bus off,
    so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) and the
    RGMII receive budget of DR-4 have no test for the same reason.
-3. **Slot tag at header acceptance.** The specification says a frame clears its slot's
-   tag when its header is accepted, but the RTL clears tags only at the playout point and
-   on a slip. A duplicate of a committed window that then fails its FCS would leave the
-   old tag valid over a half-written slot. No case sends such a duplicate. The slip clear
-   itself travels to the decompressors as four commits with BF number 0xFFFF, an in-band
-   signal that a dedicated port would replace.
-4. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
+3. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On a compressor, k-induction
    with Yices (the induction step fails at depth 6), ABC PDR (undecided after 2,900 s),
    ABC `dsec` (no result in 900 s) and `equiv_simple` with `equiv_induct` (no result in
    1,800 s) gave no decision before the logic cuts, and `flow/equiv_gated_clock.py` on the
    smaller compressor gave none in 1,500 s.
-5. **Four-state reset run is short.** The chip RTL now elaborates in Icarus 13, and
+4. **Four-state reset run is short.** The chip RTL now elaborates in Icarus 13, and
    `reset-x` in CI checks that no chip-top output or core control signal is unknown after
    reset, with SRAMs filled with zeros and with ones. It runs 4,000 core cycles with idle
    links only, and Icarus 12 (`/usr/bin/iverilog`) cannot compile the CRC functions, so
    the run fails unless Icarus 13 comes first on PATH. `fh_tx_ready` is unknown for about 4 cycles after
    the core reset while `fh_tx_valid` is low, which its only user ignores.
-6. **Radio TX bridge hazards.** Three behaviours were kept exactly while the bridge was
+5. **Radio TX bridge hazards.** Three behaviours were kept exactly while the bridge was
    cut, and no case reaches them: after a TX core reset the link half's head entry is not
    cleared, so a waiting BF start can be spliced onto the next BF; after a FIFO-full drop
    inside a BF the link half carries on into the next BF's entries; and a 127-beat BF
    followed at once by another loses the second BF's first entry, so a payload word is
    sent as its marker. The sample buffer always delivers 128 beats, so the last needs a
    fault upstream.
-7. **`LAUNCH_OFFSET` range.** Values below 3 let the framer read a staging word in the
+6. **`LAUNCH_OFFSET` range.** Values below 3 let the framer read a staging word in the
    cycle it is written, and values above about 250 let a descriptor be overwritten before
    its frame is sent. The specification limits the register to 3 to 200, but the
    register does not clamp it.
-8. **Deframer write port at the cap.** With every segment at the cap the deframer needs
-   256 writes of 72 bits in each 256-cycle window. `step` and `cap_slow_link` pass with no
-   overflow, but there is no margin.
-9. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
+7. **Slot owner rule outside the deframer model.** The deframer model (`formal/deframer.m`)
+   takes a frame's header, writes and verdict as one step, so it never overlaps one
+   frame's verdict with the next frame's header. The rule that a commit sets its slot's tag
+   only while its frame is the last one whose header cleared the slot is therefore checked
+   in simulation only (`dup_bad_fcs`), and no pipeline model of the deframer was written.
+8. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
    between zero words can form an idle-looking run longer than three words and lose
    words. The frame's FCS catches it, and the frame is counted.
-10. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
+9. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-11. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
+10. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
     legaliser at 93 % fill and is left out. At 66 % every clock is met without it, and it
     was not tried again. Hold was checked only by nextpnr's own analysis, and the timing
     budgets of the external interfaces are not done.
-12. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
+11. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
     expected bit or zero), not sample by sample. The FPGA level of the top-level bench
     (`tb/top/run.sh <case> verilator fpga`) compiles but stops at its first register
     access, because the FPGA top ties the register bus off (item 2). CI runs the chip
     level and a separate FPGA-top smoke test.
-13. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
+12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
     reads the overflow counters instead), and cases for the coverage gaps listed in
     `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow, an SFD split across
-    two entries, `LATE_FRAME`). The side-by-side benches that showed each cut unit equal
+    two entries). The side-by-side benches that showed each cut unit equal
     to its earlier version cycle for cycle were run outside the repository and are not
     committed.
-14. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
