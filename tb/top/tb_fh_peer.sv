@@ -33,6 +33,7 @@ module tb_fh_peer #(
   int      early_frame = -1;       // scripted mode: this frame of the case goes early_cycles early,
   int      early_cycles = 0;       // or right after the previous frame if that ends later
   realtime early_sfd_time = 0;
+  bit      idle_pattern = 0;       // scripted mode: lead-in frames carry idle words in their data
 
   // EXPECTED UPLINK FRAMES
   logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
@@ -442,15 +443,23 @@ module tb_fh_peer #(
       build_discard(f, bf_add(first_bfn, 2 * (f - lead)), (65536 + f - lead) % 65536);
   endtask
 
-  // Lead-in discard frame: eight 8-bit segments of two discard headers, 54 bytes in 18 words
+  // Lead-in discard frame: eight 8-bit segments of two discard headers, 54 bytes in 18
+  // words. With idle_pattern, segment 0 runs on past its headers with eleven words that
+  // match the idle pattern from counter position 1 (zero, zero, zero, all ones, ...), which
+  // the decompressor never reads. Such a frame is 89 bytes in 30 words.
+  localparam int PATTERN_FIRST_WORD = 15;
+  localparam int PATTERN_WORDS = 11;
+
   task automatic build_discard(input int slot, input int bfn, input int sequence_number);
-    logic [7:0] bytes [54];
+    logic [7:0] bytes [90];
     logic [15:0] header_crc;
     logic [31:0] fcs;
     logic [95:0] lengths;
+    int total, index;
     header_crc = 16'hFFFF;
     fcs = 32'hFFFFFFFF;
     lengths = {8{12'd8}};
+    if (idle_pattern) lengths[95:84] = 12'(8 * (3 + 3 * PATTERN_WORDS));
     for (int i = 0; i < 7; i++) bytes[i] = 8'h55;
     bytes[7] = 8'hD5;
     for (int i = 0; i < 6; i++) begin
@@ -469,15 +478,22 @@ module tb_fh_peer #(
     for (int i = 22; i < 40; i++) header_crc = crc16_byte(header_crc, bytes[i]);
     bytes[40] = header_crc[15:8];
     bytes[41] = header_crc[7:0];
-    for (int i = 42; i < 50; i++) bytes[i] = 8'hCC;
-    for (int i = 8; i < 50; i++) fcs = crc32_byte(fcs, bytes[i]);
+    index = 42;
+    bytes[index++] = 8'hCC;
+    if (idle_pattern) begin
+      bytes[index++] = 8'h00;
+      bytes[index++] = 8'h00;
+      for (int w = 0; w < PATTERN_WORDS; w++)
+        for (int b = 0; b < 3; b++) bytes[index++] = (w % 4 == 3) ? 8'hFF : 8'h00;
+    end
+    for (int e = 1; e < 8; e++) bytes[index++] = 8'hCC;
+    for (int i = 8; i < index; i++) fcs = crc32_byte(fcs, bytes[i]);
     fcs ^= 32'hFFFFFFFF;
-    bytes[50] = fcs[7:0];
-    bytes[51] = fcs[15:8];
-    bytes[52] = fcs[23:16];
-    bytes[53] = fcs[31:24];
-    for (int w = 0; w < 18; w++) script_words[slot][w] = {bytes[3*w], bytes[3*w+1], bytes[3*w+2]};
-    script_count[slot] = 18;
+    for (int b = 0; b < 4; b++) bytes[index++] = fcs[8*b +: 8];
+    total = index;
+    while (index % 3 != 0) bytes[index++] = 8'h00;
+    for (int w = 0; w < index / 3; w++) script_words[slot][w] = {bytes[3*w], bytes[3*w+1], bytes[3*w+2]};
+    script_count[slot] = (total + 2) / 3;
   endtask
 
   // TRANSMIT FH RX
@@ -493,6 +509,7 @@ module tb_fh_peer #(
   int          frames_sent = 0;
   int          frames_dropped = 0;
   int          frames_corrupted = 0;
+  int          pattern_frames = 0;
   int          send_bfn;
   int          send_count;
   int          send_total;
@@ -576,6 +593,10 @@ module tb_fh_peer #(
     end
   end
 
+  function automatic bit pattern_frame(input int slot);
+    return idle_pattern && slot < lead_in_frames;
+  endfunction
+
   always @(posedge link_clk) begin
     next = (counter == 0) ? 24'hFFFFFF : 24'h0;
     if (start && !running) running = 1;
@@ -622,7 +643,10 @@ module tb_fh_peer #(
       end else if (scripted && script_next < script_frames
                    && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)
                                    - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)
-                                   + script_shift(script_next)) begin
+                                   + script_shift(script_next)
+                   && !(pattern_frame(script_next) && (counter + PATTERN_FIRST_WORD) % 4 != 1)) begin
+        // A pattern frame waits until its first pattern word falls on counter position 1
+        if (pattern_frame(script_next)) pattern_frames++;
         sending = script_next;
         send_count = script_count[sending];
         send_total = 3 * send_count;

@@ -34,7 +34,9 @@ module tb_top;
   localparam logic [11:0] REG_RADIO_TX_UNDERRUN = 12'h114;
   localparam logic [11:0] REG_RADIO_TX_DROP = 12'h118;
   localparam logic [11:0] REG_FH_RX_OVERFLOW = 12'h120;
+  localparam logic [11:0] REG_FH_RX_ALIGN_ERROR = 12'h124;
   localparam logic [11:0] REG_FH_RX_LOST_CLOCK = 12'h128;
+  localparam logic [11:0] REG_FH_RX_START_ERROR = 12'h12C;
   localparam logic [11:0] REG_FH_TX_UNDERRUN = 12'h130;
   localparam logic [11:0] REG_FH_TX_DROP = 12'h134;
   localparam logic [11:0] REG_FCS_ERROR = 12'h140;
@@ -242,7 +244,8 @@ module tb_top;
     if ($value$plusargs("radio_skew=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
     peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame"
-                    || scenario == "radio_tx_reset";
+                    || scenario == "radio_tx_reset" || scenario == "fh_rx_pattern";
+    peer.idle_pattern = scenario == "fh_rx_pattern";
   endtask
 
   // REGISTER ACCESS
@@ -758,6 +761,30 @@ module tb_top;
     scripted_missing_read = 1;
   endtask
 
+  // A clean scripted run whose downlink counters must come out exactly. Every lead-in frame
+  // is committed on top of the model's frames.
+  task automatic exact_downlink_counters(input string name);
+    expect_register(REG_FCS_ERROR, 0, {"FCS_ERROR ", name});
+    expect_register(REG_HEADER_ERROR, 0, {"HEADER_ERROR ", name});
+    expect_register(REG_FRAMES_RX, expected_dl[0] + peer.lead_in_frames, {"FRAMES_RX ", name});
+    expect_register(REG_SEQUENCE_GAP, expected_dl[3], {"SEQUENCE_GAP ", name});
+    expect_register(REG_LATE_FRAME, 0, {"LATE_FRAME ", name});
+    expect_register(REG_DL_BF_SLIP, 0, {"DL_BF_SLIP ", name});
+    expect_register(REG_FH_RX_OVERFLOW, 0, {"FH_RX_OVERFLOW ", name});
+    expect_register(REG_FH_RX_ALIGN_ERROR, 0, {"FH_RX_ALIGN_ERROR ", name});
+    expect_register(REG_FH_RX_LOST_CLOCK, 0, {"FH_RX_LOST_CLOCK ", name});
+    expect_register(REG_FH_RX_START_ERROR, 0, {"FH_RX_START_ERROR ", name});
+  endtask
+
+  // The lead-in frames carry runs of words that look exactly like idle words at their
+  // counter positions, and each must still be committed whole.
+  task automatic fh_rx_pattern();
+    scripted_case();
+    if (peer.pattern_frames != peer.lead_in_frames)
+      fail($sformatf("%0d pattern frames sent, expected %0d", peer.pattern_frames, peer.lead_in_frames));
+    exact_downlink_counters("with idle patterns in frame data");
+  endtask
+
   // One frame sent far ahead of its SFD window. The deframer slips at its header, mutes
   // playout at once and clears every slot tag, and the frame acquires the downlink. The next
   // frame, still on the old schedule, slips it back, and playout is bit-exact again from
@@ -1154,7 +1181,7 @@ module tb_top;
       if (value < expected_dl[3] || value > expected_dl[3] + sequence_gap_allowance)
         fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
                        expected_dl[3] + sequence_gap_allowance));
-      if (scenario == "scripted" || scenario == "early_frame") begin
+      if (scenario == "scripted" || scenario == "early_frame" || scenario == "fh_rx_pattern") begin
         if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
@@ -1299,6 +1326,7 @@ module tb_top;
       "radio_rx_errors": radio_rx_errors();
       "radio_rx_slip": radio_rx_slip();
       "fh_rx_cut": fh_rx_cut();
+      "fh_rx_pattern": fh_rx_pattern();
       "registers": registers();
       default: fail({"unknown scenario ", scenario});
     endcase
