@@ -266,7 +266,7 @@ module fhc_chip_top
   logic [191:0] axc_step_offset;
   logic [47:0]  mac_dst, mac_src;
   logic [3:0]   core_alarm;
-  logic [1:0]   count_increment [29];
+  logic [1:0]   count_increment [30];
 
   // COMPRESSORS
   logic [7:0]   win_done, win_capped, win_ratio, smooth_overflow;
@@ -390,6 +390,7 @@ module fhc_chip_top
   logic [95:0] fh_rx_words;
   logic        fh_rx_clock_lost;
   logic        frx_overflow, frx_align_error, frx_lost_clock;
+  logic [1:0]  frx_start_error;
 
   fhc_fh_rx_bridge fh_rx_bridge (
     .clk_fh_rx        (clk_fh_rx),
@@ -405,6 +406,7 @@ module fhc_chip_top
     .clock_lost       (fh_rx_clock_lost),
     .count_overflow   (frx_overflow),
     .count_align_error(frx_align_error),
+    .count_start_error(frx_start_error),
     .count_lost_clock (frx_lost_clock)
   );
 
@@ -582,6 +584,7 @@ module fhc_chip_top
     count_increment[26] = {1'b0, frame_received};
     count_increment[27] = {1'b0, frame_launched};
     count_increment[28] = {1'b0, rrx_bf_drop};
+    count_increment[29] = frx_start_error;
   end
 
   // REGISTER BLOCK

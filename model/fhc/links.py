@@ -2,7 +2,7 @@ import numpy as np
 
 from fhc import params as p
 from fhc.bits import crc8
-from fhc.framing import HEADER_END, FrameError, frame_length, parse_header
+from fhc.framing import FrameError, frame_length, parse_header
 from fhc.timing import bf_flags, bf_numbers
 
 TRAINING_IDLE_WORDS = 256
@@ -112,13 +112,33 @@ def parse_radio_words(words):
 
 # FRONTHAUL LINK
 
+START_LENGTH_MASK = (1 << p.FH_START_LENGTH_BITS) - 1
+
+
 def frame_words(frame):
     data = bytes(frame) + bytes(-len(frame) % 3)
     return [int.from_bytes(data[i:i + 3], "big") for i in range(0, len(data), 3)]
 
 
+def start_word(count):
+    """Start word ahead of a frame of count link words."""
+    if not 1 <= count <= START_LENGTH_MASK + 1:
+        raise ValueError(f"a frame of {count} words does not fit the start word")
+    upper = (p.FH_START_SYNC << p.FH_START_LENGTH_BITS) | (count - 1)
+    return (upper << 8) | crc8(upper, 16)
+
+
+def start_length(word):
+    """Frame words announced by a start word, or None when its sync or check bits fail."""
+    upper = word >> 8
+    if upper >> p.FH_START_LENGTH_BITS != p.FH_START_SYNC or crc8(upper, 16) != word & 0xFF:
+        return None
+    return (upper & START_LENGTH_MASK) + 1
+
+
 def fronthaul_words(frames, lead=TRAINING_IDLE_WORDS, tail=16):
-    """Fronthaul word stream, frame k at lead + floor(3125 k / 4). A None frame leaves idles."""
+    """Fronthaul word stream with frame k at lead + floor(3125 k / 4) and its start word
+    just before it. A None frame leaves idles."""
     starts = _start_words(len(frames), FH_WINDOW_PERIOD, lead)
     total = (int(starts[-1]) + (p.FH_WORDS_PER_WINDOW if frames else 0)) + lead * (not frames) + tail
     stream = np.where(np.arange(total) % 4 == 0, np.uint64(FH_ALL_ONES), np.uint64(0))
@@ -127,8 +147,9 @@ def fronthaul_words(frames, lead=TRAINING_IDLE_WORDS, tail=16):
         if frame is None:
             continue
         words = frame_words(frame)
-        if start < end + p.FH_MIN_GAP_WORDS:
+        if start - p.FH_START_WORDS < end + p.FH_MIN_GAP_WORDS:
             raise ValueError(f"frame at word {start} follows the previous frame by less than two idle words")
+        stream[start - 1] = start_word(len(words))
         stream[start:start + len(words)] = words
         end = start + len(words)
     return stream
@@ -139,28 +160,36 @@ def _bytes_of(words):
 
 
 def parse_fronthaul_words(words):
-    """Cut frames out of a fronthaul word stream. A bad header drops the words up to the
-    next two idle words. Returns (frames, header errors)."""
+    """Cut frames out of a fronthaul word stream as the RX link half does. Outside a frame,
+    all-zero and all-ones words are skipped and any other word must be a start word. The
+    words that its length announces are the frame, whatever they hold. A word that fails
+    the start check drops the words up to the next two idle words, and counts only after a
+    good start word, so a damaged start word counts once. Returns (frames, start errors),
+    each frame cut to the length its header gives when the header is good."""
     words = [int(w) for w in words]
-    header_words = -(-HEADER_END // 3)
-    frames, header_errors, i = [], 0, 0
+    frames, start_errors, synced, i = [], 0, False, 0
     while i < len(words):
-        if words[i] == 0x555555 and i + header_words <= len(words):
-            head = _bytes_of(words[i:i + header_words])
-            try:
-                _, _, _, lengths = parse_header(head)
-            except FrameError:
-                header_errors += 1
-                i += header_words
-                idle_run = 0
-                while i < len(words) and idle_run < 2:
-                    idle_run = idle_run + 1 if words[i] == idle_word(i, p.FH_WORD_BITS) else 0
-                    i += 1
-                continue
-            size = frame_length(lengths)
-            count = -(-size // 3)
-            frames.append(_bytes_of(words[i:i + count])[:size])
-            i += count
+        if words[i] in (0, FH_ALL_ONES):
+            i += 1
             continue
-        i += 1
-    return frames, header_errors
+        count = start_length(words[i])
+        if count is None:
+            start_errors += synced
+            synced = False
+            i += 1
+            idle_run = 0
+            while i < len(words) and idle_run < 2:
+                idle_run = idle_run + 1 if words[i] == idle_word(i, p.FH_WORD_BITS) else 0
+                i += 1
+            continue
+        synced = True
+        if i + 1 + count > len(words):
+            break
+        data = _bytes_of(words[i + 1:i + 1 + count])
+        try:
+            data = data[:frame_length(parse_header(data)[3])]
+        except FrameError:
+            pass
+        frames.append(data)
+        i += 1 + count
+    return frames, start_errors

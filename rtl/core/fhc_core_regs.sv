@@ -36,11 +36,11 @@ module fhc_core_regs
   input  logic [95:0]  win_length,       // engine e at [12e+11:12e]
 
   // COUNTER INCREMENTS, see counter_index
-  input  logic [1:0]   count_increment [29]
+  input  logic [1:0]   count_increment [30]
 );
 
   localparam logic [31:0] ID_VALUE = 32'h46484301;
-  localparam int NUM_COUNTERS = 29;
+  localparam int NUM_COUNTERS = 30;
 
   // Counter 0-7 are SMOOTH_OVERFLOW0..7 at 0x080, 8 onward the link and frame counters.
   function automatic int counter_index(logic [9:0] word_address);
@@ -60,6 +60,7 @@ module fhc_core_regs
       12'h120: return 15;   // FH_RX_OVERFLOW
       12'h124: return 16;   // FH_RX_ALIGN_ERROR
       12'h128: return 17;   // FH_RX_LOST_CLOCK
+      12'h12C: return 29;   // FH_RX_START_ERROR
       12'h130: return 18;   // FH_TX_UNDERRUN
       12'h134: return 19;   // FH_TX_DROP
       12'h140: return 20;   // FCS_ERROR

@@ -213,8 +213,6 @@ module fhc_deframer
   logic         total_known;
   logic [9:0]   total_less;             // frame words less one
   logic         frame_drop;
-  logic         pack_preamble;          // the frame opened with a preamble word
-  logic         frame_receiving;
   logic         frame_begin;
 
   logic         entry_valid;
@@ -248,11 +246,10 @@ module fhc_deframer
                          !at_most(18'(pack_count), 18'(emit_size));
   assign input_pop = input_used != 3'd0 && !(head_start && flush_pending);
 
-  // A start flag inside a frame follows zero words in the frame data and is ignored until
-  // the header has given the length and that many words are in. Only link loss cuts a
-  // frame. A frame that did not open with a preamble word is cut by any start.
-  assign frame_receiving = pack_active && pack_preamble && !(total_known && all_received);
-  assign frame_begin = input_pop && head_start && !frame_receiving;
+  // Every start flag opens a frame, because the link marks the first word of each frame
+  // exactly. A start before all words of the open frame are in means that words were lost,
+  // and the open frame is given up.
+  assign frame_begin = input_pop && head_start;
 
   // Head words are written four at a time behind the kept words. Words past the count
   // are stale and are masked when the entry leaves.
@@ -338,7 +335,6 @@ module fhc_deframer
   // because a known frame length is at least 16 words, so the first entry out is a full one.
   always_ff @(posedge clk) begin
     if (frame_begin) begin
-      pack_preamble <= head_words[95:72] == 24'h555555;
       if (head_count > 3'd2)
         frame_sfd_time <= head_time;
     end else if (input_pop && pack_active && pack_emitted == 10'd0 &&

@@ -23,6 +23,7 @@ module fhc_fh_rx_bridge
 
   output logic              count_overflow,
   output logic              count_align_error,
+  output logic [1:0]        count_start_error,
   output logic              count_lost_clock
 );
 
@@ -41,11 +42,13 @@ module fhc_fh_rx_bridge
   logic             write_held;
   logic             link_aligned;
   logic             link_align_error;
+  logic             link_start_error;
 
   fhc_fh_rx_link link (
     .clk(clk_fh_rx), .rst_n(link_rst_n), .link_word(fh_rx_word),
     .fifo_valid(write_valid), .fifo_data(write_data), .fifo_ready(write_ready),
-    .fifo_held(write_held), .aligned(link_aligned), .align_error(link_align_error)
+    .fifo_held(write_held), .aligned(link_aligned), .align_error(link_align_error),
+    .start_error(link_start_error)
   );
 
   // CROSSING
@@ -76,6 +79,38 @@ module fhc_fh_rx_bridge
     .destination_clk(clk_core), .destination_rst_n(read_reset_n),
     .destination_event(count_align_error)
   );
+
+  // Start errors can come every third word, faster than a toggle crosses, so they cross as
+  // a Gray-coded count in the crossing reset of the FIFO, and the core takes the difference.
+  logic [2:0] start_errors_binary;
+  logic [2:0] start_errors_gray;
+  logic [2:0] start_errors_sync;
+  logic [2:0] start_errors_seen;
+
+  always_ff @(posedge clk_fh_rx or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      start_errors_binary <= '0;
+      start_errors_gray   <= '0;
+    end else if (link_start_error) begin
+      start_errors_binary <= start_errors_binary + 1'b1;
+      start_errors_gray   <= (start_errors_binary + 1'b1) ^ ((start_errors_binary + 1'b1) >> 1);
+    end
+  end
+
+  fhc_sync_2ff #(.WIDTH(3)) start_error_sync (
+    .clk(clk_core), .rst_n(read_reset_n), .d(start_errors_gray), .q(start_errors_sync)
+  );
+
+  always_ff @(posedge clk_core or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      start_errors_seen <= '0;
+      count_start_error <= '0;
+    end else begin
+      start_errors_seen <= {start_errors_sync[2], ^start_errors_sync[2:1], ^start_errors_sync};
+      count_start_error <= 2'({start_errors_sync[2], ^start_errors_sync[2:1], ^start_errors_sync}
+                              - start_errors_seen);
+    end
+  end
 
   fhc_toggle_monitor monitor (
     .link_clk(clk_fh_rx), .link_rst_n(link_rst_n),

@@ -1,4 +1,4 @@
-// Fronthaul RX link half: alignment, idle removal and packing of frame words into entries.
+// Fronthaul RX link half: alignment, start words and packing of frame words into entries.
 //
 // Reset: rst_n clears alignment and the entry being packed. While the FIFO is held,
 // entries are dropped without a count.
@@ -18,7 +18,8 @@ module fhc_fh_rx_link
   input  logic             fifo_held,
 
   output logic             aligned,
-  output logic             align_error
+  output logic             align_error,
+  output logic             start_error
 );
 
   // ALIGNMENT
@@ -32,94 +33,145 @@ module fhc_fh_rx_link
   );
 
   // CLASSIFICATION
+  // The start word check is split over two stages, the CRC and then the compare.
+  logic [WORD-1:0] word_early;
+  logic [1:0]      position_early;
+  logic            valid_early;
+  logic [7:0]      crc_early;
+  logic            ones_early;
+  logic            zeros_early;
+
   logic [WORD-1:0] word;
   logic [1:0]      position;
   logic            valid;
   logic            all_ones;
   logic            all_zeros;
+  logic            start_ok;
+  logic            length_one;         // the start word announces a frame of one word
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid <= 1'b0;
-    else
-      valid <= aligned && !restart;
+    if (!rst_n) begin
+      valid_early <= 1'b0;
+      valid       <= 1'b0;
+    end else begin
+      valid_early <= aligned && !restart;
+      valid       <= valid_early && !restart;
+    end
   end
 
   always_ff @(posedge clk) begin
-    word      <= aligned_word;
-    position  <= aligned_position;
-    all_ones  <= &aligned_word;
-    all_zeros <= ~|aligned_word;
+    word_early     <= aligned_word;
+    position_early <= aligned_position;
+    crc_early      <= fhc_link_pkg::crc8_36({20'd0, aligned_word[23:8]});
+    ones_early     <= &aligned_word;
+    zeros_early    <= ~|aligned_word;
+
+    word       <= word_early;
+    position   <= position_early;
+    all_ones   <= ones_early;
+    all_zeros  <= zeros_early;
+    start_ok   <= word_early[23:18] == 6'(FH_START_SYNC) && crc_early == word_early[7:0];
+    length_one <= word_early[17:8] == '0;
   end
 
+  // FRAMING
+  // Outside a frame, all-zero and all-ones words are idle words, in phase or not, and any
+  // other word must be a start word. Its length decides the frame words, whatever they
+  // hold. A word that fails the start check drops the words up to the next two idle words.
+  // It counts only after a good start word, so a damaged start word counts once, however
+  // much of its frame data then fails the check too.
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_FRAME,
+    STATE_DROP
+  } state_t;
+
+  state_t          state;
+  logic            synced;            // a good start word came since alignment and the last error
+  logic [FH_START_LENGTH_BITS-1:0] words_left;   // frame words after this one
+  logic            last_word;
+  logic            idle_word;
+  logic            idle_looking;
+  logic            frame_word;
+  logic            previous_idle;     // the word before, in the drop state, was an idle word
+
+  localparam logic [FH_START_LENGTH_BITS-1:0] ONE_LEFT = 1;
+
+  assign idle_word    = position == 0 ? all_ones : all_zeros;
+  assign idle_looking = all_ones || all_zeros;
+  assign frame_word   = valid && state == STATE_FRAME;
+
   // PACKING
-  // Words that look idle are kept when fewer than three of them follow a frame word,
-  // because frame data can hold up to three such words in a row (zero words in counter
-  // positions 1 to 3). A longer run is a gap. A frame word after two or more idle-looking
-  // words opens an entry with the start flag.
-  // Entries alternate between two buffers, so the word that opens an entry can close the
-  // one before in the same cycle. Closing it one word earlier, at the second idle-looking
-  // word, gave two entries per four words in zero-filled frame data, which is more than
-  // the core half reads, and overflowed the FIFO.
-  logic            idle_like;
-  logic            new_entry;
-  logic            in_frame;
-  logic [1:0]      run;
+  // An entry holds the frame words of one group of four counter positions, so it closes
+  // at position 3 or at the last word of its frame. The FIFO then takes at most one entry
+  // every four words, and the first entry of a frame can hold fewer than three words.
+  // Entries alternate between two buffers, so the word that fills a new entry is written
+  // in the cycle in which the one before leaves.
   logic [1:0]      slot;
   logic            buffer;            // the buffer being filled
-  logic            write_buffer;
   logic [WORD-1:0] entry_word [2][4];
   logic            entry_start;
+  logic            close;
   logic            pending;
   logic            pending_buffer;
   logic [1:0]      pending_last;
   logic            pending_start;
   logic [3:0]      dropped;
-  logic [2:0]      wrong_run;
-  logic [11:0]     idle_age;          // words since the last position-0 idle
-  logic            previous_ones;     // the word before was all ones out of position 0
-  logic            previous_zeros;
-  logic            before_zeros;      // the word before that was all zeros
 
-  assign idle_like  = position == 0 ? all_ones : all_zeros;
-  assign new_entry  = !idle_like && (!in_frame || run >= 2'd2);
+  assign close = frame_word && (position == 2'd3 || last_word);
 
-  // Every word is written into the slot it would take, kept or not, which keeps the
-  // slot enables short. A word that is not kept leaves the slot free.
-  assign write_buffer = (new_entry && slot != 2'd0) ? !buffer : buffer;
-
+  // Every word is written into the current slot, frame word or not, which keeps the slot
+  // enables short. Only frame words advance the slot.
   always_ff @(posedge clk) begin
     if (valid)
-      entry_word[write_buffer][new_entry ? 2'd0 : slot] <= word;
+      entry_word[buffer][slot] <= word;
   end
+
   assign fifo_valid = pending;
   assign fifo_data  = {dropped, pending_start, pending_last,
                        entry_word[pending_buffer][0], entry_word[pending_buffer][1],
                        entry_word[pending_buffer][2], entry_word[pending_buffer][3]};
 
+  // ALIGNMENT MONITOR
+  // Only words outside frames are checked. Outside a frame, every all-ones word away from
+  // position 0 and every all-zero word at position 0 is a wrong idle, and eight of them
+  // without a position-0 idle in between restart alignment. A good link shows a position-0
+  // idle at least every three windows (2,343 words), so 4,096 words without one restart
+  // it too, which catches a lane slip that only ever shows mixed words.
+  logic            position0_idle;
+  logic            wrong_idle;
+  logic [2:0]      wrong_run;
+  logic [11:0]     idle_age;          // words since the last position-0 idle
+
+  assign position0_idle = valid && state != STATE_FRAME && position == 0 && all_ones;
+  assign wrong_idle     = valid && state == STATE_IDLE
+                          && (position == 0 ? all_zeros : all_ones);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_frame      <= 1'b0;
-      run           <= '0;
-      slot          <= '0;
-      buffer        <= 1'b0;
-      entry_start   <= 1'b0;
-      pending       <= 1'b0;
+      state          <= STATE_IDLE;
+      synced         <= 1'b0;
+      words_left     <= '0;
+      last_word      <= 1'b0;
+      previous_idle  <= 1'b0;
+      slot           <= '0;
+      buffer         <= 1'b0;
+      entry_start    <= 1'b0;
+      pending        <= 1'b0;
       pending_buffer <= 1'b0;
-      pending_last  <= '0;
-      pending_start <= 1'b0;
-      dropped       <= '0;
-      wrong_run     <= '0;
-      idle_age      <= '0;
-      previous_ones <= 1'b0;
-      before_zeros  <= 1'b0;
-      previous_zeros <= 1'b0;
-      restart       <= 1'b0;
-      align_error   <= 1'b0;
+      pending_last   <= '0;
+      pending_start  <= 1'b0;
+      dropped        <= '0;
+      wrong_run      <= '0;
+      idle_age       <= '0;
+      restart        <= 1'b0;
+      align_error    <= 1'b0;
+      start_error    <= 1'b0;
     end else begin
       pending     <= 1'b0;
       restart     <= 1'b0;
       align_error <= 1'b0;
+      start_error <= 1'b0;
 
       if (pending) begin
         if (fifo_ready)
@@ -128,44 +180,50 @@ module fhc_fh_rx_link
           dropped <= dropped + 1'b1;
       end
 
-      previous_ones <= valid && all_ones && position != 0;
-      previous_zeros <= valid && all_zeros;
-      before_zeros   <= previous_zeros;
-
       if (!valid) begin
-        in_frame  <= 1'b0;
-        run       <= '0;
+        state     <= STATE_IDLE;
+        synced    <= 1'b0;
         slot      <= '0;
         wrong_run <= '0;
         idle_age  <= '0;
       end else begin
-        // Alignment monitor
-        // Frame data often has half its lanes at all ones in position 0, so only an
-        // all-ones word between two zero words out of position 0 counts as a wrong idle,
-        // which catches a shifted counter. A lane slip shows no such word, but a good link
-        // has a position-0 idle at least once in two capped frames (1,564 words), so 4,096
-        // words without one also restart alignment.
-        if (position == 0 && all_ones) begin
+        if (position0_idle) begin
           wrong_run <= '0;
           idle_age  <= '0;
-        end else if (idle_age == 12'hFFF
-                     || (all_zeros && previous_ones && before_zeros && wrong_run == 3'd7)) begin
+        end else if (idle_age == 12'hFFF || (wrong_idle && wrong_run == 3'd7)) begin
           wrong_run   <= '0;
           idle_age    <= '0;
           restart     <= 1'b1;
           align_error <= 1'b1;
         end else begin
           idle_age <= idle_age + 1'b1;
-          if (all_zeros && previous_ones && before_zeros)
+          if (wrong_idle)
             wrong_run <= wrong_run + 1'b1;
         end
 
-        if (idle_like) begin
-          if (run != 2'd3)
-            run <= run + 1'b1;
-          if (in_frame) begin
-            slot <= slot + 1'b1;
-            if (run == 2'd2 || slot == 2'd3) begin
+        case (state)
+          STATE_IDLE: begin
+            if (!idle_looking) begin
+              if (start_ok) begin
+                state       <= STATE_FRAME;
+                synced      <= 1'b1;
+                words_left  <= word[8 +: FH_START_LENGTH_BITS];
+                last_word   <= length_one;
+                entry_start <= 1'b1;
+              end else begin
+                state         <= STATE_DROP;
+                synced        <= 1'b0;
+                previous_idle <= 1'b0;
+                start_error   <= synced;
+              end
+            end
+          end
+          STATE_FRAME: begin
+            words_left <= words_left - 1'b1;
+            last_word  <= words_left == ONE_LEFT;
+            if (last_word)
+              state <= STATE_IDLE;
+            if (close) begin
               pending        <= 1'b1;
               pending_buffer <= buffer;
               pending_last   <= slot;
@@ -173,36 +231,16 @@ module fhc_fh_rx_link
               entry_start    <= 1'b0;
               buffer         <= !buffer;
               slot           <= '0;
-            end
-            if (run == 2'd2)
-              in_frame <= 1'b0;
-          end
-        end else begin
-          run <= '0;
-          if (new_entry) begin
-            if (slot != 2'd0) begin
-              pending        <= 1'b1;
-              pending_buffer <= buffer;
-              pending_last   <= slot - 1'b1;
-              pending_start  <= entry_start;
-              buffer         <= !buffer;
-            end
-            slot          <= 2'd1;
-            entry_start   <= 1'b1;
-            in_frame      <= 1'b1;
-          end else begin
-            slot <= slot + 1'b1;
-            if (slot == 2'd3) begin
-              pending        <= 1'b1;
-              pending_buffer <= buffer;
-              pending_last   <= slot;
-              pending_start  <= entry_start;
-              entry_start    <= 1'b0;
-              buffer         <= !buffer;
-              slot           <= '0;
+            end else begin
+              slot <= slot + 1'b1;
             end
           end
-        end
+          default: begin
+            previous_idle <= idle_word;
+            if (idle_word && previous_idle)
+              state <= STATE_IDLE;
+          end
+        endcase
       end
     end
   end

@@ -37,6 +37,8 @@ module fhc_fh_tx_bridge
   logic [3:0]       ends_sent;
   logic             end_sent;
   logic             end_queued;
+  logic             start_write;
+  logic [WORD-1:0]  start_word;
 
   fhc_fh_tx_core core (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -44,7 +46,8 @@ module fhc_fh_tx_bridge
     .fh_tx_words(fh_tx_words), .fh_tx_frame_start(fh_tx_frame_start),
     .fh_tx_frame_end(fh_tx_frame_end),
     .fifo_valid(write_valid), .fifo_data(write_data), .fifo_ready(write_ready),
-    .fifo_held(write_held), .link_trained(trained_sync), .count_drop(count_drop)
+    .fifo_held(write_held), .link_trained(trained_sync),
+    .start_valid(start_write), .start_word(start_word), .count_drop(count_drop)
   );
 
   // CROSSING
@@ -52,6 +55,10 @@ module fhc_fh_tx_bridge
   logic [ENTRY-1:0] read_data;
   logic             read_enable;
   logic [4:0]       read_level;
+  logic             read_held;
+  logic             start_valid;
+  logic [WORD-1:0]  start_data;
+  logic             start_read;
   logic             write_reset_n;
   logic             read_reset_n;
   logic             link_trained;
@@ -65,8 +72,19 @@ module fhc_fh_tx_bridge
     .write_reset_n(write_reset_n),
     .read_clk(clk_fh_tx), .read_rst_n(rst_fh_tx_n),
     .read_valid(read_valid), .read_data(read_data), .read_enable(read_enable),
-    .read_held(), .read_level(read_level), .read_address(),
+    .read_held(read_held), .read_level(read_level), .read_address(),
     .read_reset_n(read_reset_n)
+  );
+
+  // Start words, one per frame written, on the same resets as the entry FIFO. Sixteen of
+  // them outnumber the frames that sixteen entries can start, so a write never finds it full.
+  fhc_async_fifo #(.WIDTH(WORD), .DEPTH(16)) start_fifo (
+    .write_clk(clk_core), .write_rst_n(rst_core_n),
+    .write_valid(start_write), .write_data(start_word), .write_ready(),
+    .write_held(), .write_level(), .write_address(), .write_reset_n(),
+    .read_clk(clk_fh_tx), .read_rst_n(rst_fh_tx_n),
+    .read_valid(start_valid), .read_data(start_data), .read_enable(start_read),
+    .read_held(), .read_level(), .read_address(), .read_reset_n()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -114,7 +132,8 @@ module fhc_fh_tx_bridge
   fhc_fh_tx_link link (
     .clk(clk_fh_tx), .rst_n(rst_fh_tx_n),
     .fifo_valid(read_valid), .fifo_data(read_data), .fifo_read(read_enable),
-    .fifo_level(read_level), .end_queued(end_queued), .end_sent(end_sent),
+    .fifo_level(read_level), .fifo_held(read_held), .end_queued(end_queued), .end_sent(end_sent),
+    .start_valid(start_valid), .start_data(start_data), .start_read(start_read),
     .link_word(fh_tx_word), .trained(link_trained), .underrun(link_underrun)
   );
 

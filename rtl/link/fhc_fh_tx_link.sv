@@ -1,8 +1,9 @@
-// Fronthaul TX link half: training and idle words, and frames sent word by word.
+// Fronthaul TX link half: training and idle words, and frames sent word by word after their start word.
 //
 // Reset: rst_n clears the link half, which then sends 256 training idles before it
-// reports trained. A frame that runs out of entries ends early and counts on underrun,
-// and its remaining entries are discarded.
+// reports trained. A frame that runs out of entries, or whose entries do not match the
+// length in its start word, is padded with zero words or cut to that length and counts
+// on underrun, and its remaining entries are discarded. A held FIFO empties the head.
 module fhc_fh_tx_link
   import fhc_pkg::*;
 #(
@@ -16,8 +17,13 @@ module fhc_fh_tx_link
   input  logic [ENTRY-1:0] fifo_data,
   output logic             fifo_read,
   input  logic [4:0]       fifo_level,
+  input  logic             fifo_held,
   input  logic             end_queued,        // more frame ends written than sent
   output logic             end_sent,          // a frame end left the head
+
+  input  logic             start_valid,
+  input  logic [WORD-1:0]  start_data,
+  output logic             start_read,
 
   output logic [WORD-1:0]  link_word,
   output logic             trained,
@@ -26,6 +32,7 @@ module fhc_fh_tx_link
 
   localparam int TRAINING_WORDS = 256;
   localparam int START_LEVEL    = 12;
+  localparam logic [FH_START_LENGTH_BITS-1:0] ONE_LEFT = 1;
 
   // HEAD ENTRY
   // The head entry is taken out of the FIFO into a register, so the word multiplexer
@@ -52,7 +59,14 @@ module fhc_fh_tx_link
   logic [1:0]      idle_counter;
   logic [1:0]      word_index;
   logic [1:0]      gap;
+  logic            announce;          // the start word goes out
   logic            sending;
+  logic            padding;           // the frame ran out of entries
+  logic            last_word;         // the frame word going out is its last
+  logic [FH_START_LENGTH_BITS-1:0] words_left;   // frame words after the one going out
+  logic [WORD-1:0] start_word;
+  logic            begin_frame;
+  logic            mismatch;
   logic [WORD-1:0] next_word;
 
   always_comb begin
@@ -67,15 +81,21 @@ module fhc_fh_tx_link
   always_comb begin
     head_done = 1'b0;
     next_word = idle_counter == 0 ? '1 : '0;
-    if (sending) begin
-      if (head_valid) begin
+    if (announce) begin
+      next_word = start_word;
+    end else if (sending) begin
+      next_word = '0;
+      if (head_valid && !padding) begin
         next_word = head_word;
-        head_done = head_at_last;
+        head_done = head_at_last || last_word;
       end
     end else if (discard) begin
       head_done = 1'b1;
     end
   end
+
+  // The head runs out, or its frame ends on another word than the start word announced.
+  assign mismatch = sending && !padding && (!head_valid || (head_at_last && head_end) != last_word);
 
   // START CONDITIONS
   // The level seen two cycles earlier counts entries behind the head then, and all of
@@ -90,6 +110,9 @@ module fhc_fh_tx_link
 
   assign whole_frame = head_end || end_queued;
   assign end_sent    = head_done && head_end;
+  assign begin_frame = trained && !sending && !announce && gap != 0 && head_valid && head_start
+                       && start_valid && !discarded_q && !discarded_before && (level_reached || whole_frame);
+  assign start_read  = begin_frame;
 
   // The head loads whenever it is free, valid or not, to keep the FIFO flag off the
   // enable of its wide register.
@@ -104,7 +127,7 @@ module fhc_fh_tx_link
     if (!rst_n)
       discard <= 1'b0;
     else
-      discard <= trained && head_valid && !head_start && !sending && !discard;
+      discard <= trained && head_valid && !head_start && !sending && !announce && !discard;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,8 +135,13 @@ module fhc_fh_tx_link
       head_at_last <= 1'b0;
     else if (fifo_read)
       head_at_last <= fifo_data[4*WORD +: 2] == 2'd0;
-    else if (sending && head_valid && !head_done)
+    else if (sending && head_valid && !padding && !head_done)
       head_at_last <= word_index + 1'b1 == head_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_frame)
+      start_word <= start_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,7 +152,11 @@ module fhc_fh_tx_link
       idle_counter     <= '0;
       word_index       <= '0;
       gap              <= '0;
+      announce         <= 1'b0;
       sending          <= 1'b0;
+      padding          <= 1'b0;
+      last_word        <= 1'b0;
+      words_left       <= '0;
       level_q          <= '0;
       level_reached    <= 1'b0;
       discarded_q      <= 1'b0;
@@ -134,8 +166,8 @@ module fhc_fh_tx_link
     end else begin
       link_word    <= next_word;
       idle_counter <= idle_counter + 1'b1;
-      underrun     <= 1'b0;
-      head_valid   <= fifo_read || (head_valid && !head_done);
+      underrun     <= mismatch;
+      head_valid   <= (fifo_read || (head_valid && !head_done)) && !fifo_held;
 
       level_q          <= fifo_level;
       level_reached    <= level_q >= 5'(START_LEVEL);
@@ -151,27 +183,33 @@ module fhc_fh_tx_link
         end
       end
 
+      // A frame is its start word, then exactly the words that the start word announces.
+      if (begin_frame) begin
+        announce   <= 1'b1;
+        word_index <= '0;
+        words_left <= start_data[8 +: FH_START_LENGTH_BITS];
+      end
+
+      if (announce) begin
+        announce  <= 1'b0;
+        sending   <= 1'b1;
+        padding   <= 1'b0;
+        last_word <= words_left == '0;
+      end
+
       if (sending) begin
-        if (head_valid) begin
+        if (head_valid && !padding)
           word_index <= head_done ? 2'd0 : word_index + 1'b1;
-          if (head_done && head_end) begin
-            sending <= 1'b0;
-            gap     <= '0;
-          end
-        end else begin
-          underrun   <= 1'b1;
-          sending    <= 1'b0;
-          gap        <= 2'd1;
-          word_index <= '0;
+        if (mismatch && !last_word)
+          padding <= 1'b1;
+        words_left <= words_left - 1'b1;
+        last_word  <= words_left == ONE_LEFT;
+        if (last_word) begin
+          sending <= 1'b0;
+          gap     <= '0;
         end
-      end else begin
-        if (gap != 2'd2)
-          gap <= gap + 1'b1;
-        if (trained && gap != 0 && head_valid && head_start && !discarded_q && !discarded_before
-            && (level_reached || whole_frame)) begin
-          sending    <= 1'b1;
-          word_index <= '0;
-        end
+      end else if (!announce && gap != 2'd2) begin
+        gap <= gap + 1'b1;
       end
     end
   end

@@ -137,6 +137,8 @@ module tb_fh_peer #(
   int          idle_run = 0;
   bit          in_frame = 0;
   int          frame_bytes = 0;
+  int          frame_words_left = 0;   // words that the start word still announces
+  int          announced_words = 0;
   int          frame_total = 0;
   logic [7:0]  frame [MAX_FRAME_BYTES];
   realtime     frame_time;
@@ -294,8 +296,19 @@ module tb_fh_peer #(
     if (frames_checked == expected_frames) ul_done = 1;
   endtask
 
+  // A frame is the start word and exactly the words that it announces. Outside a frame,
+  // all-zero and all-ones words are idle words and anything else is an error word.
   always @(posedge tx_clk) begin
     restart <= 0;
+    if (!aligned && in_frame) begin
+      // A realignment cuts the frame, which is not looped back
+      in_frame = 0;
+      queue_forward[rx_slot] = 0;
+      queue_decided[rx_slot] = 1;
+      queue_complete[rx_slot] = 1;
+      if (tolerate_bad_frames) bad_frames++;
+      else fail("fh TX frame cut by a realignment");
+    end
     if (aligned && !restart) begin
       if (in_frame) begin
         for (int b = 0; b < 3; b++) begin
@@ -309,6 +322,9 @@ module tb_fh_peer #(
         if (frame_bytes == 42) begin
           frame_total = 46;
           for (int e = 0; e < 8; e++) frame_total += segment_bytes(e);
+          if ((frame_total + 2) / 3 != announced_words && !tolerate_bad_frames)
+            fail($sformatf("fh TX start word announces %0d words for a frame of %0d bytes", announced_words,
+                           frame_total));
           // Frames from before the uplink was acquired carry no BF of the case and are
           // not looped back, as by a peer that is not up yet
           queue_bytes[rx_slot] = frame_total;
@@ -319,10 +335,19 @@ module tb_fh_peer #(
           headers_seen++;
           header_bfn = {frame[24], frame[25]};
         end
-        if (frame_bytes >= frame_total) begin
+        frame_words_left--;
+        if (frame_words_left == 0) begin
           in_frame = 0;
           queue_complete[rx_slot] = 1;
-          check_frame();
+          if (frame_bytes < 42) begin
+            if (!tolerate_bad_frames) fail($sformatf("fh TX frame of %0d words", announced_words));
+            else bad_frames++;
+            if (!scripted) queue_forward[rx_slot] = 0;
+            queue_decided[rx_slot] = 1;
+          end else begin
+            if (frame_bytes < frame_total) frame_total = frame_bytes;
+            check_frame();
+          end
         end
       end else if (rx_word == 24'hFFFFFF || rx_word == 24'h0) begin
         // An idle word in the wrong phase still separates frames, and eight of them in a
@@ -337,24 +362,25 @@ module tb_fh_peer #(
             bad_idles = 0;
           end
         end
-      end else if (rx_word == 24'h555555) begin
+      end else if (fh_start_length(rx_word) > 0) begin
         if (frames_seen > 0 && idle_run < 2) begin
           short_gaps++;
-          fail($sformatf("fh TX frame starts %0d idle words after the previous one", idle_run));
+          fail($sformatf("fh TX start word %0d idle words after the previous frame", idle_run));
         end
+        if (rx_word != fh_start_word(fh_start_length(rx_word))) fail($sformatf("fh TX start word %h", rx_word));
         last_start_time = $realtime;
         idle_run = 0;
         bad_idles = 0;
         in_frame = 1;
-        frame_bytes = 3;
+        announced_words = fh_start_length(rx_word);
+        frame_words_left = announced_words;
+        frame_bytes = 0;
         frame_total = MAX_FRAME_BYTES;
-        frame[0] = 8'h55; frame[1] = 8'h55; frame[2] = 8'h55;
         if (!scripted && queue_tail - queue_head >= 63) fail("fh peer loopback queue full");
         rx_slot = queue_tail % 64;
         if (!scripted) queue_tail++;
-        queue_words[rx_slot][0] = rx_word;
         queue_start_time[rx_slot] = $realtime;
-        queue_count[rx_slot] = 1;
+        queue_count[rx_slot] = 0;
         queue_decided[rx_slot] = 0;
         queue_complete[rx_slot] = 0;
       end else begin
@@ -386,11 +412,13 @@ module tb_fh_peer #(
   end
 
   // SCRIPTED FRAMES
-  // fh_rx_words.txt puts frame k at word 256 + floor(3125 k / 4). Each frame is taken out
-  // by that position and its header lengths, and sent at the reference time of its window,
-  // so the peer stays syntonized with the chip whatever its link clock.
+  // fh_rx_words.txt puts frame k at word 256 + floor(3125 k / 4) and its start word just
+  // before it. Each frame is taken out by that position and its header lengths, its start
+  // word is checked against them, and it is sent at the reference time of its window, so the
+  // peer stays syntonized with the chip whatever its link clock.
   logic [23:0] script_words [MAX_FRAMES][800];
   int          script_count [MAX_FRAMES];
+  logic [23:0] script_start [MAX_FRAMES];
   int          script_frames = 0;
 
   function automatic int words_of_frame(input int slot);
@@ -402,6 +430,17 @@ module tb_fh_peer #(
     for (int e = 0; e < 8; e++) total += (lengths[95 - 12*e -: 12] + 7) / 8;
     return (total + 2) / 3;
   endfunction
+
+  task automatic check_script_slot(input int slot, input int count);
+    logic [23:0] idle;
+    script_count[slot] = count ? words_of_frame(slot) : 0;
+    idle = ((256 + (3125 * (slot - lead_in_frames)) / 4 - 1) % 4 == 0) ? 24'hFFFFFF : 24'h0;
+    if (count > 0 && script_start[slot] != fh_start_word(script_count[slot]))
+      fail($sformatf("fh_rx_words.txt: slot %0d has start word %h, expected %h for %0d words", slot - lead_in_frames,
+                     script_start[slot], fh_start_word(script_count[slot]), script_count[slot]));
+    if (count == 0 && script_start[slot] != idle)
+      fail($sformatf("fh_rx_words.txt: empty slot %0d has start word %h", slot - lead_in_frames, script_start[slot]));
+  endtask
 
   task automatic load_script(input string path);
     int fd, i, k, next_start, lead;
@@ -418,15 +457,18 @@ module tb_fh_peer #(
     k = -1;
     count = 0;
     next_start = 256;
+    for (int f = 0; f < MAX_FRAMES; f++) script_start[f] = 24'h0;
     while ($fscanf(fd, "%h\n", value) == 1) begin
       idle = (i % 4 == 0) ? 24'hFFFFFF : 24'h0;
       if (i == next_start) begin
-        if (k >= 0) script_count[lead + k] = count ? words_of_frame(lead + k) : 0;
+        if (k >= 0) check_script_slot(lead + k, count);
         k++;
         count = 0;
         next_start = 256 + (3125 * (k + 1)) / 4;
       end
-      if (k < 0 || lead + k >= MAX_FRAMES) begin
+      if (i == next_start - 1 && lead + k + 1 < MAX_FRAMES) begin
+        script_start[lead + k + 1] = value;
+      end else if (k < 0 || lead + k >= MAX_FRAMES) begin
         if (value != idle) fail($sformatf("fh_rx_words.txt: word %0d is outside every frame slot", i));
       end else if (count > 0 || value != idle) begin
         if (count == 0 && value != 24'h555555)
@@ -436,7 +478,7 @@ module tb_fh_peer #(
       end
       i++;
     end
-    if (k >= 0) script_count[lead + k] = count ? words_of_frame(lead + k) : 0;
+    if (k >= 0) check_script_slot(lead + k, count);
     $fclose(fd);
     script_frames = lead + k + 1;
     for (int f = 0; f < lead; f++)
@@ -503,6 +545,7 @@ module tb_fh_peer #(
   int          training = 0;
   int          word_index = -1;
   int          sending = -1;
+  bit          announce = 0;               // the start word of the frame in sending goes out
   int          idle_after = 2;
   bit          running = 0;
   int          script_next = 0;
@@ -606,6 +649,7 @@ module tb_fh_peer #(
         cut_bfn = send_bfn;
         queue_head++;
         sending = -1;
+        announce = 0;
         idle_after = 0;
       end
       while (queue_head < queue_tail && queue_start_time[queue_head % 64] < $realtime) begin
@@ -644,7 +688,7 @@ module tb_fh_peer #(
                    && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)
                                    - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)
                                    + script_shift(script_next)
-                   && !(pattern_frame(script_next) && (counter + PATTERN_FIRST_WORD) % 4 != 1)) begin
+                   && !(pattern_frame(script_next) && (counter + 1 + PATTERN_FIRST_WORD) % 4 != 1)) begin
         // A pattern frame waits until its first pattern word falls on counter position 1
         if (pattern_frame(script_next)) pattern_frames++;
         sending = script_next;
@@ -656,7 +700,11 @@ module tb_fh_peer #(
         if (send_count == 0) sending = -1;
       end
     end
-    if (sending >= 0) begin
+    if (sending >= 0 && word_index == 0 && !announce) begin
+      announce = 1;
+      next = fh_start_word(send_count);
+    end else if (sending >= 0) begin
+      announce = 0;
       if (!scripted && word_index >= queue_count[sending]) fail("fh peer loopback ran out of frame words");
       next = scripted ? script_words[sending][word_index] : queue_words[sending][word_index];
       if (!scripted && send_bfn == corrupt_bfn && word_index == (send_total - 1) / 3) begin

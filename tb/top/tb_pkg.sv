@@ -53,6 +53,18 @@ package tb_pkg;
     return word[43:32] == RADIO_SYNC && crc8_marker(word[43:8]) == word[7:0];
   endfunction
 
+  // Fronthaul start word: sync 0x2D, frame words less one, CRC-8 over bits [23:8]
+  function automatic logic [23:0] fh_start_word(input int count);
+    logic [15:0] upper = {6'h2D, 10'(count - 1)};
+    return {upper, crc8_marker({20'd0, upper})};
+  endfunction
+
+  // Frame words that a start word announces, 0 if it fails its check
+  function automatic int fh_start_length(input logic [23:0] word);
+    if (word[23:18] != 6'h2D || crc8_marker({20'd0, word[23:8]}) != word[7:0]) return 0;
+    return int'(word[17:8]) + 1;
+  endfunction
+
   function automatic bit symbol_start(input int bfn);
     int offset = bfn % 1920;
     return offset == 0 || offset == 276 || offset == 550 || offset == 824 || offset == 1098

@@ -22,7 +22,7 @@ module tb_core_timing;
   logic        access_valid = 1'b0, access_write = 1'b0;
   logic [9:0]  access_address = '0;
   logic [31:0] access_wdata = '0;
-  logic [1:0]  count_increment [29];
+  logic [1:0]  count_increment [30];
 
   // DUT
   logic [15:0] core_time;
@@ -68,7 +68,7 @@ module tb_core_timing;
   );
 
   always_comb begin
-    for (int i = 0; i < 29; i++)
+    for (int i = 0; i < 30; i++)
       count_increment[i] = 2'd0;
     count_increment[9] = 2'(ul_slip);
     count_increment[24] = 2'(dl_slip);

@@ -54,6 +54,7 @@ module tb_fh_link;
   logic        clock_lost;
   logic        rx_count_overflow;
   logic        rx_count_align_error;
+  logic [1:0]  rx_count_start_error;
   logic        rx_count_lost_clock;
 
   fhc_fh_tx_bridge tx (
@@ -71,28 +72,44 @@ module tb_fh_link;
     .fh_rx_valid(fh_rx_valid), .fh_rx_count(fh_rx_count), .fh_rx_words(fh_rx_words),
     .fh_rx_start(fh_rx_start), .fh_rx_link_up(fh_rx_link_up), .clock_lost(clock_lost),
     .count_overflow(rx_count_overflow), .count_align_error(rx_count_align_error),
-    .count_lost_clock(rx_count_lost_clock)
+    .count_start_error(rx_count_start_error), .count_lost_clock(rx_count_lost_clock)
   );
 
   // LANE MODEL
+  // damage_start flips one bit of the next start word on the wire.
   int          lane_delay [6];
   logic [15:0] lane_history [6];
   int          max_lane_words;
+  logic        damage_start = 0;
+  int          damaged_frame = -1;
+  int          frame_at_pins = -1;
+
+  function automatic bit is_start_word(input logic [23:0] word);
+    return word[23:18] == 6'h2D && fhc_link_pkg::crc8_36({20'd0, word[23:8]}) == word[7:0];
+  endfunction
 
   always @(posedge clk_link) begin
+    logic [23:0] wire_word;
+    wire_word = fh_tx_word;
+    if (damage_start && is_start_word(fh_tx_word)) begin
+      wire_word[12] = !wire_word[12];
+      damage_start <= 0;
+      damaged_frame <= frame_at_pins + 1;
+    end
     for (int l = 0; l < 6; l++) begin
       logic [15:0] history;
-      history = {lane_history[l][11:0], fh_tx_word[4*l +: 4]};
+      history = {lane_history[l][11:0], wire_word[4*l +: 4]};
       lane_history[l] <= history;
       fh_rx_word[4*l +: 4] <= history[lane_delay[l] +: 4];
     end
   end
 
   // SOURCE
-  // Frames carry their index in the first word. Their data holds zero words, runs of up
-  // to three of them, and isolated all-ones words, which look like idle words, and words
-  // with half their lanes at all ones, which look like idles after a lane slip. Some frames
-  // are mostly zero words.
+  // Frames carry their index in the first word and segment lengths in words 9 to 13 that
+  // give their length, as the TX core half reads it. Their data holds zero words, runs of
+  // them, all-ones words and whole runs of the idle pattern, which look like idle words,
+  // and words with half their lanes at all ones, which look like idles after a lane slip.
+  // Some frames are mostly zero words.
   logic [23:0] frame_word [MAX_FRAMES][MAX_WORDS];
   int          frame_length [MAX_FRAMES];
   int          frame_count = 0;
@@ -110,7 +127,7 @@ module tb_fh_link;
     pick = $urandom % 100;
     if (pick < 12)
       return 24'h000000;
-    else if (pick < 13 && previous != 24'h000000)
+    else if (pick < 15)
       return 24'hFFFFFF;
     else if (pick < 33)
       return {12'hFFF, 12'($urandom % 12'hFFF)};
@@ -119,25 +136,42 @@ module tb_fh_link;
   endfunction
 
   task automatic make_frame(input int index);
-    int zero_run;
-    frame_length[index] = 5 + $urandom % (MAX_WORDS - 5);
+    int run_start, run_length, bytes_left;
+    logic [7:0]  header [12];
+    logic [95:0] lengths;
+    frame_length[index] = 16 + $urandom % (MAX_WORDS - 16);
     frame_word[index][0] = {8'hA5, 16'(index)};
     for (int w = 1; w < frame_length[index]; w++)
       frame_word[index][w] = data_word(w, frame_word[index][w-1]);
-    // Every eighth frame is zero-filled but for every fourth word, which must still pack
-    // into full entries.
+    // Every eighth frame is zero-filled but for every fourth word
     if (index % 8 == 5)
       for (int w = 1; w < frame_length[index]; w++)
         frame_word[index][w] = (w % 4 == 0) ? {8'h10, 16'(w)} : 24'h000000;
-    // One run of three zero words and no all-ones word next to a zero word
-    zero_run = 1 + $urandom % (frame_length[index] - 4);
-    for (int w = zero_run; w < zero_run + 3; w++)
+    // One run of up to twelve zero words and one of the idle pattern, which reaches it in
+    // phase for a quarter of the frames
+    run_length = 1 + $urandom % (frame_length[index] < 26 ? frame_length[index] - 14 : 12);
+    run_start = 14 + $urandom % (frame_length[index] - 14 - run_length + 1);
+    for (int w = run_start; w < run_start + run_length; w++)
       frame_word[index][w] = 24'h000000;
-    for (int w = 1; w < frame_length[index]; w++)
-      if (frame_word[index][w] == 24'hFFFFFF
-          && (frame_word[index][w-1] == 0
-              || (w + 1 < frame_length[index] && frame_word[index][w+1] == 0)))
-        frame_word[index][w] = 24'h123456;
+    run_length = 1 + $urandom % (frame_length[index] < 26 ? frame_length[index] - 14 : 12);
+    run_start = 14 + $urandom % (frame_length[index] - 14 - run_length + 1);
+    for (int w = run_start; w < run_start + run_length; w++)
+      frame_word[index][w] = (w % 4 == 0) ? 24'hFFFFFF : 24'h000000;
+    // Segment lengths in bytes 28 to 39, 3 w - 2 to 3 w bytes in all
+    bytes_left = 3 * frame_length[index] - $urandom % 3 - 46;
+    for (int e = 0; e < 8; e++) begin
+      int take;
+      take = bytes_left > 511 ? 511 : bytes_left;
+      lengths[95 - 12*e -: 12] = 12'(8 * take - (take > 0 ? $urandom % 8 : 0));
+      bytes_left -= take;
+    end
+    for (int b = 0; b < 12; b++)
+      header[b] = lengths[95 - 8*b -: 8];
+    frame_word[index][9][15:0]  = {header[0], header[1]};
+    frame_word[index][10]       = {header[2], header[3], header[4]};
+    frame_word[index][11]       = {header[5], header[6], header[7]};
+    frame_word[index][12]       = {header[8], header[9], header[10]};
+    frame_word[index][13][23:16] = header[11];
   endtask
 
   always @(posedge clk_tx_core) begin
@@ -169,8 +203,8 @@ module tb_fh_link;
   end
 
   // DEFRAMER MODEL AND SCOREBOARD
-  // Like the deframer, it knows each frame's length from its first word and ignores
-  // start flags framing a frame.
+  // Like the deframer, it opens a frame at every start flag and knows its length from its
+  // first word. A frame still open at a start flag is damaged.
   int   errors = 0;
   int   next_expected = 0;
   int   delivered = 0;
@@ -179,6 +213,7 @@ module tb_fh_link;
   int   excused_missing = 0;
   int   good_frames = 0;
   int   counted = 0;
+  int   start_errors = 0;
   logic framing = 0;
   int   current = 0;
   int   position = 0;
@@ -191,12 +226,23 @@ module tb_fh_link;
   endtask
 
   task automatic take_word(input logic [23:0] word, input logic start);
+    if (start && framing) begin
+      framing = 0;
+      if (excused[current])
+        excused_missing++;
+      else begin
+        damaged++;
+        if ($test$plusargs("verbose"))
+          $display("%0t frame %0d cut by a start", $realtime, current);
+      end
+    end
     if (!framing) begin
       if (!start)
         return;
-      // A start inside the data of a cut frame is skipped, as the header check would.
-      if (word[23:16] != 8'hA5)
+      if (word[23:16] != 8'hA5) begin
+        fail($sformatf("start flag on word %h", word));
         return;
+      end
       if (int'(word[15:0]) > frame_count || int'(word[15:0]) < next_expected) begin
         fail($sformatf("frame %0d out of order", word[15:0]));
         return;
@@ -236,7 +282,8 @@ module tb_fh_link;
 
   always @(posedge clk_rx_core) begin
     counted <= counted + tx_count_drop + tx_count_underrun + rx_count_overflow
-             + rx_count_align_error + rx_count_lost_clock;
+             + rx_count_align_error + rx_count_start_error + rx_count_lost_clock;
+    start_errors <= start_errors + rx_count_start_error;
     // A frame cut by a link loss ends there, as the deframer drops it.
     if (!rst_rx_core_n || !fh_rx_link_up)
       framing = 0;
@@ -262,6 +309,7 @@ module tb_fh_link;
     if (fh_tx_word[23:16] == 8'hA5 && fh_tx_word[15:0] < MAX_FRAMES) begin
       int index;
       index = fh_tx_word[15:0];
+      frame_at_pins = index;
       excused[index] = excused[index] | fault_window;
       rx_pin_time[index] = $realtime + (1 + max_lane_words) * LINK_PERIOD;
       if (measure && frame_length[index] >= 48 && tx_write_time[index] > 0) begin
@@ -421,6 +469,25 @@ module tb_fh_link;
       expect_recovery(which == 0 ? "fh_rx reset" : which == 1 ? "RX core reset"
                       : which == 2 ? "TX core reset" : "fh_tx reset");
     end
+
+    // A damaged start word loses its frame alone and counts once
+    mark_phase();
+    measure = 0;
+    begin
+      int errors_before;
+      errors_before = start_errors;
+      damage_start = 1;
+      wait (!damage_start);
+      run_cycles(3000);
+      if (start_errors - errors_before != 1 || counted - phase_counted != 1)
+        fail($sformatf("damaged start word: %0d start errors and %0d counts, expected 1", start_errors - errors_before,
+                       counted - phase_counted));
+      if (missing - phase_missing != 1 || damaged != phase_damaged)
+        fail($sformatf("damaged start word: %0d frames missing and %0d damaged, expected frame %0d missing alone",
+                       missing - phase_missing, damaged - phase_damaged, damaged_frame));
+      $display("damaged start word: frame %0d lost, %0d start error", damaged_frame, start_errors - errors_before);
+    end
+    expect_clean("after the damaged start word", 2000);
 
     // Overflow: the RX core clock runs too slow for the link
     mark_phase();
