@@ -60,8 +60,8 @@ module fhc_fh_tx_link
   logic [1:0]      word_index;
   logic [1:0]      gap;
   logic            announce;          // the start word goes out
-  logic            sending;
-  logic            padding;           // the frame ran out of entries
+  logic            sending;           // frame words come from the head
+  logic            padding;           // zero words to the announced length
   logic            last_word;         // the frame word going out is its last
   logic [FH_START_LENGTH_BITS-1:0] words_left;   // frame words after the one going out
   logic [WORD-1:0] start_word;
@@ -78,24 +78,29 @@ module fhc_fh_tx_link
     endcase
   end
 
+  // Padding and the start word are states of their own, and discard is never set in them,
+  // so the head and the FIFO pop see only the sending and discard flags, as without start
+  // words.
   always_comb begin
     head_done = 1'b0;
     next_word = idle_counter == 0 ? '1 : '0;
-    if (announce) begin
-      next_word = start_word;
-    end else if (sending) begin
+    if (sending) begin
       next_word = '0;
-      if (head_valid && !padding) begin
+      if (head_valid) begin
         next_word = head_word;
-        head_done = head_at_last || last_word;
+        head_done = head_at_last;
       end
-    end else if (discard) begin
-      head_done = 1'b1;
+    end else begin
+      head_done = discard;
+      if (announce)
+        next_word = start_word;
+      else if (padding)
+        next_word = '0;
     end
   end
 
   // The head runs out, or its frame ends on another word than the start word announced.
-  assign mismatch = sending && !padding && (!head_valid || (head_at_last && head_end) != last_word);
+  assign mismatch = sending && (!head_valid || (head_at_last && head_end) != last_word);
 
   // START CONDITIONS
   // The level seen two cycles earlier counts entries behind the head then, and all of
@@ -107,12 +112,17 @@ module fhc_fh_tx_link
   logic       discarded_q;
   logic       discarded_before;
   logic       whole_frame;
+  logic       frame_ready;       // the head frame may start, as seen a cycle earlier
 
   assign whole_frame = head_end || end_queued;
   assign end_sent    = head_done && head_end;
-  assign begin_frame = trained && !sending && !announce && gap != 0 && head_valid && head_start
-                       && start_valid && !discarded_q && !discarded_before && (level_reached || whole_frame);
-  assign start_read  = begin_frame;
+  // The start conditions are registered a cycle ahead, and only the flags that can change
+  // in that cycle are taken again. The discard flags then cover three cycles since the level.
+  assign begin_frame = frame_ready && head_valid && start_valid && !discarded_q && !sending && !padding
+                       && !announce && gap != 0;
+  // The start word is taken at the begin and popped in the next cycle, which keeps the
+  // start conditions off the pop logic.
+  assign start_read  = announce;
 
   // The head loads whenever it is free, valid or not, to keep the FIFO flag off the
   // enable of its wide register.
@@ -127,7 +137,7 @@ module fhc_fh_tx_link
     if (!rst_n)
       discard <= 1'b0;
     else
-      discard <= trained && head_valid && !head_start && !sending && !announce && !discard;
+      discard <= trained && head_valid && !head_start && !sending && !padding && !announce && !discard;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,12 +145,14 @@ module fhc_fh_tx_link
       head_at_last <= 1'b0;
     else if (fifo_read)
       head_at_last <= fifo_data[4*WORD +: 2] == 2'd0;
-    else if (sending && head_valid && !padding && !head_done)
+    else if (sending && head_valid && !head_done)
       head_at_last <= word_index + 1'b1 == head_count;
   end
 
+  // The start word and its length follow the start FIFO outside frames, so that they hold
+  // the word that was there at the begin.
   always_ff @(posedge clk) begin
-    if (begin_frame)
+    if (!announce && !sending && !padding)
       start_word <= start_data;
   end
 
@@ -159,6 +171,7 @@ module fhc_fh_tx_link
       words_left       <= '0;
       level_q          <= '0;
       level_reached    <= 1'b0;
+      frame_ready      <= 1'b0;
       discarded_q      <= 1'b0;
       discarded_before <= 1'b0;
       underrun         <= 1'b0;
@@ -174,6 +187,8 @@ module fhc_fh_tx_link
       discarded_q      <= head_done && !sending;
 
       discarded_before <= discarded_q;
+      frame_ready      <= trained && head_valid && head_start && start_valid && !discarded_q
+                          && !discarded_before && (level_reached || whole_frame);
 
       if (!trained) begin
         training_left <= training_left - 1'b1;
@@ -184,11 +199,8 @@ module fhc_fh_tx_link
       end
 
       // A frame is its start word, then exactly the words that the start word announces.
-      if (begin_frame) begin
-        announce   <= 1'b1;
-        word_index <= '0;
-        words_left <= start_data[8 +: FH_START_LENGTH_BITS];
-      end
+      if (begin_frame)
+        announce <= 1'b1;
 
       if (announce) begin
         announce  <= 1'b0;
@@ -197,19 +209,28 @@ module fhc_fh_tx_link
         last_word <= words_left == '0;
       end
 
-      if (sending) begin
-        if (head_valid && !padding)
-          word_index <= head_done ? 2'd0 : word_index + 1'b1;
-        if (mismatch && !last_word)
-          padding <= 1'b1;
+      if (!sending)
+        word_index <= '0;
+      else if (head_valid)
+        word_index <= head_done ? 2'd0 : word_index + 1'b1;
+
+      // A frame that ran out of entries or ended early is padded, and one that is longer
+      // than announced is cut. The entries left over are then discarded as orphans.
+      if (sending || padding) begin
         words_left <= words_left - 1'b1;
         last_word  <= words_left == ONE_LEFT;
         if (last_word) begin
           sending <= 1'b0;
+          padding <= 1'b0;
           gap     <= '0;
+        end else if (mismatch) begin
+          sending <= 1'b0;
+          padding <= 1'b1;
         end
-      end else if (!announce && gap != 2'd2) begin
-        gap <= gap + 1'b1;
+      end else begin
+        words_left <= start_data[8 +: FH_START_LENGTH_BITS];
+        if (!announce && gap != 2'd2)
+          gap <= gap + 1'b1;
       end
     end
   end

@@ -91,6 +91,8 @@ module tb_dut (
   // is set while slot s of engine e holds a committed window with a real BF number.
   logic [31:0] probe_real_tags;
   logic        probe_dl_slip, probe_dl_acquired;
+  logic        probe_fh_rx_valid, probe_fh_rx_start;
+  logic [2:0]  probe_fh_rx_count;
 
   for (genvar e = 0; e < 8; e++) begin : g_tag_probe
     for (genvar s = 0; s < 4; s++) begin : g_slot
@@ -101,5 +103,8 @@ module tb_dut (
 
   assign probe_dl_slip = chip.timing.dl_slip;
   assign probe_dl_acquired = chip.timing.dl_acquired;
+  assign probe_fh_rx_valid = chip.fh_rx_valid;
+  assign probe_fh_rx_start = chip.fh_rx_start;
+  assign probe_fh_rx_count = chip.fh_rx_count;
 
 endmodule

@@ -34,6 +34,7 @@ module tb_fh_peer #(
   int      early_cycles = 0;       // or right after the previous frame if that ends later
   realtime early_sfd_time = 0;
   bit      idle_pattern = 0;       // scripted mode: lead-in frames carry idle words in their data
+  bit      split_sfd = 0;          // scripted mode: frames start at counter positions 3 and 2 in turn
 
   // EXPECTED UPLINK FRAMES
   logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
@@ -688,8 +689,11 @@ module tb_fh_peer #(
                    && $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)
                                    - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)
                                    + script_shift(script_next)
-                   && !(pattern_frame(script_next) && (counter + 1 + PATTERN_FIRST_WORD) % 4 != 1)) begin
-        // A pattern frame waits until its first pattern word falls on counter position 1
+                   && !(pattern_frame(script_next) && (counter + 1 + PATTERN_FIRST_WORD) % 4 != 1)
+                   && !(split_sfd && (counter + 1) % 4 != 3 - script_next % 2)) begin
+        // A pattern frame waits until its first pattern word falls on counter position 1.
+        // With split_sfd the first word of a frame waits for position 3 or 2, so that the
+        // chip's first RX entry of the frame ends before the SFD word.
         if (pattern_frame(script_next)) pattern_frames++;
         sending = script_next;
         send_count = script_count[sending];

@@ -244,8 +244,9 @@ module tb_top;
     if ($value$plusargs("radio_skew=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
     peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame"
-                    || scenario == "radio_tx_reset" || scenario == "fh_rx_pattern";
+                    || scenario == "radio_tx_reset" || scenario == "fh_rx_pattern" || scenario == "fh_rx_split_sfd";
     peer.idle_pattern = scenario == "fh_rx_pattern";
+    peer.split_sfd = scenario == "fh_rx_split_sfd";
   endtask
 
   // REGISTER ACCESS
@@ -785,6 +786,27 @@ module tb_top;
     exact_downlink_counters("with idle patterns in frame data");
   endtask
 
+  // Every frame starts at counter position 3 or 2, so the first RX entry of each frame holds
+  // one or two words and the SFD word comes in the next entry. Each must be committed.
+  int frame_starts = 0;
+  int split_starts = 0;
+
+  always @(posedge clk_core)
+    if (dut.probe_fh_rx_valid && dut.probe_fh_rx_start) begin
+      frame_starts++;
+      if (dut.probe_fh_rx_count <= 2) split_starts++;
+    end
+
+  task automatic fh_rx_split_sfd();
+    scripted_case();
+    if (frame_starts != peer.frames_sent || split_starts != peer.frames_sent)
+      fail($sformatf("%0d frames sent, %0d RX frame starts, %0d of them with the SFD in the next entry",
+                     peer.frames_sent, frame_starts, split_starts));
+    else
+      $display("%0d frames, each with its SFD word in the second RX entry", split_starts);
+    exact_downlink_counters("with every SFD in the second RX entry");
+  endtask
+
   // One frame sent far ahead of its SFD window. The deframer slips at its header, mutes
   // playout at once and clears every slot tag, and the frame acquires the downlink. The next
   // frame, still on the old schedule, slips it back, and playout is bit-exact again from
@@ -1181,7 +1203,8 @@ module tb_top;
       if (value < expected_dl[3] || value > expected_dl[3] + sequence_gap_allowance)
         fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
                        expected_dl[3] + sequence_gap_allowance));
-      if (scenario == "scripted" || scenario == "early_frame" || scenario == "fh_rx_pattern") begin
+      if (scenario == "scripted" || scenario == "early_frame" || scenario == "fh_rx_pattern"
+          || scenario == "fh_rx_split_sfd") begin
         if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
@@ -1327,6 +1350,7 @@ module tb_top;
       "radio_rx_slip": radio_rx_slip();
       "fh_rx_cut": fh_rx_cut();
       "fh_rx_pattern": fh_rx_pattern();
+      "fh_rx_split_sfd": fh_rx_split_sfd();
       "registers": registers();
       default: fail({"unknown scenario ", scenario});
     endcase
