@@ -261,6 +261,19 @@ it names another run.
        the window's two BFs muted and every other BF bit-exact). With late windows
        committed in a planted copy of the RTL it fails on ``LATE_FRAME``, ``SEQUENCE_GAP``
        and ``FRAMES_RX``
+   * - L-1
+     - A valid frame whose data holds an all-ones word at counter position 0 between zero
+       words (three zero words, all ones, three zero words) looks like an idle run longer
+       than three words. The fronthaul RX link half dropped four of its words, the frame
+       failed its FCS and took the next frame with it.
+     - high
+     - Every frame follows a start word with its length in link words and a CRC-8. The RX
+       link half passes exactly that many words whatever they hold, and a failing start
+       word counts on ``FH_RX_START_ERROR``. The segment cap stays 286 bytes.
+     - ``tb/top`` cases ``fh_rx_idle_pattern`` and ``fh_rx_split_sfd`` with exact
+       downlink counters, ``model/tests/test_model_links.py``, ``tb/unit/link`` frames with
+       idle-pattern runs and a damaged start word
+     - passes (both cases, every pattern and split frame committed, no counter off); before the fix ``fh_rx_idle_pattern`` read ``FCS_ERROR`` 1, ``HEADER_ERROR`` 1 and ``FRAMES_RX`` 48 of 50
 
 Radio TX bridge hazards
 =======================

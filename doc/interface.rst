@@ -144,7 +144,8 @@ Offset   Name                    Type  Description
 0x120    FH_RX_OVERFLOW          CNT
 0x124    FH_RX_ALIGN_ERROR       CNT
 0x128    FH_RX_LOST_CLOCK        CNT
-0x130    FH_TX_UNDERRUN          CNT
+0x12C    FH_RX_START_ERROR       CNT   word outside a frame that is neither idle nor a good start word, once per good start word
+0x130    FH_TX_UNDERRUN          CNT   frame padded or cut to the length of its start word
 0x134    FH_TX_DROP              CNT   frames dropped while the TX link is held or full
 0x140    FCS_ERROR               CNT
 0x144    HEADER_ERROR            CNT   header CRC failed or frame malformed

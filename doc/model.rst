@@ -188,9 +188,9 @@ CRC and FCS match as well.
 digits each) at the end of the case.
 
 ``fh_words.txt`` has one fronthaul link word per line (6 digits), as the uplink TX sends
-it. The stream starts with 256 idle words, and frame ``k`` starts at word
-``256 + floor(3125 k / 4)``, which is the nominal link time of one window (781.25 words).
-Word ``i`` of the file has idle counter ``i mod 4``. The launch time in the chip depends on
+it. The stream starts with idle words, and frame ``k`` starts at word
+``256 + floor(3125 k / 4)``, which is the nominal link time of one window (781.25 words),
+with its start word just before it. Word ``i`` of the file has idle counter ``i mod 4``. The launch time in the chip depends on
 the crossing, so a testbench compares the non-idle words in order and checks every idle
 word against its own counter, not the number of idle words.
 
@@ -204,8 +204,9 @@ Downlink
 --------
 
 ``fh_rx_words.txt`` is the fronthaul RX input in the format of ``fh_words.txt``. It holds
-the uplink frames on the same schedule, except that a lost frame of the case is replaced
-by idle words, and a corrupted frame has the last FCS byte inverted.
+the uplink frames on the same schedule, except that a lost frame of the case and its
+start word are replaced by idle words, and a corrupted frame has the last FCS byte
+inverted.
 
 ``dl_engine_out.txt`` has 128 lines per BF with the decompressor outputs (``eng_out_*``).
 

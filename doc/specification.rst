@@ -121,26 +121,69 @@ The fronthaul link carries 6 LVDS data lanes at 600 Mb/s and a forwarded clock, 
 the chip as a 24-bit word per 150 MHz word clock with the lane mapping of the radio link.
 Idle words and alignment follow the radio link rules with 6 lanes.
 
-The fronthaul RX alignment monitor counts a wrong idle only for an all-ones word between
-two zero words away from counter position 0. Eight of them without a correct position-0
-idle restart alignment, and so do 4,096 words without any position-0 idle, which a good
-link shows at least every 1,564 words. Position-0 words with some lanes at all ones are
-common in frame data and are not counted. An RX entry closes when it is full, at the third
-idle-looking word, or at the frame word that opens the next entry, and words past
-``fh_rx_count`` are undefined.
-
-Frame data can contain words that look exactly like idle words (a zero word at counter
-positions 1 to 3), so the fronthaul RX link half cannot drop every idle-looking word. It
-delivers up to three idle-looking words after frame data as words and treats a longer run
-as a gap. A frame word after two or more idle-looking words opens a new entry with
-``fh_rx_start``, and the deframer ignores ``fh_rx_start`` inside a frame because it knows
-the length from the header. An all-ones data word at position 0 between zero words can
-still form a run longer than three and lose words, which the frame's FCS then catches.
-
 Frames are byte-striped. Byte ``i`` of a frame, counted from the first preamble byte,
 goes to word ``floor(i/3)`` bits ``[23-8(i mod 3) -: 8]``, so the first byte occupies the
-upper bits. A frame starts on a word boundary. Unused bytes of its last word are zero. At
-least two idle words separate frames.
+upper bits. Unused bytes of its last word are zero. Every frame follows a start word that
+gives its length in link words, and at least two idle words separate the last word of a
+frame from the next start word.
+
+Start word
+----------
+
+=========  ======  ===========================================================
+Bits       Width   Field
+=========  ======  ===========================================================
+[23:18]    6       sync pattern ``0x2D``
+[17:8]     10      frame words less one, so a frame has 1 to 1,024 words
+[7:0]      8       CRC-8 over bits [23:8], polynomial 0x07, initial value 0, MSB first
+=========  ======  ===========================================================
+
+The sync pattern holds both ones and zeros, so a start word is never all ones or all
+zeros and cannot be taken for an idle word at any counter position.
+
+The TX link half sends the start word and then exactly the words it announces. The TX core
+half computes the length as ``ceil((46 + sum of ceil(L/8)) / 3)`` words from the eight
+segment lengths ``L`` in frame bytes 28 to 39, which lie in entries 2 and 3 of the frame.
+A frame whose entries run out or end before that count is padded with zero words to it,
+and a longer one is cut at it. Either counts one ``FH_TX_UNDERRUN``, and the entries left
+over are discarded. A reset of either side of the TX FIFO also empties the link half's
+head entry, so that a frame being sent is padded to its length.
+
+Receiving
+---------
+
+Outside a frame the RX link half takes every all-zero and all-ones word as an idle word,
+whatever its counter position, and any other word must be a start word. A word whose sync
+pattern and CRC match opens a frame, and exactly the announced number of words that follow
+go to the FIFO as frame data, whatever they hold. Frame data that looks like idle words,
+in phase or not, is therefore never lost. The link half is outside a frame again after the
+last frame word and after every alignment.
+
+A word outside a frame that fails the start check counts one ``FH_RX_START_ERROR``, and
+the words up to the next two consecutive idle words (idle at their counter positions) are
+dropped. A start error counts only if a good start word has come since the last alignment
+and since the last start error. A damaged start word therefore counts once, although the
+dropped frame data after it can fail the check again, and a lock that comes up inside frame
+data counts nothing. The frame of a damaged start word is lost whole, and the deframer sees
+none of it.
+
+The alignment monitor checks words outside frames only. There every all-ones word away
+from counter position 0 and every all-zero word at position 0 is a wrong idle, and eight
+of them without a position-0 idle between them restart alignment. The gap after a capped
+frame moves by one or two counter positions from window to window, so a good link shows a
+position-0 idle at least every three windows (2,343 words). 4,096 words without one also
+restart alignment, which catches a lane slip that shows only mixed words.
+
+RX entries
+----------
+
+Only frame words enter the RX FIFO. An entry holds the frame words of one group of four
+counter positions, so it closes at counter position 3 or at the last word of its frame.
+``fh_rx_start`` marks the entry that holds the first word of a frame, and that entry has
+one to four words, depending on the counter position of the first word. A frame that
+starts at position 2 or 3 therefore has its SFD word (frame word 2) in its second entry.
+An entry never holds words of two frames, and because frames are separated by at least
+three words, the FIFO takes at most one entry every four words.
 
 Frame layout
 ------------
@@ -176,22 +219,24 @@ Bytes    Bits   Field
 18-19    16     header CRC, CRC-16/CCITT-FALSE (polynomial 0x1021, initial 0xFFFF) over bytes 0-17
 =======  =====  ==============================================================
 
-The receiver needs the segment lengths to know where the frame ends, because the link
-has no end-of-frame marker. A header whose CRC fails is dropped together with all words
-up to the next two idle words, and counted.
+The deframer takes the frame length from the segment lengths. A header whose CRC fails
+is counted, and the rest of its frame is dropped up to the next ``fh_rx_start``.
 
 Frame budget and segment cap
 ----------------------------
 
 A window lasts 256 core cycles, which is 781.25 fronthaul words at nominal rates. With the
 link clock up to 100 ppm slow against the core, it is 781.17 words, so we budget 781 whole
-words per window. Two of them are the minimum idle gap, which leaves 2,337 bytes for a
-frame. The frame overhead is 46 bytes, so 2,291 bytes remain for eight segments. Each
-segment is capped at 286 bytes, which is a cap of 2,288 bits per engine per window (1.19
-times the ratio-2 target of 1,920 bits per window).
+words per window. Two of them are the minimum idle gap and one is the start word, which
+leaves 778 words or 2,334 bytes for a frame. The frame overhead is 46 bytes, so 2,288
+bytes remain for eight segments. Each segment is capped at 286 bytes, which is a cap of
+2,288 bits per engine per window (1.19 times the ratio-2 target of 1,920 bits per window).
+Without the start word the cap would still be 286 bytes (2,291 bytes over eight), so the
+start word costs no segment bits.
 
-A frame at the cap is 2,334 bytes or 778 words, so frames never back up on the link, even
-with the link 100 ppm slow.
+A frame at the cap is 2,334 bytes or exactly 778 words. With its start word and two idle
+words it fills the 781-word budget, so frames never back up on the link, even with the
+link 100 ppm slow.
 
 Engine bitstream
 ================
@@ -529,12 +574,14 @@ Each committed window is checked against the downlink timing:
   playout point, once per window while the downlink plays, including a window that
   follows the last frame a peer sent.
 
-The deframer opens a frame at ``fh_rx_start`` only when no frame that began with a
-preamble is open, or when all words of the open frame are in. A frame that did not begin
-with a preamble and SFD in bytes 0 to 7 of its first entry is cut by any start and counted
-as a header error, and so is a frame cut by link loss. A frame cut without link loss fails
-its FCS and takes the next frame with it, as in the model. The SFD arrival is stamped with
-the cycle in which the entry holding frame word 2 leaves the RX FIFO.
+The deframer opens a frame at every ``fh_rx_start``, which marks exactly the first word
+of every frame. A start that comes before all words of the open frame are in means that
+words were lost on the way (an RX FIFO overflow, or a start word whose length disagrees
+with the header). The open frame is then given up and counted as a header error, as is a
+frame cut by link loss, and the new frame is received as usual. A frame cut before four of
+its words are in is dropped without a count of its own. The SFD arrival is stamped with the
+cycle in which the entry holding frame word 2 leaves the RX FIFO, which is the first or the
+second entry of the frame.
 
 The deframer relies on two properties of the fronthaul RX bridge. ``fh_rx_count`` is 1 to
 4 whenever ``fh_rx_valid`` is high, and ``fh_rx_link_up`` stays low for at least two core
@@ -1131,8 +1178,10 @@ From                   To                  Kind                            Max r
 radio_rx               core                Gray-coded FIFO, 37 x 16,       one radio_rx period
                                            beat RAM 32 x 120
 core                   radio_tx            Gray-coded FIFO, 4 x 44 x 16    one radio_tx period
-fh_rx                  core                Gray-coded FIFO, 4 x 24 x 16    one fh_rx period
-core                   fh_tx               Gray-coded FIFO, 4 x 24 x 16    one fh_tx period
+fh_rx                  core                Gray-coded FIFO, 4 x 24 x 16,   one fh_rx period
+                                           start error count (3-bit Gray)
+core                   fh_tx               Gray-coded FIFO, 4 x 24 x 16,   one fh_tx period
+                                           start words 24 x 16
 radio_rx, fh_rx        core                toggle monitor, two-flop sync   one core period
 core                   link domains        reset, async set, sync clear    one link period
 mgmt                   core                request and acknowledge         one core period
@@ -1243,6 +1292,7 @@ Radio RX beat RAM           32 x 120        see below                 120 bits p
 Radio TX FIFO               16 x 180        see below                 176 > 134.3 bits
 Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
 Fronthaul FIFO              16 x 103        see below                 96 > 73.2 bits
+Fronthaul TX start words    16 x 24         one per frame queued      one per frame
 Decompressor input buffer   2 x 128 x 36    4 windows                 72 bits per cycle,
                                                                       two engines a cycle
 Management request queue    4,096 x 8       2 frames of 1,518 bytes   1 byte per eth_rx cycle
@@ -1368,8 +1418,10 @@ fh_tx_frame_end         1      the entry ends a frame
 
 The TX link halves start sending a BF or a frame only when 12 entries of it, or all of
 it, are queued, because the core side fills the FIFO slightly slower than the link drains
-it. After a frame the link half sends at least two idle words. An underrun inside a BF or
-frame is counted.
+it. A frame also waits for its start word, which the core half computes from entries 2 and
+3 and passes through a FIFO of its own. Every entry of a frame but its last must therefore
+hold four words, as the framer's entries do. After a frame the link half sends at least
+two idle words. An underrun inside a BF or frame is counted.
 
 Fronthaul RX bridge to deframer
 -------------------------------
@@ -1377,10 +1429,10 @@ Fronthaul RX bridge to deframer
 ======================  =====  =========================================================
 Signal                  Width  Meaning
 ======================  =====  =========================================================
-fh_rx_valid             1      an entry of 1 to 4 non-idle words
+fh_rx_valid             1      an entry of 1 to 4 frame words
 fh_rx_count             3      number of words
 fh_rx_words             96     first word in ``[95:72]``
-fh_rx_start             1      the first word follows at least one idle word
+fh_rx_start             1      the first word is the first word of a frame
 fh_rx_link_up           1      lanes aligned and clock present
 ======================  =====  =========================================================
 
@@ -1445,6 +1497,8 @@ dl_marker               1      pulse from the bridge: the marker was written to 
 
 Each bridge also reports its counters as increment pulses (overflow, underrun, BF slip,
 error word, alignment error, lost clock) and its ``link_up`` state to the register block.
+The fronthaul RX start errors come as a count of 0 to 3 per cycle, because a start error
+can follow the previous one after three link words.
 
 Management unit to trace unit
 -----------------------------

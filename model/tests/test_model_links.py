@@ -122,6 +122,18 @@ def test_a_damaged_start_word_drops_its_frame_only(model, iq):
     assert parsed == frames[1:]
 
 
+def test_a_damaged_start_word_counts_once_over_idle_looking_data(model):
+    # The dropped frame holds idle runs, so its data leaves the drop state and fails the
+    # start check again, which must not count
+    frames = [pattern_frame(model, k) for k in range(8)]
+    stream = model.links.fronthaul_words(frames)
+    start = 256 + (3125 * 2) // 4
+    stream[start - 1] ^= np.uint64(1 << 20)
+    parsed, errors = model.links.parse_fronthaul_words(stream)
+    assert errors == 1
+    assert parsed == frames[:2] + frames[3:]
+
+
 def test_start_word_length_field(model):
     for count in (1, 16, 778, 1024):
         word = model.links.start_word(count)

@@ -69,7 +69,7 @@ the four seeds of `e1c312d` before the last RTL changes.
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 463.3 to 464.7, downlink 552.2 to 553.7 cycles at the pins | CI run |
 | Lost frame damages only its symbol | met in `frame_loss` and the model tests | CI run |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`) and fronthaul RX (`fh_rx_cut`, a frame cut by the stop), and in the link unit test | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model and the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`) | CI run, `runs/formal/model_check.md` |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
@@ -122,9 +122,13 @@ Each item says why it is open.
    frame's verdict with the next frame's header. The rule that a commit sets its slot's tag
    only while its frame is the last one whose header cleared the slot is therefore checked
    in simulation only (`dup_bad_fcs`), and no pipeline model of the deframer was written.
-8. **Fronthaul RX idle-looking words.** An all-ones data word at counter position 0
-   between zero words can form an idle-looking run longer than three words and lose
-   words. The frame's FCS catches it, and the frame is counted.
+8. **Fronthaul RX after a cut in the peer's transmitter.** A frame that the peer's
+   transmitter cuts, by its own reset, is completed from the training idles that follow,
+   up to the length in its start word. A long frame cut early can run past the 256
+   training words and take the next start word with it, so one more frame is lost, and
+   the link recovers at the next idle gap or after 4,096 words without a position-0 idle.
+   The chip's clock-loss reset clears the RX state, so `fh_rx_cut` does not show this,
+   and no case resets the peer's transmitter alone.
 9. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
@@ -139,8 +143,7 @@ Each item says why it is open.
     level and a separate FPGA-top smoke test.
 12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
     reads the overflow counters instead), and cases for the coverage gaps listed in
-    `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow, an SFD split across
-    two entries). The side-by-side benches that showed each cut unit equal
+    `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow). The side-by-side benches that showed each cut unit equal
     to its earlier version cycle for cycle were run outside the repository and are not
     committed.
 13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
