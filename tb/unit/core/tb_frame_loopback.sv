@@ -12,7 +12,7 @@ module tb_frame_loopback;
   localparam int FCS_WINDOW = 13;       // last FCS byte inverted
   localparam int HEADER_WINDOW = 17;    // metadata bit flipped
   localparam int LATE_WINDOW = 21;      // playout point moved before its commit
-  localparam int TRUNCATE_WINDOW = 25;  // cut after 40 words, so it takes window 26 with it
+  localparam int TRUNCATE_WINDOW = 25;  // cut after 40 words, and cut off by the start of window 26
   localparam int ZERO_WINDOW = 5;       // segments of engines 2 and 5 open with zero bytes
 
   // SEGMENT CONTENT
@@ -250,16 +250,13 @@ module tb_frame_loopback;
 
   // RX SIDE WITH IMPAIRMENTS
   // Entries of 1 to 4 words, never spanning two frames, faster than the link on average.
-  // As in the link half, a word after two zero words opens an entry with the start flag,
-  // also inside a frame, where the deframer must ignore it.
+  // As in the link half, the start flag marks the first word of every frame and nothing else.
   logic        fh_rx_valid, fh_rx_start;
   logic [2:0]  fh_rx_count;
   logic [95:0] fh_rx_words;
   int          rx_frame = -1;
   int          rx_word_in_frame;
   bit          rx_skip;
-  int          rx_zero_run = 0;
-  int          inner_starts = 0;
 
   always @(posedge clk) begin
     fh_rx_valid <= 1'b0;
@@ -267,7 +264,7 @@ module tb_frame_loopback;
     if (rst_n && rx_queue.size() != 0 && ($urandom % 16) != 0) begin
       int want, taken;
       logic [95:0] words;
-      logic start, inner;
+      logic start;
       want = ($urandom % 4 == 0) ? 1 + $urandom % 4 : 4;
       taken = 0;
       words = {$urandom, $urandom, $urandom};   // stale words past the count
@@ -275,11 +272,9 @@ module tb_frame_loopback;
       while (taken < want && rx_queue.size() != 0) begin
         int unsigned word;
         word = rx_queue[0];
-        if ((word[24] || (rx_zero_run >= 2 && word[23:0] != 0)) && taken != 0)
+        if (word[24] && taken != 0)
           break;
         void'(rx_queue.pop_front());
-        inner = !word[24] && rx_zero_run >= 2 && word[23:0] != 0;
-        rx_zero_run = (word[23:0] == 0) ? rx_zero_run + 1 : 0;
         if (word[24]) begin
           rx_frame++;
           rx_word_in_frame = 0;
@@ -294,10 +289,6 @@ module tb_frame_loopback;
           rx_skip = 1;
         rx_word_in_frame++;
         if (!rx_skip) begin
-          if (inner) begin
-            start = 1'b1;
-            inner_starts++;
-          end
           words[95-24*taken -: 24] = word[23:0];
           taken++;
         end
@@ -439,14 +430,13 @@ module tb_frame_loopback;
     rst_n = 1'b1;
     repeat (256 * (NUM_WINDOWS + 4)) @(posedge clk);
 
-    $display("frames on link %0d, format errors %0d, underruns %0d, starts inside frames %0d", frames_seen,
-             format_errors, underruns, inner_starts);
+    $display("frames on link %0d, format errors %0d, underruns %0d", frames_seen, format_errors, underruns);
     $display("commits %0d, commit errors %0d, good %0d, fcs %0d, header %0d, gap %0d, late %0d, overflow %0d",
              commits, commit_errors, count_good, count_fcs, count_header, count_gap, count_late, count_overflow);
     for (int w = 0; w < NUM_WINDOWS; w++) begin
       bit expect_commit;
       expect_commit = !(w == DROP_WINDOW || w == FCS_WINDOW || w == HEADER_WINDOW ||
-                        w == LATE_WINDOW || w == TRUNCATE_WINDOW || w == TRUNCATE_WINDOW + 1) &&
+                        w == LATE_WINDOW || w == TRUNCATE_WINDOW) &&
                       w < NUM_WINDOWS - 1;
       if (w < NUM_WINDOWS - 1 && committed[w] != expect_commit) begin
         $display("window %0d committed %0d, expected %0d", w, committed[w], expect_commit);
@@ -457,9 +447,8 @@ module tb_frame_loopback;
     if (format_errors != 0) failures++;
     if (underruns != 0) failures++;
     if (commit_errors != 0) failures++;
-    if (inner_starts == 0) failures++;
-    if (count_fcs != 2) failures++;
-    if (count_header != 1) failures++;
+    if (count_fcs != 1) failures++;
+    if (count_header != 2) failures++;  // the metadata bit and the cut frame
     if (count_gap != 5) failures++;     // after each lost, corrupt, late or cut frame
     if (count_late != 1) failures++;
     if (count_overflow != 0) failures++;
