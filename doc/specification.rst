@@ -167,9 +167,11 @@ dropped frame data after it can fail the check again, and a lock that comes up i
 data counts nothing. The frame of a damaged start word is lost whole, and the deframer sees
 none of it.
 
-The alignment monitor checks words outside frames only. There every all-ones word away
+The alignment monitor never checks frame words. Between frames every all-ones word away
 from counter position 0 and every all-zero word at position 0 is a wrong idle, and eight
-of them without a position-0 idle between them restart alignment. The gap after a capped
+of them without a position-0 idle between them restart alignment. Words dropped after a
+start error are not checked for wrong idles, but a position-0 idle among them still
+counts as one. The gap after a capped
 frame moves by one or two counter positions from window to window, so a good link shows a
 position-0 idle at least every three windows (2,343 words). 4,096 words without one also
 restart alignment, which catches a lane slip that shows only mixed words.
