@@ -485,7 +485,7 @@ module fhc_framer
   assign fh_tx_valid = queue_used != 5'd0;
   assign fh_tx_words = queue_words[queue_head];
   assign fh_tx_count = queue_count[queue_head];
-  assign fh_tx_frame_start = queue_start[queue_head];
+  assign fh_tx_frame_start = fh_tx_valid && queue_start[queue_head];
   assign fh_tx_frame_end = queue_end[queue_head];
   assign frame_start_accepted = queue_pop && queue_start[queue_head];
   assign frame_bf_number = queue_bf_number[queue_head];
