@@ -37,12 +37,14 @@ python3 "$root/flow/gated_clock.py" "$out/elaborated.json" "$out/ungated.json" \
   --top "$top" --report "$out/gated_clock.rpt"
 
 # MAP
-# Buffers of 128 words or more go to EBR, as the memory plan has them.
+# Buffers of 128 words or more go to EBR, as the memory plan has them. NETLIST names an
+# extra Verilog copy of the mapped netlist for simulation.
 yosys -q -l "$out/synth.log" -p "
   read_json $out/ungated.json
   setattr -set ram_style \"block\" t:\$mem_v2 r:SIZE>=128 %i r:WR_PORTS>=1 %i
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/utilization.rpt stat
+  ${NETLIST:+write_verilog -noattr $NETLIST}
 "
 
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_DPR16X4|CCU2C|EHXPLLL" "$out/utilization.rpt" || true
