@@ -2,7 +2,7 @@ PYTHON ?= python3
 BUILD  ?= build
 
 .PHONY: test test-quick pkg-check lint primitives pins model-tests unit-tests top-short synth pack \
-        full evm model equiv mutants top-slot top-directed clean
+        full evm model equiv mutants top-slot top-directed netlist-engines netlist-smoke netlist-plant clean
 
 # CI entry point: every check side by side, logs in build/ci
 test:
@@ -56,12 +56,21 @@ pack:
 mutants:
 	$(PYTHON) tools/mutate.py run
 
+netlist-engines:
+	tb/netlist/run.sh engines short
+
 # Outside CI
 equiv:
 	$(PYTHON) flow/equiv_gated_clock.py --top fhc_compressor
 
 full:
 	flow/full.sh
+
+netlist-smoke:
+	tb/netlist/run.sh chip short
+
+netlist-plant:
+	tb/netlist/run.sh engines short --plant
 
 evm:
 	cd model && $(PYTHON) run_evm.py

@@ -33,6 +33,7 @@ CHECKS = {
     "fpga-smoke": "tb/fpga/run.sh",
     "top-short": "tb/top/run.sh short",
     "reset-x": "tb/unit/reset/run.sh",
+    "netlist-engines": "tb/netlist/run.sh engines short",
     "synth-pack": "flow/synth.sh && flow/pnr.sh --pack-only",
     "mutants": f"{PY} tools/mutate.py run",
 }
