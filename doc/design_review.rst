@@ -274,6 +274,18 @@ it names another run.
        downlink counters, ``model/tests/test_model_links.py``, ``tb/unit/link`` frames with
        idle-pattern runs and a damaged start word
      - passes (both cases, every pattern and split frame committed, no counter off); before the fix ``fh_rx_idle_pattern`` read ``FCS_ERROR`` 1, ``HEADER_ERROR`` 1 and ``FRAMES_RX`` 48 of 50
+   * - V-1
+     - ``LAUNCH_OFFSET`` stored any value in bits 9:0. At 0 to 2 the send may read a
+       staging word in the cycle the copy writes it, and a write of ``0xFFFFFFFF``,
+       stored as 1,023, let descriptors be overwritten before their frames went out, so
+       ``registers`` timed out with 164 of 550 frames checked.
+     - medium
+     - The register stores 3 for any write below 3 and 200 for any write above 200, and
+       reads back the stored value.
+     - ``tb/top`` case ``registers`` (writes of 0, 2, 201 and ``0xFFFFFFFF`` read back 3,
+       3, 200 and 200, and the frames after each write launch 256 cycles apart at the
+       stored offset), ``tb/unit/core`` bench ``tb_core_timing``
+     - passes (``registers``, ``tb/unit/core``); failed on the design before the change
 
 Radio TX bridge hazards
 =======================

@@ -115,7 +115,7 @@ Offset   Name                    Type  Description
 =======  ======================  ====  ==============================================
 0x000    ID                      RO    ``0x46484301``
 0x004    CONTROL                 RW    bit 0: ratio select (0 for ratio 2, 1 for ratio 4)
-0x008    LAUNCH_OFFSET           RW    bits 9:0, default 32 core cycles, supported range 3 to 200
+0x008    LAUNCH_OFFSET           RW    bits 7:0, default 32 core cycles, range 3 to 200. A write of a 32-bit value below 3 stores 3, one above 200 stores 200, and the read returns the stored value
 0x00C    PLAYOUT_OFFSET          RW    bits 11:0, default 384 core cycles
 0x010    AXC_STEP_OFFSET0..7     RW    register ``i`` at ``0x010 + 4i`` holds AxC ``8i+m`` in bits ``[3m+2:3m]``, two's complement, default 0
 0x030    MAC_DST_HI              RW    bits 15:0, destination MAC bytes 0-1, default ``0x0200``
@@ -196,7 +196,7 @@ ALARM set and write-one-to-clear together       the alarm stays set
 Latency sample and LATENCY_CLEAR together       minimum, maximum and last take the sample
 CONTROL written mid-symbol                      ratio takes effect at the next symbol start
 AXC_STEP_OFFSET written mid-symbol              takes effect at the next symbol start
-LAUNCH_OFFSET written                           applies from the next window that closes
+LAUNCH_OFFSET written                           the value, clamped to 3 to 200, applies from the next window that closes
 PLAYOUT_OFFSET written                          applies at the next downlink acquisition
 Register access while core is in reset          ends with ``reg_error``
 Test access port and access engine together     the master that did not have the previous access first
@@ -210,5 +210,5 @@ Deframer and playout on one window slot         the deframer writes only slots n
 Frame outside the 64-cycle SFD window           slip, every slot tag cleared at once by ``dfr_slip``, playout muted at once
 Smoothing RAM write and framer read             on different slots, the ring keeps them apart
 Sample buffer write and read on one bank        never in the same cycle on one address, by the read phase
-Framer staging write and send read              apart for LAUNCH_OFFSET of 3 or more; at 0 to 2 the read can meet the write
+Framer staging write and send read              always apart, because LAUNCH_OFFSET never holds less than 3
 ==============================================  =============================================

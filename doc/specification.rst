@@ -524,10 +524,14 @@ starts at window close, so it stays ahead of the 73.24 bits per cycle that the l
 drains. Frame ``k`` is still being sent for up to 256 cycles after launch while the engine
 writes window ``k+1`` and starts ``k+2``, so the ring needs at least three slots.
 
-``LAUNCH_OFFSET`` is supported from 3 to 200 cycles, and the register does not clamp it.
-Below 3 the send can read a staging word in the cycle the copy writes it, which the SRAM
-leaves undefined. Above about 250 cycles, or after long link stalls, the descriptor of
-frame ``k+2`` overwrites that of frame ``k`` before it is sent.
+The register holds ``LAUNCH_OFFSET`` between 3 and 200 cycles and stores the nearest
+limit for any other value. Below 3 the send could read a staging word in the cycle the
+copy writes it, which the SRAM leaves undefined, and above about 250 cycles, or after long
+link stalls, the descriptor of frame ``k+2`` would overwrite that of frame ``k`` before it
+is sent. Below about 26 cycles the header waits for the copy of engine 0 and the TX link
+half for its start level, so at 3 the SFD reaches the pins about 24 cycles later than the
+offset says (an uplink latency of about 457 cycles), although the launch and
+``UL_LATENCY`` follow the offset.
 
 Downlink data path
 ==================

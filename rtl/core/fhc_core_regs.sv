@@ -41,6 +41,8 @@ module fhc_core_regs
 
   localparam logic [31:0] ID_VALUE = 32'h46484301;
   localparam int NUM_COUNTERS = 30;
+  localparam int LAUNCH_OFFSET_LOW = 3;
+  localparam int LAUNCH_OFFSET_HIGH = 200;
 
   // Counter 0-7 are SMOOTH_OVERFLOW0..7 at 0x080, 8 onward the link and frame counters.
   function automatic int counter_index(logic [9:0] word_address);
@@ -80,11 +82,24 @@ module fhc_core_regs
   assign write_strobe = access_valid && access_write;
   assign write_word = {access_address, 2'b00};
 
+  // Outside this range the framer can read a staging word as it is written or lose a
+  // descriptor, so a write beyond a limit stores the limit.
+  function automatic logic [7:0] launch_clamp(logic [31:0] value);
+    if (value < 32'(LAUNCH_OFFSET_LOW))
+      return 8'(LAUNCH_OFFSET_LOW);
+    if (value > 32'(LAUNCH_OFFSET_HIGH))
+      return 8'(LAUNCH_OFFSET_HIGH);
+    return value[7:0];
+  endfunction
+
+  logic [7:0] launch_stored;
+  assign launch_offset = {2'b00, launch_stored};
+
   // CONTROL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio_select <= 1'b0;
-      launch_offset <= 10'(LAUNCH_OFFSET_DEFAULT);
+      launch_stored <= 8'(LAUNCH_OFFSET_DEFAULT);
       playout_offset <= 12'(PLAYOUT_OFFSET_DEFAULT);
       axc_step_offset <= '0;
       mac_dst <= 48'h020000000002;
@@ -92,7 +107,7 @@ module fhc_core_regs
     end else if (write_strobe) begin
       case (write_word)
         12'h004: ratio_select <= access_wdata[0];
-        12'h008: launch_offset <= access_wdata[9:0];
+        12'h008: launch_stored <= launch_clamp(access_wdata);
         12'h00C: playout_offset <= access_wdata[11:0];
         12'h030: mac_dst[47:32] <= access_wdata[15:0];
         12'h034: mac_dst[31:0] <= access_wdata;
@@ -220,7 +235,7 @@ module fhc_core_regs
         case (word)
           12'h000: value = ID_VALUE;
           12'h004: value = {31'd0, ratio_select};
-          12'h008: value = {22'd0, launch_offset};
+          12'h008: value = {24'd0, launch_stored};
           12'h00C: value = {20'd0, playout_offset};
           12'h030: value = {16'd0, mac_dst[47:32]};
           12'h034: value = mac_dst[31:0];

@@ -280,6 +280,7 @@ module tb_top;
   real ul_min = 1.0e9, ul_max = -1.0e9, dl_min = 1.0e9, dl_max = -1.0e9;
   int  ul_count = 0, dl_count = 0;
   bit  latency_compare = 1;
+  bit  spread_paused = 0;      // frames and windows while a scenario sweeps LAUNCH_OFFSET
 
   function automatic bit in_case(input int bfn);
     return ((bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME) < num_bf;
@@ -305,9 +306,11 @@ module tb_top;
       bfn = peer.last_tx_bfn;
       if (!in_case(bfn) || !comparing(bfn) || radio.marker_time[bfn] == 0) continue;
       cycles = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD;
-      ul_count++;
-      if (cycles < ul_min) ul_min = cycles;
-      if (cycles > ul_max) ul_max = cycles;
+      if (!spread_paused) begin
+        ul_count++;
+        if (cycles < ul_min) ul_min = cycles;
+        if (cycles > ul_max) ul_max = cycles;
+      end
       if (cycles > LATENCY_LIMIT) fail($sformatf("uplink latency of BF %0d is %.1f cycles", bfn, cycles));
       if (latency_compare) begin
         bus_read(REG_UL_LATENCY_LAST, value);
@@ -331,9 +334,11 @@ module tb_top;
       bfn = radio.last_tx_bfn;
       if (bfn < 0 || bfn % 2 != 0 || !in_case(bfn) || !comparing(bfn) || peer.rx_sfd_time[bfn] == 0) continue;
       cycles = (radio.tx_marker_time[bfn] - peer.rx_sfd_time[bfn]) / CORE_PERIOD;
-      dl_count++;
-      if (cycles < dl_min) dl_min = cycles;
-      if (cycles > dl_max) dl_max = cycles;
+      if (!spread_paused) begin
+        dl_count++;
+        if (cycles < dl_min) dl_min = cycles;
+        if (cycles > dl_max) dl_max = cycles;
+      end
       if (cycles > LATENCY_LIMIT) fail($sformatf("downlink latency of BF %0d is %.1f cycles", bfn, cycles));
       if (latency_compare) begin
         bus_read(REG_DL_LATENCY_LAST, value);
@@ -1104,6 +1109,72 @@ module tb_top;
     end
   endtask
 
+  // LAUNCH_OFFSET outside 3 to 200 is stored clamped, and the framer launches at the
+  // stored offset. Each write is checked on two consecutive frames that come from windows
+  // closed after it and no longer wait behind a frame launched at a longer offset.
+  // UL_LATENCY_LAST follows the launch at every offset, while the pins follow it only from
+  // about 30 cycles, below which the first segment copy and the TX link's start level hold
+  // the SFD back, and the SFD then moves with the link word phase, so frame spacing is
+  // allowed 3 cycles.
+  task automatic launch_offset_steps(input logic [31:0] written [], input logic [31:0] stored [],
+                                     input int settle);
+    logic [31:0] value;
+    real pin_base, register_base, latency, spacing;
+    int n, bfn, previous_bfn;
+    n = peer.frames_seen;
+    while (!(peer.frames_seen > n)) @(posedge clk_core);
+    bfn = peer.last_tx_bfn;
+    bus_read(REG_LAUNCH_OFFSET, value);
+    pin_base = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD - value;
+    register_base = -1.0 * value;
+    bus_read(REG_UL_LATENCY_LAST, value);
+    register_base += value;
+    foreach (written[i]) begin
+      bus_write(REG_LAUNCH_OFFSET, written[i]);
+      bus_read(REG_LAUNCH_OFFSET, value);
+      if (value !== stored[i])
+        fail($sformatf("LAUNCH_OFFSET write of %0d reads back %0d, expected %0d", written[i], value, stored[i]));
+      n = peer.frames_seen;
+      while (!(peer.frames_seen >= n + settle)) @(posedge clk_core);
+      previous_bfn = peer.last_tx_bfn;
+      while (!(peer.frames_seen >= n + settle + 1)) @(posedge clk_core);
+      bfn = peer.last_tx_bfn;
+      bus_read(REG_UL_LATENCY_LAST, value);
+      latency = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD;
+      spacing = (peer.tx_sfd_time[bfn] - peer.tx_sfd_time[previous_bfn]) / CORE_PERIOD;
+      $display("LAUNCH_OFFSET write of %0d reads %0d: UL_LATENCY_LAST %0d, frame of BF %0d at %.1f cycles, %.1f after the one before",
+               written[i], stored[i], value, bfn, latency, spacing);
+      if (bfn != bf_add(previous_bfn, 2) || spacing > 2 * BF_PERIOD / CORE_PERIOD + 3
+          || spacing < 2 * BF_PERIOD / CORE_PERIOD - 3)
+        fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d %.1f cycles after the frame of BF %0d", stored[i], bfn,
+                       spacing, previous_bfn));
+      if (value > register_base + stored[i] + 1 || value + 1 < register_base + stored[i])
+        fail($sformatf("LAUNCH_OFFSET %0d: UL_LATENCY_LAST %0d, expected %.0f", stored[i], value,
+                       register_base + stored[i]));
+      if (stored[i] >= 40 && (latency > pin_base + stored[i] + 3 || latency < pin_base + stored[i] - 3))
+        fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d at %.1f cycles at the pins, expected %.1f", stored[i],
+                       bfn, latency, pin_base + stored[i]));
+    end
+  endtask
+
+  // The writes that store 3 leave the pins within the downlink's SFD window, because the
+  // peer loops the frames back. The writes that store 200 would slip the downlink, so
+  // they come after the final checks, on the frames of the zero BFs that follow the case.
+  task automatic launch_offset_low();
+    latency_compare = 0;
+    spread_paused = 1;
+    launch_offset_steps('{32'd0, 32'd2, 32'(launch_offset + 40)}, '{32'd3, 32'd3, 32'(launch_offset + 40)}, 7);
+    bus_write(REG_LATENCY_CLEAR, 32'h0);
+    n_frames_wait(1);
+    spread_paused = 0;
+    latency_compare = 1;
+  endtask
+
+  task automatic n_frames_wait(input int count);
+    int n = peer.frames_seen;
+    while (!(peer.frames_seen >= n + count)) @(posedge clk_core);
+  endtask
+
   task automatic registers();
     logic [31:0] value, low, high, last;
     int n, marker;
@@ -1168,6 +1239,8 @@ module tb_top;
       fail($sformatf("uplink latency after LATENCY_CLEAR and one frame: MIN %0d MAX %0d LAST %0d, MIN before %0d",
                      value, high, last, low));
     else $display("uplink latency after LATENCY_CLEAR and one frame: %0d, minimum before %0d", last, low);
+
+    launch_offset_low();
 
     // Segment lengths, once in each of two spans of 256 windows
     segment_bits_check(300);
@@ -1356,6 +1429,8 @@ module tb_top;
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
     final_checks();
+    if (scenario == "registers")
+      launch_offset_steps('{32'd201, 32'hFFFF_FFFF}, '{32'd200, 32'd200}, 4);
     finish_run();
   end
 

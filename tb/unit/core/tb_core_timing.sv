@@ -438,6 +438,17 @@ module tb_core_timing;
     check_register("ID", 12'h000, 32'h46484301);
     check_register("unmapped", 12'h3FC, 0);
 
+    // LAUNCH_OFFSET RANGE
+    begin
+      logic [31:0] written [8] = '{0, 2, 3, 100, 200, 201, 32'h400, 32'hFFFF_FFFF};
+      logic [31:0] stored [8] = '{3, 3, 3, 100, 200, 200, 200, 200};
+      foreach (written[i]) begin
+        register_write(12'h008, written[i]);
+        check_register($sformatf("LAUNCH_OFFSET after a write of %0h", written[i]), 12'h008, stored[i]);
+        expect_equal($sformatf("launch_offset after a write of %0h", written[i]), launch_offset, stored[i]);
+      end
+    end
+
     if (failures == 0)
       $display("PASS tb_core_timing");
     else
