@@ -78,9 +78,11 @@ it names another run.
        bits for two EBR ports.
      - low
      - LUT RAM FIFOs, four link words wide and 16 deep.
-     - ``tb/top`` case ``cap_slow_link`` FIFO high-water mark, and the per-unit RAM counts
-       of the synthesis report
-     - passes (``cap_slow_link``, no overflow counted); there is no high-water register, so the counters stand in for it. Synthesis uses 151 of 208 EBR (``runs/pnr/pnr_20261220_e1c312d.md``)
+     - ``tb/top`` case ``cap_slow_link``, every FIFO and smoothing ring high-water
+       register read at the end and checked against its bound in the specification
+       (Buffers) and for a non-zero fill, and the per-unit RAM counts of the synthesis
+       report
+     - passes (``cap_slow_link``: radio RX 10 of 11 entries, radio TX 14 of 15, fronthaul RX 3 of 3, fronthaul TX 15 of 16, smoothing rings 33 to 52 of 64 words, no overflow counted; the check fails when the registers read 5 entries high). Synthesis uses 151 of 208 EBR (``runs/pnr/pnr_20261220_e1c312d.md``)
    * - DR-8
      - Inside a four-BF window the wait of each BF differs by 384 cycles if latency is
        read per BF.

@@ -107,8 +107,17 @@ Register map
 
 All registers are 32 bits. Registers below ``0x300`` are in the core domain, and those
 from ``0x300`` in the mgmt domain. Counters (CNT) are 32 bits, saturate at all ones, and
-are cleared by any write. High-water marks (MAX) hold the largest value seen and are
-cleared by any write.
+are cleared by any write. A high-water mark (MAX) holds the largest fill of its buffer
+since reset, sampled every cycle of its domain, and any write restarts it from the fill of
+that cycle.
+
+Each FIFO fill is counted in the core domain, as the core half's own pointer less the
+other half's pointer after its two-flop synchronizer. This is the count behind the FIFO's
+full or empty flag, so it is exact for the core half. The synchronized pointer is up to
+three core cycles old, in which a link half moves three entries of four words (four when a
+frame ends in short entries). An RX count can therefore be that much below the entries
+written, and a TX count that much above the entries not yet sent. A TX mark of 16 means
+that the core half saw the FIFO full. The smoothing fill is exact.
 
 =======  ======================  ====  ==============================================
 Offset   Name                    Type  Description
@@ -155,6 +164,11 @@ Offset   Name                    Type  Description
 0x154    MISSING_WINDOW          CNT   playout without a committed window
 0x158    FRAMES_RX               CNT   frames committed
 0x15C    FRAMES_TX               CNT   frames launched
+0x160    RADIO_RX_FIFO_HIGH      MAX   bits 4:0, radio RX FIFO fill in entries of 37 bits (0 to 16)
+0x164    RADIO_TX_FIFO_HIGH      MAX   bits 4:0, radio TX FIFO fill in entries of four link words
+0x168    FH_RX_FIFO_HIGH         MAX   bits 4:0, fronthaul RX FIFO fill in entries of up to four link words
+0x16C    FH_TX_FIFO_HIGH         MAX   bits 4:0, fronthaul TX FIFO fill in entries of up to four link words
+0x180    SMOOTH_HIGH0..7         MAX   bits 7:0, smoothing ring of engine ``e`` at ``0x180 + 4e``, in 72-bit words that hold segment bits, written by the compressor and not yet read by the framer (0 to 128)
 0x200    TRACE_CONTROL           RW    bit 0 arm, bit 1 stop, bit 2 manual trigger (bits 0 to 2 read as 0), bits 6:4 probe, bits 10:8 engine or lane group, bits 14:12 trigger source
 0x204    TRACE_TRIGGER           RW    bits 15:0 BF number, bits 16, 17 and 19 alarm mask for ALARM bits 0, 1 and 3
 0x208    TRACE_POST_DEPTH        RW    bits 22:0, words written after the trigger word, default 4,194,304
@@ -192,6 +206,7 @@ Case                                            Outcome
 ==============================================  =============================================
 Counter increment and write in the same cycle   the counter becomes the increment (0 or 1)
 Two increments of one counter in one cycle      both count
+High-water mark written                         the mark becomes the fill of the write cycle
 ALARM set and write-one-to-clear together       the alarm stays set
 Latency sample and LATENCY_CLEAR together       minimum, maximum and last take the sample
 CONTROL written mid-symbol                      ratio takes effect at the next symbol start

@@ -521,8 +521,8 @@ read it, with ``gate_enable`` in its write enable.
 The framer launches frame ``k`` at ``LAUNCH_OFFSET`` cycles after window ``k`` closes
 (default 32). It reads the segments at 72 bits per cycle into its staging buffer, which
 starts at window close, so it stays ahead of the 73.24 bits per cycle that the link
-drains. Frame ``k`` is still being sent for up to 256 cycles after launch while the engine
-writes window ``k+1`` and starts ``k+2``, so the ring needs at least three slots.
+drains. Frame ``k`` is sent from the staging buffer, so the ring only has to hold window
+``k`` until its copy ends and window ``k+1`` as it is written (see Buffers).
 
 The register holds ``LAUNCH_OFFSET`` between 3 and 200 cycles and stores the nearest
 limit for any other value. Below 3 the send could read a staging word in the cycle the
@@ -1291,7 +1291,7 @@ Buffers
 Buffer                      Size            Capacity need             Port need
 ==========================  ==============  ========================  ===================
 Engine state, per tap       16 x 36         16 components             1 read, 1 write
-Smoothing ring, per engine  2 x 128 x 36    3 of 4 slots of 2,304     72 bits per cycle
+Smoothing ring, per engine  2 x 128 x 36    2 of 4 slots of 2,304     72 bits per cycle
 Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
 Radio RX FIFO               16 x 37         see below                 one entry per cycle
 Radio RX beat RAM           32 x 120        see below                 120 bits per cycle
@@ -1343,6 +1343,37 @@ frame timing:
 
 A full segment or input queue loses writes. It counts ``FH_RX_OVERFLOW``, and in simulation
 it stops the run.
+
+The high-water registers show these fills in operation, and the top-level case
+``cap_slow_link`` (every engine at its cap, the fronthaul TX clock 100 ppm slow) checks
+each of them against the bound below. The FIFO counts are taken as the interface
+description states, on the core side of each crossing.
+
+* Radio RX FIFO, at most 11 entries, margin 5. The beats of a BF start about three
+  cycles after its first payload entry is written. When the last of its 88 payload entries
+  crosses, about 111 beats have been read, which used 75 entries, and the core half holds
+  up to three more in its slots, so ten wait in the FIFO. One more entry covers the jitter
+  of the marker against the link words, which can start the beats a cycle later.
+* Radio TX FIFO, at most 15 entries, margin 1. The core half cannot wait, so it must
+  never see the FIFO full. The link half starts a BF once it sees twelve entries behind
+  its head, which the core half has written by beat 19 of the BF. The first read after the
+  start reaches the core half's count five or six cycles later (the pointer crossing, two
+  flags of the start decision, the head's four words and the crossing back). Beats 21, 22
+  and 24 write three more entries meanwhile, so the count peaks at 14, or at 15 when a
+  synchronizer takes its extra cycle.
+* Fronthaul RX FIFO, at most 3 entries, margin 13. The deframer takes each entry two
+  cycles after its pointer crosses and one per cycle after that. In frame data the link
+  half closes an entry every four words, and a short entry closed by the word that opens
+  the next can bring two entries across in one core cycle, so three are counted at once.
+  Only frame data with two idle-looking words in every three words would go beyond this.
+* Fronthaul TX FIFO, at most 16 entries. The framer writes up to one entry per cycle
+  against the 0.76 that the link drains, so the FIFO can fill, and ``fh_tx_ready`` then
+  holds the framer, whose output queue takes the stall. A full FIFO loses nothing here.
+* Smoothing ring, at most 64 words of 72 bits, margin 64. The framer copies window ``k``
+  out of the ring from ``win_done`` in two streams of four engines, at most 32 words per
+  engine, so the last word is read 131 cycles after ``win_done``. Until then the ring
+  holds window ``k`` and the part of window ``k+1`` written so far, which is two slots of
+  32 words against 128. The engines copied last (3 and 7) see the highest fill.
 
 Unit boundaries
 ===============

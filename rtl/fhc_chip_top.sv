@@ -125,6 +125,7 @@ module fhc_chip_top
   logic         ul_bf_symbol_start, ul_bf_slot_start, ul_link_up;
   logic         radio_rx_clock_lost;
   logic         rrx_overflow, rrx_error_word, rrx_align_error, rrx_lost_clock, rrx_bf_drop;
+  logic [19:0]  fifo_level;         // radio RX, radio TX, fronthaul RX, fronthaul TX
 
   fhc_radio_rx_bridge radio_rx_bridge (
     .clk_radio_rx      (clk_radio_rx),
@@ -141,6 +142,7 @@ module fhc_chip_top
     .ul_bf_slot_start  (ul_bf_slot_start),
     .ul_link_up        (ul_link_up),
     .clock_lost        (radio_rx_clock_lost),
+    .fifo_level        (fifo_level[4:0]),
     .count_overflow    (rrx_overflow),
     .count_error_word  (rrx_error_word),
     .count_align_error (rrx_align_error),
@@ -278,6 +280,7 @@ module fhc_chip_top
   logic [575:0] smooth_rd_data;
   logic [7:0]   ring_write, ring_first;
   logic [575:0] ring_data;
+  logic [63:0]  smooth_fill;
 
   for (genvar e = 0; e < 8; e++) begin : g_compressor
     logic        recon_valid, bf_report_valid;
@@ -312,6 +315,7 @@ module fhc_chip_top
       .ring_write         (ring_write[e]),
       .ring_data          (ring_data[72*e +: 72]),
       .ring_first         (ring_first[e]),
+      .smooth_fill        (smooth_fill[8*e +: 8]),
       .recon_valid        (recon_valid),
       .recon_sample       (recon_sample),
       .bf_report_valid    (bf_report_valid),
@@ -379,6 +383,7 @@ module fhc_chip_top
     .fh_tx_frame_end  (fh_tx_frame_end),
     .count_drop       (ftx_drop),
     .count_underrun   (ftx_underrun),
+    .fifo_level       (fifo_level[19:15]),
     .clk_fh_tx        (clk_fh_tx),
     .rst_fh_tx_n      (rst_fh_tx_n),
     .fh_tx_word       (fh_tx_word)
@@ -404,6 +409,7 @@ module fhc_chip_top
     .fh_rx_start      (fh_rx_start),
     .fh_rx_link_up    (fh_rx_link_up),
     .clock_lost       (fh_rx_clock_lost),
+    .fifo_level       (fifo_level[14:10]),
     .count_overflow   (frx_overflow),
     .count_align_error(frx_align_error),
     .count_start_error(frx_start_error),
@@ -554,6 +560,7 @@ module fhc_chip_top
     .dl_marker         (dl_marker),
     .count_drop        (rtx_drop),
     .count_underrun    (rtx_underrun),
+    .fifo_level        (fifo_level[9:5]),
     .clk_radio_tx      (clk_radio_tx),
     .rst_radio_tx_n    (rst_radio_tx_n),
     .radio_tx_word     (radio_tx_word)
@@ -623,6 +630,8 @@ module fhc_chip_top
     .dl_latency         (dl_latency),
     .win_done           (win_done[0]),
     .win_length         (win_length),
+    .fifo_level         (fifo_level),
+    .smooth_fill        (smooth_fill),
     .count_increment    (count_increment)
   );
 

@@ -34,6 +34,8 @@ module fhc_core_regs
   input  logic [31:0]  dl_latency,
   input  logic         win_done,
   input  logic [95:0]  win_length,       // engine e at [12e+11:12e]
+  input  logic [19:0]  fifo_level,       // radio RX, radio TX, fronthaul RX, fronthaul TX
+  input  logic [63:0]  smooth_fill,      // engine e at [8e+7:8e], ring words
 
   // COUNTER INCREMENTS, see counter_index
   input  logic [1:0]   count_increment [30]
@@ -220,6 +222,34 @@ module fhc_core_regs
     end
   end
 
+  // HIGH-WATER MARKS
+  // The FIFO levels are sampled first, because they come combinationally from the
+  // pointers at the edges of the chip. A write restarts a mark from the fill of that
+  // cycle, as a write restarts a counter from its increment.
+  logic [4:0] fifo_sample [4];
+  logic [4:0] fifo_high [4];
+  logic [7:0] smooth_high [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        fifo_sample[i] <= '0;
+        fifo_high[i] <= '0;
+      end
+      for (int e = 0; e < 8; e++)
+        smooth_high[e] <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        fifo_sample[i] <= fifo_level[5*i +: 5];
+        if ((write_strobe && write_word == 12'h160 + 12'(4 * i)) || fifo_sample[i] > fifo_high[i])
+          fifo_high[i] <= fifo_sample[i];
+      end
+      for (int e = 0; e < 8; e++)
+        if ((write_strobe && write_word == 12'h180 + 12'(4 * e)) || smooth_fill[8*e +: 8] > smooth_high[e])
+          smooth_high[e] <= smooth_fill[8*e +: 8];
+    end
+  end
+
   // READ
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,6 +284,10 @@ module fhc_core_regs
               value = {8'd0, axc_step_offset[24*word[4:2] +: 24]};
             else if (word >= 12'h0A0 && word < 12'h0C0)
               value = {12'd0, segment_bits[word[4:2]]};
+            else if (word >= 12'h160 && word < 12'h170)
+              value = {27'd0, fifo_high[word[3:2]]};
+            else if (word >= 12'h180 && word < 12'h1A0)
+              value = {24'd0, smooth_high[word[4:2]]};
             else if (counter_index(word[11:2]) >= 0)
               value = counter[counter_index(word[11:2])];
           end

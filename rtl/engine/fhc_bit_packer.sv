@@ -19,6 +19,7 @@ module fhc_bit_packer (
   input  logic [7:0]  rd_addr,         // word bit 5 unused, a slot holds 32 words
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [71:0] rd_data,
+  output logic [7:0]  ring_fill,       // words with segment bits that the framer has not read
 
   output logic        trace_write,
   output logic [71:0] trace_data,
@@ -45,7 +46,7 @@ module fhc_bit_packer (
     end
 
   // ALIGNMENT
-  logic        valid_1, wrap_1, first_1, last_1;
+  logic        valid_1, wrap_1, first_1, last_1, tail_empty_1;
   logic [47:0] value_1;
   logic [6:0]  shift_1;
   logic [4:0]  word_1;
@@ -61,13 +62,14 @@ module fhc_bit_packer (
     value_1 <= item_value;
     shift_1 <= 7'd120 - position_sum;
     wrap_1  <= wrap;
+    tail_empty_1 <= position_sum == 7'd0 || position_sum == 7'd72;
     first_1 <= item_window_first;
     last_1  <= item_window_last;
     word_1  <= word_base;
     slot_1  <= item_slot;
   end
 
-  logic        valid_2, wrap_2, last_2;
+  logic        valid_2, wrap_2, last_2, tail_empty_2;
   logic [119:0] aligned_2;
   logic [4:0]  word_2;
   logic [1:0]  slot_2;
@@ -84,6 +86,7 @@ module fhc_bit_packer (
   always_ff @(posedge clk) begin
     aligned_2 <= ({86'd0, value_1[33:0]} << shift_1) | {value_1[47:34], 106'd0};
     wrap_2    <= wrap_1;
+    tail_empty_2 <= tail_empty_1;
     last_2    <= last_1;
     word_2    <= word_1;
     slot_2    <= slot_1;
@@ -99,6 +102,7 @@ module fhc_bit_packer (
   logic [6:0]  write_address;
   logic [71:0] write_data;
   logic        flush_pending, done_pending;
+  logic        flush_empty;
   logic [6:0]  flush_address;
 
   assign merged = partial | aligned_2[119:48];
@@ -126,8 +130,10 @@ module fhc_bit_packer (
       window_written <= done_pending;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     flush_address <= {slot_2, word_2 + 5'd1};
+    flush_empty   <= tail_empty_2;
+  end
 
   always_comb begin
     write_enable  = 1'b0;
@@ -171,5 +177,28 @@ module fhc_bit_packer (
     .read_address  (ring_read_address),
     .read_data     (rd_data[35:0])
   );
+
+  // RING FILL
+  // A window whose last bit ends on a word boundary still writes the word after it, and
+  // the framer reads whole pairs of words, so neither write nor read of a word without
+  // segment bits counts. Each slot keeps the number of words with segment bits that its
+  // window wrote.
+  logic       fill_write, fill_read;
+  logic [5:0] slot_words [4];
+
+  assign fill_write = write_enable && gate_enable
+                   && !(flush_pending ? flush_empty : (last_2 && !wrap_2 && tail_empty_2));
+  assign fill_read  = rd_en && 6'(rd_addr[4:0]) < slot_words[rd_addr[7:6]];
+
+  always_ff @(posedge ring_clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++)
+        slot_words[s] <= '0;
+      ring_fill <= '0;
+    end else begin
+      if (fill_write)
+        slot_words[write_address[6:5]] <= 6'(write_address[4:0]) + 6'd1;
+      ring_fill <= ring_fill + 8'(fill_write) - 8'(fill_read);
+    end
 
 endmodule

@@ -30,6 +30,7 @@ module fhc_compressor
   input  logic        smooth_rd_en,
   input  logic [7:0]  smooth_rd_addr,
   output logic [71:0] smooth_rd_data,
+  output logic [7:0]  smooth_fill,
 
   // VERIFICATION
   output logic        ring_write,       // trace tap: a smoothing-ring word is written
@@ -584,6 +585,7 @@ module fhc_compressor
     .rd_en             (smooth_rd_en),
     .rd_addr           (smooth_rd_addr),
     .rd_data           (smooth_rd_data),
+    .ring_fill         (smooth_fill),
     .trace_write       (ring_write),
     .trace_data        (ring_data),
     .trace_first       (ring_first)

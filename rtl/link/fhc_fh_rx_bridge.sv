@@ -20,6 +20,7 @@ module fhc_fh_rx_bridge
   output logic              fh_rx_start,
   output logic              fh_rx_link_up,
   output logic              clock_lost,
+  output logic [4:0]        fifo_level,       // entries the core half sees queued
 
   output logic              count_overflow,
   output logic              count_align_error,
@@ -66,7 +67,7 @@ module fhc_fh_rx_bridge
     .write_held(write_held), .write_level(), .write_address(), .write_reset_n(write_reset_n),
     .read_clk(clk_core), .read_rst_n(rst_core_n),
     .read_valid(read_valid), .read_data(read_data), .read_enable(1'b1),
-    .read_held(read_held), .read_level(), .read_address(), .read_reset_n(read_reset_n)
+    .read_held(read_held), .read_level(fifo_level), .read_address(), .read_reset_n(read_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

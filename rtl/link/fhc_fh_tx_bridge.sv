@@ -18,6 +18,7 @@ module fhc_fh_tx_bridge
   input  logic              fh_tx_frame_end,
   output logic              count_drop,
   output logic              count_underrun,
+  output logic [4:0]        fifo_level,       // entries the core half sees queued
 
   input  logic              clk_fh_tx,
   input  logic              rst_fh_tx_n,
@@ -68,7 +69,7 @@ module fhc_fh_tx_bridge
   fhc_async_fifo #(.WIDTH(ENTRY), .DEPTH(16)) fifo (
     .write_clk(clk_core), .write_rst_n(rst_core_n),
     .write_valid(write_valid), .write_data(write_data), .write_ready(write_ready),
-    .write_held(write_held), .write_level(), .write_address(),
+    .write_held(write_held), .write_level(fifo_level), .write_address(),
     .write_reset_n(write_reset_n),
     .read_clk(clk_fh_tx), .read_rst_n(rst_fh_tx_n),
     .read_valid(read_valid), .read_data(read_data), .read_enable(read_enable),

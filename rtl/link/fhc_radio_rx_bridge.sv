@@ -25,6 +25,7 @@ module fhc_radio_rx_bridge
   output logic            ul_bf_slot_start,
   output logic            ul_link_up,
   output logic            clock_lost,         // level, mutes the uplink and drives the alarm
+  output logic [4:0]      fifo_level,         // entries the core half sees queued
 
   output logic            count_overflow,
   output logic            count_error_word,
@@ -77,7 +78,7 @@ module fhc_radio_rx_bridge
     .write_held(write_held), .write_level(), .write_address(), .write_reset_n(write_reset_n),
     .read_clk(clk_core), .read_rst_n(rst_core_n),
     .read_valid(read_valid), .read_data(read_data), .read_enable(read_enable),
-    .read_held(read_held), .read_level(), .read_address(), .read_reset_n(read_reset_n)
+    .read_held(read_held), .read_level(fifo_level), .read_address(), .read_reset_n(read_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -23,6 +23,7 @@ module fhc_radio_tx_bridge
   output logic            dl_marker,
   output logic            count_drop,
   output logic            count_underrun,
+  output logic [4:0]      fifo_level,       // entries the core half sees queued
 
   input  logic            clk_radio_tx,
   input  logic            rst_radio_tx_n,
@@ -70,6 +71,8 @@ module fhc_radio_tx_bridge
     .read_held(), .read_level(read_level), .read_address(), .read_reset_n(read_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign fifo_level = write_level;
 
   fhc_sync_2ff trained_level_sync (
     .clk(clk_core), .rst_n(write_reset_n), .d(link_trained), .q(trained_sync)

@@ -47,6 +47,11 @@ module tb_top;
   localparam logic [11:0] REG_MISSING_WINDOW = 12'h154;
   localparam logic [11:0] REG_FRAMES_RX = 12'h158;
   localparam logic [11:0] REG_FRAMES_TX = 12'h15C;
+  localparam logic [11:0] REG_RADIO_RX_FIFO_HIGH = 12'h160;
+  localparam logic [11:0] REG_RADIO_TX_FIFO_HIGH = 12'h164;
+  localparam logic [11:0] REG_FH_RX_FIFO_HIGH = 12'h168;
+  localparam logic [11:0] REG_FH_TX_FIFO_HIGH = 12'h16C;
+  localparam logic [11:0] REG_SMOOTH_HIGH = 12'h180;
 
   localparam int CHIP_ID = 32'h46484301;
   localparam int LATENCY_LIMIT = 9830;
@@ -55,6 +60,10 @@ module tb_top;
   // Gray-coded crossings move by up to two core cycles from frame to frame.
   localparam int LATENCY_TOLERANCE = 4;
   localparam int MAX_BF = 2000;
+  // Largest buffer fills the design allows: radio RX, radio TX, fronthaul RX and TX FIFO
+  // entries, then 72-bit smoothing ring words.
+  localparam int FIFO_HIGH_BOUND [4] = '{11, 15, 3, 16};
+  localparam int SMOOTH_HIGH_BOUND = 64;
 
   // CLOCKS AND RESETS
   logic       clk_core = 0;
@@ -162,6 +171,7 @@ module tb_top;
   bit      check_missing_window = 1;
   bit      check_frames_rx = 1;
   bit      check_spacing = 1;
+  bit      check_high_water = 0;
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -239,6 +249,7 @@ module tb_top;
     if ($value$plusargs("jump_by=%d", value)) radio.jump_by = value;
     if ($value$plusargs("fault_index=%d", value)) fault_index = value;
     if ($value$plusargs("resume_index=%d", value)) resume_index = value;
+    if ($value$plusargs("check_high_water=%d", value)) check_high_water = value != 0;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -1250,6 +1261,26 @@ module tb_top;
              peer.mac_transition_frames);
   endtask
 
+  // HIGH-WATER MARKS
+  // Every mark must stay within its bound, and each buffer that carried traffic must show
+  // a fill.
+  task automatic high_water_checks();
+    string fifo_names [4] = '{"RADIO_RX_FIFO_HIGH", "RADIO_TX_FIFO_HIGH", "FH_RX_FIFO_HIGH", "FH_TX_FIFO_HIGH"};
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      bus_read(REG_RADIO_RX_FIFO_HIGH + 12'(4 * i), value);
+      $display("%s = %0d entries (bound %0d)", fifo_names[i], value, FIFO_HIGH_BOUND[i]);
+      if (value > FIFO_HIGH_BOUND[i] || value == 0)
+        fail($sformatf("%s reads %0d, expected 1 to %0d", fifo_names[i], value, FIFO_HIGH_BOUND[i]));
+    end
+    for (int e = 0; e < 8; e++) begin
+      bus_read(REG_SMOOTH_HIGH + 12'(4 * e), value);
+      $display("SMOOTH_HIGH%0d = %0d words (bound %0d)", e, value, SMOOTH_HIGH_BOUND);
+      if (value > SMOOTH_HIGH_BOUND || value == 0)
+        fail($sformatf("SMOOTH_HIGH%0d reads %0d, expected 1 to %0d", e, value, SMOOTH_HIGH_BOUND));
+    end
+  endtask
+
   // FINAL CHECKS
   bit finishing = 0;
 
@@ -1309,6 +1340,7 @@ module tb_top;
       if (value[2:0] !== 3'h0 || value[3] !== drifting)
         fail($sformatf("ALARM %h at the end of the case", value));
       if (ul_count == 0 || dl_count == 0) fail("no frame latency measured at the pins");
+      if (check_high_water) high_water_checks();
     end
 
     // Latency spread and registers

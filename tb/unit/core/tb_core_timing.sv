@@ -56,6 +56,8 @@ module tb_core_timing;
   logic [47:0] mac_dst, mac_src;
   logic [3:0]  alarm;
   logic        radio_rx_clock_lost = 1'b0;
+  logic [19:0] fifo_level = '0;
+  logic [63:0] smooth_fill = '0;
 
   fhc_core_regs registers (
     .clk, .rst_n,
@@ -64,7 +66,7 @@ module tb_core_timing;
     .link_status({1'b1, dl_acquired, ul_acquired, 1'b0, ul_link_up}),
     .radio_rx_clock_lost, .fh_rx_clock_lost(1'b0), .alarm,
     .ul_latency_valid, .ul_latency, .dl_latency_valid, .dl_latency,
-    .win_done(1'b0), .win_length('0), .count_increment
+    .win_done(1'b0), .win_length('0), .fifo_level, .smooth_fill, .count_increment
   );
 
   always_comb begin
@@ -448,6 +450,38 @@ module tb_core_timing;
         expect_equal($sformatf("launch_offset after a write of %0h", written[i]), launch_offset, stored[i]);
       end
     end
+
+    // HIGH-WATER MARKS
+    for (int i = 0; i < 4; i++) check_register("FIFO mark after reset", 12'h160 + 12'(4 * i), 0);
+    for (int e = 0; e < 8; e++) check_register("SMOOTH_HIGH after reset", 12'h180 + 12'(4 * e), 0);
+    @(negedge clk);
+    fifo_level = {5'd16, 5'd3, 5'd9, 5'd7};
+    for (int e = 0; e < 8; e++) smooth_fill[8*e +: 8] = 8'(60 + e);
+    @(negedge clk);
+    fifo_level = {5'd4, 5'd1, 5'd12, 5'd2};
+    smooth_fill = {8{8'd128}};
+    @(negedge clk);
+    fifo_level = '0;
+    smooth_fill = '0;
+    repeat (2) @(negedge clk);
+    check_register("RADIO_RX_FIFO_HIGH", 12'h160, 7);
+    check_register("RADIO_TX_FIFO_HIGH", 12'h164, 12);
+    check_register("FH_RX_FIFO_HIGH", 12'h168, 3);
+    check_register("FH_TX_FIFO_HIGH", 12'h16C, 16);
+    for (int e = 0; e < 8; e++) check_register($sformatf("SMOOTH_HIGH%0d", e), 12'h180 + 12'(4 * e), 128);
+    // A write restarts the mark from the fill of its own cycle and leaves the others.
+    fifo_level = {5'd0, 5'd0, 5'd0, 5'd5};
+    smooth_fill[8*3 +: 8] = 8'd17;
+    repeat (2) @(negedge clk);
+    register_write(12'h160, 32'h0);
+    register_write(12'h18C, 32'h0);
+    fifo_level = '0;
+    smooth_fill = '0;
+    repeat (2) @(negedge clk);
+    check_register("RADIO_RX_FIFO_HIGH after its write", 12'h160, 5);
+    check_register("RADIO_TX_FIFO_HIGH after another write", 12'h164, 12);
+    check_register("SMOOTH_HIGH3 after its write", 12'h18C, 17);
+    check_register("SMOOTH_HIGH2 after another write", 12'h188, 128);
 
     if (failures == 0)
       $display("PASS tb_core_timing");
