@@ -181,23 +181,34 @@ module fhc_bit_packer (
   // RING FILL
   // A window whose last bit ends on a word boundary still writes the word after it, and
   // the framer reads whole pairs of words, so neither write nor read of a word without
-  // segment bits counts. Each slot keeps the number of words with segment bits that its
-  // window wrote.
+  // segment bits counts. A read counts only for the next unread word of its slot, so a
+  // repeated read does not count twice.
   logic       fill_write, fill_read;
-  logic [5:0] slot_words [4];
+  logic [1:0] read_slot;
+  logic [5:0] slot_words [4];         // words with segment bits that the window wrote
+  logic [5:0] slot_read [4];          // of those, words the framer has read
 
   assign fill_write = write_enable && gate_enable
                    && !(flush_pending ? flush_empty : (last_2 && !wrap_2 && tail_empty_2));
-  assign fill_read  = rd_en && 6'(rd_addr[4:0]) < slot_words[rd_addr[7:6]];
+  assign read_slot  = rd_addr[7:6];
+  assign fill_read  = rd_en && 6'(rd_addr[4:0]) == slot_read[read_slot]
+                   && slot_read[read_slot] < slot_words[read_slot];
 
   always_ff @(posedge ring_clk or negedge rst_n)
     if (!rst_n) begin
-      for (int s = 0; s < 4; s++)
+      for (int s = 0; s < 4; s++) begin
         slot_words[s] <= '0;
+        slot_read[s]  <= '0;
+      end
       ring_fill <= '0;
     end else begin
-      if (fill_write)
+      if (fill_read)
+        slot_read[read_slot] <= slot_read[read_slot] + 6'd1;
+      if (fill_write) begin
         slot_words[write_address[6:5]] <= 6'(write_address[4:0]) + 6'd1;
+        if (write_address[4:0] == 5'd0)
+          slot_read[write_address[6:5]] <= '0;
+      end
       ring_fill <= ring_fill + 8'(fill_write) - 8'(fill_read);
     end
 

@@ -51,6 +51,7 @@ module compressor_tb;
   logic        smooth_rd_en = 1'b0;
   logic [7:0]  smooth_rd_addr = '0;
   logic [71:0] smooth_rd_data [ENGINES];
+  logic [7:0]  smooth_fill [ENGINES];
   logic        recon_valid [ENGINES];
   logic [14:0] recon_sample [ENGINES];
   logic        bf_report_valid [ENGINES];
@@ -82,6 +83,7 @@ module compressor_tb;
       .smooth_rd_en        (smooth_rd_en),
       .smooth_rd_addr      (smooth_rd_addr),
       .smooth_rd_data      (smooth_rd_data[e]),
+      .smooth_fill         (smooth_fill[e]),
       .recon_valid         (recon_valid[e]),
       .recon_sample        (recon_sample[e]),
       .bf_report_valid     (bf_report_valid[e]),
@@ -189,6 +191,19 @@ module compressor_tb;
 
   initial
     for (int e = 0; e < ENGINES; e++) done_count[e] = 0;
+
+  // The reader takes every word of a slot at win_done and is done long before the next
+  // one, so at win_done the ring holds exactly the words with bits of the new segment.
+  int fill_checks = 0;
+
+  always @(negedge clk)
+    if (rst_n && win_done[0] && gate_percent == 0)
+      for (int e = 0; e < ENGINES; e++) begin
+        fill_checks++;
+        if (smooth_fill[e] != 8'((win_length[e] + 71) / 72))
+          fail($sformatf("engine %0d: ring fill %0d at win_done for a segment of %0d bits", e,
+                         smooth_fill[e], win_length[e]));
+      end
 
   always @(posedge clk)
     for (int e = 0; e < ENGINES; e++) if (rst_n) begin
@@ -316,6 +331,8 @@ module compressor_tb;
         fail($sformatf("engine %0d: %0d overflow pulses, expected %0d", e, overflow_count[e],
                        expected_overflow));
     end
+    if (gate_percent == 0 && fill_checks != ENGINES * (num_bf / 2))
+      fail($sformatf("%0d ring fill checks, expected %0d", fill_checks, ENGINES * (num_bf / 2)));
     $display("PASS compressor: %0d BFs, %0d windows, %0d engines, %0d gated cycles", num_bf,
              windows, ENGINES, gated_cycles);
     $finish;
