@@ -1129,7 +1129,7 @@ module tb_top;
   // allowed 3 cycles.
   task automatic launch_offset_steps(input logic [31:0] written [], input logic [31:0] stored [],
                                      input int settle);
-    logic [31:0] value;
+    logic [31:0] value, readback;
     real pin_base, register_base, latency, spacing;
     int n, bfn, previous_bfn;
     n = peer.frames_seen;
@@ -1142,9 +1142,9 @@ module tb_top;
     register_base += value;
     foreach (written[i]) begin
       bus_write(REG_LAUNCH_OFFSET, written[i]);
-      bus_read(REG_LAUNCH_OFFSET, value);
-      if (value !== stored[i])
-        fail($sformatf("LAUNCH_OFFSET write of %0d reads back %0d, expected %0d", written[i], value, stored[i]));
+      bus_read(REG_LAUNCH_OFFSET, readback);
+      if (readback !== stored[i])
+        fail($sformatf("LAUNCH_OFFSET write of %0d reads back %0d, expected %0d", written[i], readback, stored[i]));
       n = peer.frames_seen;
       while (!(peer.frames_seen >= n + settle)) @(posedge clk_core);
       previous_bfn = peer.last_tx_bfn;
@@ -1154,7 +1154,7 @@ module tb_top;
       latency = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD;
       spacing = (peer.tx_sfd_time[bfn] - peer.tx_sfd_time[previous_bfn]) / CORE_PERIOD;
       $display("LAUNCH_OFFSET write of %0d reads %0d: UL_LATENCY_LAST %0d, frame of BF %0d at %.1f cycles, %.1f after the one before",
-               written[i], stored[i], value, bfn, latency, spacing);
+               written[i], readback, value, bfn, latency, spacing);
       if (bfn != bf_add(previous_bfn, 2) || spacing > 2 * BF_PERIOD / CORE_PERIOD + 3
           || spacing < 2 * BF_PERIOD / CORE_PERIOD - 3)
         fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d %.1f cycles after the frame of BF %0d", stored[i], bfn,
