@@ -50,6 +50,15 @@ module tb_radio_board #(
   int      bad_markers_sent = 0;
   int      wrong_idles_sent = 0;
 
+  // FAST LINK CLOCK (case BF indexes)
+  // The fast_bf_count BFs from fast_from_bf, and the gap after each, go out on a link
+  // clock fast_ppb above nominal, beyond the clamp, while the markers keep the schedule.
+  int      fast_from_bf = -1;
+  int      fast_bf_count = 0;
+  real     fast_ppm = 0.0;
+  bit      fast_now = 0;
+  int      fast_bfs_sent = 0;
+
   // RADIO TX HOLD
   // From hold_from (case index) the radio TX is not compared until the marker of
   // resume_bfn, from which the comparison goes on at that BF of the file.
@@ -175,6 +184,7 @@ module tb_radio_board #(
       now_ppm = ppm + drift_ppm_per_ms * ($realtime / 1.0e6);
       if (now_ppm > ppm_limit) now_ppm = ppm_limit;
       if (now_ppm < -ppm_limit) now_ppm = -ppm_limit;
+      if (fast_now) now_ppm = fast_ppm;
       half = LINK_PERIOD / 2.0 / (1.0 + now_ppm * 1.0e-6);
       #(half);
       if (stop_clock) link_clk = 0;
@@ -227,6 +237,9 @@ module tb_radio_board #(
         word_in_bf = 0;
         if (jump_at >= 0 && bf_index - lead_in + index_shift == jump_at) index_shift += jump_by;
         marker_time[bf_add(first_bfn, bf_index - lead_in + index_shift)] = $realtime;
+        k = bf_index - lead_in + index_shift;
+        fast_now = k >= 0 && k >= fast_from_bf && k < fast_from_bf + fast_bf_count;
+        if (fast_now) fast_bfs_sent++;
       end
       if (word_in_bf >= 0) begin
         k = bf_index - lead_in + index_shift;

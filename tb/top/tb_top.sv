@@ -163,7 +163,8 @@ module tb_top;
   int      resume_index = -1;        // case BF index of the symbol start where traffic is compared again
 
   // Final counter checks that a scenario changes on purpose
-  int      expected_ul_slip = 0;
+  int      expected_ul_slip = 0;     // -1: not fixed by the scenario
+  int      expected_rx_overflow = 0;
   int      expected_dl_slip = 0;     // -1: not fixed by the scenario
   int      header_error_extra = 0;
   int      sequence_gap_allowance = 0;
@@ -247,6 +248,9 @@ module tb_top;
     if ($value$plusargs("wrong_idle_length=%d", value)) radio.wrong_idle_length = value;
     if ($value$plusargs("jump_at=%d", value)) radio.jump_at = value;
     if ($value$plusargs("jump_by=%d", value)) radio.jump_by = value;
+    if ($value$plusargs("fast_from_bf=%d", value)) radio.fast_from_bf = value;
+    if ($value$plusargs("fast_bf_count=%d", value)) radio.fast_bf_count = value;
+    if ($value$plusargs("fast_ppb=%d", value)) radio.fast_ppm = value / 1000.0;
     if ($value$plusargs("fault_index=%d", value)) fault_index = value;
     if ($value$plusargs("resume_index=%d", value)) resume_index = value;
     if ($value$plusargs("check_high_water=%d", value)) check_high_water = value != 0;
@@ -1033,6 +1037,46 @@ module tb_top;
     if (peer.held_frames == 0) fail("no discard window after the jump");
   endtask
 
+  // Radio RX link clock far above nominal for a few BFs on the reference schedule. Each of
+  // those BFs finds the FIFO full at one entry, so it counts one overflow and one BF drop.
+  // The uplink sends discard windows from the first of them to the next symbol start and
+  // is bit-exact from there, and so is the radio TX after the loopback.
+  task automatic radio_rx_overflow();
+    logic [31:0] value;
+    int first = radio.fast_from_bf;
+    int count = radio.fast_bf_count;
+    expected_rx_overflow = count;
+    expected_ul_slip = -1;
+    check_spacing = 0;
+    peer.hold_from = first / 2;
+    peer.resume_bfn = bf_add(radio.first_bfn, resume_index);
+    radio.hold_from = first - 4;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
+
+    wait_bf(first - 1);
+    expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW before the fast link clock");
+    expect_register(REG_RADIO_RX_BF_DROP, 0, "RADIO_RX_BF_DROP before the fast link clock");
+    expect_register(REG_ALARM, 0, "ALARM before the fast link clock");
+    wait_bf(first + count + 2);
+    if (radio.fast_bfs_sent != count) fail($sformatf("%0d BFs sent on the fast clock, not %0d", radio.fast_bfs_sent, count));
+    expect_register(REG_RADIO_RX_OVERFLOW, count, "RADIO_RX_OVERFLOW after the fast link clock");
+    expect_register(REG_RADIO_RX_BF_DROP, count, "RADIO_RX_BF_DROP after the fast link clock");
+    expect_register(REG_RADIO_RX_ERROR_WORD, 0, "RADIO_RX_ERROR_WORD after the fast link clock");
+    expect_register(REG_RADIO_RX_ALIGN_ERROR, 0, "RADIO_RX_ALIGN_ERROR after the fast link clock");
+    expect_register(REG_RADIO_RX_LOST_CLOCK, 0, "RADIO_RX_LOST_CLOCK after the fast link clock");
+    show_register(REG_RADIO_RX_BF_SLIP, "RADIO_RX_BF_SLIP after the fast link clock", value);
+    expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the fast link clock");
+    bus_read(REG_ALARM, value);
+    if (value[3:0] !== 4'h8) fail($sformatf("ALARM %h after the overflows", value));
+    bus_write(REG_ALARM, 32'h8);
+    expect_register(REG_ALARM, 0, "ALARM after clearing bit 3");
+    while (!(peer.resumed && radio.resumed)) @(posedge clk_core);
+    if (peer.held_frames != (resume_index - first) / 2)
+      fail($sformatf("%0d discard windows from the first overflow to the symbol start, expected %0d",
+                     peer.held_frames, (resume_index - first) / 2));
+    if (radio.held_bfs == 0) fail("no radio TX BF held across the overflows");
+  endtask
+
   // Fronthaul RX clock stopped inside a frame: the cut frame counts a header error, its
   // window is not played, and the downlink plays bit-exactly from the next symbol start
   task automatic fh_rx_cut();
@@ -1324,8 +1368,8 @@ module tb_top;
                        frames_rx_allowance));
       bus_read(REG_FRAMES_TX, value);
       if (value < peer.frames_seen) fail($sformatf("FRAMES_TX %0d below the %0d frames seen", value, peer.frames_seen));
-      expect_register(REG_RADIO_RX_OVERFLOW, 0, "RADIO_RX_OVERFLOW");
-      expect_register(REG_RADIO_RX_BF_SLIP, expected_ul_slip, "RADIO_RX_BF_SLIP");
+      expect_register(REG_RADIO_RX_OVERFLOW, expected_rx_overflow, "RADIO_RX_OVERFLOW");
+      if (expected_ul_slip >= 0) expect_register(REG_RADIO_RX_BF_SLIP, expected_ul_slip, "RADIO_RX_BF_SLIP");
       expect_register(REG_RADIO_TX_UNDERRUN, 0, "RADIO_TX_UNDERRUN");
       expect_register(REG_RADIO_TX_DROP, 0, "RADIO_TX_DROP");
       expect_register(REG_FH_RX_OVERFLOW, 0, "FH_RX_OVERFLOW");
@@ -1453,6 +1497,7 @@ module tb_top;
       "early_frame": early_frame_case();
       "radio_rx_errors": radio_rx_errors();
       "radio_rx_slip": radio_rx_slip();
+      "radio_rx_overflow": radio_rx_overflow();
       "fh_rx_cut": fh_rx_cut();
       "fh_rx_pattern": fh_rx_pattern();
       "fh_rx_split_sfd": fh_rx_split_sfd();
