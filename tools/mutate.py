@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Planted-fault check: draw faults into tests/mutations/table.csv, then show every check catches its fault."""
 import argparse
+import concurrent.futures
 import csv
+import os
 import pathlib
 import random
 import re
@@ -9,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 TABLE = ROOT / "tests" / "mutations" / "table.csv"
@@ -41,15 +44,38 @@ OPERATORS = {
     ],
 }
 
-# What each category mutates and which check must catch it.
+
+def lint(top):
+    return ("verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP "
+            f"--top-module {top} $({sys.executable} tools/chip_files.py)")
+
+
+# What each category mutates, what shows that a mutant builds, and which check must catch it.
+# Each check is the cheapest one that compares the unit bit for bit.
 CATEGORIES = {
     "engine": {"files": ["rtl/engine/fhc_compressor.sv"], "kind": "sv",
+               "build": lint("fhc_compressor"),
                "check": "tb/unit/compressor/run.sh"},
     "constraints": {"files": ["constraints/fhc_top.lpf"], "kind": "lpf",
-                    "check": "python3 tools/pinplan/check_pins.py"},
+                    "build": "true",
+                    "check": f"{sys.executable} tools/pinplan/check_pins.py"},
     "flow": {"files": ["flow/gated_clock.py"], "kind": "py",
-             "check": "python3 -m pytest -q -x tests/flow"},
+             "build": f"{sys.executable} -m py_compile flow/gated_clock.py",
+             "check": f"{sys.executable} -m pytest -q -x tests/flow"},
+    "decompressor": {"files": ["rtl/engine/fhc_decomp_decoder.sv", "rtl/engine/fhc_decomp_datapath.sv",
+                               "rtl/engine/fhc_decompressor.sv"], "kind": "sv",
+                     "build": lint("fhc_decompressor"),
+                     "check": "tb/unit/decompressor/run.sh"},
+    "deframer": {"files": ["rtl/core/fhc_deframer.sv"], "kind": "sv",
+                 "build": lint("fhc_deframer"),
+                 "check": "tb/unit/core/run.sh"},
+    "radio_rx": {"files": ["rtl/link/fhc_radio_rx_bridge.sv", "rtl/link/fhc_radio_rx_core.sv",
+                           "rtl/link/fhc_radio_rx_link.sv"], "kind": "sv",
+                 "build": lint("fhc_radio_rx_bridge"),
+                 "check": "LINK_SEEDS=1 tb/unit/link/run.sh"},
 }
+
+SKIPPED = ("gone", "does not build")
 
 
 def read_table():
@@ -71,7 +97,11 @@ def code_line(text):
     return stripped and not stripped.startswith(("//", "#", "*", "/*"))
 
 
-def mutate_line(kind, line, operator, rng):
+def normal(text):
+    return " ".join(text.split())
+
+
+def mutate_line(kind, line, operator):
     for name, pattern, replacement in OPERATORS[kind]:
         if name != operator:
             continue
@@ -88,10 +118,14 @@ def mutate_line(kind, line, operator, rng):
     raise SystemExit(f"unknown operator {operator}")
 
 
+# DRAW
+# A drawn line must be the only one of its text in the file, so that a row finds it by its
+# text after other edits move it.
 def draw(category, count, seed):
     rows = read_table()
     rng = random.Random(seed)
     spec = CATEGORIES[category]
+    taken = {(row["file"], normal(row["original"]), row["operator"]) for row in rows}
     added = 0
     tries = 0
     while added < count and tries < 10000:
@@ -102,9 +136,14 @@ def draw(category, count, seed):
         if not code_line(lines[number]):
             continue
         operator = rng.choice([name for name, _, _ in OPERATORS[spec["kind"]]])
-        mutant = mutate_line(spec["kind"], lines[number], operator, rng)
+        mutant = mutate_line(spec["kind"], lines[number], operator)
         if mutant is None or mutant == lines[number]:
             continue
+        if sum(normal(text) == normal(lines[number]) for text in lines) != 1:
+            continue
+        if (path, normal(lines[number]), operator) in taken:
+            continue
+        taken.add((path, normal(lines[number]), operator))
         rows.append({"id": str(len(rows) + 1), "category": category, "file": path,
                      "line": str(number + 1), "operator": operator,
                      "original": lines[number], "mutant": mutant, "status": ""})
@@ -113,39 +152,145 @@ def draw(category, count, seed):
     print(f"drew {added} rows for {category}")
 
 
-def locate(row):
-    lines = (ROOT / row["file"]).read_text().splitlines()
-    number = int(row["line"]) - 1
-    if 0 <= number < len(lines) and lines[number] == row["original"]:
-        return number
-    hits = [i for i, text in enumerate(lines) if text == row["original"]]
-    return hits[0] if len(hits) == 1 else None
+# LOCATE
+# The row's text decides, with whitespace ignored, and the line number is only a hint that
+# picks the nearest of several equal lines.
+def locate(row, lines):
+    wanted = normal(row["original"])
+    hits = [i for i, text in enumerate(lines) if normal(text) == wanted]
+    if not hits:
+        return None
+    hint = int(row["line"]) - 1
+    return min(hits, key=lambda i: (abs(i - hint), i))
 
 
-def run_row(row):
-    number = locate(row)
+def copy_tree(destination):
+    files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
+                           capture_output=True, text=True, check=True).stdout.split("\n")
+    for name in filter(None, files):
+        source = ROOT / name
+        if source.is_file():
+            target = destination / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, target)
+    (destination / "build").mkdir()
+
+
+def shell(command, cwd, timeout, log):
+    with open(log, "w") as handle:
+        try:
+            return subprocess.run(command, shell=True, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            handle.write(f"\ntimed out after {timeout} s\n")
+            return None
+
+
+# RUN
+# Each mutant runs in its own copy of the tree. A mutant that fails its build leaves the
+# table, a check that times out has failed as it would in CI, and logs go to build/mutants/.
+def run_row(row, timeout, logs):
+    start = time.time()
+    spec = CATEGORIES[row["category"]]
+    lines = (ROOT / row["file"]).read_text().splitlines(keepends=True)
+    number = locate(row, [text.rstrip("\n") for text in lines])
     if number is None:
-        return "gone"
-    with tempfile.TemporaryDirectory() as tmp:
+        return {"outcome": "gone", "line": None, "seconds": 0.0}
+    with tempfile.TemporaryDirectory(prefix="mutant") as tmp:
         copy = pathlib.Path(tmp) / "tree"
-        files = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
-                               capture_output=True, text=True, check=True).stdout.split("\n")
-        for name in filter(None, files):
-            source = ROOT / name
-            if source.is_file():
-                target = copy / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(source, target)
-        (copy / "build").mkdir()
+        copy_tree(copy)
         target = copy / row["file"]
-        lines = target.read_text().splitlines(keepends=True)
+        indent = re.match(r"\s*", lines[number]).group(0)
         ending = "\n" if lines[number].endswith("\n") else ""
-        lines[number] = row["mutant"] + ending
+        lines[number] = indent + row["mutant"].strip() + ending
         target.write_text("".join(lines))
-        check = CATEGORIES[row["category"]]["check"]
-        result = subprocess.run(check, shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=1800)
-        return "caught" if result.returncode != 0 else "survived"
+        log = logs / f"row{row['id']}"
+        if shell(spec["build"], copy, timeout, f"{log}.build.log") != 0:
+            outcome = "does not build"
+        else:
+            status = shell(spec["check"], copy, timeout, f"{log}.check.log")
+            outcome = "caught (time-out)" if status is None else "caught" if status != 0 else "survived"
+    return {"outcome": outcome, "line": number + 1, "seconds": time.time() - start}
+
+
+def run_baseline(category, timeout, logs):
+    start = time.time()
+    with tempfile.TemporaryDirectory(prefix="mutant") as tmp:
+        copy = pathlib.Path(tmp) / "tree"
+        copy_tree(copy)
+        status = shell(CATEGORIES[category]["check"], copy, timeout, logs / f"baseline_{category}.log")
+    return {"outcome": "passes" if status == 0 else "fails", "seconds": time.time() - start}
+
+
+def run(ids, jobs, timeout):
+    rows = read_table()
+    if not rows:
+        print("mutate: FAIL: empty table")
+        return 1
+    unknown = sorted({row["category"] for row in rows} - set(CATEGORIES))
+    if unknown:
+        print(f"mutate: FAIL: unknown categories {unknown}")
+        return 1
+    logs = ROOT / "build" / "mutants"
+    logs.mkdir(parents=True, exist_ok=True)
+    chosen = [row for row in rows if (not ids or row["id"] in ids)]
+    live = [row for row in chosen if row["status"] not in SKIPPED]
+    for row in chosen:
+        if row["status"] in SKIPPED:
+            print(f"{row['id']:>3} {row['category']:12s} {row['file']}:{row['line']} listed as {row['status']}")
+
+    # The checks must pass on the unchanged tree, or a failure would prove nothing.
+    categories = sorted({row["category"] for row in live})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        baselines = {name: pool.submit(run_baseline, name, timeout, logs) for name in categories}
+        futures = {row["id"]: pool.submit(run_row, row, timeout, logs) for row in live}
+        results = {key: future.result() for key, future in futures.items()}
+        baselines = {key: future.result() for key, future in baselines.items()}
+
+    failures = []
+    for name in categories:
+        result = baselines[name]
+        print(f"  - {name:12s} unchanged tree: check {result['outcome']} ({result['seconds']:.0f} s)")
+        if result["outcome"] != "passes":
+            failures.append(f"the {name} check fails on the unchanged tree")
+    for row in live:
+        result = results[row["id"]]
+        outcome = result["outcome"]
+        listed = row["status"] == "equivalent"
+        where = f"{row['file']}:{result['line'] or row['line']}"
+        if result["line"] and str(result["line"]) != row["line"]:
+            where += f" (drawn at {row['line']})"
+        print(f"{row['id']:>3} {row['category']:12s} {where} {row['operator']:14s} {outcome}"
+              + (" (listed equivalent)" if listed else "") + f" {result['seconds']:.0f} s")
+        if outcome == "gone":
+            print(f"    line gone, the row leaves the table: {row['original'].strip()}")
+        elif outcome == "does not build":
+            print(f"    mutant does not build, the row leaves the table: {row['mutant'].strip()}")
+        elif outcome == "survived" and not listed:
+            failures.append(f"row {row['id']} survived")
+        elif outcome.startswith("caught") and listed:
+            failures.append(f"row {row['id']} is listed equivalent but its check catches it")
+
+    # Every category keeps at least one planted fault that builds and is not equivalent.
+    if not ids:
+        active = {}
+        for row in rows:
+            if row["status"] in SKIPPED or row["status"] == "equivalent":
+                continue
+            if row["id"] in results and results[row["id"]]["outcome"] in SKIPPED:
+                continue
+            active[row["category"]] = active.get(row["category"], 0) + 1
+        empty = sorted(set(CATEGORIES) - set(active))
+        if empty:
+            failures.append(f"no live row for {', '.join(empty)}: draw more")
+        if len(active) < 3:
+            failures.append("fewer than three categories with live rows")
+    for failure in failures:
+        print(f"mutate: FAIL: {failure}")
+    if failures:
+        return 1
+    print(f"mutate: every planted fault caught ({len(live)} rows run, logs in build/mutants/)")
+    return 0
 
 
 def main():
@@ -157,39 +302,14 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--ids", nargs="*")
+    run_parser.add_argument("--jobs", type=int, default=int(os.environ.get("CI_JOBS", "6")))
+    run_parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
     if args.command == "draw":
         draw(args.category, args.count, args.seed)
         return 0
-
-    rows = read_table()
-    if not rows:
-        print("mutate: FAIL: empty table")
-        return 1
-    failures = 0
-    for row in rows:
-        if args.ids and row["id"] not in args.ids:
-            continue
-        if row["status"] in ("gone", "does not build"):
-            continue
-        outcome = run_row(row)
-        expected_equivalent = row["status"] == "equivalent"
-        print(f"{row['id']:>3} {row['category']:12s} {row['file']}:{row['line']} {row['operator']:14s} {outcome}"
-              + (" (listed equivalent)" if expected_equivalent else ""))
-        if outcome == "survived" and not expected_equivalent:
-            failures += 1
-        if outcome == "gone":
-            print(f"    line gone: {row['original'].strip()}")
-    categories = {row["category"] for row in rows if row["status"] not in ("gone", "does not build", "equivalent")}
-    if len(categories) < 3:
-        print("mutate: FAIL: fewer than three categories with live rows")
-        return 1
-    if failures:
-        print(f"mutate: FAIL: {failures} planted faults not caught")
-        return 1
-    print("mutate: every planted fault caught")
-    return 0
+    return run(args.ids, args.jobs, args.timeout)
 
 
 if __name__ == "__main__":
