@@ -76,6 +76,7 @@ CATEGORIES = {
 }
 
 SKIPPED = ("gone", "does not build")
+LONGEST_FIRST = ["deframer", "engine", "radio_rx", "decompressor", "flow", "constraints"]
 
 
 def read_table():
@@ -233,17 +234,22 @@ def run(ids, jobs, timeout):
         return 1
     logs = ROOT / "build" / "mutants"
     logs.mkdir(parents=True, exist_ok=True)
+    # Equivalent rows run only when named, because no check can catch them.
     chosen = [row for row in rows if (not ids or row["id"] in ids)]
-    live = [row for row in chosen if row["status"] not in SKIPPED]
+    live = [row for row in chosen if row["status"] not in SKIPPED and (ids or row["status"] != "equivalent")]
     for row in chosen:
-        if row["status"] in SKIPPED:
+        if row not in live:
             print(f"{row['id']:>3} {row['category']:12s} {row['file']}:{row['line']} listed as {row['status']}")
 
     # The checks must pass on the unchanged tree, or a failure would prove nothing.
+    # Longest checks first, so that the short ones fill in at the end.
     categories = sorted({row["category"] for row in live})
+    weight = {name: index for index, name in enumerate(LONGEST_FIRST)}
+    order = sorted(live, key=lambda row: weight.get(row["category"], len(weight)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        baselines = {name: pool.submit(run_baseline, name, timeout, logs) for name in categories}
-        futures = {row["id"]: pool.submit(run_row, row, timeout, logs) for row in live}
+        baselines = {name: pool.submit(run_baseline, name, timeout, logs)
+                     for name in sorted(categories, key=lambda name: weight.get(name, len(weight)))}
+        futures = {row["id"]: pool.submit(run_row, row, timeout, logs) for row in order}
         results = {key: future.result() for key, future in futures.items()}
         baselines = {key: future.result() for key, future in baselines.items()}
 
