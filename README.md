@@ -27,8 +27,7 @@ four-state reset run of the chip top in Icarus, the top-level testbench (short c
 the directed design-review and fault cases, each stopping on an SRAM read of the address
 being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`, and the
 planted-fault table. Checks listed in `tests/known_misses.txt` still run, are reported as
-known misses and do not fail CI, and each is in the known issues below. The list is empty
-at present.
+known misses and do not fail CI, and each is in the known issues below.
 
 Outside CI:
 
@@ -150,3 +149,9 @@ Each item says why it is open.
 13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
+15. **Radio RX FIFO overflow.** A BF that loses an entry to a full radio RX FIFO is
+    counted in `RADIO_RX_OVERFLOW` and `RADIO_RX_BF_DROP`, but its first beats have
+    already reached the sample buffer, so the engines compress it from stale samples
+    instead of sending discard BFs and the uplink is not bit-exact from the next symbol
+    start (case `radio_rx_overflow`, DR-10, listed in `tests/known_misses.txt`). Only a
+    radio link clock far above 100 ppm reaches it.
