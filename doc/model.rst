@@ -275,6 +275,8 @@ Case                        BFs         Purpose
 ``cap_noise.json``          64          full-scale noise on every AxC from a slot start, the
                                         first two windows capped
 ``ramp_zeros.json``         64          wrapping ramps from a symbol start, ratio 4
+``ramp_steep.json``         160         steep wrapping ramps from a symbol start, which bring a
+                                        tap-5 coefficient up to 7 and then step it down, ratio 2
 ``zeros.json``              552         silence
 ``loss_ratio_change.json``  600         starts 6 BFs before a symbol, discard BFs mid-symbol,
                                         AxC step offsets, a ratio change, a lost and a corrupted
