@@ -8,6 +8,7 @@ import pathlib
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -177,12 +178,17 @@ def copy_tree(destination):
     (destination / "build").mkdir()
 
 
+# A check that times out is stopped with everything it started, because a simulator left
+# running would hold its copy of the tree.
 def shell(command, cwd, timeout, log):
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, shell=True, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            return subprocess.run(command, shell=True, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=timeout).returncode
+            return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             handle.write(f"\ntimed out after {timeout} s\n")
             return None
 

@@ -35,7 +35,7 @@ CHECKS = {
     "reset-x": "tb/unit/reset/run.sh",
     "netlist-engines": "tb/netlist/run.sh engines short",
     "synth-pack": "flow/synth.sh && flow/pnr.sh --pack-only",
-    "mutants": f"{PY} tools/mutate.py run",
+    "mutants": f"{PY} -m pytest -q tests/mutations && {PY} tools/mutate.py run",
 }
 CHECKS.update({f"top-{name}": f"tb/top/run.sh {name}" for name in DIRECTED})
 
