@@ -52,11 +52,13 @@ def lint(top):
 
 
 # What each category mutates, what shows that a mutant builds, and which check must catch it.
-# Each check is the cheapest one that compares the unit bit for bit.
+# Each check is the cheapest one that compares the unit bit for bit. A mutant that passes it
+# goes on to the whole unit test ("full"), and only a mutant that passes that too survives.
 CATEGORIES = {
     "engine": {"files": ["rtl/engine/fhc_compressor.sv"], "kind": "sv",
                "build": lint("fhc_compressor"),
-               "check": "tb/unit/compressor/run.sh"},
+               "check": "tb/unit/compressor/run.sh cap_noise",
+               "full": "tb/unit/compressor/run.sh"},
     "constraints": {"files": ["constraints/fhc_top.lpf"], "kind": "lpf",
                     "build": "true",
                     "check": f"{sys.executable} tools/pinplan/check_pins.py"},
@@ -66,14 +68,18 @@ CATEGORIES = {
     "decompressor": {"files": ["rtl/engine/fhc_decomp_decoder.sv", "rtl/engine/fhc_decomp_datapath.sv",
                                "rtl/engine/fhc_decompressor.sv"], "kind": "sv",
                      "build": lint("fhc_decompressor"),
-                     "check": "tb/unit/decompressor/run.sh"},
+                     "check": "tb/unit/decompressor/run.sh tests/cases/model/cap_noise.json "
+                              "tests/cases/model/ramp_steep.json",
+                     "full": "tb/unit/decompressor/run.sh"},
     "deframer": {"files": ["rtl/core/fhc_deframer.sv"], "kind": "sv",
                  "build": lint("fhc_deframer"),
-                 "check": "tb/unit/core/run.sh"},
+                 "check": "tests/mutations/deframer_benches.sh",
+                 "full": "tb/unit/core/run.sh"},
     "radio_rx": {"files": ["rtl/link/fhc_radio_rx_bridge.sv", "rtl/link/fhc_radio_rx_core.sv",
                            "rtl/link/fhc_radio_rx_link.sv"], "kind": "sv",
                  "build": lint("fhc_radio_rx_bridge"),
-                 "check": "LINK_SEEDS=1 tb/unit/link/run.sh"},
+                 "check": "tests/mutations/radio_link_bench.sh",
+                 "full": "tb/unit/link/run.sh"},
 }
 
 SKIPPED = ("gone", "does not build")
@@ -212,20 +218,26 @@ def run_row(row, timeout, logs):
         lines[number] = indent + row["mutant"].strip() + ending
         target.write_text("".join(lines))
         log = logs / f"row{row['id']}"
+        full = False
         if shell(spec["build"], copy, timeout, f"{log}.build.log") != 0:
             outcome = "does not build"
         else:
             status = shell(spec["check"], copy, timeout, f"{log}.check.log")
-            outcome = "caught (time-out)" if status is None else "caught" if status != 0 else "survived"
-    return {"outcome": outcome, "line": number + 1, "seconds": time.time() - start}
+            if status == 0 and "full" in spec:
+                full = True
+                status = shell(spec["full"], copy, timeout, f"{log}.full.log")
+            outcome = "survived" if status == 0 else "caught" if status is not None else "caught (time-out)"
+            if full and outcome != "survived":
+                outcome += " by the full check"
+    return {"outcome": outcome, "line": number + 1, "seconds": time.time() - start, "full": full}
 
 
-def run_baseline(category, timeout, logs):
+def run_baseline(category, key, timeout, logs):
     start = time.time()
     with tempfile.TemporaryDirectory(prefix="mutant") as tmp:
         copy = pathlib.Path(tmp) / "tree"
         copy_tree(copy)
-        status = shell(CATEGORIES[category]["check"], copy, timeout, logs / f"baseline_{category}.log")
+        status = shell(CATEGORIES[category][key], copy, timeout, logs / f"baseline_{category}_{key}.log")
     return {"outcome": "passes" if status == 0 else "fails", "seconds": time.time() - start}
 
 
@@ -253,18 +265,20 @@ def run(ids, jobs, timeout):
     weight = {name: index for index, name in enumerate(LONGEST_FIRST)}
     order = sorted(live, key=lambda row: weight.get(row["category"], len(weight)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        baselines = {name: pool.submit(run_baseline, name, timeout, logs)
+        baselines = {(name, "check"): pool.submit(run_baseline, name, "check", timeout, logs)
                      for name in sorted(categories, key=lambda name: weight.get(name, len(weight)))}
         futures = {row["id"]: pool.submit(run_row, row, timeout, logs) for row in order}
         results = {key: future.result() for key, future in futures.items()}
+        # A row that needed the full check needs that check to pass on the unchanged tree too.
+        for name in sorted({row["category"] for row in live if results[row["id"]].get("full")}):
+            baselines[(name, "full")] = pool.submit(run_baseline, name, "full", timeout, logs)
         baselines = {key: future.result() for key, future in baselines.items()}
 
     failures = []
-    for name in categories:
-        result = baselines[name]
-        print(f"  - {name:12s} unchanged tree: check {result['outcome']} ({result['seconds']:.0f} s)")
+    for (name, key), result in sorted(baselines.items()):
+        print(f"  - {name:12s} unchanged tree: {key} {result['outcome']} ({result['seconds']:.0f} s)")
         if result["outcome"] != "passes":
-            failures.append(f"the {name} check fails on the unchanged tree")
+            failures.append(f"the {name} {key} fails on the unchanged tree")
     for row in live:
         result = results[row["id"]]
         outcome = result["outcome"]
