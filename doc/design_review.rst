@@ -346,3 +346,38 @@ drop counted for the BF cut by the radio_tx reset.
        ``RADIO_TX_UNDERRUN``, and the next BF starts whole.
      - ``tb/unit/link/tb_radio_tx.sv`` 127-beat BF
      - passes: padded from payload word 343 and counted once, the next BF exact
+
+Radio RX bridge overflow
+========================
+
+The radio RX FIFO was not overflowed by any case until ``radio_rx_overflow``, which needs
+a link clock far outside its tolerance to do it. The status column gives that case on the
+current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RX-1
+     - A radio RX link clock 25 % fast for four BFs on the reference BF schedule, far
+       beyond the 100 ppm that the FIFO is sized for, overflows the FIFO once in each of
+       those BFs. The link half then skips the rest of the BF, so the FIFO drains before
+       the next marker. Each dropped BF has already sent part of its beats when it is
+       cut, so the sample buffer holds it in part and the engines compress it from stale
+       samples instead of sending discard BFs. The rate controller then carries a wrong
+       bit count into the next symbol.
+     - medium
+     - Not fixed. A BF drop must reach the uplink timing as a BF that never started, so
+       that the engines send discard BFs up to the next symbol start and restart there.
+     - ``tb/top`` case ``radio_rx_overflow`` (``RADIO_RX_OVERFLOW`` and
+       ``RADIO_RX_BF_DROP`` exactly four, alarm bit 3, discard windows to the next symbol
+       start, bit-exact from there)
+     - fails: both counters read 4 and the alarm is raised, but the window of the first
+       dropped BF is not a discard window and the uplink differs from the model from the
+       next symbol start on (listed in ``tests/known_misses.txt``)

@@ -153,5 +153,5 @@ Each item says why it is open.
     counted in `RADIO_RX_OVERFLOW` and `RADIO_RX_BF_DROP`, but its first beats have
     already reached the sample buffer, so the engines compress it from stale samples
     instead of sending discard BFs and the uplink is not bit-exact from the next symbol
-    start (case `radio_rx_overflow`, DR-10, listed in `tests/known_misses.txt`). Only a
-    radio link clock far above 100 ppm reaches it.
+    start (case `radio_rx_overflow`, review row RX-1, listed in `tests/known_misses.txt`).
+    Only a radio link clock far above 100 ppm reaches it.
