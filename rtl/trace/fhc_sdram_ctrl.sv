@@ -256,7 +256,7 @@ module fhc_sdram_ctrl #(
       burst_buffer     <= 1'b0;
       burst_select     <= 1'b0;
       last_delay       <= '0;
-      sdram_cke        <= 1'b0;
+      sdram_cke        <= 1'b1;
       command          <= CMD_NOP;
       sdram_ba         <= '0;
       sdram_addr       <= '0;
