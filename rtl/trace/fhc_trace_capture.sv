@@ -338,7 +338,7 @@ module fhc_trace_capture (
 
   // COUNTERS
   logic word_dropped;
-  assign word_dropped = take_word && !fifo_ready;
+  assign word_dropped = take_word && !fifo_ready && !fifo_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
