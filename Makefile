@@ -32,6 +32,7 @@ unit-tests:
 	tb/unit/decompressor/run.sh
 	tb/unit/core/run.sh
 	tb/unit/link/run.sh
+	tb/unit/mgmt/run.sh
 	sim/ecp5/tests/run.sh
 	tb/fpga/run.sh
 

@@ -13,6 +13,8 @@ from chip_files import chip_files  # noqa: E402
 
 CORE = 65.5
 LINK = 200.0
+ETH = 167.0
+MGMT = 83.0
 UNITS = {
     "fhc_compressor": {"clk": CORE},
     "fhc_decompressor": {"clk": CORE},
@@ -24,6 +26,10 @@ UNITS = {
     "fhc_fh_rx_bridge": {"clk_fh_rx": LINK, "clk_core": CORE},
     "fhc_fh_tx_bridge": {"clk_fh_tx": LINK, "clk_core": CORE},
     "fhc_trace": {"clk_core": CORE, "clk_sdram": 131.0, "clk_mgmt": 83.0},
+    "fhc_mac_rx": {"clk": ETH},
+    "fhc_mac_tx": {"clk": ETH},
+    "fhc_mgmt_engine": {"clk": MGMT},
+    "fhc_mgmt": {"clk_eth_rx": ETH, "clk_eth_tx": ETH, "clk_mgmt": MGMT},
 }
 
 

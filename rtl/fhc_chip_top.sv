@@ -44,6 +44,15 @@ module fhc_chip_top
   output logic [31:0] sdram_dq_out,
   output logic        sdram_dq_oe,
   input  logic [31:0] sdram_dq_in,
+  // MANAGEMENT PORT
+  input  logic [7:0]  eth_rxd,
+  input  logic [1:0]  eth_rx_ctl,
+  output logic [7:0]  eth_txd,
+  output logic [1:0]  eth_tx_ctl,
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in,
 
   // REGISTER BUS
   input  logic        reg_req,
@@ -113,10 +122,6 @@ module fhc_chip_top
   fhc_reset_sync mgmt_reset_sync (
     .clk(clk_mgmt), .rst_req_n(por_n & rst_mgmt_req_n), .rst_n(rst_mgmt_n)
   );
-
-  // The management MAC is not built, so its two domains are idle.
-  logic unused_domains;
-  assign unused_domains = rst_eth_tx_n ^ rst_eth_rx_n;
 
   // RADIO RX BRIDGE
   logic         ul_marker, ul_beat_valid, ul_beat_first;
@@ -695,15 +700,6 @@ module fhc_chip_top
     .trace_read_abort    (trace_read_abort)
   );
 
-  // The management port that reads the trace is not built yet.
-  assign trace_read_request = 1'b0;
-  assign trace_read_address = '0;
-  assign trace_read_count   = '0;
-  assign trace_read_pop     = 1'b0;
-  logic unused_trace_read;
-  assign unused_trace_read = ^{trace_read_ack, trace_read_valid, trace_read_abort,
-                               trace_read_status, trace_read_data};
-
   // REGISTER BUS CROSSING
   // The handshake tracks the access in mgmt and ends it with an error when the core
   // domain is held, which includes a PLL that lost lock.
@@ -712,6 +708,9 @@ module fhc_chip_top
   logic        core_up_mgmt;
   logic [3:0]  bus_settle;
   logic        bus_request;
+  logic        mgmt_core_req, mgmt_core_write;
+  logic [11:0] mgmt_core_addr;
+  logic [31:0] mgmt_core_wdata;
 
   fhc_sync_2ff core_up_sync (
     .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(rst_core_n), .q(core_up_mgmt)
@@ -727,13 +726,13 @@ module fhc_chip_top
       bus_settle <= bus_settle + 1'b1;
   end
 
-  assign bus_request = reg_req && (bus_settle == 4'hF || (bus_settle >= 4'd2 && !core_up_mgmt));
+  assign bus_request = mgmt_core_req && (bus_settle == 4'hF || (bus_settle >= 4'd2 && !core_up_mgmt));
 
   fhc_handshake #(.REQUEST_WIDTH(45), .RESPONSE_WIDTH(32)) register_handshake (
     .source_clk               (clk_mgmt),
     .source_rst_n             (rst_mgmt_n),
     .source_request           (bus_request),
-    .source_request_data      ({reg_write, reg_addr, reg_wdata}),
+    .source_request_data      ({mgmt_core_write, mgmt_core_addr, mgmt_core_wdata}),
     .source_ack               (bus_ack),
     .source_error             (bus_error),
     .source_response_data     (bus_rdata),
@@ -746,13 +745,9 @@ module fhc_chip_top
   );
 
   // PLL LOCK AND ALARMS IN MGMT
-  // The core registers are held in reset while the PLL is unlocked, so the sticky
-  // unlock alarm lives here and is merged into reads of ALARM bit 2.
   logic       pll_locked_mgmt;
-  logic       pll_locked_once;          // no unlock alarm before the first lock
-  logic       pll_unlock_seen;
+  logic       pll_alarm;
   logic [3:0] core_alarm_mgmt;
-  logic       alarm_address;
 
   fhc_sync_2ff pll_lock_sync (
     .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(core_pll_locked), .q(pll_locked_mgmt)
@@ -762,30 +757,54 @@ module fhc_chip_top
     .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(core_alarm), .q(core_alarm_mgmt)
   );
 
-  assign alarm_address = reg_addr[11:2] == 10'h011;
+  assign alarm = {core_alarm_mgmt[3], core_alarm_mgmt[2] | pll_alarm, core_alarm_mgmt[1:0]};
 
-  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n) begin
-    if (!rst_mgmt_n)
-      pll_locked_once <= 1'b0;
-    else if (pll_locked_mgmt)
-      pll_locked_once <= 1'b1;
-  end
-
-  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n) begin
-    if (!rst_mgmt_n)
-      pll_unlock_seen <= 1'b0;
-    else if (pll_locked_once && !pll_locked_mgmt)
-      pll_unlock_seen <= 1'b1;
-    else if (bus_ack && !bus_error && reg_write && alarm_address && reg_wdata[2])
-      pll_unlock_seen <= 1'b0;
-  end
-
-  assign reg_ack = bus_ack;
-  assign reg_error = bus_error;
-  assign reg_rdata = bus_rdata |
-                     ((alarm_address && !reg_write && !bus_error) ? {29'd0, pll_unlock_seen, 2'd0} : 32'd0);
-  assign alarm = {core_alarm_mgmt[3],
-                  core_alarm_mgmt[2] | pll_unlock_seen | (pll_locked_once && !pll_locked_mgmt),
-                  core_alarm_mgmt[1:0]};
+  // MANAGEMENT UNIT
+  // The test access port and the access engine share the register bus through the
+  // unit's arbiter, which also serves the mgmt-domain registers at 0x300 to 0x3FF.
+  fhc_mgmt management (
+    .clk_mgmt          (clk_mgmt),
+    .rst_mgmt_n        (rst_mgmt_n),
+    .clk_eth_rx        (clk_eth_rx),
+    .rst_eth_rx_n      (rst_eth_rx_n),
+    .clk_eth_tx        (clk_eth_tx),
+    .rst_eth_tx_n      (rst_eth_tx_n),
+    .por_n             (por_n),
+    .eth_rxd           (eth_rxd),
+    .eth_rx_ctl        (eth_rx_ctl),
+    .eth_txd           (eth_txd),
+    .eth_tx_ctl        (eth_tx_ctl),
+    .mdc               (mdc),
+    .mdio_out          (mdio_out),
+    .mdio_oe           (mdio_oe),
+    .mdio_in           (mdio_in),
+    .test_req          (reg_req),
+    .test_write        (reg_write),
+    .test_addr         (reg_addr),
+    .test_wdata        (reg_wdata),
+    .test_ack          (reg_ack),
+    .test_error        (reg_error),
+    .test_rdata        (reg_rdata),
+    .core_req          (mgmt_core_req),
+    .core_write        (mgmt_core_write),
+    .core_addr         (mgmt_core_addr),
+    .core_wdata        (mgmt_core_wdata),
+    .core_ack          (bus_ack),
+    .core_error        (bus_error),
+    .core_rdata        (bus_rdata),
+    .pll_locked        (pll_locked_mgmt),
+    .core_held         (!core_up_mgmt),
+    .rst_sdram_n       (rst_sdram_n),
+    .pll_alarm         (pll_alarm),
+    .trace_read_request(trace_read_request),
+    .trace_read_address(trace_read_address),
+    .trace_read_count  (trace_read_count),
+    .trace_read_ack    (trace_read_ack),
+    .trace_read_status (trace_read_status),
+    .trace_read_valid  (trace_read_valid),
+    .trace_read_data   (trace_read_data),
+    .trace_read_pop    (trace_read_pop),
+    .trace_read_abort  (trace_read_abort)
+  );
 
 endmodule

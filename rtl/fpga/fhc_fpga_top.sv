@@ -160,7 +160,21 @@ module fhc_fpga_top (
     .clk_pin(fh_tx_clk), .data_pin(fh_tx_data)
   );
 
+  // RGMII RECEIVE
+  // The PHY adds the receive delay, so RXC clocks its own data directly.
+  logic [7:0] eth_rxd;
+  logic [1:0] eth_rx_ctl;
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F rxd_in (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(eth_rxd[i]), .Q1(eth_rxd[i + 4]));
+  end
+
+  IDDRX1F rx_ctl_in (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(eth_rx_ctl[0]), .Q1(eth_rx_ctl[1]));
+
   // CHIP
+  logic [7:0]  eth_txd;
+  logic [1:0]  eth_tx_ctl;
+  logic        mdc, mdio_out, mdio_oe;
   logic        clk_mgmt;
   logic        chip_sdram_cke, chip_sdram_cs_n, chip_sdram_ras_n, chip_sdram_cas_n;
   logic        chip_sdram_we_n, chip_sdram_dq_oe;
@@ -208,6 +222,14 @@ module fhc_fpga_top (
     .sdram_dq_out       (chip_sdram_dq_out),
     .sdram_dq_oe        (chip_sdram_dq_oe),
     .sdram_dq_in        (chip_sdram_dq_in),
+    .eth_rxd            (eth_rxd),
+    .eth_rx_ctl         (eth_rx_ctl),
+    .eth_txd            (eth_txd),
+    .eth_tx_ctl         (eth_tx_ctl),
+    .mdc                (mdc),
+    .mdio_out           (mdio_out),
+    .mdio_oe            (mdio_oe),
+    .mdio_in            (eth_mdio),
     .reg_req            (1'b0),
     .reg_write          (1'b0),
     .reg_addr           (12'd0),
@@ -261,20 +283,24 @@ module fhc_fpga_top (
     );
   end
 
-  // RGMII AND MDIO
-  // TXC toggles at 125 MHz and 90 degrees, and the PHY reads the line as idle while
-  // TX_CTL is low. MDIO is left to its pull-up.
+  // RGMII TRANSMIT AND MDIO
+  // TXC toggles at 125 MHz and 90 degrees, so the PHY samples the data of each edge in
+  // the middle of its half period.
   ODDRX1F txc_out (
     .SCLK(eth_txc_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
   );
 
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd    = '0;
-  assign eth_mdc      = 1'b0;
-  assign eth_mdio     = 1'bz;
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ODDRX1F txd_out (.SCLK(clk_eth_tx), .RST(1'b0), .D0(eth_txd[i]), .D1(eth_txd[i + 4]), .Q(rgmii_txd[i]));
+  end
+
+  ODDRX1F tx_ctl_out (.SCLK(clk_eth_tx), .RST(1'b0), .D0(eth_tx_ctl[0]), .D1(eth_tx_ctl[1]), .Q(rgmii_tx_ctl));
+
+  assign eth_mdc  = mdc;
+  assign eth_mdio = mdio_oe ? mdio_out : 1'bz;
 
   // UNUSED
   logic unused;
-  assign unused = ^{rgmii_rx_ctl, rgmii_rxd, clk_mgmt, reg_ack, reg_error, reg_rdata, eth_mdio};
+  assign unused = ^{clk_mgmt, reg_ack, reg_error, reg_rdata};
 
 endmodule

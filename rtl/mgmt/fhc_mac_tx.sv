@@ -36,30 +36,32 @@ module fhc_mac_tx
   state_t      state;
   logic [3:0]  count;
   logic [10:0] length;
-  logic [10:0] frame_end;
-  logic [10:0] byte_index;
-  logic [10:0] position;
+  logic [10:0] data_left;         // response bytes still to send
+  logic [10:0] bytes_left;        // frame bytes still to send, padding included
+  logic [1:0]  lane;              // byte of the word, frame byte n is at n + 2
+  logic [8:0]  next_word;
   logic [31:0] word;
   logic [31:0] crc;
   logic [7:0]  data_byte;
   logic [31:0] fcs;
 
   assign start     = state == IDLE && mgmt_up && request_sync != request_seen;
-  assign position  = byte_index + 11'd2;
-  assign frame_end = length < 11'd60 ? 11'd59 : length - 11'd1;
-  assign data_byte = byte_index < length ? word[{~position[1:0], 3'b000} +: 8] : 8'h00;
+  assign data_byte = data_left != 11'd0 ? word[{~lane, 3'b000} +: 8] : 8'h00;
   assign fcs       = ~crc;
 
   // The word holding the next bytes is read one cycle before it is needed.
-  assign buffer_read    = (state == PREAMBLE && count == 4'd6) || (state == DATA && position[1:0] == 2'd2);
-  assign buffer_address = state == PREAMBLE ? 9'd0 : position[10:2] + 9'd1;
+  assign buffer_read    = (state == PREAMBLE && count == 4'd6) || (state == DATA && lane == 2'd2);
+  assign buffer_address = state == PREAMBLE ? 9'd0 : next_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       count        <= '0;
       length       <= '0;
-      byte_index   <= '0;
+      data_left    <= '0;
+      bytes_left   <= '0;
+      lane         <= '0;
+      next_word    <= '0;
       word         <= '0;
       crc          <= '1;
       request_seen <= 1'b0;
@@ -85,7 +87,10 @@ module fhc_mac_tx
           count      <= count + 1'b1;
           if (count == 4'd7) begin
             state      <= DATA;
-            byte_index <= '0;
+            data_left  <= length;
+            bytes_left <= length < 11'd60 ? 11'd60 : length;
+            lane       <= 2'd2;
+            next_word  <= 9'd1;
             crc        <= '1;
             word       <= buffer_data;
           end
@@ -95,10 +100,15 @@ module fhc_mac_tx
           eth_tx_ctl <= 2'b11;
           eth_txd    <= data_byte;
           crc        <= crc32_byte(crc, data_byte);
-          byte_index <= byte_index + 1'b1;
-          if (position[1:0] == 2'd3)
+          lane       <= lane + 1'b1;
+          bytes_left <= bytes_left - 1'b1;
+          if (data_left != 11'd0)
+            data_left <= data_left - 1'b1;
+          if (lane == 2'd2)
+            next_word <= next_word + 1'b1;
+          if (lane == 2'd3)
             word <= buffer_data;
-          if (byte_index == frame_end) begin
+          if (bytes_left == 11'd1) begin
             state <= FCS;
             count <= '0;
           end

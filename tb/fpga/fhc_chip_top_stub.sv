@@ -35,6 +35,14 @@ module fhc_chip_top (
   output logic [31:0] sdram_dq_out,
   output logic        sdram_dq_oe,
   input  logic [31:0] sdram_dq_in,
+  input  logic [7:0]  eth_rxd,
+  input  logic [1:0]  eth_rx_ctl,
+  output logic [7:0]  eth_txd,
+  output logic [1:0]  eth_tx_ctl,
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  input  logic        mdio_in,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -56,6 +64,11 @@ module fhc_chip_top (
   assign reg_ack      = 1'b0;
   assign reg_error    = 1'b0;
   assign reg_rdata    = '0;
+  assign eth_txd      = '0;
+  assign eth_tx_ctl   = '0;
+  assign mdc          = 1'b0;
+  assign mdio_out     = 1'b1;
+  assign mdio_oe      = 1'b0;
 
   // RESET SYNCHRONIZERS
   logic [1:0] radio_tx_stage;

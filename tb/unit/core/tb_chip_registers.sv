@@ -35,6 +35,8 @@ module tb_chip_registers;
     .rst_eth_tx_req_n(1'b1), .rst_eth_rx_req_n(1'b1), .rst_mgmt_req_n,
     .core_pll_locked,
     .radio_rx_word(44'd0), .radio_tx_word, .fh_rx_word(24'd0), .fh_tx_word,
+    .eth_rxd(8'h00), .eth_rx_ctl(2'b00), .eth_txd(), .eth_tx_ctl(), .mdc(), .mdio_out(), .mdio_oe(),
+    .mdio_in(1'b1),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_error, .reg_rdata,
     .alarm, .clk_mgmt_out(clk_mgmt)
   );

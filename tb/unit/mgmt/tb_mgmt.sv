@@ -219,8 +219,11 @@ module tb_mgmt;
   logic [31:0] counter_base [10];
 
   task automatic snapshot_counters;
-    for (int c = 0; c < 10; c++)
-      test_read(12'h310 + 12'(4 * c), counter_base[c]);
+    logic [31:0] value;
+    for (int c = 0; c < 10; c++) begin
+      test_read(12'h310 + 12'(4 * c), value);
+      counter_base[c] = value;
+    end
   endtask
 
   // Checks that every counter moved by exactly the given amounts since the snapshot.
@@ -232,7 +235,7 @@ module tb_mgmt;
     want = '{rx_frames, fcs, runt, oversize, symbol, unknown, drop, lost, tx_frames, tx_drop};
     for (int c = 0; c < 10; c++) begin
       test_read(12'h310 + 12'(4 * c), value);
-      if (value - counter_base[c] != want[c])
+      if ($isunknown(value) || $isunknown(counter_base[c]) || value - counter_base[c] != want[c])
         fail($sformatf("counter at %h moved by %0d, expected %0d", 12'h310 + 4 * c,
                        value - counter_base[c], want[c]));
     end
@@ -330,6 +333,8 @@ module tb_mgmt;
       tx_reset_seen = 1'b1;
     if (eth_tx_ctl[1] !== eth_tx_ctl[0])
       fail("TX_ER sent");
+    if (rst_eth_tx_n === 1'b1 && ($isunknown(eth_tx_ctl) || (eth_tx_ctl[0] === 1'b1 && $isunknown(eth_txd))))
+      fail("unknown value on the transmit lanes");
     if (eth_tx_ctl[0] === 1'b1) begin
       if (!in_frame && idle_count < 12 && !tx_reset_seen)
         fail($sformatf("inter-frame gap of %0d bytes", idle_count));
@@ -404,31 +409,31 @@ module tb_mgmt;
     responses_read++;
     length = response_length[index];
     for (int k = 0; k < 6; k++) begin
-      if (responses[index][k] != HOST_MAC[47 - 8 * k -: 8])
+      if (responses[index][k] !== HOST_MAC[47 - 8 * k -: 8])
         fail("response destination is not the host");
-      if (responses[index][6 + k] != dut.registers.port_mac[47 - 8 * k -: 8])
+      if (responses[index][6 + k] !== dut.registers.port_mac[47 - 8 * k -: 8])
         fail("response source is not the port");
     end
-    if ({responses[index][12], responses[index][13]} != 16'h88B6)
+    if ({responses[index][12], responses[index][13]} !== 16'h88B6)
       fail("response EtherType");
-    if (responses[index][14] != (opcode | 8'h80) || responses[index][15] != tag
-        || {responses[index][16], responses[index][17]} != count || response_word(index, 18) != address)
+    if (responses[index][14] !== (opcode | 8'h80) || responses[index][15] !== tag
+        || {responses[index][16], responses[index][17]} !== count || response_word(index, 18) !== address)
       fail($sformatf("response header %h %h %h %h, expected %h %h %h %h", responses[index][14],
                      responses[index][15], {responses[index][16], responses[index][17]},
                      response_word(index, 18), opcode | 8'h80, tag, count, address));
-    if (responses[index][22] != status || responses[index][23] != 8'h00
-        || {responses[index][24], responses[index][25]} != 16'(words_done))
+    if (responses[index][22] !== status || responses[index][23] !== 8'h00
+        || {responses[index][24], responses[index][25]} !== 16'(words_done))
       fail($sformatf("response tag %0d status %h words done %0d, expected %h and %0d", tag,
                      responses[index][22], {responses[index][24], responses[index][25]}, status, words_done));
-    if (length != ((with_data ? 26 + 4 * words_done : 26) < 60 ? 60 : (with_data ? 26 + 4 * words_done : 26)))
+    if (length !== ((with_data ? 26 + 4 * words_done : 26) < 60 ? 60 : (with_data ? 26 + 4 * words_done : 26)))
       fail($sformatf("response length %0d", length));
     if (with_data)
       for (int i = 0; i < words_done; i++)
-        if (response_word(index, 26 + 4 * i) != expect_data[i])
+        if (response_word(index, 26 + 4 * i) !== expect_data[i])
           fail($sformatf("response word %0d is %h, expected %h", i, response_word(index, 26 + 4 * i),
                          expect_data[i]));
     for (int n = with_data ? 26 + 4 * words_done : 26; n < length; n++)
-      if (responses[index][n] != 8'h00)
+      if (responses[index][n] !== 8'h00)
         fail("padding byte not zero");
   endtask
 

@@ -74,6 +74,8 @@ module tb_reset_x;
     .core_pll_locked(core_pll_locked),
     .radio_rx_word(radio_rx_word), .radio_tx_word(radio_tx_word),
     .fh_rx_word(fh_rx_word), .fh_tx_word(fh_tx_word),
+    .eth_rxd(8'h00), .eth_rx_ctl(2'b00), .eth_txd(), .eth_tx_ctl(), .mdc(), .mdio_out(), .mdio_oe(),
+    .mdio_in(1'b1),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_error(reg_error), .reg_rdata(reg_rdata),
     .alarm(alarm), .clk_mgmt_out(clk_mgmt_out)
