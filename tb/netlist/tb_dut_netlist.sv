@@ -64,6 +64,25 @@ module tb_dut (
     .radio_tx_word      (radio_tx_word),
     .fh_rx_word         (fh_rx_word),
     .fh_tx_word         (fh_tx_word),
+    .sdram_cke          (),
+    .sdram_cs_n         (),
+    .sdram_ras_n        (),
+    .sdram_cas_n        (),
+    .sdram_we_n         (),
+    .sdram_ba           (),
+    .sdram_addr         (),
+    .sdram_dqm          (),
+    .sdram_dq_out       (),
+    .sdram_dq_oe        (),
+    .sdram_dq_in        (32'd0),
+    .eth_rxd            (8'h00),
+    .eth_rx_ctl         (2'b00),
+    .eth_txd            (),
+    .eth_tx_ctl         (),
+    .mdc                (),
+    .mdio_out           (),
+    .mdio_oe            (),
+    .mdio_in            (1'b1),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -80,9 +99,14 @@ module tb_dut (
   // run on it. They stay low.
   logic [31:0] probe_real_tags;
   logic        probe_dl_slip, probe_dl_acquired;
+  logic        probe_fh_rx_valid, probe_fh_rx_start;
+  logic [2:0]  probe_fh_rx_count;
 
   assign probe_real_tags = '0;
   assign probe_dl_slip = 1'b0;
   assign probe_dl_acquired = 1'b0;
+  assign probe_fh_rx_valid = 1'b0;
+  assign probe_fh_rx_start = 1'b0;
+  assign probe_fh_rx_count = '0;
 
 endmodule

@@ -614,7 +614,7 @@ module tb_fh_peer #(
   task automatic start_duplicate(input int i);
     int original, flip;
     original = script_next - 1;
-    script_words[DUPLICATE_SLOT] = script_words[original];
+    for (int w = 0; w < 800; w++) script_words[DUPLICATE_SLOT][w] = script_words[original][w];
     script_count[DUPLICATE_SLOT] = script_count[original];
     flip = duplicate_flip[i] < 0 ? script_bytes(original) + duplicate_flip[i] : duplicate_flip[i];
     script_words[DUPLICATE_SLOT][flip / 3][23 - 8 * (flip % 3) -: 8] ^= 8'hFF;
