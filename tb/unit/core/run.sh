@@ -110,8 +110,7 @@ else
 fi
 
 # REGISTER BUS THROUGH THE CHIP TOP
-chip=$(ls rtl/common/fhc_pkg.sv rtl/link/fhc_link_pkg.sv rtl/common/*.sv rtl/common/cdc/*.sv \
-  $core/fhc_crc_pkg.sv $core/*.sv rtl/engine/*.sv rtl/link/*.sv rtl/fhc_chip_top.sv | awk '!seen[$0]++')
+chip=$(python3 tools/chip_files.py "$PWD" | sed "s#^$PWD/rtl/core/#$core/#")
 compile verilator tb_chip_registers $chip tb/unit/core/tb_chip_registers.sv && \
   run tb_chip_registers tb_chip_registers
 
