@@ -1045,7 +1045,9 @@ words cross to the sdram domain with two flags, the first word of a capture (whi
 restarts the ring address in order with the data) and the last word (which makes the
 controller write the final part-burst with the unused words masked by DQM).
 
-An arm during a capture starts a new one. A stop while idle does nothing. The manual
+An arm during a capture starts a new one at once, also while the last part-burst of
+the previous capture is still being written. The new capture is then done only after its
+own last word has been written. A stop while idle does nothing. The manual
 trigger works only in the armed state and only with source 5. ``TRACE_POST_DEPTH``,
 the probe, the group and the trigger settings are taken at the arm write. A core reset
 clears the trace registers and ends a capture, so its bookkeeping is lost, although

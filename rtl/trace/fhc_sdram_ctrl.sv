@@ -160,7 +160,7 @@ module fhc_sdram_ctrl #(
   logic [11:0] open_row;
   logic [10:0] refresh_count;
   logic        refresh_due;
-  logic [3:0]  last_delay;
+  logic [BURST+T_WR-1:0] last_pipe;      // one bit per last burst, so back-to-back ones stay apart
 
   // The next command is planned one cycle ahead in registers. Every command that changes
   // what the plan reads waits at least one cycle, so the plan is never stale when used.
@@ -255,7 +255,7 @@ module fhc_sdram_ctrl #(
       beat             <= '0;
       burst_buffer     <= 1'b0;
       burst_select     <= 1'b0;
-      last_delay       <= '0;
+      last_pipe        <= '0;
       sdram_cke        <= 1'b1;
       command          <= CMD_NOP;
       sdram_ba         <= '0;
@@ -274,8 +274,7 @@ module fhc_sdram_ctrl #(
       if (recovery_elapsed != 3'd7)
         recovery_elapsed <= recovery_elapsed + 3'd1;
 
-      if (last_delay != 0)
-        last_delay <= last_delay - 4'd1;
+      last_pipe <= last_pipe >> 1;
 
       if (initialized) begin
         if (refresh_count == 11'(REFRESH_INTERVAL - 1)) begin
@@ -383,7 +382,7 @@ module fhc_sdram_ctrl #(
                 burst_select     <= !burst_select;
                 wait_count       <= 4'(BURST - 1 + STALL_CYCLES);
                 if (buffer_last[burst_select])
-                  last_delay <= 4'(BURST + T_WR);
+                  last_pipe[BURST+T_WR-1] <= 1'b1;
               end
             end
           end
@@ -397,7 +396,7 @@ module fhc_sdram_ctrl #(
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
   assign issue_read = phase == RUN && initialized && wait_count == 0 && !refresh_due &&
                       plan_read && plan_open;
-  assign last_written = last_delay == 4'd1;
+  assign last_written = last_pipe[0];
 
   // A buffer is freed with its last beat, so the gather side never refills it early.
   assign burst_start = phase == RUN && initialized && wait_count == 0 && !refresh_due &&

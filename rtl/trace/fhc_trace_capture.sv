@@ -249,7 +249,8 @@ module fhc_trace_capture (
   logic        first_pending, last_pending, last_is_stop;
   logic        flushing;
   logic [22:0] remaining;
-  logic        arm_waiting;
+  logic [9:0]  lasts_in_flight;            // flagged last words not yet written, up to the FIFO depth
+  logic        own_last_written;
   logic        take_word, word_last, accept;
 
   assign capturing = state == ARMED || state == TRIGGERED;
@@ -263,10 +264,24 @@ module fhc_trace_capture (
   end
 
   assign take_word  = capturing && !flushing && !arm_skip;
-  assign capture_busy = capturing || flushing || arm_waiting;
+  assign capture_busy = capturing || flushing;
   assign fifo_valid = take_word;
   assign fifo_data  = {word_last, first_pending, stage_word};
   assign accept     = take_word && fifo_ready;
+
+  // An arm can start a new capture while the last part-burst of the previous one is still
+  // on its way, so several flagged last words can be in flight. They are written in order,
+  // so the capture that is flushing owns the last of them.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lasts_in_flight <= '0;
+    else if (fifo_held)
+      lasts_in_flight <= '0;
+    else
+      lasts_in_flight <= lasts_in_flight + 10'(accept && word_last) -
+                         10'(last_written && lasts_in_flight != 10'd0);
+
+  assign own_last_written = flushing && last_written && lasts_in_flight == 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,7 +292,6 @@ module fhc_trace_capture (
       last_is_stop    <= 1'b0;
       flushing        <= 1'b0;
       remaining       <= '0;
-      arm_waiting     <= 1'b0;
       trigger_address <= '0;
       words           <= '0;
       write_address   <= '0;
@@ -286,22 +300,19 @@ module fhc_trace_capture (
       arm_skip     <= 1'b0;
       flushing     <= 1'b0;
       last_pending <= 1'b0;
-      arm_waiting  <= 1'b0;
-    end else if (arm_write && flushing) begin
-      arm_waiting <= 1'b1;
-    end else if ((arm_write || (arm_waiting && !flushing)) && sdram_ready && !fifo_held) begin
+    end else if (arm_write && sdram_ready && !fifo_held) begin
       state         <= ARMED;
       arm_skip      <= 1'b1;
       first_pending <= 1'b1;
       last_pending  <= 1'b0;
       last_is_stop  <= 1'b0;
-      arm_waiting   <= 1'b0;
+      flushing      <= 1'b0;
       words         <= '0;
       write_address <= '0;
     end else begin
       arm_skip <= 1'b0;
 
-      if (flushing && last_written) begin
+      if (own_last_written) begin
         flushing <= 1'b0;
         state    <= last_is_stop ? STOPPED : DONE;
       end

@@ -50,9 +50,8 @@ run() {
   fi
 }
 
-# arm_flush fails on the design as it stands and runs as a check of its own.
-cases=${*:-"probes triggers depths stop arm_restart read_busy unaligned arm_early reset_sdram_capture
-  reset_sdram_read reset_mgmt_read reset_core stall"}
+cases=${*:-"probes triggers depths stop arm_restart arm_flush read_busy unaligned arm_early
+  reset_sdram_capture reset_sdram_read reset_mgmt_read reset_core stall"}
 
 short=$(for case in $cases; do case "$case" in stall | full | wrap) ;; *) echo "$case" ;; esac; done)
 if [ -n "$short" ] && build normal; then

@@ -800,6 +800,24 @@ module tb_trace #(
     wait_state(DONE, 4000);
     check_registers("arm during the final burst");
     read_capture();
+
+    // a one-word capture behind the final burst, so two last bursts can go back to back
+    for (int delay = 0; delay <= 8; delay += 2) begin
+      arm(0, 1, 0, 5);
+      repeat (delay) @(negedge clk_core);
+      arm(2, 3, 0, 0);
+      wait_state(DONE, 4000);
+      check_registers($sformatf("one-word capture %0d cycles behind the final burst", delay));
+      read_capture();
+    end
+
+    // a chain of one-word captures, each armed while the one before is still flushing
+    for (int i = 0; i < 6; i++) arm(i % 4, i, 0, i % 2);
+    wait_state(DONE, 4000);
+    check_registers("chain of short captures");
+    read_capture();
+    if (flush_arms < 6) fail($sformatf("only %0d arms fell into a flush", flush_arms));
+    $display("arm_flush: %0d arms during a flush", flush_arms);
   endtask
 
   task automatic case_read_busy();
@@ -1049,6 +1067,13 @@ module tb_trace #(
     pop_percent = 100;
     read_capture();
   endtask
+
+  // Arms that find the previous capture flushing its last part-burst
+  int flush_arms = 0;
+  always @(posedge clk_core)
+    if (access_valid && access_write && {access_address, 2'b00} == TRACE_CONTROL && access_wdata[0] &&
+        dut.capture.flushing)
+      flush_arms++;
 
   // RUN
   initial begin
