@@ -33,6 +33,7 @@ unit-tests:
 	tb/unit/core/run.sh
 	tb/unit/link/run.sh
 	tb/unit/mgmt/run.sh
+	tb/unit/trace/run.sh
 	sim/ecp5/tests/run.sh
 	tb/fpga/run.sh
 

@@ -29,6 +29,7 @@ CHECKS = {
     "unit-core": "tb/unit/core/run.sh",
     "unit-link": "tb/unit/link/run.sh",
     "unit-mgmt": "tb/unit/mgmt/run.sh",
+    "unit-trace": "tb/unit/trace/run.sh",
     "ecp5-models": "sim/ecp5/tests/run.sh",
     "bench-models": "tb/models/run.sh",
     "fpga-smoke": "tb/fpga/run.sh",
