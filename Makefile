@@ -2,7 +2,7 @@ PYTHON ?= python3
 BUILD  ?= build
 
 .PHONY: test test-quick pkg-check lint primitives pins model-tests unit-tests top-short synth pack \
-        full evm model equiv mutants top-slot top-directed netlist-engines netlist-smoke netlist-plant clean
+        full evm model equiv mutants top-slot top-directed netlist-engines netlist-smoke netlist-plant trace-full clean
 
 # CI entry point: every check side by side, logs in build/ci
 test:
@@ -67,6 +67,9 @@ equiv:
 
 full:
 	flow/full.sh
+
+trace-full:
+	OPT_FAST=-O2 tb/unit/trace/run.sh full wrap
 
 netlist-smoke:
 	tb/netlist/run.sh chip short
