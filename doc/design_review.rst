@@ -134,7 +134,7 @@ it names another run.
      - high
      - The probe words cross with first-word and last-word flags. The last part-burst is written with DQM masking, and the capture is done only after it.
      - trace unit bench, post depths 0 to 9 with every word read back
-     - open
+     - passes (``unit-trace`` at ``6803c58``: ``depths``, post depths 0 to 9 after a longer capture with every word read back, and ``arm_flush``, arms while the final part-burst is written)
    * - R3-2
      - Probe 3 as two lanes of four words needs 32 bits of lane data in 24.
      - medium
@@ -146,19 +146,19 @@ it names another run.
      - medium
      - Queue of 8 ring words from the 4.5-word bound at the cap, drops counted in ``TRACE_OVERFLOW``.
      - top-level capture of probe 1 at the cap, compared with the model
-     - open
+     - open at the top level. The trace unit bench (``probes``, a ring word from every engine in 40 cycles) checks the 8-word queue and its drops in ``TRACE_OVERFLOW`` against the bench's own model only
    * - R3-4
      - An arm before the SDRAM is initialized fills the 512-word FIFO in 1,000 cycles and drops about 4,400 words.
      - medium
      - An arm is ignored until ``TRACE_STATUS`` bit 3 is set.
      - trace unit bench, arm during initialization
-     - open
+     - passes (``unit-trace`` at ``6803c58``: ``arm_early``, an arm before the initialization leaves ``TRACE_STATUS``, ``TRACE_WORDS`` and ``TRACE_OVERFLOW`` at 0)
    * - R3-5
      - After a stop before the trigger the host cannot place the valid words.
      - medium
      - ``TRACE_WRITE_ADDRESS`` gives the next word, so the oldest word is its difference with ``TRACE_WORDS``.
      - trace unit bench, stop before and after the trigger
-     - open
+     - passes (``unit-trace`` at ``6803c58``: ``stop``, stops before the trigger and halfway through the post depth, each capture read back from its oldest word)
    * - R3-6
      - With the core PLL unlocked every core register read ends in error, so the PLL alarm can be neither read nor cleared over the port.
      - medium
@@ -200,13 +200,13 @@ it names another run.
      - medium
      - Bursts start on 8-word boundaries and surplus words are discarded.
      - trace unit bench, unaligned reads
-     - open
+     - passes (``unit-trace`` at ``6803c58``: ``unaligned``, 40 reads at random unaligned addresses and counts, and reads across the ring end)
    * - R3-13
      - Lows: status 3 rejected unaligned trace addresses, the MDIO ignore count overlapped the read data, symbol errors were counted as FCS errors, fixed priority could starve the engine, a toggle monitor on RXC itself reads constant, and sticky alarm bits give no trigger edge.
      - low
      - Each rule is restated in the specification (status 3 for register opcodes only, bits 23:16, symbol errors first, alternating priority, RXC divided by 8, mask of ALARM bits 0, 1 and 3).
      - MAC cases and the trace unit bench
-     - open
+     - trace parts pass (``unit-trace`` at ``6803c58``: ``triggers``, source 4 ignores a rise of ALARM bit 2 and triggers on bits 1 and 3, and ``unaligned``, unaligned trace reads answered with status 0). MAC parts open
    * - DF-1
      - A duplicate of a committed window fails its FCS. The RTL cleared a slot's tag only at
        the playout point and on a slip, so the old tag stayed valid over a slot that the
