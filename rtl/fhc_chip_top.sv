@@ -127,7 +127,7 @@ module fhc_chip_top
   logic         ul_marker, ul_beat_valid, ul_beat_first;
   logic [119:0] ul_beat_data;
   logic [15:0]  ul_bf_number;
-  logic         ul_bf_symbol_start, ul_bf_slot_start, ul_link_up;
+  logic         ul_bf_symbol_start, ul_bf_slot_start, ul_link_up, ul_bf_drop;
   logic         radio_rx_clock_lost;
   logic         rrx_overflow, rrx_error_word, rrx_align_error, rrx_lost_clock, rrx_bf_drop;
   logic [19:0]  fifo_level;         // radio RX, radio TX, fronthaul RX, fronthaul TX
@@ -146,6 +146,7 @@ module fhc_chip_top
     .ul_bf_symbol_start(ul_bf_symbol_start),
     .ul_bf_slot_start  (ul_bf_slot_start),
     .ul_link_up        (ul_link_up),
+    .ul_bf_drop        (ul_bf_drop),
     .clock_lost        (radio_rx_clock_lost),
     .fifo_level        (fifo_level[4:0]),
     .count_overflow    (rrx_overflow),
@@ -201,6 +202,7 @@ module fhc_chip_top
     .ul_beat_first           (ul_beat_first),
     .ul_bf_number            (ul_bf_number),
     .ul_link_up              (ul_link_up),
+    .ul_bf_drop              (ul_bf_drop),
     .read_valid              (read_valid),
     .read_cycle              (read_cycle),
     .read_bf_number          (read_bf_number),

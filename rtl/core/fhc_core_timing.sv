@@ -15,6 +15,7 @@ module fhc_core_timing
   input  logic        ul_beat_first,
   input  logic [15:0] ul_bf_number,
   input  logic        ul_link_up,
+  input  logic        ul_bf_drop,
 
   // UPLINK READ SCHEDULE
   output logic        read_valid,
@@ -121,6 +122,7 @@ module fhc_core_timing
   logic [7:0]  ul_timer;
   logic [15:0] ul_pending_bf;
   logic        ul_started;              // a symbol start was reached after acquisition
+  logic        ul_drop_due;             // a dropped BF waits for its read start
   logic [6:0]  expect_phase;
   logic [15:0] expect_bf;
   logic        expect_seen;
@@ -150,6 +152,7 @@ module fhc_core_timing
       ul_pending_bf <= '0;
       ul_acquired <= 1'b0;
       ul_started <= 1'b0;
+      ul_drop_due <= 1'b0;
       ul_slip <= 1'b0;
       expect_phase <= '0;
       expect_bf <= '0;
@@ -168,7 +171,9 @@ module fhc_core_timing
         ul_acquired <= 1'b0;
         ul_started <= 1'b0;
         ul_pending <= 1'b0;
+        ul_drop_due <= 1'b0;
       end else if (!ul_acquired) begin
+        ul_drop_due <= 1'b0;
         if (ul_acquire) begin
           ul_acquired <= 1'b1;
           ul_started <= 1'b0;
@@ -199,6 +204,13 @@ module fhc_core_timing
           ul_acquired <= 1'b0;
           ul_started <= 1'b0;
         end
+
+        // A BF that the bridge drops after its first beat is read as a discard BF, and the
+        // engines start again at the next symbol start. The counter keeps its phase.
+        if (ul_bf_drop) begin
+          ul_started <= 1'b0;
+          ul_drop_due <= 1'b1;
+        end
       end
 
       // read schedule
@@ -210,8 +222,10 @@ module fhc_core_timing
         read_cycle <= '0;
         read_bf_number <= ul_start_bf;
         ul_offset <= ul_start_offset;
-        discard = !(ul_acquired && (ul_started || symbol_start_at(ul_start_offset)));
+        discard = ul_drop_due || (ul_bf_drop && ul_acquired)
+               || !(ul_acquired && (ul_started || symbol_start_at(ul_start_offset)));
         read_discard <= discard;
+        ul_drop_due <= 1'b0;
         if (!discard)
           ul_started <= 1'b1;
       end else if (ul_running && read_cycle == 7'd127) begin

@@ -24,6 +24,7 @@ module fhc_radio_rx_bridge
   output logic            ul_bf_symbol_start,
   output logic            ul_bf_slot_start,
   output logic            ul_link_up,
+  output logic            ul_bf_drop,
   output logic            clock_lost,         // level, mutes the uplink and drives the alarm
   output logic [4:0]      fifo_level,         // entries the core half sees queued
 
@@ -130,7 +131,7 @@ module fhc_radio_rx_bridge
     .ul_marker(ul_marker), .ul_beat_valid(ul_beat_valid), .ul_beat_first(ul_beat_first),
     .ul_beat_data(ul_beat_data), .ul_bf_number(ul_bf_number),
     .ul_bf_symbol_start(ul_bf_symbol_start), .ul_bf_slot_start(ul_bf_slot_start),
-    .ul_link_up(ul_link_up), .count_overflow(count_overflow),
+    .ul_link_up(ul_link_up), .ul_bf_drop(ul_bf_drop), .count_overflow(count_overflow),
     .count_error_word(count_error_word), .count_bf_drop(count_bf_drop)
   );
 

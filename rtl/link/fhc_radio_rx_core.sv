@@ -2,7 +2,7 @@
 //
 // Reset: rst_n clears the BF in progress, the marker fields and the pending counts. A BF
 // in progress when the FIFO becomes held, or cut short by an abort, marker or error entry,
-// is dropped and counted on count_bf_drop.
+// is dropped and counted on count_bf_drop, and ul_bf_drop flags it if its first beat left.
 module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
@@ -31,6 +31,7 @@ module fhc_radio_rx_core
   output logic             ul_bf_symbol_start,
   output logic             ul_bf_slot_start,
   output logic             ul_link_up,
+  output logic             ul_bf_drop,      // the BF of the last first beat is dropped
 
   output logic             count_overflow,
   output logic             count_error_word,
@@ -112,8 +113,10 @@ module fhc_radio_rx_core
     end else if (fifo_valid) begin
       if (control_entry) begin
         // A new marker waits until the current BF is loaded and one BF at most is queued.
-        fifo_read = loading || skipping || bf_queued != 2'd2;
-        cut       = loading;
+        // A cut also waits for the BF before to finish its beats, so that a complete BF
+        // is never lost with the one that is cut.
+        fifo_read = skipping || bf_queued != 2'd2;
+        cut       = loading && bf_queued != 2'd2;
       end else begin
         fifo_read = loading ? take_payload : 1'b1;
       end
@@ -143,6 +146,7 @@ module fhc_radio_rx_core
       ul_bf_symbol_start <= 1'b0;
       ul_bf_slot_start   <= 1'b0;
       ul_link_up         <= 1'b0;
+      ul_bf_drop         <= 1'b0;
       count_overflow     <= 1'b0;
       count_error_word   <= 1'b0;
       count_bf_drop      <= 1'b0;
@@ -157,6 +161,7 @@ module fhc_radio_rx_core
       ul_beat_valid    <= beat_fire && !cut;
       ul_beat_first    <= beat_index == 0;
       ul_link_up       <= link_aligned && !clock_lost && !fifo_held;
+      ul_bf_drop       <= cut && beat_index != 0;
 
       // Beats
       queued = bf_queued;

@@ -92,6 +92,7 @@ module fhc_radio_rx_link
   logic                       pending;
   logic [1:0]                 pending_kind;
   logic                       abort_next;
+  logic                       abort_due;      // an entry failed and no entry has carried its abort
   logic [3:0]                 dropped;
   logic [2:0]                 wrong_run;
   logic                       marker_seen;    // a marker came since the link aligned
@@ -143,6 +144,7 @@ module fhc_radio_rx_link
       pending      <= 1'b0;
       pending_kind <= KIND_PAYLOAD;
       abort_next   <= 1'b0;
+      abort_due    <= 1'b0;
       dropped      <= '0;
       wrong_run    <= '0;
       marker_seen  <= 1'b0;
@@ -158,6 +160,7 @@ module fhc_radio_rx_link
       if (pending) begin
         if (fifo_ready) begin
           abort_next <= 1'b0;
+          abort_due  <= 1'b0;
           dropped    <= '0;
         end else begin
           if (!fifo_held && dropped != 4'hF)
@@ -165,8 +168,20 @@ module fhc_radio_rx_link
           if (pending_kind != KIND_ERROR) begin
             skip       <= in_bf;
             abort_next <= 1'b1;
+            abort_due  <= 1'b1;
           end
         end
+      end
+
+      // Abort entry
+      // The abort of a BF that lost an entry goes in an error entry of its own as soon as
+      // the FIFO has room, so that the core half drops the BF before its read starts. It
+      // takes the place of a lost entry, and an entry issued in a cycle with room cannot
+      // fail, so it adds no overflow count. A marker or error entry issued in the same
+      // cycle carries the abort instead.
+      if (abort_due && !pending && fifo_ready) begin
+        pending      <= 1'b1;
+        pending_kind <= KIND_ERROR;
       end
 
       // Error words, saturating at 63 while entries fail. The FIFO's accept comes last,

@@ -11,6 +11,7 @@ module tb_core_timing;
 
   // STIMULUS SIGNALS
   logic        ul_marker = 1'b0, ul_beat_valid = 1'b0, ul_beat_first = 1'b0, ul_link_up = 1'b0;
+  logic        ul_bf_drop = 1'b0;
   logic [15:0] ul_bf_number = '0;
   logic        frame_start_accepted = 1'b0;
   logic [15:0] frame_bf_number = '0;
@@ -38,7 +39,7 @@ module tb_core_timing;
 
   fhc_core_timing #(.UL_CROSSING_DELAY(UL_CROSSING), .DL_CROSSING_DELAY(DL_CROSSING)) timing (
     .clk, .rst_n, .core_time,
-    .ul_marker, .ul_beat_valid, .ul_beat_first, .ul_bf_number, .ul_link_up,
+    .ul_marker, .ul_beat_valid, .ul_beat_first, .ul_bf_number, .ul_link_up, .ul_bf_drop,
     .read_valid, .read_cycle, .read_bf_number, .read_symbol_start, .read_slot_start, .read_discard,
     .ul_acquired, .ul_slip, .frame_start_accepted, .frame_bf_number,
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number, .dfr_commit, .dfr_commit_bf_number, .dfr_slip(1'b0),
@@ -121,10 +122,13 @@ module tb_core_timing;
   endtask
 
   // UPLINK BF WRITES
-  // BF k of the radio link starts writing at base + 128 k + jitter[k].
+  // BF k of the radio link starts writing at base + 128 k + jitter[k]. BF k is dropped by
+  // the bridge drop_after[k] cycles after its first beat.
   int  ul_base = 100;
   int  ul_jitter [64];
   int  ul_first_bf = 1918;              // two BFs before a slot start
+  int  ul_count = 40;
+  int  drop_after [int];
   int  cycle = 0;
   bit  ul_running = 0;
   int  write_cycles [64];
@@ -133,12 +137,16 @@ module tb_core_timing;
 
   always @(negedge clk) begin
     if (ul_running) begin
+      int near;
       ul_beat_valid = 1'b0;
       ul_beat_first = 1'b0;
       ul_marker = 1'b0;
-      for (int k = 0; k < 40; k++) begin
+      ul_bf_drop = 1'b0;
+      near = (cycle - ul_base) / 128;
+      for (int k = near - 2; k <= near + 1; k++) begin
         int start;
-        start = ul_base + 128 * k + ul_jitter[k];
+        if (k < 0 || k >= ul_count) continue;
+        start = ul_base + 128 * k + (k < 64 ? ul_jitter[k] : 0);
         if (cycle == start - 2) begin
           ul_marker = 1'b1;
           ul_bf_number = 16'((ul_first_bf + k) % BF_PER_RADIO_FRAME);
@@ -146,8 +154,10 @@ module tb_core_timing;
         if (cycle == start) begin
           ul_beat_valid = 1'b1;
           ul_beat_first = 1'b1;
-          write_cycles[k] = cycle;
+          if (k < 64) write_cycles[k] = cycle;
         end
+        if (drop_after.exists(k) && cycle == start + drop_after[k])
+          ul_bf_drop = 1'b1;
       end
     end
   end
@@ -252,6 +262,50 @@ module tb_core_timing;
     check_register("RADIO_RX_BF_SLIP", 12'h104, 1);
     wait_until(ul_base + 128 * 10);
     ul_running = 0;
+
+    // UPLINK BF DROPS
+    // Acquired at BF 1640, the engines start at the symbol start 1646. BF 1650 is dropped
+    // 60 cycles after its first beat and the symbol start 2196 after 120, so each is read
+    // as a discard BF up to the next symbol start. BF 2474 is dropped 140 cycles after its
+    // first beat, after its read has started, so the discard BFs start with the next BF.
+    // The counter keeps its phase throughout.
+    begin
+      int slips_before;
+      bit acquired_throughout;
+      // The BFs of the section above stopped, which slips once.
+      repeat (300) @(negedge clk);
+      slips_before = ul_slips;
+      ul_base = cycle + 50;
+      ul_first_bf = 1640;
+      ul_count = 1110;
+      for (int k = 0; k < 64; k++)
+        ul_jitter[k] = 0;
+      drop_after[1650 - 1640] = 60;
+      drop_after[2196 - 1640] = 120;
+      drop_after[2474 - 1640] = 140;
+      ul_running = 1;
+      wait_until(ul_base + 128 * 2);
+      acquired_throughout = 1;
+      while (cycle < ul_base + 128 * 1108) begin
+        @(negedge clk);
+        if (!ul_acquired) acquired_throughout = 0;
+      end
+      ul_running = 0;
+      expect_equal("uplink acquired through the drops", acquired_throughout, 1);
+      expect_equal("slips with the drops", ul_slips - slips_before, 0);
+      for (int bf = 1640; bf < 2745; bf++) begin
+        bit want;
+        want = bf < 1646 || (bf >= 1650 && bf < 1920) || (bf >= 2196 && bf < 2470)
+               || (bf >= 2475 && bf < 2744);
+        if (!read_start_discard.exists(bf) || read_start_discard[bf] != want) begin
+          expect_equal($sformatf("discard flag of BF %0d around the drops", bf),
+                       read_start_discard.exists(bf) ? read_start_discard[bf] : -1, want);
+          break;
+        end
+      end
+      expect_equal("read phase kept after the drops",
+                   read_start_cycle[2744] - (ul_base + 128 * (2744 - 1640)), 1 + UL_READ_PHASE);
+    end
 
     // UPLINK LATENCY: markers of BFs 2, 4, 6 stamped, frame starts at varying delays
     begin

@@ -64,6 +64,7 @@ module tb_radio_link;
   logic         ul_bf_symbol_start;
   logic         ul_bf_slot_start;
   logic         ul_link_up;
+  logic         ul_bf_drop;
   logic         clock_lost;
   logic         rx_count_overflow;
   logic         rx_count_error_word;
@@ -86,7 +87,7 @@ module tb_radio_link;
     .ul_marker(ul_marker), .ul_beat_valid(ul_beat_valid), .ul_beat_first(ul_beat_first),
     .ul_beat_data(ul_beat_data), .ul_bf_number(ul_bf_number),
     .ul_bf_symbol_start(ul_bf_symbol_start), .ul_bf_slot_start(ul_bf_slot_start),
-    .ul_link_up(ul_link_up), .clock_lost(clock_lost),
+    .ul_link_up(ul_link_up), .ul_bf_drop(ul_bf_drop), .clock_lost(clock_lost),
     .count_overflow(rx_count_overflow), .count_error_word(rx_count_error_word),
     .count_align_error(rx_count_align_error), .count_lost_clock(rx_count_lost_clock),
     .count_bf_drop(rx_count_bf_drop)
@@ -202,6 +203,50 @@ module tb_radio_link;
             last_delivery = $realtime;
           end
         end
+      end
+    end
+  end
+
+  // DROP FLAG
+  // ul_bf_drop must come exactly for the BFs whose beats stop short, while their beats are
+  // counted, unless the link went down in the BF. With the link up it must come within
+  // 120 cycles of the first beat, because the uplink reads a BF that started 8 cycles late
+  // 121 cycles after its first beat.
+  int   drop_beats = -1;         // beats of the current BF, -1 outside a BF
+  int   drop_cycles = 0;         // core cycles since its first beat
+  bit   drop_link_down = 0;
+  int   drop_flags = 0;
+  int   drop_latest = 0;
+  int   short_bfs = 0;
+
+  always @(posedge clk_rx_core) begin
+    if (!rst_rx_core_n) begin
+      drop_beats = -1;
+    end else begin
+      if (drop_beats >= 0) drop_cycles++;
+      if (!ul_link_up) drop_link_down = 1;
+      if (ul_bf_drop) begin
+        drop_flags++;
+        if (drop_beats <= 0 || drop_beats >= 128)
+          fail($sformatf("ul_bf_drop after %0d beats of a BF", drop_beats));
+        else if (!drop_link_down && drop_cycles > 120)
+          fail($sformatf("ul_bf_drop %0d cycles after the first beat", drop_cycles));
+        if (!drop_link_down && drop_cycles > drop_latest) drop_latest = drop_cycles;
+        drop_beats = -1;
+      end
+      if (ul_beat_valid) begin
+        if (ul_beat_first) begin
+          if (drop_beats > 0 && drop_beats < 128) begin
+            short_bfs++;
+            if (!drop_link_down)
+              fail($sformatf("BF cut after %0d beats without ul_bf_drop", drop_beats));
+          end
+          drop_beats = 0;
+          drop_cycles = 0;
+          drop_link_down = !ul_link_up;
+        end
+        if (drop_beats >= 0) drop_beats++;
+        if (drop_beats == 128) drop_beats = -1;
       end
     end
   end
@@ -411,11 +456,15 @@ module tb_radio_link;
     // Overflow: the RX core clock runs too slow for the link
     mark_phase();
     measure = 0;
-    drops_before = 0;
+    drops_before = drop_flags;
     rx_core_period = 28000.0;
     run_bfs(10);
     rx_core_period = CORE_PERIOD;
     expect_recovery("RX FIFO overflow", 0);
+    if (drop_flags == drops_before)
+      fail("no ul_bf_drop in the overflow phase");
+    $display("RX FIFO overflow: %0d BFs flagged by ul_bf_drop, the latest %0d cycles after its first beat",
+             drop_flags - drops_before, drop_latest);
 
     $display("crossing delay radio RX pins to ul_marker: %0.2f to %0.2f core cycles",
              rx_delay_min, rx_delay_max);
