@@ -211,9 +211,12 @@ module tb_radio_link;
   // ul_bf_drop must come exactly for the BFs whose beats stop short, while their beats are
   // counted, unless the link went down in the BF. With the link up it must come within
   // 120 cycles of the first beat, because the uplink reads a BF that started 8 cycles late
-  // 121 cycles after its first beat.
+  // 121 cycles after its first beat, and within 8 cycles of the BF's last beat, because
+  // the abort follows the last entry that the BF kept.
   int   drop_beats = -1;         // beats of the current BF, -1 outside a BF
   int   drop_cycles = 0;         // core cycles since its first beat
+  int   drop_idle = 0;           // core cycles since its last beat
+  int   drop_idle_max = 0;
   bit   drop_link_down = 0;
   int   drop_flags = 0;
   int   drop_latest = 0;
@@ -223,7 +226,10 @@ module tb_radio_link;
     if (!rst_rx_core_n) begin
       drop_beats = -1;
     end else begin
-      if (drop_beats >= 0) drop_cycles++;
+      if (drop_beats >= 0) begin
+        drop_cycles++;
+        drop_idle++;
+      end
       if (!ul_link_up) drop_link_down = 1;
       if (ul_bf_drop) begin
         drop_flags++;
@@ -231,6 +237,9 @@ module tb_radio_link;
           fail($sformatf("ul_bf_drop after %0d beats of a BF", drop_beats));
         else if (!drop_link_down && drop_cycles > 120)
           fail($sformatf("ul_bf_drop %0d cycles after the first beat", drop_cycles));
+        else if (!drop_link_down && drop_idle > 8)
+          fail($sformatf("ul_bf_drop %0d cycles after the last beat", drop_idle));
+        if (!drop_link_down && drop_idle > drop_idle_max) drop_idle_max = drop_idle;
         if (!drop_link_down && drop_cycles > drop_latest) drop_latest = drop_cycles;
         drop_beats = -1;
       end
@@ -246,6 +255,7 @@ module tb_radio_link;
           drop_link_down = !ul_link_up;
         end
         if (drop_beats >= 0) drop_beats++;
+        drop_idle = 0;
         if (drop_beats == 128) drop_beats = -1;
       end
     end
@@ -465,6 +475,26 @@ module tb_radio_link;
       fail("no ul_bf_drop in the overflow phase");
     $display("RX FIFO overflow: %0d BFs flagged by ul_bf_drop, the latest %0d cycles after its first beat",
              drop_flags - drops_before, drop_latest);
+
+    // Overflow inside one BF: the RX core clock runs slow for 70 cycles from the 10th
+    // beat of a BF, so the FIFO fills, the BF loses an entry, and the core half then waits
+    // for the next marker with the FIFO empty.
+    mark_phase();
+    measure = 0;
+    drops_before = drop_flags;
+    drop_latest = 0;
+    drop_idle_max = 0;
+    run_bfs(2);
+    do @(posedge clk_rx_core); while (!(ul_beat_valid && ul_beat_first));
+    repeat (10) @(posedge clk_rx_core);
+    rx_core_period = 32000.0;
+    repeat (70) @(posedge clk_rx_core);
+    rx_core_period = CORE_PERIOD;
+    expect_recovery("overflow inside a BF", 0);
+    if (drop_flags != drops_before + 1)
+      fail($sformatf("%0d BFs flagged by ul_bf_drop for an overflow inside one BF", drop_flags - drops_before));
+    $display("overflow inside a BF: %0d BFs flagged by ul_bf_drop, %0d cycles after its first beat, %0d after its last",
+             drop_flags - drops_before, drop_latest, drop_idle_max);
 
     $display("crossing delay radio RX pins to ul_marker: %0.2f to %0.2f core cycles",
              rx_delay_min, rx_delay_max);
