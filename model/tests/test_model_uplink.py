@@ -209,3 +209,62 @@ def test_lte_full_load_has_no_smoothing_overflow(two_symbols):
     assert two_symbols["result"].smoothing_overflow.sum() == 0, \
         f"capped windows per engine {two_symbols['result'].smoothing_overflow.tolist()}, " \
         f"first at window BFs {sorted(set(two_symbols['result'].window_bfn[np.flatnonzero(two_symbols['result'].capped.any(axis=1))].tolist()))}"
+
+
+# BF DROPPED BY THE RADIO RX BRIDGE
+# Symbol 5 and the start of symbol 6 at ratio 2, with eng_in_discard set on BF 1472 alone,
+# as the uplink timing sets it for a BF that the bridge drops after its first beat.
+
+DROP_FIRST_BFN = 1372
+DROP_NUM_BF = 298
+DROP_INDEX = 100
+DROP_RESUME = 274                  # index of the symbol start 1646
+
+
+@pytest.fixture(scope="module")
+def dropped_bf(model):
+    iq = lte_iq(DROP_FIRST_BFN, DROP_NUM_BF, seed=91)
+    discard = np.zeros(DROP_NUM_BF, dtype=bool)
+    discard[DROP_INDEX] = True
+    resume_bfn = DROP_FIRST_BFN + DROP_RESUME
+    return dict(iq=iq, discard=discard,
+                result=model.uplink.compress(iq, DROP_FIRST_BFN, 2, discard=discard),
+                undisturbed=model.uplink.compress(iq, DROP_FIRST_BFN, 2),
+                fresh=model.uplink.compress(iq[:, DROP_RESUME * 8:], resume_bfn, 2,
+                                            first_sequence=DROP_RESUME // 2))
+
+
+def test_dropped_bf_gives_discard_bfs_to_the_next_symbol_start(dropped_bf):
+    result = dropped_bf["result"]
+    assert not result.discard[:DROP_INDEX].any()
+    assert result.discard[DROP_INDEX:DROP_RESUME].all()
+    assert not result.discard[DROP_RESUME:].any()
+    frames = parse_all(result.frames)
+    for frame in frames[DROP_INDEX // 2:DROP_RESUME // 2]:
+        assert frame["lengths"] == [8] * 8
+        assert all(segment == "11001100" for segment in frame["segments"])
+    assert frames[DROP_RESUME // 2]["bfn"] == 1646
+    assert all(segment[:4] == "1111" for segment in frames[DROP_RESUME // 2]["segments"])
+
+
+def test_dropped_bf_leaves_no_trace_from_the_next_symbol_start(dropped_bf):
+    # From the restart the output equals that of a run that starts at the same symbol
+    # start, so the rate controller carries nothing over from the drop.
+    result, fresh = dropped_bf["result"], dropped_bf["fresh"]
+    assert result.frames[DROP_RESUME // 2:] == fresh.frames
+    np.testing.assert_array_equal(result.recon[:, DROP_RESUME * 8:], fresh.recon)
+    np.testing.assert_array_equal(result.steps[DROP_RESUME:], fresh.steps)
+    np.testing.assert_array_equal(result.used_bits[DROP_RESUME:], fresh.used_bits)
+    # Without the drop the bucket runs on into symbol 6, which gives other steps there.
+    assert (dropped_bf["undisturbed"].steps[DROP_RESUME:] != result.steps[DROP_RESUME:]).any()
+    assert result.frames[:DROP_INDEX // 2] == dropped_bf["undisturbed"].frames[:DROP_INDEX // 2]
+
+
+def test_dropped_bf_matches_the_test_reference(dropped_bf):
+    result = dropped_bf["result"]
+    reference = reference_uplink(dropped_bf["iq"], DROP_FIRST_BFN, 2, discard=dropped_bf["discard"])
+    for k, frame in enumerate(parse_all(result.frames)):
+        for e in range(8):
+            assert frame["segments"][e] == reference["segments"][(k, e)], f"window {k} engine {e}"
+    np.testing.assert_array_equal(reference["steps"][DROP_RESUME:], result.steps[DROP_RESUME:])
+    np.testing.assert_array_equal(reference["recon"], result.recon)
