@@ -352,7 +352,7 @@ Radio RX bridge overflow
 
 The radio RX FIFO was not overflowed by any case until ``radio_rx_overflow``, which needs
 a link clock far outside its tolerance to do it. The status column gives that case on the
-current RTL.
+current RTL, run with ``+continue_on_error`` so that every error is counted.
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +373,17 @@ current RTL.
        samples instead of sending discard BFs. The rate controller then carries a wrong
        bit count into the next symbol.
      - medium
-     - Not fixed. A BF drop must reach the uplink timing as a BF that never started, so
-       that the engines send discard BFs up to the next symbol start and restart there.
+     - The link half sends the abort of a BF that lost an entry as soon as the FIFO has
+       room, so the core half cuts it right after its last kept beat and flags it on
+       ``ul_bf_drop``. The uplink timing reads it and every BF to the next symbol start
+       as discard BFs on the same counter, and the engines and rate controller restart
+       there.
      - ``tb/top`` case ``radio_rx_overflow`` (``RADIO_RX_OVERFLOW`` and
        ``RADIO_RX_BF_DROP`` exactly four, alarm bit 3, discard windows to the next symbol
-       start, bit-exact from there)
-     - fails: both counters read 4 and the alarm is raised, but the window of the first
-       dropped BF is not a discard window and the uplink differs from the model from the
-       next symbol start on (listed in ``tests/known_misses.txt``)
+       start, bit-exact from there), ``tb/unit/link`` drop flag checks,
+       ``tb/unit/core`` discard flags around drops, model test of a dropped BF
+     - fixed, case still fails: counters 4, alarm raised, 88 discard windows and all 62
+       frames from the symbol start bit-exact, but ``UL_LATENCY_LAST`` reads 4.0 to 4.3
+       cycles below the pins on 31 of the 88 discard windows, as in ``radio_rx_errors`` and
+       ``radio_rx_slip`` (``runs/top/radio_rx_overflow_20261221.md``, listed in
+       ``tests/known_misses.txt``)

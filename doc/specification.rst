@@ -458,6 +458,16 @@ entry there would delay every later BF by a cycle and pile up in the FIFO for go
 entry that found the FIFO full, and a BF that lost an entry, or was cut by a marker or a
 hold, is dropped whole and counted as a BF drop.
 
+When an entry of a BF finds the FIFO full, the link half skips the rest of the BF and
+sends its abort at once, in an error entry of its own that waits for room in the FIFO. A
+marker or error entry issued first carries the abort instead. The abort entry takes the
+place of a lost entry, so it never delays the next marker, and it adds no overflow count
+because it is only issued into a FIFO with room. The core half cuts the BF when the abort
+reaches the head of the FIFO, which is within 8 cycles of the last beat that the BF kept.
+A cut waits until the BF before has sent its last beat, so a complete BF is never lost
+with the one that is cut. A cut BF that has sent its first beat raises ``ul_bf_drop`` for
+one cycle. A cut BF that sent no beat is a BF that never started.
+
 Error words therefore take no entry of their own. They are handled as follows:
 
 * The link half counts them, and the count goes with the next entry that the FIFO
@@ -482,6 +492,20 @@ beat define the uplink BF counter. The engines start at the next symbol start. E
 later BF must start writing within 8 cycles of the predicted cycle. Otherwise a BF slip is
 counted, the engines emit discard BFs, and the counter is acquired again from the next
 marker. A reset of the core domain or a lost radio RX clock also forces acquisition.
+
+A BF that the bridge drops after its first beat is read as a discard BF
+(``eng_in_discard`` set), and every later BF is read as one up to the next symbol start,
+where the engines start again and the rate controller restarts. The sample buffer holds
+the dropped BF in part, but a discard BF is not read. The counter keeps its phase, so no
+slip is counted and the next BF is checked against it as usual.
+
+The drop must reach the timing before the read of its BF starts, 128 cycles after the
+BF's write. The later the overflow comes in the BF, the less room is left, and the
+latest is at its last entry, on a link just fast enough to overflow. Over link speeds
+from 6 % fast (the slowest that overflows) to 25 % the drop came 5 to 61 cycles ahead of
+the read (``runs/top/radio_rx_overflow_20261221.md``). A drop that comes after the read
+of its BF has started makes the next BF the first discard BF, and the dropped BF is
+compressed from the samples that it left, which damages only its own symbol.
 
 Sample buffer
 -------------
@@ -1397,10 +1421,11 @@ ul_bf_number          16     BF number from the marker, held from the marker to 
 ul_bf_symbol_start    1      marker flag, held as ``ul_bf_number``
 ul_bf_slot_start      1      marker flag, held as ``ul_bf_number``
 ul_link_up            1      lanes aligned and clock present
+ul_bf_drop            1      pulse, the BF of the last ``ul_beat_first`` is dropped
 ====================  =====  ===========================================================
 
-A BF delivers exactly 128 beats. A BF cut short by link loss is dropped by the bridge
-and counted.
+A BF delivers exactly 128 beats. A BF cut short by link loss or an overflow is dropped by
+the bridge and counted.
 
 Uplink sample buffer to compressors
 -----------------------------------

@@ -149,9 +149,11 @@ Each item says why it is open.
 13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
-15. **Radio RX FIFO overflow.** A BF that loses an entry to a full radio RX FIFO is
-    counted in `RADIO_RX_OVERFLOW` and `RADIO_RX_BF_DROP`, but its first beats have
-    already reached the sample buffer, so the engines compress it from stale samples
-    instead of sending discard BFs and the uplink is not bit-exact from the next symbol
-    start (case `radio_rx_overflow`, review row RX-1, listed in `tests/known_misses.txt`).
-    Only a radio link clock far above 100 ppm reaches it.
+15. **Uplink latency register on discard windows.** A BF that loses an entry to a full
+    radio RX FIFO is now read as a discard BF up to the next symbol start, and
+    `radio_rx_overflow` is bit-exact from there (review row RX-1). The case still fails,
+    because `UL_LATENCY_LAST` reads 4.0 to 4.3 cycles below the pins on 31 of its 88
+    discard windows, against the bench's tolerance of 4. The start entry of a discard
+    frame reaches the fronthaul TX pins about 4.5 cycles later than that of a full frame,
+    and the fixed `UL_CROSSING_DELAY` does not follow it
+    (`runs/top/radio_rx_overflow_20261221.md`, listed in `tests/known_misses.txt`).
