@@ -387,3 +387,65 @@ current RTL, run with ``+continue_on_error`` so that every error is counted.
        cycles below the pins on 31 of the 88 discard windows, as in ``radio_rx_errors`` and
        ``radio_rx_slip`` (``runs/top/radio_rx_overflow_20261221.md``, listed in
        ``tests/known_misses.txt``)
+
+Management unit findings
+========================
+
+The management unit RTL was read against the specification and the queue model, and each
+case below was run in the unit testbench (``tb/unit/mgmt/run.sh``) before its fix. The
+status column gives that testbench on the fixed RTL and, for MG-2, ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - MG-1
+     - Four reads, each sent while the response before it is on the wire. A (256 words)
+       lands in slot 0 and B (100 words) in slot 1, then C in slot 0 while A's response is
+       sent and D in slot 1 while B's response is sent. The engine marked the older slot
+       only when an arrival found the other slot empty, so slot 1 stayed the older one and
+       D was served before C. A host that keeps the queue full holds C back for as long
+       as it goes on sending.
+     - medium
+     - At each commit that the engine sees, a slot already queued becomes the older one.
+     - unit case ``queue order``, model variant ``mgmt_queue_older_kept``
+     - passes. Before the fix the responses came back as A, B, D, C
+   * - MG-2
+     - An eth_rx reset while a request is served, then a request in the first cycle after
+       the reset. The specification held the queue until the engine was idle, so the
+       second request would be refused, but the RTL answers it. The RTL keeps slot
+       ownership in a commit and a release toggle per slot, which an eth_rx reset does not
+       clear, while the specification and the queue model described Gray-coded frame
+       pointers. The model therefore did not cover the RTL, and it could not find MG-1.
+     - low
+     - The specification describes the slot toggles and the eth_rx reset as the RTL has
+       them. The queue model was rewritten to the slot toggles and the engine's arrival
+       order, with MG-1 and an eth_rx reset that clears the toggles as failing variants.
+     - unit cases ``eth_rx reset`` (a 256-word write in service) and ``eth_rx reset after
+       a commit`` (a minimum reset 0 to 60 ns after a commit), ``make model``
+     - passes. Both variants fail as planted
+   * - MG-3
+     - A mgmt reset after ``MGMT_MAC_LO`` was written. The reset returned the copy of the
+       port MAC toward eth_rx to the default at once, while the receiver still saw the load
+       flag high through its two flops and loaded the copy, so it could capture a mix of
+       the two addresses and keep it until the flag rose again 8 mgmt cycles later.
+     - low
+     - The copy has no reset and changes only while the flag is low. The receiver's
+       address and flag synchronizer are reset with the queue crossing, so the receiver
+       filters on the default address from the start of a mgmt reset.
+     - unit case ``port MAC``, with a check that the copy never changes while the flag can
+       be high on the receiver side
+     - passes. Failed at the mgmt reset before the fix
+   * - MG-4
+     - A write to ``MDIO_STATUS`` clears its count of ignored commands, but the register
+       map listed the register as read-only, so the count had no documented way back to 0.
+     - low
+     - The register map states that any write clears bits 23:16.
+     - unit case ``MDIO`` (the count reads 0 after a write)
+     - passes. Fails with the clear removed

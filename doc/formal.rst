@@ -191,14 +191,21 @@ What it represents
 access engine (mgmt), and the response buffer between the engine and the MAC transmitter
 (eth_tx), with the three domain resets. Each rule is one edge of one clock, so every
 interleaving of the three clocks is explored. The receiver can in any eth_rx cycle start
-a frame (SFD), end it good or end it bad. The queue pointers are Gray-coded, and the first
-synchronizer stage can catch either the old or the new value. A reset of either side of a
-crossing holds both halves at once and each half is released through two flops, as in
-the bridge.
+a frame (SFD), end it good or end it bad.
+
+The queue is modelled as the RTL builds it. Each slot has a commit toggle in eth_rx and
+a release toggle in mgmt, each crossing through two flops whose first stage can catch
+either the old or the new value. The receiver claims the free slot with the lower number.
+The engine keeps a queued flag per slot and the older of two queued slots, gives back the
+queued slots while it sees the eth_rx reset, and otherwise takes the older queued slot
+once the response buffer is free. Only a mgmt reset clears the toggles. The response
+buffer crossing is reset by mgmt or eth_tx, with each half released through two flops,
+as in the bridge.
 
 Frames carry ghost sequence numbers. A frame that passes its checks is committed with
 the next number, and its slot is marked as holding an unreleased frame until the engine
-has written its response.
+has written its response. A ghost list keeps the committed frames that the engine has
+neither taken nor given back, in commit order.
 
 Checks
 ------
@@ -208,9 +215,9 @@ Check                                       How
 ==========================================  ==================================================
 Ownership                                   the receiver never writes a slot that holds a
                                             committed frame or the frame in service
-Order, no repeat                            the engine serves committed frames in commit
-                                            order, each once, and frames lost to a reset are
-                                            skipped, never served late
+Order, no repeat                            the engine takes the oldest frame of the ghost
+                                            list, and never one that it had seen queued when
+                                            an eth_rx reset came
 One response per request                    the transmitter never sends a second response
                                             for one sequence number
 Buffer exclusion                            the engine never writes the response buffer
@@ -226,8 +233,13 @@ What it leaves out
 
 * Bytes, the request contents, the register accesses and the trace readout. The engine
   serves a frame in one or more mgmt cycles.
-* Frame lengths and the MAC checks. A bad frame ends with its slot released.
-* Clock rates, and the minimum reset length.
+* Frame lengths and the MAC checks. A bad frame ends with its slot released. A frame
+  ends only once the engine has seen every earlier commit, which stands for the 72
+  eth_rx cycles of the shortest frame against the three mgmt cycles of a commit crossing.
+  Without it the engine sees two commits at once and can take them in the wrong order.
+* Clock rates, and the minimum reset length. A frame committed just before an eth_rx
+  reset may therefore reach the engine after the reset has ended, and the model accepts
+  that it is then served.
 * Liveness. Only the invariant above and the checker's deadlock search show progress, so
   a stall that keeps the busy flag consistent would be missed.
 
@@ -284,9 +296,11 @@ Management queue
   because deciding at the end of the frame lets a third frame overwrite the one in
   service.
 * The frame in service keeps its slot until its response has been written.
-* After an eth_rx reset, the mgmt half of the queue crossing leaves reset only once the
-  engine is idle, so the receiver cannot claim the slot of the frame in service, whose
-  pointer the reset has cleared.
+* An eth_rx reset leaves the slot toggles alone, so the receiver cannot claim the slot of
+  the frame in service. The engine gives back the queued slots while it sees the reset.
+  An earlier model of Gray-coded frame pointers, which the reset cleared, needed the mgmt
+  half to stay held until the engine was idle instead.
+* At each commit that the engine sees, a slot already queued becomes the older one.
 * The reset of the response-buffer crossing also clears the engine's busy flag, because
   the acknowledge of a cut response never comes.
 
@@ -348,10 +362,16 @@ mgmt_queue_claim_at_end      The queue-full decision is taken at the end of the 
 mgmt_queue_release_at_take   The slot is released when the engine takes the frame, and the next
                              frame overwrites the request while it is served. Test: as above,
                              with write requests whose data would show the overwrite.
-mgmt_queue_no_wait           An eth_rx reset during a service clears the queue pointers, and the
-                             receiver claims the slot in service. Test: an eth_rx reset while a
-                             256-word write request is served, followed by a request in the
-                             first cycle after the reset, both checked.
+mgmt_queue_rx_reset_clears   An eth_rx reset clears the receiver's slot toggles, and the receiver
+                             claims the slot in service. Test: an eth_rx reset while a request is
+                             served, followed by a request in the first cycle after the reset,
+                             both answered (unit cases ``eth_rx reset``, a 256-word write in
+                             service, and ``eth_rx reset after a commit``).
+mgmt_queue_older_kept        The engine marks the older slot only when an arrival finds the other
+                             slot empty. With the slots taking turns as the older one, a frame
+                             that arrives while another waits is served first. Test: four reads,
+                             each sent while the response before it is on the wire, answered in
+                             order (unit case ``queue order``).
 mgmt_queue_busy_kept         An eth_tx reset cuts a response, its acknowledge never comes and the
                              engine waits for ever. Test: an eth_tx reset mid-response, then a
                              request that must be answered.
@@ -366,8 +386,9 @@ Results
 =======
 
 Run on 15 cores with Rumur v2025.02.02 (``make model``). The bridge and deframer rows
-come from an earlier run of about 2.5 minutes, and the mgmt_queue row from a run of that
-model alone while other jobs shared the machine.
+come from an earlier run of about 2.5 minutes. The mgmt_queue row comes from a later run
+of the whole script, after the queue model was rewritten to the slot toggles of the RTL,
+in which the bridge and deframer figures repeated.
 
 =========================  ==========  ============  ==========  =================================
 Model                      States      Rules fired   Time        Result
@@ -375,7 +396,7 @@ Model                      States      Rules fired   Time        Result
 bridge                     7,542,852   63,574,004    93 s        pass, 8 cover points hit
 deframer                   2,630       45,148        under 1 s   pass, 9 cover points hit
 deframer at spec sizes     6,543       220,254       1 s         pass, 8 cover points hit
-mgmt_queue                 7,529,033   124,498,649   56 s        pass, 2 cover points hit
+mgmt_queue                 19,130,640  289,798,120   75 s        pass, 4 cover points hit
 =========================  ==========  ============  ==========  =================================
 
 Most of the bridge time is the liveness proof that follows the state search. Every

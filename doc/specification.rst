@@ -888,6 +888,13 @@ The frame in service holds its slot until its response has been written, so it c
 as queued. A frame whose SFD finds no free slot is not written. It is still checked, and
 it counts in ``MAC_RX_DROP`` only if it passes every other check.
 
+Each slot has a commit toggle, which the receiver flips when it commits a frame to the
+slot, and a release toggle, which the engine flips once the response to that frame has
+been written. A slot is free while its two toggles are equal, and the receiver claims the
+free slot with the lower number. The slots therefore do not fill in turn, and the engine
+serves them in the order in which it saw their commits. The toggles belong to the queue
+crossing, which only a mgmt reset clears.
+
 Loss of RXC is seen from the mgmt domain by the toggle monitor of the link bridges,
 which watches RXC divided by 8. After 16 mgmt cycles without a change the
 ``MGMT_ALARM`` bit 1 (management RXC lost) is set and ``MAC_RX_CLOCK_LOST`` counts once.
@@ -1221,7 +1228,7 @@ core                   mgmt                acknowledge and read data       one m
 mgmt                   core, sdram         PLL lock, reset, two-flop sync  one core period
 core                   mgmt                alarms, two-flop sync           one mgmt period
 eth_rx                 mgmt                request queue, dual-clock RAM,  one mgmt period
-                                           Gray-coded frame pointers
+                                           commit toggle per slot
 mgmt                   eth_tx              response buffer, dual-clock     one eth_tx period
                                            RAM, request and acknowledge
 eth_rx                 mgmt                RXC toggle monitor              one mgmt period
@@ -1233,10 +1240,12 @@ core                   sdram               capture arm and stop,           one s
                                            two-flop sync
 sdram                  core                initialized flag, last word     one core period
                                            written, two-flop sync
-mgmt                   eth_rx              queue slot release, Gray-coded  one eth_rx period
+mgmt                   eth_rx              queue slot release, toggle per  one eth_rx period
+                                           slot
 mgmt                   eth_rx              port MAC address, static while  one eth_rx period
                                            held by a two-flop load flag
-eth_rx                 mgmt                MAC counter events, pulse sync  one mgmt period
+eth_rx                 mgmt                MAC counter events, 3-bit Gray  one mgmt period
+                                           count per event
 eth_tx                 mgmt                response sent, toggle sync      one mgmt period
 sdram                  mgmt                trace read status and abort,    one mgmt period
                                            request and acknowledge
@@ -1276,9 +1285,13 @@ mgmt        Clears the register access engine, the MDIO master and the mgmt-doma
             A core-side acknowledge for an access that no longer exists is dropped.
 eth_rx      Clears the MAC receiver. Frames queued and not yet in service are lost,
             without a count, and so is a frame being received. The frame in service is
-            finished and answered, because its slot belongs to the mgmt side. The mgmt
-            half of the queue crossing leaves reset only once the engine is idle, so the
-            receiver cannot claim the slot in service.
+            finished and answered, because its slot belongs to the mgmt side. The slot
+            toggles of the queue crossing are kept, so the receiver cannot claim the slot
+            in service. The engine gives back the queued slots as soon as it sees the
+            reset, and the receiver takes new frames from the end of its own reset, also
+            while the frame in service is served. A frame that ended a few mgmt cycles
+            before the reset can reach the engine only after the reset, and is then
+            served and answered.
 eth_tx      Clears the MAC transmitter. The response buffer is held on both sides and a
             response being sent is cut (the PHY sees TX_EN fall). A response completed
             while the buffer is held is dropped and counted in ``MAC_TX_DROP``. mgmt

@@ -86,8 +86,10 @@ check mgmt_queue_claim_at_end mgmt_queue.m fail 'frame written over an unrelease
   's/^  CLAIM_AT_SFD : true;/  CLAIM_AT_SFD : false;/'
 check mgmt_queue_release_at_take mgmt_queue.m fail 'frame in service overwritten' \
   's/^  SERVICE_HOLDS_SLOT : true;/  SERVICE_HOLDS_SLOT : false;/'
-check mgmt_queue_no_wait mgmt_queue.m fail 'frame written over an unreleased frame' \
-  's/^  QUEUE_WAITS_FOR_SERVICE : true;/  QUEUE_WAITS_FOR_SERVICE : false;/'
+check mgmt_queue_rx_reset_clears mgmt_queue.m fail 'frame written over an unreleased frame' \
+  's/^  SLOTS_KEPT_BY_RX_RESET : true;/  SLOTS_KEPT_BY_RX_RESET : false;/'
+check mgmt_queue_older_kept mgmt_queue.m fail 'request served out of order or twice' \
+  's/^  OLDER_AT_ARRIVAL : true;/  OLDER_AT_ARRIVAL : false;/'
 check mgmt_queue_busy_kept mgmt_queue.m fail 'buffer busy only with a response in flight' \
   's/^  BUSY_CLEARED_BY_RESET : true;/  BUSY_CLEARED_BY_RESET : false;/'
 

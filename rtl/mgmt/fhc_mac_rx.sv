@@ -46,20 +46,25 @@ module fhc_mac_rx
   end
 
   // CROSSING INPUTS
+  // A mgmt reset reaches the port MAC copy through the queue reset, so the receiver
+  // filters on the default address from the moment the mgmt registers return to it.
   logic mac_valid_sync;
   logic lost_sync;
   logic [1:0] release_sync;
   logic [1:0] slot_free;
   logic [47:0] rx_mac;
+  logic claim_rst_n;
 
-  fhc_sync_2ff mac_valid_synchronizer (.clk(clk), .rst_n(rst_n), .d(port_mac_valid), .q(mac_valid_sync));
+  assign claim_rst_n = rst_n & queue_rst_n;
+
+  fhc_sync_2ff mac_valid_synchronizer (.clk(clk), .rst_n(claim_rst_n), .d(port_mac_valid), .q(mac_valid_sync));
   fhc_sync_2ff lost_synchronizer (.clk(clk), .rst_n(rst_n), .d(clock_lost), .q(lost_sync));
   fhc_sync_2ff #(.WIDTH(2)) release_synchronizer (
     .clk(clk), .rst_n(queue_rst_n), .d(release_toggle), .q(release_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge claim_rst_n) begin
+    if (!claim_rst_n)
       rx_mac <= MGMT_MAC_DEFAULT;
     else if (mac_valid_sync)
       rx_mac <= port_mac;
@@ -186,10 +191,8 @@ module fhc_mac_rx
   // A slot belongs to the receiver while its two toggles are equal. The commit toggles
   // belong to the queue crossing, so an eth_rx reset keeps them and the engine gives back
   // the slots of the frames it had queued.
-  logic claim_rst_n;
   logic commit;
 
-  assign claim_rst_n = rst_n & queue_rst_n;
   assign commit = frame_end && claimed && crc == CRC_RESIDUE && length >= 11'd64
                   && dest_match && type_match;
 

@@ -127,8 +127,7 @@ module fhc_mgmt_engine
       if (arrival) begin
         commit_seen[arrival_slot] <= commit_sync[arrival_slot];
         queued[arrival_slot]      <= 1'b1;
-        if (!queued[!arrival_slot])
-          older <= arrival_slot;
+        older                     <= queued[!arrival_slot] ? !arrival_slot : arrival_slot;
       end
 
       if (!rx_running) begin

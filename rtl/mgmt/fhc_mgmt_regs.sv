@@ -175,14 +175,15 @@ module fhc_mgmt_regs
 
   // PORT MAC ADDRESS
   // The copy toward eth_rx changes only while the valid flag has been low for long
-  // enough to reach the receiver through its two flops.
+  // enough to reach the receiver through its two flops. The copy has no reset, because a
+  // reset would change it while the receiver may still see the flag high. The receiver
+  // takes the default from the queue reset instead.
   logic [2:0] mac_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_mac       <= MGMT_MAC_DEFAULT;
-      port_mac_cross <= MGMT_MAC_DEFAULT;
-      mac_hold       <= 3'd7;
+      port_mac <= MGMT_MAC_DEFAULT;
+      mac_hold <= 3'd7;
     end else begin
       if (local_write && local_word == 6'h00)
         port_mac[47:32] <= access_wdata[15:0];
@@ -192,9 +193,12 @@ module fhc_mgmt_regs
         mac_hold <= 3'd7;
       else if (mac_hold != 3'd0)
         mac_hold <= mac_hold - 1'b1;
-      if (mac_hold == 3'd3)
-        port_mac_cross <= port_mac;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_hold == 3'd3)
+      port_mac_cross <= port_mac;
   end
 
   assign port_mac_valid = mac_hold == 3'd0;

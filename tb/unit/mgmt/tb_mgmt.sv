@@ -243,6 +243,7 @@ module tb_mgmt;
 
   // HOST: FRAMES INTO THE PORT
   localparam logic [47:0] PORT_MAC = 48'h0200_0000_0010;
+  logic [47:0] destination = PORT_MAC;
   localparam logic [47:0] HOST_MAC = 48'h0200_0000_0099;
 
   logic [7:0] frame [2048];
@@ -258,7 +259,7 @@ module tb_mgmt;
                                input logic [31:0] address, input int data_words, input logic [31:0] pattern);
     logic [31:0] crc;
     for (int k = 0; k < 6; k++) begin
-      frame[k]     = PORT_MAC[47 - 8 * k -: 8];
+      frame[k]     = destination[47 - 8 * k -: 8];
       frame[6 + k] = HOST_MAC[47 - 8 * k -: 8];
     end
     frame[12] = 8'h88;
@@ -315,6 +316,14 @@ module tb_mgmt;
     eth_rxd = 8'h00;
     repeat (gap) @(posedge clk_eth_rx);
   endtask
+
+  // PORT MAC CROSSING
+  // The receiver loads its copy whenever its synchronized flag is high, so the mgmt side
+  // may change the word only after the flag has been seen low through both flops.
+  always @(dut.registers.port_mac_cross)
+    if (por_n === 1'b1 && (dut.port_mac_valid !== 1'b0 || dut.mac_rx.mac_valid_synchronizer.meta !== 1'b0
+                           || dut.mac_rx.mac_valid_sync !== 1'b0))
+      fail("port MAC crossing word changed while the receiver could load it");
 
   // RESPONSE MONITOR
   logic [7:0] responses [64][2048];
@@ -829,6 +838,34 @@ module tb_mgmt;
     expect_counters(2, 0, 0, 0, 0, 0, 0, 0, 2, 0);
     end_test();
 
+    // Each request lands in the slot that the previous one left, so the two slots take
+    // turns as the older one.
+    begin_test("queue order");
+    snapshot_counters();
+    build_request(8'h01, 8'h91, 16'd256, 32'h400, 0, 0);
+    send_frame();
+    build_request(8'h01, 8'h92, 16'd100, 32'h800, 0, 0);
+    send_frame();
+    wait (eth_tx_ctl[0] === 1'b1);
+    build_request(8'h01, 8'h93, 16'd1, 32'hA00, 0, 0);
+    send_frame();
+    wait (eth_tx_ctl[0] === 1'b0);
+    wait (eth_tx_ctl[0] === 1'b1);
+    build_request(8'h01, 8'h94, 16'd1, 32'hA04, 0, 0);
+    send_frame();
+    for (int i = 0; i < 256; i++)
+      expect_data[i] = core_regs[256 + i];
+    expect_response(8'h01, 8'h91, 16'd256, 32'h400, 8'h00, 256, 1'b1);
+    for (int i = 0; i < 100; i++)
+      expect_data[i] = core_regs[512 + i];
+    expect_response(8'h01, 8'h92, 16'd100, 32'h800, 8'h00, 100, 1'b1);
+    expect_data[0] = core_regs[640];
+    expect_response(8'h01, 8'h93, 16'd1, 32'hA00, 8'h00, 1, 1'b1);
+    expect_data[0] = core_regs[641];
+    expect_response(8'h01, 8'h94, 16'd1, 32'hA04, 8'h00, 1, 1'b1);
+    expect_counters(4, 0, 0, 0, 0, 0, 0, 0, 4, 0);
+    end_test();
+
     // ARBITRATION
     begin_test("two masters");
     core_latency = 3;
@@ -907,6 +944,32 @@ module tb_mgmt;
     expect_counters(1, 1, 0, 0, 0, 0, 0, 1, 1, 0);
     end_test();
 
+    // PORT MAC ADDRESS
+    begin_test("port MAC");
+    snapshot_counters();
+    build_request(8'h02, 8'h55, 16'd1, 32'h304, 1, 32'h0000_0077);
+    send_frame();
+    expect_response(8'h02, 8'h55, 16'd1, 32'h304, 8'h00, 1, 1'b0);
+    if (dut.registers.port_mac !== 48'h0200_0000_0077)
+      fail("the response to the MGMT_MAC_LO write did not come from the new address");
+    request_read(8'h56, 32'h40, 1);
+    expect_no_response(3);
+    destination = 48'h0200_0000_0077;
+    request_read(8'h57, 32'h44, 1);
+    expect_response(8'h01, 8'h57, 16'd1, 32'h44, 8'h00, 1, 1'b1);
+    expect_counters(2, 0, 0, 0, 0, 0, 0, 0, 2, 0);
+    mgmt_req_n = 1'b0;
+    mgmt_cycles(2);
+    mgmt_req_n = 1'b1;
+    @(posedge rst_mgmt_n);
+    destination = PORT_MAC;
+    build_request(8'h01, 8'h58, 16'd1, 32'h48, 0, 0);
+    send_frame();
+    expect_data[0] = core_regs[18];
+    expect_response(8'h01, 8'h58, 16'd1, 32'h48, 8'h00, 1, 1'b1);
+    expect_register(12'h304, 32'h0000_0010, "MGMT_MAC_LO after the mgmt reset");
+    end_test();
+
     // RESETS
     begin_test("mgmt reset");
     core_latency = 300;
@@ -938,10 +1001,13 @@ module tb_mgmt;
     expect_no_response(5);
     end_test();
 
+    // The request in service is a long write, whose data words are still read from its
+    // slot when the request after the reset arrives.
     begin_test("eth_rx reset");
     snapshot_counters();
-    core_latency = 300;
-    request_read(8'h71, 32'h0, 4);
+    core_latency = 40;
+    build_request(8'h02, 8'h71, 16'd256, 32'h400, 256, 32'h7100_0000);
+    send_frame();
     build_request(8'h01, 8'h72, 16'd1, 32'h4, 0, 0);
     send_frame();
     build_request(8'h01, 8'h73, 16'd1, 32'h8, 0, 0);
@@ -959,13 +1025,43 @@ module tb_mgmt;
         send_frame(7, -1, 12, 1'b1);
       end
     join
-    for (int i = 0; i < 4; i++)
-      expect_data[i] = core_regs[i];
-    expect_response(8'h01, 8'h71, 16'd4, 32'h0, 8'h00, 4, 1'b1);
+    expect_response(8'h02, 8'h71, 16'd256, 32'h400, 8'h00, 256, 1'b0);
+    for (int i = 0; i < 256; i++)
+      if (core_regs[256 + i] !== 32'h7100_0000 + i)
+        fail($sformatf("word %0d of the write in service holds %h", i, core_regs[256 + i]));
     core_latency = 6;
     expect_data[0] = core_regs[3];
     expect_response(8'h01, 8'h74, 16'd1, 32'hC, 8'h00, 1, 1'b1);
     expect_no_response(5);
+    expect_counters(3, 0, 0, 0, 0, 0, 0, 0, 2, 0);
+    end_test();
+
+    // A frame committed just before a minimum eth_rx reset is answered only if the engine
+    // had already taken it when the reset came.
+    begin_test("eth_rx reset after a commit");
+    for (int delay = 0; delay <= 60; delay += 2) begin
+      bit serving;
+      build_request(8'h01, 8'(8'hA0 + delay), 16'd1, 32'h50, 0, 0);
+      fork
+        send_frame();
+        begin
+          do @(negedge clk_eth_rx); while (dut.mac_rx.commit !== 1'b1);
+          @(posedge clk_eth_rx);
+          #(delay * 1ns);
+          serving = dut.engine.state != 4'd0;
+          rx_req_n = 1'b0;
+          #32ns;
+          rx_req_n = 1'b1;
+        end
+      join
+      wait (rst_eth_rx_n === 1'b1);
+      if (serving) begin
+        expect_data[0] = core_regs[20];
+        expect_response(8'h01, 8'(8'hA0 + delay), 16'd1, 32'h50, 8'h00, 1, 1'b1);
+      end else begin
+        expect_no_response(3);
+      end
+    end
     end_test();
 
     begin_test("eth_tx reset");
