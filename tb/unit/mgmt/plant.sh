@@ -41,7 +41,8 @@ PY
     echo "FAIL $name: planted and every check passed"
     touch "$work/missed"
   else
-    echo "caught $name: $(grep '^FAIL' "$work/last.log" | grep -v 'tb_mgmt' | sed 's/^FAIL \([^:]*\):.*/\1/' | sort -u | tr '\n' ',' | sed 's/,$//')"
+    echo "caught $name: $(grep '^FAIL' "$work/last.log" | sed -n -e 's/^FAIL tb_mgmt: time-out in \(.*\)/\1 (time-out)/p' \
+      -e '/^FAIL tb_mgmt/d' -e 's/^FAIL \([^:]*\):.*/\1/p' | sort -u | tr '\n' ',' | sed 's/,$//')"
   fi
 done
 
