@@ -873,8 +873,10 @@ Otherwise                           queued as a request         ``MAC_RX_FRAMES`
 ==================================  ==========================  ==========================
 
 The port's MAC address is ``MGMT_MAC_HI`` and ``MGMT_MAC_LO`` (default
-``02:00:00:00:00:10``). The conditions are checked in the order of the table and each
-dropped frame counts once, in the first row that applies.
+``02:00:00:00:00:10``). A frame's destination is compared with the address as the
+receiver holds it at the SFD, which follows a write of either register within 9 mgmt
+cycles. The conditions are checked in the order of the table and each dropped frame
+counts once, in the first row that applies.
 
 The SFD is the first ``0xD5`` byte after RX_DV rises, after zero to seven ``0x55`` bytes.
 Any other byte before it is a symbol error. After a reset, or when RXC returns with

@@ -29,19 +29,27 @@ module fhc_mac_rx
 );
 
   // INPUT REGISTERS
+  // The preamble and SFD bytes are decoded before the register, because the SFD enables
+  // most of the receiver's flops.
   logic [7:0] rx_byte;
   logic       rx_valid;
   logic       rx_error;
+  logic       rx_preamble_byte;
+  logic       rx_sfd_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_byte  <= '0;
-      rx_valid <= 1'b0;
-      rx_error <= 1'b0;
+      rx_byte          <= '0;
+      rx_valid         <= 1'b0;
+      rx_error         <= 1'b0;
+      rx_preamble_byte <= 1'b0;
+      rx_sfd_byte      <= 1'b0;
     end else begin
-      rx_byte  <= eth_rxd;
-      rx_valid <= eth_rx_ctl[0];
-      rx_error <= eth_rx_ctl[0] ^ eth_rx_ctl[1];
+      rx_byte          <= eth_rxd;
+      rx_valid         <= eth_rx_ctl[0];
+      rx_error         <= eth_rx_ctl[0] ^ eth_rx_ctl[1];
+      rx_preamble_byte <= eth_rxd == 8'h55;
+      rx_sfd_byte      <= eth_rxd == 8'hD5;
     end
   end
 
@@ -76,6 +84,9 @@ module fhc_mac_rx
   state_t      state;
   logic [2:0]  preamble_count;
   logic [10:0] length;
+  logic        length_full;       // length at 1,518, kept as a flop for the byte enables
+  logic [13:0] header_byte;       // one-hot position of the next byte, up to the EtherType
+  logic [47:0] mac_window;        // port MAC from the SFD on, one byte out per byte in
   logic [31:0] crc;
   logic        dest_match;
   logic        type_high_match;
@@ -92,7 +103,7 @@ module fhc_mac_rx
 
   assign position = length + 11'd2;
 
-  assign sfd = rx_valid && !rx_error && !lost_sync && rx_byte == 8'hD5
+  assign sfd = rx_valid && !rx_error && !lost_sync && rx_sfd_byte
                && (state == IDLE || (state == PREAMBLE));
   assign frame_end  = state == FRAME && (!rx_valid || lost_sync);
   assign frame_byte = state == FRAME && rx_valid && !lost_sync && !rx_error;
@@ -102,6 +113,9 @@ module fhc_mac_rx
       state           <= WAIT_IDLE;
       preamble_count  <= '0;
       length          <= '0;
+      length_full     <= 1'b0;
+      header_byte     <= '0;
+      mac_window      <= '0;
       crc             <= '1;
       dest_match      <= 1'b0;
       type_high_match <= 1'b0;
@@ -125,11 +139,14 @@ module fhc_mac_rx
             if (sfd) begin
               state           <= FRAME;
               length          <= '0;
+              length_full     <= 1'b0;
+              header_byte     <= 14'd1;
+              mac_window      <= rx_mac;
               crc             <= '1;
               dest_match      <= 1'b1;
               type_high_match <= 1'b0;
               type_match      <= 1'b0;
-            end else if (!rx_error && rx_byte == 8'h55 && (state == IDLE || preamble_count != 3'd7)) begin
+            end else if (!rx_error && rx_preamble_byte && (state == IDLE || preamble_count != 3'd7)) begin
               state          <= PREAMBLE;
               preamble_count <= state == IDLE ? 3'd1 : preamble_count + 1'b1;
             end else begin
@@ -160,18 +177,21 @@ module fhc_mac_rx
           end else if (rx_error) begin
             rx_event[EVENT_SYMBOL_ERROR] <= 1'b1;
             state <= WAIT_IDLE;
-          end else if (length == 11'd1518) begin
+          end else if (length_full) begin
             rx_event[EVENT_OVERSIZE] <= 1'b1;
             state <= WAIT_IDLE;
           end else begin
-            length     <= length + 1'b1;
-            crc        <= crc32_byte(crc, rx_byte);
-            word_shift <= {word_shift[15:0], rx_byte};
-            if (length < 11'd6 && rx_byte != rx_mac[47 - 8 * length[2:0] -: 8])
+            length      <= length + 1'b1;
+            length_full <= length == 11'd1517;
+            header_byte <= header_byte << 1;
+            mac_window  <= mac_window << 8;
+            crc         <= crc32_byte(crc, rx_byte);
+            word_shift  <= {word_shift[15:0], rx_byte};
+            if (|header_byte[5:0] && rx_byte != mac_window[47:40])
               dest_match <= 1'b0;
-            if (length == 11'd12)
+            if (header_byte[12])
               type_high_match <= rx_byte == MGMT_ETHERTYPE[15:8];
-            if (length == 11'd13)
+            if (header_byte[13])
               type_match <= type_high_match && rx_byte == MGMT_ETHERTYPE[7:0];
           end
 
@@ -183,7 +203,7 @@ module fhc_mac_rx
 
   // QUEUE WRITES
   // Byte n of the frame goes to byte n + 2 of its slot, so the payload starts on a word.
-  assign queue_write   = frame_byte && claimed && length != 11'd1518 && position[1:0] == 2'd3;
+  assign queue_write   = frame_byte && claimed && !length_full && position[1:0] == 2'd3;
   assign queue_address = {claimed_slot, position[10:2]};
   assign queue_data    = {word_shift, rx_byte};
 
@@ -203,7 +223,7 @@ module fhc_mac_rx
     end else if (sfd) begin
       claimed      <= |slot_free;
       claimed_slot <= !slot_free[0];
-    end else if (state != FRAME || frame_end || rx_error || length == 11'd1518) begin
+    end else if (state != FRAME || frame_end || rx_error || length_full) begin
       claimed <= 1'b0;
     end
   end
