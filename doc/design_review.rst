@@ -391,9 +391,11 @@ current RTL, run with ``+continue_on_error`` so that every error is counted.
 Management unit findings
 ========================
 
-The management unit RTL was read against the specification and the queue model, and each
-case below was run in the unit testbench (``tb/unit/mgmt/run.sh``) before its fix. The
-status column gives that testbench on the fixed RTL and, for MG-2, ``make model``.
+The management unit RTL was read against the specification and the queue model. The
+cases of MG-1 and MG-3 failed in the unit testbench (``tb/unit/mgmt/run.sh``) before their
+fixes. MG-2 and MG-4 were differences between the specification and the RTL in which the
+RTL was kept and the documents were changed. The status column gives that testbench on
+the fixed RTL and, for MG-2, ``make model``.
 
 .. list-table::
    :header-rows: 1

@@ -331,6 +331,7 @@ module tb_mgmt;
   int         responses_written = 0;
   int         responses_read = 0;
   int         cut_frames = 0;
+  int         cut_base;
   logic [7:0] wire_bytes [2100];
   int         wire_count = 0;
   int         idle_count = 100;
@@ -338,7 +339,7 @@ module tb_mgmt;
   bit         in_frame = 1'b0;
 
   always @(posedge clk_eth_tx) begin
-    if (!rst_eth_tx_n)
+    if (dut.response_tx_rst_n !== 1'b1)
       tx_reset_seen = 1'b1;
     if (eth_tx_ctl[1] !== eth_tx_ctl[0])
       fail("TX_ER sent");
@@ -1001,6 +1002,26 @@ module tb_mgmt;
     expect_no_response(5);
     end_test();
 
+    // The mgmt reset clears the counters, so they are checked from zero.
+    begin_test("mgmt reset during a response");
+    request_read(8'h65, 32'h400, 200);
+    wait (eth_tx_ctl[0] === 1'b1);
+    repeat (300) @(posedge clk_eth_tx);
+    cut_base = cut_frames;
+    mgmt_req_n = 1'b0;
+    mgmt_cycles(2);
+    mgmt_req_n = 1'b1;
+    @(posedge rst_mgmt_n);
+    request_read(8'h66, 32'h404, 1);
+    expect_response(8'h01, 8'h66, 16'd1, 32'h404, 8'h00, 1, 1'b1);
+    expect_no_response(5);
+    if (cut_frames != cut_base + 1)
+      fail($sformatf("%0d cut frames seen, expected 1", cut_frames - cut_base));
+    for (int c = 0; c < 10; c++)
+      counter_base[c] = '0;
+    expect_counters(1, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    end_test();
+
     // The request in service is a long write, whose data words are still read from its
     // slot when the request after the reset arrives.
     begin_test("eth_rx reset");
@@ -1066,11 +1087,12 @@ module tb_mgmt;
 
     begin_test("eth_tx reset");
     snapshot_counters();
+    cut_base = cut_frames;
     request_read(8'h81, 32'h0, 200);
     wait (eth_tx_ctl[0] === 1'b1);
     repeat (300) @(posedge clk_eth_tx);
     tx_req_n = 1'b0;
-    if (cut_frames != 0)
+    if (cut_frames != cut_base)
       fail("a frame was cut before the reset");
     build_request(8'h01, 8'h82, 16'd1, 32'h10, 0, 0);
     send_frame();
@@ -1087,8 +1109,8 @@ module tb_mgmt;
     expect_data[1] = core_regs[6];
     expect_response(8'h01, 8'h83, 16'd2, 32'h14, 8'h00, 2, 1'b1);
     expect_no_response(5);
-    if (cut_frames != 1)
-      fail($sformatf("%0d cut frames seen, expected 1", cut_frames));
+    if (cut_frames != cut_base + 1)
+      fail($sformatf("%0d cut frames seen, expected 1", cut_frames - cut_base));
     expect_counters(3, 0, 0, 0, 0, 0, 0, 0, 1, 1);
     end_test();
 
