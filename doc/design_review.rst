@@ -451,3 +451,65 @@ the fixed RTL and, for MG-2, ``make model``.
      - The register map states that any write clears bits 23:16.
      - unit case ``MDIO`` (the count reads 0 after a write)
      - passes. Fails with the clear removed
+
+Verification gaps
+=================
+
+These rows come from a reading of the run records and known issues against what the
+release needs. Each closes a gap in the checks rather than a fault in the design. The
+status column gives ``bash .ci/run`` on the commit that the README names, unless it names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - VG-1
+     - The gated-clock step was proved on a test block only, and the proof on a whole
+       compressor gave no decision four times, so nothing showed that the mapped netlist
+       after the step computes what the RTL does.
+     - high
+     - A netlist smoke test: the compressor and the decompressor go through
+       ``flow/synth.sh`` as their own tops, and the netlists (ECP5 cell models, with
+       models of DP16KD and MULT18X18D) replace the RTL of engine 0 in the chip top for
+       the ``short`` case. The whole chip as one netlist runs under ``make netlist-smoke``
+       because it is too slow for CI. The engine proof stays listed as undecided.
+     - CI check ``netlist-engines``, ``make netlist-plant`` (one LUT INIT bit flipped)
+     - passes (``short`` bit-exact on the netlists of engine 0)
+   * - VG-2
+     - The four-state reset run covered 4,000 idle cycles, so an unknown value that
+       appears only once traffic flows went unseen.
+     - medium
+     - After the idle cycles the run configures the chip and carries a 4-BF case: two
+       frames uplink and two downlink, each checked against the model. Every readable
+       register is read after the idle run, during traffic and at the end, and
+       ``fh_tx_ready`` and ``fh_tx_frame_start`` are checked in every cycle.
+     - CI check ``reset-x`` (SRAMs unknown, zero and one), with three planted faults in
+       ``tb/unit/reset/faults.txt``
+     - passes (no unknown output or register value, every frame bit-exact)
+   * - VG-3
+     - The run records said that each unit cut for size was shown equal to its earlier
+       version with side-by-side benches, which were not committed, so the claim could not
+       be checked again.
+     - low
+     - The records now state that the benches were not kept and that the claim rests on
+       the top-level cases, the unit benches and the routed runs.
+     - ``runs/ooc/ooc_20261220_e1c312d.md``
+     - closed by the statement, no bench
+   * - VG-4
+     - The planted-fault table drew only from the compressor, the LPF and the gated-clock
+       script, so the decompressor, the deframer and the bridges had no fault that a check
+       had to catch.
+     - medium
+     - Categories for the decompressor, the deframer and the radio RX bridge, each with
+       the bench that compares its unit bit for bit, and six rows drawn in them. Rows that
+       cannot change an output are listed as equivalent with the reason.
+     - CI check ``mutants``, ``tests/mutations/README.md``
+     - passes (every row run is caught, rows 8, 9 and 11 equivalent, row 13 made the model
+       case ``ramp_steep``)
