@@ -554,8 +554,8 @@ copy writes it, which the SRAM leaves undefined, and above about 250 cycles, or 
 link stalls, the descriptor of frame ``k+2`` would overwrite that of frame ``k`` before it
 is sent. Below about 26 cycles the header waits for the copy of engine 0 and the TX link
 half for its start level, so at 3 the SFD reaches the pins about 24 cycles later than the
-offset says (an uplink latency of about 457 cycles), although the launch and
-``UL_LATENCY`` follow the offset.
+offset says (an uplink latency of about 457 cycles). The launch follows the offset, and
+``UL_LATENCY`` follows the pins.
 
 Downlink data path
 ==================
@@ -799,12 +799,40 @@ Latency is measured per frame in core cycles:
 * Downlink, from the SFD of a frame at the fronthaul RX pins to the first word of its first
   BF at the radio TX pins.
 
-Inside the chip, the measurement runs from the core cycle in which the first word leaves
-the RX FIFO to the cycle in which the word is written into the TX FIFO, plus the fixed
-crossing delays that the specification of each bridge states. Registers hold the minimum,
-maximum and last values per direction. The requirement is at most 9,830 cycles, constant
-to within one BF, which we check as maximum minus minimum at most 128 cycles over a whole
-run.
+Inside the chip, each direction counts the core cycles between two core-domain events and
+adds a fixed crossing delay for the paths between those events and the pins:
+
+* Uplink, from ``ul_marker`` of the window's first BF to ``frame_sent`` of its frame. The
+  fronthaul TX bridge raises ``frame_sent`` when it sees that the link half has sent the
+  frame's start word, so the count follows every wait of the frame in the link half.
+* Downlink, from the ``fh_rx_valid`` that carries the SFD word of a committed frame to
+  ``dl_marker`` of its window's first BF.
+
+A frame whose first BF never started writing (its marker failed the CRC or was lost) has
+no start point, and a window that is not committed has no SFD time, so neither changes the
+registers. Registers hold the minimum, maximum and last values per direction. The
+requirement is at most 9,830 cycles, constant to within one BF, which we check as maximum
+minus minimum at most 128 cycles over a whole run.
+
+==============================================  ==============  =====
+Crossing path                                   Core cycles     Added
+==============================================  ==============  =====
+Radio RX pins (marker word) to ``ul_marker``    6.0 to 7.0
+``frame_sent`` to fronthaul TX pins (SFD)       -2.7 to -1.7
+Uplink                                          3.3 to 5.3      4
+Fronthaul RX pins (SFD) to its ``fh_rx_valid``  6.3 to 8.3
+``dl_marker`` to radio TX pins (marker word)    18.0 to 18.3
+Downlink                                        24.3 to 26.6    25
+==============================================  ==============  =====
+
+The ranges come from the link unit testbench (``tb/unit/link/run.sh``, seeds 1 and 2),
+which sweeps the link clocks against the core clock. Both events of a count are core clock
+edges, so a register differs from the pins by the added value less the crossing sum: -1.3
+to 0.7 cycles uplink and -1.6 to 0.7 downlink. The top-level cases show -1.3 to 0.0 and
+-1.8 to 0.4 (register less pins), so the downlink goes 0.2 cycles beyond the unit ranges,
+which we have not traced. The testbench therefore accepts a ``UL_LATENCY_LAST`` or
+``DL_LATENCY_LAST`` within 2 cycles of the latency it measures at the pins for the same
+frame, and minimum registers no more than 2 cycles below the smallest latency at the pins.
 
 ==========================================  ================  =================
 Uplink stage                                Cycles            Note
@@ -813,8 +841,8 @@ RX link half and FIFO                       about 8
 Write of first BF to read start             128               ``UL_READ_PHASE``
 Engine window (2 BF) and pipeline           256 + about 16
 Launch offset                               32                register
-Preamble to SFD and TX FIFO                 about 8
-Total                                       about 450         limit 9,830
+Launch to SFD at the TX pins                19 to 24          see below
+Total                                       463 to 470        limit 9,830
 ==========================================  ================  =================
 
 ==========================================  ================  =================
@@ -826,6 +854,15 @@ Sample buffer write to read                 128
 TX FIFO and link half                       about 8
 Total                                       about 540         limit 9,830
 ==========================================  ================  =================
+
+The TX link half starts a frame when 12 of its entries are queued or when the whole frame
+is. A frame of a discard window has five entries, which the framer packs from eight
+one-byte segments, so the link half sees its last entry about 19 cycles after the first
+entry is written, while it sees the twelfth entry of a full frame after about 14.5.
+Discard-window frames therefore leave about 5 cycles later than full ones (full frames
+463.1 to 465.5 cycles at the pins over the top-level cases, discard-window frames up to
+469.3 in ``radio_rx_errors``), and the uplink registers follow them because they count to
+``frame_sent``.
 
 Management port
 ===============
@@ -1501,6 +1538,23 @@ it. A frame also waits for its start word, which the core half computes from ent
 3 and passes through a FIFO of its own. Every entry of a frame but its last must therefore
 hold four words, as the framer's entries do. After a frame the link half sends at least
 two idle words. An underrun inside a BF or frame is counted.
+
+Fronthaul TX bridge to timing
+-----------------------------
+
+======================  =====  =========================================================
+Signal                  Width  Meaning
+======================  =====  =========================================================
+frame_sent              1      pulse, the link half has sent the start word of a frame
+frame_sent_bf_number    16     BF number of that frame, valid with ``frame_sent``
+======================  =====  =========================================================
+
+The core half takes the BF number from frame bytes 24 and 25 (entry 2) and keeps it at the
+write address of the frame's start word. The link half pops the start word in the cycle
+that it sends it, so the start FIFO's read pointer, seen through its synchronizer on the
+write side, counts the frames sent. Each step of that pointer raises ``frame_sent`` with
+the BF number kept at the old pointer. A reset of either side clears both pointers and the
+count together.
 
 Fronthaul RX bridge to deframer
 -------------------------------

@@ -67,15 +67,12 @@ module fhc_chip_top
 );
 
   // Crossing delays in core cycles, added to the internal latency counts. The uplink count
-  // runs from ul_marker to the write of the frame's start entry, and the pins from the
-  // marker word to the SFD word (frame word 2). Radio RX pins to ul_marker take 6.0 to 6.9,
-  // the start entry to the first fronthaul TX word 13.97 to 19.9, and the SFD follows it
-  // by two link words (0.66), so 20.6 to 27.5 with the middle at 24. The downlink count
-  // runs from the fh_rx_valid of the SFD word to dl_marker. The first frame word at the RX
-  // pins to fh_rx_valid takes 6.8 to 9.0, less 0.66 because the SFD word shares that entry,
-  // and dl_marker to the marker word at the radio TX pins 18.0 to 18.3, so 24.2 to 26.6
-  // with the middle at 25.
-  localparam int UL_CROSSING_DELAY = 24;
+  // runs from ul_marker to frame_sent, which comes 1.7 to 2.7 cycles after the SFD word
+  // leaves, and radio RX pins to ul_marker take 6.0 to 7.0, so 3.3 to 5.3. The downlink
+  // count runs from the fh_rx_valid of the SFD word to dl_marker. The SFD word at the RX
+  // pins to its fh_rx_valid takes 6.3 to 8.3, and dl_marker to the marker word at the radio
+  // TX pins 18.0 to 18.3, so 24.3 to 26.6.
+  localparam int UL_CROSSING_DELAY = 4;
   localparam int DL_CROSSING_DELAY = 25;
 
   // MANAGEMENT CLOCK
@@ -167,8 +164,8 @@ module fhc_chip_top
   logic [15:0] read_bf_number;
   logic        read_symbol_start, read_slot_start, read_discard;
   logic        ul_acquired, ul_slip;
-  logic        frame_start_accepted;
-  logic [15:0] frame_bf_number;
+  logic        frame_sent;
+  logic [15:0] frame_sent_bf_number;
   logic        good_frame;
   logic [15:0] good_frame_sfd_time, good_frame_bf_number;
   logic        dfr_commit;
@@ -211,8 +208,8 @@ module fhc_chip_top
     .read_discard            (read_discard),
     .ul_acquired             (ul_acquired),
     .ul_slip                 (ul_slip),
-    .frame_start_accepted    (frame_start_accepted),
-    .frame_bf_number         (frame_bf_number),
+    .frame_sent              (frame_sent),
+    .frame_sent_bf_number    (frame_sent_bf_number),
     .good_frame              (good_frame),
     .good_frame_sfd_time     (good_frame_sfd_time),
     .good_frame_bf_number    (good_frame_bf_number),
@@ -371,9 +368,7 @@ module fhc_chip_top
     .fh_tx_words         (fh_tx_words),
     .fh_tx_frame_start   (fh_tx_frame_start),
     .fh_tx_frame_end     (fh_tx_frame_end),
-    .frame_launched      (frame_launched),
-    .frame_start_accepted(frame_start_accepted),
-    .frame_bf_number     (frame_bf_number)
+    .frame_launched      (frame_launched)
   );
 
   // FRONTHAUL TX BRIDGE
@@ -391,6 +386,8 @@ module fhc_chip_top
     .count_drop       (ftx_drop),
     .count_underrun   (ftx_underrun),
     .fifo_level       (fifo_level[19:15]),
+    .frame_sent       (frame_sent),
+    .frame_sent_bf_number(frame_sent_bf_number),
     .clk_fh_tx        (clk_fh_tx),
     .rst_fh_tx_n      (rst_fh_tx_n),
     .fh_tx_word       (fh_tx_word)

@@ -2,7 +2,7 @@
 module fhc_core_timing
   import fhc_pkg::*;
 #(
-  parameter int UL_CROSSING_DELAY = 0,  // radio RX pins to FIFO exit plus TX FIFO to pins
+  parameter int UL_CROSSING_DELAY = 0,  // radio RX pins to FIFO exit plus frame_sent to SFD at the pins
   parameter int DL_CROSSING_DELAY = 0   // fronthaul RX pins to FIFO exit plus TX to pins
 ) (
   input  logic        clk,
@@ -27,9 +27,9 @@ module fhc_core_timing
   output logic        ul_acquired,
   output logic        ul_slip,
 
-  // FRAMER
-  input  logic        frame_start_accepted,
-  input  logic [15:0] frame_bf_number,
+  // FRONTHAUL TX BRIDGE
+  input  logic        frame_sent,
+  input  logic [15:0] frame_sent_bf_number,
 
   // DEFRAMER
   input  logic        good_frame,
@@ -465,7 +465,8 @@ module fhc_core_timing
 
   // UPLINK LATENCY
   // The marker time is kept until the BF's first beat, where the bridge presents its BF
-  // number, and a window's first BF is then matched with its frame start.
+  // number, and a window's first BF is then matched with its frame as the TX bridge
+  // reports the frame's start word sent.
   logic [15:0] ul_stamp_bf [4];
   logic [15:0] ul_stamp_time [4];
   logic [3:0]  ul_stamp_valid;
@@ -479,10 +480,10 @@ module fhc_core_timing
       ul_latency_valid <= 1'b0;
       if (write_start && !ul_bf_number[0])
         ul_stamp_valid[ul_bf_number[2:1]] <= 1'b1;
-      if (frame_start_accepted && ul_stamp_valid[frame_bf_number[2:1]] &&
-          ul_stamp_bf[frame_bf_number[2:1]] == frame_bf_number) begin
+      if (frame_sent && ul_stamp_valid[frame_sent_bf_number[2:1]] &&
+          ul_stamp_bf[frame_sent_bf_number[2:1]] == frame_sent_bf_number) begin
         ul_latency_valid <= 1'b1;
-        ul_stamp_valid[frame_bf_number[2:1]] <= 1'b0;
+        ul_stamp_valid[frame_sent_bf_number[2:1]] <= 1'b0;
       end
     end
   end
@@ -494,7 +495,7 @@ module fhc_core_timing
       ul_stamp_bf[ul_bf_number[2:1]] <= ul_bf_number;
       ul_stamp_time[ul_bf_number[2:1]] <= marker_time;
     end
-    ul_latency <= 32'(16'(core_time - ul_stamp_time[frame_bf_number[2:1]])) + 32'(UL_CROSSING_DELAY);
+    ul_latency <= 32'(16'(core_time - ul_stamp_time[frame_sent_bf_number[2:1]])) + 32'(UL_CROSSING_DELAY);
   end
 
   // DOWNLINK LATENCY

@@ -30,9 +30,7 @@ module fhc_framer
   output logic         fh_tx_frame_end,
 
   // STATUS
-  output logic         frame_launched,
-  output logic         frame_start_accepted,
-  output logic [15:0]  frame_bf_number
+  output logic         frame_launched
 );
 
   localparam int CAP_BYTES = SEGMENT_CAP_BYTES;
@@ -474,7 +472,6 @@ module fhc_framer
   logic [2:0]  queue_count [16];
   logic        queue_start [16];
   logic        queue_end [16];
-  logic [15:0] queue_bf_number [16];
   logic [3:0]  queue_head, queue_tail;
   logic [4:0]  queue_used;
   logic        queue_pop;
@@ -487,8 +484,6 @@ module fhc_framer
   assign fh_tx_count = queue_count[queue_head];
   assign fh_tx_frame_start = fh_tx_valid && queue_start[queue_head];
   assign fh_tx_frame_end = queue_end[queue_head];
-  assign frame_start_accepted = queue_pop && queue_start[queue_head];
-  assign frame_bf_number = queue_bf_number[queue_head];
 
   // The frame ends with the entry that holds the last FCS byte.
   logic       emit_last;
@@ -517,7 +512,6 @@ module fhc_framer
       queue_count[queue_tail] <= emit_words;
       queue_start[queue_tail] <= pack_first;
       queue_end[queue_tail] <= emit_last;
-      queue_bf_number[queue_tail] <= desc_bf_number[send_parity];
     end
   end
 

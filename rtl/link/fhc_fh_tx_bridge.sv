@@ -19,6 +19,8 @@ module fhc_fh_tx_bridge
   output logic              count_drop,
   output logic              count_underrun,
   output logic [4:0]        fifo_level,       // entries the core half sees queued
+  output logic              frame_sent,       // a start word left the link half
+  output logic [15:0]       frame_sent_bf_number,
 
   input  logic              clk_fh_tx,
   input  logic              rst_fh_tx_n,
@@ -40,6 +42,7 @@ module fhc_fh_tx_bridge
   logic             end_queued;
   logic             start_write;
   logic [WORD-1:0]  start_word;
+  logic [15:0]      start_bf_number;
 
   fhc_fh_tx_core core (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -48,7 +51,8 @@ module fhc_fh_tx_bridge
     .fh_tx_frame_end(fh_tx_frame_end),
     .fifo_valid(write_valid), .fifo_data(write_data), .fifo_ready(write_ready),
     .fifo_held(write_held), .link_trained(trained_sync),
-    .start_valid(start_write), .start_word(start_word), .count_drop(count_drop)
+    .start_valid(start_write), .start_word(start_word), .start_bf_number(start_bf_number),
+    .count_drop(count_drop)
   );
 
   // CROSSING
@@ -64,6 +68,9 @@ module fhc_fh_tx_bridge
   logic             read_reset_n;
   logic             link_trained;
   logic             link_underrun;
+  logic             start_ready;
+  logic [4:0]       start_level;
+  logic             start_reset_n;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fhc_async_fifo #(.WIDTH(ENTRY), .DEPTH(16)) fifo (
@@ -81,13 +88,45 @@ module fhc_fh_tx_bridge
   // them outnumber the frames that sixteen entries can start, so a write never finds it full.
   fhc_async_fifo #(.WIDTH(WORD), .DEPTH(16)) start_fifo (
     .write_clk(clk_core), .write_rst_n(rst_core_n),
-    .write_valid(start_write), .write_data(start_word), .write_ready(),
-    .write_held(), .write_level(), .write_address(), .write_reset_n(),
+    .write_valid(start_write), .write_data(start_word), .write_ready(start_ready),
+    .write_held(), .write_level(start_level), .write_address(), .write_reset_n(start_reset_n),
     .read_clk(clk_fh_tx), .read_rst_n(rst_fh_tx_n),
     .read_valid(start_valid), .read_data(start_data), .read_enable(start_read),
     .read_held(), .read_level(), .read_address(), .read_reset_n()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // SENT FRAMES
+  // The link half pops a start word in the cycle it sends it, so the start FIFO's read
+  // pointer, as the write side sees it, counts the frames sent. Each BF number is kept at
+  // the write address of its start word and read out when that pointer moves on.
+  logic [4:0]  starts_written;
+  logic [4:0]  starts_seen;
+  logic [4:0]  starts_sent;
+  logic [15:0] sent_bf_numbers [16];
+
+  assign starts_seen = starts_written - start_level;
+
+  always_ff @(posedge clk_core or negedge start_reset_n) begin
+    if (!start_reset_n) begin
+      starts_written <= '0;
+      starts_sent    <= '0;
+      frame_sent     <= 1'b0;
+    end else begin
+      if (start_write && start_ready)
+        starts_written <= starts_written + 1'b1;
+      frame_sent <= starts_seen != starts_sent;
+      if (starts_seen != starts_sent)
+        starts_sent <= starts_sent + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start_write && start_ready)
+      sent_bf_numbers[starts_written[3:0]] <= start_bf_number;
+    if (starts_seen != starts_sent)
+      frame_sent_bf_number <= sent_bf_numbers[starts_sent[3:0]];
+  end
 
   // Frame ends written, in Gray code, in the crossing reset of the FIFO
   always_ff @(posedge clk_core or negedge write_reset_n) begin

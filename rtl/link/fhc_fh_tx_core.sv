@@ -28,6 +28,7 @@ module fhc_fh_tx_core
 
   output logic              start_valid,
   output logic [WORD-1:0]   start_word,
+  output logic [15:0]       start_bf_number,   // BF number in frame bytes 24 and 25
 
   output logic              count_drop
 );
@@ -69,13 +70,16 @@ module fhc_fh_tx_core
   // The frame length comes from the segment lengths in frame bytes 28 to 39, which lie in
   // entries 2 and 3 because every entry before the last of a frame holds four words. A
   // frame that ends before its entry 3 still gets a start word, from stale lengths, so that
-  // the link half finds one start word for every frame.
+  // the link half finds one start word for every frame. The BF number of entry 2 follows
+  // the lengths down the same pipeline.
   localparam int LENGTH_MAX = 1 << FH_START_LENGTH_BITS;
 
   logic        written;
   logic [2:0]  entry_count;              // entries of the frame so far, up to 4
   logic [2:0]  entry_index;
   logic [63:0] lengths_head;             // frame bytes 28 to 35
+  logic [15:0] bf_number_head;           // frame bytes 24 and 25
+  logic [15:0] bf_number [3];
   logic [95:0] lengths;
   logic        lengths_valid;
   logic [12:0] frame_bytes;
@@ -104,10 +108,16 @@ module fhc_fh_tx_core
   end
 
   always_ff @(posedge clk) begin
-    if (written && entry_index == 3'd2)
-      lengths_head <= fh_tx_words[63:0];
+    if (written && entry_index == 3'd2) begin
+      lengths_head   <= fh_tx_words[63:0];
+      bf_number_head <= fh_tx_words[95:80];
+    end
     if (written)
       lengths <= {lengths_head, fh_tx_words[95:64]};
+    bf_number[0]    <= bf_number_head;
+    bf_number[1]    <= bf_number[0];
+    bf_number[2]    <= bf_number[1];
+    start_bf_number <= bf_number[2];
   end
 
   // Frame bytes, then words rounded up

@@ -72,6 +72,7 @@ module tb_radio_board #(
   // BF SOURCE
   logic [43:0] source [MAX_BF][BF_WORDS];
   realtime     marker_time [BF_PER_RADIO_FRAME];   // pin time of each marker, by BF number
+  bit          marker_damaged [BF_PER_RADIO_FRAME];
   int          sent_bfs = 0;       // BFs sent, counting the lead-in
   int          missed_bfs = 0;
 
@@ -247,6 +248,7 @@ module tb_radio_board #(
         next = (k < 0 || k >= num_bf) ? filler_word(bf_index, word_in_bf) : source[k][word_in_bf];
         if (word_in_bf == 0 && k >= 0 && (k == bad_crc_bf || k == bad_crc_bf2)) begin
           next[0] = !next[0];
+          marker_damaged[bf_add(first_bfn, k)] = 1;
           bad_markers_sent++;
         end
         word_in_bf++;

@@ -56,9 +56,7 @@ module tb_top;
   localparam int CHIP_ID = 32'h46484301;
   localparam int LATENCY_LIMIT = 9830;
   localparam int LATENCY_SPREAD = 128;
-  // The chip measures between FIFO boundaries and adds fixed crossing delays, and the
-  // Gray-coded crossings move by up to two core cycles from frame to frame.
-  localparam int LATENCY_TOLERANCE = 4;
+  localparam int LATENCY_TOLERANCE = 2;
   localparam int MAX_BF = 2000;
   // Largest buffer fills the design allows: radio RX, radio TX, fronthaul RX and TX FIFO
   // entries, then 72-bit smoothing ring words.
@@ -294,8 +292,15 @@ module tb_top;
   // marker of the window's first BF at the radio TX pins, in core cycles.
   real ul_min = 1.0e9, ul_max = -1.0e9, dl_min = 1.0e9, dl_max = -1.0e9;
   int  ul_count = 0, dl_count = 0;
+  // LAST less the pins, over every frame and window read
+  real ul_register_low = 1.0e9, ul_register_high = -1.0e9, dl_register_low = 1.0e9, dl_register_high = -1.0e9;
+  int  ul_register_reads = 0, dl_register_reads = 0;
   bit  latency_compare = 1;
   bit  spread_paused = 0;      // frames and windows while a scenario sweeps LAUNCH_OFFSET
+
+  function automatic real difference(input logic [31:0] value, input real cycles);
+    return (value > cycles) ? value - cycles : cycles - value;
+  endfunction
 
   function automatic bit in_case(input int bfn);
     return ((bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME) < num_bf;
@@ -327,10 +332,17 @@ module tb_top;
         if (cycles > ul_max) ul_max = cycles;
       end
       if (cycles > LATENCY_LIMIT) fail($sformatf("uplink latency of BF %0d is %.1f cycles", bfn, cycles));
-      if (latency_compare) begin
+      // A window whose first marker failed its CRC has no start point in the chip and
+      // leaves UL_LATENCY_LAST as it was.
+      if (latency_compare && !radio.marker_damaged[bfn]) begin
         bus_read(REG_UL_LATENCY_LAST, value);
-        if (peer.last_tx_bfn == bfn && (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles))
-          fail($sformatf("UL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
+        if (peer.last_tx_bfn == bfn) begin
+          ul_register_reads++;
+          if (value - cycles < ul_register_low) ul_register_low = value - cycles;
+          if (value - cycles > ul_register_high) ul_register_high = value - cycles;
+          if (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles)
+            fail($sformatf("UL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
+        end
       end
     end
   end
@@ -357,8 +369,38 @@ module tb_top;
       if (cycles > LATENCY_LIMIT) fail($sformatf("downlink latency of BF %0d is %.1f cycles", bfn, cycles));
       if (latency_compare) begin
         bus_read(REG_DL_LATENCY_LAST, value);
-        if (radio.last_tx_bfn < bfn + 2 && (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles))
-          fail($sformatf("DL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
+        if (radio.last_tx_bfn < bfn + 2) begin
+          dl_register_reads++;
+          if (value - cycles < dl_register_low) dl_register_low = value - cycles;
+          if (value - cycles > dl_register_high) dl_register_high = value - cycles;
+          if (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles)
+            fail($sformatf("DL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
+        end
+      end
+    end
+  end
+
+  // The registers also sample windows that are not compared, such as lead-in windows and
+  // muted ones after a slip, so their minimum and maximum are checked against every
+  // window whose marker reaches the radio TX pins.
+  real dl_all_min = 1.0e9, dl_all_max = -1.0e9;
+
+  initial begin : downlink_latency_all
+    int seen;
+    int bfn;
+    real cycles;
+    seen = 0;
+    wait (peer_start);
+    forever begin
+      @(posedge clk_core);
+      while (seen < radio.marker_log_bfn.size()) begin
+        bfn = radio.marker_log_bfn[seen];
+        if (bfn % 2 == 0 && peer.rx_sfd_time[bfn] != 0 && radio.marker_log_time[seen] > peer.rx_sfd_time[bfn]) begin
+          cycles = (radio.marker_log_time[seen] - peer.rx_sfd_time[bfn]) / CORE_PERIOD;
+          if (cycles < dl_all_min) dl_all_min = cycles;
+          if (cycles > dl_all_max) dl_all_max = cycles;
+        end
+        seen++;
       end
     end
   end
@@ -1167,23 +1209,20 @@ module tb_top;
   // LAUNCH_OFFSET outside 3 to 200 is stored clamped, and the framer launches at the
   // stored offset. Each write is checked on two consecutive frames that come from windows
   // closed after it and no longer wait behind a frame launched at a longer offset.
-  // UL_LATENCY_LAST follows the launch at every offset, while the pins follow it only from
-  // about 30 cycles, below which the first segment copy and the TX link's start level hold
-  // the SFD back, and the SFD then moves with the link word phase, so frame spacing is
+  // UL_LATENCY_LAST follows the pins at every offset, while the pins follow the offset only
+  // from about 30 cycles, below which the first segment copy and the TX link's start level
+  // hold the SFD back, and the SFD then moves with the link word phase, so frame spacing is
   // allowed 3 cycles.
   task automatic launch_offset_steps(input logic [31:0] written [], input logic [31:0] stored [],
                                      input int settle);
     logic [31:0] value, readback;
-    real pin_base, register_base, latency, spacing;
+    real pin_base, latency, spacing;
     int n, bfn, previous_bfn;
     n = peer.frames_seen;
     while (!(peer.frames_seen > n)) @(posedge clk_core);
     bfn = peer.last_tx_bfn;
     bus_read(REG_LAUNCH_OFFSET, value);
     pin_base = (peer.tx_sfd_time[bfn] - radio.marker_time[bfn]) / CORE_PERIOD - value;
-    register_base = -1.0 * value;
-    bus_read(REG_UL_LATENCY_LAST, value);
-    register_base += value;
     foreach (written[i]) begin
       bus_write(REG_LAUNCH_OFFSET, written[i]);
       bus_read(REG_LAUNCH_OFFSET, readback);
@@ -1203,9 +1242,8 @@ module tb_top;
           || spacing < 2 * BF_PERIOD / CORE_PERIOD - 3)
         fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d %.1f cycles after the frame of BF %0d", stored[i], bfn,
                        spacing, previous_bfn));
-      if (value > register_base + stored[i] + 1 || value + 1 < register_base + stored[i])
-        fail($sformatf("LAUNCH_OFFSET %0d: UL_LATENCY_LAST %0d, expected %.0f", stored[i], value,
-                       register_base + stored[i]));
+      if (difference(value, latency) > LATENCY_TOLERANCE)
+        fail($sformatf("LAUNCH_OFFSET %0d: UL_LATENCY_LAST %0d, pins show %.1f", stored[i], value, latency));
       if (stored[i] >= 40 && (latency > pin_base + stored[i] + 3 || latency < pin_base + stored[i] - 3))
         fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d at %.1f cycles at the pins, expected %.1f", stored[i],
                        bfn, latency, pin_base + stored[i]));
@@ -1406,9 +1444,9 @@ module tb_top;
     bus_read(REG_DL_LATENCY_MAX, high);
     if (disturbed && high > LATENCY_LIMIT)
       fail($sformatf("DL_LATENCY_MAX %0d above the limit", high));
-    if (!disturbed && dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < dl_min
-                         || high > dl_max + LATENCY_SPREAD))
-      fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_min, dl_max));
+    if (!disturbed && dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < dl_all_min
+                         || high > dl_all_max + LATENCY_SPREAD))
+      fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_all_min, dl_all_max));
 
     // Launch schedule: one frame per window at a constant offset
     if (peer.spacing_count > 0 && !disturbed && scenario != "launch_offset" && check_spacing
@@ -1433,6 +1471,8 @@ module tb_top;
                radio.skipped_by_hold, peer.held_frames);
     $display("latency at the pins: uplink %.1f to %.1f (%0d frames), downlink %.1f to %.1f (%0d windows)",
              ul_min, ul_max, ul_count, dl_min, dl_max, dl_count);
+    $display("latency registers less the pins: UL_LATENCY_LAST %.2f to %.2f (%0d reads), DL_LATENCY_LAST %.2f to %.2f (%0d reads)",
+             ul_register_low, ul_register_high, ul_register_reads, dl_register_low, dl_register_high, dl_register_reads);
     if (errors == 0) $display("TESTBENCH PASSED: %s", scenario);
     else $display("TESTBENCH FAILED: %s, %0d errors", scenario, errors);
     $finish;

@@ -13,8 +13,8 @@ module tb_core_timing;
   logic        ul_marker = 1'b0, ul_beat_valid = 1'b0, ul_beat_first = 1'b0, ul_link_up = 1'b0;
   logic        ul_bf_drop = 1'b0;
   logic [15:0] ul_bf_number = '0;
-  logic        frame_start_accepted = 1'b0;
-  logic [15:0] frame_bf_number = '0;
+  logic        frame_sent = 1'b0;
+  logic [15:0] frame_sent_bf_number = '0;
   logic        good_frame = 1'b0, dfr_commit = 1'b0;
   logic [15:0] good_frame_sfd_time = '0, good_frame_bf_number = '0, dfr_commit_bf_number = '0;
   logic        dl_marker = 1'b0;
@@ -41,7 +41,7 @@ module tb_core_timing;
     .clk, .rst_n, .core_time,
     .ul_marker, .ul_beat_valid, .ul_beat_first, .ul_bf_number, .ul_link_up, .ul_bf_drop,
     .read_valid, .read_cycle, .read_bf_number, .read_symbol_start, .read_slot_start, .read_discard,
-    .ul_acquired, .ul_slip, .frame_start_accepted, .frame_bf_number,
+    .ul_acquired, .ul_slip, .frame_sent, .frame_sent_bf_number,
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number, .dfr_commit, .dfr_commit_bf_number, .dfr_slip(1'b0),
     .playout_offset, .dl_link_up(1'b1), .dl_acquired, .dl_playing, .dl_next_bf_number, .dl_cycles_to_next, .dl_slip,
     .dl_bf_start, .dl_bf_number, .dl_bf_symbol_start, .dl_bf_slot_start,
@@ -201,12 +201,12 @@ module tb_core_timing;
     ul_beat_first = 1'b0;
   endtask
 
-  task automatic ul_frame_start(int bf);
+  task automatic ul_frame_sent(int bf);
     @(negedge clk);
-    frame_start_accepted = 1'b1;
-    frame_bf_number = 16'(bf);
+    frame_sent = 1'b1;
+    frame_sent_bf_number = 16'(bf);
     @(negedge clk);
-    frame_start_accepted = 1'b0;
+    frame_sent = 1'b0;
   endtask
 
   task automatic dl_commit(int bf, int sfd_cycle);
@@ -318,10 +318,10 @@ module tb_core_timing;
       end
       for (int i = 0; i < 3; i++) begin
         wait_until(marker_cycle[i] + delay[i]);
-        ul_frame_start(2 + 2 * i);
+        ul_frame_sent(2 + 2 * i);
       end
       // a frame whose first BF was never stamped gives no sample
-      ul_frame_start(20);
+      ul_frame_sent(20);
       repeat (4) @(negedge clk);
       // each frame start reaches the DUT one cycle after its wait
       check_register("UL_LATENCY_MIN", 12'h050, 451 + UL_CROSSING);
@@ -335,13 +335,13 @@ module tb_core_timing;
       ul_marker_and_beat(8);
       marker_at = cycle - 3;
       wait_until(marker_at + 500);
-      // The sample is registered one cycle after the accepted frame start, so the clear
+      // The sample is registered one cycle after the frame is reported sent, so the clear
       // goes in that cycle.
       @(negedge clk);
-      frame_start_accepted = 1'b1;
-      frame_bf_number = 16'd8;
+      frame_sent = 1'b1;
+      frame_sent_bf_number = 16'd8;
       @(negedge clk);
-      frame_start_accepted = 1'b0;
+      frame_sent = 1'b0;
       access_valid = 1'b1;
       access_write = 1'b1;
       access_address = 10'h012;

@@ -91,8 +91,7 @@ module tb_framer_vectors;
   logic        fh_tx_valid, fh_tx_ready, fh_tx_frame_start, fh_tx_frame_end;
   logic [2:0]  fh_tx_count;
   logic [95:0] fh_tx_words;
-  logic        frame_launched, frame_start_accepted;
-  logic [15:0] frame_bf_number;
+  logic        frame_launched;
 
   fhc_framer framer (
     .clk, .rst_n,
@@ -101,7 +100,7 @@ module tb_framer_vectors;
     .launch_offset(10'd32),
     .mac_dst(48'h020000000002), .mac_src(48'h020000000001),
     .fh_tx_valid, .fh_tx_ready, .fh_tx_count, .fh_tx_words, .fh_tx_frame_start, .fh_tx_frame_end,
-    .frame_launched, .frame_start_accepted, .frame_bf_number
+    .frame_launched
   );
 
   always @(posedge clk)

@@ -44,6 +44,8 @@ module tb_fh_link;
   logic        fh_tx_frame_end = 0;
   logic        tx_count_drop;
   logic        tx_count_underrun;
+  logic        frame_sent;
+  logic [15:0] frame_sent_bf_number;
   logic [23:0] fh_tx_word;
   logic [23:0] fh_rx_word;
   logic        fh_rx_valid;
@@ -62,7 +64,8 @@ module tb_fh_link;
     .fh_tx_valid(fh_tx_valid), .fh_tx_ready(fh_tx_ready), .fh_tx_count(fh_tx_count),
     .fh_tx_words(fh_tx_words), .fh_tx_frame_start(fh_tx_frame_start),
     .fh_tx_frame_end(fh_tx_frame_end), .count_drop(tx_count_drop),
-    .count_underrun(tx_count_underrun),
+    .count_underrun(tx_count_underrun), .frame_sent(frame_sent),
+    .frame_sent_bf_number(frame_sent_bf_number),
     .clk_fh_tx(clk_link), .rst_fh_tx_n(rst_tx_link_n), .fh_tx_word(fh_tx_word)
   );
 
@@ -105,8 +108,8 @@ module tb_fh_link;
   end
 
   // SOURCE
-  // Frames carry their index in the first word and segment lengths in words 9 to 13 that
-  // give their length, as the TX core half reads it. Their data holds zero words, runs of
+  // Frames carry their index in the first word and in the BF number field (word 8), and
+  // segment lengths in words 9 to 13 that give their length, as the TX core half reads it. Their data holds zero words, runs of
   // them, all-ones words and whole runs of the idle pattern, which look like idle words,
   // and words with half their lanes at all ones, which look like idles after a lane slip.
   // Some frames are mostly zero words.
@@ -167,6 +170,7 @@ module tb_fh_link;
     end
     for (int b = 0; b < 12; b++)
       header[b] = lengths[95 - 8*b -: 8];
+    frame_word[index][8][23:8]  = 16'(index);
     frame_word[index][9][15:0]  = {header[0], header[1]};
     frame_word[index][10]       = {header[2], header[3], header[4]};
     frame_word[index][11]       = {header[5], header[6], header[7]};
@@ -219,6 +223,9 @@ module tb_fh_link;
   int   position = 0;
   logic current_bad = 0;
   realtime last_delivery = 0;
+  real     sfd_delay_min = 1.0e9, sfd_delay_max = 0.0;
+  realtime rx_pin_time [MAX_FRAMES];
+  logic    measure = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -263,6 +270,12 @@ module tb_fh_link;
     end
     if (word !== frame_word[current][position])
       current_bad = 1;
+    if (measure && position == 2 && rx_pin_time[current] > 0) begin
+      real cycles;
+      cycles = ($realtime - rx_pin_time[current] - 2 * LINK_PERIOD) / CORE_PERIOD;
+      if (cycles < sfd_delay_min) sfd_delay_min = cycles;
+      if (cycles > sfd_delay_max) sfd_delay_max = cycles;
+    end
     position++;
     if (position == frame_length[current]) begin
       framing = 0;
@@ -296,10 +309,8 @@ module tb_fh_link;
   // TX: the start entry written into the FIFO to the first word at the TX pins, for
   // frames of twelve entries or more. RX: the first word at the RX pins to fh_rx_valid.
   realtime tx_write_time [MAX_FRAMES];
-  realtime rx_pin_time [MAX_FRAMES];
   real     tx_delay_min = 1.0e9, tx_delay_max = 0.0;
   real     rx_delay_min = 1.0e9, rx_delay_max = 0.0;
-  logic    measure = 0;
 
   always @(posedge clk_tx_core)
     if (tx.write_valid && tx.write_ready && fh_tx_frame_start)
@@ -328,6 +339,38 @@ module tb_fh_link;
       cycles = ($realtime - rx_pin_time[fh_rx_words[87:72]]) / CORE_PERIOD;
       if (cycles < rx_delay_min) rx_delay_min = cycles;
       if (cycles > rx_delay_max) rx_delay_max = cycles;
+    end
+  end
+
+  // SENT REPORTS
+  // In clean traffic every frame is reported sent once and in order, with its BF number,
+  // a fixed time after its first word reaches the TX pins, apart from the one core cycle
+  // in which the pointer crossing may sample.
+  realtime word0_time [MAX_FRAMES];
+  real     sent_delay_min = 1.0e9, sent_delay_max = -1.0e9;
+  int      last_sent = -1;
+  int      sent_reports = 0;
+
+  always @(posedge clk_link)
+    if (fh_tx_word[23:16] == 8'hA5 && fh_tx_word[15:0] < MAX_FRAMES)
+      word0_time[fh_tx_word[15:0]] = $realtime;
+
+  always @(posedge clk_tx_core) begin
+    if (frame_sent) begin
+      int index;
+      index = frame_sent_bf_number;
+      sent_reports++;
+      if (measure && (index >= MAX_FRAMES || word0_time[index] == 0))
+        fail($sformatf("frame %0d reported sent before its first word", index));
+      else if (measure) begin
+        real cycles;
+        if (last_sent >= 0 && index != last_sent + 1)
+          fail($sformatf("frame %0d reported sent after frame %0d", index, last_sent));
+        cycles = ($realtime - word0_time[index]) / CORE_PERIOD;
+        if (cycles < sent_delay_min) sent_delay_min = cycles;
+        if (cycles > sent_delay_max) sent_delay_max = cycles;
+      end
+      last_sent = index;
     end
   end
 
@@ -502,8 +545,14 @@ module tb_fh_link;
 
     $display("crossing delay fronthaul RX pins to fh_rx_valid: %0.2f to %0.2f core cycles",
              rx_delay_min, rx_delay_max);
+    $display("crossing delay SFD word at the fronthaul RX pins to the fh_rx_valid that carries it: %0.2f to %0.2f core cycles",
+             sfd_delay_min, sfd_delay_max);
     $display("crossing delay start entry write to fronthaul TX pins: %0.2f to %0.2f core cycles",
              tx_delay_min, tx_delay_max);
+    $display("frame_sent after the first frame word at the TX pins: %0.2f to %0.2f core cycles, %0d reports",
+             sent_delay_min, sent_delay_max, sent_reports);
+    if (sent_delay_max - sent_delay_min > 1.01 || sent_reports < frame_count / 2)
+      fail("frame_sent does not follow the first frame word at a fixed delay");
     $display("frames sent %0d, delivered %0d, missing %0d, damaged %0d, lost in fault windows %0d, counter increments %0d",
              frame_count, delivered, missing, damaged, excused_missing, counted);
     if (errors == 0)

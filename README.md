@@ -112,11 +112,11 @@ Each item says why it is open.
    followed at once by another loses the second BF's first entry, so a payload word is
    sent as its marker. The sample buffer always delivers 128 beats, so the last needs a
    fault upstream.
-6. **Uplink latency at small `LAUNCH_OFFSET`.** The register now clamps writes to 3 to
-   200. Below about 26 cycles the header waits for the copy of engine 0 and the TX link
-   half for its start level, so at 3 the SFD leaves the pins about 24 cycles later than
-   the launch, and `UL_LATENCY_LAST` reads 436 while the pins show 457 (`registers`).
-   The default of 32 is not affected.
+6. **Uplink latency at small `LAUNCH_OFFSET`.** The register clamps writes to 3 to 200.
+   Below about 26 cycles the header waits for the copy of engine 0 and the TX link half
+   for its start level, so at 3 the uplink latency is 457 cycles at the pins instead of
+   the 435 that the offset alone would give. `UL_LATENCY_LAST` follows the pins (457 in
+   `registers`). The default of 32 is not affected.
 7. **Slot owner rule outside the deframer model.** The deframer model (`formal/deframer.m`)
    takes a frame's header, writes and verdict as one step, so it never overlaps one
    frame's verdict with the next frame's header. The rule that a commit sets its slot's tag
