@@ -89,7 +89,7 @@ it names another run.
      - low
      - Two-BF windows. Latency is defined per frame.
      - ``tb/top`` latency registers against the testbench's own pin-to-pin measurement
-     - passes (``short``: pins 463.3 to 464.7 uplink and 552.2 to 553.7 downlink, every register value within the testbench tolerance of them; ``registers`` checks MIN, MAX and LAST after ``LATENCY_CLEAR``)
+     - passes (``short`` on ``dcc493e``: pins 464.0 to 465.3 uplink and 553.1 to 554.7 downlink, every ``LAST`` value within the 2-cycle testbench tolerance of them; ``registers`` checks MIN, MAX and LAST after ``LATENCY_CLEAR``)
    * - DR-9
      - A chip divider reset with eth_tx would stop mgmt while the FPGA PLL output runs on.
      - low
@@ -276,6 +276,30 @@ it names another run.
        downlink counters, ``model/tests/test_model_links.py``, ``tb/unit/link`` frames with
        idle-pattern runs and a damaged start word
      - passes (both cases, every pattern and split frame committed, no counter off); before the fix ``fh_rx_idle_pattern`` read ``FCS_ERROR`` 1, ``HEADER_ERROR`` 1 and ``FRAMES_RX`` 48 of 50
+   * - L-2
+     - ``radio_rx_errors`` and ``radio_rx_slip`` read ``UL_LATENCY_LAST`` 465 against
+       469.0 at the pins for discard-window frames. The register counted to the write of
+       a frame's start entry into the TX FIFO, but the link half starts a frame when 12
+       entries or the whole frame are queued, and a discard-window frame, packed from
+       one-byte segments, is whole about 5 cycles later than a full frame has 12 entries.
+       The start word added about 0.7 cycles to every frame, which took these frames past
+       the 4-cycle tolerance. At ``LAUNCH_OFFSET`` 3 the register read 436 against 457.3.
+     - medium
+     - The uplink count ends at ``frame_sent``, which the TX bridge raises when the start
+       FIFO's read pointer shows the frame's start word sent, with the frame's BF number
+       kept beside its start word. ``UL_CROSSING_DELAY`` is 4 and the testbench tolerance
+       2 cycles, both derived in the specification's Latency section. A frame whose first
+       marker failed its CRC has no start point and is not compared.
+     - ``tb/top`` cases ``radio_rx_errors``, ``radio_rx_slip``, ``registers`` (register
+       against the pins at every ``LAUNCH_OFFSET`` step) and every other top-level case,
+       ``tb/unit/link`` ``tb_fh_link`` (every frame reported once, in order, with its BF
+       number, at a fixed delay from its first word at the TX pins)
+     - passes (``runs/top/ul_latency_20261221_dcc493e.md``: every top-level case but the
+       listed ``radio_rx_overflow``, registers less pins -1.29 to 0.00 uplink and -1.78 to
+       0.37 downlink, 457 against 457.3 at offset 3; ``frame_sent`` 2.35 to 3.34 cycles
+       after the first word). The same bench fails ``radio_rx_errors``, ``radio_rx_slip``
+       and ``registers`` on the RTL before the fix, and ``tb_fh_link`` fails with the BF
+       number read one address off or ``frame_sent`` taken from the start word writes
    * - V-1
      - ``LAUNCH_OFFSET`` stored any value in bits 9:0. At 0 to 2 the send may read a
        staging word in the cycle the copy writes it, and a write of ``0xFFFFFFFF``,

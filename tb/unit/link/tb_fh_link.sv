@@ -109,10 +109,10 @@ module tb_fh_link;
 
   // SOURCE
   // Frames carry their index in the first word and in the BF number field (word 8), and
-  // segment lengths in words 9 to 13 that give their length, as the TX core half reads it. Their data holds zero words, runs of
-  // them, all-ones words and whole runs of the idle pattern, which look like idle words,
-  // and words with half their lanes at all ones, which look like idles after a lane slip.
-  // Some frames are mostly zero words.
+  // segment lengths in words 9 to 13 that give their length, as the TX core half reads it.
+  // Their data holds zero words, runs of them, all-ones words and whole runs of the idle
+  // pattern, which look like idle words, and words with half their lanes at all ones,
+  // which look like idles after a lane slip. Some frames are mostly zero words.
   logic [23:0] frame_word [MAX_FRAMES][MAX_WORDS];
   int          frame_length [MAX_FRAMES];
   int          frame_count = 0;
@@ -307,7 +307,8 @@ module tb_fh_link;
 
   // CROSSING DELAYS
   // TX: the start entry written into the FIFO to the first word at the TX pins, for
-  // frames of twelve entries or more. RX: the first word at the RX pins to fh_rx_valid.
+  // frames of twelve entries or more. RX: the first word and the SFD word (word 2) at the
+  // RX pins to the fh_rx_valid that carries each.
   realtime tx_write_time [MAX_FRAMES];
   real     tx_delay_min = 1.0e9, tx_delay_max = 0.0;
   real     rx_delay_min = 1.0e9, rx_delay_max = 0.0;
