@@ -406,11 +406,10 @@ current RTL, run with ``+continue_on_error`` so that every error is counted.
        ``RADIO_RX_BF_DROP`` exactly four, alarm bit 3, discard windows to the next symbol
        start, bit-exact from there), ``tb/unit/link`` drop flag checks,
        ``tb/unit/core`` discard flags around drops, model test of a dropped BF
-     - fixed, case still fails: counters 4, alarm raised, 88 discard windows and all 62
-       frames from the symbol start bit-exact, but ``UL_LATENCY_LAST`` reads 4.0 to 4.3
-       cycles below the pins on 31 of the 88 discard windows, as in ``radio_rx_errors`` and
-       ``radio_rx_slip`` (``runs/top/radio_rx_overflow_20261221.md``, listed in
-       ``tests/known_misses.txt``)
+     - passes since the uplink latency register measures to the start word (row L-2):
+       counters 4, alarm raised, 88 discard windows and all 62 frames from the symbol
+       start bit-exact (``runs/top/radio_rx_overflow_20261221.md``). Before the fix
+       every frame from the symbol start differed from the model
 
 Management unit findings
 ========================

@@ -149,11 +149,3 @@ Each item says why it is open.
 13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
-15. **Uplink latency register on discard windows.** A BF that loses an entry to a full
-    radio RX FIFO is now read as a discard BF up to the next symbol start, and
-    `radio_rx_overflow` is bit-exact from there (review row RX-1). The case still fails,
-    because `UL_LATENCY_LAST` reads 4.0 to 4.3 cycles below the pins on 31 of its 88
-    discard windows, against the bench's tolerance of 4. The start entry of a discard
-    frame reaches the fronthaul TX pins about 4.5 cycles later than that of a full frame,
-    and the fixed `UL_CROSSING_DELAY` does not follow it
-    (`runs/top/radio_rx_overflow_20261221.md`, listed in `tests/known_misses.txt`).

@@ -99,3 +99,10 @@ or the launch offsets, so it is not taken. The case therefore stays a known miss
 | `tb/unit/compressor/run.sh` | pass |
 | `model/tests/test_model_uplink.py` | 33 passed |
 | `tools/lint.sh` | clean, 53 files |
+
+## After the latency register change
+
+With the uplink latency register measured to the start word that the TX link half sends
+(review row L-2), the case passes at commit `42300b9`: `tb/top/run.sh radio_rx_overflow` at chip
+level, uplink 464.0 to 469.3 cycles at the pins over 200 frames, `UL_LATENCY_LAST` less the
+pins -1.28 to -0.02 cycles. It is no longer listed in `tests/known_misses.txt`.
