@@ -1,4 +1,4 @@
-// Behavioral model of the ECP5 2:1 output register, for the RGMII transmit clock.
+// Behavioral model of the ECP5 2:1 output register.
 `timescale 1ns/1ps
 
 module ODDRX1F #(
@@ -11,10 +11,21 @@ module ODDRX1F #(
   output reg  Q = 1'b0
 );
 
-  always @(posedge SCLK or negedge SCLK or posedge RST)
-    if (RST)
+  // Both inputs are taken at the rising edge, and D1 waits in a second register for the
+  // falling edge, so an input that changes after the rising edge goes out one cycle later.
+  reg d1_held = 1'b0;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin
       Q <= 1'b0;
-    else
-      Q <= SCLK ? D0 : D1;
+      d1_held <= 1'b0;
+    end else begin
+      Q <= D0;
+      d1_held <= D1;
+    end
+
+  always @(negedge SCLK)
+    if (!RST)
+      Q <= d1_held;
 
 endmodule

@@ -115,8 +115,9 @@ else
   rtl=("${kept[@]}" "$out/wrapper/fhc_chip_top.sv")
 fi
 tb="$root/tb/top"
-sources=("$tb/tb_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_lvds.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
-         "$tb/tb_reg_master.sv" "$tb/tb_top.sv" "$root/tb/netlist/tb_dut_netlist.sv")
+sources=("$tb/tb_pkg.sv" "$tb/tb_mgmt_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_lvds.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
+         "$tb/tb_reg_master.sv" "$tb/tb_mgmt_host.sv" "$tb/tb_mdio_phy.sv" "$tb/tb_sdram.sv" "$tb/tb_sdram_pads.sv"
+         "$tb/tb_top.sv" "$root/tb/netlist/tb_dut_netlist.sv")
 
 # VECTORS AND PLUSARGS
 python3 "$root/model/make_vectors.py" --case "$case_file" --out "$out/vectors" > "$out/vectors.log"

@@ -39,6 +39,25 @@ module tb_dut (
   assign radio_tx_clk = clk_radio_tx;
   assign fh_tx_clk = clk_fh_tx;
 
+  // Register accesses of the testbench use the test access port, and the management
+  // port is reached only by the host's own requests.
+  logic registers_over_port;
+  assign registers_over_port = 1'b0;
+
+  logic port_ready;
+  assign port_ready = 1'b1;
+
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dq_oe;
+  logic [1:0]  sdram_ba;
+  logic [11:0] sdram_addr;
+  logic [3:0]  sdram_dqm;
+  logic [31:0] sdram_dq_out, sdram_dq_in;
+  logic        host_rx_clk;
+  logic [7:0]  eth_rxd, eth_txd;
+  logic [1:0]  eth_rx_ctl, eth_tx_ctl;
+  logic        mdc, mdio_out, mdio_oe;
+  wire         mdio;
+
   fhc_chip_top chip (
     .clk_core           (clk_core),
     .clk_sdram          (clk_sdram),
@@ -47,7 +66,7 @@ module tb_dut (
     .clk_fh_rx          (fh_rx_clk),
     .clk_fh_tx          (clk_fh_tx),
     .clk_eth_tx         (clk_eth_tx),
-    .clk_eth_rx         (clk_eth_rx),
+    .clk_eth_rx         (host_rx_clk),
     .clk_mgmt_fpga      (clk_mgmt_fpga),
     .por_n              (por_n),
     .rst_core_req_n     (reset_request_n[0]),
@@ -64,25 +83,25 @@ module tb_dut (
     .radio_tx_word      (radio_tx_word),
     .fh_rx_word         (fh_rx_word),
     .fh_tx_word         (fh_tx_word),
-    .sdram_cke          (),
-    .sdram_cs_n         (),
-    .sdram_ras_n        (),
-    .sdram_cas_n        (),
-    .sdram_we_n         (),
-    .sdram_ba           (),
-    .sdram_addr         (),
-    .sdram_dqm          (),
-    .sdram_dq_out       (),
-    .sdram_dq_oe        (),
-    .sdram_dq_in        (32'd0),
-    .eth_rxd            (8'h00),
-    .eth_rx_ctl         (2'b00),
-    .eth_txd            (),
-    .eth_tx_ctl         (),
-    .mdc                (),
-    .mdio_out           (),
-    .mdio_oe            (),
-    .mdio_in            (1'b1),
+    .sdram_cke          (sdram_cke),
+    .sdram_cs_n         (sdram_cs_n),
+    .sdram_ras_n        (sdram_ras_n),
+    .sdram_cas_n        (sdram_cas_n),
+    .sdram_we_n         (sdram_we_n),
+    .sdram_ba           (sdram_ba),
+    .sdram_addr         (sdram_addr),
+    .sdram_dqm          (sdram_dqm),
+    .sdram_dq_out       (sdram_dq_out),
+    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_in        (sdram_dq_in),
+    .eth_rxd            (eth_rxd),
+    .eth_rx_ctl         (eth_rx_ctl),
+    .eth_txd            (eth_txd),
+    .eth_tx_ctl         (eth_tx_ctl),
+    .mdc                (mdc),
+    .mdio_out           (mdio_out),
+    .mdio_oe            (mdio_oe),
+    .mdio_in            (mdio),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -92,6 +111,51 @@ module tb_dut (
     .reg_rdata          (reg_rdata),
     .alarm              (alarm),
     .clk_mgmt_out       (clk_mgmt)
+  );
+
+  // MANAGEMENT HOST
+  // The host sends its own receive clock on the chip's byte lanes, so clk_eth_rx of the
+  // testbench is not used here.
+  logic        host_bus_ack, host_bus_error;
+  logic [31:0] host_bus_rdata;
+  logic        unused_rgmii_rxc, unused_rgmii_rx_ctl;
+  logic [3:0]  unused_rgmii_rxd;
+
+  tb_mgmt_host #(.RGMII(0), .RX_PPM(-30.0)) host (
+    .rgmii_rxc(unused_rgmii_rxc), .rgmii_rx_ctl(unused_rgmii_rx_ctl), .rgmii_rxd(unused_rgmii_rxd),
+    .rgmii_txc(1'b0), .rgmii_tx_ctl(1'b0), .rgmii_txd(4'h0),
+    .clk_eth_rx(host_rx_clk), .eth_rxd(eth_rxd), .eth_rx_ctl(eth_rx_ctl),
+    .clk_eth_tx(clk_eth_tx), .eth_txd(eth_txd), .eth_tx_ctl(eth_tx_ctl),
+    .bus_clk(clk_mgmt), .bus_req(1'b0), .bus_write(1'b0), .bus_addr(12'd0), .bus_wdata(32'd0),
+    .bus_ack(host_bus_ack), .bus_error(host_bus_error), .bus_rdata(host_bus_rdata)
+  );
+
+  // MDIO
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+  pullup (mdio);
+
+  tb_mdio_phy phy (.mdc(mdc), .mdio(mdio), .station_oe(mdio_oe));
+
+  // SDRAM BEHIND THE PAD MODEL
+  logic        pin_clk, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_oe;
+  logic [1:0]  pin_ba;
+  logic [11:0] pin_addr;
+  logic [3:0]  pin_dqm;
+  wire  [31:0] pin_dq;
+
+  tb_sdram_pads pads (
+    .clk_sdram(clk_sdram),
+    .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n),
+    .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_addr(sdram_addr), .sdram_dqm(sdram_dqm),
+    .sdram_dq_out(sdram_dq_out), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_in(sdram_dq_in),
+    .pin_clk(pin_clk), .pin_cke(pin_cke), .pin_cs_n(pin_cs_n), .pin_ras_n(pin_ras_n), .pin_cas_n(pin_cas_n),
+    .pin_we_n(pin_we_n), .pin_ba(pin_ba), .pin_addr(pin_addr), .pin_dqm(pin_dqm), .pin_dq(pin_dq),
+    .pin_dq_oe(pin_dq_oe)
+  );
+
+  tb_sdram sdram (
+    .clk(pin_clk), .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
+    .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm), .dq(pin_dq), .controller_oe(pin_dq_oe)
   );
 
   // PROBES
@@ -108,5 +172,12 @@ module tb_dut (
   assign probe_fh_rx_valid = 1'b0;
   assign probe_fh_rx_start = 1'b0;
   assign probe_fh_rx_count = '0;
+
+  logic probe_core_req;
+  assign probe_core_req = 1'b0;
+
+  // A trace word taken by the management unit, for resets in mid-readout
+  logic probe_trace_read_pop;
+  assign probe_trace_read_pop = 1'b0;
 
 endmodule

@@ -35,21 +35,26 @@ EOF
 # Compile
 mapfile -t rtl < <(python3 "$root/tools/chip_files.py" "$root")
 tb="$root/tb/top"
-sources=("$tb/tb_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_lvds.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
-         "$tb/tb_reg_master.sv" "$tb/tb_top.sv")
+sources=("$tb/tb_pkg.sv" "$tb/tb_mgmt_pkg.sv" "$tb/tb_link_rx.sv" "$tb/tb_lvds.sv" "$tb/tb_radio_board.sv" "$tb/tb_fh_peer.sv"
+         "$tb/tb_reg_master.sv" "$tb/tb_mgmt_host.sv" "$tb/tb_mdio_phy.sv" "$tb/tb_sdram.sv" "$tb/tb_sdram_pads.sv"
+         "$tb/tb_top.sv")
+# The FPGA level builds the chip as the FPGA flow does, with the clock gate and mgmt divider
+# wrappers of the FPGA build.
+defines=()
 if [ "$level" = fpga ]; then
-  sources+=("$tb/tb_dut_fpga.sv" "$root"/rtl/fpga/*.sv "$root"/sim/ecp5/*.sv)
+  sources+=("$tb/tb_dut_fpga.sv" "$root"/rtl/fpga/*.sv "$root"/sim/ecp5/*.sv "$root/tb/fpga/FHC_CLOCK_GATE_MARKER.sv")
+  defines=(FHC_FPGA)
 else
   sources+=("$tb/tb_dut_chip.sv")
 fi
 if [ "$simulator" = iverilog ]; then
-  iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${sources[@]}" "${rtl[@]}" \
+  iverilog -g2012 "${defines[@]/#/-D}" -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${sources[@]}" "${rtl[@]}" \
     2>&1 | tee "$out/compile.log"
   run=(vvp -n "$out/tb_top.vvp")
 else
   # shellcheck disable=SC2086
   verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    --top-module tb_top +define+FHC_SRAM_COLLISION_CHECK ${VERILATOR_EXTRA:-} \
+    --top-module tb_top +define+FHC_SRAM_COLLISION_CHECK "${defines[@]/#/+define+}" ${VERILATOR_EXTRA:-} \
     --Mdir "$out/obj" -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
   run=("$out/obj/Vtb_top")

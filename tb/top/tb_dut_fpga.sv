@@ -96,9 +96,9 @@ module tb_dut (
   // FPGA TOP
   wire [31:0] sdram_dq;
   wire        eth_mdio;
-  logic       rgmii_txc, rgmii_tx_ctl, eth_mdc, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n;
-  logic       sdram_cas_n, sdram_we_n;
-  logic [3:0] rgmii_txd, sdram_dqm;
+  logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl, eth_mdc, sdram_clk, sdram_cke, sdram_cs_n;
+  logic       sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [3:0] rgmii_rxd, rgmii_txd, sdram_dqm;
   logic [1:0] sdram_ba;
   logic [11:0] sdram_addr;
 
@@ -113,38 +113,130 @@ module tb_dut (
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
     .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_addr(sdram_addr),
     .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
-    .rgmii_rxc(clk_eth_rx), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0), .rgmii_txc(rgmii_txc),
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd), .rgmii_txc(rgmii_txc),
     .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd), .eth_mdc(eth_mdc), .eth_mdio(eth_mdio),
     .alarm(alarm)
   );
 
-  // REGISTER BUS AND DOMAIN RESETS
-  // The management MAC is not built, so no pin reaches the register bus. The testbench
-  // drives the chip's register ports and reset requests directly, ANDed with the
-  // requests of the FPGA top so that its PLL lock gating still applies.
-  assign clk_mgmt = fpga.chip.clk_mgmt_out;
-  assign reg_ack = fpga.chip.reg_ack;
-  assign reg_error = fpga.chip.reg_error;
-  assign reg_rdata = fpga.chip.reg_rdata;
+  // MANAGEMENT HOST
+  // Every register access of the testbench becomes a request frame on the RGMII pins, and
+  // the test access port stays tied off as the FPGA top has it.
+  logic        registers_over_port;
+  logic        unused_clk_eth_rx;
+  logic [7:0]  unused_eth_rxd;
+  logic [1:0]  unused_eth_rx_ctl;
 
-  initial begin
-    force fpga.chip.reg_req = reg_req;
-    force fpga.chip.reg_write = reg_write;
-    force fpga.chip.reg_addr = reg_addr;
-    force fpga.chip.reg_wdata = reg_wdata;
-    force fpga.chip.rst_radio_rx_req_n = por_n & reset_request_n[2];
-    force fpga.chip.rst_fh_rx_req_n = por_n & reset_request_n[4];
-    force fpga.chip.rst_eth_rx_req_n = por_n & reset_request_n[7];
-    force fpga.chip.rst_core_req_n = fpga.rst_core_req_n & reset_request_n[0];
-    force fpga.chip.rst_sdram_req_n = fpga.rst_core_req_n & reset_request_n[1];
-    force fpga.chip.rst_radio_tx_req_n = fpga.rst_radio_tx_req_n & reset_request_n[3];
-    force fpga.chip.rst_fh_tx_req_n = fpga.rst_fh_tx_req_n & reset_request_n[5];
-    force fpga.chip.rst_eth_tx_req_n = fpga.rst_eth_req_n & reset_request_n[6];
-    force fpga.chip.rst_mgmt_req_n = fpga.rst_eth_req_n & reset_request_n[8];
+  assign registers_over_port = 1'b1;
+
+  logic port_ready;
+  assign port_ready = fpga.eth_tx_locked & fpga.core_locked;
+  assign clk_mgmt = fpga.chip.clk_mgmt_out;
+
+  tb_mgmt_host #(.RGMII(1), .RX_PPM(-30.0)) host (
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+    .clk_eth_rx(unused_clk_eth_rx), .eth_rxd(unused_eth_rxd), .eth_rx_ctl(unused_eth_rx_ctl),
+    .clk_eth_tx(1'b0), .eth_txd(8'h00), .eth_tx_ctl(2'b00),
+    .bus_clk(clk_mgmt), .bus_req(reg_req), .bus_write(reg_write), .bus_addr(reg_addr), .bus_wdata(reg_wdata),
+    .bus_ack(reg_ack), .bus_error(reg_error), .bus_rdata(reg_rdata)
+  );
+
+  // A request lost on purpose ends as a bus error after 100 us, inside the register
+  // master's limit, which tb_top raises to 10,000 mgmt cycles at this level.
+  initial host.response_timeout = 100_000.0;
+
+  // MDIO
+  tb_mdio_phy phy (.mdc(eth_mdc), .mdio(eth_mdio), .station_oe(fpga.mdio_oe));
+
+  // SDRAM BEHIND THE BOARD
+  // The behavioral DDR cells switch at the clock edge, so the I/O cell delays of the pin
+  // plan (4.0 ns out, 1.0 ns in) are added here with the board trace of 1.0 ns each way.
+  localparam realtime OUTPUT_DELAY = 4.0;
+  localparam realtime BOARD_DELAY = 1.0;
+  localparam realtime INPUT_DELAY = 1.0;
+
+  logic        pin_clk = 0, pin_cke = 0, pin_cs_n = 1, pin_ras_n = 1, pin_cas_n = 1, pin_we_n = 1;
+  logic        pin_dq_oe = 0;
+  logic [1:0]  pin_ba = '0;
+  logic [11:0] pin_addr = '0;
+  logic [3:0]  pin_dqm = '1;
+  logic [31:0] pin_dq_out = '0;
+  wire  [31:0] pin_dq;
+
+  always @(sdram_clk) pin_clk <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_clk;
+  always @(sdram_cke) pin_cke <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_cke;
+  always @(sdram_cs_n) pin_cs_n <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_cs_n;
+  always @(sdram_ras_n) pin_ras_n <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_ras_n;
+  always @(sdram_cas_n) pin_cas_n <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_cas_n;
+  always @(sdram_we_n) pin_we_n <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_we_n;
+  always @(sdram_ba) pin_ba <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_ba;
+  always @(sdram_addr) pin_addr <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_addr;
+  always @(sdram_dqm) pin_dqm <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_dqm;
+  always @(fpga.sdram_dq_drive) pin_dq_oe <= #(OUTPUT_DELAY + BOARD_DELAY) fpga.sdram_dq_drive;
+  always @(sdram_dq) if (fpga.sdram_dq_drive) pin_dq_out <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_dq;
+
+  assign pin_dq = pin_dq_oe ? pin_dq_out : 32'bz;
+
+  tb_sdram sdram (
+    .clk(pin_clk), .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
+    .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm), .dq(pin_dq), .controller_oe(pin_dq_oe)
+  );
+
+  // Read data driven by the SDRAM, back at the FPGA's input registers
+  logic [31:0] return_value = '0;
+  logic [3:0]  return_enable = '0;
+
+  always @(sdram.drive_value) return_value <= #(BOARD_DELAY + INPUT_DELAY) sdram.drive_value;
+  always @(sdram.drive_enable) return_enable <= #(BOARD_DELAY + INPUT_DELAY) sdram.drive_enable;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_return
+    assign sdram_dq[8 * lane +: 8] = return_enable[lane] ? return_value[8 * lane +: 8] : 8'bz;
   end
 
+  // DOMAIN RESETS
+  // The FPGA top has one reset request per PLL, so the testbench drives the chip's reset
+  // requests directly, ANDed with those of the FPGA top so that its PLL lock gating still
+  // applies. Each force is applied again whenever a request changes, because Verilator does
+  // not update a continuous force whose expression reads signals inside the FPGA top.
+  logic [8:0] chip_reset_request_n;
+
+  assign chip_reset_request_n[0] = fpga.rst_core_req_n & reset_request_n[0];
+  assign chip_reset_request_n[1] = fpga.rst_core_req_n & reset_request_n[1];
+  assign chip_reset_request_n[2] = por_n & reset_request_n[2];
+  assign chip_reset_request_n[3] = fpga.rst_radio_tx_req_n & reset_request_n[3];
+  assign chip_reset_request_n[4] = por_n & reset_request_n[4];
+  assign chip_reset_request_n[5] = fpga.rst_fh_tx_req_n & reset_request_n[5];
+  assign chip_reset_request_n[6] = fpga.rst_eth_req_n & reset_request_n[6];
+  assign chip_reset_request_n[7] = por_n & reset_request_n[7];
+  assign chip_reset_request_n[8] = fpga.rst_eth_req_n & reset_request_n[8];
+
+  always @(chip_reset_request_n) begin
+    force fpga.chip.rst_core_req_n = chip_reset_request_n[0];
+    force fpga.chip.rst_sdram_req_n = chip_reset_request_n[1];
+    force fpga.chip.rst_radio_rx_req_n = chip_reset_request_n[2];
+    force fpga.chip.rst_radio_tx_req_n = chip_reset_request_n[3];
+    force fpga.chip.rst_fh_rx_req_n = chip_reset_request_n[4];
+    force fpga.chip.rst_fh_tx_req_n = chip_reset_request_n[5];
+    force fpga.chip.rst_eth_tx_req_n = chip_reset_request_n[6];
+    force fpga.chip.rst_eth_rx_req_n = chip_reset_request_n[7];
+    force fpga.chip.rst_mgmt_req_n = chip_reset_request_n[8];
+  end
+
+  // Every reset request must reach the chip, which the forces above do not show by themselves
+  always @(chip_reset_request_n)
+    #1 if ({fpga.chip.rst_mgmt_req_n, fpga.chip.rst_eth_rx_req_n, fpga.chip.rst_eth_tx_req_n,
+            fpga.chip.rst_fh_tx_req_n, fpga.chip.rst_fh_rx_req_n, fpga.chip.rst_radio_tx_req_n,
+            fpga.chip.rst_radio_rx_req_n, fpga.chip.rst_sdram_req_n, fpga.chip.rst_core_req_n}
+           !== chip_reset_request_n)
+      fail($sformatf("chip reset requests %b, the testbench drives %b",
+               {fpga.chip.rst_mgmt_req_n, fpga.chip.rst_eth_rx_req_n, fpga.chip.rst_eth_tx_req_n,
+                fpga.chip.rst_fh_tx_req_n, fpga.chip.rst_fh_rx_req_n, fpga.chip.rst_radio_tx_req_n,
+                fpga.chip.rst_radio_rx_req_n, fpga.chip.rst_sdram_req_n, fpga.chip.rst_core_req_n},
+               chip_reset_request_n));
+
   logic unused;
-  assign unused = ^{clk_core, clk_sdram, clk_radio_tx, clk_fh_tx, clk_eth_tx, clk_mgmt_fpga, core_pll_locked};
+  assign unused = ^{clk_core, clk_sdram, clk_radio_tx, clk_fh_tx, clk_eth_tx, clk_eth_rx, clk_mgmt_fpga,
+                    core_pll_locked, unused_clk_eth_rx, unused_eth_rxd, unused_eth_rx_ctl};
 
   // PROBES
   // Downlink slot tags and slip state for the directed cases that check them. Bit 4e + s
@@ -166,5 +258,14 @@ module tb_dut (
   assign probe_fh_rx_valid = fpga.chip.fh_rx_valid;
   assign probe_fh_rx_start = fpga.chip.fh_rx_start;
   assign probe_fh_rx_count = fpga.chip.fh_rx_count;
+
+  // The register request of either master toward the core, for cases that time a reset
+  // against the access itself
+  logic probe_core_req;
+  assign probe_core_req = fpga.chip.mgmt_core_req;
+
+  // A trace word taken by the management unit, for resets in mid-readout
+  logic probe_trace_read_pop;
+  assign probe_trace_read_pop = fpga.chip.trace_read_pop;
 
 endmodule

@@ -461,8 +461,11 @@ module tb_mgmt_host #(
       STATUS_REG_ERROR:
         if (words_done >= count || opcode != OP_REG_READ && opcode != OP_REG_WRITE)
           violation($sformatf("status 1 with %0d words done of %0d, opcode %h", words_done, count, opcode));
-      STATUS_BAD_OPCODE, STATUS_BAD_REQUEST, STATUS_TRACE_BUSY, STATUS_TRACE_NOT_READY:
+      STATUS_BAD_OPCODE, STATUS_BAD_REQUEST, STATUS_TRACE_BUSY:
         if (words_done != 0) violation($sformatf("status %h with %0d words done", status, words_done));
+      // A trace read cut by an sdram reset returns the words read before the cut
+      STATUS_TRACE_NOT_READY:
+        if (words_done >= count) violation($sformatf("status 5 with %0d words done of %0d", words_done, count));
       default: violation($sformatf("unknown status %h", status));
     endcase
     if (status == STATUS_BAD_OPCODE && (opcode == OP_REG_READ || opcode == OP_REG_WRITE || opcode == OP_TRACE_READ))

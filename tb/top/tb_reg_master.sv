@@ -12,7 +12,7 @@ module tb_reg_master (
 );
   import tb_pkg::*;
 
-  localparam int TIMEOUT_CYCLES = 2000;
+  int timeout_cycles = 2000;              // raised where accesses cross the management port
 
   int accesses = 0;
   int error_acks = 0;
@@ -47,7 +47,7 @@ module tb_reg_master (
     do begin
       @(posedge clk);
       cycles++;
-    end while (ack !== 1'b1 && cycles < TIMEOUT_CYCLES);
+    end while (ack !== 1'b1 && cycles < timeout_cycles);
     timed_out = ack !== 1'b1;
     failed = error === 1'b1;
     result = rdata;

@@ -286,6 +286,84 @@ module tb_top;
     if (got !== value) fail($sformatf("%s reads %0d, expected %0d", name, got, value));
   endtask
 
+  // MANAGEMENT PORT
+  // Requests of the testbench's own host on the management port, on the chip byte lanes or
+  // the RGMII pins. Each task blocks until the response or the host's time-out. At FPGA level
+  // the register master's bridge uses the same host, so a caller keeps at most one request
+  // of its own outstanding and the port never holds more than two.
+  localparam logic [11:0] REG_TRACE_CONTROL = 12'h200;
+  localparam logic [11:0] REG_TRACE_TRIGGER = 12'h204;
+  localparam logic [11:0] REG_TRACE_POST_DEPTH = 12'h208;
+  localparam logic [11:0] REG_TRACE_STATUS = 12'h20C;
+  localparam logic [11:0] REG_TRACE_WORDS = 12'h214;
+  localparam logic [11:0] REG_TRACE_WRITE_ADDRESS = 12'h220;
+  localparam logic [11:0] REG_MGMT_MAC_HI = 12'h300;
+  localparam logic [11:0] REG_MGMT_MAC_LO = 12'h304;
+  localparam logic [11:0] REG_MDIO_COMMAND = 12'h308;
+  localparam logic [11:0] REG_MDIO_STATUS = 12'h30C;
+  localparam logic [11:0] REG_MAC_RX_FRAMES = 12'h310;
+  localparam logic [11:0] REG_MAC_TX_FRAMES = 12'h330;
+  localparam logic [11:0] REG_MGMT_STATUS = 12'h338;
+  localparam logic [11:0] REG_MGMT_ALARM = 12'h33C;
+  localparam int          TRACE_BURST_WORDS = 256;
+
+  // mgmt_read: count registers upward from address, with the response status
+  task automatic mgmt_read(input logic [11:0] address, input int count, output tb_mgmt_pkg::word_queue_t words,
+                           output logic [7:0] status);
+    dut.host.reg_read({20'd0, address}, count, words, status);
+  endtask
+
+  // mgmt_write: the words to consecutive registers upward from address, with the response status
+  task automatic mgmt_write(input logic [11:0] address, input tb_mgmt_pkg::word_queue_t words,
+                            output logic [7:0] status);
+    dut.host.reg_write({20'd0, address}, words, status);
+  endtask
+
+  // mgmt_read_register: one register that must read without error
+  task automatic mgmt_read_register(input logic [11:0] address, output logic [31:0] value);
+    tb_mgmt_pkg::word_queue_t words;
+    logic [7:0] status;
+    mgmt_read(address, 1, words, status);
+    value = words.size() > 0 ? words[0] : 32'hx;
+    if (status != tb_mgmt_pkg::STATUS_OK || words.size() != 1)
+      fail($sformatf("management port read of %h: status %h, %0d words", address, status, words.size()));
+  endtask
+
+  // mgmt_write_register: one register that must be written without error
+  task automatic mgmt_write_register(input logic [11:0] address, input logic [31:0] value);
+    tb_mgmt_pkg::word_queue_t words;
+    logic [7:0] status;
+    words = {value};
+    mgmt_write(address, words, status);
+    if (status != tb_mgmt_pkg::STATUS_OK)
+      fail($sformatf("management port write of %h: status %h", address, status));
+  endtask
+
+  // mgmt_trace_read: one trace read request of 1 to 256 words from word_address, with the
+  // words it returned and its status (0 all done, 4 capture busy, 5 SDRAM not ready or cut)
+  task automatic mgmt_trace_read(input logic [22:0] word_address, input int count,
+                                 output tb_mgmt_pkg::word_queue_t words, output logic [7:0] status);
+    dut.host.trace_read({9'd0, word_address}, count, words, status);
+  endtask
+
+  // mgmt_trace_dump: count trace words from word_address in bursts of up to 256, wrapping at
+  // the end of the ring, up to the first burst whose status is not 0
+  task automatic mgmt_trace_dump(input logic [22:0] word_address, input int count,
+                                 output tb_mgmt_pkg::word_queue_t words, output logic [7:0] status);
+    tb_mgmt_pkg::word_queue_t burst;
+    logic [22:0] address = word_address;
+    int left = count;
+    words = {};
+    status = tb_mgmt_pkg::STATUS_OK;
+    while (left > 0 && status == tb_mgmt_pkg::STATUS_OK) begin
+      int size = left < TRACE_BURST_WORDS ? left : TRACE_BURST_WORDS;
+      mgmt_trace_read(address, size, burst, status);
+      foreach (burst[i]) words.push_back(burst[i]);
+      address = address + 23'(size);
+      left -= size;
+    end
+  endtask
+
   // LATENCY
   // Uplink from the marker of a window's first BF at the radio RX pins to the SFD of its
   // frame at the fronthaul TX pins, downlink from the SFD at the fronthaul RX pins to the
@@ -695,6 +773,8 @@ module tb_top;
       fork
         regs.access(0, REG_ID, '0, value, failed, timed_out);
         begin
+          // Over the port the offset counts from the engine's request toward the core
+          if (dut.registers_over_port) wait (dut.probe_core_req === 1'b1);
           repeat (offset) @(posedge clk_mgmt);
           reset_request_n[0] = 0;
           #(3 * CORE_PERIOD);
@@ -1499,6 +1579,14 @@ module tb_top;
     #(4 * CORE_PERIOD);
     reset_request_n = '1;
     #(20 * CORE_PERIOD);
+
+    // At FPGA level the port leaves its resets only after the PLLs have locked, and an
+    // access waits behind a 256-word response of the port cases
+    if (dut.registers_over_port) begin
+      regs.timeout_cycles = 10_000;
+      wait (dut.port_ready === 1'b1);
+      repeat (50) @(posedge clk_mgmt);
+    end
 
     // Registers before traffic
     bus_read(REG_ID, value);

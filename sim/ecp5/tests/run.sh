@@ -54,6 +54,7 @@ for simulator in icarus verilator; do
     run "gearing.$simulator" tb_gearing pass "" "${gearing[@]}" "$here/tb_gearing.sv"
     run "delay.$simulator" tb_delay pass "" "$models/DELAYF.sv" "$models/DELAYG.sv" "$here/tb_delay.sv"
     run "dcca.$simulator" tb_dcca pass "" "$models/DCCA.sv" "$here/tb_dcca.sv"
+    run "ddr_x1.$simulator" tb_ddr_x1 pass "" "$models/ODDRX1F.sv" "$models/IDDRX1F.sv" "$here/tb_ddr_x1.sv"
 done
 
 for simulator in icarus verilator; do
@@ -85,6 +86,9 @@ run "mutant_late_loss.icarus" tb_ehxplll fail "" "$late_loss" "$here/edge_monito
 
 direction=$(mutate direction DELAYF.sv 's/else if (!DIRECTION \&\& tap < LAST_TAP)/else if (DIRECTION \&\& tap < LAST_TAP)/')
 run "mutant_direction.icarus" tb_delay fail "" "$direction" "$models/DELAYG.sv" "$here/tb_delay.sv"
+
+late_d1=$(mutate late_d1 ODDRX1F.sv 's/Q <= d1_held;/Q <= D1;/')
+run "mutant_late_d1.icarus" tb_ddr_x1 fail "" "$late_d1" "$models/IDDRX1F.sv" "$here/tb_ddr_x1.sv"
 
 open_latch=$(mutate open_latch DCCA.sv 's/if (!CLKI)/if (CLKI || !CLKI)/')
 run "mutant_open_latch.icarus" tb_dcca fail "" "$open_latch" "$here/tb_dcca.sv"
