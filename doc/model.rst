@@ -230,6 +230,39 @@ testbench skips any BF the chip sends before that BF number. Idle words are not 
 digits each): frames committed, FCS errors, header errors, sequence gaps, missing
 windows and late frames.
 
+Trace words
+-----------
+
+``model/trace_expect.py`` gives the words that a trace capture must hold, from the vector
+files of a case, and checks the captures that the top-level testbench reads back over the
+management port.
+
+=====  ====================================================================================
+Probe  Words from the model
+=====  ====================================================================================
+0      one word per engine cycle from ``ul_engine_in.txt``
+1      the ring words of each window from ``ul_segments.txt``, written at the cycles that
+       the item lengths give (the BF headers, the raw samples and the code lengths of
+       ``ul_trace.txt``, cut at the cap), then passed through the 8-word queue from the arm
+2      one word per engine cycle from ``dl_engine_out.txt``
+3      the entry words of each frame of ``ul_frames.txt``, renumbered from the chip's first
+       sequence number of the case, for the counter position of the frame's first word
+=====  ====================================================================================
+
+The model knows the uplink trigger cycle, so a probe 0 or probe 1 capture with trigger
+source 1, 2 or 3 is compared word for word from the arm to its last word, and the
+trigger must be the first one after the arm. The downlink plays out at a phase that the
+testbench sets, so a probe 2 capture is placed by its first BF start and must match the
+model at exactly one BF. Probe 3 entries arrive at cycles set by the link crossing, so
+only the non-zero words are compared, in order and frame by frame, with the counter
+position of each frame taken from the count of its first entry. Every capture must also
+read ``TRACE_STATUS`` done, no ``TRACE_OVERFLOW``, and ``TRACE_WORDS`` equal to the
+trigger address plus one plus ``TRACE_POST_DEPTH``. The commands are::
+
+    python3 model/trace_expect.py --vectors DIR expect --probe 1 --group 3 --source 2 \
+        --trigger-index 276 --pre 533 --post 1024
+    python3 model/trace_expect.py --vectors DIR check build/tb/trace_probes-chip/trace_*.txt
+
 Cases and commands
 ------------------
 

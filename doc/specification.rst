@@ -1072,12 +1072,13 @@ outside ``eng_out_valid`` give zero words. The model produces the same words for
 =====  ==================  ===============================================================
 Probe  Name                Word
 =====  ==================  ===============================================================
-0      uplink input        ``[31]`` BF start, ``[30]`` symbol start, ``[29:15]`` the input
-                           component of engine ``g``, ``[14:0]`` that of engine ``g+1 mod 8``,
-                           for the engine cycle of this core cycle
+0      uplink input        ``[31]`` set in engine cycle 0 of a BF, ``[30]`` set with it when
+                           that BF starts a symbol, ``[29:15]`` the input component of
+                           engine ``g``, ``[14:0]`` that of engine ``g+1 mod 8``, for the
+                           engine cycle of this core cycle
 1      uplink segment      compressed bits of engine ``g`` as written to its smoothing ring,
                            24 bits per word, see below
-2      downlink output     as probe 0, for the reconstructed decompressor outputs
+2      downlink output     as probe 0, for the decompressor outputs (``eng_out_*``)
 3      fronthaul RX lane   lane ``g`` (0 to 5) of the fronthaul RX words as they leave the
                            RX FIFO, see below
 =====  ==================  ===============================================================
@@ -1086,14 +1087,32 @@ Probes 1 and 3 are narrower than their source, so they carry flags with the data
 
 * Probe 1: each 72-bit smoothing-ring word of engine ``g`` gives three trace words,
   ``{1'b1, part[1:0], window_start, 4'b0, bits[23:0]}``, part 0 holding ring-word bits
-  71:48. A core cycle without a pending part gives ``32'h0``. A code is at most 28 bits,
-  so an engine can write ring words faster than the three cycles each takes to trace. At
-  the cap, at most 81 cycles at 28 bits exceed the drain of 24 bits per cycle by 324
-  bits (4.5 ring words), so the probe queues 8 ring words. A ring word that finds the
-  queue full is dropped and counted in ``TRACE_OVERFLOW``.
+  71:48, in three consecutive cycles. ``window_start`` is set in the three words of ring
+  word 0 of a window. A core cycle without a pending part gives ``32'h0``. A code is at
+  most 28 bits, so an engine can write ring words faster than the three cycles each takes
+  to trace. At the cap, at most 81 cycles at 28 bits exceed the drain of 24 bits per
+  cycle by 324 bits (4.5 ring words), so the probe queues 8 ring words. A ring word that
+  finds the queue full is dropped and counted in ``TRACE_OVERFLOW``. The arm empties the
+  queue, so the first ring word traced is the first one written after the arm write.
 * Probe 3: each RX FIFO entry gives one trace word, ``{1'b1, start, count[2:0], 11'b0,
-  lane[15:0]}``, where ``lane`` holds lane ``g``'s nibbles of the entry's four words,
-  first word in bits 15:12. A core cycle without an entry gives ``32'h0``.
+  lane[15:0]}``. ``lane`` holds bits ``4g+3:4g`` of each of the entry's words, the first
+  word in bits 15:12, and zero in place of the words past ``count``. A core cycle without
+  an entry gives ``32'h0``.
+
+The ring words follow the segment bits in order, zero-padded after the last bit of the
+window. A ring word is written 14 core cycles after the engine cycle whose item completes
+it, and the last word of a window 14 cycles after the window's last engine cycle, or 15
+when that item also completes the word before. A segment that ends on a word boundary is
+still followed by one word without segment bits, so a segment of ``L`` bits gives
+``floor(L / 72) + 1`` ring words. Part 0 of a ring word is traced one cycle after its
+write at the earliest.
+
+An RX FIFO entry holds the frame words of one group of four counter positions (start
+words are not frame words), so a frame whose first word arrives at counter position
+``q`` starts with an entry of ``4 - q`` words, and its later entries hold four words up
+to the last one. The probe 3 words between entries depend on the link crossing, so the
+model gives the entry words of each frame for comparison, and the testbench compares
+every non-zero word with them in order.
 
 Trigger and depth
 -----------------
@@ -1136,7 +1155,9 @@ Source   Trigger
 6, 7     never
 =======  ==============================================================================
 
-The trigger word is the probe word of the cycle in which the trigger condition holds.
+The trigger word is the probe word of the first cycle after the arm write in which the
+trigger condition holds. Sources 1 to 3 hold in engine cycle 0 of the uplink BF at the
+compressor inputs (``eng_in_*``), so with probe 0 the trigger word is that BF's first word.
 Writing bit 1 (stop) ends a capture at once. A full-depth capture sets
 ``TRACE_POST_DEPTH`` to 8,388,607 with source 0.
 
