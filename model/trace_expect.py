@@ -156,11 +156,12 @@ def ring_writes(vectors, engine):
 
 
 def segment_words(vectors, engine, arm_cycle, last_cycle):
-    """Probe 1 words of cycles arm_cycle + 1 to last_cycle and the ring words dropped."""
+    """Probe 1 words of cycles arm_cycle + 1 to last_cycle, the ring words dropped and the
+    largest queue fill."""
     writes = {}
     for cycle, first, word in ring_writes(vectors, engine):
         writes[cycle] = (first, word)
-    queue, part, dropped, words = [], 0, 0, []
+    queue, part, dropped, largest, words = [], 0, 0, 0, []
     for cycle in range(arm_cycle + 1, last_cycle + 1):
         if queue:
             first, word = queue[0]
@@ -179,7 +180,8 @@ def segment_words(vectors, engine, arm_cycle, last_cycle):
                 dropped += 1
             else:
                 queue.append(write)
-    return np.array(words, dtype=np.int64), dropped
+        largest = max(largest, len(queue))
+    return np.array(words, dtype=np.int64), dropped, largest
 
 
 # PROBE 3
@@ -280,7 +282,7 @@ def expected_uplink_capture(vectors, probe, group, source, trigger_index, pre, p
     if earlier:
         raise ValueError(f"source {source} would fire first at BF index {earlier[0]}")
     if probe == 0:
-        return uplink_input_words(vectors, group)[first:last + 1], 0
+        return uplink_input_words(vectors, group)[first:last + 1], 0, 0
     if probe == 1:
         return segment_words(vectors, group, first - 1, last)
     raise ValueError(f"probe {probe} is not anchored to the uplink")
@@ -381,7 +383,7 @@ def check_capture(vectors, capture):
             errors.append(f"probe {capture.probe} is checked only with an uplink trigger source")
             return errors, note
         try:
-            expected, dropped = expected_uplink_capture(vectors, capture.probe, capture.group, capture.source,
+            expected, dropped, largest = expected_uplink_capture(vectors, capture.probe, capture.group, capture.source,
                                                         capture.trigger_index, pre, capture.post)
         except ValueError as error:
             errors.append(str(error))
@@ -390,6 +392,8 @@ def check_capture(vectors, capture):
             errors.append(f"the model drops {dropped} ring words, TRACE_OVERFLOW {capture.overflow}")
         compare(capture.words, expected, errors, f"probe {capture.probe}")
         note = f"trigger at word {pre}, BF {int(vectors.bfn[capture.trigger_index])}"
+        if capture.probe == 1:
+            note += f", up to {largest} ring words queued"
     elif capture.probe == 2:
         note = check_probe2(vectors, capture, errors)
     elif capture.probe == 3:
@@ -417,7 +421,7 @@ def main(argv=None):
 
     vectors = Vectors(args.vectors)
     if args.command == "expect":
-        words, dropped = expected_uplink_capture(vectors, args.probe, args.group, args.source,
+        words, dropped, _ = expected_uplink_capture(vectors, args.probe, args.group, args.source,
                                                  args.trigger_index, args.pre, args.post)
         print("\n".join(f"{int(w):08x}" for w in words))
         return int(dropped > 0)

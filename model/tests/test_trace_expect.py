@@ -102,7 +102,7 @@ def test_capped_windows_still_add_up(noise):
 
 def test_probe1_parts_carry_the_ring_words_in_order(ramp):
     arm, last = 300, 2900
-    words, dropped = te.segment_words(ramp, 2, arm, last)
+    words, dropped, _ = te.segment_words(ramp, 2, arm, last)
     assert dropped == 0 and len(words) == last - arm
     writes = [(cycle, first, word) for cycle, first, word in te.ring_writes(ramp, 2) if arm < cycle <= last - 40]
     parts = [(i + arm + 1, int(w)) for i, w in enumerate(words) if w]
@@ -116,10 +116,10 @@ def test_probe1_parts_carry_the_ring_words_in_order(ramp):
 
 def test_probe1_queue_drops_the_ninth_word(ramp, monkeypatch):
     monkeypatch.setattr(te, "ring_writes", lambda vectors, engine: [(c, c == 10, c) for c in range(10, 40)])
-    words, dropped = te.segment_words(ramp, 0, 9, 80)
+    words, dropped, largest = te.segment_words(ramp, 0, 9, 80)
     # The queue is full from cycle 21, and from then on each three cycles take one ring
     # word and drop two, up to cycle 39
-    assert dropped == 13
+    assert dropped == 13 and largest == 8
     assert sum(1 for w in words if w) == 3 * (30 - dropped)
 
 
@@ -154,7 +154,7 @@ def test_frames_with_the_chip_sequence_match_the_model(tmp_path):
 # CHECKS
 
 def probe0_capture(vectors, path, pre=200, post=300, trigger_index=10, **fields):
-    words, _ = te.expected_uplink_capture(vectors, 0, 3, 1, trigger_index, pre, post)
+    words, _, _ = te.expected_uplink_capture(vectors, 0, 3, 1, trigger_index, pre, post)
     return words, dict(probe=0, group=3, source=1, trigger_index=trigger_index, post=post, trigger_address=pre,
                        **fields)
 
