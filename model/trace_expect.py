@@ -346,6 +346,11 @@ def check_probe3(vectors, capture, errors):
     found = [k for k in range(len(frames)) if _prefix(frame_entries(k, entries[first]), entries[first:])]
     if len(found) != 1:
         errors.append(f"the first frame start matches {len(found)} frames of the case, expected exactly one")
+        if not found:
+            best = max(range(len(frames)), key=lambda k: sum(a == b for a, b in zip(frame_entries(k, entries[first]),
+                                                                                     entries[first:])))
+            expected = frame_entries(best, entries[first])
+            compare(entries[first:first + len(expected)], expected, errors, f"nearest frame {best}")
         return ""
     k0 = found[0]
     if first > 0:
