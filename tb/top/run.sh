@@ -7,6 +7,7 @@ level=${3:-${TOP_LEVEL:-chip}}
 case_file="$root/tests/cases/top/$name.json"
 out="$root/build/tb/$name-$level${TB_TAG:-}"
 mkdir -p "$out"
+rm -f "$out"/trace_*.txt
 
 # Vectors
 python3 "$root/model/make_vectors.py" --case "$case_file" --out "$out/vectors"
@@ -48,14 +49,14 @@ else
   sources+=("$tb/tb_dut_chip.sv")
 fi
 if [ "$simulator" = iverilog ]; then
-  iverilog -g2012 "${defines[@]/#/-D}" -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" "${sources[@]}" "${rtl[@]}" \
+  iverilog -g2012 "${defines[@]/#/-D}" -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" -I"$tb" "${sources[@]}" "${rtl[@]}" \
     2>&1 | tee "$out/compile.log"
   run=(vvp -n "$out/tb_top.vvp")
 else
   # shellcheck disable=SC2086
   verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
     --top-module tb_top +define+FHC_SRAM_COLLISION_CHECK "${defines[@]/#/+define+}" ${VERILATOR_EXTRA:-} \
-    --Mdir "$out/obj" -I"$root/rtl/common" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
+    --Mdir "$out/obj" -I"$root/rtl/common" -I"$tb" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
     || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
   run=("$out/obj/Vtb_top")
 fi
@@ -70,5 +71,20 @@ grep -v "^%Warning" "$out/run.log" | tail -20
 if [ "$status" -ne 0 ] || ! grep -q "TESTBENCH PASSED" "$out/run.log" || grep -q "ERROR" "$out/run.log"; then
   echo "top $name: FAIL" >&2
   exit 1
+fi
+
+# Trace captures against the model
+captures=$(python3 -c 'import json, sys
+bench = json.load(open(sys.argv[1])).get("testbench", {})
+print(sum(key[:5] == "trace" and key[5:].isdigit() for key in bench))' "$case_file")
+if [ "$captures" -gt 0 ]; then
+  files=()
+  for ((i = 0; i < captures; i++)); do files+=("$out/trace_$i.txt"); done
+  if ! python3 "$root/model/trace_expect.py" --vectors "$out/vectors" check "${files[@]}" > "$out/trace_check.log" 2>&1; then
+    cat "$out/trace_check.log"
+    echo "top $name: FAIL" >&2
+    exit 1
+  fi
+  cat "$out/trace_check.log"
 fi
 echo "top $name: pass"

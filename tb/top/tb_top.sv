@@ -1558,6 +1558,8 @@ module tb_top;
     $finish;
   endtask
 
+`include "tb_trace_cases.svh"
+
   // MAIN SEQUENCE
   initial begin
     logic [31:0] value;
@@ -1630,6 +1632,7 @@ module tb_top;
       "fh_rx_pattern": fh_rx_pattern();
       "fh_rx_split_sfd": fh_rx_split_sfd();
       "registers": registers();
+      "trace_probes": trace_probes();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
