@@ -155,11 +155,13 @@ module tb_dut (
   localparam realtime BOARD_DELAY = 1.0;
   localparam realtime INPUT_DELAY = 1.0;
 
-  logic        pin_clk = 0, pin_cke = 0, pin_cs_n = 1, pin_ras_n = 1, pin_cas_n = 1, pin_we_n = 1;
+  // The copies start at zero as the DDR cells do, because a pin that never changes, such
+  // as CS_n under the controller's NOP, never triggers its copy.
+  logic        pin_clk = 0, pin_cke = 0, pin_cs_n = 0, pin_ras_n = 0, pin_cas_n = 0, pin_we_n = 0;
   logic        pin_dq_oe = 0;
   logic [1:0]  pin_ba = '0;
   logic [11:0] pin_addr = '0;
-  logic [3:0]  pin_dqm = '1;
+  logic [3:0]  pin_dqm = '0;
   logic [31:0] pin_dq_out = '0;
   wire  [31:0] pin_dq;
 
@@ -173,7 +175,10 @@ module tb_dut (
   always @(sdram_addr) pin_addr <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_addr;
   always @(sdram_dqm) pin_dqm <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_dqm;
   always @(fpga.sdram_dq_drive) pin_dq_oe <= #(OUTPUT_DELAY + BOARD_DELAY) fpga.sdram_dq_drive;
-  always @(sdram_dq) if (fpga.sdram_dq_drive) pin_dq_out <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_dq;
+  // The drive enable is in the list too, because a burst that starts with the value that
+  // the undriven bus reads as (zero under Verilator) changes nothing on the bus.
+  always @(sdram_dq or fpga.sdram_dq_drive)
+    if (fpga.sdram_dq_drive) pin_dq_out <= #(OUTPUT_DELAY + BOARD_DELAY) sdram_dq;
 
   assign pin_dq = pin_dq_oe ? pin_dq_out : 32'bz;
 
