@@ -139,14 +139,21 @@ it names another run.
      - Probe 3 as two lanes of four words needs 32 bits of lane data in 24.
      - medium
      - Probe 3 carries one lane (16 bits) with the start and count flags.
-     - top-level capture of probe 3 compared with the model
-     - open
+     - ``tb/top`` case ``trace_probes``, lane 5 captured over six frames, read back over
+       the management port and compared with ``model/trace_expect.py``
+     - passes (``trace_probes`` on commit ``f3e035a``, 1,401 words equal to the model at
+       chip level with 887 entries and at FPGA level with 890)
    * - R3-3
      - A 28-bit code can make an engine write ring words faster than the probe drains them (3 ring words pending in a model run), so a two-word queue drops words.
      - medium
      - Queue of 8 ring words from the 4.5-word bound at the cap, drops counted in ``TRACE_OVERFLOW``.
-     - top-level capture of probe 1 at the cap, compared with the model
-     - open at the top level. The trace unit bench (``probes``, a ring word from every engine in 40 cycles) checks the 8-word queue and its drops in ``TRACE_OVERFLOW`` against the bench's own model only
+     - ``tb/top`` case ``trace_probes``, engine 3 triggered on a symbol start and captured
+       into the capped windows that follow silence, read back over the management port
+       and compared with ``model/trace_expect.py``
+     - passes (``trace_probes`` on commit ``f3e035a``, 1,558 words at chip level and 1,520
+       at FPGA level equal to the model, at most 3 ring words queued, no overflow). The
+       drops of a full queue are checked only in the trace unit bench (``probes``, a ring
+       word from every engine in 40 cycles), against the bench's own model
    * - R3-4
      - An arm before the SDRAM is initialized fills the 512-word FIFO in 1,000 cycles and drops about 4,400 words.
      - medium

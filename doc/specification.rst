@@ -1101,11 +1101,11 @@ Probes 1 and 3 are narrower than their source, so they carry flags with the data
 
 The ring words follow the segment bits in order, zero-padded after the last bit of the
 window. A ring word is written 14 core cycles after the engine cycle whose item completes
-it, and the last word of a window 14 cycles after the window's last engine cycle, or 15
-when that item also completes the word before. A segment that ends on a word boundary is
-still followed by one word without segment bits, so a segment of ``L`` bits gives
-``floor(L / 72) + 1`` ring words. Part 0 of a ring word is traced one cycle after its
-write at the earliest.
+it. The last word of a window is written 14 cycles after the window's last engine cycle,
+or 15 cycles after it when the last item completes one word and carries on into the next.
+A segment that ends on a word boundary is still followed by one word without segment
+bits, so a segment of ``L`` bits gives ``floor(L / 72) + 1`` ring words. Part 0 of a ring
+word is traced one cycle after its write at the earliest.
 
 An RX FIFO entry holds the frame words of one group of four counter positions (start
 words are not frame words), so a frame whose first word arrives at counter position

@@ -26,8 +26,11 @@ testbenches (compressor, decompressor, core, link, ECP5 models, FPGA top smoke),
 four-state reset run of the chip top in Icarus, the top-level testbench (short case and
 the directed design-review and fault cases, each stopping on an SRAM read of the address
 being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`, and the
-planted-fault table. Checks listed in `tests/known_misses.txt` still run, are reported as
-known misses and do not fail CI, and each is in the known issues below.
+planted-fault table. The directed case `trace_probes` captures probes 0 to 3 around a
+symbol start, a BF number and an immediate trigger, reads each capture back over the
+management port and compares every word with the model words of `model/trace_expect.py`.
+Checks listed in `tests/known_misses.txt` still run, are reported as known misses and do
+not fail CI, and each is in the known issues below.
 
 Outside CI:
 
