@@ -855,13 +855,51 @@ TX FIFO and link half                       about 8
 Total                                       about 540         limit 9,830
 ==========================================  ================  =================
 
-The TX link half starts a frame when 12 of its entries are queued or when the whole frame
-is. A frame of a discard window has five entries, which the framer packs from eight
-one-byte segments, so the link half sees its last entry about 19 cycles after the first
-entry is written, while it sees the twelfth entry of a full frame after about 14.5.
-Discard-window frames therefore leave about 5 cycles later than full ones (full frames
-463.1 to 465.5 cycles at the pins over the top-level cases, discard-window frames up to
-469.3 in ``radio_rx_errors``), and the uplink registers follow them because they count to
+Frame start
+-----------
+
+The framer launches one frame every 256 cycles and writes the frame's first entry into
+the TX FIFO 3 cycles after the launch. The TX link half starts the frame when 12 entries
+are queued behind that first entry, or when the whole frame is queued. The start therefore
+follows the launch by a delay that depends on how fast the framer fills the frame's first
+entries, and the spacing of frames at the pins and the uplink latency move with that delay.
+
+We derive the delay from the framer's packing:
+
+* The framer packs pieces of up to 18 bytes into entries of 12 bytes. The header goes in
+  pieces of 18, 18 and 6 bytes, and each segment in pieces of 18 bytes and a last piece of
+  the rest. The packer takes a piece only while it holds fewer than 12 bytes, and it writes
+  an entry in every cycle in which it holds 12 bytes or more.
+* The 6-byte header piece always leaves one cycle without an entry, and a last segment
+  piece can leave another when it is short. The 13th entry is therefore written 13 cycles
+  after the first when the segment of engine 0 has 114 bytes or more, and up to 18 cycles
+  after it when several short last pieces fall before frame byte 156 (segments of 19 to 40
+  bytes).
+* Every window with a normal BF has at least 134 + 4 bits per engine, so its frame has at
+  least 46 + 8 x 18 = 190 bytes in 16 entries and waits for its 13th entry. Only a discard
+  window is shorter. Its frame has 54 bytes in five entries, and its last entry is written
+  18 cycles after the first, because the eight one-byte segment pieces, the CRC drain, the
+  CRC tail, the FCS piece and the flush each take their own cycles.
+* The frame end reaches the start decision one link word (0.33 cycles) sooner than the
+  FIFO level, which passes one more register.
+
+The delay from the first entry to the start decision is thus 13 to 18 cycles for a frame
+with a normal BF and 18 - 0.33 = 17.67 cycles for a discard window, plus a crossing of about
+2 cycles. A discard window leaves 4.67 cycles later than a full frame.
+
+Two consecutive frames are spaced 256 cycles plus the change in this delay, within a
+residual of 1.67 cycles:
+
+* The crossing ends on a link word, so each start varies by up to one link word.
+* Frames at the cap on a link slower than the core go back to back. The level that the
+  start decision reads is two link words old and can still count the last entry of the
+  frame before, so such a frame can start with 11 of its entries behind the first, one
+  cycle early, and the spacing before it shrinks and the one after it grows by that cycle.
+
+The testbench computes each frame's delay from its segment lengths by these rules and
+accepts spacings, less the change in delay, within 2 cycles of 256. A discard window
+frame sees the same 4.67 cycles in its uplink latency, which stays well inside the 128
+cycles that the latency may vary by. The uplink registers follow it because they count to
 ``frame_sent``.
 
 Management port

@@ -62,9 +62,10 @@ module tb_fh_peer #(
   int         discard_frames = 0;
   int         short_gaps = 0;
   realtime    last_start_time = 0;
-  realtime    min_spacing = 1.0e12;
+  realtime    min_spacing = 1.0e12;    // SFD spacing less the change of start delay
   realtime    max_spacing = 0;
   int         spacing_count = 0;
+  int         delay_changes = 0;       // spacings across a change of start delay
 
   // UPLINK HOLD
   // From frame hold_from of the file every frame must be a discard window, whatever its
@@ -144,6 +145,8 @@ module tb_fh_peer #(
   logic [7:0]  frame [MAX_FRAME_BYTES];
   realtime     frame_time;
   realtime     spacing;
+  realtime     start_delay;
+  realtime     last_start_delay = 0;
 
   // Frames waiting for loopback, as words
   logic [23:0] queue_words [64][800];
@@ -179,6 +182,51 @@ module tb_fh_peer #(
     for (int i = 0; i < 12; i++) packed_lengths[95 - 8*i -: 8] = frame[28 + i];
     return packed_lengths[95 - 12*engine -: 12];
   endfunction
+
+  // START DELAY
+  // Core cycles from a frame's first TX FIFO entry to the cycle that lets its start word
+  // go, by the start rule of the TX link half. A discard window is queued whole 18 cycles
+  // after its first entry, and its end crosses one link word sooner than the level does.
+  // Any other frame waits for its 13th entry, which the framer packs from 12-byte entries
+  // out of pieces of up to 18 bytes, taking a piece only while it holds fewer than 12 bytes.
+  function automatic realtime frame_start_delay(input bit discard_window);
+    int pieces [$];
+    int fill, taken, cycle, entries;
+    if (discard_window) return (18.0 - LINK_PERIOD / CORE_PERIOD) * CORE_PERIOD;
+    pieces = '{18, 18, 6};
+    for (int e = 0; e < 8; e++) begin
+      int left = segment_bytes(e);
+      while (left > 18) begin
+        pieces.push_back(18);
+        left -= 18;
+      end
+      pieces.push_back(left);
+    end
+    fill = 0;
+    taken = 0;
+    entries = 0;
+    for (cycle = 0; cycle < 64; cycle++) begin
+      if (fill < 12 && taken < pieces.size()) begin
+        fill += pieces[taken];
+        taken++;
+      end
+      if (fill >= 12) begin
+        fill -= 12;
+        entries++;
+        if (entries == 13) break;
+      end
+    end
+    if (entries < 13) fail($sformatf("fh TX frame of %0d bytes is not a discard window and has fewer than 13 entries", frame_total));
+    return cycle * CORE_PERIOD;
+  endfunction
+
+  task automatic note_spacing();
+    spacing = frame_time - last_frame_time - (start_delay - last_start_delay);
+    if (spacing < min_spacing) min_spacing = spacing;
+    if (spacing > max_spacing) max_spacing = spacing;
+    spacing_count++;
+    if (start_delay != last_start_delay) delay_changes++;
+  endtask
 
   task automatic check_frame();
     logic [15:0] header_crc;
@@ -241,11 +289,10 @@ module tb_fh_peer #(
     if (holding) begin
       if (bfn != resume_bfn) begin
         held_frames++;
-        spacing = frame_time - last_frame_time;
-        if (spacing < min_spacing) min_spacing = spacing;
-        if (spacing > max_spacing) max_spacing = spacing;
-        spacing_count++;
+        start_delay = frame_start_delay(discard);
+        note_spacing();
         last_frame_time = frame_time;
+        last_start_delay = start_delay;
         if (!discard) fail($sformatf("fh TX frame of BF %0d during the hold is not a discard window", bfn));
         return;
       end
@@ -255,13 +302,10 @@ module tb_fh_peer #(
       resumed = 1;
     end
     if (frames_checked >= expected_frames || frames_checked >= compare_count) return;
-    if (frames_checked > 0) begin
-      spacing = frame_time - last_frame_time;
-      if (spacing < min_spacing) min_spacing = spacing;
-      if (spacing > max_spacing) max_spacing = spacing;
-      spacing_count++;
-    end
+    start_delay = frame_start_delay(discard);
+    if (frames_checked > 0) note_spacing();
     last_frame_time = frame_time;
+    last_start_delay = start_delay;
 
     if (frame_total != expected_length[frames_checked]) begin
       fail($sformatf("fh TX frame %0d (BF %0d): %0d bytes, expected %0d", frames_checked, bfn,

@@ -1073,7 +1073,6 @@ module tb_top;
     int back_after;
     int words = radio.error_word_count * radio.error_word_gaps;
     expected_ul_slip = (radio.bad_crc_bf >= 0) + (radio.bad_crc_bf2 >= 0);
-    check_spacing = radio.bad_crc_bf < 0;
 
     wait_bf(radio.error_words_before + radio.error_word_gaps + 4);
     if (radio.error_words_sent != words) fail($sformatf("%0d error words sent, not %0d", radio.error_words_sent, words));
@@ -1531,8 +1530,8 @@ module tb_top;
     // Launch schedule: one frame per window at a constant offset
     if (peer.spacing_count > 0 && !disturbed && scenario != "launch_offset" && check_spacing
         && (peer.max_spacing - 2 * BF_PERIOD > 2 * CORE_PERIOD || 2 * BF_PERIOD - peer.min_spacing > 2 * CORE_PERIOD))
-      fail($sformatf("frame starts spaced %.1f to %.1f cycles, not 256", peer.min_spacing / CORE_PERIOD,
-                     peer.max_spacing / CORE_PERIOD));
+      fail($sformatf("frame starts spaced %.2f to %.2f cycles less their start delay changes, not 256",
+                     peer.min_spacing / CORE_PERIOD, peer.max_spacing / CORE_PERIOD));
     if (regs.extra_acks > 0) fail("reg_ack seen without an access");
   endtask
 
@@ -1551,6 +1550,9 @@ module tb_top;
                radio.skipped_by_hold, peer.held_frames);
     $display("latency at the pins: uplink %.1f to %.1f (%0d frames), downlink %.1f to %.1f (%0d windows)",
              ul_min, ul_max, ul_count, dl_min, dl_max, dl_count);
+    if (peer.spacing_count > 0)
+      $display("frame spacing less start delay changes: %.2f to %.2f cycles (%0d spacings, %0d across a change)",
+               peer.min_spacing / CORE_PERIOD, peer.max_spacing / CORE_PERIOD, peer.spacing_count, peer.delay_changes);
     $display("latency registers less the pins: UL_LATENCY_LAST %.2f to %.2f (%0d reads), DL_LATENCY_LAST %.2f to %.2f (%0d reads)",
              ul_register_low, ul_register_high, ul_register_reads, dl_register_low, dl_register_high, dl_register_reads);
     if (errors == 0) $display("TESTBENCH PASSED: %s", scenario);
