@@ -307,6 +307,28 @@ it names another run.
        after the first word). The same bench fails ``radio_rx_errors``, ``radio_rx_slip``
        and ``registers`` on the RTL before the fix, and ``tb_fh_link`` fails with the BF
        number read one address off or ``frame_sent`` taken from the start word writes
+   * - L-3
+     - The testbench took every uplink frame start as 256 cycles after the previous within
+       2 cycles, but the TX link half starts a frame when its 13th entry or its whole frame
+       is queued, and the framer writes the 13th entry 13 to 18 cycles after the first,
+       depending on the segment lengths. In ``silent_mid_symbol`` a frame whose 13th entry
+       came 2 cycles late was spaced 258.2 and 254.0 cycles from its neighbours. Discard
+       windows start 4.67 cycles later than full frames, so ``radio_rx_errors`` ran with
+       the check off.
+     - low
+     - No design change. The specification's Latency section derives each frame's start
+       delay, and the testbench computes it from the frame's segment lengths and checks
+       spacing less the change in delay within 2 cycles of 256. A fixed start delay in the
+       link half was not taken, because covering a discard window would leave a capped
+       frame's start entry waiting on a full FIFO on a slow link, and that wait adds up.
+     - ``tb/top`` cases ``silent_mid_symbol`` (BFs 283 to 322 silent) and
+       ``radio_rx_errors`` (spacing now checked across its discard windows), and every
+       other top-level case
+     - passes (``runs/top/frame_spacing_20261221_f8793b8.md``: spacing less delay changes
+       255.27 to 257.56 in ``silent_mid_symbol`` and 255.84 to 256.25 in
+       ``radio_rx_errors``). The bench before the change fails both, and the new check
+       fails ``radio_rx_errors`` with the link half's start level planted at 8 and
+       ``silent_mid_symbol`` with the short-piece cycles left out of its delay
    * - V-1
      - ``LAUNCH_OFFSET`` stored any value in bits 9:0. At 0 to 2 the send may read a
        staging word in the cycle the copy writes it, and a write of ``0xFFFFFFFF``,

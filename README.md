@@ -29,6 +29,8 @@ being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`, a
 planted-fault table. The directed case `trace_probes` captures probes 0 to 3 around a
 symbol start, a BF number and an immediate trigger, reads each capture back over the
 management port and compares every word with the model words of `model/trace_expect.py`.
+The directed case `silent_mid_symbol` checks the uplink frame spacing against the start
+delay that the specification derives for each frame from its segment lengths.
 Checks listed in `tests/known_misses.txt` still run, are reported as known misses and do
 not fail CI, and each is in the known issues below.
 
