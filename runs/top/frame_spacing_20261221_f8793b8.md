@@ -69,6 +69,7 @@ would then grow from frame to frame.
 | `registers`, `launch_offset` | not rerun | pass (spacing not checked) |
 | `fh_rx_idle_pattern` | not rerun | pass, 255.93 to 256.25 |
 | `trace_probes` | not rerun | pass, captures equal to the model |
+| the 17 other directed cases of CI | not rerun | pass, 255.27 to 256.91 over all with the check on |
 
 The widest residuals come from capped frames on the slow link, which start up to 1.4
 cycles early when the level still counts the last entry of the frame before.
