@@ -67,6 +67,14 @@ module fhc_handshake #(
     .clk(source_clk), .rst_n(source_reset_n), .d(ack_toggle), .q(ack_sync)
   );
 
+  // The response is copied every cycle, so that it crosses flop to flop. It changes with
+  // the acknowledge toggle, and the copy taken one cycle after the first synchronizer
+  // flop can see that toggle is settled when ack_arrived selects it.
+  logic [RESPONSE_WIDTH-1:0] response_copy;
+
+  always_ff @(posedge source_clk)
+    response_copy <= response_hold;
+
   assign ack_arrived = ack_sync ^ ack_seen;
 
   always_ff @(posedge source_clk or negedge source_reset_n) begin
@@ -116,7 +124,7 @@ module fhc_handshake #(
         end else if (ack_arrived) begin
           outstanding          <= 1'b0;
           source_ack           <= 1'b1;
-          source_response_data <= response_hold;
+          source_response_data <= response_copy;
         end
       end
     end
@@ -131,8 +139,15 @@ module fhc_handshake #(
     .clk(destination_clk), .rst_n(destination_reset_n), .d(request_toggle), .q(request_sync)
   );
 
+  // The request is copied every cycle for the same reason. The copy taken with the second
+  // synchronizer flop already holds the settled request when destination_valid rises.
+  logic [REQUEST_WIDTH-1:0] request_copy;
+
+  always_ff @(posedge destination_clk)
+    request_copy <= request_hold;
+
   assign destination_valid        = destination_run && !busy && (request_sync ^ request_seen);
-  assign destination_request_data = request_hold;
+  assign destination_request_data = request_copy;
 
   always_ff @(posedge destination_clk or negedge destination_reset_n) begin
     if (!destination_reset_n) begin
