@@ -21,6 +21,7 @@ UNITS = {
     "fhc_framer": {"clk": CORE},
     "fhc_deframer": {"clk": CORE},
     "fhc_core_timing": {"clk": CORE},
+    "fhc_core_regs": {"clk": CORE},
     "fhc_radio_rx_bridge": {"clk_radio_rx": LINK, "clk_core": CORE},
     "fhc_radio_tx_bridge": {"clk_radio_tx": LINK, "clk_core": CORE},
     "fhc_fh_rx_bridge": {"clk_fh_rx": LINK, "clk_core": CORE},
