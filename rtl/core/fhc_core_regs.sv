@@ -1,7 +1,9 @@
 // Core-domain register block.
 module fhc_core_regs
   import fhc_pkg::*;
-(
+#(
+  parameter int COUNTER_WIDTH = 32       // 7 to 32
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -124,24 +126,74 @@ module fhc_core_regs
   end
 
   // COUNTERS
+  // The totals are kept in a small RAM, and each counter gathers its increments in a pending
+  // sum. One saturating adder visits the counters in turn and folds the pending sum into the
+  // RAM word. A counter reads as the saturated sum of its word and its pending sum.
   // An increment in the cycle of a clearing write survives, and two increments both count.
-  logic [31:0] counter [NUM_COUNTERS];
-  int          write_counter;
-  assign write_counter = counter_index(access_address);
+  localparam int PENDING_WIDTH = $clog2(3 * NUM_COUNTERS + 1);  // one visit interval at 3 a cycle
 
+  function automatic logic [COUNTER_WIDTH-1:0] saturate_add(logic [COUNTER_WIDTH-1:0] total,
+                                                          logic [PENDING_WIDTH-1:0] pending);
+    logic [COUNTER_WIDTH:0] sum;
+    sum = {1'b0, total} + (COUNTER_WIDTH + 1)'(pending);
+    return sum[COUNTER_WIDTH] ? '1 : sum[COUNTER_WIDTH-1:0];
+  endfunction
+
+  logic [PENDING_WIDTH-1:0] pending [NUM_COUNTERS];
+  logic [NUM_COUNTERS-1:0]  cleared;       // RAM word stale, counts as zero
+  logic [4:0]               visit;
+  logic [COUNTER_WIDTH-1:0] visit_word, visit_total;
+  int                       access_counter;
+  logic [4:0]               access_slot;
+  logic [COUNTER_WIDTH-1:0] access_word, access_total;
+
+  assign access_counter = counter_index(access_address);
+  assign access_slot = (access_counter >= 0) ? access_counter[4:0] : 5'd0;
+
+  // A write only sets the cleared flag, because the RAM has one write port and the visit
+  // owns it. Reset sets every flag, so the RAM needs no reset of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      visit <= '0;
+      cleared <= '1;
       for (int i = 0; i < NUM_COUNTERS; i++)
-        counter[i] <= '0;
+        pending[i] <= '0;
     end else begin
+      visit <= (visit == 5'(NUM_COUNTERS - 1)) ? '0 : visit + 5'd1;
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        logic [32:0] sum;
-        sum = (write_strobe && write_counter == i) ? 33'(count_increment[i]) :
-              33'(counter[i]) + 33'(count_increment[i]);
-        counter[i] <= sum[32] ? '1 : sum[31:0];
+        logic clear;
+        clear = write_strobe && access_counter == i;
+        pending[i] <= (clear || visit == 5'(i)) ? PENDING_WIDTH'(count_increment[i]) :
+                      pending[i] + PENDING_WIDTH'(count_increment[i]);
+        cleared[i] <= clear || (cleared[i] && visit != 5'(i));
       end
     end
   end
+
+  // Visit
+  assign visit_total = saturate_add(cleared[visit] ? '0 : visit_word, pending[visit]);
+
+  fhc_regfile_2clk #(.WIDTH(COUNTER_WIDTH), .DEPTH(NUM_COUNTERS)) visit_ram (
+    .write_clk     (clk),
+    .write_enable  (1'b1),
+    .write_address (visit),
+    .write_data    (visit_total),
+    .read_address  (visit),
+    .read_data     (visit_word)
+  );
+
+  // Register read copy
+  // The RAM is held twice, because the visit and a register read each need a read port.
+  assign access_total = saturate_add(cleared[access_slot] ? '0 : access_word, pending[access_slot]);
+
+  fhc_regfile_2clk #(.WIDTH(COUNTER_WIDTH), .DEPTH(NUM_COUNTERS)) access_ram (
+    .write_clk     (clk),
+    .write_enable  (1'b1),
+    .write_address (visit),
+    .write_data    (visit_total),
+    .read_address  (access_slot),
+    .read_data     (access_word)
+  );
 
   // ALARMS
   // Bit 3 takes the bridge and deframer overflows and the BF slips only. Capped windows,
@@ -288,8 +340,8 @@ module fhc_core_regs
               value = {27'd0, fifo_high[word[3:2]]};
             else if (word >= 12'h180 && word < 12'h1A0)
               value = {24'd0, smooth_high[word[4:2]]};
-            else if (counter_index(word[11:2]) >= 0)
-              value = counter[counter_index(word[11:2])];
+            else if (access_counter >= 0)
+              value = 32'(access_total);
           end
         endcase
         access_rdata <= value;

@@ -65,8 +65,43 @@ compile verilator tb_frame_loopback $common $core/fhc_framer.sv $core/fhc_defram
   tb/unit/core/tb_frame_loopback.sv && run tb_frame_loopback tb_frame_loopback
 
 # TIMING, REGISTERS AND LATENCY
-compile verilator tb_core_timing rtl/common/fhc_pkg.sv $core/fhc_core_timing.sv $core/fhc_core_regs.sv \
-  tb/unit/core/tb_core_timing.sv && run tb_core_timing tb_core_timing
+compile verilator tb_core_timing rtl/common/fhc_pkg.sv rtl/common/fhc_regfile_2clk.sv $core/fhc_core_timing.sv \
+  $core/fhc_core_regs.sv tb/unit/core/tb_core_timing.sv && run tb_core_timing tb_core_timing
+
+# COUNTERS AGAINST THE FLOP COUNTERS
+# The reference is the register block as it was before the counters moved to RAM, taken
+# from history and given the counter width as a parameter, so that the bench can reach
+# saturation at 8 bits as well as compare at 32.
+reference="$build/fhc_core_regs_reference.sv"
+if git -C "$root" show 8f7b5c05ce9546c5ec58d0db0c402f03a81f8c8e:rtl/core/fhc_core_regs.sv \
+    >"$build/fhc_core_regs_flops.sv" 2>"$build/reference.log" &&
+    python3 - "$build/fhc_core_regs_flops.sv" "$reference" <<'PY' 2>>"$build/reference.log"
+import sys
+text = open(sys.argv[1]).read()
+edits = [
+    ("module fhc_core_regs\n  import fhc_pkg::*;\n(",
+     "module fhc_core_regs_reference\n  import fhc_pkg::*;\n#(parameter int COUNTER_WIDTH = 32) ("),
+    ("logic [31:0] counter [NUM_COUNTERS];", "logic [COUNTER_WIDTH-1:0] counter [NUM_COUNTERS];"),
+    ("logic [32:0] sum;", "logic [COUNTER_WIDTH:0] sum;"),
+    ("sum = (write_strobe && write_counter == i) ? 33'(count_increment[i]) :\n              33'(counter[i]) + 33'(count_increment[i]);",
+     "sum = (write_strobe && write_counter == i) ? (COUNTER_WIDTH + 1)'(count_increment[i]) :\n              (COUNTER_WIDTH + 1)'(counter[i]) + (COUNTER_WIDTH + 1)'(count_increment[i]);"),
+    ("counter[i] <= sum[32] ? '1 : sum[31:0];", "counter[i] <= sum[COUNTER_WIDTH] ? '1 : sum[COUNTER_WIDTH-1:0];"),
+    ("value = counter[counter_index(word[11:2])];", "value = 32'(counter[counter_index(word[11:2])]);"),
+]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(f"reference edit not found once: {old[:40]}")
+    text = text.replace(old, new)
+open(sys.argv[2], "w").write(text)
+PY
+then
+  compile verilator tb_core_regs_counters rtl/common/fhc_pkg.sv rtl/common/fhc_regfile_2clk.sv \
+    $core/fhc_core_regs.sv "$reference" tb/unit/core/tb_core_regs_counters.sv && \
+    run tb_core_regs_counters tb_core_regs_counters +seed=1 +cycles=1000000
+else
+  echo "FAIL tb_core_regs_counters (reference from history, see $build/reference.log)"
+  status=1
+fi
 
 # FRAMER AGAINST MODEL FRAMES
 vectors="$root/build/core/vectors"
