@@ -119,7 +119,9 @@ module fhc_core_regs
         12'h03C: mac_src[31:0] <= access_wdata;
         default: begin
           if (write_word >= 12'h010 && write_word < 12'h030)
-            axc_step_offset[24*write_word[4:2] +: 24] <= access_wdata[23:0];
+            for (int a = 0; a < 8; a++)
+              if (write_word[4:2] == 3'(a))
+                axc_step_offset[24*a +: 24] <= access_wdata[23:0];
         end
       endcase
     end
@@ -332,8 +334,11 @@ module fhc_core_regs
           12'h060: value = dl_max;
           12'h064: value = dl_last;
           default: begin
-            if (word >= 12'h010 && word < 12'h030)
-              value = {8'd0, axc_step_offset[24*word[4:2] +: 24]};
+            if (word >= 12'h010 && word < 12'h030) begin
+              for (int a = 0; a < 8; a++)
+                if (word[4:2] == 3'(a))
+                  value = {8'd0, axc_step_offset[24*a +: 24]};
+            end
             else if (word >= 12'h0A0 && word < 12'h0C0)
               value = {12'd0, segment_bits[word[4:2]]};
             else if (word >= 12'h160 && word < 12'h170)
