@@ -127,8 +127,8 @@ module tb_core_regs_counters;
   core_regs_pair #(.WIDTH(32)) full (.*);
   core_regs_pair #(.WIDTH(8)) narrow (.*);
 
-  // Phases change the mix: quiet spells, runs of three per cycle on chosen counters, reads
-  // in every cycle, and clears from rare to one cycle in five.
+  // Each phase sets its own mix of quiet counters, increments of three, reads (up to every
+  // cycle), clearing writes (from rare to one cycle in five) and resets.
   int cycles = 1000000;
   int phase_left = 0;
   int burst_share, quiet_share, read_share, write_share, reset_share;
