@@ -87,6 +87,8 @@ in Verilator.
 
 ## Not checked
 
-`tb/unit/core/plant.sh` was not run to the end for the new fault lines. Each planted
-fault was run through the counters bench alone. Full place and route of the whole design
-was not run, so the routing time and congestion after the change are not known.
+`tb/unit/core/plant.sh` at `05a66d1` caught the three new counter faults (6, 4 and 4
+failing tests) and the six older faults it could plant, but it exits with 1, because the
+line of the "late frame margin" fault is no longer found in `fhc_deframer.sv`. That line
+was left as it is. Full place and route of the whole design was not run, so the routing
+time and congestion after the change are not known.
