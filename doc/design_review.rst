@@ -89,7 +89,7 @@ it names another run.
      - low
      - Two-BF windows. Latency is defined per frame.
      - ``tb/top`` latency registers against the testbench's own pin-to-pin measurement
-     - passes (``short`` on ``dcc493e``: pins 464.0 to 465.3 uplink and 553.1 to 554.7 downlink, every ``LAST`` value within the 2-cycle testbench tolerance of them; ``registers`` checks MIN, MAX and LAST after ``LATENCY_CLEAR``)
+     - passes (``short`` on ``0b1d4e0``: pins 464.0 to 465.3 uplink and 553.1 to 554.7 downlink, every ``LAST`` value within the 2-cycle testbench tolerance of them; ``registers`` checks MIN, MAX and LAST after ``LATENCY_CLEAR``)
    * - DR-9
      - A chip divider reset with eth_tx would stop mgmt while the FPGA PLL output runs on.
      - low
@@ -134,14 +134,14 @@ it names another run.
      - high
      - The probe words cross with first-word and last-word flags. The last part-burst is written with DQM masking, and the capture is done only after it.
      - trace unit bench, post depths 0 to 9 with every word read back
-     - passes (``unit-trace`` at ``6803c58``: ``depths``, post depths 0 to 9 after a longer capture with every word read back, and ``arm_flush``, arms while the final part-burst is written)
+     - passes (``unit-trace`` at ``822c60b``: ``depths``, post depths 0 to 9 after a longer capture with every word read back, and ``arm_flush``, arms while the final part-burst is written)
    * - R3-2
      - Probe 3 as two lanes of four words needs 32 bits of lane data in 24.
      - medium
      - Probe 3 carries one lane (16 bits) with the start and count flags.
      - ``tb/top`` case ``trace_probes``, lane 5 captured over six frames, read back over
        the management port and compared with ``model/trace_expect.py``
-     - passes (``trace_probes`` on commit ``f3e035a``, 1,401 words equal to the model at
+     - passes (``trace_probes`` on commit ``fa2861b``, 1,401 words equal to the model at
        chip level with 887 entries and at FPGA level with 890)
    * - R3-3
      - A 28-bit code can make an engine write ring words faster than the probe drains them (3 ring words pending in a model run), so a two-word queue drops words.
@@ -150,7 +150,7 @@ it names another run.
      - ``tb/top`` case ``trace_probes``, engine 3 triggered on a symbol start and captured
        into the capped windows that follow silence, read back over the management port
        and compared with ``model/trace_expect.py``
-     - passes (``trace_probes`` on commit ``f3e035a``, 1,558 words at chip level and 1,520
+     - passes (``trace_probes`` on commit ``fa2861b``, 1,558 words at chip level and 1,520
        at FPGA level equal to the model, at most 3 ring words queued, no overflow). The
        drops of a full queue are checked only in the trace unit bench (``probes``, a ring
        word from every engine in 40 cycles), against the bench's own model
@@ -159,13 +159,13 @@ it names another run.
      - medium
      - An arm is ignored until ``TRACE_STATUS`` bit 3 is set.
      - trace unit bench, arm during initialization
-     - passes (``unit-trace`` at ``6803c58``: ``arm_early``, an arm before the initialization leaves ``TRACE_STATUS``, ``TRACE_WORDS`` and ``TRACE_OVERFLOW`` at 0)
+     - passes (``unit-trace`` at ``822c60b``: ``arm_early``, an arm before the initialization leaves ``TRACE_STATUS``, ``TRACE_WORDS`` and ``TRACE_OVERFLOW`` at 0)
    * - R3-5
      - After a stop before the trigger the host cannot place the valid words.
      - medium
      - ``TRACE_WRITE_ADDRESS`` gives the next word, so the oldest word is its difference with ``TRACE_WORDS``.
      - trace unit bench, stop before and after the trigger
-     - passes (``unit-trace`` at ``6803c58``: ``stop``, stops before the trigger and halfway through the post depth, each capture read back from its oldest word)
+     - passes (``unit-trace`` at ``822c60b``: ``stop``, stops before the trigger and halfway through the post depth, each capture read back from its oldest word)
    * - R3-6
      - With the core PLL unlocked every core register read ends in error, so the PLL alarm can be neither read nor cleared over the port.
      - medium
@@ -207,13 +207,13 @@ it names another run.
      - medium
      - Bursts start on 8-word boundaries and surplus words are discarded.
      - trace unit bench, unaligned reads
-     - passes (``unit-trace`` at ``6803c58``: ``unaligned``, 40 reads at random unaligned addresses and counts, and reads across the ring end)
+     - passes (``unit-trace`` at ``822c60b``: ``unaligned``, 40 reads at random unaligned addresses and counts, and reads across the ring end)
    * - R3-13
      - Lows: status 3 rejected unaligned trace addresses, the MDIO ignore count overlapped the read data, symbol errors were counted as FCS errors, fixed priority could starve the engine, a toggle monitor on RXC itself reads constant, and sticky alarm bits give no trigger edge.
      - low
      - Each rule is restated in the specification (status 3 for register opcodes only, bits 23:16, symbol errors first, alternating priority, RXC divided by 8, mask of ALARM bits 0, 1 and 3).
      - MAC cases and the trace unit bench
-     - trace parts pass (``unit-trace`` at ``6803c58``: ``triggers``, source 4 ignores a rise of ALARM bit 2 and triggers on bits 1 and 3, and ``unaligned``, unaligned trace reads answered with status 0). MAC parts open
+     - trace parts pass (``unit-trace`` at ``822c60b``: ``triggers``, source 4 ignores a rise of ALARM bit 2 and triggers on bits 1 and 3, and ``unaligned``, unaligned trace reads answered with status 0). MAC parts open
    * - DF-1
      - A duplicate of a committed window fails its FCS. The RTL cleared a slot's tag only at
        the playout point and on a slip, so the old tag stayed valid over a slot that the

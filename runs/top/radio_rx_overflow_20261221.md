@@ -3,7 +3,7 @@
 The case `radio_rx_overflow` runs the radio RX link clock 25 % fast for BFs 100 to 103
 while the markers keep the reference schedule. Each of those BFs loses one entry to the
 full radio RX FIFO (review row RX-1). All runs below are Verilator 5.046 at the chip
-level, on the RTL of branch commit `8297d8a` (the bridge and timing change) unless they
+level, on the RTL of branch commit `652b48d` (the bridge and timing change) unless they
 name `main` (commit `c83f6d7`).
 
 ## Cause

@@ -1,7 +1,7 @@
 # Request queue model rewritten to the slot toggles
 
 Command: `make model` (runs `formal/run_murphi.sh`) on a clean checkout of commit
-`5428134`, Rumur v2025.02.02 from the Debian package, generated C built with
+`20c31bb`, Rumur v2025.02.02 from the Debian package, generated C built with
 `cc -O2 -mcx16`, 15 cores shared with eight place-and-route runs, five-minute limit per
 model. Whole run about 4 minutes.
 

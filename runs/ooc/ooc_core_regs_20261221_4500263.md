@@ -1,8 +1,8 @@
 # Core register block out of context
 
 We timed `fhc_core_regs` alone through `flow/ooc.py` against 65.5 MHz for clk_core, seeds 1
-and 2, at three commits. `3ef0980` is the block with one flop counter per event, `f24b6d8`
-keeps the counters in LUT RAM and `41885d7` also drops the multiplier of the AxC step
+and 2, at three commits. `8a08ebb` is the block with one flop counter per event, `d4572e5`
+keeps the counters in LUT RAM and `4500263` also drops the multiplier of the AxC step
 offset select. Each commit was run from a `git archive` copy.
 
 ```
@@ -12,12 +12,12 @@ python3 flow/ooc.py fhc_core_regs --seed 2 --out build/ooc_dsp
 
 | Commit | Seed | clk (MHz) | COMB | FF | RAMW | MULT18 |
 | --- | --- | --- | --- | --- | --- | --- |
-| `3ef0980` | 1 | 141.1 | 5,114 | 1,930 | 0 | 1 |
-| `3ef0980` | 2 | 160.7 | 5,114 | 1,930 | 0 | 1 |
-| `f24b6d8` | 1 | 101.7 | 3,469 | 1,215 | 32 | 1 |
-| `f24b6d8` | 2 | 104.8 | 3,469 | 1,215 | 32 | 1 |
-| `41885d7` | 1 | 104.3 | 3,270 | 1,215 | 32 | 0 |
-| `41885d7` | 2 | 105.0 | 3,270 | 1,215 | 32 | 0 |
+| `8a08ebb` | 1 | 141.1 | 5,114 | 1,930 | 0 | 1 |
+| `8a08ebb` | 2 | 160.7 | 5,114 | 1,930 | 0 | 1 |
+| `d4572e5` | 1 | 101.7 | 3,469 | 1,215 | 32 | 1 |
+| `d4572e5` | 2 | 104.8 | 3,469 | 1,215 | 32 | 1 |
+| `4500263` | 1 | 104.3 | 3,270 | 1,215 | 32 | 0 |
+| `4500263` | 2 | 105.0 | 3,270 | 1,215 | 32 | 0 |
 
 `ooc.py` exited with 0 on all six runs.
 
@@ -41,18 +41,18 @@ Yosys alone (`read_slang -D SYNTHESIS <chip files> --top fhc_core_regs; synth_ec
 
 | Commit | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | MULT18X18D |
 | --- | --- | --- | --- | --- | --- |
-| `3ef0980` | 3,223 | 748 | 1,930 | 0 | 1 |
-| `f24b6d8` | 2,214 | 404 | 1,215 | 32 | 1 |
-| `41885d7` | 2,031 | 403 | 1,215 | 32 | 0 |
+| `8a08ebb` | 3,223 | 748 | 1,930 | 0 | 1 |
+| `d4572e5` | 2,214 | 404 | 1,215 | 32 | 1 |
+| `4500263` | 2,031 | 403 | 1,215 | 32 | 0 |
 
 The whole design went through `flow/synth.sh` and `nextpnr-ecp5 --pack-only` (with
 `constraints/fhc_top.lpf`) at each commit:
 
 | Commit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | MULT18X18D |
 | --- | --- | --- | --- | --- |
-| `3ef0980` | 69,612 (83 %) | 50,815 | 570 | 113 |
-| `f24b6d8` | 68,086 (81 %) | 50,100 | 602 | 113 |
-| `41885d7` | 67,956 (81 %) | 50,100 | 602 | 112 |
+| `8a08ebb` | 69,612 (83 %) | 50,815 | 570 | 113 |
+| `d4572e5` | 68,086 (81 %) | 50,100 | 602 | 113 |
+| `4500263` | 67,956 (81 %) | 50,100 | 602 | 112 |
 
 The critical path now runs from the visit pointer through the RAM read multiplexer and
 the shared adder into the RAM write data:
@@ -80,14 +80,14 @@ failed, as it must, with each of these planted in turn: the increment dropped on
 the pending sum one bit short, the saturation removed (seen at width 8 only) and the AxC
 select moved by one slot.
 
-On the tree of `41885d7`, `tools/lint.sh` is clean, `tb/unit/core/run.sh` and
+On the tree of `4500263`, `tools/lint.sh` is clean, `tb/unit/core/run.sh` and
 `tb/unit/reset/run.sh` pass, and the top-level cases `registers`, `short`,
 `radio_rx_errors`, `cap_slow_link`, `domain_resets` and `reg_reset_sweep` pass at chip level
 in Verilator.
 
 ## Not checked
 
-`tb/unit/core/plant.sh` at `05a66d1` caught the three new counter faults (6, 4 and 4
+`tb/unit/core/plant.sh` at `09c23de` caught the three new counter faults (6, 4 and 4
 failing tests) and the six older faults it could plant, but it exits with 1, because the
 line of the "late frame margin" fault is no longer found in `fhc_deframer.sv`. That line
 was left as it is. Full place and route of the whole design was not run, so the routing

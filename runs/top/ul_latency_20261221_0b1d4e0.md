@@ -1,4 +1,4 @@
-# Uplink latency register against the pins, commit dcc493e
+# Uplink latency register against the pins, commit 0b1d4e0
 
 On commit `c83f6d7` the top-level cases `radio_rx_errors` and `radio_rx_slip` failed on
 the uplink latency register:
@@ -28,9 +28,9 @@ tolerance 2, both derived in the specification's Latency section.
 
 ## Runs
 
-`tb/top/run.sh <case>` (Verilator, chip level) on `dcc493e`:
+`tb/top/run.sh <case>` (Verilator, chip level) on `0b1d4e0`:
 
-| Case | Before (`c83f6d7`) | After (`dcc493e`) | Registers less pins after, UL / DL |
+| Case | Before (`c83f6d7`) | After (`0b1d4e0`) | Registers less pins after, UL / DL |
 | --- | --- | --- | --- |
 | `short` | pass, UL pins 464.0 to 465.3 | pass, UL pins 464.0 to 465.3 | -1.29 to -0.01 / -1.75 to 0.01 |
 | `radio_rx_errors` | fail, 465 against 469.0 (BF 19310) | pass, UL pins 464.0 to 469.3 | -1.28 to -0.02 / -1.75 to 0.01 |
@@ -43,14 +43,14 @@ tolerance 2, both derived in the specification's Latency section.
 
 The `radio_rx_slip` figure before the fix comes from the `c83f6d7` bench binary run with
 that case's vectors and plusargs. The other top-level cases of CI and `slot` were run the
-same way, on one binary built from the `dcc493e` sources, and all pass but
+same way, on one binary built from the `0b1d4e0` sources, and all pass but
 `radio_rx_overflow`, which stops on its listed miss (`fh TX frame of BF 19300 during the
 hold is not a discard window`) as it does on `c83f6d7`. `peer_drift` first failed on
 `DL_LATENCY_MIN` 553 against 555.1 at the pins, because the register also samples lead-in
 windows and the muted windows after each slip, which the bench did not measure, so the
 minimum is now checked against every window at the radio TX pins.
 
-The new checks were seen to fail. The `dcc493e` bench on the `c83f6d7` RTL fails
+The new checks were seen to fail. The `0b1d4e0` bench on the `c83f6d7` RTL fails
 `radio_rx_errors` (465 against 468.9 for BF 19302), `radio_rx_slip`, and `registers` at
 `LAUNCH_OFFSET` 3 (436 against 457.3), and passes `short`. With `DL_CROSSING_DELAY` set
 to 22, `short` fails on `DL_LATENCY_LAST` and `peer_drift` on `DL_LATENCY_MIN` 550 against
@@ -58,14 +58,14 @@ to 22, `short` fails on `DL_LATENCY_LAST` and `peer_drift` on `DL_LATENCY_MIN` 5
 taken from the start word writes.
 
 `tb/unit/link/run.sh`, `tb/unit/core/run.sh`, `tb/unit/reset/run.sh` and `tools/lint.sh`
-pass on `dcc493e`. `tb_fh_link` shows `frame_sent` 2.35 to 3.34 core cycles after the
+pass on `0b1d4e0`. `tb_fh_link` shows `frame_sent` 2.35 to 3.34 core cycles after the
 first frame word at the TX pins over 638 frames (seed 1).
 
 ## Fronthaul TX bridge out of context
 
 `python3 flow/ooc.py fhc_fh_tx_bridge --seed 1`:
 
-| Figure | `c83f6d7` | `dcc493e` |
+| Figure | `c83f6d7` | `0b1d4e0` |
 | --- | --- | --- |
 | clk_fh_tx (target 200 MHz) | 215.9 MHz | 214.0 MHz |
 | clk_core (target 65.5 MHz) | 132.3 MHz | 132.0 MHz |
@@ -73,7 +73,7 @@ first frame word at the TX pins over 638 frames (seed 1).
 | TRELLIS_FF | 537 | 644 |
 | TRELLIS_RAMW | 30 | 34 |
 
-Only seed 1 was run. `flow/synth.sh && flow/pnr.sh --pack-only` passes on `dcc493e`
+Only seed 1 was run. `flow/synth.sh && flow/pnr.sh --pack-only` passes on `0b1d4e0`
 (49,289 LUT4, 50,732 flops, 156 DP16KD), and the full design was not placed and routed for
 this change. The FPGA level of the bench was not run, so the crossing delays hold for the
 chip's link word ports, not for the FPGA pins.

@@ -14,13 +14,13 @@ python3 flow/ooc.py <unit> --seed <1|2> --out <build>/ooc_<unit>
 We ran the units three times:
 
 - On `7cd5811`, before the management fixes. Every unit met its target.
-- On `5428134`, after the fixes MG-1 to MG-3. The receiver alone fell to 164.6 MHz on
+- On `20c31bb`, after the fixes MG-1 to MG-3. The receiver alone fell to 164.6 MHz on
   seed 2. The port MAC fix had given its address register and load-flag synchronizer
   the queue reset, which changed the mapping slightly (253 to 256 COMB cells), and the
   critical path was a byte enable of the receive state (`1.65 ns logic, 4.42 ns
   routing`). It ran from `length` through the 1,518-byte compare, six LUTs deep, into a
   clock enable of the frame registers.
-- After that change (`d64f867`), every unit meets its target on both seeds.
+- After that change (`95f62d5`), every unit meets its target on both seeds.
 
 The cause in the receiver was one wide enable built from comparisons on the byte count.
 We made the count tests into flops and kept the behaviour:
@@ -62,7 +62,7 @@ the engine did not change. After each change the unit testbench passed.
 
 Fmax in MHz on seeds 1 / 2. COMB and FF are TRELLIS_COMB and TRELLIS_FF cells.
 
-| Unit | Clock | Target | `7cd5811` | `5428134` | `d64f867` |
+| Unit | Clock | Target | `7cd5811` | `20c31bb` | `95f62d5` |
 | --- | --- | --- | --- | --- | --- |
 | fhc_mac_rx | eth_rx | 167 | 188.5 / 200.6 | 169.3 / **164.6** | 250.8 / 243.0 |
 | fhc_mac_tx | eth_tx | 167 | 203.7 / 200.4 | 203.7 / 200.4 | 203.7 / 200.4 |
@@ -71,7 +71,7 @@ Fmax in MHz on seeds 1 / 2. COMB and FF are TRELLIS_COMB and TRELLIS_FF cells.
 | fhc_mgmt | eth_tx | 167 | 194.4 / 193.2 | 193.2 / 195.7 | 196.2 / 195.2 |
 | fhc_mgmt | mgmt | 83 | 120.9 / 126.6 | 127.9 / 127.5 | 128.5 / 125.6 |
 
-| Unit | COMB `7cd5811` | COMB `d64f867` | FF `7cd5811` | FF `d64f867` | EBR | MULT18 |
+| Unit | COMB `7cd5811` | COMB `95f62d5` | FF `7cd5811` | FF `95f62d5` | EBR | MULT18 |
 | --- | --- | --- | --- | --- | --- | --- |
 | fhc_mac_rx | 253 | 270 | 195 | 260 | 0 | 0 |
 | fhc_mac_tx | 259 | 259 | 132 | 132 | 0 | 0 |

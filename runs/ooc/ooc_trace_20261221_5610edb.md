@@ -1,6 +1,6 @@
 # Trace unit out of context
 
-We timed `fhc_trace` alone through `flow/ooc.py` at commit `c6c8d3b`, seeds 1 and 2 side
+We timed `fhc_trace` alone through `flow/ooc.py` at commit `5610edb`, seeds 1 and 2 side
 by side, against 65.5 MHz for clk_core, 131 MHz for clk_sdram and 83 MHz for clk_mgmt.
 Every clock meets its target on both seeds, and clk_sdram has 7 % to spare. The older
 commits in the table were run the same way from a `git archive` copy of each.
@@ -18,10 +18,10 @@ python3 flow/ooc.py fhc_trace --seed 2 --out build/ooc_trace
 | `bfc4ea4` | 2 | 142.5 | 136.0 | 145.6 | 3,053 | 1,597 | 2 | 0 |
 | `7cd5811` | 1 | 134.6 | 140.0 | 155.7 | 3,073 | 1,597 | 2 | 0 |
 | `7cd5811` | 2 | 128.3 | 139.5 | 154.0 | 3,073 | 1,597 | 2 | 0 |
-| `c6c8d3b` | 1 | 132.6 | 141.5 | 135.8 | 3,111 | 1,612 | 2 | 0 |
-| `c6c8d3b` | 2 | 136.1 | 140.5 | 146.9 | 3,111 | 1,612 | 2 | 0 |
+| `5610edb` | 1 | 132.6 | 141.5 | 135.8 | 3,111 | 1,612 | 2 | 0 |
+| `5610edb` | 2 | 136.1 | 140.5 | 146.9 | 3,111 | 1,612 | 2 | 0 |
 
-Seeds 3 and 4 at `c6c8d3b` gave clk_sdram 146.5 and 135.6 MHz (clk_core 127.5 and 137.7,
+Seeds 3 and 4 at `5610edb` gave clk_sdram 146.5 and 135.6 MHz (clk_core 127.5 and 137.7,
 clk_mgmt 143.5 and 146.3). `ooc.py` exited with 1 on both seeds of `709926f` and with 0 on
 every other run above.
 
@@ -43,21 +43,21 @@ unaligned addresses and counts) passes on it.
 
 Commit `bfc4ea4` alone brings clk_sdram to 148.2 and 136.0 MHz, so it is the fix. It
 was already on main (`7cd5811`), so no further RTL change was made for timing. The arm
-during a flush (`6dd5b20`) added 38 COMB cells and 15 flops for the count of last words
+during a flush (`b4b8126`) added 38 COMB cells and 15 flops for the count of last words
 in flight and the last-burst pipe, and clk_sdram moved by less than 2 MHz.
 
 | Run | clk_sdram critical path | Logic / routing (ns) | Total (ns) |
 | --- | --- | --- | --- |
 | `709926f` seed 2 | `read_remaining` and `read_skip`, two carry chains, into `burst_keep` | 3.30 / 4.75 | 8.05 |
-| `c6c8d3b` seed 2 | write gather control (`gather_take`) through the FIFO's show-ahead pop into the read pointer's empty flag | 2.02 / 5.10 | 7.12 |
-| `c6c8d3b` seed 1 | write gather control into the enable of `buffer_data` | 1.65 / 5.41 | 7.07 |
+| `5610edb` seed 2 | write gather control (`gather_take`) through the FIFO's show-ahead pop into the read pointer's empty flag | 2.02 / 5.10 | 7.12 |
+| `5610edb` seed 1 | write gather control into the enable of `buffer_data` | 1.65 / 5.41 | 7.07 |
 
 The remaining path is mostly routing. If it must go further, the trace FIFO pop can be
 decoupled from `gather_take` with a second stage register.
 
 ## Resources against the estimate
 
-The requirements give trace capture 3,500 LUTs, 4 RAMs and no multiplier. At `c6c8d3b`
+The requirements give trace capture 3,500 LUTs, 4 RAMs and no multiplier. At `5610edb`
 the unit takes 3,111 COMB cells (2,537 LUT4, 179 CCU2C and 19 DPR16X4 in the synthesis
 report), 1,612 flops, 2 DP16KD and no multiplier. The two block RAMs are the 512 x 34 trace
 FIFO and the 512 x 32 readout FIFO. The probe 1 queue and the write gather buffers are in

@@ -1,4 +1,4 @@
-# Uplink frame spacing against the TX link half's start rule, commit f8793b8
+# Uplink frame spacing against the TX link half's start rule, commit e5f54ee
 
 The testbench checked every uplink frame start at 256 cycles after the previous one
 within 2 cycles, a limit that no document derived. We first ran a noise case with BFs
@@ -57,7 +57,7 @@ would then grow from frame to frame.
 
 `tb/top/run.sh <case>` (Verilator, chip level):
 
-| Case | `a3067a6` bench | `f8793b8` bench, spacing less delay changes |
+| Case | `a3067a6` bench | `e5f54ee` bench, spacing less delay changes |
 | --- | --- | --- |
 | `silent_mid_symbol` (BFs 283 to 322 silent) | fail, 254.0 to 258.2 | pass, 255.27 to 257.56 (4 across a change) |
 | BFs 256 to 279 silent, same settings | pass | pass, 254.94 to 257.56 |
@@ -79,6 +79,6 @@ The new check was seen to fail. With `START_LEVEL` planted at 8 in the TX link h
 for every frame that is not a discard window, `silent_mid_symbol` fails with 253.96 to
 258.22.
 
-`tb/unit/link/run.sh`, `tb/unit/core/run.sh` and `tools/lint.sh` pass on `f8793b8`. No
+`tb/unit/link/run.sh`, `tb/unit/core/run.sh` and `tools/lint.sh` pass on `e5f54ee`. No
 RTL changed, so the out-of-context run and the FIFO bounds of `cap_slow_link` were not
 redone. The FPGA level was not run.

@@ -1,9 +1,9 @@
 # Full-depth trace capture
 
 We captured the whole 256-Mbit ring in the trace unit bench with refresh running and read
-every word back through the readout path. The runs used commit `6dd5b20` from a
+every word back through the readout path. The runs used commit `b4b8126` from a
 `git archive` copy, with `full` and `wrap` side by side, each in its own build directory.
-`make trace-full` at `c6c8d3b`, whose RTL and bench are those of `6dd5b20`, ran both cases
+`make trace-full` at `5610edb`, whose RTL and bench are those of `b4b8126`, ran both cases
 again one after the other in 634 s and gave the same figures.
 
 ```
