@@ -77,7 +77,7 @@ the four seeds of `e1c312d` before the last RTL changes.
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md`, `runs/ooc/ooc_mgmt_20261221_d64f867.md` (management units, seeds 1 and 2) |
+| Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md` (management units, seeds 1 and 2) |
 | Whole design placed and routed, every clock met | met at commit `9148ae5` on seeds 1 and 2 (core 69.13 and 68.89 MHz against 49.15, links 199.16 to 245.76 MHz against 150.01) and at `e1c312d` on all four seeds, no hold violation, every clock crossing within bound, 55,005 of 83,640 logic cells (66 %) | `runs/pnr/pnr_20261221_9148ae5.md`, `runs/pnr/pnr_20261220_e1c312d.md`, `runs/pnr/pnr_20261220_871dae0.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases, remaining gaps listed | `runs/top/coverage_20261220_c63911e.md` |
 | Management MAC, register bus on the FPGA, trace capture with SDRAM controller | not built | |
