@@ -301,7 +301,7 @@ it names another run.
        against the pins at every ``LAUNCH_OFFSET`` step) and every other top-level case,
        ``tb/unit/link`` ``tb_fh_link`` (every frame reported once, in order, with its BF
        number, at a fixed delay from its first word at the TX pins)
-     - passes (``runs/top/ul_latency_20261221_dcc493e.md``: every top-level case but the
+     - passes (``runs/top/ul_latency_20261221_0b1d4e0.md``: every top-level case but the
        listed ``radio_rx_overflow``, registers less pins -1.29 to 0.00 uplink and -1.78 to
        0.37 downlink, 457 against 457.3 at offset 3; ``frame_sent`` 2.35 to 3.34 cycles
        after the first word). The same bench fails ``radio_rx_errors``, ``radio_rx_slip``
@@ -324,7 +324,7 @@ it names another run.
      - ``tb/top`` cases ``silent_mid_symbol`` (BFs 283 to 322 silent) and
        ``radio_rx_errors`` (spacing now checked across its discard windows), and every
        other top-level case
-     - passes (``runs/top/frame_spacing_20261221_f8793b8.md``: spacing less delay changes
+     - passes (``runs/top/frame_spacing_20261221_e5f54ee.md``: spacing less delay changes
        255.27 to 257.56 in ``silent_mid_symbol`` and 255.84 to 256.25 in
        ``radio_rx_errors``). The bench before the change fails both, and the new check
        fails ``radio_rx_errors`` with the link half's start level planted at 8 and
