@@ -35,6 +35,7 @@ CHECKS = {
     "bench-models": "tb/models/run.sh",
     "fpga-smoke": "tb/fpga/run.sh",
     "top-short": "tb/top/run.sh short",
+    "top-short-fpga": "tb/top/run.sh short verilator fpga",
     "reset-x": "tb/unit/reset/run.sh",
     "netlist-engines": "tb/netlist/run.sh engines short",
     "synth-pack": "flow/synth.sh && flow/pnr.sh --pack-only",

@@ -1,9 +1,13 @@
 DIRECTED := step cap_slow_link frame_loss scripted launch_offset radio_clock_stop domain_resets \
             reg_reset_sweep pll_loss radio_restart peer_drift radio_rx_errors radio_rx_slip fh_rx_cut \
-            registers radio_rx_error_words radio_tx_reset dup_bad_fcs deframer_write_worst late_frame fh_rx_idle_pattern fh_rx_split_sfd \
-            trace_probes silent_mid_symbol
+            registers radio_rx_error_words radio_tx_reset dup_bad_fcs deframer_write_worst late_frame \
+            fh_rx_idle_pattern fh_rx_split_sfd early_frame radio_rx_overflow trace_probes silent_mid_symbol
 
-.PHONY: short slot directed $(DIRECTED)
+# Every directed case reads its counters at the end, so each also runs at FPGA level, where
+# the registers are reached only through the RGMII pins.
+FPGA := $(DIRECTED:%=%-fpga)
+
+.PHONY: short slot directed directed-chip directed-fpga $(DIRECTED) $(FPGA)
 
 short:
 	./run.sh short
@@ -11,7 +15,14 @@ short:
 slot:
 	./run.sh slot
 
-directed: $(DIRECTED)
+directed: directed-chip directed-fpga
+
+directed-chip: $(DIRECTED)
+
+directed-fpga: $(FPGA)
 
 $(DIRECTED):
-	./run.sh $@
+	./run.sh $@ verilator chip
+
+$(FPGA):
+	./run.sh $(@:%-fpga=%) verilator fpga

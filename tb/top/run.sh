@@ -48,7 +48,11 @@ if [ "$level" = fpga ]; then
 else
   sources+=("$tb/tb_dut_chip.sv")
 fi
-if [ "$simulator" = iverilog ]; then
+# TB_BINARY runs a Verilator build made earlier from the same sources, to run many cases
+# without compiling each.
+if [ -n "${TB_BINARY:-}" ]; then
+  run=("$TB_BINARY")
+elif [ "$simulator" = iverilog ]; then
   iverilog -g2012 "${defines[@]/#/-D}" -o "$out/tb_top.vvp" -s tb_top -I"$root/rtl/common" -I"$tb" "${sources[@]}" "${rtl[@]}" \
     2>&1 | tee "$out/compile.log"
   run=(vvp -n "$out/tb_top.vvp")

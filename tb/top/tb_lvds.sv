@@ -20,11 +20,13 @@ module tb_lvds_serializer #(
   end
 
   // The last bit is driven at three quarters of the period, so the loop is done before
-  // the next word clock edge and never misses it.
+  // the next word clock edge and never misses it. The first edge after a stopped word clock
+  // keeps the period of the last word, because the gap would stretch the bits by as much
+  // and the loop would then miss every later edge.
   always @(posedge word_clk) begin
     logic [4*LANES-1:0] held;
     held = word;
-    if (last_edge > 0) period = $realtime - last_edge;
+    if (last_edge > 0 && $realtime - last_edge < 1.5 * period) period = $realtime - last_edge;
     last_edge = $realtime;
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       for (int l = 0; l < LANES; l++) data[l] = held[4*l + 3 - bit_index];

@@ -411,10 +411,14 @@ module tb_top;
       end
       if (cycles > LATENCY_LIMIT) fail($sformatf("uplink latency of BF %0d is %.1f cycles", bfn, cycles));
       // A window whose first marker failed its CRC has no start point in the chip and
-      // leaves UL_LATENCY_LAST as it was.
+      // leaves UL_LATENCY_LAST as it was. The register takes the next frame's latency at its
+      // launch, while the peer sees a frame only at its end, and over the port a read can end
+      // after the next launch. There a read is compared only if it ended 216 cycles or less
+      // after this SFD, which leaves 40 cycles for a lower LAUNCH_OFFSET.
       if (latency_compare && !radio.marker_damaged[bfn]) begin
         bus_read(REG_UL_LATENCY_LAST, value);
-        if (peer.last_tx_bfn == bfn) begin
+        if (peer.last_tx_bfn == bfn
+            && (!dut.registers_over_port || $realtime < peer.tx_sfd_time[bfn] + 216 * CORE_PERIOD)) begin
           ul_register_reads++;
           if (value - cycles < ul_register_low) ul_register_low = value - cycles;
           if (value - cycles > ul_register_high) ul_register_high = value - cycles;
@@ -447,7 +451,8 @@ module tb_top;
       if (cycles > LATENCY_LIMIT) fail($sformatf("downlink latency of BF %0d is %.1f cycles", bfn, cycles));
       if (latency_compare) begin
         bus_read(REG_DL_LATENCY_LAST, value);
-        if (radio.last_tx_bfn < bfn + 2) begin
+        if (radio.last_tx_bfn < bfn + 2
+            && (!dut.registers_over_port || $realtime < radio.tx_marker_time[bfn] + 216 * CORE_PERIOD)) begin
           dl_register_reads++;
           if (value - cycles < dl_register_low) dl_register_low = value - cycles;
           if (value - cycles > dl_register_high) dl_register_high = value - cycles;
@@ -492,7 +497,17 @@ module tb_top;
   initial begin : overflow_capture
     wait (radio_start);
     wait (peer.started && peer.header_bfn == bf_add(radio.first_bfn, 2 * (num_frames - 1)));
-    for (int e = 0; e < 8; e++) bus_read(REG_SMOOTH_OVERFLOW + 12'(4 * e), overflow_at_end[e]);
+    // Over the port eight single reads take longer than a window, so one request reads all
+    if (dut.registers_over_port) begin
+      tb_mgmt_pkg::word_queue_t words;
+      logic [7:0] status;
+      mgmt_read(REG_SMOOTH_OVERFLOW, 8, words, status);
+      if (status != tb_mgmt_pkg::STATUS_OK || words.size() != 8)
+        fail($sformatf("SMOOTH_OVERFLOW read over the port: status %h, %0d words", status, words.size()));
+      for (int e = 0; e < 8 && e < words.size(); e++) overflow_at_end[e] = words[e];
+    end else begin
+      for (int e = 0; e < 8; e++) bus_read(REG_SMOOTH_OVERFLOW + 12'(4 * e), overflow_at_end[e]);
+    end
     overflow_read = 1;
   end
 
@@ -808,6 +823,9 @@ module tb_top;
     regs.access(0, REG_ID, '0, value, failed, timed_out);
     reg_lock = 0;
     if (timed_out || !failed) fail("register access with the core PLL unlocked did not end with reg_error");
+    // The mgmt-domain registers still answer, so the PLL alarm can be read and cleared
+    expect_register(REG_MGMT_STATUS, 32'hE, "MGMT_STATUS with the core PLL unlocked");
+    expect_register(REG_MGMT_ALARM, 32'h1, "MGMT_ALARM with the core PLL unlocked");
     core_stopped = 0;
     #(2 * CORE_PERIOD);
     core_pll_locked = 1;
@@ -819,6 +837,8 @@ module tb_top;
     if (value[2] !== 1'b0) fail($sformatf("ALARM %h after clearing bit 2", value));
     repeat (4) @(posedge clk_mgmt);
     if (alarm[2] !== 1'b0) fail("alarm[2] still raised after clearing ALARM bit 2");
+    expect_register(REG_MGMT_ALARM, 32'h0, "MGMT_ALARM after clearing ALARM bit 2");
+    expect_register(REG_MGMT_STATUS, 32'h9, "MGMT_STATUS after relock");
     bus_read(REG_LINK_STATUS, value);
     if (value[4] !== 1'b1) fail($sformatf("LINK_STATUS %h after relock", value));
     // Traffic resumes at the symbol start at slot offset 276, after the core reset
@@ -1046,12 +1066,12 @@ module tb_top;
   endtask
 
   // Waits for LINK_STATUS to show the given bits again, polling once per register access,
-  // and tells whether they were seen low first
+  // and tells whether they were seen low first (or were known low at the start)
   task automatic link_status_cycle(input logic [4:0] bits, input int limit_bf, output bit seen_low,
-                                   output int back_after_bf);
+                                   output int back_after_bf, input bit low_at_start = 0);
     logic [31:0] value;
     realtime start = $realtime;
-    seen_low = 0;
+    seen_low = low_at_start;
     back_after_bf = -1;
     while ($realtime < start + limit_bf * BF_PERIOD) begin
       bus_read(REG_LINK_STATUS, value);
@@ -1220,7 +1240,8 @@ module tb_top;
       fail($sformatf("LINK_STATUS %h with the fronthaul RX clock stopped", value));
     #(150 * CORE_PERIOD);
     peer_stop_clock = 0;
-    link_status_cycle(5'h0A, 20, seen_low, back_after);
+    // Over the port one poll takes about a BF, so the status read low in the stop counts
+    link_status_cycle(5'h0A, 20, seen_low, back_after, 1);
     if (back_after < 0) fail("downlink not up and acquired 20 BFs after the clock returned");
     else $display("fronthaul RX up and downlink acquired within %0d BFs of the clock return", back_after + 1);
     if (radio.sent_bfs >= radio.lead_in + resume_index - 4)
@@ -1604,6 +1625,9 @@ module tb_top;
 
     // Traffic: training idles, then the lead-in BFs on the reference schedule
     if (timeout_bf == 0) timeout_bf = radio.lead_in + num_bf + 24;
+    // Over the port each register access takes about a BF, and the final checks read some
+    // 60 registers after the last frame
+    if (dut.registers_over_port) timeout_bf += 120;
     @(posedge clk_core);
     first_bf_time = $realtime + 4 * BF_PERIOD;
     first_frame_time = first_bf_time + (radio.lead_in + 2) * BF_PERIOD + 600 * CORE_PERIOD;
