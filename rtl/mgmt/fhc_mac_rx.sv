@@ -30,27 +30,21 @@ module fhc_mac_rx
 
   // INPUT REGISTERS
   // The preamble and SFD bytes are decoded before the register, because the SFD enables
-  // most of the receiver's flops.
+  // most of the receiver's flops. The registers run through the reset, so that WAIT_IDLE
+  // sees whether RX_DV was already high when the reset ended, and the rest of a frame cut
+  // by the reset is not taken for a new one.
   logic [7:0] rx_byte;
   logic       rx_valid;
   logic       rx_error;
   logic       rx_preamble_byte;
   logic       rx_sfd_byte;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_byte          <= '0;
-      rx_valid         <= 1'b0;
-      rx_error         <= 1'b0;
-      rx_preamble_byte <= 1'b0;
-      rx_sfd_byte      <= 1'b0;
-    end else begin
-      rx_byte          <= eth_rxd;
-      rx_valid         <= eth_rx_ctl[0];
-      rx_error         <= eth_rx_ctl[0] ^ eth_rx_ctl[1];
-      rx_preamble_byte <= eth_rxd == 8'h55;
-      rx_sfd_byte      <= eth_rxd == 8'hD5;
-    end
+  always_ff @(posedge clk) begin
+    rx_byte          <= eth_rxd;
+    rx_valid         <= eth_rx_ctl[0];
+    rx_error         <= eth_rx_ctl[0] ^ eth_rx_ctl[1];
+    rx_preamble_byte <= eth_rxd == 8'h55;
+    rx_sfd_byte      <= eth_rxd == 8'hD5;
   end
 
   // CROSSING INPUTS
