@@ -18,6 +18,9 @@ DIRECTED = ["step", "cap_slow_link", "frame_loss", "scripted", "launch_offset", 
             "radio_tx_reset", "dup_bad_fcs", "deframer_write_worst", "late_frame", "fh_rx_idle_pattern", "fh_rx_split_sfd", "radio_rx_overflow",
             "trace_probes", "silent_mid_symbol"]
 
+# Management port cases, at FPGA level so that every request crosses the RGMII pins
+DIRECTED_FPGA = ["mgmt_mac", "mgmt_resets"]
+
 CHECKS = {
     "package": f"{PY} model/gen_pkg.py --check",
     "lint": "tools/lint.sh",
@@ -42,6 +45,7 @@ CHECKS = {
     "mutants": f"{PY} -m pytest -q tests/mutations && {PY} tools/mutate.py run",
 }
 CHECKS.update({f"top-{name}": f"tb/top/run.sh {name}" for name in DIRECTED})
+CHECKS.update({f"top-{name}-fpga": f"tb/top/run.sh {name} verilator fpga" for name in DIRECTED_FPGA})
 
 
 def known_misses():

@@ -1443,6 +1443,416 @@ module tb_top;
              peer.mac_transition_frames);
   endtask
 
+  // MANAGEMENT PORT CASES
+  // MAC counters MAC_RX_FRAMES to MAC_TX_DROP, read in one request
+  localparam int MAC_COUNTERS = 10;
+  string MAC_COUNTER_NAMES [MAC_COUNTERS] = '{"MAC_RX_FRAMES", "MAC_RX_FCS_ERROR", "MAC_RX_RUNT",
+    "MAC_RX_OVERSIZE", "MAC_RX_SYMBOL_ERROR", "MAC_RX_UNKNOWN_TYPE", "MAC_RX_DROP", "MAC_RX_CLOCK_LOST",
+    "MAC_TX_FRAMES", "MAC_TX_DROP"};
+  localparam logic [47:0] HOST_MAC = 48'h02_00_00_00_00_20;
+
+  int mac_before [MAC_COUNTERS];
+
+  task automatic mac_counters(output int values [MAC_COUNTERS]);
+    tb_mgmt_pkg::word_queue_t words;
+    logic [7:0] status;
+    mgmt_read(REG_MAC_RX_FRAMES, MAC_COUNTERS, words, status);
+    if (status != tb_mgmt_pkg::STATUS_OK || words.size() != MAC_COUNTERS)
+      fail($sformatf("MAC counter read: status %h, %0d words", status, words.size()));
+    for (int i = 0; i < MAC_COUNTERS; i++) values[i] = i < words.size() ? words[i] : -1;
+  endtask
+
+  // Each snapshot is a request of its own, counted before its counters are read, and its
+  // response is counted by the next snapshot. Both are added here.
+  task automatic expect_mac_counts(input string step, input int expected [MAC_COUNTERS]);
+    int now [MAC_COUNTERS];
+    mac_counters(now);
+    for (int i = 0; i < MAC_COUNTERS; i++) begin
+      int change = now[i] - mac_before[i];
+      int want = expected[i] + (i == 0 || i == 8);
+      if (change != want)
+        fail($sformatf("%s: %s moved by %0d, expected %0d", step, MAC_COUNTER_NAMES[i], change, want));
+    end
+    $display("[%0.1f ns] %s: MAC counters %p", $realtime, step, now);
+    mac_before = now;
+  endtask
+
+  // Request frame from the host to the port, without FCS, padded to at least 60 bytes
+  function automatic tb_mgmt_pkg::byte_queue_t port_request(input logic [7:0] opcode, input logic [7:0] tag,
+                                                            input int count, input logic [31:0] address,
+                                                            input int length = 60);
+    tb_mgmt_pkg::byte_queue_t frame;
+    tb_mgmt_pkg::word_queue_t none;
+    frame = tb_mgmt_pkg::request_frame(tb_mgmt_pkg::DEFAULT_PORT_MAC, HOST_MAC, tb_mgmt_pkg::MGMT_ETHERTYPE, opcode,
+                                       tag, 16'(count), address, none);
+    while (frame.size() < length) frame.push_back(8'h00);
+    while (frame.size() > length) void'(frame.pop_back());
+    return frame;
+  endfunction
+
+  // Frame on the wire with a good FCS, tracked when it must be answered
+  task automatic send_port_frame(input tb_mgmt_pkg::byte_queue_t frame, input bit answered, output int id);
+    dut.host.send_raw(frame, 0, 7, 1, -1, answered, id);
+  endtask
+
+  task automatic expect_answer(input int id, input string name, input logic [7:0] status_wanted, input int words,
+                               output tb_mgmt_pkg::word_queue_t data);
+    logic [7:0] status;
+    dut.host.collect(id, status, data);
+    if (status != status_wanted || (status_wanted != tb_mgmt_pkg::STATUS_LOST && data.size() != words))
+      fail($sformatf("%s: status %h with %0d words, expected status %h with %0d", name, status, data.size(),
+                     status_wanted, words));
+  endtask
+
+  // Trace words returned over the port against the SDRAM model's own contents
+  task automatic expect_trace_words(input string name, input logic [22:0] address,
+                                    input tb_mgmt_pkg::word_queue_t words);
+    int wrong = 0;
+    foreach (words[i]) begin
+      logic [31:0] stored = dut.sdram.peek(32'(address + 23'(i)));
+      if (words[i] !== stored) begin
+        if (wrong < 4) $display("  %s: word %0d at %h is %h, the SDRAM holds %h", name, i, address + 23'(i),
+                                words[i], stored);
+        wrong++;
+      end
+    end
+    if (wrong > 0) fail($sformatf("%s: %0d of %0d trace words differ from the SDRAM", name, wrong, words.size()));
+  endtask
+
+  task automatic wait_trace_state(input int state, input int limit_us, output logic [31:0] value);
+    realtime start = $realtime;
+    do begin
+      mgmt_read_register(REG_TRACE_STATUS, value);
+      if (value[2:0] == state[2:0]) return;
+      #(2000.0);
+    end while ($realtime < start + limit_us * 1000.0);
+    fail($sformatf("TRACE_STATUS %h, state %0d not reached in %0d us", value, state, limit_us));
+  endtask
+
+  task automatic wait_sdram_ready(input int limit_us);
+    logic [31:0] value;
+    realtime start = $realtime;
+    do begin
+      mgmt_read_register(REG_TRACE_STATUS, value);
+      if (value[3]) return;
+      #(5000.0);
+    end while ($realtime < start + limit_us * 1000.0);
+    fail($sformatf("SDRAM not initialized %0d us into the wait (TRACE_STATUS %h)", limit_us, value));
+  endtask
+
+  // A capture at once of post_depth + 1 words of probe 0, read back by its oldest address
+  task automatic short_capture(input int post_depth, output logic [22:0] oldest, output int words);
+    logic [31:0] value, write_address;
+    wait_sdram_ready(400);
+    mgmt_write_register(REG_TRACE_POST_DEPTH, post_depth);
+    mgmt_write_register(REG_TRACE_CONTROL, 32'h1);
+    wait_trace_state(3, 200, value);
+    mgmt_read_register(REG_TRACE_WRITE_ADDRESS, write_address);
+    mgmt_read_register(REG_TRACE_WORDS, value);
+    words = value;
+    oldest = 23'(write_address - value);
+    $display("[%0.1f ns] capture done: %0d words up to %h", $realtime, words, write_address);
+    if (words < TRACE_BURST_WORDS) fail($sformatf("capture of %0d words, at least %0d wanted", words, TRACE_BURST_WORDS));
+  endtask
+
+  // Hold the register bus for the port case, so that no monitor request moves a MAC counter
+  task automatic port_exclusive();
+    latency_compare = 0;
+    while (reg_lock) @(posedge clk_mgmt);
+    reg_lock = 1;
+  endtask
+
+  // MAC receive checks, back-to-back requests, a request during a trace readout, MDIO and a
+  // stopped RXC, each with every MAC counter checked exactly and every response checked by
+  // the host
+  task automatic mgmt_mac();
+    tb_mgmt_pkg::byte_queue_t frame;
+    tb_mgmt_pkg::word_queue_t data, trace_data, none;
+    logic [31:0] value;
+    logic [22:0] oldest;
+    logic [7:0] status;
+    int id [4];
+    int captured;
+
+    port_exclusive();
+    mac_counters(mac_before);
+    $display("[%0.1f ns] MAC counters at the start %p", $realtime, mac_before);
+
+    // Bad FCS, then a good request
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA1, 1, REG_ID);
+    dut.host.send_raw(frame, 1, 7, 1, -1, 0, id[0]);
+    mgmt_read_register(REG_ID, value);
+    if (value !== CHIP_ID) fail($sformatf("ID reads %h after a bad FCS", value));
+    expect_mac_counts("bad FCS", '{1, 1, 0, 0, 0, 0, 0, 0, 1, 0});
+
+    // Runt of 63 bytes, then the 64-byte minimum
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA2, 1, REG_ID, 59);
+    send_port_frame(frame, 0, id[0]);
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA3, 1, REG_ID, 60);
+    send_port_frame(frame, 1, id[1]);
+    expect_answer(id[1], "64-byte request", tb_mgmt_pkg::STATUS_OK, 1, data);
+    expect_mac_counts("runt", '{1, 0, 1, 0, 0, 0, 0, 0, 1, 0});
+
+    // 1,518 bytes served, 1,519 bytes dropped
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA4, 1, REG_ID, 1514);
+    send_port_frame(frame, 1, id[0]);
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA5, 1, REG_ID, 1515);
+    send_port_frame(frame, 0, id[1]);
+    expect_answer(id[0], "1,518-byte request", tb_mgmt_pkg::STATUS_OK, 1, data);
+    if (data.size() > 0 && data[0] !== CHIP_ID) fail($sformatf("ID reads %h in a 1,518-byte request", data[0]));
+    expect_mac_counts("oversize", '{1, 0, 0, 1, 0, 0, 0, 0, 1, 0});
+
+    // Unknown EtherType counted, another destination dropped without a count
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA6, 1, REG_ID);
+    frame[13] = 8'hB5;
+    send_port_frame(frame, 0, id[0]);
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA7, 1, REG_ID);
+    frame[5] = 8'h11;
+    send_port_frame(frame, 0, id[0]);
+    expect_mac_counts("unknown EtherType and other destination", '{0, 0, 0, 0, 0, 1, 0, 0, 0, 0});
+
+    // RX_ER inside a frame, and a frame without its SFD
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hA8, 1, REG_ID);
+    dut.host.send_raw(frame, 0, 7, 1, 30, 0, id[0]);
+    dut.host.send_raw(frame, 0, 7, 0, -1, 0, id[0]);
+    expect_mac_counts("symbol errors", '{0, 0, 0, 0, 2, 0, 0, 0, 0, 0});
+
+    // Three 1,518-byte requests at the minimum gap behind a 256-word register read: the
+    // first is served, the second waits in the other slot, and the third finds no slot.
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hB1, 256, 32'h0, 1514);
+    send_port_frame(frame, 1, id[0]);
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hB2, 1, REG_ID, 1514);
+    send_port_frame(frame, 1, id[1]);
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hB3, 1, REG_MGMT_MAC_LO, 1514);
+    send_port_frame(frame, 1, id[2]);
+    expect_answer(id[0], "256-word read", tb_mgmt_pkg::STATUS_OK, 256, data);
+    if (data.size() == 256 && (data[0] !== CHIP_ID || data[192] !== 32'h200 || data[193] !== 32'h10))
+      fail($sformatf("256-word read returned ID %h and MGMT_MAC %h %h", data[0], data[192], data[193]));
+    expect_answer(id[1], "request queued behind it", tb_mgmt_pkg::STATUS_OK, 1, data);
+    if (data.size() > 0 && data[0] !== CHIP_ID) fail($sformatf("queued request read ID %h", data[0]));
+    expect_mac_counts("three requests at the minimum gap", '{2, 0, 0, 0, 0, 0, 1, 0, 2, 0});
+    expect_answer(id[2], "third request", tb_mgmt_pkg::STATUS_LOST, 0, data);
+
+    // Trace reads: refused while armed, then a 256-word readout with two requests at the
+    // minimum gap arriving while its response is on the wire
+    wait_sdram_ready(400);
+    mgmt_write_register(REG_TRACE_CONTROL, 32'h6001);
+    wait_trace_state(1, 20, value);
+    mgmt_trace_read(23'd0, 8, trace_data, status);
+    if (status != tb_mgmt_pkg::STATUS_TRACE_BUSY || trace_data.size() != 0)
+      fail($sformatf("trace read during an armed capture: status %h, %0d words", status, trace_data.size()));
+    mgmt_write_register(REG_TRACE_CONTROL, 32'h2);
+    wait_trace_state(4, 20, value);
+    short_capture(1000, oldest, captured);
+    mac_counters(mac_before);
+    dut.host.post(tb_mgmt_pkg::OP_TRACE_READ, TRACE_BURST_WORDS, {9'd0, oldest}, none, id[0]);
+    wait (dut.host.in_frame);
+    #(800.0);
+    dut.host.post(tb_mgmt_pkg::OP_REG_READ, 1, {20'd0, REG_ID}, none, id[1]);
+    dut.host.post(tb_mgmt_pkg::OP_REG_READ, 1, {20'd0, REG_MGMT_MAC_LO}, none, id[2]);
+    expect_answer(id[0], "trace readout", tb_mgmt_pkg::STATUS_OK, TRACE_BURST_WORDS, trace_data);
+    expect_trace_words("trace readout", oldest, trace_data);
+    expect_answer(id[1], "request during the readout", tb_mgmt_pkg::STATUS_OK, 1, data);
+    if (data.size() > 0 && data[0] !== CHIP_ID) fail($sformatf("ID reads %h during the readout", data[0]));
+    expect_answer(id[2], "second request during the readout", tb_mgmt_pkg::STATUS_OK, 1, data);
+    if (data.size() > 0 && data[0] !== 32'h10) fail($sformatf("MGMT_MAC_LO reads %h during the readout", data[0]));
+    expect_mac_counts("requests during a readout", '{3, 0, 0, 0, 0, 0, 0, 0, 3, 0});
+
+    // MDIO: PHY identifier with a command ignored while busy, a write and its read-back
+    mgmt_write_register(REG_MDIO_COMMAND, {5'd0, 1'b0, 5'd1, 5'd3, 16'h0});
+    mgmt_write_register(REG_MDIO_COMMAND, {5'd0, 1'b1, 5'd1, 5'd9, 16'h5555});
+    do mgmt_read_register(REG_MDIO_STATUS, value); while (value[31]);
+    if (value[23:0] !== 24'h01_0C01 || dut.phy.registers[9] === 16'h5555)
+      fail($sformatf("MDIO_STATUS %h after a read of PHY 1 register 3 and a command while busy, PHY register 9 %h",
+                     value, dut.phy.registers[9]));
+    mgmt_write_register(REG_MDIO_STATUS, 32'h0);
+    mgmt_write_register(REG_MDIO_COMMAND, {5'd0, 1'b1, 5'd1, 5'd4, 16'h0DE1});
+    do mgmt_read_register(REG_MDIO_STATUS, value); while (value[31]);
+    mgmt_write_register(REG_MDIO_COMMAND, {5'd0, 1'b0, 5'd1, 5'd4, 16'h0});
+    do mgmt_read_register(REG_MDIO_STATUS, value); while (value[31]);
+    if (value[15:0] !== 16'h0DE1 || dut.phy.registers[4] !== 16'h0DE1)
+      fail($sformatf("MDIO write of 0DE1 to register 4 reads back %h, PHY holds %h", value[15:0], dut.phy.registers[4]));
+    mac_counters(mac_before);
+
+    // RXC stopped inside a frame, then restarted: the cut frame fails its FCS, the loss is
+    // counted once and raises MGMT_ALARM bit 1, and the port serves again without a reset
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hC1, 1, REG_ID);
+    send_port_frame(frame, 0, id[0]);
+    wait (dut.host.sending_frame);
+    #(30 * 8.0);
+    dut.host.set_rx_clock(0);
+    #(3000.0);
+    if (!dut.registers_over_port) begin
+      regs.read(REG_MGMT_STATUS, value);
+      if (value !== 32'h1) fail($sformatf("MGMT_STATUS %h with RXC stopped", value));
+      regs.read(REG_MGMT_ALARM, value);
+      if (value !== 32'h2) fail($sformatf("MGMT_ALARM %h with RXC stopped", value));
+    end
+    dut.host.set_rx_clock(1);
+    #(1000.0);
+    if (dut.host.frames_cut != 1) fail($sformatf("%0d frames cut by the stopped RXC", dut.host.frames_cut));
+    mgmt_read_register(REG_MGMT_STATUS, value);
+    if (value !== 32'h9) fail($sformatf("MGMT_STATUS %h after RXC returned", value));
+    mgmt_read_register(REG_MGMT_ALARM, value);
+    if (value !== 32'h2) fail($sformatf("MGMT_ALARM %h after RXC returned", value));
+    mgmt_write_register(REG_MGMT_ALARM, 32'h2);
+    mgmt_read_register(REG_MGMT_ALARM, value);
+    if (value !== 32'h0) fail($sformatf("MGMT_ALARM %h after clearing bit 1", value));
+    expect_mac_counts("RXC stopped and restarted", '{4, 1, 0, 0, 0, 0, 0, 1, 4, 0});
+    reg_lock = 0;
+  endtask
+
+  // DOMAIN RESETS OF THE MANAGEMENT PORT AND TRACE
+  // Reset request for five core cycles, released at a mgmt edge, then a register access
+  // in the first mgmt cycle after it (the test access port at chip level, the port at
+  // FPGA level)
+  task automatic pulse_reset(input int domain, input string name);
+    logic [31:0] value;
+    bit failed, timed_out;
+    @(posedge clk_core);
+    reset_request_n[domain] = 0;
+    #(5 * CORE_PERIOD);
+    @(posedge clk_mgmt);
+    reset_request_n[domain] = 1;
+    regs.access(0, REG_ID, '0, value, failed, timed_out);
+    if (timed_out || failed || value !== CHIP_ID)
+      fail($sformatf("access right after the %s reset: ID %h, error %0d, timed out %0d", name, value, failed,
+                     timed_out));
+    else
+      $display("[%0.1f ns] %s reset, the access in the first cycle after it reads ID", $realtime, name);
+  endtask
+
+  // mgmt clock edges while a reset is held, for the eth_tx reset that must leave it running
+  realtime mgmt_edge_last = 0, mgmt_gap_longest = 0;
+  int      mgmt_edges_watched = 0;
+  bit      mgmt_edge_watch = 0;
+
+  always @(posedge clk_mgmt)
+    if (mgmt_edge_watch) begin
+      if (mgmt_edges_watched > 0 && $realtime - mgmt_edge_last > mgmt_gap_longest)
+        mgmt_gap_longest = $realtime - mgmt_edge_last;
+      mgmt_edge_last = $realtime;
+      mgmt_edges_watched++;
+    end
+
+  task automatic mgmt_resets();
+    tb_mgmt_pkg::byte_queue_t frame;
+    tb_mgmt_pkg::word_queue_t data, trace_data, none;
+    logic [31:0] value;
+    logic [22:0] oldest;
+    logic [7:0]  status;
+    bit failed, timed_out;
+    int id [4];
+    int captured, cut_before, port_access;
+    realtime held_from;
+
+    port_exclusive();
+    port_access = dut.registers_over_port;
+    short_capture(2000, oldest, captured);
+    mac_counters(mac_before);
+
+    // eth_tx: a 256-word response cut on the wire, a response completed while the buffer
+    // is held dropped and counted, and the mgmt clock running through it all
+    dut.host.accept_cut_frames = 1;
+    cut_before = dut.host.cut_responses;
+    dut.host.post(tb_mgmt_pkg::OP_REG_READ, 256, 32'h0, none, id[0]);
+    wait (dut.host.in_frame);
+    #(200 * 8.0);
+    @(posedge clk_mgmt);
+    mgmt_edges_watched = 0;
+    mgmt_gap_longest = 0;
+    mgmt_edge_watch = 1;
+    reset_request_n[6] = 0;
+    held_from = $realtime;
+    dut.host.post(tb_mgmt_pkg::OP_REG_READ, 1, {20'd0, REG_MGMT_MAC_LO}, none, id[1]);
+    // Released by time and not at a mgmt edge, so that a stopped mgmt clock cannot hang the case
+    #(5000.0);
+    mgmt_edge_watch = 0;
+    $display("[%0.1f ns] eth_tx reset held %.1f ns: %0d mgmt edges, longest gap %.3f ns", $realtime,
+             $realtime - held_from, mgmt_edges_watched, mgmt_gap_longest);
+    if (mgmt_gap_longest > 16.5 || mgmt_edges_watched < int'(($realtime - held_from) / 16.0) - 1)
+      fail("the mgmt clock did not run through the eth_tx reset");
+    reset_request_n[6] = 1;
+    regs.access(0, REG_ID, '0, value, failed, timed_out);
+    if (timed_out || failed || value !== CHIP_ID)
+      fail($sformatf("access right after the eth_tx reset: ID %h, error %0d", value, failed));
+    mgmt_read_register(REG_ID, value);
+    if (value !== CHIP_ID) fail($sformatf("ID reads %h over the port after the eth_tx reset", value));
+    expect_answer(id[0], "response cut by the eth_tx reset", tb_mgmt_pkg::STATUS_LOST, 0, data);
+    expect_answer(id[1], "response dropped in the eth_tx reset", tb_mgmt_pkg::STATUS_LOST, 0, data);
+    if (dut.host.cut_responses != cut_before + 1)
+      fail($sformatf("%0d responses cut by the eth_tx reset, expected 1", dut.host.cut_responses - cut_before));
+    dut.host.accept_cut_frames = 0;
+    expect_mac_counts("eth_tx reset", '{3 + port_access, 0, 0, 0, 0, 0, 0, 0, 1 + port_access, 1});
+
+    // eth_rx: a 64-word read in service, a request queued behind it and one being received
+    // when the reset comes. The one in service is answered, the other two are lost without
+    // a count, and the access after the reset is served.
+    dut.host.post(tb_mgmt_pkg::OP_REG_READ, 64, 32'h0, none, id[0]);
+    dut.host.post(tb_mgmt_pkg::OP_REG_READ, 1, {20'd0, REG_ID}, none, id[1]);
+    frame = port_request(tb_mgmt_pkg::OP_REG_READ, 8'hD3, 1, REG_MGMT_MAC_LO);
+    send_port_frame(frame, 1, id[2]);
+    while (dut.host.symbols.size() > 46) #(8.0);
+    pulse_reset(7, "eth_rx");
+    mgmt_read_register(REG_ID, value);
+    expect_answer(id[0], "request in service at the eth_rx reset", tb_mgmt_pkg::STATUS_OK, 64, data);
+    if (data.size() == 64 && data[0] !== CHIP_ID) fail($sformatf("ID reads %h in the request in service", data[0]));
+    expect_answer(id[1], "request queued at the eth_rx reset", tb_mgmt_pkg::STATUS_LOST, 0, data);
+    expect_answer(id[2], "request received at the eth_rx reset", tb_mgmt_pkg::STATUS_LOST, 0, data);
+    expect_mac_counts("eth_rx reset", '{3 + port_access, 0, 0, 0, 0, 0, 0, 0, 2 + port_access, 0});
+
+    // mgmt: a 256-word trace read in mid-readout is lost with the MAC counters, and both the
+    // port and the trace readout serve again after the reset
+    dut.host.post(tb_mgmt_pkg::OP_TRACE_READ, TRACE_BURST_WORDS, {9'd0, oldest}, none, id[0]);
+    wait (dut.probe_trace_read_pop === 1'b1);
+    repeat (30) @(posedge clk_mgmt);
+    pulse_reset(8, "mgmt");
+    mac_counters(mac_before);
+    for (int i = 0; i < MAC_COUNTERS; i++)
+      if (mac_before[i] != (i == 0 ? 1 + port_access : i == 8 ? port_access : 0))
+        fail($sformatf("%s reads %0d after the mgmt reset", MAC_COUNTER_NAMES[i], mac_before[i]));
+    expect_answer(id[0], "trace read cut by the mgmt reset", tb_mgmt_pkg::STATUS_LOST, 0, data);
+    mgmt_trace_read(oldest, 64, trace_data, status);
+    if (status != tb_mgmt_pkg::STATUS_OK || trace_data.size() != 64)
+      fail($sformatf("trace read after the mgmt reset: status %h, %0d words", status, trace_data.size()));
+    expect_trace_words("trace read after the mgmt reset", oldest, trace_data);
+
+    // sdram in mid-readout: status 5 with the words already read, then status 5 until the
+    // SDRAM is initialized again, and the same words after that
+    dut.host.post(tb_mgmt_pkg::OP_TRACE_READ, TRACE_BURST_WORDS, {9'd0, oldest}, none, id[0]);
+    wait (dut.probe_trace_read_pop === 1'b1);
+    repeat (60) @(posedge clk_mgmt);
+    pulse_reset(1, "sdram");
+    dut.host.collect(id[0], status, trace_data);
+    $display("[%0.1f ns] trace read cut by the sdram reset: status %h, %0d words", $realtime, status, trace_data.size());
+    if (status != tb_mgmt_pkg::STATUS_TRACE_NOT_READY || trace_data.size() == 0 || trace_data.size() >= TRACE_BURST_WORDS)
+      fail($sformatf("trace read cut by the sdram reset: status %h with %0d words", status, trace_data.size()));
+    expect_trace_words("trace read cut by the sdram reset", oldest, trace_data);
+    mgmt_trace_read(oldest, 8, trace_data, status);
+    if (status != tb_mgmt_pkg::STATUS_TRACE_NOT_READY || trace_data.size() != 0)
+      fail($sformatf("trace read before the SDRAM is initialized again: status %h, %0d words", status, trace_data.size()));
+    mgmt_read_register(REG_TRACE_STATUS, value);
+    if (value[3] !== 1'b0) fail($sformatf("TRACE_STATUS %h right after the sdram reset", value));
+    wait_sdram_ready(400);
+    mgmt_trace_read(oldest, TRACE_BURST_WORDS, trace_data, status);
+    if (status != tb_mgmt_pkg::STATUS_OK || trace_data.size() != TRACE_BURST_WORDS)
+      fail($sformatf("trace read after the SDRAM initialized again: status %h, %0d words", status, trace_data.size()));
+    expect_trace_words("trace read after the sdram reset", oldest, trace_data);
+
+    // sdram in mid-capture: the capture ends aborted
+    mgmt_write_register(REG_TRACE_CONTROL, 32'h6001);
+    wait_trace_state(1, 20, value);
+    #(20_000.0);
+    pulse_reset(1, "sdram");
+    mgmt_read_register(REG_TRACE_STATUS, value);
+    if (value[2:0] !== 3'd5) fail($sformatf("TRACE_STATUS %h after the sdram reset in mid-capture", value));
+    mgmt_trace_read(oldest, 8, trace_data, status);
+    if (status != tb_mgmt_pkg::STATUS_TRACE_NOT_READY)
+      fail($sformatf("trace read after the sdram reset in mid-capture: status %h", status));
+    wait_sdram_ready(400);
+    reg_lock = 0;
+  endtask
+
   // HIGH-WATER MARKS
   // Every mark must stay within its bound, and each buffer that carried traffic must show
   // a fill.
@@ -1659,6 +2069,8 @@ module tb_top;
       "fh_rx_split_sfd": fh_rx_split_sfd();
       "registers": registers();
       "trace_probes": trace_probes();
+      "mgmt_mac": mgmt_mac();
+      "mgmt_resets": mgmt_resets();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
