@@ -57,6 +57,9 @@ module tb_top;
   localparam int LATENCY_LIMIT = 9830;
   localparam int LATENCY_SPREAD = 128;
   localparam int LATENCY_TOLERANCE = 2;
+  // The FPGA's DDR gearing adds time at the pins that the chip's registers do not see (0.8
+  // cycles uplink in short), so the FPGA level allows two cycles more.
+  int latency_tolerance = LATENCY_TOLERANCE;
   localparam int MAX_BF = 2000;
   // Largest buffer fills the design allows: radio RX, radio TX, fronthaul RX and TX FIFO
   // entries, then 72-bit smoothing ring words.
@@ -422,7 +425,7 @@ module tb_top;
           ul_register_reads++;
           if (value - cycles < ul_register_low) ul_register_low = value - cycles;
           if (value - cycles > ul_register_high) ul_register_high = value - cycles;
-          if (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles)
+          if (value > cycles + latency_tolerance || value + latency_tolerance < cycles)
             fail($sformatf("UL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
         end
       end
@@ -456,7 +459,7 @@ module tb_top;
           dl_register_reads++;
           if (value - cycles < dl_register_low) dl_register_low = value - cycles;
           if (value - cycles > dl_register_high) dl_register_high = value - cycles;
-          if (value > cycles + LATENCY_TOLERANCE || value + LATENCY_TOLERANCE < cycles)
+          if (value > cycles + latency_tolerance || value + latency_tolerance < cycles)
             fail($sformatf("DL_LATENCY_LAST %0d for BF %0d, pins show %.1f", value, bfn, cycles));
         end
       end
@@ -1342,7 +1345,7 @@ module tb_top;
           || spacing < 2 * BF_PERIOD / CORE_PERIOD - 3)
         fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d %.1f cycles after the frame of BF %0d", stored[i], bfn,
                        spacing, previous_bfn));
-      if (difference(value, latency) > LATENCY_TOLERANCE)
+      if (difference(value, latency) > latency_tolerance)
         fail($sformatf("LAUNCH_OFFSET %0d: UL_LATENCY_LAST %0d, pins show %.1f", stored[i], value, latency));
       if (stored[i] >= 40 && (latency > pin_base + stored[i] + 3 || latency < pin_base + stored[i] - 3))
         fail($sformatf("LAUNCH_OFFSET %0d: frame of BF %0d at %.1f cycles at the pins, expected %.1f", stored[i],
@@ -1947,14 +1950,14 @@ module tb_top;
     bus_read(REG_UL_LATENCY_MAX, high);
     if (disturbed && high > LATENCY_LIMIT)
       fail($sformatf("UL_LATENCY_MAX %0d above the limit", high));
-    if (!disturbed && ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < ul_min
+    if (!disturbed && ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + latency_tolerance < ul_min
                          || high > ul_max + LATENCY_SPREAD))
       fail($sformatf("UL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, ul_min, ul_max));
     bus_read(REG_DL_LATENCY_MIN, low);
     bus_read(REG_DL_LATENCY_MAX, high);
     if (disturbed && high > LATENCY_LIMIT)
       fail($sformatf("DL_LATENCY_MAX %0d above the limit", high));
-    if (!disturbed && dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + LATENCY_TOLERANCE < dl_all_min
+    if (!disturbed && dl_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + latency_tolerance < dl_all_min
                          || high > dl_all_max + LATENCY_SPREAD))
       fail($sformatf("DL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, dl_all_min, dl_all_max));
 
@@ -2019,6 +2022,7 @@ module tb_top;
     // access waits behind a 256-word response of the port cases
     if (dut.registers_over_port) begin
       regs.timeout_cycles = 10_000;
+      latency_tolerance = LATENCY_TOLERANCE + 2;
       wait (dut.port_ready === 1'b1);
       repeat (50) @(posedge clk_mgmt);
     end
