@@ -139,7 +139,7 @@ EOF
 start=$(date +%s)
 rm -rf "$out/obj"
 if ! verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    -Wno-SPECIFYIGN +define+NO_INCLUDES --top-module tb_top --Mdir "$out/obj" -I"$root/rtl/common" -I"$library" \
+    -Wno-SPECIFYIGN +define+NO_INCLUDES --top-module tb_top --Mdir "$out/obj" -I"$root/rtl/common" -I"$tb" -I"$library" \
     "${cells[@]}" "${netlists[@]}" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1; then
   tail -40 "$out/compile.log"
   echo "netlist $scope: FAIL: compile" >&2
