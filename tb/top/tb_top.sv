@@ -57,8 +57,9 @@ module tb_top;
   localparam int LATENCY_LIMIT = 9830;
   localparam int LATENCY_SPREAD = 128;
   localparam int LATENCY_TOLERANCE = 2;
-  // The FPGA's DDR gearing adds time at the pins that the chip's registers do not see (0.8
-  // cycles uplink in short), so the FPGA level allows two cycles more.
+  // The FPGA's DDR gearing adds time at the pins that the chip's registers do not see (in
+  // short UL_LATENCY_LAST reads up to 2.85 cycles below the pins, against 1.29 at chip
+  // level), so the FPGA level allows two cycles more.
   int latency_tolerance = LATENCY_TOLERANCE;
   localparam int MAX_BF = 2000;
   // Largest buffer fills the design allows: radio RX, radio TX, fronthaul RX and TX FIFO
@@ -1282,8 +1283,19 @@ module tb_top;
     int sum [8];
     int n, match, slot;
     while (!(peer.headers_seen >= headers)) @(posedge clk_core);
+    // The header ring is taken after the reads, because over the port they outlast a frame
+    // and a new header overwrites the oldest entry. There one request reads all eight.
+    if (dut.registers_over_port) begin
+      tb_mgmt_pkg::word_queue_t words;
+      logic [7:0] status;
+      mgmt_read(REG_SEGMENT_BITS, 8, words, status);
+      if (status != tb_mgmt_pkg::STATUS_OK || words.size() != 8)
+        fail($sformatf("SEGMENT_BITS read over the port: status %h, %0d words", status, words.size()));
+      for (int e = 0; e < 8; e++) value[e] = e < words.size() ? words[e] : '0;
+    end else begin
+      for (int e = 0; e < 8; e++) bus_read(REG_SEGMENT_BITS + 12'(4 * e), value[e]);
+    end
     n = peer.headers_seen;
-    for (int e = 0; e < 8; e++) bus_read(REG_SEGMENT_BITS + 12'(4 * e), value[e]);
     for (int h = (n > 512 ? n - 511 : 1); h < n; h++)
       if (peer.header_sequence[h % 512] != ((peer.header_sequence[(h - 1) % 512] + 1) & 16'hFFFF))
         fail($sformatf("frame header %0d has sequence %0d after %0d", h, peer.header_sequence[h % 512],
@@ -1427,9 +1439,19 @@ module tb_top;
     bus_write(REG_LATENCY_CLEAR, 32'h1);
     n = peer.headers_seen;
     while (!(peer.headers_seen > n)) @(posedge clk_core);
-    bus_read(REG_UL_LATENCY_MIN, value);
-    bus_read(REG_UL_LATENCY_MAX, high);
-    bus_read(REG_UL_LATENCY_LAST, last);
+    // Over the port three single reads take longer than a frame, so one request reads all
+    if (dut.registers_over_port) begin
+      tb_mgmt_pkg::word_queue_t words;
+      logic [7:0] status;
+      mgmt_read(REG_UL_LATENCY_MIN, 3, words, status);
+      if (status != tb_mgmt_pkg::STATUS_OK || words.size() != 3)
+        fail($sformatf("uplink latency read over the port: status %h, %0d words", status, words.size()));
+      else {value, high, last} = {words[0], words[1], words[2]};
+    end else begin
+      bus_read(REG_UL_LATENCY_MIN, value);
+      bus_read(REG_UL_LATENCY_MAX, high);
+      bus_read(REG_UL_LATENCY_LAST, last);
+    end
     if (peer.headers_seen != n + 1) fail("the uplink latency reads spanned a frame header");
     if (value != last || high != last || value < low + 38)
       fail($sformatf("uplink latency after LATENCY_CLEAR and one frame: MIN %0d MAX %0d LAST %0d, MIN before %0d",
