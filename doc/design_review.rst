@@ -55,7 +55,9 @@ it names another run.
      - RGMII and MDIO in bank 1 with RXC on PCLKT1_0. Bank 4 holds only reset and alarms.
      - ``tools/pinplan/check_pins.py`` (every clock input on a PCLK, GR_PCLK or PLL input
        pin) and its planted-fault tests
-     - pin check passes; the RGMII receive budget from routed delays is not done, because the MAC is not built
+     - pin check passes. The receive path runs at FPGA level in every top-level case
+       there, with data centred on RXC and no clock insertion delay, so the receive budget
+       stays open until a routed run reports the RXC insertion delay
    * - DR-5
      - A fronthaul peer 100 ppm fast moves the playout point by one BF in 2,500 windows,
        so latency drifts and windows are muted.
@@ -91,11 +93,17 @@ it names another run.
      - ``tb/top`` latency registers against the testbench's own pin-to-pin measurement
      - passes (``short`` on ``0b1d4e0``: pins 464.0 to 465.3 uplink and 553.1 to 554.7 downlink, every ``LAST`` value within the 2-cycle testbench tolerance of them; ``registers`` checks MIN, MAX and LAST after ``LATENCY_CLEAR``)
    * - DR-9
-     - A chip divider reset with eth_tx would stop mgmt while the FPGA PLL output runs on.
+     - If the chip's divider were reset with eth_tx, mgmt would stop for the reset at chip
+       level while the FPGA's PLL output runs on, and the first access after it would
+       differ between the two.
      - low
      - The divider is reset only at power-on.
-     - ``tb/top`` case ``eth_tx_reset`` comparing the ASIC divider model with the FPGA top
-     - not built
+     - ``tb/top`` case ``mgmt_resets`` at chip level (ASIC divider) and at FPGA level (PLL
+       output): eth_tx held in reset for 5 us during a 256-word response, mgmt edges
+       counted through it, and a register access in the first mgmt cycle after it
+     - passes at both levels: 313 mgmt edges in the 5,000 ns of the reset with no gap above 16 ns, and the
+       access after the reset reads ID (``runs/top/fpga_level_20261221.md``). With the
+       divider reset by eth_tx in a planted copy the case fails on the stopped clock
    * - R2-1
      - One BF counter for both directions has an arbitrary phase. After a radio board
        restart the uplink reads start 60 cycles early and compress stale data, and a
@@ -171,7 +179,10 @@ it names another run.
      - medium
      - ``MGMT_STATUS`` and ``MGMT_ALARM`` in the mgmt domain.
      - top-level case ``pll_loss`` at FPGA level
-     - open
+     - passes at FPGA level: with the PLL unlocked an access over RGMII ends with status 1,
+       ``MGMT_STATUS`` reads ``0xE`` and ``MGMT_ALARM`` 1, and the ``ALARM`` bit 2 write
+       clears both (``runs/top/fpga_level_20261221.md``). It fails with the ``MGMT_STATUS``
+       bits swapped in a planted copy
    * - R3-7
      - Seven crossings of the MAC and trace units were missing from the list.
      - medium
@@ -182,14 +193,24 @@ it names another run.
      - Three 1,518-byte frames exceed the 4,096-byte queue, so a third frame overwrites the one in service.
      - medium
      - A slot is claimed at the SFD and the frame in service holds its slot. A frame with no slot is not written.
-     - MAC case, back-to-back requests at the minimum gap during a burst readout
-     - open
+     - ``tb/top`` case ``mgmt_mac`` at FPGA level: three 1,518-byte requests at the 12-byte
+       gap behind a 256-word read, and two requests at the minimum gap during a 256-word
+       trace readout
+     - passes: the first two large requests are answered with their data, the third counts
+       once in ``MAC_RX_DROP`` with no answer, and both requests during the readout are
+       answered in order after it, every MAC counter exact
+       (``runs/top/fpga_level_20261221.md``)
    * - R3-9
      - Commands leave with a 0-degree forwarded clock, at the SDRAM's sampling edge, and the read capture delay was not stated.
      - medium
      - ``sdram_clk`` is forwarded at 180 degrees and read data is taken at the third edge, from a budget with assumed figures.
-     - SDRAM model timing checks at FPGA level, and the SDRAM budget
-     - open
+     - SDRAM model timing checks at FPGA level, with the pin plan's I/O and board delays
+       between the pins and the model, and readouts compared with the model's contents
+     - passes in every FPGA-level case, and every word of the readouts in ``mgmt_mac`` and
+       ``mgmt_resets`` equals the SDRAM contents. The first FPGA-level run stopped on a
+       0 ns command setup, because the ODDRX1F model took D1 at the falling edge. The model
+       now takes both inputs at the rising edge and has a test of its own. The budget is
+       not checked with routed delays
    * - R3-10
      - A 100 Mb/s link partner makes RXC 25 MHz and the port unusable, with MDIO then unreachable.
      - medium
@@ -200,8 +221,15 @@ it names another run.
      - Resets during a request left open whether it is answered, and an sdram reset mid-read had no status.
      - medium
      - Each reset's effect on the request in service and the queued ones is stated, and status 5 covers a cut read.
-     - reset cases of eth_rx, eth_tx, mgmt and sdram in mid-traffic
-     - open
+     - ``tb/top`` case ``mgmt_resets`` at FPGA level: each reset alone in mid-frame,
+       mid-capture or mid-readout, with a register access in the first mgmt cycle after it
+     - passes after MG-5. eth_tx cuts the response on the wire and drops the one completed
+       in the reset (``MAC_TX_DROP`` 1). eth_rx answers the request in service and loses
+       the queued one and the one being received without a count. mgmt loses the trace
+       read in service and clears the MAC counters. sdram ends a readout with status 5 and
+       the 61 words read before it (60 at chip level), each equal to the SDRAM, answers
+       status 5 until initialized, and aborts a capture
+       (``runs/top/fpga_level_20261221.md``)
    * - R3-12
      - A trace read at an unaligned address returns a wrapped burst.
      - medium
@@ -213,7 +241,11 @@ it names another run.
      - low
      - Each rule is restated in the specification (status 3 for register opcodes only, bits 23:16, symbol errors first, alternating priority, RXC divided by 8, mask of ALARM bits 0, 1 and 3).
      - MAC cases and the trace unit bench
-     - trace parts pass (``unit-trace`` at ``822c60b``: ``triggers``, source 4 ignores a rise of ALARM bit 2 and triggers on bits 1 and 3, and ``unaligned``, unaligned trace reads answered with status 0). MAC parts open
+     - trace parts pass (``unit-trace`` at ``822c60b``: ``triggers``, source 4 ignores a rise of ALARM bit 2 and triggers on bits 1 and 3, and ``unaligned``, unaligned trace reads answered with status 0). MAC parts pass in ``mgmt_mac`` at FPGA
+       level: RX_ER and a missing SFD count as symbol errors and not FCS errors, a command
+       while busy counts in ``MDIO_STATUS`` bits 23:16 beside the read data, and a stopped
+       RXC raises ``MGMT_ALARM`` bit 1 and counts once in ``MAC_RX_CLOCK_LOST``, with the
+       port serving again without a reset. Alternating priority has no top-level case
    * - DF-1
      - A duplicate of a committed window fails its FCS. The RTL cleared a slot's tag only at
        the playout point and on a slip, so the old tag stayed valid over a slot that the
@@ -443,11 +475,12 @@ current RTL, run with ``+continue_on_error`` so that every error is counted.
 Management unit findings
 ========================
 
-The management unit RTL was read against the specification and the queue model. The
-cases of MG-1 and MG-3 failed in the unit testbench (``tb/unit/mgmt/run.sh``) before their
-fixes. MG-2 and MG-4 were differences between the specification and the RTL in which the
-RTL was kept and the documents were changed. The status column gives that testbench on
-the fixed RTL and, for MG-2, ``make model``.
+The management unit RTL was read against the specification and the queue model. The cases
+of MG-1 and MG-3 failed in the unit testbench (``tb/unit/mgmt/run.sh``) before their
+fixes, and that of MG-5 in the top-level case ``mgmt_resets``. MG-2 and MG-4 were
+differences between the specification and the RTL in which the RTL was kept and the
+documents were changed. The status column gives that testbench on the fixed RTL and, for
+MG-2, ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +536,17 @@ the fixed RTL and, for MG-2, ``make model``.
      - The register map states that any write clears bits 23:16.
      - unit case ``MDIO`` (the count reads 0 after a write)
      - passes. Fails with the clear removed
+   * - MG-5
+     - An eth_rx reset released while a request is on the line. The receiver's input
+       registers were reset to RX_DV low, so the receiver left WAIT_IDLE in its first
+       cycle, took the rest of the request as bytes without an SFD and counted
+       ``MAC_RX_SYMBOL_ERROR``, where the specification loses that frame without a count.
+     - low
+     - The input registers run through the reset, so WAIT_IDLE waits for the line's own
+       RX_DV to fall. A request that starts after the reset is still received.
+     - ``tb/top`` case ``mgmt_resets`` (eth_rx reset inside a request), unit case ``eth_rx
+       reset`` (a request from the first cycle after the reset)
+     - passes. Before the change ``mgmt_resets`` read ``MAC_RX_SYMBOL_ERROR`` 1
 
 Verification gaps
 =================

@@ -23,10 +23,11 @@ make test             # every CI check side by side, logs in build/ci/
 `make test` runs `tools/run_checks.py`: package freshness, Verilator lint, the chip
 primitive check, the pin-plan check, the model tests, a reduced EVM run, the unit
 testbenches (compressor, decompressor, core, link, ECP5 models, FPGA top smoke), the
-four-state reset run of the chip top in Icarus, the top-level testbench (short case and
-the directed design-review and fault cases, each stopping on an SRAM read of the address
-being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`, and the
-planted-fault table. The directed case `trace_probes` captures probes 0 to 3 around a
+four-state reset run of the chip top in Icarus, the top-level testbench (short case at
+chip and FPGA level, the directed design-review and fault cases, and the management port
+cases `mgmt_mac` and `mgmt_resets` at FPGA level, each stopping on an SRAM read of the
+address being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`,
+and the planted-fault table. The directed case `trace_probes` captures probes 0 to 3 around a
 symbol start, a BF number and an immediate trigger, reads each capture back over the
 management port and compares every word with the model words of `model/trace_expect.py`.
 The directed case `silent_mid_symbol` checks the uplink frame spacing against the start
@@ -42,7 +43,7 @@ Outside CI:
 | `make model` | Murphi models of the link bridge, the deframer and the management request queue (Rumur) |
 | `make full` | synthesis, gated-clock step, place and route on the committed seed, timing, bitstream |
 | `make equiv` | equivalence proof of the gated-clock step on one compressor |
-| `make top-slot`, `make top-directed` | full-slot and directed top-level cases |
+| `make top-slot`, `make top-directed` | full-slot and directed top-level cases, `top-directed` at chip and FPGA level |
 | `make coverage` | line coverage of the chip RTL over every top-level case (`build/coverage/summary.txt`) |
 
 ## Documents
@@ -80,7 +81,7 @@ the four seeds of `e1c312d` before the last RTL changes.
 | Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md` (management units, seeds 1 and 2) |
 | Whole design placed and routed, every clock met | met at commit `9148ae5` on seeds 1 and 2 (core 69.13 and 68.89 MHz against 49.15, links 199.16 to 245.76 MHz against 150.01) and at `e1c312d` on all four seeds, no hold violation, every clock crossing within bound, 55,005 of 83,640 logic cells (66 %) | `runs/pnr/pnr_20261221_9148ae5.md`, `runs/pnr/pnr_20261220_e1c312d.md`, `runs/pnr/pnr_20261220_871dae0.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases, remaining gaps listed | `runs/top/coverage_20261220_c63911e.md` |
-| Management MAC, register bus on the FPGA, trace capture with SDRAM controller | not built | |
+| Management port and trace readout at the FPGA pins | register access over RGMII, MAC counters, back-to-back requests, resets of eth_tx, eth_rx, mgmt and sdram in mid-traffic, and SDRAM readout equal to the SDRAM model, in `mgmt_mac` and `mgmt_resets` at FPGA level | `runs/top/fpga_level_20261221.md` |
 
 ## Known issues
 
@@ -94,10 +95,11 @@ Each item says why it is open.
    and the radio TX bridge 1.9 times (its packer). The register bus is tied off in the
    FPGA top, so logic that only the registers read may be trimmed, and the real figure
    is higher.
-2. **Management MAC, register access over RGMII and trace capture are not built.** Their
-   pins are constrained and held at safe levels. The FPGA top ties the register bus off,
-   so on the board the registers cannot be read yet. DR-9 (eth_tx reset alone) and the
-   RGMII receive budget of DR-4 have no test for the same reason.
+2. **RGMII receive budget.** At FPGA level the top-level bench reaches every register
+   through the RGMII pins, with RXD and RX_CTL centred on RXC as an RGMII-ID PHY sends
+   them. The bench gives RXC no clock-network insertion delay, and nextpnr does not report
+   the I/O cell delays, so the receive budget of DR-4 stays open until a routed run gives
+   that delay.
 3. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On a compressor, k-induction
    with Yices (the induction step fails at depth 6), ABC PDR (undecided after 2,900 s),
@@ -142,10 +144,13 @@ Each item says why it is open.
     was not tried again. Hold was checked only by nextpnr's own analysis, and the timing
     budgets of the external interfaces are not done.
 11. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
-    expected bit or zero), not sample by sample. The FPGA level of the top-level bench
-    (`tb/top/run.sh <case> verilator fpga`) compiles but stops at its first register
-    access, because the FPGA top ties the register bus off (item 2). CI runs the chip
-    level and a separate FPGA-top smoke test.
+    expected bit or zero), not sample by sample. At FPGA level (`tb/top/run.sh <case>
+    verilator fpga`) a register access is a request frame and takes about one BF. The
+    latency registers are then compared with the pins only when the read ends within 216
+    cycles of the frame's SFD or the window's marker, the case time-out is 120 BFs longer,
+    and a check that needs a read within a BF of an event can miss it. CI runs `short`,
+    `mgmt_mac` and `mgmt_resets` at FPGA level and the other directed cases at chip level.
+    `runs/top/fpga_level_20261221.md` lists which directed cases pass at FPGA level.
 12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
     reads the overflow counters instead), and cases for the coverage gaps listed in
     `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow). The side-by-side benches that showed each cut unit equal
