@@ -1326,7 +1326,8 @@ core                   mgmt                acknowledge and read data       one m
 mgmt                   core, sdram         PLL lock, reset, two-flop sync  one core period
 core                   mgmt                alarms, two-flop sync           one mgmt period
 eth_rx                 mgmt                request queue, dual-clock RAM,  one mgmt period
-                                           commit toggle per slot
+                                           commit toggle per slot, slot
+                                           lengths copied every cycle
 mgmt                   eth_tx              response buffer, dual-clock     one eth_tx period
                                            RAM, request and acknowledge
 eth_rx                 mgmt                RXC toggle monitor              one mgmt period
@@ -1342,6 +1343,8 @@ mgmt                   eth_rx              queue slot release, toggle per  one e
                                            slot
 mgmt                   eth_rx              port MAC address, static while  one eth_rx period
                                            held by a two-flop load flag
+sdram                  mgmt                SDRAM reset state, two-flop     one mgmt period
+                                           sync
 eth_rx                 mgmt                MAC counter events, 3-bit Gray  one mgmt period
                                            count per event
 eth_tx                 mgmt                response sent, toggle sync      one mgmt period

@@ -250,11 +250,16 @@ module fhc_mgmt
   );
 
   // REGISTERS AND ARBITER
+  // The reset flop output is synchronized as it is and inverted after, to avoid a gate
+  // in front of the first flop.
+  logic sdram_running;
   logic sdram_held;
 
-  fhc_sync_2ff #(.RESET_VALUE(1'b1)) sdram_held_sync (
-    .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(!rst_sdram_n), .q(sdram_held)
+  fhc_sync_2ff sdram_running_sync (
+    .clk(clk_mgmt), .rst_n(rst_mgmt_n), .d(rst_sdram_n), .q(sdram_running)
   );
+
+  assign sdram_held = !sdram_running;
 
   fhc_mgmt_regs registers (
     .clk               (clk_mgmt),

@@ -70,6 +70,16 @@ module fhc_mgmt_engine
   fhc_sync_2ff rx_up_synchronizer (.clk(clk), .rst_n(rst_n), .d(rx_queue_reset_n), .q(rx_queue_up));
   fhc_reset_sync rx_reset_synchronizer (.clk(clk), .rst_req_n(rx_reset_n), .rst_n(rx_running));
 
+  // The slot lengths are copied flop to flop every cycle, so the choice of slot is made on
+  // mgmt flops. A length is written with its commit toggle, so the copy has settled before
+  // the toggle has passed its two flops.
+  logic [10:0] length_copy [2];
+
+  always_ff @(posedge clk) begin
+    length_copy[0] <= slot_length[0];
+    length_copy[1] <= slot_length[1];
+  end
+
   assign arrival      = commit_sync != commit_seen;
   assign arrival_slot = commit_sync[0] == commit_seen[0];
   assign head         = (queued[0] && queued[1]) ? older : queued[1];
@@ -165,7 +175,7 @@ module fhc_mgmt_engine
           if (take) begin
             state  <= HEAD;
             slot   <= head;
-            length <= slot_length[head];
+            length <= length_copy[head];
             step   <= '0;
           end
 

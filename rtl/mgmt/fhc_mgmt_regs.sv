@@ -182,8 +182,9 @@ module fhc_mgmt_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_mac <= MGMT_MAC_DEFAULT;
-      mac_hold <= 3'd7;
+      port_mac       <= MGMT_MAC_DEFAULT;
+      mac_hold       <= 3'd7;
+      port_mac_valid <= 1'b0;
     end else begin
       if (local_write && local_word == 6'h00)
         port_mac[47:32] <= access_wdata[15:0];
@@ -193,6 +194,9 @@ module fhc_mgmt_regs
         mac_hold <= 3'd7;
       else if (mac_hold != 3'd0)
         mac_hold <= mac_hold - 1'b1;
+
+      // The flag is a flop, so the receiver synchronizes a flop output and not a decode.
+      port_mac_valid <= !(local_write && local_word <= 6'h01) && mac_hold <= 3'd1;
     end
   end
 
@@ -201,7 +205,6 @@ module fhc_mgmt_regs
       port_mac_cross <= port_mac;
   end
 
-  assign port_mac_valid = mac_hold == 3'd0;
 
   // MDIO
   assign mdio_command_valid = local_write && local_word == 6'h02;
