@@ -70,7 +70,7 @@ def main():
     (out / "clocks.py").write_text("".join(f'ctx.addClock("{name}", {mhz})\n' for name, mhz in clocks.items()))
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
                "--placer", "static", "--seed", str(args.seed), "--json", f"{out}/netlist.json",
-               "--pre-pack", f"{out}/clocks.py", "--report", f"{out}/report.json",
+               "--pre-pack", f"{out}/clocks.py", "--report", f"{out}/report.json", "--detailed-timing-report",
                "--timing-allow-fail", "-l", f"{out}/nextpnr.log"]
     if subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode != 0:
         print(f"ooc {args.unit}: FAIL: nextpnr, see {out}/nextpnr.log")
