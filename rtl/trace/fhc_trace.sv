@@ -153,6 +153,7 @@ module fhc_trace #(
   );
 
   // SDRAM CONTROLLER
+  logic        capture_busy_launch;
   logic        capture_busy_sdram;
   logic        request_valid, request_done;
   logic [31:0] request_data;
@@ -161,8 +162,17 @@ module fhc_trace #(
   logic [31:0] read_word;
   logic [9:0]  read_fifo_level;
 
+  // The busy flag is a decode of the capture state, so it is registered in core before it
+  // crosses.
+  always_ff @(posedge clk_core or negedge joint_core_n) begin
+    if (!joint_core_n)
+      capture_busy_launch <= 1'b0;
+    else
+      capture_busy_launch <= capture_busy;
+  end
+
   fhc_sync_2ff busy_sync (
-    .clk(clk_sdram), .rst_n(joint_sdram_n), .d(capture_busy), .q(capture_busy_sdram)
+    .clk(clk_sdram), .rst_n(joint_sdram_n), .d(capture_busy_launch), .q(capture_busy_sdram)
   );
 
   fhc_sdram_ctrl #(
