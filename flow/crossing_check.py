@@ -8,7 +8,7 @@ import sys
 PERIOD_NS = {"clk_core": 1000 / 49.152, "clk_sdram": 1000 / 98.304, "clk_mgmt": 1000 / 62.5,
              "clk_radio_rx": 1000 / 150, "clk_radio_tx": 1000 / 150, "clk_fh_rx": 1000 / 150,
              "clk_fh_tx": 1000 / 150, "clk_eth_tx": 1000 / 125, "clk_eth_rx": 1000 / 125,
-             "eth_txc_clk": 1000 / 125}
+             "eth_txc_clk": 1000 / 125, "rgmii_rxc": 1000 / 125}
 CLOCK_TO_Q_NS = 0.40                    # TRELLIS_FF at speed grade 8, as nextpnr reports it
 EVENT = re.compile(r"(?:posedge|negedge) (?:\$glbnet\$)?(\S+?)(?:\$TRELLIS_IO_IN)?$")
 
@@ -16,6 +16,33 @@ EVENT = re.compile(r"(?:posedge|negedge) (?:\$glbnet\$)?(\S+?)(?:\$TRELLIS_IO_IN
 def clock_of(event):
     match = EVENT.match(event)
     return match.group(1) if match else None
+
+
+def reset_synchronizer_cells(nets):
+    # Routed cell names come from nets, so a synchronizer stage is recognized by its wiring.
+    # A head stage has no timed data input (its D is a constant), a second stage takes the
+    # head's Q, and both are cleared by the same net and have no other timed input.
+    clear = {}
+    data = {}
+    other = set()
+    for net in nets:
+        for endpoint in net["endpoints"]:
+            cell, port = endpoint["cell"], endpoint["port"]
+            if port == "LSR":
+                clear[cell] = net["net"]
+            elif port in ("DI", "M"):
+                data.setdefault(cell, []).append((net["driver"], net["port"]))
+            else:
+                other.add(cell)
+    heads = {cell for cell in clear if cell not in data and cell not in other}
+    accepted = set()
+    for cell, inputs in data.items():
+        if cell not in clear or cell in other or len(inputs) != 1:
+            continue
+        driver, port = inputs[0]
+        if port == "Q" and driver in heads and clear[driver] == clear[cell]:
+            accepted.update((driver, cell))
+    return accepted
 
 
 def main():
@@ -32,7 +59,9 @@ def main():
     # CROSSING ARCS
     # A data crossing must leave a flop and reach the first flop of the other domain within one
     # destination period, so the synchronizers see a bounded skew. Arcs into LSR are the
-    # asynchronous assertion of a reset synchronizer, whose release is synchronized again.
+    # asynchronous assertion of a two-stage reset synchronizer, whose release is synchronized
+    # again.
+    synchronizers = reset_synchronizer_cells(nets)
     worst = {}
     resets = collections.Counter()
     failures = []
@@ -44,7 +73,7 @@ def main():
                 continue
             pair = (source, destination)
             if endpoint["port"] == "LSR":
-                if "reset" not in endpoint["cell"]:
+                if endpoint["cell"] not in synchronizers:
                     failures.append(f"{source} -> {destination}: reset arc into {endpoint['cell']}, "
                                     "not a reset synchronizer")
                 resets[pair] += 1
