@@ -1,0 +1,76 @@
+# Crossing check of the management and trace units
+
+The routed crossing check of the full design had failed since the management and trace
+units were connected. We reproduced its failures without a full route by running
+`flow/ooc.py` on `fhc_mgmt` and `fhc_trace` (seed 1) with the detailed timing report, then
+`flow/crossing_check.py` on each report. Out of context every reset request is a port, so
+no reset arc carries a source clock there. To see the reset arcs of the management unit,
+we also routed it once inside a wrapper (`mgmt_reset_wrap`, kept under `build/` and not in
+the repository) that makes each domain's reset with `fhc_reset_sync` from one power-on
+input and adds an sdram clock for `rst_sdram_n`.
+
+```
+python3 flow/ooc.py <unit> --out <build>/ooc_<before|after>
+python3 flow/crossing_check.py <build>/ooc_<...>/<unit>_seed1/report.json
+```
+
+"Before" is `f7c5983` (main). "After" is the tree of the commit named in the table.
+
+## Cause and fix
+
+Three data crossings went through logic:
+
+- The engine took a slot's length with `length <= slot_length[head]`, a mux on the
+  eth_rx length flops selected by mgmt state. Both lengths are now copied into mgmt flops
+  every cycle and the mux reads the copies. A length is written with its commit toggle,
+  so the copy has settled two mgmt cycles before the toggle is seen.
+- `port_mac_valid` was a decode of `mac_hold`. It is now a flop, loaded with the decode
+  of the next `mac_hold`, so it changes on exactly the same cycles as before.
+- The mgmt synchronizer of the SDRAM reset was fed `!rst_sdram_n`. It now synchronizes
+  `rst_sdram_n` and inverts after the second flop.
+- In the trace unit the capture busy flag (`capturing || flushing`) went straight into
+  its sdram synchronizer. It is now registered in core first, which adds one core cycle
+  to a status that a trace read request already sees two or three sdram cycles late.
+
+The reset arcs named in the full run (`response_mgmt_rst_n`, `queue_rx_rst_n`,
+`engine.rx_up_synchronizer.meta_*`, `trace.ready_sync.rst_n`, `trace.joint_core_sync.stage`,
+`register_handshake.source_up_sync.rst_n_*`) all end in stages of `fhc_reset_sync`. The
+routed flop takes the name of whichever net yosys keeps for its output, often the port of
+the block that uses the reset, so the old rule (cell name contains "reset") rejected
+them. The check now finds the synchronizer by its wiring: a head flop with a constant data
+input and a second flop fed by the head's Q, both cleared by the same net and with no
+other timed input. `tests/flow/test_crossing_check.py` routes `tests/cases/flow/reset_pair.sv`
+three ways. The project's synchronizer passes, while a reset into plain flops and a single
+release flop both fail. With the old name rule the synchronizer case failed, and with a
+planted rule that accepts every LSR arc the two bad cases passed. The check also gained
+the 8 ns bound of `rgmii_rxc`.
+
+## Results
+
+| Run | Checker | Before | After |
+| --- | --- | --- | --- |
+| `fhc_mgmt` OOC, after `cb4383d` | new | 21 (20 `engine.head_*`, 1 `port_mac_valid`) | 0 |
+| `fhc_trace` OOC, after `92cda49` | new | 5 (4 `read_request.response_hold_*`, 1 `capture_busy`) | 4 (`read_request.response_hold_*`) |
+| `mgmt_reset_wrap`, after `b18f7b6` | `f7c5983` | 26 | 4 (reset names) |
+| `mgmt_reset_wrap`, after `b18f7b6` | new | 22 | 0 |
+
+The four remaining trace failures belong to `fhc_handshake`, whose response data is read
+through logic in the source domain. That file is changed separately. The full run's
+mgmt to core arcs named `trace.capture_busy_*` and `trace.ready_sync.meta_*` are
+the register bus handshake's held request read through the trace access logic, so they
+also belong to the handshake.
+
+Fmax of the same runs (MHz):
+
+| Unit | Clock | Target | Before | After |
+| --- | --- | --- | --- | --- |
+| `fhc_mgmt` | eth_rx | 167 | 198.1 | 195.5 |
+| `fhc_mgmt` | eth_tx | 167 | 196.2 | 188.4 |
+| `fhc_mgmt` | mgmt | 83 | 128.5 | 128.8 |
+| `fhc_trace` | core | 65.5 | 132.6 | 130.4 |
+| `fhc_trace` | sdram | 131 | 141.5 | 135.4 |
+| `fhc_trace` | mgmt | 83 | 135.8 | 141.7 |
+
+`tb/unit/mgmt/run.sh`, `tb/unit/trace/run.sh` and `tools/lint.sh` passed after each RTL
+change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed on `b18f7b6`.
+Only seed 1 was run, and the full design was not routed again.
