@@ -867,6 +867,16 @@ module tb_mgmt;
     expect_counters(4, 0, 0, 0, 0, 0, 0, 0, 4, 0);
     end_test();
 
+    // The short write arrives while the long one holds slot 0, so it is queued in slot 1.
+    begin_test("slot lengths");
+    build_request(8'h02, 8'hA0, 16'd20, 32'hC00, 20, 32'hA000_0000);
+    send_frame();
+    build_request(8'h02, 8'hA1, 16'd20, 32'hC00, 19, 32'hA100_0000);
+    send_frame();
+    expect_response(8'h02, 8'hA0, 16'd20, 32'hC00, 8'h00, 20, 1'b0);
+    expect_response(8'h02, 8'hA1, 16'd20, 32'hC00, 8'h03, 0, 1'b0);
+    end_test();
+
     // ARBITRATION
     begin_test("two masters");
     core_latency = 3;

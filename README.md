@@ -159,9 +159,3 @@ Each item says why it is open.
 13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
-14. **Slot length of the second queue slot is not checked by the mgmt bench.** The fault
-    `slot length copy` in `tb/unit/mgmt/faults.txt` gives slot 1 the length of slot 0, and
-    `tb/unit/mgmt/plant.sh` reports it as not caught. The length only decides whether a
-    write frame is long enough for its count, and no unit case sends a short write into
-    slot 1 while slot 0 holds a different length. The fault stays in the list until such a
-    case is added.
