@@ -73,4 +73,8 @@ Fmax of the same runs (MHz):
 
 `tb/unit/mgmt/run.sh`, `tb/unit/trace/run.sh` and `tools/lint.sh` passed after each RTL
 change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed on `b18f7b6`.
+A planted fault that gives slot 1 the length of slot 0 passed every mgmt unit case, because
+the length only decides whether a write is long enough and no case queued a short write in
+slot 1. The case `slot lengths` now does, and `tb/unit/mgmt/plant.sh "slot length"` catches
+the fault.
 Only seed 1 was run, and the full design was not routed again.
