@@ -14,7 +14,8 @@ python3 flow/ooc.py <unit> --out <build>/ooc_<before|after>
 python3 flow/crossing_check.py <build>/ooc_<...>/<unit>_seed1/report.json
 ```
 
-"Before" is `f7c5983` (main). "After" is the tree of the commit named in the table.
+"Before" is `f7c5983`. "After" is `12ebbea`, which is on top of the register bus
+handshake change `e5399b6`.
 
 ## Cause and fix
 
@@ -49,16 +50,18 @@ the 8 ns bound of `rgmii_rxc`.
 
 | Run | Checker | Before | After |
 | --- | --- | --- | --- |
-| `fhc_mgmt` OOC, after `cb4383d` | new | 21 (20 `engine.head_*`, 1 `port_mac_valid`) | 0 |
-| `fhc_trace` OOC, after `92cda49` | new | 5 (4 `read_request.response_hold_*`, 1 `capture_busy`) | 4 (`read_request.response_hold_*`) |
-| `mgmt_reset_wrap`, after `b18f7b6` | `f7c5983` | 26 | 4 (reset names) |
-| `mgmt_reset_wrap`, after `b18f7b6` | new | 22 | 0 |
+| `fhc_mgmt` OOC | new | 21 (20 `engine.head_*`, 1 `port_mac_valid`) | 0 |
+| `fhc_trace` OOC | new | 5 (4 `read_request.response_hold_*`, 1 `capture_busy`) | 0 |
+| `mgmt_reset_wrap` | `f7c5983` | 26 | 4 (reset names) |
+| `mgmt_reset_wrap` | new | 22 | 0 |
 
-The four remaining trace failures belong to `fhc_handshake`, whose response data is read
-through logic in the source domain. That file is changed separately. The full run's
-mgmt to core arcs named `trace.capture_busy_*` and `trace.ready_sync.meta_*` are
-the register bus handshake's held request read through the trace access logic, so they
-also belong to the handshake.
+The four `response_hold` failures belong to `fhc_handshake`. Before the branch was rebased
+onto `e5399b6`, the trace unit with only the busy fix still showed those four, and on
+`12ebbea` it shows none. The full run's mgmt to core arcs named `trace.capture_busy_*` and
+`trace.ready_sync.meta_*` are the register bus handshake's held request read through the
+trace access logic (the nets take their names from neighbouring cells), so they were
+also the handshake's. The wrapper runs were made on the management RTL of `45d9610`,
+which the rebase did not change.
 
 Fmax of the same runs (MHz):
 
@@ -67,12 +70,12 @@ Fmax of the same runs (MHz):
 | `fhc_mgmt` | eth_rx | 167 | 198.1 | 195.5 |
 | `fhc_mgmt` | eth_tx | 167 | 196.2 | 188.4 |
 | `fhc_mgmt` | mgmt | 83 | 128.5 | 128.8 |
-| `fhc_trace` | core | 65.5 | 132.6 | 130.4 |
-| `fhc_trace` | sdram | 131 | 141.5 | 135.4 |
-| `fhc_trace` | mgmt | 83 | 135.8 | 141.7 |
+| `fhc_trace` | core | 65.5 | 132.6 | 136.4 |
+| `fhc_trace` | sdram | 131 | 141.5 | 142.6 |
+| `fhc_trace` | mgmt | 83 | 135.8 | 136.9 |
 
 `tb/unit/mgmt/run.sh`, `tb/unit/trace/run.sh` and `tools/lint.sh` passed after each RTL
-change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed on `b18f7b6`.
+change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed before the rebase, on the tree of `12ebbea` less `e5399b6`.
 A planted fault that gives slot 1 the length of slot 0 passed every mgmt unit case, because
 the length only decides whether a write is long enough and no case queued a short write in
 slot 1. The case `slot lengths` now does, and `tb/unit/mgmt/plant.sh "slot length"` catches
