@@ -75,9 +75,11 @@ Fmax of the same runs (MHz):
 | `fhc_trace` | mgmt | 83 | 135.8 | 136.9 |
 
 `tb/unit/mgmt/run.sh`, `tb/unit/trace/run.sh` and `tools/lint.sh` passed after each RTL
-change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed before the rebase, on the tree of `12ebbea` less `e5399b6`.
+change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed before the
+rebase and again on `0d64db8`.
+
 A planted fault that gives slot 1 the length of slot 0 passed every mgmt unit case, because
 the length only decides whether a write is long enough and no case queued a short write in
 slot 1. The case `slot lengths` now does, and `tb/unit/mgmt/plant.sh "slot length"` catches
-the fault.
+the fault. A full `tb/unit/mgmt/plant.sh` run caught all 28 faults.
 Only seed 1 was run, and the full design was not routed again.
