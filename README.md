@@ -22,16 +22,19 @@ make test             # every CI check side by side, logs in build/ci/
 
 `make test` runs `tools/run_checks.py`: package freshness, Verilator lint, the chip
 primitive check, the pin-plan check, the model tests, a reduced EVM run, the unit
-testbenches (compressor, decompressor, core, link, ECP5 models, FPGA top smoke), the
-four-state reset run of the chip top in Icarus, the top-level testbench (short case at
-chip and FPGA level, the directed design-review and fault cases, and the management port
-cases `mgmt_mac` and `mgmt_resets` at FPGA level, each stopping on an SRAM read of the
-address being written), synthesis of the whole design with `nextpnr-ecp5 --pack-only`,
-and the planted-fault table. The directed case `trace_probes` captures probes 0 to 3 around a
-symbol start, a BF number and an immediate trigger, reads each capture back over the
-management port and compares every word with the model words of `model/trace_expect.py`.
-The directed case `silent_mid_symbol` checks the uplink frame spacing against the start
-delay that the specification derives for each frame from its segment lengths.
+testbenches (compressor, decompressor, core, link, management unit, trace unit with a
+stalled-controller overflow, ECP5 models, testbench models, FPGA top smoke), the
+four-state reset run of the chip top in Icarus with a frame each way, the netlist smoke
+test (`short` on the mapped netlists of one compressor and one decompressor), the
+top-level testbench (`short` at chip and FPGA level, the directed design-review and fault
+cases at chip level, and the management port cases `mgmt_mac` and `mgmt_resets` at FPGA
+level, each stopping on an SRAM read of the address being written), synthesis of the
+whole design with `nextpnr-ecp5 --pack-only`, and the planted-fault table. The directed
+case `trace_probes` captures probes 0 to 3 around a symbol start, a BF number and an
+immediate trigger, reads each capture back over the management port and compares every
+word with the model words of `model/trace_expect.py`. The directed case
+`silent_mid_symbol` checks the uplink frame spacing against the start delay that the
+specification derives for each frame from its segment lengths.
 Checks listed in `tests/known_misses.txt` still run, are reported as known misses and do
 not fail CI, and each is in the known issues below.
 
@@ -44,6 +47,8 @@ Outside CI:
 | `make full` | synthesis, gated-clock step, place and route on the committed seed, timing, bitstream |
 | `make equiv` | equivalence proof of the gated-clock step on one compressor |
 | `make top-slot`, `make top-directed` | full-slot and directed top-level cases, `top-directed` at chip and FPGA level |
+| `make trace-full` | trace unit captures of the whole 256-Mbit ring, with every word read back |
+| `make netlist-smoke`, `make netlist-plant` | `short` on the mapped netlist of the whole chip, and the engine netlist run with one LUT bit flipped |
 | `make coverage` | line coverage of the chip RTL over every top-level case (`build/coverage/summary.txt`) |
 
 ## Documents
@@ -54,76 +59,74 @@ Outside CI:
 | `doc/interface.rst` | chip top ports, register map, outcomes where requests meet |
 | `doc/design_review.rst` | review findings with their tests and status |
 | `doc/model.rst` | model structure, vector formats, tuning record |
-| `doc/formal.rst` | the two Murphi models, what they leave out, what they found |
+| `doc/formal.rst` | the Murphi models (link bridge, deframer, management request queue), what they leave out, what they found |
 | `doc/pin_plan.rst` | pin and bank plan, PLL settings |
 | `runs/` | run records |
 
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `1a7a135` with an empty HOME: 33 checks passed and none
-failed, in 9 minutes 2 seconds. The commits after it change documents only. The place
-and route figures come from commit `9148ae5`, whose RTL is that of `1a7a135`, and from
-the four seeds of `e1c312d` before the last RTL changes.
+on a clean clone of commit `@CI_COMMIT@` with an empty HOME: @CI_RESULT@. The place and
+route figures of the whole design with the management and trace units come from
+@PNR_TEXT@.
 
 | Target | State | Evidence |
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) and 17 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
-| Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 463.3 to 464.7, downlink 552.2 to 553.7 cycles at the pins | CI run |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 26 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 464.0 to 465.3, downlink 553.1 to 554.7 cycles at the chip pins, and the latency registers within 2 cycles of the pins | CI run, `runs/top/ul_latency_20261221_0b1d4e0.md` |
 | Lost frame damages only its symbol | met in `frame_loss` and the model tests | CI run |
-| Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`) and fronthaul RX (`fh_rx_cut`, a frame cut by the stop), and in the link unit test | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md` |
+| Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start), the radio TX cases and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/radio_rx_overflow_20261221.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
+| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 23 of the 26 directed cases pass there under `make top-directed` (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port, `silent_mid_symbol` was not run there) | CI run, `runs/top/fpga_level_20261221.md` |
+| Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit | `runs/ooc/ooc_20261220_e1c312d.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md` (management units, seeds 1 and 2) |
-| Whole design placed and routed, every clock met | met at commit `9148ae5` on seeds 1 and 2 (core 69.13 and 68.89 MHz against 49.15, links 199.16 to 245.76 MHz against 150.01) and at `e1c312d` on all four seeds, no hold violation, every clock crossing within bound, 55,005 of 83,640 logic cells (66 %) | `runs/pnr/pnr_20261221_9148ae5.md`, `runs/pnr/pnr_20261220_e1c312d.md`, `runs/pnr/pnr_20261220_871dae0.md` |
-| Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases, remaining gaps listed | `runs/top/coverage_20261220_c63911e.md` |
-| Management port and trace readout at the FPGA pins | register access over RGMII, MAC counters, back-to-back requests, resets of eth_tx, eth_rx, mgmt and sdram in mid-traffic, and SDRAM readout equal to the SDRAM model, in `mgmt_mac` and `mgmt_resets` at FPGA level | `runs/top/fpga_level_20261221.md` |
+| Each unit a third faster than its clock out of context | met for every unit, seeds 1 and 2 | `runs/ooc/ooc_20261220_e1c312d.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/crossings_20261221_5b53780.md` |
+| Whole design placed and routed, every clock met | @PNR_STATE@ | @PNR_FILES@ |
+| Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
 ## Known issues
 
 Each item says why it is open.
 
-1. **Logic size against the estimate.** The routed design uses 55,005 logic cells against
-   the requirements' estimate of 52,400 LUTs (`runs/pnr/pnr_20261221_9148ae5.md`). Per
-   unit (`runs/ooc/ooc_20261220_e1c312d.md`) the compressor and decompressor are 12 % and
-   23 % above their estimates, the framer and deframer together 4.3 times theirs (the
-   CRC-32, the ring copy and the byte aligner must each finish a 12-byte entry per cycle)
-   and the radio TX bridge 1.9 times (its packer). The register bus is tied off in the
-   FPGA top, so logic that only the registers read may be trimmed, and the real figure
-   is higher.
-2. **RGMII receive budget.** At FPGA level the top-level bench reaches every register
-   through the RGMII pins, with RXD and RX_CTL centred on RXC as an RGMII-ID PHY sends
-   them. The bench gives RXC no clock-network insertion delay, and nextpnr does not report
-   the I/O cell delays, so the receive budget of DR-4 stays open until a routed run gives
+1. **Logic size against the estimate.** With the register bus connected, the management
+   and trace units built and the counters in LUT RAM, the design packs into @COMB@ logic
+   cells of 83,640 against the requirements' estimate of 52,400 LUTs. Per unit the
+   compressor and decompressor are 12 % and 23 % above their estimates
+   (`runs/ooc/ooc_20261220_e1c312d.md`), the framer and deframer together about 4.3 times
+   theirs (the CRC-32, the ring copy and the byte aligner must each finish a 12-byte entry
+   per cycle) and the radio TX bridge 1.9 times (its packer). The management unit (2,370
+   cells, 3 EBR) and the trace unit (3,111 cells, 2 EBR) are within theirs. The register
+   block, which the FPGA top trimmed while it tied the bus off, takes 3,270 cells. At this
+   fill the router needs about two hours on a loaded machine (@PNR_ROUTE@).
+2. **RGMII receive budget (DR-4).** At FPGA level the top-level bench reaches every
+   register through the RGMII pins, with RXD and RX_CTL centred on RXC as an RGMII-ID PHY
+   sends them. The bench gives RXC no clock-network insertion delay, and nextpnr does not
+   report the I/O cell delays, so the receive budget stays open until a routed run gives
    that delay.
 3. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On a compressor, k-induction
    with Yices (the induction step fails at depth 6), ABC PDR (undecided after 2,900 s),
    ABC `dsec` (no result in 900 s) and `equiv_simple` with `equiv_induct` (no result in
    1,800 s) gave no decision before the logic cuts, and `flow/equiv_gated_clock.py` on the
-   smaller compressor gave none in 1,500 s.
-4. **Four-state reset run is short.** The chip RTL now elaborates in Icarus 13, and
-   `reset-x` in CI checks that no chip-top output or core control signal is unknown after
-   reset, with SRAMs filled with zeros and with ones. It runs 4,000 core cycles with idle
-   links only, and Icarus 12 (`/usr/bin/iverilog`) cannot compile the CRC functions, so
-   the run fails unless Icarus 13 comes first on PATH. `fh_tx_ready` is unknown for about 4 cycles after
-   the core reset while `fh_tx_valid` is low, which its only user ignores.
-5. **Radio TX bridge hazards.** Three behaviours were kept exactly while the bridge was
-   cut, and no case reaches them: after a TX core reset the link half's head entry is not
-   cleared, so a waiting BF start can be spliced onto the next BF; after a FIFO-full drop
-   inside a BF the link half carries on into the next BF's entries; and a 127-beat BF
-   followed at once by another loses the second BF's first entry, so a payload word is
-   sent as its marker. The sample buffer always delivers 128 beats, so the last needs a
-   fault upstream.
-6. **Uplink latency at small `LAUNCH_OFFSET`.** The register clamps writes to 3 to 200.
+   smaller compressor gave none in 1,500 s. The netlist smoke test in CI runs `short` on
+   the mapped netlists of one compressor and one decompressor instead. @NETLIST_CHIP@
+4. **Four-state reset run needs Icarus 13.** `reset-x` needs Icarus 13, because Icarus 12
+   (`/usr/bin/iverilog`) cannot compile the CRC functions, so the run fails unless Icarus
+   13 comes first on PATH.
+5. **Uplink latency at small `LAUNCH_OFFSET`.** The register clamps writes to 3 to 200.
    Below about 26 cycles the header waits for the copy of engine 0 and the TX link half
    for its start level, so at 3 the uplink latency is 457 cycles at the pins instead of
    the 435 that the offset alone would give. `UL_LATENCY_LAST` follows the pins (457 in
    `registers`). The default of 32 is not affected.
+6. **Latency registers at the FPGA pins.** The registers measure at the chip's link-word
+   ports with the crossing delays of the chip's bridges. The FPGA's DDR gearing adds up to
+   1.6 cycles at the pins, so the bench allows 4 cycles between register and pins at FPGA
+   level against 2 at chip level (`runs/top/fpga_level_20261221.md`). The gearing delay is
+   measured, not derived in the specification.
 7. **Slot owner rule outside the deframer model.** The deframer model (`formal/deframer.m`)
    takes a frame's header, writes and verdict as one step, so it never overlaps one
    frame's verdict with the next frame's header. The rule that a commit sets its slot's tag
@@ -136,26 +139,33 @@ Each item says why it is open.
    the link recovers at the next idle gap or after 4,096 words without a position-0 idle.
    The chip's clock-loss reset clears the RX state, so `fh_rx_cut` does not show this,
    and no case resets the peer's transmitter alone.
-9. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
+9. **Radio RX drop after the read of its BF.** A BF that the radio RX bridge drops is read
+   as a discard BF when the drop arrives before the uplink reads the BF. An overflow at the
+   last entry of a BF could flag the drop after the read has started, so that BF would be
+   compressed from partial samples and only its symbol damaged. A sweep of link speeds 6 %
+   to 25 % fast never produced it (`runs/top/radio_rx_overflow_20261221.md`).
+10. **Trace capture after a core reset.** A core reset leaves the SDRAM controller
+    running. A last burst still pending there can report its write after the reset ends,
+    and a capture that has already handed over its own last word would then end early. No
+    case reaches it.
+11. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-10. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
-    legaliser at 93 % fill and is left out. At 66 % every clock is met without it, and it
-    was not tried again. Hold was checked only by nextpnr's own analysis, and the timing
-    budgets of the external interfaces are not done.
-11. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
-    expected bit or zero), not sample by sample. At FPGA level (`tb/top/run.sh <case>
-    verilator fpga`) a register access is a request frame and takes about one BF. The
-    latency registers are then compared with the pins only when the read ends within 216
-    cycles of the frame's SFD or the window's marker, the case time-out is 120 BFs longer,
-    and a check that needs a read within a BF of an event can miss it. CI runs `short`,
-    `mgmt_mac` and `mgmt_resets` at FPGA level and the other directed cases at chip level.
-    `runs/top/fpga_level_20261221.md` lists which directed cases pass at FPGA level.
-12. **Not yet built or run:** the netlist smoke test, a FIFO high-water register (DR-7
-    reads the overflow counters instead), and cases for the coverage gaps listed in
-    `runs/top/coverage_20261220_c63911e.md` (radio RX FIFO overflow). The side-by-side benches that showed each cut unit equal
-    to its earlier version cycle for cycle were run outside the repository and are not
-    committed.
-13. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+12. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
+    legaliser at 93 % fill and is left out. Hold was checked only by nextpnr's own
+    analysis, and the timing budgets of the external interfaces are checked in simulation
+    only, with assumed I/O figures (`doc/pin_plan.rst`).
+13. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
+    expected bit or zero), not sample by sample. At FPGA level a register access is a
+    request frame and takes about one BF, so `radio_rx_errors` and `radio_rx_overflow`,
+    which need a read within a BF of an event, fail there and run at chip level in CI.
+    The top-level trace captures cover trigger sources 0 to 2 and lanes up to 5, and the
+    probe 1 queue full only in the trace unit bench. The planted-fault runs of the
+    management unit (`tb/unit/mgmt/plant.sh`) and the core (`tb/unit/core/plant.sh`) are
+    not in CI. The counter bench reads the old register block from the repository
+    history, so it needs a full clone. The side-by-side benches that showed each unit cut
+    for size equal to its earlier version were not kept, and that claim rests on the
+    top-level cases, the unit benches and the routed runs.
+14. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
