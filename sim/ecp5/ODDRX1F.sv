@@ -15,17 +15,15 @@ module ODDRX1F #(
   // falling edge, so an input that changes after the rising edge goes out one cycle later.
   reg d1_held = 1'b0;
 
-  always @(posedge SCLK or posedge RST)
+  always @(posedge SCLK or negedge SCLK or posedge RST)
     if (RST) begin
       Q <= 1'b0;
       d1_held <= 1'b0;
-    end else begin
+    end else if (SCLK) begin
       Q <= D0;
       d1_held <= D1;
-    end
-
-  always @(negedge SCLK)
-    if (!RST)
+    end else begin
       Q <= d1_held;
+    end
 
 endmodule
