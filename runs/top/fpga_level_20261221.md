@@ -1,72 +1,72 @@
-# Directed cases at FPGA level, commit 3f5cb50
+# Directed cases at FPGA level
 
 Every directed case, `short` and the two management port cases were run with
-`tb/top/run.sh <case> verilator fpga` on the tree of commit `3f5cb50`, and at chip level
-with `tb/top/run.sh <case> verilator chip` on its parent `8d0d948`, whose chip-level bench
-is the same. One Verilator build per level served every case (`TB_BINARY`). At FPGA level
-the bench drives the pins of `fhc_fpga_top`: every register access is a request frame
-through the RGMII pins and its response, the SDRAM model sits behind the pin plan's I/O
-and board delays with its setup, hold and read-data timing checks on, and the MDIO PHY
-model is on the MDIO pin. The machine was shared with other runs, so the wall times below
-are upper figures.
+`tb/top/run.sh <case> verilator fpga` and `tb/top/run.sh <case> verilator chip` on the
+tree of commit `120c297` (Verilator 5.046), one build per level serving every case
+(`TB_BINARY`). At FPGA level the bench drives the pins of `fhc_fpga_top`: every register
+access is a request frame through the RGMII pins and its response, the SDRAM model sits
+behind the pin plan's I/O and board delays with its setup, hold and read-data timing
+checks on, and the MDIO PHY model is on the MDIO pin. The machine was shared with other
+runs (load average about 25 on 15 cores), so the times are upper figures.
 
 ## Results
 
-| Case | Chip level | FPGA level | FPGA simulation wall time |
-| --- | --- | --- | --- |
-| short | pass | pass | 218 s |
-| step | pass | pass | 212 s |
-| cap_slow_link | pass | pass | 223 s |
-| frame_loss | pass | pass | 223 s |
-| scripted | pass | pass | 210 s |
-| launch_offset | pass | pass | 133 s |
-| radio_clock_stop | pass | pass | 227 s |
-| domain_resets | pass | pass | 209 s |
-| reg_reset_sweep | pass | pass | 7 s |
-| pll_loss | pass | pass | 128 s |
-| radio_restart | pass | pass | 130 s |
-| peer_drift | pass | pass | 268 s |
-| radio_rx_errors | pass | fail | 125 s |
-| radio_rx_error_words | pass | pass | 127 s |
-| radio_rx_slip | pass | pass | 222 s |
-| fh_rx_cut | pass | pass | 218 s |
-| registers | pass | fail, then pass at `87cd390` | 148 s, 295 s at `87cd390` |
-| early_frame | pass | pass | 263 s |
-| radio_tx_reset | pass | pass | 351 s |
-| dup_bad_fcs | pass | pass | 264 s |
-| deframer_write_worst | pass | pass | 230 s |
-| late_frame | pass | pass | 193 s |
-| fh_rx_idle_pattern | pass | pass | 52 s |
-| fh_rx_split_sfd | pass | pass | 56 s |
-| radio_rx_overflow | pass | fail | 49 s |
-| trace_probes | pass | pass | 135 s |
-| mgmt_mac | pass | pass | 171 s |
-| mgmt_resets | pass | pass | 226 s |
+| Case | Chip level | Chip simulation | FPGA level | FPGA simulation |
+| --- | --- | --- | --- | --- |
+| short | pass | 92 s | pass | 289 s |
+| step | pass | 81 s | pass | 275 s |
+| cap_slow_link | pass | 75 s | pass | 294 s |
+| frame_loss | pass | 53 s | pass | 285 s |
+| scripted | pass | 50 s | pass | 285 s |
+| launch_offset | pass | 31 s | pass | 195 s |
+| radio_clock_stop | pass | 48 s | pass | 219 s |
+| domain_resets | pass | 52 s | pass | 218 s |
+| reg_reset_sweep | pass | 0 s | pass | 6 s |
+| pll_loss | pass | 27 s | pass | 124 s |
+| radio_restart | pass | 28 s | pass | 124 s |
+| peer_drift | pass | 44 s | pass | 203 s |
+| radio_rx_errors | pass | 53 s | fail | 128 s |
+| radio_rx_error_words | pass | 26 s | pass | 108 s |
+| radio_rx_slip | pass | 37 s | pass | 129 s |
+| fh_rx_cut | pass | 35 s | pass | 127 s |
+| registers | pass | 96 s | pass | 298 s |
+| early_frame | pass | 47 s | pass | 140 s |
+| radio_tx_reset | pass | 73 s | pass | 217 s |
+| dup_bad_fcs | pass | 46 s | pass | 136 s |
+| deframer_write_worst | pass | 47 s | pass | 151 s |
+| late_frame | pass | 46 s | pass | 131 s |
+| fh_rx_idle_pattern | pass | 8 s | pass | 34 s |
+| fh_rx_split_sfd | pass | 9 s | pass | 35 s |
+| radio_rx_overflow | pass | 30 s | fail | 33 s |
+| trace_probes | pass | 37 s | pass | 119 s |
+| silent_mid_symbol | pass | 33 s | pass | 126 s |
+| mgmt_mac | pass | 33 s | pass | 148 s |
+| mgmt_resets | pass | 38 s | pass | 158 s |
 
-The wall times are those of the simulation alone, from the run logs. A Verilator build of
-the FPGA level took 330 to 453 s on the shared machine, so `top-short-fpga` in CI takes
-about 9 to 11 minutes there, and `top-mgmt_mac-fpga` and `top-mgmt_resets-fpga` about the
-same. The chip-level runs took 11 to 98 s each.
+The times are those of the simulation alone, from the run logs. Commit `c2387d7` then
+drove the ODDRX1F model's output from one process without changing an edge, and `short`
+was run again at FPGA level from a fresh build on it, as CI runs it: 614 s of build, 137 s
+of simulation and 760 s in all, with the same result and the same latency figures. The
+other two FPGA-level checks of CI (`mgmt_mac`, `mgmt_resets`) take about as long, and a
+chip-level case takes about half of that, because its build is as long.
 
-Three cases failed at FPGA level and passed at chip level. Each failure comes from the time
-a register access takes over the port, about one BF, and none shows a fault of the design.
+In `short` the latency registers read 0.90 to 2.85 cycles below the pins at FPGA level
+(136 uplink reads compared) and 0.01 to 1.29 at chip level (276 reads), because the DDR
+gearing adds time at the pins that the chip does not see.
+
+Two cases fail at FPGA level and pass at chip level, where CI runs them. Both failures
+come from the time a register access takes over the port, about one BF, and neither shows
+a fault of the design.
 
 - `radio_rx_errors` polls `LINK_STATUS` to see the radio RX realign after the wrong idle
   words. The realignment is over before the next poll, so the case never sees the status
   low and reports that the link did not come back.
-- `radio_rx_overflow` reads its counters one BF before the fast link clock, and the third
-  read lands after the first overflow.
-- `registers` read `UL_LATENCY_MIN`, `MAX` and `LAST` in three accesses that spanned a
-  frame header, and its `SEGMENT_BITS` reads let a new header overwrite the oldest entry of
-  the bench's header ring. Commit `87cd390` reads each group in one request at FPGA level,
-  and `registers` then passes at both levels (FPGA build of `87cd390`, 295 s).
-
-`radio_rx_errors` and `radio_rx_overflow` stay failing at FPGA level. They run at chip
-level in CI, where both pass.
+- `radio_rx_overflow` reads its counters one BF before the fast link clock, and over the
+  port the reads land after the first overflow.
 
 ## Faults found on the way
 
-The first FPGA-level runs failed on bench faults, fixed in the commits named.
+The first FPGA-level runs failed on bench faults, each fixed in the bench.
 
 | Symptom | Cause | Fix |
 | --- | --- | --- |
@@ -76,7 +76,8 @@ The first FPGA-level runs failed on bench faults, fixed in the commits named.
 | time-out after every frame was checked (`scripted`, `cap_slow_link` and 9 more) | the final checks read about 60 registers at about one BF each | case time-out 120 BFs longer at FPGA level |
 | `SMOOTH_OVERFLOW2` read 1 after the last frame (`mgmt_mac`) | eight single reads outlasted the window before the next cap | one 8-word request |
 | `UL_LATENCY_LAST` 505 against 465 at the pins (`launch_offset`) | the read ended after the next frame's launch | compared only when the read ends within 216 cycles of the SFD |
-| `UL_LATENCY_MIN` 462 against 464.8 at the pins (`mgmt_resets`) | the DDR gearing adds up to 1.6 cycles at the pins (register less pins -2.85 to -0.90 in `short`, -1.29 to -0.01 at chip level) | tolerance 4 cycles at FPGA level, 2 at chip level |
+| `UL_LATENCY_MIN` 462 against 464.8 at the pins (`mgmt_resets`) | the DDR gearing adds time at the pins | tolerance 4 cycles at FPGA level, 2 at chip level |
+| `registers`: the `UL_LATENCY_MIN`, `MAX` and `LAST` reads spanned a frame header, and a new header overwrote the oldest entry of the bench's header ring | three and eight single reads outlast a frame | one request for each group, the ring taken after the reads |
 
 One design fault was found, in `mgmt_resets` at chip level: an eth_rx reset released while a
 request was on the line counted `MAC_RX_SYMBOL_ERROR` 1, where the specification loses the
@@ -85,8 +86,8 @@ request without a count. The MAC receiver's input registers now run through the 
 
 ## Planted faults
 
-Each new check was seen to fail on a planted copy of the tree (chip level,
-`+continue_on_error`):
+Each new check was seen to fail on a planted copy of the tree as it stood when the check
+was written (chip level, `+continue_on_error`):
 
 | Planted fault | Check that failed |
 | --- | --- |
