@@ -190,23 +190,29 @@ module tb_fh_peer #(
   // Any other frame waits for its 13th entry, which the framer packs from 12-byte entries
   // out of pieces of up to 18 bytes, taking a piece only while it holds fewer than 12 bytes.
   function automatic realtime frame_start_delay(input bit discard_window);
-    int pieces [$];
-    int fill, taken, cycle, entries;
+    // A fixed array rather than a queue, because Icarus crashes on the queue here
+    int pieces [160];
+    int count, left, fill, taken, cycle, entries;
     if (discard_window) return (18.0 - LINK_PERIOD / CORE_PERIOD) * CORE_PERIOD;
-    pieces = '{18, 18, 6};
+    pieces[0] = 18;
+    pieces[1] = 18;
+    pieces[2] = 6;
+    count = 3;
     for (int e = 0; e < 8; e++) begin
-      int left = segment_bytes(e);
+      left = segment_bytes(e);
       while (left > 18) begin
-        pieces.push_back(18);
+        pieces[count] = 18;
+        count++;
         left -= 18;
       end
-      pieces.push_back(left);
+      pieces[count] = left;
+      count++;
     end
     fill = 0;
     taken = 0;
     entries = 0;
     for (cycle = 0; cycle < 64; cycle++) begin
-      if (fill < 12 && taken < pieces.size()) begin
+      if (fill < 12 && taken < count) begin
         fill += pieces[taken];
         taken++;
       end
