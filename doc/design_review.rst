@@ -576,7 +576,7 @@ another run.
        models of DP16KD and MULT18X18D) replace the RTL of engine 0 in the chip top for
        the ``short`` case. The whole chip as one netlist runs under ``make netlist-smoke``
        because it is too slow for CI. The engine proof stays listed as undecided.
-     - CI check ``netlist-engines``, ``make netlist-plant`` (one LUT INIT bit flipped)
+     - CI check ``netlist-engines``, ``make netlist-plant`` (one parity LUT inverted)
      - passes (``short`` bit-exact on the netlists of engine 0)
    * - VG-2
      - The four-state reset run covered 4,000 idle cycles, so an unknown value that

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flip one INIT bit of a parity LUT (an adder or CRC bit) in a copy of a netlist."""
+"""Invert a parity LUT (an adder or CRC bit) in a copy of a netlist."""
 import argparse
 import re
 import sys
@@ -42,14 +42,17 @@ def main():
         sys.exit(f"plant: FAIL: no parity LUT in {args.netlist}")
     name, match, init, pins = min(candidates, key=lambda c: c[0])
 
-    # The flipped entry has every signal input low and every tied input at its level.
-    index = reachable_entries(pins)[0][0]
+    # Every reachable entry is flipped, so the output is wrong for every input combination.
+    # A single entry was not enough: the one with every input low never came up in short.
+    entries = reachable_entries(pins)[0]
     old = int(init.group(1), 16)
-    new = old ^ (1 << index)
+    new = old
+    for index in entries:
+        new ^= 1 << index
     cell = match.group(0).replace(init.group(0), f".INIT(16'h{new:04x})")
     open(args.copy, "w").write(text[:match.start()] + cell + text[match.end():])
-    print(f"planted: {name} (output {pins.get('Z')}), INIT {old:04x} -> {new:04x} (entry {index}), "
-          f"first of {len(candidates)} parity LUTs")
+    print(f"planted: {name} (output {pins.get('Z')}), INIT {old:04x} -> {new:04x} "
+          f"({len(entries)} entries), first of {len(candidates)} parity LUTs")
     return 0
 
 

@@ -54,8 +54,8 @@ done
 echo "synthesis: $(( $(date +%s) - start )) s"
 
 # PLANTED FAULT
-# One INIT bit of a parity LUT in the first netlist (the compressor or the chip) is flipped
-# in a scratch copy, and the testbench must then report an error.
+# A parity LUT in the first netlist (the compressor or the chip) is inverted in a scratch
+# copy, and the testbench must then report an error.
 if [ "$plant" = --plant ]; then
   python3 "$root/tb/netlist/plant_lut.py" "${netlists[0]}" "$out/planted.v"
   netlists[0]="$out/planted.v"

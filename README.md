@@ -48,7 +48,7 @@ Outside CI:
 | `make equiv` | equivalence proof of the gated-clock step on one compressor |
 | `make top-slot`, `make top-directed` | full-slot and directed top-level cases, `top-directed` at chip and FPGA level |
 | `make trace-full` | trace unit captures of the whole 256-Mbit ring, with every word read back |
-| `make netlist-smoke`, `make netlist-plant` | `short` on the mapped netlist of the whole chip, and the engine netlist run with one LUT bit flipped |
+| `make netlist-smoke`, `make netlist-plant` | `short` on the mapped netlist of the whole chip, and the engine netlist run with one parity LUT inverted |
 | `make coverage` | line coverage of the chip RTL over every top-level case (`build/coverage/summary.txt`) |
 
 ## Documents
