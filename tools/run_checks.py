@@ -4,6 +4,7 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import shutil
 import subprocess
 import sys
 import time
@@ -45,7 +46,16 @@ CHECKS = {
     "mutants": f"{PY} -m pytest -q tests/mutations && {PY} tools/mutate.py run",
 }
 CHECKS.update({f"top-{name}": f"tb/top/run.sh {name}" for name in DIRECTED})
+
 CHECKS.update({f"top-{name}-fpga": f"tb/top/run.sh {name} verilator fpga" for name in DIRECTED_FPGA})
+
+# The top-level cases of one level share one Verilator build, which a check of its own
+# starts early. A case that comes first waits for it under the build's lock.
+SHARED = {"top-build-chip": "chip", "top-build-fpga": "fpga"}
+CHECKS.update({name: f"TB_BUILD_ONLY=1 TB_TAG=-build tb/top/run.sh short verilator {level}" for name, level in SHARED.items()})
+for name in list(CHECKS):
+    if name.startswith("top-"):
+        CHECKS[name] = "TB_SHARED=1 " + CHECKS[name]
 
 
 def known_misses():
@@ -85,8 +95,12 @@ def main():
         print(f"known misses name checks that do not exist: {unknown}")
         return 1
     names = args.only or list(CHECKS)
-    # Longest first, so the synthesis does not start last.
-    order = sorted(names, key=lambda n: (n != "synth-pack", n != "mutants", n))
+    # Longest first, so the synthesis does not start last, then the shared top-level
+    # builds, and the top-level cases last, since they wait for those builds.
+    order = sorted(names, key=lambda n: (n != "synth-pack", n not in SHARED, n != "mutants",
+                                         n.startswith("top-"), n))
+    for level in SHARED.values():
+        shutil.rmtree(ROOT / "build" / "tb" / f"shared-{level}", ignore_errors=True)
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

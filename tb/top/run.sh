@@ -57,12 +57,28 @@ elif [ "$simulator" = iverilog ]; then
     2>&1 | tee "$out/compile.log"
   run=(vvp -n "$out/tb_top.vvp")
 else
-  # shellcheck disable=SC2086
-  verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    --top-module tb_top +define+FHC_SRAM_COLLISION_CHECK "${defines[@]/#/+define+}" ${VERILATOR_EXTRA:-} \
-    --Mdir "$out/obj" -I"$root/rtl/common" -I"$tb" "${rtl[@]}" "${sources[@]}" > "$out/compile.log" 2>&1 \
-    || { tail -40 "$out/compile.log"; echo "top $name: compile failed" >&2; exit 1; }
-  run=("$out/obj/Vtb_top")
+  # TB_SHARED makes the cases of one level share one build, made by the first case to take
+  # the lock. The caller must remove build/tb/shared-* when the sources change.
+  build="$out"
+  if [ -n "${TB_SHARED:-}" ]; then
+    build="$root/build/tb/shared-$level"
+    mkdir -p "$build"
+    exec 9> "$build.lock"
+    flock 9
+  fi
+  if [ -z "${TB_SHARED:-}" ] || [ ! -x "$build/obj/Vtb_top" ]; then
+    # shellcheck disable=SC2086
+    verilator --binary --timing -j 0 -O2 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+      --top-module tb_top +define+FHC_SRAM_COLLISION_CHECK "${defines[@]/#/+define+}" ${VERILATOR_EXTRA:-} \
+      --Mdir "$build/obj" -I"$root/rtl/common" -I"$tb" "${rtl[@]}" "${sources[@]}" > "$build/compile.log" 2>&1 \
+      || { tail -40 "$build/compile.log"; rm -rf "$build/obj"; echo "top $name: compile failed" >&2; exit 1; }
+  fi
+  [ -n "${TB_SHARED:-}" ] && exec 9>&-
+  run=("$build/obj/Vtb_top")
+fi
+if [ -n "${TB_BUILD_ONLY:-}" ]; then
+  echo "top $level build: done"
+  exit 0
 fi
 
 # Run
