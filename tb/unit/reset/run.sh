@@ -36,6 +36,7 @@ fi
 
 # UNKNOWN SRAM, ZERO FILL, ONE FILL
 # The three runs go side by side.
+rm -f "$build"/trace_*.txt "$build"/exit_*
 for fill in x 0 1; do
   plusargs="+cycles=$cycles +trace=$build/trace_$fill.txt +vectors=$build/vectors $traffic"
   [ "$fill" = x ] || plusargs="$plusargs +sram_fill=$fill"
