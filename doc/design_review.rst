@@ -216,7 +216,7 @@ it names another run.
      - medium
      - The PHY is strapped to 1000BASE-T full duplex only, with its RGMII delay mode stated.
      - none, a board requirement
-     - open
+     - stated in the specification (management port), not testable in simulation
    * - R3-11
      - Resets during a request left open whether it is answered, and an sdram reset mid-read had no status.
      - medium
