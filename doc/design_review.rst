@@ -8,7 +8,7 @@ the fix taken in the specification (or the reason for none) and the test or run 
 covers it. Rows R2 come from a second review of the plan, rows R3 from a review of the
 management port and trace capture sections before their RTL, and rows DF, L and V from
 faults that directed cases found in the design. The status column says what
-the named test showed in ``bash .ci/run`` on a clean clone of commit ``1a7a135``, unless
+the named test showed in ``bash .ci/run`` on a clean clone of commit ``5442031``, unless
 it names another run.
 
 .. list-table::
@@ -29,7 +29,7 @@ it names another run.
        window slots.
      - ``tb/top`` launch-schedule check over the short case and a full slot
        (``make top-slot``), both ratios
-     - passes in ``short``, ``step`` and the full slot (every frame start 256 cycles after the previous, within 2 cycles; ``runs/top/top_slot_20261220_871dae0.md``)
+     - passes in ``short``, ``step`` and the full slot (every frame start 256 cycles after the previous within 2 cycles, less the change of start delay of row L-3 since ``e5f54ee``; ``runs/top/top_slot_20261220_871dae0.md``)
    * - DR-2
      - A silence-to-full-scale step at a symbol start trips the cap with k near 13, and
        the remaining zero residuals still cost k+1 bits each, overrunning the frame.
@@ -136,7 +136,7 @@ it names another run.
      - Maximum minus minimum latency per direction must be at most 128 cycles over a run,
        read from the minimum and maximum registers.
      - ``tb/top`` latency check
-     - passes (``short``, spread at the pins 1.4 cycles uplink and 1.5 downlink)
+     - passes (``short``, spread at the pins 1.3 cycles uplink and 1.6 downlink)
    * - R3-1
      - A capture that ends with fewer than 8 words queued never writes them, and they become the first words of the next capture, shifting its addresses.
      - high

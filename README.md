@@ -66,7 +66,7 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `@CI_COMMIT@` with an empty HOME: @CI_RESULT@. The place and
+on a clean clone of commit `5442031` with an empty HOME: 51 checks passed and none failed, in 13 minutes 45 seconds, with two place and route runs on the same machine. The commits after it add run records and documents only. The place and
 route figures of the whole design with the management and trace units come from
 @PNR_TEXT@.
 
@@ -93,7 +93,7 @@ route figures of the whole design with the management and trace units come from
 Each item says why it is open.
 
 1. **Logic size against the estimate.** With the register bus connected, the management
-   and trace units built and the counters in LUT RAM, the design packs into @COMB@ logic
+   and trace units built and the counters in LUT RAM, the design packs into 67,892 logic
    cells of 83,640 against the requirements' estimate of 52,400 LUTs. Per unit the
    compressor and decompressor are 12 % and 23 % above their estimates
    (`runs/ooc/ooc_20261220_e1c312d.md`), the framer and deframer together about 4.3 times
