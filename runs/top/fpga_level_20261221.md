@@ -2,7 +2,7 @@
 
 Every directed case, `short` and the two management port cases were run with
 `tb/top/run.sh <case> verilator fpga` and `tb/top/run.sh <case> verilator chip` on the
-tree of commit `120c297` (Verilator 5.046), one build per level serving every case
+tree of commit `0b2fa16` (Verilator 5.046), one build per level serving every case
 (`TB_BINARY`). At FPGA level the bench drives the pins of `fhc_fpga_top`: every register
 access is a request frame through the RGMII pins and its response, the SDRAM model sits
 behind the pin plan's I/O and board delays with its setup, hold and read-data timing
@@ -43,7 +43,7 @@ runs (load average about 25 on 15 cores), so the times are upper figures.
 | mgmt_mac | pass | 33 s | pass | 148 s |
 | mgmt_resets | pass | 38 s | pass | 158 s |
 
-The times are those of the simulation alone, from the run logs. Commit `c2387d7` then
+The times are those of the simulation alone, from the run logs. Commit `0991025` then
 drove the ODDRX1F model's output from one process without changing an edge, and `short`
 was run again at FPGA level from a fresh build on it, as CI runs it: 614 s of build, 137 s
 of simulation and 760 s in all, with the same result and the same latency figures. The

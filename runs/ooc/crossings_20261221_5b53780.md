@@ -14,7 +14,7 @@ python3 flow/ooc.py <unit> --out <build>/ooc_<before|after>
 python3 flow/crossing_check.py <build>/ooc_<...>/<unit>_seed1/report.json
 ```
 
-"Before" is `f7c5983`. "After" is `12ebbea`, which is on top of the register bus
+"Before" is `f7c5983`. "After" is `5b53780`, which is on top of the register bus
 handshake change `e5399b6`.
 
 ## Cause and fix
@@ -57,10 +57,10 @@ the 8 ns bound of `rgmii_rxc`.
 
 The four `response_hold` failures belong to `fhc_handshake`. Before the branch was rebased
 onto `e5399b6`, the trace unit with only the busy fix still showed those four, and on
-`12ebbea` it shows none. The full run's mgmt to core arcs named `trace.capture_busy_*` and
+`5b53780` it shows none. The full run's mgmt to core arcs named `trace.capture_busy_*` and
 `trace.ready_sync.meta_*` are the register bus handshake's held request read through the
 trace access logic (the nets take their names from neighbouring cells), so they were
-also the handshake's. The wrapper runs were made on the management RTL of `45d9610`,
+also the handshake's. The wrapper runs were made on the management RTL of `ad845eb`,
 which the rebase did not change.
 
 Fmax of the same runs (MHz):
@@ -76,7 +76,7 @@ Fmax of the same runs (MHz):
 
 `tb/unit/mgmt/run.sh`, `tb/unit/trace/run.sh` and `tools/lint.sh` passed after each RTL
 change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed before the
-rebase and again on `0d64db8`.
+rebase and again on `24ab505`.
 
 A planted fault that gives slot 1 the length of slot 0 passed every mgmt unit case, because
 the length only decides whether a write is long enough and no case queued a short write in
