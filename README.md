@@ -84,7 +84,7 @@ route figures of the whole design with the management and trace units come from
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit, seeds 1 and 2 | `runs/ooc/ooc_20261220_e1c312d.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/crossings_20261221_5b53780.md` |
+| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/crossings_20261221_5b53780.md` |
 | Whole design placed and routed, every clock met | @PNR_STATE@ | @PNR_FILES@ |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
@@ -94,13 +94,13 @@ Each item says why it is open.
 
 1. **Logic size against the estimate.** With the register bus connected, the management
    and trace units built and the counters in LUT RAM, the design packs into 67,892 logic
-   cells of 83,640 against the requirements' estimate of 52,400 LUTs. Per unit the
-   compressor and decompressor are 12 % and 23 % above their estimates
-   (`runs/ooc/ooc_20261220_e1c312d.md`), the framer and deframer together about 4.3 times
-   theirs (the CRC-32, the ring copy and the byte aligner must each finish a 12-byte entry
-   per cycle) and the radio TX bridge 1.9 times (its packer). The management unit (2,370
-   cells, 3 EBR) and the trace unit (3,111 cells, 2 EBR) are within theirs. The register
-   block, which the FPGA top trimmed while it tied the bus off, takes 3,270 cells. At this
+   cells of 83,640 against the requirements' estimate of 52,400 LUTs. Per unit
+   (`runs/ooc/ooc_20261221_5ae74fa.md`) the compressor and decompressor are 18 % and 27 %
+   above their estimates, the framer and deframer together 4.6 times theirs (the CRC-32,
+   the ring copy and the byte aligner must each finish a 12-byte entry per cycle) and the
+   radio TX bridge 1.9 times (its packer). The management unit (2,376 cells, 3 EBR) and
+   the trace unit (3,057 cells, 2 EBR) are within theirs. The register block, which the
+   FPGA top trimmed while it tied the bus off, takes 3,270 cells. At this
    fill the router needs about two hours on a loaded machine (@PNR_ROUTE@).
 2. **RGMII receive budget (DR-4).** At FPGA level the top-level bench reaches every
    register through the RGMII pins, with RXD and RX_CTL centred on RXC as an RGMII-ID PHY
