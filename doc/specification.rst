@@ -1503,9 +1503,10 @@ description states, on the core side of each crossing.
   synchronizer takes its extra cycle.
 * Fronthaul RX FIFO, at most 3 entries, margin 13. The deframer takes each entry two
   cycles after its pointer crosses and one per cycle after that. In frame data the link
-  half closes an entry every four words, and a short entry closed by the word that opens
-  the next can bring two entries across in one core cycle, so three are counted at once.
-  Only frame data with two idle-looking words in every three words would go beyond this.
+  half closes an entry at counter position 3 or at the last word of a frame, and a short
+  entry closed by the word that opens the next can bring two entries across in one core
+  cycle, so three are counted at once. Frame content does not change where entries close,
+  because frame words are counted from the start word whatever they hold.
 * Fronthaul TX FIFO, at most 16 entries. The framer writes up to one entry per cycle
   against the 0.76 that the link drains, so the FIFO can fill, and ``fh_tx_ready`` then
   holds the framer, whose output queue takes the stall. A full FIFO loses nothing here.
