@@ -6,7 +6,9 @@ uplink IQ from the radio links into Ethernet frames on the fronthaul link, and e
 decompressor engines turn downlink frames back into basic frames for the radio board.
 Each engine serves eight antenna-carriers with a six-tap sign-LMS predictor, a
 near-lossless quantizer steered by a rate controller toward ratio 2 or 4, and
-Golomb-Rice coding.
+Golomb-Rice coding. A gigabit management port (RGMII MAC with a register access protocol
+and an MDIO master) reaches every register, and a trace unit captures one probe of 32 bits
+per core cycle into a 256-Mbit SDR SDRAM for readout over that port.
 
 The chip RTL (`rtl/`, SystemVerilog, no FPGA primitive) is written as it will tape out.
 The FPGA top (`rtl/fpga/`) adds PLLs, edge clocks, DDR gearing, input delays and LVDS
