@@ -577,7 +577,9 @@ another run.
        the ``short`` case. The whole chip as one netlist runs under ``make netlist-smoke``
        because it is too slow for CI. The engine proof stays listed as undecided.
      - CI check ``netlist-engines``, ``make netlist-plant`` (one parity LUT inverted)
-     - passes (``short`` bit-exact on the netlists of engine 0)
+     - passes (``short`` bit-exact on the netlists of engine 0). ``make netlist-plant``
+       fails as it must at the first frame (2,153 bytes against 2,128), once the whole
+       parity LUT is inverted: the single flipped entry used before was never reached
    * - VG-2
      - The four-state reset run covered 4,000 idle cycles, so an unknown value that
        appears only once traffic flows went unseen.
