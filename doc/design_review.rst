@@ -577,7 +577,8 @@ another run.
        the ``short`` case. The whole chip as one netlist runs under ``make netlist-smoke``
        because it is too slow for CI. The engine proof stays listed as undecided.
      - CI check ``netlist-engines``, ``make netlist-plant`` (one parity LUT inverted)
-     - passes (``short`` bit-exact on the netlists of engine 0). ``make netlist-plant``
+     - passes (``short`` bit-exact on the netlists of engine 0, and on the whole chip's
+       netlist under ``make netlist-smoke`` at ``67cb9be``). ``make netlist-plant``
        fails as it must at the first frame (2,153 bytes against 2,128), once the whole
        parity LUT is inverted: the single flipped entry used before was never reached
    * - VG-2

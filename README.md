@@ -115,7 +115,9 @@ Each item says why it is open.
    ABC `dsec` (no result in 900 s) and `equiv_simple` with `equiv_induct` (no result in
    1,800 s) gave no decision before the logic cuts, and `flow/equiv_gated_clock.py` on the
    smaller compressor gave none in 1,500 s. The netlist smoke test in CI runs `short` on
-   the mapped netlists of one compressor and one decompressor instead. @NETLIST_CHIP@
+   the mapped netlists of one compressor and one decompressor instead.
+   `make netlist-smoke` runs `short` bit-exact on the mapped netlist of the whole chip
+   (commit `67cb9be`, 38 minutes with its synthesis).
 4. **Four-state reset run needs Icarus 13.** `reset-x` needs Icarus 13, because Icarus 12
    (`/usr/bin/iverilog`) cannot compile the CRC functions, so the run fails unless Icarus
    13 comes first on PATH.
