@@ -68,9 +68,11 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `5442031` with an empty HOME: 51 checks passed and none failed, in 13 minutes 45 seconds, with two place and route runs on the same machine. The commits after it add run records and documents only. The place and
-route figures of the whole design with the management and trace units come from
-@PNR_TEXT@.
+on a clean clone of commit `5442031` with an empty HOME: 51 checks passed and none
+failed, in 13 minutes 45 seconds, with two place and route runs on the same machine. The
+commits after it add run records and documents only. The place and route figures of the
+whole design with the management and trace units come from commit `d640078`, whose RTL,
+constraints and flow are those of `5442031`.
 
 | Target | State | Evidence |
 | --- | --- | --- |
@@ -87,7 +89,7 @@ route figures of the whole design with the management and trace units come from
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
 | Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/crossings_20261221_5b53780.md` |
-| Whole design placed and routed, every clock met | @PNR_STATE@ | @PNR_FILES@ |
+| Whole design placed and routed, every clock met | not met on the committed seed: at `d640078` seed 2 meets every clock (core 61.83 MHz against 49.15, sdram 102.87 against 98.31, eth_tx 129.75 and RXC 198.69 against 125, links 181.03 to 212.27 against 150.01, mgmt 110.57 against 62.50), with no hold violation and a clean crossing check on 18 clock pairs; seed 1 meets every clock but core, which reaches 47.89 MHz (known issue 2); 67,892 of 83,640 logic cells (81 %) | `runs/pnr/pnr_20261221_d640078.md`, `runs/pnr/pnr_20261221_9da2c19.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
 ## Known issues
@@ -103,13 +105,18 @@ Each item says why it is open.
    radio TX bridge 1.9 times (its packer). The management unit (2,376 cells, 3 EBR) and
    the trace unit (3,057 cells, 2 EBR) are within theirs. The register block, which the
    FPGA top trimmed while it tied the bus off, takes 3,270 cells. At this
-   fill the router needs about two hours on a loaded machine (@PNR_ROUTE@).
-2. **RGMII receive budget (DR-4).** At FPGA level the top-level bench reaches every
+   fill the router needs about two hours on a loaded machine (`runs/pnr/pnr_20261221_d640078.md`).
+2. **Core clock on the committed seed.** Seed 1 of `d640078` misses clk_core by 0.54 ns
+   (47.89 MHz against 49.15) on the register read path, from the request copied into core
+   through the address decode, the counter RAM and the pending-sum adder to the response
+   flop, with 16 of its 21 ns in routing across the die. Seed 2 meets every clock. The
+   fix, a second cycle for the register read, is not yet made or routed.
+3. **RGMII receive budget (DR-4).** At FPGA level the top-level bench reaches every
    register through the RGMII pins, with RXD and RX_CTL centred on RXC as an RGMII-ID PHY
    sends them. The bench gives RXC no clock-network insertion delay, and nextpnr does not
    report the I/O cell delays, so the receive budget stays open until a routed run gives
    that delay.
-3. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
+4. **Gated-clock step proof on an engine is undecided.** The step is proved equivalent on
    a test block in CI, and a planted fault fails the proof. On a compressor, k-induction
    with Yices (the induction step fails at depth 6), ABC PDR (undecided after 2,900 s),
    ABC `dsec` (no result in 900 s) and `equiv_simple` with `equiv_induct` (no result in
@@ -118,48 +125,48 @@ Each item says why it is open.
    the mapped netlists of one compressor and one decompressor instead.
    `make netlist-smoke` runs `short` bit-exact on the mapped netlist of the whole chip
    (commit `67cb9be`, 38 minutes with its synthesis).
-4. **Four-state reset run needs Icarus 13.** `reset-x` needs Icarus 13, because Icarus 12
+5. **Four-state reset run needs Icarus 13.** `reset-x` needs Icarus 13, because Icarus 12
    (`/usr/bin/iverilog`) cannot compile the CRC functions, so the run fails unless Icarus
    13 comes first on PATH.
-5. **Uplink latency at small `LAUNCH_OFFSET`.** The register clamps writes to 3 to 200.
+6. **Uplink latency at small `LAUNCH_OFFSET`.** The register clamps writes to 3 to 200.
    Below about 26 cycles the header waits for the copy of engine 0 and the TX link half
    for its start level, so at 3 the uplink latency is 457 cycles at the pins instead of
    the 435 that the offset alone would give. `UL_LATENCY_LAST` follows the pins (457 in
    `registers`). The default of 32 is not affected.
-6. **Latency registers at the FPGA pins.** The registers measure at the chip's link-word
+7. **Latency registers at the FPGA pins.** The registers measure at the chip's link-word
    ports with the crossing delays of the chip's bridges. The FPGA's DDR gearing adds up to
    1.6 cycles at the pins, so the bench allows 4 cycles between register and pins at FPGA
    level against 2 at chip level (`runs/top/fpga_level_20261221.md`). The gearing delay is
    measured, not derived in the specification.
-7. **Slot owner rule outside the deframer model.** The deframer model (`formal/deframer.m`)
+8. **Slot owner rule outside the deframer model.** The deframer model (`formal/deframer.m`)
    takes a frame's header, writes and verdict as one step, so it never overlaps one
    frame's verdict with the next frame's header. The rule that a commit sets its slot's tag
    only while its frame is the last one whose header cleared the slot is therefore checked
    in simulation only (`dup_bad_fcs`), and no pipeline model of the deframer was written.
-8. **Fronthaul RX after a cut in the peer's transmitter.** A frame that the peer's
+9. **Fronthaul RX after a cut in the peer's transmitter.** A frame that the peer's
    transmitter cuts, by its own reset, is completed from the training idles that follow,
    up to the length in its start word. A long frame cut early can run past the 256
    training words and take the next start word with it, so one more frame is lost, and
    the link recovers at the next idle gap or after 4,096 words without a position-0 idle.
    The chip's clock-loss reset clears the RX state, so `fh_rx_cut` does not show this,
    and no case resets the peer's transmitter alone.
-9. **Radio RX drop after the read of its BF.** A BF that the radio RX bridge drops is read
+10. **Radio RX drop after the read of its BF.** A BF that the radio RX bridge drops is read
    as a discard BF when the drop arrives before the uplink reads the BF. An overflow at the
    last entry of a BF could flag the drop after the read has started, so that BF would be
    compressed from partial samples and only its symbol damaged. A sweep of link speeds 6 %
    to 25 % fast never produced it (`runs/top/radio_rx_overflow_20261221.md`).
-10. **Trace capture after a core reset.** A core reset leaves the SDRAM controller
+11. **Trace capture after a core reset.** A core reset leaves the SDRAM controller
     running. A last burst still pending there can report its write after the reset ends,
     and a capture that has already handed over its own last word would then end early. No
     case reaches it.
-11. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
+12. **Link start-up.** The input delays are fixed at 33 taps and not trained, and the edge
     clocks and dividers are not synchronized at start-up, so lane word phase relies on
     the chip's deskew. Nothing was run on hardware.
-12. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
+13. **Place and route.** The edge floorplan (`flow/floorplan.py`) stalled nextpnr's
     legaliser at 93 % fill and is left out. Hold was checked only by nextpnr's own
     analysis, and the timing budgets of the external interfaces are checked in simulation
     only, with assumed I/O figures (`doc/pin_plan.rst`).
-13. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
+14. **Bench limits.** A BF muted part way through is checked bit by bit (every bit the
     expected bit or zero), not sample by sample. At FPGA level a register access is a
     request frame and takes about one BF, so `radio_rx_errors` and `radio_rx_overflow`,
     which need a read within a BF of an event, fail there and run at chip level in CI.
@@ -170,6 +177,6 @@ Each item says why it is open.
     history, so it needs a full clone. The side-by-side benches that showed each unit cut
     for size equal to its earlier version were not kept, and that claim rests on the
     top-level cases, the unit benches and the routed runs.
-14. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
+15. **Requirements arithmetic.** The requirements list 56 SDRAM pins. A 256-Mbit x32 SDR
     SDRAM has 12 address lines, which gives exactly 56 (12 + 2 + 32 + 4 + 6). The pin plan
     keeps 56 and records this in `doc/pin_plan.rst`.
