@@ -188,7 +188,8 @@ it names another run.
      - medium
      - Listed with kind and bound, and the SDRAM controller alone decides the trace read status.
      - crossing check of the routed run
-     - open
+     - passes (``runs/pnr/pnr_20261221_d640078.md``: 18 clock pairs, 0 failures on both
+       seeds, after the fixes that the first routed run's 1,642 findings led to)
    * - R3-8
      - Three 1,518-byte frames exceed the 4,096-byte queue, so a third frame overwrites the one in service.
      - medium
