@@ -55,13 +55,13 @@ the 8 ns bound of `rgmii_rxc`.
 | `mgmt_reset_wrap` | `f7c5983` | 26 | 4 (reset names) |
 | `mgmt_reset_wrap` | new | 22 | 0 |
 
-The four `response_hold` failures belong to `fhc_handshake`. Before the branch was rebased
-onto `e5399b6`, the trace unit with only the busy fix still showed those four, and on
+The four `response_hold` failures belong to `fhc_handshake`. Without the handshake change
+`e5399b6`, the trace unit with only the busy fix still showed those four, and on
 `5b53780` it shows none. The full run's mgmt to core arcs named `trace.capture_busy_*` and
 `trace.ready_sync.meta_*` are the register bus handshake's held request read through the
 trace access logic (the nets take their names from neighbouring cells), so they were
 also the handshake's. The wrapper runs were made on the management RTL of `ad845eb`,
-which the rebase did not change.
+which `e5399b6` did not change.
 
 Fmax of the same runs (MHz):
 
@@ -75,8 +75,8 @@ Fmax of the same runs (MHz):
 | `fhc_trace` | mgmt | 83 | 135.8 | 136.9 |
 
 `tb/unit/mgmt/run.sh`, `tb/unit/trace/run.sh` and `tools/lint.sh` passed after each RTL
-change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed before the
-rebase and again on `24ab505`.
+change, and `tb/top/run.sh short` and `tb/top/run.sh trace_probes` passed without the
+handshake change and again on `24ab505`.
 
 A planted fault that gives slot 1 the length of slot 0 passed every mgmt unit case, because
 the length only decides whether a write is long enough and no case queued a short write in
