@@ -112,8 +112,8 @@ since reset, sampled every cycle of its domain, and any write restarts it from t
 that cycle.
 
 Bits outside a register's fields read as zero and ignore writes, except that
-``LAUNCH_OFFSET`` clamps the whole 32-bit value written. The write-only registers
-(``LATENCY_CLEAR``, ``MDIO_COMMAND``) read as zero.
+``LAUNCH_OFFSET`` and ``PLAYOUT_OFFSET`` clamp the whole 32-bit value written. The
+write-only registers (``LATENCY_CLEAR``, ``MDIO_COMMAND``) read as zero.
 
 Each FIFO fill is counted in the core domain, as the core half's own pointer less the
 other half's pointer after its two-flop synchronizer. This is the count behind the FIFO's
