@@ -126,6 +126,7 @@ module fhc_chip_top
   logic [15:0]  ul_bf_number;
   logic         ul_bf_symbol_start, ul_bf_slot_start, ul_link_up, ul_bf_drop;
   logic         radio_rx_clock_lost;
+  logic         ul_acquired;
   logic         rrx_overflow, rrx_error_word, rrx_align_error, rrx_lost_clock, rrx_bf_drop;
   logic [19:0]  fifo_level;         // radio RX, radio TX, fronthaul RX, fronthaul TX
 
@@ -135,6 +136,7 @@ module fhc_chip_top
     .radio_rx_word     (radio_rx_word),
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
+    .ul_acquired       (ul_acquired),
     .ul_marker         (ul_marker),
     .ul_beat_valid     (ul_beat_valid),
     .ul_beat_first     (ul_beat_first),
@@ -163,7 +165,7 @@ module fhc_chip_top
   logic [6:0]  read_cycle;
   logic [15:0] read_bf_number;
   logic        read_symbol_start, read_slot_start, read_discard;
-  logic        ul_acquired, ul_slip;
+  logic        ul_slip;
   logic        ul_write_hold;
   logic        frame_sent;
   logic [15:0] frame_sent_bf_number;

@@ -16,6 +16,7 @@ module fhc_radio_rx_bridge
 
   input  logic            clk_core,
   input  logic            rst_core_n,
+  input  logic            ul_acquired,
   output logic            ul_marker,
   output logic            ul_beat_valid,
   output logic            ul_beat_first,
@@ -136,6 +137,7 @@ module fhc_radio_rx_bridge
     .clk(clk_core), .rst_n(rst_core_n),
     .fifo_valid(read_valid), .fifo_data(read_data), .fifo_read(read_enable),
     .fifo_held(read_held), .link_aligned(aligned_sync), .clock_lost(clock_lost),
+    .fifo_level(read_level), .ul_acquired(ul_acquired),
     .beat_row(beat_row), .beat_row_data(beat_row_data),
     .ul_marker(ul_marker), .ul_beat_valid(ul_beat_valid), .ul_beat_first(ul_beat_first),
     .ul_beat_data(ul_beat_data), .ul_bf_number(ul_bf_number),

@@ -3,6 +3,8 @@
 // Reset: rst_n clears the BF in progress, the marker fields and the pending counts. A BF
 // in progress when the FIFO becomes held, or cut short by an abort, marker or error entry,
 // is dropped and counted on count_bf_drop, and ul_bf_drop flags it if its first beat left.
+// While the uplink is not acquired, a BF whose marker is read with a backlog behind it is
+// dropped and counted in the same way.
 module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
@@ -19,6 +21,8 @@ module fhc_radio_rx_core
   input  logic             fifo_held,
   input  logic             link_aligned,
   input  logic             clock_lost,
+  input  logic [5:0]       fifo_level,
+  input  logic             ul_acquired,
 
   output logic [3:0]       beat_row,
   input  logic [4*BEAT-1:0] beat_row_data,  // rows beat_row + 16b of banks b = 0 to 3
@@ -71,8 +75,9 @@ module fhc_radio_rx_core
   logic [5:0]            next_row;          // beat RAM row of beat 0 of the next BF
   logic [5:0]            bf_row;
   logic [5:0]            overflow_pending;
-  logic [1:0]            drop_pending;
+  logic [2:0]            drop_pending;
   logic [7:0]            error_pending;
+  logic                  backlog;
 
   // BEAT EXTRACTION
   logic                    beat_fire;
@@ -96,14 +101,29 @@ module fhc_radio_rx_core
   assign shift         = bf_done ? 2'd2 : retire ? 2'd1 : 2'd0;
   assign valid_shifted = slot_valid >> shift;
 
+  // BACKLOG
+  // A BF that starts its beats behind entries already queued keeps that lag for good,
+  // because BFs arrive and leave at the same rate. Until the uplink acquires, such a BF
+  // is skipped, which drains the FIFO at one entry per cycle, so that the BF that acquires
+  // starts within about two cycles of its arrival. BFs on time see one or two entries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      backlog <= 1'b0;
+    else
+      backlog <= !ul_acquired && fifo_level > 6'd3;
+  end
+
   // HEAD OF FIFO
   logic control_entry;
   logic take_payload;
   logic cut;
+  logic backlog_skip;
 
   assign control_entry = entry_abort || entry_kind != KIND_PAYLOAD;
   assign take_payload  = fifo_valid && !fifo_held && !control_entry && loading
                       && !(&valid_shifted);
+
+  assign backlog_skip = fifo_read && !take_payload && entry_kind == KIND_MARKER && marker_good && backlog;
 
   always_comb begin
     fifo_read   = 1'b0;
@@ -204,7 +224,7 @@ module fhc_radio_rx_core
           skipping <= 1'b0;
         if (entry_kind == KIND_MARKER) begin
           entries_left <= 7'(ENTRIES_PER_BF);
-          if (marker_good) begin
+          if (marker_good && !backlog) begin
             ul_marker   <= 1'b1;
             next_number <= marker_number;
             next_row    <= marker_row;
@@ -212,7 +232,7 @@ module fhc_radio_rx_core
             loading     <= 1'b1;
             queued      = queued + 1'b1;
           end else begin
-            error_single = 1'b1;
+            error_single = !marker_good;
             skipping     <= 1'b1;
           end
         end else if (entry_kind != KIND_ERROR && !entry_abort) begin
@@ -242,8 +262,8 @@ module fhc_radio_rx_core
         overflow_pending <= overflow_pending - 1'b1;
       count_overflow <= overflow_pending != 0;
 
-      if (cut)
-        drop_pending <= drop_pending + bf_queued - 2'(drop_pending != 0);
+      if (cut || backlog_skip)
+        drop_pending <= drop_pending + 3'(cut ? bf_queued : 2'd0) + 3'(backlog_skip) - 3'(drop_pending != 0);
       else if (drop_pending != 0)
         drop_pending <= drop_pending - 1'b1;
       count_bf_drop <= drop_pending != 0;

@@ -83,7 +83,7 @@ module tb_radio_link;
 
   fhc_radio_rx_bridge rx (
     .clk_radio_rx(clk_rx_link), .rst_radio_rx_n(rst_rx_link_n), .radio_rx_word(radio_rx_word),
-    .clk_core(clk_rx_core), .rst_core_n(rst_rx_core_n),
+    .clk_core(clk_rx_core), .rst_core_n(rst_rx_core_n), .ul_acquired(1'b1),
     .ul_marker(ul_marker), .ul_beat_valid(ul_beat_valid), .ul_beat_first(ul_beat_first),
     .ul_beat_data(ul_beat_data), .ul_bf_number(ul_bf_number),
     .ul_bf_symbol_start(ul_bf_symbol_start), .ul_bf_slot_start(ul_bf_slot_start),
