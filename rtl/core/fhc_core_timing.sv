@@ -154,10 +154,16 @@ module fhc_core_timing
   logic ul_acquire;
   logic ul_boundary;
   logic ul_take_launch;
+  logic ul_resume;
   assign ul_launch = ul_pending && ul_timer == 8'd0;
   assign ul_acquire = ul_link_up && !ul_acquired && write_start && !write_hazard;
   assign ul_boundary = ul_running && read_cycle == 7'd127;
   assign ul_take_launch = ul_launch && !ul_pending_bf[0] && (!ul_running || (ul_boundary && read_bf_number[0]));
+
+  // While the schedule waits, read_cycle and read_bf_number run on in the old phase
+  // without reads. A launch given up by a lost link then resumes there at the next even
+  // BF, so the frame schedule keeps its phase.
+  assign ul_resume = !ul_running && !ul_pending && read_cycle == 7'd127 && read_bf_number[0];
 
   logic [15:0] ul_start_bf;
   logic [10:0] ul_start_offset;
@@ -238,7 +244,7 @@ module fhc_core_timing
       end
 
       // read schedule
-      if (ul_take_launch || (ul_boundary && (!read_bf_number[0] || !ul_pending))) begin
+      if (ul_take_launch || ul_resume || (ul_boundary && (!read_bf_number[0] || !ul_pending))) begin
         logic discard;
         ul_running <= 1'b1;
         if (ul_take_launch && !ul_acquire)
@@ -252,9 +258,12 @@ module fhc_core_timing
         ul_drop_due <= 1'b0;
         if (!discard)
           ul_started <= 1'b1;
-      end else if (ul_boundary) begin
+      end else if (ul_boundary || (!ul_running && read_cycle == 7'd127)) begin
         ul_running <= 1'b0;
-      end else if (ul_running) begin
+        read_cycle <= '0;
+        read_bf_number <= next_bf(read_bf_number);
+        ul_offset <= next_offset(ul_offset);
+      end else begin
         read_cycle <= read_cycle + 7'd1;
       end
 
