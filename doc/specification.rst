@@ -511,6 +511,18 @@ FIFO full, the BF is dropped as an overflow, and the BF after it starts writing 
 counts a slip if it starts more than 8 cycles early, and its writes are held off while
 they would overwrite the BF being read in its half (see Sample buffer).
 
+A BF that starts writing behind entries already queued in the FIFO keeps that lag, and so
+does every BF after it, because BFs arrive and leave the FIFO at the same rate. The lag
+would shift the acquired phase, leave less room for an early BF and be left out of
+``UL_LATENCY``. It builds up after an overflow, while the link still sends the BFs that
+were due back to back. Until the uplink is acquired again, the core half therefore drops
+every BF whose marker it reads with more than three entries in the FIFO. It skips that
+BF's entries at one per cycle, faster than they arrive, and counts it in
+``RADIO_RX_BF_DROP``. A BF on time finds one or two entries there, so the BF that acquires
+starts writing within about two cycles of its arrival, with the FIFO fill of a BF on time.
+A BF dropped this way would not have been compressed, because the engines send discard BFs
+until the uplink is acquired and the next symbol start has come.
+
 The read schedule changes to a new phase only between windows. From an acquisition until
 the new phase starts, the schedule runs on in the old phase with discard BFs and waits
 after an odd BF. At an acquisition that comes while a window is being read, the window's
@@ -520,7 +532,9 @@ waiting by its read start. Otherwise the start moves on by one BF at a time, wit
 next BF number, until both hold. A new phase ahead of the old one skips at least one
 window this way, even when it is ahead by a single cycle. No frame is sent for a skipped
 window, the sequence numbers stay consecutive, and the receiver counts it as a missing
-window.
+window. The schedule keeps counting the old phase while it waits. If the radio RX link
+goes down before the new phase starts, the start is given up and the schedule runs on in
+the old phase from its next even BF, so the frame schedule never stops.
 
 A BF that the bridge drops after its first beat is read as a discard BF
 (``eng_in_discard`` set), and every later BF is read as one up to the next symbol start,

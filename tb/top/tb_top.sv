@@ -167,6 +167,7 @@ module tb_top;
   // Final counter checks that a scenario changes on purpose
   int      expected_ul_slip = 0;     // -1: not fixed by the scenario
   int      expected_rx_overflow = 0;
+  int      expected_rx_bf_drop = -1;     // the overflow count unless the case gives it
   int      windows_skipped = 0;      // uplink windows that a change of BF phase left without a frame
   int      expected_fh_rx_overflow = 0;
   int      expected_dl_slip = 0;     // -1: not fixed by the scenario
@@ -261,6 +262,7 @@ module tb_top;
     if ($value$plusargs("jump_by=%d", value)) radio.jump_by = value;
     if ($value$plusargs("ul_slips=%d", value)) expected_ul_slip = value;
     if ($value$plusargs("rx_overflows=%d", value)) expected_rx_overflow = value;
+    if ($value$plusargs("rx_bf_drops=%d", value)) expected_rx_bf_drop = value;
     if ($value$plusargs("fast_from_bf=%d", value)) radio.fast_from_bf = value;
     if ($value$plusargs("fast_bf_count=%d", value)) radio.fast_bf_count = value;
     if ($value$plusargs("fast_ppb=%d", value)) radio.fast_ppm = value / 1000.0;
@@ -1301,8 +1303,10 @@ module tb_top;
       if (!peer.tx_sfd_seen[bf_add(radio.first_bfn, b)]) windows_skipped++;
     $display("%0d discard windows held from frame %0d to the symbol start, %0d windows skipped",
              peer.held_frames, peer.hold_from, windows_skipped);
-    // A payload entry that finds the FIFO full drops its BF, so each overflow here is one drop
-    expect_register(REG_RADIO_RX_BF_DROP, expected_rx_overflow, "RADIO_RX_BF_DROP at the symbol start");
+    // A payload entry that finds the FIFO full drops its BF, and a BF queued behind it is
+    // dropped for the backlog before the uplink acquires again
+    expect_register(REG_RADIO_RX_BF_DROP, expected_rx_bf_drop < 0 ? expected_rx_overflow : expected_rx_bf_drop,
+                    "RADIO_RX_BF_DROP at the symbol start");
   endtask
 
   // Radio BFs early in steps that the RX FIFO can hold, about 30 cycles at most. Each early
