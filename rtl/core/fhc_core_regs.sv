@@ -45,7 +45,7 @@ module fhc_core_regs
 
   localparam logic [31:0] ID_VALUE = 32'h46484301;
   localparam int NUM_COUNTERS = 30;
-  localparam int LAUNCH_OFFSET_LOW = 3;
+  localparam int LAUNCH_OFFSET_LOW = 30;
   localparam int LAUNCH_OFFSET_HIGH = 200;
   localparam int PLAYOUT_OFFSET_LOW = 288;
   localparam int PLAYOUT_OFFSET_HIGH = 704;
@@ -88,8 +88,9 @@ module fhc_core_regs
   assign write_strobe = access_valid && access_write;
   assign write_word = {access_address, 2'b00};
 
-  // Outside this range the framer can read a staging word as it is written or lose a
-  // descriptor, so a write beyond a limit stores the limit.
+  // Below this range a frame can run dry on the link while the framer waits for a segment
+  // copy, and above it the framer can lose a descriptor, so a write beyond a limit stores
+  // the limit.
   function automatic logic [7:0] launch_clamp(logic [31:0] value);
     if (value < 32'(LAUNCH_OFFSET_LOW))
       return 8'(LAUNCH_OFFSET_LOW);

@@ -1501,13 +1501,13 @@ module tb_top;
     end
   endtask
 
-  // LAUNCH_OFFSET outside 3 to 200 is stored clamped, and the framer launches at the
+  // LAUNCH_OFFSET outside 30 to 200 is stored clamped, and the framer launches at the
   // stored offset. Each write is checked on two consecutive frames that come from windows
   // closed after it and no longer wait behind a frame launched at a longer offset.
-  // UL_LATENCY_LAST follows the pins at every offset, while the pins follow the offset only
-  // from about 30 cycles, below which the first segment copy and the TX link's start level
-  // hold the SFD back, and the SFD then moves with the link word phase, so frame spacing is
-  // allowed 3 cycles.
+  // UL_LATENCY_LAST follows the pins at every offset. Near the lower limit the copy of a
+  // long first segment and the TX link's start level can hold the SFD back, and the SFD
+  // then moves with the link word phase, so frame spacing is allowed 3 cycles and the pins
+  // are compared with the offset only from 40 cycles.
   task automatic launch_offset_steps(input logic [31:0] written [], input logic [31:0] stored [],
                                      input int settle);
     logic [31:0] value, readback;
@@ -1545,13 +1545,13 @@ module tb_top;
     end
   endtask
 
-  // The writes that store 3 leave the pins within the downlink's SFD window, because the
+  // The writes that store 30 leave the pins within the downlink's SFD window, because the
   // peer loops the frames back. The writes that store 200 would slip the downlink, so
   // they come after the final checks, on the frames of the zero BFs that follow the case.
   task automatic launch_offset_low();
     latency_compare = 0;
     spread_paused = 1;
-    launch_offset_steps('{32'd0, 32'd2, 32'(launch_offset + 40)}, '{32'd3, 32'd3, 32'(launch_offset + 40)}, 7);
+    launch_offset_steps('{32'd0, 32'd29, 32'(launch_offset + 40)}, '{32'd30, 32'd30, 32'(launch_offset + 40)}, 7);
     bus_write(REG_LATENCY_CLEAR, 32'h0);
     n_frames_wait(1);
     spread_paused = 0;
@@ -1648,9 +1648,8 @@ module tb_top;
              peer.mac_transition_frames);
   endtask
 
-  // Discard windows at a small LAUNCH_OFFSET while the radio link is idle, where the sender
-  // catches up with the copy of every one-byte segment. Traffic then runs at the case's
-  // offset.
+  // Discard windows at the stored value of a small LAUNCH_OFFSET write while the radio link
+  // is idle. Traffic then runs at the case's offset.
   task automatic idle_launch_offset_windows();
     logic [31:0] value;
     int seen, discards;

@@ -110,11 +110,16 @@ fi
 
 # FRAMER AGAINST MODEL FRAMES
 # The staging RAM stops the run on a read of the word being written. framer_discard runs
-# at the smallest LAUNCH_OFFSET with discard windows, and slow_link takes one entry in two
-# cycles for 20 windows, so that frames are dropped.
+# at LAUNCH_OFFSET 3 with discard windows, and slow_link takes one entry in two cycles for
+# 20 windows, so that frames are dropped. copy_lead sends long segments after short ones
+# through the TX bridge, with the link 100 ppm fast, at the lowest offset that the register
+# stores, and fails on any underrun.
 vectors="$root/build/core/vectors"
+tx_bridge="rtl/common/fhc_regfile_2clk.sv rtl/link/fhc_link_pkg.sv rtl/common/cdc/fhc_reset_sync.sv
+  rtl/common/cdc/fhc_sync_2ff.sv rtl/common/cdc/fhc_event_sync.sv rtl/common/cdc/fhc_async_fifo.sv
+  rtl/link/fhc_fh_tx_core.sv rtl/link/fhc_fh_tx_link.sv rtl/link/fhc_fh_tx_bridge.sv"
 if compile verilator tb_framer_vectors +define+FHC_SRAM_COLLISION_CHECK $common $core/fhc_framer.sv \
-    tb/unit/core/tb_framer_vectors.sv; then
+    $core/fhc_core_regs.sv $tx_bridge tb/unit/core/tb_framer_vectors.sv; then
   for case in cap_noise ci_lte_r2 loss_ratio_change framer_discard; do
     if python3 model/make_vectors.py --case "tests/cases/model/$case.json" --out "$vectors/$case" \
         >"$build/vectors_$case.log" 2>&1; then
@@ -127,6 +132,13 @@ if compile verilator tb_framer_vectors +define+FHC_SRAM_COLLISION_CHECK $common 
   run tb_framer_vectors tb_framer_vectors_framer_discard_offset3 "+vectors=$vectors/framer_discard" +launch_offset=3
   run tb_framer_vectors tb_framer_vectors_slow_link "+vectors=$vectors/ci_lte_r2" +slow_from=40 +slow_windows=20 \
     +slow_period=2
+  if python3 tb/unit/core/framer_windows.py --case tests/cases/framer/copy_lead.json --out "$vectors/copy_lead" \
+      >"$build/vectors_copy_lead.log" 2>&1; then
+    run tb_framer_vectors tb_framer_vectors_copy_lead "+vectors=$vectors/copy_lead" +paced +lowest_offset
+  else
+    echo "FAIL tb_framer_vectors_copy_lead (vector generation, see $build/vectors_copy_lead.log)"
+    status=1
+  fi
 fi
 
 # DEFRAMER AGAINST MODEL COUNTERS

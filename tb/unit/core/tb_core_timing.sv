@@ -500,8 +500,8 @@ module tb_core_timing;
 
     // LAUNCH_OFFSET RANGE
     begin
-      logic [31:0] written [8] = '{0, 2, 3, 100, 200, 201, 32'h400, 32'hFFFF_FFFF};
-      logic [31:0] stored [8] = '{3, 3, 3, 100, 200, 200, 200, 200};
+      logic [31:0] written [10] = '{0, 3, 29, 30, 31, 100, 200, 201, 32'h400, 32'hFFFF_FFFF};
+      logic [31:0] stored [10] = '{30, 30, 30, 30, 31, 100, 200, 200, 200, 200};
       foreach (written[i]) begin
         register_write(12'h008, written[i]);
         check_register($sformatf("LAUNCH_OFFSET after a write of %0h", written[i]), 12'h008, stored[i]);

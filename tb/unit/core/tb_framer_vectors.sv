@@ -1,10 +1,16 @@
 // Framer against the model's frames, byte for byte, from its segment vectors.
+`timescale 1ps/1ps
 module tb_framer_vectors;
   import fhc_pkg::*;
 
+  // The core runs 50 ppm slow and the fronthaul TX clock 100 ppm fast, so the paced link
+  // drains a little faster than its 100 ppm limit.
+  localparam int CORE_HALF = 10173;
+  localparam int LINK_HALF = 3333;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  always #5 clk = ~clk;
+  always #(CORE_HALF) clk = ~clk;
 
   localparam int MAX_WINDOWS = 4096;
 
@@ -89,10 +95,33 @@ module tb_framer_vectors;
 
   // DUT
   logic        fh_tx_valid, fh_tx_ready, fh_tx_frame_start, fh_tx_frame_end;
+  logic        random_ready;
   logic [2:0]  fh_tx_count;
   logic [95:0] fh_tx_words;
   logic        frame_launched, frame_dropped;
   int          launch_offset = 32;
+
+  // REGISTER BLOCK
+  // With +lowest_offset the framer runs at the value that LAUNCH_OFFSET stores for a write
+  // of 0, so the case follows the register's lower limit.
+  bit          lowest_offset = 0;
+  logic        access_valid = 1'b0;
+  logic [9:0]  register_offset;
+  logic [1:0]  no_counts [30] = '{default: 2'd0};
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  fhc_core_regs registers (
+    .clk, .rst_n,
+    .access_valid, .access_write(1'b1), .access_address(10'h002), .access_wdata(32'd0),
+    .access_done(), .access_rdata(),
+    .ratio_select(), .launch_offset(register_offset), .playout_offset(), .axc_step_offset(),
+    .mac_dst(), .mac_src(),
+    .link_status(5'd0), .radio_rx_clock_lost(1'b0), .fh_rx_clock_lost(1'b0), .alarm(),
+    .ul_latency_valid(1'b0), .ul_latency(32'd0), .dl_latency_valid(1'b0), .dl_latency(32'd0),
+    .win_done(1'b0), .win_length(96'd0), .fifo_level(20'd0), .smooth_fill(64'd0),
+    .count_increment(no_counts)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   fhc_framer framer (
     .clk, .rst_n,
@@ -112,9 +141,49 @@ module tb_framer_vectors;
 
   always @(posedge clk) begin
     if (slow_from >= 0 && window_index > slow_from && window_index <= slow_from + slow_windows)
-      fh_tx_ready <= ($urandom % slow_period) == 0;
+      random_ready <= ($urandom % slow_period) == 0;
     else
-      fh_tx_ready <= ($urandom % 5) != 0;
+      random_ready <= ($urandom % 5) != 0;
+  end
+
+  // PACED LINK
+  // With +paced the TX bridge takes the entries and its link half drains them at the link
+  // rate. A frame whose entries run out on the link is padded and counts an underrun.
+  bit          paced = 0;
+  logic        clk_fh_tx = 1'b0;
+  logic        rst_fh_tx_n = 1'b0;
+  logic        bridge_ready, bridge_drop, bridge_underrun, bridge_sent;
+  logic [23:0] fh_tx_word;
+  int          underruns = 0;
+  int          link_drops = 0;
+  int          link_frames = 0;
+
+  always #(LINK_HALF) clk_fh_tx = ~clk_fh_tx;
+  always @(negedge clk_fh_tx) rst_fh_tx_n <= rst_n;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  fhc_fh_tx_bridge bridge (
+    .clk_core(clk), .rst_core_n(rst_n),
+    .fh_tx_valid(paced && fh_tx_valid), .fh_tx_ready(bridge_ready), .fh_tx_count, .fh_tx_words,
+    .fh_tx_frame_start, .fh_tx_frame_end,
+    .count_drop(bridge_drop), .count_underrun(bridge_underrun), .fifo_level(),
+    .frame_sent(bridge_sent), .frame_sent_bf_number(),
+    .clk_fh_tx, .rst_fh_tx_n, .fh_tx_word
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign fh_tx_ready = paced ? bridge_ready : random_ready;
+
+  always @(posedge clk) begin
+    if (rst_n && bridge_underrun) begin
+      if (underruns < 10)
+        $display("[cycle %0d] underrun on the link, window %0d closed last", cycle, window_index - 1);
+      underruns++;
+    end
+    if (rst_n && bridge_drop)
+      link_drops++;
+    if (rst_n && bridge_sent)
+      link_frames++;
   end
 
   // COMPARE
@@ -196,18 +265,31 @@ module tb_framer_vectors;
     void'($value$plusargs("slow_from=%d", slow_from));
     void'($value$plusargs("slow_windows=%d", slow_windows));
     void'($value$plusargs("slow_period=%d", slow_period));
+    paced = $test$plusargs("paced");
+    lowest_offset = $test$plusargs("lowest_offset");
     load_vectors();
     expected_file = $fopen({vectors, "/ul_frames.txt"}, "r");
     if (expected_file == 0) $fatal(1, "cannot open %s/ul_frames.txt", vectors);
     load_expected();
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
+    if (lowest_offset) begin
+      @(negedge clk) access_valid = 1'b1;
+      @(negedge clk) access_valid = 1'b0;
+      repeat (4) @(negedge clk);
+      launch_offset = int'(register_offset);
+    end
     repeat (256 * (num_windows + 4)) @(posedge clk);
     $display("%s: %0d windows at LAUNCH_OFFSET %0d, %0d frames compared, %0d missing, %0d dropped, %0d mismatches",
              vectors, num_windows, launch_offset, frames_checked, missing, dropped, mismatches);
+    if (paced)
+      $display("paced link: %0d frames sent, %0d underruns, %0d dropped by the bridge", link_frames, underruns,
+               link_drops);
     // Frames may be missing only when the link was slowed, each must be counted as dropped,
     // and every window from two after the slow ones on must have its frame.
     passed = num_windows != 0 && frames_checked + missing == num_windows && mismatches == 0 && dropped == missing;
+    if (paced)
+      passed &= underruns == 0 && link_drops == 0 && link_frames == frames_checked;
     if (slow_from < 0)
       passed &= missing == 0;
     else
