@@ -396,10 +396,10 @@ says what the named test showed in ``bash .ci/run`` on a clean clone of commit
        stored as 1,023, let descriptors be overwritten before their frames went out, so
        ``registers`` timed out with 164 of 550 frames checked.
      - medium
-     - The register stores 3 for any write below 3 and 200 for any write above 200, and
-       reads back the stored value.
-     - ``tb/top`` case ``registers`` (writes of 0, 2, 201 and ``0xFFFFFFFF`` read back 3,
-       3, 200 and 200, and the frames after each write launch 256 cycles apart at the
+     - The register stores its lower limit for any write below it (30 since row V-4) and
+       200 for any write above 200, and reads back the stored value.
+     - ``tb/top`` case ``registers`` (writes of 0, 29, 201 and ``0xFFFFFFFF`` read back
+       30, 30, 200 and 200, and the frames after each write launch 256 cycles apart at the
        stored offset), ``tb/unit/core`` bench ``tb_core_timing``
      - passes (``registers``, ``tb/unit/core``); failed on the design before the change
    * - V-2
@@ -410,8 +410,8 @@ says what the named test showed in ``bash .ci/run`` on a clean clone of commit
      - high
      - An engine is released to the send in the cycle after its last staging write, so
        no staging word is read in its write cycle at any offset or segment length.
-     - ``tb/top`` case ``launch_offset_idle`` (eight discard windows at offset 3, then
-       traffic), ``tb/unit/core`` bench ``tb_framer_vectors`` with the collision check
+     - ``tb/top`` case ``launch_offset_idle`` (eight discard windows at the lowest offset,
+       then traffic), ``tb/unit/core`` bench ``tb_framer_vectors`` with the collision check
        on every case and ``framer_discard`` at offset 3
      - passes (``runs/top/framer_20261221_53c1af6.md``); before the change both stop on
        a staging RAM collision
@@ -432,6 +432,25 @@ says what the named test showed in ``bash .ci/run`` on a clean clone of commit
      - passes (``runs/top/framer_20261221_53c1af6.md``: one window dropped and counted,
        119 frames bit-exact); before the change ``fh_tx_slow`` fails on a padded frame
        with a bad FCS
+   * - V-4
+     - ``LAUNCH_OFFSET`` 14 and a window with segments of 540, 711, 2,287, 540, 2,283,
+       2,279, 2,182 and 875 bits. The send takes a segment only once all of it is copied,
+       and a capped segment takes 32 cycles to copy, so the link drained the header and
+       the two short segments first. The frame ran dry at engine 2 and left padded with
+       zero words under a bad FCS, counted in ``FH_TX_UNDERRUN``. Windows of this kind
+       run dry at every offset from 3 to 27.
+     - high
+     - The register's lower limit is 30, above the 28.8 cycles that the specification
+       derives for a capped segment behind the segments that delay its copy most, with
+       the frame end and the link 100 ppm fast. The default of 32 is unchanged.
+     - ``tb/unit/core`` bench ``tb_framer_vectors`` case ``copy_lead`` (137 windows with
+       short segments and then a capped one in each stream, the window above, the derived
+       worst cases and 120 random windows) through the TX bridge with the link 100 ppm
+       fast, at the offset that ``LAUNCH_OFFSET`` stores for a write of 0.
+       ``tb_core_timing`` and ``tb/top`` ``registers`` read back 30 for writes below it
+     - passes (``tb/unit/core``, ``registers``); with the register block before the change
+       the case runs at 3 and fails with 20 underruns
+       (``runs/top/framer_copy_lead_20261221.md``)
 
 Radio TX bridge hazards
 =======================

@@ -128,7 +128,7 @@ Offset   Name                    Type  Description
 =======  ======================  ====  ==============================================
 0x000    ID                      RO    ``0x46484301``
 0x004    CONTROL                 RW    bit 0: ratio select (0 for ratio 2, 1 for ratio 4)
-0x008    LAUNCH_OFFSET           RW    bits 7:0, default 32 core cycles, range 3 to 200. A write of a 32-bit value below 3 stores 3, one above 200 stores 200, and the read returns the stored value
+0x008    LAUNCH_OFFSET           RW    bits 7:0, default 32 core cycles, range 30 to 200. A write of a 32-bit value below 30 stores 30, one above 200 stores 200, and the read returns the stored value
 0x00C    PLAYOUT_OFFSET          RW    bits 11:0, default 384 core cycles, range 288 to 704. A write of a 32-bit value below 288 stores 288, one above 704 stores 704, and the read returns the stored value
 0x010    AXC_STEP_OFFSET0..7     RW    register ``i`` at ``0x010 + 4i`` holds AxC ``8i+m`` in bits ``[3m+2:3m]``, two's complement, default 0
 0x030    MAC_DST_HI              RW    bits 15:0, destination MAC bytes 0-1, default ``0x0200``
@@ -215,7 +215,7 @@ ALARM set and write-one-to-clear together       the alarm stays set
 Latency sample and LATENCY_CLEAR together       minimum, maximum and last take the sample
 CONTROL written mid-symbol                      ratio takes effect at the next symbol start
 AXC_STEP_OFFSET written mid-symbol              takes effect at the next symbol start
-LAUNCH_OFFSET written                           the value, clamped to 3 to 200, applies from the next window that closes
+LAUNCH_OFFSET written                           the value, clamped to 30 to 200, applies from the next window that closes
 PLAYOUT_OFFSET written                          applies at the next downlink acquisition, and a change of more than 64 cycles while the downlink is acquired makes the next good frame acquire again, counting one ``DL_BF_SLIP``
 Register access while core is in reset          ends with ``reg_error``
 Test access port and access engine together     the master that did not have the previous access first

@@ -597,13 +597,15 @@ straight from a flop. The smoothing ring runs on the free clock so that the fram
 read it, with ``gate_enable`` in its write enable.
 
 The framer launches frame ``k`` at ``LAUNCH_OFFSET`` cycles after window ``k`` closes
-(default 32). It reads the segments at 72 bits per cycle into its staging buffer, which
-starts at window close, so it stays ahead of the 73.24 bits per cycle that the link
-drains. Frame ``k`` is sent from the staging buffer, so the ring only has to hold window
+(default 32). From window close it copies the segments into its staging buffer in two
+streams, engines 0 to 3 and engines 4 to 7, each in send order at one 72-bit ring word per
+cycle. Frame ``k`` is sent from the staging buffer, so the ring only has to hold window
 ``k`` until its copy ends and window ``k+1`` as it is written (see Buffers). The send
 reads the segment of an engine only from the cycle after the copy has written its last
 staging word, so no staging word is read in the cycle it is written, whatever the offset
-and the segment lengths.
+and the segment lengths. A stream copies more slowly than the 73.24 bits per cycle that
+the link drains, and the send waits for a whole segment, so the offset must give the copy
+a lead, which sets the register's lower limit below.
 
 The framer holds two frames, the one being sent and the next. A window that closes while
 the frames of both windows before it are still held, because the TX link has fallen that
@@ -612,12 +614,65 @@ far behind, is dropped whole. It is neither copied nor sent, it counts one
 while it waits or is sent, and once the link runs at its rate again the held frames go
 out back to back and every window gets its frame.
 
-The register holds ``LAUNCH_OFFSET`` between 3 and 200 cycles and stores the nearest
+The register holds ``LAUNCH_OFFSET`` between 30 and 200 cycles and stores the nearest
 limit for any other value. Above about 250 cycles frame ``k`` would still be held when
-window ``k+2`` closes, and that window would be dropped. Below about 26 cycles the header
-waits for the copy of engine 0 and the TX link half for its start level, so at 3 the SFD
-reaches the pins about 23 cycles later than the offset says (an uplink latency of about
-458 cycles). The launch follows the offset, and ``UL_LATENCY`` follows the pins.
+window ``k+2`` closes, and that window would be dropped. At 30 and above no frame runs out
+of entries on a link 100 ppm fast, whatever the segment lengths. The launch follows the
+offset. At 30 a segment of engine 0 above 2,016 bits is still being copied when the send
+reaches it, which holds the SFD back by up to 3 cycles, and ``UL_LATENCY`` follows the
+pins.
+
+Lower limit of the launch offset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A frame runs dry when the TX link half has sent every entry queued ahead of a segment
+before the copy of that segment ends. The link half then pads the frame with zero words
+under a bad FCS and counts ``FH_TX_UNDERRUN``. We count cycles from the cycle of
+``win_done`` for a frame launched at offset ``L``:
+
+* Copy. Stream ``s`` reads its first ring word in cycle ``3 + s``. A segment of ``l`` bits
+  takes ``2 ceil(l / 144)`` cycles, at least 2. The send may take engine ``e`` from cycle
+  ``5 + s + C``, where ``C`` counts the ring words of ``e`` and of the engines ahead of it
+  in its stream (two cycles to the staging RAM and one for the mark).
+* Send. The header pieces are read in cycles ``L + 1`` to ``L + 3``, and a segment piece
+  in the cycle its engine is marked. An entry reaches the TX FIFO 3 cycles after its piece
+  is read, so the 13th entry is written at ``L + 17`` at the earliest (see Frame start),
+  and the link half sends the first frame word about 3 cycles later, at ``L + 20.1``.
+* Link. At 100 ppm fast the link half takes an entry of four words every
+  4 x 49.152 / 150.015 = 1.3106 cycles. An entry must be in the FIFO 2.1 cycles before
+  its first word leaves, for the pointer synchronizer and the head register.
+
+The first entry of segment ``e`` is entry ``n = floor(B / 12)``, where ``B`` counts the frame
+bytes ahead of the segment, 42 of them preamble and headers. It is written in cycle
+``8 + s + C`` and leaves at ``L + 20.1 + 1.3106 n`` at the earliest, so the frame stays
+whole at ``e`` if
+
+    ``L >= s + C - 1.3106 n - 10.0``
+
+``C - 1.3106 n`` is largest when the segments ahead of ``e`` in its stream take many ring
+words for few bytes. A segment just past a pair of ring words costs 2 cycles of copy for
+one byte, and one of 2,161 to 2,168 bits takes 32 cycles against the 29.6 cycles that its
+271 bytes last on the link. Segments of the other stream add bytes and no copy. A search
+over every length gives 35.6, for a capped segment after segments of 2,024, 2,168 and
+2,168 bits in its stream (``C`` = 126, ``n`` = 69). The bound is then 26.6 cycles for
+engine 7 after four empty segments, and 25.6 for engine 3.
+
+The frame end adds to this. After the last segment piece the send needs 12 cycles (CRC
+drain, tail, FCS and flush) before the last entry is written, and each engine after ``e``
+takes at least one cycle, even when empty. If the link has just caught up at ``e``, the
+last entry is about 0.6 cycles late when ``e`` is engine 7, and 3.2 cycles late when ``e``
+is engine 3 and engines 4 to 7 hold one byte each. The worst case is therefore engine 3,
+capped after the three segments above, with engines 4 to 7 nearly empty:
+
+    25.6 + 3.2 = 28.8 cycles
+
+The lower limit is 30, which leaves 1.2 cycles for the link word phase. The bound ignores
+that the copy of the early segments also holds back the 13th entry and with it the start
+of the frame, so frames stay whole from a somewhat smaller offset. The framer testbench
+finds frames running dry at 27 cycles and none at 28, over about 39,000 windows chosen to
+stress the copy (``runs/top/framer_copy_lead_20261221.md``). The 3.1 cycles from the 13th
+entry to the first word and the 2.1 cycles ahead of the link come from the same
+testbench, from the offsets at which the windows of its ``copy_lead`` case start to fail.
 
 Downlink data path
 ==================

@@ -132,11 +132,12 @@ Each item says why it is open.
 5. **Four-state reset run needs Icarus 13.** `reset-x` needs Icarus 13, because Icarus 12
    (`/usr/bin/iverilog`) cannot compile the CRC functions, so the run fails unless Icarus
    13 comes first on PATH.
-6. **Uplink latency at small `LAUNCH_OFFSET`.** The register clamps writes to 3 to 200.
-   Below about 26 cycles the header waits for the copy of engine 0 and the TX link half
-   for its start level, so at 3 the uplink latency is 458 cycles at the pins instead of
-   the 435 that the offset alone would give. `UL_LATENCY_LAST` follows the pins (458 in
-   `registers`). The default of 32 is not affected.
+6. **`LAUNCH_OFFSET` cannot go below 30.** The framer sends a segment only once all of it
+   is copied, so below about 29 cycles a long segment after short ones can leave a frame
+   without entries on a link 100 ppm fast. The register therefore clamps writes to 30 to
+   200 (specification, Compressor and framer), and the uplink latency can be lowered by at
+   most 2 cycles from the default of 32. At 30 a segment of engine 0 above 2,016 bits
+   still holds the SFD back by up to 3 cycles, which `UL_LATENCY_LAST` follows.
 7. **Latency registers at the FPGA pins.** The registers measure at the chip's link-word
    ports with the crossing delays of the chip's bridges. The FPGA's DDR gearing adds up to
    1.6 cycles at the pins, so the bench allows 4 cycles between register and pins at FPGA
