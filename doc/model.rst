@@ -288,6 +288,7 @@ Key                 Meaning
                     index held at this value
 ``silent_bfs``      list of ``[first, last]`` BF indexes whose samples are set to zero
 ``playout_offset``  ``PLAYOUT_OFFSET`` written by the testbench (default 384)
+``launch_offset``   ``LAUNCH_OFFSET`` written by the testbench (default 32)
 ``first_sequence``  sequence number of the first frame (default 0)
 ==================  ===================================================================
 
@@ -296,6 +297,11 @@ to ``fhc.lte.generate``, with the remaining AxCs at zero), ``zeros``, ``ramp`` (
 ramp with ``slope`` per sample and a different phase per AxC, Q the inverse of I),
 ``noise`` (full-scale uniform noise from ``seed``) and ``step`` (silence, then full-scale
 noise on every AxC from BF index ``at_bf``, which must be a symbol start).
+In ``mixed`` the eight AxCs of each engine carry, window by window, one of silence, noise
+of ``small_amplitude``, the ``lte`` carrier or full-scale noise, drawn from ``seed``.
+``make_vectors.py`` then lists the windows in which a segment of ``long_bits`` or more
+follows one of ``short_bits`` or less in a framer copy stream (engines 0 to 3 or 4 to 7),
+and fails if there are fewer than ``min_windows``.
 
 ==========================  ==========  ==========================================================
 Case                        BFs         Purpose

@@ -33,6 +33,39 @@ def noise(seed, shape):
     return np.random.default_rng(seed).integers(-FULL_SCALE, FULL_SCALE, size=shape)
 
 
+def mixed_source(source, first_bfn, num_bf):
+    # Every engine's AxCs draw one of four loads per window, so that long segments follow
+    # short ones in the framer's send order
+    num_samples = num_bf * p.SAMPLES_PER_BF
+    shape = (p.NUM_AXC, num_samples, 2)
+    rng = np.random.default_rng(source.get("seed", 1))
+    small = source.get("small_amplitude", 64)
+    loads = [np.zeros(shape, dtype=np.int64), rng.integers(-small, small, size=shape),
+             lte_source(source, first_bfn, num_samples), rng.integers(-FULL_SCALE, FULL_SCALE, size=shape)]
+    window = (first_bfn + np.arange(num_bf)) // p.BF_PER_WINDOW - first_bfn // p.BF_PER_WINDOW
+    choice = rng.integers(0, len(loads), size=(window[-1] + 1, p.NUM_ENGINES))
+    iq = np.zeros(shape, dtype=np.int64)
+    for b in range(num_bf):
+        samples = slice(b * p.SAMPLES_PER_BF, (b + 1) * p.SAMPLES_PER_BF)
+        for e in range(p.NUM_ENGINES):
+            axcs = slice(e * p.AXC_PER_ENGINE, (e + 1) * p.AXC_PER_ENGINE)
+            iq[axcs, samples] = loads[choice[window[b], e]][axcs, samples]
+    return iq
+
+
+def long_after_short(segments, long_bits, short_bits):
+    """Windows in which a copy stream (engines 0 to 3, 4 to 7) has a long segment after a short one."""
+    found = []
+    half = p.NUM_ENGINES // 2
+    for window in segments:
+        lengths = [s.length for s in window]
+        for stream in (lengths[:half], lengths[half:]):
+            if any(stream[i] >= long_bits and min(stream[:i]) <= short_bits for i in range(1, half)):
+                found.append((window[0].bf_number, lengths))
+                break
+    return found
+
+
 def make_source(source, first_bfn, num_bf):
     num_samples = num_bf * p.SAMPLES_PER_BF
     shape = (p.NUM_AXC, num_samples, 2)
@@ -56,6 +89,8 @@ def make_source(source, first_bfn, num_bf):
         iq = noise(source.get("seed", 1), shape)
         iq[:, :at * p.SAMPLES_PER_BF] = 0
         return iq
+    if kind == "mixed":
+        return mixed_source(source, first_bfn, num_bf)
     raise ValueError(f"unknown source kind {kind!r}")
 
 
@@ -187,13 +222,25 @@ def main(argv=None):
             print(f"error: fast and reference paths differ in {', '.join(failed)}", file=sys.stderr)
             return 1
 
+    # Mixed loads must give the send orders that the case is about
+    if case["source"]["kind"] == "mixed":
+        source = case["source"]
+        found = long_after_short(ul.segments, source.get("long_bits", 2000), source.get("short_bits", 1000))
+        for bf_number, lengths in found[:4]:
+            print(f"window {bf_number}: segments of {', '.join(map(str, lengths))} bits")
+        print(f"{len(found)} of {len(ul.segments)} windows have a long segment after a short one in a copy stream")
+        if len(found) < source.get("min_windows", 1):
+            print(f"error: fewer than {source.get('min_windows', 1)} such windows", file=sys.stderr)
+            return 1
+
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
 
     # Configuration
     config = [int(ratio[0] == 4)] + offset_registers(offsets)
     playout_offset = case.get("playout_offset", p.PLAYOUT_OFFSET_DEFAULT)
-    write_lines(out / "config.txt", [f"{config[0]:01x} {hexes(config[1:], 8)} {p.LAUNCH_OFFSET_DEFAULT:03x} "
+    launch_offset = case.get("launch_offset", p.LAUNCH_OFFSET_DEFAULT)
+    write_lines(out / "config.txt", [f"{config[0]:01x} {hexes(config[1:], 8)} {launch_offset:03x} "
                                      f"{playout_offset:03x} {num_bf:04x} {len(ul.frames):04x}"])
 
     # Uplink engines
