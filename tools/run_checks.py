@@ -21,6 +21,7 @@ DIRECTED = ["step", "cap_slow_link", "frame_loss", "scripted", "launch_offset", 
 DIRECTED += ["axc_offsets", "playout_offset_low", "playout_offset_high", "playout_offset_above"]
 DIRECTED += ["radio_rx_resync_odd", "radio_rx_resync_odd4", "radio_rx_resync_even", "radio_rx_early20", "radio_rx_early60"]
 DIRECTED += ["radio_rx_early", "deframer_overrun"]
+DIRECTED += ["radio_rx_overflow_backlog", "launch_offset_mixed", "radio_rx_lost_in_wait"]
 
 # Management port cases, at FPGA level so that every request crosses the RGMII pins
 DIRECTED_FPGA = ["mgmt_mac", "mgmt_resets"]

@@ -185,6 +185,15 @@ module tb_top;
   int      fh_tx_slow_from = -1;     // case BF index at which the fronthaul TX clock slows
   int      fh_tx_slow_windows = 0;
   int      fh_tx_slow_ppb = 0;
+  int      launch_offset_stored = -1;   // LAUNCH_OFFSET read back, when the register clamps the case's value
+  int      expected_bf_drop = -1;       // RADIO_RX_BF_DROP at the end of the case
+  int      fifo_high_from = -1;         // case BF index at which RADIO_RX_FIFO_HIGH restarts
+  int      fifo_high_windows = 4;
+  int      fifo_high_bound = -1;
+  int      latency_from = -1;           // case BF indexes of the frames whose UL_LATENCY_LAST is compared
+  int      latency_until = -1;
+  int      reset_after_marker = -1;     // radio_rx reset, core cycles after the marker of fault_index
+  int      reset_cycles = 0;
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -276,6 +285,16 @@ module tb_top;
     if ($value$plusargs("burst_from=%d", value)) peer.burst_from = value;
     if ($value$plusargs("burst_windows=%d", value)) peer.burst_windows = value;
     if ($value$plusargs("burst_ppb=%d", value)) peer.burst_ppm = value / 1000.0;
+    if ($value$plusargs("launch_offset_stored=%d", value)) launch_offset_stored = value;
+    if ($value$plusargs("rx_bf_drops=%d", value)) expected_bf_drop = value;
+    if ($value$plusargs("fifo_high_from=%d", value)) fifo_high_from = value;
+    if ($value$plusargs("fifo_high_windows=%d", value)) fifo_high_windows = value;
+    if ($value$plusargs("fifo_high_bound=%d", value)) fifo_high_bound = value;
+    if ($value$plusargs("latency_from=%d", value)) latency_from = value;
+    if ($value$plusargs("latency_until=%d", value)) latency_until = value;
+    if ($value$plusargs("reset_after_marker=%d", value)) reset_after_marker = value;
+    if ($value$plusargs("reset_cycles=%d", value)) reset_cycles = value;
+    if ($value$plusargs("dl_slips=%d", value)) expected_dl_slip = value;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -1309,6 +1328,148 @@ module tb_top;
                     "RADIO_RX_BF_DROP at the symbol start");
   endtask
 
+  // Case index of a BF number
+  function automatic int case_index(input int bfn);
+    return (bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME;
+  endfunction
+
+  // An early step that overflows the radio RX FIFO, one drop and one slip, then acquisition
+  // on the early BFs. From the symbol start the uplink is bit-exact, the FIFO fill is that
+  // of BFs on time, UL_LATENCY_LAST follows the pins, and a later step inside the tolerance
+  // is held with no second overflow.
+  task automatic radio_rx_backlog();
+    logic [31:0] value;
+    int reads_before, reads_wanted;
+    if (fifo_high_from < 0 || fifo_high_bound < 0 || latency_from < 0 || latency_until < 0 || expected_bf_drop < 0) begin
+      fail("radio_rx_backlog needs fifo_high_from, fifo_high_bound, latency_from, latency_until and rx_bf_drops");
+      return;
+    end
+
+    // UL_LATENCY_LAST against the pins for the frames from latency_from up to latency_until
+    reads_before = ul_register_reads;
+    fork
+      begin
+        while (!(peer.frames_seen > 0 && case_index(peer.last_tx_bfn) >= latency_from - 2
+                 && case_index(peer.last_tx_bfn) < num_bf)) @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
+        latency_compare = 1;
+        while (!(case_index(peer.last_tx_bfn) >= latency_until - 2 && case_index(peer.last_tx_bfn) < num_bf))
+          @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
+        latency_compare = 0;
+      end
+    join_none
+    radio_rx_resync();
+
+    // FIFO fill of the BFs on their new predicted cycle
+    wait_bf(fifo_high_from);
+    bus_write(REG_RADIO_RX_FIFO_HIGH, 0);
+    wait_bf(fifo_high_from + 2 * fifo_high_windows);
+    bus_read(REG_RADIO_RX_FIFO_HIGH, value);
+    $display("RADIO_RX_FIFO_HIGH over BFs %0d to %0d: %0d entries (bound %0d)", bf_add(radio.first_bfn, fifo_high_from),
+             bf_add(radio.first_bfn, fifo_high_from + 2 * fifo_high_windows), value, fifo_high_bound);
+    if (value > fifo_high_bound || value == 0)
+      fail($sformatf("RADIO_RX_FIFO_HIGH reads %0d after the acquisition, expected 1 to %0d", value, fifo_high_bound));
+
+    // Every BF after the acquisition, the later step included
+    wait (peer.ul_done);
+    reads_wanted = (latency_until - resume_index) / 2;
+    if (ul_register_reads - reads_before < reads_wanted)
+      fail($sformatf("UL_LATENCY_LAST compared for %0d frames before BF %0d, expected at least %0d",
+                     ul_register_reads - reads_before, bf_add(radio.first_bfn, latency_until), reads_wanted));
+    expect_register(REG_RADIO_RX_BF_DROP, expected_bf_drop, "RADIO_RX_BF_DROP at the end of the case");
+  endtask
+
+  // LAUNCH_OFFSET at the low end of its range with segment lengths that change from window
+  // to window. Below about 26 cycles the frame start follows the copy of engine 0, which
+  // the spacing rule of the bench does not model, so the spacing is not checked.
+  task automatic launch_offset_mixed();
+    check_spacing = 0;
+    if (num_frames < 60) fail($sformatf("launch_offset_mixed compares %0d windows, expected at least 60", num_frames));
+  endtask
+
+  // BFs late from fault_index slip the uplink, and the BF at fault_index acquires a phase
+  // behind the old one. While the schedule waits for that phase the radio_rx domain is
+  // reset for reset_cycles. The schedule must go on with a discard window every window
+  // while the link is down, and the uplink is bit-exact from the symbol start after the
+  // link has aligned and acquired again.
+  task automatic radio_rx_lost_in_wait();
+    logic [31:0] value;
+    int lost_bfn = bf_add(radio.first_bfn, fault_index);
+    int windows = reset_cycles / 256;
+    int frames_down;
+    realtime asserted, last_frame;
+    bit seen_low;
+    int back_after;
+    if (reset_after_marker < 0 || windows < 2) begin
+      fail("radio_rx_lost_in_wait needs reset_after_marker and reset_cycles of two windows or more");
+      return;
+    end
+    check_spacing = 0;
+    latency_compare = 0;
+    peer.hold_from = (fault_index + 1) / 2;
+    peer.resume_bfn = bf_add(radio.first_bfn, resume_index);
+    // The uplink counter moves back with the late BFs, so the downlink frames arrive early
+    // against their playout point and the deframer slips, which mutes the radio TX a few
+    // BFs before the late BF.
+    radio.hold_from = fault_index - 4;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
+
+    wait_bf(fault_index - 2);
+    expect_register(REG_RADIO_RX_BF_SLIP, 0, "RADIO_RX_BF_SLIP before the late BFs");
+
+    // radio_rx reset from reset_after_marker cycles after the marker at the pins
+    while (radio.marker_time[lost_bfn] == 0) @(posedge clk_core);
+    #(radio.marker_time[lost_bfn] + reset_after_marker * CORE_PERIOD - $realtime);
+    @(negedge clk_core);
+    reset_request_n[2] = 0;
+    asserted = $realtime;
+    $display("[%0.1f ns] radio_rx reset %.1f cycles after the marker of BF %0d, for %0d cycles", asserted,
+             (asserted - radio.marker_time[lost_bfn]) / CORE_PERIOD, lost_bfn, reset_cycles);
+    frames_down = peer.frames_seen;
+    last_frame = asserted;
+    fork
+      begin
+        int seen = peer.frames_seen;
+        while ($realtime < asserted + reset_cycles * CORE_PERIOD) begin
+          @(posedge clk_core);
+          if (peer.frames_seen != seen) begin
+            seen = peer.frames_seen;
+            last_frame = $realtime;
+          end
+        end
+      end
+    join_none
+    #(4 * BF_PERIOD);
+    bus_read(REG_LINK_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b0)
+      fail($sformatf("LINK_STATUS %h with the radio_rx domain in reset", value));
+    #(asserted + reset_cycles * CORE_PERIOD - $realtime);
+    @(negedge clk_core);
+    reset_request_n[2] = 1;
+    frames_down = peer.frames_seen - frames_down;
+    $display("%0d frames at the fronthaul TX pins in the %0d windows of the reset, the last %.1f cycles before its end",
+             frames_down, windows, ($realtime - last_frame) / CORE_PERIOD);
+    if (frames_down < windows - 1 || $realtime - last_frame > 300 * CORE_PERIOD)
+      fail($sformatf("%0d frames in the %0d windows of the radio_rx reset, the last %.1f cycles before its end",
+                     frames_down, windows, ($realtime - last_frame) / CORE_PERIOD));
+
+    // Alignment and acquisition before the next symbol start, then the alarm of the slip
+    link_status_cycle(5'h05, 24, seen_low, back_after, 1);
+    if (back_after < 0) fail("uplink not acquired 24 BFs after the radio_rx reset");
+    else $display("uplink acquired within %0d BFs of the reset's end", back_after + 1);
+    expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the radio_rx reset");
+    bus_read(REG_ALARM, value);
+    if (value[3] !== 1'b1 || value[0] !== 1'b0) fail($sformatf("ALARM %h after the slip and the radio_rx reset", value));
+    bus_write(REG_ALARM, 32'h8);
+
+    while (!(peer.resumed && radio.resumed)) @(posedge clk_core);
+    for (int b = 2 * peer.hold_from; b < resume_index; b += 2)
+      if (!peer.tx_sfd_seen[bf_add(radio.first_bfn, b)]) windows_skipped++;
+    $display("%0d discard windows held from frame %0d to the symbol start, %0d windows skipped",
+             peer.held_frames, peer.hold_from, windows_skipped);
+  endtask
+
   // Radio BFs early in steps that the RX FIFO can hold, about 30 cycles at most. Each early
   // BF waits in the RX FIFO and starts writing on its predicted cycle, so nothing is dropped
   // or slipped and the case is compared bit for bit. UL_LATENCY_LAST starts at the marker's
@@ -2300,7 +2461,8 @@ module tb_top;
     bus_write(REG_LAUNCH_OFFSET, launch_offset);
     bus_write(REG_PLAYOUT_OFFSET, playout_offset);
     bus_read(REG_LAUNCH_OFFSET, value);
-    if (value !== launch_offset) fail($sformatf("LAUNCH_OFFSET reads back %h", value));
+    if (value !== (launch_offset_stored >= 0 ? launch_offset_stored : launch_offset))
+      fail($sformatf("LAUNCH_OFFSET write of %0d reads back %0d", launch_offset, value));
     // PLAYOUT_OFFSET stores a write outside 288 to 704 at the nearer limit, and the
     // scenarios time playout from the stored value.
     bus_read(REG_PLAYOUT_OFFSET, value);
@@ -2353,6 +2515,9 @@ module tb_top;
       "mgmt_mac": mgmt_mac();
       "mgmt_resets": mgmt_resets();
       "fh_tx_slow": fh_tx_slow();
+      "radio_rx_backlog": radio_rx_backlog();
+      "launch_offset_mixed": launch_offset_mixed();
+      "radio_rx_lost_in_wait": radio_rx_lost_in_wait();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
