@@ -1461,9 +1461,10 @@ module tb_top;
     expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the radio_rx reset");
     bus_read(REG_ALARM, value);
     if (value[3] !== 1'b1 || value[0] !== 1'b0) fail($sformatf("ALARM %h after the slip and the radio_rx reset", value));
-    bus_write(REG_ALARM, 32'h8);
 
+    // The downlink slip can come after the acquisition, so bit 3 is cleared at the symbol start
     while (!(peer.resumed && radio.resumed)) @(posedge clk_core);
+    bus_write(REG_ALARM, 32'h8);
     for (int b = 2 * peer.hold_from; b < resume_index; b += 2)
       if (!peer.tx_sfd_seen[bf_add(radio.first_bfn, b)]) windows_skipped++;
     $display("%0d discard windows held from frame %0d to the symbol start, %0d windows skipped",
