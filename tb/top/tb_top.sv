@@ -186,7 +186,6 @@ module tb_top;
   int      fh_tx_slow_windows = 0;
   int      fh_tx_slow_ppb = 0;
   int      launch_offset_stored = -1;   // LAUNCH_OFFSET read back, when the register clamps the case's value
-  int      expected_bf_drop = -1;       // RADIO_RX_BF_DROP at the end of the case
   int      fifo_high_from = -1;         // case BF index at which RADIO_RX_FIFO_HIGH restarts
   int      fifo_high_windows = 4;
   int      fifo_high_bound = -1;
@@ -286,7 +285,6 @@ module tb_top;
     if ($value$plusargs("burst_windows=%d", value)) peer.burst_windows = value;
     if ($value$plusargs("burst_ppb=%d", value)) peer.burst_ppm = value / 1000.0;
     if ($value$plusargs("launch_offset_stored=%d", value)) launch_offset_stored = value;
-    if ($value$plusargs("rx_bf_drops=%d", value)) expected_bf_drop = value;
     if ($value$plusargs("fifo_high_from=%d", value)) fifo_high_from = value;
     if ($value$plusargs("fifo_high_windows=%d", value)) fifo_high_windows = value;
     if ($value$plusargs("fifo_high_bound=%d", value)) fifo_high_bound = value;
@@ -1340,7 +1338,7 @@ module tb_top;
   task automatic radio_rx_backlog();
     logic [31:0] value;
     int reads_before, reads_wanted;
-    if (fifo_high_from < 0 || fifo_high_bound < 0 || latency_from < 0 || latency_until < 0 || expected_bf_drop < 0) begin
+    if (fifo_high_from < 0 || fifo_high_bound < 0 || latency_from < 0 || latency_until < 0 || expected_rx_bf_drop < 0) begin
       fail("radio_rx_backlog needs fifo_high_from, fifo_high_bound, latency_from, latency_until and rx_bf_drops");
       return;
     end
@@ -1377,7 +1375,7 @@ module tb_top;
     if (ul_register_reads - reads_before < reads_wanted)
       fail($sformatf("UL_LATENCY_LAST compared for %0d frames before BF %0d, expected at least %0d",
                      ul_register_reads - reads_before, bf_add(radio.first_bfn, latency_until), reads_wanted));
-    expect_register(REG_RADIO_RX_BF_DROP, expected_bf_drop, "RADIO_RX_BF_DROP at the end of the case");
+    expect_register(REG_RADIO_RX_BF_DROP, expected_rx_bf_drop, "RADIO_RX_BF_DROP at the end of the case");
   endtask
 
   // LAUNCH_OFFSET at the low end of its range with segment lengths that change from window

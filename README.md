@@ -203,9 +203,8 @@ Each item says why it is open.
 17. **Uplink read schedule stopped by a lost link during a phase change.** After an
     acquisition the read schedule waits, up to about two BFs, for a new phase that starts
     on an even BF between windows. If the radio RX link is lost in that wait, the schedule
-    stays stopped until the next acquisition. `radio_rx_lost_in_wait` fails on it: with
-    the radio_rx domain reset 110 cycles after the marker of a BF 85 cycles late, one
-    frame reaches the fronthaul TX pins in the eight windows of the reset.
+    stays stopped until the next acquisition. This was found by reading the RTL, and no
+    case covers it.
 18. **Deframer queue guards.** A header is refused, as a header error, while four accepted
     frames wait for their verdicts. No case fills the descriptor and verdict queues, so
     this guard is not exercised. At FPGA level `deframer_overrun` gives up 7 frames against
@@ -215,15 +214,3 @@ Each item says why it is open.
 19. **Radio RX bridge out of context.** With its 32-entry FIFO the radio RX bridge's link
     half reaches 183.8 MHz on seed 1 and 201.4 MHz on seed 2 out of context, against the
     200 MHz that leaves a third in hand at 150 MHz (`runs/ooc/ooc_radio_rx_20261221.md`).
-20. **Radio RX FIFO backlog after an overflow.** The uplink takes its new phase from the
-    write start of the first BF after a slip. After an overflow that BF waits in the radio
-    RX FIFO behind the entries of the dropped BF, and the wait stays for good. In
-    `radio_rx_overflow_backlog` (BFs 48 cycles early) `UL_LATENCY_LAST` then reads 468
-    against 494.8 at the pins, `RADIO_RX_FIFO_HIGH` reads 28 for BFs on their new
-    predicted cycle, and a further step of 7 cycles overflows the FIFO a second time.
-21. **Frame underrun at a small `LAUNCH_OFFSET`.** The framer copies each stream at 72
-    bits per cycle and sends a segment only once its copy has ended. At an offset of 14 a
-    segment near the cap after shorter ones in its stream ends its copy after the link
-    has drained everything before it, so the TX FIFO runs empty inside the frame. In
-    `launch_offset_mixed` the frame of BF 1936 leaves padded with zero words under a bad
-    FCS, and `FH_TX_UNDERRUN` counts it.

@@ -1,20 +1,21 @@
 # Top-level cases for the RX backlog, the framer underrun and the stopped read schedule
 
-Three directed cases reproduce three faults of the RTL on `main` (commit `0741e4b`):
+Three directed cases reproduce three faults of the RTL of commit `0741e4b`:
 `radio_rx_overflow_backlog`, `launch_offset_mixed` and `radio_rx_lost_in_wait`. Runs are
-Verilator 5.046 with one shared build per level. Each case fails on `main` at chip and FPGA
-level. Two of them were also run with the fault input moved so that `main` does not meet
-the fault, and then they pass, which shows that their other checks hold on this RTL.
+Verilator 5.046 with one shared build per level. Each case fails on `0741e4b` at chip and
+FPGA level and passes on `3fb97ab`, which holds the repairs of all three faults. Two of
+them were also run on `0741e4b` with the fault input moved so that the RTL does not meet
+the fault, and then they pass.
 
 ## Cases
 
 | Case | Input | Checks |
 | --- | --- | --- |
-| `radio_rx_overflow_backlog` | BFs 7 cycles early from BF 1936, 48 from BF 1960 (BF 1961 dropped, one slip, acquisition), 55 from BF 2220 | one overflow, one drop and one slip over the case, bit-exact from BF 2196 to the end, `RADIO_RX_FIFO_HIGH` restarted at BF 2206 and read 8 BFs later at most 11, `UL_LATENCY_LAST` within 2 cycles of the pins from BF 1966 to BF 2218 |
-| `launch_offset_mixed` | `LAUNCH_OFFSET` 14, the `mixed` source from BF 1910 (seed 1922), random step offsets, fronthaul TX 30 ppm slow | read-back 14, every frame whole with a good FCS and bit-exact over 65 windows, `FH_TX_UNDERRUN` 0 |
+| `radio_rx_overflow_backlog` | BFs 7 cycles early from BF 1936, 48 from BF 1960 (BF 1961 dropped, one slip, acquisition), 55 from BF 2220 | one overflow, `rx_bf_drops` drops (1 on `0741e4b`, 2 with the backlog drop of the repair) and one slip over the case, bit-exact from BF 2196 to the end, `RADIO_RX_FIFO_HIGH` restarted at BF 2206 and read 8 BFs later at most 11, `UL_LATENCY_LAST` within 2 cycles of the pins from BF 1966 to BF 2218 |
+| `launch_offset_mixed` | `LAUNCH_OFFSET` 14 written, the `mixed` source from BF 1910 (seed 1922), random step offsets, fronthaul TX 30 ppm slow | read-back equal to `launch_offset_stored` (14 on `0741e4b`, 30 with the repaired range), every frame whole with a good FCS and bit-exact over 65 windows, `FH_TX_UNDERRUN` 0 |
 | `radio_rx_lost_in_wait` | BFs 85 cycles late from BF 1942, radio_rx reset 110 cycles after its marker for 2,048 cycles | at least 7 frames in the 8 windows of the reset, the last within 300 cycles of its end, link shown down, acquisition within 24 BFs, `ALARM` bit 3 and not bit 0, bit-exact from BF 2196 |
 
-## Results on main
+## Results on 0741e4b
 
 | Case | Level | First failure | With `+continue_on_error` |
 | --- | --- | --- | --- |
@@ -48,9 +49,21 @@ With a one-line change to the RTL that restarts the read schedule when it is sto
 no launch pending (a trial, not the repair), `radio_rx_lost_in_wait` passed with 8 frames in
 the 8 windows of the reset, after the bench cleared `ALARM` bit 3 at the symbol start
 instead of after the acquisition, because the downlink slip that the late BFs cause can
-come after it. `short` and `radio_rx_early60` passed on that trial RTL as well. No repair
-of the other two faults was available, so `radio_rx_overflow_backlog` and
-`launch_offset_mixed` have not been run on repaired RTL.
+come after it. `short` and `radio_rx_early60` passed on that trial RTL as well.
+
+## Results on 3fb97ab
+
+The repair of the backlog drops the BF queued behind the dropped one, and the repair of the
+framer raises the lower limit of `LAUNCH_OFFSET` to 30, so `rx_bf_drops` is 2 and
+`launch_offset_stored` is 30 in these runs. With `rx_bf_drops` at 1,
+`radio_rx_overflow_backlog` fails only on `RADIO_RX_BF_DROP`, which reads 2 at the symbol
+start and at the end.
+
+| Case | chip | Figures |
+| --- | --- | --- |
+| `radio_rx_overflow_backlog` | passes, 15 s | `RADIO_RX_FIFO_HIGH` 10, `UL_LATENCY_LAST` 1.24 to 0.09 below the pins over 126 frames, no second overflow |
+| `launch_offset_mixed` | passes, 7 s | write of 14 reads 30, 65 frames whole, register 1.26 to 0.02 below the pins |
+| `radio_rx_lost_in_wait` | passes, 14 s | 7 frames in the 8 windows of the reset, the last 234.5 cycles before its end, one window skipped in the wait |
 
 `short`, `radio_rx_early60` and `radio_rx_overflow` pass at chip level with the bench of
-these cases.
+these cases, on `0741e4b` and on `3fb97ab`.
