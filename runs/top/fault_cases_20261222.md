@@ -59,11 +59,15 @@ framer raises the lower limit of `LAUNCH_OFFSET` to 30, so `rx_bf_drops` is 2 an
 `radio_rx_overflow_backlog` fails only on `RADIO_RX_BF_DROP`, which reads 2 at the symbol
 start and at the end.
 
-| Case | chip | Figures |
-| --- | --- | --- |
-| `radio_rx_overflow_backlog` | passes, 15 s | `RADIO_RX_FIFO_HIGH` 10, `UL_LATENCY_LAST` 1.24 to 0.09 below the pins over 126 frames, no second overflow |
-| `launch_offset_mixed` | passes, 7 s | write of 14 reads 30, 65 frames whole, register 1.26 to 0.02 below the pins |
-| `radio_rx_lost_in_wait` | passes, 14 s | 7 frames in the 8 windows of the reset, the last 234.5 cycles before its end, one window skipped in the wait |
+| Case | chip | FPGA | Figures (chip) |
+| --- | --- | --- | --- |
+| `radio_rx_overflow_backlog` | passes, 15 s | passes, 74 s | `RADIO_RX_FIFO_HIGH` 10, `UL_LATENCY_LAST` 1.24 to 0.09 below the pins over 126 frames, no second overflow |
+| `launch_offset_mixed` | passes, 7 s | passes, 36 s | write of 14 reads 30, 65 frames whole, register 1.26 to 0.02 below the pins |
+| `radio_rx_lost_in_wait` | passes, 14 s | passes, 70 s | 7 frames in the 8 windows of the reset, the last 234.5 cycles before its end, one window skipped in the wait |
+
+At FPGA level `radio_rx_overflow_backlog` compares `UL_LATENCY_LAST` on 113 frames, 2.81 to
+1.56 below the pins, and `RADIO_RX_FIFO_HIGH` reads 10, so the case needs no read at an
+exact BF and runs at both levels.
 
 `short`, `radio_rx_early60` and `radio_rx_overflow` pass at chip level with the bench of
 these cases, on `0741e4b` and on `3fb97ab`.
