@@ -532,9 +532,9 @@ waiting by its read start. Otherwise the start moves on by one BF at a time, wit
 next BF number, until both hold. A new phase ahead of the old one skips at least one
 window this way, even when it is ahead by a single cycle. No frame is sent for a skipped
 window, the sequence numbers stay consecutive, and the receiver counts it as a missing
-window. The schedule keeps counting the old phase while it waits. If the radio RX link
-goes down before the new phase starts, the start is given up and the schedule runs on in
-the old phase from its next even BF, so the frame schedule never stops.
+window. If the radio RX link goes down before the new phase starts, the start is given
+up and the schedule starts its next even BF at once, as a discard BF, so the frame
+schedule never stops.
 
 A BF that the bridge drops after its first beat is read as a discard BF
 (``eng_in_discard`` set), and every later BF is read as one up to the next symbol start,

@@ -160,10 +160,9 @@ module fhc_core_timing
   assign ul_boundary = ul_running && read_cycle == 7'd127;
   assign ul_take_launch = ul_launch && !ul_pending_bf[0] && (!ul_running || (ul_boundary && read_bf_number[0]));
 
-  // While the schedule waits, read_cycle and read_bf_number run on in the old phase
-  // without reads. A launch given up by a lost link then resumes there at the next even
-  // BF, so the frame schedule keeps its phase.
-  assign ul_resume = !ul_running && !ul_pending && read_cycle == 7'd127 && read_bf_number[0];
+  // A lost link gives up the launch that the schedule waits for. The schedule then starts
+  // its next BF at once, so that no window goes without a frame.
+  assign ul_resume = !ul_running && !ul_pending;
 
   logic [15:0] ul_start_bf;
   logic [10:0] ul_start_offset;
@@ -258,12 +257,9 @@ module fhc_core_timing
         ul_drop_due <= 1'b0;
         if (!discard)
           ul_started <= 1'b1;
-      end else if (ul_boundary || (!ul_running && read_cycle == 7'd127)) begin
+      end else if (ul_boundary) begin
         ul_running <= 1'b0;
-        read_cycle <= '0;
-        read_bf_number <= next_bf(read_bf_number);
-        ul_offset <= next_offset(ul_offset);
-      end else begin
+      end else if (ul_running) begin
         read_cycle <= read_cycle + 7'd1;
       end
 

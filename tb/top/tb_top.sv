@@ -1448,7 +1448,7 @@ module tb_top;
     frames_down = peer.frames_seen - frames_down;
     $display("%0d frames at the fronthaul TX pins in the %0d windows of the reset, the last %.1f cycles before its end",
              frames_down, windows, ($realtime - last_frame) / CORE_PERIOD);
-    if (frames_down < windows - 1 || $realtime - last_frame > 300 * CORE_PERIOD)
+    if (frames_down < windows || $realtime - last_frame > 300 * CORE_PERIOD)
       fail($sformatf("%0d frames in the %0d windows of the radio_rx reset, the last %.1f cycles before its end",
                      frames_down, windows, ($realtime - last_frame) / CORE_PERIOD));
 
