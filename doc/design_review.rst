@@ -447,10 +447,13 @@ says what the named test showed in ``bash .ci/run`` on a clean clone of commit
        short segments and then a capped one in each stream, the window above, the derived
        worst cases and 120 random windows) through the TX bridge with the link 100 ppm
        fast, at the offset that ``LAUNCH_OFFSET`` stores for a write of 0.
-       ``tb_core_timing`` and ``tb/top`` ``registers`` read back 30 for writes below it
-     - passes (``tb/unit/core``, ``registers``); with the register block before the change
-       the case runs at 3 and fails with 20 underruns
-       (``runs/top/framer_copy_lead_20261221.md``)
+       ``tb_core_timing`` and ``tb/top`` ``registers`` read back 30 for writes below it.
+       ``tb/top`` case ``launch_offset_mixed`` (a write of 14, 65 windows of mixed load,
+       every frame whole and bit-exact, ``FH_TX_UNDERRUN`` 0)
+     - passes (``tb/unit/core``, ``registers``, ``launch_offset_mixed``); with the register
+       block before the change ``copy_lead`` runs at 3 and fails with 20 underruns
+       (``runs/top/framer_copy_lead_20261221.md``), and ``launch_offset_mixed`` sent five
+       frames padded under a bad FCS (``runs/top/fault_cases_20261222.md``)
 
 Radio TX bridge hazards
 =======================
@@ -633,10 +636,44 @@ them on the fixed RTL.
        cycles early at read cycle 76 of BF 1961 in its half)
      - passes: ``radio_rx_early20`` bit-exact with no overflow or slip, and in
        ``radio_rx_early60`` window 1960 equal to the model, BF 1963 held off and read as a
-       discard BF, one overflow, drop and slip, bit-exact from the next symbol start. With
-       the 16-entry FIFO and without the hold, window 1958 was 1,962 bytes against the
-       model's 1,953; with the hold tied low, ``radio_rx_early60`` fails on window 1960.
-       The latency register is not compared in these cases (README known issue 16)
+       discard BF, one overflow and slip, two drops (BF 1962 for the overflow and BF 1964
+       for the backlog of UA-3), bit-exact from the next symbol start. With the 16-entry
+       FIFO and without the hold, window 1958 was 1,962 bytes against the model's 1,953;
+       with the hold tied low, ``radio_rx_early60`` fails on window 1960. The latency
+       register is not compared in these cases (README known issue 16)
+   * - UA-3
+     - BFs 7 cycles early from BF 1936 and 48 from BF 1960. BF 1961 overflows the RX FIFO
+       and is dropped, and BF 1962 starts its beats behind about 20 entries already
+       queued. The acquisition after the slip takes its phase from a BF with the same lag,
+       which stays because BFs arrive and leave at the same rate. The FIFO keeps a fill of
+       28, a later step of 7 cycles overflows it again, and ``UL_LATENCY_LAST`` reads 26
+       cycles below the pins.
+     - high
+     - Until the uplink is acquired again, the core half drops every BF whose marker it
+       reads with more than three entries in the FIFO, skipping its entries at one per
+       cycle, and counts it in ``RADIO_RX_BF_DROP``. The BF that acquires then starts
+       within about two cycles of its arrival.
+     - ``tb/top`` case ``radio_rx_overflow_backlog`` (one overflow, two drops, one slip,
+       ``RADIO_RX_FIFO_HIGH`` at most 11 after the acquisition, ``UL_LATENCY_LAST`` within
+       2 cycles of the pins, a further 7-cycle step at BF 2220 held, bit-exact from BF 2196
+       to the end)
+     - passes: ``RADIO_RX_FIFO_HIGH`` 10, register 0.09 to 1.24 cycles below the pins
+       (``runs/top/fault_cases_20261222.md``). Before the fix the first latency read
+       failed (468 against 494.8), the mark read 28 and BF 2220 overflowed
+   * - UA-4
+     - BFs 85 cycles late from BF 1942 slip the uplink, and BF 1942 acquires a phase
+       behind the old one. The radio_rx domain is reset 110 cycles after its marker, while
+       the read schedule waits after an odd BF for that phase. The lost link clears the
+       pending start and nothing restarts the schedule, so one frame leaves in the eight
+       windows of the reset.
+     - high
+     - A wait whose pending start is given up by a lost link starts the next even BF at
+       once as a discard BF.
+     - ``tb/top`` case ``radio_rx_lost_in_wait`` (a frame in every window of the reset,
+       acquisition within 24 BFs of its end, bit-exact from BF 2196)
+     - passes with eight frames in the eight windows
+       (``runs/top/fault_cases_20261222.md``). Before the fix one frame left in the eight
+       windows
 
 Management unit findings
 ========================
