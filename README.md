@@ -78,11 +78,11 @@ those of `dd4faa7`.
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 39 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 42 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 464.0 to 465.3, downlink 553.1 to 554.7 cycles at the chip pins, and the latency registers within 2 cycles of the pins | CI run, `runs/top/ul_latency_20261221_0b1d4e0.md` |
 | Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again) and in the model tests | CI run, `runs/top/deframer_overrun_20261221.md` |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
 | Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 38 of the 40 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261221_dd4faa7.md` |
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
@@ -200,17 +200,12 @@ Each item says why it is open.
     with BFs 20 cycles early it took 462 or 463 against 483.1 to 483.5
     (`runs/top/uplink_resync_20261221.md`). `radio_rx_early`, `radio_rx_early20` and
     `radio_rx_early60` do not compare the register with the pins.
-17. **Uplink read schedule stopped by a lost link during a phase change.** After an
-    acquisition the read schedule waits, up to about two BFs, for a new phase that starts
-    on an even BF between windows. If the radio RX link is lost in that wait, the schedule
-    stays stopped until the next acquisition. This was found by reading the RTL, and no
-    case covers it.
-18. **Deframer queue guards.** A header is refused, as a header error, while four accepted
+17. **Deframer queue guards.** A header is refused, as a header error, while four accepted
     frames wait for their verdicts. No case fills the descriptor and verdict queues, so
     this guard is not exercised. At FPGA level `deframer_overrun` gives up 7 frames against
     6 lost writes, because the fronthaul RX link half loses alignment once near the end of
     the burst on a link 8 % above its rated clock, where the chip level gives up 6. The
     cause of that alignment loss was not traced (`runs/top/deframer_overrun_20261221.md`).
-19. **Radio RX bridge out of context.** With its 32-entry FIFO the radio RX bridge's link
+18. **Radio RX bridge out of context.** With its 32-entry FIFO the radio RX bridge's link
     half reaches 183.8 MHz on seed 1 and 201.4 MHz on seed 2 out of context, against the
     200 MHz that leaves a third in hand at 150 MHz (`runs/ooc/ooc_radio_rx_20261221.md`).

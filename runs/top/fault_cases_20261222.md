@@ -71,3 +71,25 @@ exact BF and runs at both levels.
 
 `short`, `radio_rx_early60` and `radio_rx_overflow` pass at chip level with the bench of
 these cases, on `0741e4b` and on `3fb97ab`.
+
+## Repairs and the final RTL
+
+The backlog repair (`06b114d`) drops, while the uplink is not acquired, every BF whose
+marker the radio RX core half reads with more than three entries in the FIFO. In a scratch
+run of the same steps with the FIFO level printed at each marker read, BFs on time read 1
+or 2, BFs 7 cycles early 7, and after the overflow of BF 1961 BF 1962 read 21 and slipped,
+BF 1963 read 21 and was dropped for the backlog, and BF 1964 read 1 and acquired. Every
+BF after it read 1 or 2, against 21 on `0741e4b`.
+
+The first repair of the stopped schedule (`1f7a661`) kept counting the old phase in the
+wait and resumed at its next window boundary, which gave 7 frames in the 8 windows of the
+reset: the window in which the link went down had none. The bench then accepted 7. The
+final repair (`c4cdf26`) starts the next even BF at once when the pending start is given
+up, and the case now asks for a frame in every window of the reset.
+
+| Case on `1552163` | chip | Figures |
+| --- | --- | --- |
+| `radio_rx_lost_in_wait` | passes | 8 frames in the 8 windows of the reset, the last 173.5 cycles before its end, acquired within 1 BF of the reset's end |
+| `radio_rx_overflow_backlog`, `launch_offset_mixed` | pass | as on `3fb97ab` |
+
+All three pass in the CI run of `1552163` (67 checks passed).
