@@ -88,7 +88,7 @@ those of `dd4faa7`.
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reaches 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200 | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md` |
+| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, and 203.1 MHz on seed 1 at `1552163`, where the core timing and register units also meet 65.5 MHz | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md` |
 | Whole design placed and routed, every clock met | met on the committed seed 2 and on seed 3 at `d768420`: core 63.26 and 60.57 MHz against 49.15, sdram 113.75 and 113.68 against 98.31, eth_tx 161.03 and 145.86 and RXC 190.80 and 179.50 against 125, links 169.29 to 216.17 against 150.01, mgmt 104.70 and 104.32 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.08 ns against 6.67 ns); seed 1 had not finished routing when recorded (known issue 2); 69,040 of 83,640 logic cells (83 %) | `runs/pnr/pnr_20261221_d768420.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
@@ -207,5 +207,8 @@ Each item says why it is open.
     the burst on a link 8 % above its rated clock, where the chip level gives up 6. The
     cause of that alignment loss was not traced (`runs/top/deframer_overrun_20261221.md`).
 18. **Radio RX bridge out of context.** With its 32-entry FIFO the radio RX bridge's link
-    half reaches 183.8 MHz on seed 1 and 201.4 MHz on seed 2 out of context, against the
+    half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 out of context, against the
     200 MHz that leaves a third in hand at 150 MHz (`runs/ooc/ooc_radio_rx_20261221.md`).
+    With the same link half and a core half 15 cells larger it reaches 203.1 MHz on seed 1
+    at `1552163` (`runs/ooc/ooc_20261222_1552163.md`), so the margin depends on placement
+    and is thin.
