@@ -84,7 +84,7 @@ those of `dd4faa7`.
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
 | Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
-| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 38 of the 40 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261221_dd4faa7.md` |
+| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 41 of the 43 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261222_1552163.md` |
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
