@@ -68,11 +68,10 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `dd4faa7` with an empty HOME: 64 checks passed and none
-failed, in 10 minutes 23 seconds, with a place and route run on the same machine. The
-commits after it add run records and documents and set the committed seed to 2. The place
-and route figures come from commit `d768420`, whose RTL, constraints and flow scripts are
-those of `dd4faa7`.
+on a clean clone of commit `1552163` with an empty HOME: 67 checks passed and none
+failed, in 11 minutes 26 seconds, with a place and route run on the same machine. The
+place and route figures come from the same commit. The commits after it add run records
+and documents.
 
 | Target | State | Evidence |
 | --- | --- | --- |
@@ -89,7 +88,7 @@ those of `dd4faa7`.
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
 | Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, and 203.1 MHz on seed 1 at `1552163`, where the core timing and register units also meet 65.5 MHz | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md` |
-| Whole design placed and routed, every clock met | met on the committed seed 2 and on seed 3 at `d768420`: core 63.26 and 60.57 MHz against 49.15, sdram 113.75 and 113.68 against 98.31, eth_tx 161.03 and 145.86 and RXC 190.80 and 179.50 against 125, links 169.29 to 216.17 against 150.01, mgmt 104.70 and 104.32 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.08 ns against 6.67 ns); seed 1 had not finished routing when recorded (known issue 2); 69,040 of 83,640 logic cells (83 %) | `runs/pnr/pnr_20261221_d768420.md` |
+| Whole design placed and routed, every clock met | met on the committed seed 2 and on seeds 3 and 4 at `1552163`: core 62.89, 61.31 and 63.80 MHz against 49.15, sdram 101.64, 102.35 and 102.84 against 98.31, eth_tx 136.39, 152.49 and 132.14 and RXC 180.21 to 193.12 against 125, links 178.64 to 218.87 against 150.01, mgmt 108.31 to 115.41 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.33 ns against 6.67 ns); seed 1 misses eth_tx at 124.13 MHz (known issue 2); 68,979 of 83,640 logic cells (82 %) | `runs/pnr/pnr_20261222_1552163.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
 ## Known issues
@@ -106,11 +105,14 @@ Each item says why it is open.
    the trace unit (3,057 cells, 2 EBR) are within theirs. The register block takes 3,391
    cells with its two-cycle read (`runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`). At this
    fill the router needs half an hour to over an hour per seed (`runs/pnr/pnr_20261221_d768420.md`).
-2. **Seed 1 routing time.** At `d768420` seed 1 placed with the core clock at 59.89 MHz in
-   the placer's estimate, but router1 still had about 100,000
-   overused wires after 4,500 s, where seeds 2 and 3 routed in 1,640 and 1,868 s. The
-   committed seed is therefore 2 (`flow/seed`). At 83 % fill the router's run time depends
-   strongly on the placement (`runs/pnr/pnr_20261221_d768420.md`).
+2. **Seed 1 misses eth_tx.** At `1552163` seed 1 routes in 3,153 s, against 1,417 to
+   2,402 s for seeds 2 to 4, and misses eth_tx at 124.13 MHz against 125, 0.06 ns short,
+   on an eight-LUT path of the management MAC with 6.22 ns of routing. The same logic
+   reaches 132 to 152 MHz on the other seeds and 161 MHz on seed 1 of `3fb97ab`, so the
+   figure depends on where the seed puts the MAC. At `d768420` seed 1 had not finished
+   routing after 4,500 s. The committed seed is 2 (`flow/seed`), and at 82 % fill the
+   router's run time and the eth_tx margin depend strongly on the placement
+   (`runs/pnr/pnr_20261222_1552163.md`).
 3. **RGMII receive budget rests on assumed figures (DR-4).** RXD and RX_CTL pass 127 taps
    of input delay (3.175 ns at an assumed 25 ps a tap), so that RXC, which reaches the
    IDDRX1F cells 3 to 4 ns after the pin (assumed), samples each nibble inside its own
