@@ -96,15 +96,15 @@ and documents.
 Each item says why it is open.
 
 1. **Logic size against the estimate.** With the register bus connected, the management
-   and trace units built and the counters in LUT RAM, the design packs into 69,040 logic
-   cells of 83,640 at `d768420` against the requirements' estimate of 52,400 LUTs. Per unit
+   and trace units built and the counters in LUT RAM, the design packs into 68,979 logic
+   cells of 83,640 at `1552163` against the requirements' estimate of 52,400 LUTs. Per unit
    (`runs/ooc/ooc_20261221_5ae74fa.md`) the compressor and decompressor are 18 % and 27 %
    above their estimates, the framer and deframer together 4.6 times theirs (the CRC-32,
    the ring copy and the byte aligner must each finish a 12-byte entry per cycle) and the
    radio TX bridge 1.9 times (its packer). The management unit (2,376 cells, 3 EBR) and
    the trace unit (3,057 cells, 2 EBR) are within theirs. The register block takes 3,391
    cells with its two-cycle read (`runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`). At this
-   fill the router needs half an hour to over an hour per seed (`runs/pnr/pnr_20261221_d768420.md`).
+   fill the router needs half an hour to over an hour per seed (`runs/pnr/pnr_20261222_1552163.md`).
 2. **Seed 1 misses eth_tx.** At `1552163` seed 1 routes in 3,153 s, against 1,417 to
    2,402 s for seeds 2 to 4, and misses eth_tx at 124.13 MHz against 125, 0.06 ns short,
    on an eight-LUT path of the management MAC with 6.22 ns of routing. The same logic
