@@ -465,7 +465,9 @@ entry there would delay every later BF by a cycle and pile up in the FIFO for go
 ``ul_marker`` can come up to two beats before the previous BF's last beat, and
 ``ul_bf_number`` and the flags change with ``ul_beat_first``. Overflow is counted per
 entry that found the FIFO full, and a BF that lost an entry, or was cut by a marker or a
-hold, is dropped whole and counted as a BF drop.
+hold, is dropped whole and counted as a BF drop. A BF whose marker entry finds the FIFO
+full never starts. It counts the overflow, and a slip on an acquired uplink, but no BF
+drop.
 
 When an entry of a BF finds the FIFO full, the link half skips the rest of the BF and
 sends its abort at once, in an error entry of its own that waits for room in the FIFO. A
