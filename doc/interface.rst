@@ -151,7 +151,7 @@ Offset   Name                    Type  Description
 0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle at its counter position nor marker outside a BF, from the first marker after alignment, or bad marker CRC
 0x10C    RADIO_RX_ALIGN_ERROR    CNT   alignment lost and restarted
 0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events, no edge of the clock for 16 core cycles (a link-domain reset of any length counts none)
-0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost payload entry, a cut or a hold, or for a FIFO backlog before acquisition
+0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost payload entry, a cut or a hold, or for a FIFO backlog before acquisition or at the first BF after it
 0x114    RADIO_TX_UNDERRUN       CNT   BFs sent padded with zero words (FIFO empty inside a BF, or cut by a full FIFO or a short BF)
 0x118    RADIO_TX_DROP           CNT   BFs not sent, refused at their first beat (FIFO held or too full, link half untrained or busy)
 0x120    FH_RX_OVERFLOW          CNT   entries lost to a full RX FIFO, deframer input queue or segment queue

@@ -516,14 +516,19 @@ they would overwrite the BF being read in its half (see Sample buffer).
 A BF that starts writing behind entries already queued in the FIFO keeps that lag, and so
 does every BF after it, because BFs arrive and leave the FIFO at the same rate. The lag
 would shift the acquired phase, leave less room for an early BF and be left out of
-``UL_LATENCY``. It builds up after an overflow, while the link still sends the BFs that
-were due back to back. Until the uplink is acquired again, the core half therefore drops
-every BF whose marker it reads with more than three entries in the FIFO. It skips that
-BF's entries at one per cycle, faster than they arrive, and counts it in
-``RADIO_RX_BF_DROP``. A BF on time finds one or two entries there, so the BF that acquires
-starts writing within about two cycles of its arrival, with the FIFO fill of a BF on time.
-A BF dropped this way would not have been compressed, because the engines send discard BFs
-until the uplink is acquired and the next symbol start has come.
+``UL_LATENCY``. It builds up after an early step, while the link still sends the BFs that
+were due back to back: behind the entries queued after an overflow, and behind the BF that
+acquires when that BF is one of the last of such a run, late against the BFs after it.
+Until the uplink is acquired again, and for the first BF after the acquisition, the core
+half therefore drops every BF whose marker it reads with more than three entries in the
+FIFO. It skips that BF's entries at one per cycle, faster than they arrive, and counts it
+in ``RADIO_RX_BF_DROP``. A BF dropped after the acquisition never starts writing, so the
+uplink counts a slip and acquires again from the next marker. A BF on time finds one or
+two entries there, so the BF that acquires, and the BF after it, start writing within about
+two cycles of their arrival, with the FIFO fill of a BF on time. A BF dropped before the
+acquisition would not have been compressed, because the engines send discard BFs until the
+uplink is acquired and the next symbol start has come. One dropped after it is handled as
+any BF that misses its predicted cycle.
 
 The read schedule changes to a new phase only between windows. From an acquisition until
 the new phase starts, the schedule runs on in the old phase with discard BFs and waits

@@ -22,6 +22,7 @@ DIRECTED += ["axc_offsets", "playout_offset_low", "playout_offset_high", "playou
 DIRECTED += ["radio_rx_resync_odd", "radio_rx_resync_odd4", "radio_rx_resync_even", "radio_rx_early20", "radio_rx_early60"]
 DIRECTED += ["radio_rx_early", "deframer_overrun"]
 DIRECTED += ["radio_rx_overflow_backlog", "launch_offset_mixed", "radio_rx_lost_in_wait"]
+DIRECTED += ["radio_rx_back_to_back"]
 
 # Management port cases, at FPGA level so that every request crosses the RGMII pins
 DIRECTED_FPGA = ["mgmt_mac", "mgmt_resets"]

@@ -3,8 +3,8 @@
 // Reset: rst_n clears the BF in progress, the marker fields and the pending counts. A BF
 // in progress when the FIFO becomes held, or cut short by an abort, marker or error entry,
 // is dropped and counted on count_bf_drop, and ul_bf_drop flags it if its first beat left.
-// While the uplink is not acquired, a BF whose marker is read with a backlog behind it is
-// dropped and counted in the same way.
+// While the uplink is not acquired, and for the first BF after an acquisition, a BF whose
+// marker is read with a backlog behind it is dropped and counted in the same way.
 module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
@@ -78,6 +78,7 @@ module fhc_radio_rx_core
   logic [2:0]            drop_pending;
   logic [7:0]            error_pending;
   logic                  backlog;
+  logic                  confirm;           // the next good marker is the first since acquisition
 
   // BEAT EXTRACTION
   logic                    beat_fire;
@@ -106,11 +107,24 @@ module fhc_radio_rx_core
   // because BFs arrive and leave at the same rate. Until the uplink acquires, such a BF
   // is skipped, which drains the FIFO at one entry per cycle, so that the BF that acquires
   // starts within about two cycles of its arrival. BFs on time see one or two entries.
+  // The BF after an acquisition confirms its phase. If its marker is read with a backlog,
+  // the BF that acquired came late against the BFs after it (as the last BFs of a run that
+  // the link sends back to back do), and the lag would stay in the same way. That BF is
+  // skipped as well. It never starts writing, so the uplink counts a slip and acquires
+  // again from the next marker.
+  logic marker_taken;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       backlog <= 1'b0;
-    else
-      backlog <= !ul_acquired && fifo_level > 6'd3;
+      confirm <= 1'b0;
+    end else begin
+      backlog <= (!ul_acquired || confirm) && fifo_level > 6'd3;
+      if (!ul_acquired)
+        confirm <= 1'b1;
+      else if (marker_taken)
+        confirm <= 1'b0;
+    end
   end
 
   // HEAD OF FIFO
@@ -123,7 +137,8 @@ module fhc_radio_rx_core
   assign take_payload  = fifo_valid && !fifo_held && !control_entry && loading
                       && !(&valid_shifted);
 
-  assign backlog_skip = fifo_read && !take_payload && entry_kind == KIND_MARKER && marker_good && backlog;
+  assign marker_taken = fifo_read && !take_payload && entry_kind == KIND_MARKER && marker_good;
+  assign backlog_skip = marker_taken && backlog;
 
   always_comb begin
     fifo_read   = 1'b0;

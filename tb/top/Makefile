@@ -6,6 +6,7 @@ DIRECTED := step cap_slow_link frame_loss scripted launch_offset radio_clock_sto
 DIRECTED += radio_rx_resync_odd radio_rx_resync_odd4 radio_rx_resync_even radio_rx_early20 radio_rx_early60
 DIRECTED += axc_offsets playout_offset_low playout_offset_high playout_offset_above launch_offset_idle radio_rx_early
 DIRECTED += radio_rx_overflow_backlog launch_offset_mixed radio_rx_lost_in_wait
+DIRECTED += radio_rx_back_to_back
 # The FPGA level takes the fronthaul TX clock from a PLL that the bench cannot slow down.
 CHIP_ONLY := fh_tx_slow
 

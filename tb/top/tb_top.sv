@@ -169,6 +169,8 @@ module tb_top;
   int      expected_rx_overflow = 0;
   int      expected_rx_bf_drop = -1;     // the overflow count unless the case gives it
   int      windows_skipped = 0;      // uplink windows that a change of BF phase left without a frame
+  int      skipped_played = -1;      // of those, the ones whose playout point comes while the
+                                     // downlink plays (-1: all of them)
   int      expected_fh_rx_overflow = 0;
   int      expected_dl_slip = 0;     // -1: not fixed by the scenario
   int      header_error_extra = 0;
@@ -293,6 +295,7 @@ module tb_top;
     if ($value$plusargs("reset_after_marker=%d", value)) reset_after_marker = value;
     if ($value$plusargs("reset_cycles=%d", value)) reset_cycles = value;
     if ($value$plusargs("dl_slips=%d", value)) expected_dl_slip = value;
+    if ($value$plusargs("skipped_played=%d", value)) skipped_played = value;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -1358,6 +1361,10 @@ module tb_top;
       end
     join_none
     radio_rx_resync();
+    // A downlink slip that the phase step causes can come after radio_rx_resync has cleared
+    // ALARM bit 3, so it is cleared again at the symbol start. From there to the end of the
+    // case nothing may set it, the later step inside the tolerance included.
+    bus_write(REG_ALARM, 32'h8);
 
     // FIFO fill of the BFs on their new predicted cycle
     wait_bf(fifo_high_from);
@@ -2332,8 +2339,16 @@ module tb_top;
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
                          scripted_missing, expected_dl[4]));
-      end else if (!drifting && check_missing_window)
-        expect_register(REG_MISSING_WINDOW, expected_dl[4] + windows_skipped, "MISSING_WINDOW");
+      end else if (!drifting && check_missing_window) begin
+        // A phase step of the uplink beyond 64 cycles moves the looped-back frames as far and
+        // slips the downlink, which then plays again only from the next symbol start. A
+        // skipped window whose playout point falls in that time is not counted, so such a
+        // case gives the number of skipped windows that are.
+        if (skipped_played >= 0 && skipped_played > windows_skipped)
+          fail($sformatf("skipped_played %0d with %0d windows skipped", skipped_played, windows_skipped));
+        expect_register(REG_MISSING_WINDOW, expected_dl[4] + (skipped_played >= 0 ? skipped_played : windows_skipped),
+                        "MISSING_WINDOW");
+      end
       bus_read(REG_FRAMES_RX, value);
       // A scripted peer sends nothing but the lead-in and the case, so the count is exact
       if (scenario == "scripted" && value != expected_dl[0] + peer.lead_in_frames)
