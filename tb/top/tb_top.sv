@@ -1304,7 +1304,16 @@ module tb_top;
     wait_bf(fault_index + 8);
     bus_read(REG_RADIO_RX_BF_SLIP, value);
     if (value == 0) fail("RADIO_RX_BF_SLIP did not count the slip");
-    expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the fault");
+    // A case whose phase step slips the downlink can read bit 3 (downlink acquired) low in
+    // the few cycles between the deframer's slip and the acquisition by the frame that
+    // slipped, so bit 3 is left to the check at the end of the case there.
+    if (expected_dl_slip > 0) begin
+      bus_read(REG_LINK_STATUS, value);
+      if ((value & 32'hFFFF_FFF7) != 32'h17)
+        fail($sformatf("LINK_STATUS after the fault reads %0d, expected 23 or 31", value));
+    end else begin
+      expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the fault");
+    end
     // The window in progress is sent and counted before the first discard window
     while (!peer.holding && !peer.resumed) @(posedge clk_core);
     if (peer.frames_checked != peer.hold_from)
