@@ -525,7 +525,9 @@ FIFO. It skips that BF's entries at one per cycle, faster than they arrive, and 
 in ``RADIO_RX_BF_DROP``. A BF dropped after the acquisition never starts writing, so the
 uplink counts a slip and acquires again from the next marker. A BF on time finds one or
 two entries there, so the BF that acquires, and the BF after it, start writing within about
-two cycles of their arrival, with the FIFO fill of a BF on time. A BF dropped before the
+two cycles of their arrival, with the FIFO fill of a BF on time. One entry holds 1.3 core
+cycles of link words, so a BF that acquires up to about two cycles late against the BFs
+after it is kept, and those BFs then wait that long in the FIFO. A BF dropped before the
 acquisition would not have been compressed, because the engines send discard BFs until the
 uplink is acquired and the next symbol start has come. One dropped after it is handled as
 any BF that misses its predicted cycle.
