@@ -9,7 +9,7 @@ covers it. Rows R2 come from a second review of the plan, rows R3 from a review 
 management port and trace capture sections before their RTL, and the other rows from
 faults that directed cases and reviews of the RTL found in the design. The status column
 says what the named test showed in ``bash .ci/run`` on a clean clone of commit
-``1552163``, unless it names another run.
+``7d98b78``, unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +674,26 @@ them on the fixed RTL.
      - passes with eight frames in the eight windows
        (``runs/top/fault_cases_20261222.md``). Before the fix one frame left in the eight
        windows
+   * - UA-5
+     - Link clocks nominal, BFs 4 cycles early from BF 1936 and 87 from BF 1960, so the
+       link sends BFs 1960 to 1965 back to back and the last of them leave it late
+       against the new timing. BF 1962 loses its marker to the full FIFO, BF 1964 is
+       dropped for the backlog of UA-3, and BF 1965 acquires 5 cycles late against the BFs
+       after it. Every later BF waits behind it in the FIFO: ``UL_LATENCY_LAST`` reads 6
+       cycles below the pins and ``RADIO_RX_FIFO_HIGH`` 13. The lag grows with the step
+       (15 cycles and a mark of 19 at 96 cycles early), and a later step inside the
+       tolerance can then overflow the FIFO.
+     - high
+     - The backlog drop of UA-3 applies also to the first BF after an acquisition. That
+       BF never starts, so the uplink slips and acquires again from the next marker, until
+       the BF after the acquired one follows it in time.
+     - ``tb/top`` case ``radio_rx_back_to_back`` (one overflow, two drops, two uplink
+       slips and one downlink slip, ``RADIO_RX_FIFO_HIGH`` at most 11 after the
+       acquisition, ``UL_LATENCY_LAST`` within 2 cycles of the pins, a further 6-cycle
+       step at BF 2222 held with no alarm, bit-exact from BF 2196 to the end)
+     - passes: ``RADIO_RX_FIFO_HIGH`` 10, register 0.32 to 1.24 cycles below the pins
+       (``runs/top/radio_rx_back_to_back_20261222.md``). Before the fix the register read
+       468 against 473.8 at the pins, the mark 13, and ``RADIO_RX_BF_DROP`` 1
 
 Management unit findings
 ========================

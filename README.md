@@ -68,27 +68,28 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `1552163` with an empty HOME: 67 checks passed and none
-failed, in 11 minutes 26 seconds, with a place and route run on the same machine. The
-place and route figures come from the same commit. The commits after it add run records
-and documents.
+on a clean clone of commit `7d98b78` with an empty HOME: 68 checks passed and none
+failed, in 11 minutes 38 seconds, with a place and route run on the same machine. The
+place and route figures come from commit `178a15a`, whose RTL, constraints and flow are
+those of `7d98b78`; `7d98b78` changes the top-level bench only. The commits after it add
+run records and documents.
 
 | Target | State | Evidence |
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 42 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 43 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 464.0 to 465.3, downlink 553.1 to 554.7 cycles at the chip pins, and the latency registers within 2 cycles of the pins | CI run, `runs/top/ul_latency_20261221_0b1d4e0.md` |
 | Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again) and in the model tests | CI run, `runs/top/deframer_overrun_20261221.md` |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins), `radio_rx_back_to_back` (the same after BFs sent back to back, where the first acquisition is on a late BF and is made again) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/radio_rx_back_to_back_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
-| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 41 of the 43 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261222_1552163.md` |
+| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 42 of the 44 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261222_178a15a.md` |
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, and 203.1 MHz on seed 1 at `1552163`, where the core timing and register units also meet 65.5 MHz | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md` |
-| Whole design placed and routed, every clock met | met on the committed seed 2 and on seeds 3 and 4 at `1552163`: core 62.89, 61.31 and 63.80 MHz against 49.15, sdram 101.64, 102.35 and 102.84 against 98.31, eth_tx 136.39, 152.49 and 132.14 and RXC 180.21 to 193.12 against 125, links 178.64 to 218.87 against 150.01, mgmt 108.31 to 115.41 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.33 ns against 6.67 ns); seed 1 misses eth_tx at 124.13 MHz (known issue 2); 68,979 of 83,640 logic cells (82 %) | `runs/pnr/pnr_20261222_1552163.md` |
+| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, 203.1 MHz on seed 1 at `1552163` (where the core timing and register units also meet 65.5 MHz) and 183.5 to 197.6 MHz on seeds 1 to 4 at `178a15a`, with its core half at 110.7 MHz or more (known issue 18) | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md`, `runs/ooc/ooc_radio_rx_20261222_178a15a.md` |
+| Whole design placed and routed, every clock met | met on the committed seed 2 and on seeds 3 and 4 at `178a15a`: core 62.13, 63.94 and 64.80 MHz against 49.15, sdram 102.35, 112.44 and 118.08 against 98.31, eth_tx 125.23, 142.84 and 139.35 and RXC 179.34 to 195.62 against 125, links 175.90 to 212.00 against 150.01, mgmt 108.62 to 113.91 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.34 ns against 6.67 ns); the committed seed meets eth_tx by 0.015 ns, and seed 1 misses it at 124.04 MHz (known issue 2); 68,975 of 83,640 logic cells (82 %) | `runs/pnr/pnr_20261222_178a15a.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
 ## Known issues
@@ -96,23 +97,24 @@ and documents.
 Each item says why it is open.
 
 1. **Logic size against the estimate.** With the register bus connected, the management
-   and trace units built and the counters in LUT RAM, the design packs into 68,979 logic
-   cells of 83,640 at `1552163` against the requirements' estimate of 52,400 LUTs. Per unit
+   and trace units built and the counters in LUT RAM, the design packs into 68,975 logic
+   cells of 83,640 at `178a15a` against the requirements' estimate of 52,400 LUTs. Per unit
    (`runs/ooc/ooc_20261221_5ae74fa.md`) the compressor and decompressor are 18 % and 27 %
    above their estimates, the framer and deframer together 4.6 times theirs (the CRC-32,
    the ring copy and the byte aligner must each finish a 12-byte entry per cycle) and the
    radio TX bridge 1.9 times (its packer). The management unit (2,376 cells, 3 EBR) and
    the trace unit (3,057 cells, 2 EBR) are within theirs. The register block takes 3,391
    cells with its two-cycle read (`runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`). At this
-   fill the router needs half an hour to over an hour per seed (`runs/pnr/pnr_20261222_1552163.md`).
-2. **Seed 1 misses eth_tx.** At `1552163` seed 1 routes in 3,153 s, against 1,417 to
-   2,402 s for seeds 2 to 4, and misses eth_tx at 124.13 MHz against 125, 0.06 ns short,
-   on an eight-LUT path of the management MAC with 6.22 ns of routing. The same logic
-   reaches 132 to 152 MHz on the other seeds and 161 MHz on seed 1 of `3fb97ab`, so the
-   figure depends on where the seed puts the MAC. At `d768420` seed 1 had not finished
-   routing after 4,500 s. The committed seed is 2 (`flow/seed`), and at 82 % fill the
+   fill the router needs half an hour to over an hour per seed (`runs/pnr/pnr_20261222_178a15a.md`).
+2. **eth_tx margin.** At `178a15a` seed 1 misses eth_tx at 124.04 MHz against 125, 0.07 ns
+   short, and the committed seed 2 meets it at 125.23 MHz, 0.015 ns in hand, both on an
+   eight-LUT path of the management MAC's transmit logic with about 6 ns of routing. The
+   same logic reaches 139 and 143 MHz on seeds 3 and 4; at `1552163` seed 1 missed at
+   124.13 MHz and seeds 2 to 4 reached 132 to 152 MHz, and at `d768420` seed 1 had not
+   finished routing after 4,500 s. The figure depends on where the seed puts the MAC, the
+   path's eight LUT levels leave no room for a poor placement, and at 82 % fill the
    router's run time and the eth_tx margin depend strongly on the placement
-   (`runs/pnr/pnr_20261222_1552163.md`).
+   (`runs/pnr/pnr_20261222_178a15a.md`). The committed seed is 2 (`flow/seed`).
 3. **RGMII receive budget rests on assumed figures (DR-4).** RXD and RX_CTL pass 127 taps
    of input delay (3.175 ns at an assumed 25 ps a tap), so that RXC, which reaches the
    IDDRX1F cells 3 to 4 ns after the pin (assumed), samples each nibble inside its own
@@ -201,7 +203,12 @@ Each item says why it is open.
     wait out. With BFs 6 cycles early it read 462 to 463 against 469.2 at the pins, and
     with BFs 20 cycles early it took 462 or 463 against 483.1 to 483.5
     (`runs/top/uplink_resync_20261221.md`). `radio_rx_early`, `radio_rx_early20` and
-    `radio_rx_early60` do not compare the register with the pins.
+    `radio_rx_early60` do not compare the register with the pins. After an acquisition the
+    BFs can still arrive up to about two cycles before their predicted cycle, because the
+    check on the BF after the acquisition resolves the wait to one FIFO entry (1.3 cycles).
+    In `radio_rx_back_to_back` with the second step at 83 or 84 cycles instead of 87, the
+    register read 1.31 to 2.22 and 2.29 to 3.20 cycles below the pins, against the bench's
+    2 (`runs/top/radio_rx_back_to_back_20261222.md`).
 17. **Deframer queue guards.** A header is refused, as a header error, while four accepted
     frames wait for their verdicts. No case fills the descriptor and verdict queues, so
     this guard is not exercised. At FPGA level `deframer_overrun` gives up 7 frames against
@@ -212,5 +219,7 @@ Each item says why it is open.
     half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 out of context, against the
     200 MHz that leaves a third in hand at 150 MHz (`runs/ooc/ooc_radio_rx_20261221.md`).
     With the same link half and a core half 15 cells larger it reaches 203.1 MHz on seed 1
-    at `1552163` (`runs/ooc/ooc_20261222_1552163.md`), so the margin depends on placement
-    and is thin.
+    at `1552163` (`runs/ooc/ooc_20261222_1552163.md`), and at `178a15a`, with one more
+    flop in the core half, 184.0, 188.9, 183.5 and 197.6 MHz on seeds 1 to 4, with 3.4 to
+    4.2 ns of routing to the beat RAM write enables on the critical path
+    (`runs/ooc/ooc_radio_rx_20261222_178a15a.md`). The figure follows the placement.
