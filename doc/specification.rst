@@ -729,7 +729,11 @@ Each committed window is checked against the downlink timing:
 * Missing window. A window whose playout point arrives without a committed window mutes
   its decompressors until the next symbol start. ``MISSING_WINDOW`` counts at the
   playout point, once per window while the downlink plays, including a window that
-  follows the last frame a peer sent.
+  follows the last frame a peer sent. A window before the downlink plays is muted and not
+  counted: from a reset, a slip or a lost fronthaul RX link to the next acquisition, and
+  from an acquisition to the symbol start where playout begins. The RTL also leaves
+  uncounted a window missing in the first symbol when the acquiring window is itself a
+  symbol start, and counts from the next symbol start (README known issue 19).
 
 The deframer opens a frame at every ``fh_rx_start``, which marks exactly the first word
 of every frame. A start that comes before all words of the open frame are in means that

@@ -630,6 +630,8 @@ module tb_fh_peer #(
   int          script_next = 0;
   int          frames_sent = 0;
   int          frames_dropped = 0;
+  int          first_forwarded_bfn = -1;  // loopback: BF number of the first frame sent on
+  bit          lost_dropped = 0;          // the frame of lost_bfn was held back
   int          frames_corrupted = 0;
   int          pattern_frames = 0;
   int          send_bfn;
@@ -760,6 +762,7 @@ module tb_fh_peer #(
           sending = -1;
         end else if (send_bfn == lost_bfn) begin
           frames_dropped++;
+          lost_dropped = 1;
           queue_head++;
           sending = -1;
         end else if (queue_count[sending] < 32 && !queue_complete[sending]) begin
@@ -790,6 +793,7 @@ module tb_fh_peer #(
     end
     if (sending >= 0 && word_index == 0 && !announce) begin
       announce = 1;
+      if (!scripted && first_forwarded_bfn < 0) first_forwarded_bfn = send_bfn;
       next = fh_start_word(send_count);
     end else if (sending >= 0) begin
       announce = 0;

@@ -195,6 +195,9 @@ module tb_top;
   int      latency_until = -1;
   int      reset_after_marker = -1;     // radio_rx reset, core cycles after the marker of fault_index
   int      reset_cycles = 0;
+  int      radio_after_bf = 0;          // the radio starts this many BFs after the fronthaul peer
+  int      forward_from = -1;           // case BF index of the first window the peer forwards
+                                        // (-1: the first lead-in window)
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -296,6 +299,8 @@ module tb_top;
     if ($value$plusargs("reset_cycles=%d", value)) reset_cycles = value;
     if ($value$plusargs("dl_slips=%d", value)) expected_dl_slip = value;
     if ($value$plusargs("skipped_played=%d", value)) skipped_played = value;
+    if ($value$plusargs("radio_after_bf=%d", value)) radio_after_bf = value;
+    if ($value$plusargs("forward_from=%d", value)) forward_from = value;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -2316,6 +2321,39 @@ module tb_top;
     end
   endtask
 
+  // SILENT PEER AT START
+  // The fronthaul peer sends idles for radio_after_bf BFs before the radio starts, so no frame
+  // comes. The downlink counter runs from the core reset and passes symbol starts in that
+  // time, and windows without a frame mute the radio TX, but the downlink does not play until
+  // it has acquired, so MISSING_WINDOW counts none of them. The radio TX markers show that a
+  // symbol start went out before the read, other than the first BF after the reset, which the
+  // counter starts on rather than reaches.
+  task automatic silent_peer();
+    logic [31:0] value;
+    int symbol_bfn = -1;
+    #(radio_after_bf * BF_PERIOD);
+    if (peer.first_forwarded_bfn >= 0) fail("the peer forwarded a frame while the radio was idle");
+    foreach (radio.marker_log_bfn[i])
+      if (i > 0 && symbol_start(radio.marker_log_bfn[i]) && radio.marker_log_mute[i]) symbol_bfn = radio.marker_log_bfn[i];
+    if (symbol_bfn < 0) fail("no muted symbol-start BF on radio TX before the first frame");
+    bus_read(REG_LINK_STATUS, value);
+    if (value[1] !== 1'b1 || value[3] !== 1'b0)
+      fail($sformatf("LINK_STATUS %h before the first frame, expected fronthaul RX up and the downlink not acquired", value));
+    expect_register(REG_MISSING_WINDOW, 0, "MISSING_WINDOW before the first frame");
+    $display("[%0.1f ns] silent peer: radio TX sent muted symbol-start BF %0d, LINK_STATUS %h", $realtime,
+             symbol_bfn, value);
+  endtask
+
+  // A window without a frame counts on MISSING_WINDOW only while the downlink plays, from the
+  // first symbol start at or after the window of the first frame forwarded.
+  function automatic bit window_played(input int bfn);
+    int distance = (bfn - peer.first_forwarded_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME;
+    if (peer.first_forwarded_bfn < 0) return 0;
+    for (int d = 0; d <= distance; d++)
+      if (symbol_start(bf_add(peer.first_forwarded_bfn, d))) return 1;
+    return 0;
+  endfunction
+
   // FINAL CHECKS
   bit finishing = 0;
 
@@ -2338,6 +2376,25 @@ module tb_top;
                          overflow_at_end[e], expected_overflow[e]));
       expect_register(REG_FCS_ERROR, expected_dl[1], "FCS_ERROR");
       expect_register(REG_HEADER_ERROR, expected_dl[2] + header_error_extra, "HEADER_ERROR");
+      // The model counts the lost window of a case BF as missing, and knows nothing of the
+      // lead-in. A lost window counts only while the downlink plays, and one in the lead-in
+      // after the first frame forwarded counts a sequence gap.
+      if (peer.lost_bfn >= 0 && !peer.scripted) begin
+        bit in_case = (peer.lost_bfn - radio.first_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME < num_bf;
+        bit played = window_played(peer.lost_bfn);
+        string where = in_case ? "case BF" : "lead-in";
+        string when = played ? "played" : "before the downlink plays";
+        if (!peer.lost_dropped) fail($sformatf("the frame of window %0d was never held back", peer.lost_bfn));
+        if (!in_case) begin
+          if ((peer.lost_bfn - peer.first_forwarded_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME > BF_PER_RADIO_FRAME / 2)
+            fail($sformatf("lost lead-in window %0d comes before the first frame forwarded, %0d", peer.lost_bfn,
+                           peer.first_forwarded_bfn));
+          expected_dl[3] += 1;
+        end
+        expected_dl[4] += int'(played) - int'(in_case);
+        $display("lost window %0d: %s, %s, first frame forwarded %0d", peer.lost_bfn, where, when,
+                 peer.first_forwarded_bfn);
+      end
       bus_read(REG_SEQUENCE_GAP, value);
       if (value < expected_dl[3] || value > expected_dl[3] + sequence_gap_allowance)
         fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
@@ -2502,11 +2559,15 @@ module tb_top;
     // 60 registers after the last frame
     if (dut.registers_over_port) timeout_bf += 120;
     @(posedge clk_core);
+    if (radio_after_bf > 0) begin
+      peer_start = 1;
+      silent_peer();
+    end
     first_bf_time = $realtime + 4 * BF_PERIOD;
     first_frame_time = first_bf_time + (radio.lead_in + 2) * BF_PERIOD + 600 * CORE_PERIOD;
     radio.case_start_time = first_bf_time + radio.lead_in * BF_PERIOD - BF_PERIOD / 2;
     peer.case_start_time = radio.case_start_time;
-    peer.forward_first_bfn = bf_add(radio.first_bfn, -2 * ((radio.lead_in + 1) / 2));
+    peer.forward_first_bfn = bf_add(radio.first_bfn, forward_from >= 0 ? forward_from : -2 * ((radio.lead_in + 1) / 2));
     peer.forward_windows = (radio.lead_in + 1) / 2 + num_frames + 400;
     peer.forward_after_time = first_bf_time;
     radio_start = 1;
