@@ -23,9 +23,7 @@ DIRECTED += ["radio_rx_resync_odd", "radio_rx_resync_odd4", "radio_rx_resync_eve
 DIRECTED += ["radio_rx_early", "deframer_overrun"]
 DIRECTED += ["radio_rx_overflow_backlog", "launch_offset_mixed", "radio_rx_lost_in_wait"]
 DIRECTED += ["radio_rx_back_to_back"]
-DIRECTED += ["dl_play_start"]
-# dl_play_acquire_symbol is not run here: it fails on the RTL (README known issue 19), and
-# make top-directed runs it.
+DIRECTED += ["dl_play_start", "dl_play_acquire_symbol"]
 
 # Management port cases, at FPGA level so that every request crosses the RGMII pins
 DIRECTED_FPGA = ["mgmt_mac", "mgmt_resets"]

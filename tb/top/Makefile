@@ -7,9 +7,7 @@ DIRECTED += radio_rx_resync_odd radio_rx_resync_odd4 radio_rx_resync_even radio_
 DIRECTED += axc_offsets playout_offset_low playout_offset_high playout_offset_above launch_offset_idle radio_rx_early
 DIRECTED += radio_rx_overflow_backlog launch_offset_mixed radio_rx_lost_in_wait
 DIRECTED += radio_rx_back_to_back
-DIRECTED += dl_play_start
-# Fails on the RTL (README known issue 19), so CI leaves it out
-DIRECTED += dl_play_acquire_symbol
+DIRECTED += dl_play_start dl_play_acquire_symbol
 # The FPGA level takes the fronthaul TX clock from a PLL that the bench cannot slow down.
 CHIP_ONLY := fh_tx_slow
 
