@@ -68,23 +68,24 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `7d98b78` with an empty HOME: 68 checks passed and none
-failed, in 11 minutes 38 seconds, with a place and route run on the same machine. The
-place and route figures come from commit `178a15a`, whose RTL, constraints and flow are
-those of `7d98b78`; `7d98b78` changes the top-level bench only. The commits after it add
-run records and documents.
+on a clean clone of commit `a10b11d` with an empty HOME: 69 of 70 checks passed and the
+one that failed is the listed known miss `dl_play_acquire_symbol` (known issue 19), in 11
+minutes 4 seconds. The place and route figures come from commit `178a15a`, whose RTL,
+constraints and flow are those of `a10b11d`; the commits between change the top-level
+bench, its cases and the CI lists. The commits after `a10b11d` add run records and
+documents.
 
 | Target | State | Evidence |
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 43 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 45 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 464.0 to 465.3, downlink 553.1 to 554.7 cycles at the chip pins, and the latency registers within 2 cycles of the pins | CI run, `runs/top/ul_latency_20261221_0b1d4e0.md` |
-| Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again) and in the model tests | CI run, `runs/top/deframer_overrun_20261221.md` |
+| Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again), in `dl_play_start` (no frame for 300 BFs after the reset, then a window lost between the acquisition and the symbol start where playout begins: both muted, neither counted on `MISSING_WINDOW`, bit-exact from the symbol start) and in the model tests; a window lost in the first symbol when the acquiring window is itself a symbol start is muted but not counted (`dl_play_acquire_symbol`, known issue 19) | CI run, `runs/top/deframer_overrun_20261221.md`, `runs/top/dl_play_start_20261222.md` |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
 | Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins), `radio_rx_back_to_back` (the same after BFs sent back to back, where the first acquisition is on a late BF and is made again) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/radio_rx_back_to_back_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
-| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 42 of the 44 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261222_178a15a.md` |
+| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 42 of the 44 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port); of the two cases added since, `dl_play_start` passes there and `dl_play_acquire_symbol` misses as at chip level (known issue 19) | CI run, `runs/top/fpga_level_20261222_178a15a.md`, `runs/top/dl_play_start_20261222.md` |
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
@@ -223,3 +224,15 @@ Each item says why it is open.
     flop in the core half, 184.0, 188.9, 183.5 and 197.6 MHz on seeds 1 to 4, with 3.4 to
     4.2 ns of routing to the beat RAM write enables on the critical path
     (`runs/ooc/ooc_radio_rx_20261222_178a15a.md`). The figure follows the placement.
+19. **`MISSING_WINDOW` in the first symbol after an acquisition on a symbol start.** The
+    specification counts a missing window once the downlink plays, and playout can start
+    at the acquiring window itself when that window is a symbol start. The core timing sets
+    its playing state only at a symbol start launched while no acquisition is pending, and
+    the launch of the acquiring window is such a pending launch, so the count starts one
+    symbol later. `dl_play_acquire_symbol` (the downlink acquires on the window of BF
+    19200, a symbol start, and the window of BF 19202 is lost) plays BF 19200 bit-exactly
+    and mutes BFs 19202 to 19475 as the model does, but reads `MISSING_WINDOW` 0 against
+    1, at chip and FPGA level (`runs/top/dl_play_start_20261222.md`). With the condition
+    `dl_acquired && symbol_start_at(offset)` in a scratch copy of the RTL both this case
+    and `dl_play_start` pass at chip level (not run further, not laid out); the RTL was not
+    changed. The case runs in CI as a known miss (`tests/known_misses.txt`).
