@@ -179,6 +179,9 @@ module fhc_chip_top
   logic [1:0]  dfr_clear_slot;
   logic [11:0] playout_offset;
   logic        dl_acquired, dl_playing, dl_slip;
+  logic        dl_acquire;
+  logic [15:0] dl_acquire_window;
+  logic [8:0]  dl_acquire_bf_number;
   logic        fh_rx_link_up;
   logic [15:0] dl_next_bf_number, dl_cycles_to_next;
   logic        dl_bf_start;
@@ -222,6 +225,9 @@ module fhc_chip_top
     .dfr_slip                (dfr_slip),
     .playout_offset          (playout_offset),
     .dl_link_up              (fh_rx_link_up),
+    .dl_acquire              (dl_acquire),
+    .dl_acquire_window       (dl_acquire_window),
+    .dl_acquire_bf_number    (dl_acquire_bf_number),
     .dl_acquired             (dl_acquired),
     .dl_playing              (dl_playing),
     .dl_next_bf_number       (dl_next_bf_number),
@@ -462,6 +468,9 @@ module fhc_chip_top
     .dfr_clear           (dfr_clear),
     .dfr_clear_slot      (dfr_clear_slot),
     .dfr_slip            (dfr_slip),
+    .dl_acquire          (dl_acquire),
+    .dl_acquire_window   (dl_acquire_window),
+    .dl_acquire_bf_number(dl_acquire_bf_number),
     .dl_acquired         (dl_acquired),
     .dl_next_bf_number   (dl_next_bf_number),
     .dl_cycles_to_next   (dl_cycles_to_next),

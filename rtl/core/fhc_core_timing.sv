@@ -41,6 +41,9 @@ module fhc_core_timing
   input  logic        dfr_slip,
   input  logic [11:0] playout_offset,
   input  logic        dl_link_up,
+  output logic        dl_acquire,         // the frame decided this cycle acquires
+  output logic [15:0] dl_acquire_window,  // its SFD time less the slip tolerance
+  output logic [8:0]  dl_acquire_bf_number, // modulo 512
   output logic        dl_acquired,
   output logic        dl_playing,
   output logic [15:0] dl_next_bf_number,
@@ -293,13 +296,13 @@ module fhc_core_timing
 
   // A slip at the deframer clears every slot tag. Frames still in the check pipeline then
   // belong to the old schedule and are dropped.
-  logic dl_acquire;
   logic tag_clear;
 
   assign tag_clear = dfr_slip;
 
   logic        sample_valid;
   logic [15:0] sample_bf;
+  logic [15:0] sample_window;
   logic [15:0] sample_age;              // SFD age in the arrival cycle
   logic [15:0] sample_next_bf;
   logic [15:0] sample_to_next;
@@ -313,6 +316,7 @@ module fhc_core_timing
 
   always_ff @(posedge clk) begin
     sample_bf <= good_frame_bf_number;
+    sample_window <= good_frame_sfd_time - 16'(DL_SLIP_TOLERANCE);
     sample_age <= core_time - good_frame_sfd_time;
     sample_next_bf <= dl_next_bf_number;
     sample_to_next <= dl_cycles_to_next;
@@ -321,6 +325,7 @@ module fhc_core_timing
   // bf_delta and the SFD error terms
   logic               error_valid;
   logic [15:0]        error_bf;
+  logic [15:0]        error_window;
   logic signed [17:0] bf_delta;
   logic signed [24:0] error_base;       // SFD error without the BF term
   logic signed [17:0] acquire_start;    // cycles from the decision cycle to the frame's playout point
@@ -349,6 +354,7 @@ module fhc_core_timing
     acquire_start <= start;
     step_bias <= 18'sd129 - start;
     error_bf <= sample_bf;
+    error_window <= sample_window;
     error_offset <= slot_offset(sample_bf);
   end
 
@@ -400,6 +406,8 @@ module fhc_core_timing
     acquire_bf <= (bf >= 16'(BF_PER_RADIO_FRAME)) ? bf - 16'(BF_PER_RADIO_FRAME) : bf;
     offset = 12'(error_offset) + 12'(steps);
     acquire_offset <= (offset >= 12'(BF_PER_SLOT)) ? 11'(offset - 12'(BF_PER_SLOT)) : 11'(offset);
+    dl_acquire_window <= error_window;
+    dl_acquire_bf_number <= error_bf[8:0];
   end
 
   assign dl_acquire = decide_valid && !tag_clear && (!dl_acquired || decide_far);
@@ -445,7 +453,7 @@ module fhc_core_timing
         dl_cycle <= '0;
         dl_bf_number <= bf;
         dl_offset <= offset;
-        if (dl_acquired && !dl_pending && symbol_start_at(offset))
+        if (dl_acquired && !dl_acquire && (dl_launch || !dl_pending) && symbol_start_at(offset))
           dl_playing <= 1'b1;
       end else if (dl_running && dl_cycle == 7'd127) begin
         dl_running <= 1'b0;

@@ -32,6 +32,9 @@ module fhc_deframer
   output logic         dfr_slip,
 
   // DOWNLINK TIMING
+  input  logic         dl_acquire,
+  input  logic [15:0]  dl_acquire_window,
+  input  logic [8:0]   dl_acquire_bf_number,
   input  logic         dl_acquired,
   input  logic [15:0]  dl_next_bf_number,
   input  logic [15:0]  dl_cycles_to_next,
@@ -458,24 +461,22 @@ module fhc_deframer
   // frame plus the offset, plus 128 cycles per BF after it, so the SFD error of a frame
   // needs only that frame's SFD time and BF number. Both are taken modulo 65,536 cycles,
   // which is 512 BFs and divides the 38,400 BFs of a radio frame, so the BF number wrap
-  // needs no correction.
-  logic        acquired_seen;
+  // needs no correction. A header captured in the cycle of an acquisition is accepted
+  // with dl_acquired high, so it is checked against the new schedule from the timing.
   logic [15:0] schedule_sfd;            // SFD time of the acquiring frame less 64
   logic [8:0]  schedule_bf;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      acquired_seen <= 1'b0;
-    else
-      acquired_seen <= dl_acquired;
-  end
+  logic [15:0] check_schedule_sfd;
+  logic [8:0]  check_schedule_bf;
 
   always_ff @(posedge clk) begin
-    if (dl_acquired && !acquired_seen) begin
-      schedule_sfd <= good_frame_sfd_time - 16'd64;
-      schedule_bf <= good_frame_bf_number[8:0];
+    if (dl_acquire) begin
+      schedule_sfd <= dl_acquire_window;
+      schedule_bf <= dl_acquire_bf_number;
     end
   end
+
+  assign check_schedule_sfd = dl_acquire ? dl_acquire_window : schedule_sfd;
+  assign check_schedule_bf = dl_acquire ? dl_acquire_bf_number : schedule_bf;
 
   always_ff @(posedge clk) begin
     if (raw_valid) begin
@@ -508,7 +509,7 @@ module fhc_deframer
       check_bf_number <= bf_number;
       check_last_byte <= frame_bytes;
       check_sfd_time <= context_sfd_time;
-      check_sfd_error <= context_sfd_time - schedule_sfd - {bf_number[8:0] - schedule_bf, 7'd0};
+      check_sfd_error <= context_sfd_time - check_schedule_sfd - {bf_number[8:0] - check_schedule_bf, 7'd0};
     end
   end
 

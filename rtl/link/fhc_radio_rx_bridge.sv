@@ -6,7 +6,7 @@ module fhc_radio_rx_bridge
   import fhc_pkg::*;
 #(
   localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 38,
+  localparam int ENTRY = 39,
   localparam int BEAT  = 8 * SAMPLE_BITS,
   localparam int LANES = BEAT / 4
 ) (

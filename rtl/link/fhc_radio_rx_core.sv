@@ -3,13 +3,13 @@
 // Reset: rst_n clears the BF in progress, the marker fields and the pending counts. A BF
 // in progress when the FIFO becomes held, or cut short by an abort, marker or error entry,
 // is dropped and counted on count_bf_drop, and ul_bf_drop flags it if its first beat left.
-// While the uplink is not acquired, and for the first BF after an acquisition, a BF whose
-// marker is read with a backlog behind it is dropped and counted in the same way.
+// While the uplink is not acquired, a BF whose marker is read with a backlog behind it, or
+// that was sent back to back after the BF before, is dropped and counted in the same way.
 module fhc_radio_rx_core
   import fhc_pkg::*;
   import fhc_link_pkg::*;
 #(
-  localparam int ENTRY = 38,
+  localparam int ENTRY = 39,
   localparam int BEAT  = 8 * SAMPLE_BITS
 ) (
   input  logic             clk,
@@ -54,9 +54,10 @@ module fhc_radio_rx_core
   logic        entry_abort;
   logic [3:0]  entry_dropped;
   logic [5:0]  entry_errors;        // error words before this entry
+  logic        marker_close;        // sent back to back after the BF before
 
-  assign {entry_errors, entry_dropped, entry_abort, entry_kind, marker_good, marker_row,
-          marker_flags, marker_number} = fifo_data;
+  assign {marker_close, entry_errors, entry_dropped, entry_abort, entry_kind, marker_good,
+          marker_row, marker_flags, marker_number} = fifo_data;
 
   // BF STATE
   // The marker of the next BF is taken while the last beats of the current BF still come
@@ -78,7 +79,7 @@ module fhc_radio_rx_core
   logic [2:0]            drop_pending;
   logic [7:0]            error_pending;
   logic                  backlog;
-  logic                  confirm;           // the next good marker is the first since acquisition
+  logic                  unacquired;
 
   // BEAT EXTRACTION
   logic                    beat_fire;
@@ -107,23 +108,18 @@ module fhc_radio_rx_core
   // because BFs arrive and leave at the same rate. Until the uplink acquires, such a BF
   // is skipped, which drains the FIFO at one entry per cycle, so that the BF that acquires
   // starts within about two cycles of its arrival. BFs on time see one or two entries.
-  // The BF after an acquisition confirms its phase. If its marker is read with a backlog,
-  // the BF that acquired came late against the BFs after it (as the last BFs of a run that
-  // the link sends back to back do), and the lag would stay in the same way. That BF is
-  // skipped as well. It never starts writing, so the uplink counts a slip and acquires
-  // again from the next marker.
+  // A BF sent back to back after the BF before is skipped as well, because it came late
+  // against the BFs after it, and the lag would stay in the same way once it acquired.
   logic marker_taken;
+  logic marker_skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      backlog <= 1'b0;
-      confirm <= 1'b0;
+      backlog    <= 1'b0;
+      unacquired <= 1'b1;
     end else begin
-      backlog <= (!ul_acquired || confirm) && fifo_level > 6'd3;
-      if (!ul_acquired)
-        confirm <= 1'b1;
-      else if (marker_taken)
-        confirm <= 1'b0;
+      backlog    <= !ul_acquired && fifo_level > 6'd3;
+      unacquired <= !ul_acquired;
     end
   end
 
@@ -131,14 +127,15 @@ module fhc_radio_rx_core
   logic control_entry;
   logic take_payload;
   logic cut;
-  logic backlog_skip;
+  logic marker_skipped;
 
   assign control_entry = entry_abort || entry_kind != KIND_PAYLOAD;
   assign take_payload  = fifo_valid && !fifo_held && !control_entry && loading
                       && !(&valid_shifted);
 
+  assign marker_skip  = backlog || unacquired && marker_close;
   assign marker_taken = fifo_read && !take_payload && entry_kind == KIND_MARKER && marker_good;
-  assign backlog_skip = marker_taken && backlog;
+  assign marker_skipped = marker_taken && marker_skip;
 
   always_comb begin
     fifo_read   = 1'b0;
@@ -239,7 +236,7 @@ module fhc_radio_rx_core
           skipping <= 1'b0;
         if (entry_kind == KIND_MARKER) begin
           entries_left <= 7'(ENTRIES_PER_BF);
-          if (marker_good && !backlog) begin
+          if (marker_good && !marker_skip) begin
             ul_marker   <= 1'b1;
             next_number <= marker_number;
             next_row    <= marker_row;
@@ -277,8 +274,8 @@ module fhc_radio_rx_core
         overflow_pending <= overflow_pending - 1'b1;
       count_overflow <= overflow_pending != 0;
 
-      if (cut || backlog_skip)
-        drop_pending <= drop_pending + 3'(cut ? bf_queued : 2'd0) + 3'(backlog_skip) - 3'(drop_pending != 0);
+      if (cut || marker_skipped)
+        drop_pending <= drop_pending + 3'(cut ? bf_queued : 2'd0) + 3'(marker_skipped) - 3'(drop_pending != 0);
       else if (drop_pending != 0)
         drop_pending <= drop_pending - 1'b1;
       count_bf_drop <= drop_pending != 0;

@@ -8,7 +8,7 @@ module fhc_radio_rx_link
   import fhc_link_pkg::*;
 #(
   localparam int WORD  = RADIO_WORD_BITS,
-  localparam int ENTRY = 38,
+  localparam int ENTRY = 39,
   localparam int LANES = 8 * SAMPLE_BITS / 4
 ) (
   input  logic                 clk,
@@ -104,6 +104,8 @@ module fhc_radio_rx_link
   logic [15:0]                marker_number;
   logic [1:0]                 marker_flags;
   logic                       marker_good;
+  logic [1:0]                 gap_words;      // words since the last BF, saturating at 3
+  logic                       marker_close;   // fewer than three words since the last BF
   logic [5:0]                 marker_row;     // beat RAM row of beat 0 of the BF
   logic [5:0]                 committed_row;  // first row not covered by accepted entries
   logic [4:0]                 committed_lane;
@@ -115,8 +117,8 @@ module fhc_radio_rx_link
   assign wrong_idle = position == 0 ? (!all_ones && !sync_match) : all_ones;
 
   assign fifo_valid = pending;
-  assign fifo_data  = {error_count, dropped, abort_next, pending_kind, marker_good, marker_row,
-                       marker_flags, marker_number};
+  assign fifo_data  = {marker_close, error_count, dropped, abort_next, pending_kind, marker_good,
+                       marker_row, marker_flags, marker_number};
 
   // Error words go as a count with the next entry that the FIFO accepts, normally the
   // next marker, because the core half has no spare read cycle between BFs. Only a count
@@ -132,6 +134,18 @@ module fhc_radio_rx_link
     marker_flags  <= word[15:14];
     marker_good   <= crc_syndrome == 0;
     marker_row    <= committed_row_next;
+    marker_close  <= gap_words != 2'd3;
+  end
+
+  // A marker less than three words after the BF before was sent back to back with it, late
+  // against its own timing, so the core half does not acquire on it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gap_words <= '0;
+    else if (!valid || in_bf)
+      gap_words <= '0;
+    else if (gap_words != 2'd3)
+      gap_words <= gap_words + 2'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -43,7 +43,7 @@ module tb_core_timing;
     .read_valid, .read_cycle, .read_bf_number, .read_symbol_start, .read_slot_start, .read_discard,
     .ul_acquired, .ul_slip, .write_hold, .frame_sent, .frame_sent_bf_number,
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number, .dfr_commit, .dfr_commit_bf_number, .dfr_slip(1'b0),
-    .playout_offset, .dl_link_up(1'b1), .dl_acquired, .dl_playing, .dl_next_bf_number, .dl_cycles_to_next, .dl_slip,
+    .playout_offset, .dl_link_up(1'b1), .dl_acquire(), .dl_acquire_window(), .dl_acquire_bf_number(), .dl_acquired, .dl_playing, .dl_next_bf_number, .dl_cycles_to_next, .dl_slip,
     .dl_bf_start, .dl_bf_number, .dl_bf_symbol_start, .dl_bf_slot_start,
     .dl_marker, .dl_marker_bf_number, .compressor_gate_enable, .decompressor_gate_enable,
     .ul_latency_valid, .ul_latency, .dl_latency_valid, .dl_latency

@@ -233,6 +233,7 @@ module tb_deframer_vectors;
     .dfr_wr_en, .dfr_wr_engine, .dfr_wr_addr, .dfr_wr_data,
     .dfr_wr2_en, .dfr_wr2_engine, .dfr_wr2_slot, .dfr_wr2_data,
     .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length, .dfr_clear, .dfr_clear_slot, .dfr_slip,
+    .dl_acquire(1'b0), .dl_acquire_window(16'd0), .dl_acquire_bf_number(9'd0),
     .dl_acquired(1'b0), .dl_next_bf_number(16'd0), .dl_cycles_to_next(16'd0),
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number,
     .fcs_error, .header_error, .sequence_gap, .late_frame, .frame_received, .buffer_overflow

@@ -308,6 +308,9 @@ module tb_frame_loopback;
   // never late, except LATE_WINDOW: from its last word cycles_until its commit the counter runs
   // five BFs ahead.
   logic [15:0] core_time;
+  logic        dl_acquire;
+  logic [15:0] dl_acquire_window;
+  logic [8:0]  dl_acquire_bf_number;
   logic        dl_acquired;
   logic [15:0] dl_next_bf_number;
   logic [15:0] dl_cycles_to_next;
@@ -358,10 +361,16 @@ module tb_frame_loopback;
     .dfr_wr_en, .dfr_wr_engine, .dfr_wr_addr, .dfr_wr_data,
     .dfr_wr2_en, .dfr_wr2_engine, .dfr_wr2_slot, .dfr_wr2_data,
     .dfr_commit, .dfr_commit_slot, .dfr_commit_bf_number, .dfr_commit_length, .dfr_clear, .dfr_clear_slot, .dfr_slip,
+    .dl_acquire, .dl_acquire_window, .dl_acquire_bf_number,
     .dl_acquired, .dl_next_bf_number, .dl_cycles_to_next,
     .good_frame, .good_frame_sfd_time, .good_frame_bf_number,
     .fcs_error, .header_error, .sequence_gap, .late_frame, .frame_received, .buffer_overflow
   );
+
+  // The first good frame acquires, with dl_acquired from the next cycle.
+  assign dl_acquire = good_frame && playout_base == 0;
+  assign dl_acquire_window = good_frame_sfd_time - 16'd64;
+  assign dl_acquire_bf_number = good_frame_bf_number[8:0];
 
   always @(posedge clk) begin
     if (good_frame && playout_base == 0)
