@@ -40,6 +40,26 @@ module tb_fh_peer #(
   real     burst_ppm = 0.0;
   bit      bursting = 0;
 
+  // SCHEDULE STEPS (SCRIPTED MODE)
+  // From frame step_from of the case, every step_every frames, step_count frames come
+  // step_cycles late and the frames after them keep the new schedule. The frame right after
+  // step r comes step_next[r] cycles off the new schedule, or right after the late frame if
+  // that ends later.
+  localparam int MAX_STEPS = 64;
+  int      step_from = -1;
+  int      step_every = 8;
+  int      step_count = 0;
+  int      step_cycles = 0;
+  int      step_next [MAX_STEPS];
+
+  // Frames late against a window go back to back until they have caught up, faster than
+  // one a window, and their gaps can then miss counter position 0 for longer than the RX
+  // link allows. With position0_words set, a frame start waits for a position-0 idle once
+  // that many words have gone out without one.
+  int      position0_words = 0;
+  int      position0_age = 0;         // words since the last position-0 idle
+  int      position0_held = 0;        // idle words sent for want of one
+
   // EXPECTED UPLINK FRAMES
   logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
   int         expected_length [MAX_FRAMES];
@@ -717,6 +737,17 @@ module tb_fh_peer #(
     end
   end
 
+  function automatic realtime step_shift(input int index);
+    int position, steps, cycles;
+    if (step_from < 0 || index < step_from) return 0;
+    position = index - step_from;
+    steps = position / step_every + 1;
+    if (steps > step_count) steps = step_count;
+    cycles = steps * step_cycles;
+    if (position % step_every == 1 && position / step_every < step_count) cycles += step_next[position / step_every];
+    return cycles * CORE_PERIOD;
+  endfunction
+
   function automatic bit in_burst(input int slot);
     return burst_from >= 0 && slot - lead_in_frames > burst_from && slot - lead_in_frames < burst_from + burst_windows;
   endfunction
@@ -774,9 +805,10 @@ module tb_fh_peer #(
                    && (in_burst(script_next)
                        || $realtime >= first_frame_time + (script_next - lead_in_frames) * 2 * BF_PERIOD * (1.0 - timing_ppm * 1.0e-6)
                                        - (script_next - lead_in_frames == early_frame ? early_cycles * CORE_PERIOD : 0)
-                                       + script_shift(script_next))
+                                       + script_shift(script_next) + step_shift(script_next - lead_in_frames))
                    && !(pattern_frame(script_next) && (counter + 1 + PATTERN_FIRST_WORD) % 4 != 1)
-                   && !(split_sfd && (counter + 1) % 4 != 3 - script_next % 2)) begin
+                   && !(split_sfd && (counter + 1) % 4 != 3 - script_next % 2)
+                   && !(position0_words > 0 && position0_age >= position0_words)) begin
         // A pattern frame waits until its first pattern word falls on counter position 1.
         // With split_sfd the first word of a frame waits for position 3 or 2, so that the
         // chip's first RX entry of the frame ends before the SFD word.
@@ -817,7 +849,10 @@ module tb_fh_peer #(
       end
     end else begin
       idle_after++;
+      if (position0_words > 0 && position0_age >= position0_words) position0_held++;
+      if (counter == 0) position0_age = 0;
     end
+    position0_age++;
     counter <= counter + 1;
     link_word <= next;
   end

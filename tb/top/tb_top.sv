@@ -301,6 +301,27 @@ module tb_top;
     if ($value$plusargs("skipped_played=%d", value)) skipped_played = value;
     if ($value$plusargs("radio_after_bf=%d", value)) radio_after_bf = value;
     if ($value$plusargs("forward_from=%d", value)) forward_from = value;
+    if ($value$plusargs("lead_in_frames=%d", value)) peer.lead_in_frames = value;
+    if ($value$plusargs("peer_step_from=%d", value)) peer.step_from = value;
+    if ($value$plusargs("peer_step_every=%d", value)) peer.step_every = value;
+    if ($value$plusargs("peer_step_count=%d", value)) peer.step_count = value;
+    if ($value$plusargs("peer_step_cycles=%d", value)) peer.step_cycles = value;
+    if ($value$plusargs("peer_position0_words=%d", value)) peer.position0_words = value;
+    // peer_step_next=CYCLES,... gives the offset of the frame after each step
+    if ($value$plusargs("peer_step_next=%s", text)) begin
+      int count = 0;
+      for (int start = 0, i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          if (count == $size(peer.step_next) || $sscanf(text.substr(start, i - 1), "%d", value) != 1)
+            fail({"bad peer_step_next entry ", text.substr(start, i - 1)});
+          else
+            peer.step_next[count++] = value;
+          start = i + 1;
+        end
+      if (count != peer.step_count) fail($sformatf("peer_step_next has %0d entries for %0d steps", count, peer.step_count));
+    end
+    if (peer.step_count > $size(peer.step_next) || peer.step_every < 2)
+      fail($sformatf("%0d steps every %0d frames", peer.step_count, peer.step_every));
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -325,7 +346,7 @@ module tb_top;
     end
     peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame"
                     || scenario == "radio_tx_reset" || scenario == "fh_rx_pattern" || scenario == "fh_rx_split_sfd"
-                    || scenario == "fh_tx_slow" || scenario == "deframer_overrun";
+                    || scenario == "fh_tx_slow" || scenario == "deframer_overrun" || scenario == "peer_steps";
     peer.idle_pattern = scenario == "fh_rx_pattern";
     peer.split_sfd = scenario == "fh_rx_split_sfd";
   endtask
@@ -1124,6 +1145,51 @@ module tb_top;
     end
     $display("early frame: %0d radio TX BFs played before it, %0d muted from it to the symbol start", played, muted);
     if (played < 4 || muted < 4) fail("too few radio TX BFs on either side of the early frame");
+    scripted_case();
+  endtask
+
+  // PEER SCHEDULE STEPS
+  // Every late frame of the peer's steps must slip the downlink once, between its own SFD
+  // and the next late frame's, and the frame after it, inside the SFD window of the schedule
+  // that it acquired, must not slip it again. The radio TX is compared up to the first step
+  // and again from the symbol start at resume_index.
+  realtime slip_log [$];
+
+  always @(negedge clk_core)
+    if (dut.probe_dl_slip === 1'b1) slip_log.push_back($realtime);
+
+  task automatic peer_steps();
+    int late_bfn, next_bfn, slips, early_slips;
+    realtime step_start, step_end;
+    if (peer.step_from < 1 || peer.step_count == 0 || resume_index < 0) begin
+      fail("peer_steps needs peer_step_from, peer_step_count and resume_index");
+      return;
+    end
+    expected_dl_slip = peer.step_count;
+    latency_compare = 0;
+    radio.hold_from = 2 * peer.step_from - 4;
+    radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
+    while (!radio.resumed) @(posedge clk_core);
+
+    early_slips = 0;
+    foreach (slip_log[i])
+      if (slip_log[i] < peer.rx_sfd_time[bf_add(radio.first_bfn, 2 * peer.step_from)]) early_slips++;
+    if (early_slips > 0) fail($sformatf("%0d downlink slips before the first late frame", early_slips));
+    for (int r = 0; r < peer.step_count; r++) begin
+      late_bfn = bf_add(radio.first_bfn, 2 * (peer.step_from + r * peer.step_every));
+      next_bfn = bf_add(late_bfn, 2 * peer.step_every);
+      step_start = peer.rx_sfd_time[late_bfn];
+      step_end = r + 1 < peer.step_count ? peer.rx_sfd_time[next_bfn] : $realtime;
+      slips = 0;
+      foreach (slip_log[i]) if (slip_log[i] >= step_start && slip_log[i] < step_end) slips++;
+      $display("step %0d: frame of BF %0d %0d cycles late, the next %.1f cycles after it (%0d off the new schedule), %0d slips",
+               r, late_bfn, peer.step_cycles, (peer.rx_sfd_time[bf_add(late_bfn, 2)] - step_start) / CORE_PERIOD,
+               peer.step_next[r], slips);
+      if (step_start == 0 || slips != 1)
+        fail($sformatf("step %0d: %0d downlink slips from the late frame of BF %0d, expected 1", r, slips, late_bfn));
+    end
+    $display("%0d idle words held for a position-0 idle", peer.position0_held);
+    bus_write(REG_ALARM, 32'h8);
     scripted_case();
   endtask
 
@@ -2400,7 +2466,7 @@ module tb_top;
         fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
                        expected_dl[3] + sequence_gap_allowance));
       if (scenario == "scripted" || scenario == "early_frame" || scenario == "fh_rx_pattern"
-          || scenario == "fh_rx_split_sfd" || scenario == "fh_tx_slow") begin
+          || scenario == "fh_rx_split_sfd" || scenario == "fh_tx_slow" || scenario == "peer_steps") begin
         if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
@@ -2417,7 +2483,7 @@ module tb_top;
       end
       bus_read(REG_FRAMES_RX, value);
       // A scripted peer sends nothing but the lead-in and the case, so the count is exact
-      if (scenario == "scripted" && value != expected_dl[0] + peer.lead_in_frames)
+      if ((scenario == "scripted" || scenario == "peer_steps") && value != expected_dl[0] + peer.lead_in_frames)
         fail($sformatf("FRAMES_RX %0d, expected %0d committed frames and %0d lead-in frames", value,
                        expected_dl[0], peer.lead_in_frames));
       if (check_frames_rx && value + frames_rx_allowance < expected_dl[0])
@@ -2602,6 +2668,7 @@ module tb_top;
       "radio_rx_backlog": radio_rx_backlog();
       "launch_offset_mixed": launch_offset_mixed();
       "radio_rx_lost_in_wait": radio_rx_lost_in_wait();
+      "peer_steps": peer_steps();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
