@@ -179,6 +179,12 @@ module tb_dut (
   assign probe_fh_rx_start = chip.fh_rx_start;
   assign probe_fh_rx_count = chip.fh_rx_count;
 
+  // Uplink acquisition and the number of the BF whose first beat took it
+  logic        probe_ul_acquired;
+  logic [15:0] probe_ul_bf_number;
+  assign probe_ul_acquired = chip.timing.ul_acquired;
+  assign probe_ul_bf_number = chip.timing.ul_bf_number;
+
   // The register request of either master toward the core, for cases that time a reset
   // against the access itself
   logic probe_core_req;

@@ -278,6 +278,12 @@ module tb_dut (
   assign probe_fh_rx_start = fpga.chip.fh_rx_start;
   assign probe_fh_rx_count = fpga.chip.fh_rx_count;
 
+  // Uplink acquisition and the number of the BF whose first beat took it
+  logic        probe_ul_acquired;
+  logic [15:0] probe_ul_bf_number;
+  assign probe_ul_acquired = fpga.chip.timing.ul_acquired;
+  assign probe_ul_bf_number = fpga.chip.timing.ul_bf_number;
+
   // The register request of either master toward the core, for cases that time a reset
   // against the access itself
   logic probe_core_req;

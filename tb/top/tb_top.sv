@@ -198,6 +198,7 @@ module tb_top;
   int      radio_after_bf = 0;          // the radio starts this many BFs after the fronthaul peer
   int      forward_from = -1;           // case BF index of the first window the peer forwards
                                         // (-1: the first lead-in window)
+  int      ul_acquire_at [$];           // case BF indexes of the BFs that acquire the uplink, in order
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -326,6 +327,16 @@ module tb_top;
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.skew[l] = text[l] - "0";
+    // ul_acquire_at=INDEX,... gives every BF that acquires the uplink, in order
+    if ($value$plusargs("ul_acquire_at=%s", text)) begin
+      int at;
+      for (int start = 0, i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          if ($sscanf(text.substr(start, i - 1), "%d", at) != 1) fail({"bad ul_acquire_at list ", text});
+          else ul_acquire_at.push_back(at);
+          start = i + 1;
+        end
+    end
     // radio_early=INDEX:CYCLES,... sets the steps of the radio BF schedule
     if ($value$plusargs("radio_early=%s", text)) begin
       int at;
@@ -574,6 +585,24 @@ module tb_top;
         end
         seen++;
       end
+    end
+  end
+
+  // UPLINK ACQUISITIONS
+  // The BF number of every acquisition, sampled away from the core clock edge
+  int ul_acquired_bfn [$];
+
+  initial begin : uplink_acquisitions
+    bit acquired = 0;
+    wait (radio_start);
+    if (ul_acquire_at.size() > 0) forever begin
+      @(negedge clk_core);
+      if (dut.probe_ul_acquired === 1'b1 && !acquired) begin
+        ul_acquired_bfn.push_back(dut.probe_ul_bf_number);
+        $display("[%0.1f ns] uplink acquired on BF %0d, %0d BFs sent", $realtime, dut.probe_ul_bf_number,
+                 radio.sent_bfs);
+      end
+      acquired = dut.probe_ul_acquired === 1'b1;
     end
   end
 
@@ -1352,6 +1381,22 @@ module tb_top;
     if (radio.held_bfs == 0) fail("no radio TX BF held across the overflows");
   endtask
 
+  // UL_LATENCY_LAST against the pins for the frames from latency_from up to latency_until
+  task automatic latency_window();
+    fork
+      begin
+        while (!(peer.frames_seen > 0 && case_index(peer.last_tx_bfn) >= latency_from - 2
+                 && case_index(peer.last_tx_bfn) < num_bf)) @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
+        latency_compare = 1;
+        while (!(case_index(peer.last_tx_bfn) >= latency_until - 2 && case_index(peer.last_tx_bfn) < num_bf))
+          @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
+        latency_compare = 0;
+      end
+    join_none
+  endtask
+
   // A radio RX marker lost to its CRC, or BFs that come early by the radio_early steps, slip the
   // uplink and shift its phase. The window in progress must be sent whole, with the model's
   // bits up to the BF at fault_index, then every frame is a discard window in sequence up
@@ -1362,9 +1407,12 @@ module tb_top;
     check_spacing = 0;
     // A BF far ahead of its time queues its marker in the radio RX FIFO behind the BF
     // before it, which the pins do not see, so the latency register is not compared then.
+    // A case whose BFs wait in the FIFO only after the fault limits the comparison with
+    // latency_from and latency_until instead.
     latency_compare = 1;
     for (int i = 0; i < radio.early_steps; i++)
       if (radio.early_by[i] > 15) latency_compare = 0;
+    if (latency_until >= 0) latency_window();
     peer.hold_from = (fault_index + 1) / 2;
     peer.resume_bfn = bf_add(radio.first_bfn, resume_index);
     radio.hold_from = fault_index;
@@ -1426,20 +1474,7 @@ module tb_top;
       return;
     end
 
-    // UL_LATENCY_LAST against the pins for the frames from latency_from up to latency_until
     reads_before = ul_register_reads;
-    fork
-      begin
-        while (!(peer.frames_seen > 0 && case_index(peer.last_tx_bfn) >= latency_from - 2
-                 && case_index(peer.last_tx_bfn) < num_bf)) @(posedge clk_core);
-        repeat (2) @(posedge clk_core);
-        latency_compare = 1;
-        while (!(case_index(peer.last_tx_bfn) >= latency_until - 2 && case_index(peer.last_tx_bfn) < num_bf))
-          @(posedge clk_core);
-        repeat (2) @(posedge clk_core);
-        latency_compare = 0;
-      end
-    join_none
     radio_rx_resync();
     // A downlink slip that the phase step causes can come after radio_rx_resync has cleared
     // ALARM bit 3, so it is cleared again at the symbol start. From there to the end of the
@@ -2428,6 +2463,14 @@ module tb_top;
     bit disturbed = compare_limit_bfn >= 0;
     bit drifting = scenario == "peer_drift";
     latency_compare = 0;
+
+    // Uplink acquisitions
+    if (ul_acquire_at.size() > 0) begin
+      string seen = "", wanted = "";
+      foreach (ul_acquired_bfn[i]) seen = {seen, $sformatf(" %0d", ul_acquired_bfn[i])};
+      foreach (ul_acquire_at[i]) wanted = {wanted, $sformatf(" %0d", bf_add(radio.first_bfn, ul_acquire_at[i]))};
+      if (seen != wanted) fail($sformatf("uplink acquired on BFs%s, expected on BFs%s", seen, wanted));
+    end
 
     if (!disturbed) begin
       if (peer.frames_checked != peer.expected_frames)
