@@ -199,6 +199,7 @@ module tb_top;
   int      forward_from = -1;           // case BF index of the first window the peer forwards
                                         // (-1: the first lead-in window)
   int      ul_acquire_at [$];           // case BF indexes of the BFs that acquire the uplink, in order
+  int      ul_fifo_wait = 0;            // cycles that every case BF waits in the radio RX FIFO
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -323,6 +324,7 @@ module tb_top;
     end
     if (peer.step_count > $size(peer.step_next) || peer.step_every < 2)
       fail($sformatf("%0d steps every %0d frames", peer.step_count, peer.step_every));
+    if ($value$plusargs("ul_fifo_wait=%d", value)) ul_fifo_wait = value;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -1401,6 +1403,8 @@ module tb_top;
   // uplink and shift its phase. The window in progress must be sent whole, with the model's
   // bits up to the BF at fault_index, then every frame is a discard window in sequence up
   // to the symbol start at resume_index, and the uplink is bit-exact from there.
+  int frames_before_hold = -1;
+
   task automatic radio_rx_resync();
     logic [31:0] value;
     int frames_before;
@@ -1418,6 +1422,15 @@ module tb_top;
     radio.hold_from = fault_index;
     radio.resume_bfn = bf_add(radio.first_bfn, resume_index);
 
+    // A hold of a window or two can end before the checks below, so the frames compared are
+    // counted as it begins
+    fork
+      begin
+        while (!peer.holding && !peer.resumed) @(posedge clk_core);
+        frames_before_hold = peer.frames_checked;
+      end
+    join_none
+
     wait_bf(fault_index - 2);
     expect_register(REG_RADIO_RX_BF_SLIP, 0, "RADIO_RX_BF_SLIP before the fault");
     wait_bf(fault_index + 8);
@@ -1434,9 +1447,9 @@ module tb_top;
       expect_register(REG_LINK_STATUS, 32'h1F, "LINK_STATUS after the fault");
     end
     // The window in progress is sent and counted before the first discard window
-    while (!peer.holding && !peer.resumed) @(posedge clk_core);
-    if (peer.frames_checked != peer.hold_from)
-      fail($sformatf("%0d frames compared before the hold, expected %0d", peer.frames_checked, peer.hold_from));
+    while (frames_before_hold < 0) @(posedge clk_core);
+    if (frames_before_hold != peer.hold_from)
+      fail($sformatf("%0d frames compared before the hold, expected %0d", frames_before_hold, peer.hold_from));
     frames_before = peer.frames_seen;
     bus_read(REG_FRAMES_TX, value);
     if (value < frames_before || value > frames_before + 1)
@@ -2565,7 +2578,10 @@ module tb_top;
     bus_read(REG_UL_LATENCY_MAX, high);
     if (disturbed && high > LATENCY_LIMIT)
       fail($sformatf("UL_LATENCY_MAX %0d above the limit", high));
-    if (!disturbed && ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT || low + latency_tolerance < ul_min
+    // The registers leave out the wait of an early BF in the radio RX FIFO, so a case whose
+    // every BF waits gives that wait.
+    if (!disturbed && ul_count > 0 && (high - low > LATENCY_SPREAD || high > LATENCY_LIMIT
+                         || low + latency_tolerance + ul_fifo_wait < ul_min
                          || high > ul_max + LATENCY_SPREAD))
       fail($sformatf("UL_LATENCY_MIN %0d and MAX %0d against %.1f to %.1f at the pins", low, high, ul_min, ul_max));
     bus_read(REG_DL_LATENCY_MIN, low);
