@@ -151,7 +151,7 @@ Offset   Name                    Type  Description
 0x108    RADIO_RX_ERROR_WORD     CNT   word neither idle at its counter position nor marker outside a BF, from the first marker after alignment, or bad marker CRC
 0x10C    RADIO_RX_ALIGN_ERROR    CNT   alignment lost and restarted
 0x110    RADIO_RX_LOST_CLOCK     CNT   clock lost events, no edge of the clock for 16 core cycles (a link-domain reset of any length counts none)
-0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost payload entry, a cut or a hold, or for a FIFO backlog before acquisition or at the first BF after it
+0x11C    RADIO_RX_BF_DROP        CNT   BFs dropped whole after a lost payload entry, a cut or a hold, or before acquisition for a FIFO backlog or a marker sent back to back
 0x114    RADIO_TX_UNDERRUN       CNT   BFs sent padded with zero words (FIFO empty inside a BF, or cut by a full FIFO or a short BF)
 0x118    RADIO_TX_DROP           CNT   BFs not sent, refused at their first beat (FIFO held or too full, link half untrained or busy)
 0x120    FH_RX_OVERFLOW          CNT   entries lost to a full RX FIFO, deframer input queue or segment queue
@@ -168,7 +168,7 @@ Offset   Name                    Type  Description
 0x154    MISSING_WINDOW          CNT   playout without a committed window
 0x158    FRAMES_RX               CNT   frames committed
 0x15C    FRAMES_TX               CNT   frames launched
-0x160    RADIO_RX_FIFO_HIGH      MAX   bits 4:0, radio RX FIFO fill in entries of 38 bits (0 to 31, a full FIFO of 32 reads 31)
+0x160    RADIO_RX_FIFO_HIGH      MAX   bits 4:0, radio RX FIFO fill in entries of 39 bits (0 to 31, a full FIFO of 32 reads 31)
 0x164    RADIO_TX_FIFO_HIGH      MAX   bits 4:0, radio TX FIFO fill in entries of four link words
 0x168    FH_RX_FIFO_HIGH         MAX   bits 4:0, fronthaul RX FIFO fill in entries of up to four link words
 0x16C    FH_TX_FIFO_HIGH         MAX   bits 4:0, fronthaul TX FIFO fill in entries of up to four link words

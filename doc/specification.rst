@@ -444,11 +444,11 @@ Radio RX bridge
 The link half aligns and deskews the lanes and classifies words. It writes the payload of
 each BF into a beat RAM of 64 rows of 120 bits (30 nibble lanes of LUT RAM, each with its
 own write enable), used as a ring in which row ``r+i`` holds beat ``i`` of a BF that
-starts at row ``r``. The BF's control crosses in an asynchronous FIFO of 32 entries of 38
+starts at row ``r``. The BF's control crosses in an asynchronous FIFO of 32 entries of 39
 bits:
 
-* one marker entry per BF, with the BF number, the symbol and slot flags, the CRC result
-  and the BF's first row;
+* one marker entry per BF, with the BF number, the symbol and slot flags, the CRC result,
+  the BF's first row and a flag for a marker less than three words after the BF before;
 * one payload entry per four payload words (88 per BF), which tells the core half that
   those words are in the beat RAM.
 
@@ -517,20 +517,21 @@ A BF that starts writing behind entries already queued in the FIFO keeps that la
 does every BF after it, because BFs arrive and leave the FIFO at the same rate. The lag
 would shift the acquired phase, leave less room for an early BF and be left out of
 ``UL_LATENCY``. It builds up after an early step, while the link still sends the BFs that
-were due back to back: behind the entries queued after an overflow, and behind the BF that
-acquires when that BF is one of the last of such a run, late against the BFs after it.
-Until the uplink is acquired again, and for the first BF after the acquisition, the core
-half therefore drops every BF whose marker it reads with more than three entries in the
-FIFO. It skips that BF's entries at one per cycle, faster than they arrive, and counts it
-in ``RADIO_RX_BF_DROP``. A BF dropped after the acquisition never starts writing, so the
-uplink counts a slip and acquires again from the next marker. A BF on time finds one or
-two entries there, so the BF that acquires, and the BF after it, start writing within about
-two cycles of their arrival, with the FIFO fill of a BF on time. One entry holds 1.3 core
-cycles of link words, so a BF that acquires up to about two cycles late against the BFs
-after it is kept, and those BFs then wait that long in the FIFO. A BF dropped before the
-acquisition would not have been compressed, because the engines send discard BFs until the
-uplink is acquired and the next symbol start has come. One dropped after it is handled as
-any BF that misses its predicted cycle.
+were due back to back: behind the entries queued after an overflow, and behind the last BF
+of such a run, which comes late against the BFs after it. Until the uplink is acquired,
+the core half therefore drops every BF whose marker it reads with more than three entries
+in the FIFO, and every BF whose marker comes less than three link words after the last
+payload word of the BF before (or after the link aligned), which the link sent back to back
+with it. It skips that
+BF's entries at one per cycle, faster than they arrive, and counts it in
+``RADIO_RX_BF_DROP``. A BF on time finds one or two entries there and about 40 idle words
+before its marker, and a BF 8 cycles early still about 15, so the BF that acquires starts
+writing within about two cycles of its arrival, with the FIFO fill of a BF on time. A
+dropped BF would not have been compressed, because the engines send discard BFs until the
+uplink is acquired and the next symbol start has come. From the acquisition on, every BF
+is held as described above, including the first BF after it. A BF that acquires late
+against the BFs after it without being sent back to back, such as a single late BF beyond
+the tolerance, is therefore kept, and the BFs after it wait that long in the FIFO.
 
 The read schedule changes to a new phase only between windows. From an acquisition until
 the new phase starts, the schedule runs on in the old phase with discard BFs and waits
@@ -731,9 +732,7 @@ Each committed window is checked against the downlink timing:
   playout point, once per window while the downlink plays, including a window that
   follows the last frame a peer sent. A window before the downlink plays is muted and not
   counted: from a reset, a slip or a lost fronthaul RX link to the next acquisition, and
-  from an acquisition to the symbol start where playout begins. The RTL also leaves
-  uncounted a window missing in the first symbol when the acquiring window is itself a
-  symbol start, and counts from the next symbol start (README known issue 19).
+  from an acquisition to the symbol start where playout begins.
 
 The deframer opens a frame at every ``fh_rx_start``, which marks exactly the first word
 of every frame. A start that comes before all words of the open frame are in means that
@@ -806,7 +805,8 @@ acquisition, which can be the acquiring window itself.
 The deframer applies the window when a frame's header is accepted while the downlink is
 acquired. Because the counter puts every playout point at the SFD of the acquiring frame
 plus the offset and 128 cycles per BF, the SFD error of a frame with BF number ``b`` and SFD
-time ``t`` is ``t - t0 - 128 (b - b0)``, where ``t0`` and ``b0`` belong to the acquiring frame.
+time ``t`` is ``t - t0 - 128 (b - b0)``, where ``t0`` and ``b0`` belong to the frame that
+made the acquisition in force when the header is accepted.
 It is taken modulo 65,536 cycles (512 BFs, which divides 38,400), and the frame is outside
 when the error is below -64 or above 64. A frame outside the window is handled as follows:
 
@@ -1507,7 +1507,7 @@ either the old or the new value. Every other crossing is bounded by the destinat
 From      To        Kind                                First flops                                   Bound
 ========  ========  ==================================  ============================================  ========
 radio_rx  core      Gray-coded FIFO write pointer,      fifo.write_pointer_sync.meta                  radio_rx
-                    FIFO 38 x 32, beat RAM 64 x 120
+                    FIFO 39 x 32, beat RAM 64 x 120
 core      radio_rx  Gray-coded FIFO read pointer        fifo.read_pointer_sync.meta                   radio_rx
 radio_rx  core      FIFO release, aligned level, align  fifo.write_up_sync.meta                       core
                     error toggle, toggle monitor        aligned_level_sync.meta
@@ -1678,7 +1678,7 @@ Buffer                      Size            Capacity need             Port need
 Engine state, per tap       16 x 36         16 components             1 read, 1 write
 Smoothing ring, per engine  2 x 128 x 36    2 of 4 slots of 2,304     72 bits per cycle
 Sample buffer, per dir.     8 x 256 x 15    2 BFs                     8 x 15 per cycle
-Radio RX FIFO               32 x 38         see below                 one entry per cycle
+Radio RX FIFO               32 x 39         see below                 one entry per cycle
 Radio RX beat RAM           64 x 120        see below                 120 bits per cycle
 Radio TX FIFO               16 x 180        see below                 176 > 134.3 bits
 Framer output queue         16 x 117        a capped frame's tail     one entry per cycle
