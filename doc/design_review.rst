@@ -331,6 +331,35 @@ says what the named test showed in ``bash .ci/run`` on a clean clone of commit
      - passes (``deframer_overrun``, ``tb/unit/core/run.sh``; see
        ``runs/top/deframer_overrun_20261221.md``). The deframer of ``f41a00f`` fails all
        three
+   * - DF-6
+     - Capped frames back to back, and the downlink acquires on frame 1646 in the cycle
+       after the deframer captured the header of frame 1648, or in the same cycle. The
+       deframer took that header's SFD error against the schedule held before the
+       acquisition and slipped, so BFs 1646 to 1919 were muted and ``DL_BF_SLIP`` read 1.
+       After a frame 100 cycles late that slips and acquires again, the header of the
+       next frame met the new acquisition in the same way and counted a second slip.
+     - high
+     - The downlink timing gives the deframer its acquisition pulse with the acquiring
+       frame's SFD window and BF number. The schedule loads on every acquisition, and a
+       header captured in the acquisition cycle is checked against the new values.
+     - ``tb/top`` cases ``dl_acquire_header``, ``dl_acquire_header_same`` and
+       ``dl_acquire_header_after`` (the header of frame 1648 captured one cycle before,
+       in and one cycle after the acquisition) and ``dl_acquire_steps`` (32 late frames,
+       the next frame 8 cycles early to 23 cycles late)
+     - passes: no slip and BF 1646 played in the first three, ``DL_BF_SLIP`` 32 in the
+       last (``runs/top/dl_acquire_header_20261222.md``). Before the fix the first two
+       muted BFs 1646 to 1919 and ``dl_acquire_steps`` read 36
+   * - DF-7
+     - The downlink acquires on the window of BF 19200, a symbol start, and the window of
+       BF 19202 is lost. The core timing set its playing state only at a symbol start
+       launched with no acquisition pending, and the launch of the acquiring window is
+       the pending one, so the window was muted but not counted in ``MISSING_WINDOW``.
+     - medium
+     - The playing state is also set at the launch of the acquiring window when that
+       window is a symbol start, and never in a cycle that acquires again.
+     - ``tb/top`` cases ``dl_play_acquire_symbol`` and ``dl_play_start``
+     - passes, ``MISSING_WINDOW`` 1 and 0 (``runs/top/acquisition_repair_20261222.md``).
+       Before the fix ``dl_play_acquire_symbol`` read 0
    * - L-1
      - A valid frame whose data holds an all-ones word at counter position 0 between zero
        words (three zero words, all ones, three zero words) looks like an idle run longer
@@ -684,16 +713,38 @@ them on the fixed RTL.
        (15 cycles and a mark of 19 at 96 cycles early), and a later step inside the
        tolerance can then overflow the FIFO.
      - high
-     - The backlog drop of UA-3 applies also to the first BF after an acquisition. That
-       BF never starts, so the uplink slips and acquires again from the next marker, until
-       the BF after the acquired one follows it in time.
-     - ``tb/top`` case ``radio_rx_back_to_back`` (one overflow, two drops, two uplink
-       slips and one downlink slip, ``RADIO_RX_FIFO_HIGH`` at most 11 after the
+     - The radio RX link half flags a marker that comes less than three link words after
+       the BF before, which the link sent back to back with it. Until the uplink is
+       acquired, the core half drops such a BF as it drops one read behind a backlog
+       (UA-3), so the first BF on the new timing acquires, with the FIFO fill of BFs on
+       time.
+     - ``tb/top`` case ``radio_rx_back_to_back`` (one overflow, three drops, one uplink
+       slip and one downlink slip, ``RADIO_RX_FIFO_HIGH`` at most 11 after the
        acquisition, ``UL_LATENCY_LAST`` within 2 cycles of the pins, a further 6-cycle
        step at BF 2222 held with no alarm, bit-exact from BF 2196 to the end)
-     - passes: ``RADIO_RX_FIFO_HIGH`` 10, register 0.32 to 1.24 cycles below the pins
-       (``runs/top/radio_rx_back_to_back_20261222.md``). Before the fix the register read
-       468 against 473.8 at the pins, the mark 13, and ``RADIO_RX_BF_DROP`` 1
+     - passes: BFs 1963 to 1965 dropped, BF 1966 acquires, ``RADIO_RX_FIFO_HIGH`` 10,
+       register 0.34 to 1.25 cycles below the pins
+       (``runs/top/acquisition_repair_20261222.md``). With the flag tied low the register
+       reads 5.24 to 6.15 cycles below the pins and the mark 13
+   * - UA-6
+     - The radio's first BF after alignment, BF 1910, acquires the uplink, and every BF
+       from BF 1911 on comes 5 to 8 cycles early against it. The first BF after an
+       acquisition was dropped when its marker was read with more than three FIFO
+       entries, which a BF 4 or more cycles early always is, so BF 1911 was dropped and
+       slipped inside the tolerance. With BF 2194 30 cycles late and the BFs after it 8
+       cycles early against it, BF 2195 slipped in the same way, and the uplink acquired
+       too late for the symbol start at BF 2196, which lost a whole symbol.
+     - high
+     - The drop of the first BF after an acquisition is removed. From the acquisition on
+       every BF is held in the FIFO as usual, and a late BF from a run sent back to back
+       no longer acquires (UA-5).
+     - ``tb/top`` cases ``ul_acquire_early5`` to ``ul_acquire_early8`` (no drop, no slip,
+       only BF 1910 acquires, bit-exact) and ``ul_slip_acquire_early`` (one slip, no
+       drop, BF 2194 acquires, bit-exact from BF 2196 to BF 2471)
+     - passes at chip and FPGA level, ``RADIO_RX_FIFO_HIGH`` 13 to 15
+       (``runs/top/ul_acquire_early_20261222.md``). Before the fix each early case read
+       one drop and one slip, and ``ul_slip_acquire_early`` two slips and 137 discard
+       windows
 
 Management unit findings
 ========================

@@ -79,18 +79,18 @@ documents.
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 45 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 54 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 464.0 to 465.3, downlink 553.1 to 554.7 cycles at the chip pins, and the latency registers within 2 cycles of the pins | CI run, `runs/top/ul_latency_20261221_0b1d4e0.md` |
-| Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again), in `dl_play_start` (no frame for 300 BFs after the reset, then a window lost between the acquisition and the symbol start where playout begins: both muted, neither counted on `MISSING_WINDOW`, bit-exact from the symbol start) and in the model tests; a window lost in the first symbol when the acquiring window is itself a symbol start is muted but not counted (`dl_play_acquire_symbol`, known issue 19) | CI run, `runs/top/deframer_overrun_20261221.md`, `runs/top/dl_play_start_20261222.md` |
+| Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again), in `dl_play_start` (no frame for 300 BFs after the reset, then a window lost between the acquisition and the symbol start where playout begins: both muted, neither counted on `MISSING_WINDOW`, bit-exact from the symbol start), in `dl_play_acquire_symbol` (a window lost in the first symbol after an acquisition on a symbol start, muted and counted once) and in the model tests | CI run, `runs/top/deframer_overrun_20261221.md`, `runs/top/dl_play_start_20261222.md`, `runs/top/acquisition_repair_20261222.md` |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins), `radio_rx_back_to_back` (the same after BFs sent back to back, where the first acquisition is on a late BF and is made again) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/radio_rx_back_to_back_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
-| Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol) and `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once) | CI run |
-| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 42 of the 44 cases of `make top-directed`'s FPGA list pass there, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port); of the two cases added since, `dl_play_start` passes there and `dl_play_acquire_symbol` misses as at chip level (known issue 19) | CI run, `runs/top/fpga_level_20261222_178a15a.md`, `runs/top/dl_play_start_20261222.md` |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins), `radio_rx_back_to_back` (the same after BFs sent back to back, which are dropped and do not acquire), `ul_acquire_early5` to `ul_acquire_early8` and `ul_slip_acquire_early` (BFs 5 to 8 cycles early against the BF that acquired are held with no drop or slip, and the symbol after a late acquiring BF is compressed) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/radio_rx_back_to_back_20261222.md`, `runs/top/ul_acquire_early_20261222.md`, `runs/top/acquisition_repair_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
+| Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol), `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once), `dl_acquire_steps` (32 frames 100 cycles late, one slip each, with the next frame 8 cycles early to 23 cycles late against the new schedule) and `dl_acquire_header` and `dl_acquire_header_same` (a header captured as the first frame acquires is checked against that acquisition, no slip) | CI run, `runs/top/dl_acquire_header_20261222.md` |
+| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 53 of the 55 cases of `make top-directed`'s FPGA list pass there at `f4dde03`, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261222_f4dde03.md` |
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, 203.1 MHz on seed 1 at `1552163` (where the core timing and register units also meet 65.5 MHz) and 183.5 to 197.6 MHz on seeds 1 to 4 at `178a15a`, with its core half at 110.7 MHz or more (known issue 18) | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md`, `runs/ooc/ooc_radio_rx_20261222_178a15a.md` |
-| Whole design placed and routed, every clock met | met on the committed seed 2 and on seeds 3 and 4 at `178a15a`: core 62.13, 63.94 and 64.80 MHz against 49.15, sdram 102.35, 112.44 and 118.08 against 98.31, eth_tx 125.23, 142.84 and 139.35 and RXC 179.34 to 195.62 against 125, links 175.90 to 212.00 against 150.01, mgmt 108.62 to 113.91 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.34 ns against 6.67 ns); the committed seed meets eth_tx by 0.015 ns, and seed 1 misses it at 124.04 MHz (known issue 2); 68,975 of 83,640 logic cells (82 %) | `runs/pnr/pnr_20261222_178a15a.md` |
+| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, 203.1 MHz on seed 1 at `1552163` (where the core timing and register units also meet 65.5 MHz), 183.5 to 197.6 MHz on seeds 1 to 4 at `178a15a` and 199.0 and 206.8 MHz on seeds 1 and 2 at `f4dde03` (where the deframer and core timing units meet 65.5 MHz at 78.0 and 79.9), with its core half at 110.7 MHz or more (known issue 18) | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md`, `runs/ooc/ooc_radio_rx_20261222_178a15a.md`, `runs/ooc/ooc_20261222_f4dde03.md` |
+| Whole design placed and routed, every clock met | met on all four seeds at `f4dde03`, the committed seed 2 included: core 59.44 to 62.63 MHz against 49.15, sdram 105.04 to 112.08 against 98.31, eth_tx 137.76 to 169.64 and RXC 144.74 to 165.98 against 125, links 167.50 to 231.05 against 150.01, mgmt 105.86 to 116.18 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.29 ns against 6.67 ns); the smallest margin is 0.652 ns (sdram, seed 3), and 1.091 ns on the committed seed; 69,022 of 83,640 logic cells (83 %) | `runs/pnr/pnr_20261222_f4dde03.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
 ## Known issues
@@ -98,24 +98,22 @@ documents.
 Each item says why it is open.
 
 1. **Logic size against the estimate.** With the register bus connected, the management
-   and trace units built and the counters in LUT RAM, the design packs into 68,975 logic
-   cells of 83,640 at `178a15a` against the requirements' estimate of 52,400 LUTs. Per unit
+   and trace units built and the counters in LUT RAM, the design packs into 69,022 logic
+   cells of 83,640 at `f4dde03` against the requirements' estimate of 52,400 LUTs. Per unit
    (`runs/ooc/ooc_20261221_5ae74fa.md`) the compressor and decompressor are 18 % and 27 %
    above their estimates, the framer and deframer together 4.6 times theirs (the CRC-32,
    the ring copy and the byte aligner must each finish a 12-byte entry per cycle) and the
    radio TX bridge 1.9 times (its packer). The management unit (2,376 cells, 3 EBR) and
    the trace unit (3,057 cells, 2 EBR) are within theirs. The register block takes 3,391
    cells with its two-cycle read (`runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`). At this
-   fill the router needs half an hour to over an hour per seed (`runs/pnr/pnr_20261222_178a15a.md`).
-2. **eth_tx margin.** At `178a15a` seed 1 misses eth_tx at 124.04 MHz against 125, 0.07 ns
-   short, and the committed seed 2 meets it at 125.23 MHz, 0.015 ns in hand, both on an
-   eight-LUT path of the management MAC's transmit logic with about 6 ns of routing. The
-   same logic reaches 139 and 143 MHz on seeds 3 and 4; at `1552163` seed 1 missed at
-   124.13 MHz and seeds 2 to 4 reached 132 to 152 MHz, and at `d768420` seed 1 had not
-   finished routing after 4,500 s. The figure depends on where the seed puts the MAC, the
-   path's eight LUT levels leave no room for a poor placement, and at 82 % fill the
-   router's run time and the eth_tx margin depend strongly on the placement
-   (`runs/pnr/pnr_20261222_178a15a.md`). The committed seed is 2 (`flow/seed`).
+   fill the router needs 20 minutes to over an hour per seed (`runs/pnr/pnr_20261222_f4dde03.md`).
+2. **eth_tx margin.** The management MAC's transmit logic has an eight-LUT path with about
+   6 ns of routing, so its margin follows the placement. At `f4dde03` every seed meets
+   eth_tx, at 137.76 to 169.64 MHz against 125 (`runs/pnr/pnr_20261222_f4dde03.md`), but
+   seed 1 missed it at 124.04 MHz at `178a15a` and at 124.13 MHz at `1552163`, where the
+   logic was the same, and at `d768420` seed 1 had not finished routing after 4,500 s. At
+   82 % fill the router's run time and the eth_tx margin depend strongly on the placement.
+   The committed seed is 2 (`flow/seed`).
 3. **RGMII receive budget rests on assumed figures (DR-4).** RXD and RX_CTL pass 127 taps
    of input delay (3.175 ns at an assumed 25 ps a tap), so that RXC, which reaches the
    IDDRX1F cells 3 to 4 ns after the pin (assumed), samples each nibble inside its own
@@ -203,13 +201,12 @@ Each item says why it is open.
     before it, up to about 30 cycles while the FIFO has room, and the register leaves that
     wait out. With BFs 6 cycles early it read 462 to 463 against 469.2 at the pins, and
     with BFs 20 cycles early it took 462 or 463 against 483.1 to 483.5
-    (`runs/top/uplink_resync_20261221.md`). `radio_rx_early`, `radio_rx_early20` and
-    `radio_rx_early60` do not compare the register with the pins. After an acquisition the
-    BFs can still arrive up to about two cycles before their predicted cycle, because the
-    check on the BF after the acquisition resolves the wait to one FIFO entry (1.3 cycles).
-    In `radio_rx_back_to_back` with the second step at 83 or 84 cycles instead of 87, the
-    register read 1.31 to 2.22 and 2.29 to 3.20 cycles below the pins, against the bench's
-    2 (`runs/top/radio_rx_back_to_back_20261222.md`).
+    (`runs/top/uplink_resync_20261221.md`). The same holds for BFs that come early against
+    the BF that acquired the uplink: in `ul_acquire_early6`, with every BF after the
+    acquiring one 6 cycles early, `UL_LATENCY_MIN` read 464 against 470.2 at the pins
+    (`runs/top/ul_acquire_early_20261222.md`). `radio_rx_early`, `radio_rx_early20` and
+    `radio_rx_early60` do not compare the register with the pins, and the
+    `ul_acquire_early` cases allow the step below the pins.
 17. **Deframer queue guards.** A header is refused, as a header error, while four accepted
     frames wait for their verdicts. No case fills the descriptor and verdict queues, so
     this guard is not exercised. At FPGA level `deframer_overrun` gives up 7 frames against
@@ -217,22 +214,10 @@ Each item says why it is open.
     the burst on a link 8 % above its rated clock, where the chip level gives up 6. The
     cause of that alignment loss was not traced (`runs/top/deframer_overrun_20261221.md`).
 18. **Radio RX bridge out of context.** With its 32-entry FIFO the radio RX bridge's link
-    half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 out of context, against the
-    200 MHz that leaves a third in hand at 150 MHz (`runs/ooc/ooc_radio_rx_20261221.md`).
-    With the same link half and a core half 15 cells larger it reaches 203.1 MHz on seed 1
-    at `1552163` (`runs/ooc/ooc_20261222_1552163.md`), and at `178a15a`, with one more
-    flop in the core half, 184.0, 188.9, 183.5 and 197.6 MHz on seeds 1 to 4, with 3.4 to
-    4.2 ns of routing to the beat RAM write enables on the critical path
-    (`runs/ooc/ooc_radio_rx_20261222_178a15a.md`). The figure follows the placement.
-19. **`MISSING_WINDOW` in the first symbol after an acquisition on a symbol start.** The
-    specification counts a missing window once the downlink plays, and playout can start
-    at the acquiring window itself when that window is a symbol start. The core timing sets
-    its playing state only at a symbol start launched while no acquisition is pending, and
-    the launch of the acquiring window is such a pending launch, so the count starts one
-    symbol later. `dl_play_acquire_symbol` (the downlink acquires on the window of BF
-    19200, a symbol start, and the window of BF 19202 is lost) plays BF 19200 bit-exactly
-    and mutes BFs 19202 to 19475 as the model does, but reads `MISSING_WINDOW` 0 against
-    1, at chip and FPGA level (`runs/top/dl_play_start_20261222.md`). With the condition
-    `dl_acquired && symbol_start_at(offset)` in a scratch copy of the RTL both this case
-    and `dl_play_start` pass at chip level (not run further, not laid out); the RTL was not
-    changed. The case runs in CI as a known miss (`tests/known_misses.txt`).
+    half misses, on some seeds, the 200 MHz that leaves a third in hand at 150 MHz out of
+    context. At `178a15a` it reached 184.0, 188.9, 183.5 and 197.6 MHz on seeds 1 to 4
+    (`runs/ooc/ooc_radio_rx_20261222_178a15a.md`), and at `f4dde03`, whose link half adds
+    the flag for a marker sent back to back, 199.0 and 206.8 MHz on seeds 1 and 2
+    (`runs/ooc/ooc_20261222_f4dde03.md`). The critical path ends at a beat RAM write enable
+    with 3.4 to 4.2 ns of routing, so the figure follows the placement. In the whole
+    design the link reaches 170.13 to 205.09 MHz on seeds 1 to 4 at `f4dde03`.
