@@ -173,6 +173,11 @@ module tb_dut (
   assign probe_fh_rx_start = 1'b0;
   assign probe_fh_rx_count = '0;
 
+  logic        probe_ul_acquired;
+  logic [15:0] probe_ul_bf_number;
+  assign probe_ul_acquired = 1'b0;
+  assign probe_ul_bf_number = '0;
+
   logic probe_core_req;
   assign probe_core_req = 1'b0;
 
