@@ -68,12 +68,11 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `a10b11d` with an empty HOME: 69 of 70 checks passed and the
-one that failed is the listed known miss `dl_play_acquire_symbol` (known issue 19), in 11
-minutes 4 seconds. The place and route figures come from commit `178a15a`, whose RTL,
-constraints and flow are those of `a10b11d`; the commits between change the top-level
-bench, its cases and the CI lists. The commits after `a10b11d` add run records and
-documents.
+on a clean clone of commit `97c59cb` with an empty HOME: 79 of 79 checks passed, in 12
+minutes 50 seconds. The place and route figures come from commit `f4dde03`, whose RTL,
+constraints and flow are those of `97c59cb`; the commits between change the top-level
+bench and its netlist wrapper, its cases, the CI lists, run records and documents. The
+commits after `97c59cb` change documents only.
 
 | Target | State | Evidence |
 | --- | --- | --- |
