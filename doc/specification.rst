@@ -177,10 +177,22 @@ The alignment monitor never checks frame words. Between frames every all-ones wo
 from counter position 0 and every all-zero word at position 0 is a wrong idle, and eight
 of them without a position-0 idle between them restart alignment. Words dropped after a
 start error are not checked for wrong idles, but a position-0 idle among them still
-counts as one. The gap after a capped
-frame moves by one or two counter positions from window to window, so a good link shows a
-position-0 idle at least every three windows (2,343 words). 4,096 words without one also
-restart alignment, which catches a lane slip that shows only mixed words.
+counts as one. 4,096 words outside frames (idle words, start words and dropped words)
+without a position-0 idle also restart alignment, while frame words neither count nor
+clear the count. This catches a lane slip that shows only mixed words, because a mixed
+word fails the start check and is dropped, save one that passes it by chance and opens a
+frame of at most 1,024 words.
+
+On a good link any four consecutive idle words hold a position-0 idle, so only a gap of
+two or three idle words can miss it, and such a gap and the start word after it add at
+most four words to the count. Frames go with gaps that short only while they are sent
+back to back, as when they catch up with their schedule after a late frame. A frame that
+fills the 781-word budget with its start word and two idle words moves the next gap one
+counter position on, so gaps that keep missing position 0 need frames that average at
+most 780 words with their start word and gap. Against windows of at least 781.17 words,
+such a run moves at least 1.17 words a window earlier on its schedule, and the SFD
+window of 64 cycles either side (196 words) ends it within 335 windows, which adds at
+most 1,340 words to the count.
 
 RX entries
 ----------

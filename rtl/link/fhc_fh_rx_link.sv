@@ -133,19 +133,22 @@ module fhc_fh_rx_link
                        entry_word[pending_buffer][2], entry_word[pending_buffer][3]};
 
   // ALIGNMENT MONITOR
-  // Only words outside frames are checked. Outside a frame, every all-ones word away from
-  // position 0 and every all-zero word at position 0 is a wrong idle, and eight of them
-  // without a position-0 idle in between restart alignment. A good link shows a position-0
-  // idle at least every three windows (2,343 words), so 4,096 words without one restart
-  // it too, which catches a lane slip that only ever shows mixed words.
+  // Only words outside frames are checked or counted. Outside a frame, every all-ones word
+  // away from position 0 and every all-zero word at position 0 is a wrong idle, and eight
+  // of them without a position-0 idle in between restart alignment. 4,096 words outside
+  // frames without a position-0 idle restart it too, which catches a lane slip that only
+  // ever shows mixed words. A good link misses position 0 only in gaps of fewer than four
+  // idle words, which add at most four such words a frame.
   logic            position0_idle;
   logic            wrong_idle;
+  logic            outside_frame;
   logic [2:0]      wrong_run;
-  logic [11:0]     idle_age;          // words since the last position-0 idle
+  logic [11:0]     idle_age;          // words outside frames since the last position-0 idle
 
   assign position0_idle = valid && state != STATE_FRAME && position == 0 && all_ones;
   assign wrong_idle     = valid && state == STATE_IDLE
                           && (position == 0 ? all_zeros : all_ones);
+  assign outside_frame  = state != STATE_FRAME;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,15 +193,17 @@ module fhc_fh_rx_link
         if (position0_idle) begin
           wrong_run <= '0;
           idle_age  <= '0;
-        end else if (idle_age == 12'hFFF || (wrong_idle && wrong_run == 3'd7)) begin
-          wrong_run   <= '0;
-          idle_age    <= '0;
-          restart     <= 1'b1;
-          align_error <= 1'b1;
-        end else begin
-          idle_age <= idle_age + 1'b1;
-          if (wrong_idle)
-            wrong_run <= wrong_run + 1'b1;
+        end else if (outside_frame) begin
+          if (idle_age == 12'hFFF || (wrong_idle && wrong_run == 3'd7)) begin
+            wrong_run   <= '0;
+            idle_age    <= '0;
+            restart     <= 1'b1;
+            align_error <= 1'b1;
+          end else begin
+            idle_age <= idle_age + 1'b1;
+            if (wrong_idle)
+              wrong_run <= wrong_run + 1'b1;
+          end
         end
 
         case (state)
