@@ -2,8 +2,15 @@
 `timescale 1ps/1ps
 module tb_fh_link;
 
-  localparam int  MAX_FRAMES  = 700;
+  localparam int  MAX_FRAMES  = 1200;
   localparam int  MAX_WORDS   = 320;
+  localparam int  BURST_WORDS = 769;     // with its start word and two idles, 772 words
+  localparam int  BURST_FRAMES = 20;
+  localparam int  ALIGN_BOUND = 4096;
+  // A slipped lane must restart alignment within the 4,096 counted words, one frame of at
+  // most 1,024 words that the count skips, and 64 words for the lane model, the link half
+  // pipeline and the crossing to the core clock, about twice what these take.
+  localparam int  SLIP_BOUND  = ALIGN_BOUND + 1024 + 64;
   localparam real CORE_PERIOD = 20345.0;
   localparam real LINK_PERIOD = 6666.667;
 
@@ -113,12 +120,21 @@ module tb_fh_link;
   // Their data holds zero words, runs of them, all-ones words and whole runs of the idle
   // pattern, which look like idle words, and words with half their lanes at all ones,
   // which look like idles after a lane slip. Some frames are mostly zero words.
-  logic [23:0] frame_word [MAX_FRAMES][MAX_WORDS];
+  logic [23:0] frame_word [MAX_FRAMES][BURST_WORDS + 3];
   int          frame_length [MAX_FRAMES];
   int          frame_count = 0;
   logic        source_on = 0;
   int          source_word = 0;
   int          source_gap = 0;
+
+  // A burst is sent back to back, with frame lengths that keep the gaps on fixed counter
+  // positions. Plain frames hold no word that can look like an idle word, even with one
+  // lane a word late or early.
+  int          burst_left = 0;
+  int          burst_first = 0;
+  int          burst_last = 0;
+  logic        plain_data = 0;
+  int          pin_start_position [MAX_FRAMES];
 
   // Frames that reach the pins inside a fault window may be lost without a count, since
   // the link is down or in reset then.
@@ -138,11 +154,29 @@ module tb_fh_link;
       return 24'h100000 | 24'($urandom % 24'h0FFFFE);
   endfunction
 
+  // A burst frame is made while the one before is on the wire. Its length moves the start
+  // of the next frame to counter position 3 in the first half of the burst and to 0 in the
+  // second, so the gaps take positions 1-2 and then 2-3.
+  function automatic int burst_length(input int index);
+    int position, target;
+    if (index == 0 || pin_start_position[index - 1] < 0)
+      return BURST_WORDS;
+    position = (pin_start_position[index - 1] + frame_length[index - 1] + 3) % 4;
+    target   = BURST_FRAMES - burst_left + 1 < BURST_FRAMES / 2 ? 3 : 0;
+    return BURST_WORDS + (target - position + 4) % 4;
+  endfunction
+
   task automatic make_frame(input int index);
     int run_start, run_length, bytes_left;
     logic [7:0]  header [12];
     logic [95:0] lengths;
-    frame_length[index] = 16 + $urandom % (MAX_WORDS - 16);
+    frame_length[index] = burst_left != 0 ? burst_length(index) : 16 + $urandom % (MAX_WORDS - 16);
+    if (burst_left == BURST_FRAMES)
+      burst_first = index;
+    if (burst_left == 1)
+      burst_last = index;
+    if (burst_left != 0)
+      burst_left--;
     frame_word[index][0] = {8'hA5, 16'(index)};
     for (int w = 1; w < frame_length[index]; w++)
       frame_word[index][w] = data_word(w, frame_word[index][w-1]);
@@ -160,6 +194,9 @@ module tb_fh_link;
     run_start = 14 + $urandom % (frame_length[index] - 14 - run_length + 1);
     for (int w = run_start; w < run_start + run_length; w++)
       frame_word[index][w] = (w % 4 == 0) ? 24'hFFFFFF : 24'h000000;
+    if (plain_data)
+      for (int w = 1; w < frame_length[index]; w++)
+        frame_word[index][w] = 24'h100000 | 24'($urandom % 24'h0FFFFE);
     // Segment lengths in bytes 28 to 39, 3 w - 2 to 3 w bytes in all
     bytes_left = 3 * frame_length[index] - $urandom % 3 - 46;
     for (int e = 0; e < 8; e++) begin
@@ -196,6 +233,8 @@ module tb_fh_link;
         source_word = 0;
         frame_count++;
         source_gap = $urandom % 3 == 0 ? $urandom % 40 : 0;
+        if (burst_left != 0)
+          source_gap = 0;
       end else begin
         source_word += 4;
       end
@@ -218,6 +257,7 @@ module tb_fh_link;
   int   good_frames = 0;
   int   counted = 0;
   int   start_errors = 0;
+  int   align_errors = 0;
   logic framing = 0;
   int   current = 0;
   int   position = 0;
@@ -297,6 +337,7 @@ module tb_fh_link;
     counted <= counted + tx_count_drop + tx_count_underrun + rx_count_overflow
              + rx_count_align_error + rx_count_start_error + rx_count_lost_clock;
     start_errors <= start_errors + rx_count_start_error;
+    align_errors <= align_errors + rx_count_align_error;
     // A frame cut by a link loss ends there, as the deframer drops it.
     if (!rst_rx_core_n || !fh_rx_link_up)
       framing = 0;
@@ -341,6 +382,47 @@ module tb_fh_link;
       if (cycles < rx_delay_min) rx_delay_min = cycles;
       if (cycles > rx_delay_max) rx_delay_max = cycles;
     end
+  end
+
+  // GAP POSITIONS
+  // Follows the frames at the TX pins for the counter position of every start word, and
+  // for the longest run of words without a position-0 idle, in all and outside frames.
+  // The word at the pins was sent at one counter position before the present one.
+  int   pin_frame_left = 0;
+  int   pin_start = 0;
+  logic pin_first = 0;
+  int   run_words = 0;
+  int   run_outside = 0;
+  int   longest_run = 0;
+  int   longest_outside = 0;
+
+  always @(posedge clk_link) begin
+    logic [1:0] position;
+    position = tx.link.idle_counter - 2'd1;
+    if (!rst_tx_link_n) begin
+      pin_frame_left = 0;
+    end else if (pin_frame_left != 0) begin
+      if (pin_first && fh_tx_word[23:16] == 8'hA5 && fh_tx_word[15:0] < MAX_FRAMES)
+        pin_start_position[fh_tx_word[15:0]] = pin_start;
+      pin_first = 0;
+      pin_frame_left--;
+      run_words++;
+    end else if (position == 0 && fh_tx_word == '1) begin
+      run_words   = 0;
+      run_outside = 0;
+    end else begin
+      run_words++;
+      run_outside++;
+      if (is_start_word(fh_tx_word)) begin
+        pin_frame_left = int'(fh_tx_word[17:8]) + 1;
+        pin_start      = position;
+        pin_first      = 1;
+      end
+    end
+    if (run_words > longest_run)
+      longest_run = run_words;
+    if (run_outside > longest_outside)
+      longest_outside = run_outside;
   end
 
   // SENT REPORTS
@@ -469,9 +551,49 @@ module tb_fh_link;
     endcase
   endtask
 
+  // The top lane slips by one word, later if its delay allows and earlier otherwise, so
+  // that the lane skew stays below two words. It carries 0xB in every start word and 0x1
+  // in plain data, never the nibble of the word beside it, so the slip leaves no chance
+  // start word.
+  task automatic slip_lane(input string name);
+    int words, align_before, start_before;
+    mark_phase();
+    measure = 0;
+    fault_window = 1;
+    wait_fifo_busy(0);
+    excuse_in_flight();
+    align_before = align_errors;
+    start_before = start_errors;
+    @(negedge clk_link);
+    lane_delay[5] = lane_delay[5] < 4 ? lane_delay[5] + 4 : lane_delay[5] - 4;
+    max_lane_words = 0;
+    for (int l = 0; l < 6; l++)
+      if (lane_delay[l] >= 4)
+        max_lane_words = 1;
+
+    words = 0;
+    while (align_errors == align_before && words < SLIP_BOUND) begin
+      @(posedge clk_link);
+      words++;
+    end
+    if (align_errors == align_before) begin
+      fail($sformatf("%s: no alignment restart within %0d words", name, SLIP_BOUND));
+      fault_window = 0;
+      return;
+    end
+    $display("%s: lane 5 delay %0d bits, alignment restart counted %0d words after the slip (bound %0d)",
+             name, lane_delay[5], words, SLIP_BOUND);
+    expect_recovery(name);
+    if (align_errors - align_before != 1 || start_errors - start_before != 1)
+      fail($sformatf("%s: %0d alignment errors and %0d start errors, expected 1 each", name,
+                     align_errors - align_before, start_errors - start_before));
+  endtask
+
   initial begin
-    for (int f = 0; f < MAX_FRAMES; f++)
+    for (int f = 0; f < MAX_FRAMES; f++) begin
       excused[f] = 0;
+      pin_start_position[f] = -1;
+    end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     $display("seed %0d", seed);
@@ -571,6 +693,51 @@ module tb_fh_link;
     expect_recovery("long fh_rx reset");
     if (lost_events != 1)
       fail($sformatf("long fh_rx reset counted %0d lost clocks", lost_events - 1));
+
+    // Frames back to back, with their gaps off counter position 0 for three times the bound
+    mark_phase();
+    measure = 1;
+    begin
+      int start_delivered, align_before;
+      int starts [4];
+      start_delivered = delivered;
+      align_before    = align_errors;
+      longest_run     = 0;
+      longest_outside = 0;
+      burst_left      = BURST_FRAMES;
+      wait (burst_left == 0);
+      for (int step = 0; step < 50 && next_expected <= burst_last + 1; step++)
+        run_cycles(100);
+      if (next_expected <= burst_last + 1)
+        fail($sformatf("back-to-back frames: frame %0d not delivered", next_expected));
+      if (missing != phase_missing || damaged != phase_damaged || counted != phase_counted)
+        fail($sformatf("back-to-back frames: %0d missing, %0d damaged, %0d counts (%0d alignment errors)",
+                       missing - phase_missing, damaged - phase_damaged, counted - phase_counted,
+                       align_errors - align_before));
+      if (longest_run < 3 * ALIGN_BOUND)
+        fail($sformatf("back-to-back frames: longest run without a position-0 idle only %0d words",
+                       longest_run));
+      starts = '{0, 0, 0, 0};
+      for (int f = burst_first; f <= burst_last; f++)
+        if (pin_start_position[f] >= 0)
+          starts[pin_start_position[f]]++;
+      $display("back-to-back frames: frames %0d to %0d, start words at positions 0 to 3: %0d %0d %0d %0d",
+               burst_first, burst_last, starts[0], starts[1], starts[2], starts[3]);
+      $display("back-to-back frames: %0d words at the TX pins without a position-0 idle, %0d of them outside frames",
+               longest_run, longest_outside);
+      $display("back-to-back frames: %0d frames delivered, %0d alignment errors", delivered - start_delivered,
+               align_errors - align_before);
+    end
+
+    // A lane slip of one word, which leaves only mixed words between frames
+    plain_data = 1;
+    begin
+      int first_plain;
+      first_plain = frame_count + 1;
+      wait (frame_at_pins > first_plain);
+    end
+    slip_lane("lane slip");
+    slip_lane("lane restored");
 
     $display("crossing delay fronthaul RX pins to fh_rx_valid: %0.2f to %0.2f core cycles",
              rx_delay_min, rx_delay_max);
