@@ -25,7 +25,7 @@ DIRECTED += ["radio_rx_overflow_backlog", "launch_offset_mixed", "radio_rx_lost_
 DIRECTED += ["radio_rx_back_to_back"]
 DIRECTED += ["dl_play_start", "dl_play_acquire_symbol"]
 DIRECTED += ["ul_acquire_early5", "ul_acquire_early6", "ul_acquire_early7", "ul_acquire_early8", "ul_slip_acquire_early"]
-DIRECTED += ["dl_acquire_header", "dl_acquire_header_same", "dl_acquire_header_after", "dl_acquire_steps"]
+DIRECTED += ["dl_acquire_header", "dl_acquire_header_same", "dl_acquire_header_after", "dl_acquire_steps", "fh_rx_catch_up"]
 
 # Management port cases, at FPGA level so that every request crosses the RGMII pins
 DIRECTED_FPGA = ["mgmt_mac", "mgmt_resets"]

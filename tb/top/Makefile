@@ -9,7 +9,7 @@ DIRECTED += radio_rx_overflow_backlog launch_offset_mixed radio_rx_lost_in_wait
 DIRECTED += radio_rx_back_to_back
 DIRECTED += dl_play_start dl_play_acquire_symbol
 DIRECTED += ul_acquire_early5 ul_acquire_early6 ul_acquire_early7 ul_acquire_early8 ul_slip_acquire_early
-DIRECTED += dl_acquire_header dl_acquire_header_same dl_acquire_header_after dl_acquire_steps
+DIRECTED += dl_acquire_header dl_acquire_header_same dl_acquire_header_after dl_acquire_steps fh_rx_catch_up
 # The FPGA level takes the fronthaul TX clock from a PLL that the bench cannot slow down.
 CHIP_ONLY := fh_tx_slow
 

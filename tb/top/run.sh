@@ -27,7 +27,7 @@ for index in case.get("dl_corrupt", [])[:1]:
 for number, (index, flip) in enumerate(case.get("dl_duplicate", [])[:2]):
     args.append(f"+duplicate{number}_bfn={(first + 2 * index) % 38400} +duplicate{number}_flip={flip}")
 for index in case.get("dl_late", [])[:1]:
-    args.append(f"+late_bfn={(first + 2 * index) % 38400}")
+    args.append(f"+late_bfn={(first + 2 * index) % 38400} +late_after_playout=1")
 args += [f"+{key}={value}" for key, value in bench.items()]
 print(" ".join(args))
 EOF

@@ -52,13 +52,12 @@ module tb_fh_peer #(
   int      step_cycles = 0;
   int      step_next [MAX_STEPS];
 
-  // Frames late against a window go back to back until they have caught up, faster than
-  // one a window, and their gaps can then miss counter position 0 for longer than the RX
-  // link allows. With position0_words set, a frame start waits for a position-0 idle once
-  // that many words have gone out without one.
-  int      position0_words = 0;
-  int      position0_age = 0;         // words since the last position-0 idle
-  int      position0_held = 0;        // idle words sent for want of one
+  // LINK RECORD
+  // Frames late against a window go back to back until they have caught up, and their
+  // gaps can then miss counter position 0 for many windows.
+  int      position0_run = 0;         // words since the last position-0 idle
+  int      position0_longest = 0;
+  int      two_idle_gaps [4] = '{0, 0, 0, 0};   // by the counter position of the first idle word
 
   // EXPECTED UPLINK FRAMES
   logic [7:0] expected [MAX_FRAMES][MAX_FRAME_BYTES];
@@ -658,12 +657,19 @@ module tb_fh_peer #(
   int          send_count;
   int          send_total;
   logic [23:0] next;
+  bit          idle_sent;
 
   // DUPLICATE AND LATE FRAMES (SCRIPTED MODE)
   // A duplicated window goes early by half of its own length and two idle words, and its
   // copy follows right after it with one byte inverted, so both SFDs stay inside the
-  // deframer's 64-cycle window. A late window goes late_cycles after its reference time.
-  // Neither window is measured for latency at the pins.
+  // deframer's 64-cycle window. It is not measured for latency at the pins.
+  // The window of late_bfn goes late_cycles after its reference time, and so does every
+  // late_every-th window after it up to late_count late windows. The frames due behind a
+  // late frame go as soon as the link allows. A late window that the model plays after its
+  // playout point (late_after_playout) is not measured for latency at the pins.
+  // With late_gaps, late frame r starts at the counter position that puts the two idle
+  // words after it at position late_gaps[r] and the next. Frames of 4k+1 words that follow
+  // back to back keep their gaps there.
   localparam int DUPLICATE_SLOT = MAX_FRAMES - 1;
   int      duplicate_bfn [2] = '{-1, -1};
   int      duplicate_flip [2] = '{-1, -1};   // byte to invert in the copy, negative from the end
@@ -671,6 +677,10 @@ module tb_fh_peer #(
   int      duplicates_sent = 0;
   int      late_bfn = -1;
   int      late_cycles = 0;
+  int      late_count = 1;
+  int      late_every = 0;                   // windows
+  string   late_gaps = "";
+  bit      late_after_playout = 0;
   realtime late_sfd_time = 0;
 
   initial begin
@@ -681,6 +691,13 @@ module tb_fh_peer #(
     if ($value$plusargs("duplicate1_flip=%d", value)) duplicate_flip[1] = value;
     if ($value$plusargs("late_bfn=%d", value)) late_bfn = value;
     if ($value$plusargs("late_cycles=%d", value)) late_cycles = value;
+    if ($value$plusargs("late_count=%d", value)) late_count = value;
+    if ($value$plusargs("late_every=%d", value)) late_every = value;
+    if ($value$plusargs("late_after_playout=%d", value)) late_after_playout = value != 0;
+    void'($value$plusargs("late_gaps=%s", late_gaps));
+    for (int i = 0; i < late_gaps.len(); i++)
+      if (late_gaps[i] < "0" || late_gaps[i] > "3") fail({"late_gaps holds a counter position other than 0 to 3: ", late_gaps});
+    if (late_count > 1 && late_every < 1) fail($sformatf("%0d late frames every %0d windows", late_count, late_every));
   end
 
   function automatic int script_bfn(input int slot);
@@ -695,9 +712,25 @@ module tb_fh_peer #(
     return total;
   endfunction
 
+  // Number of the late frame in a slot, or -1
+  function automatic int late_index(input int slot);
+    int windows;
+    if (slot >= script_frames || late_bfn < 0) return -1;
+    windows = (script_bfn(slot) - late_bfn + BF_PER_RADIO_FRAME) % BF_PER_RADIO_FRAME / 2;
+    if (windows == 0) return 0;
+    if (late_every > 0 && windows % late_every == 0 && windows / late_every < late_count) return windows / late_every;
+    return -1;
+  endfunction
+
+  function automatic bit late_gap_wait(input int slot);
+    int r = late_index(slot);
+    if (r < 0 || r >= late_gaps.len()) return 0;
+    return counter != 2'(late_gaps[r] - "0" - script_count[slot] - 1);
+  endfunction
+
   function automatic realtime script_shift(input int slot);
     if (slot >= script_frames) return 0;
-    if (script_bfn(slot) == late_bfn) return late_cycles * CORE_PERIOD;
+    if (late_index(slot) >= 0) return late_cycles * CORE_PERIOD;
     for (int i = 0; i < 2; i++)
       if (script_bfn(slot) == duplicate_bfn[i]) return -(script_count[slot] + 2) * LINK_PERIOD / 2.0;
     return 0;
@@ -729,7 +762,7 @@ module tb_fh_peer #(
 
   always @(negedge link_clk) begin
     if (scripted && sending >= 0 && word_index > 2) begin
-      if (send_bfn == late_bfn) begin
+      if (late_after_playout && late_index(sending) >= 0) begin
         if (late_sfd_time == 0) late_sfd_time = rx_sfd_time[send_bfn];
         rx_sfd_time[send_bfn] = 0;
       end
@@ -758,6 +791,7 @@ module tb_fh_peer #(
 
   always @(posedge link_clk) begin
     next = (counter == 0) ? 24'hFFFFFF : 24'h0;
+    idle_sent = 0;
     if (start && !running) running = 1;
     if (running && !scripted && last_edge_time > 0 && $realtime - last_edge_time > 4 * LINK_PERIOD) begin
       if (sending >= 0) begin
@@ -808,7 +842,7 @@ module tb_fh_peer #(
                                        + script_shift(script_next) + step_shift(script_next - lead_in_frames))
                    && !(pattern_frame(script_next) && (counter + 1 + PATTERN_FIRST_WORD) % 4 != 1)
                    && !(split_sfd && (counter + 1) % 4 != 3 - script_next % 2)
-                   && !(position0_words > 0 && position0_age >= position0_words)) begin
+                   && !late_gap_wait(script_next)) begin
         // A pattern frame waits until its first pattern word falls on counter position 1.
         // With split_sfd the first word of a frame waits for position 3 or 2, so that the
         // chip's first RX entry of the frame ends before the SFD word.
@@ -825,6 +859,7 @@ module tb_fh_peer #(
     end
     if (sending >= 0 && word_index == 0 && !announce) begin
       announce = 1;
+      if (frames_sent > 0 && idle_after == 2) two_idle_gaps[2'(counter - 2)]++;
       if (!scripted && first_forwarded_bfn < 0) first_forwarded_bfn = send_bfn;
       next = fh_start_word(send_count);
     end else if (sending >= 0) begin
@@ -849,10 +884,14 @@ module tb_fh_peer #(
       end
     end else begin
       idle_after++;
-      if (position0_words > 0 && position0_age >= position0_words) position0_held++;
-      if (counter == 0) position0_age = 0;
+      idle_sent = 1;
     end
-    position0_age++;
+    if (idle_sent && counter == 0) begin
+      position0_run = 0;
+    end else begin
+      position0_run++;
+      if (position0_run > position0_longest) position0_longest = position0_run;
+    end
     counter <= counter + 1;
     link_word <= next;
   end

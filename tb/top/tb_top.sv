@@ -200,6 +200,7 @@ module tb_top;
                                         // (-1: the first lead-in window)
   int      ul_acquire_at [$];           // case BF indexes of the BFs that acquire the uplink, in order
   int      ul_fifo_wait = 0;            // cycles that every case BF waits in the radio RX FIFO
+  int      late_frame = -1;             // case frame index of the peer's first late frame
 
   task automatic read_config();
     int fd, count, bfn, cycle, flags [4];
@@ -308,7 +309,6 @@ module tb_top;
     if ($value$plusargs("peer_step_every=%d", value)) peer.step_every = value;
     if ($value$plusargs("peer_step_count=%d", value)) peer.step_count = value;
     if ($value$plusargs("peer_step_cycles=%d", value)) peer.step_cycles = value;
-    if ($value$plusargs("peer_position0_words=%d", value)) peer.position0_words = value;
     // peer_step_next=CYCLES,... gives the offset of the frame after each step
     if ($value$plusargs("peer_step_next=%s", text)) begin
       int count = 0;
@@ -325,6 +325,7 @@ module tb_top;
     if (peer.step_count > $size(peer.step_next) || peer.step_every < 2)
       fail($sformatf("%0d steps every %0d frames", peer.step_count, peer.step_every));
     if ($value$plusargs("ul_fifo_wait=%d", value)) ul_fifo_wait = value;
+    if ($value$plusargs("late_frame=%d", value)) late_frame = value;
     if ($value$plusargs("radio_rotation=%s", text))
       for (int l = 0; l < RADIO_LANES && l < text.len(); l++) radio.rotation[l] = text[l] - "0";
     if ($value$plusargs("radio_skew=%s", text))
@@ -359,7 +360,8 @@ module tb_top;
     end
     peer.scripted = scenario == "scripted" || scenario == "peer_drift" || scenario == "early_frame"
                     || scenario == "radio_tx_reset" || scenario == "fh_rx_pattern" || scenario == "fh_rx_split_sfd"
-                    || scenario == "fh_tx_slow" || scenario == "deframer_overrun" || scenario == "peer_steps";
+                    || scenario == "fh_tx_slow" || scenario == "deframer_overrun" || scenario == "peer_steps"
+                    || scenario == "fh_rx_catch_up";
     peer.idle_pattern = scenario == "fh_rx_pattern";
     peer.split_sfd = scenario == "fh_rx_split_sfd";
   endtask
@@ -1219,9 +1221,53 @@ module tb_top;
       if (step_start == 0 || slips != 1)
         fail($sformatf("step %0d: %0d downlink slips from the late frame of BF %0d, expected 1", r, slips, late_bfn));
     end
-    $display("%0d idle words held for a position-0 idle", peer.position0_held);
     bus_write(REG_ALARM, 32'h8);
     scripted_case();
+  endtask
+
+  // FRONTHAUL RX CATCH-UP
+  // The frames due behind each late frame go back to back, two idle words apart on one pair
+  // of counter positions, until they are on schedule again. Each late frame takes another
+  // pair, and the two pairs that miss position 0 leave the link more than 4,096 words
+  // without a position-0 idle. No frame may be lost and the alignment must hold.
+  localparam int CATCH_UP_GAPS = 8;        // a 50-cycle late frame gives about 16 per pair
+
+  task automatic fh_rx_catch_up();
+    int      bfn;
+    realtime late_by;
+    logic [31:0] restarts, frames;
+    if (peer.late_bfn < 0 || peer.late_count != 4 || peer.late_gaps.len() != 4) begin
+      fail("fh_rx_catch_up needs late_frame, late_count 4 and four late_gaps");
+      return;
+    end
+    scripted_case();
+
+    // Stimulus
+    for (int r = 0; r < peer.late_count; r++) begin
+      bfn = bf_add(peer.late_bfn, 2 * r * peer.late_every);
+      late_by = peer.rx_sfd_time[bfn] - peer.rx_sfd_time[bf_add(bfn, -2)] - 2 * BF_PERIOD;
+      $display("late frame %0d, BF %0d: SFD %.1f cycles behind the window before, two-idle gaps from counter position %s",
+               r, bfn, late_by / CORE_PERIOD, peer.late_gaps.substr(r, r));
+      if (late_by < (peer.late_cycles - 1) * CORE_PERIOD || late_by > 64 * CORE_PERIOD)
+        fail($sformatf("late frame %0d is %.1f cycles late, expected %0d to 64", r, late_by / CORE_PERIOD,
+                       peer.late_cycles));
+    end
+    $display("two-idle gaps from counter positions 0, 1, 2 and 3: %0d, %0d, %0d, %0d; longest run without a position-0 idle %0d words",
+             peer.two_idle_gaps[0], peer.two_idle_gaps[1], peer.two_idle_gaps[2], peer.two_idle_gaps[3],
+             peer.position0_longest);
+    for (int position = 0; position < 4; position++)
+      if (peer.two_idle_gaps[position] < CATCH_UP_GAPS)
+        fail($sformatf("%0d two-idle gaps from counter position %0d, expected at least %0d",
+                       peer.two_idle_gaps[position], position, CATCH_UP_GAPS));
+    if (peer.position0_longest <= 4096)
+      fail($sformatf("the longest run without a position-0 idle is %0d words, not above 4,096", peer.position0_longest));
+
+    // Link and frames. The line leaves out the register names, because run.sh fails a log that holds ERROR.
+    bus_read(REG_FH_RX_ALIGN_ERROR, restarts);
+    bus_read(REG_FRAMES_RX, frames);
+    $display("fh RX: %0d alignment restarts, %0d frames received of %0d sent, %0d windows missing", restarts, frames,
+             peer.frames_sent, scripted_missing);
+    exact_downlink_counters("after frames that caught up back to back");
   endtask
 
   // Read a register and print it, for counts that the case logs without fixing them
@@ -2522,7 +2568,8 @@ module tb_top;
         fail($sformatf("SEQUENCE_GAP reads %0d, expected %0d to %0d", value, expected_dl[3],
                        expected_dl[3] + sequence_gap_allowance));
       if (scenario == "scripted" || scenario == "early_frame" || scenario == "fh_rx_pattern"
-          || scenario == "fh_rx_split_sfd" || scenario == "fh_tx_slow" || scenario == "peer_steps") begin
+          || scenario == "fh_rx_split_sfd" || scenario == "fh_tx_slow" || scenario == "peer_steps"
+          || scenario == "fh_rx_catch_up") begin
         if (!scripted_missing_read) fail("MISSING_WINDOW was not read after the last scripted window");
         else if (scripted_missing != expected_dl[4])
           fail($sformatf("MISSING_WINDOW reads %0d after the last scripted window, expected %0d",
@@ -2607,8 +2654,8 @@ module tb_top;
              radio.checked_bfs, radio.skipped_bfs, radio.muted_bfs, radio.tx_error_words);
     $display("fh TX: %0d frames seen, %0d checked, %0d skipped, %0d discard, largest segment %0d bits",
              peer.frames_seen, peer.frames_checked, peer.frames_skipped, peer.discard_frames, peer.max_segment);
-    $display("fh peer: %0d frames sent, %0d dropped, %0d corrupted, %0d cut frames received",
-             peer.frames_sent, peer.frames_dropped, peer.frames_corrupted, peer.bad_frames);
+    $display("fh peer: %0d frames sent, %0d dropped, %0d corrupted, %0d cut frames received, longest run without a position-0 idle %0d words",
+             peer.frames_sent, peer.frames_dropped, peer.frames_corrupted, peer.bad_frames, peer.position0_longest);
     $display("radio board: %0d BFs sent, %0d lost to a stopped clock", radio.sent_bfs, radio.missed_bfs);
     if (radio.hold_from >= 0 || peer.hold_from >= 0)
       $display("held: %0d radio TX BFs (%0d of the file skipped), %0d fh TX frames", radio.held_bfs,
@@ -2637,6 +2684,10 @@ module tb_top;
     radio.load_expected({vectors, "/radio_tx_bfs.txt"});
     peer.load_expected({vectors, "/ul_frames.txt"});
     if (peer.scripted) peer.load_script({vectors, "/fh_rx_words.txt"});
+    if (late_frame >= 0) begin
+      if (peer.late_bfn >= 0) fail("a case gives either dl_late or late_frame");
+      peer.late_bfn = bf_add(radio.first_bfn, 2 * late_frame);
+    end
     if (radio.num_bf != num_bf) fail($sformatf("radio_rx_words.txt has %0d BFs, config.txt %0d", radio.num_bf, num_bf));
     if (peer.expected_frames != num_frames) fail($sformatf("ul_frames.txt has %0d frames, config.txt %0d",
                                                            peer.expected_frames, num_frames));
@@ -2728,6 +2779,7 @@ module tb_top;
       "launch_offset_mixed": launch_offset_mixed();
       "radio_rx_lost_in_wait": radio_rx_lost_in_wait();
       "peer_steps": peer_steps();
+      "fh_rx_catch_up": fh_rx_catch_up();
       default: fail({"unknown scenario ", scenario});
     endcase
     if (compare_limit_bfn < 0) wait (peer.ul_done && radio.tx_done);
