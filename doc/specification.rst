@@ -180,8 +180,9 @@ start error are not checked for wrong idles, but a position-0 idle among them st
 counts as one. 4,096 words outside frames (idle words, start words and dropped words)
 without a position-0 idle also restart alignment, while frame words neither count nor
 clear the count. This catches a lane slip that shows only mixed words, because a mixed
-word fails the start check and is dropped, save one that passes it by chance and opens a
-frame of at most 1,024 words.
+word fails the start check and is dropped. A start word that the slipped lane leaves
+intact, where its nibble equals that of the word before, still opens its frame, and the
+words of that frame delay the restart.
 
 On a good link any four consecutive idle words hold a position-0 idle, so only a gap of
 two or three idle words can miss it, and such a gap and the start word after it add at

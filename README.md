@@ -154,7 +154,8 @@ Each item says why it is open.
    transmitter cuts, by its own reset, is completed from the training idles that follow,
    up to the length in its start word. A long frame cut early can run past the 256
    training words and take the next start word with it, so one more frame is lost, and
-   the link recovers at the next idle gap or after 4,096 words without a position-0 idle.
+   the link recovers at the next idle gap or after 4,096 words outside frames without a
+   position-0 idle.
    The chip's clock-loss reset clears the RX state, so `fh_rx_cut` does not show this,
    and no case resets the peer's transmitter alone.
 10. **Radio RX drop after the read of its BF.** A BF that the radio RX bridge drops is read
@@ -220,14 +221,3 @@ Each item says why it is open.
     (`runs/ooc/ooc_20261222_f4dde03.md`). The critical path ends at a beat RAM write enable
     with 3.4 to 4.2 ns of routing, so the figure follows the placement. In the whole
     design the link reaches 170.13 to 205.09 MHz on seeds 1 to 4 at `f4dde03`.
-19. **Fronthaul RX alignment when capped frames catch up.** The RX link half restarts its
-    alignment after 4,096 words without a counter-position-0 idle. A good link shows one at
-    least every three windows while one frame goes out per window (specification,
-    Fronthaul link), but a frame that comes late delays the capped frames behind it, which
-    then go with two idle words between them until they have caught up. In a first version
-    of `dl_acquire_steps` those gaps missed position 0 for more than 4,096 words three
-    times, and the link realigned and lost three frames. The case's peer therefore holds a
-    frame start for a position-0 idle after 2,343 words without one
-    (`peer_position0_words`), so no case shows the realignment, and whether a real peer
-    after a late frame avoids it was not studied
-    (`runs/top/dl_acquire_header_20261222.md`).
