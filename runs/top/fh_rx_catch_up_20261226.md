@@ -6,7 +6,7 @@ word counted toward that bound, so frames that go back to back after a late fram
 their two-idle gaps on a pair of counter positions that misses position 0, restarted the
 alignment of a good link. In `165ae87` only words outside frames count. The case
 `fh_rx_catch_up` shows the fault and the repair. Runs are Verilator 5.046 with one shared
-build per level, with the bench and cases of `adabea6`.
+build per level, with the bench and cases of `00e9743`.
 
 ## Input
 
@@ -92,3 +92,39 @@ sends them. Its longest run without a position-0 idle is 5,463 words.
 `late_frame`, `scripted`, `fh_rx_idle_pattern`, `fh_rx_split_sfd` and `early_frame` use
 the changed peer and pass at chip level. We did not run them at FPGA level, nor the rest of
 the directed cases or CI. No probe was added, so the netlist wrapper was not rebuilt.
+
+## Link unit bench
+
+`tb/unit/link/tb_fh_link.sv` at `1d39add` adds two phases on the link bridges alone.
+In the first, 20 frames go back to back, 769 words each (770 to 772 for the frame that
+moves the gaps), with their two-idle gaps on positions 1-2 and then 2-3, so the TX pins
+go about 15,000 words without a position-0 idle. In the second, lane 5 slips by one word
+while plain frame data (no idle-looking word) flows, and then slips back. The restart
+must come within 5,184 words of the slip (4,096 counted words, one frame of up to 1,024
+words, 64 words of lane model, pipeline and crossing), with exactly one alignment error
+and one start error, and the link must recover. Lane 5 carries 0xB in every start word,
+so its slip never leaves a start word intact.
+
+| Seed | Longest run without a position-0 idle (outside frames) | Restart after the slip, after the return (words) |
+| --- | --- | --- |
+| 1 | 15,443 (60) | 4,313, 4,280 |
+| 2 | 14,757 (58) | 4,349, 4,204 |
+| 3 | 16,071 (73) | 4,274, 4,277 |
+| 4 | 15,447 (63) | 4,108, 4,108 |
+
+Every seed passes with no count during the back-to-back frames. On bad inputs, in scratch
+copies (the last three rows on the bench before its last edit, which raised `MAX_FRAMES`
+from 1,000 to 1,200 and changed a comment, and on seed 1 only):
+
+| Input | Result |
+| --- | --- |
+| old link half (`165ae87~1`) | back-to-back phase fails on seeds 1 to 4: 14, 14, 22 and 14 frames missing, 1, 1, 2 and 1 alignment errors |
+| the 4,096-word restart removed | both slips fail: no restart within 5,184 words |
+| restart after 8,192 words | both slips fail the time bound |
+| every failed start check counted | the slip fails on 105 and 58 start errors |
+| gaps steered onto position 0 (old link half) | the stimulus check fails: longest run 771 words |
+
+With the bench's usual frame data during the slip, idle-looking words show as wrong
+idles, and the eight-wrong-idle rule restarts alignment first (after 1,792 and 877
+words), which is why the slip phase sends plain data. `tb/unit/link/run.sh` takes 217 s
+against 192 s before.
