@@ -419,6 +419,26 @@ says what the named test showed in ``bash .ci/run`` on a clean clone of commit
        ``radio_rx_errors``). The bench before the change fails both, and the new check
        fails ``radio_rx_errors`` with the link half's start level planted at 8 and
        ``silent_mid_symbol`` with the short-piece cycles left out of its delay
+   * - L-4
+     - A frame 50 cycles late, inside the SFD window, pushes the 769-word frames behind it
+       back to back, two idle words apart. With its start word and gap each frame is 772
+       words, so every gap falls on the same pair of counter positions, and on pairs 1-2
+       and 2-3 the link went 13,127 words without a position-0 idle. The RX link half
+       restarted alignment after 4,096 words of any kind and could not align again on
+       gaps shorter than 16 words, so 19 frames were lost in each of those two trials.
+     - high
+     - Only words outside frames (idle, start and dropped words) count toward the
+       4,096-word bound, and frame words neither count nor clear it. The specification's
+       Fronthaul link section bounds what a good link adds at 1,340 words, and a lane slip
+       still leaves only dropped words.
+     - ``tb/top`` cases ``fh_rx_catch_up`` (four late frames, gaps on each pair of
+       positions, exact downlink counters) and ``dl_acquire_steps`` (its peer no longer
+       holds a frame start for a position-0 idle), ``tb/unit/link`` ``tb_fh_link`` frames
+       back to back and a lane slip each way
+     - passes at chip and FPGA level (``runs/top/fh_rx_catch_up_20261226.md``). Before
+       the fix ``fh_rx_catch_up`` read ``FH_RX_ALIGN_ERROR`` 2 and ``FRAMES_RX`` 84 of
+       122, ``dl_acquire_steps`` lost 5 frames and ``tb_fh_link`` 14 to 22. With the
+       4,096-word restart removed neither lane slip restarts alignment
    * - V-1
      - ``LAUNCH_OFFSET`` stored any value in bits 9:0. At 0 to 2 the send may read a
        staging word in the cycle the copy writes it, and a write of ``0xFFFFFFFF``,

@@ -78,18 +78,18 @@ commits after `97c59cb` change documents only.
 | --- | --- | --- |
 | Added EVM at most 1.5 % (ratio 2) and 6 % (ratio 4), no smoothing overflow at full load | met: 0.177 % and 2.948 %, 0 overflows, 64 AxC for 10 ms | `runs/evm/evm_64axc_20slot_20261220_6957f5c88e00.md` |
 | Achieved ratio | 2.000 and 3.986 on engine payload, 1.950 and 3.792 on the link with headers | same run |
-| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 54 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
+| RTL bit-exact with the model | met in the unit testbenches (8 model cases, all engines), at the chip top in `short` (552 BFs, a 276-BF symbol at ratio 2 and a 274-BF symbol at ratio 4, non-zero AxC offsets) at chip and FPGA level, in 55 directed cases, and over a full slot of 1,920 BFs | CI run, `runs/top/top_slot_20261220_871dae0.md` |
 | Latency at most 9,830 cycles, constant within 128 | met in `short`: uplink 464.0 to 465.3, downlink 553.1 to 554.7 cycles at the chip pins, and the latency registers within 2 cycles of the pins | CI run, `runs/top/ul_latency_20261221_0b1d4e0.md` |
 | Lost frame damages only its symbol | met in `frame_loss`, in `deframer_overrun` (frames that lose a deframer queue write on a link 8 % fast are given up and counted, and playout is bit-exact from the symbol start after the downlink is acquired again), in `dl_play_start` (no frame for 300 BFs after the reset, then a window lost between the acquisition and the symbol start where playout begins: both muted, neither counted on `MISSING_WINDOW`, bit-exact from the symbol start), in `dl_play_acquire_symbol` (a window lost in the first symbol after an acquisition on a symbol start, muted and counted once) and in the model tests | CI run, `runs/top/deframer_overrun_20261221.md`, `runs/top/dl_play_start_20261222.md`, `runs/top/acquisition_repair_20261222.md` |
 | Lost clock mutes, alarms, recovers without reset | met for radio RX (`radio_clock_stop`), fronthaul RX (`fh_rx_cut`, a frame cut by the stop) and the management RXC (`mgmt_resets`), and in the link unit test | CI run |
-| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins), `radio_rx_back_to_back` (the same after BFs sent back to back, which are dropped and do not acquire), `ul_acquire_early5` to `ul_acquire_early8` and `ul_slip_acquire_early` (BFs 5 to 8 cycles early against the BF that acquired are held with no drop or slip, and the symbol after a late acquiring BF is compressed) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words) and `fh_rx_split_sfd` | CI run, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/radio_rx_back_to_back_20261222.md`, `runs/top/ul_acquire_early_20261222.md`, `runs/top/acquisition_repair_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
+| Bridges never reorder or drop silently, count every overflow | met in the link unit tests, the bridge model, the radio RX fault cases (`radio_rx_errors`, `radio_rx_error_words`, `radio_rx_overflow`, where a dropped BF becomes discard BFs to the next symbol start, `radio_rx_early`, BFs up to 8 cycles early with none dropped), the uplink acquisition cases `radio_rx_resync_odd`, `radio_rx_resync_odd4`, `radio_rx_resync_even`, `radio_rx_early20` and `radio_rx_early60` (every window sent whole or counted missing at a slip and acquisition, no overwritten BF sent as coded data), `radio_rx_overflow_backlog` (after an overflow the uplink acquires with the FIFO fill of BFs on time, and the latency register follows the pins), `radio_rx_back_to_back` (the same after BFs sent back to back, which are dropped and do not acquire), `ul_acquire_early5` to `ul_acquire_early8` and `ul_slip_acquire_early` (BFs 5 to 8 cycles early against the BF that acquired are held with no drop or slip, and the symbol after a late acquiring BF is compressed) and `radio_rx_lost_in_wait` (a frame in every window while the link is down during a phase change), the framer case `launch_offset_mixed` (every frame whole at the lowest `LAUNCH_OFFSET`), the radio TX cases, the fronthaul TX case `fh_tx_slow` (a window that finds two frames waiting is dropped whole and counted) and the fronthaul RX cases `fh_rx_idle_pattern` (frame data that looks like idle words), `fh_rx_split_sfd` and `fh_rx_catch_up` (frames sent back to back after four late frames, with their gaps off counter position 0 for 13,127 words, every frame committed with no alignment restart) | CI run, `runs/top/fh_rx_catch_up_20261226.md`, `runs/formal/model_check.md`, `runs/top/uplink_resync_20261221.md`, `runs/top/fault_cases_20261222.md`, `runs/top/radio_rx_back_to_back_20261222.md`, `runs/top/ul_acquire_early_20261222.md`, `runs/top/acquisition_repair_20261222.md`, `runs/top/framer_copy_lead_20261221.md`, `runs/top/framer_20261221_53c1af6.md`, `runs/formal/bridge_monitor_20261221.md`, `runs/top/radio_rx_overflow_20261221.md`, `runs/top/radio_rx_early_20261221.md` |
 | Peer not syntonized slips one BF and counts it (DR-5) | met in `peer_drift` (two slips, each skipping one BF number and muting one symbol), `early_frame` (a frame 145 cycles early slips, clears every slot tag and mutes at once), `dl_acquire_steps` (32 frames 100 cycles late, one slip each, with the next frame 8 cycles early to 23 cycles late against the new schedule) and `dl_acquire_header` and `dl_acquire_header_same` (a header captured as the first frame acquires is checked against that acquisition, no slip) | CI run, `runs/top/dl_acquire_header_20261222.md` |
-| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 53 of the 55 cases of `make top-directed`'s FPGA list pass there at `f4dde03`, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261222_f4dde03.md` |
+| Every register reachable through the FPGA pins | met: at FPGA level every register access of the top-level bench is a request frame through the RGMII pins; `short`, `mgmt_mac` (bad FCS, runt, oversize, unknown EtherType, back-to-back requests, a request during a trace readout) and `mgmt_resets` (eth_tx, eth_rx, mgmt and sdram resets in mid-traffic, RXC stop and restart) run there in CI, and 54 of the 56 cases of `make top-directed`'s FPGA list pass there at `165ae87`, with RXC 4 ns late and the receive data valid 1.2 ns either side of each edge (`radio_rx_errors` and `radio_rx_overflow` miss events while a read crosses the port) | CI run, `runs/top/fpga_level_20261226_165ae87.md` |
 | Trace capture, 32 bits per core cycle for 8,388,608 cycles, read back over the management port | met: the full 256 Mbit written with refresh running, no overflow, every word read back (trace unit bench); every probe captured at the top level and read back over RGMII equal to the model (`trace_probes`); a stalled controller counts its dropped words | `runs/trace/trace_full_20261221_b4b8126.md`, CI run |
 | No FPGA primitive in the chip tree | met, check seen to fail on planted primitives | `tools/check_primitives.py`, `tests/flow` |
 | Every port with pin and I/O standard, clock inputs on clock pins | met | `tools/pinplan/check_pins.py` |
-| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, 203.1 MHz on seed 1 at `1552163` (where the core timing and register units also meet 65.5 MHz), 183.5 to 197.6 MHz on seeds 1 to 4 at `178a15a` and 199.0 and 206.8 MHz on seeds 1 and 2 at `f4dde03` (where the deframer and core timing units meet 65.5 MHz at 78.0 and 79.9), with its core half at 110.7 MHz or more (known issue 18) | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md`, `runs/ooc/ooc_radio_rx_20261222_178a15a.md`, `runs/ooc/ooc_20261222_f4dde03.md` |
-| Whole design placed and routed, every clock met | met on all four seeds at `f4dde03`, the committed seed 2 included: core 59.44 to 62.63 MHz against 49.15, sdram 105.04 to 112.08 against 98.31, eth_tx 137.76 to 169.64 and RXC 144.74 to 165.98 against 125, links 167.50 to 231.05 against 150.01, mgmt 105.86 to 116.18 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.29 ns against 6.67 ns); the smallest margin is 0.652 ns (sdram, seed 3), and 1.091 ns on the committed seed; 69,022 of 83,640 logic cells (83 %) | `runs/pnr/pnr_20261222_f4dde03.md` |
+| Each unit a third faster than its clock out of context | met for every unit on seed 1 at `5ae74fa`, and on seeds 1 and 2 for the management, trace and register units, except the radio RX bridge with its 32-entry FIFO, whose link half reached 183.8 MHz on seed 1 and 201.4 MHz on seed 2 against 200, 203.1 MHz on seed 1 at `1552163` (where the core timing and register units also meet 65.5 MHz), 183.5 to 197.6 MHz on seeds 1 to 4 at `178a15a` and 199.0 and 206.8 MHz on seeds 1 and 2 at `f4dde03` (where the deframer and core timing units meet 65.5 MHz at 78.0 and 79.9), with its core half at 110.7 MHz or more (known issue 18); the fronthaul RX bridge meets 200 and 65.5 MHz at `165ae87`, at 254.5 and 246.9 MHz on its link clock on seeds 1 and 2 | `runs/ooc/ooc_20261221_5ae74fa.md`, `runs/ooc/ooc_mgmt_20261221_95f62d5.md`, `runs/ooc/ooc_trace_20261221_5610edb.md`, `runs/ooc/ooc_core_regs_20261221_4500263.md`, `runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`, `runs/ooc/crossings_20261221_5b53780.md`, `runs/ooc/crossings_20261221_0f2b026.md`, `runs/ooc/ooc_radio_rx_20261221.md`, `runs/ooc/ooc_20261222_1552163.md`, `runs/ooc/ooc_radio_rx_20261222_178a15a.md`, `runs/ooc/ooc_20261222_f4dde03.md`, `runs/ooc/ooc_fh_rx_20261226_165ae87.md` |
+| Whole design placed and routed, every clock met | met on the committed seed 2 at `165ae87`, and on seeds 1 and 4: core 57.76 to 63.63 MHz against 49.15, sdram 104.10 to 109.64 against 98.31, eth_tx 136.93 to 141.02 and RXC 185.25 to 200.56 against 125, links 167.87 to 225.23 against 150.01, mgmt 106.02 to 113.11 against 62.50, no hold violation, and the crossing check holds all 356 arcs within their table bounds (worst Gray-coded arc 2.31 ns against 6.67 ns); the smallest margin is 0.566 ns (sdram, seed 1), and 0.826 ns (eth_tx) on the committed seed; 69,018 of 83,640 logic cells (82 %). Seed 3 misses sdram at 95.27 MHz (known issue 19) | `runs/pnr/pnr_20261226_165ae87.md` |
 | Line coverage of the chip RTL by the top-level cases | 96.5 % over 18 cases before the management and trace units, not measured since | `runs/top/coverage_20261220_c63911e.md` |
 
 ## Known issues
@@ -97,18 +97,18 @@ commits after `97c59cb` change documents only.
 Each item says why it is open.
 
 1. **Logic size against the estimate.** With the register bus connected, the management
-   and trace units built and the counters in LUT RAM, the design packs into 69,022 logic
-   cells of 83,640 at `f4dde03` against the requirements' estimate of 52,400 LUTs. Per unit
+   and trace units built and the counters in LUT RAM, the design packs into 69,018 logic
+   cells of 83,640 at `165ae87` against the requirements' estimate of 52,400 LUTs. Per unit
    (`runs/ooc/ooc_20261221_5ae74fa.md`) the compressor and decompressor are 18 % and 27 %
    above their estimates, the framer and deframer together 4.6 times theirs (the CRC-32,
    the ring copy and the byte aligner must each finish a 12-byte entry per cycle) and the
    radio TX bridge 1.9 times (its packer). The management unit (2,376 cells, 3 EBR) and
    the trace unit (3,057 cells, 2 EBR) are within theirs. The register block takes 3,391
    cells with its two-cycle read (`runs/ooc/ooc_core_regs_20261221_e5ff8d2.md`). At this
-   fill the router needs 20 minutes to over an hour per seed (`runs/pnr/pnr_20261222_f4dde03.md`).
+   fill the router needs 20 minutes to over an hour per seed (`runs/pnr/pnr_20261226_165ae87.md`).
 2. **eth_tx margin.** The management MAC's transmit logic has an eight-LUT path with about
-   6 ns of routing, so its margin follows the placement. At `f4dde03` every seed meets
-   eth_tx, at 137.76 to 169.64 MHz against 125 (`runs/pnr/pnr_20261222_f4dde03.md`), but
+   6 ns of routing, so its margin follows the placement. At `165ae87` every seed meets
+   eth_tx, at 136.93 to 151.49 MHz against 125 (`runs/pnr/pnr_20261226_165ae87.md`), but
    seed 1 missed it at 124.04 MHz at `178a15a` and at 124.13 MHz at `1552163`, where the
    logic was the same, and at `d768420` seed 1 had not finished routing after 4,500 s. At
    82 % fill the router's run time and the eth_tx margin depend strongly on the placement.
@@ -209,10 +209,12 @@ Each item says why it is open.
     `ul_acquire_early` cases allow the step below the pins.
 17. **Deframer queue guards.** A header is refused, as a header error, while four accepted
     frames wait for their verdicts. No case fills the descriptor and verdict queues, so
-    this guard is not exercised. At FPGA level `deframer_overrun` gives up 7 frames against
-    6 lost writes, because the fronthaul RX link half loses alignment once near the end of
-    the burst on a link 8 % above its rated clock, where the chip level gives up 6. The
-    cause of that alignment loss was not traced (`runs/top/deframer_overrun_20261221.md`).
+    this guard is not exercised. On 2026-12-21 `deframer_overrun` gave up 7 frames against
+    6 lost writes at FPGA level, because the fronthaul RX link half lost alignment once near
+    the end of the burst on a link 8 % above its rated clock, where the chip level gave up
+    6 (`runs/top/deframer_overrun_20261221.md`). At `165ae87`, and with the link half before
+    it, the FPGA level gives up 6 (`runs/top/fpga_level_20261226_165ae87.md`). The cause of
+    that alignment loss was not traced, and nothing shows which change removed it.
 18. **Radio RX bridge out of context.** With its 32-entry FIFO the radio RX bridge's link
     half misses, on some seeds, the 200 MHz that leaves a third in hand at 150 MHz out of
     context. At `178a15a` it reached 184.0, 188.9, 183.5 and 197.6 MHz on seeds 1 to 4
@@ -220,4 +222,12 @@ Each item says why it is open.
     the flag for a marker sent back to back, 199.0 and 206.8 MHz on seeds 1 and 2
     (`runs/ooc/ooc_20261222_f4dde03.md`). The critical path ends at a beat RAM write enable
     with 3.4 to 4.2 ns of routing, so the figure follows the placement. In the whole
-    design the link reaches 170.13 to 205.09 MHz on seeds 1 to 4 at `f4dde03`.
+    design the link reaches 179.89 to 202.27 MHz on seeds 1 to 4 at `165ae87`.
+19. **sdram margin on seed 3.** At `165ae87` seed 3 misses the sdram clock at 95.27 MHz
+    against 98.31 (0.325 ns), while seeds 1, 2 and 4 meet it at 104.10 to 109.64 MHz. The
+    path runs from the SDRAM controller's command state through the word-take logic and
+    the trace FIFO's pop to its read pointer, nine LUT levels with 2.38 ns of logic and
+    6.75 to 8.12 ns of routing on seeds 1 to 3, so the margin follows the placement. The
+    trace unit was the same at `f4dde03`, where seed 3 met sdram at 105.04 MHz. No register
+    was added on that path, because the change at `165ae87` was held to the fronthaul RX
+    link half (`runs/pnr/pnr_20261226_165ae87.md`).
