@@ -9,7 +9,7 @@ covers it. Rows R2 come from a second review of the plan, rows R3 from a review 
 management port and trace capture sections before their RTL, and the other rows from
 faults that directed cases and reviews of the RTL found in the design. The status column
 says what the named test showed in ``bash .ci/run`` on a clean clone of commit
-``97c59cb``, unless it names another run.
+``3049cb7``, unless it names another run.
 
 .. list-table::
    :header-rows: 1

@@ -68,11 +68,11 @@ Outside CI:
 ## Status
 
 Figures below come from the runs named with them. The CI figures are from `bash .ci/run`
-on a clean clone of commit `97c59cb` with an empty HOME: 79 of 79 checks passed, in 12
-minutes 50 seconds. The place and route figures come from commit `f4dde03`, whose RTL,
-constraints and flow are those of `97c59cb`; the commits between change the top-level
-bench and its netlist wrapper, its cases, the CI lists, run records and documents. The
-commits after `97c59cb` change documents only.
+on a clean clone of commit `3049cb7` with an empty HOME: 80 of 80 checks passed, in 12
+minutes 1 second. The place and route figures come from commit `165ae87`, whose RTL,
+constraints and flow are those of `3049cb7`; the commits between change the link and
+top-level benches, their cases, the CI lists, run records and documents. The commits after
+`3049cb7` change documents only.
 
 | Target | State | Evidence |
 | --- | --- | --- |
